@@ -1,0 +1,456 @@
+Herringbone gateway specification
+=================================
+
+The gateway sits between up to four client trading servers and the venue handoff. Each lane pairs a client-facing and a venue-facing gigabit RGMII port. Order frames from the client leave the venue port a fixed time after they arrived, byte for byte, except that the quantity of every failing order is set to zero and the FCS is regenerated. Venue frames return to the client unchanged, while an execution parser moves notional from open to filled. A ninth port receives the top-of-book feed. You reach the registers over the 32-bit USB FIFO bridge described in the interface document.
+
+The device is the LFE5U-85F, speed grade 8, in the CABGA756 package.
+
+Order path
+----------
+
+Fixed latency
+~~~~~~~~~~~~~
+
+Latency is measured pin to pin, from the rising edge of the client port's RX_CTL to the rising edge of the venue port's TX_CTL. It is fixed at
+
+.. math:: L = 480\ \mathrm{ns} = 60\ t_{tx}
+
+where :math:`t_{tx}` is the 8 ns period of ``tx_clk``. The receive MAC toggles a start-of-frame bit in its own receive domain when it samples RX_CTL high after idle, and numbers the frame. The toggle crosses into ``tx_clk`` through a two-flop synchronizer, and the playout unit launches the first preamble byte of that frame a fixed count ``L_TX`` of ``tx_clk`` cycles after the synchronized edge. ``L_TX`` is chosen so that the nominal pin-to-pin figure is :math:`L`. Every other crossing on the path (receive FIFO, core pipeline, transmit FIFO) is hidden inside this constant.
+
+The transmitter always sends seven 0x55 bytes and an SFD, then the received frame from its first destination address byte. A client preamble of one to seven bytes is accepted. The bytes after the SFD are launched at a fixed offset from TX_CTL rise, so a frame whose bytes are not yet in the transmit FIFO when they are due underruns and is stomped.
+
+Latency variation
+~~~~~~~~~~~~~~~~~
+
+The customer allows 16 ns of variation pin to pin. It is shared out as follows.
+
+=========================================== ======== ==========
+Contribution                                ns       Status
+=========================================== ======== ==========
+``tx_clk`` quantization of the SOF toggle   8.0      by design
+Synchronizer aperture and routing skew      1.0      from the routed delays
+FPGA total                                  9.0
+Client PHY receive path                     3.0      assumed
+Venue PHY transmit path (1000BASE-T master) 4.0      assumed
+Total                                       16.0
+=========================================== ======== ==========
+
+The venue PHYs must run as 1000BASE-T master from the oscillator that feeds PLL A. A slave PHY retimes transmit data onto its recovered clock and can add one 8 ns symbol, which the budget cannot absorb. The PHY figures are assumed until a PHY is chosen.
+
+Decision deadline
+~~~~~~~~~~~~~~~~~
+
+The decision for an order must reach the rewrite register before the first byte of its quantity leaves. With the checked fields ending ``G`` bytes after the quantity starts, the requirement is
+
+.. math:: L \ge 8\,\mathrm{ns} \cdot G + T_{dec} + 50\ \mathrm{ns}
+
+========================================================== ====== =====
+Step                                                       Cycles ns
+========================================================== ====== =====
+RX pins to core word (IDDR, byte pairing, FIFO, sync)      4 rx + 3 core 65
+Field capture                                              2 core 22
+Notional multiply                                          5 core 56
+Credit engine, fixed latency                               15 core 167
+Decision merge and crossing to ``tx_clk``                  2 core + 3 tx 46
+Rewrite register, ODDR and output buffer                   2 tx + pad 20
+:math:`T_{dec}`                                                   376
+========================================================== ====== =====
+
+With :math:`T_{dec}` = 376 ns and :math:`L` = 480 ns, ``G`` may be at most 6 bytes. The own order-entry layout has the quantity as the last checked field (``G`` = 4), which leaves 72 ns of margin. The instrument lookup starts when the instrument field is complete and must finish before the notional multiply needs the multiplier, so the loader also requires the instrument field to end at least 8 bytes before the quantity starts.
+
+A decision that has not arrived when the first quantity byte is due defaults to neuter, and the testbench reports the worst margin in cycles for every lane.
+
+Own order-entry protocol
+------------------------
+
+The first release carries the repository's own binary order-entry protocol over TCP. Every message starts with a length and a type, both big-endian 16-bit fields. The length counts the whole message, header included. All multi-byte fields are big-endian and unsigned. A TCP segment may carry several messages, and a message may straddle two segments.
+
+Client messages
+~~~~~~~~~~~~~~~
+
+===================== ====== ======= =====================================
+Message               Type   Length  Class
+===================== ====== ======= =====================================
+Logon                 0x0001 24      pass
+Heartbeat             0x0002 8       pass
+New order             0x0010 54      new order
+Replace               0x0011 54      replace
+Cancel                0x0012 20      cancel
+===================== ====== ======= =====================================
+
+New order and replace share one layout. Replace carries the token of the order it replaces at offset 34.
+
+====== ===== ===================== ==============================================
+Offset Bytes Field                 Notes
+====== ===== ===================== ==============================================
+0      2     length                54
+2      2     type                  0x0010 or 0x0011
+4      8     token                 client order token, unique per session
+12     4     account               0 to 2,047 are valid
+16     4     instrument            0 to 8,191 are valid
+20     1     side                  1 buy, 2 sell
+21     1     time in force         not checked
+22     4     price                 in price ticks
+26     2     leading compensation  sent as zero
+28     4     quantity              last checked field
+32     2     trailing compensation sent as zero
+34     8     original token        replace only, zero in a new order
+42     12    reserved              sent as zero
+====== ===== ===================== ==============================================
+
+Logon carries the session identifier in bytes 4 to 23, heartbeat a 32-bit time stamp in bytes 4 to 7, and cancel the token in bytes 4 to 11, the account in bytes 12 to 15 and a 32-bit reason in bytes 16 to 19.
+
+A frame with one new order is 112 bytes with the FCS: 14 bytes of Ethernet header, 20 of IPv4, 20 of TCP, 54 of payload and 4 of FCS. With preamble and the inter-frame gap it occupies 132 byte times, so a lane carries 1,000,000,000 / (132 x 8) = 946,970 such orders a second in each direction.
+
+Venue messages
+~~~~~~~~~~~~~~
+
+===================== ====== ======= ===========
+Message               Type   Length  Class
+===================== ====== ======= ===========
+Logon accepted        0x0081 24      pass
+Heartbeat             0x0082 8       pass
+Accepted              0x0090 24      acknowledge
+Executed              0x0091 32      fill
+Cancelled             0x0092 20      cancelled
+Rejected              0x0093 20      rejected
+===================== ====== ======= ===========
+
+====== ===== ============= =========== ============ ============ ============
+Offset Bytes Accepted      Executed    Cancelled    Rejected     Notes
+====== ===== ============= =========== ============ ============ ============
+4      8     token         token       token        token        echoed
+12     4     venue id high fill qty    cancel qty   reason
+16     4     venue id low  fill price  reason       reserved
+20     4     time stamp    leaves qty
+24     8                   execution id
+====== ===== ============= =========== ============ ============ ============
+
+The venue rejects every order with a zero quantity, echoing its token. A replaced order is reported as Cancelled on its original token with reason 1. Cancel quantity is the quantity that was still open.
+
+Top-of-book feed
+~~~~~~~~~~~~~~~~
+
+The feed arrives as UDP datagrams in IPv4 on the ninth port, to a destination port you set. The payload is a 32-bit sequence number, a 16-bit entry count, two reserved bytes, and the entries. Each entry is 12 bytes: instrument, best bid and best ask, each 32 bits. A price of zero means that side has no quote. The sequence number increments by one per datagram. A datagram with a bad FCS, a bad IPv4 header checksum or an entry count that does not fit its UDP length is dropped and counts as a gap.
+
+Parser and layouts
+------------------
+
+Framing
+~~~~~~~
+
+The order parser reads Ethernet II with at most one 802.1Q tag, IPv4 with any IHL, and TCP with any data offset. Messages in the TCP payload are framed by a length field and a type field, whose positions are set per lane:
+
+====================== ======================================================
+Setting                Range
+====================== ======================================================
+length field offset    0 to 7 bytes from the message start
+length field width     1 or 2 bytes, either byte order
+length adjustment      signed, added to the field to give the message length
+type field offset      0 to 7
+type field width       1 or 2 bytes, either byte order
+====================== ======================================================
+
+Layout table
+~~~~~~~~~~~~
+
+Each lane has a layout table of 16 entries, matched on the type value. An entry gives the class, the message length and the position of each field. Offsets count from the message start, widths are in bytes, and each field has its own byte order.
+
+=================== ================================================================
+Field               Description
+=================== ================================================================
+type                16-bit value matched against the type field
+class               pass, new order, replace, cancel, forbidden, acknowledge, fill, cancelled, rejected
+length              message length in bytes, 4 to 255
+account             offset, width 1 to 4
+instrument          offset, width 1 to 4
+side                offset, buy value, sell value (1 byte)
+price               offset, width 1 to 4
+quantity            offset, width 1 to 4
+token               offset, width 1 to 8
+leading comp        offset of a 2-byte word before the quantity, or none
+trailing comp       offset of a 2-byte word after the quantity, or none
+=================== ================================================================
+
+The loader rejects an entry, leaves it invalid and sets a reason in the layout status register when any of these holds:
+
+- a field or compensation word extends past the message length;
+- a checked class (new order, replace) is shorter than 13 bytes, because a lane issues at most one checked message every 9 ``core_clk`` cycles;
+- a checked class has no trailing compensation word;
+- the last checked byte lies more than 6 bytes after the quantity starts (``G`` greater than 6);
+- the instrument field ends less than 8 bytes before the quantity starts;
+- a compensation word overlaps a checked field;
+- another valid entry has the same type value.
+
+Sessions
+~~~~~~~~
+
+Each lane matches up to 16 TCP sessions on the 4-tuple that you load. For each session and each direction the parser keeps the next expected sequence number, the state of a message that straddles the segment boundary (bytes already seen and the fields captured so far), and a log of message starts. The next sequence number is taken from a SYN (sequence plus one), or from the value you load.
+
+Segments are classified by their first payload byte against the next sequence number:
+
+=========================== ===================================================
+Segment                     Action
+=========================== ===================================================
+no payload                  passes, sequence state unchanged except on SYN
+starts at next sequence     framed and checked, message by message
+starts before it            retransmission, framed from the message log, every
+                            order neutered without a credit charge, new bytes
+                            beyond the old next sequence checked as usual
+starts beyond it            stomped, so the sender repeats it in order
+=========================== ===================================================
+
+The next sequence number advances at the end of a frame whose received FCS is good. A frame that is stomped later at playout (underrun, lane fault, decision mismatch) is undone, and its retransmission is then neutered as a retransmission. This errs towards neutering.
+
+The message log keeps, per session, the sequence number and class of the last 32 message starts. A retransmitted segment is framed from the newest log entry at or below its first byte. A retransmission that the log does not cover is stomped.
+
+Straddling messages
+~~~~~~~~~~~~~~~~~~~
+
+A message that straddles two segments is framed from the straddle state in the next segment. Its checked fields may then be split over two frames. The rules are:
+
+- An order is neutered whenever any quantity byte leaves before all its checked fields are complete.
+- Every frame keeps a valid TCP checksum on its own. The bytes zeroed in one segment are compensated by a compensation word in the same segment: the trailing word when it is there, otherwise the leading word. A neuter forced by the cut is known from the IPv4 total length before the leading word leaves.
+- An order whose zeroed bytes have no compensation word in the same segment is stomped instead.
+
+Outcomes
+~~~~~~~~
+
+=========== ================================ =========================================================
+Outcome     Applied to                       Action
+=========== ================================ =========================================================
+pass        accepted orders, other messages  bytes unchanged, FCS regenerated
+neuter      failing orders                   quantity set to zero, compensation word adjusted, FCS regenerated
+scrub       bytes the parser cannot account  zero fill from the first unaccounted byte to the end of the TCP payload, the last two payload bytes compensate
+stomp       bad received FCS, underrun,      TX_ER asserted for the rest of the frame and the FCS inverted
+            lane fault, watchdog, mismatch
+=========== ================================ =========================================================
+
+Anything the parser cannot account for is scrubbed: unknown session, unknown or forbidden type, a length that disagrees with the layout, a short or malformed header, IP fragments and TCP options it cannot skip. Frames that are not IPv4/TCP pass.
+
+Checksum compensation
+~~~~~~~~~~~~~~~~~~~~~
+
+The TCP checksum is the ones' complement of the ones' complement sum of 16-bit words aligned to the start of the TCP header. The Ethernet header is 14 or 18 bytes and the IPv4 header a multiple of 4, so a byte at an even offset from the destination address is the high byte of a checksum word.
+
+Let :math:`Q` be the ones' complement sum of the zeroed bytes, each placed at its own parity. Zeroing removes :math:`Q` from the sum. Adding :math:`Q` to a compensation word at an even offset, or :math:`\mathrm{swap}(Q)` to one at an odd offset, restores it:
+
+.. math:: C' = C \oplus_1 \begin{cases} Q & \text{even offset} \\ \mathrm{swap}(Q) & \text{odd offset} \end{cases}
+
+where :math:`\oplus_1` is the ones' complement sum. For a scrub, the last two payload bytes are zeroed with the rest and then replaced by the ones' complement sum of every original byte from the first scrubbed byte on, placed the same way. A scrub of a single byte has no room for compensation and is a stomp.
+
+Risk checks
+-----------
+
+A checked message (new order or replace) passes only if every check below passes. The checks follow the Inline FPGA Pre-Trade Risk Gateways & FCS Stomping Guide (sections "Parallel RTL Clock-Cycle Pipeline: Checking 14 Rules in 48 Clock Ticks" and "The TCP Sequence Gap Problem After an FCS Stomp"), which describes restricted and clip lookups, collars around the best bid and ask, notional against credit, and the 100 ms and 1 s message-rate throttles, and prefers payload neutering that keeps the TCP stream intact.
+
+============ ==== ======================================================================
+Check        Code Fails when
+============ ==== ======================================================================
+account      1    the account field is 2,048 or more, or the account is locked
+instrument   2    the instrument field is 8,192 or more
+restricted   3    the instrument's restricted flag is set
+clip         4    the quantity exceeds the instrument's clip limit
+collar       5    a buy is priced above ask plus collar, a sell below bid less collar, the needed side has no quote, or the table or the instrument is stale
+side         6    the side byte matches neither the buy nor the sell value
+rate 100 ms  7    the session's 100 ms count would exceed its limit
+rate 1 s     8    the session's 1 s count would exceed its limit
+duplicate    9    the token matches a live open-order entry of the session
+table full   10   all eight candidate open-order ways are live
+credit       11   notional exceeds the account's headroom
+retransmit   12   the order lies in retransmitted bytes
+straddle     13   a quantity byte leaves before the checked fields are complete
+lane fault   14   the lane is in fault or the watchdog has lapsed
+journal      15   no journal reservation could be made
+late         16   the decision was not at the rewrite unit in time (set at playout)
+============ ==== ======================================================================
+
+When several checks fail, the journal records the lowest code. The credit engine charges an order only when every other check has passed, so a neutered order never holds credit.
+
+Notional is price times quantity times the instrument's contract multiplier, computed exactly and saturated to :math:`2^{32}-1` credit units. A saturated notional fails the credit check for every account.
+
+Rate limits
+~~~~~~~~~~~
+
+Each session has a 100 ms and a 1 s limit on checked messages. Each window is divided into 8 slices. A counter per slice counts the checked messages of the session, passed or neutered. A message in slice :math:`k` is neutered if the counts of slices :math:`k-8` to :math:`k`, plus one, exceed the limit. The oldest slice is only partly inside the window but is counted in full, so no interval of one window ever holds more than the limit of passed messages. Fixed windows are not used, because they pass twice the limit across a window edge, and neither is a plain GCRA bucket, which passes the limit in a burst and then one message per interval, nearly twice the limit in one window. A limit of zero disables the bucket. The slice length is a register in ``core_clk`` cycles (1,125,000 for 100 ms and 11,250,000 for 1 s at 90 MHz).
+
+Shared tables
+-------------
+
+Instrument table
+~~~~~~~~~~~~~~~~
+
+The instrument table holds 8,192 entries of 128 bits in 64 EBRs configured 8K x 2. Each column of EBRs has one writer, so no writer needs a read-modify-write.
+
+======== ====== ============= ========================================
+Bits     Width  Writer        Field
+======== ====== ============= ========================================
+127:96   32     feed          best bid, zero for no quote
+95:64    32     feed          best ask, zero for no quote
+63       1      host          restricted
+62       1      host          instrument stale
+61:56    6      host          reserved, zero
+55:32    24     host          clip limit (quantity)
+31:16    16     host          collar width (price ticks)
+15:0     16     host          contract multiplier
+======== ====== ============= ========================================
+
+Port A serves the four lanes on a 4-slot wheel with a fixed latency. Port B takes feed writes first, then host writes and reads. A lane read sees every write that reached port B in the same or an earlier cycle, because a read that meets a write to the same entry in the same cycle takes the write data from a bypass.
+
+The table-wide stale flag is set by a lost feed link, a sequence gap, or a silence longer than the silence time you set. While it is set every collar check fails. Only you can clear it.
+
+Credit engine
+~~~~~~~~~~~~~
+
+The credit table holds 2,048 accounts in 16 EBRs configured 2K x 9, 144 bits each. Limit, open, filled and headroom are 32-bit credit units, headroom signed. SECDED check bits cover the 128 data bits. The rest of this section, the fixed latency and the order of requests that meet on one account are set out with the credit pipeline model in ``doc/models.rst``.
+
+Open-order table
+~~~~~~~~~~~~~~~~
+
+Each lane has 2,048 open-order entries in 512 sets of 4 ways, read in one access. The set and the tag come from a keyed hash of the session number and the order token, with two keys ``K0`` and ``K1`` per lane that you set:
+
+.. code-block:: text
+
+   v0 = token[63:32] ^ K0 ^ session      (token zero-extended to 64 bits)
+   v1 = token[31:0]  ^ K1
+   twice:
+     v0 = v0 + v1;  v1 = rotl(v1, 5) ^ v0;  v0 = rotl(v0, 16)
+     v0 = v0 + v1;  v1 = rotl(v1, 8) ^ v0
+   set_a     = v0[8:0]
+   set_b     = set_a ^ {v0[17:10], 1}
+   signature = v1
+
+Additions are modulo :math:`2^{32}`. Because ``set_b`` differs from ``set_a`` in its low bit, the two candidate sets are always distinct. A new entry goes into the set with fewer live ways, ``set_a`` on a tie.
+
+Each entry holds the signature, session, account, order price, open quantity, contract multiplier, an acknowledged bit, a neutered-only bit and a count of neutered duplicates. An accepted order is entered with its open quantity. A neutered order whose token matches no live entry is entered with zero open quantity and the neutered-only bit, until the venue rejects it. A new order whose token matches a live entry of either kind is neutered and counted as a duplicate there.
+
+A valid order can first be refused for space when eight entries are live, if all eight happen to sit in its two candidate sets.
+
+Execution messages look up the entry and move notional:
+
+============= ====================================================================================
+Message       Effect
+============= ====================================================================================
+Accepted      sets the acknowledged bit
+Executed      releases fill qty x order price x multiplier from open, adds fill qty x fill price x multiplier to filled, reduces open quantity, frees the entry at zero open quantity with no duplicate outstanding
+Cancelled     releases the open quantity at the order price, frees the entry
+Rejected      with a duplicate outstanding, decrements the count and releases nothing; otherwise, if not acknowledged, releases the open quantity and frees the entry
+============= ====================================================================================
+
+An execution message whose token finds no entry, or a reject of an acknowledged entry with no duplicate outstanding, is counted as unexpected and changes nothing.
+
+Journal
+-------
+
+Every order decision, fill, cancel, reject and undo produces a 16-byte record.
+
+======== ====== ===============================================
+Bits     Width  Field
+======== ====== ===============================================
+127:96   32     ``core_clk`` time stamp
+95:92    4      kind: order, fill, cancelled, rejected, undo, host
+91:90    2      lane
+89:86    4      session
+85:81    5      check code of the decision, 0 for pass
+80:70    11     account
+69:57    13     instrument
+56:32    25     reserved
+31:0     32     notional charged or released
+======== ====== ===============================================
+
+At one order per frame, 946,970 orders and as many fills a second per lane write :math:`8 \times 946{,}970 \times 16` = 121 MB/s. Segments packed with 27 own-layout orders occupy 1,538 byte times, 12.3 us, so a lane can send 2.19 million orders a second, and four lanes write 140 MB/s of order records alone and 280 MB/s with fills. That exceeds what the SDRAM can take together with the drain, so every order must hold a reservation in the on-chip FIFO and the ring before it may pass. A full FIFO or ring neuters new orders with code 15.
+
+Internal buses
+--------------
+
+The units of a lane talk over the buses below. Signals are in ``core_clk`` unless stated.
+
+Receive word bus
+~~~~~~~~~~~~~~~~
+
+The receive MAC pairs bytes into 16-bit words and crosses them into ``core_clk`` through a gray-pointer FIFO in LUT RAM.
+
+============ ===== ========================================================
+Signal       Width Meaning
+============ ===== ========================================================
+valid        1     a word is present this cycle
+data         16    first byte on the wire in bits 15:8
+first        1     word holds the first two bytes after the SFD
+last         1     last word of the frame, FCS included
+odd          1     with last, only bits 15:8 hold a byte
+frame        8     frame number, the same for every word of a frame
+fcs_ok       1     with last, the received FCS was good and RX_ER never asserted
+============ ===== ========================================================
+
+The FCS bytes stay in the stream. A word is never presented to a unit in reset.
+
+Transmit word bus
+~~~~~~~~~~~~~~~~~
+
+The order parser writes every word of the frame, tagged, into the transmit FIFO that crosses into ``tx_clk``. Each byte carries a role and a message slot. Slots number the checked messages of a lane modulo 8.
+
+====== ================================================================
+Role   Byte action at playout
+====== ================================================================
+0      keep
+1      quantity: zeroed when the slot's decision is neuter or missing
+2      compensation high byte of the slot's word
+3      compensation low byte of the slot's word
+4      scrub: zeroed
+5      scrub compensation high byte
+6      scrub compensation low byte
+7      FCS byte: replaced by the regenerated FCS
+====== ================================================================
+
+The FIFO word is data (16), role and slot per byte (12), first, last, odd, fcs_ok (4) and the frame number (8), 40 bits.
+
+Decision bus
+~~~~~~~~~~~~
+
+Each checked message gets one decision: frame number, slot, neuter bit and check code. Decisions cross into ``tx_clk`` through a small FIFO and are written into an 8-entry table by slot. At playout, a quantity byte whose slot holds no decision for this frame is neutered (code 16). A decision whose frame number differs from the frame being played stomps the frame.
+
+Outcome bus
+~~~~~~~~~~~
+
+At the end of each frame the playout unit reports the frame number and whether the frame left stomped. The core keeps an undo list per frame of the orders it charged or entered. When the frame left stomped, each entry is released through the lane's idle credit slots, its open-order entry is freed and an undo record is journaled.
+
+Register bus
+~~~~~~~~~~~~
+
+The register block decodes the bridge's requests in ``core_clk`` and drives one register bus per unit. A unit answers every read, decoded or not, with ``read_valid`` within 16 cycles. An unanswered read returns 0xDEADBEEF and counts as a bus error.
+
+============= ===== ======================================================
+Signal        Width Meaning
+============= ===== ======================================================
+write         1     one-cycle write strobe
+read          1     one-cycle read strobe, never together with write
+address       12    word address inside the unit's block
+write_data    32
+read_data     32    from the unit, valid with read_valid
+read_valid    1     from the unit, one cycle
+============= ===== ======================================================
+
+Order parser to risk lane
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The parser issues the instrument lookup as soon as the instrument field is complete, and the check request when the last checked field is complete, both tagged with the message slot. A lane issues at most one check request every 9 cycles.
+
+======================== ===== =====================================================
+Signal                   Width Meaning
+======================== ===== =====================================================
+instrument_valid         1     instrument field complete
+instrument_slot          3
+instrument_index         32    raw field value
+check_valid              1     last checked field complete
+check_slot               3
+check_frame              8
+check_session            4
+check_account            32    raw field value
+check_side               2     01 buy, 10 sell, other values fail the side check
+check_price              32
+check_quantity           32
+check_token              64    zero-extended
+check_force              5     0, or the check code that forces a neuter (12, 13)
+======================== ===== =====================================================
+
+A forced neuter goes through the pipeline for the journal and is never charged or entered.
