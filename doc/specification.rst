@@ -402,7 +402,7 @@ Role   Byte action at playout
 7      FCS byte: replaced by the regenerated FCS
 ====== ================================================================
 
-The FIFO word is data (16), role and slot per byte (12), first, last, odd, fcs_ok (4) and the frame number (8), 40 bits.
+The FIFO word is data (16), role and slot per byte (12), first, last, odd, fcs_ok (4), a stomp bit (1) and the frame number (8), 41 bits. A word with the stomp bit set stomps the frame from that word on, which is how the parser stomps a segment that starts beyond the next sequence number.
 
 Decision bus
 ~~~~~~~~~~~~
@@ -412,7 +412,7 @@ Each checked message gets one decision: frame number, slot, neuter bit and check
 Outcome bus
 ~~~~~~~~~~~
 
-At the end of each frame the playout unit reports the frame number and whether the frame left stomped. The core keeps an undo list per frame of the orders it charged or entered. When the frame left stomped, each entry is released through the lane's idle credit slots, its open-order entry is freed and an undo record is journaled.
+At the end of each frame the playout unit reports, in ``core_clk``, the frame number, whether the frame left stomped and whether any decision of the frame was late. The core keeps an undo list per frame of the orders it charged or entered. When the frame left stomped, each entry is released through the lane's idle credit slots, its open-order entry is freed and an undo record is journaled.
 
 Register bus
 ~~~~~~~~~~~~
@@ -454,3 +454,107 @@ check_force              5     0, or the check code that forces a neuter (12, 13
 ======================== ===== =====================================================
 
 A forced neuter goes through the pipeline for the journal and is never charged or entered.
+
+Session kill upgrade
+--------------------
+
+The field upgrade adds session kill on the same pins and clocks. A pending TCP reset takes the transmitter only at a frame boundary. Any order frame whose anchored launch time falls inside the reset is suppressed completely and reported as stomped, so its undo runs and the client resends it. No frame ever leaves late. Waiting for a gap cannot work, because a reset occupies 84 byte times (672 ns) and ``L`` gives at most 600 ns of warning.
+
+Clocks and resets
+-----------------
+
+=============== =========== ================================= ==============================
+Clock           Frequency   Source                            Logic
+=============== =========== ================================= ==============================
+``rx_client[i]`` 125 MHz    client PHY RXC on a PCLK pin      receive MAC, flip-flops and LUT RAM only
+``rx_venue[i]`` 125 MHz     venue PHY RXC on a PCLK pin       receive MAC, flip-flops and LUT RAM only
+``rx_feed``     125 MHz     feed PHY RXC through PLL C        feed receive MAC
+``tx_clk``      125 MHz     PLL A                             playout, transmit MACs, watchdog
+``tx_clk90``    125 MHz     PLL A, 90 degrees                 TXC output cells only
+``sdram_clk``   125 MHz     PLL A                             SDRAM controller (not built)
+``core_clk``    90 MHz      PLL B                             parsers, risk, tables, registers
+``bridge_clk``  100 MHz     bridge chip CLK on PCLKT1_0       bridge FIFO interface
+=============== =========== ================================= ==============================
+
+Every receive clock is asynchronous to every other clock. ``tx_clk``, ``sdram_clk`` and ``core_clk`` share the oscillator but are crossed as if asynchronous. Multi-bit data cross through gray-pointer FIFOs, single bits through two-flop synchronizers, and the start-of-frame toggle as described under Fixed latency. ``doc/clocks_resets.rst`` lists every crossing.
+
+Each domain has its own reset, asserted asynchronously and released synchronously. A reset of one domain alone does the following.
+
+=============== ===================================================================================
+Domain          Effect of its reset alone
+=============== ===================================================================================
+receive         Comes from power-on or loss of that receive clock. The MAC and both ends of its receive FIFO are cleared. The lane goes into fault, so its frame in flight is stomped and every later order is neutered until you rearm the lane.
+``tx_clk``      Comes from PLL A losing lock. Every playout unit and both ends of its FIFOs are cleared, the transmitters stay idle, and every frame whose outcome was not yet reported is reported stomped after the reset, so the core undoes it.
+``core_clk``    Comes from PLL B losing lock. Parsers, risk pipelines, undo lists and the register block are cleared, and every lane goes into fault. Table contents in block RAM are kept. Frames in flight lose their decisions and leave neutered or stomped. Notional of orders in flight stays reserved, which errs towards refusing.
+``bridge_clk``  Comes from the bridge clock stopping. Both ends of the command and response FIFOs are cleared, so a partly received command is never executed and no old command is replayed.
+=============== ===================================================================================
+
+No port accepts a transfer while the logic behind it is in reset. Each side of a crossing FIFO is held in reset until the other side has been released.
+
+Lane fault, feed stale and watchdog
+-----------------------------------
+
+A lane goes into fault when either of its ports loses its link (in-band status) or its receive clock. The frame in flight on its venue transmitter is stomped and every later order is neutered with code 14 until you rearm the lane in ``CONTROL``. Other lanes are not affected.
+
+The feed table goes stale on a lost feed link, a sequence gap, or when no datagram has been taken for longer than ``FEED_SILENCE``. While stale, every collar check fails. Only a write to ``CONTROL`` clears it.
+
+The watchdog counts in ``tx_clk``. When no write to ``HEARTBEAT`` arrives within ``WATCHDOG_TIMEOUT``, every venue transmitter stomps its frame in flight and then stays idle until you rearm the watchdog. A lapse is a fault of every lane, so the undo of every stomped frame runs.
+
+Pins and banks
+--------------
+
+============ ====== ======= ================================================================== =====
+Banks        Edge   VCCIO   Contents                                                           Pins
+============ ====== ======= ================================================================== =====
+6, 7         left   2.5 V   client RGMII lanes 0 to 3 (48), MDC, MDIO, PHY reset and interrupt  52 of 112
+2, 3         right  2.5 V   venue RGMII lanes 0 to 3 (48), feed receive (6), MDC, MDIO, PHY reset and interrupt 58 of 112
+0, 1         top    3.3 V   SDRAM (57), bridge data, byte enables, strobes and clock (42), oscillator (1) 100 of 104
+4            bottom 3.3 V   bridge reset and wake-up, two GPIO, four status outputs             8 of 24
+============ ====== ======= ================================================================== =====
+
+The board asks for the SDRAM and the bridge on the top and bottom. The bottom edge has one user bank of 24 pins, and the bridge alone needs 42, so both go on the top banks. They need 99 of its 104 pins. The SDRAM needs 32 data, 13 address, 2 bank, 4 mask and 6 control pins including its clock. The bridge needs 32 data, 4 byte enables, 5 strobes and its clock. The site of every port is in ``doc/pinout.rst``, generated with the constraints from the Trellis database of the device.
+
+External interface timing
+-------------------------
+
+Figures marked (a) are assumed until a PHY, SDRAM or bridge chip is chosen.
+
+RGMII receive
+~~~~~~~~~~~~~
+
+The PHY delays its receive clock internally, so the data are centred on the clock edges at the pins with at least 1.2 ns of setup and 1.2 ns of hold (a). RXC reaches the IDDRX1F cells through the primary clock network, which adds an insertion delay, and each data input passes a DELAYG cell that is set to add the same delay. Of the 4 ns half period the window is then 2.4 ns at the pins (a), less the DELAYG step error and the clock-to-data skew, which come from the routed delays.
+
+RGMII transmit
+~~~~~~~~~~~~~~
+
+TXD and TX_CTL leave through ODDRX1F cells on ``tx_clk`` and TXC through an ODDRX1F on ``tx_clk90``, so the clock edge lies 2 ns after each data edge. With the PHY's transmit delay off, it needs 1.0 ns of setup and 0.8 ns of hold (a). With up to 0.5 ns of skew between the output cells (a), setup is 1.5 ns and hold 1.5 ns.
+
+SDRAM
+~~~~~
+
+The SDRAM runs at 125 MHz with CAS latency 3. Its clock leaves through an ODDRX1F on ``sdram_clk``. A 32-bit part gives 500 MB/s raw, and 350 MB/s at 70% efficiency (a). The controller is not built, so no further budget is given here.
+
+USB bridge
+~~~~~~~~~~
+
+The bridge drives its 100 MHz clock and samples the FPGA's outputs on the rising edge with 1.0 ns of setup and 0 ns of hold (a), and its outputs are valid 7.0 ns after its clock edge (a). The FPGA's outputs must then be valid within 10 ns less 1.0 ns less the clock insertion delay, and its inputs have 3 ns of the period left for input delay and setup.
+
+Resource budget
+---------------
+
+============================================= ===== ====== ============ ============
+Unit                                          Count LUTs   Block RAMs   Multipliers
+============================================= ===== ====== ============ ============
+Gigabit MAC, RGMII I/O, FIFOs, counters       9     18,000 0            0
+Offset-table order parser                     4     6,000  4            0
+Risk pipeline with notional and rate buckets  4     8,800  4            32
+Playout and rewrite, both directions          8     4,800  12           0
+Execution parser, open-order table            4     6,000  64           32
+Credit engine                                 1     3,000  16           0
+Instrument table and feed decoder             1     2,500  64           0
+Journal, SDRAM controller, bridge, registers  1     3,500  8            0
+Total                                               52,600 172          64
+Device                                              83,640 208          156
+============================================= ===== ====== ============ ============
+
+The open-order tables need 64 block RAMs, not the 32 of the customer's table, because a 2,048-entry set-associative table needs about 128 bits an entry. The receive domains may hold no block RAM, so the receive FIFOs are in LUT RAM and the MAC row holds none. The total leaves 36 block RAMs and about 31,000 LUTs free. The session-kill upgrade grows the parsers and rewrite units by a tenth at most, about 1,100 LUTs, and needs no block RAM beyond the sequence numbers already tracked.

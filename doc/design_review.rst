@@ -1,0 +1,104 @@
+Design review
+=============
+
+The plan was reviewed before design work by reading it against the requirements and working concrete cases through it. Each row gives the failing case, its severity, the fix that went into the specification, and the test or run that covers it. Status says whether that test or run exists and passes in this tree. A later change to the architecture gets the same review and adds rows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-01
+     - 30 own-layout orders cut at the 1,460-byte MSS. Order 28 starts 2 bytes before the cut and framing restarted in segment 2, so orders 29 and 30 were scrubbed or let through unchecked, and split execution reports were missed.
+     - high
+     - Per session and direction, the next sequence number and the straddle state resume framing at the true boundary.
+     - ``tests/unit/parser`` cut sweep, ``tests/unit/exec`` cut sweep, ``tests/top`` scenario ``mss_cuts``
+   * - DR-02
+     - A direct-mapped open-order table with 72-bit entries had no room for a tag, and 512 resting orders made 25% of valid orders collide.
+     - high
+     - 512 sets of 4 ways, two keyed hash choices, 32-bit signature, 16 EBRs per lane. A valid order can first be refused at 8 live entries.
+     - ``tests/unit/exec`` occupancy and refusal tests, ``tests/top`` scenario ``occupancy``
+   * - DR-03
+     - A venue reject of a neutered duplicate released the live order's notional, so each duplicate added a full limit.
+     - high
+     - Acknowledged bit and neutered-duplicate count per entry. A reject releases only an unacknowledged entry with no duplicate outstanding.
+     - ``model/credit_messages.m``, ``tests/unit/exec`` duplicate tests, ``tests/top`` scenario replaying ``tests/cases/model_*.txt``
+   * - DR-04
+     - A reset of the bridge domain alone returned its FIFO write pointer to 0, and the core replayed up to 16 old register writes.
+     - high
+     - A domain reset resets both ends of every crossing FIFO it touches, and decisions carry the frame number.
+     - ``tests/top`` scenario ``domain_resets``
+   * - DR-05
+     - Credit was committed before the FCS was known, so a bit error left notional reserved and the resend was neutered.
+     - medium
+     - The rewrite unit reports each frame's outcome, and a stomped frame's undo list releases notional and frees entries.
+     - ``tests/unit/risk`` undo test, ``tests/top`` scenarios ``bad_fcs_1`` and ``bad_fcs_27``
+   * - DR-06
+     - A silent feed never went stale, so a buy far above the real ask passed the collar.
+     - medium
+     - A silence timer that you set marks the table stale.
+     - ``tests/unit/risk`` feed silence test, ``tests/top`` scenario ``feed_silence``
+   * - DR-07
+     - Packed segments wrote about 140 MB/s of order records, and the on-chip FIFO overflowed while the ring had room.
+     - medium
+     - Every order holds a journal reservation before it may pass.
+     - Not covered. The journal is not built.
+   * - DR-08
+     - Fixed windows passed 2,000 orders in 2.1 ms with a limit of 1,000 per 100 ms.
+     - medium
+     - Sliced windows (see DR-17), which also close the GCRA case.
+     - ``tests/unit/risk`` rate tests, ``tests/top`` scenario ``rate_burst``
+   * - DR-09
+     - A venue PHY that is link slave can add 8 ns, which leaves nothing of the 16 ns for the client PHY.
+     - high
+     - Venue PHYs run as 1000BASE-T master. The FPGA share is 9 ns and the PHY figures are assumed.
+     - ``tests/top`` latency report with drifting clocks
+   * - DR-10
+     - With 14 clocks on the global network, smaller clocks could take lines 0 to 7 and leave ``core_clk`` unrouted.
+     - high
+     - Receive domains hold flip-flops and LUT RAM only, the four fabric clocks are buffered by name, and the flow checks the global lines.
+     - ``flow/check_globals.py`` in ``make pnr``, seen failing on ``tests/cases/globals_bad.log``
+   * - DR-11
+     - The middle tables need 84 EBRs, more than a third of the columns holds.
+     - medium
+     - Regions drawn from the tilegrid with a wider middle band and a registered read gather.
+     - Full-size placement in ``runs/``. Regions are not yet drawn.
+   * - DR-12
+     - The decision deadline ignored the 20 ns after the rewrite register, leaving 5 ns of margin.
+     - medium
+     - The instrument lookup is off the deadline path and :math:`T_{dec}` counts to the pin. :math:`L` keeps 50 ns of margin.
+     - ``tests/top`` worst decision margin report, ``tests/unit/playout`` late decision test
+   * - DR-13
+     - Order 1 with token T is neutered and leaves no entry. Order 2 reuses T and is charged. The venue's reject of order 1 releases order 2's notional, so a client trades past any limit.
+     - high
+     - A neutered order with a new token is entered with zero notional until its reject arrives. A new order that matches it is a neutered duplicate.
+     - ``model/credit_messages.m`` bug variant, ``tests/unit/exec`` token reuse test, ``tests/refmodel`` token reuse test
+   * - DR-14
+     - After a stomped frame the next segment lay beyond the next sequence number and was scrubbed with a valid checksum. The venue stored its zeros and lost framing, and the same happened on the return path.
+     - high
+     - A segment beyond the next sequence number is stomped in both directions, so the sender repeats it in order.
+     - ``tests/unit/parser`` gap test, ``tests/unit/exec`` gap test, ``tests/top`` scenario ``sequence_gap``
+   * - DR-15
+     - With 54-byte orders in 1,460-byte segments the cut falls between a quantity and its compensation word, and both segments leave with bad TCP checksums.
+     - high
+     - A leading compensation word ahead of the quantity. Each segment compensates its own zeroed bytes.
+     - ``tests/refmodel`` cut sweep checksum test, ``tests/unit/parser`` cut sweep, ``tests/top`` scenario ``mss_cuts``
+   * - DR-16
+     - A retransmitted segment that starts mid-message could not be framed, so its orders were scrubbed or passed.
+     - high
+     - A per-session log of message starts frames retransmissions, and one that the log does not cover is stomped.
+     - ``tests/unit/parser`` retransmission test, ``tests/top`` scenario ``retransmission``
+   * - DR-17
+     - A GCRA bucket passes a burst of the limit and then one message per interval, 199 in one 100 ms window for a limit of 100.
+     - medium
+     - Eight slices per window, the oldest counted in full.
+     - ``tests/unit/risk`` rate tests, ``tests/refmodel`` rate test
+   * - DR-18
+     - A TCP reset injected by the session-kill upgrade occupies the transmitter for 672 ns, and an order arriving just after it leaves 184 ns late.
+     - high
+     - A pending reset takes the transmitter at a frame boundary. An overlapping frame is suppressed completely and treated as stomped, with undo.
+     - Not covered. Session kill is a later upgrade, and the rule is in the specification.
