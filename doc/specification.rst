@@ -210,8 +210,9 @@ Straddling messages
 A message that straddles two segments is framed from the straddle state in the next segment. Its checked fields may then be split over two frames. The rules are:
 
 - An order is neutered whenever any quantity byte leaves before all its checked fields are complete.
-- Every frame keeps a valid TCP checksum on its own. The bytes zeroed in one segment are compensated by a compensation word in the same segment: the trailing word when it is there, otherwise the leading word. A neuter forced by the cut is known from the IPv4 total length before the leading word leaves.
-- An order whose zeroed bytes have no compensation word in the same segment is stomped instead.
+- An order is also neutered when its quantity leaves in one segment and its trailing compensation word lies in the next. The IPv4 total length tells the parser where the segment ends before the leading word leaves, so this neuter is known in time.
+- Every frame keeps a valid TCP checksum on its own. The bytes zeroed in one segment are compensated by a compensation word in the same segment. A checked decision uses the trailing word. A neuter forced by the cut (code 13) or by a retransmission (code 12) uses the leading word when the trailing word is not in the segment.
+- An order whose zeroed bytes have no compensation word in the same segment is stomped instead. With the own layout this never happens.
 
 Outcomes
 ~~~~~~~~
@@ -239,6 +240,47 @@ Let :math:`Q` be the ones' complement sum of the zeroed bytes, each placed at it
 
 where :math:`\oplus_1` is the ones' complement sum. For a scrub, the last two payload bytes are zeroed with the rest and then replaced by the ones' complement sum of every original byte from the first scrubbed byte on, placed the same way. A scrub of a single byte has no room for compensation and is a stomp.
 
+Malformed and lost framing
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=============================================== ==========================================================
+Case                                            Action
+=============================================== ==========================================================
+IPv4 header unusable (version, IHL under 5,      stomp, because no payload boundary is known for a scrub
+total length outside the frame)
+stacked tags (0x88A8, 0x9100, a second 0x8100)  stomp, because an order may sit underneath
+IP fragment or short TCP header                 scrub from the IPv4 payload start
+payload before the next sequence is known       scrub
+SYN with payload                                scrub the payload and mark the direction lost
+any scrub of a message                          mark the direction lost
+=============================================== ==========================================================
+
+Once a direction is lost, the whole payload of every later segment is scrubbed until a SYN or a write of its next sequence number (session word 4). A retransmission of bytes before the loss point is still framed from the log. FIN and RST never advance the sequence number.
+
+On the return path, execution effects are applied only for a frame with a good FCS and a known session, so a retransmission can never release twice. A gap, an unknown type or a length mismatch marks the return path unframed (session word 7 bit 2), and no effects are applied until a SYN or a write of session word 5. Fills missed there leave notional open.
+
+Layout loader reasons
+~~~~~~~~~~~~~~~~~~~~~
+
+====== ====================================================================
+Reason Rule broken
+====== ====================================================================
+0      accepted
+1      a field or word extends past the message length
+2      a checked class is shorter than 13 bytes
+3      a checked class has no trailing compensation word
+4      ``G`` is more than 6
+5      the instrument field ends less than 8 bytes before the quantity
+6      a compensation word overlaps a checked field
+7      another valid entry has the same type value
+8      message length under 4
+9      class above 8
+10     the leading word does not end by the quantity start, or the trailing word starts before the quantity end
+11     a field width over 4 bytes (8 for the token)
+====== ====================================================================
+
+When several rules fail, reasons 9, 8 and 11 come first, then the others in numerical order. The value 0xFF means no compensation word.
+
 Risk checks
 -----------
 
@@ -259,13 +301,13 @@ duplicate    9    the token matches a live open-order entry of the session
 table full   10   all eight candidate open-order ways are live
 credit       11   notional exceeds the account's headroom
 retransmit   12   the order lies in retransmitted bytes
-straddle     13   a quantity byte leaves before the checked fields are complete
+straddle     13   a quantity byte leaves before the checked fields are complete, or the trailing compensation word lies in the next segment
 lane fault   14   the lane is in fault or the watchdog has lapsed
 journal      15   no journal reservation could be made
 late         16   the decision was not at the rewrite unit in time (set at playout)
 ============ ==== ======================================================================
 
-When several checks fail, the journal records the lowest code. The credit engine charges an order only when every other check has passed, so a neutered order never holds credit.
+When several checks fail, the journal records the lowest code. A side byte that matches neither value fails with code 6 only, and the collar then fails only for a stale table or instrument. Codes 12 and 13 are recorded without running the other checks and are not counted in the rate slices. A late decision (code 16) keeps its charge and entry, because the venue rejects the zero-quantity order and the reject releases it. The credit engine charges an order only when every other check has passed, so a neutered order never holds credit.
 
 Notional is price times quantity times the instrument's contract multiplier, computed exactly and saturated to :math:`2^{32}-1` credit units. A saturated notional fails the credit check for every account.
 
@@ -322,7 +364,9 @@ Each lane has 2,048 open-order entries in 512 sets of 4 ways, read in one access
 
 Additions are modulo :math:`2^{32}`. Because ``set_b`` differs from ``set_a`` in its low bit, the two candidate sets are always distinct. A new entry goes into the set with fewer live ways, ``set_a`` on a tie.
 
-Each entry holds the signature, session, account, order price, open quantity, contract multiplier, an acknowledged bit, a neutered-only bit and a count of neutered duplicates. An accepted order is entered with its open quantity. A neutered order whose token matches no live entry is entered with zero open quantity and the neutered-only bit, until the venue rejects it. A new order whose token matches a live entry of either kind is neutered and counted as a duplicate there.
+Each entry holds the signature, session, account, order price, open quantity, contract multiplier, an acknowledged bit, a neutered-only bit and a count of neutered duplicates. An accepted order is entered with its open quantity. A neutered order whose token matches no live entry is entered with zero open quantity and the neutered-only bit, until the venue rejects it. A new order whose token matches a live entry of either kind is neutered and counted as a duplicate there. These rules hold for every neutered order once its token is complete, forced neuters with codes 13 and 14 included, because the venue rejects each of them and echoes the token. A retransmitted order (code 12) is neither entered nor counted, because the venue either discards bytes it already holds or never saw the original, and in the second case the reject rightly releases the original.
+
+The duplicate count is 4 bits wide. At 15 it stops counting and the entry becomes sticky: a reject never releases it, and only a fill, a cancel or an undo does. This errs towards holding credit.
 
 A valid order can first be refused for space when eight entries are live, if all eight happen to sit in its two candidate sets.
 
@@ -333,9 +377,11 @@ Message       Effect
 ============= ====================================================================================
 Accepted      sets the acknowledged bit
 Executed      releases fill qty x order price x multiplier from open, adds fill qty x fill price x multiplier to filled, reduces open quantity, frees the entry at zero open quantity with no duplicate outstanding
-Cancelled     releases the open quantity at the order price, frees the entry
+Cancelled     releases the open quantity at the order price, frees the entry, or keeps it as neutered-only with zero open quantity while a duplicate is outstanding
 Rejected      with a duplicate outstanding, decrements the count and releases nothing; otherwise, if not acknowledged, releases the open quantity and frees the entry
 ============= ====================================================================================
+
+A fill releases the smaller of the fill quantity and the open quantity at the order price. Credit fields saturate: open, filled and limit at 0 and :math:`2^{32}-1`, headroom at the signed 32-bit range.
 
 An execution message whose token finds no entry, or a reject of an acknowledged entry with no duplicate outstanding, is counted as unexpected and changes nothing.
 
@@ -348,7 +394,7 @@ Every order decision, fill, cancel, reject and undo produces a 16-byte record.
 Bits     Width  Field
 ======== ====== ===============================================
 127:96   32     ``core_clk`` time stamp
-95:92    4      kind: order, fill, cancelled, rejected, undo, host
+95:92    4      kind: 0 order, 1 fill, 2 cancelled, 3 rejected, 4 undo, 5 host
 91:90    2      lane
 89:86    4      session
 85:81    5      check code of the decision, 0 for pass
@@ -453,7 +499,7 @@ check_token              64    zero-extended
 check_force              5     0, or the check code that forces a neuter (12, 13)
 ======================== ===== =====================================================
 
-A forced neuter goes through the pipeline for the journal and is never charged or entered.
+A forced neuter goes through the pipeline for the journal and is never charged. Codes 13 and 14 follow the open-order rules for neutered orders (neutered-only entry or duplicate count), code 12 changes no entry.
 
 Session kill upgrade
 --------------------
