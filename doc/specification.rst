@@ -212,7 +212,7 @@ A message that straddles two segments is framed from the straddle state in the n
 - An order is neutered whenever any quantity byte leaves before all its checked fields are complete.
 - An order is also neutered when its quantity leaves in one segment and its trailing compensation word lies in the next. The IPv4 total length tells the parser where the segment ends before the leading word leaves, so this neuter is known in time.
 - Every frame keeps a valid TCP checksum on its own. The bytes zeroed in one segment are compensated by a compensation word in the same segment. A checked decision uses the trailing word. A neuter forced by the cut (code 13) or by a retransmission (code 12) uses the leading word when the trailing word is not in the segment.
-- An order whose zeroed bytes have no compensation word in the same segment is stomped instead. With the own layout this never happens.
+- An order whose zeroed bytes have no compensation word in the same segment is stomped instead. With the own layout this happens only when a segment of a few bytes holds quantity bytes and neither whole compensation word.
 
 Outcomes
 ~~~~~~~~
@@ -366,6 +366,8 @@ Additions are modulo :math:`2^{32}`. Because ``set_b`` differs from ``set_a`` in
 
 Each entry holds the signature, session, account, order price, open quantity, contract multiplier, an acknowledged bit, a neutered-only bit and a count of neutered duplicates. An accepted order is entered with its open quantity. A neutered order whose token matches no live entry is entered with zero open quantity and the neutered-only bit, until the venue rejects it. A new order whose token matches a live entry of either kind is neutered and counted as a duplicate there. These rules hold for every neutered order once its token is complete, forced neuters with codes 13 and 14 included, because the venue rejects each of them and echoes the token. A retransmitted order (code 12) is neither entered nor counted, because the venue either discards bytes it already holds or never saw the original, and in the second case the reject rightly releases the original.
 
+An entry kept for outstanding duplicates (after a cancel, a fill to zero or an undo of its order) becomes a neutered-only entry with zero open quantity, its acknowledged bit cleared and its count reduced by one, so the ordinary reject rule frees it at the last duplicate's reject.
+
 The duplicate count is 4 bits wide. At 15 it stops counting and the entry becomes sticky: a reject never releases it, and only a fill, a cancel or an undo does. This errs towards holding credit.
 
 A valid order can first be refused for space when eight entries are live, if all eight happen to sit in its two candidate sets.
@@ -377,7 +379,7 @@ Message       Effect
 ============= ====================================================================================
 Accepted      sets the acknowledged bit
 Executed      releases fill qty x order price x multiplier from open, adds fill qty x fill price x multiplier to filled, reduces open quantity, frees the entry at zero open quantity with no duplicate outstanding
-Cancelled     releases the open quantity at the order price, frees the entry, or keeps it as neutered-only with zero open quantity while a duplicate is outstanding
+Cancelled     releases the open quantity at the order price, frees the entry, or keeps it as neutered-only with zero open quantity while a duplicate is outstanding (see below)
 Rejected      with a duplicate outstanding, decrements the count and releases nothing; otherwise, if not acknowledged, releases the open quantity and frees the entry
 ============= ====================================================================================
 

@@ -1,0 +1,96 @@
+# Reference model notes
+
+The reference model computes, for every frame a lane receives, the bytes that leave the other port, the decisions, the journal records and the state of the credit, instrument and open-order tables. It works one whole frame at a time and takes the arrival time of the frame in nanoseconds. Effects that depend on cycle timing inside the gateway (underrun, a lane fault in mid-frame, a late decision) are reported to the model by the testbench through `playout_outcome`, which undoes a stomped frame and counts late decisions.
+
+The public interface is `refmodel.h`. Build the model from `gateway.cpp` and `frames.cpp` with `g++ -std=c++17 -O2`. `run.sh` builds `build/refmodel/librefmodel.a` (or into the folder named by `REFMODEL_BUILD`), runs the unit tests and then checks that the checksum tests fail on a planted fault.
+
+## Use
+
+| Call | Purpose |
+|---|---|
+| `write_register`, `read_register` | the register map of the interface document, so every bridge write can be mirrored |
+| `load_own_layout`, `own_layout` | FRAMING and the layout words of the own order-entry protocol |
+| `order_frame` | client to venue frame: output bytes, byte roles and slots, decisions, stomp and scrub |
+| `venue_frame` | venue to client frame: bytes unchanged, execution effects |
+| `feed_frame` | datagram on the feed port |
+| `playout_outcome` | a frame the playout unit stomped, and its late decisions |
+| `OutFrame::render_late` | the bytes when some decisions were late and neutered at playout |
+| `make_tcp_frame`, `make_order`, `make_executed`, `make_feed_payload` and others | stimulus with correct IPv4 and TCP checksums and FCS |
+
+Compare journal records with `same_except_time`, because the time stamp depends on cycle timing. `OpenOrder::sticky` is set once the duplicate count has reached `duplicate_limit` (15).
+
+## Choices where the specification is silent
+
+Each item reads "the specification does not say X; the model does Y". Every choice errs towards neutering.
+
+### Framing and segments
+
+1. Which fields are checked. The model treats token, account, instrument, side, price and quantity as the checked fields, because the duplicate check needs the token. `G` and field completeness cover all six.
+2. When a compensation word counts as being in the segment. Only a whole word does, so a trailing word cut by the segment end lies in the next segment and forces code 13. The model stomps whenever a neutered order has quantity bytes and no whole word in the segment, even if those bytes are already zero.
+3. How many decisions a split quantity gets. A message with quantity bytes in two frames gets a decision in each (both code 13, the second marked as a continuation), each journaled and counted in COUNT_NEUTERED. The slot is given once per message.
+4. When a code 13 neuter is entered or counted. The open-order rules run in the frame in which the token becomes complete, which can be a later frame than the decision, and that frame's undo list takes the item.
+5. A disabled lane. It gives code 14 like a lane fault, as an ordinary check that counts in the rate slices.
+6. Retransmitted orders. Every checked message that begins before the old next sequence number and has quantity bytes in the segment is neutered with code 12, including one that passed in its original frame and one that runs past the old next sequence number.
+7. What the message log holds. The model logs a message start once its header is complete. A header that straddles the old next sequence number is framed from the straddle state.
+8. Where a scrub starts when the unaccounted message began in an earlier segment. The model scrubs from the first payload byte of the current segment.
+9. Scrubs that mark no direction lost. An IP fragment, a short TCP header and an unknown session are scrubbed without a lost mark, because no session direction is framed for them and no sequence number advances.
+10. Checksums and tags on the order path. The IPv4 header checksum, the received TCP checksum and the VLAN ID are not checked.
+11. Classes in the wrong direction. Execution classes (acknowledge, fill, cancelled, rejected) on the order path are scrubbed. Client classes on the return path are framed and ignored.
+
+### Layout loader
+
+12. Which fields the loader checks. The fields checked against the message length and for width depend on the class (checked classes: all checked fields and both words; cancel: token and account; fill: token, and fill quantity and fill price as 4-byte fields; other execution classes: token).
+13. Equal buy and sell values. They are not rejected, and the side byte is taken as buy.
+
+### Checks and tables
+
+14. Credit after a host write (the specification refers to a credit model document that does not exist yet). Headroom becomes limit minus open minus filled, saturated. A zero notional fails the credit check on negative headroom.
+15. A neutered order whose candidate sets are full. It is not entered, so its reject is counted as unexpected.
+16. How a kept entry ends. A Cancelled, or a fill that leaves zero open quantity, with n duplicates outstanding turns the entry into a neutered-only entry that is not acknowledged and counts n - 1. The ordinary reject rule then frees it at the n-th reject. A sticky entry keeps its count of 15, so after its cancel or fill it holds its way and neuters its token for good.
+17. Undo of a counted duplicate. It decrements the count, except on a sticky entry. The undo of an order frees its entry even with duplicates outstanding.
+18. Way within a set. A new entry takes the lowest free way.
+19. COUNT_REFUSED counts orders whose recorded code is 10.
+20. Rate slice timing. A message is timed at the arrival of its last checked byte (arrival plus 8 ns per byte), and its slice is the `core_clk` cycle count from reset (0.09 cycles per ns) divided by the slice length. A slice length of 0 is taken as 1.
+21. Late decisions (code 16). No journal record is written, and COUNT_LATE counts each late decision.
+
+### Journal
+
+22. Bit 127 is the first byte of `encode`.
+23. Fill, cancel and reject records carry the released notional, the entry's account and instrument 0 (the entry holds no instrument). Accepted writes no record. An unexpected fill, cancel or reject writes a record with account and notional 0.
+24. Undo writes one record per undo item (charged order, neutered-only entry, counted duplicate), with the released notional.
+25. A forced record carries account and instrument only when the field is complete, otherwise 0, and notional 0.
+26. A host record is written for every credit write, limit add and lock clear, with the new limit as notional, lane 0 and session 0.
+
+### Return path
+
+27. Bytes before the next sequence number are ignored, and bytes beyond it are framed from the straddle state, so the return path needs no message log. A SYN with payload and a forbidden type also mark the return path unframed.
+
+### Order path outcomes
+
+28. Bad received FCS. The decisions are taken and then undone, and the sequence state (next sequence number, straddle state, log) stays as it was. Rate counts stay.
+29. A stomp for a missing compensation word or a single-byte scrub still advances the sequence number (the FCS was good) and undoes the frame at once, so its retransmission is neutered.
+30. A stomp beyond the next sequence number or for an uncovered retransmission makes no decision and changes no sequence state.
+31. Frames that arrive while the watchdog has lapsed are not sent, and their undo lists are applied. They are not counted as stomped.
+
+### Feed, faults and registers
+
+32. On the feed port, any frame with a bad FCS or RX_ER is dropped and counted as a gap whatever it carries, and so is an IPv4 frame with a bad header checksum. The entry count fits when 8 + 12 x count is at most the UDP length less 8. A UDP length beyond the IPv4 payload is dropped. Entries with an instrument of 8,192 or more are skipped.
+33. A taken datagram whose sequence number is not the last plus one (a repeat included) sets the gap, and its entries are still written. The first datagram after reset or a clear sets the sequence.
+34. Silence is measured from the last taken datagram, the FEED_SILENCE write or a clear, and the table goes stale when it is strictly longer. A clear while the link is down sets "link lost" again. FEED_STALE bit 0 is set with any cause.
+35. The watchdog lapses when the time since the last heartbeat, rearm or WATCHDOG_TIMEOUT write reaches the timeout, and stays lapsed until rearmed.
+36. A lane fault stays until rearmed, and a rearm is ignored while the cause is present.
+37. Reset values: lane disabled, layouts and sessions invalid, watchdog, feed silence and feed port 0, credit records and instrument entries zero.
+38. A write of session word 4 or 5 loads the next sequence number and clears the straddle state, log and lost flag of that direction. Other session writes keep the sequence state. Writes take effect before the next frame.
+39. INST_COMMAND bit 0 writes the host columns and bit 1 reads the entry. CREDIT_STATUS shows only bit 1 (lock of CREDIT_ACCOUNT after the last command).
+
+## Tests changed with the specification
+
+Two expectations changed when the straddle rule gained the trailing word. In `compensation_segment_cuts`, cuts 32 and 33 of the own order (quantity in the first segment, trailing word not whole in it) now give code 13 on the leading word and are never stomped, where the failing order used to be stomped and the passing one passed. In `compensation_three_segments`, code 13 is now expected for any cut from 29 to 33.
+
+The tests `straddle_trailing_word_next_segment`, `forced_neuter_open_order_rules`, `duplicate_count_saturates` and `cancel_with_duplicate_then_token_reuse`, and the new cases of `layout_rejections`, were built once against the previous model (its `gateway.cpp` with the current header) and each failed, with 171, 21, 14, 33 and 5 failed checks. On that model the reused token passed and the stale reject released it, the 17th reject released a live order, and a code 13 order with no live entry entered nothing.
+
+## Planted fault
+
+The checksum tests were seen to fail on a bad compensation. Built with `-DREFMODEL_PLANTED_FAULT`, the model adds Q unswapped to a word at an odd offset and writes the scrub sum unswapped. `run.sh` builds that variant and requires each of `compensation_field_positions`, `compensation_segment_cuts`, `compensation_three_segments`, `scrub_compensation` and `straddle_trailing_word_next_segment` to fail, and it fails itself if any of them passes. On the last run they failed with 1,536, 183, 723, 12 and 24 failed checks, and every failure printed was a frame whose TCP checksum did not match (the runner prints the first eight of each test).
+
+The three-segment test was also seen to fail (1,482 checks) on a copy of the model that wrongly marked a message continuing from an earlier frame as retransmitted.
