@@ -275,7 +275,7 @@ Reason Rule broken
 7      another valid entry has the same type value
 8      message length under 4
 9      class above 8
-10     the leading word does not end by the quantity start, or the trailing word starts before the quantity end
+10     the leading word does not end exactly at the quantity start, or the trailing word starts before the quantity end
 11     a field width over 4 bytes (8 for the token)
 ====== ====================================================================
 
