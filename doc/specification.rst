@@ -314,7 +314,7 @@ Notional is price times quantity times the instrument's contract multiplier, com
 Rate limits
 ~~~~~~~~~~~
 
-Each session has a 100 ms and a 1 s limit on checked messages. Each window is divided into 8 slices. A counter per slice counts the checked messages of the session, passed or neutered. A message in slice :math:`k` is neutered if the counts of slices :math:`k-8` to :math:`k`, plus one, exceed the limit. The oldest slice is only partly inside the window but is counted in full, so no interval of one window ever holds more than the limit of passed messages. Fixed windows are not used, because they pass twice the limit across a window edge, and neither is a plain GCRA bucket, which passes the limit in a burst and then one message per interval, nearly twice the limit in one window. A limit of zero disables the bucket. The slice length is a register in ``core_clk`` cycles (1,125,000 for 100 ms and 11,250,000 for 1 s at 90 MHz).
+Each session has a 100 ms and a 1 s limit on checked messages. Each window is divided into 8 slices. A counter per slice counts the checked messages of the session that the window let through, whether or not another check neutered them. A message in slice :math:`k` is neutered if the counts of slices :math:`k-8` to :math:`k`, plus one, exceed the limit, and it is then not counted. A message that a window refused never keeps that window closed, so a client sending steadily at the limit has about one message in nine neutered and is never locked out. The oldest slice is only partly inside the window but is counted in full, so no interval of one window ever holds more than the limit of passed messages. Fixed windows are not used, because they pass twice the limit across a window edge, and neither is a plain GCRA bucket, which passes the limit in a burst and then one message per interval, nearly twice the limit in one window. A limit of zero disables the bucket. The slice length is a register in ``core_clk`` cycles (1,125,000 for 100 ms and 11,250,000 for 1 s at 90 MHz).
 
 Shared tables
 -------------

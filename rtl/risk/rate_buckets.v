@@ -150,8 +150,9 @@ endmodule
 //
 // Each session holds the sum of the eight previous slices (base), the
 // count of the current slice (current) and the count of the slice that
-// leaves the window at the next boundary (expire). A message is counted
-// in current and fails when base + current + 1 exceeds the limit. At a
+// leaves the window at the next boundary (expire). A message fails when
+// base + current + 1 exceeds the limit, and only a message that does not
+// fail is counted in current. At a
 // slice boundary every session is advanced (base gains current and loses
 // expire, current is written to the ring) and then expire is reloaded
 // from the ring. A check that meets a session not yet advanced advances
@@ -266,7 +267,7 @@ module rate_window (
         if (stage2_valid) begin
             head_write         = 1'b1;
             head_write_address = stage2_session;
-            head_write_data    = {check_parity, check_base, counted};
+            head_write_data    = {check_parity, check_base, stage2_fail ? check_current : counted};
             ring_write         = check_advance;
             ring_address       = {stage2_session, check_ring_previous};
             ring_data          = check_retired;

@@ -653,7 +653,7 @@ Decision evaluate(OrderContext& c, Message& m, int64_t last_index)
     if (!buy && !sell)
         fail(6);
 
-    // Rate slices, counted for passed and neutered alike
+    // Rate slices, each window counting the messages it let through
     uint64_t cycles = core_cycles(c.ns + 8 * uint64_t(last_index));
     int64_t short_slice = int64_t(cycles / std::max<uint32_t>(1, lane.slice_short));
     int64_t long_slice = int64_t(cycles / std::max<uint32_t>(1, lane.slice_long));
@@ -661,10 +661,12 @@ Decision evaluate(OrderContext& c, Message& m, int64_t last_index)
     uint32_t long_limit = session.words[6] >> 16;
     if (short_limit && rate_sum(session.short_slices, short_slice) + 1 > short_limit)
         fail(7);
+    else
+        count_rate(session.short_slices, short_slice);
     if (long_limit && rate_sum(session.long_slices, long_slice) + 1 > long_limit)
         fail(8);
-    count_rate(session.short_slices, short_slice);
-    count_rate(session.long_slices, long_slice);
+    else
+        count_rate(session.long_slices, long_slice);
 
     // Open-order table
     Entry* duplicate = g.find_entry(c.lane, token, c.session);

@@ -107,10 +107,13 @@ module tb_rate_buckets;
             expect_fail_1s[expect_write % 256] =
                 (limit_1s[dut.stage1_session] != 0) &&
                 (window_sum_1s(dut.stage1_session, slice_index_1s) + 1 > limit_1s[dut.stage1_session]);
-            count_100ms[dut.stage1_session*4096 + slice_index_100ms] =
-                count_100ms[dut.stage1_session*4096 + slice_index_100ms] + 1;
-            count_1s[dut.stage1_session*4096 + slice_index_1s] =
-                count_1s[dut.stage1_session*4096 + slice_index_1s] + 1;
+            // count only what each window let through
+            if (!expect_fail_100ms[expect_write % 256])
+                count_100ms[dut.stage1_session*4096 + slice_index_100ms] =
+                    count_100ms[dut.stage1_session*4096 + slice_index_100ms] + 1;
+            if (!expect_fail_1s[expect_write % 256])
+                count_1s[dut.stage1_session*4096 + slice_index_1s] =
+                    count_1s[dut.stage1_session*4096 + slice_index_1s] + 1;
             expect_write = expect_write + 1;
         end
         if (model_on && rate_valid) begin
