@@ -13,7 +13,7 @@ Fixed latency
 
 Latency is measured pin to pin, from the rising edge of the client port's RX_CTL to the rising edge of the venue port's TX_CTL. It is fixed at
 
-.. math:: L = 480\ \mathrm{ns} = 60\ t_{tx}
+.. math:: L = 512\ \mathrm{ns} = 64\ t_{tx}
 
 where :math:`t_{tx}` is the 8 ns period of ``tx_clk``. The receive MAC toggles a start-of-frame bit in its own receive domain when it samples RX_CTL high after idle, and numbers the frame. The toggle crosses into ``tx_clk`` through a two-flop synchronizer, and the playout unit launches the first preamble byte of that frame a fixed count ``L_TX`` of ``tx_clk`` cycles after the synchronized edge. ``L_TX`` is chosen so that the nominal pin-to-pin figure is :math:`L`. Every other crossing on the path (receive FIFO, core pipeline, transmit FIFO) is hidden inside this constant.
 
@@ -49,14 +49,14 @@ Step                                                       Cycles ns
 ========================================================== ====== =====
 RX pins to core word (IDDR, byte pairing, FIFO, sync)      4 rx + 3 core 65
 Field capture                                              2 core 22
-Notional multiply                                          5 core 56
+Open-order lookup (the notional multiply runs beside it)   8 core 89
 Credit engine, fixed latency                               15 core 167
-Decision merge and crossing to ``tx_clk``                  2 core + 3 tx 46
+Decision merge and crossing to ``tx_clk``                  2 core + 4 tx 54
 Rewrite register, ODDR and output buffer                   2 tx + pad 20
-:math:`T_{dec}`                                                   376
+:math:`T_{dec}`                                                   417
 ========================================================== ====== =====
 
-With :math:`T_{dec}` = 376 ns and :math:`L` = 480 ns, ``G`` may be at most 6 bytes. The own order-entry layout has the quantity as the last checked field (``G`` = 4), which leaves 72 ns of margin. The instrument lookup starts when the instrument field is complete and must finish before the notional multiply needs the multiplier, so the loader also requires the instrument field to end at least 8 bytes before the quantity starts.
+With :math:`T_{dec}` = 417 ns and :math:`L` = 512 ns, ``G`` may be at most 5 bytes. The own order-entry layout has the quantity as the last checked field (``G`` = 4), which leaves 63 ns of margin. The open-order lookup takes 8 cycles to hash the token twice and read one set, and the credit order cannot leave before it answers, because a duplicate or a full table must never be charged. That is why :math:`L` is 512 ns and not the 480 ns that a 5-cycle lookup would allow. The instrument lookup starts when the instrument field is complete and must finish before the notional multiply needs the multiplier, so the loader also requires the instrument field to end at least 8 bytes before the quantity starts.
 
 A decision that has not arrived when the first quantity byte is due defaults to neuter, and the testbench reports the worst margin in cycles for every lane.
 
@@ -177,7 +177,7 @@ The loader rejects an entry, leaves it invalid and sets a reason in the layout s
 - a field or compensation word extends past the message length;
 - a checked class (new order, replace) is shorter than 13 bytes, because a lane issues at most one checked message every 9 ``core_clk`` cycles;
 - a checked class has no trailing compensation word;
-- the last checked byte lies more than 6 bytes after the quantity starts (``G`` greater than 6);
+- the last checked byte lies more than 5 bytes after the quantity starts (``G`` greater than 5);
 - the instrument field ends less than 8 bytes before the quantity starts;
 - a compensation word overlaps a checked field;
 - another valid entry has the same type value.
@@ -269,7 +269,7 @@ Reason Rule broken
 1      a field or word extends past the message length
 2      a checked class is shorter than 13 bytes
 3      a checked class has no trailing compensation word
-4      ``G`` is more than 6
+4      ``G`` is more than 5
 5      the instrument field ends less than 8 bytes before the quantity
 6      a compensation word overlaps a checked field
 7      another valid entry has the same type value

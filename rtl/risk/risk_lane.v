@@ -2,7 +2,7 @@
 
 module risk_lane #(
     parameter ORDER_LATENCY      = 15,
-    parameter OOT_LOOKUP_LATENCY = 5,
+    parameter OOT_LOOKUP_LATENCY = 8,
     parameter UNDO_DEPTH_LOG2    = 6
 ) (
     input  wire         clk,
@@ -86,17 +86,20 @@ module risk_lane #(
     output reg          reg_read_valid
 );
 
-    // Stages count cycles after check_valid. The credit order leaves at
-    // stage 5 with the notional, the decision is registered at the credit
-    // result, so decision_valid follows check_valid by 6 + ORDER_LATENCY
-    // cycles (21).
-    localparam ISSUE  = 5;
+    // Stages count cycles after check_valid. The notional is ready at
+    // stage 5 and the open-order answer at OOT_LOOKUP_LATENCY, and the
+    // credit order leaves at the later of the two. The decision is
+    // registered at the credit result, so decision_valid follows
+    // check_valid by ISSUE + 1 + ORDER_LATENCY cycles (24).
+    localparam NOTIONAL_READY = 5;
+    localparam ISSUE  = (OOT_LOOKUP_LATENCY > NOTIONAL_READY) ? OOT_LOOKUP_LATENCY : NOTIONAL_READY;
+    localparam HOLD   = ISSUE - NOTIONAL_READY;
     localparam RESULT = ISSUE + ORDER_LATENCY;
     localparam UNDO_DEPTH = 1 << UNDO_DEPTH_LOG2;
 
     // refuse a lookup that answers after the credit order must leave
     generate
-        if (OOT_LOOKUP_LATENCY > ISSUE || OOT_LOOKUP_LATENCY < 1) begin : latency_check
+        if (OOT_LOOKUP_LATENCY < 1) begin : latency_check
             oot_lookup_latency_out_of_range unsupported ();
         end
     endgenerate
@@ -390,7 +393,34 @@ module risk_lane #(
         s5_account <= s4_account;
     end
 
-    // stage 5: open-order result, credit order
+    // hold stage 5 until the open-order answer
+    wire [55:0] ready_bus = {s5_code, s5_force, s5_room, s5_clean, s5_account, notional_value, notional_saturated};
+    wire [55:0] issue_bus;
+
+    generate
+        if (HOLD == 0) begin : no_hold
+            assign issue_bus = ready_bus;
+        end else begin : hold
+            reg [55:0] hold_pipe [1:HOLD];
+            integer hold_index;
+            always @(posedge clk) begin
+                hold_pipe[1] <= ready_bus;
+                for (hold_index = 2; hold_index <= HOLD; hold_index = hold_index + 1)
+                    hold_pipe[hold_index] <= hold_pipe[hold_index-1];
+            end
+            assign issue_bus = hold_pipe[HOLD];
+        end
+    endgenerate
+
+    wire [4:0]  i_code               = issue_bus[55:51];
+    wire [4:0]  i_force              = issue_bus[50:46];
+    wire        i_room               = issue_bus[45];
+    wire        i_clean              = issue_bus[44];
+    wire [10:0] i_account            = issue_bus[43:33];
+    wire [31:0] i_notional           = issue_bus[32:1];
+    wire        i_notional_saturated = issue_bus[0];
+
+    // stage ISSUE: open-order result, credit order
 
     reg oot_hold_done, oot_hold_duplicate, oot_hold_full;
     always @(posedge clk) begin
@@ -411,40 +441,49 @@ module risk_lane #(
     wire issue_oot_full      = (OOT_LOOKUP_LATENCY == ISSUE) ? oot_lookup_full      : oot_hold_full;
 
     wire       issue_valid     = stage_valid[ISSUE];
-    wire [2:0] issue_slot      = stage_slots[15:13];
-    wire       issue_forced    = (s5_force != 5'd0);
+    wire [2:0] issue_slot      = stage_slots[3*ISSUE:3*ISSUE-2];
+    wire       issue_forced    = (i_force != 5'd0);
+
+    // Retransmitted and straddle-cut orders keep their own code. Every
+    // neutered order but a retransmitted one is entered or counted, because
+    // the venue rejects it and echoes its token.
+    wire       issue_own_code  = (i_force == 5'd12) || (i_force == 5'd13);
+    wire       issue_enters    = (i_force != 5'd12);
     wire       issue_duplicate = issue_oot_done & issue_oot_duplicate;
-    wire       issue_no_entry  = !issue_oot_done | issue_oot_full | (!s5_room & !issue_forced);
+    wire       issue_no_entry  = !issue_oot_done | issue_oot_full | (!i_room & issue_enters);
 
     reg [4:0] issue_code;
     always @(*) begin
-        if (s5_code != 5'd0)         issue_code = s5_code;
-        else if (issue_duplicate)    issue_code = CODE_DUPLICATE;
-        else if (issue_no_entry)     issue_code = CODE_FULL;
-        else if (issue_forced)       issue_code = s5_force;
-        else if (notional_saturated) issue_code = CODE_CREDIT;
-        else                         issue_code = 5'd0;
+        if (issue_own_code)            issue_code = i_force;
+        else if (i_code != 5'd0)       issue_code = i_code;
+        else if (issue_duplicate)      issue_code = CODE_DUPLICATE;
+        else if (issue_no_entry)       issue_code = CODE_FULL;
+        else if (issue_forced)         issue_code = i_force;
+        else if (i_notional_saturated) issue_code = CODE_CREDIT;
+        else                           issue_code = 5'd0;
     end
 
-    wire issue_send    = issue_valid & s5_clean & issue_oot_done & !issue_oot_duplicate &
-                         !issue_oot_full & !notional_saturated;
-    wire issue_reserve = issue_valid & !issue_forced & s5_room;
+    wire issue_send    = issue_valid & i_clean & issue_oot_done & !issue_oot_duplicate &
+                         !issue_oot_full & !i_notional_saturated;
+    wire issue_reserve = issue_valid & issue_enters & i_room;
 
     assign credit_order_valid    = issue_send;
-    assign credit_order_account  = s5_account;
-    assign credit_order_notional = notional_value;
+    assign credit_order_account  = i_account;
+    assign credit_order_notional = i_notional;
 
     reg [40:0] issue_context [0:7];
     always @(posedge clk)
         if (issue_valid)
             issue_context[issue_slot] <= {issue_code, issue_send, issue_reserve,
-                                          issue_duplicate, issue_no_entry, notional_value};
+                                          issue_duplicate, issue_no_entry, i_notional};
 
     // stage RESULT: decision and commit
 
     wire        result_valid   = stage_valid[RESULT];
     wire [2:0]  result_slot    = stage_slots[3*RESULT:3*RESULT-2];
+    /* verilator lint_off UNUSEDSIGNAL */
     wire [87:0] result_order   = order_context[result_slot];
+    /* verilator lint_on UNUSEDSIGNAL */
     wire [15:0] result_multiplier = multiplier_context[result_slot];
     wire [40:0] result_issue   = issue_context[result_slot];
     wire [4:0]  result_precode = result_issue[40:36];
@@ -452,13 +491,12 @@ module risk_lane #(
     wire        result_reserved  = result_issue[34];
     wire        result_duplicate = result_issue[33];
     wire        result_no_entry  = result_issue[32];
-    wire        result_forced  = (result_order[79:75] != 5'd0);
     wire        result_accept  = result_sent & credit_result_valid & credit_result_accept;
     wire [4:0]  result_code    = result_sent ? (result_accept ? 5'd0 : CODE_CREDIT) : result_precode;
 
     reg [1:0] result_kind;
     always @(*) begin
-        if (!result_reserved || result_forced) result_kind = 2'd0;
+        if (!result_reserved)                  result_kind = 2'd0;
         else if (result_accept)                result_kind = 2'd1;
         else if (result_duplicate)             result_kind = 2'd3;
         else if (result_no_entry)              result_kind = 2'd0;

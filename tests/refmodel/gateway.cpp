@@ -134,7 +134,7 @@ uint32_t validate_layout(const Layout& l, const Layout* table, int entry)
             return layout_too_short;
         if (l.trailing < 0)
             return layout_no_trailing;
-        if (l.last_checked_byte() + 1 - l.quantity.offset > 6)
+        if (l.last_checked_byte() + 1 - l.quantity.offset > 5)
             return layout_gap_too_large;
         if (l.quantity.offset - l.instrument.end() < 8)
             return layout_instrument_late;
@@ -154,7 +154,7 @@ uint32_t validate_layout(const Layout& l, const Layout* table, int entry)
 
     // Compensation word positions
     if (checked) {
-        if (l.leading >= 0 && l.leading + 2 > l.quantity.offset)
+        if (l.leading >= 0 && l.leading + 2 != l.quantity.offset)
             return layout_compensation_position;
         if (l.trailing < l.quantity.end())
             return layout_compensation_position;

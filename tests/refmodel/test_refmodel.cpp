@@ -239,9 +239,10 @@ void check_position_sweep(int& cases)
         for (int quantity_offset = 23; quantity_offset <= 26; ++quantity_offset)
             for (int width = 1; width <= 4; ++width)
                 for (int little = 0; little < 2; ++little)
-                    for (int leading = -3; leading <= -2; ++leading)
-                        for (int trailing_gap = 0; trailing_gap <= 2; ++trailing_gap)
+                    for (int trailing_gap = 0; trailing_gap <= 2; ++trailing_gap)
                             for (int filler = 0; filler < 3; ++filler) {
+                                // the loader requires the leading word to end at the quantity
+                                const int leading = -2;
                                 Bench b;
                                 b.vlan = header & 1;
                                 b.tcp_options = header & 2 ? 4 : 0;
@@ -911,7 +912,7 @@ std::array<uint32_t, 7> late_token_layout()
     w[2] = 4u | 1u << 8 | 6u << 16 | 1u << 24;
     w[3] = 20u | 1u << 8 | 9u << 16 | 3u << 24;
     w[4] = 8u | 1u << 8 | 2u << 16 | 22u << 24;
-    w[5] = 3u | 14u << 8 | 26u << 16;
+    w[5] = 2u | 18u << 8 | 26u << 16;
     return w;
 }
 
@@ -924,10 +925,10 @@ std::vector<uint8_t> late_token_order(uint32_t token, uint16_t quantity)
     m[7] = uint8_t(instrument_id);
     m[8] = 1;
     uint32_t price = 10005;
-    for (int i = 0; i < 4; ++i) {
+    for (int i = 0; i < 4; ++i)
         m[size_t(9 + i)] = uint8_t(price >> (24 - 8 * i));
-        m[size_t(22 + i)] = uint8_t(token >> (24 - 8 * i));
-    }
+    for (int i = 0; i < 3; ++i)
+        m[size_t(22 + i)] = uint8_t(token >> (16 - 8 * i));
     m[20] = uint8_t(quantity >> 8);
     m[21] = uint8_t(quantity);
     return m;

@@ -113,7 +113,7 @@ module tb_feed_silence;
     wire        oot_lookup_valid;
     wire [3:0]  oot_lookup_session;
     wire [63:0] oot_lookup_token;
-    reg  [4:0]  lookup_shift = 5'd0;
+    reg  [7:0]  lookup_shift = 8'd0;
     wire        oot_commit_valid;
     reg  [1:0]  commit_shift = 2'd0;
     wire        decision_valid, decision_neuter;
@@ -123,7 +123,7 @@ module tb_feed_silence;
 
     always @(posedge clk) begin
         credit_shift <= {credit_shift[13:0], credit_order_valid};
-        lookup_shift <= {lookup_shift[3:0], oot_lookup_valid};
+        lookup_shift <= {lookup_shift[6:0], oot_lookup_valid};
         commit_shift <= {commit_shift[0], oot_commit_valid};
     end
 
@@ -162,7 +162,7 @@ module tb_feed_silence;
         .oot_lookup_valid      (oot_lookup_valid),
         .oot_lookup_session    (oot_lookup_session),
         .oot_lookup_token      (oot_lookup_token),
-        .oot_lookup_done       (lookup_shift[4]),
+        .oot_lookup_done       (lookup_shift[7]),
         .oot_lookup_duplicate  (1'b0),
         .oot_lookup_full       (1'b0),
         .oot_commit_valid      (oot_commit_valid),
