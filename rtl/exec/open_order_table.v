@@ -1,0 +1,909 @@
+// Open-order table
+
+module open_order_table (
+    input  wire         clk,
+    input  wire         rst,
+
+    // hash keys (HASH_KEY0, HASH_KEY1 from exec_parser)
+    input  wire [31:0]  hash_key0,
+    input  wire [31:0]  hash_key1,
+
+    // order side lookup
+    input  wire         oot_lookup_valid,
+    input  wire [3:0]   oot_lookup_session,
+    input  wire [63:0]  oot_lookup_token,
+    output reg          oot_lookup_done,
+    output reg          oot_lookup_duplicate,
+    output reg          oot_lookup_full,
+
+    // order side commit
+    input  wire         oot_commit_valid,
+    input  wire [1:0]   oot_commit_kind,
+    input  wire [10:0]  oot_commit_account,
+    input  wire [31:0]  oot_commit_price,
+    input  wire [31:0]  oot_commit_quantity,
+    input  wire [15:0]  oot_commit_multiplier,
+    output reg          oot_commit_done,
+    output reg  [10:0]  oot_commit_handle,
+
+    // order side undo
+    input  wire         oot_undo_valid,
+    output wire         oot_undo_ready,
+    input  wire [10:0]  oot_undo_handle,
+    input  wire         oot_undo_kind,
+
+    // execution side request (kind 0 accepted, 1 executed, 2 cancelled, 3 rejected)
+    input  wire         exec_request_valid,
+    output wire         exec_request_ready,
+    input  wire [3:0]   exec_request_session,
+    input  wire [63:0]  exec_request_token,
+    input  wire [1:0]   exec_request_kind,
+    input  wire [31:0]  exec_request_quantity,
+
+    // execution side result, in request order
+    output reg          exec_result_valid,
+    output reg          exec_result_unexpected,
+    output reg          exec_result_release,
+    output reg  [10:0]  exec_result_account,
+    output reg  [31:0]  exec_result_price,
+    output reg  [15:0]  exec_result_multiplier,
+    output reg  [31:0]  exec_result_open_quantity
+);
+
+    localparam OP_LOOKUP = 2'd0;
+    localparam OP_EXEC   = 2'd1;
+    localparam OP_COMMIT = 2'd2;
+    localparam OP_UNDO   = 2'd3;
+
+    localparam STATE_FREE     = 2'd0;
+    localparam STATE_RESERVED = 2'd1;
+    localparam STATE_LIVE     = 2'd2;
+
+    localparam CLAIM_NONE     = 2'd0;
+    localparam CLAIM_RESERVED = 2'd1;
+    localparam CLAIM_MATCHED  = 2'd2;
+
+    localparam KIND_ACCEPTED  = 2'd0;
+    localparam KIND_EXECUTED  = 2'd1;
+    localparam KIND_CANCELLED = 2'd2;
+    localparam KIND_REJECTED  = 2'd3;
+
+    localparam [4:0] DUPLICATE_STICKY = 5'd31;
+
+    // Tag row of one set: way w owns bits 45w+44..45w. Bits 45w+35..45w is the key
+    // (signature 31:0 then session 35:32), bits 45w+44..45w+36 the status byte:
+    // 8:7 state, 6 acknowledged, 5 neutered-only, 4:0 duplicate count.
+    // Payload word of one entry (set*4+way): 98:91 zero, 90:80 account,
+    // 79:48 order price, 47:16 open quantity, 15:0 multiplier.
+
+    (* no_rw_check *) reg [179:0] tag_memory [0:511];
+    (* no_rw_check *) reg [98:0]  payload_memory [0:2047];
+
+    reg  [179:0] tag_read_data;
+    reg  [98:0]  payload_read_data;
+    reg  [8:0]   tag_read_set;
+
+    // tag write port, driven from stage 7 (or the clearing sweep)
+    reg          tag_write_valid;
+    reg  [8:0]   tag_write_set;
+    reg  [1:0]   tag_write_way;
+    reg          tag_write_key_enable;
+    reg  [35:0]  tag_write_key;
+    reg  [8:0]   tag_write_status;
+    reg          sweep_active;
+    reg  [8:0]   sweep_set;
+
+    reg  [179:0] tag_row_data;
+    reg  [19:0]  tag_row_enable;
+    reg  [8:0]   tag_row_set;
+    integer      lane;
+
+    always @(*) begin
+        tag_row_data = {4{tag_write_status, tag_write_key}};
+        tag_row_enable = 20'd0;
+        tag_row_set = tag_write_set;
+        if (sweep_active) begin
+            tag_row_data = 180'd0;
+            tag_row_enable = {20{1'b1}};
+            tag_row_set = sweep_set;
+        end else if (tag_write_valid) begin
+            case (tag_write_way)
+                2'd0: tag_row_enable[4:0]   = {1'b1, {4{tag_write_key_enable}}};
+                2'd1: tag_row_enable[9:5]   = {1'b1, {4{tag_write_key_enable}}};
+                2'd2: tag_row_enable[14:10] = {1'b1, {4{tag_write_key_enable}}};
+                default: tag_row_enable[19:15] = {1'b1, {4{tag_write_key_enable}}};
+            endcase
+        end
+    end
+
+    always @(posedge clk) begin
+        for (lane = 0; lane < 20; lane = lane + 1)
+            if (tag_row_enable[lane])
+                tag_memory[tag_row_set][lane * 9 +: 9] <= tag_row_data[lane * 9 +: 9];
+        tag_read_data <= tag_memory[tag_read_set];
+    end
+
+    // Payload port A serves the execution op: read at stage 4, write at stage 7.
+    // Execution ops issue at least five cycles apart, so the two never meet and
+    // no payload forwarding is needed. Port B takes the commit's fields as soon
+    // as the commit arrives, into a way that only its own lookup reserved.
+    reg          payload_write_valid;
+    reg  [10:0]  payload_port_handle;
+    reg  [98:0]  payload_write_data;
+    reg          commit_payload_write;
+    reg  [10:0]  commit_payload_handle;
+    reg  [98:0]  commit_payload_data;
+
+    always @(posedge clk) begin
+        if (payload_write_valid)
+            payload_memory[payload_port_handle] <= payload_write_data;
+        payload_read_data <= payload_memory[payload_port_handle];
+    end
+
+    always @(posedge clk) begin
+        if (commit_payload_write)
+            payload_memory[commit_payload_handle] <= commit_payload_data;
+    end
+
+    // clearing sweep after reset
+    always @(posedge clk) begin
+        if (rst) begin
+            sweep_active <= 1'b1;
+            sweep_set <= 9'd0;
+        end else if (sweep_active) begin
+            sweep_set <= sweep_set + 9'd1;
+            if (sweep_set == 9'd511)
+                sweep_active <= 1'b0;
+        end
+    end
+
+    // keyed hash, one add per stage, the first in the request cycle
+    reg          hash_valid [1:3];
+    reg          hash_exec [1:3];
+    reg  [31:0]  hash_v0 [1:3];
+    reg  [31:0]  hash_v1 [1:3];
+    reg  [3:0]   hash_session [1:3];
+    reg  [1:0]   hash_kind [1:3];
+    reg  [31:0]  hash_quantity [1:3];
+
+    reg          hold_valid;
+    reg  [8:0]   hold_set_a;
+    reg  [8:0]   hold_set_b;
+    reg  [35:0]  hold_key;
+    reg  [1:0]   hold_kind;
+    reg  [31:0]  hold_quantity;
+
+    wire exec_in_flight = (hash_valid[1] & hash_exec[1]) | (hash_valid[2] & hash_exec[2]) |
+                          (hash_valid[3] & hash_exec[3]) | hold_valid;
+
+    assign exec_request_ready = !sweep_active && !oot_lookup_valid && !exec_in_flight;
+    wire exec_accept = exec_request_valid && exec_request_ready;
+
+    // The request ports feed an add before the first register, so drive them from flip-flops.
+    wire [3:0]  input_session = oot_lookup_valid ? oot_lookup_session : exec_request_session;
+    wire [63:0] input_token   = oot_lookup_valid ? oot_lookup_token : exec_request_token;
+    wire [31:0] input_v0      = input_token[63:32] ^ hash_key0 ^ {28'd0, input_session};
+    wire [31:0] input_v1      = input_token[31:0] ^ hash_key1;
+    wire [31:0] round1_sum    = input_v0 + input_v1;
+    wire [31:0] round2_sum    = hash_v0[1] + hash_v1[1];
+    wire [31:0] round3_sum    = hash_v0[2] + hash_v1[2];
+    wire [31:0] final_v0      = hash_v0[3] + hash_v1[3];
+    wire [31:0] final_v1      = {hash_v1[3][23:0], hash_v1[3][31:24]} ^ final_v0;
+    wire [8:0]  final_set_a   = final_v0[8:0];
+    wire [8:0]  final_set_b   = final_v0[8:0] ^ {final_v0[17:10], 1'b1};
+
+    integer stage;
+
+    always @(posedge clk) begin
+        hash_valid[1] <= !rst && (oot_lookup_valid || exec_accept);
+        hash_exec[1] <= !oot_lookup_valid;
+        hash_v0[1] <= {round1_sum[15:0], round1_sum[31:16]};
+        hash_v1[1] <= {input_v1[26:0], input_v1[31:27]} ^ round1_sum;
+        hash_session[1] <= input_session;
+        hash_kind[1] <= exec_request_kind;
+        hash_quantity[1] <= exec_request_quantity;
+
+        hash_v0[2] <= round2_sum;
+        hash_v1[2] <= {hash_v1[1][23:0], hash_v1[1][31:24]} ^ round2_sum;
+        hash_v0[3] <= {round3_sum[15:0], round3_sum[31:16]};
+        hash_v1[3] <= {hash_v1[2][26:0], hash_v1[2][31:27]} ^ round3_sum;
+        for (stage = 2; stage < 4; stage = stage + 1) begin
+            hash_valid[stage] <= !rst && hash_valid[stage - 1];
+            hash_exec[stage] <= hash_exec[stage - 1];
+            hash_session[stage] <= hash_session[stage - 1];
+            hash_kind[stage] <= hash_kind[stage - 1];
+            hash_quantity[stage] <= hash_quantity[stage - 1];
+        end
+    end
+
+    // commit, undo and pending-lookup queues
+
+    // pending lookups, pushed at the decision, popped by the commit
+    reg  [12:0]  pending_entry [0:3];
+    reg  [1:0]   pending_write;
+    reg  [1:0]   pending_read;
+    reg  [2:0]   pending_count;
+    wire         pending_push;
+    wire [12:0]  pending_push_entry;
+
+    wire [1:0]   commit_claim  = (pending_count != 3'd0) ? pending_entry[pending_read][12:11] : CLAIM_NONE;
+    wire [10:0]  commit_handle = pending_entry[pending_read][10:0];
+    wire         pending_pop   = oot_commit_valid && (pending_count != 3'd0);
+
+    always @(posedge clk) begin
+        if (rst) begin
+            pending_write <= 2'd0;
+            pending_read <= 2'd0;
+            pending_count <= 3'd0;
+        end else begin
+            if (pending_push && pending_count != 3'd4) begin
+                pending_entry[pending_write] <= pending_push_entry;
+                pending_write <= pending_write + 2'd1;
+            end
+            if (pending_pop)
+                pending_read <= pending_read + 2'd1;
+            pending_count <= pending_count + {2'd0, pending_push && pending_count != 3'd4} - {2'd0, pending_pop};
+        end
+    end
+
+    // commits waiting for the read port, two deep
+    reg          commit_queue_valid [0:1];
+    reg  [1:0]   commit_queue_kind [0:1];
+    reg  [1:0]   commit_queue_claim [0:1];
+    reg  [10:0]  commit_queue_handle [0:1];
+
+    // commit fields go straight into the payload
+    wire [31:0]  commit_open = (oot_commit_kind == 2'd1) ? oot_commit_quantity : 32'd0;
+    always @(*) begin
+        commit_payload_write = pending_pop && commit_claim == CLAIM_RESERVED &&
+                               (oot_commit_kind == 2'd1 || oot_commit_kind == 2'd2);
+        commit_payload_handle = commit_handle;
+        commit_payload_data = {8'd0, oot_commit_account, oot_commit_price, commit_open, oot_commit_multiplier};
+    end
+
+    // undo held until issued
+    reg          undo_held;
+    reg  [10:0]  undo_held_handle;
+    reg          undo_held_kind;
+    assign oot_undo_ready = !undo_held && !sweep_active;
+
+    // issue: one tag read per cycle, the lookup always on time
+
+    reg          stage1_valid;
+    reg  [1:0]   stage1_op;
+    reg  [8:0]   stage1_set_a;
+    reg  [8:0]   stage1_set_b;
+    reg  [1:0]   stage1_way;
+    reg  [35:0]  stage1_key;
+    reg  [1:0]   stage1_kind;
+    reg  [1:0]   stage1_claim;
+    reg  [31:0]  stage1_quantity;
+    reg          stage1_swept;
+
+    reg          stage2_valid;
+    reg  [1:0]   stage2_op;
+    reg  [8:0]   stage2_set_a;
+    reg  [8:0]   stage2_set_b;
+    reg  [1:0]   stage2_way;
+    reg  [35:0]  stage2_key;
+    reg  [1:0]   stage2_kind;
+    reg  [1:0]   stage2_claim;
+    reg  [31:0]  stage2_quantity;
+    reg          stage2_swept;
+
+    reg          stage7_payload_write;
+
+    // An op issued one to three cycles ahead of a lookup would write after the
+    // lookup has read its sets, so those slots stay empty. Every lookup then
+    // decides on registered summaries that hold every earlier op's effect.
+    wire issue_lookup = hash_valid[3] && !hash_exec[3];
+    wire lookup_soon  = (hash_valid[2] && !hash_exec[2]) || (hash_valid[1] && !hash_exec[1]) || oot_lookup_valid;
+    reg  second_read;
+    wire port_free    = !issue_lookup && !second_read && !lookup_soon && !sweep_active;
+    wire issue_commit = port_free && commit_queue_valid[0];
+    wire issue_undo   = port_free && !issue_commit && undo_held;
+    wire issue_exec   = port_free && !issue_commit && !issue_undo && hold_valid;
+    wire issue_any    = issue_lookup || issue_commit || issue_undo || issue_exec;
+
+    always @(*) begin
+        if (issue_lookup)
+            tag_read_set = final_set_a;
+        else if (second_read)
+            tag_read_set = stage1_set_b;
+        else if (issue_commit)
+            tag_read_set = commit_queue_handle[0][10:2];
+        else if (issue_undo)
+            tag_read_set = undo_held_handle[10:2];
+        else
+            tag_read_set = hold_set_a;
+    end
+
+    // take commits into the queue
+    reg          queue_take_new_0;
+    reg          queue_take_new_1;
+    always @(*) begin
+        queue_take_new_0 = 1'b0;
+        queue_take_new_1 = 1'b0;
+        if (oot_commit_valid) begin
+            if (issue_commit) begin
+                if (commit_queue_valid[1])
+                    queue_take_new_1 = 1'b1;
+                else
+                    queue_take_new_0 = 1'b1;
+            end else if (!commit_queue_valid[0]) begin
+                queue_take_new_0 = 1'b1;
+            end else if (!commit_queue_valid[1]) begin
+                queue_take_new_1 = 1'b1;
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        if (rst) begin
+            commit_queue_valid[0] <= 1'b0;
+            commit_queue_valid[1] <= 1'b0;
+        end else begin
+            if (queue_take_new_0) begin
+                commit_queue_valid[0] <= 1'b1;
+                commit_queue_kind[0] <= oot_commit_kind;
+                commit_queue_claim[0] <= commit_claim;
+                commit_queue_handle[0] <= commit_handle;
+            end else if (issue_commit) begin
+                commit_queue_valid[0] <= commit_queue_valid[1];
+                commit_queue_kind[0] <= commit_queue_kind[1];
+                commit_queue_claim[0] <= commit_queue_claim[1];
+                commit_queue_handle[0] <= commit_queue_handle[1];
+            end
+
+            if (queue_take_new_1) begin
+                commit_queue_valid[1] <= 1'b1;
+                commit_queue_kind[1] <= oot_commit_kind;
+                commit_queue_claim[1] <= commit_claim;
+                commit_queue_handle[1] <= commit_handle;
+            end else if (issue_commit) begin
+                commit_queue_valid[1] <= 1'b0;
+            end
+        end
+    end
+
+    // undo register and execution hold register
+    always @(posedge clk) begin
+        if (rst) begin
+            undo_held <= 1'b0;
+            hold_valid <= 1'b0;
+        end else begin
+            if (oot_undo_valid && oot_undo_ready) begin
+                undo_held <= 1'b1;
+                undo_held_handle <= oot_undo_handle;
+                undo_held_kind <= oot_undo_kind;
+            end else if (issue_undo) begin
+                undo_held <= 1'b0;
+            end
+
+            if (hash_valid[3] && hash_exec[3]) begin
+                hold_valid <= 1'b1;
+                hold_set_a <= final_set_a;
+                hold_set_b <= final_set_b;
+                hold_key <= {hash_session[3], final_v1};
+                hold_kind <= hash_kind[3];
+                hold_quantity <= hash_quantity[3];
+            end else if (issue_exec) begin
+                hold_valid <= 1'b0;
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        second_read <= !rst && (issue_lookup || issue_exec);
+        stage1_valid <= !rst && issue_any;
+        stage1_swept <= sweep_active;
+        if (issue_lookup) begin
+            stage1_op <= OP_LOOKUP;
+            stage1_set_a <= final_set_a;
+            stage1_set_b <= final_set_b;
+            stage1_key <= {hash_session[3], final_v1};
+        end else if (issue_commit) begin
+            stage1_op <= OP_COMMIT;
+            stage1_set_a <= commit_queue_handle[0][10:2];
+            stage1_way <= commit_queue_handle[0][1:0];
+            stage1_kind <= commit_queue_kind[0];
+            stage1_claim <= commit_queue_claim[0];
+        end else if (issue_undo) begin
+            stage1_op <= OP_UNDO;
+            stage1_set_a <= undo_held_handle[10:2];
+            stage1_way <= undo_held_handle[1:0];
+            stage1_kind <= {1'b0, undo_held_kind};
+        end else begin
+            stage1_op <= OP_EXEC;
+            stage1_set_a <= hold_set_a;
+            stage1_set_b <= hold_set_b;
+            stage1_key <= hold_key;
+            stage1_kind <= hold_kind;
+            stage1_quantity <= hold_quantity;
+        end
+    end
+
+    // the tag read data is registered before the key compare
+    reg  [179:0] tag_read_registered;
+    always @(posedge clk) begin
+        tag_read_registered <= tag_read_data;
+        stage2_valid <= !rst && stage1_valid;
+        stage2_op <= stage1_op;
+        stage2_set_a <= stage1_set_a;
+        stage2_set_b <= stage1_set_b;
+        stage2_way <= stage1_way;
+        stage2_key <= stage1_key;
+        stage2_kind <= stage1_kind;
+        stage2_claim <= stage1_claim;
+        stage2_quantity <= stage1_quantity;
+        stage2_swept <= stage1_swept;
+    end
+
+    // write snooping
+    // Every op keeps the status bytes it read up to date with each write that
+    // lands after its read, so ops overlap in the pipeline without stalls.
+
+    reg          previous_write_valid;
+    reg  [8:0]   previous_write_set;
+    reg  [1:0]   previous_write_way;
+    reg          previous_write_key_enable;
+    reg  [8:0]   previous_write_status;
+    reg          earlier_write_valid;
+    reg  [8:0]   earlier_write_set;
+    reg  [1:0]   earlier_write_way;
+    reg          earlier_write_key_enable;
+    reg  [8:0]   earlier_write_status;
+
+    always @(posedge clk) begin
+        earlier_write_valid <= previous_write_valid;
+        earlier_write_set <= previous_write_set;
+        earlier_write_way <= previous_write_way;
+        earlier_write_key_enable <= previous_write_key_enable;
+        earlier_write_status <= previous_write_status;
+        previous_write_valid <= tag_write_valid && !sweep_active;
+        previous_write_set <= tag_write_set;
+        previous_write_way <= tag_write_way;
+        previous_write_key_enable <= tag_write_key_enable;
+        previous_write_status <= tag_write_status;
+    end
+
+    // Summary of one set: match bits 39:36, status bytes 35:0. The function
+    // takes every signal as an argument, so a simulator re-evaluates the
+    // continuous assignments that call it whenever a write changes.
+    function [39:0] apply_write;
+        input [39:0] summary;
+        input [8:0]  summary_set;
+        input        write_valid;
+        input [8:0]  write_set;
+        input [1:0]  write_way;
+        input        write_key_enable;
+        input [8:0]  write_status;
+        reg   [39:0] result;
+        begin
+            result = summary;
+            if (write_valid && write_set == summary_set) begin
+                result[write_way * 9 +: 9] = write_status;
+                if (write_key_enable)
+                    result[6'd36 + {4'd0, write_way}] = 1'b0;
+            end
+            apply_write = result;
+        end
+    endfunction
+
+    wire         current_write_valid = tag_write_valid && !sweep_active;
+
+    // stages 1 to 4: register the read, compare keys, keep summaries, decide
+
+    reg          stage3_valid;
+    reg  [1:0]   stage3_op;
+    reg  [8:0]   stage3_set_a;
+    reg  [8:0]   stage3_set_b;
+    reg  [1:0]   stage3_way;
+    reg  [35:0]  stage3_key;
+    reg  [1:0]   stage3_kind;
+    reg  [1:0]   stage3_claim;
+    reg  [31:0]  stage3_quantity;
+    reg          stage3_swept;
+    reg  [39:0]  stage3_summary_a;
+
+    reg          stage4_valid;
+    reg  [1:0]   stage4_op;
+    reg  [8:0]   stage4_set_a;
+    reg  [8:0]   stage4_set_b;
+    reg  [1:0]   stage4_way;
+    reg  [35:0]  stage4_key;
+    reg  [1:0]   stage4_kind;
+    reg  [1:0]   stage4_claim;
+    reg  [31:0]  stage4_quantity;
+    reg          stage4_swept;
+    reg  [35:0]  stage4_summary_a;
+    reg  [35:0]  stage4_summary_b;
+    reg  [3:0]   stage4_occupied_a;
+    reg  [3:0]   stage4_occupied_b;
+    reg  [3:0]   stage4_hit_a;
+    reg  [3:0]   stage4_hit_b;
+
+    // ways not free, registered ahead of the decision
+    function [3:0] occupied_ways;
+        input [39:0] summary;
+        integer      way;
+        begin
+            for (way = 0; way < 4; way = way + 1)
+                occupied_ways[way] = summary[way * 9 + 7 +: 2] != STATE_FREE;
+        end
+    endfunction
+
+    // key compare on the read data, for whichever op owns it this cycle
+    wire [35:0]  compare_key = stage2_valid ? stage2_key : stage3_key;
+    wire [3:0]   read_match;
+    wire [35:0]  read_status;
+    genvar       way_index;
+    generate
+        for (way_index = 0; way_index < 4; way_index = way_index + 1) begin : read_way
+            assign read_match[way_index] = tag_read_registered[way_index * 45 +: 36] == compare_key;
+            assign read_status[way_index * 9 +: 9] = tag_read_registered[way_index * 45 + 36 +: 9];
+        end
+    endgenerate
+    wire [39:0]  read_summary = {read_match, read_status};
+
+    wire [39:0]  read_summary_a = apply_write(read_summary, stage2_set_a, earlier_write_valid, earlier_write_set,
+                                              earlier_write_way, earlier_write_key_enable, earlier_write_status);
+    wire [39:0]  read_summary_b = apply_write(read_summary, stage3_set_b, earlier_write_valid, earlier_write_set,
+                                              earlier_write_way, earlier_write_key_enable, earlier_write_status);
+    wire [39:0]  summary_a_stage2 = apply_write(apply_write(read_summary_a, stage2_set_a, previous_write_valid, previous_write_set, previous_write_way,
+                                                        previous_write_key_enable, previous_write_status),
+                                            stage2_set_a, current_write_valid, tag_write_set, tag_write_way,
+                                            tag_write_key_enable, tag_write_status);
+    wire [39:0]  summary_b_stage3 = apply_write(apply_write(read_summary_b, stage3_set_b, previous_write_valid, previous_write_set, previous_write_way,
+                                                        previous_write_key_enable, previous_write_status),
+                                            stage3_set_b, current_write_valid, tag_write_set, tag_write_way,
+                                            tag_write_key_enable, tag_write_status);
+    wire [39:0]  summary_a_stage3 = apply_write(stage3_summary_a, stage3_set_a, current_write_valid, tag_write_set, tag_write_way,
+                                            tag_write_key_enable, tag_write_status);
+
+    always @(posedge clk) begin
+        stage3_valid <= !rst && stage2_valid;
+        stage3_op <= stage2_op;
+        stage3_set_a <= stage2_set_a;
+        stage3_set_b <= stage2_set_b;
+        stage3_way <= stage2_way;
+        stage3_key <= stage2_key;
+        stage3_kind <= stage2_kind;
+        stage3_claim <= stage2_claim;
+        stage3_quantity <= stage2_quantity;
+        stage3_swept <= stage2_swept;
+        stage3_summary_a <= summary_a_stage2;
+
+        stage4_valid <= !rst && stage3_valid;
+        stage4_op <= stage3_op;
+        stage4_set_a <= stage3_set_a;
+        stage4_set_b <= stage3_set_b;
+        stage4_way <= stage3_way;
+        stage4_key <= stage3_key;
+        stage4_kind <= stage3_kind;
+        stage4_claim <= stage3_claim;
+        stage4_quantity <= stage3_quantity;
+        stage4_swept <= stage3_swept;
+        stage4_summary_a <= summary_a_stage3[35:0];
+        stage4_summary_b <= summary_b_stage3[35:0];
+        stage4_occupied_a <= occupied_ways(summary_a_stage3);
+        stage4_occupied_b <= occupied_ways(summary_b_stage3);
+        stage4_hit_a <= occupied_ways(summary_a_stage3) & summary_a_stage3[39:36];
+        stage4_hit_b <= occupied_ways(summary_b_stage3) & summary_b_stage3[39:36];
+    end
+
+    // a write landing now reaches the chosen entry through the stage 5 snoop
+    wire [35:0] final_a = stage4_summary_a;
+    wire [35:0] final_b = stage4_summary_b;
+
+    reg  [3:0]  occupied_a;
+    reg  [3:0]  occupied_b;
+    reg  [3:0]  hit_a;
+    reg  [3:0]  hit_b;
+    reg  [2:0]  count_a;
+    reg  [2:0]  count_b;
+    reg         decide_hit;
+    reg         decide_full;
+    reg  [10:0] decide_handle;
+    reg  [8:0]  decide_status;
+    reg  [1:0]  decide_claim;
+    reg  [3:0]  free_ways;
+    reg  [8:0]  free_set;
+
+    always @(*) begin
+        // an execution op confirms the entry is live at stage 6
+        occupied_a = stage4_occupied_a;
+        occupied_b = stage4_occupied_b;
+        hit_a = stage4_hit_a;
+        hit_b = stage4_hit_b;
+        count_a = {2'd0, occupied_a[0]} + {2'd0, occupied_a[1]} + {2'd0, occupied_a[2]} + {2'd0, occupied_a[3]};
+        count_b = {2'd0, occupied_b[0]} + {2'd0, occupied_b[1]} + {2'd0, occupied_b[2]} + {2'd0, occupied_b[3]};
+
+        // first hit, set_a ahead of set_b
+        decide_hit = 1'b1;
+        decide_handle = {stage4_set_a, 2'd0};
+        decide_status = final_a[8:0];
+        if (hit_a[0]) begin
+            decide_handle = {stage4_set_a, 2'd0}; decide_status = final_a[0 +: 9];
+        end else if (hit_a[1]) begin
+            decide_handle = {stage4_set_a, 2'd1}; decide_status = final_a[9 +: 9];
+        end else if (hit_a[2]) begin
+            decide_handle = {stage4_set_a, 2'd2}; decide_status = final_a[18 +: 9];
+        end else if (hit_a[3]) begin
+            decide_handle = {stage4_set_a, 2'd3}; decide_status = final_a[27 +: 9];
+        end else if (hit_b[0]) begin
+            decide_handle = {stage4_set_b, 2'd0}; decide_status = final_b[0 +: 9];
+        end else if (hit_b[1]) begin
+            decide_handle = {stage4_set_b, 2'd1}; decide_status = final_b[9 +: 9];
+        end else if (hit_b[2]) begin
+            decide_handle = {stage4_set_b, 2'd2}; decide_status = final_b[18 +: 9];
+        end else if (hit_b[3]) begin
+            decide_handle = {stage4_set_b, 2'd3}; decide_status = final_b[27 +: 9];
+        end else begin
+            decide_hit = 1'b0;
+        end
+
+        // insert into the set with fewer live ways, set_a on a tie
+        if (count_a <= count_b) begin
+            free_ways = ~occupied_a;
+            free_set = stage4_set_a;
+        end else begin
+            free_ways = ~occupied_b;
+            free_set = stage4_set_b;
+        end
+        decide_full = (count_a == 3'd4) && (count_b == 3'd4);
+
+        decide_claim = CLAIM_NONE;
+        if (stage4_op == OP_LOOKUP) begin
+            if (stage4_swept)
+                decide_claim = CLAIM_NONE;
+            else if (decide_hit)
+                decide_claim = CLAIM_MATCHED;
+            else if (!decide_full) begin
+                decide_claim = CLAIM_RESERVED;
+                decide_status = 9'd0;
+                if (free_ways[0])
+                    decide_handle = {free_set, 2'd0};
+                else if (free_ways[1])
+                    decide_handle = {free_set, 2'd1};
+                else if (free_ways[2])
+                    decide_handle = {free_set, 2'd2};
+                else if (free_ways[3])
+                    decide_handle = {free_set, 2'd3};
+            end
+        end else if (stage4_op == OP_COMMIT || stage4_op == OP_UNDO) begin
+            decide_hit = 1'b1;
+            decide_handle = {stage4_set_a, stage4_way};
+            decide_status = final_a[stage4_way * 9 +: 9];
+        end
+    end
+
+    assign pending_push = stage4_valid && stage4_op == OP_LOOKUP;
+    assign pending_push_entry = {decide_claim, decide_handle};
+
+    // lookup answer
+    always @(posedge clk) begin
+        oot_lookup_done <= !rst && stage4_valid && stage4_op == OP_LOOKUP;
+        oot_lookup_duplicate <= stage4_valid && stage4_op == OP_LOOKUP && decide_claim == CLAIM_MATCHED;
+        oot_lookup_full <= stage4_valid && stage4_op == OP_LOOKUP &&
+                           (stage4_swept || (decide_claim == CLAIM_NONE));
+    end
+
+    // stages 5 to 7: payload read, modify, write
+
+    reg          stage5_valid;
+    reg  [1:0]   stage5_op;
+    reg  [10:0]  stage5_handle;
+    reg  [8:0]   stage5_status;
+    reg          stage5_hit;
+    reg  [35:0]  stage5_key;
+    reg  [1:0]   stage5_kind;
+    reg  [1:0]   stage5_claim;
+    reg  [31:0]  stage5_quantity;
+
+    reg          stage6_valid;
+    reg  [1:0]   stage6_op;
+    reg  [10:0]  stage6_handle;
+    reg  [8:0]   stage6_status;
+    reg          stage6_hit;
+    reg  [35:0]  stage6_key;
+    reg  [1:0]   stage6_kind;
+    reg  [1:0]   stage6_claim;
+    reg  [31:0]  stage6_quantity;
+
+    function [8:0] snoop_status;
+        input [8:0]  status;
+        input [10:0] handle;
+        input        write_valid;
+        input [10:0] write_handle;
+        input [8:0]  write_status;
+        begin
+            snoop_status = status;
+            if (write_valid && write_handle == handle)
+                snoop_status = write_status;
+        end
+    endfunction
+
+    always @(posedge clk) begin
+        stage5_valid <= !rst && stage4_valid;
+        stage5_op <= stage4_op;
+        stage5_handle <= decide_handle;
+        stage5_status <= decide_status;
+        stage5_hit <= decide_hit;
+        stage5_key <= stage4_key;
+        stage5_kind <= stage4_kind;
+        stage5_claim <= (stage4_op == OP_LOOKUP) ? decide_claim : stage4_claim;
+        stage5_quantity <= stage4_quantity;
+
+        stage6_valid <= !rst && stage5_valid;
+        stage6_op <= stage5_op;
+        stage6_handle <= stage5_handle;
+        stage6_status <= snoop_status(snoop_status(stage5_status, stage5_handle, previous_write_valid,
+                                                   {previous_write_set, previous_write_way}, previous_write_status),
+                                      stage5_handle, current_write_valid, {tag_write_set, tag_write_way},
+                                      tag_write_status);
+        stage6_hit <= stage5_hit;
+        stage6_key <= stage5_key;
+        stage6_kind <= stage5_kind;
+        stage6_claim <= stage5_claim;
+        stage6_quantity <= stage5_quantity;
+    end
+
+    // the block RAM output is registered before any arithmetic
+    reg  [98:0] stage6_payload;
+    always @(posedge clk)
+        stage6_payload <= payload_read_data;
+
+    wire [31:0] open_now = stage6_payload[47:16];
+
+    wire [8:0]  status_now = snoop_status(stage6_status, stage6_handle, current_write_valid, {tag_write_set, tag_write_way}, tag_write_status);
+    wire [1:0]  state_now = status_now[8:7];
+    wire        acknowledged_now = status_now[6];
+    wire        neutered_only_now = status_now[5];
+    wire [4:0]  duplicates_now = status_now[4:0];
+    wire        duplicates_sticky = duplicates_now == DUPLICATE_STICKY;
+    wire [4:0]  duplicates_up = duplicates_sticky ? duplicates_now : duplicates_now + 5'd1;
+    wire [4:0]  duplicates_down = (duplicates_sticky || duplicates_now == 5'd0) ? duplicates_now : duplicates_now - 5'd1;
+
+    // one subtract gives both the compare and the new open quantity
+    wire [32:0] fill_difference = {1'b0, open_now} - {1'b0, stage6_quantity};
+    wire        fill_within_open = !fill_difference[32];
+    wire [31:0] fill_release = fill_within_open ? stage6_quantity : open_now;
+    wire [31:0] open_after_fill = fill_within_open ? fill_difference[31:0] : 32'd0;
+
+    reg         modify_tag_write;
+    reg         modify_key_enable;
+    reg  [8:0]  modify_status;
+    reg         modify_payload_write;
+    reg         modify_result;
+    reg         modify_unexpected;
+    reg         modify_release;
+    reg  [31:0] modify_release_quantity;
+    reg         modify_commit_done;
+
+    always @(*) begin
+        modify_tag_write = 1'b0;
+        modify_key_enable = 1'b0;
+        modify_status = status_now;
+        modify_payload_write = 1'b0;
+        modify_result = 1'b0;
+        modify_unexpected = 1'b0;
+        modify_release = 1'b0;
+        modify_release_quantity = 32'd0;
+        modify_commit_done = 1'b0;
+        case (stage6_op)
+            OP_LOOKUP: begin
+                if (stage6_claim == CLAIM_RESERVED) begin
+                    modify_tag_write = 1'b1;
+                    modify_key_enable = 1'b1;
+                    modify_status = {STATE_RESERVED, 7'd0};
+                end else if (stage6_claim == CLAIM_MATCHED && state_now != STATE_FREE) begin
+                    // count the duplicate now so the entry stays put until the commit
+                    modify_tag_write = 1'b1;
+                    modify_status = {status_now[8:5], duplicates_up};
+                end
+            end
+            OP_COMMIT: begin
+                modify_commit_done = 1'b1;
+                if (stage6_claim == CLAIM_RESERVED && state_now == STATE_RESERVED) begin
+                    modify_tag_write = 1'b1;
+                    if (stage6_kind == 2'd1)
+                        modify_status = {STATE_LIVE, 2'b00, duplicates_now};
+                    else if (stage6_kind == 2'd2)
+                        modify_status = {STATE_LIVE, 2'b01, duplicates_now};
+                    else
+                        modify_status = {STATE_FREE, 7'd0};
+                end else if (stage6_claim == CLAIM_MATCHED && stage6_kind != 2'd3 &&
+                             state_now != STATE_FREE) begin
+                    modify_tag_write = 1'b1;
+                    modify_status = {status_now[8:5], duplicates_down};
+                end
+            end
+            OP_UNDO: begin
+                if (stage6_kind[0] == 1'b0 && state_now == STATE_LIVE) begin
+                    modify_tag_write = 1'b1;
+                    modify_status = {STATE_FREE, 7'd0};
+                end else if (stage6_kind[0] == 1'b1 && state_now != STATE_FREE) begin
+                    modify_tag_write = 1'b1;
+                    modify_status = {status_now[8:5], duplicates_down};
+                end
+            end
+            default: begin
+                modify_result = 1'b1;
+                if (!stage6_hit || state_now != STATE_LIVE) begin
+                    modify_unexpected = 1'b1;
+                end else begin
+                    case (stage6_kind)
+                        KIND_ACCEPTED: begin
+                            modify_tag_write = 1'b1;
+                            modify_status = {STATE_LIVE, 1'b1, neutered_only_now, duplicates_now};
+                        end
+                        KIND_EXECUTED: begin
+                            modify_tag_write = 1'b1;
+                            modify_payload_write = 1'b1;
+                            modify_release = stage6_quantity != 32'd0;
+                            modify_release_quantity = fill_release;
+                            if (open_after_fill == 32'd0 && duplicates_now == 5'd0)
+                                modify_status = {STATE_FREE, 7'd0};
+                        end
+                        KIND_CANCELLED: begin
+                            modify_tag_write = 1'b1;
+                            modify_status = {STATE_FREE, 7'd0};
+                            modify_release = open_now != 32'd0;
+                            modify_release_quantity = open_now;
+                        end
+                        KIND_REJECTED: begin
+                            if (duplicates_now != 5'd0) begin
+                                modify_tag_write = !duplicates_sticky;
+                                modify_status = {status_now[8:5], duplicates_down};
+                            end else if (!acknowledged_now) begin
+                                modify_tag_write = 1'b1;
+                                modify_status = {STATE_FREE, 7'd0};
+                                modify_release = open_now != 32'd0;
+                                modify_release_quantity = open_now;
+                            end else begin
+                                modify_unexpected = 1'b1;
+                            end
+                        end
+                    endcase
+                end
+            end
+        endcase
+    end
+
+    // stage 7 registers drive the write ports and the answers
+    reg  [10:0]  stage7_handle;
+
+    always @(posedge clk) begin
+        tag_write_valid <= !rst && stage6_valid && modify_tag_write;
+        tag_write_set <= stage6_handle[10:2];
+        tag_write_way <= stage6_handle[1:0];
+        tag_write_key_enable <= modify_key_enable;
+        tag_write_key <= stage6_key;
+        tag_write_status <= modify_status;
+
+        stage7_payload_write <= !rst && stage6_valid && modify_payload_write;
+        oot_commit_done <= !rst && stage6_valid && modify_commit_done;
+        oot_commit_handle <= stage6_handle;
+        stage7_handle <= stage6_handle;
+
+        exec_result_valid <= !rst && stage6_valid && modify_result;
+        exec_result_unexpected <= modify_unexpected;
+        exec_result_release <= modify_release;
+        exec_result_account <= stage6_payload[90:80];
+        exec_result_price <= stage6_payload[79:48];
+        exec_result_multiplier <= stage6_payload[15:0];
+        exec_result_open_quantity <= modify_release_quantity;
+    end
+
+    reg  [98:0] stage7_payload;
+    always @(posedge clk)
+        stage7_payload <= {stage6_payload[98:48], open_after_fill, stage6_payload[15:0]};
+
+    always @(*) begin
+        payload_write_valid = stage7_payload_write;
+        payload_port_handle = stage7_payload_write ? stage7_handle : decide_handle;
+        payload_write_data = stage7_payload;
+    end
+
+endmodule

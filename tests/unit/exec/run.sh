@@ -1,0 +1,173 @@
+#!/bin/sh
+# Execution part unit tests
+#
+#   tests/unit/exec/run.sh [--no-mutants]
+
+set -u
+here=$(cd "$(dirname "$0")" && pwd)
+root=$(cd "$here/../../.." && pwd)
+build=$root/build/exec/unit
+rtl=$root/rtl/exec
+mkdir -p "$build"
+
+passed=0
+failed=0
+
+record() {
+    if [ "$1" = pass ]; then
+        passed=$((passed + 1))
+        echo "PASS $2"
+    else
+        failed=$((failed + 1))
+        echo "FAIL $2"
+    fi
+}
+
+for tool in iverilog vvp verilator python3; do
+    if ! command -v "$tool" >/dev/null 2>&1; then
+        echo "missing tool: $tool"
+        record fail "tool $tool"
+    fi
+done
+
+# lint
+for unit in open_order_table exec_parser; do
+    if verilator --lint-only -Wall "$rtl/$unit.v" >"$build/lint_$unit.log" 2>&1; then
+        record pass "lint $unit"
+    else
+        record fail "lint $unit (see $build/lint_$unit.log)"
+    fi
+done
+
+# compile a testbench against an RTL folder
+compile() {
+    bench=$1
+    source=$2
+    output=$3
+    case $bench in
+        tb_open_order_table) files="$source/open_order_table.v" ;;
+        *) files="$source/exec_parser.v $source/open_order_table.v" ;;
+    esac
+    iverilog -g2005 -o "$output" "$here/$bench.v" $files >"$output.log" 2>&1
+}
+
+# run one case, print its result line, return 0 only on an explicit PASS
+run_case() {
+    image=$1
+    case_name=$2
+    log=$3
+    timeout 1800 vvp -n "$image" +test="$case_name" >"$log" 2>&1
+    grep "^  FAIL" "$log" | head -3
+    grep -q "^RESULT $case_name PASS" "$log"
+}
+
+table_cases="occupancy duplicate neutered_reuse fills cancel collision"
+parser_cases="basic straddle sequence unframed backpressure"
+
+for bench in tb_open_order_table tb_exec_parser; do
+    if ! compile "$bench" "$rtl" "$build/$bench.vvp"; then
+        record fail "compile $bench (see $build/$bench.vvp.log)"
+        continue
+    fi
+    if [ "$bench" = tb_open_order_table ]; then cases=$table_cases; else cases=$parser_cases; fi
+    for case_name in $cases; do
+        echo "running $bench $case_name"
+        if run_case "$build/$bench.vvp" "$case_name" "$build/${bench}_$case_name.log"; then
+            record pass "$bench $case_name"
+        else
+            record fail "$bench $case_name (see $build/${bench}_$case_name.log)"
+        fi
+    done
+done
+
+# bad variants: each case must fail on RTL that breaks the rule it covers
+mutate() {
+    name=$1
+    file=$2
+    bench=$3
+    case_name=$4
+    old=$5
+    new=$6
+    folder=$build/mutant_$name
+    rm -rf "$folder"
+    mkdir -p "$folder"
+    cp "$rtl/open_order_table.v" "$rtl/exec_parser.v" "$folder/"
+    if ! python3 - "$folder/$file" "$old" "$new" <<'EOF'
+import sys
+path, old, new = sys.argv[1], sys.argv[2], sys.argv[3]
+text = open(path).read()
+if text.count(old) != 1:
+    sys.exit("pattern found %d times" % text.count(old))
+open(path, "w").write(text.replace(old, new))
+EOF
+    then
+        record fail "mutant $name could not be planted"
+        return
+    fi
+    if ! compile "$bench" "$folder" "$folder/$bench.vvp"; then
+        record fail "mutant $name does not compile"
+        return
+    fi
+    echo "running $bench $case_name on mutant $name"
+    if run_case "$folder/$bench.vvp" "$case_name" "$folder/run.log" >/dev/null; then
+        record fail "mutant $name not caught by $case_name"
+    elif grep -q "^RESULT" "$folder/run.log"; then
+        record pass "mutant $name caught by $case_name"
+    else
+        record fail "mutant $name run ended without a result"
+    fi
+}
+
+if [ "${1:-}" != "--no-mutants" ]; then
+    mutate single_set open_order_table.v tb_open_order_table occupancy \
+        "decide_full = (count_a == 3'd4) && (count_b == 3'd4);" \
+        "decide_full = (count_a == 3'd4);"
+    mutate lookup_early open_order_table.v tb_open_order_table fills \
+        "oot_lookup_done <= !rst && stage4_valid && stage4_op == OP_LOOKUP;" \
+        "oot_lookup_done <= !rst && stage3_valid && stage3_op == OP_LOOKUP;"
+    mutate reject_ignores_duplicates open_order_table.v tb_open_order_table duplicate \
+        "                        KIND_REJECTED: begin
+                            if (duplicates_now != 5'd0) begin" \
+        "                        KIND_REJECTED: begin
+                            if (1'b0) begin"
+    mutate neutered_not_entered open_order_table.v tb_open_order_table neutered_reuse \
+        "modify_status = {STATE_LIVE, 2'b01, duplicates_now};" \
+        "modify_status = {STATE_FREE, 7'd0};"
+    mutate fill_keeps_open open_order_table.v tb_open_order_table fills \
+        "wire [31:0] open_after_fill = fill_within_open ? fill_difference[31:0] : 32'd0;" \
+        "wire [31:0] open_after_fill = open_now;"
+    mutate cancel_keeps_entry open_order_table.v tb_open_order_table cancel \
+        "                            modify_tag_write = 1'b1;
+                            modify_status = {STATE_FREE, 7'd0};
+                            modify_release = open_now != 32'd0;
+                            modify_release_quantity = open_now;
+                        end
+                        KIND_REJECTED" \
+        "                            modify_tag_write = 1'b1;
+                            modify_status = status_now;
+                            modify_release = open_now != 32'd0;
+                            modify_release_quantity = open_now;
+                        end
+                        KIND_REJECTED"
+    mutate no_write_snoop open_order_table.v tb_open_order_table collision \
+        "if (write_valid && write_set == summary_set) begin" \
+        "if (1'b0) begin"
+    mutate straddle_lost exec_parser.v tb_exec_parser straddle \
+        "if (straddle_valid[descriptor_session] && !descriptor_head[15]) begin" \
+        "if (1'b0) begin"
+    mutate never_stomp exec_parser.v tb_exec_parser sequence \
+        "wire        class_stomp    = class_payload && !class_distance[31] && !class_in_order;" \
+        "wire        class_stomp    = 1'b0;"
+    mutate unknown_type_ignored exec_parser.v tb_exec_parser unframed \
+        "if (engine_unframe_commit || engine_lost_commit)" \
+        "if (1'b0)"
+    mutate release_without_ready exec_parser.v tb_exec_parser backpressure \
+        "wire        release_pop = credit_release_valid && credit_release_ready;" \
+        "wire        release_pop = credit_release_valid;"
+    mutate fill_price_ignored exec_parser.v tb_exec_parser basic \
+        "operand_price <= multiply_second ? hold_fill_price : hold_price;" \
+        "operand_price <= hold_price;"
+fi
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
