@@ -1,0 +1,170 @@
+Journal
+=======
+
+The journal takes the 16-byte records of the specification's Journal section from ten sources in ``core_clk``, keeps them in a 64 MB ring in the SDRAM and sends them to the host as journal packets over the bridge. It is built from ``rtl/journal/journal.v`` and the units below.
+
+=========================== =========================================================================
+File                        Contents
+=========================== =========================================================================
+``journal_intake.v``        hold registers, reservations, time stamps and registers (``core_clk``)
+``journal_count_sync.v``    gray-coded record counts between ``core_clk`` and ``sdram_clock``
+``sdram_controller.v``      initialization, refresh, batched writes and drain reads, ring pointers
+``journal_fifo.v``          landing buffer that takes whole read bursts (``sdram_clock``)
+``journal_drain.v``         journal packets toward the bridge (``bridge_clk``)
+=========================== =========================================================================
+
+Records cross into ``sdram_clock`` through ``rtl/lib/async_fifo.v`` in block RAM, 512 records deep, and the drain words cross into ``bridge_clk`` through a second ``async_fifo`` of 16 words in LUT RAM. The journal uses 5 block RAMs (4 for the record FIFO, 1 for the landing buffer), which leaves 3 of the 8 in the resource budget row for the bridge.
+
+Data path
+---------
+
+Each source has one hold register. A record enters it in the cycle its ``record_valid`` is asserted, and one held record a cycle is written to the record FIFO. Held reserved records go first, lowest source first. The others take turns. A record that arrives while its source's hold register is still occupied replaces the waiting record, which is lost, and every held record without a reservation is lost while there is no room.
+
+The intake replaces a time stamp of zero with the value ``time_stamp`` had in the cycle the record arrived. ``time_stamp`` must be the ``TIME`` counter, which counts every ``core_clk`` cycle, because the stamp is derived from the age of the record in its hold register. A record that waited more than 31 cycles, which happens only while the record FIFO is held by a reset, is stamped as if it had waited 31. Bits 56:32 are reserved in the record format and are always written as zero.
+
+The SDRAM controller writes records from the FIFO into the ring and reads them back for the drain. It closes the row after every batch, so every batch starts with ACTIVE, and it chooses the next batch in this order:
+
+1. an auto refresh, when one is owed;
+2. a write batch, when records wait and the last batch was a read, or 16 records wait, or there is nothing to drain;
+3. a read batch for the drain.
+
+A write batch takes up to 64 records and a read batch up to 32, and neither crosses the end of a row. The SDRAM runs full-page bursts, and a burst is ended by BURST TERMINATE (writes) or PRECHARGE (reads). The ring address of record ``r`` places word ``w`` of it at column ``4r[6:0] + w``, bank ``r[8:7]`` and row ``r[21:9]``, so a row holds 128 records.
+
+A read batch starts only when the landing buffer has room for the whole burst. It writes the packet header first and then the words as they arrive. The drain takes a packet from the landing buffer and sends it to the bridge.
+
+Reservations
+------------
+
+An order may pass only if its record is sure to reach the ring (specification, Journal). The lane asks for a reservation when it issues the check and neuters the order with code 15 if none is granted.
+
+- ``reserve_request[k]`` is a one-cycle request from order source ``k``.
+- ``reserve_grant[k]`` is asserted exactly 2 cycles later (request in cycle ``t``, grant in cycle ``t+2``) if the reservation was granted. No grant in cycle ``t+2`` means the request was refused.
+- The record of a granted order is sent with ``record_reserved[k]`` set. It is then always written, even when the FIFO or the ring is otherwise full.
+- Every grant must be followed by exactly one record with ``record_reserved[k]`` set, and grants are consumed in order. A source may hold up to 15 grants.
+- An order source sends at most one record every 9 cycles.
+
+A grant counts one record against both the record FIFO and the ring until the record has been drained. Requests are granted while the FIFO and the ring each have at least 16 free records beyond all records and reservations already counted. The 16 cover the three cycles by which the count trails the decisions, at up to four grants and one other record a cycle. Records without a reservation (fills, cancels, rejects, undo, host, and neutered orders without a grant) are written only under the same condition and counted in ``JOURNAL_LOST`` otherwise.
+
+Ports
+-----
+
+=================================== ====== ============== ==========================================================
+Port                                Width  Clock          Function
+=================================== ====== ============== ==========================================================
+``core_clk``, ``core_rst``          1      core           clock and synchronous reset
+``time_stamp``                      32     core           the ``TIME`` counter
+``reserve_request``                 4      core           order sources 0 to 3
+``reserve_grant``                   4      core           2 cycles after the request
+``record_valid``                    10     core           sources: 0-3 lane orders, 4-7 lane execution effects, 8 undo, 9 host
+``record_reserved``                 4      core           with ``record_valid[3:0]``, the record uses a grant
+``record_data``                     1280   core           record ``k`` in bits ``128k+127:128k``
+``reg_*``                                  core           register bus, block 0x0400
+``sdram_clock``, ``sdram_rst``      1      SDRAM          125 MHz clock net and its reset
+``sdram_clk``                       1      SDRAM          clock pin through an ``ODDRX1F``, inverted
+``sdram_cke`` to ``sdram_dqm``             SDRAM          command, address and mask pins, registered
+``sdram_dq_out``                    32     SDRAM          data toward the top's bidirectional buffers
+``sdram_dq_oe``                     1      SDRAM          drive ``sdram_dq``
+``sdram_dq_in``                     32     SDRAM          data in, registered once
+``bridge_clk``, ``bridge_rst``      1      bridge         clock and synchronous reset
+``drain_ready``                     1      bridge         a new journal packet may start
+``journal_word_valid``              1      bridge         word stream toward the bridge
+``journal_word``                    32     bridge
+``journal_word_last``               1      bridge         last word of a packet
+``journal_word_ready``              1      bridge         the bridge takes the word
+=================================== ====== ============== ==========================================================
+
+A packet starts only in a cycle where ``drain_ready`` is high. Once started, it runs to its last word at the pace of ``journal_word_ready``, so the bridge lowers ``drain_ready`` while a read response waits and sends the response after the word marked ``journal_word_last``. A packet holds at most 32 records (129 words, 1.3 us at 100 MHz).
+
+Journal packets
+---------------
+
+A packet is a header word followed by four words per record, bits 127:96 of the record first. The header holds 0xB in bits 31:28, zero in bits 27:12 and the record count (1 to 32) in bits 11:0.
+
+A record is sent only once all four of its words have reached ``bridge_clk``. When a reset of the SDRAM side cuts a packet after its header, the rest of the packet is sent as fill records whose four words are all 0xFFFFFFFF, so the host keeps its framing. After a reset of the bridge side, words up to the next header are discarded.
+
+Registers
+---------
+
+The journal answers addresses 0x0400 to 0x0404 of the register bus. Reads are answered in the next cycle.
+
+======= ================= ====== ==============================================================
+Address Name              Access Bits
+======= ================= ====== ==============================================================
+0x0400  JOURNAL_CONTROL   RW     0 drain enable (reset 1)
+0x0401  JOURNAL_FILL      RO     records taken into the ring and not yet read out by the drain
+0x0402  JOURNAL_LOST      RO     records not journaled: no room, or replaced in the hold register
+0x0403  JOURNAL_REFUSED   RO     reservations refused
+0x0404  JOURNAL_STATUS    RO     0 SDRAM initialized, 1 record FIFO accepting
+======= ================= ====== ==============================================================
+
+``JOURNAL_FILL`` is a few ``core_clk`` cycles old. With the drain disabled it settles within 16 records of the ring size. The counters wrap at :math:`2^{32}` and are cleared by a ``core_clk`` reset.
+
+SDRAM timing
+------------
+
+The controller was written for a 32-bit SDR SDRAM of 4 banks, 8,192 rows and 512 columns at 125 MHz with CAS latency 3. The timing figures below are assumed for a part of the 166 MHz grade until a part is chosen (specification, External interface timing). Each is rounded up to whole cycles of 8 ns.
+
+============== ========= ======== ==================================
+Parameter      Assumed   Cycles   Used for
+============== ========= ======== ==================================
+tRCD, tRP      18 ns     3        ACTIVE to READ or WRITE, PRECHARGE to ACTIVE or REFRESH
+tRAS           42 ns     6        ACTIVE to PRECHARGE
+tRFC           70 ns     9        REFRESH to the next command
+tWR            2 cycles  2        last write word to PRECHARGE
+tMRD           2 cycles  2        MODE to the next command
+tAC, tOH       5.4, 2.5  CL 3     read data window
+============== ========= ======== ==================================
+
+After its reset the controller holds CKE high and sends no command for 12,500 cycles (100 us), then PRECHARGE ALL, two AUTO REFRESH and MODE (full page, sequential, CAS latency 3). It owes one AUTO REFRESH every 960 cycles (7.68 us, 8,333 every 64 ms against the 8,192 required) and sends it at the next batch boundary. The longest batch is 263 cycles, so a refresh is at most 2.1 us late and never skipped.
+
+The SDRAM clock leaves inverted (``ODDRX1F`` with D0 low and D1 high), so the chip samples commands and write data in the middle of the FPGA cycle, with about 4 ns of setup and hold less the skew between the output cells. Read data are captured by the input register ``READ_CAPTURE`` = 4 rising edges after the READ command leaves its register. With 1.0 ns from ``sdram_clock`` to the clock pin, tAC of 5.4 ns, tOH of 2.5 ns and 1.5 ns back to the input register (all assumed), word 0 is valid at the input register from 3.49 to 4.13 cycles after the READ, which leaves 4.1 ns of setup and 1.0 ns of hold at edge 4. These delays must be taken from the routed design and the board before ``READ_CAPTURE`` is final.
+
+Rates and sizes
+---------------
+
+A busy controller moves 4N words in 4N + 7 cycles for a write batch of N records and in 4N + 6 cycles for a read batch, and spends 12 cycles in 960 on refresh. With full batches (64 written, 32 read) that is 95.5% of the 500 MB/s of the bus. The unit testbench measures 93.4% (467 MB/s) at the packed-segment rate with the drain running, because batches end at row boundaries and write batches are not always full.
+
+====================================== ========== ========== ===================================
+Traffic (four lanes)                   Records/s  Write      Write and drain together
+====================================== ========== ========== ===================================
+one order and one fill per frame       7.58 M     121 MB/s   242 MB/s, 52% of 467 MB/s
+packed segments, orders only           8.78 M     140 MB/s   281 MB/s, 60%
+packed segments with fills             17.6 M     281 MB/s   562 MB/s, 120%
+====================================== ========== ========== ===================================
+
+Writes take priority, so packed segments with fills are written in full while the drain gets the remaining 186 MB/s and the ring grows by 95 MB/s. The ring then fills in 0.7 s, after which new orders are neutered with code 15 and other records are lost. At one order and one fill per frame with the drain stopped, the 64 MB ring lasts 64 MB / 121 MB/s = 0.55 s. The bridge carries at most 400 MB/s, and a packet header costs one word in 129.
+
+The record FIFO holds 512 records (8 KB). Reservations keep it from overflowing at any rate. It only needs to bridge the time in which the SDRAM takes no writes, which is at most one read batch of 32 records and one refresh, 146 cycles or 1.2 us. At 17.6 M records/s that is 21 records, and a write batch of up to 64 records then empties it at 31 M records/s, so the FIFO stays far below its depth while the ring has room. The unit testbench sees at most 51 records in the FIFO or reserved at the packed-segment rate. The rest of its depth covers the SDRAM initialization after a reset, 100 us, during which orders keep getting reservations for 65 us at one order and one fill per frame (492 records at 7.58 M/s) and are then neutered until the SDRAM is ready.
+
+Resets
+------
+
+Each side of both crossing FIFOs is held until the other side has been released, as everywhere in the design.
+
+=============== ====================================================================================================
+Reset           Effect of this reset alone
+=============== ====================================================================================================
+``core_clk``    Hold registers, reservations and counters are cleared, and records in the record FIFO are lost. The ring keeps its records, and the drain goes on. The intake restarts its count of records in flight from the count the SDRAM side has taken.
+``sdram_clock`` The ring is emptied and the SDRAM is initialized again (100 us). Records in the record FIFO and the landing buffer are lost. No reservation is granted while the record FIFO is held, and a packet cut after its header is completed with fill records.
+``bridge_clk``  The drain and the word FIFO are cleared. The packet in flight and the words in the FIFO are lost, and the drain discards words up to the next header.
+=============== ====================================================================================================
+
+Records lost to a reset are not counted in ``JOURNAL_LOST``.
+
+Verification
+------------
+
+``tests/unit/journal/run.sh`` lints the unit at the full ring and at the test ring, runs the testbench cases below in Icarus against a behavioural SDRAM model of its own (``sdram_model.v``, which checks the initialization, every command spacing, bank states, setup and hold at the chip, bus contention and the refresh rate), and runs each case against a broken copy of the RTL that it must reject.
+
+================ ======== ==============================================================================
+Case             Ring     Checks
+================ ======== ==============================================================================
+``flow``         4,096    packed segments with fills on all ten sources, then every source at its highest rate; every record out intact, in source order, with its time stamp; no granted order missing; missing records equal ``JOURNAL_LOST``; efficiency
+``stall``        256      drain disabled until the ring is full, then the bridge stalled, then taking words at random; reservations refused, no granted order missing, records intact after the ring has wrapped
+``refresh``      4,096    400 us of traffic; at least one refresh per 7.8125 us and no gap above two intervals
+``reset_core``   4,096    ``core_clk`` reset during traffic; no grant in reset, grants resume, later records intact
+``reset_sdram``  4,096    ``sdram_clock`` reset in the middle of a packet; the packet ends with fill records, grants resume, later records intact
+``reset_bridge``  4,096    ``bridge_clk`` reset in the middle of a packet; the host sees a header next, later records intact
+================ ======== ==============================================================================
+
+The SDRAM model holds 64 rows per bank, which covers both test rings. The full 64 MB ring is not simulated.
