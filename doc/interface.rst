@@ -145,21 +145,21 @@ Address Name              Access Bits
 Credit access
 ~~~~~~~~~~~~~
 
-======= ================= ====== ==============================================================
-Address Name              Access Bits
-======= ================= ====== ==============================================================
-0x0300  CREDIT_ACCOUNT    RW     10:0 account
-0x0301  CREDIT_LIMIT      RW     limit, or signed change of limit for the add command
-0x0302  CREDIT_OPEN       RW     open notional for the write command
-0x0303  CREDIT_FILLED     RW     filled notional for the write command
-0x0304  CREDIT_COMMAND    W1     1:0 operation: 0 read, 1 write record, 2 add to limit, 3 clear lock
-0x0305  CREDIT_STATUS     RO     0 busy, 1 locked, 2 corrected, 3 uncorrectable
-0x0308  CREDIT_READ_LIMIT RO
-0x0309  CREDIT_READ_OPEN  RO
-0x030A  CREDIT_READ_FILLED RO
-0x030B  CREDIT_READ_HEADROOM RO  signed
-0x030C  CREDIT_ALARM      RO     15:0 account of the last uncorrectable error, 31 set if any
-======= ================= ====== ==============================================================
+======= ==================== ====== ===================================================================
+Address Name                 Access Bits
+======= ==================== ====== ===================================================================
+0x0300  CREDIT_ACCOUNT       RW     10:0 account
+0x0301  CREDIT_LIMIT         RW     limit, or signed change of limit for the add command
+0x0302  CREDIT_OPEN          RW     open notional for the write command
+0x0303  CREDIT_FILLED        RW     filled notional for the write command
+0x0304  CREDIT_COMMAND       W1     1:0 operation: 0 read, 1 write record, 2 add to limit, 3 clear lock
+0x0305  CREDIT_STATUS        RO     0 busy, 1 locked, 2 corrected, 3 uncorrectable
+0x0308  CREDIT_READ_LIMIT    RO
+0x0309  CREDIT_READ_OPEN     RO
+0x030A  CREDIT_READ_FILLED   RO
+0x030B  CREDIT_READ_HEADROOM RO     signed
+0x030C  CREDIT_ALARM         RO     15:0 account of the last uncorrectable error, 31 set if any
+======= ==================== ====== ===================================================================
 
 Lane blocks
 ~~~~~~~~~~~

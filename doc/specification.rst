@@ -44,17 +44,17 @@ The decision for an order must reach the rewrite register before the first byte 
 
 .. math:: L \ge 8\,\mathrm{ns} \cdot G + T_{dec} + 50\ \mathrm{ns}
 
-========================================================== ====== =====
-Step                                                       Cycles ns
-========================================================== ====== =====
-RX pins to core word (IDDR, byte pairing, FIFO, sync)      4 rx + 3 core 65
-Field capture                                              2 core 22
-Open-order lookup (the notional multiply runs beside it)   8 core 89
-Credit engine, fixed latency                               15 core 167
-Decision merge and crossing to ``tx_clk``                  2 core + 4 tx 54
-Rewrite register, ODDR and output buffer                   2 tx + pad 20
-:math:`T_{dec}`                                                   417
-========================================================== ====== =====
+======================================================== ============= ===
+Step                                                     Cycles        ns
+======================================================== ============= ===
+RX pins to core word (IDDR, byte pairing, FIFO, sync)    4 rx + 3 core 65
+Field capture                                            2 core        22
+Open-order lookup (the notional multiply runs beside it) 8 core        89
+Credit engine, fixed latency                             15 core       167
+Decision merge and crossing to ``tx_clk``                2 core + 4 tx 54
+Rewrite register, ODDR and output buffer                 2 tx + pad    20
+:math:`T_{dec}`                                                        417
+======================================================== ============= ===
 
 With :math:`T_{dec}` = 417 ns and :math:`L` = 512 ns, ``G`` may be at most 5 bytes. The own order-entry layout has the quantity as the last checked field (``G`` = 4), which leaves 63 ns of margin. The open-order lookup takes 8 cycles to hash the token twice and read one set, and the credit order cannot leave before it answers, because a duplicate or a full table must never be charged. That is why :math:`L` is 512 ns and not the 480 ns that a 5-cycle lookup would allow. The instrument lookup starts when the instrument field is complete and must finish before the notional multiply needs the multiplier, so the loader also requires the instrument field to end at least 8 bytes before the quantity starts.
 
@@ -116,17 +116,17 @@ Cancelled             0x0092 20      cancelled
 Rejected              0x0093 20      rejected
 ===================== ====== ======= ===========
 
-====== ===== ============= =========== ============ ============ ============
-Offset Bytes Accepted      Executed    Cancelled    Rejected     Notes
-====== ===== ============= =========== ============ ============ ============
-4      8     token         token       token        token        echoed
-12     4     venue id high fill qty    cancel qty   reason
-16     4     venue id low  fill price  reason       reserved
-20     4     time stamp    leaves qty
-24     8                   execution id
-====== ===== ============= =========== ============ ============ ============
+====== ===== =================== =============== =============== ========
+Offset Bytes Accepted            Executed        Cancelled       Rejected
+====== ===== =================== =============== =============== ========
+4      8     token               token           token           token
+12     4     venue id, high half fill quantity   cancel quantity reason
+16     4     venue id, low half  fill price      reason          reserved
+20     4     time stamp          leaves quantity
+24     8                         execution id
+====== ===== =================== =============== =============== ========
 
-The venue rejects every order with a zero quantity, echoing its token. A replaced order is reported as Cancelled on its original token with reason 1. Cancel quantity is the quantity that was still open.
+The token is echoed from the order. The venue rejects every order with a zero quantity, echoing its token. A replaced order is reported as Cancelled on its original token with reason 1. Cancel quantity is the quantity that was still open.
 
 Top-of-book feed
 ~~~~~~~~~~~~~~~~
@@ -511,18 +511,18 @@ The field upgrade adds session kill on the same pins and clocks. A pending TCP r
 Clocks and resets
 -----------------
 
-=============== =========== ================================= ==============================
-Clock           Frequency   Source                            Logic
-=============== =========== ================================= ==============================
-``rx_client[i]`` 125 MHz    client PHY RXC on a PCLK pin      receive MAC, flip-flops and LUT RAM only
-``rx_venue[i]`` 125 MHz     venue PHY RXC on a PCLK pin       receive MAC, flip-flops and LUT RAM only
-``rx_feed``     125 MHz     feed PHY RXC through PLL C        feed receive MAC
-``tx_clk``      125 MHz     PLL A                             playout, transmit MACs, watchdog
-``tx_clk90``    125 MHz     PLL A, 90 degrees                 TXC output cells only
-``sdram_clk``   125 MHz     PLL A                             SDRAM controller (not built)
-``core_clk``    90 MHz      PLL B                             parsers, risk, tables, registers
-``bridge_clk``  100 MHz     bridge chip CLK on PCLKT1_0       bridge FIFO interface
-=============== =========== ================================= ==============================
+================ ========= ============================ ========================================
+Clock            Frequency Source                       Logic
+================ ========= ============================ ========================================
+``rx_client[i]`` 125 MHz   client PHY RXC on a PCLK pin receive MAC, flip-flops and LUT RAM only
+``rx_venue[i]``  125 MHz   venue PHY RXC on a PCLK pin  receive MAC, flip-flops and LUT RAM only
+``rx_feed``      125 MHz   feed PHY RXC through PLL C   feed receive MAC
+``tx_clk``       125 MHz   PLL A                        playout, transmit MACs, watchdog
+``tx_clk90``     125 MHz   PLL A, 90 degrees            TXC output cells only
+``sdram_clk``    125 MHz   PLL A                        journal SDRAM controller
+``core_clk``     90 MHz    PLL B                        parsers, risk, tables, registers
+``bridge_clk``   100 MHz   bridge chip CLK on PCLKT1_0  bridge FIFO interface
+================ ========= ============================ ========================================
 
 Every receive clock is asynchronous to every other clock. ``tx_clk``, ``sdram_clk`` and ``core_clk`` share the oscillator but are crossed as if asynchronous. Multi-bit data cross through gray-pointer FIFOs, single bits through two-flop synchronizers, and the start-of-frame toggle as described under Fixed latency. ``doc/clocks_resets.rst`` lists every crossing.
 
@@ -551,14 +551,14 @@ The watchdog counts in ``tx_clk``. When no write to ``HEARTBEAT`` arrives within
 Pins and banks
 --------------
 
-============ ====== ======= ================================================================== =====
-Banks        Edge   VCCIO   Contents                                                           Pins
-============ ====== ======= ================================================================== =====
-6, 7         left   2.5 V   client RGMII lanes 0 to 3 (48), MDC, MDIO, PHY reset and interrupt  52 of 112
-2, 3         right  2.5 V   venue RGMII lanes 0 to 3 (48), feed receive (6), MDC, MDIO, PHY reset and interrupt 58 of 112
-0, 1         top    3.3 V   SDRAM (57), bridge data, byte enables, strobes and clock (42), oscillator (1) 100 of 104
-4            bottom 3.3 V   bridge reset and wake-up, two GPIO, four status outputs             8 of 24
-============ ====== ======= ================================================================== =====
+===== ====== ===== =================================================================================== ==========
+Banks Edge   VCCIO Contents                                                                            Pins
+===== ====== ===== =================================================================================== ==========
+6, 7  left   2.5 V client RGMII lanes 0 to 3 (48), MDC, MDIO, PHY reset and interrupt                  52 of 112
+2, 3  right  2.5 V venue RGMII lanes 0 to 3 (48), feed receive (6), MDC, MDIO, PHY reset and interrupt 58 of 112
+0, 1  top    3.3 V SDRAM (57), bridge data, byte enables, strobes and clock (42), oscillator (1)       100 of 104
+4     bottom 3.3 V bridge reset and wake-up, two GPIO, four status outputs                             8 of 24
+===== ====== ===== =================================================================================== ==========
 
 The board asks for the SDRAM and the bridge on the top and bottom. The bottom edge has one user bank of 24 pins, and the bridge alone needs 42, so both go on the top banks. They need 99 of its 104 pins. The SDRAM needs 32 data, 13 address, 2 bank, 4 mask and 6 control pins including its clock. The bridge needs 32 data, 4 byte enables, 5 strobes and its clock. The site of every port is in ``doc/pinout.rst``, generated with the constraints from the Trellis database of the device.
 
