@@ -344,7 +344,7 @@ The table-wide stale flag is set by a lost feed link, a sequence gap, or a silen
 Credit engine
 ~~~~~~~~~~~~~
 
-The credit table holds 2,048 accounts in 16 EBRs configured 2K x 9, 144 bits each. Limit, open, filled and headroom are 32-bit credit units, headroom signed. SECDED check bits cover the 128 data bits. The rest of this section, the fixed latency and the order of requests that meet on one account are set out with the credit pipeline model in ``doc/models.rst``.
+The credit table holds 2,048 accounts in 16 EBRs configured 2K x 9, 144 bits each. Limit, open, filled and headroom are 32-bit credit units, headroom signed. SECDED check bits cover the 128 data bits and the lock bit. The rest of this section, the fixed latency and the order of requests that meet on one account are set out with the credit pipeline model in ``doc/models.rst``.
 
 Open-order table
 ~~~~~~~~~~~~~~~~
@@ -460,7 +460,7 @@ Each checked message gets one decision: frame number, slot, neuter bit and check
 Outcome bus
 ~~~~~~~~~~~
 
-At the end of each frame the playout unit reports, in ``core_clk``, the frame number, whether the frame left stomped and whether any decision of the frame was late. The core keeps an undo list per frame of the orders it charged or entered. When the frame left stomped, each entry is released through the lane's idle credit slots, its open-order entry is freed and an undo record is journaled.
+At the end of each frame the playout unit reports, in ``core_clk``, the frame number, whether the frame left stomped and whether any decision of the frame was late. The core keeps an undo list per frame of the orders it charged or entered. When the frame left stomped, each charged order is released through the lane's idle credit slots and an undo record is journaled. For the open-order table, undoing an order counts as the venue's reject of it, because the venue never saw it: an accepted or neutered-only entry is freed, or kept for its outstanding duplicates as described under Open-order table, and a counted duplicate takes one off the count. An undo waits for an idle order slot of its lane, and a segment carries at most 112 checked messages, so an undo is done within about 113 wheel turns (11.3 us).
 
 Register bus
 ~~~~~~~~~~~~
