@@ -1,0 +1,153 @@
+# Top-level testbench
+
+ROOT := $(abspath ../..)
+BUILD := $(ROOT)/build/tb
+SIM := $(ROOT)/tests/sim
+HERE := $(ROOT)/tests/top
+JOBS ?= 2
+
+VERILATOR ?= verilator
+VERILATOR_FLAGS := --cc --exe --build --timing --default-language 1364-2005 --no-sched-zero-delay --timescale 1ns/1fs --top-module tb_top \
+	-Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD --build-jobs $(JOBS) \
+	-CFLAGS "-O2 -std=c++17" -MAKEFLAGS "OPT_FAST=-O2 OPT_SLOW=-O1 OPT_GLOBAL=-O2"
+
+HARNESS := $(addprefix $(HERE)/harness/,kernel.cpp rgmii.cpp bridge.cpp bench.cpp frame_tools.cpp sdram.cpp)
+HARNESS_HEADERS := $(wildcard $(HERE)/harness/*.h)
+SIM_MODELS := $(wildcard $(SIM)/*.v)
+
+.PHONY: selftest-planted selftest selftest-build tb tb-long tb-build coverage reset-x reset-x-selftest netlist-smoke clean netlist-models
+
+# Pin models against the loopback device
+SELFTEST := $(BUILD)/selftest/selftest
+selftest-build: $(SELFTEST)
+$(SELFTEST): $(HERE)/tb_top.v $(HERE)/selftest/selftest_top.v $(HERE)/selftest/selftest_tests.cpp $(HARNESS) $(HARNESS_HEADERS) $(SIM_MODELS)
+	@mkdir -p $(BUILD)/selftest
+	@echo "verilator: selftest build"
+	$(VERILATOR) $(VERILATOR_FLAGS) -DTB_DUT=selftest_top -y $(SIM) -Mdir $(BUILD)/selftest/obj -o $(SELFTEST) \
+		$(HERE)/tb_top.v $(HERE)/selftest/selftest_top.v $(HARNESS) $(HERE)/selftest/selftest_tests.cpp \
+		> $(BUILD)/selftest/build.log 2>&1 || (tail -40 $(BUILD)/selftest/build.log; exit 1)
+
+selftest: $(SELFTEST)
+	$(SELFTEST) --group short
+
+clean:
+	rm -rf $(BUILD)
+
+# Planted faults in the loopback device must be caught
+PLANTED := $(BUILD)/selftest_planted/selftest
+$(PLANTED): $(HERE)/tb_top.v $(HERE)/selftest/selftest_top.v $(HERE)/selftest/selftest_tests.cpp $(HARNESS) $(HARNESS_HEADERS) $(SIM_MODELS)
+	@mkdir -p $(BUILD)/selftest_planted
+	@echo "verilator: selftest build with planted faults"
+	$(VERILATOR) $(VERILATOR_FLAGS) -DTB_DUT=selftest_top -DSELFTEST_PLANTED -y $(SIM) -Mdir $(BUILD)/selftest_planted/obj -o $(PLANTED) \
+		$(HERE)/tb_top.v $(HERE)/selftest/selftest_top.v $(HARNESS) $(HERE)/selftest/selftest_tests.cpp \
+		> $(BUILD)/selftest_planted/build.log 2>&1 || (tail -40 $(BUILD)/selftest_planted/build.log; exit 1)
+
+selftest-planted: $(PLANTED)
+	@echo "selftest: planted faults, the loopback test must fail on both"
+	@$(PLANTED) selftest_loopback > $(BUILD)/selftest_planted/run.log 2>&1; status=$$?; \
+	grep -q "client2: first difference" $(BUILD)/selftest_planted/run.log; data=$$?; \
+	grep -q "venue1: .* setup violations" $(BUILD)/selftest_planted/run.log; timing=$$?; \
+	echo "exit $$status, data fault caught: $$([ $$data = 0 ] && echo yes || echo no), timing fault caught: $$([ $$timing = 0 ] && echo yes || echo no)"; \
+	if [ $$status -ne 0 ] && [ $$data -eq 0 ] && [ $$timing -eq 0 ]; then echo "1 passed, 0 failed"; else echo "0 passed, 1 failed"; exit 1; fi
+
+# Gateway testbench
+RTL := $(shell find $(ROOT)/rtl -name '*.v' 2>/dev/null | sort)
+REFMODEL := $(filter-out %/test_refmodel.cpp,$(wildcard $(ROOT)/tests/refmodel/*.cpp))
+SCENARIOS := $(wildcard $(HERE)/scenarios/*.cpp)
+GATEWAY_FLAGS := -DTB_DUT=herringbone_top $(if $(wildcard $(HERE)/observe.vh),-DTB_OBSERVE +incdir+$(HERE),)
+GATEWAY := $(BUILD)/gateway/gateway
+
+$(GATEWAY): $(HERE)/tb_top.v $(RTL) $(SIM_MODELS) $(HARNESS) $(HARNESS_HEADERS) $(HERE)/harness/gateway_bench.cpp $(SCENARIOS) $(wildcard $(HERE)/scenarios/*.h) $(REFMODEL) $(ROOT)/tests/refmodel/refmodel.h
+	@mkdir -p $(BUILD)/gateway $(dir $@)
+	@test -f $(ROOT)/rtl/top/herringbone_top.v || (echo "testbench: rtl/top/herringbone_top.v is missing, the gateway cannot be built"; exit 1)
+	@test -n "$(REFMODEL)" || (echo "testbench: the reference model sources are missing"; exit 1)
+	@echo "verilator: gateway build ($(words $(RTL)) RTL files)"
+	$(VERILATOR) $(VERILATOR_FLAGS) $(GATEWAY_FLAGS) $(EXTRA_FLAGS) -y $(SIM) -Mdir $(BUILD)/gateway/obj$(OBJ_SUFFIX) -o $@ \
+		$(HERE)/tb_top.v $(RTL) $(HARNESS) $(HERE)/harness/gateway_bench.cpp $(SCENARIOS) $(REFMODEL) \
+		> $(BUILD)/gateway/build$(OBJ_SUFFIX).log 2>&1 || (tail -40 $(BUILD)/gateway/build$(OBJ_SUFFIX).log; exit 1)
+
+tb-build: $(SELFTEST) $(PLANTED) $(GATEWAY)
+
+# Short CI set: pin-model self-test, planted faults, gateway scenarios
+tb:
+	@$(HERE)/run_tb.sh short
+
+tb-long:
+	@$(HERE)/run_tb.sh long
+
+# Four-state reset check in Icarus
+IVERILOG ?= iverilog
+VVP ?= vvp
+RESET_X := $(BUILD)/reset_x
+YOSYS_SHARE := $(shell yosys-config --datdir 2>/dev/null)
+
+reset-x-selftest:
+	@mkdir -p $(RESET_X)
+	@echo "reset_x: loopback device, then the same with a planted unknown output"
+	@$(IVERILOG) -g2005 -DRESET_X_DUT=selftest_top -o $(RESET_X)/selftest.vvp -y $(SIM) -Y .v \
+		$(HERE)/reset_x/reset_x_tb.v $(HERE)/selftest/selftest_top.v 2> $(RESET_X)/selftest_build.log
+	@$(VVP) -n $(RESET_X)/selftest.vvp > $(RESET_X)/selftest.log; tail -2 $(RESET_X)/selftest.log | head -1
+	@$(IVERILOG) -g2005 -DRESET_X_DUT=selftest_top -DSELFTEST_PLANTED_X -o $(RESET_X)/planted.vvp -y $(SIM) -Y .v \
+		$(HERE)/reset_x/reset_x_tb.v $(HERE)/selftest/selftest_top.v 2> $(RESET_X)/planted_build.log
+	@$(VVP) -n $(RESET_X)/planted.vvp > $(RESET_X)/planted.log; grep "is x" $(RESET_X)/planted.log | head -1
+	@if grep -q '^1 passed, 0 failed$$' $(RESET_X)/selftest.log && grep -q '^0 passed, 1 failed$$' $(RESET_X)/planted.log; \
+		then echo "1 passed, 0 failed"; else echo "0 passed, 1 failed"; exit 1; fi
+
+reset-x:
+	@mkdir -p $(RESET_X)
+	@test -f $(ROOT)/rtl/top/herringbone_top.v || (echo "reset_x: rtl/top/herringbone_top.v is missing"; echo "0 passed, 1 failed"; exit 1)
+	@echo "reset_x: compiling the RTL with the primitive models"
+	@$(IVERILOG) -g2005 -o $(RESET_X)/rtl.vvp -y $(SIM) -Y .v $(HERE)/reset_x/reset_x_tb.v $(RTL) \
+		> $(RESET_X)/rtl_build.log 2>&1 || (tail -20 $(RESET_X)/rtl_build.log; echo "0 passed, 1 failed"; exit 1)
+	@echo "reset_x: running"
+	@$(VVP) -n $(RESET_X)/rtl.vvp | tee $(RESET_X)/rtl.log | grep -v '^VCD'
+	@grep -q '^1 passed, 0 failed$$' $(RESET_X)/rtl.log
+
+# Netlist smoke test: the same check on the synthesized netlist
+NETLIST_JSON ?= $(ROOT)/build/synth/herringbone.json
+NETLIST := $(RESET_X)/netlist.v
+netlist-smoke:
+	@mkdir -p $(RESET_X)
+	@test -f $(NETLIST_JSON) || (echo "netlist-smoke: $(NETLIST_JSON) is missing, run the synthesis first"; echo "0 passed, 1 failed"; exit 1)
+	@test -n "$(YOSYS_SHARE)" && test -f $(YOSYS_SHARE)/ecp5/cells_sim.v || (echo "netlist-smoke: yosys ecp5 cells_sim.v not found"; echo "0 passed, 1 failed"; exit 1)
+	@echo "netlist-smoke: writing the netlist of $(NETLIST_JSON)"
+	@yosys -q -p "read_json $(NETLIST_JSON); chtype -map DP16KD TB_DP16KD; write_verilog -noattr $(NETLIST)" > $(RESET_X)/netlist_write.log 2>&1 \
+		|| (tail -20 $(RESET_X)/netlist_write.log; echo "0 passed, 1 failed"; exit 1)
+	@echo "netlist-smoke: compiling with $(YOSYS_SHARE)/ecp5/cells_sim.v"
+	@$(IVERILOG) -g2005 -o $(RESET_X)/netlist.vvp -DNO_INCLUDES -I $(YOSYS_SHARE)/ecp5 -y $(SIM) -y $(SIM)/netlist -Y .v $(HERE)/reset_x/reset_x_tb.v $(NETLIST) \
+		$(YOSYS_SHARE)/ecp5/cells_sim.v $(YOSYS_SHARE)/simcells.v > $(RESET_X)/netlist_build.log 2>&1 \
+		|| (tail -20 $(RESET_X)/netlist_build.log; echo "0 passed, 1 failed"; exit 1)
+	@echo "netlist-smoke: running"
+	@$(VVP) -n $(RESET_X)/netlist.vvp | tee $(RESET_X)/netlist.log | grep -v '^VCD'
+	@grep -q '^1 passed, 0 failed$$' $(RESET_X)/netlist.log
+
+# Line coverage of the RTL over the short gateway set
+COVERAGE := $(BUILD)/coverage
+COVERAGE_BINARY := $(COVERAGE)/gateway
+coverage:
+	@mkdir -p $(COVERAGE)
+	@test -f $(ROOT)/rtl/top/herringbone_top.v || (echo "coverage: rtl/top/herringbone_top.v is missing"; exit 1)
+	@echo "coverage: building with line coverage"
+	@$(MAKE) -s $(COVERAGE_BINARY) GATEWAY=$(COVERAGE_BINARY) EXTRA_FLAGS="--coverage-line" OBJ_SUFFIX=_coverage
+	@rm -f $(COVERAGE)/run.*.dat
+	@echo "coverage: running the short set"
+	@for test in $$($(COVERAGE_BINARY) --group short --list | cut -d' ' -f2); do echo $$test; done | \
+		xargs -P $(JOBS) -I{} sh -c "TB_CASES=$(ROOT)/tests/cases TB_SPEC=$(ROOT)/doc/specification.rst $(COVERAGE_BINARY) --coverage $(COVERAGE)/run {} > $(COVERAGE)/{}.log 2>&1; grep -E '^(PASS|FAIL) ' $(COVERAGE)/{}.log"
+	@verilator_coverage --write-info $(COVERAGE)/merged.info $(COVERAGE)/run.*.dat > $(COVERAGE)/merge.log 2>&1 || (cat $(COVERAGE)/merge.log; exit 1)
+	@verilator_coverage --annotate $(COVERAGE)/annotated $(COVERAGE)/run.*.dat > /dev/null 2>&1 || true
+	@python3 $(HERE)/coverage_report.py $(COVERAGE)/merged.info $(ROOT)/rtl 90
+
+# Block RAM and multiplier models against the RTL they are synthesized from
+MODELS := $(BUILD)/models
+netlist-models:
+	@mkdir -p $(MODELS)
+	@echo "netlist-models: synthesizing the check memories"
+	@yosys -q -p "read_verilog $(SIM)/netlist/check/memories.v; synth_ecp5 -nowidelut -top memories; rename memories memories_netlist; \
+		chtype -map DP16KD TB_DP16KD; write_verilog -noattr $(MODELS)/memories_netlist.v" > $(MODELS)/synth.log 2>&1 \
+		|| (tail -20 $(MODELS)/synth.log; echo "0 passed, 1 failed"; exit 1)
+	@$(IVERILOG) -g2005 -DNO_INCLUDES -I $(YOSYS_SHARE)/ecp5 -o $(MODELS)/memories.vvp -y $(SIM) -y $(SIM)/netlist -Y .v \
+		$(SIM)/netlist/check/memories_tb.v $(SIM)/netlist/check/memories.v $(MODELS)/memories_netlist.v \
+		$(YOSYS_SHARE)/ecp5/cells_sim.v $(YOSYS_SHARE)/simcells.v > $(MODELS)/build.log 2>&1 \
+		|| (tail -20 $(MODELS)/build.log; echo "0 passed, 1 failed"; exit 1)
+	@$(VVP) -n $(MODELS)/memories.vvp | tee $(MODELS)/run.log | grep -v finish
+	@grep -q '^1 passed, 0 failed$$' $(MODELS)/run.log

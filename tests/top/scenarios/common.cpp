@@ -1,0 +1,50 @@
+// Scenario helpers
+#include "common.h"
+
+#include <cstdlib>
+#include <cstring>
+
+bool long_run() {
+    const char* value = std::getenv("TB_LONG");
+    return value && std::strcmp(value, "0") != 0;
+}
+
+uint32_t standard_ask(uint32_t instrument) { return 10010u + 100u * instrument; }
+uint32_t standard_bid(uint32_t instrument) { return 10000u + 100u * instrument; }
+
+refmodel::Order OrderSource::valid(uint32_t index) {
+    uint32_t instrument = index % 16;
+    return gateway.order(next_token++, static_cast<uint32_t>(lane * 4) + index % 4, instrument,
+                         standard_ask(instrument), 10 + index % 50, 1);
+}
+
+// Concatenated orders; every n-th one fails the restricted-free side check
+std::vector<uint8_t> OrderSource::messages(int count, int failing_every) {
+    std::vector<uint8_t> payload;
+    for (int i = 0; i < count; ++i) {
+        refmodel::Order o = valid(static_cast<uint32_t>(i));
+        if (failing_every && i % failing_every == failing_every - 1) {
+            switch ((i / failing_every) % 4) {
+            case 0: o.side = 3; break;
+            case 1: o.instrument = 9000; break;
+            case 2: o.price = standard_ask(o.instrument) + 10000; break;
+            default: o.account = 3000; break;
+            }
+        }
+        append(payload, refmodel::make_order(o));
+    }
+    return payload;
+}
+
+void append(std::vector<uint8_t>& to, const std::vector<uint8_t>& from) { to.insert(to.end(), from.begin(), from.end()); }
+
+void standard_start(GatewayBench& gateway, int instruments, int accounts) {
+    gateway.bring_up();
+    gateway.configure_standard(instruments, accounts);
+    gateway.bench.note("configured at %.1f us", to_ns(gateway.bench.kernel.now()) / 1000.0);
+}
+
+void standard_finish(GatewayBench& gateway, bool latency_checks, int accounts) {
+    gateway.compare_all(accounts);
+    gateway.report_statistics(latency_checks);
+}

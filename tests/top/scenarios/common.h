@@ -1,0 +1,32 @@
+// Scenario helpers
+#pragma once
+
+#include <cstdint>
+#include <vector>
+
+#include "../harness/frame_tools.h"
+#include "../harness/gateway_bench.h"
+
+// Long runs use full-length rates
+bool long_run();
+
+// Orders that pass every check in the standard world
+struct OrderSource {
+    GatewayBench& gateway;
+    int lane;
+    uint64_t next_token;
+    explicit OrderSource(GatewayBench& gateway, int lane, uint64_t first_token = 0)
+        : gateway(gateway), lane(lane), next_token(first_token ? first_token : 0x1000000ull * (lane + 1) + 1) {}
+
+    refmodel::Order valid(uint32_t index);
+    std::vector<uint8_t> message(const refmodel::Order& order) { return refmodel::make_order(order); }
+    std::vector<uint8_t> messages(int count, int failing_every = 0);
+};
+
+// Standard price of an instrument: its ask
+uint32_t standard_ask(uint32_t instrument);
+uint32_t standard_bid(uint32_t instrument);
+
+void append(std::vector<uint8_t>& to, const std::vector<uint8_t>& from);
+void standard_start(GatewayBench& gateway, int instruments = 16, int accounts = 16);
+void standard_finish(GatewayBench& gateway, bool latency_checks, int accounts = 16);
