@@ -13,7 +13,7 @@ Fixed latency
 
 Latency is measured pin to pin, from the rising edge of the client port's RX_CTL to the rising edge of the venue port's TX_CTL. It is fixed at
 
-.. math:: L = 512\ \mathrm{ns} = 64\ t_{tx}
+.. math:: L = 552\ \mathrm{ns} = 69\ t_{tx}
 
 where :math:`t_{tx}` is the 8 ns period of ``tx_clk``. The receive MAC toggles a start-of-frame bit in its own receive domain when it samples RX_CTL high after idle, and numbers the frame. The toggle crosses into ``tx_clk`` through a two-flop synchronizer, and the playout unit launches the first preamble byte of that frame a fixed count ``L_TX`` of ``tx_clk`` cycles after the synchronized edge. ``L_TX`` is chosen so that the nominal pin-to-pin figure is :math:`L`. Every other crossing on the path (receive FIFO, core pipeline, transmit FIFO) is hidden inside this constant.
 
@@ -56,7 +56,7 @@ Rewrite register, ODDR and output buffer                 2 tx + pad    20
 :math:`T_{dec}`                                                        417
 ======================================================== ============= ===
 
-With :math:`T_{dec}` = 417 ns and :math:`L` = 512 ns, ``G`` may be at most 5 bytes. The own order-entry layout has the quantity as the last checked field (``G`` = 4), which leaves 63 ns of margin. The open-order lookup takes 8 cycles to hash the token twice and read one set, and the credit order cannot leave before it answers, because a duplicate or a full table must never be charged. That is why :math:`L` is 512 ns and not the 480 ns that a 5-cycle lookup would allow. The instrument lookup starts when the instrument field is complete and must finish before the notional multiply needs the multiplier, so the loader also requires the instrument field to end at least 8 bytes before the quantity starts.
+The table is an estimate of 417 ns. The open-order lookup takes 8 cycles to hash the token twice and read one set, and the credit order cannot leave before it answers, because a duplicate or a full table must never be charged. The top-level testbench measures the margin of every decision at the rewrite register. With ``L_TX`` of 59 it found a pin-to-pin latency of 505 to 515 ns and a worst margin of 2 ``tx_clk`` cycles, so the real :math:`T_{dec}` is about 462 ns, 45 ns more than the estimate. :math:`L` is therefore set to 552 ns (``L_TX`` of 64), which leaves at least 56 ns. ``G`` may then be at most 5 bytes, and the own order-entry layout, with the quantity as the last checked field, has ``G`` = 4. The testbench's figures rest on its assumed IDDR, ODDR and pad delays. The instrument lookup starts when the instrument field is complete and must finish before the notional multiply needs the multiplier, so the loader also requires the instrument field to end at least 8 bytes before the quantity starts.
 
 A decision that has not arrived when the first quantity byte is due defaults to neuter, and the testbench reports the worst margin in cycles for every lane.
 

@@ -9,8 +9,10 @@ module mac_rx #(
     input  wire        rx_dv,
     input  wire        rx_er,
     input  wire [7:0]  rxd,
-    output reg         sof_toggle,
-    output reg  [7:0]  sof_frame,
+    /* verilator lint_off PROCASSINIT */
+    output reg         sof_toggle = 1'b0,
+    output reg  [7:0]  sof_frame = 8'd0,
+    /* verilator lint_on PROCASSINIT */
     output reg         link_up,
     output reg  [1:0]  link_speed,
     output reg         link_duplex,
@@ -73,11 +75,12 @@ module mac_rx #(
     //
     // A frame that starts while the crossing FIFO is held is ignored as a
     // whole, so the core and the playout see either all of it or nothing.
+    // The toggle and the frame number keep their values through a reset,
+    // because a toggle cleared by the reset would launch a frame that never
+    // arrived.
     always @(posedge rx_clk) begin
         if (rx_rst) begin
             previous_dv <= 1'b0;
-            sof_toggle <= 1'b0;
-            sof_frame <= 8'd0;
         end else begin
             previous_dv <= rx_dv;
             if (frame_start && write_active) begin
