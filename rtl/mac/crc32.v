@@ -7,15 +7,15 @@ module crc32 (
 
     // Step the reflected polynomial 0xEDB88320 over one byte, bit 0 first.
     function [31:0] step;
-        input [31:0] crc;
+        input [31:0] remainder_in;
         input [7:0]  byte_in;
-        integer i;
-        reg [31:0] value;
+        integer bit_index;
+        reg [31:0] remainder;
         begin
-            value = crc;
-            for (i = 0; i < 8; i = i + 1)
-                value = (value >> 1) ^ ((value[0] ^ byte_in[i]) ? 32'hEDB88320 : 32'h0);
-            step = value;
+            remainder = remainder_in;
+            for (bit_index = 0; bit_index < 8; bit_index = bit_index + 1)
+                remainder = (remainder >> 1) ^ ((remainder[0] ^ byte_in[bit_index]) ? 32'hEDB88320 : 32'h0);
+            step = remainder;
         end
     endfunction
 

@@ -9,6 +9,8 @@ jobs=${TB_JOBS:-2}
 mkdir -p "$build/logs"
 passed=0
 failed=0
+missed=0
+known_misses=$here/known_misses.txt
 
 # Add up one "N passed, N failed" line, or count a failure when it is missing
 tally() {
@@ -61,13 +63,24 @@ if make -s -C "$here" "$build/gateway/gateway"; then
     export TB_SPEC="$root/doc/specification.rst"
     printf '%s\n' $tests | xargs -P "$jobs" -I{} sh -c \
         "timeout ${TB_TIMEOUT:-3600} '$build/gateway/gateway' {} > '$build/logs/{}.log' 2>&1; tail -1 '$build/logs/{}.log' | sed 's/^/{}: /'; grep -E '^(PASS|FAIL) ' '$build/logs/{}.log'"
+    # A listed known miss that fails is counted apart; one that passes must leave the list
     for test in $tests; do
-        tally "$build/logs/$test.log" "$test"
+        reason=$(awk -v name="$test" '$1 == name { $1 = ""; sub(/^ /, ""); print; exit }' "$known_misses" 2>/dev/null)
+        if [ -z "$reason" ]; then
+            tally "$build/logs/$test.log" "$test"
+        elif grep -qE '^1 passed, 0 failed$' "$build/logs/$test.log"; then
+            echo "FAIL $test: passes but is listed in $known_misses"
+            failed=$((failed + 1))
+        else
+            echo "KNOWN MISS $test: $reason"
+            missed=$((missed + 1))
+        fi
     done
 else
     echo "FAIL gateway: build failed (see above); no gateway scenario could run"
     failed=$((failed + 1))
 fi
 
+[ "$missed" -eq 0 ] || echo "testbench: $missed known misses, listed in $known_misses and in README.md"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

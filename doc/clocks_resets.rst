@@ -1,0 +1,126 @@
+Clocks and resets
+=================
+
+The gateway runs on fourteen clocks. Three PLLs make the transmit, SDRAM and core clocks from the 25 MHz oscillator and regenerate the feed receive clock. The eight lane receive clocks and the bridge clock come straight from their pins. Every clock is buffered by a ``DCCA`` that ``rtl/top/clocks.v`` instantiates by name, and every clock domain has its own reset, made in the same file.
+
+Clocks
+------
+
+================ ==================== ========= ====================================== ===============================================
+Clock            Net                  Frequency Source                                 Logic
+================ ==================== ========= ====================================== ===============================================
+``core_clk``     ``core_clk``         90 MHz    PLL B ``CLKOP``                        parsers, risk, tables, register block
+``tx_clk``       ``tx_clk``           125 MHz   PLL A ``CLKOP``                        playout, transmit output registers, watchdog
+``tx_clk90``     ``tx_clk90``         125 MHz   PLL A ``CLKOS``, 90 degrees            TXC output registers only
+``sdram_clk``    ``sdram_clock``      125 MHz   PLL A ``CLKOS2``                       SDRAM clock output register
+``bridge_clk``   ``bridge_clk``       100 MHz   pin ``usb_clk`` (A18, PCLKT1_0)        bridge pins, command assembly, response output
+``rx_feed``      ``feed_clk``         125 MHz   PLL C ``CLKOP`` from ``feed_rxc``      feed receive MAC
+``rx_client[i]`` ``client_rx_clk[i]`` 125 MHz   pin ``client_rxc[i]`` (PCLKT6, PCLKT7) client receive MAC, flip-flops and LUT RAM only
+``rx_venue[i]``  ``venue_rx_clk[i]``  125 MHz   pin ``venue_rxc[i]`` (PCLKT2, PCLKT3)  venue receive MAC, flip-flops and LUT RAM only
+================ ==================== ========= ====================================== ===============================================
+
+The SDRAM clock net is called ``sdram_clock`` because ``sdram_clk`` is the name of the output pin that it drives through an ``ODDRX1F``. The LPF gives every clock one ``FREQUENCY`` constraint, on its pin or on its net.
+
+PLL settings
+~~~~~~~~~~~~
+
+Each PLL feeds back from ``CLKOP``. The VCO must stay between 400 and 800 MHz.
+
+===== ===================== ========= ========= ========= ======== ======================== =========================
+PLL   Site                  Reference CLKI_DIV  CLKFB_DIV PFD      VCO                      Outputs
+===== ===================== ========= ========= ========= ======== ======================== =========================
+A     ``EHXPLL_UL``         25 MHz    1         5         25 MHz   625 MHz                  ``CLKOP``, ``CLKOS``, ``CLKOS2`` each divide by 5: 125.000 MHz
+B     ``EHXPLL_UR``         25 MHz    5         18        5 MHz    630 MHz                  ``CLKOP`` divides by 7: 90.000 MHz
+C     ``EHXPLL_LR``         125 MHz   1         1         125 MHz  625 MHz                  ``CLKOP`` divides by 5: 125.000 MHz
+===== ===================== ========= ========= ========= ======== ======================== =========================
+
+The core frequency is exact: 25 MHz / 5 x 18 = 90 MHz, with the VCO at 630 MHz = 7 x 90 MHz. At 625 MHz one VCO cycle is 72 degrees of a 125 MHz clock and one fine phase step is a quarter of that, 9 degrees. ``CLKOS`` sits one coarse step and two fine steps after ``CLKOP`` (``CPHASE`` 3 against 2, ``FPHASE`` 2 against 0), which is 2.0 ns or 90 degrees. PLL A sits at the upper-left corner, where the oscillator pin B3 (``ULC_GPLL1T_IN``) reaches it without fabric routing. PLL B takes the oscillator through the fabric. PLL C sits at the lower-right corner, whose input pin AD32 (``LRC_GPLL0T_IN``) carries the feed receive clock, because the right edge has only four primary clock pins for five receive clocks.
+
+Global lines
+~~~~~~~~~~~~
+
+nextpnr serves a clock that reaches a block RAM, a multiplier or a logic input from global lines 0 to 7 only, and only while one of them is free. A clock that reaches only flip-flop, LUT RAM write and I/O register clock pins may take any of the sixteen lines. nextpnr hands out the lines in the order in which it visits the buffers, from the end of its cell list to the start. The list starts in cell-name order, and packing reshuffles its tail when it deletes cells. A buffer whose name sorts ahead of every cell that packing can delete keeps its place, so it is visited after every cell behind it.
+
+The ten buffers of the receive and quadrature clocks therefore have names that start with a capital letter (``Receive_buffers``, ``Receive_buffer_feed``, ``Quadrature_buffer``), inside an instance that is also named with a capital (``Clocks``). Every other cell name in the design starts with a lower-case letter. The four fabric buffers (``buffer_core``, ``buffer_transmit``, ``buffer_sdram``, ``buffer_bridge``) follow them, are visited first and take lines 0 to 3. Names that sort the other way round leave ``core_clk``, ``tx_clk`` and ``sdram_clock`` without any global line, and nextpnr still exits without an error (the log excerpt in ``tests/cases/flow/globals_fabric_skipped.txt``).
+
+``flow/check_globals.py`` reads the ``routing clock net ... using global N`` lines of every placement and routing log and fails unless ``core_clk``, ``tx_clk``, ``sdram_clock`` and ``bridge_clk`` are on lines 0 to 7. ``make flow-selftest`` runs it on the excerpt above and expects it to fail.
+
+Clock crossings
+---------------
+
+Every receive clock is asynchronous to every other clock. ``tx_clk``, ``sdram_clk`` and ``core_clk`` share the oscillator, but they are crossed as if they were asynchronous. A multi-bit value crosses through a gray-pointer FIFO (``rtl/lib/async_fifo.v``) or is held stable while a synchronized strobe announces it. A single bit crosses through a two-flop synchronizer (``sync_bit``), and an event crosses as a toggle (``toggle_sync``).
+
+The latency bound below is counted in cycles of the destination clock from the source register to the first destination register that may use the value. The routing bound is the same for every crossing: every path between two clocks must be shorter than the period of the faster one, so that the bits of a gray pointer or of a held value never arrive more than one source period apart. ``flow/timing_report.py`` fails a seed whose log reports a longer cross-domain path.
+
+===================================== ============== ============== =================================================== ================================
+Crossing                              From           To             Method                                              Latency bound
+===================================== ============== ============== =================================================== ================================
+Receive words                         receive        ``core_clk``   gray-pointer FIFO, 16 words of LUT RAM              3 core cycles after the write
+Link status                           receive        ``core_clk``   ``sync_bit`` (lane faults, port status, feed)       3 core cycles
+Receive clock watch                   receive        ``core_clk``   divider bit through ``sync_bit``, 15 quiet cycles   clock loss seen within 18 core cycles
+Start-of-frame toggle                 receive        ``tx_clk``     ``toggle_sync``, frame number held with the toggle  3 tx cycles, fixed by ``L_TX``
+Transmit words                        ``core_clk``   ``tx_clk``     gray-pointer FIFO in block RAM                      3 tx cycles, hidden in ``L_TX``
+Decisions                             ``core_clk``   ``tx_clk``     gray-pointer FIFO, 16 entries of LUT RAM            3 tx cycles
+Outcomes                              ``tx_clk``     ``core_clk``   gray-pointer FIFO, 16 entries of LUT RAM            3 core cycles
+Sent and stomped frame events         ``tx_clk``     ``core_clk``   ``toggle_sync`` per event (port counters)           3 core cycles
+Lane faults                           ``core_clk``   ``tx_clk``     ``sync_bit`` per lane, faulted during reset         3 tx cycles
+Heartbeat and watchdog rearm          ``core_clk``   ``tx_clk``     ``toggle_sync`` per event                           3 tx cycles
+Watchdog timeout value                ``core_clk``   ``tx_clk``     32-bit value held under a request and acknowledge   4 tx cycles, value stable 2 tx cycles before capture
+Watchdog lapse                        ``tx_clk``     ``core_clk``   ``sync_bit``                                        3 core cycles
+Bridge commands                       ``bridge_clk`` ``core_clk``   gray-pointer FIFO, 16 whole commands of LUT RAM     3 core cycles
+Bridge responses                      ``core_clk``   ``bridge_clk`` gray-pointer FIFO, 16 whole responses of LUT RAM    3 bridge cycles
+Bridge clock watch                    ``bridge_clk`` ``core_clk``   divider bit through ``sync_bit``, 24 quiet cycles   clock loss seen within 27 core cycles
+PLL lock                              PLL            ``core_clk``   ``sync_bit`` for ``STATUS``                         3 core cycles
+Domain resets                         any            each domain    ``reset_sync``, asserted at once, released in sync  released 2 cycles after the cause ends
+FIFO reset handshake                  each FIFO side the other side ``sync_bit`` request and echo                       each side held until both are held
+===================================== ============== ============== =================================================== ================================
+
+The SOF toggle is the only crossing on the order path whose delay shows in the latency. Its synchronizer quantizes the arrival to one ``tx_clk`` period (8 ns), which the specification's latency budget carries. Every other crossing on the path is hidden inside ``L_TX``.
+
+The routed cross-domain delays of each seed are in ``build/pnr/timing_summary.txt`` after ``make pnr``.
+
+Resets
+------
+
+Every domain has one ``reset_sync`` that asserts its reset at once, even without a clock, and releases it on the second edge of its own clock after the cause has gone. Power-on is covered by the PLL lock, which is low from configuration until the PLL has locked.
+
+==================== =================================================================== ====================
+Reset                Asserted while                                                      Synchronizer clock
+==================== =================================================================== ====================
+``core_rst``         PLL B is not locked                                                 ``core_clk``
+``tx_rst``           PLL A is not locked                                                 ``tx_clk``
+``sdram_rst``        PLL A is not locked                                                 ``sdram_clock``
+``feed_rst``         PLL C or PLL B is not locked                                        ``feed_clk``
+``bridge_rst``       PLL B is not locked, or the core sees no bridge clock               ``bridge_clk``
+``client_rx_rst[i]`` PLL B is not locked, or the core sees no receive clock on that port ``client_rx_clk[i]``
+``venue_rx_rst[i]``  PLL B is not locked, or the core sees no receive clock on that port ``venue_rx_clk[i]``
+==================== =================================================================== ====================
+
+The roots of ``core_rst`` and ``tx_rst`` drive only further ``reset_sync`` copies: one for each unit of a lane and one for the shared logic at the top. A copy asserts together with its root and releases two cycles after it. The root is already synchronous to the same clock, so every copy of a domain releases in the same cycle, and the reset nets stay local to each unit instead of spanning the die.
+
+Clock presence is judged in ``core_clk`` from a free-running divider in the watched domain. The divider has no reset, so the core sees the clock return while that domain is still held, and the reset can then be released on the returning clock. Because the judgment is made in the core, a core reset also resets every receive domain and the bridge domain.
+
+The PHYs and the bridge chip are held in reset by ``client_phy_reset_n``, ``venue_phy_reset_n`` and ``usb_reset_n`` for 2^20 core cycles (11.7 ms) after the core leaves reset, so the bridge clock starts only after the core runs. A testbench can shorten the wait with the top-level parameter ``PHY_RESET_LOG2``.
+
+Reset of one domain
+~~~~~~~~~~~~~~~~~~~
+
+============== =============================================================================================================
+Domain         Effect of its reset alone
+============== =============================================================================================================
+receive        The MAC and both ends of its receive FIFO are cleared, and a frame cut in half is closed with a bad FCS. The lane goes into fault through its clock watch, so its frame in flight is stomped and later orders are neutered until you rearm the lane.
+``tx_clk``     Every playout unit and both ends of its FIFOs are cleared and the transmitters stay idle. The watchdog restarts, disabled, until the core sends the timeout again a few cycles after the reset, and a lapse is cleared. The lane fault flags read faulted until the reset ends.
+``core_clk``   The register block, parsers, risk pipelines and undo lists are cleared, and every lane goes into fault. ``WATCHDOG_TIMEOUT`` returns to 0, which disables the watchdog, but a lapse already held in ``tx_clk`` stays until you rearm it. Every receive domain and the bridge domain are reset with the core, because their clock watch runs in the core.
+``bridge_clk`` The bridge sequencer, the receive skid buffer and both ends of the command and response FIFOs are cleared. A command whose data word had not arrived is dropped, because only whole commands enter the FIFO, and no old command is replayed.
+``feed_clk``   The feed MAC and both ends of its receive FIFO are cleared. The feed decoder sees the link drop, so the instrument table goes stale until you clear it.
+``sdram_clk``  Only the SDRAM clock output register is held, and the SDRAM pins stay idle.
+============== =============================================================================================================
+
+No port accepts a transfer while the logic behind it is in reset. The bridge reads from the chip only while the command FIFO's write side is active, the register block takes a command only while the response FIFO has room, and each side of every crossing FIFO stays held until the other side has been released.
+
+Lane faults and the watchdog
+----------------------------
+
+``rtl/top/lane_fault.v`` keeps one fault latch per lane in ``core_clk``. A lane is healthy while both of its ports report link up (in-band status, synchronized from the receive domain) and the core sees both receive clocks. An unhealthy lane latches its fault, and the latch clears only when you write the lane's bit in ``CONTROL`` while the lane is healthy. A lane leaves reset in fault. The parser sees ``lane_fault_core``, which also carries a watchdog lapse, and the order playout sees the latch through a synchronizer as ``lane_fault_tx``.
+
+``rtl/top/watchdog.v`` counts microseconds in ``tx_clk`` (125 cycles each) from the last write to ``HEARTBEAT``, a rearm or a change of the timeout. When the count reaches ``WATCHDOG_TIMEOUT`` it asserts ``tx_hold`` for every venue transmitter and keeps it until you write bit 4 of ``CONTROL``. A heartbeat during a lapse restarts the count but does not release the hold. A timeout of 0 disables the count.

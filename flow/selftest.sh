@@ -1,0 +1,66 @@
+#!/usr/bin/env bash
+# Each flow check passes its good input and fails its bad one
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+OUT=build/top/selftest
+CASES=tests/cases/flow
+mkdir -p "$OUT"
+passed=0
+failed=0
+
+# Expect a command to exit as given and to print every listed text
+expect() {
+    local want=$1 name=$2 command=$3
+    shift 3
+    local rc=0
+    bash -c "$command" > "$OUT/$name.txt" 2>&1 || rc=$?
+    local ok=1
+    if [ "$want" = pass ] && [ "$rc" -ne 0 ]; then ok=0; fi
+    if [ "$want" = fail ] && [ "$rc" -eq 0 ]; then ok=0; fi
+    for text in "$@"; do
+        grep -qF -- "$text" "$OUT/$name.txt" || { echo "selftest: $name lacks '$text'"; ok=0; }
+    done
+    if [ "$ok" -eq 1 ]; then
+        echo "selftest: $name gives $want as expected (exit $rc)"
+        passed=$((passed + 1))
+    else
+        echo "selftest: FAIL $name, wanted $want, exit $rc"
+        tail -5 "$OUT/$name.txt"
+        failed=$((failed + 1))
+    fi
+}
+
+# Pin plan: the committed table, then one with four planted faults
+expect pass pinplan_good "python3 flow/pinplan.py --check-only"
+sed -e 's/^client_rxc\[0\] *P6 *PCLKT7_0/client_rxc[0]         P7     PCLKT7_0/' \
+    -e 's/^client_rx_ctl\[0\] *P7 /client_rx_ctl[0]      H6 /' \
+    -e 's/^venue_txd\[3\] *K30 /venue_txd[3]          K32 /' \
+    -e '/^usb_be\[2\] /d' \
+    -e 's/^status_led\[0\] *AK32/status_led[0]         AB30/' \
+    constraints/pins.txt > "$OUT/pins_bad.txt"
+expect fail pinplan_bad "python3 flow/pinplan.py --check-only --pins $OUT/pins_bad.txt" \
+    "client_rxc[0] needs PCLKT7_0, site P7" \
+    "site K32 is assigned 2 times" \
+    "usb_be has no site for bits [2]" \
+    "status_led[0] on AB30 is in bank 3"
+
+# Port check of the LPF: the committed file, then one without an IO_TYPE
+expect pass lpf_good "python3 flow/check_lpf.py tests/cases/flow_ports.json herringbone_top constraints/herringbone.lpf"
+grep -v 'IOBUF PORT "usb_be\[2\]"' constraints/herringbone.lpf > "$OUT/missing_io_type.lpf"
+expect fail lpf_bad "python3 flow/check_lpf.py tests/cases/flow_ports.json herringbone_top $OUT/missing_io_type.lpf" \
+    "usb_be[2] has no IO_TYPE"
+
+# Global lines: fabric clocks on lines 0 to 3, then fabric clocks left off the globals
+expect pass globals_good "python3 flow/check_globals.py $CASES/globals_good.txt"
+expect fail globals_bad "python3 flow/check_globals.py $CASES/globals_fabric_skipped.txt" \
+    "core_clk is not routed on any global line"
+expect fail globals_empty "python3 flow/check_globals.py tests/cases/flow_ports.json" "no 'Routing globals' section"
+
+# Timing summary: two clean seeds, then a committed seed with a hold violation
+expect pass timing_good "python3 flow/timing_report.py --log-name pnr_excerpt.txt --committed 2 $CASES/timing_hold/seed2 $CASES/timing_hold/seed3"
+expect fail timing_hold "python3 flow/timing_report.py --log-name pnr_excerpt.txt --committed 1 $CASES/timing_hold/seed1 $CASES/timing_hold/seed2" \
+    "seed 1: FAIL, 1 hold violations"
+
+echo "selftest: $passed checks behaved, $failed did not"
+[ "$failed" -eq 0 ]

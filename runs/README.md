@@ -1,0 +1,14 @@
+# Runs
+
+Each folder records one run that decided something, with the command, the figures the tools printed and what followed. Logs, netlists and bitstreams stay in `build/`, which is not committed.
+
+| Folder | What was run |
+|---|---|
+| `model/` | both Murphi models and their faulty variants (`make model`) |
+| `ooc-credit-engine/` | the credit engine alone, out of context at 120 MHz |
+| `ooc-instrument-table/` | the instrument table, a risk lane and the feed decoder alone at 120 MHz |
+| `ooc-exec/` | the execution parser and the open-order table alone at 120 MHz |
+| `ooc-playout/` | the playout unit alone at 167 MHz (`tx_clk`) and 120 MHz (`core_clk`) |
+| `ooc-journal/` | the journal alone at 120, 167 and 133 MHz |
+| `ooc-parser/` | the order parser alone at 120 MHz |
+| `full-synth/` | synthesis and packing of the whole design |
