@@ -61,7 +61,7 @@ The plan was reviewed before design work by reading it against the requirements 
      - With 14 clocks on the global network, smaller clocks could take lines 0 to 7 and leave ``core_clk`` unrouted.
      - high
      - Receive domains hold flip-flops and LUT RAM only, the four fabric clocks are buffered by name, and the flow checks the global lines.
-     - ``flow/check_globals.py`` in ``make pnr``, seen failing on ``tests/cases/globals_bad.log``
+     - ``flow/check_globals.py`` in ``make pnr``, seen failing on ``tests/cases/flow/globals_fabric_skipped.txt``
    * - DR-11
      - The middle tables need 84 EBRs, more than a third of the columns holds.
      - medium
@@ -102,3 +102,8 @@ The plan was reviewed before design work by reading it against the requirements 
      - high
      - A pending reset takes the transmitter at a frame boundary. An overlapping frame is suppressed completely and treated as stomped, with undo.
      - Not covered. Session kill is a later upgrade, and the rule is in the specification.
+   * - DR-19
+     - Buffers named to sort first, as DR-10 proposed, were routed last by this nextpnr, which left ``core_clk``, ``tx_clk`` and ``sdram_clock`` off the global network while the run still exited 0.
+     - high
+     - The ten receive and quadrature buffers are named to sort ahead of every other cell, so the four fabric buffers are visited first and take lines 0 to 3. The log check guards against a change of the tool's order.
+     - ``flow/check_globals.py`` on every nextpnr log, seen failing on ``tests/cases/flow/globals_fabric_skipped.txt``

@@ -9,16 +9,32 @@ passed=0
 failed=0
 declare -A result
 
-# Run one step, keep its log and count it
+missed=0
+known_misses=flow/known_misses.txt
+
+# Run one step, keep its log and count it; a step listed as a known miss is
+# counted apart when it fails and must leave the list once it passes
 step() {
     local name=$1
     shift
     local start=$SECONDS
+    local reason
+    reason=$(awk -v name="$name" '$1 == name { $1 = ""; sub(/^ /, ""); print; exit }' "$known_misses")
     echo "ci: [$name] $*"
     if "$@" > "$OUT/$name.log" 2>&1; then
         result[$name]=pass
+        if [ -n "$reason" ]; then
+            failed=$((failed + 1))
+            echo "ci: [$name] FAILED: passes but is listed in $known_misses"
+            return
+        fi
         passed=$((passed + 1))
         echo "ci: [$name] passed in $((SECONDS - start)) s"
+    elif [ -n "$reason" ]; then
+        result[$name]=miss
+        missed=$((missed + 1))
+        echo "ci: [$name] KNOWN MISS in $((SECONDS - start)) s: $reason"
+        tail -5 "$OUT/$name.log" | sed 's/^/    /'
     else
         result[$name]=fail
         failed=$((failed + 1))
@@ -35,13 +51,17 @@ blocked() {
 
 step flow-selftest bash flow/selftest.sh
 step pinplan-check bash flow/pinplan_check.sh
+step clock-constraints python3 flow/check_clocks.py
+step documents bash flow/check_docs.sh
 step lint bash flow/lint.sh
+step refmodel bash tests/refmodel/run.sh
 for script in tests/unit/*/run.sh; do
     [ -e "$script" ] || continue
     unit=$(basename "$(dirname "$script")")
     step "unit-$unit" bash "$script"
 done
 step tb make -C tests/top tb
+step planted-faults python3 tests/mutation/run.py
 step synth bash flow/synth.sh
 if [ "${result[synth]}" = pass ]; then
     cat build/synth/utilization.txt
@@ -50,5 +70,6 @@ else
     blocked pack synth
 fi
 
+[ "$missed" -eq 0 ] || echo "ci: $missed known misses, listed in $known_misses and in README.md"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
