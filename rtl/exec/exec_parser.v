@@ -71,62 +71,84 @@ module exec_parser (
     wire        layout_write  = reg_write && reg_address[11:7] == 5'b00010;
     wire [3:0]  write_entry   = reg_address[6:3];
     wire [2:0]  write_word    = reg_address[2:0];
+    wire        reload_write  = session_write && write_word == 3'd5;
 
     reg  [31:0] count_unexpected;
-    reg  [9:0]  framing;
     reg  [7:0]  length_adjust;
+
+    // Header bytes are captured by position, so the framing write is turned
+    // into the offset of each byte: length high and low, type high and low.
+    reg  [3:0]  length_high_offset;
+    reg  [3:0]  length_low_offset;
+    reg         length_high_used;
+    reg  [3:0]  type_high_offset;
+    reg  [3:0]  type_low_offset;
+    reg         type_high_used;
+    reg  [3:0]  header_last;
+
+    wire [3:0]  framing_length_offset = {1'b0, reg_write_data[2:0]};
+    wire        framing_length_two    = reg_write_data[3];
+    wire        framing_length_little = reg_write_data[4];
+    wire [3:0]  framing_type_offset   = {1'b0, reg_write_data[10:8]};
+    wire        framing_type_two      = reg_write_data[11];
+    wire        framing_type_little   = reg_write_data[12];
+    wire [3:0]  framing_length_last   = framing_length_offset + {3'd0, framing_length_two};
+    wire [3:0]  framing_type_last     = framing_type_offset + {3'd0, framing_type_two};
+
+    wire        select_key0      = reg_address == 12'h003;
+    wire        select_key1      = reg_address == 12'h004;
+    wire        select_unexpected = reg_address == 12'h016;
 
     always @(posedge clk) begin
         if (rst) begin
             hash_key0 <= 32'd0;
             hash_key1 <= 32'd0;
-            framing <= 10'd0;
             length_adjust <= 8'd0;
+            length_high_offset <= 4'd0;
+            length_low_offset <= 4'd0;
+            length_high_used <= 1'b0;
+            type_high_offset <= 4'd0;
+            type_low_offset <= 4'd0;
+            type_high_used <= 1'b0;
+            header_last <= 4'd0;
             reg_read_valid <= 1'b0;
-            reg_read_data <= 32'd0;
         end else begin
-            if (reg_write && reg_address == 12'h003)
+            if (reg_write && select_key0)
                 hash_key0 <= reg_write_data;
-            if (reg_write && reg_address == 12'h004)
+            if (reg_write && select_key1)
                 hash_key1 <= reg_write_data;
             if (reg_write && reg_address == 12'h001) begin
-                framing <= {reg_write_data[12:8], reg_write_data[4:0]};
                 length_adjust <= reg_write_data[23:16];
+                length_high_used <= framing_length_two;
+                length_high_offset <= framing_length_little ? framing_length_last : framing_length_offset;
+                length_low_offset <= framing_length_little ? framing_length_offset : framing_length_last;
+                type_high_used <= framing_type_two;
+                type_high_offset <= framing_type_little ? framing_type_last : framing_type_offset;
+                type_low_offset <= framing_type_little ? framing_type_offset : framing_type_last;
+                header_last <= (framing_length_last > framing_type_last) ? framing_length_last : framing_type_last;
             end
-
-            reg_read_valid <= reg_read && (reg_address == 12'h003 || reg_address == 12'h004 ||
-                                           reg_address == 12'h016);
-            reg_read_data <= 32'd0;
-            if (reg_read && reg_address == 12'h003)
-                reg_read_data <= hash_key0;
-            if (reg_read && reg_address == 12'h004)
-                reg_read_data <= hash_key1;
-            if (reg_read && reg_address == 12'h016)
-                reg_read_data <= count_unexpected;
+            reg_read_valid <= reg_read && (select_key0 || select_key1 || select_unexpected);
         end
     end
 
-    // framing fields
-    wire [2:0]  length_offset = framing[2:0];
-    wire        length_two    = framing[3];
-    wire        length_little = framing[4];
-    wire [2:0]  type_offset   = framing[7:5];
-    wire        type_two      = framing[8];
-    wire        type_little   = framing[9];
-    wire [3:0]  length_end    = {1'b0, length_offset} + {3'd0, length_two} + 4'd1;
-    wire [3:0]  type_end      = {1'b0, type_offset} + {3'd0, type_two} + 4'd1;
-    wire [3:0]  header_end    = (length_end > type_end) ? length_end : type_end;
+    // read data is cleared by the flip-flop reset whenever no read is answered
+    always @(posedge clk) begin
+        if (rst || !(reg_read && (select_key0 || select_key1 || select_unexpected)))
+            reg_read_data <= 32'd0;
+        else
+            reg_read_data <= select_unexpected ? count_unexpected : (select_key1 ? hash_key1 : hash_key0);
+    end
 
-    // layout table copy, classes 0 and 5 to 8 used on the return path
+    // layout copy, classes 0 and 5 to 8 used on the return path
+    (* ram_style = "distributed" *) reg        layout_pending [0:15];
+    (* ram_style = "distributed" *) reg        layout_valid [0:15];
 
-    reg  [15:0] layout_type [0:15];
-    reg  [15:0] layout_valid;
-    reg  [15:0] layout_commit_pending;
-    reg  [3:0]  layout_class [0:15];
-    reg  [7:0]  layout_length [0:15];
-    reg  [7:0]  layout_token_offset [0:15];
-    reg  [4:0]  layout_token_format [0:15];
-    reg  [15:0] layout_fill [0:15];
+    (* ram_style = "distributed" *) reg [15:0] layout_type [0:15];
+    (* ram_style = "distributed" *) reg [3:0]  layout_class [0:15];
+    (* ram_style = "distributed" *) reg [7:0]  layout_length [0:15];
+    (* ram_style = "distributed" *) reg [7:0]  layout_token_offset [0:15];
+    (* ram_style = "distributed" *) reg [4:0]  layout_token_format [0:15];
+    (* ram_style = "distributed" *) reg [15:0] layout_fill [0:15];
 
     always @(posedge clk) begin
         if (layout_write) begin
@@ -144,97 +166,230 @@ module exec_parser (
         end
     end
 
-    // one shared type compare, used by the engine and by the commit check
-    reg         cam_for_check;
-    reg  [15:0] cam_key;
-    reg  [15:0] cam_hit;
-    reg  [3:0]  layout_read_entry;
-    integer     entry_index;
-
-    // commit check, three steps: pick an entry, compare, write its valid bit
-    reg  [3:0]  check_pick;
-    reg         check_armed;
+    // layout fields, read for the engine's resolve or for the commit check
+    wire        engine_resolve;
+    wire [3:0]  message_entry_wire;
     reg  [3:0]  check_entry;
-    reg         check_compared;
-    reg  [15:0] check_hits;
+    wire [3:0]  layout_read_entry = engine_resolve ? message_entry_wire : check_entry;
+
+    wire [3:0]  read_class        = layout_class[layout_read_entry];
+    wire [7:0]  read_length       = layout_length[layout_read_entry];
+    wire [7:0]  read_token_offset = layout_token_offset[layout_read_entry];
+    wire [4:0]  read_token_format = layout_token_format[layout_read_entry];
+    wire [15:0] read_fill         = layout_fill[layout_read_entry];
+    wire        read_execution    = read_class[3] || read_class[2:0] >= 3'd5;
+    wire        read_class_known  = read_class == 4'd0 || (read_execution && read_class <= 4'd8);
+
+    // Type search, one entry a cycle, for an engine miss in the type cache
+    // or for the uniqueness test of a commit. Each compare is registered, so
+    // the search ends a cycle after the hit, with the hit's index.
+    reg         lookup_active;
+    reg         lookup_check;
+    reg  [3:0]  lookup_index;
+    reg         lookup_done;
+    reg         lookup_found;
+    reg         probe_valid;
+    reg         probe_match;
+    reg         probe_last;
+    reg  [3:0]  probe_index;
+    reg  [3:0]  lookup_result;
+    reg  [15:0] check_key;
+    wire [15:0] header_type;
+    wire [15:0] lookup_key   = lookup_check ? check_key : header_type;
+    wire [15:0] lookup_type  = layout_type[lookup_active ? lookup_index : check_entry];
+    wire        lookup_match = layout_valid[lookup_index] && lookup_type == lookup_key &&
+                               !(lookup_check && lookup_index == check_entry);
+    wire        lookup_start_engine;
+    wire        lookup_start_check;
+
+    always @(posedge clk) begin
+        probe_match <= lookup_match;
+        probe_last <= lookup_index == 4'd15;
+        probe_index <= lookup_index;
+        if (rst) begin
+            lookup_active <= 1'b0;
+            lookup_done <= 1'b0;
+            probe_valid <= 1'b0;
+        end else begin
+            lookup_done <= 1'b0;
+            probe_valid <= lookup_active && !(probe_valid && (probe_match || probe_last));
+            if (lookup_start_engine || lookup_start_check) begin
+                lookup_active <= 1'b1;
+                lookup_check <= lookup_start_check;
+                lookup_index <= 4'd0;
+            end else if (lookup_active) begin
+                lookup_index <= lookup_index + 4'd1;
+                if (probe_valid && (probe_match || probe_last)) begin
+                    lookup_active <= 1'b0;
+                    lookup_done <= 1'b1;
+                    lookup_found <= probe_match;
+                    lookup_result <= probe_index;
+                end
+            end
+        end
+    end
+
+    // commit check: a scan finds a pending entry, its fields are tested, then the search
+    localparam CHECK_SCAN   = 3'd0;
+    localparam CHECK_LOAD   = 3'd1;
+    localparam CHECK_SEARCH = 3'd2;
+    localparam CHECK_WAIT   = 3'd3;
+    localparam CHECK_WRITE  = 3'd4;
+
+    reg  [2:0]  check_state;
     reg         check_fields_ok;
+    reg         check_duplicate;
+    reg         check_aborted;
 
-    always @(*) begin
-        check_pick = 4'd0;
-        for (entry_index = 15; entry_index >= 0; entry_index = entry_index - 1)
-            if (layout_commit_pending[entry_index])
-                check_pick = entry_index[3:0];
+    // Layout flags in LUT RAM, pending commit and valid, with one write port.
+    // A sweep clears every entry after reset, then host writes go first and
+    // the check result waits for a cycle without one. No register write can
+    // come during the sweep, because a core reset holds the bridge chip in
+    // reset for far longer.
+    reg         flag_sweep;
+    reg  [3:0]  flag_sweep_entry;
+    wire        flag_check     = check_state == CHECK_WRITE && !check_aborted && !layout_write && !flag_sweep;
+    wire [3:0]  flag_entry     = flag_sweep ? flag_sweep_entry : (layout_write ? write_entry : check_entry);
+    wire        pending_enable = flag_sweep || layout_write || flag_check;
+    wire        pending_data   = !flag_sweep && layout_write && write_word == 3'd7;
+    wire        valid_enable   = flag_sweep || (layout_write && write_word != 3'd7) || flag_check;
+    wire        valid_data     = flag_check && check_fields_ok && !check_duplicate;
+
+    always @(posedge clk) begin
+        if (pending_enable)
+            layout_pending[flag_entry] <= pending_data;
+        if (valid_enable)
+            layout_valid[flag_entry] <= valid_data;
     end
-
-    wire [3:0]  read_class         = layout_class[layout_read_entry];
-    wire [7:0]  read_length        = layout_length[layout_read_entry];
-    wire [7:0]  read_token_offset  = layout_token_offset[layout_read_entry];
-    wire [4:0]  read_token_format  = layout_token_format[layout_read_entry];
-    wire [15:0] read_fill          = layout_fill[layout_read_entry];
-
-    always @(*) begin
-        for (entry_index = 0; entry_index < 16; entry_index = entry_index + 1)
-            cam_hit[entry_index] = layout_valid[entry_index] && layout_type[entry_index] == cam_key;
-    end
-
-    // entry check on commit, same rules the loader applies to these classes
-    wire [8:0]  check_token_end   = {1'b0, read_token_offset} + {5'd0, read_token_format[3:0]} + 9'd1;
-    wire [8:0]  check_quantity_end = {1'b0, read_fill[7:0]} + 9'd4;
-    wire [8:0]  check_price_end    = {1'b0, read_fill[15:8]} + 9'd4;
-    wire        check_execution    = read_class >= 4'd5 && read_class <= 4'd8;
-    wire        check_fields_fit   = !check_execution ||
-                                     (read_token_format[3] == 1'b0 && check_token_end <= {1'b0, read_length} &&
-                                      (read_class != 4'd6 ||
-                                       (check_quantity_end <= {1'b0, read_length} &&
-                                        check_price_end <= {1'b0, read_length})));
-    wire        check_unique       = (check_hits & ~(16'd1 << check_entry)) == 16'd0;
 
     always @(posedge clk) begin
         if (rst) begin
-            layout_valid <= 16'd0;
-            layout_commit_pending <= 16'd0;
-            check_armed <= 1'b0;
-            check_compared <= 1'b0;
+            flag_sweep <= 1'b1;
+            flag_sweep_entry <= 4'd0;
+        end else if (flag_sweep) begin
+            flag_sweep_entry <= flag_sweep_entry + 4'd1;
+            if (flag_sweep_entry == 4'd15)
+                flag_sweep <= 1'b0;
+        end
+    end
+
+    // Fit test, one field a cycle: token, fill quantity, fill price. As the
+    // loader, the fill fields are tested for every execution class. The room
+    // after a field start is the length less the offset less one, with the
+    // borrow in bit 8.
+    reg  [1:0]  check_step;
+    wire [7:0]  fit_offset = (check_step == 2'd0) ? read_token_offset :
+                             ((check_step == 2'd1) ? read_fill[7:0] : read_fill[15:8]);
+    wire [2:0]  fit_last   = (check_step == 2'd0) ? read_token_format[2:0] : 3'd3;
+    wire [8:0]  fit_room   = {1'b0, read_length} + {1'b1, ~fit_offset};
+    wire        fit_ok     = !read_execution ||
+                             (!fit_room[8] && (fit_room[7:3] != 5'd0 || fit_room[2:0] >= fit_last));
+
+    wire        engine_wants_lookup;
+    assign lookup_start_check = check_state == CHECK_SEARCH && !lookup_active && !engine_wants_lookup;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            check_state <= CHECK_SCAN;
+            check_entry <= 4'd0;
+            check_step <= 2'd0;
         end else begin
-            check_compared <= 1'b0;
-            if (!check_armed && !check_compared && layout_commit_pending != 16'd0) begin
-                check_armed <= 1'b1;
-                check_entry <= check_pick;
-            end
-            if (cam_for_check) begin
-                check_armed <= 1'b0;
-                check_compared <= 1'b1;
-                check_hits <= cam_hit;
-                check_fields_ok <= read_length >= 8'd4 && read_class <= 4'd8 && check_fields_fit;
-            end
-            if (check_compared) begin
-                layout_commit_pending[check_entry] <= 1'b0;
-                layout_valid[check_entry] <= check_fields_ok && check_unique;
-            end
-            if (layout_write && write_word != 3'd7) begin
-                layout_valid[write_entry] <= 1'b0;
-                layout_commit_pending[write_entry] <= 1'b0;
-                if (write_entry == check_entry) begin
-                    check_armed <= 1'b0;
-                    check_compared <= 1'b0;
+            case (check_state)
+                CHECK_SCAN: begin
+                    if (flag_sweep)
+                        check_entry <= 4'd0;
+                    else if (layout_pending[check_entry])
+                        check_state <= CHECK_LOAD;
+                    else
+                        check_entry <= check_entry + 4'd1;
+                end
+                CHECK_LOAD: begin
+                    if (!engine_resolve && !lookup_active) begin
+                        check_step <= check_step + 2'd1;
+                        check_fields_ok <= check_fields_ok && fit_ok;
+                        if (check_step == 2'd0) begin
+                            check_fields_ok <= read_length >= 8'd4 && read_class <= 4'd8 && fit_ok &&
+                                               !(read_execution && read_token_format[3]);
+                            check_key <= lookup_type;
+                            check_aborted <= 1'b0;
+                        end
+                        if (check_step == 2'd2) begin
+                            check_step <= 2'd0;
+                            check_state <= CHECK_SEARCH;
+                        end
+                    end
+                end
+                CHECK_SEARCH: begin
+                    if (lookup_start_check)
+                        check_state <= CHECK_WAIT;
+                end
+                CHECK_WAIT: begin
+                    if (lookup_done && lookup_check) begin
+                        check_duplicate <= lookup_found;
+                        check_state <= CHECK_WRITE;
+                    end
+                end
+                default: begin
+                    if (flag_check || check_aborted)
+                        check_state <= CHECK_SCAN;
+                end
+            endcase
+            if (layout_write && write_word != 3'd7 && write_entry == check_entry && check_state != CHECK_SCAN) begin
+                check_aborted <= 1'b1;
+                if (check_state == CHECK_LOAD) begin
+                    check_state <= CHECK_SCAN;
+                    check_step <= 2'd0;
                 end
             end
-            if (layout_write && write_word == 3'd7)
-                layout_commit_pending[write_entry] <= 1'b1;
+        end
+    end
+
+    // Type cache: the last four types the engine found, flushed by any
+    // layout change, so a hit is always a valid entry.
+    reg  [3:0]  cache_valid;
+    reg  [15:0] cache_type [0:3];
+    reg  [3:0]  cache_entry [0:3];
+    reg  [1:0]  cache_victim;
+    reg  [3:0]  cache_hit;
+    reg  [3:0]  cache_hit_entry;
+    integer     cache_index;
+
+    always @(*) begin
+        cache_hit_entry = 4'd0;
+        for (cache_index = 0; cache_index < 4; cache_index = cache_index + 1) begin
+            cache_hit[cache_index] = cache_valid[cache_index] && cache_type[cache_index] == header_type;
+            if (cache_hit[cache_index])
+                cache_hit_entry = cache_hit_entry | cache_entry[cache_index];
+        end
+    end
+
+    wire        cache_fill;
+
+    always @(posedge clk) begin
+        if (rst || layout_write || flag_check) begin
+            cache_valid <= 4'd0;
+        end else if (cache_fill) begin
+            cache_valid[cache_victim] <= 1'b1;
+        end
+        if (rst)
+            cache_victim <= 2'd0;
+        else if (cache_fill)
+            cache_victim <= cache_victim + 2'd1;
+        if (cache_fill) begin
+            cache_type[cache_victim] <= header_type;
+            cache_entry[cache_victim] <= lookup_result;
         end
     end
 
     // session table copy
-    reg  [31:0] session_client_address [0:15];
-    reg  [31:0] session_venue_address [0:15];
-    reg  [31:0] session_ports [0:15];
-    reg  [31:0] session_next [0:15];
+    (* ram_style = "distributed" *) reg [31:0] session_client_address [0:15];
+    (* ram_style = "distributed" *) reg [31:0] session_venue_address [0:15];
+    (* ram_style = "distributed" *) reg [31:0] session_ports [0:15];
+    (* ram_style = "distributed" *) reg [31:0] session_next [0:15];
     reg  [15:0] session_valid;
     reg  [15:0] session_known;
     reg  [15:0] session_unframed;
     reg  [15:0] straddle_valid;
-
-    wire        reload_write = session_write && write_word == 3'd5;
 
     always @(posedge clk) begin
         if (session_write && write_word == 3'd0)
@@ -280,43 +435,33 @@ module exec_parser (
     reg         frame_open;
     reg         frame_ended;
     reg         frame_commit;
-    reg         frame_admitted;
     reg         frame_classified;
     reg         frame_has_tuple;
     reg  [15:0] frame_reloads;
     reg         payload_lost;
 
-    wire        frame_finalize;
-    reg  [15:0] frame_reloads_engine;
-    wire        tickets_free;
+    wire [4:0]  header_words   = {1'b0, ip_header_length} + {1'b0, tcp_offset};
+    wire [16:0] payload_signed = {1'b0, ip_total_length} - {10'd0, header_words, 2'b00};
 
-    wire [15:0] ip_header_bytes  = {10'd0, ip_header_length, 2'b00};
-    wire [15:0] tcp_header_bytes = {10'd0, tcp_offset, 2'b00};
-    wire [16:0] payload_signed   = {1'b0, ip_total_length} - {1'b0, ip_header_bytes} - {1'b0, tcp_header_bytes};
-
-    // payload FIFO: 19 end marker, 18 commit, 17 high byte (or words lost, on the marker), 16 low byte, 15:0 data
-    reg  [19:0] payload_fifo [0:31];
-    reg  [5:0]  payload_write_pointer;
-    reg  [5:0]  payload_read_pointer;
-    wire [5:0]  payload_count = payload_write_pointer - payload_read_pointer;
-    wire        payload_room  = payload_count < 6'd31;
-
-    wire        word_in_frame = rx_valid && !rx_first;
-    wire        push_payload  = word_in_frame && !rx_last && front_state == FRONT_PAYLOAD &&
-                                frame_admitted && payload_room;
-    wire        push_marker   = word_in_frame && rx_last && frame_admitted;
-    wire        well_formed   = front_state == FRONT_TAIL;
-    wire [19:0] push_entry    = push_marker ?
-                                {1'b1, rx_fcs_ok && well_formed && !payload_lost, rx_fcs_ok && well_formed && payload_lost, 17'd0} :
-                                {2'b00, 1'b1, payload_left >= 16'd2, rx_data};
+    // Payload buffer. A frame's payload words are kept only if the frame
+    // ends good and is processed, so the engine never sees a bad frame.
+    // 17 high byte, 16 low byte, 15:0 data
+    (* no_rw_check *) reg [17:0] payload_memory [0:1023];
+    reg  [10:0] payload_write_pointer;
+    reg  [10:0] payload_frame_start;
+    reg  [10:0] payload_read_pointer;
+    wire        payload_full = payload_write_pointer[9:0] == payload_read_pointer[9:0] &&
+                               payload_write_pointer[10] != payload_read_pointer[10];
+    wire        push_payload = rx_valid && !rx_first && !rx_last && front_state == FRONT_PAYLOAD &&
+                               !payload_full && !payload_lost;
 
     always @(posedge clk) begin
-        if (push_payload || push_marker)
-            payload_fifo[payload_write_pointer[4:0]] <= push_entry;
+        if (push_payload)
+            payload_memory[payload_write_pointer[9:0]] <= {1'b1, payload_left[15:1] != 15'd0, rx_data};
     end
 
-    // descriptor FIFO: 16 process, 15 restart, 14:11 session, 10:0 skip
-    reg  [16:0] descriptor_fifo [0:15];
+    // descriptor FIFO: 26 restart, 25:22 session, 21:11 skip, 10:0 end of the frame's words
+    (* ram_style = "distributed" *) reg [26:0] descriptor_fifo [0:15];
     reg  [4:0]  descriptor_write_pointer;
     reg  [4:0]  descriptor_read_pointer;
     wire [4:0]  descriptor_count = descriptor_write_pointer - descriptor_read_pointer;
@@ -324,19 +469,13 @@ module exec_parser (
     always @(posedge clk) begin
         if (rst) begin
             front_state <= FRONT_OTHER;
-            payload_write_pointer <= 6'd0;
-            frame_open <= 1'b0;
             frame_ended <= 1'b0;
-            frame_admitted <= 1'b0;
             frame_has_tuple <= 1'b0;
             header_done <= 1'b0;
             tuple_ready <= 1'b0;
             payload_lost <= 1'b0;
         end else begin
             tuple_ready <= 1'b0;
-            if (push_payload || push_marker)
-                payload_write_pointer <= payload_write_pointer + 6'd1;
-
             if (rx_valid && rx_first) begin
                 front_state <= FRONT_ETHERNET;
                 ethernet_word <= 4'd1;
@@ -346,12 +485,9 @@ module exec_parser (
                 ip_fragment <= 1'b0;
                 segment_syn <= 1'b0;
                 payload_length <= 16'd0;
-                frame_open <= 1'b1;
                 frame_ended <= rx_last;
                 frame_commit <= 1'b0;
                 frame_has_tuple <= 1'b0;
-                // the descriptor slot is taken now, so the payload and marker always follow it
-                frame_admitted <= descriptor_count < 5'd15 && payload_count < 6'd30;
             end else if (rx_valid) begin
                 case (front_state)
                     FRONT_ETHERNET: begin
@@ -430,9 +566,9 @@ module exec_parser (
                     FRONT_PAYLOAD: begin
                         if (!rx_last) begin
                             payload_left <= payload_left - 16'd2;
-                            if (payload_left <= 16'd2)
+                            if (payload_left[15:2] == 14'd0 && payload_left[1:0] != 2'd3)
                                 front_state <= FRONT_TAIL;
-                            if (frame_admitted && !payload_room)
+                            if (payload_full)
                                 payload_lost <= 1'b1;
                         end
                     end
@@ -440,12 +576,9 @@ module exec_parser (
                 endcase
                 if (rx_last) begin
                     frame_ended <= 1'b1;
-                    frame_commit <= rx_fcs_ok && well_formed;
+                    frame_commit <= rx_fcs_ok && front_state == FRONT_TAIL;
                 end
             end
-
-            if (frame_finalize)
-                frame_open <= 1'b0;
         end
     end
 
@@ -506,33 +639,36 @@ module exec_parser (
     // segment class against the venue-to-client next sequence
     wire [3:0]  class_session  = search_session;
     wire        class_found    = frame_has_tuple && search_found;
+
     // The sequence arithmetic runs through registers, so a class waits two
-    // cycles after its inputs settle.
+    // cycles after its inputs settle. A SYN counts as one byte in the segment
+    // end, which is only used by a SYN finalize and by frames without SYN.
+    // The signs alone decide: the segment starts beyond the next sequence
+    // when the bytes behind it are negative, and it brings new bytes when
+    // its end less the next sequence less one is not negative.
     reg  [31:0] class_next;
-    reg  [31:0] class_distance;
-    reg  [10:0] class_behind;
     reg  [31:0] segment_end;
-    reg  [31:0] segment_ahead;
-    reg         class_behind_within;
+    // only the sign and the low bits are used, the middle bits carry
+    /* verilator lint_off UNUSEDSIGNAL */
+    reg  [31:0] class_behind;
+    reg  [31:0] segment_beyond;
+    /* verilator lint_on UNUSEDSIGNAL */
     reg  [1:0]  class_settle;
 
     always @(posedge clk) begin
         class_next <= session_next[class_session];
-        class_distance <= segment_sequence - class_next;
-        class_behind <= class_next[10:0] - segment_sequence[10:0];
-        class_behind_within <= (class_next - segment_sequence) < {16'd0, payload_length};
-        segment_end <= segment_sequence + {16'd0, payload_length};
-        segment_ahead <= segment_end - class_next;
+        class_behind <= class_next - segment_sequence;
+        segment_end <= segment_sequence + {16'd0, payload_length} + {31'd0, segment_syn};
+        segment_beyond <= segment_end + ~class_next;
     end
 
+    wire        ahead_positive = !segment_beyond[31];
     wire        class_trackable = class_found && session_known[class_session] && header_done;
     wire        class_payload  = class_trackable && !session_unframed[class_session] && !ip_fragment &&
                                  !segment_syn && payload_length != 16'd0;
-    wire        class_in_order = class_distance == 32'd0;
-    wire        class_retransmit_new = class_distance[31] && class_behind_within;
-    wire        class_stomp    = class_payload && !class_distance[31] && !class_in_order;
-    wire        class_process  = class_payload && (class_in_order || class_retransmit_new);
-    wire [10:0] class_skip     = class_in_order ? 11'd0 : class_behind;
+    wire        class_stomp    = class_payload && class_behind[31];
+    wire        class_process  = class_payload && !class_behind[31] && ahead_positive;
+    wire [10:0] class_skip     = class_behind[10:0];
 
     // a frame is classed once its search and header are settled, or when the next frame starts
     wire        class_inputs   = frame_open && !frame_classified &&
@@ -551,6 +687,7 @@ module exec_parser (
 
     reg         class_stomp_held;
     reg         class_process_held;
+    reg  [10:0] class_skip_held;
 
     // stomp decisions, oldest frame first
     reg  [3:0]  stomp_fifo;
@@ -559,49 +696,69 @@ module exec_parser (
     wire [2:0]  stomp_count = stomp_write - stomp_read;
     wire        stomp_pop;
 
+    // finalize: advance the next sequence at the end of a good frame and hand the payload on
+    wire        frame_finalize = frame_open && frame_classified && frame_ended && !reload_write;
+    wire        frame_kept     = !frame_reloads[class_session] && frame_commit;
+    wire        finalize_syn   = class_found && frame_kept && segment_syn;
+    wire        finalize_data  = class_trackable && frame_kept && !segment_syn && !class_stomp_held &&
+                                 ahead_positive;
+    wire        finalize_room  = descriptor_count != 5'd16;
+    wire        finalize_process = class_process_held && frame_kept && !payload_lost && finalize_room;
+    wire        finalize_unframe = class_found && frame_kept &&
+                                   (ip_fragment || (class_process_held && (payload_lost || !finalize_room)));
+    wire        finalize_push  = frame_finalize && (finalize_process || (finalize_syn && finalize_room));
+
     always @(posedge clk) begin
         if (rst) begin
-            descriptor_write_pointer <= 5'd0;
+            frame_open <= 1'b0;
             frame_classified <= 1'b0;
             stomp_write <= 3'd0;
             stomp_read <= 3'd0;
+            descriptor_write_pointer <= 5'd0;
+            payload_write_pointer <= 11'd0;
+            payload_frame_start <= 11'd0;
         end else begin
-            if (rx_valid && rx_first)
-                frame_classified <= 1'b0;
+            if (push_payload)
+                payload_write_pointer <= payload_write_pointer + 11'd1;
             if (class_now) begin
                 frame_classified <= 1'b1;
                 class_stomp_held <= class_stomp && !class_forced;
                 class_process_held <= class_process && !class_forced;
-                if (frame_admitted) begin
-                    descriptor_fifo[descriptor_write_pointer[3:0]] <=
-                        {class_process && !class_forced, class_found && segment_syn, class_session, class_skip};
-                    descriptor_write_pointer <= descriptor_write_pointer + 5'd1;
-                end
-            end
-
-            if (class_now) begin
+                class_skip_held <= class_skip;
                 stomp_fifo[stomp_write[1:0]] <= class_stomp && !class_forced;
                 stomp_write <= stomp_write + 3'd1;
             end
             if (stomp_pop)
                 stomp_read <= stomp_read + 3'd1;
+
+            if (frame_finalize) begin
+                frame_open <= 1'b0;
+                if (finalize_process)
+                    payload_frame_start <= payload_write_pointer;
+                else
+                    payload_write_pointer <= payload_frame_start;
+                if (finalize_push) begin
+                    descriptor_fifo[descriptor_write_pointer[3:0]] <=
+                        {finalize_syn, class_session, class_skip_held,
+                         finalize_process ? payload_write_pointer : payload_frame_start};
+                    descriptor_write_pointer <= descriptor_write_pointer + 5'd1;
+                end
+            end
+
+            // a frame that never finalized leaves its words behind
+            if (rx_valid && rx_first) begin
+                frame_open <= 1'b1;
+                frame_classified <= 1'b0;
+                if (frame_open && !frame_finalize)
+                    payload_write_pointer <= payload_frame_start;
+            end
         end
     end
-
-    // finalize: advance the next sequence at the end of a good frame
-    assign      frame_finalize = frame_open && frame_classified && frame_ended && !reload_write;
-    wire        finalize_syn   = class_found && frame_commit && segment_syn && !frame_reloads[class_session];
-    wire        finalize_data  = class_trackable && frame_commit && !segment_syn && !class_stomp_held &&
-                                 !frame_reloads[class_session] && !segment_ahead[31] && segment_ahead != 32'd0;
-    wire        finalize_unframe = class_found && frame_commit && !frame_reloads[class_session] &&
-                                   (ip_fragment || (class_process_held && !frame_admitted));
 
     always @(posedge clk) begin
         if (reload_write)
             session_next[write_entry] <= reg_write_data;
-        else if (frame_finalize && finalize_syn)
-            session_next[class_session] <= segment_end + 32'd1;
-        else if (frame_finalize && finalize_data)
+        else if (frame_finalize && (finalize_syn || finalize_data))
             session_next[class_session] <= segment_end;
     end
 
@@ -612,43 +769,36 @@ module exec_parser (
             frame_reloads[write_entry] <= 1'b1;
     end
 
-    // transmit side: mark FCS bytes two words behind, hold the last word for its class
-    reg         lag1_valid;
-    reg  [15:0] lag1_data;
-    reg         lag1_first;
-    reg  [7:0]  lag1_frame;
-    reg         lag2_valid;
-    reg  [15:0] lag2_data;
-    reg         lag2_first;
-    reg  [7:0]  lag2_frame;
-    reg  [1:0]  flush_step;
-    reg         tail_odd;
-    reg         tail_fcs_ok;
-    reg  [15:0] tail_data;
-    reg         tail_first;
-    reg  [7:0]  tail_frame;
+    // Transmit side. Words pass two registers before the FIFO, so the FCS
+    // bytes are marked once the last word is seen, and two flush steps after
+    // the last word empty the registers. The next frame is at least ten
+    // words later.
+    reg         lag_new_valid;
+    reg  [15:0] lag_new_data;
+    reg         lag_new_first;
+    reg         lag_new_last;
+    reg         lag_new_odd;
+    reg         lag_new_fcs_ok;
+    reg  [7:0]  lag_new_frame;
+    reg         lag_old_valid;
+    reg  [15:0] lag_old_data;
+    reg         lag_old_first;
+    reg         lag_old_last;
+    reg         lag_old_odd;
+    reg         lag_old_fcs_ok;
+    reg  [7:0]  lag_old_frame;
+    reg  [1:0]  flush_steps;
+
+    wire        lag_shift      = rx_valid || flush_steps != 2'd0;
+    wire        transmit_push  = lag_shift && lag_old_valid;
+    wire        transmit_flush = flush_steps != 2'd0;
 
     // 29:14 data, 13 high FCS, 12 low FCS, 11 first, 10 last, 9 odd, 8 fcs_ok, 7:0 frame
-    reg  [29:0] transmit_fifo [0:15];
+    (* ram_style = "distributed" *) reg [29:0] transmit_fifo [0:15];
     reg  [4:0]  transmit_write_pointer;
     reg  [4:0]  transmit_read_pointer;
-    reg         transmit_push;
-    reg  [29:0] transmit_entry;
-
-    always @(*) begin
-        transmit_push = 1'b0;
-        transmit_entry = {lag2_data, 2'b00, lag2_first, 3'b000, lag2_frame};
-        if (flush_step == 2'd1) begin
-            transmit_push = lag1_valid;
-            transmit_entry = {lag1_data, 2'b11, lag1_first, 3'b000, lag1_frame};
-        end else if (flush_step == 2'd2) begin
-            transmit_push = 1'b1;
-            transmit_entry = {tail_data, 1'b1, !tail_odd, tail_first, 1'b1, tail_odd, tail_fcs_ok, tail_frame};
-        end else if (rx_valid && lag2_valid) begin
-            transmit_push = 1'b1;
-            transmit_entry = {lag2_data, 1'b0, rx_last && rx_odd, lag2_first, 3'b000, lag2_frame};
-        end
-    end
+    wire [29:0] transmit_entry = {lag_old_data, transmit_flush, transmit_flush || (rx_valid && rx_last && rx_odd),
+                                  lag_old_first, lag_old_last, lag_old_odd, lag_old_fcs_ok, lag_old_frame};
 
     always @(posedge clk) begin
         if (transmit_push)
@@ -657,42 +807,35 @@ module exec_parser (
 
     always @(posedge clk) begin
         if (rst) begin
-            lag1_valid <= 1'b0;
-            lag2_valid <= 1'b0;
-            flush_step <= 2'd0;
+            lag_new_valid <= 1'b0;
+            lag_old_valid <= 1'b0;
+            flush_steps <= 2'd0;
             transmit_write_pointer <= 5'd0;
         end else begin
             if (transmit_push)
                 transmit_write_pointer <= transmit_write_pointer + 5'd1;
-            if (flush_step == 2'd1)
-                flush_step <= 2'd2;
-            else if (flush_step == 2'd2)
-                flush_step <= 2'd0;
-
-            if (rx_valid) begin
-                if (rx_last) begin
-                    flush_step <= 2'd1;
-                    tail_data <= rx_data;
-                    tail_first <= rx_first;
-                    tail_frame <= rx_frame;
-                    tail_odd <= rx_odd;
-                    tail_fcs_ok <= rx_fcs_ok;
-                    lag2_valid <= 1'b0;
-                    if (rx_first)
-                        lag1_valid <= 1'b0;
-                end else begin
-                    lag2_valid <= lag1_valid && !rx_first;
-                    lag2_data <= lag1_data;
-                    lag2_first <= lag1_first;
-                    lag2_frame <= lag1_frame;
-                    lag1_valid <= 1'b1;
-                    lag1_data <= rx_data;
-                    lag1_first <= rx_first;
-                    lag1_frame <= rx_frame;
-                end
-            end else if (flush_step == 2'd1) begin
-                lag1_valid <= 1'b0;
+            if (rx_valid && rx_last)
+                flush_steps <= 2'd2;
+            else if (flush_steps != 2'd0)
+                flush_steps <= flush_steps - 2'd1;
+            if (lag_shift) begin
+                lag_old_valid <= lag_new_valid;
+                lag_new_valid <= rx_valid;
             end
+        end
+        if (lag_shift) begin
+            lag_old_data <= lag_new_data;
+            lag_old_first <= lag_new_first;
+            lag_old_last <= lag_new_last;
+            lag_old_odd <= lag_new_odd;
+            lag_old_fcs_ok <= lag_new_fcs_ok;
+            lag_old_frame <= lag_new_frame;
+            lag_new_data <= rx_data;
+            lag_new_first <= rx_first;
+            lag_new_last <= rx_last;
+            lag_new_odd <= rx_odd;
+            lag_new_fcs_ok <= rx_fcs_ok;
+            lag_new_frame <= rx_frame;
         end
     end
 
@@ -720,16 +863,20 @@ module exec_parser (
         tx_stomp <= stomp_count != 3'd0 && stomp_fifo[stomp_read[1:0]];
     end
 
-    // engine: frames every message of a processed segment from the payload FIFO
+    // engine: frames every message of a kept frame from the payload buffer
     localparam ENGINE_IDLE    = 3'd0;
-    localparam ENGINE_RUN     = 3'd1;
-    localparam ENGINE_MATCH   = 3'd2;
-    localparam ENGINE_ENCODE  = 3'd3;
-    localparam ENGINE_RESOLVE = 3'd4;
+    localparam ENGINE_RESTORE = 3'd1;
+    localparam ENGINE_RUN     = 3'd2;
+    localparam ENGINE_MATCH   = 3'd3;
+    localparam ENGINE_SEARCH  = 3'd4;
+    localparam ENGINE_RESOLVE = 3'd5;
 
     reg  [2:0]  engine_state;
     reg  [3:0]  engine_session;
     reg         engine_process;
+    reg         engine_restart;
+    reg         engine_restoring;
+    reg  [10:0] engine_end;
     reg  [10:0] engine_skip;
     reg         engine_skip_zero;
     reg         engine_skip_one;
@@ -737,232 +884,245 @@ module exec_parser (
     reg         engine_unframe;
     reg         engine_high_used;
 
-    // message state, also the straddle state kept per session
+    assign engine_resolve = engine_state == ENGINE_RESOLVE;
+
+    // message state
     reg  [7:0]  message_count;
     reg         message_resolved;
-    reg  [7:0]  message_last;
+    reg  [3:0]  message_entry;
+    reg  [2:0]  message_slot;
+    reg         message_continued;
     reg         message_execution;
-    reg  [1:0]  message_kind;
     reg         message_fill;
+    reg  [1:0]  message_kind;
+    reg  [7:0]  message_length;
     reg  [7:0]  message_token_offset;
-    reg  [7:0]  message_token_end;
-    reg  [7:0]  message_quantity_end;
-    reg  [7:0]  message_price_end;
+    reg  [2:0]  message_token_last;
     reg         message_token_little;
     reg  [7:0]  message_quantity_offset;
     reg  [7:0]  message_price_offset;
-    reg  [63:0] message_token;
-    reg  [31:0] message_capture;
-    reg  [31:0] message_price;
+    reg         match_found;
+    reg  [7:0]  match_length;
+    reg         match_length_valid;
 
-    localparam STRADDLE_BITS = 198;
-    reg  [STRADDLE_BITS-1:0] straddle_memory [0:15];
-    wire [STRADDLE_BITS-1:0] message_state = {message_count, message_resolved, message_last, message_execution,
-                                              message_kind, message_fill, message_token_offset, message_token_end,
-                                              message_token_little, message_quantity_offset, message_quantity_end,
-                                              message_price_offset, message_price_end,
-                                              message_token, message_capture, message_price};
+    assign message_entry_wire = message_entry;
 
-    wire [16:0] descriptor_head = descriptor_fifo[descriptor_read_pointer[3:0]];
-    wire [3:0]  descriptor_session = descriptor_head[14:11];
-    wire [STRADDLE_BITS-1:0] straddle_read = straddle_memory[descriptor_session];
-    // the engine works from a registered head word, refilled from the FIFO as it is taken
-    wire [19:0] payload_fifo_head = payload_fifo[payload_read_pointer[4:0]];
-    reg  [19:0] payload_head;
-    reg         payload_available;
+    // Header bytes: the first byte taken in a cycle writes the first copy and
+    // the second byte the second copy, so no register needs a byte select.
+    // The copies are merged by an OR with the bytes of a header that
+    // straddled the last segment. 31:16 type, 15:0 length.
+    reg  [31:0] header_first;
+    reg  [31:0] header_second;
+
+    // straddle state per session: 47:40 count, 39 resolved, 38:35 entry, 34:32 slot, 31:0 header bytes
+    (* ram_style = "distributed" *) reg [47:0] straddle_memory [0:15];
+    wire [47:0] straddle_row = straddle_memory[engine_session];
+
+    // the slot ring positions start at zero with the configuration
+    integer     straddle_index;
+    initial begin
+        for (straddle_index = 0; straddle_index < 16; straddle_index = straddle_index + 1)
+            straddle_memory[straddle_index] = 48'd0;
+    end
+    wire [31:0] header_value = header_first | header_second | (straddle_row[31:0] & {32{message_continued}});
+    assign header_type = header_value[31:16];
+
+    // Engine input. The buffer is read ahead into a head word and a spare
+    // word, so the engine logic starts from a flip-flop and not from the
+    // block RAM output. Words of kept frames are read ahead across frames.
+    reg  [17:0] payload_head;
+    reg  [17:0] payload_spare;
+    reg  [17:0] payload_fetched;
+    reg  [10:0] payload_fetch_pointer;
+    reg         payload_flight;
+    reg         payload_head_valid;
+    reg         payload_spare_valid;
     wire        payload_take;
-    wire        payload_refill = payload_count != 6'd0 && (!payload_available || payload_take);
+    wire [1:0]  payload_held = {1'b0, payload_head_valid} + {1'b0, payload_spare_valid} + {1'b0, payload_flight};
+    wire        payload_fetch = payload_fetch_pointer != payload_frame_start &&
+                                (payload_held == 2'd0 || (payload_held == 2'd1) || payload_take);
 
     always @(posedge clk) begin
+        payload_fetched <= payload_memory[payload_fetch_pointer[9:0]];
         if (rst) begin
-            payload_available <= 1'b0;
-        end else if (payload_refill) begin
-            payload_available <= 1'b1;
-            payload_head <= payload_fifo_head;
-        end else if (payload_take) begin
-            payload_available <= 1'b0;
+            payload_read_pointer <= 11'd0;
+            payload_fetch_pointer <= 11'd0;
+            payload_flight <= 1'b0;
+            payload_head_valid <= 1'b0;
+            payload_spare_valid <= 1'b0;
+        end else begin
+            payload_flight <= payload_fetch;
+            if (payload_fetch)
+                payload_fetch_pointer <= payload_fetch_pointer + 11'd1;
+            if (payload_take)
+                payload_read_pointer <= payload_read_pointer + 11'd1;
+
+            if (payload_take || !payload_head_valid) begin
+                payload_head_valid <= payload_spare_valid || payload_flight;
+                payload_head <= payload_spare_valid ? payload_spare : payload_fetched;
+                payload_spare_valid <= payload_spare_valid && payload_flight;
+                payload_spare <= payload_fetched;
+            end else if (payload_flight) begin
+                payload_spare_valid <= 1'b1;
+                payload_spare <= payload_fetched;
+            end
         end
     end
 
-    // byte lanes, with the skip count's zero and one flags registered off the lane path
-    wire        high_valid = payload_head[17] && !engine_high_used && engine_skip_zero;
-    wire        high_skipped = payload_head[17] && !engine_high_used && !engine_skip_zero;
-    wire [10:0] skip_after_high = high_skipped ? engine_skip - 11'd1 : engine_skip;
-    wire        skip_zero_after_high = engine_skip_zero || (high_skipped && engine_skip_one);
-    wire        low_valid = payload_head[16] && skip_zero_after_high;
-    wire [10:0] skip_after_low = (payload_head[16] && skip_after_high != 11'd0) ? skip_after_high - 11'd1
-                                                                                 : skip_after_high;
+    // message queue to the reader, session and slot of each finished message
+    (* ram_style = "distributed" *) reg [6:0] message_queue [0:3];
+    reg  [2:0]  message_queue_write;
+    reg  [2:0]  message_queue_read;
+    wire [2:0]  message_queue_count = message_queue_write - message_queue_read;
+    wire        message_queue_full = message_queue_count[2];
 
-    wire [7:0]  high_count;
-    wire        high_resolved;
-    wire [63:0] high_token;
-    wire [31:0] high_capture;
-    wire [31:0] high_price;
-    wire        high_resolve;
-    wire        high_complete;
-    wire [63:0] high_message_token;
-    wire [31:0] high_message_quantity;
-    wire [31:0] high_message_price;
-
-    wire [7:0]  low_count;
-    wire        low_resolved;
-    wire [63:0] low_token;
-    wire [31:0] low_capture;
-    wire [31:0] low_price;
-    wire        low_resolve;
-    wire        low_complete;
-    wire [63:0] low_message_token;
-    wire [31:0] low_message_quantity;
-    wire [31:0] low_message_price;
-
-    exec_byte_step high_lane (
-        .count(message_count), .resolved(message_resolved), .length_last(message_last), .fill(message_fill),
-        .token_offset(message_token_offset), .token_end(message_token_end),
-        .token_little(message_token_little), .quantity_offset(message_quantity_offset),
-        .quantity_end(message_quantity_end), .price_offset(message_price_offset), .price_end(message_price_end), .token(message_token), .capture(message_capture),
-        .price(message_price), .byte_value(payload_head[15:8]), .byte_valid(high_valid),
-        .length_offset(length_offset), .length_two(length_two), .type_offset(type_offset),
-        .type_two(type_two), .header_end(header_end),
-        .count_next(high_count), .resolved_next(high_resolved), .token_next(high_token),
-        .capture_next(high_capture), .price_next(high_price), .resolve(high_resolve),
-        .complete(high_complete), .message_token(high_message_token),
-        .message_quantity(high_message_quantity), .message_price(high_message_price)
-    );
-
-    // The low lane takes its count from the registers, not from the high lane,
-    // so the two compare chains run side by side. A message that ends on the
-    // high byte hands the low byte to a fresh lane instead.
-    wire [7:0]  message_count_next = message_count + 8'd1;
-    wire [7:0]  low_count_in = high_valid ? message_count_next : message_count;
-
-    wire [7:0]  same_count;
-    wire        same_resolved;
-    wire [63:0] same_token;
-    wire [31:0] same_capture;
-    wire [31:0] same_price;
-    wire        same_resolve;
-    wire        same_complete;
-    wire [7:0]  fresh_count;
-    wire        fresh_resolved;
-    wire [63:0] fresh_token;
-    wire [31:0] fresh_capture;
-    wire [31:0] fresh_price;
-    wire        fresh_resolve;
-    // a fresh lane starts a message, so it never completes one
-    /* verilator lint_off UNUSEDSIGNAL */
-    wire        fresh_complete;
-    wire [63:0] fresh_message_token;
-    wire [31:0] fresh_message_quantity;
-    wire [31:0] fresh_message_price;
-    /* verilator lint_on UNUSEDSIGNAL */
-
-    assign low_count    = high_complete ? fresh_count : same_count;
-    assign low_resolved = high_complete ? fresh_resolved : same_resolved;
-    assign low_token    = high_complete ? fresh_token : same_token;
-    assign low_capture  = high_complete ? fresh_capture : same_capture;
-    assign low_price    = high_complete ? fresh_price : same_price;
-    assign low_resolve  = high_complete ? fresh_resolve : same_resolve;
-    assign low_complete = !high_complete && same_complete;
-
-    exec_byte_step fresh_lane (
-        .count(8'd0), .resolved(1'b0), .length_last(message_last), .fill(message_fill),
-        .token_offset(message_token_offset), .token_end(message_token_end),
-        .token_little(message_token_little), .quantity_offset(message_quantity_offset),
-        .quantity_end(message_quantity_end), .price_offset(message_price_offset), .price_end(message_price_end), .token(64'd0), .capture(32'd0),
-        .price(32'd0), .byte_value(payload_head[7:0]), .byte_valid(low_valid),
-        .length_offset(length_offset), .length_two(length_two), .type_offset(type_offset),
-        .type_two(type_two), .header_end(header_end),
-        .count_next(fresh_count), .resolved_next(fresh_resolved), .token_next(fresh_token),
-        .capture_next(fresh_capture), .price_next(fresh_price), .resolve(fresh_resolve),
-        .complete(fresh_complete), .message_token(fresh_message_token),
-        .message_quantity(fresh_message_quantity), .message_price(fresh_message_price)
-    );
-
-    exec_byte_step low_lane (
-        .count(low_count_in), .resolved(message_resolved), .length_last(message_last), .fill(message_fill),
-        .token_offset(message_token_offset), .token_end(message_token_end),
-        .token_little(message_token_little), .quantity_offset(message_quantity_offset),
-        .quantity_end(message_quantity_end), .price_offset(message_price_offset), .price_end(message_price_end), .token(high_token), .capture(high_capture),
-        .price(high_price), .byte_value(payload_head[7:0]), .byte_valid(low_valid),
-        .length_offset(length_offset), .length_two(length_two), .type_offset(type_offset),
-        .type_two(type_two), .header_end(header_end),
-        .count_next(same_count), .resolved_next(same_resolved), .token_next(same_token),
-        .capture_next(same_capture), .price_next(same_price), .resolve(same_resolve),
-        .complete(same_complete), .message_token(low_message_token),
-        .message_quantity(low_message_quantity), .message_price(low_message_price)
-    );
-
-    // execution queue, four rows a message in one block RAM, committed per frame
-    reg  [7:0]  queue_tentative;
-    reg  [7:0]  queue_committed;
-    reg  [7:0]  queue_fetch;
-    wire [7:0]  queue_used = queue_tentative - queue_fetch;
-    reg         staging_valid;
-    reg  [1:0]  staging_row;
-    reg  [135:0] staging_data;
-
-    wire        emit_high = high_complete && message_execution;
-    wire        emit_low  = !high_resolve && low_complete && message_execution;
-    wire        emit_any  = emit_high || emit_low;
-    wire        queue_full = queue_used == 8'd128;
-
-    // resolution of the message header
-    wire [15:0] header_length_value = !length_two ? {8'd0, message_capture[31:24]} :
-                                      length_little ? {message_capture[23:16], message_capture[31:24]} :
-                                                      message_capture[31:16];
-    wire [15:0] header_type_value   = !type_two ? {8'd0, message_capture[15:8]} :
-                                      type_little ? {message_capture[7:0], message_capture[15:8]} :
-                                                    message_capture[15:0];
-    wire [16:0] header_length_sum   = {1'b0, header_length_value} + {{9{length_adjust[7]}}, length_adjust};
-    reg  [15:0] match_hit;
-    reg  [7:0]  match_length;
-    reg         match_length_valid;
-    reg  [3:0]  match_entry;
-    reg  [3:0]  match_entry_registered;
-    reg         match_found;
-    integer     hit_index;
-
-    always @(*) begin
-        match_entry = 4'd0;
-        for (hit_index = 15; hit_index >= 0; hit_index = hit_index - 1)
-            if (match_hit[hit_index])
-                match_entry = hit_index[3:0];
-        cam_for_check = check_armed && engine_state != ENGINE_MATCH && engine_state != ENGINE_RESOLVE;
-        cam_key = (engine_state == ENGINE_MATCH) ? header_type_value : layout_type[check_entry];
-        layout_read_entry = (engine_state == ENGINE_RESOLVE) ? match_entry_registered : check_entry;
-    end
-
-    wire        resolve_execution = read_class >= 4'd5 && read_class <= 4'd8;
-    wire        resolve_class_ok  = read_class == 4'd0 || resolve_execution;
-    wire        resolve_fields_ok = !resolve_execution ||
-                                    (read_token_offset >= {4'd0, header_end} &&
-                                     (read_class != 4'd6 || (read_fill[7:0] >= {4'd0, header_end} &&
-                                                             read_fill[15:8] >= {4'd0, header_end})));
-    wire        resolve_ok = match_found && resolve_class_ok && resolve_fields_ok &&
-                             match_length_valid && read_length == match_length;
-
-    wire        engine_take_descriptor = engine_state == ENGINE_IDLE && descriptor_count != 5'd0;
-    wire        engine_word = engine_state == ENGINE_RUN && payload_available && !payload_head[19];
-    wire        engine_marker = engine_state == ENGINE_RUN && payload_available && payload_head[19] &&
-                                !staging_valid;
+    // bytes of the head word: skipped, then taken as first and second
+    wire        engine_word   = engine_state == ENGINE_RUN && payload_read_pointer != engine_end && payload_head_valid;
     wire        engine_active = engine_process && !engine_stopped;
-    wire        engine_stall = engine_word && engine_active && emit_any && staging_valid;
-    wire        engine_overflow = engine_word && engine_active && emit_any && !staging_valid && queue_full;
-    wire        engine_commit = engine_marker && engine_process && payload_head[18];
+    // an execution message waits for room in the queue before it can finish
+    wire        engine_hold   = message_resolved && message_execution && message_queue_full;
 
-    assign payload_take = engine_marker ||
-                          (engine_word && (!engine_active || engine_overflow || (!engine_stall && !high_resolve)));
+    wire        high_available = payload_head[17] && !engine_high_used;
+    wire        low_available  = payload_head[16];
+    wire        high_skipped   = high_available && !engine_skip_zero;
+    wire        low_skipped    = low_available && !(engine_skip_zero || (high_skipped && engine_skip_one));
+    wire        high_taken     = high_available && !high_skipped;
+    wire        low_taken      = low_available && !low_skipped;
+    wire [10:0] skip_after     = engine_skip - {10'd0, high_skipped} - {10'd0, low_skipped};
+
+    wire        work = engine_word && engine_active && !engine_hold;
+    wire [7:0]  first_byte  = high_taken ? payload_head[15:8] : payload_head[7:0];
+    wire [7:0]  second_byte = payload_head[7:0];
+
+    wire [7:0]  count_plus_one = message_count + 8'd1;
+    wire [7:0]  count_plus_two = message_count + 8'd2;
+
+    // field positions relative to the first byte
+    wire [7:0]  token_relative    = message_count - message_token_offset;
+    wire [7:0]  quantity_relative = message_count - message_quantity_offset;
+    wire [7:0]  price_relative    = message_count - message_price_offset;
+
+    wire        capture_token = message_resolved && message_execution;
+    wire        capture_fill  = message_resolved && message_fill;
+
+    wire        token_first_in  = capture_token && token_relative[7:3] == 5'd0 &&
+                                  token_relative[2:0] <= message_token_last;
+    wire        token_second_in = capture_token && (token_relative == 8'hFF ||
+                                  (token_relative[7:3] == 5'd0 && token_relative[2:0] < message_token_last));
+    wire [2:0]  token_first_slot  = message_token_little ? token_relative[2:0] :
+                                                           message_token_last - token_relative[2:0];
+    wire [2:0]  token_second_slot = message_token_little ? token_first_slot + 3'd1 : token_first_slot - 3'd1;
+
+    wire        quantity_first_in  = capture_fill && quantity_relative[7:2] == 6'd0;
+    wire        quantity_second_in = capture_fill && (quantity_relative == 8'hFF ||
+                                     (quantity_relative[7:2] == 6'd0 && quantity_relative[1:0] != 2'd3));
+    wire [1:0]  quantity_first_slot  = ~quantity_relative[1:0];
+    wire [1:0]  quantity_second_slot = quantity_first_slot - 2'd1;
+
+    wire        price_first_in  = capture_fill && price_relative[7:2] == 6'd0;
+    wire        price_second_in = capture_fill && (price_relative == 8'hFF ||
+                                  (price_relative[7:2] == 6'd0 && price_relative[1:0] != 2'd3));
+    wire [1:0]  price_first_slot  = ~price_relative[1:0];
+    wire [1:0]  price_second_slot = price_first_slot - 2'd1;
+
+    // Work memory row and byte of each field byte: row 0 token bytes 7 to 4,
+    // row 1 token bytes 3 to 0, row 2 quantity, row 3 price. An overlap of
+    // fields is resolved in that order.
+    wire        first_field  = token_first_in || quantity_first_in || price_first_in;
+    wire [1:0]  first_row    = token_first_in ? {1'b0, ~token_first_slot[2]} : (quantity_first_in ? 2'd2 : 2'd3);
+    wire [1:0]  first_lane   = token_first_in ? token_first_slot[1:0] :
+                               (quantity_first_in ? quantity_first_slot : price_first_slot);
+    wire        second_field = token_second_in || quantity_second_in || price_second_in;
+    wire [1:0]  second_row   = token_second_in ? {1'b0, ~token_second_slot[2]} : (quantity_second_in ? 2'd2 : 2'd3);
+    wire [1:0]  second_lane  = token_second_in ? token_second_slot[1:0] :
+                               (quantity_second_in ? quantity_second_slot : price_second_slot);
+
+    // The first byte ends a message or its header, or the second byte needs
+    // another row of the work memory, so the second byte waits a cycle.
+    wire        first_header_end  = !message_resolved && message_count[3:0] == header_last;
+    wire        second_header_end = !message_resolved && count_plus_one[3:0] == header_last;
+    wire        first_complete    = message_resolved && count_plus_one == message_length;
+    wire        second_complete   = message_resolved && count_plus_two == message_length;
+    wire        first_valid       = work && (high_taken || low_taken);
+    wire        both_available    = work && high_taken && low_taken;
+    wire        second_clash      = first_field && second_field && second_row != first_row;
+    wire        second_blocked    = first_header_end || first_complete || second_clash;
+    wire        second_valid      = both_available && !second_blocked;
+    wire        low_kept          = both_available && second_blocked;
+    wire        message_done      = (first_valid && first_complete) || (second_valid && second_complete);
+    wire        header_done_now   = (first_valid && first_header_end) || (second_valid && second_header_end);
+
+    // header bytes before the message resolves
+    wire [3:0]  first_position  = message_count[3:0];
+    wire [3:0]  second_position = count_plus_one[3:0];
+    wire        header_phase    = !message_resolved;
+    wire [3:0]  header_first_write = {
+        first_valid && header_phase && type_high_used && first_position == type_high_offset,
+        first_valid && header_phase && first_position == type_low_offset,
+        first_valid && header_phase && length_high_used && first_position == length_high_offset,
+        first_valid && header_phase && first_position == length_low_offset};
+    wire [3:0]  header_second_write = {
+        second_valid && header_phase && type_high_used && second_position == type_high_offset,
+        second_valid && header_phase && second_position == type_low_offset,
+        second_valid && header_phase && length_high_used && second_position == length_high_offset,
+        second_valid && header_phase && second_position == length_low_offset};
+
+    wire        resolve_normal = engine_resolve && !engine_restoring;
+    wire        engine_take_descriptor = engine_state == ENGINE_IDLE && descriptor_count != 5'd0;
+    wire        header_clear = engine_take_descriptor || resolve_normal;
+    integer     header_index;
+    integer     lane_index;
+    integer     work_lane;
 
     always @(posedge clk) begin
-        if (rst)
-            payload_read_pointer <= 6'd0;
-        else if (payload_refill)
-            payload_read_pointer <= payload_read_pointer + 6'd1;
+        for (header_index = 0; header_index < 4; header_index = header_index + 1) begin
+            if (header_clear) begin
+                header_first[header_index * 8 +: 8] <= 8'd0;
+                header_second[header_index * 8 +: 8] <= 8'd0;
+            end else begin
+                if (header_first_write[header_index])
+                    header_first[header_index * 8 +: 8] <= first_byte;
+                if (header_second_write[header_index])
+                    header_second[header_index * 8 +: 8] <= second_byte;
+            end
+        end
     end
 
+    // header resolution
+    wire [16:0] header_length_sum = {1'b0, header_value[15:0]} + {{9{length_adjust[7]}}, length_adjust};
+    wire [3:0]  header_end        = header_last + 4'd1;
+    wire        fields_after_header = (read_token_offset[7:4] != 4'd0 || read_token_offset[3:0] > header_last) &&
+                                      (read_class != 4'd6 ||
+                                       ((read_fill[7:4] != 4'd0 || read_fill[3:0] > header_last) &&
+                                        (read_fill[15:12] != 4'd0 || read_fill[11:8] > header_last)));
+    wire        resolve_ok = engine_restoring ?
+                             layout_valid[message_entry] && read_class_known :
+                             match_found && layout_valid[message_entry] && read_class_known &&
+                             (!read_execution || fields_after_header) &&
+                             match_length_valid && read_length == match_length;
+    wire [1:0]  read_kind  = read_class[1:0] - 2'd1;
+
+    // the search serves the engine first
+    assign engine_wants_lookup = engine_state == ENGINE_SEARCH && !lookup_active && !lookup_done;
+    assign lookup_start_engine = engine_wants_lookup;
+    wire        engine_lookup_done = engine_state == ENGINE_SEARCH && lookup_done && !lookup_check;
+    assign cache_fill = engine_lookup_done && lookup_found;
+
+    // Frame end: the state of an unfinished message is kept for the session's
+    // next frame. The slot ring position is written even after a stop, so a
+    // slot the reader may still need is never taken again early.
+    reg  [15:0] frame_reloads_engine;
+    wire        frame_reloads_engine_hit = frame_reloads_engine[engine_session];
+    wire        engine_frame_end = engine_state == ENGINE_RUN && payload_read_pointer == engine_end;
+    wire        engine_save = engine_frame_end && engine_process;
+    wire        engine_keep = engine_save && !engine_stopped && !frame_reloads_engine_hit;
+
+    assign payload_take = engine_word && (!engine_active || (!engine_hold && !low_kept));
+
     always @(posedge clk) begin
-        if (engine_commit && !engine_stopped && !frame_reloads_engine[engine_session])
-            straddle_memory[engine_session] <= message_state;
+        if (engine_save)
+            straddle_memory[engine_session] <= {message_count, message_resolved, message_entry, message_slot,
+                                                header_value};
     end
 
     // reloads seen while the engine works on a frame
@@ -973,6 +1133,9 @@ module exec_parser (
             frame_reloads_engine[write_entry] <= 1'b1;
     end
 
+    wire [26:0] descriptor_head = descriptor_fifo[descriptor_read_pointer[3:0]];
+    wire        message_push = work && message_done && message_execution;
+
     always @(posedge clk) begin
         if (rst) begin
             engine_state <= ENGINE_IDLE;
@@ -981,93 +1144,99 @@ module exec_parser (
             engine_stopped <= 1'b0;
             engine_unframe <= 1'b0;
             engine_high_used <= 1'b0;
+            engine_restoring <= 1'b0;
             message_count <= 8'd0;
             message_resolved <= 1'b0;
+            message_continued <= 1'b0;
         end else begin
             case (engine_state)
                 ENGINE_IDLE: begin
                     if (engine_take_descriptor) begin
                         descriptor_read_pointer <= descriptor_read_pointer + 5'd1;
-                        engine_session <= descriptor_session;
-                        engine_process <= descriptor_head[16] && !session_unframed[descriptor_session];
-                        engine_skip <= descriptor_head[10:0];
-                        engine_skip_zero <= descriptor_head[10:0] == 11'd0;
-                        engine_skip_one <= descriptor_head[10:0] == 11'd1;
+                        engine_session <= descriptor_head[25:22];
+                        engine_process <= !session_unframed[descriptor_head[25:22]];
+                        engine_restart <= descriptor_head[26];
+                        engine_skip <= descriptor_head[21:11];
+                        engine_skip_zero <= descriptor_head[21:11] == 11'd0;
+                        engine_skip_one <= descriptor_head[21:11] == 11'd1;
+                        engine_end <= descriptor_head[10:0];
                         engine_stopped <= 1'b0;
                         engine_unframe <= 1'b0;
                         engine_high_used <= 1'b0;
-                        if (straddle_valid[descriptor_session] && !descriptor_head[15]) begin
-                            {message_count, message_resolved, message_last, message_execution,
-                             message_kind, message_fill, message_token_offset, message_token_end,
-                             message_token_little, message_quantity_offset, message_quantity_end,
-                             message_price_offset, message_price_end,
-                             message_token, message_capture, message_price} <= straddle_read;
-                        end else begin
-                            message_count <= 8'd0;
-                            message_resolved <= 1'b0;
-                            message_token <= 64'd0;
-                            message_capture <= 32'd0;
-                            message_price <= 32'd0;
+                        engine_state <= ENGINE_RESTORE;
+                    end
+                end
+                ENGINE_RESTORE: begin
+                    engine_state <= ENGINE_RUN;
+                    message_count <= 8'd0;
+                    message_resolved <= 1'b0;
+                    message_continued <= 1'b0;
+                    // the slot ring position is kept even when the message state is dropped
+                    message_slot <= straddle_row[34:32];
+                    if (straddle_valid[engine_session] && !engine_restart) begin
+                        message_count <= straddle_row[47:40];
+                        message_resolved <= straddle_row[39];
+                        message_entry <= straddle_row[38:35];
+                        message_continued <= 1'b1;
+                        // a resolved message reads its layout again
+                        if (straddle_row[39]) begin
+                            engine_restoring <= 1'b1;
+                            engine_state <= ENGINE_RESOLVE;
                         end
-                        engine_state <= ENGINE_RUN;
                     end
                 end
                 ENGINE_RUN: begin
-                    if (engine_marker) begin
+                    if (engine_frame_end) begin
                         engine_state <= ENGINE_IDLE;
-                    end else if (engine_word) begin
-                        if (!engine_active) begin
-                        end else if (engine_overflow) begin
-                            engine_stopped <= 1'b1;
-                            engine_unframe <= 1'b1;
-                        end else if (!engine_stall) begin
-                            if (high_resolve) begin
-                                {message_count, message_resolved, message_token, message_capture, message_price} <=
-                                    {high_count, high_resolved, high_token, high_capture, high_price};
-                                engine_skip <= skip_after_high;
-                                engine_skip_zero <= skip_after_high == 11'd0;
-                                engine_skip_one <= skip_after_high == 11'd1;
-                                engine_high_used <= 1'b1;
+                    end else if (engine_word && (!engine_active || !engine_hold)) begin
+                        engine_skip <= skip_after;
+                        engine_skip_zero <= skip_after == 11'd0;
+                        engine_skip_one <= skip_after == 11'd1;
+                        engine_high_used <= low_kept;
+                        if (work) begin
+                            message_count <= message_count + {7'd0, first_valid} + {7'd0, second_valid};
+                            if (header_done_now)
                                 engine_state <= ENGINE_MATCH;
-                            end else begin
-                                {message_count, message_resolved, message_token, message_capture, message_price} <=
-                                    {low_count, low_resolved, low_token, low_capture, low_price};
-                                engine_skip <= skip_after_low;
-                                engine_skip_zero <= skip_after_low == 11'd0;
-                                engine_skip_one <= skip_after_low == 11'd1;
-                                engine_high_used <= 1'b0;
-                                if (low_resolve)
-                                    engine_state <= ENGINE_MATCH;
+                            if (message_done) begin
+                                message_count <= 8'd0;
+                                message_resolved <= 1'b0;
+                                if (message_execution)
+                                    message_slot <= message_slot + 3'd1;
                             end
                         end
                     end
                 end
                 ENGINE_MATCH: begin
-                    engine_state <= ENGINE_ENCODE;
+                    message_entry <= cache_hit_entry;
+                    engine_state <= (cache_hit != 4'd0) ? ENGINE_RESOLVE : ENGINE_SEARCH;
                 end
-                ENGINE_ENCODE: begin
-                    engine_state <= ENGINE_RESOLVE;
+                ENGINE_SEARCH: begin
+                    if (engine_lookup_done) begin
+                        message_entry <= lookup_result;
+                        engine_state <= ENGINE_RESOLVE;
+                    end
                 end
                 default: begin
                     engine_state <= ENGINE_RUN;
+                    engine_restoring <= 1'b0;
                     if (resolve_ok) begin
                         message_resolved <= 1'b1;
-                        message_last <= read_length - 8'd1;
-                        message_execution <= resolve_execution;
-                        message_kind <= read_class[1:0] - 2'd1;
+                        message_execution <= read_execution;
                         message_fill <= read_class == 4'd6;
+                        message_kind <= read_kind;
+                        message_length <= read_length;
                         message_token_offset <= read_token_offset;
-                        message_token_end <= read_token_offset + {5'd0, read_token_format[2:0]};
+                        message_token_last <= read_token_format[2:0];
                         message_token_little <= read_token_format[4];
                         message_quantity_offset <= read_fill[7:0];
-                        message_quantity_end <= read_fill[7:0] + 8'd3;
                         message_price_offset <= read_fill[15:8];
-                        message_price_end <= read_fill[15:8] + 8'd3;
-                        message_capture <= 32'd0;
-                        // a message no longer than its header ends here
-                        if (read_length == {4'd0, header_end}) begin
-                            message_resolved <= 1'b0;
-                            message_count <= 8'd0;
+                        if (!engine_restoring) begin
+                            message_continued <= 1'b0;
+                            // a message no longer than its header ends here
+                            if (read_length == {4'd0, header_end}) begin
+                                message_resolved <= 1'b0;
+                                message_count <= 8'd0;
+                            end
                         end
                     end else begin
                         engine_stopped <= 1'b1;
@@ -1078,24 +1247,85 @@ module exec_parser (
         end
     end
 
-    // the hit is encoded a cycle before the layout fields are read
+    // the header checks are registered in the match state
     always @(posedge clk) begin
-        match_entry_registered <= match_entry;
-        match_found <= match_hit != 16'd0;
+        if (engine_state == ENGINE_MATCH) begin
+            match_found <= cache_hit != 4'd0;
+            match_length <= header_length_sum[7:0];
+            match_length_valid <= header_length_sum[16:8] == 9'd0 &&
+                                  (header_length_sum[7:4] != 4'd0 || header_length_sum[3:0] > header_last);
+        end
+        if (engine_lookup_done)
+            match_found <= lookup_found;
     end
 
+    // Work memory: eight message slots of four rows per session, written a
+    // byte at a time. The token rows are cleared in the match and resolve
+    // cycles, row 1 then also takes the kind in the ninth bits of bytes 0
+    // and 1. A slot is used again eight messages of its session later, by
+    // which time the reader is done with it, because at most seven finished
+    // messages wait in the queue, the request and the two tickets. Every
+    // write passes one register on its way to the block RAM, so the writes
+    // keep their order, and the last byte of a message is written before the
+    // reader can fetch it.
+    (* no_rw_check *) reg [35:0] work_memory [0:511];
+    // the ninth bits of bytes 2 and 3 are never written
+    /* verilator lint_off UNUSEDSIGNAL */
+    reg  [35:0] work_read_data;
+    /* verilator lint_on UNUSEDSIGNAL */
+    reg  [8:0]  work_read_address;
+
+    wire        clear_token_high = engine_state == ENGINE_MATCH;
+    wire        clear_token_low  = resolve_normal;
+    wire        field_write      = (first_valid && first_field) || (second_valid && second_field);
+    wire [1:0]  work_row = clear_token_high ? 2'd0 : (clear_token_low ? 2'd1 :
+                           (first_valid && first_field) ? first_row : second_row);
+    wire [1:0]  row_kind = clear_token_low ? read_kind : message_kind;
+    wire [8:0]  work_write_address = {engine_session, message_slot, work_row};
+    reg  [3:0]  work_enable;
+    reg  [35:0] work_write_data;
+
+    always @(*) begin
+        for (lane_index = 0; lane_index < 4; lane_index = lane_index + 1) begin
+            work_enable[lane_index] = clear_token_high || clear_token_low ||
+                                      (first_valid && first_field && first_lane == lane_index[1:0]) ||
+                                      (second_valid && second_field && second_lane == lane_index[1:0]);
+            work_write_data[lane_index * 9 +: 8] =
+                (clear_token_high || clear_token_low) ? 8'd0 :
+                ((second_valid && second_field && second_lane == lane_index[1:0]) ? second_byte : first_byte);
+            work_write_data[lane_index * 9 + 8] = 1'b0;
+        end
+        // kind in the ninth bits of row 1
+        work_write_data[8]  = work_row == 2'd1 && row_kind[0];
+        work_write_data[17] = work_row == 2'd1 && row_kind[1];
+    end
+
+    reg  [3:0]  work_write_enable;
+    reg  [8:0]  work_write_place;
+    reg  [35:0] work_write_value;
+
     always @(posedge clk) begin
-        if (engine_state == ENGINE_MATCH)
-            match_hit <= cam_hit;
-        match_length <= header_length_sum[7:0];
-        match_length_valid <= header_length_sum[16:8] == 9'd0 && header_length_sum[7:0] >= 8'd4 &&
-                              header_length_sum[7:0] >= {4'd0, header_end};
+        work_write_enable <= (field_write || clear_token_high || clear_token_low) ? work_enable : 4'd0;
+        work_write_place <= work_write_address;
+        work_write_value <= work_write_data;
+        for (work_lane = 0; work_lane < 4; work_lane = work_lane + 1)
+            if (work_write_enable[work_lane])
+                work_memory[work_write_place][work_lane * 9 +: 9] <= work_write_value[work_lane * 9 +: 9];
+        work_read_data <= work_memory[work_read_address];
+    end
+
+    wire [31:0] work_read_value = {work_read_data[34:27], work_read_data[25:18], work_read_data[16:9],
+                                   work_read_data[7:0]};
+    wire [1:0]  work_read_kind  = {work_read_data[17], work_read_data[8]};
+
+    always @(posedge clk) begin
+        if (message_push)
+            message_queue[message_queue_write[1:0]] <= {engine_session, message_slot};
     end
 
     // per-session flags
-    wire        engine_unframe_commit = engine_commit && engine_unframe && !frame_reloads_engine[engine_session];
-    wire        engine_lost_commit = engine_marker && engine_process && payload_head[17] &&
-                                     !frame_reloads_engine[engine_session];
+    wire        engine_unframe_commit = engine_frame_end && engine_process && engine_unframe &&
+                                        !frame_reloads_engine_hit;
 
     always @(posedge clk) begin
         if (rst) begin
@@ -1104,15 +1334,17 @@ module exec_parser (
             session_unframed <= 16'd0;
             straddle_valid <= 16'd0;
         end else begin
-            if (frame_finalize && finalize_syn)
+            if (frame_finalize && finalize_syn) begin
                 session_known[class_session] <= 1'b1;
+                session_unframed[class_session] <= 1'b0;
+            end
             if (frame_finalize && finalize_unframe)
                 session_unframed[class_session] <= 1'b1;
-            if (engine_unframe_commit || engine_lost_commit)
+            if (engine_unframe_commit)
                 session_unframed[engine_session] <= 1'b1;
-            if (engine_take_descriptor && descriptor_head[15])
-                straddle_valid[descriptor_session] <= 1'b0;
-            if (engine_commit && !engine_stopped && !frame_reloads_engine[engine_session])
+            if (engine_take_descriptor && descriptor_head[26])
+                straddle_valid[descriptor_head[25:22]] <= 1'b0;
+            if (engine_keep)
                 straddle_valid[engine_session] <= 1'b1;
 
             if (session_write && write_word == 3'd3)
@@ -1125,377 +1357,304 @@ module exec_parser (
         end
     end
 
-    // queue write side
-    (* no_rw_check *) reg [35:0] queue_memory [0:511];
-    reg  [35:0] queue_read_data;
-    reg  [8:0]  queue_read_address;
-
-    wire [63:0] emit_token    = emit_high ? high_message_token : low_message_token;
-    wire [31:0] emit_quantity = emit_high ? high_message_quantity : low_message_quantity;
-    wire [31:0] emit_price    = emit_high ? high_message_price : low_message_price;
-    wire        emit_accept   = engine_word && engine_active && emit_any && !staging_valid && !queue_full;
-
-    reg  [35:0] staging_row_data;
-    always @(*) begin
-        case (staging_row)
-            2'd0: staging_row_data = {staging_data[135:132], staging_data[127:96]};
-            2'd1: staging_row_data = {staging_data[131:128], staging_data[95:64]};
-            2'd2: staging_row_data = {4'd0, staging_data[63:32]};
-            default: staging_row_data = {4'd0, staging_data[31:0]};
-        endcase
-    end
-
-    always @(posedge clk) begin
-        if (staging_valid)
-            queue_memory[{queue_tentative[6:0], staging_row}] <= staging_row_data;
-        queue_read_data <= queue_memory[queue_read_address];
-    end
-
-    always @(posedge clk) begin
-        if (rst) begin
-            staging_valid <= 1'b0;
-            staging_row <= 2'd0;
-            queue_tentative <= 8'd0;
-            queue_committed <= 8'd0;
-        end else begin
-            if (emit_accept) begin
-                staging_valid <= 1'b1;
-                staging_row <= 2'd0;
-                // 135:132 session, 131:130 kind, 127:64 token, 63:32 fill quantity, 31:0 fill price
-                staging_data <= {engine_session, message_kind, 2'b00, emit_token, emit_quantity, emit_price};
-            end else if (staging_valid) begin
-                staging_row <= staging_row + 2'd1;
-                if (staging_row == 2'd3) begin
-                    staging_valid <= 1'b0;
-                    queue_tentative <= queue_tentative + 8'd1;
-                end
-            end
-
-            if (engine_marker && engine_process) begin
-                if (payload_head[18])
-                    queue_committed <= queue_tentative;
-                else
-                    queue_tentative <= queue_committed;
-            end
-        end
-    end
-
-    // queue read side: fetch four rows into the request register
-    reg         fetch_active;
-    reg  [2:0]  fetch_row;
+    // Reader: fetches rows 0 to 2 of the next queued message into the
+    // request, and reads rows 1 to 3 of a message again when its result asks
+    // for a release.
     reg         request_valid;
     reg  [3:0]  request_session;
+    reg  [2:0]  request_slot;
     reg  [1:0]  request_kind;
     reg  [63:0] request_token;
     reg  [31:0] request_quantity;
-    reg  [31:0] request_price;
 
-    always @(*) begin
-        queue_read_address = {queue_fetch[6:0], fetch_row[1:0]};
-    end
+    reg  [1:0]  tickets_used;
+    reg  [6:0]  ticket_place [0:1];
+    reg         ticket_write;
+    reg         ticket_read;
+    reg         reader_fetch;
+    reg         reader_again;
+    reg  [1:0]  reader_step;
+    reg  [6:0]  reader_place;
 
-    assign exec_request_valid    = request_valid && tickets_free;
+    // held result, waiting for the multiplier
+    reg         hold_valid;
+    reg         hold_read;
+    reg  [6:0]  hold_place;
+    reg  [10:0] hold_account;
+    reg  [31:0] hold_price;
+    reg  [15:0] hold_multiplier;
+    reg  [31:0] hold_open_quantity;
+    reg         hold_fill;
+    reg  [31:0] hold_fill_quantity;
+    reg  [31:0] hold_fill_price;
+
+    reg         release_full;
+    reg         pipe_busy;
+    wire        hold_start = hold_valid && hold_read && !release_full && !pipe_busy;
+
+    assign exec_request_valid    = request_valid;
     assign exec_request_session  = request_session;
     assign exec_request_token    = request_token;
     assign exec_request_kind     = request_kind;
     assign exec_request_quantity = request_quantity;
-    wire        request_fire = exec_request_valid && exec_request_ready;
+    wire        request_fire = request_valid && exec_request_ready;
 
-    always @(posedge clk) begin
-        if (rst) begin
-            fetch_active <= 1'b0;
-            fetch_row <= 3'd0;
-            request_valid <= 1'b0;
-            queue_fetch <= 8'd0;
-        end else begin
-            if (!fetch_active && !request_valid && queue_fetch != queue_committed) begin
-                fetch_active <= 1'b1;
-                fetch_row <= 3'd0;
-            end else if (fetch_active) begin
-                fetch_row <= fetch_row + 3'd1;
-                case (fetch_row)
-                    3'd1: begin
-                        request_session <= queue_read_data[35:32];
-                        request_token[63:32] <= queue_read_data[31:0];
-                    end
-                    3'd2: begin
-                        request_kind <= queue_read_data[35:34];
-                        request_token[31:0] <= queue_read_data[31:0];
-                    end
-                    3'd3: request_quantity <= queue_read_data[31:0];
-                    3'd4: begin
-                        request_price <= queue_read_data[31:0];
-                        request_valid <= 1'b1;
-                        fetch_active <= 1'b0;
-                        queue_fetch <= queue_fetch + 8'd1;
-                    end
-                    default: ;
-                endcase
-            end
-            if (request_fire)
-                request_valid <= 1'b0;
-        end
-    end
+    wire        reader_idle = !reader_fetch && !reader_again;
+    wire        start_again = reader_idle && hold_valid && !hold_read;
+    wire        start_fetch = reader_idle && !start_again && !request_valid && tickets_used != 2'd2 &&
+                              message_queue_count != 3'd0;
+    wire [6:0]  message_queue_head = message_queue[message_queue_read[1:0]];
 
-    // Each request holds a ticket until its release leaves, so the two-deep
-    // context and release queues can never overflow.
-    reg  [1:0]  tickets_used;
-    assign      tickets_free = tickets_used != 2'd2;
-    reg  [65:0] context_queue [0:1];
-    reg         context_read;
-    reg         context_write;
-    wire [65:0] context_head = context_queue[context_read];
-
-    always @(posedge clk) begin
-        if (request_fire)
-            context_queue[context_write] <= {request_kind, request_quantity, request_price};
-    end
-
-    // notional: quantity x price, then x multiplier, saturated to 32 bits
-    reg         multiply_start;
-    reg         multiply_second;
-    reg  [10:0] release_account;
-    reg  [31:0] hold_open_quantity;
-    reg  [31:0] hold_price;
-    reg  [15:0] hold_multiplier;
-    reg  [31:0] hold_fill_quantity;
-    reg  [31:0] hold_fill_price;
-
-    reg  [10:0] operand_account;
-    reg  [10:0] partial_account;
-    reg  [10:0] middle_account;
-    reg  [10:0] product_account;
-    reg  [10:0] scaled_account;
-    reg         operand_valid;
-    reg         operand_filled;
-    reg  [31:0] operand_quantity;
-    reg  [31:0] operand_price;
-    reg  [15:0] operand_multiplier;
-
-    reg         partial_valid;
-    reg         partial_filled;
-    reg  [31:0] partial_low_low;
-    reg  [31:0] partial_low_high;
-    reg  [31:0] partial_high_low;
-    reg  [31:0] partial_high_high;
-    reg  [15:0] partial_multiplier;
-
-    reg         middle_valid;
-    reg         middle_filled;
-    reg  [32:0] middle_sum;
-    reg  [31:0] middle_low;
-    reg  [31:0] middle_high;
-    reg  [15:0] middle_multiplier;
-
-    reg         product_valid;
-    reg         product_filled;
-    reg  [63:0] product;
-    reg  [15:0] product_multiplier;
-
-    reg         scaled_valid;
-    reg         scaled_filled;
-    reg  [31:0] scaled_low;
-    reg  [31:0] scaled_high;
-    reg         scaled_overflow;
-
-    wire [47:0] scaled_sum = {16'd0, scaled_low} + {scaled_high, 16'd0};
-    wire [31:0] notional = (scaled_overflow || scaled_sum[47:32] != 16'd0) ? 32'hFFFF_FFFF : scaled_sum[31:0];
-
-    always @(posedge clk) begin
-        operand_valid <= !rst && (multiply_start || multiply_second);
-        operand_filled <= multiply_second;
-        operand_quantity <= multiply_second ? hold_fill_quantity : hold_open_quantity;
-        operand_price <= multiply_second ? hold_fill_price : hold_price;
-        operand_multiplier <= hold_multiplier;
-        operand_account <= release_account;
-        partial_account <= operand_account;
-        middle_account <= partial_account;
-        product_account <= middle_account;
-        scaled_account <= product_account;
-
-        partial_valid <= !rst && operand_valid;
-        partial_filled <= operand_filled;
-        partial_low_low <= operand_quantity[15:0] * operand_price[15:0];
-        partial_low_high <= operand_quantity[15:0] * operand_price[31:16];
-        partial_high_low <= operand_quantity[31:16] * operand_price[15:0];
-        partial_high_high <= operand_quantity[31:16] * operand_price[31:16];
-        partial_multiplier <= operand_multiplier;
-
-        middle_valid <= !rst && partial_valid;
-        middle_filled <= partial_filled;
-        middle_sum <= {1'b0, partial_low_high} + {1'b0, partial_high_low};
-        middle_low <= partial_low_low;
-        middle_high <= partial_high_high;
-        middle_multiplier <= partial_multiplier;
-
-        product_valid <= !rst && middle_valid;
-        product_filled <= middle_filled;
-        product <= {middle_high, middle_low} + {15'd0, middle_sum, 16'd0};
-        product_multiplier <= middle_multiplier;
-
-        scaled_valid <= !rst && product_valid;
-        scaled_filled <= product_filled;
-        scaled_low <= product[15:0] * product_multiplier;
-        scaled_high <= product[31:16] * product_multiplier;
-        scaled_overflow <= product[63:32] != 32'd0 && product_multiplier != 16'd0;
-    end
-
-    // release queue, two deep
-    reg  [74:0] release_queue [0:1];
-    reg         release_read;
-    reg         release_write;
-    reg  [1:0]  release_count;
-    reg  [31:0] release_open;
-    wire        release_push = scaled_valid && scaled_filled;
-    wire        release_pop = credit_release_valid && credit_release_ready;
-    wire [74:0] release_head = release_queue[release_read];
-
-    assign credit_release_valid   = release_count != 2'd0;
-    assign credit_release_account = release_head[74:64];
-    assign credit_release_open    = release_head[63:32];
-    assign credit_release_filled  = release_head[31:0];
-
-    always @(posedge clk) begin
-        if (scaled_valid && !scaled_filled)
-            release_open <= notional;
-        if (release_push)
-            release_queue[release_write] <= {scaled_account, release_open, notional};
+    always @(*) begin
+        work_read_address = {reader_place, reader_step};
     end
 
     wire        result_release = exec_result_valid && exec_result_release;
     wire        result_plain   = exec_result_valid && !exec_result_release;
+    wire        release_pop    = credit_release_valid && credit_release_ready;
 
     always @(posedge clk) begin
         if (rst) begin
+            request_valid <= 1'b0;
+            reader_fetch <= 1'b0;
+            reader_again <= 1'b0;
+            reader_step <= 2'd0;
+            message_queue_write <= 3'd0;
+            message_queue_read <= 3'd0;
             tickets_used <= 2'd0;
-            context_read <= 1'b0;
-            context_write <= 1'b0;
-            release_read <= 1'b0;
-            release_write <= 1'b0;
-            release_count <= 2'd0;
-            multiply_start <= 1'b0;
-            multiply_second <= 1'b0;
+            ticket_write <= 1'b0;
+            ticket_read <= 1'b0;
+            hold_valid <= 1'b0;
+            hold_read <= 1'b0;
             count_unexpected <= 32'd0;
         end else begin
-            if (request_fire)
-                context_write <= !context_write;
-            if (exec_result_valid)
-                context_read <= !context_read;
-            tickets_used <= tickets_used + {1'b0, request_fire} - {1'b0, result_plain} - {1'b0, release_pop};
+            if (message_push)
+                message_queue_write <= message_queue_write + 3'd1;
 
-            multiply_start <= result_release;
-            multiply_second <= multiply_start;
-            if (result_release) begin
-                release_account <= exec_result_account;
-                hold_open_quantity <= exec_result_open_quantity;
-                hold_price <= exec_result_price;
-                hold_multiplier <= exec_result_multiplier;
-                hold_fill_quantity <= (context_head[65:64] == 2'd1) ? context_head[63:32] : 32'd0;
-                hold_fill_price <= context_head[31:0];
+            if (start_fetch) begin
+                reader_fetch <= 1'b1;
+                reader_step <= 2'd0;
+                reader_place <= message_queue_head;
+                request_session <= message_queue_head[6:3];
+                request_slot <= message_queue_head[2:0];
+                message_queue_read <= message_queue_read + 3'd1;
+            end
+            if (start_again) begin
+                reader_again <= 1'b1;
+                reader_step <= 2'd1;
+                reader_place <= hold_place;
             end
 
-            if (release_push)
-                release_write <= !release_write;
-            if (release_pop)
-                release_read <= !release_read;
-            release_count <= release_count + {1'b0, release_push} - {1'b0, release_pop};
+            // read data arrives a cycle after its address
+            if (reader_fetch) begin
+                reader_step <= reader_step + 2'd1;
+                case (reader_step)
+                    2'd1: request_token[63:32] <= work_read_value;
+                    2'd2: begin
+                        request_token[31:0] <= work_read_value;
+                        request_kind <= work_read_kind;
+                    end
+                    2'd3: begin
+                        request_quantity <= work_read_value;
+                        request_valid <= 1'b1;
+                        reader_fetch <= 1'b0;
+                    end
+                    default: ;
+                endcase
+            end
+            if (reader_again) begin
+                reader_step <= reader_step + 2'd1;
+                case (reader_step)
+                    2'd2: hold_fill <= work_read_kind == 2'd1;
+                    2'd0: begin
+                        reader_again <= 1'b0;
+                        hold_read <= 1'b1;
+                    end
+                    default: ;
+                endcase
+            end
+
+            if (request_fire) begin
+                request_valid <= 1'b0;
+                ticket_place[ticket_write] <= {request_session, request_slot};
+                ticket_write <= !ticket_write;
+            end
+            tickets_used <= tickets_used + {1'b0, request_fire} - {1'b0, result_plain} - {1'b0, release_pop};
+
+            if (exec_result_valid)
+                ticket_read <= !ticket_read;
+            if (hold_start)
+                hold_valid <= 1'b0;
+            if (result_release) begin
+                hold_valid <= 1'b1;
+                hold_read <= 1'b0;
+                hold_place <= ticket_place[ticket_read];
+                hold_account <= exec_result_account;
+                hold_price <= exec_result_price;
+                hold_multiplier <= exec_result_multiplier;
+                hold_open_quantity <= exec_result_open_quantity;
+            end
 
             if (exec_result_valid && exec_result_unexpected)
                 count_unexpected <= count_unexpected + 32'd1;
         end
     end
 
-endmodule
+    // The fill fields of other kinds are never written, so they are taken as
+    // zero through the flip-flop reset.
+    wire        load_fill_quantity = reader_again && reader_step == 2'd3;
+    wire        load_fill_price    = reader_again && reader_step == 2'd0;
 
-// One byte of a message: header capture before the layout is known, field capture after
-/* verilator lint_off DECLFILENAME */
-module exec_byte_step (
-    input  wire [7:0]  count,
-    input  wire        resolved,
-    input  wire [7:0]  length_last,
-    input  wire        fill,
-    input  wire [7:0]  token_offset,
-    input  wire [7:0]  token_end,
-    input  wire        token_little,
-    input  wire [7:0]  quantity_offset,
-    input  wire [7:0]  quantity_end,
-    input  wire [7:0]  price_offset,
-    input  wire [7:0]  price_end,
-    input  wire [63:0] token,
-    input  wire [31:0] capture,
-    input  wire [31:0] price,
-    input  wire [7:0]  byte_value,
-    input  wire        byte_valid,
-    input  wire [2:0]  length_offset,
-    input  wire        length_two,
-    input  wire [2:0]  type_offset,
-    input  wire        type_two,
-    input  wire [3:0]  header_end,
-    output reg  [7:0]  count_next,
-    output reg         resolved_next,
-    output reg  [63:0] token_next,
-    output reg  [31:0] capture_next,
-    output reg  [31:0] price_next,
-    output reg         resolve,
-    output reg         complete,
-    output reg  [63:0] message_token,
-    output reg  [31:0] message_quantity,
-    output reg  [31:0] message_price
-);
+    always @(posedge clk) begin
+        if (load_fill_quantity && !hold_fill)
+            hold_fill_quantity <= 32'd0;
+        else if (load_fill_quantity)
+            hold_fill_quantity <= work_read_value;
+        if (load_fill_price && !hold_fill)
+            hold_fill_price <= 32'd0;
+        else if (load_fill_price)
+            hold_fill_price <= work_read_value;
+    end
 
-    // Field ends are kept with the message, so each test on the count is a
-    // single compare and the positions need only the low count bits.
-    wire [7:0] header_last    = {4'd0, header_end} - 8'd1;
-    wire       in_token       = count >= token_offset && count <= token_end;
-    wire       in_quantity    = fill && count >= quantity_offset && count <= quantity_end;
-    wire       in_price       = fill && count >= price_offset && count <= price_end;
-    wire [2:0] token_position = token_little ? count[2:0] - token_offset[2:0] : token_end[2:0] - count[2:0];
-    wire [1:0] quantity_position = quantity_end[1:0] - count[1:0];
-    wire [1:0] price_position = price_end[1:0] - count[1:0];
+    // Notional: quantity x price, then x multiplier, saturated to 32 bits.
+    // Only the low 32 bits of the first product are kept, with a flag for
+    // any bit above them. The open notional goes through first and the filled
+    // notional a cycle later.
+    reg  [10:0] release_account;
+    reg  [31:0] release_open;
+    reg  [31:0] release_filled;
 
-    always @(*) begin
-        count_next = count;
-        resolved_next = resolved;
-        token_next = token;
-        capture_next = capture;
-        price_next = price;
-        resolve = 1'b0;
-        complete = 1'b0;
-        message_token = token;
-        message_quantity = capture;
-        message_price = price;
-        if (byte_valid) begin
-            count_next = count + 8'd1;
-            if (!resolved) begin
-                if (count == {5'd0, length_offset})
-                    capture_next[31:24] = byte_value;
-                if (length_two && count == {5'd0, length_offset} + 8'd1)
-                    capture_next[23:16] = byte_value;
-                if (count == {5'd0, type_offset})
-                    capture_next[15:8] = byte_value;
-                if (type_two && count == {5'd0, type_offset} + 8'd1)
-                    capture_next[7:0] = byte_value;
-                resolve = count == header_last;
-            end else begin
-                if (in_token)
-                    token_next[token_position * 8 +: 8] = byte_value;
-                if (in_quantity)
-                    capture_next[quantity_position * 8 +: 8] = byte_value;
-                if (in_price)
-                    price_next[price_position * 8 +: 8] = byte_value;
-                message_token = token_next;
-                message_quantity = capture_next;
-                message_price = price_next;
-                if (count == length_last) begin
-                    complete = 1'b1;
-                    count_next = 8'd0;
-                    resolved_next = 1'b0;
-                    token_next = 64'd0;
-                    capture_next = 32'd0;
-                    price_next = 32'd0;
-                end
+    reg         operand_valid;
+    reg         operand_filled;
+    reg  [31:0] operand_quantity;
+    reg  [31:0] operand_price;
+    reg  [15:0] operand_multiplier;
+    reg         second_pending;
+
+    always @(posedge clk) begin
+        operand_valid <= !rst && (hold_start || second_pending);
+        operand_filled <= second_pending;
+        if (hold_start) begin
+            operand_quantity <= hold_open_quantity;
+            operand_price <= hold_price;
+            operand_multiplier <= hold_multiplier;
+        end else if (second_pending) begin
+            operand_quantity <= hold_fill_quantity;
+            operand_price <= hold_fill_price;
+        end
+        second_pending <= !rst && hold_start;
+    end
+
+    reg         partial_valid;
+    reg         partial_filled;
+    reg  [31:0] partial_low_low;
+    reg  [31:0] partial_low_high;
+    reg  [31:0] partial_high_low;
+    reg         partial_over;
+    reg  [15:0] partial_multiplier;
+
+    reg         middle_valid;
+    reg         middle_filled;
+    reg  [16:0] middle_sum;
+    reg  [31:0] middle_low_low;
+    reg         middle_over;
+    reg  [15:0] middle_multiplier;
+
+    reg         product_valid;
+    reg         product_filled;
+    reg  [16:0] product_upper;
+    reg  [15:0] product_lower;
+    reg         product_over;
+    reg  [15:0] product_multiplier;
+
+    reg         scaled_valid;
+    reg         scaled_filled;
+    reg  [31:0] scaled_low;
+    reg  [31:0] scaled_high;
+    reg         scaled_over;
+
+    reg         sum_valid;
+    reg         sum_filled;
+    reg  [16:0] sum_upper;
+    reg  [15:0] sum_lower;
+    reg         sum_over;
+
+    always @(posedge clk) begin
+        partial_valid <= !rst && operand_valid;
+        partial_filled <= operand_filled;
+        partial_low_low <= operand_quantity[15:0] * operand_price[15:0];
+        partial_low_high <= operand_quantity[15:0] * operand_price[31:16];
+        partial_high_low <= operand_quantity[31:16] * operand_price[15:0];
+        partial_over <= operand_quantity[31:16] != 16'd0 && operand_price[31:16] != 16'd0;
+        partial_multiplier <= operand_multiplier;
+
+        middle_valid <= !rst && partial_valid;
+        middle_filled <= partial_filled;
+        middle_sum <= {1'b0, partial_low_high[15:0]} + {1'b0, partial_high_low[15:0]};
+        middle_low_low <= partial_low_low;
+        middle_over <= partial_over || partial_low_high[31:16] != 16'd0 || partial_high_low[31:16] != 16'd0;
+        middle_multiplier <= partial_multiplier;
+
+        product_valid <= !rst && middle_valid;
+        product_filled <= middle_filled;
+        product_upper <= {1'b0, middle_low_low[31:16]} + {1'b0, middle_sum[15:0]};
+        product_lower <= middle_low_low[15:0];
+        product_over <= middle_over || middle_sum[16];
+        product_multiplier <= middle_multiplier;
+
+        scaled_valid <= !rst && product_valid;
+        scaled_filled <= product_filled;
+        scaled_low <= product_lower * product_multiplier;
+        scaled_high <= product_upper[15:0] * product_multiplier;
+        scaled_over <= (product_over || product_upper[16]) && product_multiplier != 16'd0;
+
+        sum_valid <= !rst && scaled_valid;
+        sum_filled <= scaled_filled;
+        sum_upper <= {1'b0, scaled_low[31:16]} + {1'b0, scaled_high[15:0]};
+        sum_lower <= scaled_low[15:0];
+        sum_over <= scaled_over || scaled_high[31:16] != 16'd0;
+    end
+
+    // a saturated notional sets every bit through the flip-flop set input
+    wire        notional_over = sum_over || sum_upper[16];
+    wire [31:0] notional = {sum_upper[15:0], sum_lower};
+
+    // release register, loaded when the filled notional leaves the pipeline
+    assign credit_release_valid   = release_full;
+    assign credit_release_account = release_account;
+    assign credit_release_open    = release_open;
+    assign credit_release_filled  = release_filled;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            release_full <= 1'b0;
+            pipe_busy <= 1'b0;
+        end else begin
+            if (hold_start)
+                pipe_busy <= 1'b1;
+            if (sum_valid && sum_filled) begin
+                pipe_busy <= 1'b0;
+                release_full <= 1'b1;
+            end else if (release_pop) begin
+                release_full <= 1'b0;
             end
         end
+        if (hold_start)
+            release_account <= hold_account;
+    end
+
+    wire        load_open   = sum_valid && !sum_filled;
+    wire        load_filled = sum_valid && sum_filled;
+
+    always @(posedge clk) begin
+        if (load_open && notional_over)
+            release_open <= 32'hFFFF_FFFF;
+        else if (load_open)
+            release_open <= notional;
+        if (load_filled && notional_over)
+            release_filled <= 32'hFFFF_FFFF;
+        else if (load_filled)
+            release_filled <= notional;
     end
 
 endmodule

@@ -62,17 +62,17 @@ module open_order_table (
     localparam CLAIM_NONE     = 2'd0;
     localparam CLAIM_RESERVED = 2'd1;
     localparam CLAIM_MATCHED  = 2'd2;
+    // matched an entry whose count already stopped at 15, so nothing was counted
+    localparam CLAIM_HELD     = 2'd3;
 
     localparam KIND_ACCEPTED  = 2'd0;
     localparam KIND_EXECUTED  = 2'd1;
     localparam KIND_CANCELLED = 2'd2;
     localparam KIND_REJECTED  = 2'd3;
 
-    localparam [4:0] DUPLICATE_STICKY = 5'd31;
-
     // Tag row of one set: way w owns bits 45w+44..45w. Bits 45w+35..45w is the key
     // (signature 31:0 then session 35:32), bits 45w+44..45w+36 the status byte:
-    // 8:7 state, 6 acknowledged, 5 neutered-only, 4:0 duplicate count.
+    // 8:7 state, 6 acknowledged, 5 neutered-only, 4 zero, 3:0 duplicate count.
     // Payload word of one entry (set*4+way): 98:91 zero, 90:80 account,
     // 79:48 order price, 47:16 open quantity, 15:0 multiplier.
 
@@ -453,8 +453,27 @@ module open_order_table (
     reg  [1:0]   earlier_write_way;
     reg          earlier_write_key_enable;
     reg  [8:0]   earlier_write_status;
+    // three more writes back, for the chosen status byte in stage 5
+    reg          third_write_valid;
+    reg  [10:0]  third_write_handle;
+    reg  [8:0]   third_write_status;
+    reg          fourth_write_valid;
+    reg  [10:0]  fourth_write_handle;
+    reg  [8:0]   fourth_write_status;
+    reg          fifth_write_valid;
+    reg  [10:0]  fifth_write_handle;
+    reg  [8:0]   fifth_write_status;
 
     always @(posedge clk) begin
+        fifth_write_valid <= fourth_write_valid;
+        fifth_write_handle <= fourth_write_handle;
+        fifth_write_status <= fourth_write_status;
+        fourth_write_valid <= third_write_valid;
+        fourth_write_handle <= third_write_handle;
+        fourth_write_status <= third_write_status;
+        third_write_valid <= earlier_write_valid;
+        third_write_handle <= {earlier_write_set, earlier_write_way};
+        third_write_status <= earlier_write_status;
         earlier_write_valid <= previous_write_valid;
         earlier_write_set <= previous_write_set;
         earlier_write_way <= previous_write_way;
@@ -467,24 +486,26 @@ module open_order_table (
         previous_write_status <= tag_write_status;
     end
 
-    // Summary of one set: match bits 39:36, status bytes 35:0. The function
-    // takes every signal as an argument, so a simulator re-evaluates the
-    // continuous assignments that call it whenever a write changes.
-    function [39:0] apply_write;
-        input [39:0] summary;
+    // Summary of one set: match bits 7:4, occupied bits 3:0. Only these are
+    // kept up to date for the decision. The status bytes stay as read and
+    // the chosen one alone is brought up to date after the decision. The
+    // function takes every signal as an argument, so a simulator re-evaluates
+    // the continuous assignments that call it whenever a write changes.
+    function [7:0] apply_write;
+        input [7:0]  summary;
         input [8:0]  summary_set;
         input        write_valid;
         input [8:0]  write_set;
         input [1:0]  write_way;
         input        write_key_enable;
-        input [8:0]  write_status;
-        reg   [39:0] result;
+        input [1:0]  write_state;
+        reg   [7:0]  result;
         begin
             result = summary;
             if (write_valid && write_set == summary_set) begin
-                result[write_way * 9 +: 9] = write_status;
+                result[{1'b0, write_way}] = write_state != STATE_FREE;
                 if (write_key_enable)
-                    result[6'd36 + {4'd0, write_way}] = 1'b0;
+                    result[3'd4 + {1'b0, write_way}] = 1'b0;
             end
             apply_write = result;
         end
@@ -504,7 +525,8 @@ module open_order_table (
     reg  [1:0]   stage3_claim;
     reg  [31:0]  stage3_quantity;
     reg          stage3_swept;
-    reg  [39:0]  stage3_summary_a;
+    reg  [7:0]   stage3_summary_a;
+    reg  [35:0]  stage3_status_a;
 
     reg          stage4_valid;
     reg  [1:0]   stage4_op;
@@ -516,50 +538,42 @@ module open_order_table (
     reg  [1:0]   stage4_claim;
     reg  [31:0]  stage4_quantity;
     reg          stage4_swept;
-    reg  [35:0]  stage4_summary_a;
-    reg  [35:0]  stage4_summary_b;
+    reg  [35:0]  stage4_status_a;
+    reg  [35:0]  stage4_status_b;
     reg  [3:0]   stage4_occupied_a;
     reg  [3:0]   stage4_occupied_b;
     reg  [3:0]   stage4_hit_a;
     reg  [3:0]   stage4_hit_b;
 
-    // ways not free, registered ahead of the decision
-    function [3:0] occupied_ways;
-        input [39:0] summary;
-        integer      way;
-        begin
-            for (way = 0; way < 4; way = way + 1)
-                occupied_ways[way] = summary[way * 9 + 7 +: 2] != STATE_FREE;
-        end
-    endfunction
-
     // key compare on the read data, for whichever op owns it this cycle
     wire [35:0]  compare_key = stage2_valid ? stage2_key : stage3_key;
     wire [3:0]   read_match;
+    wire [3:0]   read_occupied;
     wire [35:0]  read_status;
     genvar       way_index;
     generate
         for (way_index = 0; way_index < 4; way_index = way_index + 1) begin : read_way
             assign read_match[way_index] = tag_read_registered[way_index * 45 +: 36] == compare_key;
             assign read_status[way_index * 9 +: 9] = tag_read_registered[way_index * 45 + 36 +: 9];
+            assign read_occupied[way_index] = tag_read_registered[way_index * 45 + 43 +: 2] != STATE_FREE;
         end
     endgenerate
-    wire [39:0]  read_summary = {read_match, read_status};
+    wire [7:0]   read_summary = {read_match, read_occupied};
 
-    wire [39:0]  read_summary_a = apply_write(read_summary, stage2_set_a, earlier_write_valid, earlier_write_set,
-                                              earlier_write_way, earlier_write_key_enable, earlier_write_status);
-    wire [39:0]  read_summary_b = apply_write(read_summary, stage3_set_b, earlier_write_valid, earlier_write_set,
-                                              earlier_write_way, earlier_write_key_enable, earlier_write_status);
-    wire [39:0]  summary_a_stage2 = apply_write(apply_write(read_summary_a, stage2_set_a, previous_write_valid, previous_write_set, previous_write_way,
-                                                        previous_write_key_enable, previous_write_status),
+    wire [7:0]   read_summary_a = apply_write(read_summary, stage2_set_a, earlier_write_valid, earlier_write_set,
+                                              earlier_write_way, earlier_write_key_enable, earlier_write_status[8:7]);
+    wire [7:0]   read_summary_b = apply_write(read_summary, stage3_set_b, earlier_write_valid, earlier_write_set,
+                                              earlier_write_way, earlier_write_key_enable, earlier_write_status[8:7]);
+    wire [7:0]   summary_a_stage2 = apply_write(apply_write(read_summary_a, stage2_set_a, previous_write_valid, previous_write_set, previous_write_way,
+                                                        previous_write_key_enable, previous_write_status[8:7]),
                                             stage2_set_a, current_write_valid, tag_write_set, tag_write_way,
-                                            tag_write_key_enable, tag_write_status);
-    wire [39:0]  summary_b_stage3 = apply_write(apply_write(read_summary_b, stage3_set_b, previous_write_valid, previous_write_set, previous_write_way,
-                                                        previous_write_key_enable, previous_write_status),
+                                            tag_write_key_enable, tag_write_status[8:7]);
+    wire [7:0]   summary_b_stage3 = apply_write(apply_write(read_summary_b, stage3_set_b, previous_write_valid, previous_write_set, previous_write_way,
+                                                        previous_write_key_enable, previous_write_status[8:7]),
                                             stage3_set_b, current_write_valid, tag_write_set, tag_write_way,
-                                            tag_write_key_enable, tag_write_status);
-    wire [39:0]  summary_a_stage3 = apply_write(stage3_summary_a, stage3_set_a, current_write_valid, tag_write_set, tag_write_way,
-                                            tag_write_key_enable, tag_write_status);
+                                            tag_write_key_enable, tag_write_status[8:7]);
+    wire [7:0]   summary_a_stage3 = apply_write(stage3_summary_a, stage3_set_a, current_write_valid, tag_write_set, tag_write_way,
+                                            tag_write_key_enable, tag_write_status[8:7]);
 
     always @(posedge clk) begin
         stage3_valid <= !rst && stage2_valid;
@@ -573,6 +587,7 @@ module open_order_table (
         stage3_quantity <= stage2_quantity;
         stage3_swept <= stage2_swept;
         stage3_summary_a <= summary_a_stage2;
+        stage3_status_a <= read_status;
 
         stage4_valid <= !rst && stage3_valid;
         stage4_op <= stage3_op;
@@ -584,17 +599,17 @@ module open_order_table (
         stage4_claim <= stage3_claim;
         stage4_quantity <= stage3_quantity;
         stage4_swept <= stage3_swept;
-        stage4_summary_a <= summary_a_stage3[35:0];
-        stage4_summary_b <= summary_b_stage3[35:0];
-        stage4_occupied_a <= occupied_ways(summary_a_stage3);
-        stage4_occupied_b <= occupied_ways(summary_b_stage3);
-        stage4_hit_a <= occupied_ways(summary_a_stage3) & summary_a_stage3[39:36];
-        stage4_hit_b <= occupied_ways(summary_b_stage3) & summary_b_stage3[39:36];
+        stage4_status_a <= stage3_status_a;
+        stage4_status_b <= read_status;
+        stage4_occupied_a <= summary_a_stage3[3:0];
+        stage4_occupied_b <= summary_b_stage3[3:0];
+        stage4_hit_a <= summary_a_stage3[3:0] & summary_a_stage3[7:4];
+        stage4_hit_b <= summary_b_stage3[3:0] & summary_b_stage3[7:4];
     end
 
-    // a write landing now reaches the chosen entry through the stage 5 snoop
-    wire [35:0] final_a = stage4_summary_a;
-    wire [35:0] final_b = stage4_summary_b;
+    // status bytes as read, brought up to date after the decision
+    wire [35:0] final_a = stage4_status_a;
+    wire [35:0] final_b = stage4_status_b;
 
     reg  [3:0]  occupied_a;
     reg  [3:0]  occupied_b;
@@ -678,13 +693,10 @@ module open_order_table (
         end
     end
 
-    assign pending_push = stage4_valid && stage4_op == OP_LOOKUP;
-    assign pending_push_entry = {decide_claim, decide_handle};
-
     // lookup answer
     always @(posedge clk) begin
         oot_lookup_done <= !rst && stage4_valid && stage4_op == OP_LOOKUP;
-        oot_lookup_duplicate <= stage4_valid && stage4_op == OP_LOOKUP && decide_claim == CLAIM_MATCHED;
+        oot_lookup_duplicate <= stage4_valid && stage4_op == OP_LOOKUP && decide_claim[1];
         oot_lookup_full <= stage4_valid && stage4_op == OP_LOOKUP &&
                            (stage4_swept || (decide_claim == CLAIM_NONE));
     end
@@ -724,6 +736,25 @@ module open_order_table (
         end
     endfunction
 
+    // In stage 5 the chosen status byte takes the four writes that landed
+    // from the earliest read to the decision, oldest first, and then the
+    // two later writes on its way to stage 6.
+    wire [8:0]  stage5_status_now =
+        snoop_status(snoop_status(snoop_status(snoop_status(stage5_status, stage5_handle,
+            fifth_write_valid, fifth_write_handle, fifth_write_status), stage5_handle,
+            fourth_write_valid, fourth_write_handle, fourth_write_status), stage5_handle,
+            third_write_valid, third_write_handle, third_write_status), stage5_handle,
+            earlier_write_valid, {earlier_write_set, earlier_write_way}, earlier_write_status);
+
+    // A match on an entry whose count has stopped at 15 counts nothing. No
+    // write reaches a lookup's sets in its stages 4 to 6, so the count here
+    // is exact. The pending entry is pushed now, which is still before its
+    // commit can come, since the commit follows the lookup answer.
+    wire [1:0]  stage5_claim_final = (stage5_op == OP_LOOKUP && stage5_claim == CLAIM_MATCHED &&
+                                      stage5_status_now[3:0] == 4'd15) ? CLAIM_HELD : stage5_claim;
+    assign pending_push = stage5_valid && stage5_op == OP_LOOKUP;
+    assign pending_push_entry = {stage5_claim_final, stage5_handle};
+
     always @(posedge clk) begin
         stage5_valid <= !rst && stage4_valid;
         stage5_op <= stage4_op;
@@ -738,14 +769,14 @@ module open_order_table (
         stage6_valid <= !rst && stage5_valid;
         stage6_op <= stage5_op;
         stage6_handle <= stage5_handle;
-        stage6_status <= snoop_status(snoop_status(stage5_status, stage5_handle, previous_write_valid,
+        stage6_status <= snoop_status(snoop_status(stage5_status_now, stage5_handle, previous_write_valid,
                                                    {previous_write_set, previous_write_way}, previous_write_status),
                                       stage5_handle, current_write_valid, {tag_write_set, tag_write_way},
                                       tag_write_status);
         stage6_hit <= stage5_hit;
         stage6_key <= stage5_key;
         stage6_kind <= stage5_kind;
-        stage6_claim <= stage5_claim;
+        stage6_claim <= stage5_claim_final;
         stage6_quantity <= stage5_quantity;
     end
 
@@ -760,16 +791,22 @@ module open_order_table (
     wire [1:0]  state_now = status_now[8:7];
     wire        acknowledged_now = status_now[6];
     wire        neutered_only_now = status_now[5];
-    wire [4:0]  duplicates_now = status_now[4:0];
-    wire        duplicates_sticky = duplicates_now == DUPLICATE_STICKY;
-    wire [4:0]  duplicates_up = duplicates_sticky ? duplicates_now : duplicates_now + 5'd1;
-    wire [4:0]  duplicates_down = (duplicates_sticky || duplicates_now == 5'd0) ? duplicates_now : duplicates_now - 5'd1;
+    wire [3:0]  duplicates_now = status_now[3:0];
+    wire        duplicates_any = duplicates_now != 4'd0;
+    wire        duplicates_sticky = duplicates_now == 4'd15;
+    wire [3:0]  duplicates_up = duplicates_sticky ? 4'd15 : duplicates_now + 4'd1;
+    wire [3:0]  duplicates_down = (duplicates_sticky || !duplicates_any) ? duplicates_now : duplicates_now - 4'd1;
+    // a commit takes back what its own lookup counted, the step to 15 included
+    wire [3:0]  duplicates_back = duplicates_any ? duplicates_now - 4'd1 : 4'd0;
+    // An order that ends with duplicates outstanding leaves a neutered-only
+    // entry, so the ordinary reject rule frees it at the last duplicate's reject.
+    // Its payload keeps the old open quantity, which no release ever reads.
+    wire [8:0]  status_closed = duplicates_any ? {STATE_LIVE, 3'b010, duplicates_down} : {STATE_FREE, 7'd0};
 
     // one subtract gives both the compare and the new open quantity
     wire [32:0] fill_difference = {1'b0, open_now} - {1'b0, stage6_quantity};
     wire        fill_within_open = !fill_difference[32];
-    wire [31:0] fill_release = fill_within_open ? stage6_quantity : open_now;
-    wire [31:0] open_after_fill = fill_within_open ? fill_difference[31:0] : 32'd0;
+    wire        fill_closes = !fill_within_open || fill_difference[31:0] == 32'd0;
 
     reg         modify_tag_write;
     reg         modify_key_enable;
@@ -778,7 +815,8 @@ module open_order_table (
     reg         modify_result;
     reg         modify_unexpected;
     reg         modify_release;
-    reg  [31:0] modify_release_quantity;
+    reg         modify_release_fill;
+    reg         modify_release_zero;
     reg         modify_commit_done;
 
     always @(*) begin
@@ -789,7 +827,8 @@ module open_order_table (
         modify_result = 1'b0;
         modify_unexpected = 1'b0;
         modify_release = 1'b0;
-        modify_release_quantity = 32'd0;
+        modify_release_fill = 1'b0;
+        modify_release_zero = 1'b1;
         modify_commit_done = 1'b0;
         case (stage6_op)
             OP_LOOKUP: begin
@@ -800,7 +839,7 @@ module open_order_table (
                 end else if (stage6_claim == CLAIM_MATCHED && state_now != STATE_FREE) begin
                     // count the duplicate now so the entry stays put until the commit
                     modify_tag_write = 1'b1;
-                    modify_status = {status_now[8:5], duplicates_up};
+                    modify_status = {status_now[8:4], duplicates_up};
                 end
             end
             OP_COMMIT: begin
@@ -808,24 +847,24 @@ module open_order_table (
                 if (stage6_claim == CLAIM_RESERVED && state_now == STATE_RESERVED) begin
                     modify_tag_write = 1'b1;
                     if (stage6_kind == 2'd1)
-                        modify_status = {STATE_LIVE, 2'b00, duplicates_now};
+                        modify_status = {STATE_LIVE, 3'b000, duplicates_now};
                     else if (stage6_kind == 2'd2)
-                        modify_status = {STATE_LIVE, 2'b01, duplicates_now};
+                        modify_status = {STATE_LIVE, 3'b010, duplicates_now};
                     else
                         modify_status = {STATE_FREE, 7'd0};
                 end else if (stage6_claim == CLAIM_MATCHED && stage6_kind != 2'd3 &&
                              state_now != STATE_FREE) begin
                     modify_tag_write = 1'b1;
-                    modify_status = {status_now[8:5], duplicates_down};
+                    modify_status = {status_now[8:4], duplicates_back};
                 end
             end
             OP_UNDO: begin
                 if (stage6_kind[0] == 1'b0 && state_now == STATE_LIVE) begin
                     modify_tag_write = 1'b1;
-                    modify_status = {STATE_FREE, 7'd0};
+                    modify_status = status_closed;
                 end else if (stage6_kind[0] == 1'b1 && state_now != STATE_FREE) begin
                     modify_tag_write = 1'b1;
-                    modify_status = {status_now[8:5], duplicates_down};
+                    modify_status = {status_now[8:4], duplicates_down};
                 end
             end
             default: begin
@@ -836,31 +875,33 @@ module open_order_table (
                     case (stage6_kind)
                         KIND_ACCEPTED: begin
                             modify_tag_write = 1'b1;
-                            modify_status = {STATE_LIVE, 1'b1, neutered_only_now, duplicates_now};
+                            modify_status = {STATE_LIVE, 1'b1, status_now[5:0]};
                         end
+                        // a neutered-only entry has no open quantity to release
                         KIND_EXECUTED: begin
                             modify_tag_write = 1'b1;
                             modify_payload_write = 1'b1;
                             modify_release = stage6_quantity != 32'd0;
-                            modify_release_quantity = fill_release;
-                            if (open_after_fill == 32'd0 && duplicates_now == 5'd0)
-                                modify_status = {STATE_FREE, 7'd0};
+                            modify_release_fill = fill_within_open;
+                            modify_release_zero = neutered_only_now;
+                            if (fill_closes || neutered_only_now)
+                                modify_status = status_closed;
                         end
                         KIND_CANCELLED: begin
                             modify_tag_write = 1'b1;
-                            modify_status = {STATE_FREE, 7'd0};
-                            modify_release = open_now != 32'd0;
-                            modify_release_quantity = open_now;
+                            modify_status = status_closed;
+                            modify_release = !neutered_only_now && open_now != 32'd0;
+                            modify_release_zero = neutered_only_now;
                         end
                         KIND_REJECTED: begin
-                            if (duplicates_now != 5'd0) begin
+                            if (duplicates_any) begin
                                 modify_tag_write = !duplicates_sticky;
-                                modify_status = {status_now[8:5], duplicates_down};
+                                modify_status = {status_now[8:4], duplicates_down};
                             end else if (!acknowledged_now) begin
                                 modify_tag_write = 1'b1;
                                 modify_status = {STATE_FREE, 7'd0};
-                                modify_release = open_now != 32'd0;
-                                modify_release_quantity = open_now;
+                                modify_release = !neutered_only_now && open_now != 32'd0;
+                                modify_release_zero = neutered_only_now;
                             end else begin
                                 modify_unexpected = 1'b1;
                             end
@@ -893,12 +934,19 @@ module open_order_table (
         exec_result_account <= stage6_payload[90:80];
         exec_result_price <= stage6_payload[79:48];
         exec_result_multiplier <= stage6_payload[15:0];
-        exec_result_open_quantity <= modify_release_quantity;
+        if (modify_release_zero)
+            exec_result_open_quantity <= 32'd0;
+        else
+            exec_result_open_quantity <= modify_release_fill ? stage6_quantity : open_now;
     end
 
+    // the open quantity of an overfill is zero, through the flip-flop reset
     reg  [98:0] stage7_payload;
-    always @(posedge clk)
-        stage7_payload <= {stage6_payload[98:48], open_after_fill, stage6_payload[15:0]};
+    always @(posedge clk) begin
+        stage7_payload <= {stage6_payload[98:48], fill_difference[31:0], stage6_payload[15:0]};
+        if (!fill_within_open)
+            stage7_payload[47:16] <= 32'd0;
+    end
 
     always @(*) begin
         payload_write_valid = stage7_payload_write;

@@ -497,13 +497,19 @@ struct Gateway::State {
         for (const UndoItem& u : it->second) {
             Entry* e = entry_by_id(lane, u.set, u.way, u.entry_id);
             uint32_t released = 0;
+            // An undo counts as the venue's reject, so an entry with duplicates outstanding is kept for them
+            bool kept = e && (e->order.sticky || e->order.duplicates > 0);
             if (u.kind == undo_charge) {
                 release(u.account, u.notional, 0);
                 released = u.notional;
-                if (e)
+                if (kept)
+                    retire(e->order);
+                else if (e)
                     e->live = false;
             } else if (u.kind == undo_neutered_entry) {
-                if (e)
+                if (kept && !e->order.sticky)
+                    e->order.duplicates--;
+                else if (e && !kept)
                     e->live = false;
             } else if (e && !e->order.sticky && e->order.duplicates > 0) {
                 e->order.duplicates--;

@@ -1077,7 +1077,7 @@ TEST(duplicate_count_saturates)
     f.reply(make_rejected(0xF2, 1));
     CHECK_EQ(f.g.credit(account_id).open, 0);
 
-    // An undo of the order releases it, an undo of a duplicate leaves the count
+    // An undo of the order releases it and keeps the sticky entry, an undo of a duplicate leaves the count
     Bench u;
     OutFrame original = u.send(make_order(order(0xF3, 100)));
     for (int i = 0; i < 15; ++i)
@@ -1087,7 +1087,27 @@ TEST(duplicate_count_saturates)
     CHECK(entry_of(u, 0xF3, e) && e.sticky && e.duplicates == 15);
     u.g.playout_outcome(0, original.id, true, 0, u.now);
     CHECK_EQ(u.g.credit(account_id).open, 0);
-    CHECK_EQ(u.g.open_orders(0).size(), 0);
+    CHECK(entry_of(u, 0xF3, e) && e.sticky && e.neutered_only);
+    CHECK_EQ(u.send(make_order(order(0xF3, 100))).decisions[0].code, 9);
+}
+
+// Undo of a charged order with a duplicate outstanding keeps the entry for the duplicate's reject
+TEST(undo_with_duplicate_then_token_reuse)
+{
+    Bench b;
+    OutFrame original = b.send(make_order(order(0xF4, 100)));
+    b.send(make_order(order(0xF4, 100)));
+    b.g.playout_outcome(0, original.id, true, 0, b.now);
+    CHECK_EQ(b.g.credit(account_id).open, 0);
+    OpenOrder e;
+    CHECK(entry_of(b, 0xF4, e) && e.neutered_only && e.duplicates == 0 && !e.acknowledged);
+
+    // the duplicate's reject frees it, and only then may the token pass again
+    CHECK_EQ(b.send(make_order(order(0xF4, 100))).decisions[0].code, 9);
+    b.reply(make_rejected(0xF4, 1));
+    b.reply(make_rejected(0xF4, 1));
+    CHECK_EQ(b.g.open_orders(0).size(), 0);
+    CHECK_EQ(b.send(make_order(order(0xF4, 100))).decisions[0].code, 0);
 }
 
 // Cancel or full fill with a duplicate outstanding, then the token reused

@@ -2,11 +2,12 @@
 # Execution part unit tests
 #
 #   tests/unit/exec/run.sh [--no-mutants]
+#   EXEC_UNIT_BUILD=folder tests/unit/exec/run.sh    (outputs elsewhere than build/exec/unit)
 
 set -u
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
-build=$root/build/exec/unit
+build=${EXEC_UNIT_BUILD:-$root/build/exec/unit}
 rtl=$root/rtl/exec
 mkdir -p "$build"
 
@@ -61,8 +62,8 @@ run_case() {
     grep -q "^RESULT $case_name PASS" "$log"
 }
 
-table_cases="occupancy duplicate neutered_reuse fills cancel collision"
-parser_cases="basic straddle sequence unframed backpressure"
+table_cases="occupancy duplicate neutered_reuse fills cancel sticky kept collision"
+parser_cases="basic straddle sequence unframed backpressure formats sessions"
 
 for bench in tb_open_order_table tb_exec_parser; do
     if ! compile "$bench" "$rtl" "$build/$bench.vvp"; then
@@ -127,45 +128,76 @@ if [ "${1:-}" != "--no-mutants" ]; then
         "oot_lookup_done <= !rst && stage3_valid && stage3_op == OP_LOOKUP;"
     mutate reject_ignores_duplicates open_order_table.v tb_open_order_table duplicate \
         "                        KIND_REJECTED: begin
-                            if (duplicates_now != 5'd0) begin" \
+                            if (duplicates_any) begin" \
         "                        KIND_REJECTED: begin
                             if (1'b0) begin"
     mutate neutered_not_entered open_order_table.v tb_open_order_table neutered_reuse \
-        "modify_status = {STATE_LIVE, 2'b01, duplicates_now};" \
+        "modify_status = {STATE_LIVE, 3'b010, duplicates_now};" \
         "modify_status = {STATE_FREE, 7'd0};"
     mutate fill_keeps_open open_order_table.v tb_open_order_table fills \
-        "wire [31:0] open_after_fill = fill_within_open ? fill_difference[31:0] : 32'd0;" \
-        "wire [31:0] open_after_fill = open_now;"
+        "stage7_payload <= {stage6_payload[98:48], fill_difference[31:0], stage6_payload[15:0]};" \
+        "stage7_payload <= {stage6_payload[98:48], open_now, stage6_payload[15:0]};"
     mutate cancel_keeps_entry open_order_table.v tb_open_order_table cancel \
-        "                            modify_tag_write = 1'b1;
-                            modify_status = {STATE_FREE, 7'd0};
-                            modify_release = open_now != 32'd0;
-                            modify_release_quantity = open_now;
-                        end
-                        KIND_REJECTED" \
-        "                            modify_tag_write = 1'b1;
-                            modify_status = status_now;
-                            modify_release = open_now != 32'd0;
-                            modify_release_quantity = open_now;
-                        end
-                        KIND_REJECTED"
+        "                            modify_status = status_closed;
+                            modify_release = !neutered_only_now && open_now != 32'd0;" \
+        "                            modify_status = status_now;
+                            modify_release = !neutered_only_now && open_now != 32'd0;"
+    mutate count_never_stops open_order_table.v tb_open_order_table sticky \
+        "wire        duplicates_sticky = duplicates_now == 4'd15;" \
+        "wire        duplicates_sticky = 1'b0;"
+    mutate close_frees_entry open_order_table.v tb_open_order_table kept \
+        "wire [8:0]  status_closed = duplicates_any ? {STATE_LIVE, 3'b010, duplicates_down} : {STATE_FREE, 7'd0};" \
+        "wire [8:0]  status_closed = {STATE_FREE, 7'd0};"
+    mutate close_keeps_acknowledged open_order_table.v tb_open_order_table kept \
+        "{STATE_LIVE, 3'b010, duplicates_down}" \
+        "{STATE_LIVE, 3'b110, duplicates_down}"
+    mutate close_keeps_count open_order_table.v tb_open_order_table kept \
+        "{STATE_LIVE, 3'b010, duplicates_down}" \
+        "{STATE_LIVE, 3'b010, duplicates_now}"
+    mutate no_status_history open_order_table.v tb_open_order_table collision \
+        "snoop_status(snoop_status(stage5_status_now, stage5_handle, previous_write_valid," \
+        "snoop_status(snoop_status(stage5_status, stage5_handle, previous_write_valid,"
     mutate no_write_snoop open_order_table.v tb_open_order_table collision \
         "if (write_valid && write_set == summary_set) begin" \
         "if (1'b0) begin"
     mutate straddle_lost exec_parser.v tb_exec_parser straddle \
-        "if (straddle_valid[descriptor_session] && !descriptor_head[15]) begin" \
+        "if (straddle_valid[engine_session] && !engine_restart) begin" \
         "if (1'b0) begin"
     mutate never_stomp exec_parser.v tb_exec_parser sequence \
-        "wire        class_stomp    = class_payload && !class_distance[31] && !class_in_order;" \
+        "wire        class_stomp    = class_payload && class_behind[31];" \
         "wire        class_stomp    = 1'b0;"
     mutate unknown_type_ignored exec_parser.v tb_exec_parser unframed \
-        "if (engine_unframe_commit || engine_lost_commit)" \
+        "if (engine_unframe_commit)" \
         "if (1'b0)"
     mutate release_without_ready exec_parser.v tb_exec_parser backpressure \
-        "wire        release_pop = credit_release_valid && credit_release_ready;" \
-        "wire        release_pop = credit_release_valid;"
+        "wire        release_pop    = credit_release_valid && credit_release_ready;" \
+        "wire        release_pop    = credit_release_valid;"
+    mutate token_order_ignored exec_parser.v tb_exec_parser formats \
+        "message_token_little <= read_token_format[4];" \
+        "message_token_little <= 1'b0;"
+    mutate row_clash_ignored exec_parser.v tb_exec_parser formats \
+        "wire        second_clash      = first_field && second_field && second_row != first_row;" \
+        "wire        second_clash      = 1'b0;"
+    mutate odd_skip_lost exec_parser.v tb_exec_parser formats \
+        "wire        low_skipped    = low_available && !(engine_skip_zero || (high_skipped && engine_skip_one));" \
+        "wire        low_skipped    = low_available && !engine_skip_zero;"
+    mutate fit_test_skipped exec_parser.v tb_exec_parser formats \
+        "wire        fit_ok     = !read_execution ||" \
+        "wire        fit_ok     = 1'b1 ||"
+    mutate duplicate_types_allowed exec_parser.v tb_exec_parser formats \
+        "wire        valid_data     = flag_check && check_fields_ok && !check_duplicate;" \
+        "wire        valid_data     = flag_check && check_fields_ok;"
+    mutate slots_shared exec_parser.v tb_exec_parser sessions \
+        "wire [8:0]  work_write_address = {engine_session, message_slot, work_row};" \
+        "wire [8:0]  work_write_address = {4'd0, message_slot, work_row};"
+    mutate cache_kept exec_parser.v tb_exec_parser formats \
+        "        if (rst || layout_write || flag_check) begin" \
+        "        if (rst) begin"
+    mutate bad_frame_kept exec_parser.v tb_exec_parser sessions \
+        "    wire        frame_kept     = !frame_reloads[class_session] && frame_commit;" \
+        "    wire        frame_kept     = !frame_reloads[class_session];"
     mutate fill_price_ignored exec_parser.v tb_exec_parser basic \
-        "operand_price <= multiply_second ? hold_fill_price : hold_price;" \
+        "operand_price <= hold_fill_price;" \
         "operand_price <= hold_price;"
 fi
 

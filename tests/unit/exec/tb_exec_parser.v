@@ -118,7 +118,7 @@ module tb_exec_parser;
         input [8*96-1:0] message;
         begin
             checks = checks + 1;
-            if (!condition) begin
+            if (condition !== 1'b1) begin
                 failures = failures + 1;
                 $display("  FAIL %0s at %0t: %0s", test_name, $time, message);
             end
@@ -153,6 +153,25 @@ module tb_exec_parser;
         end
     endtask
 
+    task write_layout_format;
+        input [3:0]  entry;
+        input [15:0] message_type;
+        input [3:0]  message_class;
+        input [7:0]  length;
+        input [7:0]  token_offset;
+        input [4:0]  token_format;
+        input [7:0]  quantity_offset;
+        input [7:0]  price_offset;
+        begin
+            write_register(12'h100 + entry * 8 + 0, {12'd0, message_class, message_type});
+            write_register(12'h100 + entry * 8 + 1, {24'd0, length});
+            write_register(12'h100 + entry * 8 + 4, {token_offset, 24'd0});
+            write_register(12'h100 + entry * 8 + 5, {27'd0, token_format});
+            write_register(12'h100 + entry * 8 + 6, {16'd0, price_offset, quantity_offset});
+            write_register(12'h100 + entry * 8 + 7, 32'd0);
+        end
+    endtask
+
     task write_layout;
         input [3:0]  entry;
         input [15:0] message_type;
@@ -169,6 +188,16 @@ module tb_exec_parser;
             write_register(12'h100 + entry * 8 + 7, 32'd0);
         end
     endtask
+
+    integer wait_cycles;
+
+    // valid bits of the parser's layout copy, which it keeps in LUT RAM
+    reg [15:0] layout_accepted;
+    integer    layout_index;
+    always @(*) begin
+        for (layout_index = 0; layout_index < 16; layout_index = layout_index + 1)
+            layout_accepted[layout_index] = parser.layout_valid[layout_index];
+    end
 
     localparam [31:0] CLIENT_ADDRESS = 32'h0A00_0001;
     localparam [31:0] VENUE_ADDRESS  = 32'h0A00_0002;
@@ -192,12 +221,20 @@ module tb_exec_parser;
             write_register(12'h200 + 2, {CLIENT_PORT, VENUE_PORT});
             write_register(12'h200 + 3, 32'd1);
             write_register(12'h200 + 5, 32'h0000_1000);
-            repeat (20) @(posedge clk);
-            check(parser.layout_valid[5:0] == 6'b111111, "layout entries not accepted");
+            // each commit is checked against every entry, one entry a cycle
+            wait_cycles = 0;
+            while (layout_accepted[5:0] != 6'b111111 && wait_cycles < 500) begin
+                @(posedge clk);
+                wait_cycles = wait_cycles + 1;
+            end
+            check(layout_accepted[5:0] == 6'b111111, "layout entries not accepted");
         end
     endtask
 
-    // order entry on the order side
+    // order entry on the order side, for the session in order_session
+    reg  [3:0]  order_session = 4'd0;
+    reg  [15:0] frame_port = CLIENT_PORT;
+
     task enter_order;
         input [63:0] token;
         input [1:0]  kind;
@@ -208,7 +245,7 @@ module tb_exec_parser;
         begin
             @(posedge clk);
             oot_lookup_valid <= 1'b1;
-            oot_lookup_session <= 4'd0;
+            oot_lookup_session <= order_session;
             oot_lookup_token <= token;
             @(posedge clk);
             oot_lookup_valid <= 1'b0;
@@ -229,6 +266,14 @@ module tb_exec_parser;
     // venue messages into a byte stream
     reg  [7:0]  stream [0:4095];
     integer     stream_length;
+
+    task put8;
+        input [7:0] value;
+        begin
+            stream[stream_length] = value;
+            stream_length = stream_length + 1;
+        end
+    endtask
 
     task put16;
         input [15:0] value;
@@ -328,7 +373,7 @@ module tb_exec_parser;
             frame[30] = CLIENT_ADDRESS[31:24]; frame[31] = CLIENT_ADDRESS[23:16];
             frame[32] = CLIENT_ADDRESS[15:8]; frame[33] = CLIENT_ADDRESS[7:0];
             frame[34] = VENUE_PORT[15:8]; frame[35] = VENUE_PORT[7:0];
-            frame[36] = CLIENT_PORT[15:8]; frame[37] = CLIENT_PORT[7:0];
+            frame[36] = frame_port[15:8]; frame[37] = frame_port[7:0];
             frame[38] = sequence_number[31:24]; frame[39] = sequence_number[23:16];
             frame[40] = sequence_number[15:8]; frame[41] = sequence_number[7:0];
             for (i = 42; i < 46; i = i + 1) frame[i] = 8'h00;
@@ -409,8 +454,8 @@ module tb_exec_parser;
         if (tx_valid) begin
             tx_position = expect_frame_start[tx_frames % 64] + tx_index;
             checks = checks + 1;
-            if (tx_data[15:8] != expect_bytes[tx_position % 16384] ||
-                (!tx_odd || !tx_last) && tx_data[7:0] != expect_bytes[(tx_position + 1) % 16384]) begin
+            if (tx_data[15:8] !== expect_bytes[tx_position % 16384] ||
+                (!tx_odd || !tx_last) && tx_data[7:0] !== expect_bytes[(tx_position + 1) % 16384]) begin
                 failures = failures + 1;
                 $display("  FAIL %0s at %0t: transmit byte differs at frame %0d byte %0d", test_name, $time,
                          tx_frames, tx_index);
@@ -430,8 +475,8 @@ module tb_exec_parser;
             tx_index = tx_index + 2;
             if (tx_last) begin
                 checks = checks + 1;
-                if (tx_index < expect_frame_length[tx_frames % 64] || tx_fcs_ok != expect_frame_fcs[tx_frames % 64] ||
-                    tx_stomp_seen != expect_frame_stomp[tx_frames % 64]) begin
+                if (tx_index < expect_frame_length[tx_frames % 64] || tx_fcs_ok !== expect_frame_fcs[tx_frames % 64] ||
+                    tx_stomp_seen !== expect_frame_stomp[tx_frames % 64]) begin
                     failures = failures + 1;
                     $display("  FAIL %0s at %0t: frame %0d ended wrong (stomp %b expected %b)", test_name, $time,
                              tx_frames, tx_stomp_seen, expect_frame_stomp[tx_frames % 64]);
@@ -477,7 +522,7 @@ module tb_exec_parser;
                 failures = failures + 1;
                 $display("  FAIL %0s at %0t: release not expected (account %0d open %0d filled %0d)", test_name,
                          $time, credit_release_account, credit_release_open, credit_release_filled);
-            end else if ({credit_release_account, credit_release_open, credit_release_filled} !=
+            end else if ({credit_release_account, credit_release_open, credit_release_filled} !==
                          expect_release[releases_seen % 256]) begin
                 failures = failures + 1;
                 $display("  FAIL %0s at %0t: release differs (account %0d open %0d filled %0d)", test_name, $time,
@@ -628,6 +673,213 @@ module tb_exec_parser;
         end
     endtask
 
+
+    // Other framing and layouts: a little-endian type in bytes 0 and 1, a
+    // one-byte length in byte 3 less two, fills with a six-byte little-endian
+    // token at byte 5, cancels with an eight-byte big-endian token at byte 4,
+    // odd message lengths, and eight types for a type cache of four.
+    reg  [47:0] format_token;
+    reg  [63:0] format_order;
+    integer     format_length;
+    integer     format_start;
+    integer     format_cut [0:5];
+
+    task format_fill;
+        input integer variant;
+        input [47:0] token;
+        input [31:0] quantity;
+        input [31:0] price;
+        integer i;
+        begin
+            format_length = 23 + variant;
+            put8(8'h40 + variant[7:0]); put8(8'h12); put8(8'hAA); put8(format_length[7:0] + 8'd2); put8(8'h55);
+            for (i = 0; i < 6; i = i + 1) put8(token[i * 8 +: 8]);
+            put32(quantity); put8(8'hCC); put32(price);
+            for (i = 20; i < format_length; i = i + 1) put8(8'hF0 + i[7:0]);
+        end
+    endtask
+
+    task format_cancel;
+        input [63:0] token;
+        begin
+            put8(8'h22); put8(8'h22); put8(8'hAA); put8(8'd15); put64(token); put8(8'h77);
+        end
+    endtask
+
+    task format_pass;
+        begin
+            put8(8'h33); put8(8'h33); put8(8'hAA); put8(8'd9); put8(8'h01); put8(8'h02); put8(8'h03);
+        end
+    endtask
+
+    task test_formats;
+        integer i, variant;
+        begin
+            test_name = "formats";
+            write_register(12'h001, 32'h00FE_1803);
+            for (variant = 0; variant < 6; variant = variant + 1)
+                write_layout_format(4'd8 + variant[3:0], 16'h1240 + variant[15:0], 4'd6, 8'd23 + variant[7:0],
+                                    8'd5, 5'h15, 8'd11, 8'd16);
+            write_layout_format(4'd14, 16'h2222, 4'd7, 8'd13, 8'd4, 5'h07, 8'd0, 8'd0);
+            write_layout_format(4'd15, 16'h3333, 4'd0, 8'd7, 8'd4, 5'h00, 8'd0, 8'd0);
+            wait_cycles = 0;
+            while (layout_accepted[15:8] != 8'hFF && wait_cycles < 1000) begin
+                @(posedge clk);
+                wait_cycles = wait_cycles + 1;
+            end
+            check(layout_accepted[15:8] == 8'hFF, "format layouts not accepted");
+
+            // the copy rejects a fill price past the message end and a type already valid
+            write_layout_format(4'd6, 16'h5555, 4'd6, 8'd20, 8'd8, 5'h07, 8'd4, 8'd17);
+            write_layout_format(4'd7, 16'h1240, 4'd7, 8'd23, 8'd5, 5'h15, 8'd0, 8'd0);
+            repeat (200) @(posedge clk);
+            check(layout_accepted[7:6] == 2'b00, "layout with a field past its end or a taken type accepted");
+            check(layout_accepted[15:8] == 8'hFF, "format layouts lost by later commits");
+
+            stream_length = 0;
+            for (i = 0; i < 18; i = i + 1) begin
+                variant = i % 6;
+                format_token = 48'h00A1_0000_0000 + i * 48'h0101_0103;
+                format_order = {16'd0, format_token};
+                enter_order(format_order, 2'd1, 11'd200 + i, 32'd300 + i, 32'd50, 16'd3);
+                format_fill(variant, format_token, 32'd20 + i, 32'd290 + i);
+                expect_credit(11'd200 + i, notional(20 + i, 300 + i, 3), notional(20 + i, 290 + i, 3));
+                if (i % 4 == 1) begin
+                    format_order = 64'hC0DE_0000_0000_0000 + i;
+                    enter_order(format_order, 2'd1, 11'd300 + i, 32'd70, 32'd9, 16'd2);
+                    format_cancel(format_order);
+                    expect_credit(11'd300 + i, notional(9, 70, 2), 32'd0);
+                end
+                if (i % 5 == 2)
+                    format_pass;
+            end
+
+            // cuts at odd places, then a retransmission that starts three bytes back
+            format_cut[0] = 0;
+            format_cut[1] = 37;
+            format_cut[2] = 120;
+            format_cut[3] = 203;
+            format_cut[4] = 318;
+            format_cut[5] = stream_length;
+            for (i = 0; i < 5; i = i + 1) begin
+                format_start = (i == 3) ? format_cut[i] - 3 : format_cut[i];
+                build_frame(next_sequence + format_start, format_start, format_cut[i + 1] - format_start, 8'h18);
+                send_frame(1'b1, 1'b0);
+            end
+            next_sequence = next_sequence + stream_length;
+            settle;
+
+            // a type taken out of a layout is unknown, even right after it was found
+            stream_length = 0;
+            format_order = {16'd0, 48'h00B1_0000_0001};
+            enter_order(format_order, 2'd1, 11'd250, 32'd5, 32'd9, 16'd1);
+            format_fill(1, 48'h00B1_0000_0001, 32'd4, 32'd5);
+            expect_credit(11'd250, notional(4, 5, 1), notional(4, 5, 1));
+            build_frame(next_sequence, 0, stream_length, 8'h18);
+            send_frame(1'b1, 1'b0);
+            next_sequence = next_sequence + stream_length;
+            settle;
+            write_layout_format(4'd9, 16'h1250, 4'd6, 8'd24, 8'd5, 5'h15, 8'd11, 8'd16);
+            repeat (200) @(posedge clk);
+            check(layout_accepted[9] == 1'b1, "changed format layout not accepted");
+            stream_length = 0;
+            format_fill(1, 48'h00B1_0000_0001, 32'd5, 32'd5);
+            build_frame(next_sequence, 0, stream_length, 8'h18);
+            send_frame(1'b1, 1'b0);
+            next_sequence = next_sequence + stream_length;
+            settle;
+            check(session_return_unframed[0] == 1'b1, "type of a changed layout still taken");
+            write_register(12'h200 + 5, next_sequence);
+        end
+    endtask
+
+    // Two sessions whose messages straddle their segments in turn, so each
+    // keeps its own straddle state and message slots across the other's frames.
+    reg  [7:0]  session_stream [0:4095];
+    integer     session_length;
+    reg [31:0]  second_sequence;
+    integer     part;
+
+    task test_sessions;
+        integer i;
+        begin
+            test_name = "sessions";
+            write_register(12'h208 + 0, CLIENT_ADDRESS);
+            write_register(12'h208 + 1, VENUE_ADDRESS);
+            write_register(12'h208 + 2, {CLIENT_PORT + 16'd1, VENUE_PORT});
+            write_register(12'h208 + 3, 32'd1);
+            second_sequence = 32'h0000_5000;
+            write_register(12'h208 + 5, second_sequence);
+
+            // stream of session 1 first, kept aside
+            order_session = 4'd1;
+            stream_length = 0;
+            for (i = 0; i < 4; i = i + 1) begin
+                enter_order(64'h5100 + i, 2'd1, 11'd400 + i, 32'd60 + i, 32'd30, 16'd2);
+                if (i % 2 == 0) begin
+                    message_executed(64'h5100 + i, 32'd11 + i, 32'd59);
+                    expect_credit(11'd400 + i, notional(11 + i, 60 + i, 2), notional(11 + i, 59, 2));
+                end else begin
+                    message_cancelled(64'h5100 + i, 32'd30);
+                    expect_credit(11'd400 + i, notional(30, 60 + i, 2), 32'd0);
+                end
+            end
+            for (i = 0; i < stream_length; i = i + 1)
+                session_stream[i] = stream[i];
+            session_length = stream_length;
+
+            // stream of session 0, whose expected releases interleave in frame order below
+            order_session = 4'd0;
+            stream_length = 0;
+            for (i = 0; i < 4; i = i + 1) begin
+                enter_order(64'h5000 + i, 2'd1, 11'd500 + i, 32'd80 + i, 32'd40, 16'd1);
+                if (i % 2 == 0)
+                    message_cancelled(64'h5000 + i, 32'd40);
+                else
+                    message_executed(64'h5000 + i, 32'd21 + i, 32'd81);
+            end
+
+            // frames: session 0 bytes 0-24, session 1 bytes 0-44, session 0 bytes 25-end,
+            // session 1 bytes 45-end
+            expect_release_in = expect_release_in - 4;
+            for (part = 0; part < 4; part = part + 1) begin
+                if (part % 2 == 0) begin
+                    frame_port = CLIENT_PORT;
+                    if (part == 0) begin
+                        build_frame(next_sequence, 0, 25, 8'h18);
+                        expect_credit(11'd500, notional(40, 80, 1), 32'd0);
+                    end else begin
+                        // a damaged copy with a bad FCS first, which must leave the straddle state alone
+                        build_frame(next_sequence + 25, 25, stream_length - 25, 8'h18);
+                        frame[64] = frame[64] ^ 8'h40;
+                        send_frame(1'b0, 1'b0);
+                        build_frame(next_sequence + 25, 25, stream_length - 25, 8'h18);
+                        expect_credit(11'd501, notional(22, 81, 1), notional(22, 81, 1));
+                        expect_credit(11'd502, notional(40, 82, 1), 32'd0);
+                        expect_credit(11'd503, notional(24, 83, 1), notional(24, 81, 1));
+                    end
+                end else begin
+                    for (i = 0; i < session_length; i = i + 1)
+                        stream[4000 - session_length + i] = session_stream[i];
+                    frame_port = CLIENT_PORT + 16'd1;
+                    if (part == 1) begin
+                        build_frame(second_sequence, 4000 - session_length, 45, 8'h18);
+                        expect_credit(11'd400, notional(11, 60, 2), notional(11, 59, 2));
+                    end else begin
+                        build_frame(second_sequence + 45, 4000 - session_length + 45, session_length - 45, 8'h18);
+                        expect_credit(11'd401, notional(30, 61, 2), 32'd0);
+                        expect_credit(11'd402, notional(13, 62, 2), notional(13, 59, 2));
+                        expect_credit(11'd403, notional(30, 63, 2), 32'd0);
+                    end
+                end
+                send_frame(1'b1, 1'b0);
+            end
+            frame_port = CLIENT_PORT;
+            next_sequence = next_sequence + stream_length;
+            settle;
+        end
+    endtask
+
     task test_backpressure;
         integer i;
         begin
@@ -667,6 +919,8 @@ module tb_exec_parser;
         if (selected == "sequence" || selected == "all") test_sequence;
         if (selected == "unframed" || selected == "all") test_unframed;
         if (selected == "backpressure" || selected == "all") test_backpressure;
+        if (selected == "formats" || selected == "all") test_formats;
+        if (selected == "sessions" || selected == "all") test_sessions;
         if (failures == 0)
             $display("RESULT %0s PASS (%0d checks)", selected, checks);
         else

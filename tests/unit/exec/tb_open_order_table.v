@@ -141,7 +141,7 @@ module tb_open_order_table;
     reg  [35:0] model_key [0:2047];
     reg         model_ack [0:2047];
     reg         model_neutered [0:2047];
-    reg  [4:0]  model_duplicates [0:2047];
+    reg  [3:0]  model_duplicates [0:2047];
     reg  [10:0] model_account [0:2047];
     reg  [31:0] model_price [0:2047];
     reg  [31:0] model_open [0:2047];
@@ -178,7 +178,7 @@ module tb_open_order_table;
     initial begin
         for (k = 0; k < 2048; k = k + 1) begin
             model_state[k] = 2'd0;
-            model_duplicates[k] = 5'd0;
+            model_duplicates[k] = 4'd0;
         end
     end
 
@@ -206,9 +206,14 @@ module tb_open_order_table;
                 if (model_state[handle] != 2'd0 && model_key[handle] == key) hit = handle;
             end
             if (hit >= 0) begin
-                if (model_duplicates[hit] != 5'd31) model_duplicates[hit] = model_duplicates[hit] + 5'd1;
+                // the count stops at 15 and the lookup then counts nothing
+                if (model_duplicates[hit] != 4'd15) begin
+                    model_duplicates[hit] = model_duplicates[hit] + 4'd1;
+                    claim_queue[claim_in % 64] = {2'd2, hit[10:0]};
+                end else begin
+                    claim_queue[claim_in % 64] = {2'd3, hit[10:0]};
+                end
                 expect_lookup[expect_lookup_in % 64] = 2'b10;
-                claim_queue[claim_in % 64] = {2'd2, hit[10:0]};
             end else if (count_a == 4 && count_b == 4) begin
                 expect_lookup[expect_lookup_in % 64] = 2'b01;
                 claim_queue[claim_in % 64] = {2'd0, 11'd0};
@@ -221,7 +226,7 @@ module tb_open_order_table;
                 model_key[handle] = key;
                 model_ack[handle] = 1'b0;
                 model_neutered[handle] = 1'b0;
-                model_duplicates[handle] = 5'd0;
+                model_duplicates[handle] = 4'd0;
                 expect_lookup[expect_lookup_in % 64] = 2'b00;
                 claim_queue[claim_in % 64] = {2'd1, handle[10:0]};
             end
@@ -253,11 +258,29 @@ module tb_open_order_table;
                     model_state[handle] = 2'd0;
                 end
             end else if (claim[12:11] == 2'd2 && kind != 2'd3 && model_state[handle] != 2'd0 &&
-                         model_duplicates[handle] != 5'd0 && model_duplicates[handle] != 5'd31) begin
-                model_duplicates[handle] = model_duplicates[handle] - 5'd1;
+                         model_duplicates[handle] != 4'd0) begin
+                // the commit takes back what its lookup counted
+                model_duplicates[handle] = model_duplicates[handle] - 4'd1;
             end
             expect_commit[expect_commit_in % 64] = {claim[12:11] != 2'd0, handle};
             expect_commit_in = expect_commit_in + 1;
+        end
+    endtask
+
+    // An order that ends with duplicates outstanding leaves a neutered-only
+    // entry with the acknowledged bit cleared and one duplicate fewer, unless
+    // the count has stopped at 15.
+    task model_close;
+        input integer handle;
+        begin
+            if (model_duplicates[handle] != 4'd0) begin
+                model_neutered[handle] = 1'b1;
+                model_ack[handle] = 1'b0;
+                if (model_duplicates[handle] != 4'd15)
+                    model_duplicates[handle] = model_duplicates[handle] - 4'd1;
+            end else begin
+                model_state[handle] = 2'd0;
+            end
         end
     endtask
 
@@ -267,10 +290,10 @@ module tb_open_order_table;
         begin
             handle = request[10:0];
             if (request[11] == 1'b0 && model_state[handle] == 2'd2)
-                model_state[handle] = 2'd0;
+                model_close(handle);
             else if (request[11] == 1'b1 && model_state[handle] != 2'd0 &&
-                     model_duplicates[handle] != 5'd0 && model_duplicates[handle] != 5'd31)
-                model_duplicates[handle] = model_duplicates[handle] - 5'd1;
+                     model_duplicates[handle] != 4'd0 && model_duplicates[handle] != 4'd15)
+                model_duplicates[handle] = model_duplicates[handle] - 4'd1;
         end
     endtask
 
@@ -307,24 +330,26 @@ module tb_open_order_table;
             end else begin
                 case (kind)
                     2'd0: model_ack[hit] = 1'b1;
+                    // a neutered-only entry never releases open quantity
                     2'd1: begin
-                        released = (quantity <= model_open[hit]) ? quantity : model_open[hit];
+                        released = model_neutered[hit] ? 32'd0 :
+                                   (quantity <= model_open[hit]) ? quantity : model_open[hit];
                         releasing = quantity != 32'd0;
-                        model_open[hit] = model_open[hit] - released;
-                        if (model_open[hit] == 32'd0 && model_duplicates[hit] == 5'd0)
-                            model_state[hit] = 2'd0;
+                        model_open[hit] = (quantity <= model_open[hit]) ? model_open[hit] - quantity : 32'd0;
+                        if (model_open[hit] == 32'd0 || model_neutered[hit])
+                            model_close(hit);
                     end
                     2'd2: begin
-                        released = model_open[hit];
+                        released = model_neutered[hit] ? 32'd0 : model_open[hit];
                         releasing = released != 32'd0;
-                        model_state[hit] = 2'd0;
+                        model_close(hit);
                     end
                     default: begin
-                        if (model_duplicates[hit] != 5'd0) begin
-                            if (model_duplicates[hit] != 5'd31)
-                                model_duplicates[hit] = model_duplicates[hit] - 5'd1;
+                        if (model_duplicates[hit] != 4'd0) begin
+                            if (model_duplicates[hit] != 4'd15)
+                                model_duplicates[hit] = model_duplicates[hit] - 4'd1;
                         end else if (!model_ack[hit]) begin
-                            released = model_open[hit];
+                            released = model_neutered[hit] ? 32'd0 : model_open[hit];
                             releasing = released != 32'd0;
                             model_state[hit] = 2'd0;
                         end else begin
@@ -380,7 +405,7 @@ module tb_open_order_table;
             last_duplicate = oot_lookup_duplicate;
             last_full = oot_lookup_full;
             lookups_done = lookups_done + 1;
-            if ({oot_lookup_duplicate, oot_lookup_full} != expect_lookup[expect_lookup_out % 64]) begin
+            if ({oot_lookup_duplicate, oot_lookup_full} !== expect_lookup[expect_lookup_out % 64]) begin
                 fail("lookup answer differs from the model");
                 if (verbose) $display("    got %b%b model %b", oot_lookup_duplicate, oot_lookup_full,
                                       expect_lookup[expect_lookup_out % 64]);
@@ -392,7 +417,7 @@ module tb_open_order_table;
             last_handle = oot_commit_handle;
             commits_done = commits_done + 1;
             if (expect_commit[expect_commit_out % 64][11] &&
-                oot_commit_handle != expect_commit[expect_commit_out % 64][10:0])
+                oot_commit_handle !== expect_commit[expect_commit_out % 64][10:0])
                 fail("commit handle differs from the model");
             expect_commit_out = expect_commit_out + 1;
         end
@@ -403,12 +428,12 @@ module tb_open_order_table;
             last_release = exec_result_release;
             last_release_quantity = exec_result_open_quantity;
             results_done = results_done + 1;
-            if (exec_result_unexpected != expected_result[93] || exec_result_release != expected_result[92] ||
-                exec_result_open_quantity != expected_result[31:0])
+            if (exec_result_unexpected !== expected_result[93] || exec_result_release !== expected_result[92] ||
+                exec_result_open_quantity !== expected_result[31:0])
                 fail("execution result differs from the model");
             else if (!exec_result_unexpected &&
-                     (exec_result_account != expected_result[91:81] || exec_result_price != expected_result[80:49] ||
-                      exec_result_multiplier != expected_result[48:33]))
+                     (exec_result_account !== expected_result[91:81] || exec_result_price !== expected_result[80:49] ||
+                      exec_result_multiplier !== expected_result[48:33]))
                 fail("execution result fields differ from the model");
             if (verbose)
                 $display("  result %0t: got u%b r%b acc %0d price %0d mult %0d qty %0d, model u%b r%b acc %0d price %0d mult %0d qty %0d",
@@ -548,7 +573,7 @@ module tb_open_order_table;
                 if (status[8:7] != model_state[h])
                     fail("entry state differs from the model");
                 else if (model_state[h] != 2'd0 &&
-                         (row[(h % 4) * 45 +: 36] != model_key[h] || status[4:0] != model_duplicates[h])) begin
+                         (row[(h % 4) * 45 +: 36] != model_key[h] || status[4:0] != {1'b0, model_duplicates[h]})) begin
                     fail("entry key or duplicate count differs from the model");
                     if (verbose) $display("    handle %0d dut dup %0d model dup %0d", h, status[4:0], model_duplicates[h]);
                 end
@@ -749,6 +774,99 @@ module tb_open_order_table;
         end
     endtask
 
+
+    // Fifteen duplicates stop the count and make the entry sticky: rejects
+    // never release or free it, a cancel releases the order and keeps the
+    // entry for the duplicates still outstanding.
+    task test_sticky;
+        begin
+            test_name = "sticky";
+            token = 64'h0000_00E1_0000_0041;
+            order(4'd10, token, 1'b1, 11'd60, 32'd25, 32'd30, 12'd2);
+            for (i = 0; i < 16; i = i + 1) begin
+                order(4'd10, token, 1'b1, 11'd60, 32'd25, 32'd30, 12'd2);
+                expect_bit(last_duplicate, 1'b1, "order with a live token not a duplicate");
+            end
+            compare_table;
+            for (i = 0; i < 20; i = i + 1) begin
+                execution(4'd10, token, 2'd3, 32'd0);
+                expect_bit(last_release, 1'b0, "reject of a sticky entry released notional");
+                expect_bit(last_unexpected, 1'b0, "reject of a sticky entry counted as unexpected");
+            end
+            execution(4'd10, token, 2'd2, 32'd30);
+            expect_bit(last_release && last_release_quantity == 32'd30, 1'b1,
+                       "cancel of a sticky entry did not release the open quantity");
+            execution(4'd10, token, 2'd3, 32'd0);
+            expect_bit(last_release || last_unexpected, 1'b0, "reject after the cancel of a sticky entry acted");
+            order(4'd10, token, 1'b1, 11'd60, 32'd25, 32'd30, 12'd2);
+            expect_bit(last_duplicate, 1'b1, "sticky entry freed by its cancel");
+
+            // a fill to zero keeps a sticky entry as well
+            token = 64'h0000_00E2_0000_0042;
+            order(4'd10, token, 1'b1, 11'd61, 32'd25, 32'd8, 12'd1);
+            for (i = 0; i < 15; i = i + 1)
+                order(4'd10, token, 1'b1, 11'd61, 32'd25, 32'd8, 12'd1);
+            execution(4'd10, token, 2'd0, 32'd0);
+            execution(4'd10, token, 2'd1, 32'd8);
+            expect_bit(last_release && last_release_quantity == 32'd8, 1'b1, "fill of a sticky entry did not release");
+            execution(4'd10, token, 2'd3, 32'd0);
+            expect_bit(last_release || last_unexpected, 1'b0, "reject after the fill of a sticky entry acted");
+            compare_table;
+        end
+    endtask
+
+    // An order that ends while a duplicate is outstanding (cancel, fill to
+    // zero, undo) releases its notional, and the entry stays as neutered-only
+    // with the acknowledged bit cleared until the duplicate's reject frees it.
+    task test_kept;
+        begin
+            test_name = "kept";
+            // cancel
+            token = 64'h0000_00F1_0000_0051;
+            order(4'd11, token, 1'b1, 11'd70, 32'd40, 32'd40, 12'd1);
+            order(4'd11, token, 1'b1, 11'd70, 32'd40, 32'd40, 12'd1);
+            expect_bit(last_duplicate, 1'b1, "second order not a duplicate");
+            execution(4'd11, token, 2'd2, 32'd40);
+            expect_bit(last_release && last_release_quantity == 32'd40, 1'b1, "cancel did not release with a duplicate out");
+            compare_table;
+            execution(4'd11, token, 2'd3, 32'd0);
+            expect_bit(last_unexpected, 1'b0, "duplicate's reject after the cancel found no entry");
+            expect_bit(last_release, 1'b0, "duplicate's reject after the cancel released notional");
+            order(4'd11, token, 1'b1, 11'd70, 32'd40, 32'd40, 12'd1);
+            expect_bit(last_duplicate, 1'b0, "entry not freed at the duplicate's reject after a cancel");
+            execution(4'd11, token, 2'd2, 32'd40);
+            expect_bit(last_release && last_release_quantity == 32'd40, 1'b1, "cancel of the new order did not release");
+
+            // fill to zero of an acknowledged order
+            token = 64'h0000_00F2_0000_0052;
+            order(4'd11, token, 1'b1, 11'd71, 32'd40, 32'd20, 12'd1);
+            execution(4'd11, token, 2'd0, 32'd0);
+            order(4'd11, token, 1'b1, 11'd71, 32'd40, 32'd20, 12'd1);
+            execution(4'd11, token, 2'd1, 32'd20);
+            expect_bit(last_release && last_release_quantity == 32'd20, 1'b1, "fill to zero did not release");
+            compare_table;
+            execution(4'd11, token, 2'd3, 32'd0);
+            expect_bit(last_unexpected || last_release, 1'b0, "duplicate's reject after a fill to zero acted");
+            order(4'd11, token, 1'b1, 11'd71, 32'd40, 32'd20, 12'd1);
+            expect_bit(last_duplicate, 1'b0, "entry not freed at the duplicate's reject after a fill to zero");
+            execution(4'd11, token, 2'd2, 32'd20);
+
+            // undo of the entry's own order
+            token = 64'h0000_00F3_0000_0053;
+            order(4'd11, token, 1'b1, 11'd72, 32'd40, 32'd10, 12'd1);
+            before = last_handle;
+            order(4'd11, token, 1'b1, 11'd72, 32'd40, 32'd10, 12'd1);
+            undo(before[10:0], 1'b0);
+            repeat (20) @(posedge clk);
+            compare_table;
+            execution(4'd11, token, 2'd3, 32'd0);
+            expect_bit(last_unexpected || last_release, 1'b0, "duplicate's reject after an undo acted");
+            order(4'd11, token, 1'b1, 11'd72, 32'd40, 32'd10, 12'd1);
+            expect_bit(last_duplicate, 1'b0, "entry not freed at the duplicate's reject after an undo");
+            compare_table;
+        end
+    endtask
+
     // requests that overlap on one set: lookup, commit, undo and execution ops
     // land within each other's read-to-write window
     reg [63:0] pool [0:7];
@@ -863,6 +981,8 @@ module tb_open_order_table;
         if (selected == "neutered_reuse" || selected == "all") test_neutered_reuse;
         if (selected == "fills" || selected == "all") test_fills;
         if (selected == "cancel" || selected == "all") test_cancel;
+        if (selected == "sticky" || selected == "all") test_sticky;
+        if (selected == "kept" || selected == "all") test_kept;
         if (selected == "collision" || selected == "all") test_collision;
         repeat (20) @(posedge clk);
         checks = checks + 1;
