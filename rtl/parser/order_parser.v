@@ -1,6 +1,8 @@
 // Order parser
 
-module order_parser (
+module order_parser #(
+    parameter DELAY = 24
+) (
     input             clk,
     input             rst,
 
@@ -25,34 +27,689 @@ module order_parser (
     output            reg_read_valid,
 
     // transmit word bus
-    output            tx_valid,
-    output     [15:0] tx_data,
-    output     [5:0]  tx_role,
-    output     [5:0]  tx_slot,
-    output            tx_first,
-    output            tx_last,
-    output            tx_odd,
-    output            tx_fcs_ok,
-    output            tx_stomp,
-    output     [7:0]  tx_frame,
+    output reg        tx_valid,
+    output reg [15:0] tx_data,
+    output reg [5:0]  tx_role,
+    output reg [5:0]  tx_slot,
+    output reg        tx_first,
+    output reg        tx_last,
+    output reg        tx_odd,
+    output reg        tx_fcs_ok,
+    output reg        tx_stomp,
+    output reg [7:0]  tx_frame,
 
     // instrument request
-    output            instrument_valid,
-    output     [2:0]  instrument_slot,
-    output     [31:0] instrument_index,
+    output reg        instrument_valid,
+    output reg [2:0]  instrument_slot,
+    output reg [31:0] instrument_index,
 
     // check request
     output            check_valid,
-    output     [2:0]  check_slot,
-    output     [7:0]  check_frame,
-    output     [3:0]  check_session,
-    output     [3:0]  check_class,
+    output reg [2:0]  check_slot,
+    output reg [7:0]  check_frame,
+    output reg [3:0]  check_session,
+    output reg [3:0]  check_class,
     output     [31:0] check_account,
     output     [1:0]  check_side,
     output     [31:0] check_price,
     output     [31:0] check_quantity,
     output     [63:0] check_token,
-    output     [4:0]  check_force
+    output reg [4:0]  check_force
 );
+
+    // input register
+    reg        in_valid;
+    reg [15:0] in_data;
+    reg        in_first, in_last, in_odd, in_fcs_ok;
+    reg [7:0]  in_frame;
+
+    always @(posedge clk) begin
+        if (rst)
+            in_valid <= 1'b0;
+        else
+            in_valid <= rx_valid;
+        in_data <= rx_data;
+        in_first <= rx_first;
+        in_last <= rx_last;
+        in_odd <= rx_odd;
+        in_fcs_ok <= rx_fcs_ok;
+        in_frame <= rx_frame;
+    end
+
+    // frame tags and word numbering
+    reg  [3:0] tag_count;
+    reg  [9:0] word_count;
+    reg  [4:0] write_pointer;
+    reg        frame_open;
+    wire [3:0] word_tag = in_first ? tag_count + 4'd1 : tag_count;
+    wire [9:0] word_index = in_first ? 10'd0 : word_count;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            tag_count <= 4'd0;
+            word_count <= 10'd0;
+            write_pointer <= 5'd0;
+            frame_open <= 1'b0;
+        end else if (in_valid) begin
+            tag_count <= word_tag;
+            if (word_index != 10'h3FF)
+                word_count <= word_index + 10'd1;
+            write_pointer <= write_pointer + 5'd1;
+            frame_open <= !in_last;
+        end
+    end
+
+    // word buffer, one entry per received word
+    reg [15:0] word_data [0:31];
+    reg [1:0]  word_flags [0:31];
+    reg [5:0]  role_high_memory [0:31];
+    reg [5:0]  role_low_memory [0:31];
+
+    integer word;
+    initial
+        for (word = 0; word < 32; word = word + 1) begin
+            word_data[word] = 16'd0;
+            word_flags[word] = 2'd0;
+            role_high_memory[word] = 6'd0;
+            role_low_memory[word] = 6'd0;
+        end
+
+    always @(posedge clk)
+        if (in_valid) begin
+            word_data[write_pointer] <= in_data;
+            word_flags[write_pointer] <= {in_last, in_odd};
+        end
+
+    // fixed delay line, one entry per cycle
+    localparam ENTRY = 22;
+    /* verilator lint_off UNUSEDSIGNAL */
+    // the tag of the last stage is not read, because the tail takes it one stage earlier
+    reg  [(DELAY-1)*ENTRY-1:0] delay_line;
+    /* verilator lint_on UNUSEDSIGNAL */
+    wire [ENTRY-1:0] delay_in = {in_valid, write_pointer, in_first, in_last, in_odd, in_fcs_ok, in_frame, word_tag};
+
+    always @(posedge clk)
+        if (rst)
+            delay_line <= {(DELAY-1)*ENTRY{1'b0}};
+        else
+            delay_line <= {delay_line[(DELAY-2)*ENTRY-1:0], delay_in};
+
+    // the tail word without its tag, which the tail takes one delay stage earlier
+    wire [ENTRY-5:0] tail_entry = delay_line[(DELAY-1)*ENTRY-1 -: ENTRY-4];
+    wire       tail_valid = tail_entry[17];
+    wire [4:0] tail_address = tail_entry[16:12];
+    wire       tail_first = tail_entry[11];
+    wire       tail_last = tail_entry[10];
+    wire       tail_odd = tail_entry[9];
+    wire       tail_fcs_ok = tail_entry[8];
+    wire [7:0] tail_frame = tail_entry[7:0];
+
+    // registers
+    reg        lane_enable;
+    reg [23:0] framing;
+    reg [23:0] framing_active;
+    reg [31:0] count_frames;
+    reg [31:0] count_scrubbed;
+    wire [3:0] layout_reason;
+    reg [3:0]  layout_status_entry;
+    reg [3:0]  layout_status_reason;
+
+    // frame contexts
+    reg        context_valid [0:1];
+    reg [3:0]  context_tag [0:1];
+    reg [10:0] context_start [0:1];
+    reg [10:0] context_end [0:1];
+    reg        context_scrub [0:1];
+    reg [10:0] context_scrub_start [0:1];
+    reg        context_stomp [0:1];
+    reg [10:0] context_stomp_position [0:1];
+    reg [10:0] context_safe [0:1];
+    reg        context_done [0:1];
+    reg        context_ended [0:1];
+    reg        context_fcs_ok [0:1];
+
+    // header parser
+    wire        word_alloc, word_context, word_range, word_scrub, word_stomp, word_done, word_end, word_fcs_ok;
+    wire [3:0]  word_alloc_tag;
+    wire [10:0] word_range_start, word_range_end, word_scrub_start, word_stomp_position;
+    wire        lookup_context, lookup_scrub, lookup_stomp, lookup_done;
+    wire [10:0] lookup_scrub_start, lookup_stomp_position;
+    wire [7:0]  key_signature;
+    wire [15:0] candidates;
+    wire [3:0]  log_session;
+    wire [4:0]  log_head;
+    wire [5:0]  log_count;
+    wire        port_request, port_grant;
+    wire [8:0]  port_address;
+    wire [31:0] port_data;
+    wire        applier_idle, commit_idle, framer_idle, header_idle;
+    wire        search_start, search_done, search_found;
+    wire [3:0]  search_session, search_entry;
+    wire [4:0]  search_head;
+    wire [5:0]  search_count;
+    wire [31:0] search_target, search_sequence;
+    wire        preload_valid;
+    wire [2:0]  preload_row;
+    wire [31:0] preload_data;
+    wire        header_instrument_push, header_slot_allocate;
+    wire [31:0] header_instrument_index;
+    reg  [2:0]  slot_counter;
+    wire        segment_valid, segment_ready, segment_context, segment_retransmit, segment_preallocated;
+    wire [3:0]  segment_tag, segment_session, segment_entry;
+    wire [7:0]  segment_frame, segment_offset;
+    wire [4:0]  segment_base;
+    wire [10:0] segment_start, segment_end;
+    wire [31:0] segment_sequence, segment_state;
+    wire [13:0] segment_delta;
+    wire [1:0]  segment_mode, segment_force;
+    wire [2:0]  segment_slot;
+    wire        header_commit_valid, header_commit_context;
+    wire [3:0]  header_commit_session;
+    wire [31:0] header_commit_next, header_commit_state;
+    wire        commit_ready;
+    reg         check_pending;
+    wire        framer_commit_valid, framer_commit_context, framer_commit_enable, framer_commit_rows_valid;
+    wire [3:0]  framer_commit_session;
+    wire [31:0] framer_commit_next, framer_commit_state, framer_commit_old_state;
+    wire [6:0]  framer_commit_added;
+    wire [191:0] framer_commit_rows;
+
+    header_parser header (
+        .clk(clk), .rst(rst),
+        .in_valid(in_valid), .in_data(in_data), .in_first(in_first), .in_last(in_last), .in_odd(in_odd),
+        .in_fcs_ok(in_fcs_ok), .in_frame(in_frame), .word_tag(word_tag), .word_index(word_index),
+        .word_address(write_pointer),
+        .word_alloc(word_alloc), .word_context(word_context), .word_alloc_tag(word_alloc_tag),
+        .word_range_start(word_range_start), .word_range_end(word_range_end), .word_range(word_range),
+        .word_scrub(word_scrub), .word_scrub_start(word_scrub_start), .word_stomp(word_stomp),
+        .word_stomp_position(word_stomp_position), .word_done(word_done), .word_end(word_end),
+        .word_fcs_ok(word_fcs_ok),
+        .lookup_context(lookup_context), .lookup_scrub(lookup_scrub), .lookup_scrub_start(lookup_scrub_start),
+        .lookup_stomp(lookup_stomp), .lookup_stomp_position(lookup_stomp_position), .lookup_done(lookup_done),
+        .key_signature(key_signature), .candidates(candidates),
+        .log_session(log_session), .log_head(log_head), .log_count(log_count),
+        .port_request(port_request), .port_address(port_address), .port_grant(port_grant), .port_data(port_data),
+        .applier_idle(applier_idle), .commit_idle(commit_idle), .framer_idle(framer_idle && !check_pending),
+        .search_start(search_start), .search_session(search_session), .search_head(search_head),
+        .search_count(search_count), .search_target(search_target), .search_done(search_done),
+        .search_found(search_found), .search_sequence(search_sequence), .search_entry(search_entry),
+        .preload_valid(preload_valid), .preload_row(preload_row), .preload_data(preload_data),
+        .instrument_push(header_instrument_push), .instrument_index(header_instrument_index),
+        .slot_next(slot_counter), .slot_allocate(header_slot_allocate),
+        .segment_valid(segment_valid), .segment_ready(segment_ready), .segment_context(segment_context),
+        .segment_tag(segment_tag), .segment_frame(segment_frame), .segment_session(segment_session),
+        .segment_base(segment_base), .segment_start(segment_start), .segment_end(segment_end),
+        .segment_sequence(segment_sequence), .segment_retransmit(segment_retransmit),
+        .segment_delta(segment_delta), .segment_mode(segment_mode), .segment_entry(segment_entry),
+        .segment_offset(segment_offset), .segment_force(segment_force),
+        .segment_preallocated(segment_preallocated), .segment_slot(segment_slot), .segment_state(segment_state),
+        .commit_valid(header_commit_valid), .commit_ready(commit_ready && !framer_commit_valid),
+        .commit_context(header_commit_context), .commit_session(header_commit_session),
+        .commit_next(header_commit_next), .commit_state(header_commit_state),
+        .idle(header_idle)
+    );
+
+    // layout table
+    wire [15:0]  match_type;
+    wire         match_hit;
+    wire [3:0]   match_index;
+    wire [3:0]   row_index;
+    wire [131:0] row_data;
+    wire         load_valid, load_done, invalidate_valid, load_word_valid;
+    wire [3:0]   load_index, invalidate_index;
+    wire [2:0]   load_word_index;
+    wire [31:0]  load_word_data;
+    wire [15:0]  layout_valid;
+    wire         quantity_hazard;
+
+    layout_table layouts (
+        .clk(clk), .rst(rst),
+        .match_type(match_type), .match_hit(match_hit), .match_index(match_index),
+        .read_index(row_index), .read_row(row_data),
+        .load_word_valid(load_word_valid), .load_word_index(load_word_index), .load_word_data(load_word_data),
+        .load_valid(load_valid), .load_index(load_index), .load_done(load_done), .load_reason(layout_reason),
+        .invalidate_valid(invalidate_valid), .invalidate_index(invalidate_index),
+        .entry_valid(layout_valid), .quantity_hazard(quantity_hazard)
+    );
+
+    // session table
+    wire [31:0] table_read_data;
+    wire        table_read_valid;
+    wire        parser_idle = !frame_open && !in_valid && header_idle && framer_idle && commit_idle;
+
+    session_table sessions (
+        .clk(clk), .rst(rst),
+        .reg_write(reg_write), .reg_read(reg_read), .reg_address(reg_address), .reg_write_data(reg_write_data),
+        .reg_read_data(table_read_data), .reg_read_valid(table_read_valid),
+        .layout_valid(layout_valid), .parser_idle(parser_idle),
+        .load_word_valid(load_word_valid), .load_word_index(load_word_index), .load_word_data(load_word_data),
+        .load_valid(load_valid), .load_index(load_index), .load_done(load_done),
+        .invalidate_valid(invalidate_valid), .invalidate_index(invalidate_index),
+        .key_signature(key_signature), .candidates(candidates),
+        .log_session(log_session), .log_head(log_head), .log_count(log_count),
+        .header_request(port_request), .header_address(port_address),
+        .header_grant(port_grant), .read_data(port_data),
+        .commit_valid(framer_commit_valid || header_commit_valid), .commit_ready(commit_ready),
+        .commit_context(framer_commit_valid ? framer_commit_context : header_commit_context),
+        .commit_session(framer_commit_valid ? framer_commit_session : header_commit_session),
+        .commit_enable(framer_commit_valid ? framer_commit_enable : 1'b1),
+        .commit_next(framer_commit_valid ? framer_commit_next : header_commit_next),
+        .commit_state(framer_commit_valid ? framer_commit_state : header_commit_state),
+        .commit_old_state(framer_commit_valid ? framer_commit_old_state : 32'd0),
+        .commit_added(framer_commit_valid ? framer_commit_added : 7'd0),
+        .commit_rows_valid(framer_commit_valid && framer_commit_rows_valid),
+        .commit_rows(framer_commit_rows),
+        .context_ended({context_ended[1], context_ended[0]}),
+        .context_fcs_ok({context_fcs_ok[1], context_fcs_ok[0]}),
+        .context_stomp({context_stomp[1], context_stomp[0]}),
+        .commit_idle(commit_idle), .applier_idle(applier_idle)
+    );
+
+    // message log
+    wire        log_write;
+    wire [8:0]  log_address;
+    wire [35:0] log_data;
+
+    message_log log (
+        .clk(clk), .rst(rst),
+        .append_valid(log_write), .append_address(log_address), .append_data(log_data),
+        .search_start(search_start), .search_session(search_session), .search_head(search_head),
+        .search_count(search_count), .search_target(search_target), .search_done(search_done),
+        .search_found(search_found), .search_sequence(search_sequence), .search_entry(search_entry)
+    );
+
+    // message framer
+    wire [4:0]  main_address, look_address;
+    wire        role_high_write, role_low_write;
+    wire [4:0]  role_address;
+    wire [5:0]  role_high, role_low;
+    wire        framer_context;
+    wire [10:0] framer_safe;
+    wire        framer_done, framer_scrub, framer_stomp;
+    wire [10:0] framer_scrub_start, framer_stomp_position;
+    wire        framer_slot_allocate;
+    wire        framer_instrument_push;
+    wire [2:0]  framer_instrument_slot;
+    wire [31:0] framer_instrument_index;
+    wire        push, push_instrument;
+    wire [2:0]  push_slot;
+    wire [7:0]  push_frame;
+    wire [3:0]  push_session, push_class;
+    wire [4:0]  push_force;
+    reg  [3:0]  input_tag;
+
+    message_framer framer (
+        .clk(clk), .rst(rst),
+        .segment_valid(segment_valid), .segment_ready(segment_ready), .segment_context(segment_context),
+        .segment_tag(segment_tag), .segment_frame(segment_frame), .segment_session(segment_session),
+        .segment_base(segment_base), .segment_start(segment_start), .segment_end(segment_end),
+        .segment_sequence(segment_sequence), .segment_retransmit(segment_retransmit),
+        .segment_delta(segment_delta), .segment_mode(segment_mode), .segment_entry(segment_entry),
+        .segment_offset(segment_offset), .segment_force(segment_force),
+        .segment_preallocated(segment_preallocated), .segment_slot(segment_slot), .segment_state(segment_state),
+        .preload_valid(preload_valid), .preload_row(preload_row), .preload_data(preload_data),
+        .framing(framing_active),
+        .input_tag(input_tag), .input_words(word_count),
+        .current_valid(in_valid && !in_first), .current_tag(tag_count), .current_address(write_pointer),
+        .current_data(in_data),
+        .main_address(main_address), .main_data(word_data[main_address]),
+        .look_address(look_address), .look_data(word_data[look_address]),
+        .role_high_write(role_high_write), .role_low_write(role_low_write), .role_address(role_address),
+        .role_high(role_high), .role_low(role_low),
+        .match_type(match_type), .match_hit(match_hit), .match_index(match_index),
+        .row_index(row_index), .row_data(row_data), .quantity_hazard(quantity_hazard),
+        .log_write(log_write), .log_address(log_address), .log_data(log_data),
+        .active_context(framer_context), .safe_position(framer_safe), .context_done(framer_done),
+        .context_scrub(framer_scrub), .context_scrub_start(framer_scrub_start),
+        .context_stomp(framer_stomp), .context_stomp_position(framer_stomp_position),
+        .context_stomped(context_stomp[framer_context]),
+        .slot_next(slot_counter), .slot_allocate(framer_slot_allocate),
+        .instrument_push(framer_instrument_push), .instrument_slot(framer_instrument_slot),
+        .instrument_index(framer_instrument_index),
+        .check_push(push), .check_busy(check_pending), .check_slot(push_slot), .check_frame(push_frame),
+        .check_session(push_session), .check_class(push_class), .check_force(push_force),
+        .check_instrument(push_instrument), .check_account(check_account), .check_side(check_side),
+        .check_price(check_price), .check_quantity(check_quantity), .check_token(check_token),
+        .commit_valid(framer_commit_valid), .commit_ready(commit_ready),
+        .commit_context(framer_commit_context), .commit_session(framer_commit_session),
+        .commit_enable(framer_commit_enable), .commit_next(framer_commit_next),
+        .commit_state(framer_commit_state), .commit_old_state(framer_commit_old_state),
+        .commit_added(framer_commit_added), .commit_rows_valid(framer_commit_rows_valid),
+        .commit_rows(framer_commit_rows),
+        .idle(framer_idle)
+    );
+
+    // input progress seen by the framer: the tag of the frame in the buffer
+    always @(posedge clk)
+        if (rst)
+            input_tag <= 4'd0;
+        else if (in_valid)
+            input_tag <= word_tag;
+
+    // byte roles written by the framer
+    always @(posedge clk) begin
+        if (role_high_write)
+            role_high_memory[role_address] <= role_high;
+        if (role_low_write)
+            role_low_memory[role_address] <= role_low;
+    end
+
+    // slot numbering
+    always @(posedge clk)
+        if (rst)
+            slot_counter <= 3'd0;
+        else if (framer_slot_allocate || header_slot_allocate)
+            slot_counter <= slot_counter + 3'd1;
+
+    // tail, first stage: compare each byte with its frame context one cycle before it leaves
+    reg  [9:0]  tail_count;
+    wire [9:0]  tail_index = tail_first ? 10'd0 : tail_count;
+    wire [10:0] high_position = {tail_index, 1'b0};
+    wire [10:0] low_position = {tail_index, 1'b1};
+    reg         next_last;
+    reg  [1:0]  after_flags;
+    always @(*) begin
+        next_last = word_flags[tail_address + 5'd1][1];
+        after_flags = word_flags[tail_address + 5'd2];
+    end
+    wire        low_present = !(tail_last && tail_odd);
+
+    // context of the word, selected one cycle earlier from the previous delay stage
+    wire [3:0]  early_tag = delay_line[(DELAY-2)*ENTRY-19 -: 4];
+    wire        early_hit0 = context_valid[0] && context_tag[0] == early_tag;
+    wire        early_hit1 = context_valid[1] && context_tag[1] == early_tag;
+    reg         tail_hit, tail_slot, tail_scrub, tail_done, tail_stomp_set;
+    reg  [10:0] tail_start, tail_end, tail_end_less_one, tail_end_less_two, tail_scrub_start, tail_safe;
+    reg  [10:0] tail_stomp_position;
+    always @(posedge clk) begin
+        tail_hit <= early_hit0 || early_hit1;
+        tail_slot <= early_hit1;
+        tail_start <= context_start[early_hit1];
+        tail_end <= context_end[early_hit1];
+        tail_end_less_one <= context_end[early_hit1] - 11'd1;
+        tail_end_less_two <= context_end[early_hit1] - 11'd2;
+        tail_scrub <= context_scrub[early_hit1];
+        tail_scrub_start <= context_scrub_start[early_hit1];
+        tail_safe <= context_safe[early_hit1];
+        tail_done <= context_done[early_hit1];
+        tail_stomp_set <= context_stomp[early_hit1];
+        tail_stomp_position <= context_stomp_position[early_hit1];
+    end
+
+    // byte class: 0 plain, 1 payload framed, 2 payload unframed, 3 scrubbed, plus scrub compensation places
+    function [3:0] byte_class;
+        input [10:0] at;
+        input        hit;
+        input [10:0] start;
+        input [10:0] stop;
+        input [10:0] stop_less_one;
+        input [10:0] stop_less_two;
+        input        scrub;
+        input [10:0] scrub_start;
+        input [10:0] safe;
+        reg          payload, scrubbed;
+        begin
+            payload = hit && at >= start && at < stop;
+            scrubbed = payload && scrub && at >= scrub_start;
+            byte_class = {scrubbed && (at == stop_less_two), scrubbed && (at == stop_less_one),
+                          scrubbed ? 2'd3 : !payload ? 2'd0 : (at < safe) ? 2'd1 : 2'd2};
+        end
+    endfunction
+
+    wire [3:0] class_high = byte_class(high_position, tail_hit, tail_start, tail_end, tail_end_less_one,
+                                       tail_end_less_two, tail_scrub, tail_scrub_start, tail_safe);
+    wire [3:0] class_low = byte_class(low_position, tail_hit, tail_start, tail_end, tail_end_less_one,
+                                      tail_end_less_two, tail_scrub, tail_scrub_start, tail_safe);
+    wire       overtaken = tail_valid && !tail_done &&
+                           ((class_high[1:0] == 2'd2 && !(tail_last || next_last)) ||
+                            (low_present && class_low[1:0] == 2'd2 &&
+                             !(tail_last || next_last || (after_flags[1] && after_flags[0]))));
+
+    reg        staged_valid, staged_first, staged_last, staged_odd, staged_fcs_ok, staged_low;
+    reg [7:0]  staged_frame;
+    reg [15:0] staged_data;
+    reg        staged_fcs_high, staged_fcs_low;
+    reg [3:0]  staged_class_high, staged_class_low;
+    reg [5:0]  staged_role_high, staged_role_low;
+    reg        staged_overtaken, staged_stomp;
+    reg        staged_slot;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            tail_count <= 10'd0;
+            staged_valid <= 1'b0;
+        end else begin
+            staged_valid <= tail_valid;
+            if (tail_valid && tail_index != 10'h3FF)
+                tail_count <= tail_index + 10'd1;
+        end
+        staged_first <= tail_first;
+        staged_last <= tail_last;
+        staged_odd <= tail_odd;
+        staged_fcs_ok <= tail_fcs_ok;
+        staged_frame <= tail_frame;
+        staged_low <= low_present;
+        staged_data <= word_data[tail_address];
+        staged_fcs_high <= tail_last || next_last;
+        staged_fcs_low <= tail_last || next_last || (after_flags[1] && after_flags[0]);
+        staged_class_high <= class_high;
+        staged_class_low <= class_low;
+        staged_role_high <= role_high_memory[tail_address];
+        staged_role_low <= role_low_memory[tail_address];
+        staged_overtaken <= overtaken;
+        staged_slot <= tail_slot;
+        staged_stomp <= tail_valid && tail_hit && tail_stomp_set && (tail_stomp_position <= low_position);
+    end
+
+    // tail, second stage: byte roles and the stomp bit
+    function [5:0] tail_role;
+        input       fcs;
+        input [3:0] kind;
+        input [5:0] stored;
+        begin
+            if (fcs)
+                tail_role = {3'd7, 3'd0};
+            else if (kind[1:0] == 2'd3)
+                tail_role = {kind[3] ? 3'd5 : kind[2] ? 3'd6 : 3'd4, 3'd0};
+            else if (kind[1:0] == 2'd1 && stored[5:3] != 3'd0)
+                tail_role = stored;
+            else
+                tail_role = 6'd0;
+        end
+    endfunction
+
+    reg        tail_stomped;
+    wire [5:0] role_for_high = tail_role(staged_fcs_high, staged_class_high, staged_role_high);
+    wire [5:0] role_for_low = staged_low ? tail_role(staged_fcs_low, staged_class_low, staged_role_low) : 6'd0;
+    wire       tail_stomp = staged_valid && (staged_overtaken || staged_stomp || (tail_stomped && !staged_first));
+
+    always @(posedge clk) begin
+        if (rst) begin
+            tail_stomped <= 1'b0;
+            tx_valid <= 1'b0;
+        end else begin
+            tx_valid <= staged_valid;
+            if (staged_valid)
+                tail_stomped <= tail_stomp;
+        end
+        tx_data <= staged_data;
+        tx_role <= {role_for_high[5:3], role_for_low[5:3]};
+        tx_slot <= {role_for_high[2:0], role_for_low[2:0]};
+        tx_first <= staged_first;
+        tx_last <= staged_last;
+        tx_odd <= staged_odd;
+        tx_fcs_ok <= staged_fcs_ok;
+        tx_stomp <= tail_stomp;
+        tx_frame <= staged_frame;
+    end
+
+    // frame context updates
+    genvar c;
+    generate
+        for (c = 0; c < 2; c = c + 1) begin : contexts
+            wire framer_here = !segment_ready && framer_context == c;
+            wire stomp_word = word_stomp && word_context == c;
+            wire stomp_lookup = lookup_stomp && lookup_context == c;
+            wire stomp_framer = framer_stomp && framer_context == c;
+            wire stomp_tail = staged_valid && staged_overtaken && staged_slot == c;
+            wire [10:0] stomp_first = stomp_word ? word_stomp_position :
+                                      stomp_lookup ? lookup_stomp_position :
+                                      stomp_framer ? framer_stomp_position : 11'd0;
+            always @(posedge clk) begin
+                if (rst) begin
+                    context_valid[c] <= 1'b0;
+                    context_scrub[c] <= 1'b0;
+                    context_stomp[c] <= 1'b0;
+                    context_done[c] <= 1'b1;
+                    context_ended[c] <= 1'b0;
+                end else begin
+                    if (word_alloc && word_context == c) begin
+                        context_valid[c] <= 1'b1;
+                        context_tag[c] <= word_alloc_tag;
+                        context_start[c] <= word_range_start;
+                        context_end[c] <= word_range_end;
+                        context_safe[c] <= word_range_start;
+                        context_scrub[c] <= 1'b0;
+                        context_stomp[c] <= 1'b0;
+                        context_done[c] <= 1'b0;
+                        context_ended[c] <= 1'b0;
+                    end
+                    if (word_range && word_context == c) begin
+                        context_start[c] <= word_range_start;
+                        context_end[c] <= word_range_end;
+                        context_safe[c] <= word_range_start;
+                    end
+                    if (framer_here && !word_range)
+                        context_safe[c] <= framer_safe;
+                    if ((word_scrub && word_context == c) || (lookup_scrub && lookup_context == c) ||
+                        (framer_scrub && framer_context == c)) begin
+                        context_scrub[c] <= 1'b1;
+                        context_scrub_start[c] <= (word_scrub && word_context == c) ? word_scrub_start :
+                                                  (lookup_scrub && lookup_context == c) ? lookup_scrub_start :
+                                                  framer_scrub_start;
+                    end
+                    if (stomp_word || stomp_lookup || stomp_framer || stomp_tail) begin
+                        context_stomp[c] <= 1'b1;
+                        if (!context_stomp[c] || stomp_first < context_stomp_position[c])
+                            context_stomp_position[c] <= stomp_first;
+                    end
+                    if ((word_done && word_context == c) || (lookup_done && lookup_context == c) ||
+                        (framer_done && framer_context == c))
+                        context_done[c] <= 1'b1;
+                    if (word_end && word_context == c) begin
+                        context_ended[c] <= 1'b1;
+                        context_fcs_ok[c] <= word_fcs_ok;
+                    end
+                    if (tail_valid && tail_last && tail_hit && tail_slot == c)
+                        context_valid[c] <= 1'b0;
+                end
+            end
+        end
+    endgenerate
+
+    // count scrubbed frames once
+    wire scrub_new0 = !context_scrub[0] && ((word_scrub && word_context == 1'b0) ||
+                      (lookup_scrub && lookup_context == 1'b0) || (framer_scrub && framer_context == 1'b0));
+    wire scrub_new1 = !context_scrub[1] && ((word_scrub && word_context == 1'b1) ||
+                      (lookup_scrub && lookup_context == 1'b1) || (framer_scrub && framer_context == 1'b1));
+
+    // request outputs
+    reg [3:0] check_gap;
+    reg [3:0] instrument_age [0:7];
+    integer   slot;
+    reg       check_waits;
+    wire      issue = check_pending && (check_gap >= 4'd9) &&
+                      (!check_waits || (instrument_age[check_slot] >= 4'd7 &&
+                                        !(instrument_valid && instrument_slot == check_slot)));
+    assign check_valid = issue;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            instrument_valid <= 1'b0;
+            check_pending <= 1'b0;
+            check_gap <= 4'd9;
+            for (slot = 0; slot < 8; slot = slot + 1)
+                instrument_age[slot] <= 4'd15;
+        end else begin
+            // count cycles since each slot's instrument request left
+            for (slot = 0; slot < 8; slot = slot + 1)
+                if (instrument_valid && instrument_slot == slot[2:0])
+                    instrument_age[slot] <= 4'd0;
+                else if (instrument_age[slot] != 4'd15)
+                    instrument_age[slot] <= instrument_age[slot] + 4'd1;
+
+            instrument_valid <= framer_instrument_push || header_instrument_push;
+            if (framer_instrument_push) begin
+                instrument_slot <= framer_instrument_slot;
+                instrument_index <= framer_instrument_index;
+            end else if (header_instrument_push) begin
+                instrument_slot <= slot_counter;
+                instrument_index <= header_instrument_index;
+            end
+
+            if (issue)
+                check_gap <= 4'd1;
+            else if (check_gap != 4'd9)
+                check_gap <= check_gap + 4'd1;
+
+            if (push) begin
+                check_pending <= 1'b1;
+                check_slot <= push_slot;
+                check_frame <= push_frame;
+                check_session <= push_session;
+                check_class <= push_class;
+                check_force <= (push_force != 5'd0) ? push_force : (lane_fault || !lane_enable) ? 5'd14 : 5'd0;
+                check_waits <= push_instrument;
+            end else if (issue)
+                check_pending <= 1'b0;
+        end
+    end
+
+    // lane registers
+    reg [31:0] own_read_data;
+    reg        own_read_valid;
+    always @(posedge clk) begin
+        if (rst) begin
+            lane_enable <= 1'b0;
+            framing <= 24'h000A08;
+            framing_active <= 24'h000A08;
+            count_frames <= 32'd0;
+            count_scrubbed <= 32'd0;
+            layout_status_entry <= 4'd0;
+            layout_status_reason <= 4'd0;
+            own_read_valid <= 1'b0;
+            own_read_data <= 32'd0;
+        end else begin
+            if (reg_write && reg_address == 12'h000)
+                lane_enable <= reg_write_data[0];
+            if (reg_write && reg_address == 12'h001)
+                framing <= {reg_write_data[23:16], 3'd0, reg_write_data[12:8], 3'd0, reg_write_data[4:0]};
+            if (parser_idle)
+                framing_active <= framing;
+            if (in_valid && in_first)
+                count_frames <= count_frames + 32'd1;
+            if (scrub_new0 || scrub_new1)
+                count_scrubbed <= count_scrubbed + 32'd1;
+            if (load_valid)
+                layout_status_entry <= load_index;
+            if (load_done)
+                layout_status_reason <= layout_reason;
+
+            own_read_valid <= reg_read && (reg_address == 12'h000 || reg_address == 12'h001 ||
+                                           reg_address == 12'h002 || reg_address == 12'h010 ||
+                                           reg_address == 12'h013);
+            case (reg_address)
+                12'h000: own_read_data <= reg_read ? {31'd0, lane_enable} : 32'd0;
+                12'h001: own_read_data <= reg_read ? {8'd0, framing} : 32'd0;
+                12'h002: own_read_data <= reg_read ? {24'd0, layout_status_reason, layout_status_entry} : 32'd0;
+                12'h010: own_read_data <= reg_read ? count_frames : 32'd0;
+                12'h013: own_read_data <= reg_read ? count_scrubbed : 32'd0;
+                default: own_read_data <= 32'd0;
+            endcase
+        end
+    end
+
+    assign reg_read_data = own_read_data | table_read_data;
+    assign reg_read_valid = own_read_valid | table_read_valid;
 
 endmodule

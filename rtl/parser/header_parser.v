@@ -1,0 +1,723 @@
+// Header parser and segment classifier
+
+module header_parser (
+    input              clk,
+    input              rst,
+
+    // input words
+    input              in_valid,
+    input      [15:0]  in_data,
+    input              in_first,
+    input              in_last,
+    input              in_odd,
+    input              in_fcs_ok,
+    input      [7:0]   in_frame,
+    input      [3:0]   word_tag,
+    input      [9:0]   word_index,
+    input      [4:0]   word_address,
+
+    // frame context commands from the word parser
+    output reg         word_alloc,
+    output reg         word_context,
+    output reg [3:0]   word_alloc_tag,
+    output reg [10:0]  word_range_start,
+    output reg [10:0]  word_range_end,
+    output reg         word_range,
+    output reg         word_scrub,
+    output reg [10:0]  word_scrub_start,
+    output reg         word_stomp,
+    output reg [10:0]  word_stomp_position,
+    output reg         word_done,
+    output reg         word_end,
+    output reg         word_fcs_ok,
+
+    // frame context commands from the lookup
+    output reg         lookup_context,
+    output reg         lookup_scrub,
+    output reg [10:0]  lookup_scrub_start,
+    output reg         lookup_stomp,
+    output reg [10:0]  lookup_stomp_position,
+    output reg         lookup_done,
+
+    // session table
+    output     [7:0]   key_signature,
+    input      [15:0]  candidates,
+    output     [3:0]   log_session,
+    input      [4:0]   log_head,
+    input      [5:0]   log_count,
+    output reg         port_request,
+    output     [8:0]   port_address,
+    input              port_grant,
+    input      [31:0]  port_data,
+    input              applier_idle,
+    input              commit_idle,
+    input              framer_idle,
+
+    // message log search
+    output reg         search_start,
+    output reg [3:0]   search_session,
+    output reg [4:0]   search_head,
+    output reg [5:0]   search_count,
+    output reg [31:0]  search_target,
+    input              search_done,
+    input              search_found,
+    input      [31:0]  search_sequence,
+    input      [3:0]   search_entry,
+
+    // field preload into the framer
+    output reg         preload_valid,
+    output reg [2:0]   preload_row,
+    output reg [31:0]  preload_data,
+
+    // instrument request for a resumed order
+    output reg         instrument_push,
+    output reg [31:0]  instrument_index,
+    input      [2:0]   slot_next,
+    output reg         slot_allocate,
+
+    // segment descriptor
+    output reg         segment_valid,
+    input              segment_ready,
+    output reg         segment_context,
+    output reg [3:0]   segment_tag,
+    output reg [7:0]   segment_frame,
+    output reg [3:0]   segment_session,
+    output reg [4:0]   segment_base,
+    output reg [10:0]  segment_start,
+    output reg [10:0]  segment_end,
+    output reg [31:0]  segment_sequence,
+    output reg         segment_retransmit,
+    output reg [13:0]  segment_delta,
+    output reg [1:0]   segment_mode,
+    output reg [3:0]   segment_entry,
+    output reg [7:0]   segment_offset,
+    output reg [1:0]   segment_force,
+    output reg         segment_preallocated,
+    output reg [2:0]   segment_slot,
+    output reg [31:0]  segment_state,
+
+    // connection set-up commit
+    output reg         commit_valid,
+    input              commit_ready,
+    output reg         commit_context,
+    output reg [3:0]   commit_session,
+    output reg [31:0]  commit_next,
+    output reg [31:0]  commit_state,
+
+    output             idle
+);
+
+    // per-frame word parsing
+    localparam PHASE_ETHERNET = 2'd0, PHASE_IP = 2'd1, PHASE_TCP = 2'd2, PHASE_DONE = 2'd3;
+
+    reg [1:0]  phase;
+    reg        vlan;
+    reg [3:0]  ip_word;
+    reg [5:0]  ip_count;
+    reg [5:0]  tcp_count;
+    reg        version_ok;
+    reg [3:0]  header_length;
+    reg        fragment;
+    reg [7:0]  protocol;
+    reg [31:0] client_address, venue_address;
+    reg [15:0] client_port, venue_port;
+    reg        frame_slot;
+    reg [3:0]  frame_tag;
+    reg [7:0]  frame_number;
+    reg [31:0] sequence_number;
+    reg        context_slot;
+    reg        frame_context;
+    reg        frame_missed;
+    reg [4:0]  frame_base;
+    reg [7:0]  signature;
+
+    // header positions, each taken when its word arrives
+    reg [16:0]  ip_end;
+    reg [16:0]  ip_end_less_two;
+    reg [16:0]  ip_end_plus_four;
+    reg [10:0]  ip_end_clamped;
+    reg [10:0]  tcp_start;
+    reg [10:0]  tcp_minimum_end;
+    reg [10:0]  payload_start;
+    reg [3:0]   data_offset;
+    reg         syn_flag;
+    reg         tcp_decide;
+    wire [5:0]  ip_last = (header_length < 4'd5) ? 6'd9 : {1'b0, header_length, 1'b0} - 6'd1;
+    wire [10:0] ip_start = {6'd0, ip_word, 1'b0};
+    wire [10:0] ip_payload = tcp_start;
+    wire [16:0] ip_end_now = {6'd0, ip_start} + {1'b0, in_data};
+    wire [10:0] frame_length = {word_index, 1'b0} + (in_odd ? 11'd1 : 11'd2);
+
+    reg [7:0] look_signature;
+    assign key_signature = look_signature;
+
+    // scrub a header range, or stomp it when it cannot carry compensation
+    task scrub_range;
+        input [10:0] start;
+        input [16:0] stop;
+        begin
+            if (stop < {6'd0, start}) begin
+                word_stomp <= 1'b1;
+                word_stomp_position <= 11'd0;
+            end else begin
+                word_range <= 1'b1;
+                word_range_start <= start;
+                word_range_end <= ip_end_clamped;
+                word_scrub <= 1'b1;
+                word_scrub_start <= start;
+            end
+            word_done <= 1'b1;
+        end
+    endtask
+
+    // lookup hand-off
+    reg        key_ready;
+    reg        sequence_ready;
+    reg        tcp_ready;
+    reg        tcp_resolved;
+    reg [31:0] tcp_sequence;
+    reg        tcp_syn;
+    reg [10:0] tcp_payload_start;
+    reg [10:0] tcp_payload_end;
+    reg [15:0] tcp_payload_length;
+
+    localparam LOOKUP_IDLE = 4'd0, LOOKUP_CANDIDATES = 4'd2, LOOKUP_PICK = 4'd3,
+               LOOKUP_VERIFY = 4'd4, LOOKUP_TCP = 4'd5, LOOKUP_LOG = 4'd11,
+               LOOKUP_DESCRIPTOR = 4'd12, LOOKUP_COMMIT = 4'd13;
+    reg [3:0] lookup;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            phase <= PHASE_DONE;
+            context_slot <= 1'b0;
+            frame_context <= 1'b0;
+            key_ready <= 1'b0;
+            tcp_ready <= 1'b0;
+            tcp_decide <= 1'b0;
+            word_alloc <= 1'b0;
+            word_range <= 1'b0;
+            word_scrub <= 1'b0;
+            word_stomp <= 1'b0;
+            word_done <= 1'b0;
+            word_end <= 1'b0;
+        end else begin
+            word_alloc <= 1'b0;
+            word_range <= 1'b0;
+            word_scrub <= 1'b0;
+            word_stomp <= 1'b0;
+            word_done <= 1'b0;
+            word_end <= 1'b0;
+            key_ready <= 1'b0;
+            sequence_ready <= 1'b0;
+            tcp_ready <= 1'b0;
+
+            if (tcp_decide) begin
+                tcp_decide <= 1'b0;
+                tcp_ready <= 1'b1;
+                tcp_sequence <= sequence_number;
+                tcp_syn <= syn_flag;
+                tcp_payload_start <= payload_start;
+                tcp_payload_end <= ip_end_clamped;
+                tcp_payload_length <= ip_end[15:0] - {5'd0, payload_start};
+                tcp_resolved <= 1'b1;
+                if (data_offset < 4'd5)
+                    scrub_range(tcp_minimum_end, ip_end_less_two);
+                else if (ip_end < {6'd0, payload_start}) begin
+                    word_stomp <= 1'b1;
+                    word_stomp_position <= 11'd0;
+                    word_done <= 1'b1;
+                end else begin
+                    word_range <= 1'b1;
+                    word_range_start <= payload_start;
+                    word_range_end <= ip_end_clamped;
+                    if (frame_missed && (ip_end != {6'd0, payload_start} || syn_flag)) begin
+                        word_stomp <= 1'b1;
+                        word_stomp_position <= 11'd0;
+                        word_done <= 1'b1;
+                    end else if (frame_missed)
+                        word_done <= 1'b1;
+                    else
+                        tcp_resolved <= 1'b0;
+                end
+            end
+
+            if (in_valid) begin
+                if (in_first) begin
+                    phase <= PHASE_ETHERNET;
+                    vlan <= 1'b0;
+                    frame_context <= 1'b0;
+                    frame_missed <= 1'b0;
+                    frame_base <= word_address;
+                    frame_tag <= word_tag;
+                    frame_number <= in_frame;
+                    signature <= 8'd0;
+                end
+
+                case (in_first ? PHASE_ETHERNET : phase)
+                    PHASE_ETHERNET: begin
+                        if (word_index == 10'd6) begin
+                            if (in_data == 16'h8100)
+                                vlan <= 1'b1;
+                            else if (in_data == 16'h0800) begin
+                                phase <= PHASE_IP;
+                                ip_word <= 4'd7;
+                                ip_count <= 6'd0;
+                            end else
+                                phase <= PHASE_DONE;
+                        end
+                        if (word_index == 10'd8 && vlan) begin
+                            if (in_data == 16'h0800) begin
+                                phase <= PHASE_IP;
+                                ip_word <= 4'd9;
+                                ip_count <= 6'd0;
+                            end else
+                                phase <= PHASE_DONE;
+                        end
+                    end
+
+                    PHASE_IP: begin
+                        ip_count <= ip_count + 6'd1;
+                        case (ip_count)
+                            6'd0: begin
+                                version_ok <= in_data[15:12] == 4'd4;
+                                header_length <= in_data[11:8];
+                                tcp_start <= ip_start + {5'd0, in_data[11:8], 2'b00};
+                                tcp_minimum_end <= ip_start + {5'd0, in_data[11:8], 2'b00} + 11'd20;
+                            end
+                            6'd1: begin
+                                ip_end <= ip_end_now;
+                                ip_end_less_two <= ip_end_now - 17'd2;
+                                ip_end_plus_four <= ip_end_now + 17'd4;
+                                ip_end_clamped <= (ip_end_now > 17'd2047) ? 11'd2047 : ip_end_now[10:0];
+                            end
+                            6'd3: fragment <= in_data[13] || (in_data[12:0] != 13'd0);
+                            6'd4: protocol <= in_data[7:0];
+                            6'd6: client_address[31:16] <= in_data;
+                            6'd7: client_address[15:0] <= in_data;
+                            6'd8: venue_address[31:16] <= in_data;
+                            6'd9: venue_address[15:0] <= in_data;
+                            default: ;
+                        endcase
+                        if (ip_count >= 6'd6 && ip_count <= 6'd9)
+                            signature <= signature ^ in_data[15:8] ^ in_data[7:0];
+
+                        // decide at the end of the IPv4 header
+                        if (ip_count == ip_last) begin
+                            tcp_count <= 6'd0;
+                            phase <= PHASE_DONE;
+                            if (!version_ok || header_length < 4'd5 || (protocol == 8'd6)) begin
+                                word_alloc <= 1'b1;
+                                word_context <= context_slot;
+                                word_alloc_tag <= word_tag;
+                                word_range_start <= ip_end_clamped;
+                                word_range_end <= ip_end_clamped;
+                                context_slot <= !context_slot;
+                                frame_slot <= context_slot;
+                                frame_context <= 1'b1;
+                                if (!version_ok || header_length < 4'd5)
+                                    scrub_range(ip_start + 11'd20, ip_end_less_two);
+                                else if (fragment)
+                                    scrub_range(ip_payload, ip_end_less_two);
+                                else
+                                    phase <= PHASE_TCP;
+                            end
+                        end
+                    end
+
+                    PHASE_TCP: begin
+                        tcp_count <= tcp_count + 6'd1;
+                        case (tcp_count)
+                            6'd0: client_port <= in_data;
+                            6'd1: venue_port <= in_data;
+                            6'd2: sequence_number[31:16] <= in_data;
+                            6'd3: begin
+                                sequence_number[15:0] <= in_data;
+                                sequence_ready <= 1'b1;
+                            end
+                            default: ;
+                        endcase
+                        if (tcp_count <= 6'd1)
+                            signature <= signature ^ in_data[15:8] ^ in_data[7:0];
+                        if (tcp_count == 6'd1) begin
+                            if (lookup == LOOKUP_IDLE)
+                                key_ready <= 1'b1;
+                            else
+                                frame_missed <= 1'b1;
+                        end
+                        // take the data offset and flags now and decide in the next cycle
+                        if (tcp_count == 6'd6) begin
+                            phase <= PHASE_DONE;
+                            tcp_decide <= 1'b1;
+                            data_offset <= in_data[15:12];
+                            syn_flag <= in_data[1];
+                            payload_start <= tcp_start + {5'd0, in_data[15:12], 2'b00};
+                        end
+                    end
+
+                    default: ;
+                endcase
+
+                // frame end
+                if (in_last) begin
+                    phase <= PHASE_DONE;
+                    if (frame_context || (phase == PHASE_IP && ip_count == ip_last &&
+                                          (!version_ok || header_length < 4'd5 || protocol == 8'd6))) begin
+                        word_end <= 1'b1;
+                        word_context <= frame_context ? frame_slot : context_slot;
+                        word_fcs_ok <= in_fcs_ok;
+                        if (ip_end_plus_four > {6'd0, frame_length}) begin
+                            word_stomp <= 1'b1;
+                            word_stomp_position <= 11'd0;
+                        end
+                        if (phase == PHASE_TCP && tcp_count < 6'd6) begin
+                            word_stomp <= 1'b1;
+                            word_stomp_position <= 11'd0;
+                            word_done <= 1'b1;
+                            tcp_ready <= 1'b1;
+                            tcp_resolved <= 1'b1;
+                        end
+                    end
+                end
+            end
+        end
+    end
+
+    // lookup state
+    reg        look_context;
+    reg [3:0]  look_tag;
+    reg [7:0]  look_frame;
+    reg [4:0]  look_base;
+    reg [31:0] look_key [0:2];
+    reg [15:0] look_candidates;
+    reg [3:0]  look_session;
+    reg        look_hit;
+    reg        look_match;
+    reg        look_tcp;
+    reg        look_resolved;
+    reg [31:0] look_sequence;
+    reg        look_syn;
+    reg [10:0] look_start, look_end;
+    reg [15:0] look_length;
+    reg [31:0] next_sequence;
+    reg [31:0] state_row;
+    reg [3:0]  read_count;
+    reg [3:0]  read_last;
+    reg        read_hold;
+    reg        look_sequence_known;
+    reg        search_running;
+    reg        search_complete;
+    reg        search_ok;
+    reg [7:0]  search_offset;
+    reg [3:0]  search_layout;
+
+    reg        read_pending;
+    reg        read_granted;
+    reg [3:0]  read_granted_row;
+    reg [3:0]  read_pending_row;
+    reg        preallocated;
+    reg [2:0]  preallocated_slot;
+
+    // the candidate under test and whether others remain, registered on each pick
+    reg  [3:0] first_candidate;
+    reg         others_remain;
+    wire [15:0] pick_from = (lookup == LOOKUP_CANDIDATES) ? candidates : look_candidates;
+    reg  [3:0]  pick_index;
+    integer i;
+    always @(*) begin
+        pick_index = 4'd0;
+        for (i = 15; i >= 0; i = i - 1)
+            if (pick_from[i])
+                pick_index = i[3:0];
+    end
+    // the candidates left after this pick: the lowest set bit cleared
+    wire [15:0] pick_rest = pick_from & (pick_from - 16'd1);
+    assign log_session = first_candidate;
+
+    // read order for a candidate: tuple rows 8 to 10, then state rows 0 to 7
+    wire [3:0] read_row = (read_count < 4'd3) ? 4'd8 + read_count : read_count - 4'd3;
+    wire       interlock = framer_idle && commit_idle && applier_idle;
+    always @(*)
+        port_request = (lookup == LOOKUP_VERIFY) && !read_hold && (read_count <= read_last) &&
+                       (read_count < 4'd3 || interlock);
+    assign port_address = {1'b1, first_candidate, read_row};
+
+    wire [31:0] sequence_difference = look_sequence - next_sequence;
+    wire [13:0] delta_clamped = (sequence_difference[31] && sequence_difference[30:13] != 18'h3FFFF) ?
+                                14'h2000 : sequence_difference[13:0];
+    wire [1:0]  state_mode = state_row[14:13];
+    wire        resumable = (state_mode == 2'd1) || (state_mode == 2'd2);
+
+    assign idle = (lookup == LOOKUP_IDLE) && !key_ready;
+
+    always @(*) begin
+        segment_context = look_context;
+        segment_tag = look_tag;
+        segment_frame = look_frame;
+        segment_session = look_session;
+        segment_base = look_base;
+        segment_start = look_start;
+        segment_end = look_end;
+        segment_sequence = look_sequence;
+        segment_delta = delta_clamped;
+        segment_preallocated = preallocated;
+        segment_slot = preallocated_slot;
+        segment_state = state_row;
+    end
+
+    always @(posedge clk) begin
+        if (rst) begin
+            lookup <= LOOKUP_IDLE;
+            look_tcp <= 1'b0;
+            read_pending <= 1'b0;
+            read_granted <= 1'b0;
+            search_start <= 1'b0;
+            preload_valid <= 1'b0;
+            instrument_push <= 1'b0;
+            slot_allocate <= 1'b0;
+            segment_valid <= 1'b0;
+            commit_valid <= 1'b0;
+            lookup_scrub <= 1'b0;
+            lookup_stomp <= 1'b0;
+            lookup_done <= 1'b0;
+        end else begin
+            search_start <= 1'b0;
+            preload_valid <= 1'b0;
+            instrument_push <= 1'b0;
+            slot_allocate <= 1'b0;
+            lookup_scrub <= 1'b0;
+            lookup_stomp <= 1'b0;
+            lookup_done <= 1'b0;
+
+            // port read data arrives two cycles after the grant
+            read_granted <= port_request && port_grant;
+            read_granted_row <= read_row;
+            read_pending <= read_granted;
+            read_pending_row <= read_granted_row;
+
+            if (sequence_ready && lookup != LOOKUP_IDLE && !look_tcp && !look_sequence_known) begin
+                look_sequence_known <= 1'b1;
+                look_sequence <= sequence_number;
+            end
+
+            if (search_done) begin
+                search_complete <= 1'b1;
+                search_ok <= search_found && (look_sequence - search_sequence) <= 32'd255;
+                search_offset <= look_sequence[7:0] - search_sequence[7:0];
+                search_layout <= search_entry;
+            end
+
+            // TCP details of the frame being looked up
+            if (tcp_ready && lookup != LOOKUP_IDLE && !look_tcp) begin
+                look_tcp <= 1'b1;
+                look_resolved <= tcp_resolved;
+                look_sequence <= tcp_sequence;
+                look_sequence_known <= 1'b1;
+                look_syn <= tcp_syn;
+                look_start <= tcp_payload_start;
+                look_end <= tcp_payload_end;
+                look_length <= tcp_payload_length;
+            end
+
+            case (lookup)
+                LOOKUP_IDLE:
+                    if (key_ready) begin
+                        look_context <= frame_slot;
+                        look_tag <= frame_tag;
+                        look_frame <= frame_number;
+                        look_base <= frame_base;
+                        look_signature <= signature;
+                        look_key[0] <= client_address;
+                        look_key[1] <= venue_address;
+                        look_key[2] <= {client_port, venue_port};
+                        look_tcp <= 1'b0;
+                        look_sequence_known <= 1'b0;
+                        search_running <= 1'b0;
+                        search_complete <= 1'b0;
+                        look_hit <= 1'b0;
+                        preallocated <= 1'b0;
+                        lookup <= LOOKUP_CANDIDATES;
+                    end
+
+                LOOKUP_CANDIDATES:
+                    if (applier_idle) begin
+                        look_candidates <= pick_rest;
+                        first_candidate <= pick_index;
+                        others_remain <= pick_rest != 16'd0;
+                        read_count <= 4'd0;
+                        read_last <= 4'd10;
+                        read_hold <= 1'b0;
+                        look_match <= 1'b1;
+                        lookup <= (candidates != 16'd0) ? LOOKUP_VERIFY : LOOKUP_TCP;
+                    end
+
+                LOOKUP_PICK: begin
+                    look_candidates <= pick_rest;
+                    first_candidate <= pick_index;
+                    others_remain <= pick_rest != 16'd0;
+                    read_count <= 4'd0;
+                    read_hold <= 1'b0;
+                    lookup <= LOOKUP_VERIFY;
+                end
+
+                // tuple rows of the first candidate, then its state rows read ahead of the match
+                LOOKUP_VERIFY: begin
+                    read_hold <= 1'b0;
+                    if (port_request && port_grant)
+                        read_count <= read_count + 4'd1;
+                    if (look_hit && look_tcp && (look_resolved || (look_length == 16'd0 && !look_syn)))
+                        lookup <= LOOKUP_TCP;
+                    if (read_pending && read_pending_row[3]) begin
+                        if (port_data != look_key[read_pending_row[1:0]])
+                            look_match <= 1'b0;
+                        if (read_pending_row == 4'd10) begin
+                            look_match <= 1'b1;
+                            if (look_match && port_data == look_key[2]) begin
+                                look_hit <= 1'b1;
+                                look_session <= first_candidate;
+                                // search the log early in case this is a retransmission
+                                if (framer_idle && commit_idle && look_sequence_known) begin
+                                    search_start <= 1'b1;
+                                    search_running <= 1'b1;
+                                    search_session <= first_candidate;
+                                    search_head <= log_head;
+                                    search_count <= log_count;
+                                    search_target <= look_sequence;
+                                end
+                            end else if (others_remain) begin
+                                read_count <= 4'd0;
+                                read_hold <= 1'b1;
+                                lookup <= LOOKUP_PICK;
+                            end else
+                                lookup <= LOOKUP_TCP;
+                        end
+                    end
+                    if (read_pending && !read_pending_row[3] && look_hit) begin
+                        if (read_pending_row == 4'd0)
+                            next_sequence <= port_data;
+                        else if (read_pending_row == 4'd1) begin
+                            state_row <= port_data;
+                            if (look_sequence_known && port_data[0] && !port_data[1] && sequence_difference[31]) begin
+                                search_start <= !search_running;
+                                search_running <= 1'b1;
+                                search_session <= look_session;
+                                search_head <= port_data[6:2];
+                                search_count <= port_data[12:7];
+                                search_target <= look_sequence;
+                                read_last <= 4'd4;
+                                lookup <= LOOKUP_TCP;
+                            end else if (port_data[14:13] == 2'd2)
+                                read_last <= 4'd6;
+                            else if (port_data[14:13] != 2'd1) begin
+                                read_last <= 4'd4;
+                                lookup <= LOOKUP_TCP;
+                            end
+                        end else begin
+                            preload_valid <= 1'b1;
+                            preload_row <= read_pending_row[2:0];
+                            preload_data <= port_data;
+                            if (read_pending_row == 4'd3)
+                                instrument_index <= port_data;
+                            if (read_pending_row == 4'd7 || (read_pending_row == 4'd3 && read_last == 4'd6))
+                                lookup <= LOOKUP_TCP;
+                        end
+                    end
+                end
+
+                LOOKUP_TCP:
+                    if (look_tcp) begin
+                        lookup_context <= look_context;
+                        if (look_resolved)
+                            lookup <= LOOKUP_IDLE;
+                        else if (!look_hit || (look_length == 16'd0 && !look_syn)) begin
+                            lookup_done <= 1'b1;
+                            if (look_length != 16'd0) begin
+                                lookup_scrub <= 1'b1;
+                                lookup_scrub_start <= look_start;
+                            end
+                            lookup <= LOOKUP_IDLE;
+                        end else if (look_syn) begin
+                            commit_valid <= 1'b1;
+                            commit_context <= look_context;
+                            commit_session <= look_session;
+                            commit_next <= look_sequence + 32'd1 + {16'd0, look_length};
+                            commit_state <= {30'd0, look_length != 16'd0, 1'b1};
+                            lookup_done <= 1'b1;
+                            if (look_length != 16'd0) begin
+                                lookup_scrub <= 1'b1;
+                                lookup_scrub_start <= look_start;
+                            end
+                            lookup <= LOOKUP_COMMIT;
+                        end else if (!state_row[0] || state_row[1]) begin
+                            lookup_scrub <= 1'b1;
+                            lookup_scrub_start <= look_start;
+                            lookup_done <= 1'b1;
+                            lookup <= LOOKUP_IDLE;
+                        end else if (sequence_difference == 32'd0) begin
+                            segment_retransmit <= 1'b0;
+                            segment_mode <= resumable ? state_mode : 2'd0;
+                            segment_entry <= state_row[26:23];
+                            segment_offset <= state_row[22:15];
+                            segment_force <= state_row[28:27];
+                            if (state_mode == 2'd1 && state_row[29] && state_row[28:27] == 2'd0) begin
+                                instrument_push <= 1'b1;
+                                slot_allocate <= 1'b1;
+                                preallocated <= 1'b1;
+                                preallocated_slot <= slot_next;
+                            end
+                            segment_valid <= 1'b1;
+                            lookup <= LOOKUP_DESCRIPTOR;
+                        end else if (!sequence_difference[31]) begin
+                            lookup_stomp <= 1'b1;
+                            lookup_stomp_position <= look_start;
+                            lookup_done <= 1'b1;
+                            lookup <= LOOKUP_IDLE;
+                        end else begin
+                            segment_retransmit <= 1'b1;
+                            segment_mode <= 2'd3;
+                            if (!search_running) begin
+                                search_start <= 1'b1;
+                                search_running <= 1'b1;
+                                search_session <= look_session;
+                                search_head <= state_row[6:2];
+                                search_count <= state_row[12:7];
+                                search_target <= look_sequence;
+                            end
+                            lookup <= LOOKUP_LOG;
+                        end
+                    end
+
+                LOOKUP_LOG:
+                    if (search_complete) begin
+                        if (search_ok) begin
+                            segment_entry <= search_layout;
+                            segment_offset <= search_offset;
+                            segment_force <= 2'd0;
+                            segment_valid <= 1'b1;
+                            lookup <= LOOKUP_DESCRIPTOR;
+                        end else begin
+                            lookup_stomp <= 1'b1;
+                            lookup_stomp_position <= look_start;
+                            lookup_done <= 1'b1;
+                            lookup <= LOOKUP_IDLE;
+                        end
+                    end
+
+                LOOKUP_DESCRIPTOR:
+                    if (segment_ready) begin
+                        segment_valid <= 1'b0;
+                        lookup <= LOOKUP_IDLE;
+                    end
+
+                LOOKUP_COMMIT:
+                    if (commit_ready) begin
+                        commit_valid <= 1'b0;
+                        lookup <= LOOKUP_IDLE;
+                    end
+
+                default:
+                    lookup <= LOOKUP_IDLE;
+            endcase
+        end
+    end
+
+endmodule

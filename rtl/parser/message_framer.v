@@ -1,0 +1,839 @@
+// Message framer
+
+module message_framer (
+    input              clk,
+    input              rst,
+
+    // segment descriptor
+    input              segment_valid,
+    output             segment_ready,
+    input              segment_context,
+    input      [3:0]   segment_tag,
+    input      [7:0]   segment_frame,
+    input      [3:0]   segment_session,
+    input      [4:0]   segment_base,
+    input      [10:0]  segment_start,
+    input      [10:0]  segment_end,
+    input      [31:0]  segment_sequence,
+    input              segment_retransmit,
+    input      [13:0]  segment_delta,
+    input      [1:0]   segment_mode,
+    input      [3:0]   segment_entry,
+    input      [7:0]   segment_offset,
+    input      [1:0]   segment_force,
+    input              segment_preallocated,
+    input      [2:0]   segment_slot,
+    input      [31:0]  segment_state,
+
+    // field preload
+    input              preload_valid,
+    input      [2:0]   preload_row,
+    input      [31:0]  preload_data,
+
+    // framing settings, reserved bits included
+    /* verilator lint_off UNUSEDSIGNAL */
+    input      [23:0]  framing,
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    // input progress and the word in the input register
+    input      [3:0]   input_tag,
+    input      [9:0]   input_words,
+    input              current_valid,
+    input      [3:0]   current_tag,
+    input      [4:0]   current_address,
+    input      [15:0]  current_data,
+
+    // word buffer
+    output     [4:0]   main_address,
+    input      [15:0]  main_data,
+    output     [4:0]   look_address,
+    input      [15:0]  look_data,
+
+    // byte roles
+    output             role_high_write,
+    output             role_low_write,
+    output     [4:0]   role_address,
+    output     [5:0]   role_high,
+    output     [5:0]   role_low,
+
+    // layout table
+    output     [15:0]  match_type,
+    input              match_hit,
+    input      [3:0]   match_index,
+    output     [3:0]   row_index,
+    input      [131:0] row_data,
+    input              quantity_hazard,
+
+    // message log
+    output             log_write,
+    output     [8:0]   log_address,
+    output     [35:0]  log_data,
+
+    // frame context
+    output             active_context,
+    output     [10:0]  safe_position,
+    output reg         context_done,
+    output reg         context_scrub,
+    output reg [10:0]  context_scrub_start,
+    output reg         context_stomp,
+    output reg [10:0]  context_stomp_position,
+    input              context_stomped,   // taken a cycle late, which is harmless for a stomped frame
+
+    // slots
+    input      [2:0]   slot_next,
+    output             slot_allocate,
+
+    // requests
+    output             instrument_push,
+    output     [2:0]   instrument_slot,
+    output     [31:0]  instrument_index,
+    output             check_push,
+    input              check_busy,
+    output     [2:0]   check_slot,
+    output     [7:0]   check_frame,
+    output     [3:0]   check_session,
+    output     [3:0]   check_class,
+    output     [4:0]   check_force,
+    output             check_instrument,
+    output     [31:0]  check_account,
+    output     [1:0]   check_side,
+    output     [31:0]  check_price,
+    output     [31:0]  check_quantity,
+    output     [63:0]  check_token,
+
+    // session commit
+    output reg         commit_valid,
+    input              commit_ready,
+    output reg         commit_context,
+    output reg [3:0]   commit_session,
+    output reg         commit_enable,
+    output reg [31:0]  commit_next,
+    output reg [31:0]  commit_state,
+    output reg [31:0]  commit_old_state,
+    output reg [6:0]   commit_added,
+    output reg         commit_rows_valid,
+    output     [191:0] commit_rows,
+
+    output             idle
+);
+
+    // framing settings
+    wire [2:0] length_offset = framing[2:0];
+    wire       length_two = framing[3];
+    wire       length_little = framing[4];
+    wire [2:0] type_offset = framing[10:8];
+    wire       type_two = framing[11];
+    wire       type_little = framing[12];
+    wire [7:0] length_adjust = framing[23:16];
+    wire [3:0] length_stop = {1'b0, length_offset} + (length_two ? 4'd2 : 4'd1);
+    wire [3:0] type_stop = {1'b0, type_offset} + (type_two ? 4'd2 : 4'd1);
+
+    // the framing settings change only while the parser is idle, so their header length is registered
+    reg [3:0] header_stop;
+    reg [3:0] header_stop_less_one;
+    always @(posedge clk) begin
+        header_stop <= (length_stop > type_stop) ? length_stop : type_stop;
+        header_stop_less_one <= ((length_stop > type_stop) ? length_stop : type_stop) - 4'd1;
+    end
+
+    // segment registers
+    localparam IDLE = 3'd0, PLAN = 3'd2, RUN = 3'd3, FINISH = 3'd4, COMMIT = 3'd5;
+    reg [2:0]  state;
+    reg        segment_slot_context;
+    reg [3:0]  tag;
+    reg [7:0]  frame;
+    reg [3:0]  session;
+    reg [4:0]  base;
+    reg [10:0] payload_start, payload_end;
+    reg [31:0] sequence_number;
+    reg        retransmit;
+    reg [13:0] delta;
+    reg [1:0]  mode;
+    reg [7:0]  resume_offset;
+    reg [4:0]  prior_force;
+    reg        preallocated;
+    reg [2:0]  preallocated_slot;
+    reg [31:0] old_state;
+
+    assign segment_ready = state == IDLE;
+    assign idle = (state == IDLE) && !segment_valid;
+    assign active_context = segment_slot_context;
+
+    // position and current message
+    reg [10:0]  position;
+    reg         in_message;
+    reg [7:0]   offset;
+    /* verilator lint_off UNUSEDSIGNAL */
+    // the compensation columns are used through the planner only
+    reg [131:0] row;
+    /* verilator lint_on UNUSEDSIGNAL */
+    reg [3:0]   entry;
+    reg         part_tag;
+    reg         part_compensation_valid;
+    reg [7:0]   part_compensation;
+    reg [4:0]   part_force;
+    reg         part_check;
+    reg         part_instrument;
+    reg [2:0]   part_slot;
+    reg [6:0]   appended;
+    reg         scrubbed;
+    reg         stomped;
+    reg         part_missing;
+    reg         commit_header;
+
+    assign safe_position = position;
+
+    reg stomp_seen;
+    always @(posedge clk)
+        stomp_seen <= context_stomped && !segment_ready;
+
+    // captured fields
+    reg [31:0] account, instrument, price, quantity;
+    reg [63:0] token;
+    reg [7:0]  side;
+    reg [71:0] window;
+
+    // straddle rows stay in the capture registers until the commit has written them
+    assign commit_rows = commit_header ? {128'd0, window[39:8], window[71:40]} :
+                         {24'd0, side, token[31:0], token[63:32], price, instrument, account};
+
+    // unpack the current row
+    wire [3:0] class_value       = row[3:0];
+    wire [7:0] message_length    = row[11:4];
+    wire [1:0] account_less      = row[21:20];
+    wire       account_little    = row[22];
+    wire [1:0] instrument_less   = row[32:31];
+    wire       instrument_little = row[33];
+    wire [7:0] quantity_offset   = row[41:34];
+    wire [1:0] quantity_less     = row[43:42];
+    wire       quantity_little   = row[44];
+    wire [1:0] price_less        = row[54:53];
+    wire       price_little      = row[55];
+    wire [7:0] buy_value         = row[71:64];
+    wire [7:0] sell_value        = row[79:72];
+    wire [2:0] token_less        = row[90:88];
+    wire       token_little      = row[91];
+    wire [7:0] last_checked      = row[115:108];
+    wire [7:0] instrument_last   = row[131:124];
+
+    // field capture, one or two bytes a cycle; distance is the offset of the first byte less the field offset
+    function [31:0] capture32;
+        input [31:0] current;
+        input [7:0]  byte_one;
+        input [7:0]  byte_two;
+        input        two;
+        input [8:0]  distance;
+        input [1:0]  less;
+        input        little;
+        reg          hit_one, hit_two;
+        reg   [1:0]  index_one, index_two;
+        integer      k;
+        begin
+            hit_one = !distance[8] && distance[7:2] == 6'd0 && distance[1:0] <= less;
+            hit_two = two && ((distance == 9'h1FF) || (!distance[8] && distance[7:2] == 6'd0 && distance[1:0] < less));
+            index_one = little ? distance[1:0] : less - distance[1:0];
+            index_two = little ? distance[1:0] + 2'd1 : less - distance[1:0] - 2'd1;
+            capture32 = current;
+            for (k = 0; k < 4; k = k + 1) begin
+                if (hit_one && index_one == k[1:0])
+                    capture32[8 * k +: 8] = byte_one;
+                if (hit_two && index_two == k[1:0])
+                    capture32[8 * k +: 8] = byte_two;
+            end
+        end
+    endfunction
+
+    function [63:0] capture64;
+        input [63:0] current;
+        input [7:0]  byte_one;
+        input [7:0]  byte_two;
+        input        two;
+        input [8:0]  distance;
+        input [2:0]  less;
+        input        little;
+        reg          hit_one, hit_two;
+        reg   [2:0]  index_one, index_two;
+        integer      k;
+        begin
+            hit_one = !distance[8] && distance[7:3] == 5'd0 && distance[2:0] <= less;
+            hit_two = two && ((distance == 9'h1FF) || (!distance[8] && distance[7:3] == 5'd0 && distance[2:0] < less));
+            index_one = little ? distance[2:0] : less - distance[2:0];
+            index_two = little ? distance[2:0] + 3'd1 : less - distance[2:0] - 3'd1;
+            capture64 = current;
+            for (k = 0; k < 8; k = k + 1) begin
+                if (hit_one && index_one == k[2:0])
+                    capture64[8 * k +: 8] = byte_one;
+                if (hit_two && index_two == k[2:0])
+                    capture64[8 * k +: 8] = byte_two;
+            end
+        end
+    endfunction
+
+    // field distances and other per-part comparison values
+    reg [8:0]  account_distance, instrument_distance, price_distance, quantity_distance;
+    reg [8:0]  token_distance, side_distance;
+    reg [7:0]  length_less_one, length_less_two, last_checked_less_one;
+    reg [7:0]  compensation_less_one, compensation_plus_one;
+    reg [10:0] end_less_one, end_less_two;
+    reg [4:0]  word_address;
+
+    function [8:0] distance_of;
+        input [7:0] at;
+        input [7:0] field_offset;
+        begin
+            distance_of = {1'b0, at} - {1'b0, field_offset};
+        end
+    endfunction
+
+    // bytes at the current position
+    wire [9:0]  word_index = position[10:1];
+    assign main_address = word_address;
+    wire        word_current = current_valid && (current_tag == tag) && (current_address == word_address);
+    wire        word_ready = (input_tag != tag) || (word_index < input_words) || word_current;
+    wire [15:0] word_data = word_current ? current_data : main_data;
+    wire [7:0]  byte_one = position[0] ? word_data[7:0] : word_data[15:8];
+    wire [7:0]  byte_two = word_data[7:0];
+    // comparisons of the position and offset, kept as flags that follow them
+    reg         pair_inside;      // position + 1 lies inside the payload
+    reg         pair_ends;        // position + 2 reaches the payload end
+    reg         offset_last;      // offset is the last byte of the message
+    reg         offset_second;    // offset is the second-to-last byte of the message
+    wire        two = !position[0] && !offset_last && pair_inside;
+
+    wire [31:0] account_next    = capture32(account, byte_one, byte_two, two, account_distance,
+                                            account_less, account_little);
+    wire [31:0] instrument_next = capture32(instrument, byte_one, byte_two, two, instrument_distance,
+                                            instrument_less, instrument_little);
+    wire [31:0] price_next      = capture32(price, byte_one, byte_two, two, price_distance,
+                                            price_less, price_little);
+    wire [31:0] quantity_next   = capture32(quantity, byte_one, byte_two, two, quantity_distance,
+                                            quantity_less, quantity_little);
+    wire [63:0] token_next      = capture64(token, byte_one, byte_two, two, token_distance,
+                                            token_less, token_little);
+    wire [7:0]  side_next = (side_distance == 9'd0) ? byte_one :
+                            (two && side_distance == 9'h1FF) ? byte_two : side;
+
+    wire instrument_event = part_instrument &&
+                            (instrument_distance == {7'd0, instrument_less} ||
+                             (two && instrument_distance == {7'd0, instrument_less} - 9'd1));
+    wire check_event = part_check && (offset == last_checked || (two && offset == last_checked_less_one));
+    wire message_ends = two ? offset_second : offset_last;
+    wire segment_ends = two ? pair_ends : !pair_inside;
+
+    wire running = state == RUN;
+    wire checked_part = (class_value == 4'd1) || (class_value == 4'd2);
+    // the fields stay put while a check waits, unless every checked byte of the message has passed
+    reg  checked_passed;
+    wire fields_held = check_busy && checked_part && !checked_passed;
+    wire advance = running && in_message && word_ready && !fields_held && !stomp_seen;
+
+    assign role_address = main_address;
+    assign role_high_write = advance && !position[0];
+    assign role_low_write = advance && (position[0] || two);
+    wire quantity_one = !quantity_distance[8] && quantity_distance[7:2] == 6'd0 &&
+                        quantity_distance[1:0] <= quantity_less;
+    wire quantity_two = (quantity_distance == 9'h1FF) ||
+                        (!quantity_distance[8] && quantity_distance[7:2] == 6'd0 && quantity_distance[1:0] < quantity_less);
+    wire [2:0] role_one = !part_tag ? 3'd0 :
+                          (part_compensation_valid && offset == part_compensation) ? 3'd2 :
+                          (part_compensation_valid && offset == compensation_plus_one) ? 3'd3 :
+                          quantity_one ? 3'd1 : 3'd0;
+    wire [2:0] role_two = !part_tag ? 3'd0 :
+                          (part_compensation_valid && offset == compensation_less_one) ? 3'd2 :
+                          (part_compensation_valid && offset == part_compensation) ? 3'd3 :
+                          quantity_two ? 3'd1 : 3'd0;
+
+    assign role_high = {role_one, part_slot};
+    assign role_low = position[0] ? {role_one, part_slot} : {role_two, part_slot};
+
+    // lookahead over the next message header
+    localparam LOOK_IDLE = 3'd0, LOOK_FILL = 3'd1, LOOK_EXTRACT = 3'd2, LOOK_MATCH = 3'd3,
+               LOOK_DECODE = 3'd4, LOOK_PLAN = 3'd5, LOOK_READY = 3'd6, LOOK_SETTLE = 3'd7;
+    reg [2:0]   look_state;
+    reg [10:0]  look_start;
+    reg [10:0]  look_position;
+    reg [3:0]   look_filled;
+    reg [3:0]   look_first;
+    reg         look_incomplete;
+    reg         look_bad;
+    reg [15:0]  look_type;
+    reg [16:0]  look_length;
+    reg         look_hit;
+    reg [3:0]   look_index;
+    reg [131:0] look_row;
+    reg [10:0]  look_next;
+    reg         look_next_inside;
+
+    function [7:0] window_byte;
+        input [71:0] w;
+        input [3:0]  j;
+        begin
+            window_byte = w[71 - 8 * j -: 8];
+        end
+    endfunction
+
+    wire [9:0] look_word = look_position[10:1];
+    assign look_address = base + look_word[4:0];
+    wire look_word_ready = (input_tag != tag) || (look_word < input_words);
+    wire [7:0] look_byte_one = look_position[0] ? look_data[7:0] : look_data[15:8];
+    wire look_two = !look_position[0] && (look_filled < header_stop_less_one) &&
+                    (look_position < end_less_one);
+
+    wire [7:0] length_low = window_byte(window, {1'b0, length_offset});
+    wire [7:0] length_high = window_byte(window, {1'b0, length_offset} + 4'd1);
+    wire [15:0] length_raw = !length_two ? {8'd0, length_low} :
+                             length_little ? {length_high, length_low} : {length_low, length_high};
+    wire [7:0] type_low = window_byte(window, {1'b0, type_offset});
+    wire [7:0] type_high = window_byte(window, {1'b0, type_offset} + 4'd1);
+    wire [15:0] type_raw = !type_two ? {8'd0, type_low} :
+                           type_little ? {type_high, type_low} : {type_low, type_high};
+
+    assign match_type = look_type;
+    assign row_index = (state == IDLE) ? segment_entry : (state == PLAN) ? entry : look_index;
+
+    // one planner serves the resumed message at segment start and the looked-ahead messages later
+    wire        plan_resume = state == PLAN;
+    wire        plan_tag, plan_compensation_valid, plan_stomp, plan_check, plan_instrument;
+    wire [7:0]  plan_compensation;
+    wire [4:0]  plan_force;
+    reg  [1:0]  plan_wait;
+    reg  [11:0] resume_next;
+    wire        look_tag_reg = plan_tag;
+    wire        look_compensation_valid_reg = plan_compensation_valid;
+    wire [7:0]  look_compensation_reg = plan_compensation;
+    wire        look_stomp_reg = plan_stomp;
+    wire [4:0]  look_force_reg = plan_force;
+    wire        look_check_reg = plan_check;
+    wire        look_instrument_reg = plan_instrument;
+
+    part_planner planner (
+        .clk(clk),
+        .row(plan_resume ? row : look_row),
+        .first_offset(plan_resume ? resume_offset : {4'd0, look_first}),
+        .first_position(plan_resume ? payload_start : look_start),
+        .payload_start(payload_start),
+        .payload_end(payload_end),
+        .retransmit(retransmit),
+        .delta(delta),
+        .prior_force(plan_resume ? prior_force : 5'd0),
+        .fields_missing(plan_resume ? (mode == 2'd3 && row[123:116] < resume_offset) :
+                                      (look_row[123:116] < {4'd0, look_first})),
+        .tag_quantity(plan_tag),
+        .compensation_valid(plan_compensation_valid),
+        .compensation(plan_compensation),
+        .stomp(plan_stomp),
+        .force_code(plan_force),
+        .check(plan_check),
+        .instrument(plan_instrument)
+    );
+
+    // message start at the boundary
+    wire        at_boundary = running && !in_message && !stomp_seen;
+    // a lookahead job always starts where the current part ends, so at a boundary it is for this position
+    wire        look_here = look_state == LOOK_READY;
+    reg         look_usable;
+    wire        start_forced = look_tag_reg && (look_force_reg != 5'd0);
+    wire        start_fresh = at_boundary && look_here && look_usable && !look_stomp_reg &&
+                              !check_busy;
+    wire        resume_forced = plan_tag && (plan_force != 5'd0);
+    wire        resume_usable = (resume_offset < message_length) && !plan_stomp && (plan_wait == 2'd0);
+    wire        start_resume = (state == PLAN) && resume_usable && !check_busy && !stomp_seen;
+
+    // sequence_number of a message start relative to the old next sequence_number
+    wire [13:0] look_relative = delta + {3'd0, look_start - payload_start} - {10'd0, look_first};
+    wire        log_new = !retransmit || ($signed(look_relative) >= 0);
+    wire [31:0] look_sequence = sequence_number + {21'd0, look_start - payload_start} - {28'd0, look_first};
+
+    assign log_write = start_fresh && log_new;
+    assign log_address = {session, old_state[6:2] + appended[4:0] + 5'd1};
+    assign log_data = {look_sequence, look_index};
+
+    assign slot_allocate = (start_fresh && look_tag_reg) ||
+                           (start_resume && plan_tag && !preallocated);
+    wire [2:0] start_slot = (start_resume && preallocated) ? preallocated_slot : slot_next;
+
+    // request outputs
+    assign instrument_push = advance && instrument_event;
+    assign instrument_slot = part_slot;
+    assign instrument_index = instrument_next;
+
+    // a forced check leaves one cycle after its part starts, from the part registers
+    reg  forced_push;
+    always @(posedge clk)
+        forced_push <= !rst && ((start_fresh && start_forced) || (start_resume && resume_forced));
+    assign check_push = forced_push || (advance && check_event);
+    assign check_slot = part_slot;
+    assign check_frame = frame;
+    assign check_session = session;
+    assign check_class = class_value;
+    assign check_account = account;
+    assign check_price = price;
+    assign check_quantity = quantity;
+    assign check_token = token;
+    assign check_side = (side == buy_value) ? 2'b01 : (side == sell_value) ? 2'b10 : 2'b00;
+    assign check_force = forced_push ? part_force : 5'd0;
+    assign check_instrument = !forced_push;
+
+    // save state for the next segment
+    wire [7:0] quantity_last = quantity_offset + {6'd0, quantity_less};
+    wire [4:0] carried_force = part_tag ? part_force : part_missing ? 5'd13 : prior_force;
+    wire [1:0] carried_code = (carried_force == 5'd12) ? 2'd1 : (carried_force == 5'd13) ? 2'd2 : 2'd0;
+    wire       again = ((class_value == 4'd1) || (class_value == 4'd2)) && carried_code == 2'd0 &&
+                       instrument_last < offset && quantity_last >= offset;
+    wire [15:0] payload_length = {5'd0, payload_end} - {5'd0, payload_start};
+    wire [13:0] end_relative = delta + payload_length[13:0];
+
+    integer j;
+
+    // captured fields: cleared at a fresh start, loaded byte by byte, or preloaded for a resumed message
+    wire capture_clear = start_fresh || (start_resume && mode == 2'd3);
+    wire capture_load = advance && checked_part;
+    wire capture_preload = preload_valid && state == IDLE;
+    always @(posedge clk) begin
+        if (capture_clear) begin
+            account <= 32'd0;
+            instrument <= 32'd0;
+            price <= 32'd0;
+            quantity <= 32'd0;
+            token <= 64'd0;
+            side <= 8'd0;
+        end else if (capture_load) begin
+            account <= account_next;
+            instrument <= instrument_next;
+            price <= price_next;
+            quantity <= quantity_next;
+            token <= token_next;
+            side <= side_next;
+        end else if (capture_preload)
+            case (preload_row)
+                3'd2: account <= preload_data;
+                3'd3: instrument <= preload_data;
+                3'd4: price <= preload_data;
+                3'd5: token[63:32] <= preload_data;
+                3'd6: token[31:0] <= preload_data;
+                default: side <= preload_data[7:0];
+            endcase
+    end
+
+    // comparison values of the part that starts this cycle
+    wire        starting = start_fresh || start_resume;
+    function [7:0] start_column;
+        input        fresh;
+        input [7:0]  looked;
+        input [7:0]  resumed;
+        begin
+            start_column = fresh ? looked : resumed;
+        end
+    endfunction
+    wire [7:0]  start_offset = start_fresh ? {4'd0, look_first} : resume_offset;
+    wire [7:0]  start_compensation = start_fresh ? look_compensation_reg : plan_compensation;
+
+    always @(posedge clk) begin
+        if (starting) begin
+            offset_last <= start_offset == start_column(start_fresh, look_row[11:4], row[11:4]) - 8'd1;
+            offset_second <= start_offset == start_column(start_fresh, look_row[11:4], row[11:4]) - 8'd2;
+            account_distance <= distance_of(start_offset, start_column(start_fresh, look_row[19:12], row[19:12]));
+            instrument_distance <= distance_of(start_offset, start_column(start_fresh, look_row[30:23], row[30:23]));
+            quantity_distance <= distance_of(start_offset, start_column(start_fresh, look_row[41:34], row[41:34]));
+            price_distance <= distance_of(start_offset, start_column(start_fresh, look_row[52:45], row[52:45]));
+            side_distance <= distance_of(start_offset, start_column(start_fresh, look_row[63:56], row[63:56]));
+            token_distance <= distance_of(start_offset, start_column(start_fresh, look_row[87:80], row[87:80]));
+            checked_passed <= start_offset > start_column(start_fresh, look_row[115:108], row[115:108]);
+            length_less_one <= start_column(start_fresh, look_row[11:4], row[11:4]) - 8'd1;
+            length_less_two <= start_column(start_fresh, look_row[11:4], row[11:4]) - 8'd2;
+            last_checked_less_one <= start_column(start_fresh, look_row[115:108], row[115:108]) - 8'd1;
+            compensation_less_one <= start_compensation - 8'd1;
+            compensation_plus_one <= start_compensation + 8'd1;
+        end else if (advance) begin
+            offset_last <= offset + (two ? 8'd2 : 8'd1) == length_less_one;
+            offset_second <= offset + (two ? 8'd2 : 8'd1) == length_less_two;
+            checked_passed <= {1'b0, offset} + (two ? 9'd2 : 9'd1) > {1'b0, last_checked};
+            account_distance <= account_distance + (two ? 9'd2 : 9'd1);
+            instrument_distance <= instrument_distance + (two ? 9'd2 : 9'd1);
+            quantity_distance <= quantity_distance + (two ? 9'd2 : 9'd1);
+            price_distance <= price_distance + (two ? 9'd2 : 9'd1);
+            side_distance <= side_distance + (two ? 9'd2 : 9'd1);
+            token_distance <= token_distance + (two ? 9'd2 : 9'd1);
+        end
+        if (state == IDLE) begin
+            end_less_one <= segment_end - 11'd1;
+            end_less_two <= segment_end - 11'd2;
+            pair_inside <= segment_start + 11'd1 < segment_end;
+            pair_ends <= segment_start + 11'd2 >= segment_end;
+            word_address <= segment_base + segment_start[5:1];
+        end else if (advance) begin
+            pair_inside <= position + (two ? 11'd2 : 11'd1) < end_less_one;
+            pair_ends <= position + (two ? 11'd2 : 11'd1) >= end_less_two;
+            if (position[0] || two)
+                word_address <= word_address + 5'd1;
+        end
+    end
+
+    always @(posedge clk) begin
+
+        if (rst) begin
+            state <= IDLE;
+            look_state <= LOOK_IDLE;
+            in_message <= 1'b0;
+            commit_valid <= 1'b0;
+            context_done <= 1'b0;
+            context_scrub <= 1'b0;
+            context_stomp <= 1'b0;
+            segment_slot_context <= 1'b0;
+            position <= 11'd0;
+        end else begin
+            context_done <= 1'b0;
+            context_scrub <= 1'b0;
+            context_stomp <= 1'b0;
+
+            // straddle fields and header bytes loaded ahead of the segment
+            if (preload_valid && state == IDLE)
+                case (preload_row)
+                    3'd2: window[71:40] <= preload_data;
+                    3'd3: window[39:8] <= preload_data;
+                    default: ;
+                endcase
+
+            case (state)
+                IDLE:
+                    if (segment_valid) begin
+                        segment_slot_context <= segment_context;
+                        tag <= segment_tag;
+                        frame <= segment_frame;
+                        session <= segment_session;
+                        base <= segment_base;
+                        payload_start <= segment_start;
+                        payload_end <= segment_end;
+                        sequence_number <= segment_sequence;
+                        retransmit <= segment_retransmit;
+                        delta <= segment_delta;
+                        mode <= segment_mode;
+                        resume_offset <= segment_offset;
+                        prior_force <= (segment_force == 2'd1) ? 5'd12 : (segment_force == 2'd2) ? 5'd13 : 5'd0;
+                        preallocated <= segment_preallocated;
+                        preallocated_slot <= segment_slot;
+                        old_state <= segment_state;
+                        position <= segment_start;
+                        in_message <= 1'b0;
+                        appended <= 7'd0;
+                        scrubbed <= 1'b0;
+                        stomped <= 1'b0;
+                        part_tag <= 1'b0;
+                        part_missing <= 1'b0;
+                        look_incomplete <= 1'b0;
+                        look_bad <= 1'b0;
+                        if (segment_mode == 2'd0 || segment_mode == 2'd2) begin
+                            look_state <= LOOK_FILL;
+                            look_start <= segment_start;
+                            look_position <= segment_start;
+                            look_filled <= (segment_mode == 2'd2) ? segment_offset[3:0] : 4'd0;
+                            look_first <= (segment_mode == 2'd2) ? segment_offset[3:0] : 4'd0;
+                            state <= RUN;
+                        end else begin
+                            row <= row_data;
+                            entry <= segment_entry;
+                            resume_next <= {1'b0, segment_start} + {4'd0, row_data[11:4]} - {4'd0, segment_offset};
+                            plan_wait <= 2'd2;
+                            state <= PLAN;
+                        end
+                    end
+
+                PLAN:
+                    if (stomp_seen)
+                        state <= FINISH;
+                    else if (plan_wait != 2'd0) begin
+                        plan_wait <= plan_wait - 2'd1;
+                        // look ahead at the message after the resumed one while the plan settles
+                        if (plan_wait == 2'd2 && resume_offset < message_length && resume_next < {1'b0, payload_end}) begin
+                            look_incomplete <= 1'b0;
+                            look_bad <= 1'b0;
+                            look_state <= LOOK_FILL;
+                            look_start <= resume_next[10:0];
+                            look_position <= resume_next[10:0];
+                            look_filled <= 4'd0;
+                            look_first <= 4'd0;
+                        end
+                    end
+                    else if (resume_offset == message_length) begin
+                        look_state <= LOOK_FILL;
+                        look_start <= payload_start;
+                        look_position <= payload_start;
+                        look_filled <= 4'd0;
+                        look_first <= 4'd0;
+                        state <= RUN;
+                    end else if (resume_offset > message_length || plan_stomp) begin
+                        look_state <= LOOK_IDLE;
+                        context_stomp <= 1'b1;
+                        context_stomp_position <= payload_start;
+                        stomped <= 1'b1;
+                        state <= FINISH;
+                    end else if (start_resume) begin
+                        in_message <= 1'b1;
+                        offset <= resume_offset;
+                        part_tag <= plan_tag;
+                        part_compensation_valid <= plan_compensation_valid;
+                        part_compensation <= plan_compensation;
+                        part_force <= plan_force;
+                        part_check <= plan_check;
+                        part_instrument <= plan_instrument;
+                        part_slot <= start_slot;
+                        part_missing <= (mode == 2'd3) && (row[123:116] < resume_offset);
+                        state <= RUN;
+                    end
+
+                RUN:
+                    if (stomp_seen) begin
+                        stomped <= 1'b1;
+                        state <= FINISH;
+                    end else if (!in_message) begin
+                        if (look_state == LOOK_IDLE)
+                            state <= FINISH;
+                        else if (look_here && look_incomplete) begin
+                            if (quantity_hazard) begin
+                                context_stomp <= 1'b1;
+                                context_stomp_position <= position;
+                                stomped <= 1'b1;
+                            end
+                            state <= FINISH;
+                        end else if (look_here && look_bad && !pair_inside) begin
+                            // a single scrubbed byte has no room for compensation
+                            context_stomp <= 1'b1;
+                            context_stomp_position <= position;
+                            stomped <= 1'b1;
+                            state <= FINISH;
+                        end else if (look_here && look_bad) begin
+                            context_scrub <= 1'b1;
+                            context_scrub_start <= position;
+                            scrubbed <= 1'b1;
+                            state <= FINISH;
+                        end else if (look_here && look_stomp_reg) begin
+                            context_stomp <= 1'b1;
+                            context_stomp_position <= position;
+                            stomped <= 1'b1;
+                            state <= FINISH;
+                        end else if (start_fresh) begin
+                            in_message <= 1'b1;
+                            offset <= {4'd0, look_first};
+                            row <= look_row;
+                            entry <= look_index;
+                            part_tag <= look_tag_reg;
+                            part_compensation_valid <= look_compensation_valid_reg;
+                            part_compensation <= look_compensation_reg;
+                            part_force <= look_force_reg;
+                            part_check <= look_check_reg;
+                            part_instrument <= look_instrument_reg;
+                            part_slot <= slot_next;
+                            part_missing <= look_row[123:116] < {4'd0, look_first};
+                            if (log_new)
+                                appended <= appended + 7'd1;
+                            look_state <= LOOK_IDLE;
+                            look_incomplete <= 1'b0;
+                            look_bad <= 1'b0;
+                            if (look_next_inside) begin
+                                look_state <= LOOK_FILL;
+                                look_start <= look_next;
+                                look_position <= look_next;
+                                look_filled <= 4'd0;
+                                look_first <= 4'd0;
+                            end
+                        end
+                    end else if (advance) begin
+                        position <= position + (two ? 11'd2 : 11'd1);
+                        offset <= offset + (two ? 8'd2 : 8'd1);
+                        if (message_ends)
+                            in_message <= 1'b0;
+                        if (segment_ends && !message_ends)
+                            state <= FINISH;
+                    end
+
+                FINISH: begin
+                    context_done <= 1'b1;
+                    look_state <= LOOK_IDLE;
+                    commit_valid <= 1'b1;
+                    commit_context <= segment_slot_context;
+                    commit_session <= session;
+                    commit_enable <= !stomped && (!retransmit || (!end_relative[13] && end_relative != 14'd0));
+                    commit_next <= sequence_number + {16'd0, payload_length};
+                    commit_old_state <= old_state;
+                    commit_added <= appended;
+                    commit_rows_valid <= 1'b0;
+                    commit_header <= 1'b0;
+                    if (scrubbed || stomped)
+                        commit_state <= {30'd0, 1'b1, 1'b1};
+                    else if (in_message) begin
+                        commit_state <= {2'd0, again, carried_code, entry, offset, 2'd1, 11'd0, 1'b0, 1'b1};
+                        commit_rows_valid <= 1'b1;
+                    end else if (look_state == LOOK_READY && look_incomplete && look_start == position && !stomped) begin
+                        commit_state <= {2'd0, 1'b0, 2'd0, 4'd0, 4'd0, look_filled, 2'd2, 11'd0, 1'b0, 1'b1};
+                        commit_header <= 1'b1;
+                        commit_rows_valid <= 1'b1;
+                    end else
+                        commit_state <= {30'd0, 1'b0, 1'b1};
+                    state <= COMMIT;
+                end
+
+                COMMIT:
+                    if (commit_ready) begin
+                        commit_valid <= 1'b0;
+                        state <= IDLE;
+                    end
+
+                default:
+                    state <= IDLE;
+            endcase
+
+            // lookahead unit
+            case (look_state)
+                LOOK_FILL: begin
+                    look_usable <= 1'b0;
+                    if (look_filled >= header_stop)
+                        look_state <= LOOK_EXTRACT;
+                    else if (look_position >= payload_end) begin
+                        look_incomplete <= 1'b1;
+                        look_state <= LOOK_READY;
+                    end else if (look_word_ready) begin
+                        for (j = 0; j < 9; j = j + 1) begin
+                            if (look_filled == j[3:0])
+                                window[71 - 8 * j -: 8] <= look_byte_one;
+                            if (look_two && look_filled + 4'd1 == j[3:0])
+                                window[71 - 8 * j -: 8] <= look_data[7:0];
+                        end
+                        look_filled <= look_filled + (look_two ? 4'd2 : 4'd1);
+                        look_position <= look_position + (look_two ? 11'd2 : 11'd1);
+                    end
+                end
+                LOOK_EXTRACT: begin
+                    look_type <= type_raw;
+                    look_length <= {1'b0, length_raw} + {{9{length_adjust[7]}}, length_adjust};
+                    look_state <= LOOK_MATCH;
+                end
+                LOOK_MATCH: begin
+                    look_hit <= match_hit;
+                    look_index <= match_index;
+                    look_state <= LOOK_DECODE;
+                end
+                LOOK_DECODE: begin
+                    look_row <= row_data;
+                    look_bad <= !look_hit || (look_length != {9'd0, row_data[11:4]}) ||
+                                (row_data[3:0] > 4'd3) ||
+                                (row_data[11:4] < {4'd0, header_stop});
+                    look_state <= LOOK_PLAN;
+                end
+                // the planner is shared with a resumed message, which has it first
+                LOOK_PLAN: begin
+                    look_next <= look_start + {3'd0, look_row[11:4]} - {7'd0, look_first};
+                    if (!plan_resume)
+                        look_state <= LOOK_SETTLE;
+                end
+                LOOK_SETTLE: begin
+                    look_next_inside <= look_next < payload_end;
+                    look_usable <= !look_bad;
+                    if (!plan_resume)
+                        look_state <= LOOK_READY;
+                end
+                default: ;
+            endcase
+        end
+    end
+
+endmodule

@@ -1,0 +1,137 @@
+// Message start log
+
+module message_log (
+    input             clk,
+    input             rst,
+
+    // append
+    input             append_valid,
+    input      [8:0]  append_address,
+    input      [35:0] append_data,
+
+    // search for the newest start at or below the target
+    input             search_start,
+    input      [3:0]  search_session,
+    input      [4:0]  search_head,
+    input      [5:0]  search_count,
+    input      [31:0] search_target,
+    output reg        search_done,
+    output reg        search_found,
+    output reg [31:0] search_sequence,
+    output reg [3:0]  search_entry
+);
+
+    reg [35:0] memory [0:511];
+    reg [35:0] read_data;
+
+    integer row;
+    initial
+        for (row = 0; row < 512; row = row + 1)
+            memory[row] = 36'd0;
+
+    localparam IDLE = 3'd0, READ = 3'd1, WAIT = 3'd3, SETTLE = 3'd4, COMPARE = 3'd2;
+
+    reg [2:0]  state;
+    reg [3:0]  session;
+    reg [4:0]  oldest;
+    reg [31:0] target;
+    reg [4:0]  low, high;
+    reg        final_step;
+    reg        confirmed;
+    reg [35:0] best;
+    reg [4:0]  probed;
+    reg        probed_high, probed_next_low;
+
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [5:0] middle = {1'b0, low} + {1'b0, high} + 6'd1;
+    /* verilator lint_on UNUSEDSIGNAL */
+    wire [4:0] probe = final_step ? low : middle[5:1];
+    wire [8:0] read_address = {session, oldest + probe};
+
+    always @(posedge clk) begin
+        if (append_valid)
+            memory[append_address] <= append_data;
+        read_data <= memory[read_address];
+    end
+
+    // entries hold {sequence, layout entry}; at or below means target - sequence >= 0
+    // the block RAM output is slow, so it is registered before the comparison
+    reg         at_or_below;
+    reg [35:0]  compared;
+    reg [35:0]  held;
+    always @(posedge clk) begin
+        compared <= read_data;
+        at_or_below <= $signed(target - compared[35:4]) >= 0;
+        held <= compared;
+    end
+
+    always @(posedge clk) begin
+        if (rst) begin
+            state <= IDLE;
+            search_done <= 1'b0;
+        end else begin
+            search_done <= 1'b0;
+            case (state)
+                IDLE:
+                    if (search_start) begin
+                        session <= search_session;
+                        target <= search_target;
+                        oldest <= search_head - search_count[4:0] + 5'd1;
+                        low <= 5'd0;
+                        high <= search_count[4:0] - 5'd1;
+                        final_step <= (search_count == 6'd1);
+                        confirmed <= 1'b0;
+                        if (search_count == 6'd0) begin
+                            search_done <= 1'b1;
+                            search_found <= 1'b0;
+                        end else
+                            state <= READ;
+                    end
+                READ: begin
+                    probed <= probe;
+                    probed_high <= probe == high;
+                    probed_next_low <= probe - 5'd1 == low;
+                    state <= WAIT;
+                end
+                WAIT:
+                    state <= SETTLE;
+                SETTLE:
+                    state <= COMPARE;
+                default:
+                    state <= IDLE;
+                COMPARE:
+                    if (final_step) begin
+                        search_done <= 1'b1;
+                        search_found <= at_or_below;
+                        search_sequence <= held[35:4];
+                        search_entry <= held[3:0];
+                        state <= IDLE;
+                    end else if (at_or_below && probed_high) begin
+                        search_done <= 1'b1;
+                        search_found <= 1'b1;
+                        search_sequence <= held[35:4];
+                        search_entry <= held[3:0];
+                        state <= IDLE;
+                    end else if (!at_or_below && probed_next_low && confirmed) begin
+                        // the lower bound was read already, so no final read is needed
+                        search_done <= 1'b1;
+                        search_found <= 1'b1;
+                        search_sequence <= best[35:4];
+                        search_entry <= best[3:0];
+                        state <= IDLE;
+                    end else begin
+                        if (at_or_below) begin
+                            low <= probed;
+                            best <= held;
+                            confirmed <= 1'b1;
+                        end else begin
+                            high <= probed - 5'd1;
+                            final_step <= probed_next_low;
+                        end
+                        state <= READ;
+                    end
+            endcase
+        end
+    end
+
+endmodule

@@ -1,0 +1,520 @@
+// Session and layout storage
+
+// One block RAM holds the host copy of every layout and session word, the
+// active session tuples and the live session state.  Rows:
+//   0x000-0x07F layout e word w      {00, e, w}
+//   0x080-0x0FF session s word w     {01, s, w}
+//   0x100-0x1FF session s live row r {1, s, r}
+// Live rows: 0 next sequence, 1 state, 2-7 straddle fields, 8-10 active tuple.
+// State row: 0 known, 1 unframed, 6:2 log head, 12:7 log count, 14:13 mode,
+// 22:15 offset, 26:23 layout entry, 28:27 prior force, 29 instrument again.
+
+module session_table (
+    input              clk,
+    input              rst,
+
+    // register bus
+    input              reg_write,
+    input              reg_read,
+    input      [11:0]  reg_address,
+    input      [31:0]  reg_write_data,
+    output reg [31:0]  reg_read_data,
+    output reg         reg_read_valid,
+
+    input      [15:0]  layout_valid,
+    input              parser_idle,
+
+    // layout loader
+    output             load_word_valid,
+    output     [2:0]   load_word_index,
+    output     [31:0]  load_word_data,
+    output reg         load_valid,
+    output reg [3:0]   load_index,
+    input              load_done,
+    output reg         invalidate_valid,
+    output reg [3:0]   invalidate_index,
+
+    // session candidates and the log position of one session
+    input      [7:0]   key_signature,
+    output reg [15:0]  candidates,
+    input      [3:0]   log_session,
+    output     [4:0]   log_head,
+    output     [5:0]   log_count,
+
+    // header port
+    input              header_request,
+    input      [8:0]   header_address,
+    output             header_grant,
+    output     [31:0]  read_data,
+
+    // commit
+    input              commit_valid,
+    output             commit_ready,
+    input              commit_context,
+    input      [3:0]   commit_session,
+    input              commit_enable,
+    input      [31:0]  commit_next,
+    /* verilator lint_off UNUSEDSIGNAL */
+    // the log fields of the new state are filled in here
+    input      [31:0]  commit_state,
+    /* verilator lint_on UNUSEDSIGNAL */
+    input      [31:0]  commit_old_state,
+    input      [6:0]   commit_added,
+    input              commit_rows_valid,
+    input      [191:0] commit_rows,   // held by the framer until the commit is written
+    input      [1:0]   context_ended,
+    input      [1:0]   context_fcs_ok,
+    input      [1:0]   context_stomp,
+
+    output             commit_idle,
+    output             applier_idle
+);
+
+    (* no_rw_check *) reg [31:0] memory [0:511];
+
+    integer row;
+    initial
+        for (row = 0; row < 512; row = row + 1)
+            memory[row] = 32'd0;
+
+    // host port
+    wire       host_layout = reg_address[11:7] == 5'b00010;
+    wire       host_session = reg_address[11:7] == 5'b00100;
+    wire [3:0] host_entry = reg_address[6:3];
+    wire [2:0] host_word = reg_address[2:0];
+
+    reg  [8:0] host_row;
+    always @(*) begin
+        if (host_layout)
+            host_row = {2'b00, host_entry, host_word};
+        else if (host_word == 3'd4)
+            host_row = {1'b1, host_entry, 4'd0};
+        else if (host_word == 3'd7)
+            host_row = {1'b1, host_entry, 4'd1};
+        else
+            host_row = {2'b01, host_entry, host_word};
+    end
+
+    wire host_write_row = reg_write && ((host_layout && host_word != 3'd7) || (host_session && host_word != 3'd7));
+    wire host_read_row = reg_read && (host_layout || host_session);
+    wire [8:0] host_write_address = host_layout ? {2'b00, host_entry, host_word} : {2'b01, host_entry, host_word};
+
+    // one write port and one read port; the host goes first and the parser waits a cycle
+    reg        port_write;
+    reg [8:0]  port_address;
+    reg [31:0] port_write_data;
+    reg [8:0]  port_read_address;
+    reg        write_enable;
+    reg [8:0]  write_address;
+    reg [31:0] write_data;
+    reg [8:0]  read_address;
+    reg [31:0] memory_read_data;
+
+    always @(*) begin
+        write_enable = host_write_row || port_write;
+        write_address = host_write_row ? host_write_address : port_address;
+        write_data = host_write_row ? reg_write_data : port_write_data;
+        read_address = host_read_row ? host_row : port_read_address;
+    end
+
+    always @(posedge clk) begin
+        if (write_enable)
+            memory[write_address] <= write_data;
+        memory_read_data <= memory[read_address];
+    end
+
+    // the block RAM output is slow, so every reader takes it one cycle later from a register
+    reg  [31:0] staged_read_data;
+    always @(posedge clk)
+        staged_read_data <= memory_read_data;
+    wire [31:0] host_read_data = staged_read_data;
+    wire [31:0] port_read_data = staged_read_data;
+    assign read_data = port_read_data;
+
+    // pending host changes
+    reg [15:0] layout_invalidate_pending, layout_commit_pending;
+    reg [15:0] tuple_pending, sequence_pending;
+    reg [15:0] venue_known;
+    reg [7:0]  signature [0:15];
+    reg [15:0] session_valid;
+
+    // host reads answer two cycles later
+    reg        read_stage;
+    reg        read_second;
+    reg        read_layout;
+    reg [3:0]  read_entry;
+    reg [2:0]  read_word;
+    reg [31:0] formatted;
+
+    always @(*) begin
+        formatted = host_read_data;
+        if (read_layout)
+            case (read_word)
+                3'd0: formatted = {layout_valid[read_entry], 11'd0, host_read_data[19:0]};
+                3'd1: formatted = {24'd0, host_read_data[7:0]};
+                3'd2, 3'd3: formatted = host_read_data & 32'h0FFF0FFF;
+                3'd5: formatted = host_read_data & 32'h00FFFF1F;
+                3'd6: formatted = host_read_data & 32'h0000FFFF;
+                3'd7: formatted = 32'd0;
+                default: formatted = host_read_data;
+            endcase
+        else
+            case (read_word)
+                3'd3: formatted = {31'd0, host_read_data[0]};
+                3'd7: formatted = {30'd0, venue_known[read_entry], host_read_data[0]};
+                default: formatted = host_read_data;
+            endcase
+    end
+
+    always @(posedge clk) begin
+        if (rst) begin
+            read_stage <= 1'b0;
+            read_second <= 1'b0;
+            reg_read_valid <= 1'b0;
+            reg_read_data <= 32'd0;
+        end else begin
+            read_stage <= host_read_row;
+            read_second <= read_stage;
+            if (host_read_row) begin
+                read_layout <= host_layout;
+                read_entry <= host_entry;
+                read_word <= host_word;
+            end
+            reg_read_valid <= read_second;
+            reg_read_data <= read_second ? formatted : 32'd0;
+        end
+    end
+
+    // copy of every session's log position, kept with each write of its state row
+    reg [10:0] log_position [0:15];
+    integer    session_row;
+    always @(posedge clk)
+        if (rst) begin
+            for (session_row = 0; session_row < 16; session_row = session_row + 1)
+                log_position[session_row] <= 11'd0;
+        end else if (port_write && port_address[8] && port_address[3:0] == 4'd1)
+            log_position[port_address[7:4]] <= port_write_data[12:2];
+    assign log_head = log_position[log_session][4:0];
+    assign log_count = log_position[log_session][10:5];
+
+    // session candidates from the tuple signature
+    integer candidate;
+    always @(*)
+        for (candidate = 0; candidate < 16; candidate = candidate + 1)
+            candidates[candidate] = session_valid[candidate] && (signature[candidate] == key_signature);
+
+    // commit unit
+    localparam COMMIT_IDLE = 2'd0, COMMIT_WAIT = 2'd1, COMMIT_WRITE = 2'd2;
+    reg [1:0]   commit_phase;
+    reg         held_context;
+    reg [3:0]   held_session;
+    reg         held_enable;
+    reg [31:0]  held_next, held_old_state;
+    reg [18:0]  held_upper;
+    reg [1:0]   held_lower;
+    reg [6:0]   held_added;
+    reg         held_rows_valid;
+    reg [2:0]   commit_step;
+    reg [2:0]   commit_last;
+    reg         commit_good;
+
+    assign commit_ready = commit_phase == COMMIT_IDLE;
+    assign commit_idle = (commit_phase == COMMIT_IDLE) && !commit_valid;
+
+    wire [4:0] old_head = held_old_state[6:2];
+    wire [5:0] old_count = held_old_state[12:7];
+    wire [6:0] grown = {1'b0, old_count} + held_added;
+    wire [5:0] good_count = (grown > 7'd32) ? 6'd32 : grown[5:0];
+    wire [6:0] room = (held_added > 7'd32) ? 7'd0 : 7'd32 - held_added;
+    wire [5:0] bad_count = ({1'b0, old_count} > room) ? room[5:0] : old_count;
+    wire [31:0] good_state = {held_upper, good_count, old_head + held_added[4:0], held_lower};
+    wire [31:0] bad_state = {held_old_state[31:13], bad_count, held_old_state[6:0]};
+
+    reg  [31:0] commit_data;
+    reg  [3:0]  commit_row;
+    always @(*) begin
+        commit_row = {1'b0, commit_step};
+        case (commit_step)
+            3'd0: commit_data = held_next;
+            3'd1: commit_data = good_state;
+            3'd2: commit_data = commit_rows[31:0];
+            3'd3: commit_data = commit_rows[63:32];
+            3'd4: commit_data = commit_rows[95:64];
+            3'd5: commit_data = commit_rows[127:96];
+            3'd6: commit_data = commit_rows[159:128];
+            default: commit_data = commit_rows[191:160];
+        endcase
+        if (!commit_good) begin
+            commit_row = 4'd1;
+            commit_data = bad_state;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (rst)
+            commit_phase <= COMMIT_IDLE;
+        else
+            case (commit_phase)
+                COMMIT_IDLE:
+                    if (commit_valid) begin
+                        held_context <= commit_context;
+                        held_session <= commit_session;
+                        held_enable <= commit_enable;
+                        held_next <= commit_next;
+                        held_upper <= commit_state[31:13];
+                        held_lower <= commit_state[1:0];
+                        held_old_state <= commit_old_state;
+                        held_added <= commit_added;
+                        held_rows_valid <= commit_rows_valid;
+                        commit_phase <= COMMIT_WAIT;
+                    end
+                COMMIT_WAIT:
+                    if (context_ended[held_context]) begin
+                        commit_good <= held_enable && context_fcs_ok[held_context] && !context_stomp[held_context];
+                        commit_step <= 3'd0;
+                        if (held_enable && context_fcs_ok[held_context] && !context_stomp[held_context]) begin
+                            commit_last <= held_rows_valid ? 3'd7 : 3'd1;
+                            commit_phase <= COMMIT_WRITE;
+                        end else if (held_added != 7'd0) begin
+                            commit_last <= 3'd0;
+                            commit_phase <= COMMIT_WRITE;
+                        end else
+                            commit_phase <= COMMIT_IDLE;
+                    end
+                COMMIT_WRITE:
+                    if (!host_write_row) begin
+                        commit_step <= commit_step + 3'd1;
+                        if (commit_step == commit_last)
+                            commit_phase <= COMMIT_IDLE;
+                    end
+                default:
+                    commit_phase <= COMMIT_IDLE;
+            endcase
+    end
+
+    wire commit_using = commit_phase == COMMIT_WRITE;
+
+    // applier of host changes, run while the parser is idle
+    localparam APPLY_IDLE = 2'd0, APPLY_LAYOUT = 2'd1, APPLY_LOAD = 2'd2, APPLY_SESSION = 2'd3;
+    reg [1:0]  apply_phase;
+    reg [3:0]  apply_entry;
+    reg [2:0]  apply_word;
+    reg        apply_waiting;
+    reg        apply_arrived;
+    reg        apply_holding;
+    reg        apply_sequence;
+    reg        apply_valid;
+    reg [7:0]  apply_fold;
+    reg [31:0] apply_hold;
+    integer    entry;
+
+    function [3:0] lowest;
+        input [15:0] mask;
+        integer k;
+        begin
+            lowest = 4'd0;
+            for (k = 15; k >= 0; k = k - 1)
+                if (mask[k])
+                    lowest = k[3:0];
+        end
+    endfunction
+
+    function [7:0] fold;
+        input [31:0] word;
+        begin
+            fold = word[31:24] ^ word[23:16] ^ word[15:8] ^ word[7:0];
+        end
+    endfunction
+
+    // the next entries are chosen a cycle ahead; the applier rests a cycle after each change
+    reg       layout_pending, session_pending, apply_rest;
+    reg [3:0] layout_next, session_next;
+    always @(posedge clk) begin
+        layout_pending <= |(layout_invalidate_pending | layout_commit_pending);
+        session_pending <= |(tuple_pending | sequence_pending);
+        layout_next <= lowest(layout_invalidate_pending | layout_commit_pending);
+        session_next <= lowest(tuple_pending | sequence_pending);
+    end
+
+    assign applier_idle = apply_phase == APPLY_IDLE;
+
+    // layout words stream into the loader
+    assign load_word_valid = (apply_phase == APPLY_LAYOUT) && apply_arrived;
+    assign load_word_index = apply_word;
+    assign load_word_data = port_read_data;
+
+    // applier port requests: read a host word, then write its active copy
+    reg        apply_request;
+    reg        apply_write;
+    reg [8:0]  apply_address;
+    reg [31:0] apply_write_data;
+    always @(*) begin
+        apply_request = 1'b0;
+        apply_write = 1'b0;
+        apply_address = {2'b01, apply_entry, apply_word};
+        apply_write_data = apply_hold;
+        if (apply_phase == APPLY_LAYOUT) begin
+            apply_request = !apply_waiting && !apply_arrived;
+            apply_address = {2'b00, apply_entry, apply_word};
+        end
+        if (apply_phase == APPLY_SESSION) begin
+            if (apply_holding) begin
+                apply_request = 1'b1;
+                apply_write = 1'b1;
+                apply_address = (apply_word == 3'd4) ? {1'b1, apply_entry, 4'd0} :
+                                {1'b1, apply_entry, 2'b10, apply_word[1:0]};
+            end else if (apply_word == 3'd5) begin
+                apply_request = 1'b1;
+                apply_write = 1'b1;
+                apply_address = {1'b1, apply_entry, 4'd1};
+                apply_write_data = {31'd0, apply_sequence};
+            end else
+                apply_request = !apply_waiting && !apply_arrived;
+        end
+    end
+
+    // port arbitration after the host: commit writes, header reads, applier
+    assign header_grant = header_request && !host_read_row;
+    // the applier runs only while the header parser is idle, so the two never share the read port
+    wire apply_grant = apply_request && (apply_write ? (!host_write_row && !commit_using) : !host_read_row);
+
+    always @(*) begin
+        if (commit_using) begin
+            port_write = !host_write_row;
+            port_address = {1'b1, held_session, commit_row};
+            port_write_data = commit_data;
+        end else begin
+            port_write = apply_grant && apply_write;
+            port_address = apply_address;
+            port_write_data = apply_write_data;
+        end
+        port_read_address = (apply_phase != APPLY_IDLE) ? apply_address : header_address;
+    end
+
+    always @(posedge clk) begin
+        if (rst) begin
+            apply_phase <= APPLY_IDLE;
+            layout_invalidate_pending <= 16'd0;
+            layout_commit_pending <= 16'd0;
+            tuple_pending <= 16'd0;
+            sequence_pending <= 16'd0;
+            venue_known <= 16'd0;
+            session_valid <= 16'd0;
+            load_valid <= 1'b0;
+            invalidate_valid <= 1'b0;
+            for (entry = 0; entry < 16; entry = entry + 1)
+                signature[entry] <= 8'd0;
+        end else begin
+            load_valid <= 1'b0;
+            invalidate_valid <= 1'b0;
+
+            case (apply_phase)
+                APPLY_IDLE: begin
+                    apply_word <= 3'd0;
+                    apply_waiting <= 1'b0;
+                    apply_arrived <= 1'b0;
+                    apply_holding <= 1'b0;
+                    apply_fold <= 8'd0;
+                    apply_rest <= 1'b0;
+                    if (apply_rest || reg_write)
+                        ;
+                    else if (parser_idle && layout_pending) begin
+                        apply_entry <= layout_next;
+                        layout_invalidate_pending[layout_next] <= 1'b0;
+                        layout_commit_pending[layout_next] <= 1'b0;
+                        apply_rest <= 1'b1;
+                        if (layout_commit_pending[layout_next])
+                            apply_phase <= APPLY_LAYOUT;
+                        else begin
+                            invalidate_valid <= 1'b1;
+                            invalidate_index <= layout_next;
+                        end
+                    end else if (parser_idle && session_pending) begin
+                        apply_entry <= session_next;
+                        apply_sequence <= sequence_pending[session_next];
+                        tuple_pending[session_next] <= 1'b0;
+                        sequence_pending[session_next] <= 1'b0;
+                        apply_phase <= APPLY_SESSION;
+                    end
+                end
+
+                APPLY_LAYOUT:
+                    if (apply_waiting) begin
+                        apply_waiting <= 1'b0;
+                        apply_arrived <= 1'b1;
+                    end else if (apply_arrived) begin
+                        apply_arrived <= 1'b0;
+                        if (apply_word == 3'd6) begin
+                            load_valid <= 1'b1;
+                            load_index <= apply_entry;
+                            apply_phase <= APPLY_LOAD;
+                        end else
+                            apply_word <= apply_word + 3'd1;
+                    end else if (apply_grant)
+                        apply_waiting <= 1'b1;
+
+                APPLY_LOAD:
+                    if (load_done) begin
+                        apply_rest <= 1'b1;
+                        apply_phase <= APPLY_IDLE;
+                    end
+
+                APPLY_SESSION:
+                    if (apply_waiting) begin
+                        apply_waiting <= 1'b0;
+                        apply_arrived <= 1'b1;
+                    end else if (apply_arrived) begin
+                        apply_arrived <= 1'b0;
+                        apply_hold <= port_read_data;
+                        if (apply_word <= 3'd2) begin
+                            apply_fold <= apply_fold ^ fold(port_read_data);
+                            apply_holding <= 1'b1;
+                        end else if (apply_word == 3'd3) begin
+                            apply_valid <= port_read_data[0];
+                            apply_word <= 3'd4;
+                        end else if (apply_sequence)
+                            apply_holding <= 1'b1;
+                        else
+                            apply_word <= 3'd5;
+                    end else if (apply_holding) begin
+                        if (apply_grant) begin
+                            apply_holding <= 1'b0;
+                            apply_word <= apply_word + 3'd1;
+                        end
+                    end else if (apply_word == 3'd5) begin
+                        if (apply_grant) begin
+                            signature[apply_entry] <= apply_fold;
+                            session_valid[apply_entry] <= apply_valid;
+                            apply_rest <= 1'b1;
+                            apply_phase <= APPLY_IDLE;
+                        end
+                    end else if (apply_grant)
+                        apply_waiting <= 1'b1;
+
+                default:
+                    apply_phase <= APPLY_IDLE;
+            endcase
+
+            // host writes mark the entry for the applier
+            if (reg_write && host_layout) begin
+                if (host_word == 3'd7)
+                    layout_commit_pending[host_entry] <= 1'b1;
+                else begin
+                    layout_invalidate_pending[host_entry] <= 1'b1;
+                    layout_commit_pending[host_entry] <= 1'b0;
+                end
+            end
+            if (reg_write && host_session) begin
+                if (host_word <= 3'd3)
+                    tuple_pending[host_entry] <= 1'b1;
+                if (host_word == 3'd4)
+                    sequence_pending[host_entry] <= 1'b1;
+                if (host_word == 3'd5)
+                    venue_known[host_entry] <= 1'b1;
+                if (host_word <= 3'd3)
+                    venue_known[host_entry] <= 1'b0;
+            end
+        end
+    end
+
+endmodule
