@@ -5,15 +5,15 @@ module ft_bridge (
 
     // bridge chip pins (bridge_clk)
     input  wire [31:0] usb_data_in,
-    output reg  [31:0] usb_data_out,
+    output reg  [31:0] usb_data_out = 32'd0,
     input  wire [3:0]  usb_be_in,
     output wire [3:0]  usb_be_out,
-    output reg         usb_drive,
+    output reg         usb_drive = 1'b0,
     input  wire        usb_txe_n,
     input  wire        usb_rxf_n,
-    output reg         usb_wr_n,
-    output reg         usb_rd_n,
-    output reg         usb_oe_n,
+    output reg         usb_wr_n = 1'b1,
+    output reg         usb_rd_n = 1'b1,
+    output reg         usb_oe_n = 1'b1,
 
     // commands and responses (core_clk)
     input  wire        core_clk,

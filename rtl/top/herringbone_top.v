@@ -588,7 +588,7 @@ module herringbone_top #(
     assign sdram_dq = 32'bz;
 
     // Release the PHYs and the bridge chip 2^20 core cycles (11.7 ms) after the core starts
-    reg [PHY_RESET_LOG2:0] phy_reset_count;
+    reg [PHY_RESET_LOG2:0] phy_reset_count = {(PHY_RESET_LOG2 + 1){1'b0}};
 
     always @(posedge core_clk) begin
         if (shared_core_rst)
@@ -610,7 +610,7 @@ module herringbone_top #(
     assign venue_mdio = 1'bz;
 
     // Show lock, feed, faults and watchdog
-    reg [3:0] status;
+    reg [3:0] status = 4'd0;
 
     always @(posedge core_clk) begin
         if (shared_core_rst)

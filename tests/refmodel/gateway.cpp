@@ -11,6 +11,11 @@ namespace {
 
 uint64_t core_cycles(uint64_t ns) { return ns * 9 / 100; }
 
+// From the RX_CTL rise plus 8 ns per byte to the lane fault sample at the check request: the
+// preamble and SFD (64 ns), the byte itself (8 ns), and the RX pins to core word and field
+// capture steps of the decision deadline table (87 ns)
+constexpr uint64_t fault_sample_delay_ns = 160;
+
 bool sequence_before(uint32_t a, uint32_t b) { return int32_t(a - b) < 0; }
 
 uint32_t rotl(uint32_t x, int n) { return (x << n) | (x >> (32 - n)); }
@@ -370,6 +375,13 @@ struct Gateway::State {
         return lanes[lane].fault || watchdog_lapsed || (lanes[lane].control & 1) == 0;
     }
 
+    // Watchdog state at a time after the frame's arrival, for a check made later in the frame
+    bool watchdog_lapsed_by(uint64_t ns) const
+    {
+        return watchdog_lapsed || (watchdog_timeout && ns >= watchdog_reference &&
+                                   ns - watchdog_reference >= uint64_t(watchdog_timeout) * 1000);
+    }
+
     // Clock-driven state
     void advance(uint64_t ns)
     {
@@ -687,7 +699,7 @@ Decision evaluate(OrderContext& c, Message& m, int64_t last_index)
     uint32_t notional = saturated_notional(price, quantity, entry.multiplier);
     if (account_valid && int64_t(notional) > g.credits[account].headroom)
         fail(11);
-    if (g.lane_blocked(c.lane))
+    if (g.lane_blocked(c.lane) || g.watchdog_lapsed_by(c.ns + 8 * uint64_t(last_index) + fault_sample_delay_ns))
         fail(14);
     if (g.journal_full)
         fail(15);
@@ -1307,7 +1319,7 @@ OutFrame Gateway::order_frame(int lane_index, const Frame& frame, uint64_t arriv
         lane.undo.erase(lane.undo.begin());
     if (out.stomped || !out.transmitted)
         g.undo_frame(lane_index, out.id);
-    if (out.stomped)
+    if (out.stomped || !out.transmitted)
         lane.counters.stomped++;
     if (out.scrubbed)
         lane.counters.scrubbed++;
@@ -1395,6 +1407,10 @@ VenueOut Gateway::venue_frame(int lane_index, const Frame& frame, uint64_t arriv
     else
         g.ports[4 + lane_index].fcs_errors++;
     g.ports[lane_index].tx_frames++;
+
+    // A bad frame goes back with TX_ER asserted, so it is sent stomped
+    if (!fcs_ok)
+        g.ports[lane_index].tx_stomped++;
 
     const std::vector<uint8_t>& b = frame.bytes;
     size_t data_end = b.size() >= 4 ? b.size() - 4 : 0;
@@ -1511,10 +1527,9 @@ VenueOut Gateway::venue_frame(int lane_index, const Frame& frame, uint64_t arriv
         Entry* e = g.find_entry(lane_index, effect.token, session);
         JournalKind kind = JournalKind::fill;
         bool journaled = true;
-        if (l.message_class == MessageClass::acknowledge) {
+        if (l.message_class == MessageClass::acknowledge && e) {
             journaled = false;
-            if (e)
-                e->order.acknowledged = true;
+            e->order.acknowledged = true;
         } else if (l.message_class == MessageClass::fill && e) {
             uint32_t fill_quantity = uint32_t(view.value(Field{l.fill_quantity, 4, false}));
             uint32_t fill_price = uint32_t(view.value(Field{l.fill_price, 4, false}));
@@ -1552,6 +1567,7 @@ VenueOut Gateway::venue_frame(int lane_index, const Frame& frame, uint64_t arriv
         } else {
             effect.unexpected = true;
             lane.counters.unexpected++;
+            journaled = l.message_class != MessageClass::acknowledge;
             kind = l.message_class == MessageClass::cancelled  ? JournalKind::cancelled
                    : l.message_class == MessageClass::rejected ? JournalKind::rejected
                                                                : JournalKind::fill;

@@ -675,10 +675,26 @@ TEST(watchdog_lapse)
     CHECK(b.g.watchdog_lapsed());
     CHECK(!second.transmitted);
     CHECK_EQ(second.decisions[0].code, 14);
+    CHECK_EQ(b.g.counters(0).stomped, 1);
     b.g.rearm_watchdog(b.now);
     OutFrame third = b.send(make_order(order(3, 10)));
     CHECK(third.transmitted);
     CHECK_EQ(third.decisions[0].code, 0);
+
+    // A frame that arrives before the lapse neuters the orders checked after it
+    b.g.set_watchdog_timeout(20);
+    b.g.heartbeat(b.now + 1000);
+    std::vector<uint8_t> orders;
+    for (uint64_t token = 10; token < 14; ++token)
+        append(orders, make_order(order(token, 10)));
+    OutFrame across = b.send(orders);
+    CHECK(across.transmitted);
+    CHECK_EQ(across.decisions.size(), 4);
+    if (across.decisions.size() == 4) {
+        CHECK_EQ(across.decisions[0].code, 0);
+        CHECK_EQ(across.decisions[1].code, 14);
+        CHECK_EQ(across.decisions[3].code, 14);
+    }
 }
 
 TEST(lane_fault_rearm)
@@ -889,6 +905,23 @@ TEST(duplicate_of_live_order_keeps_credit)
     b.reply(make_accepted(88, 1, 2));
     CHECK(b.reply(make_rejected(88, 1)).effects[0].unexpected);
     CHECK_EQ(b.g.credit(account_id).open, charged.open);
+}
+
+TEST(accepted_without_entry_is_unexpected)
+{
+    Bench b;
+    VenueOut early = b.reply(make_accepted(99, 1, 2));
+    CHECK_EQ(early.effects.size(), 1);
+    if (!early.effects.empty())
+        CHECK(early.effects[0].unexpected);
+    CHECK_EQ(b.g.counters(0).unexpected, 1);
+
+    // Acknowledge the order once it is entered
+    b.send(make_order(order(99, 100)));
+    VenueOut late = b.reply(make_accepted(99, 1, 2));
+    CHECK(!late.effects.empty() && !late.effects[0].unexpected);
+    CHECK_EQ(b.g.counters(0).unexpected, 1);
+    CHECK(!b.g.open_orders(0).empty() && b.g.open_orders(0)[0].acknowledged);
 }
 
 // Entry of the token on lane 0, session 0
@@ -1199,6 +1232,7 @@ TEST(venue_frame_split_and_bad_fcs)
     VenueOut out = b.g.venue_frame(0, Frame{bad, false}, b.now);
     CHECK(out.bytes == bad);
     CHECK_EQ(b.g.session_word(0, 0, 5), b.venue_next);
+    CHECK_EQ(b.g.read_register(0x8004), 1);
     b.reply(first);
     out = b.reply(second);
     CHECK_EQ(out.effects.size(), 1);

@@ -80,9 +80,9 @@ struct Replay {
     std::map<std::string, uint64_t> tokens;
     std::set<uint32_t> accounts;
     std::set<std::pair<int, int>> sessions;
-    std::vector<std::string> problems;
+    uint64_t next_token;
+    std::vector<std::string> disagreements;
     std::vector<std::string> unreachable;
-    uint64_t next_token = 0xCA5E000000000000ull;
 
     uint64_t token(const std::string& name) {
         auto found = tokens.find(name);
@@ -110,13 +110,17 @@ struct Replay {
         TrafficOptions options;
         options.not_before = not_before;
         options.label = path + ":" + std::to_string(step.line) + " " + step.text;
+        // The case file is the trace of a faulty variant, so its result only informs. The design's
+        // frame is compared with the reference model's like any other.
         if (!expected_result.empty()) {
             std::string where = options.label;
             options.on_model = [this, expected_result, where](const refmodel::OutFrame& out) {
                 bool neuter = out.decisions.empty() || out.decisions.front().neuter;
                 const char* got = neuter ? "neuter" : "pass";
                 if (expected_result != got)
-                    problems.push_back(where + ": the reference model decides " + got);
+                    disagreements.push_back(where + ": the reference model decides " + got +
+                                            " (code " + std::to_string(out.decisions.empty() ? 0 : out.decisions.front().code) +
+                                            "), the design is compared with that");
             };
         }
         gateway.send_order_frame(lane, frame, options);
@@ -148,9 +152,12 @@ struct Replay {
     }
 };
 
-void replay_file(GatewayBench& gateway, const std::string& path) {
+void replay_file(GatewayBench& gateway, const std::string& path, int file_index) {
     Bench& bench = gateway.bench;
+
+    // Give every file its own token values, because the entries of earlier files stay live
     Replay replay{gateway, bench, path};
+    replay.next_token = 0xCA5E000000000000ull + (static_cast<uint64_t>(file_index) << 16);
     std::ifstream in(path);
     std::vector<Step> steps;
     std::string raw;
@@ -169,22 +176,35 @@ void replay_file(GatewayBench& gateway, const std::string& path) {
         steps.push_back(step);
     }
 
-    // Give each order its fate: the first later stomp of its token spoils its frame
+    // Give each order its fate. A lane's frames leave in order, so every sent or stomp step takes
+    // the oldest earlier order of its lane and token that has no fate yet.
+    std::vector<bool> fated(steps.size(), false);
     for (size_t i = 0; i < steps.size(); ++i) {
-        if (steps[i].verb != "stomp")
+        if (steps[i].verb != "sent" && steps[i].verb != "stomp")
             continue;
-        for (size_t j = 0; j < i; ++j)
-            if (steps[j].verb == "order" && steps[j].subject == steps[i].subject && !steps[j].stomp &&
+        bool found = false;
+        for (size_t j = 0; j < i && !found; ++j)
+            if (steps[j].verb == "order" && steps[j].subject == steps[i].subject && !fated[j] &&
                 text(steps[j], "token") == text(steps[i], "token")) {
-                steps[j].stomp = true;
-                break;
+                fated[j] = true;
+                steps[j].stomp = steps[i].verb == "stomp";
+                found = true;
             }
+        if (!found)
+            bench.fail("%s:%d: '%s' meets no earlier order of its token", path.c_str(), steps[i].line,
+                       steps[i].text.c_str());
     }
 
-    // Play the steps; timed steps of one group keep their spacing in core cycles
+    // Play the steps; timed steps of one group keep their spacing in core cycles.
+    // Requests of two lanes within one turn of the 9-slot credit wheel are applied in an order
+    // that depends on the wheel phase, which the pins cannot see, so a step on another lane
+    // starts at least 14 cycles after the one before. It still meets it in the 15-cycle pipeline.
     const double core_ns = 1000.0 / 90.0;
+    const int lane_separation_cycles = 14;
     uint64_t group_start = 0;
     int group_cycle = -1;
+    uint64_t previous_at = 0;
+    int previous_lane = -1;
     for (const Step& step : steps) {
         int lane = lane_of(step);
         uint32_t account = field(step, "account");
@@ -195,8 +215,16 @@ void replay_file(GatewayBench& gateway, const std::string& path) {
             if (group_cycle < 0) {
                 group_cycle = step.cycle;
                 group_start = bench.kernel.now() + from_ns(2000);
+                previous_lane = -1;
             }
             at = group_start + from_ns(core_ns * (step.cycle - group_cycle));
+            uint64_t earliest = previous_at + from_ns(core_ns * lane_separation_cycles);
+            if (lane >= 0 && previous_lane >= 0 && lane != previous_lane && at < earliest)
+                at = earliest;
+            if (lane >= 0) {
+                previous_at = at;
+                previous_lane = lane;
+            }
         } else if (group_cycle >= 0 && step.subject != "run" && step.subject != "check") {
             gateway.wait_traffic(200000, "counterexample group");
             group_cycle = -1;
@@ -239,6 +267,9 @@ void replay_file(GatewayBench& gateway, const std::string& path) {
             gateway.wait_traffic(200000, "order before a release");
             uint32_t filled = field(step, "filled", 0);
             replay.venue(step, lane, refmodel::make_executed(t, open, open ? filled / open : 0, 0, 1));
+
+            // Let the fill's release land before the next step, which the pins could not order otherwise
+            gateway.wait_traffic(200000, "fill of a release");
         } else if (lane >= 0 && (step.verb == "sent" || step.verb == "stomp")) {
             // The fate was given to the order's frame when it was sent
         } else if (lane >= 0 && step.verb.compare(0, 5, "venue") == 0) {
@@ -271,8 +302,8 @@ void replay_file(GatewayBench& gateway, const std::string& path) {
         }
     }
     gateway.wait_traffic(200000, "counterexample end");
-    for (const std::string& problem : replay.problems)
-        bench.check(false, "%s", problem.c_str());
+    for (const std::string& disagreement : replay.disagreements)
+        bench.note("%s", disagreement.c_str());
     for (const std::string& missing : replay.unreachable)
         bench.check(false, "not replayable: %s", missing.c_str());
     bench.note("%s: %zu steps replayed", path.c_str(), steps.size());
@@ -300,9 +331,9 @@ void model_cases(Bench& bench) {
     TrafficOptions options;
     gateway.send_feed_frame(gateway.feed_datagram({{unit_instrument, 1, 1}}), options);
     gateway.wait_traffic(100000, "unit instrument quote");
-    for (const std::string& path : files) {
-        bench.note("replaying %s", path.c_str());
-        replay_file(gateway, path);
+    for (size_t i = 0; i < files.size(); ++i) {
+        bench.note("replaying %s", files[i].c_str());
+        replay_file(gateway, files[i], static_cast<int>(i));
     }
     standard_finish(gateway, false);
 }

@@ -75,11 +75,15 @@ void line_rate(Bench& bench, int frames) {
             options.label = "line-rate order " + std::to_string(n);
             gateway.send_order_frame(lane, frame, options);
 
-            // Acknowledge the order sent three frames earlier, which has left the venue port by then
+            // Acknowledge the order sent three frames earlier, which has left the venue port by then.
+            // Return frames are shorter, so pad each to one byte time more than an order frame, to
+            // keep the return stream behind the orders whatever the PHY clock offsets.
             std::vector<uint8_t> message = n >= 3 ? refmodel::make_accepted(tokens[static_cast<size_t>(n - 3)], 5, 9)
                                                   : refmodel::make_heartbeat(static_cast<uint32_t>(n), true);
+            std::vector<uint8_t> back = gateway.venue_segment(lane, 0, message);
             options.label = "line-rate acknowledgement " + std::to_string(n);
-            gateway.send_venue_frame(lane, gateway.venue_segment(lane, 0, message), options);
+            options.gap = 12 + static_cast<int>(frame.size() - back.size()) + 1;
+            gateway.send_venue_frame(lane, back, options);
         }
     }
     uint64_t began = bench.kernel.now();
@@ -305,6 +309,10 @@ void rx_errors(Bench& bench) {
     for (int lane = 0; lane < 4; ++lane) {
         OrderSource source(gateway, lane);
         int k = 0;
+
+        // Start the return frames after the first two order frames, and pad each to one byte time
+        // more than an order frame, so every acknowledgement follows its order's good copy
+        uint64_t return_start = bench.kernel.now() + from_ns(8.0 * 2 * (8 + 112 + 150));
         for (int position : positions) {
             uint64_t token = source.next_token;
             std::vector<uint8_t> frame = gateway.client_segment(lane, 0, source.messages(1), false);
@@ -320,7 +328,10 @@ void rx_errors(Bench& bench) {
             std::vector<uint8_t> back = gateway.venue_segment(lane, 0, refmodel::make_accepted(token, 1, 1), false);
             options.rx_error_at = (position * 7) % static_cast<int>(back.size());
             options.label = "venue RX_ER";
+            options.gap = 150 + static_cast<int>(frame.size() - back.size()) + 1;
+            options.not_before = k == 0 ? return_start : 0;
             gateway.send_venue_frame(lane, back, options);
+            options.not_before = 0;
             options.rx_error_at = -1;
             options.label = "venue good copy";
             gateway.send_venue_frame(lane, back, options);

@@ -56,21 +56,21 @@ Each item reads "the specification does not say X; the model does Y". Every choi
 ### Journal
 
 22. Bit 127 is the first byte of `encode`.
-23. Fill, cancel and reject records carry the released notional, the entry's account and instrument 0 (the entry holds no instrument). Accepted writes no record. An unexpected fill, cancel or reject writes a record with account and notional 0.
+23. Fill, cancel and reject records carry the released notional, the entry's account and instrument 0 (the entry holds no instrument). Accepted writes no record, and an Accepted that finds no entry is counted as unexpected like any other execution message. An unexpected fill, cancel or reject writes a record with account and notional 0.
 24. Undo writes one record per undo item (charged order, neutered-only entry, counted duplicate), with the released notional.
 25. A forced record carries account and instrument only when the field is complete, otherwise 0, and notional 0.
 26. A host record is written for every credit write, limit add and lock clear, with the new limit as notional, lane 0 and session 0.
 
 ### Return path
 
-27. Bytes before the next sequence number are ignored, and bytes beyond it are framed from the straddle state, so the return path needs no message log. A SYN with payload and a forbidden type also mark the return path unframed.
+27. A return frame with a bad FCS or RX_ER leaves with TX_ER and counts in PORT_TX_STOMPED of the client port. Bytes before the next sequence number are ignored, and bytes beyond it are framed from the straddle state, so the return path needs no message log. A SYN with payload and a forbidden type also mark the return path unframed.
 
 ### Order path outcomes
 
 28. Bad received FCS. The decisions are taken and then undone, and the sequence state (next sequence number, straddle state, log) stays as it was. Rate counts stay.
 29. A stomp for a missing compensation word or a single-byte scrub still advances the sequence number (the FCS was good) and undoes the frame at once, so its retransmission is neutered.
 30. A stomp beyond the next sequence number or for an uncovered retransmission makes no decision and changes no sequence state.
-31. Frames that arrive while the watchdog has lapsed are not sent, and their undo lists are applied. They are not counted as stomped.
+31. Frames that arrive while the watchdog has lapsed are not sent, and their undo lists are applied. They are counted in COUNT_STOMPED, because a suppressed frame is reported stomped so that its undo runs, but not in PORT_TX_STOMPED, which counts frames sent. An order whose check comes after the lapse is neutered with code 14 even when its frame arrived before it. The check is taken 160 ns after the arrival plus 8 ns per byte up to the last checked byte (preamble, RX pins to core word and field capture).
 
 ### Feed, faults and registers
 
