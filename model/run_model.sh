@@ -11,6 +11,12 @@ shift 3
 build=${BUILD:-../build/credit/model}
 limit=${TIME_LIMIT:-300}
 
+# Install rumur from the Debian package when it is missing
+if ! command -v rumur >/dev/null 2>&1 && [ "$(id -u)" = 0 ]; then
+    echo "$name: installing the rumur package"
+    (apt-get update && apt-get install -y rumur) > /dev/null 2>&1
+fi
+
 # Find the tools
 for tool in rumur gcc timeout; do
     if ! command -v $tool >/dev/null 2>&1; then
