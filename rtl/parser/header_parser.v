@@ -107,7 +107,7 @@ module header_parser (
     output             idle
 );
 
-    // per-frame word parsing
+    // parse each frame word by word
     localparam PHASE_ETHERNET = 2'd0, PHASE_IP = 2'd1, PHASE_TCP = 2'd2, PHASE_DONE = 2'd3;
 
     reg [1:0]  phase;
@@ -170,7 +170,7 @@ module header_parser (
         end
     endtask
 
-    // lookup hand-off
+    // hand over to the lookup
     reg        key_ready;
     reg        sequence_ready;
     reg        tcp_ready;
@@ -382,7 +382,7 @@ module header_parser (
         end
     end
 
-    // lookup state
+    // look up the session and classify the segment
     reg        look_context;
     reg [3:0]  look_tag;
     reg [7:0]  look_frame;

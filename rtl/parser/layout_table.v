@@ -39,7 +39,8 @@ module layout_table (
     input      [3:0]   invalidate_index,
 
     output reg [15:0]  entry_valid,
-    output             quantity_hazard
+    output             quantity_hazard,
+    output reg [7:0]   blind_limit
 );
 
     reg [15:0]  type_value [0:15];
@@ -54,7 +55,7 @@ module layout_table (
         end
     end
 
-    // match on type
+    // match on the type value
     reg [15:0] hits;
     reg [3:0]  hit_index;
     integer    candidate;
@@ -75,7 +76,7 @@ module layout_table (
     assign read_row = rows[read_index];
     assign quantity_hazard = |(low_quantity & entry_valid);
 
-    // fields of the entry, one host word at a time
+    // take the entry one host word at a time
     reg [3:0]  index_one;
     reg [3:0]  class_one;
     reg [7:0]  length_one;
@@ -128,7 +129,7 @@ module layout_table (
                 end
             endcase
 
-    // stage one: field ends
+    // stage one: find the field ends
     reg [8:0]  account_end, instrument_end, quantity_end, price_end, side_end, token_end;
     reg [8:0]  leading_end, trailing_end, fill_quantity_end, fill_price_end;
 
@@ -151,7 +152,7 @@ module layout_table (
         fill_price_end    <= {1'b0, fill_price} + 9'd4;
     end
 
-    // stage two: loader rules, each registered
+    // stage two: apply the loader rules
     wire checked = (class_one == 4'd1) || (class_one == 4'd2);
     wire execution = (class_one >= 4'd5) && (class_one <= 4'd8);
     wire has_leading = leading != 8'hFF;
@@ -310,6 +311,8 @@ module layout_table (
     reg         accepted;
     reg [131:0] decoded_row;
     reg         low_quantity_three;
+    reg         checked_three;
+    reg [7:0]   first_role_three;
     always @(posedge clk) begin
         if (rst)
             stage_three <= 1'b0;
@@ -319,6 +322,8 @@ module layout_table (
         accepted <= reason_three == 4'd0;
         decoded_row <= decoded;
         low_quantity_three <= checked_two && (quantity_offset < 8'd9);
+        checked_three <= checked_two;
+        first_role_three <= minimum(first_start_two, minimum(leading, trailing));
     end
 
     // write the accepted entry
@@ -326,6 +331,7 @@ module layout_table (
         if (rst) begin
             entry_valid  <= 16'd0;
             low_quantity <= 16'd0;
+            blind_limit <= 8'hFF;
             load_done    <= 1'b0;
             load_reason  <= 4'd0;
         end else begin
@@ -336,6 +342,12 @@ module layout_table (
                 load_reason <= reason;
                 entry_valid[index_one] <= accepted;
                 low_quantity[index_one] <= low_quantity_three;
+                // bytes before the first field or compensation word of every checked layout, and inside
+                // every message, carry no role; the limit only ever tightens, so removing an entry is safe
+                if (accepted && checked_three && first_role_three < blind_limit && first_role_three <= length_one)
+                    blind_limit <= first_role_three;
+                else if (accepted && length_one < blind_limit)
+                    blind_limit <= length_one;
             end
         end
         if (stage_three && accepted) begin

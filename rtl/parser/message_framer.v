@@ -63,6 +63,7 @@ module message_framer (
     output     [3:0]   row_index,
     input      [131:0] row_data,
     input              quantity_hazard,
+    input      [7:0]   blind_limit,
 
     // message log
     output             log_write,
@@ -136,7 +137,7 @@ module message_framer (
         header_stop_less_one <= ((length_stop > type_stop) ? length_stop : type_stop) - 4'd1;
     end
 
-    // segment registers
+    // hold the segment
     localparam IDLE = 3'd0, PLAN = 3'd2, RUN = 3'd3, FINISH = 3'd4, COMMIT = 3'd5;
     reg [2:0]  state;
     reg        segment_slot_context;
@@ -158,6 +159,26 @@ module message_framer (
     assign segment_ready = state == IDLE;
     assign idle = (state == IDLE) && !segment_valid;
     assign active_context = segment_slot_context;
+
+    // lookahead state
+    localparam LOOK_IDLE = 3'd0, LOOK_FILL = 3'd1, LOOK_MATCH = 3'd3, LOOK_DECODE = 3'd4,
+               LOOK_READY = 3'd6, LOOK_SETTLE = 3'd7;
+    reg [2:0]   look_state;
+    reg [10:0]  look_start;
+    reg [10:0]  look_position;
+    reg [3:0]   look_filled;
+    reg [3:0]   look_first;
+    reg         look_incomplete;
+    reg         look_bad;
+    reg [15:0]  look_type;
+    reg [16:0]  look_length;
+    reg [15:0]  look_length_raw;
+    reg         look_hit;
+    reg [3:0]   look_index;
+    reg [131:0] look_row;
+    reg [10:0]  look_next;
+    reg         look_next_inside;
+    reg         look_single;
 
     // position and current message
     reg [10:0]  position;
@@ -181,7 +202,9 @@ module message_framer (
     reg         part_missing;
     reg         commit_header;
 
-    assign safe_position = position;
+    // bytes passed before their message is known are not yet safe for the tail
+    reg  [7:0] blind_offset;
+    assign safe_position = position - {3'd0, blind_offset};
 
     reg stomp_seen;
     always @(posedge clk)
@@ -216,7 +239,7 @@ module message_framer (
     wire [7:0] last_checked      = row[115:108];
     wire [7:0] instrument_last   = row[131:124];
 
-    // field capture, one or two bytes a cycle; distance is the offset of the first byte less the field offset
+    // capture one or two bytes a cycle, located by the distance of the first byte from the field start
     function [31:0] capture32;
         input [31:0] current;
         input [7:0]  byte_one;
@@ -285,7 +308,7 @@ module message_framer (
         end
     endfunction
 
-    // bytes at the current position
+    // fetch the bytes at the current position
     wire [9:0]  word_index = position[10:1];
     assign main_address = word_address;
     wire        word_current = current_valid && (current_tag == tag) && (current_address == word_address);
@@ -327,18 +350,27 @@ module message_framer (
     wire fields_held = check_busy && checked_part && !checked_passed;
     wire advance = running && in_message && word_ready && !fields_held && !stomp_seen;
 
+    // pass the leading bytes of a message that is still being looked up, when no layout gives them a role
+    wire position_inside = position < payload_end;
+    wire blind_two = !position[0] && pair_inside && (blind_offset + 8'd1 < blind_limit);
+    wire blind = running && !in_message && !stomp_seen && word_ready && look_first == 4'd0 &&
+                 (look_state != LOOK_READY) && (look_state != LOOK_IDLE) &&
+                 (blind_offset < blind_limit) && position_inside;
+    wire moving = advance || blind;
+    wire moving_two = advance ? two : blind_two;
+
     assign role_address = main_address;
-    assign role_high_write = advance && !position[0];
-    assign role_low_write = advance && (position[0] || two);
+    assign role_high_write = moving && !position[0];
+    assign role_low_write = moving && (position[0] || moving_two);
     wire quantity_one = !quantity_distance[8] && quantity_distance[7:2] == 6'd0 &&
                         quantity_distance[1:0] <= quantity_less;
     wire quantity_two = (quantity_distance == 9'h1FF) ||
                         (!quantity_distance[8] && quantity_distance[7:2] == 6'd0 && quantity_distance[1:0] < quantity_less);
-    wire [2:0] role_one = !part_tag ? 3'd0 :
+    wire [2:0] role_one = (blind || !part_tag) ? 3'd0 :
                           (part_compensation_valid && offset == part_compensation) ? 3'd2 :
                           (part_compensation_valid && offset == compensation_plus_one) ? 3'd3 :
                           quantity_one ? 3'd1 : 3'd0;
-    wire [2:0] role_two = !part_tag ? 3'd0 :
+    wire [2:0] role_two = (blind || !part_tag) ? 3'd0 :
                           (part_compensation_valid && offset == compensation_less_one) ? 3'd2 :
                           (part_compensation_valid && offset == part_compensation) ? 3'd3 :
                           quantity_two ? 3'd1 : 3'd0;
@@ -346,23 +378,7 @@ module message_framer (
     assign role_high = {role_one, part_slot};
     assign role_low = position[0] ? {role_one, part_slot} : {role_two, part_slot};
 
-    // lookahead over the next message header
-    localparam LOOK_IDLE = 3'd0, LOOK_FILL = 3'd1, LOOK_EXTRACT = 3'd2, LOOK_MATCH = 3'd3,
-               LOOK_DECODE = 3'd4, LOOK_PLAN = 3'd5, LOOK_READY = 3'd6, LOOK_SETTLE = 3'd7;
-    reg [2:0]   look_state;
-    reg [10:0]  look_start;
-    reg [10:0]  look_position;
-    reg [3:0]   look_filled;
-    reg [3:0]   look_first;
-    reg         look_incomplete;
-    reg         look_bad;
-    reg [15:0]  look_type;
-    reg [16:0]  look_length;
-    reg         look_hit;
-    reg [3:0]   look_index;
-    reg [131:0] look_row;
-    reg [10:0]  look_next;
-    reg         look_next_inside;
+    // look ahead over the next message header
 
     function [7:0] window_byte;
         input [71:0] w;
@@ -373,25 +389,77 @@ module message_framer (
     endfunction
 
     wire [9:0] look_word = look_position[10:1];
-    assign look_address = base + look_word[4:0];
-    wire look_word_ready = (input_tag != tag) || (look_word < input_words);
-    wire [7:0] look_byte_one = look_position[0] ? look_data[7:0] : look_data[15:8];
+    reg  [4:0] look_word_address;
+    assign look_address = look_word_address;
+    wire look_inside = look_position < payload_end;
+    wire look_current = current_valid && (current_tag == tag) && (current_address == look_address);
+    wire look_word_ready = (input_tag != tag) || (look_word < input_words) || look_current;
+    wire [15:0] look_word_data = look_current ? current_data : look_data;
+    wire [7:0] look_byte_one = look_position[0] ? look_word_data[7:0] : look_word_data[15:8];
     wire look_two = !look_position[0] && (look_filled < header_stop_less_one) &&
                     (look_position < end_less_one);
 
-    wire [7:0] length_low = window_byte(window, {1'b0, length_offset});
-    wire [7:0] length_high = window_byte(window, {1'b0, length_offset} + 4'd1);
-    wire [15:0] length_raw = !length_two ? {8'd0, length_low} :
-                             length_little ? {length_high, length_low} : {length_low, length_high};
-    wire [7:0] type_low = window_byte(window, {1'b0, type_offset});
-    wire [7:0] type_high = window_byte(window, {1'b0, type_offset} + 4'd1);
-    wire [15:0] type_raw = !type_two ? {8'd0, type_low} :
-                           type_little ? {type_high, type_low} : {type_low, type_high};
+    wire look_fill = look_word_ready && look_inside;
+
+    // the header bytes with this cycle's bytes merged in
+    reg  [71:0] window_next;
+    integer     w;
+    always @(*) begin
+        window_next = window;
+        for (w = 0; w < 9; w = w + 1) begin
+            if (look_state == LOOK_FILL && look_fill && look_filled == w[3:0])
+                window_next[71 - 8 * w -: 8] = look_byte_one;
+            if (look_state == LOOK_FILL && look_fill && look_two && look_filled + 4'd1 == w[3:0])
+                window_next[71 - 8 * w -: 8] = look_word_data[7:0];
+        end
+    end
+    wire [3:0] look_filled_next = look_filled + ((look_fill && look_two) ? 4'd2 : look_fill ? 4'd1 : 4'd0);
+
+    // the type and length bytes, caught as they are written so that the match can follow the last one
+    reg  [7:0] type_first, type_second, length_first, length_second;
+    function [7:0] caught;
+        input [7:0] held;
+        input [3:0] at;
+        input       fill;
+        input       pair;
+        input [3:0] filled;
+        input [7:0] first;
+        input [7:0] second;
+        begin
+            caught = held;
+            if (fill && filled == at)
+                caught = first;
+            if (fill && pair && filled + 4'd1 == at)
+                caught = second;
+        end
+    endfunction
+    wire [7:0] type_first_next = caught(type_first, {1'b0, type_offset}, look_fill, look_two, look_filled,
+                                        look_byte_one, look_word_data[7:0]);
+    wire [7:0] type_second_next = caught(type_second, {1'b0, type_offset} + 4'd1, look_fill, look_two, look_filled,
+                                         look_byte_one, look_word_data[7:0]);
+    wire [7:0] length_first_next = caught(length_first, {1'b0, length_offset}, look_fill, look_two, look_filled,
+                                          look_byte_one, look_word_data[7:0]);
+    wire [7:0] length_second_next = caught(length_second, {1'b0, length_offset} + 4'd1, look_fill, look_two,
+                                           look_filled, look_byte_one, look_word_data[7:0]);
+    wire [15:0] type_raw = !type_two ? {8'd0, type_first_next} :
+                           type_little ? {type_second_next, type_first_next} : {type_first_next, type_second_next};
+    wire [15:0] length_raw = !length_two ? {8'd0, length_first_next} :
+                             length_little ? {length_second_next, length_first_next} :
+                             {length_first_next, length_second_next};
+
+    // the same bytes taken from a preloaded window when a header resumes
+    wire [7:0] window_type_first = window_byte(window, {1'b0, type_offset});
+    wire [7:0] window_type_second = window_byte(window, {1'b0, type_offset} + 4'd1);
+    wire [7:0] window_length_first = window_byte(window, {1'b0, length_offset});
+    wire [7:0] window_length_second = window_byte(window, {1'b0, length_offset} + 4'd1);
 
     assign match_type = look_type;
-    assign row_index = (state == IDLE) ? segment_entry : (state == PLAN) ? entry : look_index;
+    // the lookahead's decode never meets a segment start, so it takes the row first
+    wire   look_decoding = look_state == LOOK_DECODE;
+    assign row_index = look_decoding ? look_index : (state == IDLE) ? segment_entry : entry;
 
     // one planner serves the resumed message at segment start and the looked-ahead messages later
+    wire [131:0] look_plan_row = look_row;
     wire        plan_resume = state == PLAN;
     wire        plan_tag, plan_compensation_valid, plan_stomp, plan_check, plan_instrument;
     wire [7:0]  plan_compensation;
@@ -408,7 +476,7 @@ module message_framer (
 
     part_planner planner (
         .clk(clk),
-        .row(plan_resume ? row : look_row),
+        .row(look_decoding ? row_data : plan_resume ? row : look_plan_row),
         .first_offset(plan_resume ? resume_offset : {4'd0, look_first}),
         .first_position(plan_resume ? payload_start : look_start),
         .payload_start(payload_start),
@@ -416,8 +484,9 @@ module message_framer (
         .retransmit(retransmit),
         .delta(delta),
         .prior_force(plan_resume ? prior_force : 5'd0),
-        .fields_missing(plan_resume ? (mode == 2'd3 && row[123:116] < resume_offset) :
-                                      (look_row[123:116] < {4'd0, look_first})),
+        .fields_missing(look_decoding ? (row_data[123:116] < {4'd0, look_first}) :
+                        plan_resume ? (mode == 2'd3 && row[123:116] < resume_offset) :
+                                      (look_plan_row[123:116] < {4'd0, look_first})),
         .tag_quantity(plan_tag),
         .compensation_valid(plan_compensation_valid),
         .compensation(plan_compensation),
@@ -427,7 +496,7 @@ module message_framer (
         .instrument(plan_instrument)
     );
 
-    // message start at the boundary
+    // start a message at the boundary
     wire        at_boundary = running && !in_message && !stomp_seen;
     // a lookahead job always starts where the current part ends, so at a boundary it is for this position
     wire        look_here = look_state == LOOK_READY;
@@ -439,7 +508,7 @@ module message_framer (
     wire        resume_usable = (resume_offset < message_length) && !plan_stomp && (plan_wait == 2'd0);
     wire        start_resume = (state == PLAN) && resume_usable && !check_busy && !stomp_seen;
 
-    // sequence_number of a message start relative to the old next sequence_number
+    // place a message start against the old next sequence
     wire [13:0] look_relative = delta + {3'd0, look_start - payload_start} - {10'd0, look_first};
     wire        log_new = !retransmit || ($signed(look_relative) >= 0);
     wire [31:0] look_sequence = sequence_number + {21'd0, look_start - payload_start} - {28'd0, look_first};
@@ -452,7 +521,7 @@ module message_framer (
                            (start_resume && plan_tag && !preallocated);
     wire [2:0] start_slot = (start_resume && preallocated) ? preallocated_slot : slot_next;
 
-    // request outputs
+    // send requests
     assign instrument_push = advance && instrument_event;
     assign instrument_slot = part_slot;
     assign instrument_index = instrument_next;
@@ -483,7 +552,6 @@ module message_framer (
     wire [15:0] payload_length = {5'd0, payload_end} - {5'd0, payload_start};
     wire [13:0] end_relative = delta + payload_length[13:0];
 
-    integer j;
 
     // captured fields: cleared at a fresh start, loaded byte by byte, or preloaded for a resumed message
     wire capture_clear = start_fresh || (start_resume && mode == 2'd3);
@@ -525,7 +593,7 @@ module message_framer (
             start_column = fresh ? looked : resumed;
         end
     endfunction
-    wire [7:0]  start_offset = start_fresh ? {4'd0, look_first} : resume_offset;
+    wire [7:0]  start_offset = start_fresh ? {4'd0, look_first} + blind_offset : resume_offset;
     wire [7:0]  start_compensation = start_fresh ? look_compensation_reg : plan_compensation;
 
     always @(posedge clk) begin
@@ -561,10 +629,10 @@ module message_framer (
             pair_inside <= segment_start + 11'd1 < segment_end;
             pair_ends <= segment_start + 11'd2 >= segment_end;
             word_address <= segment_base + segment_start[5:1];
-        end else if (advance) begin
-            pair_inside <= position + (two ? 11'd2 : 11'd1) < end_less_one;
-            pair_ends <= position + (two ? 11'd2 : 11'd1) >= end_less_two;
-            if (position[0] || two)
+        end else if (moving) begin
+            pair_inside <= position + (moving_two ? 11'd2 : 11'd1) < end_less_one;
+            pair_ends <= position + (moving_two ? 11'd2 : 11'd1) >= end_less_two;
+            if (position[0] || moving_two)
                 word_address <= word_address + 5'd1;
         end
     end
@@ -620,12 +688,18 @@ module message_framer (
                         stomped <= 1'b0;
                         part_tag <= 1'b0;
                         part_missing <= 1'b0;
+                        blind_offset <= 8'd0;
                         look_incomplete <= 1'b0;
                         look_bad <= 1'b0;
                         if (segment_mode == 2'd0 || segment_mode == 2'd2) begin
                             look_state <= LOOK_FILL;
                             look_start <= segment_start;
                             look_position <= segment_start;
+                            look_word_address <= segment_base + segment_start[5:1];
+                            type_first <= window_type_first;
+                            type_second <= window_type_second;
+                            length_first <= window_length_first;
+                            length_second <= window_length_second;
                             look_filled <= (segment_mode == 2'd2) ? segment_offset[3:0] : 4'd0;
                             look_first <= (segment_mode == 2'd2) ? segment_offset[3:0] : 4'd0;
                             state <= RUN;
@@ -650,6 +724,7 @@ module message_framer (
                             look_state <= LOOK_FILL;
                             look_start <= resume_next[10:0];
                             look_position <= resume_next[10:0];
+                            look_word_address <= base + resume_next[5:1];
                             look_filled <= 4'd0;
                             look_first <= 4'd0;
                         end
@@ -658,6 +733,7 @@ module message_framer (
                         look_state <= LOOK_FILL;
                         look_start <= payload_start;
                         look_position <= payload_start;
+                        look_word_address <= base + payload_start[5:1];
                         look_filled <= 4'd0;
                         look_first <= 4'd0;
                         state <= RUN;
@@ -691,29 +767,36 @@ module message_framer (
                         else if (look_here && look_incomplete) begin
                             if (quantity_hazard) begin
                                 context_stomp <= 1'b1;
-                                context_stomp_position <= position;
+                                context_stomp_position <= look_start;
                                 stomped <= 1'b1;
                             end
                             state <= FINISH;
-                        end else if (look_here && look_bad && !pair_inside) begin
+                        end else if (look_here && look_bad && look_single) begin
                             // a single scrubbed byte has no room for compensation
                             context_stomp <= 1'b1;
-                            context_stomp_position <= position;
+                            context_stomp_position <= look_start;
                             stomped <= 1'b1;
                             state <= FINISH;
                         end else if (look_here && look_bad) begin
                             context_scrub <= 1'b1;
-                            context_scrub_start <= position;
+                            context_scrub_start <= look_start;
                             scrubbed <= 1'b1;
                             state <= FINISH;
                         end else if (look_here && look_stomp_reg) begin
                             context_stomp <= 1'b1;
-                            context_stomp_position <= position;
+                            context_stomp_position <= look_start;
                             stomped <= 1'b1;
                             state <= FINISH;
+                        end else if (blind) begin
+                            position <= position + (blind_two ? 11'd2 : 11'd1);
+                            blind_offset <= blind_offset + (blind_two ? 8'd2 : 8'd1);
                         end else if (start_fresh) begin
                             in_message <= 1'b1;
-                            offset <= {4'd0, look_first};
+                            offset <= start_offset;
+                            blind_offset <= 8'd0;
+                            // the whole part was passed while its message was looked up
+                            if (!position_inside)
+                                state <= FINISH;
                             row <= look_row;
                             entry <= look_index;
                             part_tag <= look_tag_reg;
@@ -733,6 +816,7 @@ module message_framer (
                                 look_state <= LOOK_FILL;
                                 look_start <= look_next;
                                 look_position <= look_next;
+                                look_word_address <= base + look_next[5:1];
                                 look_filled <= 4'd0;
                                 look_first <= 4'd0;
                             end
@@ -763,7 +847,7 @@ module message_framer (
                     else if (in_message) begin
                         commit_state <= {2'd0, again, carried_code, entry, offset, 2'd1, 11'd0, 1'b0, 1'b1};
                         commit_rows_valid <= 1'b1;
-                    end else if (look_state == LOOK_READY && look_incomplete && look_start == position && !stomped) begin
+                    end else if (look_state == LOOK_READY && look_incomplete && !stomped) begin
                         commit_state <= {2'd0, 1'b0, 2'd0, 4'd0, 4'd0, look_filled, 2'd2, 11'd0, 1'b0, 1'b1};
                         commit_header <= 1'b1;
                         commit_rows_valid <= 1'b1;
@@ -782,54 +866,51 @@ module message_framer (
                     state <= IDLE;
             endcase
 
-            // lookahead unit
+            // run the lookahead
             case (look_state)
                 LOOK_FILL: begin
                     look_usable <= 1'b0;
-                    if (look_filled >= header_stop)
-                        look_state <= LOOK_EXTRACT;
-                    else if (look_position >= payload_end) begin
+                    window <= window_next;
+                    type_first <= type_first_next;
+                    type_second <= type_second_next;
+                    length_first <= length_first_next;
+                    length_second <= length_second_next;
+                    if (look_filled_next >= header_stop) begin
+                        look_type <= type_raw;
+                        look_length_raw <= length_raw;
+                        look_state <= LOOK_MATCH;
+                    end else if (!look_inside) begin
                         look_incomplete <= 1'b1;
                         look_state <= LOOK_READY;
-                    end else if (look_word_ready) begin
-                        for (j = 0; j < 9; j = j + 1) begin
-                            if (look_filled == j[3:0])
-                                window[71 - 8 * j -: 8] <= look_byte_one;
-                            if (look_two && look_filled + 4'd1 == j[3:0])
-                                window[71 - 8 * j -: 8] <= look_data[7:0];
-                        end
-                        look_filled <= look_filled + (look_two ? 4'd2 : 4'd1);
+                    end
+                    if (look_fill) begin
+                        look_filled <= look_filled_next;
                         look_position <= look_position + (look_two ? 11'd2 : 11'd1);
+                        if (look_position[0] || look_two)
+                            look_word_address <= look_word_address + 5'd1;
                     end
                 end
-                LOOK_EXTRACT: begin
-                    look_type <= type_raw;
-                    look_length <= {1'b0, length_raw} + {{9{length_adjust[7]}}, length_adjust};
-                    look_state <= LOOK_MATCH;
-                end
+                // the planner is shared with a resumed message, which has it first
                 LOOK_MATCH: begin
                     look_hit <= match_hit;
                     look_index <= match_index;
-                    look_state <= LOOK_DECODE;
+                    look_length <= {1'b0, look_length_raw} + {{9{length_adjust[7]}}, length_adjust};
+                    if (!plan_resume)
+                        look_state <= LOOK_DECODE;
                 end
                 LOOK_DECODE: begin
                     look_row <= row_data;
                     look_bad <= !look_hit || (look_length != {9'd0, row_data[11:4]}) ||
                                 (row_data[3:0] > 4'd3) ||
                                 (row_data[11:4] < {4'd0, header_stop});
-                    look_state <= LOOK_PLAN;
-                end
-                // the planner is shared with a resumed message, which has it first
-                LOOK_PLAN: begin
-                    look_next <= look_start + {3'd0, look_row[11:4]} - {7'd0, look_first};
-                    if (!plan_resume)
-                        look_state <= LOOK_SETTLE;
+                    look_next <= look_start + {3'd0, row_data[11:4]} - {7'd0, look_first};
+                    look_state <= LOOK_SETTLE;
                 end
                 LOOK_SETTLE: begin
                     look_next_inside <= look_next < payload_end;
+                    look_single <= look_start + 11'd1 >= payload_end;
                     look_usable <= !look_bad;
-                    if (!plan_resume)
-                        look_state <= LOOK_READY;
+                    look_state <= LOOK_READY;
                 end
                 default: ;
             endcase

@@ -57,7 +57,7 @@ module order_parser #(
     output reg [4:0]  check_force
 );
 
-    // input register
+    // register the input
     reg        in_valid;
     reg [15:0] in_data;
     reg        in_first, in_last, in_odd, in_fcs_ok;
@@ -76,7 +76,7 @@ module order_parser #(
         in_frame <= rx_frame;
     end
 
-    // frame tags and word numbering
+    // number frames and words
     reg  [3:0] tag_count;
     reg  [9:0] word_count;
     reg  [4:0] write_pointer;
@@ -99,7 +99,7 @@ module order_parser #(
         end
     end
 
-    // word buffer, one entry per received word
+    // buffer each received word
     reg [15:0] word_data [0:31];
     reg [1:0]  word_flags [0:31];
     reg [5:0]  role_high_memory [0:31];
@@ -120,7 +120,7 @@ module order_parser #(
             word_flags[write_pointer] <= {in_last, in_odd};
         end
 
-    // fixed delay line, one entry per cycle
+    // delay every cycle by a fixed count
     localparam ENTRY = 22;
     /* verilator lint_off UNUSEDSIGNAL */
     // the tag of the last stage is not read, because the tail takes it one stage earlier
@@ -261,6 +261,7 @@ module order_parser #(
     wire [31:0]  load_word_data;
     wire [15:0]  layout_valid;
     wire         quantity_hazard;
+    wire [7:0]   blind_limit;
 
     layout_table layouts (
         .clk(clk), .rst(rst),
@@ -269,7 +270,7 @@ module order_parser #(
         .load_word_valid(load_word_valid), .load_word_index(load_word_index), .load_word_data(load_word_data),
         .load_valid(load_valid), .load_index(load_index), .load_done(load_done), .load_reason(layout_reason),
         .invalidate_valid(invalidate_valid), .invalidate_index(invalidate_index),
-        .entry_valid(layout_valid), .quantity_hazard(quantity_hazard)
+        .entry_valid(layout_valid), .quantity_hazard(quantity_hazard), .blind_limit(blind_limit)
     );
 
     // session table
@@ -358,6 +359,7 @@ module order_parser #(
         .role_high(role_high), .role_low(role_low),
         .match_type(match_type), .match_hit(match_hit), .match_index(match_index),
         .row_index(row_index), .row_data(row_data), .quantity_hazard(quantity_hazard),
+        .blind_limit(blind_limit),
         .log_write(log_write), .log_address(log_address), .log_data(log_data),
         .active_context(framer_context), .safe_position(framer_safe), .context_done(framer_done),
         .context_scrub(framer_scrub), .context_scrub_start(framer_scrub_start),
@@ -394,7 +396,7 @@ module order_parser #(
             role_low_memory[role_address] <= role_low;
     end
 
-    // slot numbering
+    // number the slots
     always @(posedge clk)
         if (rst)
             slot_counter <= 3'd0;
@@ -543,7 +545,7 @@ module order_parser #(
         tx_frame <= staged_frame;
     end
 
-    // frame context updates
+    // update the frame contexts
     genvar c;
     generate
         for (c = 0; c < 2; c = c + 1) begin : contexts
@@ -607,13 +609,13 @@ module order_parser #(
         end
     endgenerate
 
-    // count scrubbed frames once
+    // count each scrubbed frame once
     wire scrub_new0 = !context_scrub[0] && ((word_scrub && word_context == 1'b0) ||
                       (lookup_scrub && lookup_context == 1'b0) || (framer_scrub && framer_context == 1'b0));
     wire scrub_new1 = !context_scrub[1] && ((word_scrub && word_context == 1'b1) ||
                       (lookup_scrub && lookup_context == 1'b1) || (framer_scrub && framer_context == 1'b1));
 
-    // request outputs
+    // pace the requests
     reg [3:0] check_gap;
     reg [3:0] instrument_age [0:7];
     integer   slot;
@@ -665,14 +667,14 @@ module order_parser #(
         end
     end
 
-    // lane registers
+    // answer the lane registers
     reg [31:0] own_read_data;
     reg        own_read_valid;
     always @(posedge clk) begin
         if (rst) begin
             lane_enable <= 1'b0;
-            framing <= 24'h000A08;
-            framing_active <= 24'h000A08;
+            framing <= 24'd0;
+            framing_active <= 24'd0;
             count_frames <= 32'd0;
             count_scrubbed <= 32'd0;
             layout_status_entry <= 4'd0;

@@ -1,7 +1,5 @@
 // Message part planner
 
-// Two register stages: the plan for inputs applied in cycle t is valid from t + 2.
-
 module part_planner (
     input          clk,
     /* verilator lint_off UNUSEDSIGNAL */
@@ -34,7 +32,7 @@ module part_planner (
     wire [7:0] last_checked    = row[115:108];
     wire [7:0] instrument_last = row[131:124];
 
-    // stage one: bounds of the part and of each column
+    // stage one: bound the part and each column (the plan follows its inputs by two cycles)
     reg        checked;
     reg [8:0]  quantity_start;
     reg        quantity_reaches;
