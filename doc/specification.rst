@@ -56,7 +56,7 @@ Rewrite register, ODDR and output buffer                 2 tx + pad    20
 :math:`T_{dec}`                                                        417
 ======================================================== ============= ===
 
-The table is an estimate of 417 ns. The open-order lookup takes 8 cycles to hash the token twice and read one set, and the credit order cannot leave before it answers, because a duplicate or a full table must never be charged. The top-level testbench measures the margin of every decision at the rewrite register. With ``L_TX`` of 59 it found a pin-to-pin latency of 505 to 515 ns and a worst margin of 2 ``tx_clk`` cycles, so the real :math:`T_{dec}` is about 462 ns, 45 ns more than the estimate. :math:`L` is therefore set to 552 ns (``L_TX`` of 64), which leaves at least 56 ns. ``G`` may then be at most 5 bytes, and the own order-entry layout, with the quantity as the last checked field, has ``G`` = 4. The testbench's figures rest on its assumed IDDR, ODDR and pad delays. The instrument lookup starts when the instrument field is complete and must finish before the notional multiply needs the multiplier, so the loader also requires the instrument field to end at least 8 bytes before the quantity starts.
+The table is an estimate of 417 ns. The open-order lookup takes 8 cycles to hash the token twice and read one set, and the credit order cannot leave before it answers, because a duplicate or a full table must never be charged. The top-level testbench measures the margin of every decision at the rewrite register. An earlier build of the order parser, with ``L_TX`` of 59, gave a pin-to-pin latency of 505 to 515 ns and a worst margin of only 2 ``tx_clk`` cycles, so :math:`L` was set to 552 ns (``L_TX`` of 64). With the current parser the testbench measures 545.3 to 554.7 ns pin to pin and a margin of 15 to 17 ``tx_clk`` cycles (120 ns at worst) on every lane, so :math:`T_{dec}` is about 400 ns. ``G`` may be at most 5 bytes, and the own order-entry layout, with the quantity as the last checked field, has ``G`` = 4. The testbench's figures rest on its assumed IDDR, ODDR and pad delays. The instrument lookup starts when the instrument field is complete and must finish before the notional multiply needs the multiplier, so the loader also requires the instrument field to end at least 8 bytes before the quantity starts.
 
 A decision that has not arrived when the first quantity byte is due defaults to neuter, and the testbench reports the worst margin in cycles for every lane.
 
