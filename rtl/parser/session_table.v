@@ -320,9 +320,9 @@ module session_table (
     endfunction
 
     function [7:0] fold;
-        input [31:0] word;
+        input [31:0] value;
         begin
-            fold = word[31:24] ^ word[23:16] ^ word[15:8] ^ word[7:0];
+            fold = value[31:24] ^ value[23:16] ^ value[15:8] ^ value[7:0];
         end
     endfunction
 

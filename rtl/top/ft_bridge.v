@@ -5,6 +5,7 @@ module ft_bridge (
 
     // bridge chip pins (bridge_clk)
     input  wire [31:0] usb_data_in,
+    /* verilator lint_off PROCASSINIT */
     output reg  [31:0] usb_data_out = 32'd0,
     input  wire [3:0]  usb_be_in,
     output wire [3:0]  usb_be_out,
@@ -14,6 +15,7 @@ module ft_bridge (
     output reg         usb_wr_n = 1'b1,
     output reg         usb_rd_n = 1'b1,
     output reg         usb_oe_n = 1'b1,
+    /* verilator lint_on PROCASSINIT */
 
     // commands and responses (core_clk)
     input  wire        core_clk,

@@ -588,7 +588,9 @@ module herringbone_top #(
     assign sdram_dq = 32'bz;
 
     // Release the PHYs and the bridge chip 2^20 core cycles (11.7 ms) after the core starts
+    /* verilator lint_off PROCASSINIT */
     reg [PHY_RESET_LOG2:0] phy_reset_count = {(PHY_RESET_LOG2 + 1){1'b0}};
+    /* verilator lint_on PROCASSINIT */
 
     always @(posedge core_clk) begin
         if (shared_core_rst)
@@ -610,7 +612,9 @@ module herringbone_top #(
     assign venue_mdio = 1'bz;
 
     // Show lock, feed, faults and watchdog
+    /* verilator lint_off PROCASSINIT */
     reg [3:0] status = 4'd0;
+    /* verilator lint_on PROCASSINIT */
 
     always @(posedge core_clk) begin
         if (shared_core_rst)

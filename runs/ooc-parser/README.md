@@ -4,23 +4,23 @@ One lane's order parser (`order_parser`, default `DELAY` of 24) was synthesized 
 
 ## Result
 
-The 120 MHz target is not met. The parser closes at 105 to 114 MHz depending on the seed, which is above the 90 MHz `core_clk` but leaves less headroom for the full-chip placement than the target asks.
+The 120 MHz target is not met. The parser closes at 103 to 109 MHz depending on the seed, which is above the 90 MHz `core_clk` but leaves less headroom for the full-chip placement than the target asks.
 
-| Seed | Fmax (MHz) | 120 MHz |
-|---|---|---|
-| 1 | 110.52 | not met |
-| 2 | 104.71 | not met |
-| 3 | 114.22 | not met |
+| Seed | Fmax (MHz) | 120 MHz | Critical path |
+|---|---|---|---|
+| 1 | 108.58 | not met | lookahead hold of the leading bytes into the position flags |
+| 2 | 109.36 | not met | lookahead position into the header window enables |
+| 3 | 103.52 | not met | input tag through the framer's advance into the instrument request |
 
 The unit is far above its row of the customer table (1,500 LUTs and 1 block RAM per parser), so it is reported here and not trimmed.
 
 | Resource | Used | Budget | Ratio |
 |---|---|---|---|
-| LUT4 after synthesis | 5,877 | 1,500 | 3.9 |
-| CCU2C carry cells (two LUT positions each) | 971 | | |
+| LUT4 after synthesis | 6,059 | 1,500 | 4.0 |
+| CCU2C carry cells (two LUT positions each) | 1,058 | | |
 | LUT RAM (TRELLIS_DPR16X4) | 69 | | |
-| LUT positions after packing (TRELLIS_COMB) | 9,015 | 1,500 | 6.0 |
-| Flip-flops | 4,937 | | |
+| LUT positions after packing (TRELLIS_COMB) | 9,451 | 1,500 | 6.3 |
+| Flip-flops | 5,016 | | |
 | DP16KD | 2 | 1 | 2.0 |
 
 The two block RAMs hold the message-start log (16 sessions of 32 entries of 36 bits, a full block) and the host copy of the layout and session words with the live session state (512 words of 32 bits). The log alone fills the budgeted block.
@@ -31,11 +31,15 @@ The first routed run reached 45 MHz. Its critical path went from the segment sta
 
 Each was cut by registers: the planner got two stages, the loader four, both block RAM outputs are registered before any comparison, field capture works from per-field distance registers instead of subtracting offsets every byte, and the position, offset and framing comparisons are kept as registered flags. The tail of the fixed delay line takes its frame context one stage early so that its byte roles are ready without lengthening the delay.
 
+A later change shortened the lookahead so that a segment's first order reaches its check request 2 cycles after the word with its last quantity byte, as the decision budget assumes. Its first form extracted the type and length through the whole header window in the cycle of the last byte and dropped the clock to 76 MHz. The type and length bytes are now caught as they are written, which brought it back.
+
 | Run | Fmax (MHz) | Critical path |
 |---|---|---|
 | first routed run | 45.5 | segment start, layout row, planner, field capture |
 | planner and loader pipelined | 81 | field capture after the offset adder |
 | distance registers, RAM outputs registered | 93 | header word decisions, log search |
-| final, seed 1 | 110.5 | lookahead position multiplexer (9.05 ns) |
+| before the lookahead change, seed 1 | 110.5 | lookahead position multiplexer |
+| lookahead through the whole window, seed 1 | 75.8 | window merge, type extraction, length adjustment |
+| final, seeds 1 to 3 | 103.5 to 109.4 | see the first table |
 
-The remaining paths, at 8.8 to 9.6 ns, run through the lookahead's position and state multiplexers (seeds 1 and 2) and the planner's second stage (seed 3). No run was made with the other lanes present.
+No run was made with the other lanes present.
