@@ -30,17 +30,17 @@ The shipping image of a four-lane inline pre-trade risk gateway on the LFE5U-85F
 
 ## Status
 
-Figures below come from commit 492275a unless a run record says otherwise.
+Figures below come from commit 492275a (RTL unchanged up to 2b1b544 except for lint-only edits) unless a run record says otherwise.
 
 | Target | State | Figure and run |
 |---|---|---|
-| Fixed latency under 1 us | met in simulation | 545.3 to 554.7 ns pin to pin on all four lanes (top-level testbench, `order_line_rate` and `drifting_clocks`) |
-| Variation at most 16 ns | FPGA share met in simulation | 7.99 ns worst spread per lane with every receive clock drifting within 100 ppm; the PHY share (7 ns) is assumed |
+| Fixed latency under 1 us | met in simulation | 545.3 to 554.7 ns pin to pin on all four lanes (top-level testbench, `order_line_rate_full`, `drifting_clocks`) |
+| Variation at most 16 ns | FPGA share met in simulation | 8.00 ns worst spread per lane over 20,000 frames, 7.99 ns with every receive clock wandering within 100 ppm; the PHY share (7 ns) is assumed |
 | Decision margin at least 50 ns | met in simulation | 15 to 17 `tx_clk` cycles (120 ns at worst), no late decision |
-| Line rate, back-to-back 112-byte frames | met in simulation | 946,789 orders a second per lane in both directions at full length (testbench `tb-long`, an earlier build with `L_TX` 59) |
+| Line rate, back-to-back 112-byte frames | met in simulation | 20,000 back-to-back order frames and 20,000 return frames on every lane at once, none lost and none different from the model; 939,691 orders a second per lane over the run, start-up included (`make -C tests/top tb-long`, scenario `order_line_rate_full`) |
 | Neuter with valid TCP checksum and FCS | met in unit and top-level tests | reference model and playout unit recompute the checksum and CRC at every cut and parity |
 | Credit engine, one update per slot, fixed latency | met | 15-cycle latency, 141.5 MHz out of context (`runs/ooc-credit-engine`); both Murphi models pass (`runs/model`) |
-| Top-level testbench | 30 passed, 3 known misses | `make -C tests/top tb`; the misses are listed below and in `tests/top/known_misses.txt` |
+| Top-level testbench | 30 passed, 3 known misses | `make -C tests/top tb`; the misses are listed below and in `tests/top/known_misses.txt`. The full-length set (`tb-long`) adds one more miss, `packed_segments` |
 | Unit tests | pass | credit 17, exec 42 checks, MAC 19, playout 28, risk 9,979 checks, journal 16, parser 12, reference model 37 |
 | Planted faults | 4 caught, 2 listed as equivalent | `tests/mutation/table.csv`, run by `make ci` |
 | Fits the LFE5U-85F | not met | 89,007 logic cells of 83,640 after packing (`runs/full-synth`) |
@@ -58,6 +58,8 @@ Figures below come from commit 492275a unless a run record says otherwise.
 - Because of that, full placement and routing, per-clock Fmax with setup and hold on four seeds, the routed bounds of the clock crossings, the floorplan regions (DR-11), the placement picture and the bitstream are all missing.
 - Out of context, three units miss the 120 MHz target (a third above `core_clk`): the order parser at 105 to 114 MHz, the execution parser at 104 MHz, and the playout misses 167 MHz for `tx_clk` on two seeds of three (`runs/ooc-*`). A placement with stand-ins for the parser and instrument table reached only 100 MHz on `tx_clk`.
 - The journal, SDRAM controller and drain are built and pass their own tests (`runs/ooc-journal`) but are not wired into the top. No order holds a journal reservation, so orders pass unrecorded and DR-07 is not covered. The SDRAM pins are held idle.
+- At full length, `packed_segments` fails too: a segment that ends between a quantity and its trailing word is not neutered by the code 13 rule (the same cause as `mss_cuts_client`).
+- The order parser does not take frames over 2,047 bytes, does not forbid a compensation word over the length or type field, stomps every straddled message header of a layout whose quantity lies in the first 9 bytes, and can decide a straddled order late when the cut falls just before its quantity.
 - Known misses of the top-level testbench, all in the order parser: `layout_loader` (LAYOUT_STATUS lags the commit and has no busy bit), `short_frames` (a malformed IPv4 header is scrubbed from byte 34 instead of stomped from byte 14), `mss_cuts_client` (cuts between the quantity and its trailing word do not follow the code 13 rule, and one lane passes one order more than the model).
 - The latency and margin figures rest on the testbench's assumed IDDR, ODDR and pad delays. The `DELAYG` step count is 0 until the routed clock insertion delay is known, so the RGMII receive window is not verified. With 120 ns of margin, `L` could come down from 552 ns.
 - The netlist smoke test runs only on the netlist without the datapath. Coverage (95.3%) was measured on an earlier build.
