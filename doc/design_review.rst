@@ -46,7 +46,7 @@ The plan was reviewed before design work by reading it against the requirements 
      - Packed segments wrote about 140 MB/s of order records, and the on-chip FIFO overflowed while the ring had room.
      - medium
      - Every order holds a journal reservation before it may pass.
-     - Not covered. The journal is not built.
+     - ``tests/unit/journal`` case ``stall`` on the journal alone. Not covered in the whole design, where the journal is not yet wired.
    * - DR-08
      - Fixed windows passed 2,000 orders in 2.1 ms with a limit of 1,000 per 100 ms.
      - medium
@@ -66,7 +66,7 @@ The plan was reviewed before design work by reading it against the requirements 
      - The middle tables need 84 EBRs, more than a third of the columns holds.
      - medium
      - Regions drawn from the tilegrid with a wider middle band and a registered read gather.
-     - Full-size placement in ``runs/``. Regions are not yet drawn.
+     - Not covered. The design does not fit the device yet (``runs/full-synth``), so no full-size placement was run and no regions are drawn.
    * - DR-12
      - The decision deadline ignored the 20 ns after the rewrite register, leaving 5 ns of margin.
      - medium
