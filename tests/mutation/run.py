@@ -19,9 +19,13 @@ WORK = ROOT / "build" / "mutation"
 def apply(copy, row):
     path = copy / row["file"]
     lines = path.read_text().splitlines(keepends=True)
+    # follow the drawn line when edits above it have moved it
     index = int(row["line"]) - 1
     if index >= len(lines) or lines[index].strip() != row["original"]:
-        return "line gone"
+        matches = [number for number, text in enumerate(lines) if text.strip() == row["original"]]
+        if len(matches) != 1:
+            return "line gone"
+        index = matches[0]
     pattern, replacement = OPERATORS[row["operator"]]
     if row["operator"] == "drop_line":
         lines[index] = "\n"

@@ -47,7 +47,7 @@ Figures below come from commit 492275a (RTL unchanged up to 2b1b544 except for l
 | Every clock met, hold too, on four seeds | not run | the design does not pack |
 | Every port with pin and I/O standard | met | 218 pins, `doc/pinout.rst`, checked against the Trellis database |
 | Global lines for the fabric clocks | met on a stand-in placement | `core_clk`, `tx_clk`, `sdram_clock`, `bridge_clk` on lines 0 to 3, `flow/check_globals.py` |
-| 90% line coverage | met on an earlier build | 95.3% of RTL line points (`make -C tests/top coverage`), journal not counted |
+| 90% line coverage | met | 94.8% of RTL line points, 4,493 of 4,739 (`make -C tests/top coverage` on 2b1b544); the journal is not instantiated and not counted |
 | Four-state reset check | met | `make -C tests/top reset-x` |
 | Netlist smoke test | partly | passes on the netlist without the datapath; the whole netlist did not compile in Icarus within 35 minutes |
 | Bitstream packs | not met | the design does not fit |
@@ -62,7 +62,7 @@ Figures below come from commit 492275a (RTL unchanged up to 2b1b544 except for l
 - The order parser does not take frames over 2,047 bytes, does not forbid a compensation word over the length or type field, stomps every straddled message header of a layout whose quantity lies in the first 9 bytes, and can decide a straddled order late when the cut falls just before its quantity.
 - Known misses of the top-level testbench, all in the order parser: `layout_loader` (LAYOUT_STATUS lags the commit and has no busy bit), `short_frames` (a malformed IPv4 header is scrubbed from byte 34 instead of stomped from byte 14), `mss_cuts_client` (cuts between the quantity and its trailing word do not follow the code 13 rule, and one lane passes one order more than the model).
 - The latency and margin figures rest on the testbench's assumed IDDR, ODDR and pad delays. The `DELAYG` step count is 0 until the routed clock insertion delay is known, so the RGMII receive window is not verified. With 120 ns of margin, `L` could come down from 552 ns.
-- The netlist smoke test runs only on the netlist without the datapath. Coverage (95.3%) was measured on an earlier build.
+- The netlist smoke test runs only on the netlist without the datapath; the whole netlist did not compile in Icarus within 35 minutes.
 - Hold slack is never printed by nextpnr unless violated, so hold figures are reported only as the absence of violations.
 - `tx_clk`, `sdram_clk` and `core_clk` cannot be reset alone at the pins, so those domain resets are tested only at unit level (playout, journal).
 - A `tx_clk` reset reports every frame whose outcome had not crossed as stomped, including one that had just left clean, so its credit is released while the venue holds the order.
