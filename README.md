@@ -60,6 +60,7 @@ Figures below come from commit 492275a (RTL unchanged up to 2b1b544 except for l
 - The journal, SDRAM controller and drain are built and pass their own tests (`runs/ooc-journal`) but are not wired into the top. No order holds a journal reservation, so orders pass unrecorded and DR-07 is not covered. The SDRAM pins are held idle.
 - At full length, `packed_segments` fails too: a segment that ends between a quantity and its trailing word is not neutered by the code 13 rule (the same cause as `mss_cuts_client`).
 - The order parser does not take frames over 2,047 bytes, does not forbid a compensation word over the length or type field, stomps every straddled message header of a layout whose quantity lies in the first 9 bytes, and can decide a straddled order late when the cut falls just before its quantity.
+- LAYOUT_STATUS gives reason 8 for every malformed entry, where the specification separates reasons 8, 9 and 11. Session word 7 bit 1 shows that the host wrote word 5, not that the return sequence is known, and bit 2 always reads 0.
 - Known misses of the top-level testbench, all in the order parser: `layout_loader` (LAYOUT_STATUS lags the commit and has no busy bit), `short_frames` (a malformed IPv4 header is scrubbed from byte 34 instead of stomped from byte 14), `mss_cuts_client` (cuts between the quantity and its trailing word do not follow the code 13 rule, and one lane passes one order more than the model).
 - The latency and margin figures rest on the testbench's assumed IDDR, ODDR and pad delays. The `DELAYG` step count is 0 until the routed clock insertion delay is known, so the RGMII receive window is not verified. With 120 ns of margin, `L` could come down from 552 ns.
 - The netlist smoke test runs only on the netlist without the datapath; the whole netlist did not compile in Icarus within 35 minutes.
