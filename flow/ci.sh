@@ -19,7 +19,7 @@ step() {
     shift
     local start=$SECONDS
     local reason
-    reason=$(awk -v name="$name" '$1 == name { $1 = ""; sub(/^ /, ""); print; exit }' "$known_misses")
+    reason=$(bash flow/known_miss.sh "$known_misses" "$name")
     echo "ci: [$name] $*"
     if "$@" > "$OUT/$name.log" 2>&1; then
         result[$name]=pass

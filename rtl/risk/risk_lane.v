@@ -97,7 +97,7 @@ module risk_lane #(
     localparam RESULT = ISSUE + ORDER_LATENCY;
     localparam UNDO_DEPTH = 1 << UNDO_DEPTH_LOG2;
 
-    // refuse a lookup that answers after the credit order must leave
+    // refuse a lookup latency of zero, which would answer in the request cycle
     generate
         if (OOT_LOOKUP_LATENCY < 1) begin : latency_check
             oot_lookup_latency_out_of_range unsupported ();

@@ -65,7 +65,7 @@ if make -s -C "$here" "$build/gateway/gateway"; then
         "timeout ${TB_TIMEOUT:-3600} '$build/gateway/gateway' {} > '$build/logs/{}.log' 2>&1; tail -1 '$build/logs/{}.log' | sed 's/^/{}: /'; grep -E '^(PASS|FAIL) ' '$build/logs/{}.log'"
     # A listed known miss that fails is counted apart; one that passes must leave the list
     for test in $tests; do
-        reason=$(awk -v name="$test" '$1 == name { $1 = ""; sub(/^ /, ""); print; exit }' "$known_misses" 2>/dev/null)
+        reason=$(bash "$root/flow/known_miss.sh" "$known_misses" "$test")
         if [ -z "$reason" ]; then
             tally "$build/logs/$test.log" "$test"
         elif grep -qE '^1 passed, 0 failed$' "$build/logs/$test.log"; then
