@@ -30,7 +30,7 @@ The shipping image of a four-lane inline pre-trade risk gateway on the LFE5U-85F
 
 ## Status
 
-Figures below come from commit 492275a (RTL unchanged up to 2b1b544 except for lint-only edits) unless a run record says otherwise.
+Figures below come from commit 492275a unless a run record says otherwise. Since then the RTL has changed only in lint fixes and comments.
 
 | Target | State | Figure and run |
 |---|---|---|
