@@ -28,7 +28,7 @@ run_seed() {
     local rc=0
     nextpnr-ecp5 --85k --package CABGA756 --speed 8 --json "$NETLIST" --lpf "$LPF" \
         --placer static --seed "$seed" --threads 1 \
-        --report "$dir/report.json" --textcfg "$dir/herringbone.config" \
+        --report "$dir/report.json" --textcfg "$dir/herringbone.config" --write "$dir/routed.json" \
         --log "$dir/pnr.log" > /dev/null 2>&1 || rc=$?
     echo "$rc" > "$dir/rc"
     rc=0
@@ -46,6 +46,11 @@ printf '%s\n' $SEEDS | xargs -P "$PNR_JOBS" -I{} bash -c 'run_seed {}'
 if [ "$(cat "$OUT/seed$COMMITTED_SEED/rc")" = "0" ]; then
     ecppack --compress "$OUT/seed$COMMITTED_SEED/herringbone.config" "$OUT/seed$COMMITTED_SEED/herringbone.bit"
     echo "pnr: bitstream $OUT/seed$COMMITTED_SEED/herringbone.bit"
+fi
+
+# Draw the placement of the committed seed
+if [ -s "$OUT/seed$COMMITTED_SEED/routed.json" ]; then
+    python3 flow/placement_picture.py "$OUT/seed$COMMITTED_SEED/routed.json" "$OUT/placement.png" 4 | tee "$OUT/placement.txt"
 fi
 
 FOLDERS=$(for seed in $SEEDS; do echo "$OUT/seed$seed"; done)

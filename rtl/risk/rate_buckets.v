@@ -41,18 +41,17 @@ module rate_buckets (
     reg  [15:0] limit_written;
     reg  [4:0]  init_limit;
     wire        init_limit_active = !init_limit[4];
-    wire        limit_ram_write = limit_write | (init_limit_active & !limit_written[init_limit[3:0]]);
-    wire [3:0]  limit_ram_address = limit_write ? limit_session : init_limit[3:0];
-    wire [31:0] limit_ram_data = limit_write ? limit_data : 32'd0;
 
     always @(posedge clk) begin
-        if (limit_ram_write) begin
-            limit_100ms_ram[limit_ram_address] <= limit_ram_data[15:0];
-            limit_1s_ram[limit_ram_address]    <= limit_ram_data[31:16];
+        if (limit_write) begin
+            limit_100ms_ram[limit_session] <= limit_data[15:0];
+            limit_1s_ram[limit_session]    <= limit_data[31:16];
         end
     end
 
-    // clear limits after reset
+    // A session not written since reset reads as limit zero, so the
+    // memories are never cleared. The count still holds ready for 16
+    // cycles after reset, as the clearing did.
     always @(posedge clk) begin
         if (rst) begin
             init_limit    <= 5'd0;
@@ -67,6 +66,7 @@ module rate_buckets (
 
     wire [15:0] limit_100ms = limit_100ms_ram[stage1_session];
     wire [15:0] limit_1s    = limit_1s_ram[stage1_session];
+    wire        limit_set   = limit_written[stage1_session];
 
     // ring of slice counts, one port per window
     reg  [15:0] ring [0:511];
@@ -99,6 +99,7 @@ module rate_buckets (
         .stage1_valid   (stage1_valid),
         .stage1_session (stage1_session),
         .stage1_limit   (limit_100ms),
+        .stage1_limit_set (limit_set),
         .stage2_valid   (stage2_valid),
         .stage2_session (stage2_session),
         .stage2_fail    (fail_100ms),
@@ -116,6 +117,7 @@ module rate_buckets (
         .stage1_valid   (stage1_valid),
         .stage1_session (stage1_session),
         .stage1_limit   (limit_1s),
+        .stage1_limit_set (limit_set),
         .stage2_valid   (stage2_valid),
         .stage2_session (stage2_session),
         .stage2_fail    (fail_1s),
@@ -166,6 +168,7 @@ module rate_window (
     input  wire        stage1_valid,
     input  wire [3:0]  stage1_session,
     input  wire [15:0] stage1_limit,
+    input  wire        stage1_limit_set,
     input  wire        stage2_valid,
     input  wire [3:0]  stage2_session,
     output wire        stage2_fail,
@@ -234,15 +237,15 @@ module rate_window (
         check_base          <= head_stale ? advanced_base : head_base;
         check_current       <= head_stale ? 16'd0 : head_current;
         check_retired       <= head_current;
-        check_limit         <= stage1_limit;
+        check_limit         <= stage1_limit_set ? stage1_limit : 16'd0;
         check_parity        <= parity;
         check_ring_previous <= ring_previous;
     end
 
     // stage 2 of a check
-    wire [19:0] check_total = {1'b0, check_base} + {4'd0, check_current} + 20'd1;
-    assign stage2_fail = (check_limit != 16'd0) && (check_total > {4'd0, check_limit});
-    wire [15:0] counted = (check_current == 16'hFFFF) ? check_current : check_current + 16'd1;
+    wire [19:0] check_total = {1'b0, check_base} + {4'd0, check_current};
+    assign stage2_fail = (check_limit != 16'd0) && (check_total >= {4'd0, check_limit});
+    wire [15:0] counted = check_current + {15'd0, ~&check_current};
 
     // sweep position
     reg [3:0] sweep_session;
@@ -328,31 +331,18 @@ module rate_window (
                 sweep_session <= 4'd0;
             end
 
-            if (!sweep_blocked) begin
-                case (sweep_state)
-                    ADVANCE: begin
-                        sweep_session <= sweep_session + 4'd1;
-                        if (sweep_session == 4'd15)
-                            sweep_state <= RELOAD;
-                    end
-                    RELOAD: begin
-                        reload_pending <= 1'b1;
-                        sweep_session  <= sweep_session + 4'd1;
-                        if (sweep_session == 4'd15)
-                            sweep_state <= IDLE;
-                    end
-                    CLEAR: begin
-                        if (clear_slot == 4'd8) begin
-                            clear_slot    <= 4'd0;
-                            sweep_session <= sweep_session + 4'd1;
-                            if (sweep_session == 4'd15)
-                                sweep_state <= RELOAD;
-                        end else begin
-                            clear_slot <= clear_slot + 4'd1;
-                        end
-                    end
-                    default: ;
-                endcase
+            // step the sweep, nine ring slots a session while clearing
+            if (!sweep_blocked && sweep_state != IDLE) begin
+                if (sweep_state == RELOAD)
+                    reload_pending <= 1'b1;
+                if (sweep_state == CLEAR && clear_slot != 4'd8) begin
+                    clear_slot <= clear_slot + 4'd1;
+                end else begin
+                    clear_slot <= 4'd0;
+                    sweep_session <= sweep_session + 4'd1;
+                    if (sweep_session == 4'd15)
+                        sweep_state <= (sweep_state == RELOAD) ? IDLE : RELOAD;
+                end
             end
         end
     end

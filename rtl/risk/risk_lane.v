@@ -97,10 +97,24 @@ module risk_lane #(
     localparam RESULT = ISSUE + ORDER_LATENCY;
     localparam UNDO_DEPTH = 1 << UNDO_DEPTH_LOG2;
 
+    // The parser leaves at least CHECK_SPACING cycles between checks, so a
+    // check's fields ride through three registers instead of a per-slot
+    // memory. Each register is loaded at a fixed stage and keeps its value
+    // until the next check reaches that stage.
+    localparam CHECK_SPACING = 9;
+    localparam MOVE = RESULT - CHECK_SPACING;
+
     // refuse a lookup latency of zero, which would answer in the request cycle
     generate
         if (OOT_LOOKUP_LATENCY < 1) begin : latency_check
             oot_lookup_latency_out_of_range unsupported ();
+        end
+    endgenerate
+
+    // refuse latencies the three context registers cannot span
+    generate
+        if (ISSUE > CHECK_SPACING || MOVE <= ISSUE || MOVE > ISSUE + CHECK_SPACING) begin : context_check
+            context_latency_out_of_range unsupported ();
         end
     endgenerate
 
@@ -185,49 +199,76 @@ module risk_lane #(
     wire [5:0] reserved_bits = lane_read_data[61:56];
     /* verilator lint_on UNUSEDSIGNAL */
 
-    // Keep the entry per slot until its check reads it. Only the fields
-    // the checks use are kept (bid, ask, restricted, stale, clip, collar,
-    // multiplier) with the range flag.
-    reg  [122:0] slot_entry [0:7];
+    // Keep the entry per slot until its check reads it. The collar limits
+    // and the zero quotes are formed on the way in, so only what the checks
+    // compare is kept (restricted, stale, clip, multiplier and the range
+    // flag besides).
+    wire [31:0]  read_bid    = lane_read_data[127:96];
+    wire [31:0]  read_ask    = lane_read_data[95:64];
+    wire [15:0]  read_collar = lane_read_data[31:16];
+    reg  [110:0] slot_entry [0:7];
     reg  [7:0]   slot_present;
 
     always @(posedge clk)
         if (lane_read_done)
-            slot_entry[tag_head[2:0]] <= {tag_head[3], lane_read_data[127:62], lane_read_data[55:0]};
+            slot_entry[tag_head[2:0]] <= {tag_head[3], lane_read_data[63:62],
+                                          read_ask == 32'd0, read_bid == 32'd0,
+                                          {1'b0, read_ask} + {17'd0, read_collar},
+                                          {1'b0, read_bid} - {17'd0, read_collar},
+                                          lane_read_data[55:32], lane_read_data[15:0]};
 
     // stage 0: capture
 
-    reg  [RESULT:1]   stage_valid;
-    reg  [3*RESULT:1] stage_slots;
+    reg [RESULT:1] stage_valid;
 
     always @(posedge clk) begin
         if (rst)
             stage_valid <= {RESULT{1'b0}};
         else
             stage_valid <= {stage_valid[RESULT-1:1], check_valid};
-        stage_slots <= {stage_slots[3*RESULT-3:1], check_slot};
     end
 
-    // check fields kept until the decision
-    reg [87:0] order_context [0:7];
+    // check fields, held from stage 1 to the issue
+`ifndef SYNTHESIS
+    // stop the simulation when two checks come closer than the registers allow
+    integer check_gap;
     always @(posedge clk)
-        if (check_valid)
-            order_context[check_slot] <= {check_frame, check_force, check_account[10:0], check_price, check_quantity};
+        if (rst)
+            check_gap <= CHECK_SPACING;
+        else if (check_valid) begin
+            if (check_gap < CHECK_SPACING) begin
+                $display("FATAL: risk_lane: checks %0d cycles apart, at least %0d needed", check_gap, CHECK_SPACING);
+                $stop;
+            end
+            check_gap <= 1;
+        end else if (check_gap < CHECK_SPACING)
+            check_gap <= check_gap + 1;
+`endif
+
+    reg [2:0]  order_slot;
+    reg [7:0]  order_frame;
+    reg [4:0]  order_force;
+    reg [10:0] order_account;
+    reg [31:0] order_price;
+    reg [31:0] order_quantity;
+
+    always @(posedge clk)
+        if (check_valid) begin
+            order_slot     <= check_slot;
+            order_frame    <= check_frame;
+            order_force    <= check_force;
+            order_account  <= check_account[10:0];
+            order_price    <= check_price;
+            order_quantity <= check_quantity;
+        end
 
     reg        s1_account_fail;
     reg [1:0]  s1_side;
-    reg [31:0] s1_price;
-    reg [31:0] s1_quantity;
-    reg [4:0]  s1_force;
-    reg [10:0] s1_account;
-    wire       s1_forced = (s1_force != 5'd0);
+    wire [31:0] s1_quantity = order_quantity;
+    wire        s1_forced   = (order_force != 5'd0);
     always @(posedge clk) begin
         s1_account_fail <= |check_account[31:11];
         s1_side         <= check_side;
-        s1_price        <= check_price;
-        s1_quantity     <= check_quantity;
-        s1_force        <= check_force;
-        s1_account      <= check_account[10:0];
     end
 
     // open-order lookup starts with the check
@@ -238,13 +279,13 @@ module risk_lane #(
     // notional, multiplier joins at stage 3
     wire [31:0] notional_value;
     wire        notional_saturated;
-    reg  [15:0] s3_multiplier;
+    reg  [15:0] s2_multiplier;
 
     notional notional_unit (
         .clk                (clk),
         .price              (check_price),
         .quantity           (check_quantity),
-        .multiplier         (s3_multiplier),
+        .multiplier         (s2_multiplier),
         .notional_value     (notional_value),
         .notional_saturated (notional_saturated)
     );
@@ -273,16 +314,17 @@ module risk_lane #(
 
     // stage 1: instrument checks
 
-    wire [2:0]   s1_slot = stage_slots[3:1];
-    wire [122:0] entry = slot_entry[s1_slot];
+    wire [2:0]   s1_slot = order_slot;
+    wire [110:0] entry = slot_entry[s1_slot];
     wire         entry_present = slot_present[s1_slot];
-    wire         entry_out_of_range = entry[122];
-    wire [31:0]  entry_bid        = entry[121:90];
-    wire [31:0]  entry_ask        = entry[89:58];
-    wire         entry_restricted = entry[57];
-    wire         entry_stale      = entry[56];
-    wire [23:0]  entry_clip       = entry[55:32];
-    wire [15:0]  entry_collar     = entry[31:16];
+    wire         entry_out_of_range = entry[110];
+    wire         entry_restricted = entry[109];
+    wire         entry_stale      = entry[108];
+    wire         entry_ask_zero   = entry[107];
+    wire         entry_bid_zero   = entry[106];
+    wire [32:0]  entry_ask_limit  = entry[105:73];
+    wire [32:0]  entry_bid_limit  = entry[72:40];
+    wire [23:0]  entry_clip       = entry[39:16];
     wire [15:0]  entry_multiplier = entry[15:0];
 
     wire s1_buy  = (s1_side == 2'b01);
@@ -292,10 +334,8 @@ module risk_lane #(
     // entry fails the instrument check only for unforced messages.
     reg        s2_account_fail, s2_instrument_fail, s2_restricted_fail, s2_clip_fail, s2_side_fail;
     reg        s2_present, s2_stale, s2_buy, s2_sell, s2_ask_zero, s2_bid_zero;
-    reg [31:0] s2_price;
     reg [32:0] s2_ask_limit;
     reg [32:0] s2_bid_limit;
-    reg [15:0] s2_multiplier;
 
     always @(posedge clk) begin
         s2_account_fail    <= s1_account_fail;
@@ -307,13 +347,16 @@ module risk_lane #(
         s2_stale           <= entry_stale;
         s2_buy             <= s1_buy;
         s2_sell            <= s1_sell;
-        s2_ask_zero        <= (entry_ask == 32'd0);
-        s2_bid_zero        <= (entry_bid == 32'd0);
-        s2_price           <= s1_price;
-        s2_ask_limit       <= {1'b0, entry_ask} + {17'd0, entry_collar};
-        s2_bid_limit       <= {1'b0, entry_bid} - {17'd0, entry_collar};
-        s2_multiplier      <= entry_present ? entry_multiplier : 16'd0;
+        s2_ask_zero        <= entry_ask_zero;
+        s2_bid_zero        <= entry_bid_zero;
+        s2_ask_limit       <= entry_ask_limit;
+        s2_bid_limit       <= entry_bid_limit;
     end
+
+    // keep the multiplier for the notional and the commit
+    always @(posedge clk)
+        if (stage_valid[1])
+            s2_multiplier <= entry_present ? entry_multiplier : 16'd0;
 
     // consume the slot entry
     always @(posedge clk) begin
@@ -330,6 +373,7 @@ module risk_lane #(
     // stage 2: collar and first failing static code
 
     // The bid limit is signed, so a collar wider than the bid passes every sell.
+    wire [31:0] s2_price = order_price;
     wire buy_outside  = s2_ask_zero || ({1'b0, s2_price} > s2_ask_limit);
     wire sell_outside = s2_bid_zero || (!s2_bid_limit[32] && ({1'b0, s2_price} < s2_bid_limit));
     wire collar_fail  = s2_present && (table_stale || s2_stale ||
@@ -337,7 +381,6 @@ module risk_lane #(
 
     reg [4:0] s3_code;
     always @(posedge clk) begin
-        s3_multiplier <= s2_multiplier;
         if (s2_account_fail)         s3_code <= CODE_ACCOUNT;
         else if (s2_instrument_fail) s3_code <= CODE_INSTRUMENT;
         else if (s2_restricted_fail) s3_code <= CODE_RESTRICTED;
@@ -349,20 +392,13 @@ module risk_lane #(
 
     // stage 3: rate
 
-    reg [4:0]  s4_code;
-    reg [15:0] s4_multiplier;
+    reg [4:0] s4_code;
     always @(posedge clk) begin
-        s4_multiplier <= s3_multiplier;
         if (s3_code != 5'd0)                    s4_code <= s3_code;
         else if (!rate_valid | rate_fail_100ms) s4_code <= CODE_RATE_100MS;
         else if (rate_fail_1s)                  s4_code <= CODE_RATE_1S;
         else                                    s4_code <= 5'd0;
     end
-
-    reg [15:0] multiplier_context [0:7];
-    always @(posedge clk)
-        if (stage_valid[4])
-            multiplier_context[stage_slots[12:10]] <= s4_multiplier;
 
     // stage 4: everything but the lookup and the notional
 
@@ -371,54 +407,45 @@ module risk_lane #(
     reg  [UNDO_DEPTH_LOG2:0] undo_used;
     wire undo_room = (undo_used != UNDO_DEPTH[UNDO_DEPTH_LOG2:0]);
 
-    reg [4:0]  s5_code;
-    reg [4:0]  s5_force;
+    // Stage 5 results are loaded once per check and held to the issue.
     reg        s5_room;
     reg        s5_clean;
-    reg [10:0] s5_account;
-    reg [4:0]  s2_force, s3_force, s4_force;
-    reg [10:0] s2_account, s3_account, s4_account;
+    reg [4:0]  s5_code;
+    wire [4:0] s4_force = order_force;
 
-    always @(posedge clk) begin
-        s2_force   <= s1_force;
-        s3_force   <= s2_force;
-        s4_force   <= s3_force;
-        s2_account <= s1_account;
-        s3_account <= s2_account;
-        s4_account <= s3_account;
-        s5_code    <= s4_code;
-        s5_force   <= s4_force;
-        s5_room    <= undo_room;
-        s5_clean   <= (s4_code == 5'd0) && (s4_force == 5'd0) && undo_room;
-        s5_account <= s4_account;
-    end
+    always @(posedge clk)
+        if (stage_valid[4]) begin
+            s5_code  <= s4_code;
+            s5_room  <= undo_room;
+            s5_clean <= (s4_code == 5'd0) && (s4_force == 5'd0) && undo_room;
+        end
 
-    // hold stage 5 until the open-order answer
-    wire [55:0] ready_bus = {s5_code, s5_force, s5_room, s5_clean, s5_account, notional_value, notional_saturated};
-    wire [55:0] issue_bus;
+    // hold the notional until the open-order answer
+    wire [31:0] i_notional;
+    wire        i_notional_saturated;
 
     generate
         if (HOLD == 0) begin : no_hold
-            assign issue_bus = ready_bus;
+            assign i_notional           = notional_value;
+            assign i_notional_saturated = notional_saturated;
         end else begin : hold
-            reg [55:0] hold_pipe [1:HOLD];
-            integer hold_index;
-            always @(posedge clk) begin
-                hold_pipe[1] <= ready_bus;
-                for (hold_index = 2; hold_index <= HOLD; hold_index = hold_index + 1)
-                    hold_pipe[hold_index] <= hold_pipe[hold_index-1];
-            end
-            assign issue_bus = hold_pipe[HOLD];
+            reg [31:0] held_value;
+            reg        held_saturated;
+            always @(posedge clk)
+                if (stage_valid[NOTIONAL_READY]) begin
+                    held_value     <= notional_value;
+                    held_saturated <= notional_saturated;
+                end
+            assign i_notional           = held_value;
+            assign i_notional_saturated = held_saturated;
         end
     endgenerate
 
-    wire [4:0]  i_code               = issue_bus[55:51];
-    wire [4:0]  i_force              = issue_bus[50:46];
-    wire        i_room               = issue_bus[45];
-    wire        i_clean              = issue_bus[44];
-    wire [10:0] i_account            = issue_bus[43:33];
-    wire [31:0] i_notional           = issue_bus[32:1];
-    wire        i_notional_saturated = issue_bus[0];
+    wire [4:0]  i_code    = s5_code;
+    wire [4:0]  i_force   = order_force;
+    wire        i_room    = s5_room;
+    wire        i_clean   = s5_clean;
+    wire [10:0] i_account = order_account;
 
     // stage ISSUE: open-order result, credit order
 
@@ -441,7 +468,6 @@ module risk_lane #(
     wire issue_oot_full      = (OOT_LOOKUP_LATENCY == ISSUE) ? oot_lookup_full      : oot_hold_full;
 
     wire       issue_valid     = stage_valid[ISSUE];
-    wire [2:0] issue_slot      = stage_slots[3*ISSUE:3*ISSUE-2];
     wire       issue_forced    = (i_force != 5'd0);
 
     // Retransmitted and straddle-cut orders keep their own code. Every
@@ -471,21 +497,27 @@ module risk_lane #(
     assign credit_order_account  = i_account;
     assign credit_order_notional = i_notional;
 
-    reg [40:0] issue_context [0:7];
-    always @(posedge clk)
+    // carry the check to the result
+    reg [142:0] context_middle, context_late;
+    always @(posedge clk) begin
         if (issue_valid)
-            issue_context[issue_slot] <= {issue_code, issue_send, issue_reserve,
-                                          issue_duplicate, issue_no_entry, i_notional};
+            context_middle <= {order_slot, order_frame, order_account, order_price, order_quantity,
+                               s2_multiplier, issue_code, issue_send, issue_reserve,
+                               issue_duplicate, issue_no_entry, i_notional};
+        if (stage_valid[MOVE])
+            context_late <= context_middle;
+    end
 
     // stage RESULT: decision and commit
 
     wire        result_valid   = stage_valid[RESULT];
-    wire [2:0]  result_slot    = stage_slots[3*RESULT:3*RESULT-2];
-    /* verilator lint_off UNUSEDSIGNAL */
-    wire [87:0] result_order   = order_context[result_slot];
-    /* verilator lint_on UNUSEDSIGNAL */
-    wire [15:0] result_multiplier = multiplier_context[result_slot];
-    wire [40:0] result_issue   = issue_context[result_slot];
+    wire [2:0]  result_slot       = context_late[142:140];
+    wire [7:0]  result_frame      = context_late[139:132];
+    wire [10:0] result_account    = context_late[131:121];
+    wire [31:0] result_price      = context_late[120:89];
+    wire [31:0] result_quantity   = context_late[88:57];
+    wire [15:0] result_multiplier = context_late[56:41];
+    wire [40:0] result_issue      = context_late[40:0];
     wire [4:0]  result_precode = result_issue[40:36];
     wire        result_sent    = result_issue[35];
     wire        result_reserved  = result_issue[34];
@@ -512,13 +544,13 @@ module risk_lane #(
             oot_commit_valid <= result_valid;
         end
         decision_slot         <= result_slot;
-        decision_frame        <= result_order[87:80];
+        decision_frame        <= result_frame;
         decision_neuter       <= (result_code != 5'd0);
         decision_code         <= result_code;
         oot_commit_kind       <= result_kind;
-        oot_commit_account    <= result_order[74:64];
-        oot_commit_price      <= result_order[63:32];
-        oot_commit_quantity   <= result_order[31:0];
+        oot_commit_account    <= result_account;
+        oot_commit_price      <= result_price;
+        oot_commit_quantity   <= result_quantity;
         oot_commit_multiplier <= result_multiplier;
     end
 
@@ -547,24 +579,28 @@ module risk_lane #(
     // undo list
 
     // Entry info is written at commit, the handle when the table answers.
-    // The list is kept in LUT RAM because block RAM is the scarcer resource.
-    (* ram_style = "distributed" *)
-    reg  [52:0] undo_info   [0:UNDO_DEPTH-1];
-    (* ram_style = "distributed" *)
-    reg  [10:0] undo_handle [0:UNDO_DEPTH-1];
+    // The list spans two block RAMs. The low one takes 36 bits of the info,
+    // the high one the other 17 bits and the handle, in separate byte lanes.
+    // A read that meets a write to its own address is never used, because
+    // the entry is not yet handled in that cycle.
+    (* ram_style = "block", no_rw_check *)
+    reg  [35:0] undo_low  [0:UNDO_DEPTH-1];
+    (* ram_style = "block", no_rw_check *)
+    reg  [35:0] undo_high [0:UNDO_DEPTH-1];
     reg  [UNDO_DEPTH_LOG2:0] undo_tail, undo_handled, undo_head;
 
     wire commit_entered = oot_commit_valid && oot_commit_kind != 2'd0;
     reg  [52:0] commit_info;
     reg         commit_reserved;
     always @(posedge clk) begin
-        commit_info     <= {result_order[87:80], result_kind, result_order[74:64], result_issue[31:0]};
+        if (result_valid)
+            commit_info <= {result_frame, result_kind, result_account, result_issue[31:0]};
         commit_reserved <= result_valid & result_reserved;
     end
 
     always @(posedge clk)
         if (commit_entered)
-            undo_info[undo_tail[UNDO_DEPTH_LOG2-1:0]] <= commit_info;
+            undo_low[undo_tail[UNDO_DEPTH_LOG2-1:0]] <= commit_info[35:0];
 
     // which outstanding commits own a list entry
     reg  [3:0] commit_owner;
@@ -594,9 +630,34 @@ module risk_lane #(
         end
     end
 
-    always @(posedge clk)
-        if (oot_commit_done && done_owner)
-            undo_handle[undo_handled[UNDO_DEPTH_LOG2-1:0]] <= oot_commit_handle;
+    // The handle takes the high port first. An info write that meets it
+    // waits in commit_info, which holds until the next result, or goes
+    // with the handle when both are for the same entry.
+    wire                       handle_write = oot_commit_done && done_owner;
+    reg                        info_waiting;
+    reg  [UNDO_DEPTH_LOG2-1:0] info_waiting_address;
+    wire                       info_due     = commit_entered || info_waiting;
+    wire [UNDO_DEPTH_LOG2-1:0] info_address = commit_entered ? undo_tail[UNDO_DEPTH_LOG2-1:0]
+                                                             : info_waiting_address;
+    wire                       info_write   = info_due &&
+                                              (!handle_write || info_address == undo_handled[UNDO_DEPTH_LOG2-1:0]);
+    wire [UNDO_DEPTH_LOG2-1:0] high_address = handle_write ? undo_handled[UNDO_DEPTH_LOG2-1:0] : info_address;
+
+    always @(posedge clk) begin
+        if (info_write)
+            undo_high[high_address][17:0] <= {1'b0, commit_info[52:36]};
+        if (handle_write)
+            undo_high[high_address][35:18] <= {7'd0, oot_commit_handle};
+    end
+
+    always @(posedge clk) begin
+        if (rst)
+            info_waiting <= 1'b0;
+        else
+            info_waiting <= info_due && !info_write;
+        if (commit_entered)
+            info_waiting_address <= undo_tail[UNDO_DEPTH_LOG2-1:0];
+    end
 
     // outcome queue
     reg  [8:0] outcome_fifo [0:7];
@@ -614,18 +675,22 @@ module risk_lane #(
     reg        last_stomped;
     reg        undoing;
 
-    // Work from a registered copy of the list head, which keeps the LUT
-    // RAM read off the undo decision. The cycle after a pop is skipped
-    // while the copy catches up.
-    reg  [52:0] head_info;
-    reg  [10:0] head_handle;
+    // Work from the block RAM read of the list head. The cycle after a
+    // pop is skipped while the read catches up.
+    reg  [35:0] head_low;
+    /* verilator lint_off UNUSEDSIGNAL */
+    reg  [35:0] head_high;
+    /* verilator lint_on UNUSEDSIGNAL */
     reg         head_exists, head_ready, head_settling;
     always @(posedge clk) begin
-        head_info   <= undo_info[undo_head[UNDO_DEPTH_LOG2-1:0]];
-        head_handle <= undo_handle[undo_head[UNDO_DEPTH_LOG2-1:0]];
+        head_low    <= undo_low[undo_head[UNDO_DEPTH_LOG2-1:0]];
+        head_high   <= undo_high[undo_head[UNDO_DEPTH_LOG2-1:0]];
         head_exists <= (undo_head != undo_tail);
         head_ready  <= (undo_head != undo_handled);
     end
+
+    wire [52:0] head_info   = {head_high[16:0], head_low};
+    wire [10:0] head_handle = head_high[28:18];
 
     wire [7:0]  head_frame  = head_info[52:45];
     wire [1:0]  head_kind   = head_info[44:43];

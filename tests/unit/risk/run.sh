@@ -69,6 +69,7 @@ lane_clip_boundary	risk/risk_lane.v	tb_risk_lane	(s1_quantity > {8'd0, entry_cli
 lane_sell_collar_boundary	risk/risk_lane.v	tb_risk_lane	({1'b0, s2_price} < s2_bid_limit)	({1'b0, s2_price} <= s2_bid_limit)
 lane_duplicate_code	risk/risk_lane.v	tb_risk_lane	else if (issue_duplicate)      issue_code = CODE_DUPLICATE;	else if (issue_duplicate)      issue_code = CODE_FULL;
 lane_decision_late	risk/risk_lane.v	tb_risk_lane	localparam RESULT = ISSUE + ORDER_LATENCY;	localparam RESULT = ISSUE + ORDER_LATENCY + 1;
+lane_checks_close	risk/risk_lane.v	tb_risk_lane	localparam CHECK_SPACING = 9;	localparam CHECK_SPACING = 12;
 rate_counts_refused	risk/rate_buckets.v	tb_rate_buckets	head_write_data    = {check_parity, check_base, stage2_fail ? check_current : counted};	head_write_data    = {check_parity, check_base, counted};
 LIST
 }
