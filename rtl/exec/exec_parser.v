@@ -593,6 +593,12 @@ module exec_parser (
     reg         search_found;
     reg  [3:0]  search_session;
 
+    // One-hot copies of the search position and of the session found, so
+    // the per-session flags are read and written without a decoder.
+    reg  [15:0] search_position;
+    reg  [15:0] compare_position;
+    reg  [15:0] class_select;
+
     wire [95:0] search_key = {source_address, destination_address, source_port, destination_port};
 
     always @(posedge clk) begin
@@ -604,9 +610,10 @@ module exec_parser (
         end else begin
             search_compare <= search_active;
             search_compare_index <= search_index;
+            compare_position <= search_position;
             search_row <= {session_venue_address[search_index], session_client_address[search_index],
                            session_ports[search_index][15:0], session_ports[search_index][31:16]};
-            search_row_valid <= session_valid[search_index];
+            search_row_valid <= (session_valid & search_position) != 16'd0;
 
             if (rx_valid && rx_first) begin
                 search_active <= 1'b0;
@@ -616,19 +623,22 @@ module exec_parser (
             end else if (tuple_ready) begin
                 search_active <= 1'b1;
                 search_index <= 4'd0;
+                search_position <= 16'd1;
             end else begin
                 if (search_active) begin
                     search_index <= search_index + 4'd1;
-                    if (search_index == 4'd15)
+                    search_position <= {search_position[14:0], search_position[15]};
+                    if (search_position[15])
                         search_active <= 1'b0;
                 end
                 if (search_compare && !search_done) begin
                     if (search_row_valid && search_row == search_key) begin
                         search_found <= 1'b1;
                         search_session <= search_compare_index;
+                        class_select <= compare_position;
                         search_done <= 1'b1;
                         search_active <= 1'b0;
-                    end else if (search_compare_index == 4'd15) begin
+                    end else if (compare_position[15]) begin
                         search_done <= 1'b1;
                     end
                 end
@@ -655,16 +665,23 @@ module exec_parser (
     /* verilator lint_on UNUSEDSIGNAL */
     reg  [1:0]  class_settle;
 
+    // one subtract with a borrow in, the end less the next sequence less one
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [32:0] segment_end_less_one = {segment_end, 1'b0} - {class_next, 1'b1};
+    /* verilator lint_on UNUSEDSIGNAL */
+
     always @(posedge clk) begin
         class_next <= session_next[class_session];
         class_behind <= class_next - segment_sequence;
         segment_end <= segment_sequence + {16'd0, payload_length} + {31'd0, segment_syn};
-        segment_beyond <= segment_end + ~class_next;
+        segment_beyond <= segment_end_less_one[32:1];
     end
 
     wire        ahead_positive = !segment_beyond[31];
-    wire        class_trackable = class_found && session_known[class_session] && header_done;
-    wire        class_payload  = class_trackable && !session_unframed[class_session] && !ip_fragment &&
+    wire        class_known    = (session_known & class_select) != 16'd0;
+    wire        class_unframed = (session_unframed & class_select) != 16'd0;
+    wire        class_trackable = class_found && class_known && header_done;
+    wire        class_payload  = class_trackable && !class_unframed && !ip_fragment &&
                                  !segment_syn && payload_length != 16'd0;
     wire        class_stomp    = class_payload && class_behind[31];
     wire        class_process  = class_payload && !class_behind[31] && ahead_positive;
@@ -914,17 +931,26 @@ module exec_parser (
     reg  [31:0] header_first;
     reg  [31:0] header_second;
 
-    // straddle state per session: 47:40 count, 39 resolved, 38:35 entry, 34:32 slot, 31:0 header bytes
-    (* ram_style = "distributed" *) reg [47:0] straddle_memory [0:15];
-    wire [47:0] straddle_row = straddle_memory[engine_session];
+    // Straddle state per session in block RAM, two words a session. Word 0
+    // holds 15:8 count, 7 resolved, 6:3 entry, 2:0 slot and is read when the
+    // engine takes a descriptor. Word 1 holds the header bytes and is read
+    // in the restore cycle. A save writes word 0 at once and word 1 a cycle
+    // later.
+    (* ram_style = "block", no_rw_check *) reg [31:0] straddle_memory [0:31];
+    reg  [31:0] straddle_row;
+    reg  [31:0] straddle_header;
+    reg         straddle_header_load;
+    reg         straddle_second;
+    reg  [3:0]  straddle_second_session;
+    reg  [15:0] straddle_second_low;
 
     // the slot ring positions start at zero with the configuration
     integer     straddle_index;
     initial begin
-        for (straddle_index = 0; straddle_index < 16; straddle_index = straddle_index + 1)
-            straddle_memory[straddle_index] = 48'd0;
+        for (straddle_index = 0; straddle_index < 32; straddle_index = straddle_index + 1)
+            straddle_memory[straddle_index] = 32'd0;
     end
-    wire [31:0] header_value = header_first | header_second | (straddle_row[31:0] & {32{message_continued}});
+    wire [31:0] header_value = header_first | header_second | (straddle_header & {32{message_continued}});
     assign header_type = header_value[31:16];
 
     // Engine input. The buffer is read ahead into a head word and a spare
@@ -988,7 +1014,7 @@ module exec_parser (
     wire        low_skipped    = low_available && !(engine_skip_zero || (high_skipped && engine_skip_one));
     wire        high_taken     = high_available && !high_skipped;
     wire        low_taken      = low_available && !low_skipped;
-    wire [10:0] skip_after     = engine_skip - {10'd0, high_skipped} - {10'd0, low_skipped};
+    wire [10:0] skip_after     = engine_skip - {9'd0, high_skipped && low_skipped, high_skipped != low_skipped};
 
     wire        work = engine_word && engine_active && !engine_hold;
     wire [7:0]  first_byte  = high_taken ? payload_head[15:8] : payload_head[7:0];
@@ -1119,12 +1145,6 @@ module exec_parser (
 
     assign payload_take = engine_word && (!engine_active || (!engine_hold && !low_kept));
 
-    always @(posedge clk) begin
-        if (engine_save)
-            straddle_memory[engine_session] <= {message_count, message_resolved, message_entry, message_slot,
-                                                header_value};
-    end
-
     // reloads seen while the engine works on a frame
     always @(posedge clk) begin
         if (rst || engine_take_descriptor)
@@ -1134,6 +1154,32 @@ module exec_parser (
     end
 
     wire [26:0] descriptor_head = descriptor_fifo[descriptor_read_pointer[3:0]];
+
+    wire [4:0]  straddle_read_address = engine_take_descriptor ? {descriptor_head[25:22], 1'b0} :
+                                                                 {engine_session, 1'b1};
+    wire [4:0]  straddle_write_address = straddle_second ? {straddle_second_session, 1'b1} :
+                                                           {engine_session, 1'b0};
+    wire [31:0] straddle_write_data = {header_value[31:16], straddle_second ? straddle_second_low :
+                                       {message_count, message_resolved, message_entry, message_slot}};
+
+    // Word 1 is copied into a flip-flop a cycle after it arrives, which keeps
+    // the block RAM output off the type match path. Nothing reads the header
+    // in that first cycle: a descriptor that restores a message carries
+    // payload words, and the others mask the header. Word 0 takes the
+    // header's high half as well, which the engine leaves unchanged until
+    // the next descriptor, so word 1 needs only the low half kept.
+    always @(posedge clk) begin
+        if (engine_save || straddle_second)
+            straddle_memory[straddle_write_address] <= straddle_write_data;
+        straddle_row <= straddle_memory[straddle_read_address];
+        straddle_header_load <= engine_state == ENGINE_RESTORE;
+        if (straddle_header_load)
+            straddle_header <= straddle_row;
+        straddle_second <= !rst && engine_save;
+        straddle_second_session <= engine_session;
+        straddle_second_low <= header_value[15:0];
+    end
+
     wire        message_push = work && message_done && message_execution;
 
     always @(posedge clk) begin
@@ -1172,14 +1218,14 @@ module exec_parser (
                     message_resolved <= 1'b0;
                     message_continued <= 1'b0;
                     // the slot ring position is kept even when the message state is dropped
-                    message_slot <= straddle_row[34:32];
+                    message_slot <= straddle_row[2:0];
                     if (straddle_valid[engine_session] && !engine_restart) begin
-                        message_count <= straddle_row[47:40];
-                        message_resolved <= straddle_row[39];
-                        message_entry <= straddle_row[38:35];
+                        message_count <= straddle_row[15:8];
+                        message_resolved <= straddle_row[7];
+                        message_entry <= straddle_row[6:3];
                         message_continued <= 1'b1;
                         // a resolved message reads its layout again
-                        if (straddle_row[39]) begin
+                        if (straddle_row[7]) begin
                             engine_restoring <= 1'b1;
                             engine_state <= ENGINE_RESOLVE;
                         end
@@ -1194,7 +1240,7 @@ module exec_parser (
                         engine_skip_one <= skip_after == 11'd1;
                         engine_high_used <= low_kept;
                         if (work) begin
-                            message_count <= message_count + {7'd0, first_valid} + {7'd0, second_valid};
+                            message_count <= message_count + {6'd0, second_valid, first_valid && !second_valid};
                             if (header_done_now)
                                 engine_state <= ENGINE_MATCH;
                             if (message_done) begin
@@ -1327,6 +1373,8 @@ module exec_parser (
     wire        engine_unframe_commit = engine_frame_end && engine_process && engine_unframe &&
                                         !frame_reloads_engine_hit;
 
+    integer     flag_index;
+
     always @(posedge clk) begin
         if (rst) begin
             session_valid <= 16'd0;
@@ -1334,12 +1382,14 @@ module exec_parser (
             session_unframed <= 16'd0;
             straddle_valid <= 16'd0;
         end else begin
-            if (frame_finalize && finalize_syn) begin
-                session_known[class_session] <= 1'b1;
-                session_unframed[class_session] <= 1'b0;
+            for (flag_index = 0; flag_index < 16; flag_index = flag_index + 1) begin
+                if (frame_finalize && finalize_syn && class_select[flag_index]) begin
+                    session_known[flag_index] <= 1'b1;
+                    session_unframed[flag_index] <= 1'b0;
+                end
+                if (frame_finalize && finalize_unframe && class_select[flag_index])
+                    session_unframed[flag_index] <= 1'b1;
             end
-            if (frame_finalize && finalize_unframe)
-                session_unframed[class_session] <= 1'b1;
             if (engine_unframe_commit)
                 session_unframed[engine_session] <= 1'b1;
             if (engine_take_descriptor && descriptor_head[26])

@@ -98,12 +98,13 @@ module open_order_table (
     reg  [8:0]   tag_row_set;
     integer      lane;
 
+    // The write data registers are held at zero through the sweep by their
+    // flip-flop reset, so the sweep needs no data multiplexer.
     always @(*) begin
         tag_row_data = {4{tag_write_status, tag_write_key}};
         tag_row_enable = 20'd0;
         tag_row_set = tag_write_set;
         if (sweep_active) begin
-            tag_row_data = 180'd0;
             tag_row_enable = {20{1'b1}};
             tag_row_set = sweep_set;
         end else if (tag_write_valid) begin
@@ -125,8 +126,9 @@ module open_order_table (
 
     // Payload port A serves the execution op: read at stage 4, write at stage 7.
     // Execution ops issue at least five cycles apart, so the two never meet and
-    // no payload forwarding is needed. Port B takes the commit's fields as soon
-    // as the commit arrives, into a way that only its own lookup reserved.
+    // no payload forwarding is needed. Port B takes the commit's fields a cycle
+    // after the commit arrives, into a way that only its own lookup reserved,
+    // and well before the commit's tag write makes the entry live.
     reg          payload_write_valid;
     reg  [10:0]  payload_port_handle;
     reg  [98:0]  payload_write_data;
@@ -218,32 +220,41 @@ module open_order_table (
 
     // commit, undo and pending-lookup queues
 
-    // pending lookups, pushed at the decision, popped by the commit
-    reg  [12:0]  pending_entry [0:3];
-    reg  [1:0]   pending_write;
-    reg  [1:0]   pending_read;
+    // Pending lookups, pushed at the decision and popped by the commit. The
+    // queue shifts towards entry 0 on a pop, so the head needs no read port.
+    reg  [12:0]  pending_entry0;
+    reg  [12:0]  pending_entry1;
+    reg  [12:0]  pending_entry2;
+    reg  [12:0]  pending_entry3;
     reg  [2:0]   pending_count;
     wire         pending_push;
     wire [12:0]  pending_push_entry;
 
-    wire [1:0]   commit_claim  = (pending_count != 3'd0) ? pending_entry[pending_read][12:11] : CLAIM_NONE;
-    wire [10:0]  commit_handle = pending_entry[pending_read][10:0];
+    wire [1:0]   commit_claim  = (pending_count != 3'd0) ? pending_entry0[12:11] : CLAIM_NONE;
+    wire [10:0]  commit_handle = pending_entry0[10:0];
     wire         pending_pop   = oot_commit_valid && (pending_count != 3'd0);
+    wire         pending_take  = pending_push && pending_count != 3'd4;
+    wire [2:0]   pending_place = pending_count - {2'd0, pending_pop};
 
     always @(posedge clk) begin
-        if (rst) begin
-            pending_write <= 2'd0;
-            pending_read <= 2'd0;
+        if (pending_take && pending_place == 3'd0)
+            pending_entry0 <= pending_push_entry;
+        else if (pending_pop)
+            pending_entry0 <= pending_entry1;
+        if (pending_take && pending_place == 3'd1)
+            pending_entry1 <= pending_push_entry;
+        else if (pending_pop)
+            pending_entry1 <= pending_entry2;
+        if (pending_take && pending_place == 3'd2)
+            pending_entry2 <= pending_push_entry;
+        else if (pending_pop)
+            pending_entry2 <= pending_entry3;
+        if (pending_take && pending_place == 3'd3)
+            pending_entry3 <= pending_push_entry;
+        if (rst)
             pending_count <= 3'd0;
-        end else begin
-            if (pending_push && pending_count != 3'd4) begin
-                pending_entry[pending_write] <= pending_push_entry;
-                pending_write <= pending_write + 2'd1;
-            end
-            if (pending_pop)
-                pending_read <= pending_read + 2'd1;
-            pending_count <= pending_count + {2'd0, pending_push && pending_count != 3'd4} - {2'd0, pending_pop};
-        end
+        else
+            pending_count <= pending_count + {2'd0, pending_take} - {2'd0, pending_pop};
     end
 
     // commits waiting for the read port, two deep
@@ -252,13 +263,16 @@ module open_order_table (
     reg  [1:0]   commit_queue_claim [0:1];
     reg  [10:0]  commit_queue_handle [0:1];
 
-    // commit fields go straight into the payload
-    wire [31:0]  commit_open = (oot_commit_kind == 2'd1) ? oot_commit_quantity : 32'd0;
-    always @(*) begin
-        commit_payload_write = pending_pop && commit_claim == CLAIM_RESERVED &&
-                               (oot_commit_kind == 2'd1 || oot_commit_kind == 2'd2);
-        commit_payload_handle = commit_handle;
-        commit_payload_data = {8'd0, oot_commit_account, oot_commit_price, commit_open, oot_commit_multiplier};
+    // Register the commit fields. A neutered order's open quantity is cleared
+    // through the flip-flop reset.
+    always @(posedge clk) begin
+        commit_payload_write <= pending_pop && commit_claim == CLAIM_RESERVED &&
+                                (oot_commit_kind == 2'd1 || oot_commit_kind == 2'd2);
+        commit_payload_handle <= commit_handle;
+        commit_payload_data <= {8'd0, oot_commit_account, oot_commit_price, oot_commit_quantity,
+                                oot_commit_multiplier};
+        if (oot_commit_kind != 2'd1)
+            commit_payload_data[47:16] <= 32'd0;
     end
 
     // undo held until issued
@@ -397,11 +411,14 @@ module open_order_table (
         second_read <= !rst && (issue_lookup || issue_exec);
         stage1_valid <= !rst && issue_any;
         stage1_swept <= sweep_active;
+        if (issue_lookup)
+            stage1_key <= {hash_session[3], final_v1};
+        else if (issue_exec)
+            stage1_key <= hold_key;
         if (issue_lookup) begin
             stage1_op <= OP_LOOKUP;
             stage1_set_a <= final_set_a;
             stage1_set_b <= final_set_b;
-            stage1_key <= {hash_session[3], final_v1};
         end else if (issue_commit) begin
             stage1_op <= OP_COMMIT;
             stage1_set_a <= commit_queue_handle[0][10:2];
@@ -417,7 +434,6 @@ module open_order_table (
             stage1_op <= OP_EXEC;
             stage1_set_a <= hold_set_a;
             stage1_set_b <= hold_set_b;
-            stage1_key <= hold_key;
             stage1_kind <= hold_kind;
             stage1_quantity <= hold_quantity;
         end
@@ -545,8 +561,11 @@ module open_order_table (
     reg  [3:0]   stage4_hit_a;
     reg  [3:0]   stage4_hit_b;
 
-    // key compare on the read data, for whichever op owns it this cycle
-    wire [35:0]  compare_key = stage2_valid ? stage2_key : stage3_key;
+    // Key compare on the read data. The key moves into stage 1 only when a
+    // lookup or an execution op issues, and the cycle of its second read
+    // issues nothing, so stage 2 still holds the key when the second set
+    // arrives a cycle later.
+    wire [35:0]  compare_key = stage2_key;
     wire [3:0]   read_match;
     wire [3:0]   read_occupied;
     wire [35:0]  read_status;
@@ -920,8 +939,13 @@ module open_order_table (
         tag_write_set <= stage6_handle[10:2];
         tag_write_way <= stage6_handle[1:0];
         tag_write_key_enable <= modify_key_enable;
-        tag_write_key <= stage6_key;
-        tag_write_status <= modify_status;
+        if (rst || sweep_active) begin
+            tag_write_key <= 36'd0;
+            tag_write_status <= 9'd0;
+        end else begin
+            tag_write_key <= stage6_key;
+            tag_write_status <= modify_status;
+        end
 
         stage7_payload_write <= !rst && stage6_valid && modify_payload_write;
         oot_commit_done <= !rst && stage6_valid && modify_commit_done;
