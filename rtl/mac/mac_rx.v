@@ -48,7 +48,7 @@ module mac_rx #(
     reg [7:0]  half_byte;
     reg        hold_valid;
     reg        hold_first;
-    reg [15:0] hold_word;
+    reg [7:0]  hold_byte;
 
     reg        write_valid;
     reg [27:0] write_data;
@@ -107,7 +107,6 @@ module mac_rx #(
     always @(posedge rx_clk) begin
         if (rx_rst) begin
             state <= STATE_IDLE;
-            preamble_count <= 3'd0;
             crc <= 32'hFFFFFFFF;
             error_seen <= 1'b0;
             frame_writable <= 1'b0;
@@ -122,7 +121,6 @@ module mac_rx #(
                     if (rx_dv) begin
                         if (rxd == 8'h55 && ~rx_er) begin
                             state <= STATE_PREAMBLE;
-                            preamble_count <= 3'd1;
                         end else begin
                             state <= STATE_DISCARD;
                         end
@@ -134,7 +132,7 @@ module mac_rx #(
                     end else if (rxd == 8'hD5) begin
                         state <= STATE_DATA;
                     end else if (rxd == 8'h55 && preamble_count != 3'd7) begin
-                        preamble_count <= preamble_count + 3'd1;
+                        state <= STATE_PREAMBLE;
                     end else begin
                         state <= STATE_DISCARD;
                     end
@@ -156,10 +154,22 @@ module mac_rx #(
         end
     end
 
+    // Count preamble bytes
+    //
+    // The count matters only in the preamble state, so it restarts at one in
+    // every other state and steps on every cycle of the preamble state.
+    always @(posedge rx_clk) begin
+        if (state == STATE_PREAMBLE)
+            preamble_count <= preamble_count + 3'd1;
+        else
+            preamble_count <= 3'd1;
+    end
+
     // Pair bytes into words
     //
-    // A complete word waits in the hold register until the next byte or the
-    // end of the frame shows whether it is the last one.
+    // A complete word waits until the next byte or the end of the frame
+    // shows whether it is the last one. Its high byte stays in the half
+    // register, which is not loaded again before the word is written.
     wire data_byte = (state == STATE_DATA) & rx_dv;
     wire data_end = (state == STATE_DATA) & ~rx_dv;
     wire runt_end = frame_end & (state == STATE_PREAMBLE || state == STATE_DISCARD);
@@ -180,7 +190,7 @@ module mac_rx #(
             half_byte <= 8'd0;
             hold_valid <= 1'b0;
             hold_first <= 1'b0;
-            hold_word <= 16'd0;
+            hold_byte <= 8'd0;
         end else if (data_end || state != STATE_DATA) begin
             half_valid <= 1'b0;
             hold_valid <= 1'b0;
@@ -191,7 +201,7 @@ module mac_rx #(
                 if (hold_valid)
                     hold_valid <= 1'b0;
             end else begin
-                hold_word <= {half_byte, rxd};
+                hold_byte <= rxd;
                 hold_first <= first_pending;
                 hold_valid <= 1'b1;
                 half_valid <= 1'b0;
@@ -208,23 +218,44 @@ module mac_rx #(
     always @(posedge rx_clk) begin
         if (rx_rst) begin
             write_valid <= 1'b0;
-            write_data <= 28'd0;
         end else begin
             write_valid <= 1'b0;
             if (data_byte && ~half_valid && hold_valid) begin
                 write_valid <= frame_writable & write_active;
-                write_data <= {1'b0, sof_frame, 1'b0, 1'b0, hold_first, hold_word};
             end else if (data_end && half_valid) begin
                 write_valid <= frame_writable & write_active;
-                write_data <= {fcs_good, sof_frame, 1'b1, 1'b1, first_pending, half_byte, 8'h00};
             end else if (data_end && hold_valid) begin
                 write_valid <= frame_writable & write_active;
-                write_data <= {fcs_good, sof_frame, 1'b0, 1'b1, hold_first, hold_word};
             end else if (data_end || runt_end) begin
                 write_valid <= frame_writable & write_active;
-                write_data <= {1'b0, sof_frame, 1'b1, 1'b1, 1'b1, 16'h0000};
             end
         end
+    end
+
+    // Build the word from the pairing registers
+    //
+    // The word is loaded in every cycle and matters only when it is written.
+    // A full word is held with the half register marked empty, an odd last
+    // byte waits in the half register alone, and a closing word finds both
+    // empty.
+    wire word_held = hold_valid & ~half_valid;
+
+    always @(posedge rx_clk) begin
+        if (half_valid || hold_valid)
+            write_data[15:8] <= half_byte;
+        else
+            write_data[15:8] <= 8'h00;
+
+        if (word_held)
+            write_data[7:0] <= hold_byte;
+        else
+            write_data[7:0] <= 8'h00;
+
+        write_data[16] <= half_valid ? first_pending : (~hold_valid | hold_first);
+        write_data[17] <= ~rx_dv;
+        write_data[18] <= ~word_held;
+        write_data[26:19] <= sof_frame;
+        write_data[27] <= ~rx_dv & (half_valid | hold_valid) & fcs_good;
     end
 
     // Receive clock watch
@@ -233,33 +264,47 @@ module mac_rx #(
     // while this domain is still held in reset. The initial value only gives
     // simulation a known start.
     /* verilator lint_off PROCASSINIT */
-    reg [2:0] clock_divider = 3'd0;
+    reg [3:0] clock_divider = 4'd0;
     /* verilator lint_on PROCASSINIT */
 
+    // Twist the ring so that the top bit toggles every fourth cycle
     always @(posedge rx_clk)
-        clock_divider <= clock_divider + 3'd1;
+        clock_divider <= {clock_divider[2:0], ~clock_divider[3]};
 
     wire divider_synced;
     reg  divider_previous;
-    reg  [4:0] quiet_count;
+    reg  divider_seen;
+    reg  [CLOCK_LOSS_CYCLES-1:0] quiet_cycles;
 
     sync_bit divider_sync (
         .clk(core_clk), .rst(core_rst),
-        .data_in(clock_divider[2]), .data_out(divider_synced));
+        .data_in(clock_divider[3]), .data_out(divider_synced));
 
+    wire divider_edge = divider_synced ^ divider_previous;
+
+    // Mark quiet cycles since the last edge
+    //
+    // A one enters the shift register in every cycle and an edge clears it,
+    // so the top bit is set after CLOCK_LOSS_CYCLES quiet cycles. The clock
+    // counts as present only after an edge has been seen since reset.
     always @(posedge core_clk) begin
         if (core_rst) begin
             divider_previous <= 1'b0;
-            quiet_count <= CLOCK_LOSS_CYCLES[4:0];
+            divider_seen <= 1'b0;
             rx_clock_present <= 1'b0;
         end else begin
             divider_previous <= divider_synced;
-            if (divider_synced != divider_previous)
-                quiet_count <= 5'd0;
-            else if (quiet_count != CLOCK_LOSS_CYCLES[4:0])
-                quiet_count <= quiet_count + 5'd1;
-            rx_clock_present <= (quiet_count != CLOCK_LOSS_CYCLES[4:0]);
+            if (divider_edge)
+                divider_seen <= 1'b1;
+            rx_clock_present <= divider_seen & ~quiet_cycles[CLOCK_LOSS_CYCLES-1];
         end
+    end
+
+    always @(posedge core_clk) begin
+        if (core_rst || divider_edge)
+            quiet_cycles <= {CLOCK_LOSS_CYCLES{1'b0}};
+        else
+            quiet_cycles <= {quiet_cycles[CLOCK_LOSS_CYCLES-2:0], 1'b1};
     end
 
     // Crossing FIFO
@@ -296,31 +341,39 @@ module mac_rx #(
         if (core_rst) begin
             in_frame <= 1'b0;
             rx_valid <= 1'b0;
-            rx_data <= 16'd0;
-            rx_first <= 1'b0;
             rx_last <= 1'b0;
             rx_odd <= 1'b0;
             rx_frame <= 8'd0;
-            rx_fcs_ok <= 1'b0;
         end else if (read_valid) begin
             in_frame <= ~read_data[17];
             rx_valid <= 1'b1;
-            rx_data <= read_data[15:0];
-            rx_first <= read_data[16];
             rx_last <= read_data[17];
             rx_odd <= read_data[18];
             rx_frame <= read_data[26:19];
-            rx_fcs_ok <= read_data[27];
         end else if (~read_active && in_frame) begin
             in_frame <= 1'b0;
             rx_valid <= 1'b1;
-            rx_data <= 16'd0;
-            rx_first <= 1'b0;
             rx_last <= 1'b1;
             rx_odd <= 1'b1;
-            rx_fcs_ok <= 1'b0;
         end else begin
             rx_valid <= 1'b0;
+        end
+    end
+
+    // Load or clear the word fields
+    //
+    // A closing word carries zero data, no first flag and a bad FCS. The
+    // FIFO shows no word while it is held, so the clear never meets
+    // read_valid and can use the registers' own reset.
+    always @(posedge core_clk) begin
+        if (core_rst || (~read_active & in_frame)) begin
+            rx_data <= 16'd0;
+            rx_first <= 1'b0;
+            rx_fcs_ok <= 1'b0;
+        end else if (read_valid) begin
+            rx_data <= read_data[15:0];
+            rx_first <= read_data[16];
+            rx_fcs_ok <= read_data[27];
         end
     end
 

@@ -17,8 +17,8 @@ module message_log (
     input      [31:0] search_target,
     output reg        search_done,
     output reg        search_found,
-    output reg [31:0] search_sequence,
-    output reg [3:0]  search_entry
+    output     [31:0] search_sequence,
+    output     [3:0]  search_entry
 );
 
     reg [35:0] memory [0:511];
@@ -38,6 +38,7 @@ module message_log (
     reg [4:0]  low, high;
     reg        final_step;
     reg        confirmed;
+    // the newest start found at or below the target, which is also the answer once the search is done
     reg [35:0] best;
     reg [4:0]  probed;
     reg        probed_high, probed_next_low;
@@ -64,6 +65,9 @@ module message_log (
         at_or_below <= $signed(target - compared[35:4]) >= 0;
         held <= compared;
     end
+
+    assign search_sequence = best[35:4];
+    assign search_entry = best[3:0];
 
     always @(posedge clk) begin
         if (rst) begin
@@ -99,30 +103,26 @@ module message_log (
                     state <= COMPARE;
                 default:
                     state <= IDLE;
-                COMPARE:
+                COMPARE: begin
+                    // keep every start at or below the target; the answer is read only when one was found
+                    if (at_or_below)
+                        best <= held;
                     if (final_step) begin
                         search_done <= 1'b1;
                         search_found <= at_or_below;
-                        search_sequence <= held[35:4];
-                        search_entry <= held[3:0];
                         state <= IDLE;
                     end else if (at_or_below && probed_high) begin
                         search_done <= 1'b1;
                         search_found <= 1'b1;
-                        search_sequence <= held[35:4];
-                        search_entry <= held[3:0];
                         state <= IDLE;
                     end else if (!at_or_below && probed_next_low && confirmed) begin
                         // the lower bound was read already, so no final read is needed
                         search_done <= 1'b1;
                         search_found <= 1'b1;
-                        search_sequence <= best[35:4];
-                        search_entry <= best[3:0];
                         state <= IDLE;
                     end else begin
                         if (at_or_below) begin
                             low <= probed;
-                            best <= held;
                             confirmed <= 1'b1;
                         end else begin
                             high <= probed - 5'd1;
@@ -130,6 +130,7 @@ module message_log (
                         end
                         state <= READ;
                     end
+                end
             endcase
         end
     end

@@ -79,10 +79,11 @@ module order_parser #(
     // number frames and words
     reg  [3:0] tag_count;
     reg  [9:0] word_count;
+    reg  [9:0] word_index;
     reg  [4:0] write_pointer;
     reg        frame_open;
     wire [3:0] word_tag = in_first ? tag_count + 4'd1 : tag_count;
-    wire [9:0] word_index = in_first ? 10'd0 : word_count;
+    wire [9:0] word_count_next = (in_valid && word_index != 10'h3FF) ? word_index + 10'd1 : word_count;
 
     always @(posedge clk) begin
         if (rst) begin
@@ -90,14 +91,22 @@ module order_parser #(
             word_count <= 10'd0;
             write_pointer <= 5'd0;
             frame_open <= 1'b0;
-        end else if (in_valid) begin
-            tag_count <= word_tag;
-            if (word_index != 10'h3FF)
-                word_count <= word_index + 10'd1;
-            write_pointer <= write_pointer + 5'd1;
-            frame_open <= !in_last;
+        end else begin
+            word_count <= word_count_next;
+            if (in_valid) begin
+                tag_count <= word_tag;
+                write_pointer <= write_pointer + 5'd1;
+                frame_open <= !in_last;
+            end
         end
     end
+
+    // index of the next input word, which starts again at a frame start
+    always @(posedge clk)
+        if (rst || rx_first)
+            word_index <= 10'd0;
+        else
+            word_index <= word_count_next;
 
     // buffer each received word
     reg [15:0] word_data [0:31];
@@ -120,13 +129,14 @@ module order_parser #(
             word_flags[write_pointer] <= {in_last, in_odd};
         end
 
-    // delay every cycle by a fixed count
-    localparam ENTRY = 22;
+    // delay every cycle by a fixed count; the word data rides along, so the tail reads no buffer
+    localparam ENTRY = 38;
     /* verilator lint_off UNUSEDSIGNAL */
     // the tag of the last stage is not read, because the tail takes it one stage earlier
     reg  [(DELAY-1)*ENTRY-1:0] delay_line;
     /* verilator lint_on UNUSEDSIGNAL */
-    wire [ENTRY-1:0] delay_in = {in_valid, write_pointer, in_first, in_last, in_odd, in_fcs_ok, in_frame, word_tag};
+    wire [ENTRY-1:0] delay_in = {in_data, in_valid, write_pointer, in_first, in_last, in_odd, in_fcs_ok, in_frame,
+                                 word_tag};
 
     always @(posedge clk)
         if (rst)
@@ -134,8 +144,8 @@ module order_parser #(
         else
             delay_line <= {delay_line[(DELAY-2)*ENTRY-1:0], delay_in};
 
-    // the tail word without its tag, which the tail takes one delay stage earlier
-    wire [ENTRY-5:0] tail_entry = delay_line[(DELAY-1)*ENTRY-1 -: ENTRY-4];
+    wire [ENTRY-5:0] tail_entry = delay_line[(DELAY-2)*ENTRY+4 +: ENTRY-4];
+    wire [15:0] tail_data = tail_entry[33:18];
     wire       tail_valid = tail_entry[17];
     wire [4:0] tail_address = tail_entry[16:12];
     wire       tail_first = tail_entry[11];
@@ -143,6 +153,8 @@ module order_parser #(
     wire       tail_odd = tail_entry[9];
     wire       tail_fcs_ok = tail_entry[8];
     wire [7:0] tail_frame = tail_entry[7:0];
+    wire       early_first = delay_line[(DELAY-3)*ENTRY+15];
+    wire [3:0] early_tag = delay_line[(DELAY-3)*ENTRY +: 4];
 
     // registers
     reg        lane_enable;
@@ -162,7 +174,7 @@ module order_parser #(
     reg        context_scrub [0:1];
     reg [10:0] context_scrub_start [0:1];
     reg        context_stomp [0:1];
-    reg [10:0] context_stomp_position [0:1];
+    reg [9:0]  context_stomp_word [0:1];
     reg [10:0] context_safe [0:1];
     reg        context_done [0:1];
     reg        context_ended [0:1];
@@ -290,16 +302,15 @@ module order_parser #(
         .log_session(log_session), .log_head(log_head), .log_count(log_count),
         .header_request(port_request), .header_address(port_address),
         .header_grant(port_grant), .read_data(port_data),
-        .commit_valid(framer_commit_valid || header_commit_valid), .commit_ready(commit_ready),
-        .commit_context(framer_commit_valid ? framer_commit_context : header_commit_context),
-        .commit_session(framer_commit_valid ? framer_commit_session : header_commit_session),
-        .commit_enable(framer_commit_valid ? framer_commit_enable : 1'b1),
-        .commit_next(framer_commit_valid ? framer_commit_next : header_commit_next),
-        .commit_state(framer_commit_valid ? framer_commit_state : header_commit_state),
-        .commit_old_state(framer_commit_valid ? framer_commit_old_state : 32'd0),
-        .commit_added(framer_commit_valid ? framer_commit_added : 7'd0),
-        .commit_rows_valid(framer_commit_valid && framer_commit_rows_valid),
-        .commit_rows(framer_commit_rows),
+        .framer_commit_valid(framer_commit_valid), .framer_commit_context(framer_commit_context),
+        .framer_commit_session(framer_commit_session), .framer_commit_enable(framer_commit_enable),
+        .framer_commit_next(framer_commit_next), .framer_commit_state(framer_commit_state),
+        .framer_commit_old_state(framer_commit_old_state), .framer_commit_added(framer_commit_added),
+        .framer_commit_rows_valid(framer_commit_rows_valid), .commit_rows(framer_commit_rows),
+        .header_commit_valid(header_commit_valid), .header_commit_context(header_commit_context),
+        .header_commit_session(header_commit_session), .header_commit_next(header_commit_next),
+        .header_commit_state(header_commit_state),
+        .commit_ready(commit_ready),
         .context_ended({context_ended[1], context_ended[0]}),
         .context_fcs_ok({context_fcs_ok[1], context_fcs_ok[0]}),
         .context_stomp({context_stomp[1], context_stomp[0]}),
@@ -403,11 +414,89 @@ module order_parser #(
         else if (framer_slot_allocate || header_slot_allocate)
             slot_counter <= slot_counter + 3'd1;
 
-    // tail, first stage: compare each byte with its frame context one cycle before it leaves
+    // tail, first stage: each byte is classed against its frame context in the cycle before it
+    // reaches the tail, and the result is registered
+
+    // word index of the word that reaches the tail next
     reg  [9:0]  tail_count;
-    wire [9:0]  tail_index = tail_first ? 10'd0 : tail_count;
-    wire [10:0] high_position = {tail_index, 1'b0};
-    wire [10:0] low_position = {tail_index, 1'b1};
+    reg  [9:0]  tail_index;
+    wire [9:0]  tail_count_next = (tail_valid && tail_index != 10'h3FF) ? tail_index + 10'd1 : tail_count;
+    wire [9:0]  early_index = early_first ? 10'd0 : tail_count_next;
+
+    always @(posedge clk)
+        if (rst) begin
+            tail_count <= 10'd0;
+            tail_index <= 10'd0;
+        end else begin
+            tail_count <= tail_count_next;
+            tail_index <= early_index;
+        end
+
+    // context of the word
+    wire        early_hit0 = context_valid[0] && context_tag[0] == early_tag;
+    wire        early_hit1 = context_valid[1] && context_tag[1] == early_tag;
+    wire        early_hit = early_hit0 || early_hit1;
+    wire [10:0] early_start = context_start[early_hit1];
+    wire [10:0] early_end = context_end[early_hit1];
+    wire [10:0] early_scrub_start = context_scrub_start[early_hit1];
+    wire [10:0] early_safe = context_safe[early_hit1];
+    wire [9:0]  early_stomp_word = context_stomp_word[early_hit1];
+
+    // the word index against a byte position: the low byte is at or after it when the difference is not
+    // negative, and the high byte when it is also not zero, or the position is even
+    function [1:0] against;
+        input [9:0]  index;
+        input [10:0] bound;
+        reg   [10:0] difference;
+        begin
+            difference = {1'b0, index} - {1'b0, bound[10:1]};
+            against = {!difference[10] && (difference != 11'd0 || !bound[0]), !difference[10]};
+        end
+    endfunction
+
+    wire [1:0]  start_test = against(early_index, early_start);
+    wire [1:0]  scrub_test = against(early_index, early_scrub_start);
+    wire [1:0]  safe_test = against(early_index, early_safe);
+    wire        stomp_reached = early_index >= early_stomp_word;
+
+    // the end also gives the last two bytes before it
+    wire [10:0] stop_difference = {1'b0, early_index} - {1'b0, early_end[10:1]};
+    wire        stop_at = stop_difference == 11'd0;
+    wire        stop_before = stop_difference == 11'h7FF;
+    wire [1:0]  stop_test = {!stop_difference[10] && (!stop_at || !early_end[0]), !stop_difference[10]};
+
+    // byte class: 0 plain, 1 payload framed, 2 payload unframed, 3 scrubbed, plus scrub compensation places
+    function [3:0] byte_class;
+        input hit, after_start, before_stop, scrub, after_scrub, before_safe, last_but_one, last;
+        reg   payload, scrubbed;
+        begin
+            payload = hit && after_start && before_stop;
+            scrubbed = payload && scrub && after_scrub;
+            byte_class = {scrubbed && last_but_one, scrubbed && last,
+                          scrubbed ? 2'd3 : !payload ? 2'd0 : before_safe ? 2'd1 : 2'd2};
+        end
+    endfunction
+
+    wire early_scrub = context_scrub[early_hit1];
+    wire [3:0] early_class_high = byte_class(early_hit, start_test[1], !stop_test[1], early_scrub, scrub_test[1],
+                                             !safe_test[1], stop_before && !early_end[0],
+                                             stop_at && early_end[0]);
+    wire [3:0] early_class_low = byte_class(early_hit, start_test[0], !stop_test[0], early_scrub, scrub_test[0],
+                                            !safe_test[0], stop_before && early_end[0],
+                                            stop_before && !early_end[0]);
+
+    reg        tail_hit, tail_slot, tail_done, tail_stomp_hit;
+    reg  [3:0] class_high, class_low;
+    always @(posedge clk) begin
+        tail_hit <= early_hit;
+        tail_slot <= early_hit1;
+        tail_done <= context_done[early_hit1];
+        tail_stomp_hit <= early_hit && context_stomp[early_hit1] && stomp_reached;
+        class_high <= early_class_high;
+        class_low <= early_class_low;
+    end
+
+    // words after the tail word mark the frame check sequence
     reg         next_last;
     reg  [1:0]  after_flags;
     always @(*) begin
@@ -416,52 +505,6 @@ module order_parser #(
     end
     wire        low_present = !(tail_last && tail_odd);
 
-    // context of the word, selected one cycle earlier from the previous delay stage
-    wire [3:0]  early_tag = delay_line[(DELAY-2)*ENTRY-19 -: 4];
-    wire        early_hit0 = context_valid[0] && context_tag[0] == early_tag;
-    wire        early_hit1 = context_valid[1] && context_tag[1] == early_tag;
-    reg         tail_hit, tail_slot, tail_scrub, tail_done, tail_stomp_set;
-    reg  [10:0] tail_start, tail_end, tail_end_less_one, tail_end_less_two, tail_scrub_start, tail_safe;
-    reg  [10:0] tail_stomp_position;
-    always @(posedge clk) begin
-        tail_hit <= early_hit0 || early_hit1;
-        tail_slot <= early_hit1;
-        tail_start <= context_start[early_hit1];
-        tail_end <= context_end[early_hit1];
-        tail_end_less_one <= context_end[early_hit1] - 11'd1;
-        tail_end_less_two <= context_end[early_hit1] - 11'd2;
-        tail_scrub <= context_scrub[early_hit1];
-        tail_scrub_start <= context_scrub_start[early_hit1];
-        tail_safe <= context_safe[early_hit1];
-        tail_done <= context_done[early_hit1];
-        tail_stomp_set <= context_stomp[early_hit1];
-        tail_stomp_position <= context_stomp_position[early_hit1];
-    end
-
-    // byte class: 0 plain, 1 payload framed, 2 payload unframed, 3 scrubbed, plus scrub compensation places
-    function [3:0] byte_class;
-        input [10:0] at;
-        input        hit;
-        input [10:0] start;
-        input [10:0] stop;
-        input [10:0] stop_less_one;
-        input [10:0] stop_less_two;
-        input        scrub;
-        input [10:0] scrub_start;
-        input [10:0] safe;
-        reg          payload, scrubbed;
-        begin
-            payload = hit && at >= start && at < stop;
-            scrubbed = payload && scrub && at >= scrub_start;
-            byte_class = {scrubbed && (at == stop_less_two), scrubbed && (at == stop_less_one),
-                          scrubbed ? 2'd3 : !payload ? 2'd0 : (at < safe) ? 2'd1 : 2'd2};
-        end
-    endfunction
-
-    wire [3:0] class_high = byte_class(high_position, tail_hit, tail_start, tail_end, tail_end_less_one,
-                                       tail_end_less_two, tail_scrub, tail_scrub_start, tail_safe);
-    wire [3:0] class_low = byte_class(low_position, tail_hit, tail_start, tail_end, tail_end_less_one,
-                                      tail_end_less_two, tail_scrub, tail_scrub_start, tail_safe);
     wire       overtaken = tail_valid && !tail_done &&
                            ((class_high[1:0] == 2'd2 && !(tail_last || next_last)) ||
                             (low_present && class_low[1:0] == 2'd2 &&
@@ -477,21 +520,17 @@ module order_parser #(
     reg        staged_slot;
 
     always @(posedge clk) begin
-        if (rst) begin
-            tail_count <= 10'd0;
+        if (rst)
             staged_valid <= 1'b0;
-        end else begin
+        else
             staged_valid <= tail_valid;
-            if (tail_valid && tail_index != 10'h3FF)
-                tail_count <= tail_index + 10'd1;
-        end
         staged_first <= tail_first;
         staged_last <= tail_last;
         staged_odd <= tail_odd;
         staged_fcs_ok <= tail_fcs_ok;
         staged_frame <= tail_frame;
         staged_low <= low_present;
-        staged_data <= word_data[tail_address];
+        staged_data <= tail_data;
         staged_fcs_high <= tail_last || next_last;
         staged_fcs_low <= tail_last || next_last || (after_flags[1] && after_flags[0]);
         staged_class_high <= class_high;
@@ -500,7 +539,7 @@ module order_parser #(
         staged_role_low <= role_low_memory[tail_address];
         staged_overtaken <= overtaken;
         staged_slot <= tail_slot;
-        staged_stomp <= tail_valid && tail_hit && tail_stomp_set && (tail_stomp_position <= low_position);
+        staged_stomp <= tail_valid && tail_stomp_hit;
     end
 
     // tail, second stage: byte roles and the stomp bit
@@ -554,9 +593,12 @@ module order_parser #(
             wire stomp_lookup = lookup_stomp && lookup_context == c;
             wire stomp_framer = framer_stomp && framer_context == c;
             wire stomp_tail = staged_valid && staged_overtaken && staged_slot == c;
+            /* verilator lint_off UNUSEDSIGNAL */
+            // a stomp covers the whole word its byte is in, so the byte bit is dropped
             wire [10:0] stomp_first = stomp_word ? word_stomp_position :
                                       stomp_lookup ? lookup_stomp_position :
                                       stomp_framer ? framer_stomp_position : 11'd0;
+            /* verilator lint_on UNUSEDSIGNAL */
             always @(posedge clk) begin
                 if (rst) begin
                     context_valid[c] <= 1'b0;
@@ -592,8 +634,8 @@ module order_parser #(
                     end
                     if (stomp_word || stomp_lookup || stomp_framer || stomp_tail) begin
                         context_stomp[c] <= 1'b1;
-                        if (!context_stomp[c] || stomp_first < context_stomp_position[c])
-                            context_stomp_position[c] <= stomp_first;
+                        if (!context_stomp[c] || stomp_first[10:1] < context_stomp_word[c])
+                            context_stomp_word[c] <= stomp_first[10:1];
                     end
                     if ((word_done && word_context == c) || (lookup_done && lookup_context == c) ||
                         (framer_done && framer_context == c))
@@ -617,12 +659,28 @@ module order_parser #(
 
     // pace the requests
     reg [3:0] check_gap;
-    reg [3:0] instrument_age [0:7];
-    integer   slot;
     reg       check_waits;
-    wire      issue = check_pending && (check_gap >= 4'd9) &&
-                      (!check_waits || (instrument_age[check_slot] >= 4'd7 &&
-                                        !(instrument_valid && instrument_slot == check_slot)));
+
+    // instrument requests of the last seven cycles; a check waits until its slot's request is older
+    reg [6:0]  recent_valid;
+    reg [20:0] recent_slot;
+    reg        recent_match;
+    integer    age;
+    always @(posedge clk) begin
+        if (rst)
+            recent_valid <= 7'd0;
+        else
+            recent_valid <= {recent_valid[5:0], instrument_valid};
+        recent_slot <= {recent_slot[17:0], instrument_slot};
+    end
+    always @(*) begin
+        recent_match = instrument_valid && instrument_slot == check_slot;
+        for (age = 0; age < 7; age = age + 1)
+            if (recent_valid[age] && recent_slot[3 * age +: 3] == check_slot)
+                recent_match = 1'b1;
+    end
+
+    wire issue = check_pending && (check_gap >= 4'd9) && (!check_waits || !recent_match);
     assign check_valid = issue;
 
     always @(posedge clk) begin
@@ -630,16 +688,7 @@ module order_parser #(
             instrument_valid <= 1'b0;
             check_pending <= 1'b0;
             check_gap <= 4'd9;
-            for (slot = 0; slot < 8; slot = slot + 1)
-                instrument_age[slot] <= 4'd15;
         end else begin
-            // count cycles since each slot's instrument request left
-            for (slot = 0; slot < 8; slot = slot + 1)
-                if (instrument_valid && instrument_slot == slot[2:0])
-                    instrument_age[slot] <= 4'd0;
-                else if (instrument_age[slot] != 4'd15)
-                    instrument_age[slot] <= instrument_age[slot] + 4'd1;
-
             instrument_valid <= framer_instrument_push || header_instrument_push;
             if (framer_instrument_push) begin
                 instrument_slot <= framer_instrument_slot;
@@ -670,6 +719,8 @@ module order_parser #(
     // answer the lane registers
     reg [31:0] own_read_data;
     reg        own_read_valid;
+    wire       own_hit = reg_read && (reg_address == 12'h000 || reg_address == 12'h001 || reg_address == 12'h002 ||
+                                      reg_address == 12'h010 || reg_address == 12'h013);
     always @(posedge clk) begin
         if (rst) begin
             lane_enable <= 1'b0;
@@ -680,7 +731,6 @@ module order_parser #(
             layout_status_entry <= 4'd0;
             layout_status_reason <= 4'd0;
             own_read_valid <= 1'b0;
-            own_read_data <= 32'd0;
         end else begin
             if (reg_write && reg_address == 12'h000)
                 lane_enable <= reg_write_data[0];
@@ -696,19 +746,20 @@ module order_parser #(
                 layout_status_entry <= load_index;
             if (load_done)
                 layout_status_reason <= layout_reason;
-
-            own_read_valid <= reg_read && (reg_address == 12'h000 || reg_address == 12'h001 ||
-                                           reg_address == 12'h002 || reg_address == 12'h010 ||
-                                           reg_address == 12'h013);
-            case (reg_address)
-                12'h000: own_read_data <= reg_read ? {31'd0, lane_enable} : 32'd0;
-                12'h001: own_read_data <= reg_read ? {8'd0, framing} : 32'd0;
-                12'h002: own_read_data <= reg_read ? {24'd0, layout_status_reason, layout_status_entry} : 32'd0;
-                12'h010: own_read_data <= reg_read ? count_frames : 32'd0;
-                12'h013: own_read_data <= reg_read ? count_scrubbed : 32'd0;
-                default: own_read_data <= 32'd0;
-            endcase
+            own_read_valid <= own_hit;
         end
+
+        // the five addresses differ in bits 4, 1 and 0
+        if (rst || !own_hit)
+            own_read_data <= 32'd0;
+        else
+            case ({reg_address[4], reg_address[1:0]})
+                3'b000: own_read_data <= {31'd0, lane_enable};
+                3'b001: own_read_data <= {8'd0, framing};
+                3'b010: own_read_data <= {24'd0, layout_status_reason, layout_status_entry};
+                3'b100: own_read_data <= count_frames;
+                default: own_read_data <= count_scrubbed;
+            endcase
     end
 
     assign reg_read_data = own_read_data | table_read_data;

@@ -8,6 +8,7 @@
 // Live rows: 0 next sequence, 1 state, 2-7 straddle fields, 8-10 active tuple.
 // State row: 0 known, 1 unframed, 6:2 log head, 12:7 log count, 14:13 mode,
 // 22:15 offset, 26:23 layout entry, 28:27 prior force, 29 instrument again.
+// Host words are stored with their unused bits cleared, so reads need no mask.
 
 module session_table (
     input              clk,
@@ -47,21 +48,29 @@ module session_table (
     output             header_grant,
     output     [31:0]  read_data,
 
-    // commit
-    input              commit_valid,
-    output             commit_ready,
-    input              commit_context,
-    input      [3:0]   commit_session,
-    input              commit_enable,
-    input      [31:0]  commit_next,
+    // commit from the framer, which goes ahead of the header parser
+    input              framer_commit_valid,
+    input              framer_commit_context,
+    input      [3:0]   framer_commit_session,
+    input              framer_commit_enable,
+    input      [31:0]  framer_commit_next,
     /* verilator lint_off UNUSEDSIGNAL */
     // the log fields of the new state are filled in here
-    input      [31:0]  commit_state,
+    input      [31:0]  framer_commit_state,
+    input      [31:0]  header_commit_state,
     /* verilator lint_on UNUSEDSIGNAL */
-    input      [31:0]  commit_old_state,
-    input      [6:0]   commit_added,
-    input              commit_rows_valid,
+    input      [31:0]  framer_commit_old_state,
+    input      [6:0]   framer_commit_added,
+    input              framer_commit_rows_valid,
     input      [191:0] commit_rows,   // held by the framer until the commit is written
+
+    // commit from the header parser
+    input              header_commit_valid,
+    input              header_commit_context,
+    input      [3:0]   header_commit_session,
+    input      [31:0]  header_commit_next,
+
+    output             commit_ready,
     input      [1:0]   context_ended,
     input      [1:0]   context_fcs_ok,
     input      [1:0]   context_stomp,
@@ -71,11 +80,15 @@ module session_table (
 );
 
     (* no_rw_check *) reg [31:0] memory [0:511];
+    reg [10:0] log_position [0:15];
 
     integer row;
-    initial
+    initial begin
         for (row = 0; row < 512; row = row + 1)
             memory[row] = 32'd0;
+        for (row = 0; row < 16; row = row + 1)
+            log_position[row] = 11'd0;
+    end
 
     // host port
     wire       host_layout = reg_address[11:7] == 5'b00010;
@@ -95,9 +108,26 @@ module session_table (
             host_row = {2'b01, host_entry, host_word};
     end
 
-    wire host_write_row = reg_write && ((host_layout && host_word != 3'd7) || (host_session && host_word != 3'd7));
+    wire host_write_row = reg_write && (host_layout || host_session) && host_word != 3'd7;
     wire host_read_row = reg_read && (host_layout || host_session);
-    wire [8:0] host_write_address = host_layout ? {2'b00, host_entry, host_word} : {2'b01, host_entry, host_word};
+    wire [8:0] host_write_address = {1'b0, !host_layout, host_entry, host_word};
+
+    // bits a host word keeps
+    reg  [31:0] host_mask;
+    always @(*) begin
+        host_mask = 32'hFFFFFFFF;
+        if (host_layout)
+            case (host_word)
+                3'd0: host_mask = 32'h000FFFFF;
+                3'd1: host_mask = 32'h000000FF;
+                3'd2, 3'd3: host_mask = 32'h0FFF0FFF;
+                3'd5: host_mask = 32'h00FFFF1F;
+                3'd6: host_mask = 32'h0000FFFF;
+                default: host_mask = 32'hFFFFFFFF;
+            endcase
+        else if (host_word == 3'd3)
+            host_mask = 32'h00000001;
+    end
 
     // one write port and one read port; the host goes first and the parser waits a cycle
     reg        port_write;
@@ -113,7 +143,7 @@ module session_table (
     always @(*) begin
         write_enable = host_write_row || port_write;
         write_address = host_write_row ? host_write_address : port_address;
-        write_data = host_write_row ? reg_write_data : port_write_data;
+        write_data = host_write_row ? reg_write_data & host_mask : port_write_data;
         read_address = host_read_row ? host_row : port_read_address;
     end
 
@@ -127,15 +157,14 @@ module session_table (
     reg  [31:0] staged_read_data;
     always @(posedge clk)
         staged_read_data <= memory_read_data;
-    wire [31:0] host_read_data = staged_read_data;
-    wire [31:0] port_read_data = staged_read_data;
-    assign read_data = port_read_data;
+    assign read_data = staged_read_data;
 
     // pending host changes
-    reg [15:0] layout_invalidate_pending, layout_commit_pending;
-    reg [15:0] tuple_pending, sequence_pending;
+    reg [15:0] layout_pending_flags;
+    reg [15:0] layout_commit_flags;
+    reg [15:0] session_pending_flags;
+    reg [15:0] sequence_flags;
     reg [15:0] venue_known;
-    reg [7:0]  signature [0:15];
     reg [15:0] session_valid;
 
     // host reads answer two cycles later
@@ -144,64 +173,65 @@ module session_table (
     reg        read_layout;
     reg [3:0]  read_entry;
     reg [2:0]  read_word;
-    reg [31:0] formatted;
-
-    always @(*) begin
-        formatted = host_read_data;
-        if (read_layout)
-            case (read_word)
-                3'd0: formatted = {layout_valid[read_entry], 11'd0, host_read_data[19:0]};
-                3'd1: formatted = {24'd0, host_read_data[7:0]};
-                3'd2, 3'd3: formatted = host_read_data & 32'h0FFF0FFF;
-                3'd5: formatted = host_read_data & 32'h00FFFF1F;
-                3'd6: formatted = host_read_data & 32'h0000FFFF;
-                3'd7: formatted = 32'd0;
-                default: formatted = host_read_data;
-            endcase
-        else
-            case (read_word)
-                3'd3: formatted = {31'd0, host_read_data[0]};
-                3'd7: formatted = {30'd0, venue_known[read_entry], host_read_data[0]};
-                default: formatted = host_read_data;
-            endcase
-    end
 
     always @(posedge clk) begin
         if (rst) begin
             read_stage <= 1'b0;
             read_second <= 1'b0;
             reg_read_valid <= 1'b0;
-            reg_read_data <= 32'd0;
         end else begin
             read_stage <= host_read_row;
             read_second <= read_stage;
-            if (host_read_row) begin
-                read_layout <= host_layout;
-                read_entry <= host_entry;
-                read_word <= host_word;
-            end
             reg_read_valid <= read_second;
-            reg_read_data <= read_second ? formatted : 32'd0;
+        end
+        if (host_read_row) begin
+            read_layout <= host_layout;
+            read_entry <= host_entry;
+            read_word <= host_word;
         end
     end
 
+    // format the answer: word 7 of a session shows only the known bits
+    wire read_status = !read_layout && read_word == 3'd7;
+    wire read_valid_bit = read_layout && read_word == 3'd0 && layout_valid[read_entry];
+
+    always @(posedge clk) begin
+        if (rst || !read_second)
+            reg_read_data[1:0] <= 2'd0;
+        else
+            reg_read_data[1:0] <= {read_status ? venue_known[read_entry] : staged_read_data[1],
+                                   staged_read_data[0]};
+        if (rst || !read_second || read_status)
+            reg_read_data[30:2] <= 29'd0;
+        else
+            reg_read_data[30:2] <= staged_read_data[30:2];
+        if (rst || !read_second)
+            reg_read_data[31] <= 1'b0;
+        else
+            reg_read_data[31] <= (staged_read_data[31] && !read_status) || read_valid_bit;
+    end
+
     // copy of every session's log position, kept with each write of its state row
-    reg [10:0] log_position [0:15];
-    integer    session_row;
+    // It has no reset, because a session turns valid only when the applier writes its state row.
+    wire        log_write = port_write && port_address[8] && port_address[3:0] == 4'd1;
     always @(posedge clk)
-        if (rst) begin
-            for (session_row = 0; session_row < 16; session_row = session_row + 1)
-                log_position[session_row] <= 11'd0;
-        end else if (port_write && port_address[8] && port_address[3:0] == 4'd1)
+        if (log_write)
             log_position[port_address[7:4]] <= port_write_data[12:2];
     assign log_head = log_position[log_session][4:0];
     assign log_count = log_position[log_session][10:5];
 
     // session candidates from the tuple signature
-    integer candidate;
-    always @(*)
-        for (candidate = 0; candidate < 16; candidate = candidate + 1)
-            candidates[candidate] = session_valid[candidate] && (signature[candidate] == key_signature);
+    reg [127:0] signature;
+    genvar      candidate;
+    generate
+        for (candidate = 0; candidate < 16; candidate = candidate + 1) begin : matches
+            // keep the pair compares, because abc otherwise spends about ten LUTs on each session
+            wire [7:0] difference = signature[8 * candidate +: 8] ^ key_signature;
+            (* keep *) wire [3:0] pair_equal = ~(difference[7:4] | difference[3:0]);
+            always @(*)
+                candidates[candidate] = session_valid[candidate] && pair_equal == 4'hF;
+        end
+    endgenerate
 
     // commit unit
     localparam COMMIT_IDLE = 2'd0, COMMIT_WAIT = 2'd1, COMMIT_WRITE = 2'd2;
@@ -218,8 +248,32 @@ module session_table (
     reg [2:0]   commit_last;
     reg         commit_good;
 
+    wire commit_valid = framer_commit_valid || header_commit_valid;
+    wire commit_take = commit_phase == COMMIT_IDLE && commit_valid;
     assign commit_ready = commit_phase == COMMIT_IDLE;
     assign commit_idle = (commit_phase == COMMIT_IDLE) && !commit_valid;
+
+    // hold the commit
+    always @(posedge clk)
+        if (commit_take) begin
+            held_context <= framer_commit_valid ? framer_commit_context : header_commit_context;
+            held_session <= framer_commit_valid ? framer_commit_session : header_commit_session;
+            held_enable <= !framer_commit_valid || framer_commit_enable;
+            held_next <= framer_commit_valid ? framer_commit_next : header_commit_next;
+            held_upper <= framer_commit_valid ? framer_commit_state[31:13] : header_commit_state[31:13];
+            held_lower <= framer_commit_valid ? framer_commit_state[1:0] : header_commit_state[1:0];
+            held_rows_valid <= framer_commit_valid && framer_commit_rows_valid;
+        end
+
+    // the header parser's commit has no old state and adds no log entry
+    always @(posedge clk)
+        if (commit_take && !framer_commit_valid) begin
+            held_old_state <= 32'd0;
+            held_added <= 7'd0;
+        end else if (commit_take) begin
+            held_old_state <= framer_commit_old_state;
+            held_added <= framer_commit_added;
+        end
 
     wire [4:0] old_head = held_old_state[6:2];
     wire [5:0] old_count = held_old_state[12:7];
@@ -230,13 +284,12 @@ module session_table (
     wire [31:0] good_state = {held_upper, good_count, old_head + held_added[4:0], held_lower};
     wire [31:0] bad_state = {held_old_state[31:13], bad_count, held_old_state[6:0]};
 
+    // a failed commit writes only its state row, as step 1
     reg  [31:0] commit_data;
-    reg  [3:0]  commit_row;
-    always @(*) begin
-        commit_row = {1'b0, commit_step};
+    always @(*)
         case (commit_step)
             3'd0: commit_data = held_next;
-            3'd1: commit_data = good_state;
+            3'd1: commit_data = commit_good ? good_state : bad_state;
             3'd2: commit_data = commit_rows[31:0];
             3'd3: commit_data = commit_rows[63:32];
             3'd4: commit_data = commit_rows[95:64];
@@ -244,11 +297,8 @@ module session_table (
             3'd6: commit_data = commit_rows[159:128];
             default: commit_data = commit_rows[191:160];
         endcase
-        if (!commit_good) begin
-            commit_row = 4'd1;
-            commit_data = bad_state;
-        end
-    end
+
+    wire commit_pass = held_enable && context_fcs_ok[held_context] && !context_stomp[held_context];
 
     always @(posedge clk) begin
         if (rst)
@@ -256,29 +306,16 @@ module session_table (
         else
             case (commit_phase)
                 COMMIT_IDLE:
-                    if (commit_valid) begin
-                        held_context <= commit_context;
-                        held_session <= commit_session;
-                        held_enable <= commit_enable;
-                        held_next <= commit_next;
-                        held_upper <= commit_state[31:13];
-                        held_lower <= commit_state[1:0];
-                        held_old_state <= commit_old_state;
-                        held_added <= commit_added;
-                        held_rows_valid <= commit_rows_valid;
+                    if (commit_valid)
                         commit_phase <= COMMIT_WAIT;
-                    end
                 COMMIT_WAIT:
                     if (context_ended[held_context]) begin
-                        commit_good <= held_enable && context_fcs_ok[held_context] && !context_stomp[held_context];
-                        commit_step <= 3'd0;
-                        if (held_enable && context_fcs_ok[held_context] && !context_stomp[held_context]) begin
-                            commit_last <= held_rows_valid ? 3'd7 : 3'd1;
+                        commit_good <= commit_pass;
+                        commit_step <= commit_pass ? 3'd0 : 3'd1;
+                        commit_last <= (commit_pass && held_rows_valid) ? 3'd7 : 3'd1;
+                        if (commit_pass || held_added != 7'd0)
                             commit_phase <= COMMIT_WRITE;
-                        end else if (held_added != 7'd0) begin
-                            commit_last <= 3'd0;
-                            commit_phase <= COMMIT_WRITE;
-                        end else
+                        else
                             commit_phase <= COMMIT_IDLE;
                     end
                 COMMIT_WRITE:
@@ -298,6 +335,7 @@ module session_table (
     localparam APPLY_IDLE = 2'd0, APPLY_LAYOUT = 2'd1, APPLY_LOAD = 2'd2, APPLY_SESSION = 2'd3;
     reg [1:0]  apply_phase;
     reg [3:0]  apply_entry;
+    reg [15:0] apply_select;
     reg [2:0]  apply_word;
     reg        apply_waiting;
     reg        apply_arrived;
@@ -306,16 +344,19 @@ module session_table (
     reg        apply_valid;
     reg [7:0]  apply_fold;
     reg [31:0] apply_hold;
-    integer    entry;
 
+    // lowest set bit: first the group of four, then the bit within it
     function [3:0] lowest;
         input [15:0] mask;
-        integer k;
+        reg   [2:0]  group;
+        reg   [2:0]  nibble;
         begin
-            lowest = 4'd0;
-            for (k = 15; k >= 0; k = k - 1)
-                if (mask[k])
-                    lowest = k[3:0];
+            group = {|mask[11:8], |mask[7:4], |mask[3:0]};
+            lowest[3] = !group[0] && !group[1];
+            lowest[2] = !group[0] && (group[1] || !group[2]);
+            nibble = mask[4 * lowest[3:2] +: 3];
+            lowest[1] = !nibble[0] && !nibble[1];
+            lowest[0] = !nibble[0] && (nibble[1] || !nibble[2]);
         end
     endfunction
 
@@ -326,22 +367,59 @@ module session_table (
         end
     endfunction
 
-    // the next entries are chosen a cycle ahead; the applier rests a cycle after each change
+    // the next entry is chosen a cycle ahead, layouts first; the applier rests a cycle after each change
     reg       layout_pending, session_pending, apply_rest;
-    reg [3:0] layout_next, session_next;
+    reg [3:0] apply_next;
     always @(posedge clk) begin
-        layout_pending <= |(layout_invalidate_pending | layout_commit_pending);
-        session_pending <= |(tuple_pending | sequence_pending);
-        layout_next <= lowest(layout_invalidate_pending | layout_commit_pending);
-        session_next <= lowest(tuple_pending | sequence_pending);
+        layout_pending <= |layout_pending_flags;
+        session_pending <= |session_pending_flags;
+        apply_next <= (|layout_pending_flags) ? lowest(layout_pending_flags) : lowest(session_pending_flags);
     end
+
+    wire apply_free = apply_phase == APPLY_IDLE && !apply_rest && !reg_write && parser_idle;
+    wire layout_start = apply_free && layout_pending;
+    wire session_start = apply_free && !layout_pending && session_pending;
+
+    // a host write and an applier start never meet, so one entry changes at a time
+    wire [3:0]  touch_entry = reg_write ? host_entry : apply_next;
+    reg  [15:0] touch;
+    integer     entry;
+    always @(*)
+        for (entry = 0; entry < 16; entry = entry + 1)
+            touch[entry] = touch_entry == entry[3:0];
+
+    wire layout_touch = (reg_write && host_layout) || layout_start;
+    wire session_touch = (reg_write && host_session && host_word <= 3'd4) || session_start;
+    wire sequence_touch = (reg_write && host_session && host_word == 3'd4) || session_start;
+    wire venue_touch = reg_write && host_session && (host_word <= 3'd3 || host_word == 3'd5);
+
+    always @(posedge clk)
+        if (rst) begin
+            layout_pending_flags <= 16'd0;
+            layout_commit_flags <= 16'd0;
+            session_pending_flags <= 16'd0;
+            sequence_flags <= 16'd0;
+            venue_known <= 16'd0;
+        end else
+            for (entry = 0; entry < 16; entry = entry + 1) begin
+                if (touch[entry] && layout_touch) begin
+                    layout_pending_flags[entry] <= reg_write;
+                    layout_commit_flags[entry] <= reg_write && host_word == 3'd7;
+                end
+                if (touch[entry] && session_touch)
+                    session_pending_flags[entry] <= reg_write;
+                if (touch[entry] && sequence_touch)
+                    sequence_flags[entry] <= reg_write;
+                if (touch[entry] && venue_touch)
+                    venue_known[entry] <= host_word == 3'd5;
+            end
 
     assign applier_idle = apply_phase == APPLY_IDLE;
 
     // layout words stream into the loader
     assign load_word_valid = (apply_phase == APPLY_LAYOUT) && apply_arrived;
     assign load_word_index = apply_word;
-    assign load_word_data = port_read_data;
+    assign load_word_data = staged_read_data;
 
     // applier port requests: read a host word, then write its active copy
     reg        apply_request;
@@ -381,7 +459,7 @@ module session_table (
     always @(*) begin
         if (commit_using) begin
             port_write = !host_write_row;
-            port_address = {1'b1, held_session, commit_row};
+            port_address = {1'b1, held_session, 1'b0, commit_step};
             port_write_data = commit_data;
         end else begin
             port_write = apply_grant && apply_write;
@@ -391,19 +469,26 @@ module session_table (
         port_read_address = (apply_phase != APPLY_IDLE) ? apply_address : header_address;
     end
 
+    // candidates change when the applier finishes a session
+    wire apply_finish = apply_phase == APPLY_SESSION && !apply_waiting && !apply_arrived && !apply_holding &&
+                        apply_word == 3'd5 && apply_grant;
+    always @(posedge clk)
+        for (entry = 0; entry < 16; entry = entry + 1)
+            if (apply_finish && apply_select[entry])
+                signature[8 * entry +: 8] <= apply_fold;
+    always @(posedge clk)
+        if (rst)
+            session_valid <= 16'd0;
+        else
+            for (entry = 0; entry < 16; entry = entry + 1)
+                if (apply_finish && apply_select[entry])
+                    session_valid[entry] <= apply_valid;
+
     always @(posedge clk) begin
         if (rst) begin
             apply_phase <= APPLY_IDLE;
-            layout_invalidate_pending <= 16'd0;
-            layout_commit_pending <= 16'd0;
-            tuple_pending <= 16'd0;
-            sequence_pending <= 16'd0;
-            venue_known <= 16'd0;
-            session_valid <= 16'd0;
             load_valid <= 1'b0;
             invalidate_valid <= 1'b0;
-            for (entry = 0; entry < 16; entry = entry + 1)
-                signature[entry] <= 8'd0;
         end else begin
             load_valid <= 1'b0;
             invalidate_valid <= 1'b0;
@@ -416,24 +501,19 @@ module session_table (
                     apply_holding <= 1'b0;
                     apply_fold <= 8'd0;
                     apply_rest <= 1'b0;
-                    if (apply_rest || reg_write)
-                        ;
-                    else if (parser_idle && layout_pending) begin
-                        apply_entry <= layout_next;
-                        layout_invalidate_pending[layout_next] <= 1'b0;
-                        layout_commit_pending[layout_next] <= 1'b0;
+                    if (layout_start) begin
+                        apply_entry <= apply_next;
                         apply_rest <= 1'b1;
-                        if (layout_commit_pending[layout_next])
+                        if (layout_commit_flags[apply_next])
                             apply_phase <= APPLY_LAYOUT;
                         else begin
                             invalidate_valid <= 1'b1;
-                            invalidate_index <= layout_next;
+                            invalidate_index <= apply_next;
                         end
-                    end else if (parser_idle && session_pending) begin
-                        apply_entry <= session_next;
-                        apply_sequence <= sequence_pending[session_next];
-                        tuple_pending[session_next] <= 1'b0;
-                        sequence_pending[session_next] <= 1'b0;
+                    end else if (session_start) begin
+                        apply_entry <= apply_next;
+                        apply_select <= touch;
+                        apply_sequence <= sequence_flags[apply_next];
                         apply_phase <= APPLY_SESSION;
                     end
                 end
@@ -465,12 +545,12 @@ module session_table (
                         apply_arrived <= 1'b1;
                     end else if (apply_arrived) begin
                         apply_arrived <= 1'b0;
-                        apply_hold <= port_read_data;
+                        apply_hold <= staged_read_data;
                         if (apply_word <= 3'd2) begin
-                            apply_fold <= apply_fold ^ fold(port_read_data);
+                            apply_fold <= apply_fold ^ fold(staged_read_data);
                             apply_holding <= 1'b1;
                         end else if (apply_word == 3'd3) begin
-                            apply_valid <= port_read_data[0];
+                            apply_valid <= staged_read_data[0];
                             apply_word <= 3'd4;
                         end else if (apply_sequence)
                             apply_holding <= 1'b1;
@@ -483,8 +563,6 @@ module session_table (
                         end
                     end else if (apply_word == 3'd5) begin
                         if (apply_grant) begin
-                            signature[apply_entry] <= apply_fold;
-                            session_valid[apply_entry] <= apply_valid;
                             apply_rest <= 1'b1;
                             apply_phase <= APPLY_IDLE;
                         end
@@ -494,26 +572,6 @@ module session_table (
                 default:
                     apply_phase <= APPLY_IDLE;
             endcase
-
-            // host writes mark the entry for the applier
-            if (reg_write && host_layout) begin
-                if (host_word == 3'd7)
-                    layout_commit_pending[host_entry] <= 1'b1;
-                else begin
-                    layout_invalidate_pending[host_entry] <= 1'b1;
-                    layout_commit_pending[host_entry] <= 1'b0;
-                end
-            end
-            if (reg_write && host_session) begin
-                if (host_word <= 3'd3)
-                    tuple_pending[host_entry] <= 1'b1;
-                if (host_word == 3'd4)
-                    sequence_pending[host_entry] <= 1'b1;
-                if (host_word == 3'd5)
-                    venue_known[host_entry] <= 1'b1;
-                if (host_word <= 3'd3)
-                    venue_known[host_entry] <= 1'b0;
-            end
         end
     end
 
