@@ -133,20 +133,35 @@ module header_parser (
 
     // header positions, each taken when its word arrives
     reg [16:0]  ip_end;
-    reg [16:0]  ip_end_less_two;
-    reg [16:0]  ip_end_plus_four;
     reg [10:0]  ip_end_clamped;
+    reg [15:0]  total_length;
+    reg         short_header, short_minimum;
+    reg [10:0]  header_scrub_start;
     reg [10:0]  tcp_start;
     reg [10:0]  tcp_minimum_end;
     reg [10:0]  payload_start;
     reg [3:0]   data_offset;
     reg         syn_flag;
     reg         tcp_decide;
-    wire [5:0]  ip_last = (header_length < 4'd5) ? 6'd9 : {1'b0, header_length, 1'b0} - 6'd1;
+    // small limits as plain logic rather than carry chains
+    wire        header_short = header_length[3:2] == 2'b00 || header_length == 4'd4;
+    wire        offset_short = data_offset[3:2] == 2'b00 || data_offset == 4'd4;
+    wire        incoming_short = in_data[11:10] == 2'b00 || in_data[11:8] == 4'd4;
+    wire        address_word = ip_count[5:4] == 2'b00 && (ip_count[3:1] == 3'b011 || ip_count[3:1] == 3'b100);
+    wire        port_word = tcp_count[5:1] == 5'd0;
+    wire        tcp_partial = tcp_count[5:3] == 3'd0 && tcp_count[2:1] != 2'b11;
+
+    wire [5:0]  ip_last = header_short ? 6'd9 : {1'b0, header_length, 1'b0} - 6'd1;
     wire [10:0] ip_start = {6'd0, ip_word, 1'b0};
-    wire [10:0] ip_payload = tcp_start;
     wire [16:0] ip_end_now = {6'd0, ip_start} + {1'b0, in_data};
-    wire [10:0] frame_length = {word_index, 1'b0} + (in_odd ? 11'd1 : 11'd2);
+    wire        total_small = in_data[15:7] == 9'd0;
+    // frame shorter than the IPv4 end and the FCS, where a 1024-word frame counts as length 0
+    wire [11:0] frame_less_four = {1'b0, word_index, 1'b0} - (in_odd ? 12'd3 : 12'd2);
+    wire        frame_short = (&word_index && !in_odd) || frame_less_four[11] ||
+                              (ip_end[16:11] != 6'd0) || (ip_end[10:0] > frame_less_four[10:0]);
+    // payload length from the IPv4 and TCP lengths, negative when the headers overrun it
+    wire [4:0]  header_words = {1'b0, header_length} + {1'b0, data_offset};
+    wire [16:0] payload_difference = {1'b0, total_length} - {10'd0, header_words, 2'b00};
 
     reg [7:0] look_signature;
     assign key_signature = look_signature;
@@ -154,21 +169,41 @@ module header_parser (
     // scrub a header range, or stomp it when it cannot carry compensation
     task scrub_range;
         input [10:0] start;
-        input [16:0] stop;
+        input        short;
         begin
-            if (stop < {6'd0, start}) begin
+            if (short) begin
                 word_stomp <= 1'b1;
-                word_stomp_position <= 11'd0;
             end else begin
                 word_range <= 1'b1;
                 word_range_start <= start;
-                word_range_end <= ip_end_clamped;
                 word_scrub <= 1'b1;
                 word_scrub_start <= start;
             end
             word_done <= 1'b1;
         end
     endtask
+
+    // stomp from the frame start
+    always @(posedge clk)
+        word_stomp_position <= 11'd0;
+
+    // fold the addresses and ports into the signature
+    wire signature_word = in_valid && !in_first &&
+                          ((phase == PHASE_IP && address_word) || (phase == PHASE_TCP && port_word));
+    always @(posedge clk)
+        if (!rst && in_valid && in_first)
+            signature <= 8'd0;
+        else if (!rst && signature_word)
+            signature <= signature ^ in_data[15:8] ^ in_data[7:0];
+
+    // Give the range end its own enable, because the mapper otherwise builds a hold multiplexer into
+    // every bit of a register that is loaded from several branches.
+    wire ip_decide = in_valid && !in_first && phase == PHASE_IP && ip_count == ip_last &&
+                     (!version_ok || header_short || protocol == 8'd6);
+    wire tcp_range = tcp_decide && (offset_short ? !short_minimum : !payload_difference[16]);
+    always @(posedge clk)
+        if (!rst && (ip_decide || tcp_range))
+            word_range_end <= ip_end_clamped;
 
     // hand over to the lookup
     reg        key_ready;
@@ -218,21 +253,18 @@ module header_parser (
                 tcp_syn <= syn_flag;
                 tcp_payload_start <= payload_start;
                 tcp_payload_end <= ip_end_clamped;
-                tcp_payload_length <= ip_end[15:0] - {5'd0, payload_start};
+                tcp_payload_length <= payload_difference[15:0];
                 tcp_resolved <= 1'b1;
-                if (data_offset < 4'd5)
-                    scrub_range(tcp_minimum_end, ip_end_less_two);
-                else if (ip_end < {6'd0, payload_start}) begin
+                if (offset_short)
+                    scrub_range(tcp_minimum_end, short_minimum);
+                else if (payload_difference[16]) begin
                     word_stomp <= 1'b1;
-                    word_stomp_position <= 11'd0;
                     word_done <= 1'b1;
                 end else begin
                     word_range <= 1'b1;
                     word_range_start <= payload_start;
-                    word_range_end <= ip_end_clamped;
-                    if (frame_missed && (ip_end != {6'd0, payload_start} || syn_flag)) begin
+                    if (frame_missed && (payload_difference != 17'd0 || syn_flag)) begin
                         word_stomp <= 1'b1;
-                        word_stomp_position <= 11'd0;
                         word_done <= 1'b1;
                     end else if (frame_missed)
                         word_done <= 1'b1;
@@ -250,7 +282,6 @@ module header_parser (
                     frame_base <= word_address;
                     frame_tag <= word_tag;
                     frame_number <= in_frame;
-                    signature <= 8'd0;
                 end
 
                 case (in_first ? PHASE_ETHERNET : phase)
@@ -283,12 +314,17 @@ module header_parser (
                                 header_length <= in_data[11:8];
                                 tcp_start <= ip_start + {5'd0, in_data[11:8], 2'b00};
                                 tcp_minimum_end <= ip_start + {5'd0, in_data[11:8], 2'b00} + 11'd20;
+                                header_scrub_start <= (in_data[15:12] != 4'd4 || incoming_short) ?
+                                                      ip_start + 11'd20 : ip_start + {5'd0, in_data[11:8], 2'b00};
                             end
                             6'd1: begin
                                 ip_end <= ip_end_now;
-                                ip_end_less_two <= ip_end_now - 17'd2;
-                                ip_end_plus_four <= ip_end_now + 17'd4;
-                                ip_end_clamped <= (ip_end_now > 17'd2047) ? 11'd2047 : ip_end_now[10:0];
+                                total_length <= in_data;
+                                // IPv4 end less than two bytes past each scrub start
+                                short_header <= total_small && in_data[6:0] <
+                                                ((!version_ok || header_short) ? 7'd22 : {1'b0, header_length, 2'b10});
+                                short_minimum <= total_small && in_data[6:0] < {1'b0, header_length, 2'b00} + 7'd22;
+                                ip_end_clamped <= (ip_end_now[16:11] != 6'd0) ? 11'd2047 : ip_end_now[10:0];
                             end
                             6'd3: fragment <= in_data[13] || (in_data[12:0] != 13'd0);
                             6'd4: protocol <= in_data[7:0];
@@ -298,26 +334,21 @@ module header_parser (
                             6'd9: venue_address[15:0] <= in_data;
                             default: ;
                         endcase
-                        if (ip_count >= 6'd6 && ip_count <= 6'd9)
-                            signature <= signature ^ in_data[15:8] ^ in_data[7:0];
 
                         // decide at the end of the IPv4 header
                         if (ip_count == ip_last) begin
                             tcp_count <= 6'd0;
                             phase <= PHASE_DONE;
-                            if (!version_ok || header_length < 4'd5 || (protocol == 8'd6)) begin
+                            if (!version_ok || header_short || (protocol == 8'd6)) begin
                                 word_alloc <= 1'b1;
                                 word_context <= context_slot;
                                 word_alloc_tag <= word_tag;
                                 word_range_start <= ip_end_clamped;
-                                word_range_end <= ip_end_clamped;
                                 context_slot <= !context_slot;
                                 frame_slot <= context_slot;
                                 frame_context <= 1'b1;
-                                if (!version_ok || header_length < 4'd5)
-                                    scrub_range(ip_start + 11'd20, ip_end_less_two);
-                                else if (fragment)
-                                    scrub_range(ip_payload, ip_end_less_two);
+                                if (!version_ok || header_short || fragment)
+                                    scrub_range(header_scrub_start, short_header);
                                 else
                                     phase <= PHASE_TCP;
                             end
@@ -336,8 +367,6 @@ module header_parser (
                             end
                             default: ;
                         endcase
-                        if (tcp_count <= 6'd1)
-                            signature <= signature ^ in_data[15:8] ^ in_data[7:0];
                         if (tcp_count == 6'd1) begin
                             if (lookup == LOOKUP_IDLE)
                                 key_ready <= 1'b1;
@@ -361,17 +390,15 @@ module header_parser (
                 if (in_last) begin
                     phase <= PHASE_DONE;
                     if (frame_context || (phase == PHASE_IP && ip_count == ip_last &&
-                                          (!version_ok || header_length < 4'd5 || protocol == 8'd6))) begin
+                                          (!version_ok || header_short || protocol == 8'd6))) begin
                         word_end <= 1'b1;
                         word_context <= frame_context ? frame_slot : context_slot;
                         word_fcs_ok <= in_fcs_ok;
-                        if (ip_end_plus_four > {6'd0, frame_length}) begin
+                        if (frame_short) begin
                             word_stomp <= 1'b1;
-                            word_stomp_position <= 11'd0;
                         end
-                        if (phase == PHASE_TCP && tcp_count < 6'd6) begin
+                        if (phase == PHASE_TCP && tcp_partial) begin
                             word_stomp <= 1'b1;
-                            word_stomp_position <= 11'd0;
                             word_done <= 1'b1;
                             tcp_ready <= 1'b1;
                             tcp_resolved <= 1'b1;
@@ -421,33 +448,68 @@ module header_parser (
     reg  [3:0] first_candidate;
     reg         others_remain;
     wire [15:0] pick_from = (lookup == LOOKUP_CANDIDATES) ? candidates : look_candidates;
-    reg  [3:0]  pick_index;
-    integer i;
-    always @(*) begin
-        pick_index = 4'd0;
-        for (i = 15; i >= 0; i = i - 1)
-            if (pick_from[i])
-                pick_index = i[3:0];
-    end
     // the candidates left after this pick: the lowest set bit cleared
     wire [15:0] pick_rest = pick_from & (pick_from - 16'd1);
+    wire [15:1] pick_bit = pick_from[15:1] & ~pick_rest[15:1];
+    wire [3:0]  pick_index = {|pick_bit[15:8], |{pick_bit[15:12], pick_bit[7:4]},
+                              |{pick_bit[15:14], pick_bit[11:10], pick_bit[7:6], pick_bit[3:2]},
+                              |{pick_bit[15], pick_bit[13], pick_bit[11], pick_bit[9], pick_bit[7], pick_bit[5],
+                                pick_bit[3], pick_bit[1]}};
     assign log_session = first_candidate;
 
     // read order for a candidate: tuple rows 8 to 10, then state rows 0 to 7
-    wire [3:0] read_row = (read_count < 4'd3) ? 4'd8 + read_count : read_count - 4'd3;
+    wire       tuple_row = read_count[3:2] == 2'b00 && read_count[1:0] != 2'b11;
+    wire [3:0] read_row = tuple_row ? 4'd8 + read_count : read_count - 4'd3;
     wire       interlock = framer_idle && commit_idle && applier_idle;
     always @(*)
         port_request = (lookup == LOOKUP_VERIFY) && !read_hold && (read_count <= read_last) &&
-                       (read_count < 4'd3 || interlock);
+                       (tuple_row || interlock);
     assign port_address = {1'b1, first_candidate, read_row};
 
+    // one comparator serves the three tuple rows
+    wire [31:0] key_part = look_key[read_pending_row[1:0]];
+    wire        key_equal = port_data == key_part;
+
     wire [31:0] sequence_difference = look_sequence - next_sequence;
+    wire [31:0] search_distance = look_sequence - search_sequence;
     wire [13:0] delta_clamped = (sequence_difference[31] && sequence_difference[30:13] != 18'h3FFFF) ?
                                 14'h2000 : sequence_difference[13:0];
     wire [1:0]  state_mode = state_row[14:13];
     wire        resumable = (state_mode == 2'd1) || (state_mode == 2'd2);
 
     assign idle = (lookup == LOOKUP_IDLE) && !key_ready;
+
+    // log search and scrub details, each with its own enable
+    wire tuple_hit = (lookup == LOOKUP_VERIFY) && read_pending && read_pending_row == 4'd10 && look_match && key_equal;
+    wire early_search = tuple_hit && framer_idle && commit_idle && look_sequence_known;
+    wire resume_search = (lookup == LOOKUP_VERIFY) && read_pending && read_pending_row == 4'd1 && look_hit &&
+                         look_sequence_known && port_data[0] && !port_data[1] && sequence_difference[31];
+    wire tcp_open = (lookup == LOOKUP_TCP) && look_tcp && !look_resolved;
+    wire tcp_pass = !look_hit || (look_length == 16'd0 && !look_syn);
+    wire tcp_lost = !state_row[0] || state_row[1];
+    wire retransmit_search = tcp_open && !tcp_pass && !look_syn && !tcp_lost && sequence_difference != 32'd0 &&
+                             sequence_difference[31] && !search_running;
+    wire scrub_payload = tcp_open && (tcp_pass || look_syn ? look_length != 16'd0 : tcp_lost);
+    always @(posedge clk)
+        if (!rst) begin
+            if (early_search || resume_search || retransmit_search)
+                search_target <= look_sequence;
+            if (early_search) begin
+                search_session <= first_candidate;
+                search_head <= log_head;
+                search_count <= log_count;
+            end else if (resume_search) begin
+                search_session <= look_session;
+                search_head <= port_data[6:2];
+                search_count <= port_data[12:7];
+            end else if (retransmit_search) begin
+                search_session <= look_session;
+                search_head <= state_row[6:2];
+                search_count <= state_row[12:7];
+            end
+            if (scrub_payload)
+                lookup_scrub_start <= look_start;
+        end
 
     always @(*) begin
         segment_context = look_context;
@@ -501,8 +563,8 @@ module header_parser (
 
             if (search_done) begin
                 search_complete <= 1'b1;
-                search_ok <= search_found && (look_sequence - search_sequence) <= 32'd255;
-                search_offset <= look_sequence[7:0] - search_sequence[7:0];
+                search_ok <= search_found && search_distance[31:8] == 24'd0;
+                search_offset <= search_distance[7:0];
                 search_layout <= search_entry;
             end
 
@@ -567,21 +629,17 @@ module header_parser (
                     if (look_hit && look_tcp && (look_resolved || (look_length == 16'd0 && !look_syn)))
                         lookup <= LOOKUP_TCP;
                     if (read_pending && read_pending_row[3]) begin
-                        if (port_data != look_key[read_pending_row[1:0]])
+                        if (!key_equal)
                             look_match <= 1'b0;
                         if (read_pending_row == 4'd10) begin
                             look_match <= 1'b1;
-                            if (look_match && port_data == look_key[2]) begin
+                            if (look_match && key_equal) begin
                                 look_hit <= 1'b1;
                                 look_session <= first_candidate;
                                 // search the log early in case this is a retransmission
                                 if (framer_idle && commit_idle && look_sequence_known) begin
                                     search_start <= 1'b1;
                                     search_running <= 1'b1;
-                                    search_session <= first_candidate;
-                                    search_head <= log_head;
-                                    search_count <= log_count;
-                                    search_target <= look_sequence;
                                 end
                             end else if (others_remain) begin
                                 read_count <= 4'd0;
@@ -599,10 +657,6 @@ module header_parser (
                             if (look_sequence_known && port_data[0] && !port_data[1] && sequence_difference[31]) begin
                                 search_start <= !search_running;
                                 search_running <= 1'b1;
-                                search_session <= look_session;
-                                search_head <= port_data[6:2];
-                                search_count <= port_data[12:7];
-                                search_target <= look_sequence;
                                 read_last <= 4'd4;
                                 lookup <= LOOKUP_TCP;
                             end else if (port_data[14:13] == 2'd2)
@@ -632,7 +686,6 @@ module header_parser (
                             lookup_done <= 1'b1;
                             if (look_length != 16'd0) begin
                                 lookup_scrub <= 1'b1;
-                                lookup_scrub_start <= look_start;
                             end
                             lookup <= LOOKUP_IDLE;
                         end else if (look_syn) begin
@@ -644,12 +697,10 @@ module header_parser (
                             lookup_done <= 1'b1;
                             if (look_length != 16'd0) begin
                                 lookup_scrub <= 1'b1;
-                                lookup_scrub_start <= look_start;
                             end
                             lookup <= LOOKUP_COMMIT;
                         end else if (!state_row[0] || state_row[1]) begin
                             lookup_scrub <= 1'b1;
-                            lookup_scrub_start <= look_start;
                             lookup_done <= 1'b1;
                             lookup <= LOOKUP_IDLE;
                         end else if (sequence_difference == 32'd0) begin
@@ -677,10 +728,6 @@ module header_parser (
                             if (!search_running) begin
                                 search_start <= 1'b1;
                                 search_running <= 1'b1;
-                                search_session <= look_session;
-                                search_head <= state_row[6:2];
-                                search_count <= state_row[12:7];
-                                search_target <= look_sequence;
                             end
                             lookup <= LOOKUP_LOG;
                         end

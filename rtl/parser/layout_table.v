@@ -56,19 +56,33 @@ module layout_table (
     end
 
     // match on the type value
-    reg [15:0] hits;
-    reg [3:0]  hit_index;
-    integer    candidate;
-    reg        stage_one;
+    reg        compare_own;
     reg [15:0] type_one;
-    wire [15:0] compared_type = stage_one ? type_one : match_type;
+    wire [15:0] compared_type = compare_own ? type_one : match_type;
+
+    // Keep the two-bit and eight-bit partial matches as nets, because the mapper otherwise duplicates
+    // the comparators for depth and needs about 70% more LUTs.
+    wire [15:0] hits;
+    genvar candidate, pair;
+    generate
+        for (candidate = 0; candidate < 16; candidate = candidate + 1) begin : compare
+            (* keep *) wire [7:0] pair_equal;
+            (* keep *) wire [1:0] half_equal;
+            for (pair = 0; pair < 8; pair = pair + 1) begin : bits
+                assign pair_equal[pair] = type_value[candidate][2 * pair +: 2] == compared_type[2 * pair +: 2];
+            end
+            assign half_equal = {&pair_equal[7:4], &pair_equal[3:0]};
+            assign hits[candidate] = entry_valid[candidate] && (&half_equal);
+        end
+    endgenerate
+
+    reg [3:0] hit_index;
+    integer   position;
     always @(*) begin
         hit_index = 4'd0;
-        for (candidate = 0; candidate < 16; candidate = candidate + 1)
-            hits[candidate] = entry_valid[candidate] && (type_value[candidate] == compared_type);
-        for (candidate = 15; candidate >= 0; candidate = candidate - 1)
-            if (hits[candidate])
-                hit_index = candidate[3:0];
+        for (position = 15; position >= 0; position = position - 1)
+            if (hits[position])
+                hit_index = position[3:0];
     end
     assign match_hit = |hits;
     assign match_index = hit_index;
@@ -77,7 +91,6 @@ module layout_table (
     assign quantity_hazard = |(low_quantity & entry_valid);
 
     // take the entry one host word at a time
-    reg [3:0]  index_one;
     reg [3:0]  class_one;
     reg [7:0]  length_one;
     reg [7:0]  account_offset, instrument_offset, quantity_offset, price_offset;
@@ -129,175 +142,161 @@ module layout_table (
                 end
             endcase
 
-    // stage one: find the field ends
-    reg [8:0]  account_end, instrument_end, quantity_end, price_end, side_end, token_end;
-    reg [8:0]  leading_end, trailing_end, fill_quantity_end, fill_price_end;
-
-    always @(posedge clk) begin
-        if (rst)
-            stage_one <= 1'b0;
-        else
-            stage_one <= load_valid;
-        if (load_valid)
-            index_one <= load_index;
-        account_end       <= {1'b0, account_offset} + {6'd0, account_less} + 9'd1;
-        instrument_end    <= {1'b0, instrument_offset} + {6'd0, instrument_less} + 9'd1;
-        quantity_end      <= {1'b0, quantity_offset} + {6'd0, quantity_less} + 9'd1;
-        price_end         <= {1'b0, price_offset} + {6'd0, price_less} + 9'd1;
-        side_end          <= {1'b0, side_offset} + 9'd1;
-        token_end         <= {1'b0, token_offset} + {5'd0, token_less} + 9'd1;
-        leading_end       <= {1'b0, leading} + 9'd2;
-        trailing_end      <= {1'b0, trailing} + 9'd2;
-        fill_quantity_end <= {1'b0, fill_quantity} + 9'd4;
-        fill_price_end    <= {1'b0, fill_price} + 9'd4;
-    end
-
-    // stage two: apply the loader rules
     wire checked = (class_one == 4'd1) || (class_one == 4'd2);
     wire execution = (class_one >= 4'd5) && (class_one <= 4'd8);
     wire has_leading = leading != 8'hFF;
     wire has_trailing = trailing != 8'hFF;
-    wire [8:0] length_wide = {1'b0, length_one};
 
-    function overlaps;
-        input [8:0] start_a;
-        input [8:0] end_a;
-        input [8:0] start_b;
-        input [8:0] end_b;
+    // Check the entry two spans a cycle (an offset and its width less one), in the cycle of the commit and
+    // the three after it, so that the status is ready five cycles after the commit.
+    reg  [2:0]  step;
+    reg  [15:0] entry_select;
+    reg  [3:0]  index_one;
+    wire        span_step = load_valid || (step == 3'd1) || (step == 3'd2);
+    wire        last_step = step == 3'd3;
+    reg  [7:0]  first_start, second_start;
+    reg  [3:0]  first_less, second_less;
+    always @(*)
+        case (step[1:0])
+            2'd0: begin
+                first_start = account_offset;
+                first_less = {1'b0, account_less};
+                second_start = price_offset;
+                second_less = {1'b0, price_less};
+            end
+            2'd1: begin
+                first_start = instrument_offset;
+                first_less = {1'b0, instrument_less};
+                second_start = side_offset;
+                second_less = 4'd0;
+            end
+            2'd2: begin
+                first_start = quantity_offset;
+                first_less = {1'b0, quantity_less};
+                second_start = token_offset;
+                second_less = token_less;
+            end
+            default: begin
+                first_start = checked ? leading : fill_quantity;
+                first_less = checked ? 4'd1 : 4'd3;
+                second_start = checked ? trailing : fill_price;
+                second_less = checked ? 4'd1 : 4'd3;
+            end
+        endcase
+
+    // the last byte of each span
+    wire [8:0] first_last = {1'b0, first_start} + {5'd0, first_less};
+    wire [8:0] second_last = {1'b0, second_start} + {5'd0, second_less};
+
+    // a compensation word overlaps a span when it starts between one byte before it and its last byte
+    function word_over;
+        input       present;
+        input [7:0] place;
+        input [7:0] start;
+        input [3:0] less;
+        reg   [8:0] distance;
         begin
-            overlaps = (start_a < end_b) && (start_b < end_a);
+            distance = {1'b0, place} - {1'b0, start};
+            word_over = present && (&distance || (distance[8:4] == 5'd0 && distance[3:0] <= less));
         end
     endfunction
 
-    function [8:0] maximum;
-        input [8:0] a;
-        input [8:0] b;
-        begin
-            maximum = (a > b) ? a : b;
-        end
-    endfunction
+    wire first_past = first_last >= {1'b0, length_one};
+    wire second_past = second_last >= {1'b0, length_one};
+    wire first_over = word_over(has_leading, leading, first_start, first_less) ||
+                      word_over(has_trailing, trailing, first_start, first_less);
+    wire second_over = word_over(has_leading, leading, second_start, second_less) ||
+                       word_over(has_trailing, trailing, second_start, second_less);
 
-    function [7:0] minimum;
-        input [7:0] a;
-        input [7:0] b;
-        begin
-            minimum = (a < b) ? a : b;
-        end
-    endfunction
+    reg [8:0] first_last_byte, second_last_byte;
+    reg [7:0] first_lowest, second_lowest, word_lowest, role_lowest;
+    reg [8:0] instrument_last, last_checked;
+    reg [7:0] field_lowest;
+    reg       past_end, overlap, duplicate;
 
-    // pairwise ends and starts here, the rest of the maximum and minimum in the next stage
-    reg [8:0] end_pair_one, end_pair_two, end_pair_three;
-    reg [7:0] start_pair_one, start_pair_two, start_pair_three;
+    wire [7:0] lowest_start = (second_lowest < first_lowest) ? second_lowest : first_lowest;
+    wire [7:0] words_first = (trailing < leading) ? trailing : leading;
+
     always @(posedge clk) begin
-        end_pair_one <= maximum(account_end, instrument_end);
-        end_pair_two <= maximum(quantity_end, price_end);
-        end_pair_three <= maximum(side_end, token_end);
-        start_pair_one <= minimum(account_offset, instrument_offset);
-        start_pair_two <= minimum(quantity_offset, price_offset);
-        start_pair_three <= minimum(side_offset, token_offset);
+        if (rst)
+            step <= 3'd0;
+        else if (load_valid)
+            step <= 3'd1;
+        else if (step != 3'd0)
+            step <= (step == 3'd4) ? 3'd0 : step + 3'd1;
+        if (rst)
+            compare_own <= 1'b0;
+        else
+            compare_own <= load_valid;
+        if (load_valid) begin
+            entry_select <= 16'd1 << load_index;
+            index_one <= load_index;
+            past_end <= 1'b0;
+            overlap <= 1'b0;
+        end
+
+        // the type is compared in the cycle after the commit
+        if (compare_own)
+            duplicate <= |(hits & ~entry_select);
+
+        // field spans
+        if (span_step) begin
+            if (checked && (first_past || second_past))
+                past_end <= 1'b1;
+            if (execution && step == 3'd2 && second_past)
+                past_end <= 1'b1;
+            if (checked && (first_over || second_over))
+                overlap <= 1'b1;
+            if (load_valid || first_last > first_last_byte)
+                first_last_byte <= first_last;
+            if (load_valid || second_last > second_last_byte)
+                second_last_byte <= second_last;
+            if (load_valid || first_start < first_lowest)
+                first_lowest <= first_start;
+            if (load_valid || second_start < second_lowest)
+                second_lowest <= second_start;
+        end
+        if (step == 3'd1)
+            instrument_last <= first_last;
+
+        // compensation words, fill fields, and the first byte with a role
+        if (load_valid)
+            word_lowest <= words_first;
+        if (step == 3'd1)
+            word_lowest <= (length_one < word_lowest) ? length_one : word_lowest;
+        if (last_step) begin
+            if ((checked && ((has_leading && first_past) || (has_trailing && second_past))) ||
+                (execution && (first_past || second_past)))
+                past_end <= 1'b1;
+            last_checked <= (second_last_byte > first_last_byte) ? second_last_byte : first_last_byte;
+            field_lowest <= lowest_start;
+            role_lowest <= !checked ? length_one : (word_lowest < lowest_start) ? word_lowest : lowest_start;
+        end
     end
 
+    // pick the reason, malformed first, then in rule order
     wire malformed = (class_one > 4'd8) || (length_one < 8'd4) ||
                      (checked && (account_less > 3'd3 || instrument_less > 3'd3 || quantity_less > 3'd3 ||
                                   price_less > 3'd3 || token_less > 4'd7)) ||
                      (execution && token_less > 4'd7);
-
-    wire past_end = checked ? (account_end > length_wide || instrument_end > length_wide ||
-                               quantity_end > length_wide || price_end > length_wide ||
-                               side_end > length_wide || token_end > length_wide ||
-                               (has_leading && leading_end > length_wide) ||
-                               (has_trailing && trailing_end > length_wide))
-                  : execution ? (token_end > length_wide || fill_quantity_end > length_wide ||
-                                 fill_price_end > length_wide)
-                  : 1'b0;
-
     wire too_short = checked && (length_one < 8'd13);
     wire no_trailing = checked && !has_trailing;
-    wire late_instrument = checked && (instrument_end + 9'd8 > {1'b0, quantity_offset});
+    // the last checked byte more than 5 bytes after the quantity start, the instrument less than 8 before it
+    wire late_fields = checked && (last_checked > {1'b0, quantity_offset} + 9'd5);
+    wire late_instrument = checked && ({1'b0, instrument_last} + 10'd9 > {2'd0, quantity_offset});
 
-    wire [8:0] account_start = {1'b0, account_offset};
-    wire [8:0] instrument_start = {1'b0, instrument_offset};
-    wire [8:0] quantity_start = {1'b0, quantity_offset};
-    wire [8:0] price_start = {1'b0, price_offset};
-    wire [8:0] side_start = {1'b0, side_offset};
-    wire [8:0] token_start = {1'b0, token_offset};
-    wire [8:0] leading_start = {1'b0, leading};
-    wire [8:0] trailing_start = {1'b0, trailing};
+    wire [3:0] reason_now = malformed       ? 4'd8 :
+                            past_end        ? 4'd1 :
+                            too_short       ? 4'd2 :
+                            no_trailing     ? 4'd3 :
+                            late_fields     ? 4'd4 :
+                            late_instrument ? 4'd5 :
+                            overlap         ? 4'd6 :
+                            duplicate       ? 4'd7 : 4'd0;
+    wire accepted = reason_now == 4'd0;
+    wire deciding = step == 3'd4;
 
-    wire leading_overlap =
-        overlaps(leading_start, leading_end, account_start, account_end) ||
-        overlaps(leading_start, leading_end, instrument_start, instrument_end) ||
-        overlaps(leading_start, leading_end, quantity_start, quantity_end) ||
-        overlaps(leading_start, leading_end, price_start, price_end) ||
-        overlaps(leading_start, leading_end, side_start, side_end) ||
-        overlaps(leading_start, leading_end, token_start, token_end);
-    wire trailing_overlap =
-        overlaps(trailing_start, trailing_end, account_start, account_end) ||
-        overlaps(trailing_start, trailing_end, instrument_start, instrument_end) ||
-        overlaps(trailing_start, trailing_end, quantity_start, quantity_end) ||
-        overlaps(trailing_start, trailing_end, price_start, price_end) ||
-        overlaps(trailing_start, trailing_end, side_start, side_end) ||
-        overlaps(trailing_start, trailing_end, token_start, token_end);
-
-    wire overlap = checked && ((has_leading && leading_overlap) || (has_trailing && trailing_overlap));
-
-    wire duplicate = |(hits & ~(16'd1 << index_one));
-
-    reg       stage_middle;
-    reg       checked_middle, malformed_middle, past_end_middle, too_short_middle, no_trailing_middle;
-    reg       late_instrument_middle, overlap_middle, duplicate_middle;
-    always @(posedge clk) begin
-        if (rst)
-            stage_middle <= 1'b0;
-        else
-            stage_middle <= stage_one;
-        checked_middle <= checked;
-        malformed_middle <= malformed;
-        past_end_middle <= past_end;
-        too_short_middle <= too_short;
-        no_trailing_middle <= no_trailing;
-        late_instrument_middle <= late_instrument;
-        overlap_middle <= overlap;
-        duplicate_middle <= duplicate;
-    end
-
-    reg       stage_two;
-    reg [8:0] last_end_two;
-    reg [7:0] first_start_two;
-    reg       checked_two, malformed_two, past_end_two, too_short_two, no_trailing_two;
-    reg       late_instrument_two, overlap_two, duplicate_two;
-
-    always @(posedge clk) begin
-        if (rst)
-            stage_two <= 1'b0;
-        else
-            stage_two <= stage_middle;
-        last_end_two <= maximum(maximum(end_pair_one, end_pair_two), end_pair_three);
-        first_start_two <= minimum(minimum(start_pair_one, start_pair_two), start_pair_three);
-        checked_two <= checked_middle;
-        malformed_two <= malformed_middle;
-        past_end_two <= past_end_middle;
-        too_short_two <= too_short_middle;
-        no_trailing_two <= no_trailing_middle;
-        late_instrument_two <= late_instrument_middle;
-        overlap_two <= overlap_middle;
-        duplicate_two <= duplicate_middle;
-    end
-
-    // stage three: pick the reason, malformed first, then in rule order
-    wire late_fields = checked_two && (last_end_two > {1'b0, quantity_offset} + 9'd6);
-    wire [3:0] reason_three = malformed_two       ? 4'd8 :
-                        past_end_two        ? 4'd1 :
-                        too_short_two       ? 4'd2 :
-                        no_trailing_two     ? 4'd3 :
-                        late_fields         ? 4'd4 :
-                        late_instrument_two ? 4'd5 :
-                        overlap_two         ? 4'd6 :
-                        duplicate_two       ? 4'd7 : 4'd0;
-
-    wire [7:0] last_checked = last_end_two[7:0] - 8'd1;
-    wire [7:0] instrument_last = instrument_end[7:0] - 8'd1;
-    wire [131:0] decoded = {instrument_last, first_start_two, last_checked, trailing, leading,
+    wire [131:0] decoded = {instrument_last[7:0], field_lowest, last_checked[7:0], trailing, leading,
                             token_little, token_less[2:0], token_offset,
                             sell_value, buy_value, side_offset,
                             price_little, price_less[1:0], price_offset,
@@ -306,27 +305,10 @@ module layout_table (
                             account_little, account_less[1:0], account_offset,
                             length_one, class_one};
 
-    reg         stage_three;
-    reg [3:0]   reason;
-    reg         accepted;
-    reg [131:0] decoded_row;
-    reg         low_quantity_three;
-    reg         checked_three;
-    reg [7:0]   first_role_three;
-    always @(posedge clk) begin
-        if (rst)
-            stage_three <= 1'b0;
-        else
-            stage_three <= stage_two;
-        reason <= reason_three;
-        accepted <= reason_three == 4'd0;
-        decoded_row <= decoded;
-        low_quantity_three <= checked_two && (quantity_offset < 8'd9);
-        checked_three <= checked_two;
-        first_role_three <= minimum(first_start_two, minimum(leading, trailing));
-    end
-
     // write the accepted entry
+    wire [15:0] entry_write = deciding ? entry_select : 16'd0;
+    wire [15:0] entry_clear = invalidate_valid ? 16'd1 << invalidate_index : 16'd0;
+    integer     entry;
     always @(posedge clk) begin
         if (rst) begin
             entry_valid  <= 16'd0;
@@ -335,25 +317,29 @@ module layout_table (
             load_done    <= 1'b0;
             load_reason  <= 4'd0;
         end else begin
-            load_done <= stage_three;
-            if (invalidate_valid)
-                entry_valid[invalidate_index] <= 1'b0;
-            if (stage_three) begin
-                load_reason <= reason;
-                entry_valid[index_one] <= accepted;
-                low_quantity[index_one] <= low_quantity_three;
+            load_done <= deciding;
+            for (entry = 0; entry < 16; entry = entry + 1) begin
+                if (entry_write[entry] || entry_clear[entry])
+                    entry_valid[entry] <= entry_write[entry] && accepted;
+                if (entry_write[entry])
+                    low_quantity[entry] <= checked && (quantity_offset < 8'd9);
+            end
+            if (deciding) begin
+                load_reason <= reason_now;
                 // bytes before the first field or compensation word of every checked layout, and inside
                 // every message, carry no role; the limit only ever tightens, so removing an entry is safe
-                if (accepted && checked_three && first_role_three < blind_limit && first_role_three <= length_one)
-                    blind_limit <= first_role_three;
-                else if (accepted && length_one < blind_limit)
-                    blind_limit <= length_one;
+                if (accepted && role_lowest < blind_limit)
+                    blind_limit <= role_lowest;
             end
         end
-        if (stage_three && accepted) begin
-            rows[index_one] <= decoded_row;
-            type_value[index_one] <= type_one;
-        end
+        for (entry = 0; entry < 16; entry = entry + 1)
+            if (entry_write[entry] && accepted)
+                type_value[entry] <= type_one;
     end
+
+    // the row store is written through its own port
+    always @(posedge clk)
+        if (deciding && accepted)
+            rows[index_one] <= decoded;
 
 endmodule
