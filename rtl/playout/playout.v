@@ -3,7 +3,8 @@ module playout #(
     parameter L_TX = 64,
     parameter FIFO_ADDRESS_WIDTH = 9,
     parameter MIN_GAP = 2,
-    parameter STALL_LIMIT = 64
+    parameter STALL_LIMIT = 64,
+    parameter REWRITE = 1
 ) (
     input  wire        core_clk,
     input  wire        core_rst,
@@ -92,12 +93,6 @@ module playout #(
     // Status outputs of the crossings that this unit does not need
     /* verilator lint_off UNUSEDSIGNAL */
     wire word_fifo_read_active;
-    wire decision_fifo_full;
-    wire decision_fifo_write_active;
-    wire decision_fifo_read_active;
-    wire outcome_fifo_full;
-    wire outcome_fifo_write_active;
-    wire outcome_fifo_read_active;
     wire sof_level;
     /* verilator lint_on UNUSEDSIGNAL */
 
@@ -121,109 +116,132 @@ module playout #(
         .read_active(word_fifo_read_active)
     );
 
-    // Decision crossing
+    // Decision and outcome crossings
     wire        decision_ready_valid;
     wire        decision_take;
     wire [16:0] decision_ready_data;
-
-    async_fifo #(
-        .WIDTH(17),
-        .ADDRESS_WIDTH(4),
-        .RAM_STYLE("distributed")
-    ) decision_fifo (
-        .write_clk(core_clk),
-        .write_rst(core_rst),
-        .write_valid(decision_valid),
-        .write_data({decision_code, decision_neuter, decision_slot, decision_frame}),
-        .write_full(decision_fifo_full),
-        .write_active(decision_fifo_write_active),
-        .read_clk(tx_clk),
-        .read_rst(tx_rst),
-        .read_ready(decision_take),
-        .read_valid(decision_ready_valid),
-        .read_data(decision_ready_data),
-        .read_active(decision_fifo_read_active)
-    );
-
-    // Outcome crossing
     reg         outcome_write;
     reg  [9:0]  outcome_write_data;
-    wire        outcome_ready_valid;
-    wire [9:0]  outcome_ready_data;
 
-    async_fifo #(
-        .WIDTH(10),
-        .ADDRESS_WIDTH(4),
-        .RAM_STYLE("distributed")
-    ) outcome_fifo (
-        .write_clk(tx_clk),
-        .write_rst(tx_rst),
-        .write_valid(outcome_write),
-        .write_data(outcome_write_data),
-        .write_full(outcome_fifo_full),
-        .write_active(outcome_fifo_write_active),
-        .read_clk(core_clk),
-        .read_rst(core_rst),
-        .read_ready(1'b1),
-        .read_valid(outcome_ready_valid),
-        .read_data(outcome_ready_data),
-        .read_active(outcome_fifo_read_active)
-    );
+    generate
+        if (REWRITE) begin : decisions
+            wire       outcome_ready_valid;
+            wire [9:0] outcome_ready_data;
 
-    // Frames awaiting an outcome
-    //
-    // Every first word offered on the bus is queued here. The transmit side
-    // reports frames in order, one report per first word it took. While the
-    // transmit side is held in reset every queued frame is reported stomped,
-    // so the core undoes each frame that may not have left intact.
-    reg  [7:0] pending_frame [0:7];
-    reg  [2:0] pending_head;
-    reg  [2:0] pending_tail;
-    reg  [3:0] pending_count;
+            // Decision crossing
+            async_fifo #(
+                .WIDTH(17),
+                .ADDRESS_WIDTH(4),
+                .RAM_STYLE("distributed")
+            ) decision_fifo (
+                .write_clk(core_clk),
+                .write_rst(core_rst),
+                .write_valid(decision_valid),
+                .write_data({decision_code, decision_neuter, decision_slot, decision_frame}),
+                .write_full(),
+                .write_active(),
+                .read_clk(tx_clk),
+                .read_rst(tx_rst),
+                .read_ready(decision_take),
+                .read_valid(decision_ready_valid),
+                .read_data(decision_ready_data),
+                .read_active()
+            );
 
-    wire pending_push = tx_valid & tx_first & (pending_count != 4'd8);
-    wire pending_drain = ~word_fifo_write_active & (pending_count != 4'd0);
-    wire pending_pop = (outcome_ready_valid | pending_drain) & (pending_count != 4'd0);
+            // Outcome crossing
+            async_fifo #(
+                .WIDTH(10),
+                .ADDRESS_WIDTH(4),
+                .RAM_STYLE("distributed")
+            ) outcome_fifo (
+                .write_clk(tx_clk),
+                .write_rst(tx_rst),
+                .write_valid(outcome_write),
+                .write_data(outcome_write_data),
+                .write_full(),
+                .write_active(),
+                .read_clk(core_clk),
+                .read_rst(core_rst),
+                .read_ready(1'b1),
+                .read_valid(outcome_ready_valid),
+                .read_data(outcome_ready_data),
+                .read_active()
+            );
 
-    always @(posedge core_clk) begin
-        if (pending_push)
-            pending_frame[pending_tail] <= tx_frame;
-    end
+            // Frames awaiting an outcome
+            //
+            // Every first word offered on the bus is queued here. The transmit
+            // side reports frames in order, one report per first word it took.
+            // While the transmit side is held in reset every queued frame is
+            // reported stomped, so the core undoes each frame that may not
+            // have left intact.
+            reg  [7:0] pending_frame [0:7];
+            reg  [2:0] pending_head;
+            reg  [2:0] pending_tail;
+            reg  [3:0] pending_count;
 
-    always @(posedge core_clk) begin
-        if (core_rst) begin
-            pending_head <= 3'd0;
-            pending_tail <= 3'd0;
-            pending_count <= 4'd0;
-        end else begin
-            if (pending_push)
-                pending_tail <= pending_tail + 3'd1;
-            if (pending_pop)
-                pending_head <= pending_head + 3'd1;
-            pending_count <= pending_count + {3'd0, pending_push} - {3'd0, pending_pop};
+            wire pending_push = tx_valid & tx_first & (pending_count != 4'd8);
+            wire pending_drain = ~word_fifo_write_active & (pending_count != 4'd0);
+            wire pending_pop = (outcome_ready_valid | pending_drain) & (pending_count != 4'd0);
+
+            always @(posedge core_clk) begin
+                if (pending_push)
+                    pending_frame[pending_tail] <= tx_frame;
+            end
+
+            always @(posedge core_clk) begin
+                if (core_rst) begin
+                    pending_head <= 3'd0;
+                    pending_tail <= 3'd0;
+                    pending_count <= 4'd0;
+                end else begin
+                    if (pending_push)
+                        pending_tail <= pending_tail + 3'd1;
+                    if (pending_pop)
+                        pending_head <= pending_head + 3'd1;
+                    pending_count <= pending_count + {3'd0, pending_push} - {3'd0, pending_pop};
+                end
+            end
+
+            // Report each frame once
+            always @(posedge core_clk) begin
+                if (core_rst) begin
+                    outcome_valid <= 1'b0;
+                    outcome_frame <= 8'd0;
+                    outcome_stomped <= 1'b0;
+                    outcome_late <= 1'b0;
+                end else if (outcome_ready_valid) begin
+                    outcome_valid <= 1'b1;
+                    outcome_frame <= outcome_ready_data[7:0];
+                    outcome_stomped <= outcome_ready_data[8];
+                    outcome_late <= outcome_ready_data[9];
+                end else if (pending_drain) begin
+                    outcome_valid <= 1'b1;
+                    outcome_frame <= pending_frame[pending_head];
+                    outcome_stomped <= 1'b1;
+                    outcome_late <= 1'b0;
+                end else begin
+                    outcome_valid <= 1'b0;
+                end
+            end
+        end else begin : no_decisions
+            // Without rewrite every byte but the FCS leaves as it came, so
+            // the unit takes no decisions and reports no outcomes.
+            assign decision_ready_valid = 1'b0;
+            assign decision_ready_data = 17'd0;
+
+            always @(posedge core_clk) begin
+                outcome_valid <= 1'b0;
+                outcome_frame <= 8'd0;
+                outcome_stomped <= 1'b0;
+                outcome_late <= 1'b0;
+            end
+
+            wire unused_decisions = &{1'b0, decision_valid, decision_slot, decision_frame,
+                                      decision_neuter, decision_code, decision_take,
+                                      outcome_write, outcome_write_data};
         end
-    end
-
-    always @(posedge core_clk) begin
-        if (core_rst) begin
-            outcome_valid <= 1'b0;
-            outcome_frame <= 8'd0;
-            outcome_stomped <= 1'b0;
-            outcome_late <= 1'b0;
-        end else if (outcome_ready_valid) begin
-            outcome_valid <= 1'b1;
-            outcome_frame <= outcome_ready_data[7:0];
-            outcome_stomped <= outcome_ready_data[8];
-            outcome_late <= outcome_ready_data[9];
-        end else if (pending_drain) begin
-            outcome_valid <= 1'b1;
-            outcome_frame <= pending_frame[pending_head];
-            outcome_stomped <= 1'b1;
-            outcome_late <= 1'b0;
-        end else begin
-            outcome_valid <= 1'b0;
-        end
-    end
+    endgenerate
 
     // Transmit side
 
@@ -244,14 +262,26 @@ module playout #(
     localparam KIND_DATA = 2'd1;
     localparam KIND_FILLER = 2'd2;
 
-    // Ones' complement sums are kept as 16 bits plus a carry that is added
-    // in the next step, so every adder is one carry chain. A byte-swapped
-    // copy of each sum serves compensation words at odd offsets.
-    function [16:0] deferred_add;
-        input [16:0] sum;
+    // Ones' complement sums are kept as two byte lanes, each with the carry
+    // out of the other lane still to be added in the next step (bit 16 into
+    // the high lane, bit 17 into the low lane). Every adder is then a short
+    // carry chain, and a byte swap for a word at an odd offset is wiring.
+    function [17:0] lane_add;
+        input [17:0] sum;
         input [15:0] value;
+        reg   [8:0]  high;
+        reg   [8:0]  low;
         begin
-            deferred_add = {1'b0, sum[15:0]} + {1'b0, value} + {16'd0, sum[16]};
+            high = {1'b0, sum[15:8]} + {1'b0, value[15:8]} + {8'd0, sum[16]};
+            low = {1'b0, sum[7:0]} + {1'b0, value[7:0]} + {8'd0, sum[17]};
+            lane_add = {high[8], low[8], high[7:0], low[7:0]};
+        end
+    endfunction
+
+    function [17:0] lane_swap;
+        input [17:0] sum;
+        begin
+            lane_swap = {sum[16], sum[17], sum[7:0], sum[15:8]};
         end
     endfunction
 
@@ -380,13 +410,12 @@ module playout #(
     // counts as complete once a byte of another role has entered after it.
     reg        entry_valid;
     reg [15:0] entry_even;
-    reg [15:0] entry_odd;
     reg        entry_high_quantity;
     reg        entry_low_quantity;
     reg  [2:0] entry_slot_high;
     reg  [2:0] entry_slot_low;
 
-    // Keep the quantity bytes of the word at their own parity, and swapped
+    // Keep the quantity bytes of the word at their own parity
     wire word_high_quantity = (word_data[21:19] == ROLE_QUANTITY);
     wire word_low_quantity = (word_data[18:16] == ROLE_QUANTITY);
     wire [15:0] word_quantity = {word_high_quantity ? word_data[15:8] : 8'd0,
@@ -398,7 +427,6 @@ module playout #(
         else
             entry_valid <= word_take & word_valid;
         entry_even <= word_quantity;
-        entry_odd <= {word_quantity[7:0], word_quantity[15:8]};
         entry_high_quantity <= word_high_quantity;
         entry_low_quantity <= word_low_quantity;
         entry_slot_high <= word_data[27:25];
@@ -408,8 +436,7 @@ module playout #(
     reg        run_active;
     reg        run_done;
     reg  [2:0] run_slot;
-    reg [16:0] run_even;
-    reg [16:0] run_odd;
+    reg [17:0] run_even;
 
     wire run_open = run_active & ~run_done;
     wire high_continues = entry_high_quantity & run_open & (run_slot == entry_slot_high);
@@ -424,17 +451,14 @@ module playout #(
             run_active <= 1'b0;
             run_done <= 1'b0;
             run_slot <= 3'd0;
-            run_even <= 17'd0;
-            run_odd <= 17'd0;
+            run_even <= 18'd0;
         end else if (entry_valid) begin
             if (run_restart) begin
                 run_active <= 1'b1;
                 run_slot <= low_starts ? entry_slot_low : entry_slot_high;
-                run_even <= {1'b0, entry_even};
-                run_odd <= {1'b0, entry_odd};
+                run_even <= {2'd0, entry_even};
             end else if (high_continues || low_continues) begin
-                run_even <= deferred_add(run_even, entry_even);
-                run_odd <= deferred_add(run_odd, entry_odd);
+                run_even <= lane_add(run_even, entry_even);
             end
             if (entry_low_quantity)
                 run_done <= 1'b0;
@@ -491,11 +515,12 @@ module playout #(
                     (window_valid[1] & w1_last) ? w1_fcs_ok : w2_fcs_ok;
 
     // Message tracking for roles 1 to 3
-    wire byte_checked = (byte_role == ROLE_QUANTITY) | (byte_role == ROLE_COMP_HIGH) |
-                        (byte_role == ROLE_COMP_LOW);
+    wire byte_checked = REWRITE &&
+                        ((byte_role == ROLE_QUANTITY) | (byte_role == ROLE_COMP_HIGH) |
+                         (byte_role == ROLE_COMP_LOW));
     wire message_new = byte_checked & (~message_active | (message_slot != byte_slot));
     wire quantity_seen = message_quantity_seen & ~message_new;
-    wire pair_role = (byte_role == ROLE_COMP_HIGH) | (byte_role == ROLE_SCRUB_HIGH);
+    wire pair_role = REWRITE && ((byte_role == ROLE_COMP_HIGH) | (byte_role == ROLE_SCRUB_HIGH));
 
     // Launch only from idle after the minimum gap; a frame that cannot
     // leave at its anchored time is suppressed and reported stomped.
@@ -664,30 +689,26 @@ module playout #(
 
     // Stage 2: sum the quantity bytes of the current message, or the
     // original scrubbed bytes, at their own parity
-    reg [16:0] sum_even;
-    reg [16:0] sum_odd;
+    reg [17:0] sum_even;
     reg        scrubbing;
 
+    wire [17:0] sum_odd = lane_swap(sum_even);
     wire [15:0] second_placed = second_parity ? {8'd0, second_byte} : {second_byte, 8'd0};
-    wire [15:0] second_swapped = {second_placed[7:0], second_placed[15:8]};
     wire second_quantity = second_valid & (second_kind == KIND_DATA) & (second_role == ROLE_QUANTITY);
     wire second_scrub = second_valid & (second_kind == KIND_DATA) & (second_role == ROLE_SCRUB);
     wire second_restart = (second_valid & second_lookup) | (second_scrub & ~scrubbing);
 
     always @(posedge tx_clk) begin
         if (tx_rst || (second_valid && second_start)) begin
-            sum_even <= 17'd0;
-            sum_odd <= 17'd0;
+            sum_even <= 18'd0;
             scrubbing <= 1'b0;
         end else begin
             if (second_scrub)
                 scrubbing <= 1'b1;
             if (second_restart) begin
-                sum_even <= (second_quantity | second_scrub) ? {1'b0, second_placed} : 17'd0;
-                sum_odd <= (second_quantity | second_scrub) ? {1'b0, second_swapped} : 17'd0;
+                sum_even <= (second_quantity | second_scrub) ? {2'd0, second_placed} : 18'd0;
             end else if (second_quantity || second_scrub) begin
-                sum_even <= deferred_add(sum_even, second_placed);
-                sum_odd <= deferred_add(sum_odd, second_swapped);
+                sum_even <= lane_add(sum_even, second_placed);
             end
         end
     end
@@ -697,7 +718,7 @@ module playout #(
     reg  [1:0] third_kind;
     reg  [7:0] third_byte;
     reg [15:0] third_pair;
-    reg [16:0] third_sum;
+    reg [17:0] third_sum;
     reg        third_use_run;
     reg  [2:0] third_role;
     reg  [2:0] third_slot;
@@ -732,13 +753,14 @@ module playout #(
 
     // Stage 3: add the word being replaced. A leading compensation word
     // takes the run sum of its quantity, which must be complete by now.
-    wire [16:0] third_addend = third_use_run ? (third_parity ? run_odd : run_even) : third_sum;
-    wire        third_run_missing = third_use_run & ~(run_done & run_slot == third_slot);
+    wire [17:0] run_odd = lane_swap(run_even);
+    wire [17:0] third_addend = third_use_run ? (third_parity ? run_odd : run_even) : third_sum;
+    wire        third_run_missing = REWRITE && third_use_run & ~(run_done & run_slot == third_slot);
 
     reg        fourth_valid;
     reg  [1:0] fourth_kind;
     reg  [7:0] fourth_byte;
-    reg [16:0] fourth_partial;
+    reg [17:0] fourth_partial;
     reg  [2:0] fourth_role;
     reg  [2:0] fourth_slot;
     reg        fourth_lookup;
@@ -760,15 +782,19 @@ module playout #(
         end
         fourth_kind <= third_kind;
         fourth_byte <= third_byte;
-        fourth_partial <= deferred_add(third_addend, third_pair);
+        fourth_partial <= lane_add(third_addend, third_pair);
         fourth_role <= third_role;
         fourth_slot <= third_slot;
         fourth_stomp <= third_stomp | (third_valid & third_run_missing);
     end
 
-    // Stage 4: fold the carry and pick the byte of the new word
-    wire [16:0] fourth_folded = {1'b0, fourth_partial[15:0]} + {16'd0, fourth_partial[16]};
-    wire [15:0] fourth_value = fourth_folded[16] ? 16'h0001 : fourth_folded[15:0];
+    // Stage 4: fold both lane carries and pick the byte of the new word.
+    // After a carry out of bit 15 the sum is at most 0x100, so the end-around
+    // carry only needs the low nine bits.
+    wire [16:0] fourth_joined = {1'b0, fourth_partial[15:0]} +
+                                {8'd0, fourth_partial[16], 7'd0, fourth_partial[17]};
+    wire  [8:0] fourth_low = fourth_joined[8:0] + {8'd0, fourth_joined[16]};
+    wire [15:0] fourth_value = {fourth_joined[15:9], fourth_low};
     wire fourth_pair_high = (fourth_role == ROLE_COMP_HIGH) | (fourth_role == ROLE_SCRUB_HIGH);
     reg  [7:0] pending_low;
 
@@ -779,6 +805,7 @@ module playout #(
     reg  [7:0] stage_adjusted;
     reg  [2:0] stage_role;
     reg  [2:0] stage_slot;
+    reg  [7:0] stage_select;
     reg        stage_lookup;
     reg        stage_stomp;
     reg        stage_start;
@@ -803,6 +830,7 @@ module playout #(
             pending_low <= fourth_value[7:0];
         stage_role <= fourth_role;
         stage_slot <= fourth_slot;
+        stage_select <= 8'd1 << fourth_slot;
         stage_stomp <= fourth_stomp;
     end
 
@@ -853,17 +881,44 @@ module playout #(
     end
 
     wire       arrival_current = (arrival_frame == playing_frame);
-    assign     lookup = stage_valid & stage_lookup;
-    wire       entry_used = table_valid[stage_slot];
-    wire       entry_match = table_match[stage_slot];
-    wire       entry_neuter = table_neuter[stage_slot];
+    assign     lookup = REWRITE && stage_valid & stage_lookup;
+    wire       entry_used = |(table_valid & stage_select);
+    wire       entry_match = |(table_match & stage_select);
+    wire       entry_neuter = |(table_neuter & stage_select);
     wire       lookup_hit = lookup & entry_used & entry_match;
     wire       lookup_mismatch = lookup & entry_used & ~entry_match;
     wire       lookup_miss = lookup & ~entry_used;
 
-    wire       arrival_owed = (skip_count[arrival_slot] != 2'd0);
+    // Each count decodes its own slot, which keeps a read of the counts off
+    // the arrival path.
+    wire [7:0] arrival_select = 8'd1 << arrival_slot;
+    wire [7:0] owed_slots;
+
+    genvar index;
+
+    generate
+        for (index = 0; index < 8; index = index + 1) begin : owed
+            assign owed_slots[index] = (skip_count[index] != 2'd0);
+        end
+    endgenerate
+
+    wire       arrival_owed = |(owed_slots & arrival_select);
     wire       arrival_write = arrival_ready & ~(arrival_current & arrival_owed);
-    wire       arrival_skipped = arrival_ready & arrival_current & arrival_owed;
+    wire       arrival_skips = arrival_ready & arrival_current;
+
+    integer counter;
+
+    // Count a decision still owed, and skip it when it comes
+    always @(posedge tx_clk) begin
+        for (counter = 0; counter < 8; counter = counter + 1) begin
+            if (tx_rst || launch)
+                skip_count[counter] <= 2'd0;
+            else if (lookup_miss && stage_select[counter] && skip_count[counter] != 2'd3)
+                skip_count[counter] <= skip_count[counter] + 2'd1;
+            else if (arrival_skips && arrival_select[counter] && owed_slots[counter])
+                skip_count[counter] <= skip_count[counter] - 2'd1;
+        end
+    end
 
     integer slot;
 
@@ -872,26 +927,18 @@ module playout #(
             table_valid <= 8'd0;
             table_match <= 8'd0;
             table_neuter <= 8'd0;
-            for (slot = 0; slot < 8; slot = slot + 1)
-                skip_count[slot] <= 2'd0;
         end else begin
             // Keep only decisions of the frame being launched
             if (launch) begin
                 for (slot = 0; slot < 8; slot = slot + 1) begin
-                    skip_count[slot] <= 2'd0;
                     table_valid[slot] <= table_valid[slot] & (table_frame[slot] == head_frame);
                     table_match[slot] <= 1'b1;
                 end
             end
 
-            // Consume the entry a message used, and count a decision still owed
-            if (lookup && entry_used)
+            // Consume the entry a message used
+            if (lookup)
                 table_valid[stage_slot] <= 1'b0;
-            if (lookup_miss && !launch && skip_count[stage_slot] != 2'd3)
-                skip_count[stage_slot] <= skip_count[stage_slot] + 2'd1;
-
-            if (arrival_skipped)
-                skip_count[arrival_slot] <= skip_count[arrival_slot] - 2'd1;
 
             if (arrival_write) begin
                 table_valid[arrival_slot] <= 1'b1;
@@ -917,7 +964,7 @@ module playout #(
     reg        stomp_active;
     reg        frame_late;
     reg        fcs_started;
-    reg [23:0] fcs_rest;
+    reg        fcs_output;
     reg [31:0] crc;
     reg        output_data;
 
@@ -927,18 +974,24 @@ module playout #(
     wire        stage_fcs = (stage_kind == KIND_DATA) & (stage_role == ROLE_FCS);
 
     // The first FCS byte takes the CRC of every byte up to the one still in
-    // the output register; the others shift out of the held remainder.
+    // the output register. After an FCS byte the step is fed the low byte of
+    // the remainder instead, which shifts the remainder right by a byte, so
+    // the next FCS byte comes out of the same CRC step. A byte that is not
+    // FCS after the first FCS byte holds the remainder.
     wire [31:0] crc_with_last;
+
+    wire  [7:0] crc_data = fcs_output ? crc[7:0] : txd;
 
     crc32 output_check (
         .crc_in(crc),
-        .data(txd),
+        .data(crc_data),
         .crc_out(crc_with_last)
     );
 
-    wire [7:0] fcs_byte = fcs_started ? fcs_rest[7:0] : crc_with_last[7:0];
+    wire [7:0] fcs_byte = (fcs_started & ~fcs_output) ? crc[7:0] : crc_with_last[7:0];
 
-    reg [7:0] byte_out;
+    wire [7:0] fcs_out = stomping ? fcs_byte : ~fcs_byte;
+    reg  [7:0] byte_out;
 
     always @(*) begin
         byte_out = stage_byte;
@@ -948,10 +1001,20 @@ module playout #(
                 ROLE_COMP_HIGH, ROLE_COMP_LOW: byte_out = neuter_now ? stage_adjusted : stage_byte;
                 ROLE_SCRUB: byte_out = 8'h00;
                 ROLE_SCRUB_HIGH, ROLE_SCRUB_LOW: byte_out = stage_adjusted;
-                ROLE_FCS: byte_out = stomping ? fcs_byte : ~fcs_byte;
+                ROLE_FCS: byte_out = fcs_out;
                 default: byte_out = stage_byte;
             endcase
         end
+        if (!REWRITE)
+            byte_out = stage_fcs ? fcs_out : stage_byte;
+    end
+
+    // Sum the output bytes, then shift out the FCS bytes
+    always @(posedge tx_clk) begin
+        if (tx_rst || (!tx_en && !output_data && !fcs_output))
+            crc <= 32'hFFFFFFFF;
+        else if (fcs_output || (output_data && !fcs_started))
+            crc <= crc_with_last;
     end
 
     always @(posedge tx_clk) begin
@@ -960,9 +1023,8 @@ module playout #(
             tx_er <= 1'b0;
             txd <= 8'd0;
             output_data <= 1'b0;
-            crc <= 32'hFFFFFFFF;
             fcs_started <= 1'b0;
-            fcs_rest <= 24'd0;
+            fcs_output <= 1'b0;
             message_neuter <= 1'b0;
             stomp_active <= 1'b0;
             frame_late <= 1'b0;
@@ -982,19 +1044,12 @@ module playout #(
             tx_er <= stage_valid & ~frame_mute & stomping;
             txd <= stage_valid ? byte_out : 8'd0;
             output_data <= stage_valid & (stage_kind != KIND_LITERAL) & ~stage_fcs;
+            fcs_output <= stage_valid & stage_fcs;
 
-            // Sum the output bytes, holding the sum through the FCS bytes
-            if (output_data)
-                crc <= crc_with_last;
-            else if (~tx_en)
-                crc <= 32'hFFFFFFFF;
-
-            if (stage_valid && stage_fcs) begin
+            if (stage_valid && stage_fcs)
                 fcs_started <= 1'b1;
-                fcs_rest <= fcs_started ? {8'd0, fcs_rest[23:8]} : crc_with_last[31:8];
-            end else if (stage_valid && stage_start) begin
+            else if (stage_valid && stage_start)
                 fcs_started <= 1'b0;
-            end
 
             if (stage_valid && stage_start) begin
                 stomp_active <= stomp_now;

@@ -566,7 +566,9 @@ module lane #(
     wire       client_sent;
     wire       client_sent_stomped;
 
-    playout return_playout (
+    playout #(
+        .REWRITE(0)
+    ) return_playout (
         .core_clk(core_clk),
         .core_rst(return_playout_rst),
         .tx_clk(tx_clk),
