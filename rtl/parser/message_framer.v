@@ -172,7 +172,6 @@ module message_framer (
     reg         look_bad;
     reg [15:0]  look_type;
     reg [16:0]  look_length;
-    reg [15:0]  look_length_raw;
     reg         look_hit;
     reg [3:0]   look_index;
     reg [131:0] look_row;
@@ -185,7 +184,7 @@ module message_framer (
     reg         in_message;
     reg [7:0]   offset;
     /* verilator lint_off UNUSEDSIGNAL */
-    // the compensation columns are used through the planner only
+    // the planner reads its columns from the table itself
     reg [131:0] row;
     /* verilator lint_on UNUSEDSIGNAL */
     reg [3:0]   entry;
@@ -214,15 +213,28 @@ module message_framer (
     reg [31:0] account, instrument, price, quantity;
     reg [63:0] token;
     reg [7:0]  side;
-    reg [71:0] window;
+    reg [71:8] window;
 
-    // straddle rows stay in the capture registers until the commit has written them
-    assign commit_rows = commit_header ? {128'd0, window[39:8], window[71:40]} :
-                         {24'd0, side, token[31:0], token[63:32], price, instrument, account};
+    // snapshot the upper straddle rows as the segment finishes
+    // The capture registers hold still until the commit has written its rows, so only the
+    // zeroing of a header commit needs the snapshot.
+    reg [103:0] commit_fields;
+    wire        commit_take = state == FINISH && !rst;
+    wire        header_held = look_state == LOOK_READY && look_incomplete && !stomped;
+    wire        commit_blank = commit_take && !scrubbed && !stomped && !in_message && header_held;
+    always @(posedge clk)
+        if (commit_blank)
+            commit_fields <= 104'd0;
+        else if (commit_take)
+            commit_fields <= {side, token[31:0], token[63:32], price};
+    assign commit_rows = {24'd0, commit_fields,
+                          commit_header ? {window[39:8], window[71:40]} : {instrument, account}};
+
+    // a resumed message waits in the lookahead row until it starts
+    wire [7:0] resume_length = look_row[11:4];
 
     // unpack the current row
     wire [3:0] class_value       = row[3:0];
-    wire [7:0] message_length    = row[11:4];
     wire [1:0] account_less      = row[21:20];
     wire       account_little    = row[22];
     wire [1:0] instrument_less   = row[32:31];
@@ -239,15 +251,12 @@ module message_framer (
     wire [7:0] last_checked      = row[115:108];
     wire [7:0] instrument_last   = row[131:124];
 
-    // capture one or two bytes a cycle, located by the distance of the first byte from the field start
-    function [31:0] capture32;
-        input [31:0] current;
-        input [7:0]  byte_one;
-        input [7:0]  byte_two;
-        input        two;
+    // pick the lanes of the first and second byte from the distance to the field start
+    function [7:0] pick32;
         input [8:0]  distance;
         input [1:0]  less;
         input        little;
+        input        two;
         reg          hit_one, hit_two;
         reg   [1:0]  index_one, index_two;
         integer      k;
@@ -256,24 +265,18 @@ module message_framer (
             hit_two = two && ((distance == 9'h1FF) || (!distance[8] && distance[7:2] == 6'd0 && distance[1:0] < less));
             index_one = little ? distance[1:0] : less - distance[1:0];
             index_two = little ? distance[1:0] + 2'd1 : less - distance[1:0] - 2'd1;
-            capture32 = current;
             for (k = 0; k < 4; k = k + 1) begin
-                if (hit_one && index_one == k[1:0])
-                    capture32[8 * k +: 8] = byte_one;
-                if (hit_two && index_two == k[1:0])
-                    capture32[8 * k +: 8] = byte_two;
+                pick32[k] = hit_one && index_one == k[1:0];
+                pick32[4 + k] = hit_two && index_two == k[1:0];
             end
         end
     endfunction
 
-    function [63:0] capture64;
-        input [63:0] current;
-        input [7:0]  byte_one;
-        input [7:0]  byte_two;
-        input        two;
+    function [15:0] pick64;
         input [8:0]  distance;
         input [2:0]  less;
         input        little;
+        input        two;
         reg          hit_one, hit_two;
         reg   [2:0]  index_one, index_two;
         integer      k;
@@ -282,23 +285,15 @@ module message_framer (
             hit_two = two && ((distance == 9'h1FF) || (!distance[8] && distance[7:3] == 5'd0 && distance[2:0] < less));
             index_one = little ? distance[2:0] : less - distance[2:0];
             index_two = little ? distance[2:0] + 3'd1 : less - distance[2:0] - 3'd1;
-            capture64 = current;
             for (k = 0; k < 8; k = k + 1) begin
-                if (hit_one && index_one == k[2:0])
-                    capture64[8 * k +: 8] = byte_one;
-                if (hit_two && index_two == k[2:0])
-                    capture64[8 * k +: 8] = byte_two;
+                pick64[k] = hit_one && index_one == k[2:0];
+                pick64[8 + k] = hit_two && index_two == k[2:0];
             end
         end
     endfunction
 
-    // field distances and other per-part comparison values
-    reg [8:0]  account_distance, instrument_distance, price_distance, quantity_distance;
-    reg [8:0]  token_distance, side_distance;
-    reg [7:0]  length_less_one, length_less_two, last_checked_less_one;
-    reg [7:0]  compensation_less_one, compensation_plus_one;
+    // payload end comparison values
     reg [10:0] end_less_one, end_less_two;
-    reg [4:0]  word_address;
 
     function [8:0] distance_of;
         input [7:0] at;
@@ -310,36 +305,43 @@ module message_framer (
 
     // fetch the bytes at the current position
     wire [9:0]  word_index = position[10:1];
+    reg  [4:0]  word_address;
     assign main_address = word_address;
     wire        word_current = current_valid && (current_tag == tag) && (current_address == word_address);
     wire        word_ready = (input_tag != tag) || (word_index < input_words) || word_current;
     wire [15:0] word_data = word_current ? current_data : main_data;
     wire [7:0]  byte_one = position[0] ? word_data[7:0] : word_data[15:8];
     wire [7:0]  byte_two = word_data[7:0];
-    // comparisons of the position and offset, kept as flags that follow them
+    // comparisons of the position, kept as flags that follow it
     reg         pair_inside;      // position + 1 lies inside the payload
     reg         pair_ends;        // position + 2 reaches the payload end
-    reg         offset_last;      // offset is the last byte of the message
-    reg         offset_second;    // offset is the second-to-last byte of the message
+
+    // field distances and the message end
+    wire [7:0]  offset_plus_one = offset + 8'd1;
+    wire [7:0]  offset_less_one = offset - 8'd1;
+    reg  [7:0]  remaining;        // message length less offset
+    wire        offset_last = remaining == 8'd1;
+    wire [7:0]  offset_plus_two = offset + 8'd2;
+    wire        offset_second = remaining == 8'd2;
+    wire [8:0]  account_distance = distance_of(offset, row[19:12]);
+    wire [8:0]  instrument_distance = distance_of(offset, row[30:23]);
+    wire [8:0]  quantity_distance = distance_of(offset, row[41:34]);
+    wire [8:0]  price_distance = distance_of(offset, row[52:45]);
+    wire [8:0]  side_distance = distance_of(offset, row[63:56]);
+    wire [8:0]  token_distance = distance_of(offset, row[87:80]);
     wire        two = !position[0] && !offset_last && pair_inside;
 
-    wire [31:0] account_next    = capture32(account, byte_one, byte_two, two, account_distance,
-                                            account_less, account_little);
-    wire [31:0] instrument_next = capture32(instrument, byte_one, byte_two, two, instrument_distance,
-                                            instrument_less, instrument_little);
-    wire [31:0] price_next      = capture32(price, byte_one, byte_two, two, price_distance,
-                                            price_less, price_little);
-    wire [31:0] quantity_next   = capture32(quantity, byte_one, byte_two, two, quantity_distance,
-                                            quantity_less, quantity_little);
-    wire [63:0] token_next      = capture64(token, byte_one, byte_two, two, token_distance,
-                                            token_less, token_little);
-    wire [7:0]  side_next = (side_distance == 9'd0) ? byte_one :
-                            (two && side_distance == 9'h1FF) ? byte_two : side;
+    wire [7:0]  account_pick = pick32(account_distance, account_less, account_little, two);
+    wire [7:0]  instrument_pick = pick32(instrument_distance, instrument_less, instrument_little, two);
+    wire [7:0]  price_pick = pick32(price_distance, price_less, price_little, two);
+    wire [7:0]  quantity_pick = pick32(quantity_distance, quantity_less, quantity_little, two);
+    wire [15:0] token_pick = pick64(token_distance, token_less, token_little, two);
+    wire [1:0]  side_pick = {two && side_distance == 9'h1FF, side_distance == 9'd0};
 
     wire instrument_event = part_instrument &&
                             (instrument_distance == {7'd0, instrument_less} ||
                              (two && instrument_distance == {7'd0, instrument_less} - 9'd1));
-    wire check_event = part_check && (offset == last_checked || (two && offset == last_checked_less_one));
+    wire check_event = part_check && (offset == last_checked || (two && offset_plus_one == last_checked));
     wire message_ends = two ? offset_second : offset_last;
     wire segment_ends = two ? pair_ends : !pair_inside;
 
@@ -358,6 +360,7 @@ module message_framer (
                  (blind_offset < blind_limit) && position_inside;
     wire moving = advance || blind;
     wire moving_two = advance ? two : blind_two;
+    wire [10:0] stepped_position = position + (moving_two ? 11'd2 : 11'd1);
 
     assign role_address = main_address;
     assign role_high_write = moving && !position[0];
@@ -368,10 +371,10 @@ module message_framer (
                         (!quantity_distance[8] && quantity_distance[7:2] == 6'd0 && quantity_distance[1:0] < quantity_less);
     wire [2:0] role_one = (blind || !part_tag) ? 3'd0 :
                           (part_compensation_valid && offset == part_compensation) ? 3'd2 :
-                          (part_compensation_valid && offset == compensation_plus_one) ? 3'd3 :
+                          (part_compensation_valid && offset_less_one == part_compensation) ? 3'd3 :
                           quantity_one ? 3'd1 : 3'd0;
     wire [2:0] role_two = (blind || !part_tag) ? 3'd0 :
-                          (part_compensation_valid && offset == compensation_less_one) ? 3'd2 :
+                          (part_compensation_valid && offset_plus_one == part_compensation) ? 3'd2 :
                           (part_compensation_valid && offset == part_compensation) ? 3'd3 :
                           quantity_two ? 3'd1 : 3'd0;
 
@@ -379,14 +382,6 @@ module message_framer (
     assign role_low = position[0] ? {role_one, part_slot} : {role_two, part_slot};
 
     // look ahead over the next message header
-
-    function [7:0] window_byte;
-        input [71:0] w;
-        input [3:0]  j;
-        begin
-            window_byte = w[71 - 8 * j -: 8];
-        end
-    endfunction
 
     wire [9:0] look_word = look_position[10:1];
     reg  [4:0] look_word_address;
@@ -401,57 +396,89 @@ module message_framer (
 
     wire look_fill = look_word_ready && look_inside;
 
-    // the header bytes with this cycle's bytes merged in
-    reg  [71:0] window_next;
+    // write the header bytes into their window lanes, from the preload words while idle
+    wire        window_preload = preload_valid && state == IDLE;
+    wire        window_fill = look_state == LOOK_FILL && look_fill;
+    wire [31:0] window_source = (state == IDLE) ? preload_data : {4{look_byte_one}};
+    reg  [7:0]  window_write, window_second;
     integer     w;
-    always @(*) begin
-        window_next = window;
-        for (w = 0; w < 9; w = w + 1) begin
-            if (look_state == LOOK_FILL && look_fill && look_filled == w[3:0])
-                window_next[71 - 8 * w -: 8] = look_byte_one;
-            if (look_state == LOOK_FILL && look_fill && look_two && look_filled + 4'd1 == w[3:0])
-                window_next[71 - 8 * w -: 8] = look_word_data[7:0];
+    always @(*)
+        for (w = 0; w < 8; w = w + 1) begin
+            window_second[w] = window_fill && look_two && look_filled + 4'd1 == w[3:0];
+            window_write[w] = !rst && (window_second[w] || (window_fill && look_filled == w[3:0]) ||
+                              (window_preload && preload_row == ((w < 4) ? 3'd2 : 3'd3)));
         end
-    end
+    always @(posedge clk)
+        for (w = 0; w < 8; w = w + 1)
+            if (window_write[w])
+                window[71 - 8 * w -: 8] <= window_second[w] ? look_word_data[7:0] :
+                                                                window_source[31 - 8 * (w % 4) -: 8];
     wire [3:0] look_filled_next = look_filled + ((look_fill && look_two) ? 4'd2 : look_fill ? 4'd1 : 4'd0);
 
     // the type and length bytes, caught as they are written so that the match can follow the last one
     reg  [7:0] type_first, type_second, length_first, length_second;
-    function [7:0] caught;
-        input [7:0] held;
+    wire [3:0] type_next_offset = {1'b0, type_offset} + 4'd1;
+    wire [3:0] length_next_offset = {1'b0, length_offset} + 4'd1;
+
+    // write a caught byte from the preload word, the second byte or the first byte of the fill
+    function [2:0] catching;
         input [3:0] at;
+        input       preload;
+        input [2:0] preload_index;
         input       fill;
         input       pair;
         input [3:0] filled;
-        input [7:0] first;
-        input [7:0] second;
+        input       hold;
         begin
-            caught = held;
-            if (fill && filled == at)
-                caught = first;
-            if (fill && pair && filled + 4'd1 == at)
-                caught = second;
+            catching[2] = preload && !at[3] && preload_index == {2'b01, at[2]};
+            catching[1] = fill && pair && filled + 4'd1 == at;
+            catching[0] = !hold && (catching[2] || catching[1] || (fill && filled == at));
         end
     endfunction
-    wire [7:0] type_first_next = caught(type_first, {1'b0, type_offset}, look_fill, look_two, look_filled,
-                                        look_byte_one, look_word_data[7:0]);
-    wire [7:0] type_second_next = caught(type_second, {1'b0, type_offset} + 4'd1, look_fill, look_two, look_filled,
-                                         look_byte_one, look_word_data[7:0]);
-    wire [7:0] length_first_next = caught(length_first, {1'b0, length_offset}, look_fill, look_two, look_filled,
-                                          look_byte_one, look_word_data[7:0]);
-    wire [7:0] length_second_next = caught(length_second, {1'b0, length_offset} + 4'd1, look_fill, look_two,
-                                           look_filled, look_byte_one, look_word_data[7:0]);
+    function [7:0] caught;
+        input [1:0]  selects;
+        input [1:0]  lane;
+        input [31:0] preloaded;
+        input [7:0]  first;
+        input [7:0]  second;
+        begin
+            caught = selects[1] ? preloaded[31 - 8 * lane -: 8] : selects[0] ? second : first;
+        end
+    endfunction
+    wire [2:0] type_first_catch = catching({1'b0, type_offset}, window_preload, preload_row, window_fill, look_two,
+                                           look_filled, rst);
+    wire [2:0] type_second_catch = catching(type_next_offset, window_preload, preload_row, window_fill, look_two,
+                                            look_filled, rst);
+    wire [2:0] length_first_catch = catching({1'b0, length_offset}, window_preload, preload_row, window_fill, look_two,
+                                             look_filled, rst);
+    wire [2:0] length_second_catch = catching(length_next_offset, window_preload, preload_row, window_fill, look_two,
+                                              look_filled, rst);
+    wire [7:0] type_first_data = caught(type_first_catch[2:1], type_offset[1:0], preload_data, look_byte_one,
+                                        look_word_data[7:0]);
+    wire [7:0] type_second_data = caught(type_second_catch[2:1], type_next_offset[1:0], preload_data, look_byte_one,
+                                         look_word_data[7:0]);
+    wire [7:0] length_first_data = caught(length_first_catch[2:1], length_offset[1:0], preload_data, look_byte_one,
+                                          look_word_data[7:0]);
+    wire [7:0] length_second_data = caught(length_second_catch[2:1], length_next_offset[1:0], preload_data,
+                                           look_byte_one, look_word_data[7:0]);
+    wire [7:0] type_first_next = type_first_catch[0] ? type_first_data : type_first;
+    wire [7:0] type_second_next = type_second_catch[0] ? type_second_data : type_second;
+    always @(posedge clk) begin
+        if (type_first_catch[0])
+            type_first <= type_first_data;
+        if (type_second_catch[0])
+            type_second <= type_second_data;
+        if (length_first_catch[0])
+            length_first <= length_first_data;
+        if (length_second_catch[0])
+            length_second <= length_second_data;
+    end
+
+    // register the type for the match; the length is read from the caught bytes, which hold still
     wire [15:0] type_raw = !type_two ? {8'd0, type_first_next} :
                            type_little ? {type_second_next, type_first_next} : {type_first_next, type_second_next};
-    wire [15:0] length_raw = !length_two ? {8'd0, length_first_next} :
-                             length_little ? {length_second_next, length_first_next} :
-                             {length_first_next, length_second_next};
-
-    // the same bytes taken from a preloaded window when a header resumes
-    wire [7:0] window_type_first = window_byte(window, {1'b0, type_offset});
-    wire [7:0] window_type_second = window_byte(window, {1'b0, type_offset} + 4'd1);
-    wire [7:0] window_length_first = window_byte(window, {1'b0, length_offset});
-    wire [7:0] window_length_second = window_byte(window, {1'b0, length_offset} + 4'd1);
+    wire [15:0] length_raw = !length_two ? {8'd0, length_first} :
+                             length_little ? {length_second, length_first} : {length_first, length_second};
 
     assign match_type = look_type;
     // the lookahead's decode never meets a segment start, so it takes the row first
@@ -459,9 +486,8 @@ module message_framer (
     assign row_index = look_decoding ? look_index : (state == IDLE) ? segment_entry : entry;
 
     // one planner serves the resumed message at segment start and the looked-ahead messages later
-    wire [131:0] look_plan_row = look_row;
     wire        plan_resume = state == PLAN;
-    wire        plan_tag, plan_compensation_valid, plan_stomp, plan_check, plan_instrument;
+    wire        plan_tag, plan_compensation_valid, plan_stomp, plan_check, plan_instrument, plan_missing;
     wire [7:0]  plan_compensation;
     wire [4:0]  plan_force;
     reg  [1:0]  plan_wait;
@@ -474,26 +500,46 @@ module message_framer (
     wire        look_check_reg = plan_check;
     wire        look_instrument_reg = plan_instrument;
 
+    // a resumed message is planned from the descriptor as the segment is taken
+    wire        plan_idle = (state == IDLE) && segment_valid && segment_mode[0];
+    wire [4:0]  segment_prior = (segment_force == 2'd1) ? 5'd12 : (segment_force == 2'd2) ? 5'd13 : 5'd0;
+
+    // place the message start against the payload start and the old next sequence
+    wire [10:0] start_position = plan_idle ? 11'd0 : look_start - payload_start;
+    wire [7:0]  first_offset = plan_idle ? segment_offset : {4'd0, look_first};
+    wire [15:0] payload_length = (state == IDLE) ? {5'd0, segment_end} - {5'd0, segment_start} :
+                                                   {5'd0, payload_end} - {5'd0, payload_start};
+    wire [13:0] start_distance = {3'd0, start_position} - {6'd0, first_offset};
+
+    // share the adders between the message start and, while finishing, the payload end
+    wire        finishing = state == FINISH;
+    wire [13:0] relative = delta + (finishing ? payload_length[13:0] : start_distance);
+
+    // give the descriptor's delta its own adder, because it arrives late in the cycle
+    wire [13:0] resume_relative = segment_delta - {6'd0, segment_offset};
+    wire [31:0] sequence_sum = sequence_number +
+                               (finishing ? {16'd0, payload_length} : {{18{start_distance[13]}}, start_distance});
+
+    // the plan is taken while the lookahead decodes or a resumed segment is taken, and held in between
     part_planner planner (
         .clk(clk),
-        .row(look_decoding ? row_data : plan_resume ? row : look_plan_row),
-        .first_offset(plan_resume ? resume_offset : {4'd0, look_first}),
-        .first_position(plan_resume ? payload_start : look_start),
-        .payload_start(payload_start),
-        .payload_end(payload_end),
-        .retransmit(retransmit),
-        .delta(delta),
-        .prior_force(plan_resume ? prior_force : 5'd0),
-        .fields_missing(look_decoding ? (row_data[123:116] < {4'd0, look_first}) :
-                        plan_resume ? (mode == 2'd3 && row[123:116] < resume_offset) :
-                                      (look_plan_row[123:116] < {4'd0, look_first})),
+        .enable(look_decoding || plan_idle),
+        .row(row_data),
+        .first_offset(first_offset),
+        .payload_length(payload_length[12:0]),
+        .start_distance(start_distance[12:0]),
+        .relative(plan_idle ? resume_relative : relative),
+        .retransmit(plan_idle ? segment_retransmit : retransmit),
+        .prior_force(plan_idle ? segment_prior : 5'd0),
+        .missing_check(!plan_idle || segment_mode == 2'd3),
         .tag_quantity(plan_tag),
         .compensation_valid(plan_compensation_valid),
         .compensation(plan_compensation),
         .stomp(plan_stomp),
         .force_code(plan_force),
         .check(plan_check),
-        .instrument(plan_instrument)
+        .instrument(plan_instrument),
+        .missing(plan_missing)
     );
 
     // start a message at the boundary
@@ -505,17 +551,15 @@ module message_framer (
     wire        start_fresh = at_boundary && look_here && look_usable && !look_stomp_reg &&
                               !check_busy;
     wire        resume_forced = plan_tag && (plan_force != 5'd0);
-    wire        resume_usable = (resume_offset < message_length) && !plan_stomp && (plan_wait == 2'd0);
+    wire        resume_usable = (resume_offset < resume_length) && !plan_stomp && (plan_wait == 2'd0);
     wire        start_resume = (state == PLAN) && resume_usable && !check_busy && !stomp_seen;
 
-    // place a message start against the old next sequence
-    wire [13:0] look_relative = delta + {3'd0, look_start - payload_start} - {10'd0, look_first};
-    wire        log_new = !retransmit || ($signed(look_relative) >= 0);
-    wire [31:0] look_sequence = sequence_number + {21'd0, look_start - payload_start} - {28'd0, look_first};
+    // log a message start unless it lies before the old next sequence
+    wire        log_new = !retransmit || ($signed(relative) >= 0);
 
     assign log_write = start_fresh && log_new;
     assign log_address = {session, old_state[6:2] + appended[4:0] + 5'd1};
-    assign log_data = {look_sequence, look_index};
+    assign log_data = {sequence_sum, look_index};
 
     assign slot_allocate = (start_fresh && look_tag_reg) ||
                            (start_resume && plan_tag && !preallocated);
@@ -524,7 +568,6 @@ module message_framer (
     // send requests
     assign instrument_push = advance && instrument_event;
     assign instrument_slot = part_slot;
-    assign instrument_index = instrument_next;
 
     // a forced check leaves one cycle after its part starts, from the part registers
     reg  forced_push;
@@ -549,79 +592,89 @@ module message_framer (
     wire [1:0] carried_code = (carried_force == 5'd12) ? 2'd1 : (carried_force == 5'd13) ? 2'd2 : 2'd0;
     wire       again = ((class_value == 4'd1) || (class_value == 4'd2)) && carried_code == 2'd0 &&
                        instrument_last < offset && quantity_last >= offset;
-    wire [15:0] payload_length = {5'd0, payload_end} - {5'd0, payload_start};
-    wire [13:0] end_relative = delta + payload_length[13:0];
 
 
     // captured fields: cleared at a fresh start, loaded byte by byte, or preloaded for a resumed message
     wire capture_clear = start_fresh || (start_resume && mode == 2'd3);
     wire capture_load = advance && checked_part;
     wire capture_preload = preload_valid && state == IDLE;
+
+    // share one byte source per lane between the first byte and the preload word, which never meet
+    wire [31:0] lane_source = (state == IDLE) ? preload_data : {4{byte_one}};
+
+    // write enables and second-byte selects per lane
+    wire [3:0] account_write = {4{capture_load}} & (account_pick[3:0] | account_pick[7:4]) |
+                               {4{capture_preload && preload_row == 3'd2}};
+    wire [3:0] instrument_write = {4{capture_load}} & (instrument_pick[3:0] | instrument_pick[7:4]) |
+                                  {4{capture_preload && preload_row == 3'd3}};
+    wire [3:0] price_write = {4{capture_load}} & (price_pick[3:0] | price_pick[7:4]) |
+                             {4{capture_preload && preload_row == 3'd4}};
+    wire [3:0] quantity_write = {4{capture_load}} & (quantity_pick[3:0] | quantity_pick[7:4]);
+    wire [7:0] token_write = {8{capture_load}} & (token_pick[7:0] | token_pick[15:8]) |
+                             {{4{capture_preload && preload_row == 3'd5}},
+                              {4{capture_preload && preload_row == 3'd6}}};
+    wire       side_write = capture_load && (side_pick != 2'd0) ||
+                            capture_preload && (preload_row < 3'd2 || preload_row == 3'd7);
+    wire [3:0] account_second = {4{capture_load}} & account_pick[7:4];
+    wire [3:0] instrument_second = {4{capture_load}} & instrument_pick[7:4];
+    wire [3:0] price_second = {4{capture_load}} & price_pick[7:4];
+    wire [3:0] quantity_second = {4{capture_load}} & quantity_pick[7:4];
+    wire [7:0] token_second = {8{capture_load}} & token_pick[15:8];
+    wire       side_second = capture_load && side_pick[1];
+
+    wire [31:0] instrument_data;
+    integer l;
     always @(posedge clk) begin
-        if (capture_clear) begin
-            account <= 32'd0;
-            instrument <= 32'd0;
-            price <= 32'd0;
-            quantity <= 32'd0;
-            token <= 64'd0;
+        for (l = 0; l < 4; l = l + 1) begin
+            if (capture_clear)
+                account[8 * l +: 8] <= 8'd0;
+            else if (account_write[l])
+                account[8 * l +: 8] <= account_second[l] ? byte_two : lane_source[8 * l +: 8];
+            if (capture_clear)
+                instrument[8 * l +: 8] <= 8'd0;
+            else if (instrument_write[l])
+                instrument[8 * l +: 8] <= instrument_data[8 * l +: 8];
+            if (capture_clear)
+                price[8 * l +: 8] <= 8'd0;
+            else if (price_write[l])
+                price[8 * l +: 8] <= price_second[l] ? byte_two : lane_source[8 * l +: 8];
+            if (capture_clear)
+                quantity[8 * l +: 8] <= 8'd0;
+            else if (quantity_write[l])
+                quantity[8 * l +: 8] <= quantity_second[l] ? byte_two : lane_source[8 * l +: 8];
+        end
+        for (l = 0; l < 8; l = l + 1)
+            if (capture_clear)
+                token[8 * l +: 8] <= 8'd0;
+            else if (token_write[l])
+                token[8 * l +: 8] <= token_second[l] ? byte_two : lane_source[8 * (l % 4) +: 8];
+        if (capture_clear)
             side <= 8'd0;
-        end else if (capture_load) begin
-            account <= account_next;
-            instrument <= instrument_next;
-            price <= price_next;
-            quantity <= quantity_next;
-            token <= token_next;
-            side <= side_next;
-        end else if (capture_preload)
-            case (preload_row)
-                3'd2: account <= preload_data;
-                3'd3: instrument <= preload_data;
-                3'd4: price <= preload_data;
-                3'd5: token[63:32] <= preload_data;
-                3'd6: token[31:0] <= preload_data;
-                default: side <= preload_data[7:0];
-            endcase
+        else if (side_write)
+            side <= side_second ? byte_two : lane_source[7:0];
     end
 
-    // comparison values of the part that starts this cycle
-    wire        starting = start_fresh || start_resume;
-    function [7:0] start_column;
-        input        fresh;
-        input [7:0]  looked;
-        input [7:0]  resumed;
-        begin
-            start_column = fresh ? looked : resumed;
+    // the instrument index leaves as its last byte is taken, which is always a capture cycle
+    genvar g;
+    generate
+        for (g = 0; g < 4; g = g + 1) begin : index_lane
+            assign instrument_data[8 * g +: 8] = instrument_second[g] ? byte_two : lane_source[8 * g +: 8];
+            assign instrument_index[8 * g +: 8] = instrument_write[g] ? instrument_data[8 * g +: 8] :
+                                                  instrument[8 * g +: 8];
         end
-    endfunction
-    wire [7:0]  start_offset = start_fresh ? {4'd0, look_first} + blind_offset : resume_offset;
-    wire [7:0]  start_compensation = start_fresh ? look_compensation_reg : plan_compensation;
+    endgenerate
 
+    wire [7:0]  start_offset = start_fresh ? {4'd0, look_first} + blind_offset : resume_offset;
+    wire [7:0]  next_offset = two ? offset_plus_two : offset_plus_one;
+
+    // register the end and checked flags, which feed the advance decision, from the row of the part
     always @(posedge clk) begin
-        if (starting) begin
-            offset_last <= start_offset == start_column(start_fresh, look_row[11:4], row[11:4]) - 8'd1;
-            offset_second <= start_offset == start_column(start_fresh, look_row[11:4], row[11:4]) - 8'd2;
-            account_distance <= distance_of(start_offset, start_column(start_fresh, look_row[19:12], row[19:12]));
-            instrument_distance <= distance_of(start_offset, start_column(start_fresh, look_row[30:23], row[30:23]));
-            quantity_distance <= distance_of(start_offset, start_column(start_fresh, look_row[41:34], row[41:34]));
-            price_distance <= distance_of(start_offset, start_column(start_fresh, look_row[52:45], row[52:45]));
-            side_distance <= distance_of(start_offset, start_column(start_fresh, look_row[63:56], row[63:56]));
-            token_distance <= distance_of(start_offset, start_column(start_fresh, look_row[87:80], row[87:80]));
-            checked_passed <= start_offset > start_column(start_fresh, look_row[115:108], row[115:108]);
-            length_less_one <= start_column(start_fresh, look_row[11:4], row[11:4]) - 8'd1;
-            length_less_two <= start_column(start_fresh, look_row[11:4], row[11:4]) - 8'd2;
-            last_checked_less_one <= start_column(start_fresh, look_row[115:108], row[115:108]) - 8'd1;
-            compensation_less_one <= start_compensation - 8'd1;
-            compensation_plus_one <= start_compensation + 8'd1;
+        if (start_fresh || start_resume) begin
+            remaining <= look_row[11:4] - start_offset;
+            checked_passed <= start_offset > look_row[115:108];
         end else if (advance) begin
-            offset_last <= offset + (two ? 8'd2 : 8'd1) == length_less_one;
-            offset_second <= offset + (two ? 8'd2 : 8'd1) == length_less_two;
-            checked_passed <= {1'b0, offset} + (two ? 9'd2 : 9'd1) > {1'b0, last_checked};
-            account_distance <= account_distance + (two ? 9'd2 : 9'd1);
-            instrument_distance <= instrument_distance + (two ? 9'd2 : 9'd1);
-            quantity_distance <= quantity_distance + (two ? 9'd2 : 9'd1);
-            price_distance <= price_distance + (two ? 9'd2 : 9'd1);
-            side_distance <= side_distance + (two ? 9'd2 : 9'd1);
-            token_distance <= token_distance + (two ? 9'd2 : 9'd1);
+            remaining <= remaining - (two ? 8'd2 : 8'd1);
+            checked_passed <= next_offset > last_checked;
         end
         if (state == IDLE) begin
             end_less_one <= segment_end - 11'd1;
@@ -630,8 +683,8 @@ module message_framer (
             pair_ends <= segment_start + 11'd2 >= segment_end;
             word_address <= segment_base + segment_start[5:1];
         end else if (moving) begin
-            pair_inside <= position + (moving_two ? 11'd2 : 11'd1) < end_less_one;
-            pair_ends <= position + (moving_two ? 11'd2 : 11'd1) >= end_less_two;
+            pair_inside <= stepped_position < end_less_one;
+            pair_ends <= stepped_position >= end_less_two;
             if (position[0] || moving_two)
                 word_address <= word_address + 5'd1;
         end
@@ -654,14 +707,6 @@ module message_framer (
             context_scrub <= 1'b0;
             context_stomp <= 1'b0;
 
-            // straddle fields and header bytes loaded ahead of the segment
-            if (preload_valid && state == IDLE)
-                case (preload_row)
-                    3'd2: window[71:40] <= preload_data;
-                    3'd3: window[39:8] <= preload_data;
-                    default: ;
-                endcase
-
             case (state)
                 IDLE:
                     if (segment_valid) begin
@@ -677,7 +722,7 @@ module message_framer (
                         delta <= segment_delta;
                         mode <= segment_mode;
                         resume_offset <= segment_offset;
-                        prior_force <= (segment_force == 2'd1) ? 5'd12 : (segment_force == 2'd2) ? 5'd13 : 5'd0;
+                        prior_force <= segment_prior;
                         preallocated <= segment_preallocated;
                         preallocated_slot <= segment_slot;
                         old_state <= segment_state;
@@ -696,15 +741,11 @@ module message_framer (
                             look_start <= segment_start;
                             look_position <= segment_start;
                             look_word_address <= segment_base + segment_start[5:1];
-                            type_first <= window_type_first;
-                            type_second <= window_type_second;
-                            length_first <= window_length_first;
-                            length_second <= window_length_second;
                             look_filled <= (segment_mode == 2'd2) ? segment_offset[3:0] : 4'd0;
                             look_first <= (segment_mode == 2'd2) ? segment_offset[3:0] : 4'd0;
                             state <= RUN;
                         end else begin
-                            row <= row_data;
+                            look_row <= row_data;
                             entry <= segment_entry;
                             resume_next <= {1'b0, segment_start} + {4'd0, row_data[11:4]} - {4'd0, segment_offset};
                             plan_wait <= 2'd2;
@@ -718,7 +759,7 @@ module message_framer (
                     else if (plan_wait != 2'd0) begin
                         plan_wait <= plan_wait - 2'd1;
                         // look ahead at the message after the resumed one while the plan settles
-                        if (plan_wait == 2'd2 && resume_offset < message_length && resume_next < {1'b0, payload_end}) begin
+                        if (plan_wait == 2'd2 && resume_offset < resume_length && resume_next < {1'b0, payload_end}) begin
                             look_incomplete <= 1'b0;
                             look_bad <= 1'b0;
                             look_state <= LOOK_FILL;
@@ -729,7 +770,7 @@ module message_framer (
                             look_first <= 4'd0;
                         end
                     end
-                    else if (resume_offset == message_length) begin
+                    else if (resume_offset == resume_length) begin
                         look_state <= LOOK_FILL;
                         look_start <= payload_start;
                         look_position <= payload_start;
@@ -737,7 +778,7 @@ module message_framer (
                         look_filled <= 4'd0;
                         look_first <= 4'd0;
                         state <= RUN;
-                    end else if (resume_offset > message_length || plan_stomp) begin
+                    end else if (resume_offset > resume_length || plan_stomp) begin
                         look_state <= LOOK_IDLE;
                         context_stomp <= 1'b1;
                         context_stomp_position <= payload_start;
@@ -746,6 +787,7 @@ module message_framer (
                     end else if (start_resume) begin
                         in_message <= 1'b1;
                         offset <= resume_offset;
+                        row <= look_row;
                         part_tag <= plan_tag;
                         part_compensation_valid <= plan_compensation_valid;
                         part_compensation <= plan_compensation;
@@ -753,7 +795,7 @@ module message_framer (
                         part_check <= plan_check;
                         part_instrument <= plan_instrument;
                         part_slot <= start_slot;
-                        part_missing <= (mode == 2'd3) && (row[123:116] < resume_offset);
+                        part_missing <= plan_missing;
                         state <= RUN;
                     end
 
@@ -788,7 +830,7 @@ module message_framer (
                             stomped <= 1'b1;
                             state <= FINISH;
                         end else if (blind) begin
-                            position <= position + (blind_two ? 11'd2 : 11'd1);
+                            position <= stepped_position;
                             blind_offset <= blind_offset + (blind_two ? 8'd2 : 8'd1);
                         end else if (start_fresh) begin
                             in_message <= 1'b1;
@@ -806,7 +848,7 @@ module message_framer (
                             part_check <= look_check_reg;
                             part_instrument <= look_instrument_reg;
                             part_slot <= slot_next;
-                            part_missing <= look_row[123:116] < {4'd0, look_first};
+                            part_missing <= plan_missing;
                             if (log_new)
                                 appended <= appended + 7'd1;
                             look_state <= LOOK_IDLE;
@@ -822,8 +864,8 @@ module message_framer (
                             end
                         end
                     end else if (advance) begin
-                        position <= position + (two ? 11'd2 : 11'd1);
-                        offset <= offset + (two ? 8'd2 : 8'd1);
+                        position <= stepped_position;
+                        offset <= next_offset;
                         if (message_ends)
                             in_message <= 1'b0;
                         if (segment_ends && !message_ends)
@@ -836,8 +878,8 @@ module message_framer (
                     commit_valid <= 1'b1;
                     commit_context <= segment_slot_context;
                     commit_session <= session;
-                    commit_enable <= !stomped && (!retransmit || (!end_relative[13] && end_relative != 14'd0));
-                    commit_next <= sequence_number + {16'd0, payload_length};
+                    commit_enable <= !stomped && (!retransmit || (!relative[13] && relative != 14'd0));
+                    commit_next <= sequence_sum;
                     commit_old_state <= old_state;
                     commit_added <= appended;
                     commit_rows_valid <= 1'b0;
@@ -847,7 +889,7 @@ module message_framer (
                     else if (in_message) begin
                         commit_state <= {2'd0, again, carried_code, entry, offset, 2'd1, 11'd0, 1'b0, 1'b1};
                         commit_rows_valid <= 1'b1;
-                    end else if (look_state == LOOK_READY && look_incomplete && !stomped) begin
+                    end else if (header_held) begin
                         commit_state <= {2'd0, 1'b0, 2'd0, 4'd0, 4'd0, look_filled, 2'd2, 11'd0, 1'b0, 1'b1};
                         commit_header <= 1'b1;
                         commit_rows_valid <= 1'b1;
@@ -870,14 +912,8 @@ module message_framer (
             case (look_state)
                 LOOK_FILL: begin
                     look_usable <= 1'b0;
-                    window <= window_next;
-                    type_first <= type_first_next;
-                    type_second <= type_second_next;
-                    length_first <= length_first_next;
-                    length_second <= length_second_next;
                     if (look_filled_next >= header_stop) begin
                         look_type <= type_raw;
-                        look_length_raw <= length_raw;
                         look_state <= LOOK_MATCH;
                     end else if (!look_inside) begin
                         look_incomplete <= 1'b1;
@@ -894,7 +930,7 @@ module message_framer (
                 LOOK_MATCH: begin
                     look_hit <= match_hit;
                     look_index <= match_index;
-                    look_length <= {1'b0, look_length_raw} + {{9{length_adjust[7]}}, length_adjust};
+                    look_length <= {1'b0, length_raw} + {{9{length_adjust[7]}}, length_adjust};
                     if (!plan_resume)
                         look_state <= LOOK_DECODE;
                 end

@@ -2,25 +2,26 @@
 
 module part_planner (
     input          clk,
+    input          enable,
     /* verilator lint_off UNUSEDSIGNAL */
     // the planner reads the length, quantity, compensation and checked-field columns of the row
     input  [131:0] row,
     /* verilator lint_on UNUSEDSIGNAL */
     input  [7:0]   first_offset,
-    input  [10:0]  first_position,
-    input  [10:0]  payload_start,
-    input  [10:0]  payload_end,
+    input  [12:0]  payload_length,
+    input  [12:0]  start_distance,
+    input  [13:0]  relative,
     input          retransmit,
-    input  [13:0]  delta,
     input  [4:0]   prior_force,
-    input          fields_missing,
+    input          missing_check,
     output reg     tag_quantity,
     output reg     compensation_valid,
     output reg [7:0] compensation,
     output reg     stomp,
     output reg [4:0] force_code,
     output reg     check,
-    output reg     instrument
+    output reg     instrument,
+    output         missing
 );
 
     wire [3:0] class_value     = row[3:0];
@@ -30,6 +31,7 @@ module part_planner (
     wire [7:0] leading         = row[99:92];
     wire [7:0] trailing        = row[107:100];
     wire [7:0] last_checked    = row[115:108];
+    wire [7:0] first_checked   = row[123:116];
     wire [7:0] instrument_last = row[131:124];
 
     // stage one: bound the part and each column (the plan follows its inputs by two cycles)
@@ -40,7 +42,6 @@ module part_planner (
     reg [12:0] last_by_payload;
     reg [8:0]  last_checked_one;
     reg        leading_starts, trailing_starts;
-    reg [8:0]  leading_stop, trailing_stop;
     reg [7:0]  leading_one, trailing_one;
     reg        instrument_here;
     reg [13:0] quantity_relative;
@@ -48,33 +49,33 @@ module part_planner (
     reg [4:0]  prior_one;
     reg        missing_one;
 
-    always @(posedge clk) begin
-        checked <= (class_value == 4'd1) || (class_value == 4'd2);
-        quantity_start <= {1'b0, quantity_offset};
-        quantity_reaches <= {1'b0, quantity_offset} + {7'd0, quantity_less} >= {1'b0, first_offset};
-        last_by_length <= {1'b0, length} - 9'd1;
-        last_by_payload <= {5'd0, first_offset} + {2'd0, payload_end} - {2'd0, first_position} - 13'd1;
-        last_checked_one <= {1'b0, last_checked};
-        leading_starts <= (leading != 8'hFF) && (leading >= first_offset);
-        trailing_starts <= (trailing != 8'hFF) && (trailing >= first_offset);
-        leading_stop <= {1'b0, leading} + 9'd1;
-        trailing_stop <= {1'b0, trailing} + 9'd1;
-        leading_one <= leading;
-        trailing_one <= trailing;
-        instrument_here <= instrument_last >= first_offset;
-        quantity_relative <= delta + {3'd0, first_position - payload_start} +
-                             {6'd0, quantity_offset} - {6'd0, first_offset};
-        retransmit_one <= retransmit;
-        prior_one <= prior_force;
-        missing_one <= fields_missing;
-    end
+    always @(posedge clk)
+        if (enable) begin
+            checked <= (class_value == 4'd1) || (class_value == 4'd2);
+            quantity_start <= {1'b0, quantity_offset};
+            quantity_reaches <= {1'b0, quantity_offset} + {7'd0, quantity_less} >= {1'b0, first_offset};
+            last_by_length <= {1'b0, length} - 9'd1;
+            last_by_payload <= payload_length + ~start_distance;
+            last_checked_one <= {1'b0, last_checked};
+            leading_starts <= (leading != 8'hFF) && (leading >= first_offset);
+            trailing_starts <= (trailing != 8'hFF) && (trailing >= first_offset);
+            leading_one <= leading;
+            trailing_one <= trailing;
+            instrument_here <= instrument_last >= first_offset;
+            quantity_relative <= relative + {6'd0, quantity_offset};
+            retransmit_one <= retransmit;
+            prior_one <= prior_force;
+            missing_one <= missing_check && (first_checked < first_offset);
+        end
 
-    // stage two: which columns lie inside the part
-    wire [12:0] last_present = ({4'd0, last_by_length} < last_by_payload) ? {4'd0, last_by_length} : last_by_payload;
-    wire quantity_here = checked && ({4'd0, quantity_start} <= last_present) && quantity_reaches;
-    wire last_here = {4'd0, last_checked_one} <= last_present;
-    wire trailing_here = trailing_starts && ({4'd0, trailing_stop} <= last_present);
-    wire leading_here = leading_starts && ({4'd0, leading_stop} <= last_present);
+    assign missing = missing_one;
+
+    // stage two: which columns lie inside the part, against a last byte that never exceeds the length
+    wire [8:0] last_present = ({4'd0, last_by_length} < last_by_payload) ? last_by_length : last_by_payload[8:0];
+    wire quantity_here = checked && (quantity_start <= last_present) && quantity_reaches;
+    wire last_here = last_checked_one <= last_present;
+    wire trailing_here = trailing_starts && ({1'b0, trailing_one} < last_present);
+    wire leading_here = leading_starts && ({1'b0, leading_one} < last_present);
     wire retransmitted = retransmit_one && ($signed(quantity_relative) < 0);
     wire [4:0] force_value = retransmitted ? 5'd12 :
                              (prior_one != 5'd0) ? prior_one :
