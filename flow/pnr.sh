@@ -17,17 +17,17 @@ python3 flow/check_lpf.py "$NETLIST" herringbone_top "$LPF"
 run_seed() {
     local seed=$1
     local dir="$OUT/seed$seed"
-    local inputs="$NETLIST $LPF flow/pnr.sh flow/check_globals.py text:seed=$seed"
+    local inputs="$NETLIST $LPF flow/pnr.sh flow/check_globals.py flow/hold_check.py text:seed=$seed"
     mkdir -p "$dir"
     if python3 flow/stamp.py check "$dir/pnr.stamp" "$dir/pnr.log" "$dir/rc" "$dir/globals.rc" -- $inputs; then
         echo "pnr: seed $seed is up to date"
         return 0
     fi
-    rm -f "$dir/pnr.stamp" "$dir/rc" "$dir/globals.rc"
+    rm -f "$dir/pnr.stamp" "$dir/rc" "$dir/globals.rc" "$dir/hold.txt"
     echo "pnr: seed $seed started, log in $dir/pnr.log"
     local rc=0
-    nextpnr-ecp5 --85k --package CABGA756 --speed 8 --json "$NETLIST" --lpf "$LPF" \
-        --placer static --seed "$seed" --threads 1 \
+    HOLD_REPORT="$dir/hold.txt" nextpnr-ecp5 --85k --package CABGA756 --speed 8 --json "$NETLIST" --lpf "$LPF" \
+        --placer static --seed "$seed" --threads 1 --post-route flow/hold_check.py \
         --report "$dir/report.json" --textcfg "$dir/herringbone.config" --write "$dir/routed.json" \
         --log "$dir/pnr.log" > /dev/null 2>&1 || rc=$?
     echo "$rc" > "$dir/rc"

@@ -61,6 +61,8 @@ expect fail globals_empty "python3 flow/check_globals.py tests/cases/flow_ports.
 expect pass timing_good "python3 flow/timing_report.py --log-name pnr_excerpt.txt --committed 2 $CASES/timing_hold/seed2 $CASES/timing_hold/seed3"
 expect fail timing_hold "python3 flow/timing_report.py --log-name pnr_excerpt.txt --committed 1 $CASES/timing_hold/seed1 $CASES/timing_hold/seed2" \
     "seed 1: FAIL, 1 hold violations"
+expect fail timing_no_hold_report "python3 flow/timing_report.py --log-name pnr_excerpt.txt --committed 2 $CASES/timing_nohold/seed2 $CASES/timing_nohold/seed3" \
+    "seed 2: FAIL, no hold report"
 
 echo "selftest: $passed checks behaved, $failed did not"
 [ "$failed" -eq 0 ]

@@ -19,7 +19,7 @@ import sys
 
 def read_seed(folder, log_name):
     log_path = os.path.join(folder, log_name)
-    result = {"folder": folder, "clocks": {}, "hold": None, "crossings": [], "problems": []}
+    result = {"folder": folder, "clocks": {}, "hold": None, "hold_slack": {}, "crossings": [], "problems": []}
     if not os.path.isfile(log_path):
         result["problems"].append("no log")
         return result
@@ -58,6 +58,22 @@ def read_seed(folder, log_name):
             if delay >= bound:
                 result["problems"].append("%s -> %s routed in %.2f ns, bound %.2f ns"
                                           % (start_clock, end_clock, delay, bound))
+    # Bound of hold slack on register-to-register connections, from flow/hold_check.py
+    hold_path = os.path.join(folder, "hold.txt")
+    if not os.path.isfile(hold_path):
+        result["problems"].append("no hold report")
+    else:
+        for line in open(hold_path).read().splitlines():
+            match = re.match(r"hold: clock (\S+) worst slack (-?[0-9.]+) ns (MET|VIOLATED)", line)
+            if match:
+                result["hold_slack"][match.group(1)] = float(match.group(2))
+                if match.group(3) != "MET" or float(match.group(2)) < 0:
+                    result["problems"].append("hold bound violated on %s" % match.group(1))
+            elif not re.match(r"hold: \d+ register-to-register connections$", line):
+                result["problems"].append("unreadable hold report line: %s" % line)
+        if not result["hold_slack"]:
+            result["problems"].append("hold report names no clock")
+
     errors = [line for line in lines if line.startswith("ERROR")]
     if errors:
         result["problems"].append("%d errors in the log" % len(errors))
@@ -95,6 +111,15 @@ def main():
             row += "  %-22s" % ("%.2f (%g) %s" % value if value else "missing")
         print(row)
     print("%-*s" % (width, "hold violations") + "".join("  %-22s" % seeds[s]["hold"] for s in order))
+    print()
+    print("Worst hold slack on register-to-register connections in ns, per seed")
+    hold_clocks = sorted({clock for result in seeds.values() for clock in result["hold_slack"]})
+    for clock in hold_clocks:
+        row = "%-*s" % (width, clock)
+        for seed in order:
+            value = seeds[seed]["hold_slack"].get(clock)
+            row += "  %-22s" % ("%.3f" % value if value is not None else "missing")
+        print(row)
     print()
     print("Cross-domain routed delays, worst over the seeds (ns)")
     worst = {}
