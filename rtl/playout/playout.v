@@ -871,7 +871,7 @@ module playout #(
         if (tx_rst)
             arrival_held <= 1'b0;
         else
-            arrival_held <= arrival_held ? launch : decision_ready_valid;
+            arrival_held <= arrival_held ? (launch | lookup) : decision_ready_valid;
         if (~arrival_held) begin
             arrival_frame <= decision_ready_data[7:0];
             arrival_slot <= decision_ready_data[10:8];

@@ -11,6 +11,10 @@ TX_NS = 8.0
 L_TX = 54
 START_NS = 2000.0
 
+# Decision time, from a message's deadline, that leaves the crossing close
+# to the message's lookup
+LOOKUP_OFFSET_NS = -60.0
+
 ROLE_KEEP, ROLE_QUANTITY, ROLE_COMP_HIGH, ROLE_COMP_LOW = 0, 1, 2, 3
 ROLE_SCRUB, ROLE_SCRUB_HIGH, ROLE_SCRUB_LOW, ROLE_FCS = 4, 5, 6, 7
 
@@ -139,6 +143,22 @@ class Frame:
         return slot
 
 
+VENUE_LENGTHS = {0x0081: 24, 0x0082: 8, 0x0090: 24, 0x0091: 32, 0x0092: 20, 0x0093: 20}
+
+
+def venue_frame(rng, kinds, vlan=False, tail=0):
+    """A venue frame of whole messages and a straddling tail; every byte is kept."""
+    frame = Frame(rng, vlan=vlan, orders=0)
+    payload = bytearray()
+    for kind in kinds:
+        length = VENUE_LENGTHS[kind]
+        payload += struct.pack(">HH", length, kind) + rng.randbytes(length - 4)
+    payload += rng.randbytes(tail)
+    frame.payload = payload
+    frame.build(rng)
+    return frame
+
+
 def check_tcp(frame_bytes):
     """Full TCP checksum recomputation on an output frame (without FCS)."""
     offset = 12
@@ -169,10 +189,12 @@ class Case:
         self.time = START_NS
         self.rx_ns = 8.0
         self.last_word_cycle = -1
+        self.build = "order"
+        self.collisions = 0
 
     def add(self, frame, neuter=None, late=(), decision_ns=-160.0, word_delay_from=None,
             word_delay_ns=0.0, gap_bytes=12, preamble=7, fcs_ok=True, stomp_word=None,
-            mismatch=None, decisions=True, expect=None, extra_decisions=()):
+            mismatch=None, decisions=True, expect=None, extra_decisions=(), decision_times=None):
         frame.fcs_ok = fcs_ok
         self.frame_number = (self.frame_number + 1) % 256
         number = self.frame_number
@@ -204,11 +226,19 @@ class Case:
         pulse_ns = sof + 3 * TX_NS
         frame.expect_neuter = []
         frame.check_result = []
+        frame.deadlines = []
         for index, (slot, base) in enumerate(frame.slot_of):
             is_neuter = neuter[index] if neuter is not None else False
             first_byte = base + (26 if frame.leading else 28)
             deadline = pulse_ns + (L_TX + 8 + first_byte) * TX_NS
+            frame.deadlines.append(deadline)
             when = deadline + (200.0 if index in late else decision_ns)
+            if decision_times is not None and index in decision_times:
+                when = decision_times[index]
+                if isinstance(when, tuple):
+                    when = frame.deadlines[when[0]] + when[1]
+                # Keep a swept decision in time, crossing included
+                assert when + 2 * CORE_NS + 6 * TX_NS < deadline, "swept decision is late"
             decision_frame = number
             if mismatch is not None and index == mismatch:
                 decision_frame = (number + 3) % 256
@@ -253,7 +283,7 @@ class Case:
 
 
 def parse_log(path):
-    frames, outcomes, checks = [], [], []
+    frames, outcomes, checks, takes = [], [], [], []
     current = None
     with open(path) as log:
         for line in log:
@@ -271,7 +301,9 @@ def parse_log(path):
                 outcomes.append((int(fields[1]), int(fields[2]), int(fields[3])))
             elif fields[0] == "D":
                 checks.append(tuple(int(v) for v in fields[1:]))
-    return frames, outcomes, checks
+            elif fields[0] == "T":
+                takes.append(tuple(int(v) for v in fields[1:]))
+    return frames, outcomes, checks, takes
 
 
 class Checker:
@@ -289,8 +321,12 @@ class Checker:
 
 
 def check_case(case, log_path):
-    frames, outcomes, checks = parse_log(log_path)
+    frames, outcomes, checks, takes = parse_log(log_path)
     checker = Checker(case.name)
+    returning = case.build == "return"
+    if returning:
+        checker.expect(not outcomes, "return playout reported outcomes %s" % outcomes[:4])
+        checker.expect(not takes, "return playout took decisions")
     outputs = {f["number"]: f for f in frames}
     outcome_of = {}
     for number, stomped, late in outcomes:
@@ -314,7 +350,7 @@ def check_case(case, log_path):
                 checker.expect(any(out["errors"]) or out["bytes"][-4:] != list(entry["wire"][-4:]),
                                "frame %d caught by the reset left clean" % number)
             continue
-        if not expect.get("outcome_optional", False):
+        if not expect.get("outcome_optional", False) and not returning:
             checker.expect(number in outcome_of, "frame %d has no outcome" % number)
         if number in outcome_of:
             stomped, late = outcome_of[number]
@@ -388,13 +424,24 @@ def check_case(case, log_path):
                 result = frame.check_result[index]
                 expected_checks.append((entry["number"], slot, result))
         observed = [(c[0], c[1], c[2]) for c in checks]
+        first = next((i for i, pair in enumerate(zip(observed, expected_checks))
+                      if pair[0] != pair[1]), min(len(observed), len(expected_checks)))
         checker.expect(observed == expected_checks,
-                       "decision checks %s, expected %s" % (observed[:6], expected_checks[:6]))
+                       "decision checks from %d: %s, expected %s" %
+                       (first, observed[first:first + 4], expected_checks[first:first + 4]))
     if "spread_ns" in case.__dict__ and latencies:
         spread = max(latencies) - min(latencies)
         checker.expect(spread <= case.spread_ns, "pin latency spread %.2f ns" % spread)
     for expected in getattr(case, "checks", []):
         checker.expect(expected(checks), "decision check report")
+    # A decision held in the cycle of another message's lookup
+    if case.collisions:
+        lookup_cycles = {c[5]: (c[0], c[1]) for c in checks}
+        met = [(t, lookup_cycles[t[0] + 1]) for t in takes
+               if t[0] + 1 in lookup_cycles and lookup_cycles[t[0] + 1] != (t[1], t[2])]
+        print("  %d decisions met another lookup: %s" % (len(met), met[:6]))
+        checker.expect(len(met) >= case.collisions,
+                       "only %d decisions met another lookup" % len(met))
     return checker
 
 
@@ -538,6 +585,47 @@ def build_cases():
             entry["expect"]["outcome_optional"] = True
     cases.append(case)
 
+    # A decision leaves the crossing a cycle before the lookup of another
+    # message of its frame. The messages lie 54 bytes apart, so each one
+    # meets the two clocks at another phase.
+    case = Case("decision_at_lookup", 17)
+    for step in range(-20, 31):
+        shift = LOOKUP_OFFSET_NS + step * CORE_NS
+        case.add(Frame(case.rng, orders=4, prefix=step % 3),
+                 decision_times={index: (index - 1, shift) for index in (1, 2, 3)})
+    case.collisions = 1
+    cases.append(case)
+
+    # The same against the lookups of the frame before
+    case = Case("decision_at_lookup_frame", 18)
+    for step in range(-20, 31):
+        shift = LOOKUP_OFFSET_NS + step * CORE_NS
+        case.add(Frame(case.rng, orders=4, prefix=step % 3))
+        previous = case.frames[-1]["frame"]
+        case.add(Frame(case.rng, orders=4),
+                 decision_times={index: previous.deadlines[index + 1] + shift for index in (0, 1, 2)})
+    case.collisions = 1
+    cases.append(case)
+
+    # Return direction: every byte kept, FCS regenerated, no decisions
+    case = Case("return_path", 19)
+    case.build = "return"
+    case.add(venue_frame(case.rng, [0x0090]), decisions=False)
+    case.add(venue_frame(case.rng, [0x0091, 0x0090], tail=1), decisions=False)
+    case.add(venue_frame(case.rng, [0x0082]), decisions=False, gap_bytes=12, preamble=1)
+    case.add(venue_frame(case.rng, [0x0092, 0x0093], vlan=True, tail=3), decisions=False)
+    frame = venue_frame(case.rng, [0x0091, 0x0091])
+    case.add(frame, decisions=False, fcs_ok=False,
+             expect={"stomp": True, "stomp_from": len(frame.body())})
+    case.add(venue_frame(case.rng, [0x0081], tail=7), decisions=False)
+    case.add(venue_frame(case.rng, [0x0091, 0x0090, 0x0093]), decisions=False, stomp_word=30,
+             expect={"stomp": True, "stomp_from": 60})
+    for index in range(12):
+        kinds = [case.rng.choice(sorted(VENUE_LENGTHS)) for _ in range(1 + index % 4)]
+        case.add(venue_frame(case.rng, kinds, vlan=index % 5 == 0, tail=index % 3),
+                 decisions=False, preamble=1 + index % 7)
+    cases.append(case)
+
     return cases
 
 
@@ -546,6 +634,8 @@ def main():
     cases = {case.name: case for case in build_cases()}
     if command == "list":
         print(" ".join(cases))
+    elif command == "build":
+        print(cases[sys.argv[2]].build)
     elif command == "write":
         name, prefix = sys.argv[2], sys.argv[3]
         print(cases[name].write(prefix))

@@ -4,6 +4,7 @@
 module playout_tb;
 
     parameter L_TX = 54;
+    parameter REWRITE = 1;
 
     reg core_clk = 1'b0;
     reg tx_clk = 1'b0;
@@ -54,7 +55,7 @@ module playout_tb;
     wire [4:0] decision_check_code;
     wire [7:0] decision_check_margin;
 
-    playout #(.L_TX(L_TX)) dut (
+    playout #(.L_TX(L_TX), .REWRITE(REWRITE)) dut (
         .core_clk(core_clk), .core_rst(core_rst), .tx_clk(tx_clk), .tx_rst(tx_rst),
         .sof_toggle(sof_toggle), .sof_frame(sof_frame),
         .tx_valid(tx_valid), .tx_data(tx_data), .tx_role(tx_role), .tx_slot(tx_slot),
@@ -228,9 +229,16 @@ module playout_tb;
             $fdisplay(log_file, "B %02x %0d", txd, tx_er);
         previous_en <= tx_en;
 
+        // Mark the lookup a cycle before its registered report
         if (decision_check_valid)
-            $fdisplay(log_file, "D %0d %0d %0d %0d %0d", decision_check_frame, decision_check_slot,
-                      decision_check_result, decision_check_code, decision_check_margin);
+            $fdisplay(log_file, "D %0d %0d %0d %0d %0d %0d", decision_check_frame, decision_check_slot,
+                      decision_check_result, decision_check_code, decision_check_margin,
+                      tx_cycle - 1);
+
+        // Log each decision taken out of the crossing
+        if (dut.decision_ready_valid && dut.decision_take)
+            $fdisplay(log_file, "T %0d %0d %0d", tx_cycle, dut.decision_ready_data[7:0],
+                      dut.decision_ready_data[10:8]);
 
         if (tx_cycle >= cycles) begin
             $fclose(log_file);

@@ -26,19 +26,34 @@ run_case() {
     python3 "$HERE/cases.py" check "$name" "$directory/$name.log"
 }
 
-# Compile the design under test
-echo "compiling playout testbench"
-if ! iverilog -g2005 -Wall -o "$BUILD/tb.vvp" -s playout_tb "$HERE/playout_tb.v" $(sources "$ROOT") \
-        > "$BUILD/compile.log" 2>&1; then
-    cat "$BUILD/compile.log"
-    echo "0 passed, 1 failed"
-    exit 1
-fi
+# Build parameters of the order and return playouts
+parameters() {
+    case $1 in
+        order) echo "-Pplayout_tb.REWRITE=1" ;;
+        return) echo "-Pplayout_tb.REWRITE=0" ;;
+        *) return 1 ;;
+    esac
+}
+
+# Compile the design under test in both directions
+for build in order return; do
+    echo "compiling $build playout testbench"
+    if ! iverilog -g2005 -Wall $(parameters $build) -o "$BUILD/tb_$build.vvp" -s playout_tb \
+            "$HERE/playout_tb.v" $(sources "$ROOT") > "$BUILD/compile_$build.log" 2>&1; then
+        cat "$BUILD/compile_$build.log"
+        echo "0 passed, 1 failed"
+        exit 1
+    fi
+done
 
 # Run every case
 for name in $(python3 "$HERE/cases.py" list); do
-    echo "case $name"
-    if run_case "$BUILD/tb.vvp" "$name" "$BUILD"; then
+    build=$(python3 "$HERE/cases.py" build "$name")
+    echo "case $name ($build)"
+    if [ ! -f "$BUILD/tb_$build.vvp" ]; then
+        echo "  case $name has no $build testbench"
+        failed=$((failed + 1))
+    elif run_case "$BUILD/tb_$build.vvp" "$name" "$BUILD"; then
         passed=$((passed + 1))
     else
         echo "  case $name FAILED"
@@ -47,7 +62,8 @@ for name in $(python3 "$HERE/cases.py" list); do
 done
 
 # Every bad variant must fail its case
-for mutant in $(python3 "$HERE/mutants.py" list); do
+for list in mutants.py return_mutants.py; do
+for mutant in $(python3 "$HERE/$list" list); do
     directory=$BUILD/mutant_$mutant
     rm -rf "$directory"
     mkdir -p "$directory/rtl/playout" "$directory/rtl/mac" "$directory/rtl/lib"
@@ -55,10 +71,12 @@ for mutant in $(python3 "$HERE/mutants.py" list); do
                 rtl/lib/async_fifo.v; do
         cp "$ROOT/$file" "$directory/$file"
     done
-    name=$(python3 "$HERE/mutants.py" case "$mutant")
-    echo "mutant $mutant against case $name"
-    if ! python3 "$HERE/mutants.py" apply "$mutant" "$ROOT" "$directory" ||
-       ! iverilog -g2005 -o "$directory/tb.vvp" -s playout_tb "$HERE/playout_tb.v" \
+    name=$(python3 "$HERE/$list" case "$mutant")
+    build=$(python3 "$HERE/cases.py" build "$name")
+    echo "mutant $mutant against case $name ($build)"
+    if ! python3 "$HERE/$list" apply "$mutant" "$ROOT" "$directory" ||
+       ! flags=$(parameters "$build") ||
+       ! iverilog -g2005 $flags -o "$directory/tb.vvp" -s playout_tb "$HERE/playout_tb.v" \
             $(sources "$directory") > "$directory/compile.log" 2>&1; then
         echo "  mutant $mutant could not be built"
         failed=$((failed + 1))
@@ -73,6 +91,7 @@ for mutant in $(python3 "$HERE/mutants.py" list); do
         echo "  mutant $mutant NOT caught"
         failed=$((failed + 1))
     fi
+done
 done
 
 echo "$passed passed, $failed failed"
