@@ -136,7 +136,6 @@ module header_parser (
     reg [10:0]  ip_end_clamped;
     reg [15:0]  total_length;
     reg         short_header, short_minimum;
-    reg [10:0]  header_scrub_start;
     reg [10:0]  tcp_start;
     reg [10:0]  tcp_minimum_end;
     reg [10:0]  payload_start;
@@ -146,12 +145,11 @@ module header_parser (
     // small limits as plain logic rather than carry chains
     wire        header_short = header_length[3:2] == 2'b00 || header_length == 4'd4;
     wire        offset_short = data_offset[3:2] == 2'b00 || data_offset == 4'd4;
-    wire        incoming_short = in_data[11:10] == 2'b00 || in_data[11:8] == 4'd4;
     wire        address_word = ip_count[5:4] == 2'b00 && (ip_count[3:1] == 3'b011 || ip_count[3:1] == 3'b100);
     wire        port_word = tcp_count[5:1] == 5'd0;
     wire        tcp_partial = tcp_count[5:3] == 3'd0 && tcp_count[2:1] != 2'b11;
 
-    wire [5:0]  ip_last = header_short ? 6'd9 : {1'b0, header_length, 1'b0} - 6'd1;
+    wire [5:0]  ip_last = (header_short || !version_ok) ? 6'd9 : {1'b0, header_length, 1'b0} - 6'd1;
     wire [10:0] ip_start = {6'd0, ip_word, 1'b0};
     wire [16:0] ip_end_now = {6'd0, ip_start} + {1'b0, in_data};
     wire        total_small = in_data[15:7] == 9'd0;
@@ -183,9 +181,9 @@ module header_parser (
         end
     endtask
 
-    // stomp from the frame start
+    // stomp from the IPv4 header start
     always @(posedge clk)
-        word_stomp_position <= 11'd0;
+        word_stomp_position <= ip_start;
 
     // fold the addresses and ports into the signature
     wire signature_word = in_valid && !in_first &&
@@ -314,15 +312,12 @@ module header_parser (
                                 header_length <= in_data[11:8];
                                 tcp_start <= ip_start + {5'd0, in_data[11:8], 2'b00};
                                 tcp_minimum_end <= ip_start + {5'd0, in_data[11:8], 2'b00} + 11'd20;
-                                header_scrub_start <= (in_data[15:12] != 4'd4 || incoming_short) ?
-                                                      ip_start + 11'd20 : ip_start + {5'd0, in_data[11:8], 2'b00};
                             end
                             6'd1: begin
                                 ip_end <= ip_end_now;
                                 total_length <= in_data;
-                                // IPv4 end less than two bytes past each scrub start
-                                short_header <= total_small && in_data[6:0] <
-                                                ((!version_ok || header_short) ? 7'd22 : {1'b0, header_length, 2'b10});
+                                // IPv4 end less than two bytes past the IPv4 payload start
+                                short_header <= total_small && in_data[6:0] < {1'b0, header_length, 2'b10};
                                 short_minimum <= total_small && in_data[6:0] < {1'b0, header_length, 2'b00} + 7'd22;
                                 ip_end_clamped <= (ip_end_now[16:11] != 6'd0) ? 11'd2047 : ip_end_now[10:0];
                             end
@@ -347,8 +342,11 @@ module header_parser (
                                 context_slot <= !context_slot;
                                 frame_slot <= context_slot;
                                 frame_context <= 1'b1;
-                                if (!version_ok || header_short || fragment)
-                                    scrub_range(header_scrub_start, short_header);
+                                if (!version_ok || header_short) begin
+                                    word_stomp <= 1'b1;
+                                    word_done <= 1'b1;
+                                end else if (fragment)
+                                    scrub_range(tcp_start, short_header);
                                 else
                                     phase <= PHASE_TCP;
                             end
@@ -671,6 +669,16 @@ module header_parser (
                             preload_data <= port_data;
                             if (read_pending_row == 4'd3)
                                 instrument_index <= port_data;
+                            // Ask for the instrument of a resumed order as soon as its row is in, because its check
+                            // comes a few bytes into the segment and would otherwise wait for the request to age.
+                            // The descriptor below asks for it when the sequence number came too late for this.
+                            if (read_pending_row == 4'd3 && state_mode == 2'd1 && state_row[29] &&
+                                state_row[28:27] == 2'd0 && look_sequence_known && sequence_difference == 32'd0) begin
+                                instrument_push <= 1'b1;
+                                slot_allocate <= 1'b1;
+                                preallocated <= 1'b1;
+                                preallocated_slot <= slot_next;
+                            end
                             if (read_pending_row == 4'd7 || (read_pending_row == 4'd3 && read_last == 4'd6))
                                 lookup <= LOOKUP_TCP;
                         end
@@ -709,7 +717,7 @@ module header_parser (
                             segment_entry <= state_row[26:23];
                             segment_offset <= state_row[22:15];
                             segment_force <= state_row[28:27];
-                            if (state_mode == 2'd1 && state_row[29] && state_row[28:27] == 2'd0) begin
+                            if (!preallocated && state_mode == 2'd1 && state_row[29] && state_row[28:27] == 2'd0) begin
                                 instrument_push <= 1'b1;
                                 slot_allocate <= 1'b1;
                                 preallocated <= 1'b1;

@@ -191,28 +191,34 @@ module layout_table (
     // a compensation word overlaps a span when it starts between one byte before it and its last byte
     function word_over;
         input       present;
-        input [7:0] place;
-        input [7:0] start;
+        input [8:0] distance;
         input [3:0] less;
-        reg   [8:0] distance;
         begin
-            distance = {1'b0, place} - {1'b0, start};
             word_over = present && (&distance || (distance[8:4] == 5'd0 && distance[3:0] <= less));
         end
     endfunction
 
+    wire [8:0] leading_first = {1'b0, leading} - {1'b0, first_start};
+    wire [8:0] trailing_first = {1'b0, trailing} - {1'b0, first_start};
+    wire [8:0] leading_second = {1'b0, leading} - {1'b0, second_start};
+    wire [8:0] trailing_second = {1'b0, trailing} - {1'b0, second_start};
+
     wire first_past = first_last >= {1'b0, length_one};
     wire second_past = second_last >= {1'b0, length_one};
-    wire first_over = word_over(has_leading, leading, first_start, first_less) ||
-                      word_over(has_trailing, trailing, first_start, first_less);
-    wire second_over = word_over(has_leading, leading, second_start, second_less) ||
-                       word_over(has_trailing, trailing, second_start, second_less);
+    wire first_over = word_over(has_leading, leading_first, first_less) ||
+                      word_over(has_trailing, trailing_first, first_less);
+    wire second_over = word_over(has_leading, leading_second, second_less) ||
+                       word_over(has_trailing, trailing_second, second_less);
+
+    // the quantity is the first span of step 2: the leading word must end at its start, the trailing after it
+    wire misplaced_now = (has_leading && leading_first != 9'h1FE) || trailing_first[8] ||
+                         trailing_first[7:0] <= {4'd0, first_less};
 
     reg [8:0] first_last_byte, second_last_byte;
     reg [7:0] first_lowest, second_lowest, word_lowest, role_lowest;
     reg [8:0] instrument_last, last_checked;
     reg [7:0] field_lowest;
-    reg       past_end, overlap, duplicate;
+    reg       past_end, overlap, duplicate, misplaced;
 
     wire [7:0] lowest_start = (second_lowest < first_lowest) ? second_lowest : first_lowest;
     wire [7:0] words_first = (trailing < leading) ? trailing : leading;
@@ -247,6 +253,8 @@ module layout_table (
                 past_end <= 1'b1;
             if (checked && (first_over || second_over))
                 overlap <= 1'b1;
+            if (step == 3'd2)
+                misplaced <= checked && misplaced_now;
             if (load_valid || first_last > first_last_byte)
                 first_last_byte <= first_last;
             if (load_valid || second_last > second_last_byte)
@@ -274,25 +282,27 @@ module layout_table (
         end
     end
 
-    // pick the reason, malformed first, then in rule order
-    wire malformed = (class_one > 4'd8) || (length_one < 8'd4) ||
-                     (checked && (account_less > 3'd3 || instrument_less > 3'd3 || quantity_less > 3'd3 ||
-                                  price_less > 3'd3 || token_less > 4'd7)) ||
-                     (execution && token_less > 4'd7);
+    // pick the reason: class, length and widths first, then in rule order
+    wire wide = (checked && (account_less[2] || instrument_less[2] || quantity_less[2] || price_less[2] ||
+                             token_less[3])) ||
+                (execution && token_less[3]);
     wire too_short = checked && (length_one < 8'd13);
     wire no_trailing = checked && !has_trailing;
     // the last checked byte more than 5 bytes after the quantity start, the instrument less than 8 before it
     wire late_fields = checked && (last_checked > {1'b0, quantity_offset} + 9'd5);
     wire late_instrument = checked && ({1'b0, instrument_last} + 10'd9 > {2'd0, quantity_offset});
 
-    wire [3:0] reason_now = malformed       ? 4'd8 :
-                            past_end        ? 4'd1 :
-                            too_short       ? 4'd2 :
-                            no_trailing     ? 4'd3 :
-                            late_fields     ? 4'd4 :
-                            late_instrument ? 4'd5 :
-                            overlap         ? 4'd6 :
-                            duplicate       ? 4'd7 : 4'd0;
+    wire [3:0] reason_now = (class_one > 4'd8)  ? 4'd9 :
+                            (length_one < 8'd4) ? 4'd8 :
+                            wide                ? 4'd11 :
+                            past_end            ? 4'd1 :
+                            too_short           ? 4'd2 :
+                            no_trailing         ? 4'd3 :
+                            late_fields         ? 4'd4 :
+                            late_instrument     ? 4'd5 :
+                            overlap             ? 4'd6 :
+                            duplicate           ? 4'd7 :
+                            misplaced           ? 4'd10 : 4'd0;
     wire accepted = reason_now == 4'd0;
     wire deciding = step == 3'd4;
 

@@ -192,7 +192,7 @@ module message_framer (
     reg         part_compensation_valid;
     reg [7:0]   part_compensation;
     reg [4:0]   part_force;
-    reg         part_check;
+    reg         part_forced;
     reg         part_instrument;
     reg [2:0]   part_slot;
     reg [6:0]   appended;
@@ -341,7 +341,6 @@ module message_framer (
     wire instrument_event = part_instrument &&
                             (instrument_distance == {7'd0, instrument_less} ||
                              (two && instrument_distance == {7'd0, instrument_less} - 9'd1));
-    wire check_event = part_check && (offset == last_checked || (two && offset_plus_one == last_checked));
     wire message_ends = two ? offset_second : offset_last;
     wire segment_ends = two ? pair_ends : !pair_inside;
 
@@ -351,6 +350,10 @@ module message_framer (
     reg  checked_passed;
     wire fields_held = check_busy && checked_part && !checked_passed;
     wire advance = running && in_message && word_ready && !fields_held && !stomp_seen;
+
+    // a forced check also waits for its token, and leaves at the part end when that comes first
+    wire check_event = part_tag && (offset == last_checked || (two && offset_plus_one == last_checked) ||
+                                    (part_forced && segment_ends && !checked_passed));
 
     // pass the leading bytes of a message that is still being looked up, when no layout gives them a role
     wire position_inside = position < payload_end;
@@ -487,7 +490,7 @@ module message_framer (
 
     // one planner serves the resumed message at segment start and the looked-ahead messages later
     wire        plan_resume = state == PLAN;
-    wire        plan_tag, plan_compensation_valid, plan_stomp, plan_check, plan_instrument, plan_missing;
+    wire        plan_tag, plan_compensation_valid, plan_stomp, plan_instrument, plan_missing;
     wire [7:0]  plan_compensation;
     wire [4:0]  plan_force;
     reg  [1:0]  plan_wait;
@@ -497,7 +500,6 @@ module message_framer (
     wire [7:0]  look_compensation_reg = plan_compensation;
     wire        look_stomp_reg = plan_stomp;
     wire [4:0]  look_force_reg = plan_force;
-    wire        look_check_reg = plan_check;
     wire        look_instrument_reg = plan_instrument;
 
     // a resumed message is planned from the descriptor as the segment is taken
@@ -537,7 +539,6 @@ module message_framer (
         .compensation(plan_compensation),
         .stomp(plan_stomp),
         .force_code(plan_force),
-        .check(plan_check),
         .instrument(plan_instrument),
         .missing(plan_missing)
     );
@@ -569,11 +570,7 @@ module message_framer (
     assign instrument_push = advance && instrument_event;
     assign instrument_slot = part_slot;
 
-    // a forced check leaves one cycle after its part starts, from the part registers
-    reg  forced_push;
-    always @(posedge clk)
-        forced_push <= !rst && ((start_fresh && start_forced) || (start_resume && resume_forced));
-    assign check_push = forced_push || (advance && check_event);
+    assign check_push = advance && check_event;
     assign check_slot = part_slot;
     assign check_frame = frame;
     assign check_session = session;
@@ -583,8 +580,8 @@ module message_framer (
     assign check_quantity = quantity;
     assign check_token = token;
     assign check_side = (side == buy_value) ? 2'b01 : (side == sell_value) ? 2'b10 : 2'b00;
-    assign check_force = forced_push ? part_force : 5'd0;
-    assign check_instrument = !forced_push;
+    assign check_force = part_force;
+    assign check_instrument = !part_forced;
 
     // save state for the next segment
     wire [7:0] quantity_last = quantity_offset + {6'd0, quantity_less};
@@ -792,7 +789,7 @@ module message_framer (
                         part_compensation_valid <= plan_compensation_valid;
                         part_compensation <= plan_compensation;
                         part_force <= plan_force;
-                        part_check <= plan_check;
+                        part_forced <= resume_forced;
                         part_instrument <= plan_instrument;
                         part_slot <= start_slot;
                         part_missing <= plan_missing;
@@ -845,7 +842,7 @@ module message_framer (
                             part_compensation_valid <= look_compensation_valid_reg;
                             part_compensation <= look_compensation_reg;
                             part_force <= look_force_reg;
-                            part_check <= look_check_reg;
+                            part_forced <= start_forced;
                             part_instrument <= look_instrument_reg;
                             part_slot <= slot_next;
                             part_missing <= plan_missing;

@@ -163,8 +163,8 @@ module order_parser #(
     reg [31:0] count_frames;
     reg [31:0] count_scrubbed;
     wire [3:0] layout_reason;
+    wire       layout_loading;
     reg [3:0]  layout_status_entry;
-    reg [3:0]  layout_status_reason;
 
     // frame contexts
     reg        context_valid [0:1];
@@ -296,7 +296,7 @@ module order_parser #(
         .reg_read_data(table_read_data), .reg_read_valid(table_read_valid),
         .layout_valid(layout_valid), .parser_idle(parser_idle),
         .load_word_valid(load_word_valid), .load_word_index(load_word_index), .load_word_data(load_word_data),
-        .load_valid(load_valid), .load_index(load_index), .load_done(load_done),
+        .load_valid(load_valid), .load_index(load_index), .load_done(load_done), .layout_loading(layout_loading),
         .invalidate_valid(invalidate_valid), .invalidate_index(invalidate_index),
         .key_signature(key_signature), .candidates(candidates),
         .log_session(log_session), .log_head(log_head), .log_count(log_count),
@@ -716,11 +716,14 @@ module order_parser #(
         end
     end
 
-    // answer the lane registers
+    // answer the lane registers; a status read waits for a commit being loaded
     reg [31:0] own_read_data;
     reg        own_read_valid;
-    wire       own_hit = reg_read && (reg_address == 12'h000 || reg_address == 12'h001 || reg_address == 12'h002 ||
-                                      reg_address == 12'h010 || reg_address == 12'h013);
+    reg        status_waiting;
+    wire       status_read = reg_read && reg_address == 12'h002;
+    wire       own_hit = (reg_read && (reg_address == 12'h000 || reg_address == 12'h001 ||
+                                       reg_address == 12'h010 || reg_address == 12'h013)) ||
+                         ((status_read || status_waiting) && !layout_loading);
     always @(posedge clk) begin
         if (rst) begin
             lane_enable <= 1'b0;
@@ -729,7 +732,7 @@ module order_parser #(
             count_frames <= 32'd0;
             count_scrubbed <= 32'd0;
             layout_status_entry <= 4'd0;
-            layout_status_reason <= 4'd0;
+            status_waiting <= 1'b0;
             own_read_valid <= 1'b0;
         end else begin
             if (reg_write && reg_address == 12'h000)
@@ -744,8 +747,7 @@ module order_parser #(
                 count_scrubbed <= count_scrubbed + 32'd1;
             if (load_valid)
                 layout_status_entry <= load_index;
-            if (load_done)
-                layout_status_reason <= layout_reason;
+            status_waiting <= (status_read || status_waiting) && layout_loading;
             own_read_valid <= own_hit;
         end
 
@@ -756,7 +758,7 @@ module order_parser #(
             case ({reg_address[4], reg_address[1:0]})
                 3'b000: own_read_data <= {31'd0, lane_enable};
                 3'b001: own_read_data <= {8'd0, framing};
-                3'b010: own_read_data <= {24'd0, layout_status_reason, layout_status_entry};
+                3'b010: own_read_data <= {24'd0, layout_reason, layout_status_entry};
                 3'b100: own_read_data <= count_frames;
                 default: own_read_data <= count_scrubbed;
             endcase

@@ -19,7 +19,6 @@ module part_planner (
     output reg [7:0] compensation,
     output reg     stomp,
     output reg [4:0] force_code,
-    output reg     check,
     output reg     instrument,
     output         missing
 );
@@ -79,7 +78,7 @@ module part_planner (
     wire retransmitted = retransmit_one && ($signed(quantity_relative) < 0);
     wire [4:0] force_value = retransmitted ? 5'd12 :
                              (prior_one != 5'd0) ? prior_one :
-                             (!last_here || missing_one) ? 5'd13 : 5'd0;
+                             (!last_here || !trailing_here || missing_one) ? 5'd13 : 5'd0;
 
     always @(posedge clk) begin
         tag_quantity <= quantity_here;
@@ -87,7 +86,6 @@ module part_planner (
         compensation <= trailing_here ? trailing_one : leading_one;
         stomp <= quantity_here && !(trailing_here || leading_here);
         force_code <= force_value;
-        check <= quantity_here && (force_value == 5'd0);
         instrument <= quantity_here && (force_value == 5'd0) && instrument_here;
     end
 

@@ -29,9 +29,10 @@ module session_table (
     output             load_word_valid,
     output     [2:0]   load_word_index,
     output     [31:0]  load_word_data,
-    output reg         load_valid,
-    output reg [3:0]   load_index,
+    output             load_valid,
+    output     [3:0]   load_index,
     input              load_done,
+    output             layout_loading,
     output reg         invalidate_valid,
     output reg [3:0]   invalidate_index,
 
@@ -337,6 +338,7 @@ module session_table (
     reg [3:0]  apply_entry;
     reg [15:0] apply_select;
     reg [2:0]  apply_word;
+    reg [2:0]  arrival_word;
     reg        apply_waiting;
     reg        apply_arrived;
     reg        apply_holding;
@@ -416,10 +418,17 @@ module session_table (
 
     assign applier_idle = apply_phase == APPLY_IDLE;
 
-    // layout words stream into the loader
+    // layout words stream into the loader one a cycle, and the loader starts with the last
     assign load_word_valid = (apply_phase == APPLY_LAYOUT) && apply_arrived;
-    assign load_word_index = apply_word;
+    assign load_word_index = arrival_word;
     assign load_word_data = staged_read_data;
+    assign load_valid = load_word_valid && arrival_word == 3'd6;
+    assign load_index = apply_entry;
+
+    // Hold a status read while a commit is loaded. The status is ready 16 cycles after the commit write, one
+    // cycle inside the register block's read wait, so a commit still waiting for an idle parser holds nothing.
+    assign layout_loading = layout_start || (apply_phase == APPLY_LAYOUT) ||
+                            (apply_phase == APPLY_LOAD && !load_done);
 
     // applier port requests: read a host word, then write its active copy
     reg        apply_request;
@@ -432,7 +441,7 @@ module session_table (
         apply_address = {2'b01, apply_entry, apply_word};
         apply_write_data = apply_hold;
         if (apply_phase == APPLY_LAYOUT) begin
-            apply_request = !apply_waiting && !apply_arrived;
+            apply_request = apply_word != 3'd7;
             apply_address = {2'b00, apply_entry, apply_word};
         end
         if (apply_phase == APPLY_SESSION) begin
@@ -487,15 +496,14 @@ module session_table (
     always @(posedge clk) begin
         if (rst) begin
             apply_phase <= APPLY_IDLE;
-            load_valid <= 1'b0;
             invalidate_valid <= 1'b0;
         end else begin
-            load_valid <= 1'b0;
             invalidate_valid <= 1'b0;
 
             case (apply_phase)
                 APPLY_IDLE: begin
                     apply_word <= 3'd0;
+                    arrival_word <= 3'd0;
                     apply_waiting <= 1'b0;
                     apply_arrived <= 1'b0;
                     apply_holding <= 1'b0;
@@ -518,20 +526,17 @@ module session_table (
                     end
                 end
 
-                APPLY_LAYOUT:
-                    if (apply_waiting) begin
-                        apply_waiting <= 1'b0;
-                        apply_arrived <= 1'b1;
-                    end else if (apply_arrived) begin
-                        apply_arrived <= 1'b0;
-                        if (apply_word == 3'd6) begin
-                            load_valid <= 1'b1;
-                            load_index <= apply_entry;
+                APPLY_LAYOUT: begin
+                    apply_waiting <= apply_grant;
+                    apply_arrived <= apply_waiting;
+                    if (apply_grant)
+                        apply_word <= apply_word + 3'd1;
+                    if (apply_arrived) begin
+                        arrival_word <= arrival_word + 3'd1;
+                        if (arrival_word == 3'd6)
                             apply_phase <= APPLY_LOAD;
-                        end else
-                            apply_word <= apply_word + 3'd1;
-                    end else if (apply_grant)
-                        apply_waiting <= 1'b1;
+                    end
+                end
 
                 APPLY_LOAD:
                     if (load_done) begin

@@ -41,6 +41,8 @@ void short_frames(Bench& bench) {
                 back = gateway.venue_segment(lane, 0, refmodel::make_heartbeat(0x55, true));
             else if (i == 11)
                 back = gateway.venue_segment(lane, 0, refmodel::make_accepted(source.next_token - 1, 77, 1));
+            if (i == 10)
+                options.gap = 300;
             gateway.send_venue_frame(lane, back, options);
         }
 

@@ -338,7 +338,7 @@ class Model:
             trailing_here = TRAILING >= offset and TRAILING + 1 <= last_present
             leading_here = LEADING >= offset and LEADING + 1 <= last_present
             retransmitted = retransmit and message_start + QUANTITY < old_next
-            force = 12 if retransmitted else prior if prior else 13 if (not last_here or missing) else 0
+            force = 12 if retransmitted else prior if prior else 13 if (not last_here or not trailing_here or missing) else 0
             if quantity_here and not (trailing_here or leading_here):
                 return None
             slot = 0
@@ -412,8 +412,8 @@ def case_loader_rejections(model, generator):
         (5, layout_words(0x0104, 1, 54, instrument=(18, 4, 0))),
         (6, layout_words(0x0105, 1, 54, trailing=30)),
         (7, layout_words(NEW_ORDER, 1, 54)),
-        (8, layout_words(0x0106, 9, 54)),
-        (8, layout_words(0x0107, 1, 54, quantity=(28, 5, 0))),
+        (9, layout_words(0x0106, 9, 54)),
+        (11, layout_words(0x0107, 1, 54, quantity=(28, 5, 0))),
     ]
     for reason, words in bad:
         for word, value in enumerate(words):
@@ -593,13 +593,12 @@ def case_other_frames(model, generator):
     model.scrub(roles, payload_start - 20, payload_end)
     model.send(frame, True, roles, False)
     model.segment(session, 54, 108)
-    # bad IHL is scrubbed after the first 20 header bytes
+    # bad IHL is stomped
     frame, payload_start, payload_end = frame_bytes(session, 108, bytes(session.stream[108:162]))
     frame = bytearray(frame)
     frame[14] = 0x44
     roles = [(0, 0)] * len(frame)
-    model.scrub(roles, 34, payload_end)
-    model.send(bytes(frame), True, roles, False)
+    model.send(bytes(frame), True, roles, True)
     model.segment(session, 108, 162)
     model.segment(session, 162, 216)
 
