@@ -46,7 +46,7 @@ The plan was reviewed before design work by reading it against the requirements 
      - Packed segments wrote about 140 MB/s of order records, and the on-chip FIFO overflowed while the ring had room.
      - medium
      - Every order holds a journal reservation before it may pass.
-     - ``tests/unit/journal`` case ``stall`` on the journal alone. Not covered in the whole design, where the journal is not yet wired.
+     - ``tests/unit/journal`` case ``stall`` on the journal alone, ``tests/top`` scenario ``journal_full`` (test ring filled, code 15) and every ``tests/top`` scenario, ``packed_segments`` included, for a record of every decision
    * - DR-08
      - Fixed windows passed 2,000 orders in 2.1 ms with a limit of 1,000 per 100 ms.
      - medium

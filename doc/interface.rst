@@ -86,7 +86,14 @@ response     31:28 0xA, 27:16 tag, 15:0 address                   read response 
 data         31:0                                                 read data
 ============ ==================================================== ==================
 
-Journal packets, once the journal is built, start with a header whose top nibble is 0xB and whose low 12 bits count the 16-byte records that follow. Read responses always go ahead of journal data.
+============ ==================================================== ==================
+Word         Bits                                                 Meaning
+============ ==================================================== ==================
+journal      31:28 0xB, 27:12 zero, 11:0 record count (1 to 32)   journal packet header
+record       31:0                                                 four words a record, bits 127:96 first
+============ ==================================================== ==================
+
+A journal packet is a header and four words for each record, in the format of the specification's Journal section. A packet starts only when no read response waits and no command word can be read, and it then runs to its last word, so a response waits at most for one packet (129 words). A packet cut by a reset of the SDRAM side is completed with records whose four words are all 0xFFFFFFFF, and after a reset of the bridge side the gateway sends nothing before the next header.
 
 Register map
 ------------
@@ -160,6 +167,21 @@ Address Name                 Access Bits
 0x030B  CREDIT_READ_HEADROOM RO     signed
 0x030C  CREDIT_ALARM         RO     15:0 account of the last uncorrectable error, 31 set if any
 ======= ==================== ====== ===================================================================
+
+Journal block
+~~~~~~~~~~~~~
+
+======= ================= ====== ==============================================================
+Address Name              Access Bits
+======= ================= ====== ==============================================================
+0x0400  JOURNAL_CONTROL   RW     0 drain enable (reset 1)
+0x0401  JOURNAL_FILL      RO     records in the ring not yet read out by the drain
+0x0402  JOURNAL_LOST      RO     records not journaled: no room, or replaced while waiting
+0x0403  JOURNAL_REFUSED   RO     reservations refused (an order that passes every other check gets code 15)
+0x0404  JOURNAL_STATUS    RO     0 SDRAM initialized, 1 record FIFO accepting
+======= ================= ====== ==============================================================
+
+Wait for ``JOURNAL_STATUS`` bit 0 before you enable the lanes. Until then records collect in the on-chip FIFO, and orders are neutered with code 15 once it holds 493.
 
 Lane blocks
 ~~~~~~~~~~~

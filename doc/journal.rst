@@ -13,6 +13,8 @@ File                        Contents
 ``journal_drain.v``         journal packets toward the bridge (``bridge_clk``)
 =========================== =========================================================================
 
+In the gateway the journal is instance ``record_journal`` of ``herringbone_top``. It drives the SDRAM pins and sends its packets through the bridge (see Journal packets below).
+
 Records cross into ``sdram_clock`` through ``rtl/lib/async_fifo.v`` in block RAM, 512 records deep, and the drain words cross into ``bridge_clk`` through a second ``async_fifo`` of 16 words in LUT RAM. The journal uses 5 block RAMs (4 for the record FIFO, 1 for the landing buffer), which leaves 3 of the 8 in the resource budget row for the bridge.
 
 Data path
@@ -32,10 +34,30 @@ A write batch takes up to 64 records and a read batch up to 32, and neither cros
 
 A read batch starts only when the landing buffer has room for the whole burst. It writes the packet header first and then the words as they arrive. The drain takes a packet from the landing buffer and sends it to the bridge.
 
+Record sources
+--------------
+
+Each lane sends its order decisions on its own reserved source, and its fills, cancels and rejects on its own execution source. The four lanes share the undo source, and the register block's credit commands use the host source.
+
+====== =========================== ======================================================================
+Source Unit                        Record
+====== =========================== ======================================================================
+0-3    ``risk_lane`` of lane 0-3   every decision, in the cycle it leaves for the playout unit
+4-7    ``exec_parser`` of lane 0-3 every execution result but an acceptance, at the result or, when notional is released, once the open notional is computed
+8      ``risk_lane`` of each lane  every undo item (charged order, neutered-only entry, counted duplicate)
+9      ``herringbone_top``         every credit write, limit change and lock clear, at the credit engine's answer
+====== =========================== ======================================================================
+
+The fields follow the specification's Journal section. The notional is the amount charged or released, so it is 0 for a neutered order, and for a cancel or reject that releases nothing. An order record carries the account field's low 11 bits and, when the instrument entry was read, the instrument field's low 13 bits. A forced check (code 12 or 13) reads no instrument entry, so its record carries instrument 0 and the account the parser passes, which is 0 for a retransmitted order. Execution records carry instrument 0, because the open-order entry holds none. An unexpected execution record also carries account 0. An undo record carries the session, account and instrument of the order it undoes. A host record carries lane 0, session 0, the account and the new limit.
+
+A lane's undo record waits until the undo source's hold register is empty (``record_waiting[8]`` low), lowest lane first, and the lane's undo item is not finished before its record has gone. The intake takes a record from one source at most every second cycle, so the undo source carries at most one record every two cycles. That covers four lanes undoing at one item a wheel turn each. An undo record is therefore never replaced in the hold register. An execution source may send two records in consecutive cycles, so one that meets a release record waits one cycle in the parser.
+
 Reservations
 ------------
 
 An order may pass only if its record is sure to reach the ring (specification, Journal). The lane asks for a reservation when it issues the check and neuters the order with code 15 if none is granted.
+
+The risk lane asks with ``check_valid`` and keeps the grant from stage 2 until the next check reaches stage 2, which is at least 9 cycles later. At the credit issue (stage 8) a refused reservation gives code 15 when no other code is known there, and the order is not sent to the credit engine, so it is never charged. The decision still leaves 24 cycles after the check. Note that a refused order therefore gets code 15 even where the credit engine would have refused it with code 11, as a lane fault gets code 14. Every check asks, forced neuters included, so every decision record has a grant while there is room.
 
 - ``reserve_request[k]`` is a one-cycle request from order source ``k``.
 - ``reserve_grant[k]`` is asserted exactly 2 cycles later (request in cycle ``t``, grant in cycle ``t+2``) if the reservation was granted. No grant in cycle ``t+2`` means the request was refused.
@@ -58,6 +80,7 @@ Port                                Width  Clock          Function
 ``record_valid``                    10     core           sources: 0-3 lane orders, 4-7 lane execution effects, 8 undo, 9 host
 ``record_reserved``                 4      core           with ``record_valid[3:0]``, the record uses a grant
 ``record_data``                     1280   core           record ``k`` in bits ``128k+127:128k``
+``record_waiting``                  10     core           hold register ``k`` is occupied
 ``reg_*``                                  core           register bus, block 0x0400
 ``sdram_clock``, ``sdram_rst``      1      SDRAM          125 MHz clock net and its reset
 ``sdram_clk``                       1      SDRAM          clock pin through an ``ODDRX1F``, inverted
@@ -168,3 +191,5 @@ Case             Ring     Checks
 ================ ======== ==============================================================================
 
 The SDRAM model holds 64 rows per bank, which covers both test rings. The full 64 MB ring is not simulated.
+
+In the top-level testbench every scenario drains the journal through the bridge pins and compares each record, time stamp aside, with the reference model (``tests/top/README.rst``). The gateway is built there with a ring of 2,048 records (``JOURNAL_RING_LOG2`` = 11), and the SDRAM model adds the board delays assumed above (1.0 ns and 1.5 ns). Without them the last word of every read burst is gone before ``READ_CAPTURE`` edge 4.

@@ -1,6 +1,8 @@
 // Execution parser
 
-module exec_parser (
+module exec_parser #(
+    parameter LANE = 0
+) (
     input  wire         clk,
     input  wire         rst,
 
@@ -61,8 +63,14 @@ module exec_parser (
     input  wire         credit_release_ready,
     output wire [10:0]  credit_release_account,
     output wire [31:0]  credit_release_open,
-    output wire [31:0]  credit_release_filled
+    output wire [31:0]  credit_release_filled,
+
+    // journal records of fills, cancels and rejects
+    output reg          exec_record_valid,
+    output reg  [127:0] exec_record_data
 );
+
+    localparam [1:0] LANE_NUMBER = LANE;
 
     assign tx_slot = 6'd0;
 
@@ -1419,6 +1427,7 @@ module exec_parser (
 
     reg  [1:0]  tickets_used;
     reg  [6:0]  ticket_place [0:1];
+    reg  [1:0]  ticket_kind [0:1];
     reg         ticket_write;
     reg         ticket_read;
     reg         reader_fetch;
@@ -1435,6 +1444,7 @@ module exec_parser (
     reg  [15:0] hold_multiplier;
     reg  [31:0] hold_open_quantity;
     reg         hold_fill;
+    reg  [1:0]  hold_record_kind;
     reg  [31:0] hold_fill_quantity;
     reg  [31:0] hold_fill_price;
 
@@ -1527,6 +1537,7 @@ module exec_parser (
             if (request_fire) begin
                 request_valid <= 1'b0;
                 ticket_place[ticket_write] <= {request_session, request_slot};
+                ticket_kind[ticket_write] <= request_kind;
                 ticket_write <= !ticket_write;
             end
             tickets_used <= tickets_used + {1'b0, request_fire} - {1'b0, result_plain} - {1'b0, release_pop};
@@ -1539,6 +1550,7 @@ module exec_parser (
                 hold_valid <= 1'b1;
                 hold_read <= 1'b0;
                 hold_place <= ticket_place[ticket_read];
+                hold_record_kind <= ticket_kind[ticket_read];
                 hold_account <= exec_result_account;
                 hold_price <= exec_result_price;
                 hold_multiplier <= exec_result_multiplier;
@@ -1571,6 +1583,8 @@ module exec_parser (
     // any bit above them. The open notional goes through first and the filled
     // notional a cycle later.
     reg  [10:0] release_account;
+    reg  [3:0]  release_session;
+    reg  [1:0]  release_kind;
     reg  [31:0] release_open;
     reg  [31:0] release_filled;
 
@@ -1689,8 +1703,11 @@ module exec_parser (
                 release_full <= 1'b0;
             end
         end
-        if (hold_start)
+        if (hold_start) begin
             release_account <= hold_account;
+            release_session <= hold_place[6:3];
+            release_kind <= hold_record_kind;
+        end
     end
 
     wire        load_open   = sum_valid && !sum_filled;
@@ -1705,6 +1722,43 @@ module exec_parser (
             release_filled <= 32'hFFFF_FFFF;
         else if (load_filled)
             release_filled <= notional;
+    end
+
+    // Journal every result but an acceptance
+    //
+    // A result without a release is recorded at once, a release when its
+    // open notional leaves the pipeline. A result that meets a release
+    // waits one cycle in the deferred register.
+    wire [1:0]  result_kind    = ticket_kind[ticket_read];
+    wire [3:0]  result_session = ticket_place[ticket_read][6:3];
+    wire        plain_event    = result_plain && result_kind != 2'd0;
+    wire        release_event  = load_open;
+    wire [31:0] release_notional = notional_over ? 32'hFFFF_FFFF : notional;
+    wire [10:0] plain_account  = exec_result_unexpected ? 11'd0 : exec_result_account;
+
+    reg         deferred_valid;
+    reg  [16:0] deferred_fields;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            exec_record_valid <= 1'b0;
+            deferred_valid <= 1'b0;
+        end else begin
+            exec_record_valid <= release_event || deferred_valid || plain_event;
+            deferred_valid <= (plain_event && (release_event || deferred_valid)) || (deferred_valid && release_event);
+        end
+        if (plain_event && !(deferred_valid && release_event))
+            deferred_fields <= {result_kind, result_session, plain_account};
+
+        if (release_event)
+            exec_record_data <= {32'd0, 2'd0, release_kind, LANE_NUMBER, release_session, 5'd0, release_account,
+                                 13'd0, 25'd0, release_notional};
+        else if (deferred_valid)
+            exec_record_data <= {32'd0, 2'd0, deferred_fields[16:15], LANE_NUMBER, deferred_fields[14:11], 5'd0,
+                                 deferred_fields[10:0], 13'd0, 25'd0, 32'd0};
+        else
+            exec_record_data <= {32'd0, 2'd0, result_kind, LANE_NUMBER, result_session, 5'd0, plain_account,
+                                 13'd0, 25'd0, 32'd0};
     end
 
 endmodule

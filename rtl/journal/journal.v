@@ -14,6 +14,7 @@ module journal #(
     input  wire [9:0]    record_valid,
     input  wire [3:0]    record_reserved,
     input  wire [1279:0] record_data,
+    output wire [9:0]    record_waiting,
 
     input  wire          reg_write,
     input  wire          reg_read,
@@ -75,6 +76,7 @@ module journal #(
         .record_valid(record_valid),
         .record_reserved(record_reserved),
         .record_data(record_data),
+        .record_waiting(record_waiting),
         .fifo_write_valid(record_write_valid),
         .fifo_write_data(record_write_data),
         .fifo_write_full(record_write_full),

@@ -16,6 +16,7 @@ module journal_intake #(
     input  wire [9:0]             record_valid,
     input  wire [3:0]             record_reserved,
     input  wire [1279:0]          record_data,
+    output wire [9:0]             record_waiting,
 
     // record FIFO write side
     output reg                    fifo_write_valid,
@@ -98,6 +99,8 @@ module journal_intake #(
     reg  [SOURCES-1:0]            hold_reserved;
     reg  [SOURCES*HOLD_WIDTH-1:0] hold_data;
     reg  [SOURCES*5-1:0]          hold_age;
+
+    assign record_waiting = hold_valid;
 
     // Choose one record to write
     //

@@ -1,6 +1,8 @@
 // Risk lane
 
 module risk_lane #(
+    parameter LANE               = 0,
+    parameter JOURNAL            = 0,
     parameter ORDER_LATENCY      = 15,
     parameter OOT_LOOKUP_LATENCY = 8,
     parameter UNDO_DEPTH_LOG2    = 6
@@ -77,6 +79,16 @@ module risk_lane #(
     input  wire         outcome_stomped,
     input  wire         outcome_late,
 
+    // journal reservations and records
+    output wire         journal_reserve_request,
+    input  wire         journal_reserve_grant,
+    output wire         order_record_valid,
+    output reg          order_record_reserved,
+    output wire [127:0] order_record_data,
+    output reg          undo_record_valid,
+    input  wire         undo_record_ready,
+    output wire [127:0] undo_record_data,
+
     // lane register bus
     input  wire         reg_write,
     input  wire         reg_read,
@@ -129,6 +141,9 @@ module risk_lane #(
     localparam CODE_DUPLICATE  = 5'd9;
     localparam CODE_FULL       = 5'd10;
     localparam CODE_CREDIT     = 5'd11;
+    localparam CODE_JOURNAL    = 5'd15;
+
+    localparam [1:0] LANE_NUMBER = LANE;
 
     // lane registers
 
@@ -174,9 +189,9 @@ module risk_lane #(
 
     // instrument lookup
 
-    reg  [3:0]  tag_fifo [0:3];
+    reg  [16:0] tag_fifo [0:3];
     reg  [2:0]  tag_write, tag_read;
-    wire [3:0]  tag_head = tag_fifo[tag_read[1:0]];
+    wire [16:0] tag_head = tag_fifo[tag_read[1:0]];
 
     always @(posedge clk) begin
         if (rst) begin
@@ -192,7 +207,7 @@ module risk_lane #(
         end
         lane_read_index <= instrument_index[12:0];
         if (instrument_valid)
-            tag_fifo[tag_write[1:0]] <= {|instrument_index[31:13], instrument_slot};
+            tag_fifo[tag_write[1:0]] <= {instrument_index[12:0], |instrument_index[31:13], instrument_slot};
     end
 
     /* verilator lint_off UNUSEDSIGNAL */
@@ -206,12 +221,12 @@ module risk_lane #(
     wire [31:0]  read_bid    = lane_read_data[127:96];
     wire [31:0]  read_ask    = lane_read_data[95:64];
     wire [15:0]  read_collar = lane_read_data[31:16];
-    reg  [110:0] slot_entry [0:7];
+    reg  [123:0] slot_entry [0:7];
     reg  [7:0]   slot_present;
 
     always @(posedge clk)
         if (lane_read_done)
-            slot_entry[tag_head[2:0]] <= {tag_head[3], lane_read_data[63:62],
+            slot_entry[tag_head[2:0]] <= {tag_head[16:4], tag_head[3], lane_read_data[63:62],
                                           read_ask == 32'd0, read_bid == 32'd0,
                                           {1'b0, read_ask} + {17'd0, read_collar},
                                           {1'b0, read_bid} - {17'd0, read_collar},
@@ -246,6 +261,7 @@ module risk_lane #(
 `endif
 
     reg [2:0]  order_slot;
+    reg [3:0]  order_session;
     reg [7:0]  order_frame;
     reg [4:0]  order_force;
     reg [10:0] order_account;
@@ -255,6 +271,7 @@ module risk_lane #(
     always @(posedge clk)
         if (check_valid) begin
             order_slot     <= check_slot;
+            order_session  <= check_session;
             order_frame    <= check_frame;
             order_force    <= check_force;
             order_account  <= check_account[10:0];
@@ -315,7 +332,8 @@ module risk_lane #(
     // stage 1: instrument checks
 
     wire [2:0]   s1_slot = order_slot;
-    wire [110:0] entry = slot_entry[s1_slot];
+    wire [123:0] entry = slot_entry[s1_slot];
+    wire [12:0]  entry_instrument = entry[123:111];
     wire         entry_present = slot_present[s1_slot];
     wire         entry_out_of_range = entry[110];
     wire         entry_restricted = entry[109];
@@ -353,10 +371,23 @@ module risk_lane #(
         s2_bid_limit       <= entry_bid_limit;
     end
 
-    // keep the multiplier for the notional and the commit
+    // keep the multiplier and the instrument for the commit and the journal
+    reg [12:0] s2_instrument;
     always @(posedge clk)
-        if (stage_valid[1])
+        if (stage_valid[1]) begin
             s2_multiplier <= entry_present ? entry_multiplier : 16'd0;
+            s2_instrument <= entry_present ? entry_instrument : 13'd0;
+        end
+
+    // Ask the journal for a reservation with every check. The grant comes
+    // at stage 2 and is kept until the next check reaches that stage.
+    // A lane built without the journal takes every reservation as granted
+    // and sends no undo record.
+    reg journal_granted;
+    assign journal_reserve_request = check_valid;
+    always @(posedge clk)
+        if (stage_valid[2])
+            journal_granted <= journal_reserve_grant || (JOURNAL == 0);
 
     // consume the slot entry
     always @(posedge clk) begin
@@ -486,11 +517,12 @@ module risk_lane #(
         else if (issue_no_entry)       issue_code = CODE_FULL;
         else if (issue_forced)         issue_code = i_force;
         else if (i_notional_saturated) issue_code = CODE_CREDIT;
+        else if (!journal_granted)     issue_code = CODE_JOURNAL;
         else                           issue_code = 5'd0;
     end
 
     wire issue_send    = issue_valid & i_clean & issue_oot_done & !issue_oot_duplicate &
-                         !issue_oot_full & !i_notional_saturated;
+                         !issue_oot_full & !i_notional_saturated & journal_granted;
     wire issue_reserve = issue_valid & issue_enters & i_room;
 
     assign credit_order_valid    = issue_send;
@@ -498,10 +530,11 @@ module risk_lane #(
     assign credit_order_notional = i_notional;
 
     // carry the check to the result
-    reg [142:0] context_middle, context_late;
+    reg [160:0] context_middle, context_late;
     always @(posedge clk) begin
         if (issue_valid)
-            context_middle <= {order_slot, order_frame, order_account, order_price, order_quantity,
+            context_middle <= {journal_granted, order_session, s2_instrument,
+                               order_slot, order_frame, order_account, order_price, order_quantity,
                                s2_multiplier, issue_code, issue_send, issue_reserve,
                                issue_duplicate, issue_no_entry, i_notional};
         if (stage_valid[MOVE])
@@ -511,6 +544,9 @@ module risk_lane #(
     // stage RESULT: decision and commit
 
     wire        result_valid   = stage_valid[RESULT];
+    wire        result_granted    = context_late[160];
+    wire [3:0]  result_session    = context_late[159:156];
+    wire [12:0] result_instrument = context_late[155:143];
     wire [2:0]  result_slot       = context_late[142:140];
     wire [7:0]  result_frame      = context_late[139:132];
     wire [10:0] result_account    = context_late[131:121];
@@ -591,16 +627,36 @@ module risk_lane #(
 
     wire commit_entered = oot_commit_valid && oot_commit_kind != 2'd0;
     reg  [52:0] commit_info;
+    reg  [16:0] commit_extra;
+    reg  [31:0] order_record_notional;
     reg         commit_reserved;
     always @(posedge clk) begin
-        if (result_valid)
-            commit_info <= {result_frame, result_kind, result_account, result_issue[31:0]};
+        if (result_valid) begin
+            commit_info  <= {result_frame, result_kind, result_account, result_issue[31:0]};
+            commit_extra <= {result_session, result_instrument};
+        end
         commit_reserved <= result_valid & result_reserved;
+        order_record_reserved <= result_granted;
+        order_record_notional <= result_accept ? result_issue[31:0] : 32'd0;
     end
+
+    // Journal the decision from the commit registers, with the notional
+    // only when charged. The notional has its own register, because the
+    // zero then costs no logic.
+    assign order_record_valid = decision_valid;
+    assign order_record_data = {32'd0, 4'd0, LANE_NUMBER, commit_extra[16:13], decision_code, commit_info[42:32],
+                                commit_extra[12:0], 25'd0, order_record_notional};
 
     always @(posedge clk)
         if (commit_entered)
             undo_low[undo_tail[UNDO_DEPTH_LOG2-1:0]] <= commit_info[35:0];
+
+    // session and instrument for the undo record, in LUT RAM
+    (* ram_style = "distributed" *)
+    reg  [16:0] undo_extra [0:UNDO_DEPTH-1];
+    always @(posedge clk)
+        if (commit_entered)
+            undo_extra[undo_tail[UNDO_DEPTH_LOG2-1:0]] <= commit_extra;
 
     // which outstanding commits own a list entry
     reg  [3:0] commit_owner;
@@ -681,8 +737,10 @@ module risk_lane #(
     /* verilator lint_off UNUSEDSIGNAL */
     reg  [35:0] head_high;
     /* verilator lint_on UNUSEDSIGNAL */
+    reg  [16:0] head_extra;
     reg         head_exists, head_ready, head_settling;
     always @(posedge clk) begin
+        head_extra  <= undo_extra[undo_head[UNDO_DEPTH_LOG2-1:0]];
         head_low    <= undo_low[undo_head[UNDO_DEPTH_LOG2-1:0]];
         head_high   <= undo_high[undo_head[UNDO_DEPTH_LOG2-1:0]];
         head_exists <= (undo_head != undo_tail);
@@ -699,7 +757,14 @@ module risk_lane #(
     wire        head_old    = head_ready && last_known && head_age != 8'd0 && !head_age[7];
     wire        head_idle   = !undoing && !head_settling;
 
+    // The list head stays put while its undo runs, so the record is read
+    // from the head registers.
+    reg  [31:0] undo_record_notional;
+    assign undo_record_data = {32'd0, 4'd4, LANE_NUMBER, head_extra[16:13], 5'd0, head_info[42:32],
+                               head_extra[12:0], 25'd0, undo_record_notional};
+
     wire        undo_finished = undoing &&
+                                (!undo_record_valid || undo_record_ready) &&
                                 (!credit_undo_valid || credit_undo_ready) &&
                                 (!oot_undo_valid || oot_undo_ready);
     wire        pop_head = head_idle && ((head_match && !last_stomped) ||
@@ -729,6 +794,7 @@ module risk_lane #(
             undoing           <= 1'b0;
             credit_undo_valid <= 1'b0;
             oot_undo_valid    <= 1'b0;
+            undo_record_valid <= 1'b0;
         end else begin
             if (commit_entered)
                 undo_tail <= undo_tail + 1'b1;
@@ -757,9 +823,13 @@ module risk_lane #(
                 oot_undo_valid       <= 1'b1;
                 oot_undo_handle      <= head_handle;
                 oot_undo_kind        <= (head_kind == 2'd3);
+                undo_record_valid    <= (JOURNAL != 0);
+                undo_record_notional <= (head_kind == 2'd1) ? head_info[31:0] : 32'd0;
             end
 
             if (undoing) begin
+                if (undo_record_ready)
+                    undo_record_valid <= 1'b0;
                 if (credit_undo_ready)
                     credit_undo_valid <= 1'b0;
                 if (oot_undo_ready)

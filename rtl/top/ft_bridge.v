@@ -17,6 +17,13 @@ module ft_bridge (
     output reg         usb_oe_n = 1'b1,
     /* verilator lint_on PROCASSINIT */
 
+    // journal packets (bridge_clk)
+    output wire        drain_ready,
+    input  wire        journal_word_valid,
+    input  wire [31:0] journal_word,
+    input  wire        journal_word_last,
+    output wire        journal_word_ready,
+
     // commands and responses (core_clk)
     input  wire        core_clk,
     input  wire        core_rst,
@@ -36,6 +43,7 @@ module ft_bridge (
     localparam STATE_READ = 3'd2;
     localparam STATE_READ_CLOSE = 3'd3;
     localparam STATE_WRITE = 3'd4;
+    localparam STATE_JOURNAL = 3'd5;
 
     reg [2:0] state;
 
@@ -165,9 +173,16 @@ module ft_bridge (
     //
     // Responses go first whenever the chip can take them, because a full
     // response queue stalls the register block and with it the commands.
+    // A journal packet starts only when no response waits and no command
+    // word can be read, and once started it runs to its last word.
     // The bus turns around through an idle cycle in both directions.
     reg  second_word;
-    wire word_taken = (state == STATE_WRITE) & ~usb_wr_n & ~usb_txe_n;
+    reg  journal_last_loaded;
+    wire word_taken = (state == STATE_WRITE || state == STATE_JOURNAL) & ~usb_wr_n & ~usb_txe_n;
+    wire read_wanted = !usb_rxf_n && fifo_write_active && skid_count == 3'd0;
+
+    assign drain_ready = (state == STATE_IDLE) && !response_available && !read_wanted;
+    assign journal_word_ready = (state == STATE_JOURNAL) && !journal_last_loaded && (usb_wr_n || word_taken);
 
     assign usb_be_out = 4'hF;
 
@@ -181,17 +196,22 @@ module ft_bridge (
             usb_data_out <= 32'd0;
             second_word <= 1'b0;
             response_take <= 1'b0;
+            journal_last_loaded <= 1'b0;
         end else begin
             response_take <= 1'b0;
             case (state)
                 STATE_IDLE: begin
-                    if (response_available && !response_take && !usb_txe_n) begin
+                    if (journal_word_valid) begin
+                        state <= STATE_JOURNAL;
+                        usb_drive <= 1'b1;
+                        journal_last_loaded <= 1'b0;
+                    end else if (response_available && !response_take && !usb_txe_n) begin
                         state <= STATE_WRITE;
                         usb_drive <= 1'b1;
                         usb_wr_n <= 1'b0;
                         usb_data_out <= {OPCODE_RESPONSE, response_head[59:32]};
                         second_word <= 1'b0;
-                    end else if (!usb_rxf_n && fifo_write_active && skid_count == 3'd0) begin
+                    end else if (read_wanted) begin
                         state <= STATE_READ_OPEN;
                         usb_oe_n <= 1'b0;
                     end
@@ -220,6 +240,19 @@ module ft_bridge (
                             usb_wr_n <= 1'b1;
                             usb_drive <= 1'b0;
                             response_take <= 1'b1;
+                        end
+                    end
+                end
+                STATE_JOURNAL: begin
+                    if (journal_word_valid && journal_word_ready) begin
+                        usb_wr_n <= 1'b0;
+                        usb_data_out <= journal_word;
+                        journal_last_loaded <= journal_word_last;
+                    end else if (word_taken) begin
+                        usb_wr_n <= 1'b1;
+                        if (journal_last_loaded) begin
+                            state <= STATE_IDLE;
+                            usb_drive <= 1'b0;
                         end
                     end
                 end

@@ -1,7 +1,8 @@
 // Herringbone gateway top level
 module herringbone_top #(
     parameter BUILD_DATAPATH = 1,
-    parameter PHY_RESET_LOG2 = 20
+    parameter PHY_RESET_LOG2 = 20,
+    parameter JOURNAL_RING_LOG2 = 22
 ) (
     input  wire        osc_clk,
 
@@ -135,6 +136,11 @@ module herringbone_top #(
     wire        response_valid;
     wire [59:0] response_data;
     wire        response_full;
+    wire        drain_ready;
+    wire        journal_word_valid;
+    wire [31:0] journal_word;
+    wire        journal_word_last;
+    wire        journal_word_ready;
 
     assign usb_data = usb_drive ? usb_data_out : 32'bz;
     assign usb_be = usb_drive ? usb_be_out : 4'bz;
@@ -152,6 +158,11 @@ module herringbone_top #(
         .usb_wr_n(usb_wr_n),
         .usb_rd_n(usb_rd_n),
         .usb_oe_n(usb_oe_n),
+        .drain_ready(drain_ready),
+        .journal_word_valid(journal_word_valid),
+        .journal_word(journal_word),
+        .journal_word_last(journal_word_last),
+        .journal_word_ready(journal_word_ready),
         .core_clk(core_clk),
         .core_rst(shared_core_rst),
         .command_valid(command_valid),
@@ -190,6 +201,11 @@ module herringbone_top #(
     wire         port_reg_read;
     wire [31:0]  port_reg_read_data;
     wire         port_reg_read_valid;
+    wire         journal_reg_write;
+    wire         journal_reg_read;
+    wire [31:0]  journal_reg_read_data;
+    wire         journal_reg_read_valid;
+    wire [31:0]  time_stamp;
 
     wire         host_valid;
     wire         host_ready;
@@ -238,6 +254,11 @@ module herringbone_top #(
         .port_reg_read(port_reg_read),
         .port_reg_read_data(port_reg_read_data),
         .port_reg_read_valid(port_reg_read_valid),
+        .journal_reg_write(journal_reg_write),
+        .journal_reg_read(journal_reg_read),
+        .journal_reg_read_data(journal_reg_read_data),
+        .journal_reg_read_valid(journal_reg_read_valid),
+        .time_stamp(time_stamp),
         .host_valid(host_valid),
         .host_ready(host_ready),
         .host_op(host_op),
@@ -311,6 +332,17 @@ module herringbone_top #(
     wire [31:0]  feed_port_read_data;
     wire         feed_port_read_valid;
 
+    wire [3:0]   journal_reserve_request;
+    wire [3:0]   journal_reserve_grant;
+    wire [3:0]   order_record_valid;
+    wire [3:0]   order_record_reserved;
+    wire [511:0] order_record_data;
+    wire [3:0]   exec_record_valid;
+    wire [511:0] exec_record_data;
+    wire [3:0]   undo_record_valid;
+    wire [3:0]   undo_record_ready;
+    wire [511:0] undo_record_data;
+
     generate
         if (BUILD_DATAPATH) begin : datapath
             genvar i;
@@ -361,6 +393,16 @@ module herringbone_top #(
                     .credit_release_account(credit_release_account[11*i+10:11*i]),
                     .credit_release_open(credit_release_open[32*i+31:32*i]),
                     .credit_release_filled(credit_release_filled[32*i+31:32*i]),
+                    .journal_reserve_request(journal_reserve_request[i]),
+                    .journal_reserve_grant(journal_reserve_grant[i]),
+                    .order_record_valid(order_record_valid[i]),
+                    .order_record_reserved(order_record_reserved[i]),
+                    .order_record_data(order_record_data[128*i+127:128*i]),
+                    .exec_record_valid(exec_record_valid[i]),
+                    .exec_record_data(exec_record_data[128*i+127:128*i]),
+                    .undo_record_valid(undo_record_valid[i]),
+                    .undo_record_ready(undo_record_ready[i]),
+                    .undo_record_data(undo_record_data[128*i+127:128*i]),
                     .reg_address(reg_address),
                     .reg_write_data(reg_write_data),
                     .reg_write(lane_reg_write[i]),
@@ -557,6 +599,14 @@ module herringbone_top #(
             assign host_rsp_status = 3'd0;
             assign ecc_uncorrectable_pulse = 1'b0;
             assign locked_account = 11'd0;
+            assign journal_reserve_request = 4'd0;
+            assign order_record_valid = 4'd0;
+            assign order_record_reserved = 4'd0;
+            assign order_record_data = 512'd0;
+            assign exec_record_valid = 4'd0;
+            assign exec_record_data = 512'd0;
+            assign undo_record_valid = 4'd0;
+            assign undo_record_data = 512'd0;
         end
     endgenerate
 
@@ -564,28 +614,74 @@ module herringbone_top #(
         | lane_port_read_data[95:64] | lane_port_read_data[127:96];
     assign port_reg_read_valid = feed_port_read_valid | (|lane_port_read_valid);
 
-    // Hold the SDRAM idle
+    // Journal
     //
-    // The journal and its SDRAM controller are not part of this image. The
-    // chip sees CKE low and no command, DQ floats and the clock runs from an
-    // output register as it will with the controller.
-    ODDRX1F sdram_clock_out (
-        .SCLK(sdram_clock),
-        .RST(sdram_rst),
-        .D0(1'b1),
-        .D1(1'b0),
-        .Q(sdram_clk)
-    );
+    // The lanes' undo records share one source. A lane's record goes only
+    // when that source's hold register is empty, so none replaces another.
+    wire         journal_core_rst;
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [9:0]   record_waiting;
+    /* verilator lint_on UNUSEDSIGNAL */
+    wire         host_record_valid = host_rsp_valid && host_op != 2'd0;
+    wire [127:0] host_record_data = {32'd0, 4'd5, 2'd0, 4'd0, 5'd0, host_account, 13'd0, 25'd0, host_rsp_data[31:0]};
+    reg  [127:0] undo_record_selected;
+    wire [31:0]  sdram_dq_out;
+    wire         sdram_dq_oe;
 
-    assign sdram_cke = 1'b0;
-    assign sdram_cs_n = 1'b1;
-    assign sdram_ras_n = 1'b1;
-    assign sdram_cas_n = 1'b1;
-    assign sdram_we_n = 1'b1;
-    assign sdram_ba = 2'd0;
-    assign sdram_a = 13'd0;
-    assign sdram_dqm = 4'hF;
-    assign sdram_dq = 32'bz;
+    reset_sync journal_core_reset (.clk(core_clk), .rst_in(core_rst), .rst_out(journal_core_rst));
+
+    assign undo_record_ready = undo_record_valid & ~{undo_record_valid[2:0], 1'b0} & ~{undo_record_valid[1:0], 2'd0}
+                               & ~{undo_record_valid[0], 3'd0} & {4{~record_waiting[8]}};
+
+    integer u;
+    always @* begin
+        undo_record_selected = 128'd0;
+        for (u = 0; u < 4; u = u + 1)
+            undo_record_selected = undo_record_selected | ({128{undo_record_ready[u]}} & undo_record_data[128*u +: 128]);
+    end
+
+    assign sdram_dq = sdram_dq_oe ? sdram_dq_out : 32'bz;
+
+    journal #(
+        .RING_RECORDS_LOG2(JOURNAL_RING_LOG2)
+    ) record_journal (
+        .core_clk(core_clk),
+        .core_rst(journal_core_rst),
+        .time_stamp(time_stamp),
+        .reserve_request(journal_reserve_request),
+        .reserve_grant(journal_reserve_grant),
+        .record_valid({host_record_valid, |undo_record_ready, exec_record_valid, order_record_valid}),
+        .record_reserved(order_record_reserved),
+        .record_data({host_record_data, undo_record_selected, exec_record_data, order_record_data}),
+        .record_waiting(record_waiting),
+        .reg_write(journal_reg_write),
+        .reg_read(journal_reg_read),
+        .reg_address(reg_address),
+        .reg_write_data(reg_write_data),
+        .reg_read_data(journal_reg_read_data),
+        .reg_read_valid(journal_reg_read_valid),
+        .sdram_clock(sdram_clock),
+        .sdram_rst(sdram_rst),
+        .sdram_clk(sdram_clk),
+        .sdram_cke(sdram_cke),
+        .sdram_cs_n(sdram_cs_n),
+        .sdram_ras_n(sdram_ras_n),
+        .sdram_cas_n(sdram_cas_n),
+        .sdram_we_n(sdram_we_n),
+        .sdram_ba(sdram_ba),
+        .sdram_a(sdram_a),
+        .sdram_dqm(sdram_dqm),
+        .sdram_dq_out(sdram_dq_out),
+        .sdram_dq_oe(sdram_dq_oe),
+        .sdram_dq_in(sdram_dq),
+        .bridge_clk(bridge_clk),
+        .bridge_rst(bridge_rst),
+        .drain_ready(drain_ready),
+        .journal_word_valid(journal_word_valid),
+        .journal_word(journal_word),
+        .journal_word_last(journal_word_last),
+        .journal_word_ready(journal_word_ready)
+    );
 
     // Release the PHYs and the bridge chip 2^20 core cycles (11.7 ms) after the core starts
     /* verilator lint_off PROCASSINIT */

@@ -58,6 +58,18 @@ module lane #(
     output wire [31:0]  credit_release_open,
     output wire [31:0]  credit_release_filled,
 
+    // journal reservations and records
+    output wire         journal_reserve_request,
+    input  wire         journal_reserve_grant,
+    output wire         order_record_valid,
+    output wire         order_record_reserved,
+    output wire [127:0] order_record_data,
+    output wire         exec_record_valid,
+    output wire [127:0] exec_record_data,
+    output wire         undo_record_valid,
+    input  wire         undo_record_ready,
+    output wire [127:0] undo_record_data,
+
     // register buses: the lane block and the port blocks
     input  wire [11:0]  reg_address,
     input  wire [31:0]  reg_write_data,
@@ -309,7 +321,10 @@ module lane #(
     wire        outcome_stomped;
     wire        outcome_late;
 
-    risk_lane risk (
+    risk_lane #(
+        .LANE(LANE),
+        .JOURNAL(1)
+    ) risk (
         .clk(core_clk),
         .rst(risk_rst),
         .instrument_valid(instrument_valid),
@@ -367,6 +382,14 @@ module lane #(
         .outcome_frame(outcome_frame),
         .outcome_stomped(outcome_stomped),
         .outcome_late(outcome_late),
+        .journal_reserve_request(journal_reserve_request),
+        .journal_reserve_grant(journal_reserve_grant),
+        .order_record_valid(order_record_valid),
+        .order_record_reserved(order_record_reserved),
+        .order_record_data(order_record_data),
+        .undo_record_valid(undo_record_valid),
+        .undo_record_ready(undo_record_ready),
+        .undo_record_data(undo_record_data),
         .reg_write(reg_write),
         .reg_read(reg_read),
         .reg_address(reg_address),
@@ -406,7 +429,9 @@ module lane #(
     wire [15:0] exec_result_multiplier;
     wire [31:0] exec_result_open_quantity;
 
-    exec_parser exec (
+    exec_parser #(
+        .LANE(LANE)
+    ) exec (
         .clk(core_clk),
         .rst(exec_rst),
         .reg_write(reg_write),
@@ -453,7 +478,9 @@ module lane #(
         .credit_release_ready(credit_release_ready),
         .credit_release_account(credit_release_account),
         .credit_release_open(credit_release_open),
-        .credit_release_filled(credit_release_filled)
+        .credit_release_filled(credit_release_filled),
+        .exec_record_valid(exec_record_valid),
+        .exec_record_data(exec_record_data)
     );
 
     open_order_table open_orders (

@@ -50,6 +50,12 @@ module register_block #(
     input  wire [31:0]  port_reg_read_data,
     input  wire         port_reg_read_valid,
 
+    output reg          journal_reg_write,
+    output reg          journal_reg_read,
+    input  wire [31:0]  journal_reg_read_data,
+    input  wire         journal_reg_read_valid,
+    output reg  [31:0]  time_stamp,
+
     // credit engine host port
     output reg          host_valid,
     input  wire         host_ready,
@@ -80,6 +86,7 @@ module register_block #(
     localparam BLOCK_CREDIT = 3'd4;
     localparam BLOCK_LANE = 3'd5;
     localparam BLOCK_PORT = 3'd6;
+    localparam BLOCK_JOURNAL = 3'd7;
 
     localparam STATE_IDLE = 2'd0;
     localparam STATE_ISSUE = 2'd1;
@@ -110,6 +117,8 @@ module register_block #(
             block = BLOCK_INSTRUMENT;
         else if (address[15:8] == 8'h03)
             block = BLOCK_CREDIT;
+        else if (address[15:8] == 8'h04)
+            block = BLOCK_JOURNAL;
         else if (address[15:12] >= 4'h1 && address[15:12] <= 4'h4)
             block = BLOCK_LANE;
         else if (address[15:12] == 4'h8)
@@ -130,16 +139,15 @@ module register_block #(
             gathered_valid <= 1'b0;
         end else begin
             gathered_data <= feed_reg_read_data | instrument_reg_read_data | port_reg_read_data
-                | lane_reg_read_data[31:0] | lane_reg_read_data[63:32]
+                | journal_reg_read_data | lane_reg_read_data[31:0] | lane_reg_read_data[63:32]
                 | lane_reg_read_data[95:64] | lane_reg_read_data[127:96];
             gathered_valid <= feed_reg_read_valid | instrument_reg_read_valid | port_reg_read_valid
-                | (|lane_reg_read_valid);
+                | journal_reg_read_valid | (|lane_reg_read_valid);
         end
     end
 
     // Global and credit registers
     reg  [31:0] scratch;
-    reg  [31:0] time_stamp;
     reg  [31:0] bridge_errors;
     reg  [31:0] bus_errors;
 
@@ -218,6 +226,8 @@ module register_block #(
             lane_reg_read <= 4'd0;
             port_reg_write <= 1'b0;
             port_reg_read <= 1'b0;
+            journal_reg_write <= 1'b0;
+            journal_reg_read <= 1'b0;
             lane_rearm <= 4'd0;
             watchdog_rearm <= 1'b0;
             feed_stale_clear <= 1'b0;
@@ -240,6 +250,8 @@ module register_block #(
             lane_reg_read <= 4'd0;
             port_reg_write <= 1'b0;
             port_reg_read <= 1'b0;
+            journal_reg_write <= 1'b0;
+            journal_reg_read <= 1'b0;
             lane_rearm <= 4'd0;
             watchdog_rearm <= 1'b0;
             feed_stale_clear <= 1'b0;
@@ -273,6 +285,7 @@ module register_block #(
                             BLOCK_INSTRUMENT: instrument_reg_write <= 1'b1;
                             BLOCK_LANE:       lane_reg_write <= 4'd1 << lane;
                             BLOCK_PORT:       port_reg_write <= 1'b1;
+                            BLOCK_JOURNAL:    journal_reg_write <= 1'b1;
                             BLOCK_GLOBAL: begin
                                 case (address[7:0])
                                     8'h03: begin
@@ -303,6 +316,7 @@ module register_block #(
                             BLOCK_INSTRUMENT: instrument_reg_read <= 1'b1;
                             BLOCK_LANE:       lane_reg_read <= 4'd1 << lane;
                             BLOCK_PORT:       port_reg_read <= 1'b1;
+                            BLOCK_JOURNAL:    journal_reg_read <= 1'b1;
                             default: ;
                         endcase
                         if (block == BLOCK_GLOBAL || block == BLOCK_CREDIT) begin

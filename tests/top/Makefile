@@ -54,7 +54,7 @@ selftest-planted: $(PLANTED)
 RTL := $(shell find $(ROOT)/rtl -name '*.v' 2>/dev/null | sort)
 REFMODEL := $(filter-out %/test_refmodel.cpp,$(wildcard $(ROOT)/tests/refmodel/*.cpp))
 SCENARIOS := $(wildcard $(HERE)/scenarios/*.cpp)
-GATEWAY_FLAGS := -DTB_DUT=herringbone_top $(if $(wildcard $(HERE)/observe.vh),-DTB_OBSERVE +incdir+$(HERE),)
+GATEWAY_FLAGS := -DTB_DUT=herringbone_top -DTB_JOURNAL_RING_LOG2=11 $(if $(wildcard $(HERE)/observe.vh),-DTB_OBSERVE +incdir+$(HERE),)
 GATEWAY := $(BUILD)/gateway/gateway
 
 $(GATEWAY): $(HERE)/tb_top.v $(RTL) $(SIM_MODELS) $(HARNESS) $(HARNESS_HEADERS) $(HERE)/harness/gateway_bench.cpp $(SCENARIOS) $(wildcard $(HERE)/scenarios/*.h) $(REFMODEL) $(ROOT)/tests/refmodel/refmodel.h

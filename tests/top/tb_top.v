@@ -110,7 +110,11 @@ module tb_top (
     assign observe_decision_margin = 32'd0;
 `endif
 
+`ifdef TB_JOURNAL_RING_LOG2
+    `TB_DUT #(.JOURNAL_RING_LOG2(`TB_JOURNAL_RING_LOG2)) dut (
+`else
     `TB_DUT dut (
+`endif
         .osc_clk(osc_clk),
         .client_rxc(client_rxc),
         .client_rx_ctl(client_rx_ctl),

@@ -90,6 +90,14 @@ void GatewayBench::bring_up() {
     uint32_t id = read(address::id);
     if (id != 0x48425054)
         bench.fail("ID reads 0x%08X, expected 0x48425054", id);
+
+    // Wait for the journal SDRAM, so no order waits for a reservation
+    uint64_t journal_limit = bench.kernel.now() + from_ns(150000);
+    while (!(read(address::journal_status) & 1)) {
+        if (bench.kernel.now() > journal_limit)
+            bench.fail("JOURNAL_STATUS never shows the SDRAM initialized");
+        bench.kernel.run_for(from_ns(2000));
+    }
     bench.note("bring-up: locked at %.1f us, STATUS 0x%08X, VERSION %u", to_ns(bench.kernel.now()) / 1000.0,
                status, read(address::version));
 }
@@ -643,44 +651,69 @@ void GatewayBench::compare_credit(uint32_t account) {
                 want.headroom, want.locked);
 }
 
-// Journal records as drained over the bridge against the model, lane by lane, time stamps aside
+// Journal records as drained over the bridge against the model, time stamps aside
+//
+// Records of one source keep their order, while records of different sources
+// interleave by cycle timing. Each lane's orders, execution effects and undo
+// records, and the host records, are therefore compared as separate streams.
 void GatewayBench::compare_journal() {
-    const std::vector<refmodel::JournalRecord>& want = model.journal();
+    std::vector<refmodel::JournalRecord> want;
+    for (const refmodel::JournalRecord& r : model.journal())
+        if (!(journal_refusals_dropped && r.kind == refmodel::JournalKind::order && r.code == 15))
+            want.push_back(r);
     if (bench.sdram->commands == 0 && bench.host->journal_records == 0) {
-        bench.note("journal: no SDRAM command and no journal packet seen, %zu model records not compared", want.size());
+        bench.check(false, "journal: no SDRAM command and no journal packet seen, %zu model records", want.size());
         return;
     }
     uint64_t limit = bench.kernel.now() + from_ns(500000);
     while (bench.host->journal_records < want.size() && bench.kernel.now() < limit)
         bench.kernel.run_for(from_ns(5000));
+    bench.kernel.run_for(from_ns(5000));
     std::vector<std::array<uint8_t, 16>> got;
     for (const JournalPacket& packet : bench.host->journal)
         got.insert(got.end(), packet.records.begin(), packet.records.end());
     bench.check(got.size() == want.size(), "journal: %zu records drained, model %zu", got.size(), want.size());
-    for (int group = 0; group < 5; ++group) {
+
+    // Stream of a record: lane * 3 + 0 order, 1 execution, 2 undo; 12 host
+    auto stream_of = [](uint8_t kind, int lane) {
+        if (kind == static_cast<uint8_t>(refmodel::JournalKind::host))
+            return 12;
+        int group = kind == static_cast<uint8_t>(refmodel::JournalKind::order)  ? 0
+                    : kind == static_cast<uint8_t>(refmodel::JournalKind::undo) ? 2
+                                                                                 : 1;
+        return lane * 3 + group;
+    };
+    static const char* group_names[] = {"orders", "execution", "undo"};
+    size_t kinds[6] = {};
+    for (int stream = 0; stream < 13; ++stream) {
         std::vector<std::array<uint8_t, 16>> expected, actual;
         for (const refmodel::JournalRecord& r : want)
-            if ((r.kind == refmodel::JournalKind::host) == (group == 4) && (group == 4 || r.lane == group))
+            if (stream_of(static_cast<uint8_t>(r.kind), r.lane) == stream)
                 expected.push_back(r.encode());
-        for (const auto& r : got) {
-            bool host = (r[4] >> 4) == static_cast<uint8_t>(refmodel::JournalKind::host);
-            int lane = (r[4] >> 2) & 3;
-            if (host == (group == 4) && (group == 4 || lane == group))
+        for (const auto& r : got)
+            if (stream_of(static_cast<uint8_t>(r[4] >> 4), (r[4] >> 2) & 3) == stream) {
                 actual.push_back(r);
-        }
+                if ((r[4] >> 4) < 6)
+                    ++kinds[r[4] >> 4];
+            }
+        char name[32];
+        if (stream == 12)
+            std::snprintf(name, sizeof name, "host");
+        else
+            std::snprintf(name, sizeof name, "lane %d %s", stream / 3, group_names[stream % 3]);
         for (size_t i = 0; i < std::min(expected.size(), actual.size()); ++i) {
             if (!std::equal(expected[i].begin() + 4, expected[i].end(), actual[i].begin() + 4)) {
                 std::vector<uint8_t> e(expected[i].begin(), expected[i].end()), a(actual[i].begin(), actual[i].end());
-                bench.check(false, "journal %s %d record %zu: expected [%s] got [%s] (time stamp aside)",
-                            group == 4 ? "host" : "lane", group, i, hex_bytes(e, 0, 16).c_str(),
-                            hex_bytes(a, 0, 16).c_str());
+                bench.check(false, "journal %s record %zu: expected [%s] got [%s] (time stamp aside)", name, i,
+                            hex_bytes(e, 0, 16).c_str(), hex_bytes(a, 0, 16).c_str());
                 break;
             }
         }
         if (expected.size() != actual.size())
-            bench.check(false, "journal %s %d: %zu records, model %zu", group == 4 ? "host" : "lane", group,
-                        actual.size(), expected.size());
+            bench.check(false, "journal %s: %zu records, model %zu", name, actual.size(), expected.size());
     }
+    bench.note("journal: %zu records drained (%zu orders, %zu fills, %zu cancelled, %zu rejected, %zu undo, %zu host)",
+               got.size(), kinds[0], kinds[1], kinds[2], kinds[3], kinds[4], kinds[5]);
 }
 
 void GatewayBench::compare_all(int accounts) {

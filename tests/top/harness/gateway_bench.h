@@ -47,6 +47,12 @@ constexpr uint16_t credit_read_open = 0x0309;
 constexpr uint16_t credit_read_filled = 0x030A;
 constexpr uint16_t credit_read_headroom = 0x030B;
 constexpr uint16_t credit_alarm = 0x030C;
+constexpr uint16_t journal_control = 0x0400;
+constexpr uint16_t journal_fill = 0x0401;
+constexpr uint16_t journal_lost = 0x0402;
+constexpr uint16_t journal_refused = 0x0403;
+constexpr uint16_t journal_status = 0x0404;
+constexpr int journal_ring_log2 = 11;   // the test ring that tests/top/Makefile builds
 inline uint16_t lane(int lane, uint16_t offset) { return static_cast<uint16_t>(0x1000 + 0x1000 * lane + offset); }
 inline uint16_t port(int port, uint16_t offset) { return static_cast<uint16_t>(0x8000 + 0x10 * port + offset); }
 constexpr uint16_t lane_control = 0x000;
@@ -175,6 +181,7 @@ public:
     int64_t frames_in_flight = 0;
     bool loose[4] = {false, false, false, false};   // a fault may stomp or lose this lane's frames          // sent to a PHY, not yet seen by the model
     bool quiet_mismatch_limit = true;
+    bool journal_refusals_dropped = false;   // code 15 records were lost for want of room, as the device does
     bool trace = false;                       // TB_TRACE set: one line per frame in and out
 
 private:

@@ -6,6 +6,8 @@
 namespace {
 constexpr uint64_t access_time_fs = 5400000;   // data valid after the clock edge
 constexpr uint64_t hold_time_fs = 2700000;     // data held after the next edge
+// Clock to the chip 1.0 ns and data back 1.5 ns, the board delays the journal document assumes
+constexpr uint64_t board_delay_fs = 2500000;
 constexpr int t_rcd = 3;
 constexpr int t_rp = 3;
 }
@@ -192,11 +194,11 @@ void SdramModel::drive_read(uint64_t number) {
     uint32_t value = memory.count(key) ? memory[key] : 0xA5A5A5A5u;
     uint64_t token = ++generation;
     uint64_t now = kernel.now();
-    kernel.at(now + access_time_fs, [this, value] {
+    kernel.at(now + board_delay_fs + access_time_fs, [this, value] {
         kernel.pins().host_sdram_dq = value;
         kernel.pins().host_sdram_enable = 1;
     });
-    kernel.at(now + period + hold_time_fs, [this, token] {
+    kernel.at(now + board_delay_fs + period + hold_time_fs, [this, token] {
         if (token == generation)
             kernel.pins().host_sdram_enable = 0;
     });
