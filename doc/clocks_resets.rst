@@ -52,28 +52,31 @@ Every receive clock is asynchronous to every other clock. ``tx_clk``, ``sdram_cl
 
 The latency bound below is counted in cycles of the destination clock from the source register to the first destination register that may use the value. The routing bound is the same for every crossing: every path between two clocks must be shorter than the period of the faster one, so that the bits of a gray pointer or of a held value never arrive more than one source period apart. ``flow/timing_report.py`` fails a seed whose log reports a longer cross-domain path.
 
-===================================== ============== ============== =================================================== ================================
-Crossing                              From           To             Method                                              Latency bound
-===================================== ============== ============== =================================================== ================================
-Receive words                         receive        ``core_clk``   gray-pointer FIFO, 16 words of LUT RAM              3 core cycles after the write
-Link status                           receive        ``core_clk``   ``sync_bit`` (lane faults, port status, feed)       3 core cycles
-Receive clock watch                   receive        ``core_clk``   divider bit through ``sync_bit``, 15 quiet cycles   clock loss seen within 18 core cycles
-Start-of-frame toggle                 receive        ``tx_clk``     ``toggle_sync``, frame number held with the toggle  3 tx cycles, fixed by ``L_TX``
-Transmit words                        ``core_clk``   ``tx_clk``     gray-pointer FIFO in block RAM                      3 tx cycles, hidden in ``L_TX``
-Decisions                             ``core_clk``   ``tx_clk``     gray-pointer FIFO, 16 entries of LUT RAM            3 tx cycles
-Outcomes                              ``tx_clk``     ``core_clk``   gray-pointer FIFO, 16 entries of LUT RAM            3 core cycles
-Sent and stomped frame events         ``tx_clk``     ``core_clk``   ``toggle_sync`` per event (port counters)           3 core cycles
-Lane faults                           ``core_clk``   ``tx_clk``     ``sync_bit`` per lane, faulted during reset         3 tx cycles
-Heartbeat and watchdog rearm          ``core_clk``   ``tx_clk``     ``toggle_sync`` per event                           3 tx cycles
-Watchdog timeout value                ``core_clk``   ``tx_clk``     32-bit value held under a request and acknowledge   4 tx cycles, value stable 2 tx cycles before capture
-Watchdog lapse                        ``tx_clk``     ``core_clk``   ``sync_bit``                                        3 core cycles
-Bridge commands                       ``bridge_clk`` ``core_clk``   gray-pointer FIFO, 16 whole commands of LUT RAM     3 core cycles
-Bridge responses                      ``core_clk``   ``bridge_clk`` gray-pointer FIFO, 16 whole responses of LUT RAM    3 bridge cycles
-Bridge clock watch                    ``bridge_clk`` ``core_clk``   divider bit through ``sync_bit``, 24 quiet cycles   clock loss seen within 27 core cycles
-PLL lock                              PLL            ``core_clk``   ``sync_bit`` for ``STATUS``                         3 core cycles
-Domain resets                         any            each domain    ``reset_sync``, asserted at once, released in sync  released 2 cycles after the cause ends
-FIFO reset handshake                  each FIFO side the other side ``sync_bit`` request and echo                       each side held until both are held
-===================================== ============== ============== =================================================== ================================
+============================= =============== =============== =================================================== ====================================================
+Crossing                      From            To              Method                                              Latency bound
+============================= =============== =============== =================================================== ====================================================
+Receive words                 receive         ``core_clk``    gray-pointer FIFO, 16 words of LUT RAM              3 core cycles after the write
+Link status                   receive         ``core_clk``    ``sync_bit`` (lane faults, port status, feed)       3 core cycles
+Receive clock watch           receive         ``core_clk``    divider bit through ``sync_bit``, 15 quiet cycles   clock loss seen within 18 core cycles
+Start-of-frame toggle         receive         ``tx_clk``      ``toggle_sync``, frame number held with the toggle  3 tx cycles, fixed by ``L_TX``
+Transmit words                ``core_clk``    ``tx_clk``      gray-pointer FIFO in block RAM                      3 tx cycles, hidden in ``L_TX``
+Decisions                     ``core_clk``    ``tx_clk``      gray-pointer FIFO, 16 entries of LUT RAM            3 tx cycles
+Outcomes                      ``tx_clk``      ``core_clk``    gray-pointer FIFO, 16 entries of LUT RAM            3 core cycles
+Sent and stomped frame events ``tx_clk``      ``core_clk``    ``toggle_sync`` per event (port counters)           3 core cycles
+Lane faults                   ``core_clk``    ``tx_clk``      ``sync_bit`` per lane, faulted during reset         3 tx cycles
+Heartbeat and watchdog rearm  ``core_clk``    ``tx_clk``      ``toggle_sync`` per event                           3 tx cycles
+Watchdog timeout value        ``core_clk``    ``tx_clk``      32-bit value held under a request and acknowledge   4 tx cycles, value stable 2 tx cycles before capture
+Watchdog lapse                ``tx_clk``      ``core_clk``    ``sync_bit``                                        3 core cycles
+Bridge commands               ``bridge_clk``  ``core_clk``    gray-pointer FIFO, 16 whole commands of LUT RAM     3 core cycles
+Bridge responses              ``core_clk``    ``bridge_clk``  gray-pointer FIFO, 16 whole responses of LUT RAM    3 bridge cycles
+Bridge clock watch            ``bridge_clk``  ``core_clk``    divider bit through ``sync_bit``, 24 quiet cycles   clock loss seen within 27 core cycles
+Journal records               ``core_clk``    ``sdram_clock`` gray-pointer FIFO, 512 records of block RAM         3 SDRAM cycles
+Journal record counts         ``core_clk``    ``sdram_clock`` gray-coded counts in ``journal_count_sync``         3 cycles of the destination
+Journal drain words           ``sdram_clock`` ``bridge_clk``  gray-pointer FIFO, 16 words of LUT RAM              3 bridge cycles
+PLL lock                      PLL             ``core_clk``    ``sync_bit`` for ``STATUS``                         3 core cycles
+Domain resets                 any             each domain     ``reset_sync``, asserted at once, released in sync  released 2 cycles after the cause ends
+FIFO reset handshake          each FIFO side  the other side  ``sync_bit`` request and echo                       each side held until both are held
+============================= =============== =============== =================================================== ====================================================
 
 The SOF toggle is the only crossing on the order path whose delay shows in the latency. Its synchronizer quantizes the arrival to one ``tx_clk`` period (8 ns), which the specification's latency budget carries. Every other crossing on the path is hidden inside ``L_TX``.
 

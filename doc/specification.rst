@@ -580,7 +580,7 @@ TXD and TX_CTL leave through ODDRX1F cells on ``tx_clk`` and TXC through an ODDR
 SDRAM
 ~~~~~
 
-The SDRAM runs at 125 MHz with CAS latency 3. Its clock leaves through an ODDRX1F on ``sdram_clk``. A 32-bit part gives 500 MB/s raw, and 350 MB/s at 70% efficiency (a). The controller, its batching and its read capture are described with their figures in ``doc/journal.rst``. It is built and tested on its own but not yet wired into the top level.
+The SDRAM runs at 125 MHz with CAS latency 3. Its clock leaves through an ODDRX1F on ``sdram_clk``. A 32-bit part gives 500 MB/s raw, and 350 MB/s at 70% efficiency (a). The controller, its batching and its read capture are described with their figures in ``doc/journal.rst``.
 
 USB bridge
 ~~~~~~~~~~

@@ -866,8 +866,8 @@ void finish_part(OrderContext& c, Message& m)
         d.compensation_offset = int(f);
     }
 
-    // Journal and counters; a forced check reads no instrument, and a retransmitted one has no fields
-    g.journal_write(JournalKind::order, c.lane, c.session, d.code, d.forced == 12 ? 0 : d.account,
+    // Journal and counters; a forced check reads no instrument
+    g.journal_write(JournalKind::order, c.lane, c.session, d.code, d.account,
                     d.forced ? 0 : d.instrument, d.notional);
     if (d.neuter)
         lane.counters.neutered++;
