@@ -57,6 +57,10 @@ expect fail globals_bad "python3 flow/check_globals.py $CASES/globals_fabric_ski
     "core_clk is not routed on any global line"
 expect fail globals_empty "python3 flow/check_globals.py tests/cases/flow_ports.json" "no 'Routing globals' section"
 
+# Reset grouping: a netlist already mapped to flip-flops has no clear to mark
+expect fail reset_groups_mapped "python3 flow/reset_groups.py tests/cases/flow_ports.json $OUT/reset_groups_out.json 16" \
+    "is not the one before flip-flop mapping"
+
 # Timing summary: two clean seeds, then a committed seed with a hold violation
 expect pass timing_good "python3 flow/timing_report.py --log-name pnr_excerpt.txt --committed 2 $CASES/timing_hold/seed2 $CASES/timing_hold/seed3"
 expect fail timing_hold "python3 flow/timing_report.py --log-name pnr_excerpt.txt --committed 1 $CASES/timing_hold/seed1 $CASES/timing_hold/seed2" \

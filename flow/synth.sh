@@ -6,7 +6,7 @@ cd "$(dirname "$0")/.."
 BUILD_DATAPATH=${BUILD_DATAPATH:-1}
 OUT=${SYNTH_DIR:-build/synth}
 SOURCES=$(ls rtl/*/*.v | sort | tr "\n" " ")
-STAMP_INPUTS="$SOURCES flow/synth.sh flow/utilization.py text:BUILD_DATAPATH=$BUILD_DATAPATH"
+STAMP_INPUTS="$SOURCES flow/synth.sh flow/utilization.py flow/reset_groups.py text:BUILD_DATAPATH=$BUILD_DATAPATH text:limit=${RESET_GROUP_LIMIT:-16}"
 mkdir -p "$OUT"
 
 # Skip when the sources are unchanged
@@ -16,12 +16,27 @@ if python3 flow/stamp.py check "$OUT/herringbone.stamp" "$OUT/herringbone.json" 
 fi
 rm -f "$OUT/herringbone.stamp"
 
-# Map with the hierarchy kept, count each unit, then flatten for placement
+# Map up to the flip-flops with the hierarchy kept
 echo "synth: yosys on $(echo $SOURCES | wc -w) files, BUILD_DATAPATH=$BUILD_DATAPATH, log in $OUT/synth.log"
 yosys -q -l "$OUT/synth.log" -p "
 read_verilog $SOURCES
 chparam -set BUILD_DATAPATH $BUILD_DATAPATH herringbone_top
-synth_ecp5 -nowidelut -noflatten -top herringbone_top
+synth_ecp5 -nowidelut -noflatten -top herringbone_top -run begin:map_ffs
+delete =A:whitebox =A:blackbox
+write_json $OUT/before_ffs.json
+"
+
+# Move small synchronous clears into logic, because every flip-flop of a
+# logic tile shares one LSR net and small LSR groups leave the placer no room
+python3 flow/reset_groups.py "$OUT/before_ffs.json" "$OUT/before_ffs_marked.json" "${RESET_GROUP_LIMIT:-16}" | tee "$OUT/reset_groups.txt"
+
+# Map the rest, count each unit, then flatten for placement
+yosys -q -l "$OUT/synth_map.log" -p "
+read_verilog -lib -specify +/lattice/cells_sim_ecp5.v +/lattice/cells_bb_ecp5.v
+read_json $OUT/before_ffs_marked.json
+hierarchy -top herringbone_top
+dffunmap -srst-only a:unmap_reset
+synth_ecp5 -nowidelut -noflatten -top herringbone_top -run map_ffs:
 tee -q -o $OUT/stat.json stat -json -top herringbone_top
 flatten
 opt_clean
