@@ -13,7 +13,7 @@ Fixed latency
 
 Latency is measured pin to pin, from the rising edge of the client port's RX_CTL to the rising edge of the venue port's TX_CTL. It is fixed at
 
-.. math:: L = 552\ \mathrm{ns} = 69\ t_{tx}
+.. math:: L = 568\ \mathrm{ns} = 71\ t_{tx}
 
 where :math:`t_{tx}` is the 8 ns period of ``tx_clk``. The receive MAC toggles a start-of-frame bit in its own receive domain when it samples RX_CTL high after idle, and numbers the frame. The toggle crosses into ``tx_clk`` through a two-flop synchronizer, and the playout unit launches the first preamble byte of that frame a fixed count ``L_TX`` of ``tx_clk`` cycles after the synchronized edge. ``L_TX`` is chosen so that the nominal pin-to-pin figure is :math:`L`. Every other crossing on the path (receive FIFO, core pipeline, transmit FIFO) is hidden inside this constant.
 
@@ -56,7 +56,7 @@ Rewrite register, ODDR and output buffer                 2 tx + pad    20
 :math:`T_{dec}`                                                        417
 ======================================================== ============= ===
 
-The table is an estimate of 417 ns. The open-order lookup takes 8 cycles to hash the token twice and read one set, and the credit order cannot leave before it answers, because a duplicate or a full table must never be charged. The top-level testbench measures the margin of every decision at the rewrite register. An earlier build of the order parser, with ``L_TX`` of 59, gave a pin-to-pin latency of 505 to 515 ns and a worst margin of only 2 ``tx_clk`` cycles, so :math:`L` was set to 552 ns (``L_TX`` of 64). With the current parser the testbench measures 545.3 to 554.7 ns pin to pin and a margin of 15 to 17 ``tx_clk`` cycles (120 ns at worst) on every lane, so :math:`T_{dec}` is about 400 ns. ``G`` may be at most 5 bytes, and the own order-entry layout, with the quantity as the last checked field, has ``G`` = 4. The testbench's figures rest on its assumed IDDR, ODDR and pad delays. The instrument lookup starts when the instrument field is complete and must finish before the notional multiply needs the multiplier, so the loader also requires the instrument field to end at least 8 bytes before the quantity starts.
+The table is an estimate of 417 ns. The open-order lookup takes 8 cycles to hash the token twice and read one set, and the credit order cannot leave before it answers, because a duplicate or a full table must never be charged. The top-level testbench measures the margin of every decision at the rewrite register. An earlier build of the order parser, with ``L_TX`` of 59, gave a pin-to-pin latency of 505 to 515 ns and a worst margin of only 2 ``tx_clk`` cycles, so :math:`L` was set to 552 ns (``L_TX`` of 64). That build gave 15 to 17 ``tx_clk`` cycles of margin for uncut orders, but an order cut by a segment boundary is decided when its last checked byte passes or its segment ends, and left only 5 cycles (40 ns). :math:`L` is therefore 568 ns (``L_TX`` of 66), which keeps at least 7 cycles (56 ns) for every order. The testbench fails any decision with less than 7 cycles of margin. ``G`` may be at most 5 bytes, and the own order-entry layout, with the quantity as the last checked field, has ``G`` = 4. The testbench's figures rest on its assumed IDDR, ODDR and pad delays. The instrument lookup starts when the instrument field is complete and must finish before the notional multiply needs the multiplier, so the loader also requires the instrument field to end at least 8 bytes before the quantity starts.
 
 A decision that has not arrived when the first quantity byte is due defaults to neuter, and the testbench reports the worst margin in cycles for every lane.
 

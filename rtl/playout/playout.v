@@ -1,6 +1,6 @@
 // Fixed-latency playout and rewrite
 module playout #(
-    parameter L_TX = 64,
+    parameter L_TX = 66,
     parameter FIFO_ADDRESS_WIDTH = 9,
     parameter MIN_GAP = 2,
     parameter STALL_LIMIT = 64,

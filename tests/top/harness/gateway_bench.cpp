@@ -773,6 +773,8 @@ void GatewayBench::report_statistics(bool order_latency_checks) {
                        static_cast<unsigned long long>(s.late_observed));
             bench.check(s.late_observed == 0, "lane %d: %llu decisions missed their deadline at playout", lane,
                         static_cast<unsigned long long>(s.late_observed));
+            bench.check(s.margin_min >= 7, "lane %d: decision margin %d tx_clk cycles is under the 50 ns of the "
+                        "specification (7 cycles)", lane, s.margin_min);
         }
     }
     if (!margin_observable)

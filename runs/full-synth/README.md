@@ -1,6 +1,6 @@
 # Whole design: synthesis and packing
 
-Commit e27bc5e was synthesized and packed from a clean build folder with the project flow:
+Commit e27bc5e was synthesized and packed from a clean build folder with the project flow, and commit b3b89e7 again with the journal wired in and small synchronous clears mapped into logic (last section):
 
 ```
 bash flow/synth.sh      # yosys synth_ecp5 -nowidelut -noflatten, utilization per unit, then flatten
@@ -47,3 +47,22 @@ Every unit with LUT RAM or wide multiplexers was reworked without changing its p
 ## What is still over
 
 The order parser is still about four times its row of the budget and the whole design is 57,826 LUT4 against the budget of 55,000. Block RAM is at 193 of 208, and the journal, which is not yet wired, needs 5 more. The instrument entry in the risk lane (28 LUT RAM cells a lane), the execution parser's session search (24 a lane) and the layout row store (33 a lane) remain in LUT RAM because their single-cycle reads are wider than a block RAM port.
+
+## With the journal and the reset grouping (b3b89e7)
+
+The journal adds 3,042 LUT4 with carry and 5 block RAMs, and each lane's reservation and records add about 900 more. Placement of e27bc5e stalled in strict legalisation, because every flip-flop of a logic tile shares one clock and one LSR net and the design had 858 LSR groups, many of a few flip-flops. `flow/synth.sh` now maps every synchronous clear whose net drives at most 16 flip-flops, and that is not a domain reset, into the LUTs (`flow/reset_groups.py`), which leaves 348 LSR groups.
+
+```
+reset_groups: 866 of 12196 synchronous clears on 209 reset nets of at most 16 are mapped into logic
+Info: 	              DP16KD:     198/    208    95%
+Info: 	          TRELLIS_FF:   60867/  83640    72%
+Info: 	        TRELLIS_COMB:   74165/  83640    88%
+```
+
+| Netlist | LUT4 with carry | LUT RAM | FF | EBR | Logic cells after packing | LSR groups |
+|---|---|---|---|---|---|---|
+| e27bc5e, no journal | 57,826 | 987 | 57,248 | 193 | 67,579 (80%) | 858 |
+| 7483640 with the reset grouping, no journal | 59,443 | 987 | 57,220 | 193 | 69,211 (82%) | 322 |
+| b3b89e7, journal and reset grouping | 63,492 | 1,113 | 61,119 | 198 | 74,165 (88%) | 348 |
+
+The counts per unit cover every instance below a unit (yosys `-noflatten`); the reset grouping counts the clears per module, so a clear inside a module used four times counts once in the 866.
