@@ -71,7 +71,7 @@ The plan was reviewed before design work by reading it against the requirements 
      - The decision deadline ignored the 20 ns after the rewrite register, leaving 5 ns of margin.
      - medium
      - The instrument lookup is off the deadline path and :math:`T_{dec}` counts to the pin. :math:`L` keeps 50 ns of margin.
-     - ``tests/top`` worst decision margin report, ``tests/unit/playout`` late decision test. Not met for orders cut by a segment boundary, whose worst margin is 5 ``tx_clk`` cycles (40 ns) in ``mss_cuts_client`` and ``packed_segments``. Uncut orders keep 15 to 17 cycles.
+     - ``tests/top`` worst decision margin report, ``tests/unit/playout`` late decision test., which fails any decision with less than 7 ``tx_clk`` cycles (56 ns). Orders cut by a segment boundary have the least margin, 7 cycles in ``mss_cuts_client``.
    * - DR-13
      - Order 1 with token T is neutered and leaves no entry. Order 2 reuses T and is charged. The venue's reject of order 1 releases order 2's notional, so a client trades past any limit.
      - high
