@@ -46,7 +46,8 @@ Figures below come from commit ea1e3ce unless a run record says otherwise.
 | Planted faults | 4 caught, 2 listed as equivalent | `tests/mutation/table.csv`, run by `make ci`; each unit's run.sh adds its own |
 | Fits the LFE5U-85F | met | 74,165 logic cells of 83,640 (88%), 60,867 flip-flops, 198 of 208 block RAMs after packing (`runs/full-synth`) |
 | Resource budget of 55,000 LUTs | not met | 63,492 LUT4 with carry and 1,113 LUT RAM cells (`runs/full-synth`) |
-PNR_ROWS
+| Every clock met, hold too, on four seeds | not met | no seed of the full design has finished routing yet (`make pnr`); see the known issues |
+| Global lines for the fabric clocks | met on a stand-in placement | `core_clk`, `tx_clk`, `sdram_clock`, `bridge_clk` on lines 0 to 3, `flow/check_globals.py` |
 | Every port with pin and I/O standard | met | 218 pins, `doc/pinout.rst`, checked against the Trellis database |
 | 90% line coverage | met | 95.0% of RTL line points, 4,565 of 4,806 (`make -C tests/top coverage` on 8ce78b9, before the journal was wired) |
 | Four-state reset check | met | `make -C tests/top reset-x` |
@@ -55,7 +56,7 @@ PNR_ROWS
 ## Known issues
 
 - The design is 63,492 LUT4 against the resource budget of 55,000, and packing takes 88% of the logic cells and 198 of the 208 block RAMs (`runs/full-synth`). The order parser is about four times its row. The instrument entry in the risk lane (28 LUT RAM cells a lane), the execution parser's session search (24 a lane) and the layout row store (33 a lane) stay in LUT RAM because their single-cycle reads are wider than a block RAM port.
-- PNR_ISSUES
+- No full-size placement and routing has finished yet, so there is no per-clock Fmax, hold figure, routed crossing bound, floorplan (DR-11), placement picture or bitstream for the whole design.
 - Out of context, the order parser reaches about 94 to 96 MHz and the execution parser 110 MHz, against the 120 MHz target a third above `core_clk` (`runs/ooc-*`, earlier commits).
 - Known miss of the top-level testbench: `mss_cuts_client`, and in the full-length set `packed_segments` fails for the same cause. For an order cut between its quantity and its trailing word, the design journals the code 13 record with an account and the reference model with account 0. Which is right is not settled.
 - The risk lane relies on the parser's rule of at least 9 cycles between checks. A simulation stop (`lane_checks_close` planted fault) guards it, but nothing checks it in hardware. A pending undo-list info write is overwritten if a new entry arrives while it waits, which cannot happen at 9-cycle spacing, and the undo list relies on a read never meeting a write to the same address, which was reasoned and simulated but not proven.
