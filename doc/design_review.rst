@@ -61,12 +61,12 @@ The plan was reviewed before design work by reading it against the requirements 
      - With 14 clocks on the global network, smaller clocks could take lines 0 to 7 and leave ``core_clk`` unrouted.
      - high
      - Receive domains hold flip-flops and LUT RAM only, the four fabric clocks are buffered by name, and the flow checks the global lines.
-     - ``flow/check_globals.py`` in ``make pnr``, seen failing on ``tests/cases/flow/globals_fabric_skipped.txt``
+     - ``flow/check_globals.py`` in ``make pnr``, seen failing on ``tests/cases/flow/globals_fabric_skipped.txt``. The full-size placements put ``tx_clk``, ``sdram_clock``, ``core_clk`` and ``bridge_clk`` on lines 0 to 3 (``runs/full-pnr``).
    * - DR-11
      - The middle tables need 84 EBRs, more than a third of the columns holds.
      - medium
      - Regions drawn from the tilegrid with a wider middle band and a registered read gather.
-     - Not covered. The design does not fit the device yet (``runs/full-synth``), so no full-size placement was run and no regions are drawn.
+     - Not covered. The full-size placements (``runs/full-pnr``) were run without regions, and no region constraint has been written yet.
    * - DR-12
      - The decision deadline ignored the 20 ns after the rewrite register, leaving 5 ns of margin.
      - medium
