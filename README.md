@@ -44,10 +44,11 @@ Figures below come from commit ea1e3ce unless a run record says otherwise.
 | Top-level testbench | 34 passed, 1 known miss | `make -C tests/top tb` (`mss_cuts_client`, listed below and in `tests/top/known_misses.txt`); the full-length set (`tb-long`) gives 34 passed, 1 known miss and 1 failure, `packed_segments`, of the same cause |
 | Unit tests | pass | credit 17, exec 42, MAC 19, playout 33, risk 9,979 checks, journal 16, parser 12, reference model 37 |
 | Planted faults | 4 caught, 2 listed as equivalent | `tests/mutation/table.csv`, run by `make ci`; each unit's run.sh adds its own |
-| Fits the LFE5U-85F | met | 74,165 logic cells of 83,640 (88%), 60,867 flip-flops, 198 of 208 block RAMs after packing (`runs/full-synth`) |
-| Resource budget of 55,000 LUTs | not met | 63,492 LUT4 with carry and 1,113 LUT RAM cells (`runs/full-synth`) |
-| Every clock met, hold too, on four seeds | not met | no seed of the full design has finished routing yet (`make pnr`); see the known issues |
-| Global lines for the fabric clocks | met on a stand-in placement | `core_clk`, `tx_clk`, `sdram_clock`, `bridge_clk` on lines 0 to 3, `flow/check_globals.py` |
+| Fits the LFE5U-85F | met | 74,165 logic cells of 83,640 (88%), 60,867 flip-flops, 198 of 208 block RAMs after packing (`runs/full-synth`, b3b89e7) |
+| Resource budget of 55,000 LUTs | not met | 63,492 LUT4 with carry and 1,113 LUT RAM cells (`runs/full-synth`, b3b89e7) |
+| Every clock met, hold too, on four seeds | not met | one seed routed, without the journal (RTL of 7483640): `core_clk` 66.60 MHz against 90, `tx_clk` 116.46 MHz against 125, every other clock met, no hold violation and a worst hold bound of 0.089 ns (`runs/full-pnr`). The seeds with the journal did not finish routing |
+| Global lines for the fabric clocks | met on the full design | `tx_clk`, `sdram_clock`, `core_clk`, `bridge_clk` on lines 0 to 3 in every full-size placement (`runs/full-pnr`, `flow/check_globals.py`) |
+| Bitstream | not built | the routed seed fails two clocks and nextpnr exits 1, so `make pnr` packs no bitstream |
 | Every port with pin and I/O standard | met | 218 pins, `doc/pinout.rst`, checked against the Trellis database |
 | 90% line coverage | met | 95.0% of RTL line points, 4,565 of 4,806 (`make -C tests/top coverage` on 8ce78b9, before the journal was wired) |
 | Four-state reset check | met | `make -C tests/top reset-x` |
@@ -56,7 +57,7 @@ Figures below come from commit ea1e3ce unless a run record says otherwise.
 ## Known issues
 
 - The design is 63,492 LUT4 against the resource budget of 55,000, and packing takes 88% of the logic cells and 198 of the 208 block RAMs (`runs/full-synth`). The order parser is about four times its row. The instrument entry in the risk lane (28 LUT RAM cells a lane), the execution parser's session search (24 a lane) and the layout row store (33 a lane) stay in LUT RAM because their single-cycle reads are wider than a block RAM port.
-- No full-size placement and routing has finished yet, so there is no per-clock Fmax, hold figure, routed crossing bound, floorplan (DR-11), placement picture or bitstream for the whole design.
+- Timing is far from closed. After placement the static placer estimates `core_clk` at 48 to 57 MHz against 90 MHz and `tx_clk` at 74 to 90 MHz against 125 MHz, and several receive clocks below 125 MHz (`runs/full-pnr`). Three of the four seeds with the journal did not finish strict legalisation in more than two hours. Of six placed seeds only one, without the journal, finished routing (7,389 s in router1). Both failing paths are wire-bound: the four order parsers fill the left half of the device and the open-order tables the right half, and the watchdog's `tx_hold` fans out across the die. No bitstream was packed, because nextpnr exits 1 on a failed clock. No floorplan regions (DR-11) are drawn.
 - Out of context, the order parser reaches about 94 to 96 MHz and the execution parser 110 MHz, against the 120 MHz target a third above `core_clk` (`runs/ooc-*`, earlier commits).
 - Known miss of the top-level testbench: `mss_cuts_client`, and in the full-length set `packed_segments` fails for the same cause. For an order cut between its quantity and its trailing word, the design journals the code 13 record with an account and the reference model with account 0. Which is right is not settled.
 - The risk lane relies on the parser's rule of at least 9 cycles between checks. A simulation stop (`lane_checks_close` planted fault) guards it, but nothing checks it in hardware. A pending undo-list info write is overwritten if a new entry arrives while it waits, which cannot happen at 9-cycle spacing, and the undo list relies on a read never meeting a write to the same address, which was reasoned and simulated but not proven.

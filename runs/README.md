@@ -12,3 +12,4 @@ Each folder records one run that decided something, with the command, the figure
 | `ooc-journal/` | the journal alone at 120, 167 and 133 MHz |
 | `ooc-parser/` | the order parser alone at 120 MHz |
 | `full-synth/` | synthesis and packing of the whole design |
+| `full-pnr/` | placement and routing of the whole design, with and without the journal |
