@@ -28,12 +28,24 @@ The targets are 90 MHz for `core_clk` and 125 MHz for `tx_clk`, so the placer's 
 
 Every placed seed routed `tx_clk`, `sdram_clock`, `core_clk` and `bridge_clk` on global lines 0 to 3, then the eight receive clocks, `feed_clk` and `tx_clk90` on lines 4 to 13 (`flow/check_globals.py`: PASS on all three logs).
 
-```
-Info:     routing clock net tx_clk using global 0
-Info:     routing clock net sdram_clock using global 1
-Info:     routing clock net core_clk using global 2
-Info:     routing clock net bridge_clk using global 3
-```
+The routed seed (no journal, seed 2) gave:
+
+| Global line | Clock |
+|---|---|
+| 0 | `tx_clk` |
+| 1 | `sdram_clock` |
+| 2 | `core_clk` |
+| 3 | `bridge_clk` |
+| 4 | `venue_rx_clk[3]` |
+| 5 | `client_rx_clk[3]` |
+| 6 | `venue_rx_clk[2]` |
+| 7 | `client_rx_clk[2]` |
+| 8 | `venue_rx_clk[1]` |
+| 9 | `client_rx_clk[1]` |
+| 10 | `venue_rx_clk[0]` |
+| 11 | `client_rx_clk[0]` |
+| 12 | `feed_clk` |
+| 13 | `tx_clk90` |
 
 ## Routing
 
@@ -58,6 +70,23 @@ One seed finished routing: seed 2 without the journal, after 7,389 s in router1.
 nextpnr reported no hold violation. The hold bound comes from `flow/hold_check.py` over 53,716 register-to-register connections and takes no clock skew into account. Every cross-domain path is below the period of the faster clock except `core_clk` to the asynchronous pins (7.64 ns), which holds no crossing. nextpnr exited 1 because two clocks failed, so no bitstream was packed.
 
 The `core_clk` critical path runs from lane 1's order parser (`check_gap`, `check_pending`, `check_valid`) through the open-order table's hash to a tag memory address: 2.37 ns of logic and 12.65 ns of routing. The `tx_clk` path starts at the watchdog's `tx_hold` register and fans out to the playouts: 1.12 ns of logic and 7.47 ns of routing. Both are wire-bound.
+
+## Utilization per unit
+
+The per-unit LUT, flip-flop and block RAM counts of both netlists are in `runs/full-synth`. As placed, the routed seed holds these cells (logic, flip-flop, LUT RAM, block RAM and multiplier cells together, counted by `flow/placement_picture.py` from the hierarchical names):
+
+| Unit | Placed cells |
+|---|---|
+| order parser, 4 | 44,656 |
+| execution parser, 4 | 18,776 |
+| risk lane, 4 | 16,084 |
+| open-order table, 4 | 13,308 |
+| playout, 8 | 11,344 |
+| MACs and port counters, 9 | 6,798 |
+| credit engine | 5,763 |
+| instrument table and feed decoder | 3,365 |
+| bridge, registers, watchdog | 2,523 |
+| other | 5,090 |
 
 ## Placement picture
 
