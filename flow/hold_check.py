@@ -40,7 +40,7 @@ CLOCK_TO_OUT = {"TRELLIS_FF": smallest_clock_to_out("SLOGICB", ("CLK",)),
                 "DP16KD": smallest_clock_to_out("DP16KD", ("CLKA", "CLKB"))}
 CLOCK_PORTS = {"TRELLIS_FF": ("CLK",), "DP16KD": ("CLKA", "CLKB"), "TRELLIS_RAMW": ("WCK",),
                "MULT18X18D": ("CLK0", "CLK1", "CLK2", "CLK3")}
-DATA_OUTPUTS = {"TRELLIS_FF": ("Q",)}
+DATA_OUTPUT_PREFIX = {"TRELLIS_FF": "Q", "DP16KD": "DO"}
 
 
 def clock_of(cell):
@@ -57,9 +57,7 @@ for name, net in ctx.nets:
     driver = net.driver
     if driver.cell is None or driver.cell.type not in CLOCK_TO_OUT:
         continue
-    if driver.cell.type in DATA_OUTPUTS and driver.port not in DATA_OUTPUTS[driver.cell.type]:
-        continue
-    if driver.cell.type == "DP16KD" and not driver.port.startswith("DO"):
+    if not driver.port.startswith(DATA_OUTPUT_PREFIX[driver.cell.type]):
         continue
     launch = clock_of(driver.cell)
     for user in net.users:
