@@ -58,7 +58,7 @@ Figures below come from commit ea1e3ce unless a run record says otherwise.
 
 - The design is 63,492 LUT4 against the resource budget of 55,000, and packing takes 88% of the logic cells and 198 of the 208 block RAMs (`runs/full-synth`). The order parser is about four times its row. The instrument entry in the risk lane (28 LUT RAM cells a lane), the execution parser's session search (24 a lane) and the layout row store (33 a lane) stay in LUT RAM because their single-cycle reads are wider than a block RAM port.
 - Timing is far from closed. After placement the static placer estimates `core_clk` at 48 to 57 MHz against 90 MHz and `tx_clk` at 74 to 90 MHz against 125 MHz, and several receive clocks below 125 MHz (`runs/full-pnr`). Three of the four seeds with the journal did not finish strict legalisation in more than two hours. Of six placed seeds only one, without the journal, finished routing (7,389 s in router1). Both failing paths are wire-bound: the four order parsers fill the left half of the device and the open-order tables the right half, and the watchdog's `tx_hold` fans out across the die. No bitstream was packed, because nextpnr exits 1 on a failed clock. No floorplan regions (DR-11) are drawn.
-- Out of context, the order parser reaches about 94 to 96 MHz and the execution parser 110 MHz, against the 120 MHz target a third above `core_clk` (`runs/ooc-*`, earlier commits).
+- Out of context, the reworked order parser reaches 93.6 to 96.2 MHz and the execution parser 110 MHz, against the 120 MHz target a third above `core_clk` (`runs/ooc-parser`, `runs/ooc-exec`, one seed each at e27bc5e, 7483640 and f009ee3).
 - Known miss of the top-level testbench: `mss_cuts_client`, and in the full-length set `packed_segments` fails for the same cause. For an order cut between its quantity and its trailing word, the design journals the code 13 record with an account and the reference model with account 0. Which is right is not settled.
 - The risk lane relies on the parser's rule of at least 9 cycles between checks. A simulation stop (`lane_checks_close` planted fault) guards it, but nothing checks it in hardware. A pending undo-list info write is overwritten if a new entry arrives while it waits, which cannot happen at 9-cycle spacing, and the undo list relies on a read never meeting a write to the same address, which was reasoned and simulated but not proven.
 - The playout's comment on skipped decisions assumes that an owed slot never holds a valid entry. A decision for another frame can make it valid, and a later skipped decision then overwrites that entry's frame, code and stamp. This was found by reading only.

@@ -74,3 +74,7 @@ These runs were made on the previous design.
 | 7 | hit vectors registered, class arithmetic registered | 113.39 MHz | 92.86 MHz |
 | 8 | second-read flip-flop, field ends stored with the state | 112.98 MHz | 95.36 MHz |
 | 9 | registered skip flags | 112.98 MHz | 99.74 MHz |
+
+## After the area rework
+
+With the straddle state in block RAM and the pending lookups in flip-flops (f009ee3), `flow/ooc_unit.sh` at 90 MHz gave 110 MHz for the execution parser (104 MHz before) and 122 MHz for the open-order table (124 MHz before), one seed each. The logs were not kept.

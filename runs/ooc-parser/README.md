@@ -43,3 +43,15 @@ A later change shortened the lookahead so that a segment's first order reaches i
 | final, seeds 1 to 3 | 103.5 to 109.4 | see the first table |
 
 No run was made with the other lanes present.
+
+## After the area rework
+
+The reworked parser was placed alone with `flow/ooc_unit.sh order_parser 90` (one seed each) while the framer and the conformance fixes were made. The logs were not kept.
+
+| RTL | Fmax (MHz) | Critical path |
+|---|---|---|
+| before the framer rework (1650bba) | 97.39 | message offset into the field capture enables |
+| framer rework (e27bc5e) | 93.60 | message offset, field-distance subtract, lane decode, instrument and token capture enables |
+| conformance fixes (7483640), same placement flow, before and after | 95.08 and 96.22 | no longer from the framer's offset register |
+
+All three meet 90 MHz alone and miss the 120 MHz target. In the whole design the parser's check request to the open-order table is the `core_clk` critical path (`runs/full-pnr`).

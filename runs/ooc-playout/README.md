@@ -53,3 +53,7 @@ The stages added ahead of the rewrite register do not move the decision deadline
 ## Not run
 
 The receive side was not timed out of context, because its I/O-logic cells need pin-constrained PIOs. A separate placement with the bank 6 pins of client lane 0 placed it and reported 186 MHz for the receive clock at 125 MHz, and showed in the text configuration that nextpnr writes `DEL_VALUE` but no `DEL_MODE`, so `rgmii_rx` takes a step count. No routed clock insertion delay was extracted, so the step count is not yet set.
+
+## After the area rework
+
+With the checksum sums kept as byte lanes (49df314), `make ooc` of the playout at 167 MHz gave 172.98 MHz on the default seed (166.56 MHz before), and 166.9, 173.4, 150.2 and 163.3 MHz on seeds 1 to 4 (145.4, 157.0, 150.3 and 155.1 MHz before). The return build (`REWRITE` 0) reached 192 to 196 MHz. The logs were not kept.
