@@ -9,38 +9,108 @@ SEEDS=${SEEDS:-"1 2 3 4"}
 COMMITTED_SEED=${COMMITTED_SEED:-1}
 PNR_JOBS=${PNR_JOBS:-$(echo $SEEDS | wc -w)}
 LPF=constraints/herringbone.lpf
-export NETLIST OUT LPF
+REGIONS=${PNR_REGIONS:-flow/regions.py}
+ROUTER=${PNR_ROUTER:-router1}
+THREADS=${PNR_THREADS:-1}
+PLACE_CAP=${PNR_PLACE_CAP:-3600}
+ROUTE_CAP=${PNR_ROUTE_CAP:-7200}
+MODE=${PNR_MODE:-full}
+export NETLIST OUT LPF REGIONS ROUTER THREADS PLACE_CAP ROUTE_CAP MODE
 
 python3 flow/check_lpf.py "$NETLIST" herringbone_top "$LPF"
+
+# Kill nextpnr when placement or routing outlasts its cap
+#
+# The phase is read from the log: routing starts at "Routing globals".
+# A capped seed writes "capped" into its rc file, which the summary reports
+# as a failed seed.
+watch_caps() {
+    local pid=$1 log=$2 capfile=$3
+    local start routing_start now
+    start=$(date +%s)
+    routing_start=0
+    while kill -0 "$pid" 2> /dev/null; do
+        sleep 20
+        now=$(date +%s)
+        if [ "$routing_start" = 0 ] && grep -q "Routing globals" "$log" 2> /dev/null; then
+            routing_start=$now
+        fi
+        if [ "$routing_start" = 0 ] && [ $((now - start)) -gt "$PLACE_CAP" ]; then
+            echo "placement over its cap of $PLACE_CAP s" > "$capfile"
+            kill "$pid" 2> /dev/null || true
+        elif [ "$routing_start" != 0 ] && [ $((now - routing_start)) -gt "$ROUTE_CAP" ]; then
+            echo "routing over its cap of $ROUTE_CAP s" > "$capfile"
+            kill "$pid" 2> /dev/null || true
+        fi
+    done
+}
+export -f watch_caps
 
 # Run one seed in its own folder, skipped when its inputs are unchanged
 run_seed() {
     local seed=$1
     local dir="$OUT/seed$seed"
-    local inputs="$NETLIST $LPF flow/pnr.sh flow/check_globals.py flow/hold_check.py text:seed=$seed"
+    local inputs="$NETLIST $LPF flow/pnr.sh flow/check_globals.py flow/hold_check.py text:seed=$seed text:router=$ROUTER text:threads=$THREADS text:mode=$MODE"
+    local options=(--85k --package CABGA756 --speed 8 --lpf "$LPF" --seed "$seed" --threads "$THREADS")
+    if [ -n "$REGIONS" ] && [ "$MODE" != route ]; then
+        inputs="$inputs $REGIONS flow/regions.txt"
+        options+=(--pre-place "$REGIONS")
+    fi
+    case "$MODE" in
+        full)  options+=(--json "$NETLIST" --placer static --router "$ROUTER" --post-route flow/hold_check.py
+                         --report "$dir/report.json" --textcfg "$dir/herringbone.config" --write "$dir/routed.json") ;;
+        place) options+=(--json "$NETLIST" --placer static --no-route --write "$dir/placed.json") ;;
+        route) inputs="$inputs $dir/placed.json"
+               options+=(--json "$dir/placed.json" --no-place --router "$ROUTER" --post-route flow/hold_check.py
+                         --report "$dir/report.json" --textcfg "$dir/herringbone.config" --write "$dir/routed.json") ;;
+        *)     echo "pnr: unknown PNR_MODE $MODE"; return 1 ;;
+    esac
     mkdir -p "$dir"
     if python3 flow/stamp.py check "$dir/pnr.stamp" "$dir/pnr.log" "$dir/rc" "$dir/globals.rc" -- $inputs; then
         echo "pnr: seed $seed is up to date"
         return 0
     fi
-    rm -f "$dir/pnr.stamp" "$dir/rc" "$dir/globals.rc" "$dir/hold.txt"
-    echo "pnr: seed $seed started, log in $dir/pnr.log"
-    local rc=0
-    HOLD_REPORT="$dir/hold.txt" nextpnr-ecp5 --85k --package CABGA756 --speed 8 --json "$NETLIST" --lpf "$LPF" \
-        --placer static --seed "$seed" --threads 1 --post-route flow/hold_check.py \
-        --report "$dir/report.json" --textcfg "$dir/herringbone.config" --write "$dir/routed.json" \
-        --log "$dir/pnr.log" > /dev/null 2>&1 || rc=$?
-    echo "$rc" > "$dir/rc"
+    rm -f "$dir/pnr.stamp" "$dir/rc" "$dir/globals.rc" "$dir/hold.txt" "$dir/capped"
+    echo "pnr: seed $seed started ($MODE, $ROUTER, $THREADS threads, caps $PLACE_CAP s and $ROUTE_CAP s), log in $dir/pnr.log"
+    local begin rc=0
+    begin=$(date +%s)
+    REGION_REPORT="$dir/regions.txt" HOLD_REPORT="$dir/hold.txt" \
+        nextpnr-ecp5 "${options[@]}" --log "$dir/pnr.log" > /dev/null 2>&1 &
+    local pid=$!
+    watch_caps "$pid" "$dir/pnr.log" "$dir/capped" &
+    wait "$pid" || rc=$?
+    wait
+    if [ -f "$dir/capped" ]; then
+        echo "capped" > "$dir/rc"
+    else
+        echo "$rc" > "$dir/rc"
+    fi
+    echo "$(( $(date +%s) - begin ))" > "$dir/seconds"
+
+    # Check the global lines once the clocks are routed
     rc=0
-    python3 flow/check_globals.py "$dir/pnr.log" > "$dir/globals.txt" || rc=$?
-    echo "$rc" > "$dir/globals.rc"
+    if [ "$MODE" = place ]; then
+        echo "not routed" > "$dir/globals.txt"
+        echo "place" > "$dir/globals.rc"
+    else
+        python3 flow/check_globals.py "$dir/pnr.log" > "$dir/globals.txt" || rc=$?
+        echo "$rc" > "$dir/globals.rc"
+    fi
     python3 flow/stamp.py write "$dir/pnr.stamp" -- $inputs
-    echo "pnr: seed $seed finished, nextpnr exit $(cat "$dir/rc"), global line check exit $rc"
+    echo "pnr: seed $seed finished after $(cat "$dir/seconds") s, nextpnr exit $(cat "$dir/rc"), global line check exit $rc"
 }
 export -f run_seed
 
 echo "pnr: seeds $SEEDS, $PNR_JOBS at a time"
 printf '%s\n' $SEEDS | xargs -P "$PNR_JOBS" -I{} bash -c 'run_seed {}'
+
+FOLDERS=$(for seed in $SEEDS; do echo "$OUT/seed$seed"; done)
+
+# A placement run reports the placer's estimate only
+if [ "$MODE" = place ]; then
+    python3 flow/timing_report.py --placed --committed "$COMMITTED_SEED" $FOLDERS | tee "$OUT/placement_summary.txt"
+    exit 0
+fi
 
 # Pack the bitstream of the committed seed
 if [ "$(cat "$OUT/seed$COMMITTED_SEED/rc")" = "0" ]; then
@@ -53,5 +123,4 @@ if [ -s "$OUT/seed$COMMITTED_SEED/routed.json" ]; then
     python3 flow/placement_picture.py "$OUT/seed$COMMITTED_SEED/routed.json" "$OUT/placement.png" 4 | tee "$OUT/placement.txt"
 fi
 
-FOLDERS=$(for seed in $SEEDS; do echo "$OUT/seed$seed"; done)
 python3 flow/timing_report.py --committed "$COMMITTED_SEED" $FOLDERS | tee "$OUT/timing_summary.txt"

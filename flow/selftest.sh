@@ -68,5 +68,14 @@ expect fail timing_hold "python3 flow/timing_report.py --log-name pnr_excerpt.tx
 expect fail timing_no_hold_report "python3 flow/timing_report.py --log-name pnr_excerpt.txt --committed 2 $CASES/timing_nohold/seed2 $CASES/timing_nohold/seed3" \
     "seed 2: FAIL, no hold report"
 
+# A seed stopped by its time cap fails, and the others are still summarized
+expect fail timing_capped "python3 flow/timing_report.py --log-name pnr_excerpt.txt --committed 3 $CASES/timing_capped/seed2 $CASES/timing_capped/seed3" \
+    "seed 3: FAIL, nextpnr exit capped" "seed 2: PASS"
+
+# A placement summary without the placer's estimate fails
+expect pass placed_good "python3 flow/timing_report.py --placed --log-name pnr_excerpt.txt $CASES/placed/seed3"
+expect fail placed_no_estimate "python3 flow/timing_report.py --placed --log-name rc $CASES/placed/seed3" \
+    "seed 3: FAIL, no placement estimate"
+
 echo "selftest: $passed checks behaved, $failed did not"
 [ "$failed" -eq 0 ]

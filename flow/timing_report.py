@@ -1,8 +1,10 @@
 #!/usr/bin/env python3
 # Per-seed timing summary from nextpnr logs
 #
-#   timing_report.py [--committed SEED] [--log-name NAME] SEED_DIR...
+#   timing_report.py [--committed SEED] [--log-name NAME] [--placed] SEED_DIR...
 #
+# With --placed the placer's estimate after placement is summarized instead,
+# which decides nothing about sign-off.
 # Each SEED_DIR holds the nextpnr log (pnr.log), rc (the nextpnr exit code)
 # and globals.rc. A
 # seed passes when nextpnr finished without error, every clock meets its
@@ -85,12 +87,62 @@ def read_seed(folder, log_name):
     return result
 
 
+def read_placed(folder, log_name):
+    log_path = os.path.join(folder, log_name)
+    result = {"folder": folder, "clocks": {}, "problems": []}
+    if not os.path.isfile(log_path):
+        result["problems"].append("no log")
+        return result
+    lines = open(log_path, errors="replace").read().splitlines()
+    end = min([k for k, line in enumerate(lines) if "Routing globals..." in line] or [len(lines)])
+    for line in lines[:end]:
+        match = re.search(r"Max frequency for clock\s+'([^']+)': ([0-9.]+) MHz \((PASS|FAIL) at ([0-9.]+) MHz\)", line)
+        if match:
+            result["clocks"][match.group(1)] = (float(match.group(2)), float(match.group(4)), match.group(3))
+    if not result["clocks"]:
+        result["problems"].append("no placement estimate")
+    code = open(os.path.join(folder, "rc")).read().strip() if os.path.isfile(os.path.join(folder, "rc")) else "missing"
+    if code != "0":
+        result["problems"].append("nextpnr exit %s" % code)
+    return result
+
+
+def seconds(folder):
+    path = os.path.join(folder, "seconds")
+    return open(path).read().strip() if os.path.isfile(path) else "missing"
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--committed", default="1")
     parser.add_argument("--log-name", default="pnr.log")
+    parser.add_argument("--placed", action="store_true")
     parser.add_argument("folders", nargs="+")
     args = parser.parse_args()
+
+    if args.placed:
+        placed = {}
+        for folder in args.folders:
+            match = re.search(r"seed(\d+)/?$", folder)
+            if not match:
+                sys.exit("timing_report: %s is not a seed folder" % folder)
+            placed[match.group(1)] = read_placed(folder, args.log_name)
+        order = sorted(placed, key=int)
+        clocks = sorted({clock for result in placed.values() for clock in result["clocks"]})
+        width = max([len(c) for c in clocks] + [16])
+        print("Placer estimate of Fmax in MHz (constraint), per seed; not a sign-off")
+        print("%-*s" % (width, "clock") + "".join("  %-22s" % ("seed " + s) for s in order))
+        for clock in clocks:
+            row = "%-*s" % (width, clock)
+            for seed in order:
+                value = placed[seed]["clocks"].get(clock)
+                row += "  %-22s" % ("%.2f (%g) %s" % value if value else "missing")
+            print(row)
+        print("%-*s" % (width, "seconds") + "".join("  %-22s" % seconds(placed[s]["folder"]) for s in order))
+        for seed in order:
+            problems = placed[seed]["problems"]
+            print("seed %s: %s" % (seed, "placed" if not problems else "FAIL, " + "; ".join(problems)))
+        return 0 if all(not placed[s]["problems"] for s in order) else 1
 
     seeds = {}
     for folder in args.folders:
@@ -111,6 +163,7 @@ def main():
             row += "  %-22s" % ("%.2f (%g) %s" % value if value else "missing")
         print(row)
     print("%-*s" % (width, "hold violations") + "".join("  %-22s" % seeds[s]["hold"] for s in order))
+    print("%-*s" % (width, "seconds") + "".join("  %-22s" % seconds(seeds[s]["folder"]) for s in order))
     print()
     print("Worst hold slack on register-to-register connections in ns, per seed")
     hold_clocks = sorted({clock for result in seeds.values() for clock in result["hold_slack"]})
