@@ -107,3 +107,48 @@ The plan was reviewed before design work by reading it against the requirements 
      - high
      - The ten receive and quadrature buffers are named to sort ahead of every other cell, so the four fabric buffers are visited first and take lines 0 to 3. The log check guards against a change of the tool's order.
      - ``flow/check_globals.py`` on every nextpnr log, seen failing on ``tests/cases/flow/globals_fabric_skipped.txt``
+   * - DR-20
+     - A frame with a second VLAN tag (0x88A8 or 0x9100 as the first tag, or any tag after 0x8100) was not read as IPv4 and passed unchanged, so an order underneath left unchecked.
+     - high
+     - The frame is stomped from the tag the parser cannot read.
+     - ``tests/top`` scenario ``stacked_tags``, fails on b299e4b, listed miss. ``tests/refmodel`` test ``unusable_headers`` passes.
+   * - DR-21
+     - A frame that ended inside its IPv4 header passed. A total length under the header length, or past the frame end, was stomped from a later byte (60 or 82 of a 112-byte frame) after its order had been decided.
+     - medium
+     - A fault the IPv4 header shows is stomped from the header with nothing framed. A frame that ends inside its IPv4 header or datagram is framed up to its end and handled as a bad FCS.
+     - ``tests/top`` scenario ``short_ipv4_header``, fails on b299e4b, listed miss. ``tests/refmodel`` test ``unusable_headers`` passes.
+   * - DR-22
+     - A TCP data offset past the IPv4 payload was stomped, while the model scrubbed it, and a data offset under 5 was scrubbed only from 20 bytes after the TCP header start.
+     - low
+     - Both are short TCP headers, scrubbed from the IPv4 payload start as the specification says.
+     - ``tests/top`` scenario ``long_tcp_header``, fails on b299e4b, listed miss. ``tests/refmodel`` test ``unusable_headers`` passes.
+   * - DR-23
+     - A segment whose datagram ended past byte 2,047 was framed beyond the parser's 11-bit byte count and stomped only near the frame end, and a padded frame over 2,047 bytes was stomped before its FCS.
+     - medium
+     - A datagram that ends past byte 2,047 is stomped from the IPv4 header and nothing of it is framed. Any other frame over 2,047 bytes is handled as a bad FCS.
+     - ``tests/top`` scenario ``oversized_frame``, fails on b299e4b, listed miss. ``tests/refmodel`` test ``oversized_frames`` passes.
+   * - DR-24
+     - The loader accepted a layout whose leading compensation word lay over the length or type field of its message, so a code 12 or 13 neuter changed the framing the venue reads.
+     - high
+     - Reason 6 also covers the length and type fields that ``FRAMING`` sets at the commit. The token lead rule, which needs the quantity at offset 17 or later, keeps the leading word clear of them as well.
+     - ``tests/top`` scenario ``compensation_over_header``, fails on b299e4b, listed miss. ``tests/refmodel`` test ``layout_rejections`` passes.
+   * - DR-25
+     - The loader accepted a cancel layout whose token or account lay past the message length.
+     - low
+     - Reason 1 checks the fields of every class, as the layout loader section lists them.
+     - ``tests/top`` scenario ``cancel_past_length``, fails on b299e4b, listed miss. ``tests/refmodel`` test ``layout_rejections`` passes.
+   * - DR-26
+     - For an order cut inside its quantity, the design journaled the second code 13 record with the order's account and the reference model with account 0, which failed ``mss_cuts_client`` and the full-length ``packed_segments``.
+     - low
+     - A code 13 record carries the account when the account field is complete. The design already did this, and the model was corrected.
+     - ``tests/top`` scenarios ``mss_cuts_client`` (passes on b299e4b with the corrected model, no longer listed) and ``packed_segments`` with ``TB_LONG=1``, ``tests/refmodel`` test ``continuation_record_account``.
+   * - DR-27
+     - The specification did not say how a return frame with a bad FCS and no RX_ER leaves, and the testbench failed any such frame that left with TX_ER.
+     - low
+     - It leaves stomped like an order frame, with TX_ER from its first FCS byte and the regenerated FCS inverted, and no execution effect.
+     - ``tests/top`` scenario ``venue_bad_fcs``, passes on b299e4b, because the design already stomps such a frame at its FCS. ``tests/refmodel`` test ``venue_bad_fcs_stomped`` passes.
+   * - DR-28
+     - The open-order lookup now starts on a token request that leads its check request by at least 8 ``core_clk`` cycles, and no loader rule kept the token that far ahead of the quantity.
+     - medium
+     - The loader refuses it with a reason of its own, taken as 12 by the tests.
+     - ``tests/unit/parser`` case ``loader_token_lead``, fails on b299e4b (the refused entry reads back valid with reason 0). ``tests/refmodel`` test ``layout_rejections`` passes.

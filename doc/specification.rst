@@ -139,7 +139,7 @@ Parser and layouts
 Framing
 ~~~~~~~
 
-The order parser reads Ethernet II with at most one 802.1Q tag, IPv4 with any IHL, and TCP with any data offset. Messages in the TCP payload are framed by a length field and a type field, whose positions are set per lane:
+The order parser reads Ethernet II with at most one 802.1Q tag, IPv4 with any IHL, and TCP with any data offset. It counts frame bytes in 11 bits, so it frames an IPv4 datagram only when the datagram ends within the first 2,047 bytes of the frame. Messages in the TCP payload are framed by a length field and a type field, whose positions are set per lane:
 
 ====================== ======================================================
 Setting                Range
@@ -174,13 +174,15 @@ trailing comp       offset of a 2-byte word after the quantity, or none
 
 The loader rejects an entry, leaves it invalid and sets a reason in the layout status register when any of these holds:
 
-- a field or compensation word extends past the message length;
+- a field or compensation word of its class extends past the message length;
 - a checked class (new order, replace) is shorter than 13 bytes, because a lane issues at most one checked message every 9 ``core_clk`` cycles;
 - a checked class has no trailing compensation word;
 - the last checked byte lies more than 5 bytes after the quantity starts (``G`` greater than 5);
 - the instrument field ends less than 8 bytes before the quantity starts;
-- a compensation word overlaps a checked field;
+- a compensation word overlaps a checked field, or the length or type field that ``FRAMING`` sets;
 - another valid entry has the same type value.
+
+New order and replace use every checked field and both compensation words, cancel uses the token and the account, fill uses the token and its 4-byte fill quantity and fill price, and the other execution classes use the token. A compensation word over the length or type field would change the framing that the venue reads, so the loader checks the words against ``FRAMING`` as it stands at the commit. You write ``FRAMING`` before the layouts of the lane.
 
 Sessions
 ~~~~~~~~
@@ -246,18 +248,26 @@ Malformed and lost framing
 =============================================== ==========================================================
 Case                                            Action
 =============================================== ==========================================================
-IPv4 header unusable (version, IHL under 5,      stomp, because no payload boundary is known for a scrub
-total length outside the frame)
-stacked tags (0x88A8, 0x9100, a second 0x8100)  stomp, because an order may sit underneath
+IPv4 header unusable (version, IHL under 5,     stomp from the IPv4 header, because no payload boundary
+total length under the header length)           is known for a scrub
+IPv4 datagram ending past byte 2,047            stomp from the IPv4 header, because the parser cannot
+                                                count that far
+frame ending inside its IPv4 header or          framed up to the frame end as if the datagram ended
+datagram                                        there, then handled as a bad FCS
+other frame longer than 2,047 bytes             handled as a bad FCS
+stacked tags (0x88A8 or 0x9100 as the first     stomp from the tag that cannot be read, because an order
+tag, any tag after 0x8100)                      may sit underneath
 IP fragment or short TCP header                 scrub from the IPv4 payload start
 payload before the next sequence is known       scrub
 SYN with payload                                scrub the payload and mark the direction lost
 any scrub of a message                          mark the direction lost
 =============================================== ==========================================================
 
+A short TCP header is one that does not fit the IPv4 payload (fewer than 20 bytes, or a data offset past the IPv4 total length) or has a data offset under 5. Only the frame end shows that a frame ends inside its IPv4 header or datagram, or that a frame with a shorter datagram is longer than 2,047 bytes. Such a frame is therefore handled as one with a bad FCS, which means that it is stomped from its first FCS byte, its decisions are undone and the next sequence number stays where it was.
+
 Once a direction is lost, the whole payload of every later segment is scrubbed until a SYN or a write of its next sequence number (session word 4). A retransmission of bytes before the loss point is still framed from the log. FIN and RST never advance the sequence number.
 
-On the return path, execution effects are applied only for a frame with a good FCS and a known session, so a retransmission can never release twice. A gap, an unknown type or a length mismatch marks the return path unframed (session word 7 bit 2), and no effects are applied until a SYN or a write of session word 5. Fills missed there leave notional open.
+On the return path, execution effects are applied only for a frame with a good FCS and a known session, so a retransmission can never release twice. A return frame with a bad FCS or RX_ER leaves stomped like an order frame, with TX_ER from its first FCS byte and the regenerated FCS inverted. A gap, an unknown type or a length mismatch marks the return path unframed (session word 7 bit 2), and no effects are applied until a SYN or a write of session word 5. Fills missed there leave notional open.
 
 Layout loader reasons
 ~~~~~~~~~~~~~~~~~~~~~
@@ -271,7 +281,7 @@ Reason Rule broken
 3      a checked class has no trailing compensation word
 4      ``G`` is more than 5
 5      the instrument field ends less than 8 bytes before the quantity
-6      a compensation word overlaps a checked field
+6      a compensation word overlaps a checked field, or the length or type field
 7      another valid entry has the same type value
 8      message length under 4
 9      class above 8
@@ -405,6 +415,8 @@ Bits     Width  Field
 56:32    25     reserved
 31:0     32     notional charged or released
 ======== ====== ===============================================
+
+A forced neuter (code 12 or 13) reads no instrument entry, so its record carries instrument 0 and notional 0. A code 13 record carries the account when the account field is complete, and 0 when it is not. A code 12 record carries account 0, because the parser captures no fields from retransmitted bytes. An order whose quantity bytes lie in two segments is decided in each, and each decision writes its own code 13 record.
 
 At one order per frame, 946,970 orders and as many fills a second per lane write :math:`8 \times 946{,}970 \times 16` = 121 MB/s. Segments packed with 27 own-layout orders occupy 1,538 byte times, 12.3 us, so a lane can send 2.19 million orders a second, and four lanes write 140 MB/s of order records alone and 280 MB/s with fills. That exceeds what the SDRAM can take together with the drain, so every order must hold a reservation in the on-chip FIFO and the ring before it may pass. A full FIFO or ring neuters new orders with code 15.
 

@@ -16,6 +16,9 @@ uint64_t core_cycles(uint64_t ns) { return ns * 9 / 100; }
 // capture steps of the decision deadline table (87 ns)
 constexpr uint64_t fault_sample_delay_ns = 160;
 
+// The parser counts frame bytes in 11 bits
+constexpr size_t max_frame_bytes = 2047;
+
 bool sequence_before(uint32_t a, uint32_t b) { return int32_t(a - b) < 0; }
 
 uint32_t rotl(uint32_t x, int n) { return (x << n) | (x >> (32 - n)); }
@@ -97,7 +100,30 @@ Layout decode_layout(const std::array<uint32_t, 7>& w)
 
 bool overlaps(int a_begin, int a_end, int b_begin, int b_end) { return a_begin < b_end && b_begin < a_end; }
 
-uint32_t validate_layout(const Layout& l, const Layout* table, int entry)
+struct Framing {
+    int length_offset = 0, length_width = 1;
+    bool length_little = false;
+    int type_offset = 0, type_width = 1;
+    bool type_little = false;
+    int adjustment = 0;
+    int header_end = 1;
+};
+
+Framing decode_framing(uint32_t w)
+{
+    Framing f;
+    f.length_offset = int(w & 7);
+    f.length_width = (w >> 3) & 1 ? 2 : 1;
+    f.length_little = ((w >> 4) & 1) != 0;
+    f.type_offset = int((w >> 8) & 7);
+    f.type_width = (w >> 11) & 1 ? 2 : 1;
+    f.type_little = ((w >> 12) & 1) != 0;
+    f.adjustment = int(int8_t(uint8_t(w >> 16)));
+    f.header_end = std::max(f.length_offset + f.length_width, f.type_offset + f.type_width);
+    return f;
+}
+
+uint32_t validate_layout(const Layout& l, const Layout* table, int entry, const Framing& framing)
 {
     // Encoding limits
     if (l.class_value > 8)
@@ -143,12 +169,16 @@ uint32_t validate_layout(const Layout& l, const Layout* table, int entry)
             return layout_gap_too_large;
         if (l.quantity.offset - l.instrument.end() < 8)
             return layout_instrument_late;
+        // A word over the length or type field would change the framing the venue sees
         for (int word : {l.leading, l.trailing}) {
             if (word < 0)
                 continue;
             for (const Field& f : l.checked_fields())
                 if (overlaps(word, word + 2, f.offset, f.end()))
                     return layout_overlap;
+            if (overlaps(word, word + 2, framing.length_offset, framing.length_offset + framing.length_width) ||
+                overlaps(word, word + 2, framing.type_offset, framing.type_offset + framing.type_width))
+                return layout_overlap;
         }
     }
 
@@ -163,31 +193,10 @@ uint32_t validate_layout(const Layout& l, const Layout* table, int entry)
             return layout_compensation_position;
         if (l.trailing < l.quantity.end())
             return layout_compensation_position;
+        if (l.quantity.offset - l.token.end() < 16)
+            return layout_token_late;
     }
     return layout_accepted;
-}
-
-struct Framing {
-    int length_offset = 0, length_width = 1;
-    bool length_little = false;
-    int type_offset = 0, type_width = 1;
-    bool type_little = false;
-    int adjustment = 0;
-    int header_end = 1;
-};
-
-Framing decode_framing(uint32_t w)
-{
-    Framing f;
-    f.length_offset = int(w & 7);
-    f.length_width = (w >> 3) & 1 ? 2 : 1;
-    f.length_little = ((w >> 4) & 1) != 0;
-    f.type_offset = int((w >> 8) & 7);
-    f.type_width = (w >> 11) & 1 ? 2 : 1;
-    f.type_little = ((w >> 12) & 1) != 0;
-    f.adjustment = int(int8_t(uint8_t(w >> 16)));
-    f.header_end = std::max(f.length_offset + f.length_width, f.type_offset + f.type_width);
-    return f;
 }
 
 // Message in progress within one session direction
@@ -816,6 +825,8 @@ void finish_part(OrderContext& c, Message& m)
         d.session = c.session;
         d.message_class = l.message_class;
         d.slot = m.slot;
+        d.account = m.known(l.account) ? uint32_t(m.value(l.account)) : 0;
+        d.token = m.known(l.token) ? m.value(l.token) : 0;
     }
     if (decided_here) {
         if (!m.decided)
@@ -1232,6 +1243,10 @@ OutFrame Gateway::order_frame(int lane_index, const Frame& frame, uint64_t arriv
     for (size_t i = data_end; i < b.size(); ++i)
         out.role[i] = uint8_t(Role::fcs);
 
+    // Frames that only their end shows unusable count as having a bad FCS
+    bool cut_short = false;
+    bool oversized = b.size() > max_frame_bytes;
+
     // Ethernet II with at most one tag
     [&] {
         if (data_end < 14)
@@ -1255,21 +1270,28 @@ OutFrame Gateway::order_frame(int lane_index, const Frame& frame, uint64_t arriv
         if (ethertype != 0x0800)
             return;
 
-        // IPv4 header
-        if (ip + 20 > data_end || (b[ip] >> 4) != 4) {
+        // IPv4 header faults that its received bytes show
+        size_t ip_header = ip < data_end ? size_t(b[ip] & 0xF) * 4 : 20;
+        size_t total = ip + 4 <= data_end ? size_t(b[ip + 2] << 8 | b[ip + 3]) : ip_header;
+        if (ip < data_end && ((b[ip] >> 4) != 4 || ip_header < 20)) {
             stomp(out, ip, StompReason::malformed_ip);
             return;
         }
-        size_t ip_header = size_t(b[ip] & 0xF) * 4;
-        size_t total = size_t(b[ip + 2] << 8 | b[ip + 3]);
-        if (ip_header < 20 || total < ip_header || ip + total > data_end) {
+        if (total < ip_header || ip + total > max_frame_bytes) {
             stomp(out, ip, StompReason::malformed_ip);
             return;
         }
-        if (b[ip + 9] != 6)
-            return;
-        size_t ip_payload = ip + ip_header;
+
+        // A header or datagram that runs past the frame end ends at the frame end
         size_t ip_end = ip + total;
+        if (ip + 20 > data_end || ip_end > data_end) {
+            cut_short = true;
+            ip_end = std::min(ip_end, data_end);
+            stomp(out, data_end, StompReason::malformed_ip);
+        }
+        size_t ip_payload = ip + ip_header;
+        if (ip_payload > ip_end || b[ip + 9] != 6)
+            return;
         bool fragment = (b[ip + 6] & 0x20) != 0 || ((b[ip + 6] & 0x1F) << 8 | b[ip + 7]) != 0;
         if (fragment) {
             scrub(out, ip_payload, ip_end);
@@ -1308,12 +1330,14 @@ OutFrame Gateway::order_frame(int lane_index, const Frame& frame, uint64_t arriv
         out.parsed_tcp = true;
         out.session = session;
         OrderContext c{&g, lane_index, session, &out, arrival_ns, &undo, data_end};
-        order_segment(c, p0, ip_end, sequence, flags, fcs_ok);
+        order_segment(c, p0, ip_end, sequence, flags, fcs_ok && !cut_short && !oversized);
     }();
 
     // Outcome
     if (!fcs_ok)
         stomp(out, data_end, StompReason::bad_fcs);
+    if (oversized)
+        stomp(out, data_end, StompReason::oversized);
     if (!undo.empty())
         lane.undo[out.id] = undo;
     while (lane.undo.size() > 4096)
@@ -1409,12 +1433,19 @@ VenueOut Gateway::venue_frame(int lane_index, const Frame& frame, uint64_t arriv
         g.ports[4 + lane_index].fcs_errors++;
     g.ports[lane_index].tx_frames++;
 
-    // A bad frame goes back with TX_ER asserted, so it is sent stomped
-    if (!fcs_ok)
-        g.ports[lane_index].tx_stomped++;
-
+    // A bad frame goes back with TX_ER from its first FCS byte and the regenerated FCS inverted
     const std::vector<uint8_t>& b = frame.bytes;
     size_t data_end = b.size() >= 4 ? b.size() - 4 : 0;
+    if (!fcs_ok) {
+        g.ports[lane_index].tx_stomped++;
+        out.stomped = true;
+        out.stomp_from = data_end;
+        if (b.size() >= 4) {
+            uint32_t crc = ~crc32(b.data(), data_end);
+            for (int i = 0; i < 4; ++i)
+                out.bytes[data_end + size_t(i)] = uint8_t(crc >> (8 * i));
+        }
+    }
     if (data_end < 14)
         return out;
     uint16_t ethertype = uint16_t(b[12] << 8 | b[13]);
@@ -1774,7 +1805,7 @@ void Gateway::write_register(uint32_t address, uint32_t data, uint64_t ns)
                 layout.valid = false;
             } else {
                 Layout candidate = decode_layout(layout.words);
-                uint32_t reason = validate_layout(candidate, lane.layouts, e);
+                uint32_t reason = validate_layout(candidate, lane.layouts, e, decode_framing(lane.framing_word));
                 candidate.valid = reason == layout_accepted;
                 layout = candidate;
                 lane.layout_status = uint32_t(e) | reason << 4;

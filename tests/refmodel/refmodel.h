@@ -36,7 +36,7 @@ enum class Role : uint8_t {
 
 enum class StompReason : uint8_t {
     none, bad_fcs, beyond_sequence, uncovered_retransmission, no_compensation,
-    single_byte_scrub, malformed_ip, stacked_tags, lane_fault, watchdog, playout
+    single_byte_scrub, malformed_ip, stacked_tags, lane_fault, watchdog, playout, oversized
 };
 
 // One decision of a checked message in one frame
@@ -95,7 +95,9 @@ struct ExecutionEffect {
 };
 
 struct VenueOut {
-    std::vector<uint8_t> bytes;      // the received frame unchanged
+    std::vector<uint8_t> bytes;      // the received frame, with the FCS regenerated and inverted when stomped
+    bool stomped = false;            // bad FCS or RX_ER
+    size_t stomp_from = 0;           // first byte sent with TX_ER
     int session = -1;
     bool unframed = false;           // return path of the session lost its framing
     std::vector<ExecutionEffect> effects;
@@ -184,7 +186,8 @@ enum LayoutReason : uint32_t {
     layout_bad_length = 8,
     layout_bad_class = 9,
     layout_compensation_position = 10,
-    layout_bad_width = 11
+    layout_bad_width = 11,
+    layout_token_late = 12
 };
 
 class Gateway {

@@ -258,7 +258,8 @@ void check_position_sweep(int& cases)
                                 w[3] = uint32_t(quantity_offset) | uint32_t(width - 1) << 8 | uint32_t(little) << 11 |
                                        16u << 16 | 3u << 24;
                                 w[4] = 15u | 1u << 8 | 2u << 16 | 4u << 24;
-                                w[5] = 7u | uint32_t(quantity_offset + leading) << 8 | uint32_t(trailing) << 16;
+                                // a 3-byte token ends 16 bytes before the earliest quantity
+                                w[5] = 2u | uint32_t(quantity_offset + leading) << 8 | uint32_t(trailing) << 16;
                                 CHECK_EQ(b.g.load_layout(0, 12, w), 0);
                                 std::array<uint32_t, 7> f{};
                                 f[0] = 0x0031u;
@@ -1037,35 +1038,12 @@ TEST(forced_neuter_open_order_rules)
         CHECK_EQ(b.g.open_orders(0).size(), 2);
     }
 
-    // A token completed in the next frame is entered by that frame and undone with it
-    for (int cut : {21, 24}) {
-        Bench b;
-        CHECK_EQ(b.g.load_layout(0, 12, late_token_layout()), 0);
-        CHECK_EQ(b.send(late_token_order(0xE6, 100)).decisions[0].code, 0);
-        std::vector<uint8_t> fresh = late_token_order(0xE7, 100);
-        std::vector<uint8_t> again = late_token_order(0xE6, 100);
-        for (const std::vector<uint8_t>* m : {&fresh, &again}) {
-            OutFrame one = b.send(std::vector<uint8_t>(m->begin(), m->begin() + cut));
-            CHECK(!one.decisions.empty() && one.decisions[0].code == 13);
-            CHECK(!one.stomped && frame_consistent(one));
-            CHECK_EQ(b.g.open_orders(0).size(), m == &fresh ? 1 : 2);
-            OutFrame two = b.send(std::vector<uint8_t>(m->begin() + cut, m->end()));
-            CHECK(!two.stomped && frame_consistent(two));
-            CHECK_EQ(b.g.open_orders(0).size(), 2);
-        }
-        OpenOrder e;
-        CHECK(entry_of(b, 0xE7, e) && e.neutered_only && e.open_quantity == 0);
-        CHECK(entry_of(b, 0xE6, e) && e.duplicates == 1 && !e.neutered_only);
-    }
+    // A token after the quantity can no longer be loaded, so every code 13 has its token
     {
         Bench b;
-        CHECK_EQ(b.g.load_layout(0, 12, late_token_layout()), 0);
-        std::vector<uint8_t> m = late_token_order(0xE8, 100);
-        b.send(std::vector<uint8_t>(m.begin(), m.begin() + 24));
-        OutFrame two = b.send(std::vector<uint8_t>(m.begin() + 24, m.end()));
-        CHECK_EQ(b.g.open_orders(0).size(), 1);
-        b.g.playout_outcome(0, two.id, true, 0, b.now);
-        CHECK_EQ(b.g.open_orders(0).size(), 0);
+        CHECK_EQ(b.g.load_layout(0, 12, late_token_layout()), layout_token_late);
+        OutFrame out = b.send(late_token_order(0xE6, 100));
+        CHECK(out.decisions.empty() && out.scrubbed);
     }
 }
 
@@ -1226,11 +1204,15 @@ TEST(venue_frame_split_and_bad_fcs)
     std::vector<uint8_t> first(message.begin(), message.begin() + 13);
     std::vector<uint8_t> second(message.begin() + 13, message.end());
 
-    // Errored frame changes nothing and is then resent
+    // Errored frame changes nothing, leaves stomped and is then resent
     std::vector<uint8_t> bad = b.frame(first, b.venue_next, false);
     bad[20] ^= 1;
     VenueOut out = b.g.venue_frame(0, Frame{bad, false}, b.now);
-    CHECK(out.bytes == bad);
+    size_t data_end = bad.size() - 4;
+    CHECK(std::equal(bad.begin(), bad.begin() + long(data_end), out.bytes.begin()));
+    CHECK(out.stomped);
+    CHECK_EQ(out.stomp_from, data_end);
+    CHECK(!crc_residue_good(out.bytes));
     CHECK_EQ(b.g.session_word(0, 0, 5), b.venue_next);
     CHECK_EQ(b.g.read_register(0x8004), 1);
     b.reply(first);
@@ -1243,6 +1225,172 @@ TEST(venue_frame_split_and_bad_fcs)
     out = b.reply(make_executed(93, 1, 1, 0, 1));
     CHECK(out.unframed);
     CHECK_EQ(b.g.session_word(0, 0, 7) & 4, 4);
+}
+
+// Return frames with a bad FCS and no RX_ER, and a good one
+TEST(venue_bad_fcs_stomped)
+{
+    Bench b;
+    b.send(make_order(order(94, 50)));
+    std::vector<uint8_t> good = b.frame(make_executed(94, 50, 10000, 0, 9), b.venue_next, false);
+    for (size_t flip : {good.size() - 1, good.size() - 4, good.size() - 30}) {
+        std::vector<uint8_t> bad = good;
+        bad[flip] ^= 0x10;
+        VenueOut out = b.g.venue_frame(0, Frame{bad, false}, b.now += 20000);
+        std::vector<uint8_t> expected = good;
+        expected[flip] = bad[flip];
+        for (size_t i = good.size() - 4; i < good.size(); ++i)
+            expected[i] = uint8_t(~good[i]);
+        if (flip < good.size() - 4) {
+            uint32_t crc = ~crc32(bad.data(), bad.size() - 4);
+            for (int i = 0; i < 4; ++i)
+                expected[bad.size() - 4 + size_t(i)] = uint8_t(crc >> (8 * i));
+        }
+        CHECK(out.stomped);
+        CHECK_EQ(out.stomp_from, good.size() - 4);
+        CHECK(out.bytes == expected);
+        CHECK(out.effects.empty());
+    }
+    CHECK_EQ(b.g.credit(account_id).open, 10005u * 50 * 10);
+    VenueOut out = b.g.venue_frame(0, Frame{good, false}, b.now += 20000);
+    CHECK(!out.stomped && out.bytes == good);
+    CHECK_EQ(out.effects.size(), 1);
+    CHECK_EQ(b.g.credit(account_id).open, 0);
+    CHECK_EQ(b.g.read_register(0x8004), 3);
+}
+
+// Code 13 records of an order cut inside its quantity, in both frames
+TEST(continuation_record_account)
+{
+    for (int cut : {29, 30, 31}) {
+        Bench b;
+        std::vector<uint8_t> m = make_order(order(0xE9 + uint64_t(cut), 100));
+        OutFrame one = b.send(std::vector<uint8_t>(m.begin(), m.begin() + cut));
+        OutFrame two = b.send(std::vector<uint8_t>(m.begin() + cut, m.end()));
+        CHECK_EQ(one.decisions.size(), 1);
+        CHECK_EQ(two.decisions.size(), 1);
+        if (two.decisions.empty())
+            continue;
+        CHECK(two.decisions[0].continuation);
+        CHECK_EQ(two.decisions[0].account, account_id);
+        const std::vector<JournalRecord>& journal = b.g.journal();
+        CHECK_EQ(journal.size(), 2);
+        for (const JournalRecord& r : journal) {
+            CHECK_EQ(r.code, 13);
+            CHECK_EQ(r.account, account_id);
+            CHECK_EQ(r.instrument, 0);
+            CHECK_EQ(r.notional, 0);
+        }
+    }
+}
+
+// Tags, IPv4 and TCP headers the parser cannot account for
+TEST(unusable_headers)
+{
+    Bench b;
+    uint32_t start = b.client_next;
+    auto order_frame = [&](uint64_t token) { return b.frame(make_order(order(token, 10)), start); };
+    auto send_raw = [&](const std::vector<uint8_t>& bytes) { return b.g.order_frame(0, Frame{bytes, false}, b.now += 20000); };
+    auto put16 = [](std::vector<uint8_t>& f, size_t at, size_t value) {
+        f[at] = uint8_t(value >> 8);
+        f[at + 1] = uint8_t(value);
+    };
+
+    // Stacked tags stomp at the tag that cannot be read
+    for (uint16_t outer : {0x88A8, 0x9100, 0x8100}) {
+        b.vlan = true;
+        std::vector<uint8_t> f = order_frame(0xF0);
+        b.vlan = false;
+        put16(f, 12, outer);
+        f.insert(f.begin() + 16, {0x81, 0x00, 0x00, 0x07});
+        refresh_fcs(f);
+        OutFrame out = send_raw(f);
+        CHECK(out.stomped && out.decisions.empty());
+        CHECK_EQ(out.stomp_reason == StompReason::stacked_tags, true);
+        CHECK_EQ(out.stomp_from, outer == 0x8100 ? 16 : 12);
+    }
+
+    // Header faults known at the IPv4 header stomp from it and frame nothing
+    struct Case { const char* name; std::function<void(std::vector<uint8_t>&)> change; size_t from; bool decided; };
+    std::vector<Case> cases = {
+        {"version 6", [](std::vector<uint8_t>& f) { f[14] = 0x65; }, 14, false},
+        {"IHL 4", [](std::vector<uint8_t>& f) { f[14] = 0x44; }, 14, false},
+        {"total under the IHL", [&](std::vector<uint8_t>& f) { f[14] = 0x4F; put16(f, 16, 40); }, 14, false},
+        {"datagram past byte 2,047", [&](std::vector<uint8_t>& f) { put16(f, 16, 2034); }, 14, false},
+        {"IHL past the frame end", [&](std::vector<uint8_t>& f) { f.resize(64); f[14] = 0x4F; put16(f, 16, 60); }, 60, false},
+        {"total one byte past the frame", [&](std::vector<uint8_t>& f) { put16(f, 16, f.size() - 18 + 1); }, 108, true},
+        {"total 40 bytes past the frame", [&](std::vector<uint8_t>& f) { put16(f, 16, f.size() - 18 + 40); }, 108, true},
+    };
+    for (const Case& c : cases) {
+        std::vector<uint8_t> f = order_frame(0xF1);
+        c.change(f);
+        refresh_fcs(f);
+        OutFrame out = send_raw(f);
+        if (!out.stomped || out.stomp_from != c.from)
+            std::printf("    case %s: stomped %d from %zu\n", c.name, out.stomped, out.stomp_from);
+        CHECK(out.stomped && out.stomp_reason == StompReason::malformed_ip);
+        CHECK_EQ(out.stomp_from, c.from);
+        CHECK_EQ(out.decisions.size(), c.decided ? 1 : 0);
+        CHECK_EQ(b.g.credit(account_id).open, 0);
+    }
+
+    // A TCP header longer than the IPv4 payload, or under 20 bytes, is scrubbed from the payload start
+    for (int offset : {15, 6, 4}) {
+        std::vector<uint8_t> f = offset == 4 ? order_frame(0xF2) : b.frame(std::vector<uint8_t>(2, 0x36), start);
+        f[46] = uint8_t(offset << 4);
+        refresh_fcs(f);
+        OutFrame out = send_raw(f);
+        CHECK(out.scrubbed && !out.stomped);
+        CHECK_EQ(out.scrub_from, 34);
+        CHECK(out.decisions.empty());
+    }
+
+    // The sequence state is untouched, so the order at the same sequence number passes
+    OutFrame last = b.send(make_order(order(0xF3, 10)));
+    CHECK_EQ(last.decisions.size(), 1);
+    CHECK(!last.decisions.empty() && last.decisions[0].code == 0);
+    CHECK_EQ(b.g.counters(0).passed, 3);
+}
+
+// Frames over 2,047 bytes
+TEST(oversized_frames)
+{
+    Bench b;
+    uint32_t start = b.client_next;
+    auto send_raw = [&](const std::vector<uint8_t>& bytes) { return b.g.order_frame(0, Frame{bytes, false}, b.now += 40000); };
+
+    // 37 orders: the datagram ends past byte 2,047
+    std::vector<uint8_t> payload;
+    for (int i = 0; i < 37; ++i)
+        append(payload, make_order(order(0xF100 + uint64_t(i), 10)));
+    OutFrame out = send_raw(b.frame(payload, start));
+    CHECK(out.stomped && out.stomp_from == 14 && out.decisions.empty());
+
+    // One order padded past byte 2,047: checked, then stomped at the FCS and undone
+    std::vector<uint8_t> padded = b.frame(make_order(order(0xF200, 10)), start);
+    padded.insert(padded.end() - 4, 2000, 0);
+    refresh_fcs(padded);
+    out = send_raw(padded);
+    CHECK(out.stomped && out.stomp_reason == StompReason::oversized);
+    CHECK_EQ(out.stomp_from, padded.size() - 4);
+    CHECK_EQ(out.decisions.size(), 1);
+    CHECK_EQ(b.g.credit(account_id).open, 0);
+
+    // A raw frame over the limit is stomped, one at the limit passes
+    std::vector<uint8_t> raw(2100, 0x5A);
+    raw[12] = 0x88;
+    raw[13] = 0xB5;
+    refresh_fcs(raw);
+    out = send_raw(raw);
+    CHECK(out.stomped && out.stomp_from == 2096);
+    raw.resize(2047);
+    refresh_fcs(raw);
+    out = send_raw(raw);
+    CHECK(!out.stomped && out.bytes == raw);
+
+    // The same order at the same sequence number passes as new
+    out = b.send(make_order(order(0xF200, 10)));
+    CHECK(!out.decisions.empty() && out.decisions[0].code == 0 && !out.stomped);
 }
 
 // Sequence tracking
@@ -1451,6 +1599,14 @@ TEST(layout_rejections)
              w[0] = 0x0010u | 1u << 16; w[5] = (w[5] & ~0xFF00u) | 34u << 8; }},
         {"cancel account width", layout_bad_width, [](std::array<uint32_t, 7>& w) {
              w = own_layout().entries[4]; w[0] = 0x0042u | 3u << 16; w[2] = 12u | 4u << 8; }},
+        {"cancel token past length", layout_past_length, [](std::array<uint32_t, 7>& w) {
+             w = own_layout().entries[4]; w[0] = 0x0042u | 3u << 16; w[4] = (w[4] & 0xFFFFFFu) | 16u << 24; }},
+        {"cancel account past length", layout_past_length, [](std::array<uint32_t, 7>& w) {
+             w = own_layout().entries[4]; w[0] = 0x0042u | 3u << 16; w[2] = (w[2] & ~0xFFu) | 18u; }},
+        {"token 15 bytes before the quantity", layout_token_late, [](std::array<uint32_t, 7>& w) {
+             w[2] = 13u | 2u << 8 | 16u << 16 | 3u << 24; w[4] = (w[4] & 0xFFFFFFu) | 5u << 24; }},
+        {"token 16 bytes before the quantity", layout_accepted, [](std::array<uint32_t, 7>& w) {
+             w[2] = 13u | 2u << 8 | 16u << 16 | 3u << 24; w[4] = (w[4] & 0xFFFFFFu) | 5u << 24; w[5] = (w[5] & ~0xFu) | 6u; }},
     };
     for (const Case& c : cases) {
         Gateway g;
@@ -1463,6 +1619,23 @@ TEST(layout_rejections)
         CHECK_EQ(reason, c.reason);
         CHECK_EQ(g.layout_valid(0, 14), c.reason == layout_accepted);
         CHECK_EQ(g.layout_status(0), 14u | c.reason << 4);
+    }
+
+    // A word over the length or type field that FRAMING sets
+    for (uint32_t framing : {0x000207u, 0x000700u}) {
+        Gateway g;
+        load_own_layout(g, 0);
+        g.set_framing(0, framing);
+        std::array<uint32_t, 7> w{};
+        w[0] = 0x0021u | 1u << 16;
+        w[1] = 16;
+        w[2] = 1u | 0u << 16;
+        w[3] = 9u | 3u << 8 | 4u << 16 | 1u << 24;
+        w[4] = 3u | 1u << 8 | 2u << 16 | 6u << 24;
+        w[5] = 0u | 7u << 8 | 13u << 16;
+        CHECK_EQ(g.load_layout(0, 14, w), layout_overlap);
+        g.set_framing(0, 0x000A08);
+        CHECK_EQ(g.load_layout(0, 14, w), layout_token_late);
     }
 
     // A write invalidates until the next commit

@@ -560,9 +560,12 @@ void GatewayBench::return_frame_out(int lane, const ReceivedFrame& frame) {
         else
             bench.failures.push_back("further mismatch");
     }
-    if (!expected.rx_error)
-        bench.check(!frame.tx_error, "client%d return frame [%s]: TX_ER from byte %zu", lane, expected.label.c_str(),
-                    frame.error_from);
+    if (!expected.rx_error) {
+        const refmodel::VenueOut& out = expected.out;
+        bool stomp_ok = frame.tx_error == out.stomped && (!out.stomped || frame.error_from == out.stomp_from);
+        bench.check(stomp_ok, "client%d return frame [%s]: TX_ER %d from byte %zu, model stomp %d from byte %zu", lane,
+                    expected.label.c_str(), frame.tx_error, frame.error_from, out.stomped, out.stomp_from);
+    }
     bench.check(frame.preamble_ok, "client%d: preamble of %d bytes before the SFD", lane, frame.preamble_length);
     double latency = to_ns(frame.start - expected.rx_start);
     LaneStatistics& s = statistics[lane];

@@ -437,6 +437,21 @@ def case_loader_rejections(model, generator):
     model.read(0x100 + 8 * 15, good[0] | 1 << 31)
 
 
+def case_token_lead(model, generator):
+    model.load_own_layout()
+    # token 15 bytes before the quantity, refused with the token lead reason (12 assumed)
+    near = layout_words(0x0109, 1, 54, token=(5, 8, 0), account=(13, 3, 0))
+    # token 16 bytes before the quantity, accepted
+    edge = layout_words(0x010A, 1, 54, token=(5, 7, 0), account=(13, 3, 0))
+    for entry, words, reason in ((15, near, 12), (14, edge, 0)):
+        for word, value in enumerate(words):
+            model.write(0x100 + 8 * entry + word, value)
+        model.write(0x100 + 8 * entry + 7, 0)
+        model.idle(30)
+        model.read(0x002, reason << 4 | entry)
+        model.read(0x100 + 8 * entry, words[0] & 0x000FFFFF | (0 if reason else 1 << 31))
+
+
 def case_one_order(model, generator):
     model.load_own_layout()
     session = Session(3, 40003, 0x12345678)
@@ -626,6 +641,7 @@ def case_registers(model, generator):
 CASES = {
     'layout_load': case_layout_load,
     'loader_rejections': case_loader_rejections,
+    'loader_token_lead': case_token_lead,
     'one_order_per_frame': case_one_order,
     'packed_segments': case_packed,
     'cuts_at_every_byte': case_cuts,

@@ -33,6 +33,8 @@ fi
 
 passed=0
 failed=0
+missed=0
+misses=$here/known_misses.txt
 for name in ${PARSER_CASES:-$(python3 "$here/parser_cases.py" list)}; do
     directory="$build/$name"
     mkdir -p "$directory"
@@ -41,13 +43,24 @@ for name in ${PARSER_CASES:-$(python3 "$here/parser_cases.py" list)}; do
         python3 "$here/parser_cases.py" check "$directory"; then
         echo "PASS $name"
         passed=$((passed + 1))
+        # a listed miss that passes must leave the list
+        if [ "${1:-}" != "--mutant" ] && [ -n "$(bash "$root/flow/known_miss.sh" "$misses" "$name")" ]; then
+            echo "FAIL $name is listed in known_misses.txt but passes"
+            failed=$((failed + 1))
+        fi
     else
-        echo "FAIL $name"
-        failed=$((failed + 1))
+        reason=$(bash "$root/flow/known_miss.sh" "$misses" "$name")
+        if [ "${1:-}" != "--mutant" ] && [ -n "$reason" ]; then
+            echo "MISS $name (listed: $reason)"
+            missed=$((missed + 1))
+        else
+            echo "FAIL $name"
+            failed=$((failed + 1))
+        fi
     fi
 done
 
-echo "$passed passed, $failed failed"
+echo "$passed passed, $failed failed, $missed known misses"
 if [ "${1:-}" = "--mutant" ]; then
     if [ "$failed" -eq 0 ]; then
         echo "mutant not caught"

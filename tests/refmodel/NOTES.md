@@ -27,8 +27,8 @@ Each item reads "the specification does not say X; the model does Y". Every choi
 
 1. Which fields are checked. The model treats token, account, instrument, side, price and quantity as the checked fields, because the duplicate check needs the token. `G` and field completeness cover all six.
 2. When a compensation word counts as being in the segment. Only a whole word does, so a trailing word cut by the segment end lies in the next segment and forces code 13. The model stomps whenever a neutered order has quantity bytes and no whole word in the segment, even if those bytes are already zero.
-3. How many decisions a split quantity gets. A message with quantity bytes in two frames gets a decision in each (both code 13, the second marked as a continuation), each journaled and counted in COUNT_NEUTERED. The slot is given once per message.
-4. When a code 13 neuter is entered or counted. The open-order rules run in the frame in which the token becomes complete, which can be a later frame than the decision, and that frame's undo list takes the item.
+3. How a split quantity is counted. Each decision of a message with quantity bytes in two frames (the second marked as a continuation) is counted in COUNT_NEUTERED, and the slot is given once per message.
+4. When a code 13 neuter is entered or counted. The open-order rules run in the frame in which the token becomes complete, and that frame's undo list takes the item. Since the loader requires the token to end 16 bytes before the quantity, no valid layout completes the token later than the decision.
 5. A disabled lane. It gives code 14 like a lane fault, as an ordinary check that counts in the rate slices.
 6. Retransmitted orders. Every checked message that begins before the old next sequence number and has quantity bytes in the segment is neutered with code 12, including one that passed in its original frame and one that runs past the old next sequence number.
 7. What the message log holds. The model logs a message start once its header is complete. A header that straddles the old next sequence number is framed from the straddle state.
@@ -39,7 +39,7 @@ Each item reads "the specification does not say X; the model does Y". Every choi
 
 ### Layout loader
 
-12. Which fields the loader checks. The fields checked against the message length and for width depend on the class (checked classes: all checked fields and both words; cancel: token and account; fill: token, and fill quantity and fill price as 4-byte fields; other execution classes: token).
+12. Field widths and the token lead. The loader checks the widths (reason 11) of the fields each class uses, as the specification lists them for the length rule. A token that ends less than 16 bytes before the quantity start gives reason 12, which the reason table of the specification does not list yet, and it is checked after reason 10.
 13. Equal buy and sell values. They are not rejected, and the side byte is taken as buy.
 
 ### Checks and tables
@@ -58,12 +58,12 @@ Each item reads "the specification does not say X; the model does Y". Every choi
 22. Bit 127 is the first byte of `encode`.
 23. Fill, cancel and reject records carry the released notional, the entry's account and instrument 0 (the entry holds no instrument). Accepted writes no record, and an Accepted that finds no entry is counted as unexpected like any other execution message. An unexpected fill, cancel or reject writes a record with account and notional 0.
 24. Undo writes one record per undo item (charged order, neutered-only entry, counted duplicate), with the released notional.
-25. A forced record carries instrument 0 and notional 0, because a forced check reads no instrument entry. A code 13 record carries the account when the field is complete, otherwise 0. A code 12 record carries account 0, because the parser captures no fields from retransmitted bytes. The open-order rules of a code 13 neuter still use every field that is complete.
+25. The open-order rules of a code 13 neuter use every field that is complete.
 26. A host record is written for every credit write, limit add and lock clear, with the new limit as notional, lane 0 and session 0.
 
 ### Return path
 
-27. A return frame with a bad FCS or RX_ER leaves with TX_ER and counts in PORT_TX_STOMPED of the client port. Bytes before the next sequence number are ignored, and bytes beyond it are framed from the straddle state, so the return path needs no message log. A SYN with payload and a forbidden type also mark the return path unframed.
+27. A return frame with a bad FCS or RX_ER counts in PORT_TX_STOMPED of the client port. Bytes before the next sequence number are ignored, and bytes beyond it are framed from the straddle state, so the return path needs no message log. A SYN with payload and a forbidden type also mark the return path unframed.
 
 ### Order path outcomes
 
@@ -88,6 +88,8 @@ Each item reads "the specification does not say X; the model does Y". Every choi
 Two expectations changed when the straddle rule gained the trailing word. In `compensation_segment_cuts`, cuts 32 and 33 of the own order (quantity in the first segment, trailing word not whole in it) now give code 13 on the leading word and are never stomped, where the failing order used to be stomped and the passing one passed. In `compensation_three_segments`, code 13 is now expected for any cut from 29 to 33.
 
 The tests `straddle_trailing_word_next_segment`, `forced_neuter_open_order_rules`, `duplicate_count_saturates` and `cancel_with_duplicate_then_token_reuse`, and the new cases of `layout_rejections`, were built once against the previous model (its `gateway.cpp` with the current header) and each failed, with 171, 21, 14, 33 and 5 failed checks. On that model the reused token passed and the stale reject released it, the 17th reject released a live order, and a code 13 order with no live entry entered nothing.
+
+The frame rules for stacked tags, IPv4 headers, short TCP headers and frames over 2,047 bytes, the stomp of a bad return frame and the code 13 record of a split quantity later went into the specification. Three tests changed with them. `venue_frame_split_and_bad_fcs` now expects the bad return frame stomped at its FCS with the regenerated FCS inverted. `compensation_field_positions` uses a 3-byte token, because the 8-byte one ended less than 16 bytes before the quantity. The part of `forced_neuter_open_order_rules` that completed the token after a code 13 decision now expects its layout refused, because the token lead rule no longer lets such a layout load. Built against the previous `gateway.cpp` with the current header, the new tests failed with these counts of failed checks: `venue_bad_fcs_stomped` 9, `continuation_record_account` 6, `unusable_headers` 6, `oversized_frames` 7, and `layout_rejections` with its new cases 7. Of the changed tests, `venue_frame_split_and_bad_fcs` and `forced_neuter_open_order_rules` failed with 2 each, while `compensation_field_positions` passed there.
 
 ## Planted fault
 
