@@ -4,7 +4,9 @@
 # Every cell goes to the first region whose pattern matches its name and
 # whose kind covers its type (logic: LUT, flip-flop and LUT RAM cells;
 # memory: block RAMs; multiplier: MULT18X18D and its ALU). A cell that no
-# pattern matches is left free. The script counts each region's cells against
+# pattern matches is left free. A rule may name a growth in percent, the room
+# that the field upgrade keeps for those cells, which counts against the
+# region as if it were built. The script counts each region's cells against
 # the sites inside its rectangles, writes the table to REGION_REPORT and stops
 # the run when a region holds more than it can place, because the placer
 # would otherwise search for a legal placement that does not exist.
@@ -35,11 +37,12 @@ for number, line in enumerate(open(TABLE).read().splitlines(), 1):
     fields = line.split()
     if fields[0] == "area" and len(fields) == 6:
         areas.setdefault(fields[1], []).append(tuple(int(value) for value in fields[2:]))
-    elif fields[0] == "cells" and len(fields) == 4 and fields[2] in KINDS:
-        rules.append((fields[1], fields[2], re.compile(fields[3])))
+    elif fields[0] == "cells" and len(fields) in (4, 5) and fields[2] in KINDS:
+        growth = float(fields[4]) / 100.0 if len(fields) == 5 else 0.0
+        rules.append((fields[1], fields[2], re.compile(fields[3]), growth))
     else:
         raise SystemExit("regions: %s line %d cannot be read: %s" % (TABLE, number, line))
-for name, kind, _ in rules:
+for name, kind, _, _ in rules:
     if name not in areas:
         raise SystemExit("regions: cells for %s, which has no area" % name)
 
@@ -67,13 +70,15 @@ for name, rectangles in areas.items():
 
 # Assign the cells
 need = collections.defaultdict(collections.Counter)
+grown = collections.defaultdict(collections.Counter)
 free = collections.Counter()
 for cell_name, cell in ctx.cells:
     cell_type = str(cell.type)
-    for name, kind, pattern in rules:
+    for name, kind, pattern, growth in rules:
         if cell_type in KINDS[kind] and pattern.search(cell_name):
             ctx.constrainCellToRegion(cell_name, name)
             need[name][cell_type] += 1
+            grown[name][cell_type] += 1.0 + growth
             break
     else:
         free[cell_type] += 1
@@ -81,18 +86,20 @@ for cell_name, cell in ctx.cells:
 # Report each region against its sites
 problems = []
 with open(REPORT, "w") as report:
-    report.write("%-16s %-14s %8s %8s %6s\n" % ("region", "cell type", "cells", "sites", "fill"))
+    report.write("%-16s %-14s %8s %8s %8s %6s\n" % ("region", "cell type", "cells", "grown", "sites", "fill"))
     for name in areas:
         for cell_type in ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD", "MULT18X18D"):
             cells = need[name][cell_type]
             sites = capacity[name][cell_type]
             if cells == 0 and sites == 0:
                 continue
-            fill = cells / sites if sites else float("inf")
-            report.write("%-16s %-14s %8d %8d %5.0f%%\n" % (name, cell_type, cells, sites, 100.0 * fill))
+            fill = grown[name][cell_type] / sites if sites else float("inf")
+            report.write("%-16s %-14s %8d %8d %8d %5.0f%%\n"
+                         % (name, cell_type, cells, round(grown[name][cell_type]), sites, 100.0 * fill))
             limit = LOGIC_LIMIT if cell_type in KINDS["logic"] else 1.0
             if fill > limit:
-                problems.append("%s holds %d %s cells on %d sites" % (name, cells, cell_type, sites))
+                problems.append("%s holds %d %s cells, %d with growth, on %d sites"
+                                % (name, cells, cell_type, round(grown[name][cell_type]), sites))
     for cell_type, cells in sorted(free.items()):
         report.write("%-16s %-14s %8d\n" % ("(free)", cell_type, cells))
     for problem in problems:

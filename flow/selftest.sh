@@ -77,5 +77,15 @@ expect pass placed_good "python3 flow/timing_report.py --placed --log-name pnr_e
 expect fail placed_no_estimate "python3 flow/timing_report.py --placed --log-name rc $CASES/placed/seed3" \
     "seed 3: FAIL, no placement estimate"
 
+# Regions: a table that fits, then one whose region cannot hold its cells
+yosys -q -p "read_verilog $CASES/regions_design.v; synth_ecp5 -top regions_design -json $OUT/regions_design.json" > "$OUT/regions_design.log" 2>&1
+for table in good full; do
+    echo "nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --json $OUT/regions_design.json --pre-place flow/regions.py --placer static --no-route --log $OUT/regions_$table.log" > "$OUT/regions_$table.sh"
+done
+expect pass regions_good "REGION_TABLE=$CASES/regions_good.txt REGION_REPORT=$OUT/regions_good_report.txt bash $OUT/regions_good.sh && cat $OUT/regions_good_report.txt" \
+    "corner           TRELLIS_COMB"
+expect fail regions_full "REGION_TABLE=$CASES/regions_full.txt REGION_REPORT=$OUT/regions_full_report.txt bash $OUT/regions_full.sh; cat $OUT/regions_full_report.txt; grep -q 'over-full' $OUT/regions_full_report.txt && exit 1" \
+    "over-full: corner holds"
+
 echo "selftest: $passed checks behaved, $failed did not"
 [ "$failed" -eq 0 ]
