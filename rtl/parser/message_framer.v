@@ -97,10 +97,13 @@ module message_framer (
     output     [4:0]   check_force,
     output             check_instrument,
     output     [31:0]  check_account,
-    output     [1:0]   check_side,
+    output reg [1:0]   check_side,
     output     [31:0]  check_price,
     output     [31:0]  check_quantity,
     output     [63:0]  check_token,
+    output             token_push,
+    output     [2:0]   token_slot,
+    output     [3:0]   token_session,
 
     // session commit
     output reg         commit_valid,
@@ -149,7 +152,6 @@ module message_framer (
     reg [31:0] sequence_number;
     reg        retransmit;
     reg [13:0] delta;
-    reg [1:0]  mode;
     reg [7:0]  resume_offset;
     reg [4:0]  prior_force;
     reg        preallocated;
@@ -348,6 +350,8 @@ module message_framer (
     wire checked_part = (class_value == 4'd1) || (class_value == 4'd2);
     // the fields stay put while a check waits, unless every checked byte of the message has passed
     reg  checked_passed;
+    reg  token_sent;
+    reg  token_early;
     wire fields_held = check_busy && checked_part && !checked_passed;
     wire advance = running && in_message && word_ready && !fields_held && !stomp_seen;
 
@@ -486,7 +490,9 @@ module message_framer (
     assign match_type = look_type;
     // the lookahead's decode never meets a segment start, so it takes the row first
     wire   look_decoding = look_state == LOOK_DECODE;
-    assign row_index = look_decoding ? look_index : (state == IDLE) ? segment_entry : entry;
+    // while the session rows are read, the row of the straddling message is looked at for its token
+    assign row_index = look_decoding ? look_index : (state != IDLE) ? entry :
+                       segment_valid ? segment_entry : segment_state[26:23];
 
     // one planner serves the resumed message at segment start and the looked-ahead messages later
     wire        plan_resume = state == PLAN;
@@ -571,6 +577,49 @@ module message_framer (
     assign instrument_slot = part_slot;
 
     assign check_push = advance && check_event;
+
+    // request the token once per tagged part, as its last byte passes or with the check at the latest
+    wire [9:0] token_beyond = {token_distance[8], token_distance} - {7'd0, token_less};
+    wire       token_reached = !token_beyond[9] || (two && token_beyond == 10'h3FF);
+    wire       token_in_part = advance && part_tag && !token_sent && (token_reached || check_event);
+
+    // A resumed order whose token came in an earlier segment asks for it before the segment starts,
+    // because its check comes a few bytes in and would otherwise be held for the token lead. That is
+    // as the last token row is preloaded when the session state shows a straddle at the next sequence,
+    // or else as the plan starts. No slot is taken in between, so the header parser's slot or the next
+    // slot is the one the part will carry.
+    wire [7:0]  resume_at = segment_valid ? segment_offset : segment_state[22:15];
+    wire [8:0]  resume_token_last = {1'b0, row_data[87:80]} + {6'd0, row_data[90:88]};
+    wire [8:0]  resume_quantity_last = {1'b0, row_data[41:34]} + {7'd0, row_data[43:42]};
+    wire [11:0] resume_quantity_limit = {4'd0, resume_at} + {1'b0, segment_end} - {1'b0, segment_start};
+    wire        resume_checked = (row_data[3:0] == 4'd1 || row_data[3:0] == 4'd2) &&
+                                 resume_token_last < {1'b0, resume_at} &&
+                                 resume_quantity_last >= {1'b0, resume_at} &&
+                                 {4'd0, row_data[41:34]} < resume_quantity_limit;
+
+    // judge the straddle on the row before the last token row, and the taken segment as it is taken
+    reg         resume_ready;
+    always @(posedge clk)
+        resume_ready <= resume_checked && (segment_valid ||
+                        (segment_state[14:13] == 2'd1 && segment_state[0] && !segment_state[1] &&
+                         segment_delta == 14'd0));
+
+    wire        token_preloaded = preload_valid && preload_row == 3'd6 && state == IDLE && !segment_valid &&
+                                  resume_ready;
+    wire        token_planned = state == PLAN && plan_wait == 2'd2 && resume_ready && !token_early;
+    always @(posedge clk)
+        if (rst || state == FINISH)
+            token_early <= 1'b0;
+        else if (token_planned)
+            token_early <= 1'b1;
+        else if (preload_valid && preload_row == 3'd6 && state == IDLE)
+            token_early <= token_preloaded;
+
+    assign token_push = token_in_part || token_preloaded || token_planned;
+    assign token_slot = (state == RUN) ? part_slot :
+                        (state == IDLE) ? (segment_preallocated ? segment_slot : slot_next) :
+                        preallocated ? preallocated_slot : slot_next;
+    assign token_session = (state == IDLE) ? segment_session : session;
     assign check_slot = part_slot;
     assign check_frame = frame;
     assign check_session = session;
@@ -579,7 +628,6 @@ module message_framer (
     assign check_price = price;
     assign check_quantity = quantity;
     assign check_token = token;
-    assign check_side = (side == buy_value) ? 2'b01 : (side == sell_value) ? 2'b10 : 2'b00;
     assign check_force = part_force;
     assign check_instrument = !part_forced;
 
@@ -592,7 +640,8 @@ module message_framer (
 
 
     // captured fields: cleared at a fresh start, loaded byte by byte, or preloaded for a resumed message
-    wire capture_clear = start_fresh || (start_resume && mode == 2'd3);
+    // a retransmitted message is cleared as its segment is taken, so that its token can be asked for
+    wire capture_clear = start_fresh || (plan_idle && segment_mode == 2'd3);
     wire capture_load = advance && checked_part;
     wire capture_preload = preload_valid && state == IDLE;
 
@@ -607,7 +656,9 @@ module message_framer (
     wire [3:0] price_write = {4{capture_load}} & (price_pick[3:0] | price_pick[7:4]) |
                              {4{capture_preload && preload_row == 3'd4}};
     wire [3:0] quantity_write = {4{capture_load}} & (quantity_pick[3:0] | quantity_pick[7:4]);
-    wire [7:0] token_write = {8{capture_load}} & (token_pick[7:0] | token_pick[15:8]) |
+    // the token holds still once it has been asked for
+    wire       token_load = capture_load && !token_sent;
+    wire [7:0] token_write = {8{token_load}} & (token_pick[7:0] | token_pick[15:8]) |
                              {{4{capture_preload && preload_row == 3'd5}},
                               {4{capture_preload && preload_row == 3'd6}}};
     wire       side_write = capture_load && (side_pick != 2'd0) ||
@@ -616,8 +667,19 @@ module message_framer (
     wire [3:0] instrument_second = {4{capture_load}} & instrument_pick[7:4];
     wire [3:0] price_second = {4{capture_load}} & price_pick[7:4];
     wire [3:0] quantity_second = {4{capture_load}} & quantity_pick[7:4];
-    wire [7:0] token_second = {8{capture_load}} & token_pick[15:8];
+    wire [7:0] token_second = {8{token_load}} & token_pick[15:8];
     wire       side_second = capture_load && side_pick[1];
+
+    wire [7:0]  side_data = side_second ? byte_two : lane_source[7:0];
+
+    function [1:0] side_code;
+        input [7:0] value;
+        input [7:0] buy;
+        input [7:0] sell;
+        begin
+            side_code = (value == buy) ? 2'b01 : (value == sell) ? 2'b10 : 2'b00;
+        end
+    endfunction
 
     wire [31:0] instrument_data;
     integer l;
@@ -648,7 +710,15 @@ module message_framer (
         if (capture_clear)
             side <= 8'd0;
         else if (side_write)
-            side <= side_second ? byte_two : lane_source[7:0];
+            side <= side_data;
+
+        // keep the side code beside the side byte, against the row in use
+        if (start_fresh)
+            check_side <= side_code(8'd0, look_row[71:64], look_row[79:72]);
+        else if (start_resume)
+            check_side <= side_code(side, look_row[71:64], look_row[79:72]);
+        else if (capture_load && side_write)
+            check_side <= side_code(side_data, buy_value, sell_value);
     end
 
     // the instrument index leaves as its last byte is taken, which is always a capture cycle
@@ -666,6 +736,13 @@ module message_framer (
 
     // register the end and checked flags, which feed the advance decision, from the row of the part
     always @(posedge clk) begin
+        if (rst || start_fresh)
+            token_sent <= 1'b0;
+        else if (start_resume)
+            token_sent <= token_early;
+        else if (token_in_part)
+            token_sent <= 1'b1;
+
         if (start_fresh || start_resume) begin
             remaining <= look_row[11:4] - start_offset;
             checked_passed <= start_offset > look_row[115:108];
@@ -717,7 +794,6 @@ module message_framer (
                         sequence_number <= segment_sequence;
                         retransmit <= segment_retransmit;
                         delta <= segment_delta;
-                        mode <= segment_mode;
                         resume_offset <= segment_offset;
                         prior_force <= segment_prior;
                         preallocated <= segment_preallocated;

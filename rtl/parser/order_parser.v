@@ -43,8 +43,14 @@ module order_parser #(
     output reg [2:0]  instrument_slot,
     output reg [31:0] instrument_index,
 
+    // token request
+    output reg        token_valid,
+    output reg [2:0]  token_slot,
+    output reg [3:0]  token_session,
+    output     [63:0] token_value,
+
     // check request
-    output            check_valid,
+    output reg        check_valid,
     output reg [2:0]  check_slot,
     output reg [7:0]  check_frame,
     output reg [3:0]  check_session,
@@ -348,6 +354,10 @@ module order_parser #(
     wire [7:0]  push_frame;
     wire [3:0]  push_session, push_class;
     wire [4:0]  push_force;
+    wire [63:0] field_token;
+    wire        token_push;
+    wire [2:0]  framer_token_slot;
+    wire [3:0]  framer_token_session;
     reg  [3:0]  input_tag;
 
     message_framer framer (
@@ -382,7 +392,8 @@ module order_parser #(
         .check_push(push), .check_busy(check_pending), .check_slot(push_slot), .check_frame(push_frame),
         .check_session(push_session), .check_class(push_class), .check_force(push_force),
         .check_instrument(push_instrument), .check_account(check_account), .check_side(check_side),
-        .check_price(check_price), .check_quantity(check_quantity), .check_token(check_token),
+        .check_price(check_price), .check_quantity(check_quantity), .check_token(field_token),
+        .token_push(token_push), .token_slot(framer_token_slot), .token_session(framer_token_session),
         .commit_valid(framer_commit_valid), .commit_ready(commit_ready),
         .commit_context(framer_commit_context), .commit_session(framer_commit_session),
         .commit_enable(framer_commit_enable), .commit_next(framer_commit_next),
@@ -658,30 +669,112 @@ module order_parser #(
                       (lookup_scrub && lookup_context == 1'b1) || (framer_scrub && framer_context == 1'b1));
 
     // pace the requests
+    // The check is decided a cycle ahead, from the push or the pending check, so that check_valid
+    // comes from a flip-flop without adding a cycle. The framer's capture registers are final in the
+    // cycle after the push and held until the check has been decided.
     reg [3:0] check_gap;
     reg       check_waits;
+    wire      check_waiting = check_pending || push;
+    wire [2:0] waiting_slot = check_pending ? check_slot : push_slot;
+    wire      waiting_instrument = check_pending ? check_waits : push_instrument;
 
-    // instrument requests of the last seven cycles; a check waits until its slot's request is older
-    reg [6:0]  recent_valid;
-    reg [20:0] recent_slot;
+    // instrument requests of the last six cycles, this cycle and the next
+    reg [5:0]  recent_valid;
+    reg [17:0] recent_slot;
     reg        recent_match;
     integer    age;
+    wire       instrument_next = framer_instrument_push || header_instrument_push;
+    wire [2:0] instrument_slot_next = framer_instrument_push ? framer_instrument_slot : slot_counter;
     always @(posedge clk) begin
         if (rst)
-            recent_valid <= 7'd0;
+            recent_valid <= 6'd0;
         else
-            recent_valid <= {recent_valid[5:0], instrument_valid};
-        recent_slot <= {recent_slot[17:0], instrument_slot};
+            recent_valid <= {recent_valid[4:0], instrument_valid};
+        recent_slot <= {recent_slot[14:0], instrument_slot};
     end
     always @(*) begin
-        recent_match = instrument_valid && instrument_slot == check_slot;
-        for (age = 0; age < 7; age = age + 1)
-            if (recent_valid[age] && recent_slot[3 * age +: 3] == check_slot)
+        recent_match = (instrument_next && instrument_slot_next == waiting_slot) ||
+                       (instrument_valid && instrument_slot == waiting_slot);
+        for (age = 0; age < 6; age = age + 1)
+            if (recent_valid[age] && recent_slot[3 * age +: 3] == waiting_slot)
                 recent_match = 1'b1;
     end
 
-    wire issue = check_pending && (check_gap >= 4'd9) && (!check_waits || !recent_match);
-    assign check_valid = issue;
+    // send the token request a cycle after its last byte was taken
+    reg [2:0] token_lead;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            token_valid <= 1'b0;
+            token_lead <= 3'd7;
+        end else begin
+            token_valid <= token_push;
+            if (token_push)
+                token_lead <= 3'd0;
+            else if (token_lead != 3'd7)
+                token_lead <= token_lead + 3'd1;
+        end
+        if (token_push) begin
+            token_slot <= framer_token_slot;
+            token_session <= framer_token_session;
+        end
+    end
+
+    // the framer's token register holds still from the request until the check has left
+    assign token_value = field_token;
+    assign check_token = field_token;
+
+    // a full lead here puts check_valid at least 8 cycles after token_valid
+    wire issue = check_waiting && (check_gap >= 4'd9) && (token_lead == 3'd7) && !token_push &&
+                 (!waiting_instrument || !recent_match);
+
+`ifndef SYNTHESIS
+    // stop the simulation when the token requests break their pairing with the checks
+    integer token_age, token_gap;
+    reg     token_owed;
+    reg [2:0] owed_slot;
+    reg [3:0] owed_session;
+    always @(posedge clk)
+        if (rst) begin
+            token_age <= 9;
+            token_gap <= 9;
+            token_owed <= 1'b0;
+        end else begin
+            if (token_age < 9)
+                token_age <= token_age + 1;
+            if (token_gap < 9)
+                token_gap <= token_gap + 1;
+            if (token_valid) begin
+                if (token_gap < 9) begin
+                    $display("FATAL: order_parser: token requests %0d cycles apart", token_gap);
+                    $stop;
+                end
+                if (token_owed) begin
+                    $display("FATAL: order_parser: token request for slot %0d without its check", owed_slot);
+                    $stop;
+                end
+                token_gap <= 1;
+                token_age <= 1;
+                token_owed <= 1'b1;
+                owed_slot <= token_slot;
+                owed_session <= token_session;
+            end
+            if (check_valid) begin
+                if (!token_owed || token_age < 8 || owed_slot != check_slot || owed_session != check_session) begin
+                    $display("FATAL: order_parser: check for slot %0d without its token request 8 cycles ahead",
+                             check_slot);
+                    $stop;
+                end
+                token_owed <= 1'b0;
+            end
+        end
+`endif
+
+    always @(posedge clk)
+        if (rst)
+            check_valid <= 1'b0;
+        else
+            check_valid <= issue;
 
     always @(posedge clk) begin
         if (rst) begin
@@ -703,16 +796,15 @@ module order_parser #(
             else if (check_gap != 4'd9)
                 check_gap <= check_gap + 4'd1;
 
+            check_pending <= check_waiting && !issue;
             if (push) begin
-                check_pending <= 1'b1;
                 check_slot <= push_slot;
                 check_frame <= push_frame;
                 check_session <= push_session;
                 check_class <= push_class;
                 check_force <= (push_force != 5'd0) ? push_force : (lane_fault || !lane_enable) ? 5'd14 : 5'd0;
                 check_waits <= push_instrument;
-            end else if (issue)
-                check_pending <= 1'b0;
+            end
         end
     end
 

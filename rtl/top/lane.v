@@ -285,7 +285,11 @@ module lane #(
         .check_price(check_price),
         .check_quantity(check_quantity),
         .check_token(check_token),
-        .check_force(check_force)
+        .check_force(check_force),
+        .token_valid(),
+        .token_slot(),
+        .token_session(),
+        .token_value()
     );
 
     // Risk lane

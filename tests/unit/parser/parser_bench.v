@@ -28,6 +28,10 @@ module parser_bench;
     wire [1:0]  check_side;
     wire [63:0] check_token;
     wire [4:0]  check_force;
+    wire        token_valid;
+    wire [2:0]  token_slot;
+    wire [3:0]  token_session;
+    wire [63:0] token_value;
 
 `ifndef PARSER_DELAY
 `define PARSER_DELAY 24
@@ -43,6 +47,7 @@ module parser_bench;
         .tx_valid(tx_valid), .tx_data(tx_data), .tx_role(tx_role), .tx_slot(tx_slot), .tx_first(tx_first),
         .tx_last(tx_last), .tx_odd(tx_odd), .tx_fcs_ok(tx_fcs_ok), .tx_stomp(tx_stomp), .tx_frame(tx_frame),
         .instrument_valid(instrument_valid), .instrument_slot(instrument_slot), .instrument_index(instrument_index),
+        .token_valid(token_valid), .token_slot(token_slot), .token_session(token_session), .token_value(token_value),
         .check_valid(check_valid), .check_slot(check_slot), .check_frame(check_frame), .check_session(check_session),
         .check_class(check_class), .check_account(check_account), .check_side(check_side),
         .check_price(check_price), .check_quantity(check_quantity), .check_token(check_token),
@@ -66,6 +71,8 @@ module parser_bench;
                       tx_first, tx_last, tx_odd, tx_fcs_ok, tx_stomp, tx_frame);
         if (instrument_valid)
             $fdisplay(out, "N %0d %0d %0d", cycle, instrument_slot, instrument_index);
+        if (token_valid)
+            $fdisplay(out, "K %0d %0d %0d %016h", cycle, token_slot, token_session, token_value);
         if (check_valid)
             $fdisplay(out, "C %0d %0d %0d %0d %0d %0d %0d %0d %0d %016h %0d", cycle, check_slot, check_frame,
                       check_session, check_class, check_account, check_side, check_price, check_quantity,
