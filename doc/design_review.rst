@@ -107,3 +107,53 @@ The plan was reviewed before design work by reading it against the requirements 
      - high
      - The ten receive and quadrature buffers are named to sort ahead of every other cell, so the four fabric buffers are visited first and take lines 0 to 3. The log check guards against a change of the tool's order.
      - ``flow/check_globals.py`` on every nextpnr log, seen failing on ``tests/cases/flow/globals_fabric_skipped.txt``
+   * - DR-20
+     - The playout skips a late decision for the frame on the wire by its owed count, but still writes the decision's frame, code and stamp into the slot. When a decision for the next frame has already made that slot valid, its frame number is overwritten, the entry is dropped at the next launch and the next frame's order is neutered as late.
+     - medium
+     - A skipped decision leaves the slot's fields alone.
+     - ``tests/unit/playout`` case ``skip_over_next_frame_entry``. Fails on b299e4b (frame 3's order finds no decision, check result 2 where 0 is due). The unit has no list of misses, so its run fails until the fix lands.
+   * - DR-21
+     - A ``tx_clk`` reset reported every frame whose outcome had not reached the core as stomped, so the core released the credit and freed the entry of an order that may have reached the venue, and a later fill found no entry.
+     - high
+     - A frame whose fate is unknown after a ``tx_clk`` reset keeps its charge and entry until the venue's reply, the reply to a cancel or a host credit write releases it (specification, Clocks and resets).
+     - ``tests/top`` scenario ``transmit_reset_fate``, ``tests/refmodel`` test ``transmit_reset_keeps_charge``. Fails on b299e4b for a reset in mid-frame, listed miss. Resets 14.5 to 22 ns after the outcome write of a frame that left intact did not fail, because the outcome is written before the last byte leaves and crosses once written.
+   * - DR-22
+     - A retransmitted order counts a duplicate on a live entry at its lookup, the venue's cancel closes the entry before the commit, and the commit takes the count back. The entry stays neutered-only with nothing outstanding and no reject to come. Eight such pairs fill both candidate sets of their tokens.
+     - medium
+     - The table ends as if the retransmitted order had never been counted, so that commit frees the closed entry. The specification also states what frees a neutered-only entry whose reject never comes.
+     - ``tests/top`` scenario ``open_order_leak``. Fails on b299e4b (the ninth token of the pair is refused with code 10), listed miss.
+   * - DR-23
+     - An order on a locked account was journaled with code 11, because the lock is read with the credit record.
+     - low
+     - A locked account fails with code 1 (specification, Risk checks).
+     - ``tests/top`` scenario ``locked_account_code``, ``tests/refmodel`` case ``locked and credit``. Fails on b299e4b, listed miss.
+   * - DR-24
+     - An order of zero notional passed an account with limit 0.
+     - medium
+     - An account whose limit is 0 fails the credit check for every order.
+     - ``tests/top`` scenario ``zero_notional_limit_zero``, ``tests/refmodel`` case ``limit zero``. Fails on b299e4b, listed miss.
+   * - DR-25
+     - An order refused a journal reservation was journaled with code 15 even when its credit check fails, against the lowest-code rule.
+     - low
+     - The credit is checked without a charge and code 11 is recorded. Code 15 means that every other check passed.
+     - ``tests/top`` scenario ``journal_refusal_code``, ``tests/refmodel`` case ``journal and credit``. Fails on b299e4b (4 refused orders journaled with code 15), listed miss.
+   * - DR-26
+     - A feed datagram with a wrong UDP checksum updated the instrument table, and IP fragments were dropped without being counted or making the table stale.
+     - medium
+     - Fragments and datagrams whose non-zero UDP checksum fails are dropped, counted in ``FEED_DROPPED`` and count as a gap.
+     - ``tests/unit/risk`` feed decoder cases, ``tests/top`` scenario ``feed_checks``, ``tests/refmodel`` test ``feed_fragment_and_udp_checksum``. Fails on b299e4b, listed miss. The IPv4 header checksum case passes on b299e4b.
+   * - DR-27
+     - Session word 7 bit 1 showed a host write of word 5 instead of a known return sequence, and bit 2 (return path unframed) always read 0.
+     - low
+     - The execution parser's session status drives both bits.
+     - ``tests/top`` scenario ``session_status``. Fails on b299e4b, listed miss.
+   * - DR-28
+     - Port counters were read only after spaced events, so a read during back-to-back frames was never checked.
+     - low
+     - A read during a burst must lie between the model's counts before and after it, less the frames still between the pins and the counter.
+     - ``tests/top`` scenario ``port_counters_burst``. Passes on b299e4b (510 reads).
+   * - DR-29
+     - The risk lane relies on the parser's 9-cycle spacing of checks, and only a simulation stop guards it.
+     - high
+     - A hardware guard neuters and counts a check that arrives less than 9 cycles after the previous one.
+     - ``tests/unit/risk`` testbench ``tb_risk_lane_close`` (``tb_risk_lane.v`` with ``CLOSE_CHECKS``). Fails on b299e4b, where the simulation stops at the second check. The counter's address is a placeholder until the guard has one.

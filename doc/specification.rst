@@ -131,7 +131,7 @@ The token is echoed from the order. The venue rejects every order with a zero qu
 Top-of-book feed
 ~~~~~~~~~~~~~~~~
 
-The feed arrives as UDP datagrams in IPv4 on the ninth port, to a destination port you set. The payload is a 32-bit sequence number, a 16-bit entry count, two reserved bytes, and the entries. Each entry is 12 bytes: instrument, best bid and best ask, each 32 bits. A price of zero means that side has no quote. The sequence number increments by one per datagram. A datagram with a bad FCS, a bad IPv4 header checksum or an entry count that does not fit its UDP length is dropped and counts as a gap.
+The feed arrives as UDP datagrams in IPv4 on the ninth port, to a destination port you set. The payload is a 32-bit sequence number, a 16-bit entry count, two reserved bytes, and the entries. Each entry is 12 bytes: instrument, best bid and best ask, each 32 bits. A price of zero means that side has no quote. The sequence number increments by one per datagram. A datagram is dropped when its FCS is bad, its IPv4 header checksum fails, its UDP checksum is not zero and fails, or its entry count does not fit its UDP length. Every IPv4 fragment that carries UDP is dropped as well, whatever its port, because a later fragment carries no port. A dropped datagram changes no instrument entry, is counted in ``FEED_DROPPED`` and counts as a gap.
 
 Parser and layouts
 ------------------
@@ -307,7 +307,7 @@ journal      15   no journal reservation could be made
 late         16   the decision was not at the rewrite unit in time (set at playout)
 ============ ==== ======================================================================
 
-When several checks fail, the journal records the lowest code. A side byte that matches neither value fails with code 6 only, and the collar then fails only for a stale table or instrument. Codes 12 and 13 are recorded without running the other checks and are not counted in the rate slices. A late decision (code 16) keeps its charge and entry, because the venue rejects the zero-quantity order and the reject releases it. The credit engine charges an order only when every other check has passed, so a neutered order never holds credit.
+When several checks fail, the journal records the lowest code. A side byte that matches neither value fails with code 6 only, and the collar then fails only for a stale table or instrument. The rule also holds where the hardware learns a failure late. A locked account fails with code 1, although its lock is read with the credit record. An order refused a journal reservation still has its credit checked, without a charge, and is recorded with code 11 when that check fails, so code 15 means that every other check passed. An account whose limit is 0 fails the credit check for every order, a zero notional included. Codes 12 and 13 are recorded without running the other checks and are not counted in the rate slices. A late decision (code 16) keeps its charge and entry, because the venue rejects the zero-quantity order and the reject releases it. The credit engine charges an order only when every other check has passed, so a neutered order never holds credit.
 
 Notional is price times quantity times the instrument's contract multiplier, computed exactly and saturated to :math:`2^{32}-1` credit units. A saturated notional fails the credit check for every account.
 
@@ -367,6 +367,10 @@ Additions are modulo :math:`2^{32}`. Because ``set_b`` differs from ``set_a`` in
 Each entry holds the signature, session, account, order price, open quantity, contract multiplier, an acknowledged bit, a neutered-only bit and a count of neutered duplicates. An accepted order is entered with its open quantity. A neutered order whose token matches no live entry is entered with zero open quantity and the neutered-only bit, until the venue rejects it. A new order whose token matches a live entry of either kind is neutered and counted as a duplicate there. These rules hold for every neutered order once its token is complete, forced neuters with codes 13 and 14 included, because the venue rejects each of them and echoes the token. A retransmitted order (code 12) is neither entered nor counted, because the venue either discards bytes it already holds or never saw the original, and in the second case the reject rightly releases the original.
 
 An entry kept for outstanding duplicates (after a cancel, a fill to zero or an undo of its order) becomes a neutered-only entry with zero open quantity, its acknowledged bit cleared and its count reduced by one, so the ordinary reject rule frees it at the last duplicate's reject.
+
+The hardware counts a duplicate at the order's lookup and takes the count back at its commit when the order is not counted after all (code 12). The table must then end as if the order had never been counted. An entry that a cancel or a fill closed between the lookup and the commit, with no other duplicate outstanding, is therefore freed by that commit.
+
+A neutered-only entry whose reject never comes (the venue lost the order, or never saw it) holds its way. Only the undo of its frame, or a Rejected or Cancelled message that echoes its token, frees it. You can bring about the second by sending a cancel of that token, which the venue answers with one of the two.
 
 The duplicate count is 4 bits wide. At 15 it stops counting and the entry becomes sticky: a reject never releases it, and only a fill, a cancel or an undo does. This errs towards holding credit.
 
@@ -532,7 +536,7 @@ Each domain has its own reset, asserted asynchronously and released synchronousl
 Domain          Effect of its reset alone
 =============== ===================================================================================
 receive         Comes from power-on or loss of that receive clock. The MAC and both ends of its receive FIFO are cleared. The lane goes into fault, so its frame in flight is stomped and every later order is neutered until you rearm the lane.
-``tx_clk``      Comes from PLL A losing lock. Every playout unit and both ends of its FIFOs are cleared, the transmitters stay idle, and every frame whose outcome was not yet reported is reported stomped after the reset, so the core undoes it.
+``tx_clk``      Comes from PLL A losing lock. Every playout unit and both ends of its FIFOs are cleared and the transmitters stay idle. The core cannot tell whether a frame whose outcome was not yet reported left intact, so such a frame is not undone and not counted in ``COUNT_STOMPED``. Its orders keep their charges and entries until the venue's reply, or its reply to a cancel of the token, releases them. A host write of the credit record can release the charge sooner. Its sequence advance stands, so a resend is neutered as a retransmission, and the reject of the resend releases an order the venue never saw.
 ``core_clk``    Comes from PLL B losing lock. Parsers, risk pipelines, undo lists and the register block are cleared, and every lane goes into fault. Table contents in block RAM are kept. Frames in flight lose their decisions and leave neutered or stomped. Notional of orders in flight stays reserved, which errs towards refusing.
 ``bridge_clk``  Comes from the bridge clock stopping. Both ends of the command and response FIFOs are cleared, so a partly received command is never executed and no old command is replayed.
 =============== ===================================================================================

@@ -697,7 +697,7 @@ Decision evaluate(OrderContext& c, Message& m, int64_t last_index)
 
     // Credit
     uint32_t notional = saturated_notional(price, quantity, entry.multiplier);
-    if (account_valid && int64_t(notional) > g.credits[account].headroom)
+    if (account_valid && (int64_t(notional) > g.credits[account].headroom || g.credits[account].limit == 0))
         fail(11);
     if (g.lane_blocked(c.lane) || g.watchdog_lapsed_by(c.ns + 8 * uint64_t(last_index) + fault_sample_delay_ns))
         fail(14);
@@ -1393,6 +1393,15 @@ void Gateway::playout_outcome(int lane_index, uint64_t frame_id, bool stomped, u
     }
 }
 
+// A tx_clk reset leaves the fate of every unreported frame unknown, so nothing is undone
+void Gateway::transmit_reset(uint64_t ns)
+{
+    State& g = *state;
+    g.advance(ns);
+    for (Lane& lane : g.lanes)
+        lane.undo.clear();
+}
+
 // Return path
 
 VenueOut Gateway::venue_frame(int lane_index, const Frame& frame, uint64_t arrival_ns)
@@ -1625,6 +1634,9 @@ FeedResult Gateway::feed_frame(const Frame& frame, uint64_t arrival_ns)
     size_t total = size_t(b[ip + 2] << 8 | b[ip + 3]);
     if (b[ip + 9] != 17)
         return FeedResult::ignored;
+    bool fragment = (b[ip + 6] & 0x20) != 0 || ((b[ip + 6] & 0x1F) << 8 | b[ip + 7]) != 0;
+    if (fragment)
+        return drop();
     size_t udp = ip + ip_header;
     if (total < ip_header + 8 || ip + total > data_end)
         return drop();
@@ -1634,6 +1646,13 @@ FeedResult Gateway::feed_frame(const Frame& frame, uint64_t arrival_ns)
     size_t udp_length = size_t(b[udp + 4] << 8 | b[udp + 5]);
     if (udp_length < 16 || udp_length > total - ip_header)
         return drop();
+    // A zero UDP checksum means none was sent
+    if ((b[udp + 6] | b[udp + 7]) != 0) {
+        uint8_t pseudo[12] = {b[ip + 12], b[ip + 13], b[ip + 14], b[ip + 15], b[ip + 16], b[ip + 17],
+                              b[ip + 18], b[ip + 19], 0, 17, uint8_t(udp_length >> 8), uint8_t(udp_length)};
+        if (ones_add(ones_sum(pseudo, 12, 0), ones_sum(&b[udp], udp_length, 0)) != 0xFFFF)
+            return drop();
+    }
     size_t payload = udp + 8;
     size_t entries = size_t(b[payload + 4] << 8 | b[payload + 5]);
     if (8 + 8 + 12 * entries > udp_length)

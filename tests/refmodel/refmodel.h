@@ -230,6 +230,7 @@ public:
     VenueOut venue_frame(int lane, const Frame& frame, uint64_t arrival_ns);
     FeedResult feed_frame(const Frame& frame, uint64_t arrival_ns);
     void playout_outcome(int lane, uint64_t frame_id, bool stomped, uint8_t late_slots, uint64_t ns);
+    void transmit_reset(uint64_t ns);           // tx_clk domain reset alone: unreported frames keep their charges
 
     // State
     CreditRecord credit(uint32_t account) const;

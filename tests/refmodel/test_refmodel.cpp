@@ -630,6 +630,10 @@ TEST(each_check)
         {"lane disabled", 14, [](Bench& b, Order&) { b.g.set_lane_enable(0, false); }},
         {"journal", 15, [](Bench& b, Order&) { b.g.set_journal_full(true); }},
         {"lowest code", 1, [](Bench& b, Order& o) { o.account = 4000; o.quantity = 5000; b.g.set_journal_full(true); }},
+        {"journal and credit", 11, [](Bench& b, Order&) { b.g.credit_write(account_id, 500000, 0, 0); b.g.set_journal_full(true); }},
+        {"locked and credit", 1, [](Bench& b, Order&) { b.g.credit_write(account_id, 500000, 0, 0); b.g.credit_lock(account_id); }},
+        {"limit zero", 11, [](Bench& b, Order& o) { b.g.credit_write(account_id, 0, 0, 0); o.price = 0; }},
+        {"zero notional at zero headroom", 0, [](Bench& b, Order& o) { b.g.credit_write(account_id, 100, 100, 0); o.price = 0; }},
     };
     for (const CheckCase& c : cases) {
         Bench b;
@@ -1384,6 +1388,73 @@ TEST(playout_stomp_undone)
     // Its retransmission is neutered
     OutFrame again = b.send_at(make_order(order(40, 10)), b.client_next - 54);
     CHECK_EQ(again.decisions[0].code, 12);
+}
+
+TEST(transmit_reset_keeps_charge)
+{
+    Bench b;
+    uint32_t notional = 10005u * 10 * 10;
+
+    // A frame that left clean and one that was cut, both unreported at the reset
+    OutFrame clean = b.send(make_order(order(50, 10)));
+    OutFrame cut = b.send(make_order(order(51, 10)));
+    b.g.transmit_reset(b.now);
+    b.g.playout_outcome(0, cut.id, true, 0, b.now);
+    CHECK_EQ(b.g.credit(account_id).open, 2 * notional);
+    CHECK_EQ(b.g.open_orders(0).size(), 2);
+    CHECK(b.g.journal().back().kind == JournalKind::order);
+    (void)clean;
+
+    // The venue's replies release them
+    b.reply(make_executed(50, 10, 10005, 0, 1));
+    CHECK_EQ(b.g.credit(account_id).open, notional);
+    CHECK_EQ(b.g.credit(account_id).filled, notional);
+    b.reply(make_rejected(51, 3));
+    CHECK_EQ(b.g.credit(account_id).open, 0);
+    CHECK_EQ(b.g.open_orders(0).size(), 0);
+    CHECK_EQ(b.g.counters(0).unexpected, 0);
+}
+
+TEST(feed_fragment_and_udp_checksum)
+{
+    Bench b;
+    b.g.set_feed_port(5001);
+    UdpFrameSpec spec;
+    spec.payload = make_feed_payload(200, {{instrument_id, 20000, 20010}});
+    CHECK(b.g.feed_frame(Frame{make_udp_frame(spec), false}, b.now) == FeedResult::taken);
+
+    // Put a UDP checksum into a frame made without one
+    auto with_checksum = [](std::vector<uint8_t> bytes, uint16_t flip) {
+        size_t udp = 14 + 20;
+        size_t length = size_t(bytes[udp + 4] << 8 | bytes[udp + 5]);
+        uint8_t pseudo[12] = {bytes[26], bytes[27], bytes[28], bytes[29], bytes[30], bytes[31], bytes[32], bytes[33],
+                              0, 17, uint8_t(length >> 8), uint8_t(length)};
+        uint16_t sum = ones_add(ones_sum(pseudo, 12, 0), ones_sum(&bytes[udp], length, 0));
+        uint16_t check = uint16_t(~sum ^ flip);
+        bytes[udp + 6] = uint8_t(check >> 8);
+        bytes[udp + 7] = uint8_t(check);
+        refresh_fcs(bytes);
+        return bytes;
+    };
+    spec.payload = make_feed_payload(201, {{instrument_id, 21000, 21010}});
+    CHECK(b.g.feed_frame(Frame{with_checksum(make_udp_frame(spec), 0), false}, b.now) == FeedResult::taken);
+    CHECK_EQ(b.g.instrument(instrument_id).bid, 21000);
+
+    // A wrong checksum and a fragment are dropped and change no entry
+    spec.payload = make_feed_payload(202, {{instrument_id, 22000, 22010}});
+    CHECK(b.g.feed_frame(Frame{with_checksum(make_udp_frame(spec), 0x0100), false}, b.now) == FeedResult::dropped);
+    std::vector<uint8_t> fragment = make_udp_frame(spec);
+    fragment[14 + 6] = 0x20;
+    fragment[14 + 10] = 0;
+    fragment[14 + 11] = 0;
+    uint16_t header = uint16_t(~ones_sum(&fragment[14], 20, 0));
+    fragment[14 + 10] = uint8_t(header >> 8);
+    fragment[14 + 11] = uint8_t(header);
+    refresh_fcs(fragment);
+    CHECK(b.g.feed_frame(Frame{fragment, false}, b.now) == FeedResult::dropped);
+    CHECK_EQ(b.g.instrument(instrument_id).bid, 21000);
+    CHECK_EQ(b.g.feed().dropped, 2);
+    CHECK(b.g.table_stale());
 }
 
 TEST(syn_loads_sequence)

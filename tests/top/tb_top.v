@@ -66,7 +66,13 @@ module tb_top (
     output observe_tx_clk,
     output [3:0] observe_decision_valid,
     output [7:0] observe_decision_result,
-    output [31:0] observe_decision_margin
+    output [31:0] observe_decision_margin,
+    output [3:0] observe_outcome_write,
+
+    // Testbench-only domain reset and stored-word error
+    input tb_tx_reset,
+    input tb_credit_corrupt,
+    input [10:0] tb_credit_account
 );
     wire [31:0] usb_data;
     wire [3:0] usb_be;
@@ -100,6 +106,7 @@ module tb_top (
             assign observe_decision_valid[lane] = `TB_PLAYOUT(lane).decision_check_valid;
             assign observe_decision_result[2 * lane +: 2] = `TB_PLAYOUT(lane).decision_check_result;
             assign observe_decision_margin[8 * lane +: 8] = `TB_PLAYOUT(lane).decision_check_margin;
+            assign observe_outcome_write[lane] = `TB_PLAYOUT(lane).outcome_write;
         end
     endgenerate
 `else
@@ -108,6 +115,19 @@ module tb_top (
     assign observe_decision_valid = 4'd0;
     assign observe_decision_result = 8'd0;
     assign observe_decision_margin = 32'd0;
+    assign observe_outcome_write = 4'd0;
+`endif
+
+    // Hold the tx_clk domain in reset alone, which the pins cannot do
+`ifdef TB_TX_RESET
+    always @(posedge tb_tx_reset) force `TB_TX_RESET = 1'b1;
+    always @(negedge tb_tx_reset) release `TB_TX_RESET;
+`endif
+
+    // Flip two check bits of a credit record, a double error that locks the account at its next read
+`ifdef TB_CREDIT_RECORDS
+    always @(posedge tb_credit_corrupt)
+        `TB_CREDIT_RECORDS[tb_credit_account][130:129] = ~`TB_CREDIT_RECORDS[tb_credit_account][130:129];
 `endif
 
 `ifdef TB_JOURNAL_RING_LOG2

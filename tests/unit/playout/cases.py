@@ -607,6 +607,17 @@ def build_cases():
     case.collisions = 1
     cases.append(case)
 
+    # A late decision comes after a decision for the next frame has taken its
+    # slot as a mismatch entry. Skipping the late one must leave that entry's
+    # frame, code and stamp alone, so the next frame still finds its decision.
+    case = Case("skip_over_next_frame_entry", 20)
+    case.add(Frame(case.rng, orders=1))
+    case.add(Frame(case.rng, orders=8), late=(0,))
+    late_deadline = case.frames[-1]["frame"].deadlines[0]
+    case.add(Frame(case.rng, orders=1), decision_times={0: late_deadline + 100.0})
+    case.add(Frame(case.rng, orders=2))
+    cases.append(case)
+
     # Return direction: every byte kept, FCS regenerated, no decisions
     case = Case("return_path", 19)
     case.build = "return"

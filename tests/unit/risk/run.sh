@@ -15,12 +15,20 @@ sources_for() {
         tb_rate_buckets)     echo "risk/rate_buckets.v" ;;
         tb_instrument_table) echo "risk/instrument_table.v" ;;
         tb_feed_decoder)     echo "feed/feed_decoder.v" ;;
-        tb_risk_lane)        echo "risk/risk_lane.v risk/notional.v risk/rate_buckets.v risk/instrument_table.v" ;;
+        tb_risk_lane|tb_risk_lane_close) echo "risk/risk_lane.v risk/notional.v risk/rate_buckets.v risk/instrument_table.v" ;;
         tb_feed_silence)     echo "feed/feed_decoder.v risk/risk_lane.v risk/notional.v risk/rate_buckets.v risk/instrument_table.v" ;;
     esac
 }
 
-testbenches="tb_notional tb_rate_buckets tb_instrument_table tb_feed_decoder tb_risk_lane tb_feed_silence"
+testbenches="tb_notional tb_rate_buckets tb_instrument_table tb_feed_decoder tb_risk_lane tb_risk_lane_close tb_feed_silence"
+
+# testbench source and defines; the close-check case is the lane bench built on its own
+bench_for() {
+    case $1 in
+        tb_risk_lane_close) echo "-DCLOSE_CHECKS $here/tb_risk_lane.v" ;;
+        *)                  echo "$here/$1.v" ;;
+    esac
+}
 
 # Compile and run one testbench against an rtl folder. Prints the
 # testbench's own count line and sets tb_passed and tb_failed. A testbench
@@ -32,7 +40,7 @@ run_one() {
     log=$work/$tb.log
     tb_passed=0
     tb_failed=1
-    if ! iverilog -g2005 -Wall -o "$work/$tb.vvp" "$here/$tb.v" $files > "$work/$tb.build.log" 2>&1; then
+    if ! iverilog -g2005 -Wall -o "$work/$tb.vvp" $(bench_for "$tb") $files > "$work/$tb.build.log" 2>&1; then
         echo "$tb: does not build (see $work/$tb.build.log)"
         return
     fi

@@ -192,6 +192,34 @@ module tb_feed_decoder;
         end
     endtask
 
+    // set the IPv4 fragment field of a built frame and fix its header checksum
+    task make_fragment(input [15:0] flags_offset);
+        integer k, sum;
+        begin
+            put16(14 + 6, flags_offset);
+            put16(14 + 10, 16'd0);
+            sum = 0;
+            for (k = 0; k < 20; k = k + 2) sum = sum + {frame[14+k], frame[14+k+1]};
+            while (sum > 16'hFFFF) sum = (sum & 16'hFFFF) + (sum >> 16);
+            put16(14 + 10, ~sum[15:0]);
+        end
+    endtask
+
+    // write the UDP checksum of a built frame without a tag or options, optionally wrong
+    task set_udp_checksum(input integer wrong);
+        integer k, sum, udp_length;
+        begin
+            udp_length = {frame[38], frame[39]};
+            put16(40, 16'd0);
+            sum = 17 + udp_length;
+            for (k = 26; k < 34; k = k + 2) sum = sum + {frame[k], frame[k+1]};
+            for (k = 0; k < udp_length; k = k + 2)
+                sum = sum + {frame[34+k], (k + 1 < udp_length) ? frame[34+k+1] : 8'h00};
+            while (sum > 16'hFFFF) sum = (sum & 16'hFFFF) + (sum >> 16);
+            put16(40, ~sum[15:0] ^ (wrong ? 16'h0100 : 16'h0000));
+        end
+    endtask
+
     // send the frame as words, with idle cycles as the line rate leaves
     integer last_word_cycle;
     task send(input integer fcs_good);
@@ -370,6 +398,45 @@ module tb_feed_decoder;
         register_read(12'h003);
         check(read_value[1], "FEED_STALE link bit");
         link_up = 1'b1;
+
+        $display("feed_decoder: fragments and UDP checksum");
+        @(negedge clk); stale_clear = 1'b1; @(negedge clk); stale_clear = 1'b0;
+        repeat (4) @(negedge clk);
+        register_read(12'h005);
+        good = read_value;
+        fill_entries(1, 70);
+        build(0, 0, 16'd31337, 32'd19, 1, 1, 0, 0);
+        set_udp_checksum(0);
+        before = writes;
+        send(1);
+        repeat (40) @(negedge clk);
+        check(writes == before + 1, "right UDP checksum taken");
+        for (n = 0; n < 4; n = n + 1) begin
+            before = writes;
+            k = stale_sets;
+            fill_entries(1, 80 + n);
+            build(0, 0, 16'd31337, 32'd20 + n, 1, 1, 0, 0);
+            case (n)
+                0: set_udp_checksum(1);
+                1: make_fragment(16'h2000);
+                2: make_fragment(16'h0003);
+                default: begin
+                    set_udp_checksum(0);
+                    put16(26, 16'h0A00);
+                    make_fragment(16'h4000);
+                end
+            endcase
+            send(1);
+            repeat (40) @(negedge clk);
+            case (n)
+                0: check(writes == before && stale_sets > k, "wrong UDP checksum dropped as a gap");
+                1: check(writes == before && stale_sets > k, "first fragment dropped as a gap");
+                2: check(writes == before && stale_sets > k, "later fragment dropped as a gap");
+                default: check(writes == before && stale_sets > k, "checksum over a changed address dropped as a gap");
+            endcase
+        end
+        register_read(12'h005);
+        check(read_value == good + 4, "FEED_DROPPED counts the fragments and the wrong UDP checksums");
 
         $display("feed_decoder: %0d passed, %0d failed", passed, failed);
         $finish;

@@ -488,6 +488,24 @@ module tb_risk_lane;
     integer n, k, token_counter, good;
     reg signed [63:0] headroom_before;
 
+`ifdef CLOSE_CHECKS
+    // Address of the close-check counter. The guard's register is not assigned yet, so set this
+    // to the address it is given.
+    localparam [11:0] COUNT_CLOSE_CHECKS = 12'h018;
+
+    // decisions of the close pair, in arrival order
+    reg     close_armed = 1'b0;
+    integer close_seen = 0;
+    integer close_code [0:1];
+    reg     close_neuter [0:1];
+    always @(posedge clk)
+        if (close_armed && decision_valid && close_seen < 2) begin
+            close_code[close_seen] = decision_code;
+            close_neuter[close_seen] = decision_neuter;
+            close_seen = close_seen + 1;
+        end
+`endif
+
     initial begin
         #(100_000_000);
         $display("FAIL risk_lane: timeout");
@@ -524,6 +542,40 @@ module tb_risk_lane;
         check(read_answered && read_value == 32'd11250000, "SLICE_1S reset value");
         lane_register_read(12'h010);
         check(!read_answered, "parser address left unanswered");
+
+`ifdef CLOSE_CHECKS
+        $display("risk_lane: two checks 8 cycles apart");
+        lane_register_read(COUNT_CLOSE_CHECKS);
+        check(read_answered, "close-check counter answers");
+        good = read_value;
+        orders_before = credit_orders;
+        close_armed = 1'b1;
+        @(negedge clk);
+        instrument_valid = 1'b1; instrument_slot = next_slot; instrument_index = 32'd5;
+        @(negedge clk);
+        instrument_valid = 1'b0;
+        repeat (7) @(negedge clk);
+        check_valid = 1'b1; check_slot = next_slot; check_frame = 8'd70; check_session = 4'd0;
+        check_account = 32'd17; check_side = 2'b01; check_price = 32'd505; check_quantity = 32'd1;
+        check_token = 64'd50000; check_force = 5'd0;
+        instrument_valid = 1'b1; instrument_slot = next_slot + 3'd1; instrument_index = 32'd5;
+        @(negedge clk);
+        check_valid = 1'b0; instrument_valid = 1'b0;
+        repeat (7) @(negedge clk);
+        check_valid = 1'b1; check_slot = next_slot + 3'd1; check_token = 64'd50001;
+        @(negedge clk);
+        check_valid = 1'b0;
+        next_slot = next_slot + 3'd2;
+        repeat (60) @(negedge clk);
+        check(close_seen == 2, "a decision for each of the two checks");
+        check(close_code[0] == 0 && !close_neuter[0], "first check passes");
+        check(close_neuter[1] && close_code[1] != 0, "second check, 8 cycles later, neutered");
+        check(credit_orders == orders_before + 1, "only the first check charged");
+        lane_register_read(COUNT_CLOSE_CHECKS);
+        check(read_answered && read_value == good + 1, "close check counted once");
+        $display("risk_lane: %0d passed, %0d failed", passed, failed);
+        $finish;
+`endif
 
         $display("risk_lane: passing order");
         headroom_before = headroom[17];

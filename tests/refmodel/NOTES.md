@@ -14,6 +14,7 @@ The public interface is `refmodel.h`. Build the model from `gateway.cpp` and `fr
 | `venue_frame` | venue to client frame: bytes unchanged, execution effects |
 | `feed_frame` | datagram on the feed port |
 | `playout_outcome` | a frame the playout unit stomped, and its late decisions |
+| `transmit_reset` | a `tx_clk` reset alone: every frame whose outcome is not yet reported keeps its charges and entries |
 | `OutFrame::render_late` | the bytes when some decisions were late and neutered at playout |
 | `make_tcp_frame`, `make_order`, `make_executed`, `make_feed_payload` and others | stimulus with correct IPv4 and TCP checksums and FCS |
 
@@ -44,7 +45,7 @@ Each item reads "the specification does not say X; the model does Y". Every choi
 
 ### Checks and tables
 
-14. Credit after a host write (the specification refers to a credit model document that does not exist yet). Headroom becomes limit minus open minus filled, saturated. A zero notional fails the credit check on negative headroom.
+14. Credit after a host write (the specification refers to a credit model document that does not exist yet). Headroom becomes limit minus open minus filled, saturated. A zero notional fails the credit check on negative headroom, and, as the specification requires, on an account whose limit is 0.
 15. A neutered order whose candidate sets are full. It is not entered, so its reject is counted as unexpected.
 16. How a kept entry ends. A Cancelled, or a fill that leaves zero open quantity, with n duplicates outstanding turns the entry into a neutered-only entry that is not acknowledged and counts n - 1. The ordinary reject rule then frees it at the n-th reject. A sticky entry keeps its count of 15, so after its cancel or fill it holds its way and neuters its token for good.
 17. Undo of a counted duplicate. It decrements the count, except on a sticky entry. The undo of an order frees its entry even with duplicates outstanding.
