@@ -31,7 +31,7 @@ The plan was reviewed before design work by reading it against the requirements 
      - A reset of the bridge domain alone returned its FIFO write pointer to 0, and the core replayed up to 16 old register writes.
      - high
      - A domain reset resets both ends of every crossing FIFO it touches, and decisions carry the frame number.
-     - ``tests/top`` scenario ``domain_resets``
+     - ``tests/top`` scenarios ``reset_client_rx``, ``reset_venue_rx``, ``reset_feed``, ``reset_bridge`` and the ``clock_loss_*`` set, with the FIFO reset watch of ``tests/top/fifo_watch.v``
    * - DR-05
      - Credit was committed before the FCS was known, so a bit error left notional reserved and the resend was neutered.
      - medium
@@ -107,3 +107,23 @@ The plan was reviewed before design work by reading it against the requirements 
      - high
      - The ten receive and quadrature buffers are named to sort ahead of every other cell, so the four fabric buffers are visited first and take lines 0 to 3. The log check guards against a change of the tool's order.
      - ``flow/check_globals.py`` on every nextpnr log, seen failing on ``tests/cases/flow/globals_fabric_skipped.txt``
+   * - DR-20
+     - The watchdog lapses under traffic and the host keeps writing heartbeats. PLL A then loses lock for 2 us. The ``tx_clk`` reset clears the lapse, and 12 order frames leave the venue ports although the host never rearmed the watchdog.
+     - high
+     - A lapse survives a ``tx_clk`` reset and only a rearm clears it (specification, reset of ``tx_clk`` alone). The RTL still clears it, so the fix is open.
+     - ``tests/top`` scenario ``heartbeat_hold_pll_a``, a known miss
+   * - DR-21
+     - PLL B loses lock with two acknowledged orders resting on every lane. The core reset sweeps the open-order tables clear, while the credit engine keeps their notional. A duplicate of a resting token then passes and is charged again, and a later fill or cancel of the resting order finds no entry, so its notional stays reserved.
+     - medium
+     - The specification keeps block RAM contents, the open-order entries included, through a core reset. The RTL still sweeps the tables, so the fix is open.
+     - ``tests/top`` scenario ``clock_loss_pll_b``, a known miss
+   * - DR-22
+     - PLL A loses lock twice, 21 us apart. After the first loss the SDRAM is initialized again for about 100 us and records wait in the on-chip FIFO. The second loss clears that FIFO, and 56 of 332 records are neither drained nor counted in ``JOURNAL_LOST``.
+     - medium
+     - Every record lost to an ``sdram_clk`` reset is counted in ``JOURNAL_LOST`` (specification, reset of ``sdram_clk`` alone). The RTL counts those written while the FIFO is held but not those already waiting in it, so the fix is open.
+     - ``tests/top`` scenario ``clock_loss_pll_a``, a known miss
+   * - DR-23
+     - The specification did not say what a reset of ``sdram_clk`` or ``feed_clk`` alone does, nor how a frame on the wire ends at a ``tx_clk`` reset. The reference model forgot the feed sequence number on a clear, while the design keeps it, so a clear before the first datagram after a feed reset was followed by a gap.
+     - low
+     - Rules for both domains and for the cut frame are in the specification, and the model keeps the feed sequence through a clear.
+     - ``tests/top`` scenarios ``clock_loss_pll_a`` and ``clock_loss_pll_c``

@@ -532,9 +532,11 @@ Each domain has its own reset, asserted asynchronously and released synchronousl
 Domain          Effect of its reset alone
 =============== ===================================================================================
 receive         Comes from power-on or loss of that receive clock. The MAC and both ends of its receive FIFO are cleared. The lane goes into fault, so its frame in flight is stomped and every later order is neutered until you rearm the lane.
-``tx_clk``      Comes from PLL A losing lock. Every playout unit and both ends of its FIFOs are cleared, the transmitters stay idle, and every frame whose outcome was not yet reported is reported stomped after the reset, so the core undoes it.
-``core_clk``    Comes from PLL B losing lock. Parsers, risk pipelines, undo lists and the register block are cleared, and every lane goes into fault. Table contents in block RAM are kept. Frames in flight lose their decisions and leave neutered or stomped. Notional of orders in flight stays reserved, which errs towards refusing.
+``tx_clk``      Comes from PLL A losing lock. Every playout unit and both ends of its FIFOs are cleared, the transmitters stay idle, and every frame whose outcome was not yet reported is reported stomped after the reset, so the core undoes it. A frame on the wire when the reset asserts ends at once without TX_ER, and the venue drops it for its FCS or as a fragment. The watchdog count starts again from its timeout when the reset ends, and a lapse stays until you rearm it.
+``sdram_clk``   Comes from PLL A losing lock, together with the ``tx_clk`` reset. Both ends of the journal record and drain FIFOs are cleared and the controller initializes the SDRAM again (about 100 us), so the ring starts empty. Orders decided while the record FIFO is held are neutered with code 15. Their records, and every other record that is written or waiting while the FIFO is held, are lost and counted in ``JOURNAL_LOST``. Once the FIFO runs again, new records wait in it until the SDRAM is ready.
+``core_clk``    Comes from PLL B losing lock. Parsers, risk pipelines, undo lists and the register block are cleared, and every lane goes into fault. The lanes come back disabled with no valid layout or session, so you must load them again. Table contents in block RAM are kept, the open-order entries included, so a fill or cancel of an order that rested before the reset still finds its entry. Frames in flight lose their decisions and leave neutered or stomped. Notional of orders in flight stays reserved, which errs towards refusing.
 ``bridge_clk``  Comes from the bridge clock stopping. Both ends of the command and response FIFOs are cleared, so a partly received command is never executed and no old command is replayed.
+``feed_clk``    Comes from PLL C losing lock, which also follows the feed clock stopping. The feed MAC and both ends of its receive FIFO are cleared, and the feed decoder sees the link drop, so the instrument table goes stale until you clear it. The decoder runs in ``core_clk`` and keeps the sequence number of the last datagram it took, through this reset and through a clear. The first datagram after the reset therefore counts as a gap unless it follows that number, so clear the table after it.
 =============== ===================================================================================
 
 No port accepts a transfer while the logic behind it is in reset. Each side of a crossing FIFO is held in reset until the other side has been released.

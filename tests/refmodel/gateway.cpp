@@ -4,6 +4,7 @@
 #include <algorithm>
 #include <deque>
 #include <map>
+#include <memory>
 
 namespace refmodel {
 
@@ -1065,6 +1066,41 @@ void Gateway::reset() { *state = State(); }
 
 void Gateway::advance_time(uint64_t ns) { state->advance(ns); }
 
+// PLL B lost lock: the core and every domain reset with it start again, while block RAM
+// contents and the watchdog lapse held in tx_clk stay. Undo lists are cleared, so every
+// order charged before the reset keeps its notional.
+void Gateway::core_reset(uint64_t ns)
+{
+    State& g = *state;
+    g.advance(ns);
+    std::unique_ptr<State> fresh(new State);
+    for (int l = 0; l < lane_count; ++l) {
+        for (int set = 0; set < open_order_sets; ++set)
+            for (int way = 0; way < open_order_ways; ++way)
+                fresh->lanes[l].table[set][way] = g.lanes[l].table[set][way];
+        fresh->lanes[l].fault = true;
+    }
+    for (uint32_t a = 0; a < account_count; ++a)
+        fresh->credits[a] = g.credits[a];
+    for (uint32_t i = 0; i < instrument_count; ++i)
+        fresh->instruments[i] = g.instruments[i];
+    fresh->journal = g.journal;
+    fresh->now = g.now;
+    fresh->entry_counter = g.entry_counter;
+    fresh->feed_link_up = g.feed_link_up;
+    fresh->watchdog_lapsed = g.watchdog_lapsed;
+    fresh->watchdog_reference = g.now;
+    *state = *fresh;
+    state->advance(ns);
+}
+
+// PLL A lost lock: the watchdog count starts again from its timeout, and a lapse stays
+void Gateway::transmit_reset(uint64_t ns)
+{
+    state->advance(ns);
+    state->watchdog_reference = state->now;
+}
+
 void Gateway::set_lane_enable(int lane, bool enable)
 {
     state->lanes[lane].control = enable ? 1 : 0;
@@ -1163,7 +1199,6 @@ void Gateway::set_feed_link(bool up, uint64_t ns)
 void Gateway::clear_feed_stale()
 {
     state->feed.stale = 0;
-    state->feed.sequence_known = false;
     state->feed_reference = state->now;
     state->advance(state->now);
 }

@@ -224,6 +224,8 @@ public:
     void rearm_watchdog(uint64_t ns);
     void set_journal_full(bool full);
     void advance_time(uint64_t ns);
+    void core_reset(uint64_t ns);               // PLL B lock loss
+    void transmit_reset(uint64_t ns);           // PLL A lock loss, when the reset ends
 
     // Traffic
     OutFrame order_frame(int lane, const Frame& frame, uint64_t arrival_ns);

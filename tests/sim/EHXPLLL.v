@@ -74,6 +74,12 @@ module EHXPLLL (
     // Reference cycles counted before LOCK rises; silicon takes longer
     parameter LOCK_REFERENCE_CYCLES = 32;
 
+    // Reference glitch, a board event that a testbench sets by hierarchical
+    // reference. While it is set the reference edges are ignored, so LOCK
+    // drops after four reference periods and the outputs run on at their
+    // last period. The loop locks again once it is cleared.
+    reg reference_glitch;
+
     // Feedback divider
     localparam integer FEEDBACK_DIV =
         (FEEDBK_PATH == "CLKOS"  || FEEDBK_PATH == "INT_OS")  ? CLKOS_DIV :
@@ -133,6 +139,7 @@ module EHXPLLL (
         running = 1'b0;
         locked = 1'b0;
         in_range = 1'b1;
+        reference_glitch = 1'b0;
         CLKOP = 1'b0;
         CLKOS = 1'b0;
         CLKOS2 = 1'b0;
@@ -151,7 +158,7 @@ module EHXPLLL (
 
     // Phase detector: one anchor every CLKI_DIV reference cycles
     always @(posedge CLKI) begin
-        if (!halted) begin
+        if (!halted && !reference_glitch) begin
             if (reference_last > 0.0)
                 reference_period = $realtime - reference_last;
             reference_last = $realtime;

@@ -15,7 +15,7 @@ HARNESS := $(addprefix $(HERE)/harness/,kernel.cpp rgmii.cpp bridge.cpp bench.cp
 HARNESS_HEADERS := $(wildcard $(HERE)/harness/*.h)
 SIM_MODELS := $(wildcard $(SIM)/*.v)
 
-.PHONY: selftest-planted selftest selftest-build tb tb-long tb-build coverage reset-x reset-x-selftest netlist-smoke clean netlist-models
+.PHONY: selftest-planted selftest selftest-build tb tb-long tb-build coverage reset-x reset-x-selftest netlist-smoke clean netlist-models clock-loss-planted
 
 # Pin models against the loopback device
 SELFTEST := $(BUILD)/selftest/selftest
@@ -57,16 +57,34 @@ SCENARIOS := $(wildcard $(HERE)/scenarios/*.cpp)
 GATEWAY_FLAGS := -DTB_DUT=herringbone_top -DTB_JOURNAL_RING_LOG2=11 $(if $(wildcard $(HERE)/observe.vh),-DTB_OBSERVE +incdir+$(HERE),)
 GATEWAY := $(BUILD)/gateway/gateway
 
-$(GATEWAY): $(HERE)/tb_top.v $(RTL) $(SIM_MODELS) $(HARNESS) $(HARNESS_HEADERS) $(HERE)/harness/gateway_bench.cpp $(SCENARIOS) $(wildcard $(HERE)/scenarios/*.h) $(REFMODEL) $(ROOT)/tests/refmodel/refmodel.h
+$(GATEWAY): $(HERE)/tb_top.v $(HERE)/fifo_watch.v $(RTL) $(SIM_MODELS) $(HARNESS) $(HARNESS_HEADERS) $(HERE)/harness/gateway_bench.cpp $(SCENARIOS) $(wildcard $(HERE)/scenarios/*.h) $(REFMODEL) $(ROOT)/tests/refmodel/refmodel.h
 	@mkdir -p $(BUILD)/gateway $(dir $@)
 	@test -f $(ROOT)/rtl/top/herringbone_top.v || (echo "testbench: rtl/top/herringbone_top.v is missing, the gateway cannot be built"; exit 1)
 	@test -n "$(REFMODEL)" || (echo "testbench: the reference model sources are missing"; exit 1)
 	@echo "verilator: gateway build ($(words $(RTL)) RTL files)"
 	$(VERILATOR) $(VERILATOR_FLAGS) $(GATEWAY_FLAGS) $(EXTRA_FLAGS) -y $(SIM) -Mdir $(BUILD)/gateway/obj$(OBJ_SUFFIX) -o $@ \
-		$(HERE)/tb_top.v $(RTL) $(HARNESS) $(HERE)/harness/gateway_bench.cpp $(SCENARIOS) $(REFMODEL) \
+		$(HERE)/tb_top.v $(HERE)/fifo_watch.v $(RTL) $(HARNESS) $(HERE)/harness/gateway_bench.cpp $(SCENARIOS) $(REFMODEL) \
 		> $(BUILD)/gateway/build$(OBJ_SUFFIX).log 2>&1 || (tail -40 $(BUILD)/gateway/build$(OBJ_SUFFIX).log; exit 1)
 
 tb-build: $(SELFTEST) $(PLANTED) $(GATEWAY)
+
+# Planted design faults that the clock-loss scenarios must catch, one scenario each
+PLANTED_GATEWAY := $(BUILD)/planted/gateway
+PLANTS := 1:clock_loss_receive 2:clock_loss_bridge 3:clock_loss_pll_c 4:heartbeat_hold 5:clock_loss_receive
+clock-loss-planted:
+	@mkdir -p $(BUILD)/planted
+	@echo "clock-loss-planted: building the gateway with TB_PLANTED"
+	@$(MAKE) -s $(PLANTED_GATEWAY) GATEWAY=$(PLANTED_GATEWAY) EXTRA_FLAGS=-DTB_PLANTED OBJ_SUFFIX=_planted
+	@missed=0; for plant in $(PLANTS); do \
+		number=$${plant%%:*}; test=$${plant#*:}; log=$(BUILD)/planted/$$test.$$number.log; \
+		echo "clock-loss-planted: fault $$number in $$test"; \
+		TB_PLANT=$$number TB_CASES=$(ROOT)/tests/cases TB_SPEC=$(ROOT)/doc/specification.rst \
+			timeout 600 $(PLANTED_GATEWAY) $$test > $$log 2>&1; \
+		if grep -q '^0 passed, 1 failed$$' $$log && grep -q '^  FAIL at' $$log; then \
+			echo "  caught: $$(grep -m1 '^  FAIL at' $$log | sed 's/^  //')"; \
+		else echo "  not caught, see $$log"; missed=1; fi; \
+	done; \
+	if [ $$missed -eq 0 ]; then echo "1 passed, 0 failed"; else echo "0 passed, 1 failed"; exit 1; fi
 
 # Short CI set: pin-model self-test, planted faults, gateway scenarios
 tb:

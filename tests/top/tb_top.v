@@ -61,6 +61,12 @@ module tb_top (
     output pin_venue_mdio,
     output [1:0] pin_usb_gpio,
 
+    // Board events: reference glitch of PLL A, B and C
+    input [2:0] pll_reference_glitch,
+
+    // Planted fault number for a TB_PLANTED build, 0 for none
+    input [3:0] planted_fault,
+
     // Testbench-only taps of the playout decision check
     output observe_enabled,
     output observe_tx_clk,
@@ -108,6 +114,35 @@ module tb_top (
     assign observe_decision_valid = 4'd0;
     assign observe_decision_result = 8'd0;
     assign observe_decision_margin = 32'd0;
+`endif
+
+`ifdef TB_PLL_A
+    // Pass the board events to the PLL models
+    always @(pll_reference_glitch) begin
+        `TB_PLL_A.reference_glitch = pll_reference_glitch[0];
+        `TB_PLL_B.reference_glitch = pll_reference_glitch[1];
+        `TB_PLL_C.reference_glitch = pll_reference_glitch[2];
+    end
+`else
+    wire unused_glitch = &{1'b0, pll_reference_glitch};
+`endif
+
+`ifdef TB_PLANTED
+    // Plant one design fault for the clock-loss scenarios
+    always @(planted_fault) begin
+        if (planted_fault == 4'd1)
+            force dut.datapath.lanes[0].lane.client_mac.rx_clock_present = 1'b1;
+        if (planted_fault == 4'd2)
+            force dut.Clocks.bridge_present = 1'b1;
+        if (planted_fault == 4'd3)
+            force dut.Clocks.pll_c_lock = 1'b1;
+        if (planted_fault == 4'd4)
+            force dut.datapath.lanes[0].lane.order_playout.frame_mute = 1'b0;
+        if (planted_fault == 4'd5)
+            force dut.datapath.lanes[1].lane.client_mac.crossing.read_hold = 1'b0;
+    end
+`else
+    wire unused_plant = &{1'b0, planted_fault};
 `endif
 
 `ifdef TB_JOURNAL_RING_LOG2

@@ -4,6 +4,7 @@
 #include <algorithm>
 #include <chrono>
 #include <cstdio>
+#include <cstdlib>
 #include <cstring>
 
 std::string format_text(const char* format, va_list arguments) {
@@ -39,6 +40,9 @@ Bench::Bench(const BenchOptions& options) : kernel(options.coverage_file) {
     pins.venue_phy_int_n = 1;
     pins.host_sdram_enable = 0;
     pins.host_sdram_dq = 0;
+    pins.pll_reference_glitch = 0;
+    const char* plant = std::getenv("TB_PLANT");
+    pins.planted_fault = static_cast<uint8_t>(plant ? std::atoi(plant) & 0xF : 0);
     for (int i = 0; i < 4; ++i) {
         PhyPins client_pins{
             [&pins, i](bool v) { set_bit(pins.client_rxc, i, v); },
@@ -100,6 +104,12 @@ RgmiiPhy& Bench::port(int index) {
     if (index < 8)
         return *venue[index - 4];
     return *feed;
+}
+
+void Bench::set_reference_glitch(int pll, bool glitch) {
+    Vtb_top& pins = kernel.pins();
+    pins.pll_reference_glitch = static_cast<uint8_t>(glitch ? (pins.pll_reference_glitch | (1u << pll))
+                                                            : (pins.pll_reference_glitch & ~(1u << pll)));
 }
 
 // Start each clock at its own phase
@@ -165,13 +175,16 @@ void Bench::check_interfaces() {
     }
     check(sdram->errors.empty(), "SDRAM: %zu protocol errors, first: %s", sdram->errors.size(),
           sdram->errors.empty() ? "" : sdram->errors.front().c_str());
-    check(sdram->longest_refresh_gap_ns <= 70312.5, "SDRAM: %.0f ns between refreshes, more than nine refresh intervals",
-          sdram->longest_refresh_gap_ns);
+    check(sdram->worst_refresh_gap_ns() <= 70312.5, "SDRAM: %.0f ns between refreshes, more than nine refresh intervals",
+          sdram->worst_refresh_gap_ns());
     if (sdram->commands)
         note("SDRAM: %llu commands, %llu words written, %llu read bursts, %llu refreshes, longest refresh gap %.0f ns",
              static_cast<unsigned long long>(sdram->commands), static_cast<unsigned long long>(sdram->writes),
              static_cast<unsigned long long>(sdram->reads), static_cast<unsigned long long>(sdram->refreshes),
-             sdram->longest_refresh_gap_ns);
+             sdram->worst_refresh_gap_ns());
+    if (sdram->reinitializations)
+        note("SDRAM: initialized again %llu times, longest pause before it %.0f ns",
+             static_cast<unsigned long long>(sdram->reinitializations), sdram->excused_gap_ns);
     check(host->protocol_errors == 0, "bridge: %llu protocol errors, first: %s",
           static_cast<unsigned long long>(host->protocol_errors),
           host->protocol_messages.empty() ? "" : host->protocol_messages.front().c_str());

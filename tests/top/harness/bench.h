@@ -42,6 +42,7 @@ public:
 
     void start_clocks();
     RgmiiPhy& port(int index);           // 0-3 client, 4-7 venue, 8 feed
+    void set_reference_glitch(int pll, bool glitch);   // PLL A 0, B 1, C 2
 
     // Failure bookkeeping: a check records and goes on, fail() stops the test
     void check(bool condition, const char* format, ...);

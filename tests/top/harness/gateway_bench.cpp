@@ -6,6 +6,7 @@
 #include <cstdlib>
 #include <fstream>
 
+#include "Vtb_top__Dpi.h"
 #include "frame_tools.h"
 
 using refmodel::Frame;
@@ -17,8 +18,42 @@ constexpr uint32_t venue_ip_base = 0x0A800000;
 constexpr size_t mismatch_print_limit = 12;
 }
 
+std::vector<FifoEpisode>& fifo_episodes() {
+    static std::vector<FifoEpisode> episodes;
+    return episodes;
+}
+
+// Called by the FIFO reset watch when an episode opens and when it closes
+void tb_fifo_event(const char* scope, int closing, double time_ns, int write_held, int read_held, int clear) {
+    std::string name = scope;
+    size_t at = name.find(".dut.");
+    if (at != std::string::npos)
+        name = name.substr(at + 5);
+    at = name.rfind(".reset_watch");
+    if (at != std::string::npos)
+        name = name.substr(0, at);
+    std::vector<FifoEpisode>& episodes = fifo_episodes();
+    if (!closing) {
+        FifoEpisode episode;
+        episode.scope = name;
+        episode.start_ns = time_ns;
+        episodes.push_back(episode);
+        return;
+    }
+    for (auto it = episodes.rbegin(); it != episodes.rend(); ++it) {
+        if (it->scope == name && it->end_ns < 0.0) {
+            it->end_ns = time_ns;
+            it->write_held = write_held != 0;
+            it->read_held = read_held != 0;
+            it->clear = clear != 0;
+            return;
+        }
+    }
+}
+
 GatewayBench::GatewayBench(Bench& bench) : bench(bench) {
     trace = std::getenv("TB_TRACE") != nullptr;
+    fifo_episodes().clear();
     for (int lane = 0; lane < 4; ++lane) {
         for (int s = 0; s < 16; ++s) {
             SessionEnds& ends = session[lane][s];
@@ -403,9 +438,52 @@ void GatewayBench::wait_traffic(uint64_t timeout_ns, const char* what) {
     }
     bench.kernel.run_for(from_ns(1500));
     for (int lane = 0; lane < 4; ++lane) {
-        expected_orders[lane].clear();
+        drop_expected_orders(lane);
         expected_returns[lane].clear();
     }
+}
+
+// A frame that never left was reported stomped by the playout, or never reached the core
+void GatewayBench::lose_order_frame(int lane, const ExpectedOrderFrame& expected) {
+    ++lost_frames[lane];
+    if (trace)
+        bench.note("trace: venue%d model frame %llu lost [%s]", lane, static_cast<unsigned long long>(expected.out.id),
+                   expected.label.c_str());
+    if (undo_lost_frames)
+        model.playout_outcome(lane, expected.out.id, true, 0, model_ns());
+}
+
+void GatewayBench::drop_expected_orders(int lane) {
+    for (const ExpectedOrderFrame& expected : expected_orders[lane])
+        lose_order_frame(lane, expected);
+    expected_orders[lane].clear();
+}
+
+// Every FIFO reset since a time held both sides and left both pointers at zero
+void GatewayBench::check_fifo_resets(uint64_t since, const std::vector<std::string>& must_reset, const char* what) {
+    double from = to_ns(since);
+    size_t episodes = 0;
+    std::vector<size_t> seen(must_reset.size(), 0);
+    for (const FifoEpisode& e : fifo_episodes()) {
+        if (e.start_ns < from)
+            continue;
+        ++episodes;
+        for (size_t i = 0; i < must_reset.size(); ++i)
+            if (e.scope.find(must_reset[i]) != std::string::npos)
+                ++seen[i];
+        if (e.end_ns < 0.0) {
+            bench.check(false, "%s: FIFO %s held since %.1f ns and not released", what, e.scope.c_str(), e.start_ns);
+            continue;
+        }
+        bench.check(e.write_held && e.read_held, "%s: FIFO %s reset at %.1f ns with %s never held", what,
+                    e.scope.c_str(), e.start_ns,
+                    e.write_held ? "its read side" : e.read_held ? "its write side" : "neither side");
+        bench.check(e.clear, "%s: FIFO %s let go at %.1f ns with a pointer not at zero", what, e.scope.c_str(),
+                    e.end_ns);
+    }
+    for (size_t i = 0; i < must_reset.size(); ++i)
+        bench.check(seen[i] > 0, "%s: no reset of a FIFO matching %s", what, must_reset[i].c_str());
+    bench.note("%s: %zu FIFO reset episodes checked", what, episodes);
 }
 
 // Order path comparison at the venue port
@@ -425,8 +503,26 @@ static bool plausible(const std::vector<uint8_t>& expected, bool allow_stomp, co
     return std::equal(expected.begin(), expected.begin() + static_cast<long>(head), frame.bytes.begin());
 }
 
-void GatewayBench::order_frame_out(int lane, const ReceivedFrame& frame) {
+// A frame cut short by a transmit reset ends without TX_ER, so it counts as stomped where it
+// ended, but only inside the reset window and only with an FCS that the venue rejects
+ReceivedFrame GatewayBench::reset_cut(const ReceivedFrame& received, const char* port) {
+    ReceivedFrame frame = received;
+    double end = to_ns(received.end);
+    if (!received.tx_error && cut_from_ns >= 0.0 && end >= cut_from_ns && end <= cut_to_ns &&
+        !refmodel::fcs_good(received.bytes)) {
+        frame.tx_error = true;
+        frame.error_from = received.bytes.size();
+        frame.preamble_ok = true;
+        ++cut_frames;
+        bench.note("%s: frame cut by the transmit reset, ended at %.1f ns after %d preamble bytes and %zu bytes, "
+                   "FCS bad", port, end, received.preamble_length, received.bytes.size());
+    }
+    return frame;
+}
+
+void GatewayBench::order_frame_out(int lane, const ReceivedFrame& received) {
     ++frames_compared;
+    ReceivedFrame frame = reset_cut(received, bench.venue[lane]->name().c_str());
     if (trace)
         bench.note("trace: venue%d frame out %.1f ns, %zu bytes, TX_ER %d from %zu, bytes 14-25 [%s]", lane,
                    to_ns(frame.start), frame.bytes.size(), frame.tx_error, frame.error_from,
@@ -440,12 +536,16 @@ void GatewayBench::order_frame_out(int lane, const ReceivedFrame& frame) {
                    (frame.bytes.size() != e.out.bytes.size() || frame.error_from >= 20) &&
                    head_matches(e.out.bytes, frame);
         if (exact || cut) {
+            for (size_t lost = 0; lost < k; ++lost)
+                lose_order_frame(lane, queue[lost]);
             queue.erase(queue.begin(), queue.begin() + static_cast<long>(k));
             break;
         }
     }
-    while (!queue.empty() && queue.front().allow_missing && !plausible(queue.front().out.bytes, queue.front().allow_fault_stomp, frame))
+    while (!queue.empty() && queue.front().allow_missing && !plausible(queue.front().out.bytes, queue.front().allow_fault_stomp, frame)) {
+        lose_order_frame(lane, queue.front());
         queue.pop_front();
+    }
     if (expected_orders[lane].empty()) {
         ++mismatches;
         bench.check(false, "venue%d: unexpected frame of %zu bytes (TX_ER %d) [%s]", lane, frame.bytes.size(),
@@ -518,8 +618,9 @@ void GatewayBench::order_frame_out(int lane, const ReceivedFrame& frame) {
 }
 
 // Return path comparison at the client port
-void GatewayBench::return_frame_out(int lane, const ReceivedFrame& frame) {
+void GatewayBench::return_frame_out(int lane, const ReceivedFrame& received) {
     ++frames_compared;
+    ReceivedFrame frame = reset_cut(received, bench.client[lane]->name().c_str());
     if (trace)
         bench.note("trace: client%d frame out %.1f ns, %zu bytes, TX_ER %d from %zu, bytes 14-25 [%s]", lane,
                    to_ns(frame.start), frame.bytes.size(), frame.tx_error, frame.error_from,

@@ -107,6 +107,17 @@ struct TrafficOptions {
     std::function<void(const refmodel::OutFrame&)> on_model;   // the model's view of the frame
 };
 
+// Reset episodes of the crossing FIFOs, reported by the watch bound into every async_fifo
+struct FifoEpisode {
+    std::string scope;                   // FIFO instance below the gateway
+    double start_ns = 0.0;
+    double end_ns = -1.0;                // -1 while a side is still held
+    bool write_held = false;
+    bool read_held = false;
+    bool clear = false;                  // both pointers zero when the first side let go
+};
+std::vector<FifoEpisode>& fifo_episodes();
+
 // TCP sessions as the stimulus sees them
 struct SessionEnds {
     uint32_t client_ip = 0;
@@ -164,6 +175,15 @@ public:
     bool traffic_pending() const;
     void wait_traffic(uint64_t timeout_ns, const char* what);
 
+    // Clock and reset events
+    void check_fifo_resets(uint64_t since, const std::vector<std::string>& must_reset, const char* what);
+    void drop_expected_orders(int lane);
+    bool undo_lost_frames = false;       // a lost order frame counts as reported stomped, so the model undoes it
+    uint64_t lost_frames[4] = {0, 0, 0, 0};
+    double cut_from_ns = -1.0;           // a transmit reset may cut frames that end in this window
+    double cut_to_ns = -1.0;
+    uint64_t cut_frames = 0;
+
     // Final comparisons
     void compare_lane_counters(int lane);
     void compare_port_counters();
@@ -185,6 +205,8 @@ public:
     bool trace = false;                       // TB_TRACE set: one line per frame in and out
 
 private:
+    void lose_order_frame(int lane, const ExpectedOrderFrame& expected);
+    ReceivedFrame reset_cut(const ReceivedFrame& received, const char* port);
     void order_frame_out(int lane, const ReceivedFrame& frame);
     void return_frame_out(int lane, const ReceivedFrame& frame);
     void decision_monitor();

@@ -1,6 +1,7 @@
 // SDR SDRAM model
 #include "sdram.h"
 
+#include <algorithm>
 #include <cstdio>
 
 namespace {
@@ -91,6 +92,14 @@ void SdramModel::command(uint64_t number) {
         cas_latency = static_cast<int>((a >> 4) & 7);
         if (cas_latency != 2 && cas_latency != 3)
             error("CAS latency " + std::to_string(cas_latency) + " is not supported");
+
+        // A second load is a re-initialization after a controller reset, which discards the
+        // contents, so the pause before it is not a refresh gap
+        if (mode_set) {
+            ++reinitializations;
+            excused_gap_ns = std::max(excused_gap_ns, pending_gap_ns);
+            pending_gap_ns = 0.0;
+        }
         mode_set = true;
         break;
     }
@@ -98,11 +107,8 @@ void SdramModel::command(uint64_t number) {
         for (int b = 0; b < 4; ++b)
             if (open[b])
                 error("refresh with a bank open");
-        if (last_refresh && mode_set) {
-            double gap = to_ns(kernel.now() - last_refresh);
-            if (gap > longest_refresh_gap_ns)
-                longest_refresh_gap_ns = gap;
-        }
+        if (last_refresh && mode_set)
+            pending_gap_ns = std::max(pending_gap_ns, to_ns(kernel.now() - last_refresh));
         last_refresh = kernel.now();
         ++refreshes;
         break;
@@ -120,6 +126,8 @@ void SdramModel::command(uint64_t number) {
             stop_burst(number);
         break;
     case 3:     // active
+        longest_refresh_gap_ns = std::max(longest_refresh_gap_ns, pending_gap_ns);
+        pending_gap_ns = 0.0;
         if (!mode_set)
             error("row opened before the mode register was loaded");
         if (open[bank])

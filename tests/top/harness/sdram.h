@@ -20,6 +20,9 @@ public:
     uint64_t refreshes = 0;
     bool mode_set = false;
     double longest_refresh_gap_ns = 0.0;
+    uint64_t reinitializations = 0;      // mode register loaded again after a controller reset
+    double excused_gap_ns = 0.0;         // longest pause that ended in a re-initialization
+    double worst_refresh_gap_ns() const { return longest_refresh_gap_ns > pending_gap_ns ? longest_refresh_gap_ns : pending_gap_ns; }
     std::vector<std::string> errors;
 
 private:
@@ -65,6 +68,7 @@ private:
     uint64_t precharged_edge[4] = {0, 0, 0, 0};
     Burst burst;
     uint64_t last_refresh = 0;
+    double pending_gap_ns = 0.0;         // gaps since the last row was opened
     uint64_t read_pending_until = 0;
     uint64_t generation = 0;
 };

@@ -14,6 +14,7 @@ The public interface is `refmodel.h`. Build the model from `gateway.cpp` and `fr
 | `venue_frame` | venue to client frame: bytes unchanged, execution effects |
 | `feed_frame` | datagram on the feed port |
 | `playout_outcome` | a frame the playout unit stomped, and its late decisions |
+| `core_reset`, `transmit_reset` | PLL B or PLL A losing lock, as the specification's reset table says |
 | `OutFrame::render_late` | the bytes when some decisions were late and neutered at playout |
 | `make_tcp_frame`, `make_order`, `make_executed`, `make_feed_payload` and others | stimulus with correct IPv4 and TCP checksums and FCS |
 
@@ -75,13 +76,18 @@ Each item reads "the specification does not say X; the model does Y". Every choi
 ### Feed, faults and registers
 
 32. On the feed port, any frame with a bad FCS or RX_ER is dropped and counted as a gap whatever it carries, and so is an IPv4 frame with a bad header checksum. The entry count fits when 8 + 12 x count is at most the UDP length less 8. A UDP length beyond the IPv4 payload is dropped. Entries with an instrument of 8,192 or more are skipped.
-33. A taken datagram whose sequence number is not the last plus one (a repeat included) sets the gap, and its entries are still written. The first datagram after reset or a clear sets the sequence.
+33. A taken datagram whose sequence number is not the last plus one (a repeat included) sets the gap, and its entries are still written. The first datagram after reset sets the sequence, and a clear keeps it (specification, reset of `feed_clk` alone).
 34. Silence is measured from the last taken datagram, the FEED_SILENCE write or a clear, and the table goes stale when it is strictly longer. A clear while the link is down sets "link lost" again. FEED_STALE bit 0 is set with any cause.
 35. The watchdog lapses when the time since the last heartbeat, rearm or WATCHDOG_TIMEOUT write reaches the timeout, and stays lapsed until rearmed.
 36. A lane fault stays until rearmed, and a rearm is ignored while the cause is present.
 37. Reset values: lane disabled, layouts and sessions invalid, watchdog, feed silence and feed port 0, credit records and instrument entries zero.
 38. A write of session word 4 or 5 loads the next sequence number and clears the straddle state, log and lost flag of that direction. Other session writes keep the sequence state. Writes take effect before the next frame.
 39. INST_COMMAND bit 0 writes the host columns and bit 1 reads the entry. CREDIT_STATUS shows only bit 1 (lock of CREDIT_ACCOUNT after the last command).
+
+### Domain resets
+
+40. A core reset keeps the credit records, the instrument entries, the open-order tables, the journal written so far and a watchdog lapse, and starts every other state from its reset value with every lane in fault. Undo lists are cleared, so an order charged before the reset keeps its notional. The feed link stays as the testbench last set it.
+41. A transmit reset only restarts the watchdog count from the time the testbench gives, which is when PLL A locks again. Frames lost to the reset and code 15 neuters while the journal is held are the testbench's to report (`playout_outcome`, `set_journal_full`).
 
 ## Tests changed with the specification
 
