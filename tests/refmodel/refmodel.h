@@ -227,13 +227,14 @@ public:
     void rearm_watchdog(uint64_t ns);
     void set_journal_full(bool full);
     void advance_time(uint64_t ns);
+    void core_reset(uint64_t ns);               // PLL B lock loss
 
     // Traffic
     OutFrame order_frame(int lane, const Frame& frame, uint64_t arrival_ns);
     VenueOut venue_frame(int lane, const Frame& frame, uint64_t arrival_ns);
     FeedResult feed_frame(const Frame& frame, uint64_t arrival_ns);
     void playout_outcome(int lane, uint64_t frame_id, bool stomped, uint8_t late_slots, uint64_t ns);
-    void transmit_reset(uint64_t ns);           // tx_clk domain reset alone: unreported frames keep their charges
+    void transmit_reset(uint64_t ns);           // tx_clk reset (PLL A lock loss), when it ends: unreported frames keep their charges
 
     // State
     CreditRecord credit(uint32_t account) const;
