@@ -50,7 +50,7 @@ Clock crossings
 
 Every receive clock is asynchronous to every other clock. ``tx_clk``, ``sdram_clk`` and ``core_clk`` share the oscillator, but they are crossed as if they were asynchronous. A multi-bit value crosses through a gray-pointer FIFO (``rtl/lib/async_fifo.v``) or is held stable while a synchronized strobe announces it. A single bit crosses through a two-flop synchronizer (``sync_bit``), and an event crosses as a toggle (``toggle_sync``).
 
-The latency bound below is counted in cycles of the destination clock from the source register to the first destination register that may use the value. The routing bound is the same for every crossing: every path between two clocks must be shorter than the period of the faster one, so that the bits of a gray pointer or of a held value never arrive more than one source period apart. ``flow/timing_report.py`` fails a seed whose log reports a longer cross-domain path.
+The latency bound below is counted in cycles of the destination clock from the source register to the first destination register that may use the value. The routing bounds are given under Routed bounds.
 
 ============================= =============== =============== =================================================== ====================================================
 Crossing                      From            To              Method                                              Latency bound
@@ -73,6 +73,8 @@ Bridge clock watch            ``bridge_clk``  ``core_clk``    divider bit throug
 Journal records               ``core_clk``    ``sdram_clock`` gray-pointer FIFO, 512 records of block RAM         3 SDRAM cycles
 Journal record counts         ``core_clk``    ``sdram_clock`` gray-coded counts in ``journal_count_sync``         3 cycles of the destination
 Journal drain words           ``sdram_clock`` ``bridge_clk``  gray-pointer FIFO, 16 words of LUT RAM              3 bridge cycles
+SDRAM ready                   ``sdram_clock`` ``core_clk``    ``sync_bit``                                        3 core cycles
+Drain enable                  ``core_clk``    ``sdram_clock`` ``sync_bit``, reads 1 during reset                  3 SDRAM cycles
 PLL lock                      PLL             ``core_clk``    ``sync_bit`` for ``STATUS``                         3 core cycles
 Domain resets                 any             each domain     ``reset_sync``, asserted at once, released in sync  released 2 cycles after the cause ends
 FIFO reset handshake          each FIFO side  the other side  ``sync_bit`` request and echo                       each side held until both are held
@@ -80,7 +82,79 @@ FIFO reset handshake          each FIFO side  the other side  ``sync_bit`` reque
 
 The SOF toggle is the only crossing on the order path whose delay shows in the latency. Its synchronizer quantizes the arrival to one ``tx_clk`` period (8 ns), which the specification's latency budget carries. Every other crossing on the path is hidden inside ``L_TX``.
 
-The routed cross-domain delays of each seed are in ``build/pnr/timing_summary.txt`` after ``make pnr``.
+Routed bounds
+~~~~~~~~~~~~~
+
+``flow/crossing_check.py`` checks every crossing on the routed design. It runs twice. Inside nextpnr, after routing, it follows every connection that ends at a register, a LUT RAM write port or a block RAM port back through the logic to the registers that launch it, and writes each connection whose launch clock differs from its capture clock to a dump. From the shell it reads the dump and the two tables of this section, and fails when a connection matches no register row, when a register row matches no connection, when a crossing of the list above has no register row, or when a bound is broken.
+
+A delay is counted from the launching clock edge to the capturing edge: the clock-to-output time of the launching cell, the routed delay of every net, the largest LUT delay for every LUT on the way and the setup time of the capturing cell, all from the Trellis timing database for speed grade 8. nextpnr gives the global clock nets no delay, so the clock skew between the two ends is not in the figure.
+
+========= ==================================================================================================
+Kind      Bound
+========= ==================================================================================================
+gray      Every bit within the period of the faster clock, and the skew among the bits within the same period
+bus       The same as gray, for a value that is held while a synchronized strobe announces it
+bit       Within the period of the faster clock
+memory    Within two periods of the reading clock, from the write edge of the LUT RAM to every reading register
+reset     Reported only, because the reset asserts asynchronously and releases in its own domain
+========= ==================================================================================================
+
+The period of the faster clock is the bound for a gray pointer because a pointer changes one bit per source cycle. If every bit arrives within one period of the faster clock, and so within one source period, two successive changes cannot overtake each other, and the destination samples either the old or the new value. The same bound keeps the latency of the table above, because the value is at the first destination register within one destination cycle. A held value is stable for at least two destination cycles before its strobe arrives, so the bound leaves margin for it. A word in a LUT RAM is read only after its write pointer has passed both synchronizer stages, which is at least two periods of the reading clock after the write.
+
+The register table names the registers of each crossing by their RTL names in the flattened netlist, with ``*`` matching any text. A trailing bit index is dropped before the match, and a capture register may name the pin (``/LSR``). The first matching row is used. A block RAM FIFO crosses inside the block RAM, so only its pointers are listed.
+
+============================= ====== ===================================== ==================================================
+Crossing                      Kind   Launch register                       Capture register
+============================= ====== ===================================== ==================================================
+Receive words                 gray   ``*``                                 ``*_mac.crossing.*_gray_meta``
+Receive words                 memory ``*_mac.crossing.memory*``            ``*``
+Link status                   bit    ``*``                                 ``*link_sync*.stage``
+Receive clock watch           bit    ``*``                                 ``*_mac.divider_sync.stage``
+Start-of-frame toggle         bit    ``*sof_toggle``                       ``*.sof_sync.stage``
+Start-of-frame toggle         bus    ``*sof_frame``                        ``*_playout.*``
+Transmit words                gray   ``*``                                 ``*_playout.word_fifo.*_gray_meta``
+Decisions                     gray   ``*``                                 ``*_playout.decision_fifo.*_gray_meta``
+Decisions                     memory ``*_playout.decision_fifo.memory*``   ``*``
+Outcomes                      gray   ``*``                                 ``*_playout.outcome_fifo.*_gray_meta``
+Outcomes                      memory ``*_playout.outcome_fifo.memory*``    ``*``
+Sent and stomped frame events bit    ``*``                                 ``*.sent_sync.stage``
+Sent and stomped frame events bit    ``*``                                 ``*.stomped_sync.stage``
+Lane faults                   bit    ``*``                                 ``lane_faults.transmit_sync*.fault.stage``
+Heartbeat and watchdog rearm  bit    ``*``                                 ``watchdog.heartbeat_sync.stage``
+Heartbeat and watchdog rearm  bit    ``*``                                 ``watchdog.rearm_sync.stage``
+Watchdog timeout value        bit    ``*``                                 ``watchdog.request_sync.stage``
+Watchdog timeout value        bit    ``*``                                 ``watchdog.acknowledge_sync.stage``
+Watchdog timeout value        bus    ``watchdog.*``                        ``watchdog.limit*``
+Watchdog lapse                bit    ``*``                                 ``watchdog.lapsed_sync.stage``
+Bridge commands               gray   ``*``                                 ``host_bridge.command_fifo.*_gray_meta``
+Bridge commands               memory ``host_bridge.command_fifo.memory*``  ``*``
+Bridge responses              gray   ``*``                                 ``host_bridge.response_fifo.*_gray_meta``
+Bridge responses              memory ``host_bridge.response_fifo.memory*`` ``*``
+Bridge clock watch            bit    ``*``                                 ``Clocks.bridge_divider_sync.stage``
+Journal records               gray   ``*``                                 ``record_journal.record_fifo.*_gray_meta``
+Journal record counts         gray   ``*``                                 ``record_journal.*_sync.gray_meta``
+Journal drain words           gray   ``*``                                 ``record_journal.drain_fifo.*_gray_meta``
+Journal drain words           memory ``record_journal.drain_fifo.memory*`` ``*``
+SDRAM ready                   bit    ``*``                                 ``record_journal.ready_sync.stage``
+Drain enable                  bit    ``*``                                 ``record_journal.drain_enable_sync.stage``
+PLL lock                      bit    ``Clocks.pll_*``                      ``Clocks.pll_*_sync.stage``
+Domain resets                 reset  ``*``                                 ``*_reset.stage/LSR``
+Domain resets                 reset  ``*``                                 ``*_rst/LSR``
+FIFO reset handshake          bit    ``*``                                 ``*_request_sync.stage``
+FIFO reset handshake          bit    ``*``                                 ``*_echo_sync.stage``
+============================= ====== ===================================== ==================================================
+
+A crossing added to the RTL without a row here fails the check as an unlisted crossing, and a row whose registers are gone fails it as not found.
+
+nextpnr runs the first half with ``--post-route flow/crossing_check.py`` and writes the dump to ``CROSSING_DUMP``. The second half is
+
+.. code-block:: sh
+
+   python3 flow/crossing_check.py --dump build/pnr/seed1/crossings.json
+
+and ``--not-built NAME`` reports the rows of a crossing that a reduced build leaves out (the lane crossings for ``BUILD_DATAPATH=0``) as not checked instead of failing them. ``make flow-selftest`` runs the second half on a dump excerpt of the routed top without the lanes (``tests/cases/flow/crossing_dump_good.txt``), which must pass, and on the same excerpt without the watchdog lapse synchronizer and with an unlisted one, which must fail.
+
+``flow/timing_report.py`` also fails a seed whose log reports a cross-domain path longer than the period of the faster clock. The routed cross-domain delays of each seed are in ``build/pnr/timing_summary.txt`` after ``make pnr``.
 
 Resets
 ------

@@ -35,6 +35,8 @@ Venue PHY transmit path (1000BASE-T master) 4.0      assumed
 Total                                       16.0
 =========================================== ======== ==========
 
+The synchronizer row is restated from the routed design by ``flow/crossing_check.py``. The start-of-frame toggle of each port is launched from one register in its receive domain and captured by the first stage of ``sof_sync`` in ``tx_clk``, so a port's routed delay is a constant and only its spread over the ports and the aperture of the first stage move the anchor. The check prints both: the routed delays of all eight toggles, and the aperture as the setup plus hold time of the first stage from the Trellis timing database for speed grade 8 (0.232 ns). Their sum must stay within the 1.0 ns of the row. The receive-path development design (``tests/cases/flow/receive_paths``, seed 1) gave toggle delays of 1.051 to 1.277 ns, a spread of 0.226 ns, and 0.458 ns in all. The figure for the gateway comes from the routed run of the full design and is not yet available. nextpnr gives the global clock nets no delay, so the skew of ``tx_clk`` between the eight first stages is not in the figure.
+
 The venue PHYs must run as 1000BASE-T master from the oscillator that feeds PLL A. A slave PHY retimes transmit data onto its recovered clock and can add one 8 ns symbol, which the budget cannot absorb. The PHY figures are assumed until a PHY is chosen.
 
 Decision deadline
@@ -565,27 +567,57 @@ The board asks for the SDRAM and the bridge on the top and bottom. The bottom ed
 External interface timing
 -------------------------
 
-Figures marked (a) are assumed until a PHY, SDRAM or bridge chip is chosen.
+Figures marked (a) are assumed until a PHY, SDRAM or bridge chip is chosen. Delays of the FPGA's own cells are the largest of the Trellis timing database for speed grade 8. Clock insertion delays are the routed delays that ``flow/crossing_check.py`` reads from nextpnr, from the input buffer of the clock pin to the I/O cell. nextpnr models the primary clock network with a fixed delay per routing hop, so these figures (0.35 ns from a PCLK pin, 0.50 ns from a PLL) are smaller than the silicon will show, and every margin below that depends on them must be confirmed against the device data sheet before release.
 
 RGMII receive
 ~~~~~~~~~~~~~
 
-The PHY delays its receive clock internally, so the data are centred on the clock edges at the pins with at least 1.2 ns of setup and 1.2 ns of hold (a). RXC reaches the IDDRX1F cells through the primary clock network, which adds an insertion delay, and each data input passes a DELAYG cell that is set to add the same delay. Of the 4 ns half period the window is then 2.4 ns at the pins (a), less the DELAYG step error and the clock-to-data skew, which come from the routed delays.
+The PHY delays its receive clock internally (RGMII-ID). The timing table of the Reduced Gigabit Media Independent Interface (RGMII) specification, version 2.0 of 1 April 2002, then gives at least 1.0 ns of setup (TsetupR) and 1.0 ns of hold (TholdR) of RXD and RX_CTL around each RXC edge at the receiver, with RXC between 7.2 and 8.8 ns and a duty cycle of 45 to 55%. RXC reaches the ``IDDRX1F`` cells through the primary clock network, and each data input passes a ``DELAYG`` that adds the same delay, so the sampling point stays where the PHY centred it.
+
+``flow/crossing_check.py --write-delays`` measures each port's clock insertion delay and writes the ``DELAYG`` step count per port into the table in ``rtl/mac/rgmii_rx.v``, at 25 ps a step (a). The step size could not be taken from a Lattice document and is the figure the primitive models of the testbench use. The setup margin at each edge is TsetupR less the ``IDDRX1F`` setup time (0.305 ns) plus the part of the insertion delay that the steps leave uncovered, and the hold margin is TholdR less the ``IDDRX1F`` hold time (0.197 ns) less that part. Both edges have the same margins, because the data sheet figure holds for each edge and the ``IDDRX1F`` samples both edges of the same clock.
+
+==================================== ============ ====== ======== =======
+Ports (run)                          Insertion    Steps  Setup    Hold
+==================================== ============ ====== ======== =======
+Clients and venues, 0 steps          0.350 ns     0      1.045 ns 0.453 ns
+Clients and venues, steps written    0.350 ns     14     0.695 ns 0.803 ns
+Feed (through PLL C), 0 steps        0.500 ns     0      1.195 ns 0.303 ns
+Feed (through PLL C), steps written  0.500 ns     20     0.695 ns 0.803 ns
+==================================== ============ ====== ======== =======
+
+The figures come from the receive-path development design (``tests/cases/flow/receive_paths``, seed 1). The feed clock passes PLL C, whose static phase error is taken as zero (a). The table must be written again from the routed run of the full design.
 
 RGMII transmit
 ~~~~~~~~~~~~~~
 
-TXD and TX_CTL leave through ODDRX1F cells on ``tx_clk`` and TXC through an ODDRX1F on ``tx_clk90``, so the clock edge lies 2 ns after each data edge. With the PHY's transmit delay off, it needs 1.0 ns of setup and 0.8 ns of hold (a). With up to 0.5 ns of skew between the output cells (a), setup is 1.5 ns and hold 1.5 ns.
+TXD and TX_CTL leave through ``ODDRX1F`` cells on ``tx_clk`` and TXC through an ``ODDRX1F`` on ``tx_clk90``, so each TXC edge lies 2.0 ns after the data edge it belongs to. Both clocks come from PLL A through the same kind of global line, and every output cell adds the same ``ODDRX1F`` delay (0.739 to 0.743 ns) and the same LVCMOS25 output buffer (1.736 to 1.766 ns), so the cells add at most 34 ps of skew. With the PHY's transmit delay off, the PHY needs 1.0 ns of setup and 0.8 ns of hold (a). Allowing 0.5 ns of board and clock skew (a), the PHY sees 1.47 ns of setup and 1.47 ns of hold, which leaves 0.47 ns of setup margin and 0.67 ns of hold margin.
 
 SDRAM
 ~~~~~
 
-The SDRAM runs at 125 MHz with CAS latency 3. Its clock leaves through an ODDRX1F on ``sdram_clk``. A 32-bit part gives 500 MB/s raw, and 350 MB/s at 70% efficiency (a). The controller, its batching and its read capture are described with their figures in ``doc/journal.rst``.
+The SDRAM runs at 125 MHz with CAS latency 3. A 32-bit part gives 500 MB/s raw, and 350 MB/s at 70% efficiency (a). The controller, its batching and its read capture are described in ``doc/journal.rst``. Commands, addresses, write data and read data are registered in the I/O cells, all on ``sdram_clock``. The four ``sdram_dqm`` registers always hold the same value, so synthesis merges them into one fabric register, and the output enable of the data pins is a fabric register as well. Those five outputs are routed from the fabric, and their delay is not yet bounded.
+
+The clock leaves inverted through an ``ODDRX1F``, so its rising edge is at the pin 4.0 ns plus 2.56 to 2.94 ns (``ODDRX1F`` and LVCMOS33 output buffer) after the launching edge. A command or data output is at the pin 2.84 to 3.21 ns after that edge (output register and buffer). With no skew between the board traces (a), the chip sees 3.35 ns of setup and 3.90 ns of hold. Against 1.5 ns of setup and 0.8 ns of hold for a part of the 166 MHz grade (a), that leaves 1.85 ns and 3.10 ns.
+
+Read data are captured in the input registers ``READ_CAPTURE`` = 4 rising edges after the READ leaves its register. With 1.0 ns of board delay to the chip's clock pin, tAC of 5.4 ns, tOH of 2.5 ns and 1.5 ns back to the FPGA (all (a)), and the FPGA's output and input buffers, word 0 is valid at the input register from 31.81 to 36.48 ns after the READ, which is 3.98 to 4.56 cycles. Edge 4 (32 ns) then misses setup by 0.13 ns and has 4.22 ns of hold, so the read capture phase is not met with these figures. The window is 4.67 ns wide and its middle lies at 34.1 ns, so a capture clock 2.0 ns after ``sdram_clock`` (PLL A ``CLKOS3`` at 90 degrees, which is free) would leave 1.87 ns of setup and 2.22 ns of hold.
 
 USB bridge
 ~~~~~~~~~~
 
-The bridge drives its 100 MHz clock and samples the FPGA's outputs on the rising edge with 1.0 ns of setup and 0 ns of hold (a), and its outputs are valid 7.0 ns after its clock edge (a). The FPGA's outputs must then be valid within 10 ns less 1.0 ns less the clock insertion delay, and its inputs have 3 ns of the period left for input delay and setup.
+Every bridge pin is registered in its I/O cell on ``bridge_clk``: the data and byte enables in both directions, TXE_N and RXF_N on the way in, and WR_N, RD_N and OE_N on the way out. The output enable of the data and byte enable pins is a fabric register, which is switched on one cycle before the first word and off one cycle after the last, so its delay has a whole cycle. The chip sees each pin one cycle later than the sequencer decides it, and the sequencer sees TXE_N and RXF_N one cycle after the chip drove them. A word is therefore offered every second cycle, so that the answer on TXE_N arrives before the next word is offered, and a word that was refused is offered again. The drain then moves at most 200 MB/s, against the 121 MB/s the journal needs. After a read the bus waits one more cycle before the FPGA drives it, because the chip sees OE_N high only at the next edge.
+
+The bridge chip drives its 100 MHz clock and samples the FPGA's outputs on the rising edge with 1.0 ns of setup and 0 ns of hold (a). Its outputs are valid from 1.0 ns (a) to 7.0 ns (a) after its clock edge, and each board trace delays by 0.5 ns (a). The FPGA's clock reaches its I/O registers 1.32 ns after the clock pin (input buffer 0.97 ns and insertion 0.35 ns).
+
+============================================== =========== ========
+Path                                           Figure      Margin
+============================================== =========== ========
+Output at the chip, after the chip's clock     5.53 ns     3.47 ns of setup against 10 ns less 1.0 ns
+Output at the chip, earliest change            5.11 ns     5.11 ns of hold
+Input at the FPGA's register, latest           8.47 ns     3.03 ns of setup beyond 0.317 ns, edge at 11.82 ns
+Input at the FPGA's register, earliest         2.42 ns     0.34 ns of hold beyond 0.258 ns, edge at 1.82 ns
+============================================== =========== ========
+
+The input hold margin is the smallest figure of the interface, and it shrinks one for one with a clock insertion delay larger than the routed figure. If the silicon insertion delay is more than about 0.3 ns above it, the bridge inputs need a ``DELAYG`` each.
 
 Resource budget
 ---------------

@@ -68,5 +68,16 @@ expect fail timing_hold "python3 flow/timing_report.py --log-name pnr_excerpt.tx
 expect fail timing_no_hold_report "python3 flow/timing_report.py --log-name pnr_excerpt.txt --committed 2 $CASES/timing_nohold/seed2 $CASES/timing_nohold/seed3" \
     "seed 2: FAIL, no hold report"
 
+# Crossing check: a dump excerpt of the routed top without the lanes, then one
+# with the watchdog lapse synchronizer gone and an unlisted one in its place
+NOT_BUILT="--not-built 'Receive words' --not-built 'Link status' --not-built 'Receive clock watch' \
+    --not-built 'Start-of-frame toggle' --not-built 'Transmit words' --not-built 'Decisions' --not-built 'Outcomes' \
+    --not-built 'Sent and stomped frame events' --not-built 'Lane faults'"
+expect pass crossings_good "python3 flow/crossing_check.py --dump $CASES/crossing_dump_good.txt $NOT_BUILT"
+expect fail crossings_missing "python3 flow/crossing_check.py --dump $CASES/crossing_dump_missing.txt $NOT_BUILT" \
+    "Watchdog lapse: no connection to watchdog.lapsed_sync.stage" \
+    "unlisted crossing watchdog.expired (tx_clk) -> registers.expired_sync.stage (core_clk)"
+expect fail crossings_no_dump "python3 flow/crossing_check.py --dump $OUT/none.json" "no dump"
+
 echo "selftest: $passed checks behaved, $failed did not"
 [ "$failed" -eq 0 ]

@@ -37,15 +37,15 @@ module sdram_controller #(
 
     // SDRAM pins
     output wire                   sdram_clk,
-    output reg                    sdram_cke,
+    (* syn_useioff = 1 *) output reg sdram_cke,
     output wire                   sdram_cs_n,
     output wire                   sdram_ras_n,
     output wire                   sdram_cas_n,
     output wire                   sdram_we_n,
-    output reg  [1:0]             sdram_ba,
-    output reg  [12:0]            sdram_a,
+    (* syn_useioff = 1 *) output reg [1:0]  sdram_ba,
+    (* syn_useioff = 1 *) output reg [12:0] sdram_a,
     output reg  [3:0]             sdram_dqm,
-    output reg  [31:0]            sdram_dq_out,
+    (* syn_useioff = 1 *) output reg [31:0] sdram_dq_out,
     output reg                    sdram_dq_oe,
     input  wire [31:0]            sdram_dq_in
 );
@@ -75,7 +75,10 @@ module sdram_controller #(
     localparam [9:0] LANDING_NEEDED = 4 * READ_BATCH_MAX + 1 + 16;
 
     // Command register, the clock cell turns it into pins
-    reg  [3:0] command;
+    //
+    // Every pin register sits in its I/O cell (syn_useioff), so none of
+    // them is read back by the logic.
+    (* syn_useioff = 1 *) reg [3:0] command;
 
     assign sdram_cs_n = command[3];
     assign sdram_ras_n = command[2];
@@ -352,7 +355,6 @@ module sdram_controller #(
                             state <= STATE_PRECHARGE;
                         end else if (pop_due) begin
                             command <= COMMAND_WRITE;
-                            sdram_dq_out <= record_data[127:96];
                             record_rest <= record_data[95:0];
                             records_left <= records_left - 7'd1;
                             more_records <= (records_left != 7'd1);
@@ -372,7 +374,6 @@ module sdram_controller #(
                     word_index <= word_index + 2'd1;
                     if (word_index == 2'd0) begin
                         if (pop_due) begin
-                            sdram_dq_out <= record_data[127:96];
                             record_rest <= record_data[95:0];
                             records_left <= records_left - 7'd1;
                             more_records <= (records_left != 7'd1);
@@ -385,8 +386,6 @@ module sdram_controller #(
                             word_index <= 2'd0;
                             state <= STATE_PRECHARGE;
                         end
-                    end else begin
-                        sdram_dq_out <= rest_word(record_rest, word_index);
                     end
                 end
 
@@ -408,12 +407,40 @@ module sdram_controller #(
         end
     end
 
+    // Choose the write data a cycle ahead
+    //
+    // The data registers load in every cycle, from a copy of the last word
+    // when nothing new is due, because a clock enable in the I/O cell would
+    // have to be shared with the read capture register there.
+    reg         dq_load;
+    reg  [31:0] dq_next;
+    reg  [31:0] dq_word;
+
+    always @* begin
+        dq_load = 1'b0;
+        dq_next = record_data[127:96];
+        if (!rst && state == STATE_ACTIVATE && wait_zero && batch_is_write && pop_due)
+            dq_load = 1'b1;
+        if (!rst && state == STATE_WRITE && word_index == 2'd0 && pop_due)
+            dq_load = 1'b1;
+        if (!rst && state == STATE_WRITE && word_index != 2'd0) begin
+            dq_load = 1'b1;
+            dq_next = rest_word(record_rest, word_index);
+        end
+    end
+
+    always @(posedge clk) begin
+        if (dq_load)
+            dq_word <= dq_next;
+        sdram_dq_out <= dq_load ? dq_next : dq_word;
+    end
+
     // Capture read data
     //
     // Word 0 of a read burst is in the input register READ_CAPTURE edges
     // after the READ command leaves its register. The figure depends on the
     // board and the routed delays (see the journal document).
-    reg  [31:0]             dq_capture;
+    (* syn_useioff = 1 *) reg [31:0] dq_capture;
     reg  [READ_CAPTURE-2:0] capture_delay;
     reg  [7:0]              capture_words;
 

@@ -6,15 +6,15 @@ module ft_bridge (
     // bridge chip pins (bridge_clk)
     input  wire [31:0] usb_data_in,
     /* verilator lint_off PROCASSINIT */
-    output reg  [31:0] usb_data_out = 32'd0,
+    (* syn_useioff = 1 *) output reg [31:0] usb_data_out = 32'd0,
     input  wire [3:0]  usb_be_in,
     output wire [3:0]  usb_be_out,
     output reg         usb_drive = 1'b0,
     input  wire        usb_txe_n,
     input  wire        usb_rxf_n,
-    output reg         usb_wr_n = 1'b1,
-    output reg         usb_rd_n = 1'b1,
-    output reg         usb_oe_n = 1'b1,
+    (* syn_useioff = 1 *) output reg usb_wr_n = 1'b1,
+    (* syn_useioff = 1 *) output reg usb_rd_n = 1'b1,
+    (* syn_useioff = 1 *) output reg usb_oe_n = 1'b1,
     /* verilator lint_on PROCASSINIT */
 
     // journal packets (bridge_clk)
@@ -44,25 +44,68 @@ module ft_bridge (
     localparam STATE_READ_CLOSE = 3'd3;
     localparam STATE_WRITE = 3'd4;
     localparam STATE_JOURNAL = 3'd5;
+    localparam STATE_READ_TURN = 3'd6;
 
     reg [2:0] state;
 
+    // Input registers in the I/O cells
+    //
+    // Every pin is sampled in its I/O cell and seen by the sequencer one
+    // cycle after the edge at which the chip presented it. The output
+    // registers sit in the I/O cells too and cannot be read back, so the
+    // sequencer keeps its own record of what the pins carried.
+    (* syn_useioff = 1 *) reg [31:0] data_pins;
+    (* syn_useioff = 1 *) reg [3:0]  enable_pins;
+    (* syn_useioff = 1 *) reg        txe_pin_n;
+    (* syn_useioff = 1 *) reg        rxf_pin_n;
+
+    always @(posedge bridge_clk) begin
+        data_pins <= usb_data_in;
+        enable_pins <= usb_be_in;
+        txe_pin_n <= usb_txe_n;
+        rxf_pin_n <= usb_rxf_n;
+    end
+
+    // Track RD_N and WR_N at the pins
+    //
+    // reading and writing are high while RD_N and WR_N are low at the pins.
+    // The sampled copies are high in the cycle after the chip saw them low,
+    // which is when its RXF_N and TXE_N for that edge arrive from the input
+    // registers.
+    reg  reading;
+    reg  writing;
+    reg  read_sampled;
+    reg  write_sampled;
+    wire word_arrives = read_sampled & ~rxf_pin_n;
+    wire word_taken = write_sampled & ~txe_pin_n;
+    wire word_missed = write_sampled & txe_pin_n;
+
+    always @(posedge bridge_clk) begin
+        if (bridge_rst) begin
+            read_sampled <= 1'b0;
+            write_sampled <= 1'b0;
+        end else begin
+            read_sampled <= reading;
+            write_sampled <= writing;
+        end
+    end
+
     // Receive skid buffer
     //
-    // RD_N is registered, so the chip can hand over one more word in the
-    // cycle after the decision to stop. Reading goes on only while two
-    // places are free.
+    // A stop decided from RXF_N reaches RD_N two edges after the word it
+    // reacts to, so up to two more words can arrive after it. Reading goes
+    // on only while two places stay free after this cycle's arrival and take.
     reg  [32:0] skid [0:3];
     reg  [1:0]  skid_write;
     reg  [1:0]  skid_read;
     reg  [2:0]  skid_count;
     wire        skid_take;
-    wire        word_arrives = (state == STATE_READ) & ~usb_rd_n & ~usb_rxf_n;
-    wire        room_to_read = skid_take ? (skid_count <= 3'd3) : (skid_count <= 3'd2);
+    wire [2:0]  skid_after = skid_count + {2'd0, word_arrives} - {2'd0, skid_take};
+    wire        room_to_read = (skid_after <= 3'd2);
 
     always @(posedge bridge_clk) begin
         if (word_arrives)
-            skid[skid_write] <= {&usb_be_in, usb_data_in};
+            skid[skid_write] <= {&enable_pins, data_pins};
     end
 
     always @(posedge bridge_clk) begin
@@ -75,7 +118,7 @@ module ft_bridge (
                 skid_write <= skid_write + 2'd1;
             if (skid_take)
                 skid_read <= skid_read + 2'd1;
-            skid_count <= skid_count + {2'd0, word_arrives} - {2'd0, skid_take};
+            skid_count <= skid_after;
         end
     end
 
@@ -176,41 +219,93 @@ module ft_bridge (
     // A journal packet starts only when no response waits and no command
     // word can be read, and once started it runs to its last word.
     // The bus turns around through an idle cycle in both directions.
-    reg  second_word;
-    reg  journal_last_loaded;
-    wire word_taken = (state == STATE_WRITE || state == STATE_JOURNAL) & ~usb_wr_n & ~usb_txe_n;
-    wire read_wanted = !usb_rxf_n && fifo_write_active && skid_count == 3'd0;
+    //
+    // A word is offered for one cycle and WR_N is then high for one cycle,
+    // in which TXE_N of the offer edge arrives. A word the chip did not take
+    // is offered again. Two offers in a row could let the chip take the
+    // second word after refusing the first, because TXE_N is seen a cycle
+    // late.
+    reg  [1:0]  response_words;
+    reg         word_pending;
+    reg         journal_last_loaded;
+    reg  [31:0] offered_word;
+    wire        slot_free = ~writing & (~word_pending | word_taken);
+    wire        offer_again = ~writing & word_pending & word_missed;
+    wire        read_wanted = !rxf_pin_n && fifo_write_active && skid_count == 3'd0;
 
     assign drain_ready = (state == STATE_IDLE) && !response_available && !read_wanted;
-    assign journal_word_ready = (state == STATE_JOURNAL) && !journal_last_loaded && (usb_wr_n || word_taken);
+    assign journal_word_ready = (state == STATE_JOURNAL) && !journal_last_loaded && slot_free;
 
     assign usb_be_out = 4'hF;
+
+    // Choose the word for the data registers
+    reg         load_word;
+    reg  [31:0] next_word;
+
+    always @* begin
+        load_word = 1'b0;
+        next_word = journal_word;
+        if (state == STATE_WRITE && slot_free && response_words != 2'd2) begin
+            load_word = 1'b1;
+            next_word = (response_words == 2'd0) ? {OPCODE_RESPONSE, response_head[59:32]} : response_head[31:0];
+        end else if (state == STATE_JOURNAL && journal_word_valid && journal_word_ready) begin
+            load_word = 1'b1;
+        end
+    end
+
+    // Load the data registers in the I/O cells in every cycle, so that they
+    // need no clock enable, which the input register of the same cell would
+    // have to share.
+    always @(posedge bridge_clk) begin
+        if (load_word)
+            offered_word <= next_word;
+        usb_data_out <= load_word ? next_word : offered_word;
+    end
+
+    // Drive WR_N low for one cycle per offer. Both registers load in every
+    // cycle, because the one in the I/O cell must not feed back into logic.
+    wire writing_next = ~writing & (load_word | offer_again);
+
+    always @(posedge bridge_clk) begin
+        if (bridge_rst) begin
+            usb_wr_n <= 1'b1;
+            writing <= 1'b0;
+        end else begin
+            usb_wr_n <= ~writing_next;
+            writing <= writing_next;
+        end
+    end
 
     always @(posedge bridge_clk) begin
         if (bridge_rst) begin
             state <= STATE_IDLE;
             usb_oe_n <= 1'b1;
             usb_rd_n <= 1'b1;
-            usb_wr_n <= 1'b1;
+            reading <= 1'b0;
             usb_drive <= 1'b0;
-            usb_data_out <= 32'd0;
-            second_word <= 1'b0;
+            response_words <= 2'd0;
+            word_pending <= 1'b0;
             response_take <= 1'b0;
             journal_last_loaded <= 1'b0;
         end else begin
             response_take <= 1'b0;
+
+            // Track the word on the data pins until the chip takes it
+            if (load_word)
+                word_pending <= 1'b1;
+            else if (word_taken)
+                word_pending <= 1'b0;
+
             case (state)
                 STATE_IDLE: begin
                     if (journal_word_valid) begin
                         state <= STATE_JOURNAL;
                         usb_drive <= 1'b1;
                         journal_last_loaded <= 1'b0;
-                    end else if (response_available && !response_take && !usb_txe_n) begin
+                    end else if (response_available && !response_take && !txe_pin_n) begin
                         state <= STATE_WRITE;
                         usb_drive <= 1'b1;
-                        usb_wr_n <= 1'b0;
-                        usb_data_out <= {OPCODE_RESPONSE, response_head[59:32]};
-                        second_word <= 1'b0;
+                        response_words <= 2'd0;
                     end else if (read_wanted) begin
                         state <= STATE_READ_OPEN;
                         usb_oe_n <= 1'b0;
@@ -219,41 +314,39 @@ module ft_bridge (
                 STATE_READ_OPEN: begin
                     state <= STATE_READ;
                     usb_rd_n <= 1'b0;
+                    reading <= 1'b1;
                 end
                 STATE_READ: begin
-                    if (usb_rxf_n || !room_to_read) begin
+                    if (rxf_pin_n || !room_to_read) begin
                         state <= STATE_READ_CLOSE;
                         usb_rd_n <= 1'b1;
+                        reading <= 1'b0;
                     end
                 end
                 STATE_READ_CLOSE: begin
-                    state <= STATE_IDLE;
+                    state <= STATE_READ_TURN;
                     usb_oe_n <= 1'b1;
                 end
+                // The chip sees OE_N high only at the next edge and then
+                // releases the bus, so wait one more cycle before driving.
+                STATE_READ_TURN: begin
+                    state <= STATE_IDLE;
+                end
                 STATE_WRITE: begin
-                    if (word_taken) begin
-                        if (!second_word) begin
-                            second_word <= 1'b1;
-                            usb_data_out <= response_head[31:0];
-                        end else begin
-                            state <= STATE_IDLE;
-                            usb_wr_n <= 1'b1;
-                            usb_drive <= 1'b0;
-                            response_take <= 1'b1;
-                        end
+                    if (load_word)
+                        response_words <= response_words + 2'd1;
+                    else if (slot_free && response_words == 2'd2) begin
+                        state <= STATE_IDLE;
+                        usb_drive <= 1'b0;
+                        response_take <= 1'b1;
                     end
                 end
                 STATE_JOURNAL: begin
-                    if (journal_word_valid && journal_word_ready) begin
-                        usb_wr_n <= 1'b0;
-                        usb_data_out <= journal_word;
+                    if (load_word)
                         journal_last_loaded <= journal_word_last;
-                    end else if (word_taken) begin
-                        usb_wr_n <= 1'b1;
-                        if (journal_last_loaded) begin
-                            state <= STATE_IDLE;
-                            usb_drive <= 1'b0;
-                        end
+                    else if (slot_free && journal_last_loaded) begin
+                        state <= STATE_IDLE;
+                        usb_drive <= 1'b0;
                     end
                 end
                 default: state <= STATE_IDLE;

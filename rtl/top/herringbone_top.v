@@ -436,7 +436,7 @@ module herringbone_top #(
             wire [31:0] feed_write_ask;
             wire        feed_stale_set;
 
-            rgmii_rx feed_pins (
+            rgmii_rx #(.PORT(8)) feed_pins (
                 .rx_clk(feed_clk),
                 .rgmii_rx_ctl(feed_rx_ctl),
                 .rgmii_rxd(feed_rxd),

@@ -137,7 +137,7 @@ module lane #(
     wire [7:0]  client_frame;
     wire        client_fcs_ok;
 
-    rgmii_rx client_pins (
+    rgmii_rx #(.PORT(LANE)) client_pins (
         .rx_clk(client_rx_clk),
         .rgmii_rx_ctl(client_rx_ctl),
         .rgmii_rxd(client_rxd),
@@ -183,7 +183,7 @@ module lane #(
     wire [7:0]  venue_frame;
     wire        venue_fcs_ok;
 
-    rgmii_rx venue_pins (
+    rgmii_rx #(.PORT(4 + LANE)) venue_pins (
         .rx_clk(venue_rx_clk),
         .rgmii_rx_ctl(venue_rx_ctl),
         .rgmii_rxd(venue_rxd),
