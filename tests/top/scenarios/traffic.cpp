@@ -360,6 +360,8 @@ void bridge_stalls(Bench& bench) {
     }
     bench.kernel.run_for(from_ns(5000));
     bench.host->host_stalled = true;
+    // TXE_N rises 7 ns after the next bridge clock edge, and a word taken before that is legal
+    bench.kernel.run_for(from_ns(20));
     uint64_t received = bench.host->words_received;
     std::vector<uint16_t> tags;
     for (int i = 0; i < 40; ++i) {
