@@ -50,31 +50,31 @@ export -f watch_caps
 run_seed() {
     local seed=$1
     local dir="$OUT/seed$seed"
-    local inputs="$NETLIST $LPF flow/pnr.sh flow/check_globals.py flow/hold_check.py text:seed=$seed text:router=$ROUTER text:threads=$THREADS text:mode=$MODE"
+    local inputs="$NETLIST $LPF flow/pnr.sh flow/check_globals.py flow/hold_check.py flow/crossing_check.py doc/clocks_resets.rst text:seed=$seed text:router=$ROUTER text:threads=$THREADS text:mode=$MODE"
     local options=(--85k --package CABGA756 --speed 8 --lpf "$LPF" --seed "$seed" --threads "$THREADS")
     if [ -n "$REGIONS" ] && [ "$MODE" != route ]; then
         inputs="$inputs $REGIONS flow/regions.txt"
         options+=(--pre-place "$REGIONS")
     fi
     case "$MODE" in
-        full)  options+=(--json "$NETLIST" --placer static --router "$ROUTER" --post-route flow/hold_check.py
+        full)  options+=(--json "$NETLIST" --placer static --router "$ROUTER" --post-route flow/hold_check.py --post-route flow/crossing_check.py
                          --report "$dir/report.json" --textcfg "$dir/herringbone.config" --write "$dir/routed.json") ;;
         place) options+=(--json "$NETLIST" --placer static --no-route --write "$dir/placed.json") ;;
         route) inputs="$inputs $dir/placed.json"
-               options+=(--json "$dir/placed.json" --no-place --router "$ROUTER" --post-route flow/hold_check.py
+               options+=(--json "$dir/placed.json" --no-place --router "$ROUTER" --post-route flow/hold_check.py --post-route flow/crossing_check.py
                          --report "$dir/report.json" --textcfg "$dir/herringbone.config" --write "$dir/routed.json") ;;
         *)     echo "pnr: unknown PNR_MODE $MODE"; return 1 ;;
     esac
     mkdir -p "$dir"
-    if python3 flow/stamp.py check "$dir/pnr.stamp" "$dir/pnr.log" "$dir/rc" "$dir/globals.rc" -- $inputs; then
+    if python3 flow/stamp.py check "$dir/pnr.stamp" "$dir/pnr.log" "$dir/rc" "$dir/globals.rc" "$dir/crossing.rc" -- $inputs; then
         echo "pnr: seed $seed is up to date"
         return 0
     fi
-    rm -f "$dir/pnr.stamp" "$dir/rc" "$dir/globals.rc" "$dir/hold.txt" "$dir/capped"
+    rm -f "$dir/pnr.stamp" "$dir/rc" "$dir/globals.rc" "$dir/hold.txt" "$dir/capped" "$dir/crossings.json" "$dir/crossing.rc" "$dir/crossing.txt"
     echo "pnr: seed $seed started ($MODE, $ROUTER, $THREADS threads, caps $PLACE_CAP s and $ROUTE_CAP s), log in $dir/pnr.log"
     local begin rc=0
     begin=$(date +%s)
-    REGION_REPORT="$dir/regions.txt" HOLD_REPORT="$dir/hold.txt" \
+    REGION_REPORT="$dir/regions.txt" HOLD_REPORT="$dir/hold.txt" CROSSING_DUMP="$dir/crossings.json" \
         nextpnr-ecp5 "${options[@]}" --log "$dir/pnr.log" > /dev/null 2>&1 &
     local pid=$!
     watch_caps "$pid" "$dir/pnr.log" "$dir/capped" &
@@ -92,9 +92,15 @@ run_seed() {
     if [ "$MODE" = place ]; then
         echo "not routed" > "$dir/globals.txt"
         echo "place" > "$dir/globals.rc"
+        echo "place" > "$dir/crossing.rc"
     else
         python3 flow/check_globals.py "$dir/pnr.log" > "$dir/globals.txt" || rc=$?
         echo "$rc" > "$dir/globals.rc"
+
+        # Bound every listed crossing on the routed delays
+        local crossing_rc=0
+        python3 flow/crossing_check.py --dump "$dir/crossings.json" > "$dir/crossing.txt" 2>&1 || crossing_rc=$?
+        echo "$crossing_rc" > "$dir/crossing.rc"
     fi
     python3 flow/stamp.py write "$dir/pnr.stamp" -- $inputs
     echo "pnr: seed $seed finished after $(cat "$dir/seconds") s, nextpnr exit $(cat "$dir/rc"), global line check exit $rc"

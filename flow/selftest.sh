@@ -72,6 +72,10 @@ expect fail timing_no_hold_report "python3 flow/timing_report.py --log-name pnr_
 expect fail timing_capped "python3 flow/timing_report.py --log-name pnr_excerpt.txt --committed 3 $CASES/timing_capped/seed2 $CASES/timing_capped/seed3" \
     "seed 3: FAIL, nextpnr exit capped" "seed 2: PASS"
 
+# A seed whose routed crossings break their bounds fails
+expect fail timing_crossing "python3 flow/timing_report.py --log-name pnr_excerpt.txt --committed 3 $CASES/timing_crossing/seed2 $CASES/timing_crossing/seed3" \
+    "seed 3: FAIL, crossing check exit 1"
+
 # A placement summary without the placer's estimate fails
 expect pass placed_good "python3 flow/timing_report.py --placed --log-name pnr_excerpt.txt $CASES/placed/seed3"
 expect fail placed_no_estimate "python3 flow/timing_report.py --placed --log-name rc $CASES/placed/seed3" \

@@ -79,7 +79,7 @@ def read_seed(folder, log_name):
     errors = [line for line in lines if line.startswith("ERROR")]
     if errors:
         result["problems"].append("%d errors in the log" % len(errors))
-    for name, label in (("rc", "nextpnr"), ("globals.rc", "global line check")):
+    for name, label in (("rc", "nextpnr"), ("globals.rc", "global line check"), ("crossing.rc", "crossing check")):
         path = os.path.join(folder, name)
         code = open(path).read().strip() if os.path.isfile(path) else "missing"
         if code != "0":
