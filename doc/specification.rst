@@ -179,6 +179,7 @@ The loader rejects an entry, leaves it invalid and sets a reason in the layout s
 - a checked class has no trailing compensation word;
 - the last checked byte lies more than 5 bytes after the quantity starts (``G`` greater than 5);
 - the instrument field ends less than 8 bytes before the quantity starts;
+- the token ends less than 16 bytes before the quantity starts, because the open-order lookup starts when the token is complete and its answer must be back before the decision;
 - a compensation word overlaps a checked field;
 - another valid entry has the same type value.
 
@@ -277,6 +278,7 @@ Reason Rule broken
 9      class above 8
 10     the leading word does not end exactly at the quantity start, or the trailing word starts before the quantity end
 11     a field width over 4 bytes (8 for the token)
+12     the token ends less than 16 bytes before the quantity
 ====== ====================================================================
 
 When several rules fail, reasons 9, 8 and 11 come first, then the others in numerical order. The value 0xFF means no compensation word.

@@ -24,7 +24,7 @@ module header_parser (
     output reg [10:0]  word_range_end,
     output reg         word_range,
     output reg         word_scrub,
-    output reg [10:0]  word_scrub_start,
+    output     [10:0]  word_scrub_start,
     output reg         word_stomp,
     output reg [10:0]  word_stomp_position,
     output reg         word_done,
@@ -55,13 +55,13 @@ module header_parser (
 
     // message log search
     output reg         search_start,
-    output reg [3:0]   search_session,
+    output     [3:0]   search_session,
     output reg [4:0]   search_head,
     output reg [5:0]   search_count,
-    output reg [31:0]  search_target,
+    output     [31:0]  search_target,
     input              search_done,
     input              search_found,
-    input      [31:0]  search_sequence,
+    input      [31:0]  search_distance,
     input      [3:0]   search_entry,
 
     // field preload into the framer
@@ -119,8 +119,6 @@ module header_parser (
     reg [3:0]  header_length;
     reg        fragment;
     reg [7:0]  protocol;
-    reg [31:0] client_address, venue_address;
-    reg [15:0] client_port, venue_port;
     reg        frame_slot;
     reg [3:0]  frame_tag;
     reg [7:0]  frame_number;
@@ -135,9 +133,8 @@ module header_parser (
     reg [16:0]  ip_end;
     reg [10:0]  ip_end_clamped;
     reg [15:0]  total_length;
-    reg         short_header, short_minimum;
+    reg         short_header;
     reg [10:0]  tcp_start;
-    reg [10:0]  tcp_minimum_end;
     reg [10:0]  payload_start;
     reg [3:0]   data_offset;
     reg         syn_flag;
@@ -164,55 +161,100 @@ module header_parser (
     reg [7:0] look_signature;
     assign key_signature = look_signature;
 
-    // scrub a header range, or stomp it when it cannot carry compensation
-    task scrub_range;
-        input [10:0] start;
-        input        short;
+    // scrub from the IPv4 payload start, or stomp when it cannot carry compensation
+    task scrub_header;
         begin
-            if (short) begin
+            if (short_header) begin
                 word_stomp <= 1'b1;
             end else begin
                 word_range <= 1'b1;
-                word_range_start <= start;
                 word_scrub <= 1'b1;
-                word_scrub_start <= start;
             end
             word_done <= 1'b1;
         end
     endtask
 
-    // stomp from the IPv4 header start
+    // every header scrub starts where its range starts
+    assign word_scrub_start = word_range_start;
+
+    // frames that open a context in this word: a second tag, an IPv4 header decision, an IPv4 header cut short
+    wire stacked_tag = in_valid && !in_first && phase == PHASE_ETHERNET &&
+                       ((word_index == 10'd6 && (in_data == 16'h88A8 || in_data == 16'h9100)) ||
+                        (word_index == 10'd8 && vlan &&
+                         (in_data == 16'h8100 || in_data == 16'h88A8 || in_data == 16'h9100)));
+    wire ip_decide = in_valid && !in_first && phase == PHASE_IP && ip_count == ip_last &&
+                     (!version_ok || header_short || protocol == 8'd6);
+    wire ip_cut = in_valid && !in_first && in_last && phase == PHASE_IP && !ip_decide;
+    wire opens = ip_decide || stacked_tag || ip_cut;
+
+    // the frame ends inside a TCP header
+    wire tcp_cut = in_valid && !in_first && in_last && phase == PHASE_TCP && tcp_partial;
+
+    always @(posedge clk)
+        if (opens)
+            word_alloc_tag <= word_tag;
+
+    // stomp from the IPv4 header start, which a stacked tag moves to its own word
     always @(posedge clk)
         word_stomp_position <= ip_start;
+
+    // Stomp a stacked tag or a cut IPv4 header a cycle after its context opens, because the context keeps the
+    // lower of its old and new stomp words when both come in one cycle.
+    reg cut_stomp;
 
     // fold the addresses and ports into the signature
     wire signature_word = in_valid && !in_first &&
                           ((phase == PHASE_IP && address_word) || (phase == PHASE_TCP && port_word));
     always @(posedge clk)
-        if (!rst && in_valid && in_first)
+        if (in_valid && in_first)
             signature <= 8'd0;
-        else if (!rst && signature_word)
+        else if (signature_word)
             signature <= signature ^ in_data[15:8] ^ in_data[7:0];
 
-    // Give the range end its own enable, because the mapper otherwise builds a hold multiplexer into
-    // every bit of a register that is loaded from several branches.
-    wire ip_decide = in_valid && !in_first && phase == PHASE_IP && ip_count == ip_last &&
-                     (!version_ok || header_short || protocol == 8'd6);
-    wire tcp_range = tcp_decide && (offset_short ? !short_minimum : !payload_difference[16]);
+    // Keep the tuple words of two frames in LUT RAM, rows 0 to 2 of a slot holding the client address, the
+    // venue address and the ports. A lookup reads the slot its frame filled while the next frame fills the other.
+    reg  [15:0] key_high [0:7];
+    reg  [15:0] key_low [0:7];
+    reg         fill_slot, look_slot;
+    wire        key_tcp = phase == PHASE_TCP;
+    wire [1:0]  key_row = key_tcp ? 2'd2 : {1'b0, ip_count[3]};
+    wire        key_low_half = key_tcp ? tcp_count[0] : ip_count[0];
+
+    integer key_index;
+    initial
+        for (key_index = 0; key_index < 8; key_index = key_index + 1) begin
+            key_high[key_index] = 16'd0;
+            key_low[key_index] = 16'd0;
+        end
+
+    always @(posedge clk) begin
+        if (signature_word && !key_low_half)
+            key_high[{fill_slot, key_row}] <= in_data;
+        if (signature_word && key_low_half)
+            key_low[{fill_slot, key_row}] <= in_data;
+    end
+
+    // Give the range end and start their own enables, because the mapper otherwise builds a hold multiplexer
+    // into every bit of a register that is loaded from several branches.
     always @(posedge clk)
-        if (!rst && (ip_decide || tcp_range))
+        if (opens || tcp_decide)
             word_range_end <= ip_end_clamped;
+
+    // the commands that load the start never meet in one cycle
+    always @(posedge clk)
+        if (tcp_decide && !offset_short && !payload_difference[16])
+            word_range_start <= payload_start;
+        else if (!short_header && ((tcp_decide && (offset_short || payload_difference[16])) || tcp_cut ||
+                                   (ip_decide && version_ok && !header_short && fragment)))
+            word_range_start <= tcp_start;
+        else if (ip_decide || stacked_tag || ip_cut)
+            word_range_start <= ip_end_clamped;
 
     // hand over to the lookup
     reg        key_ready;
     reg        sequence_ready;
     reg        tcp_ready;
     reg        tcp_resolved;
-    reg [31:0] tcp_sequence;
-    reg        tcp_syn;
-    reg [10:0] tcp_payload_start;
-    reg [10:0] tcp_payload_end;
-    reg [15:0] tcp_payload_length;
 
     localparam LOOKUP_IDLE = 4'd0, LOOKUP_CANDIDATES = 4'd2, LOOKUP_PICK = 4'd3,
                LOOKUP_VERIFY = 4'd4, LOOKUP_TCP = 4'd5, LOOKUP_LOG = 4'd11,
@@ -227,6 +269,7 @@ module header_parser (
             key_ready <= 1'b0;
             tcp_ready <= 1'b0;
             tcp_decide <= 1'b0;
+            cut_stomp <= 1'b0;
             word_alloc <= 1'b0;
             word_range <= 1'b0;
             word_scrub <= 1'b0;
@@ -247,20 +290,11 @@ module header_parser (
             if (tcp_decide) begin
                 tcp_decide <= 1'b0;
                 tcp_ready <= 1'b1;
-                tcp_sequence <= sequence_number;
-                tcp_syn <= syn_flag;
-                tcp_payload_start <= payload_start;
-                tcp_payload_end <= ip_end_clamped;
-                tcp_payload_length <= payload_difference[15:0];
                 tcp_resolved <= 1'b1;
-                if (offset_short)
-                    scrub_range(tcp_minimum_end, short_minimum);
-                else if (payload_difference[16]) begin
-                    word_stomp <= 1'b1;
-                    word_done <= 1'b1;
-                end else begin
+                if (offset_short || payload_difference[16])
+                    scrub_header;
+                else begin
                     word_range <= 1'b1;
-                    word_range_start <= payload_start;
                     if (frame_missed && (payload_difference != 17'd0 || syn_flag)) begin
                         word_stomp <= 1'b1;
                         word_done <= 1'b1;
@@ -269,6 +303,20 @@ module header_parser (
                     else
                         tcp_resolved <= 1'b0;
                 end
+            end
+
+            // stomp a stacked tag or a cut IPv4 header
+            cut_stomp <= stacked_tag || ip_cut;
+            if (cut_stomp)
+                word_stomp <= 1'b1;
+
+            // give the frame a context, with an empty range until the TCP header sets one
+            if (opens) begin
+                word_alloc <= 1'b1;
+                word_context <= context_slot;
+                context_slot <= !context_slot;
+                frame_slot <= context_slot;
+                frame_context <= 1'b1;
             end
 
             if (in_valid) begin
@@ -302,6 +350,11 @@ module header_parser (
                             end else
                                 phase <= PHASE_DONE;
                         end
+                        // stomp from the second tag
+                        if (stacked_tag) begin
+                            ip_word <= word_index[3:0];
+                            word_done <= 1'b1;
+                        end
                     end
 
                     PHASE_IP: begin
@@ -311,22 +364,16 @@ module header_parser (
                                 version_ok <= in_data[15:12] == 4'd4;
                                 header_length <= in_data[11:8];
                                 tcp_start <= ip_start + {5'd0, in_data[11:8], 2'b00};
-                                tcp_minimum_end <= ip_start + {5'd0, in_data[11:8], 2'b00} + 11'd20;
                             end
                             6'd1: begin
                                 ip_end <= ip_end_now;
                                 total_length <= in_data;
                                 // IPv4 end less than two bytes past the IPv4 payload start
                                 short_header <= total_small && in_data[6:0] < {1'b0, header_length, 2'b10};
-                                short_minimum <= total_small && in_data[6:0] < {1'b0, header_length, 2'b00} + 7'd22;
                                 ip_end_clamped <= (ip_end_now[16:11] != 6'd0) ? 11'd2047 : ip_end_now[10:0];
                             end
                             6'd3: fragment <= in_data[13] || (in_data[12:0] != 13'd0);
                             6'd4: protocol <= in_data[7:0];
-                            6'd6: client_address[31:16] <= in_data;
-                            6'd7: client_address[15:0] <= in_data;
-                            6'd8: venue_address[31:16] <= in_data;
-                            6'd9: venue_address[15:0] <= in_data;
                             default: ;
                         endcase
 
@@ -335,18 +382,11 @@ module header_parser (
                             tcp_count <= 6'd0;
                             phase <= PHASE_DONE;
                             if (!version_ok || header_short || (protocol == 8'd6)) begin
-                                word_alloc <= 1'b1;
-                                word_context <= context_slot;
-                                word_alloc_tag <= word_tag;
-                                word_range_start <= ip_end_clamped;
-                                context_slot <= !context_slot;
-                                frame_slot <= context_slot;
-                                frame_context <= 1'b1;
                                 if (!version_ok || header_short) begin
                                     word_stomp <= 1'b1;
                                     word_done <= 1'b1;
                                 end else if (fragment)
-                                    scrub_range(tcp_start, short_header);
+                                    scrub_header;
                                 else
                                     phase <= PHASE_TCP;
                             end
@@ -356,8 +396,6 @@ module header_parser (
                     PHASE_TCP: begin
                         tcp_count <= tcp_count + 6'd1;
                         case (tcp_count)
-                            6'd0: client_port <= in_data;
-                            6'd1: venue_port <= in_data;
                             6'd2: sequence_number[31:16] <= in_data;
                             6'd3: begin
                                 sequence_number[15:0] <= in_data;
@@ -387,17 +425,17 @@ module header_parser (
                 // frame end
                 if (in_last) begin
                     phase <= PHASE_DONE;
-                    if (frame_context || (phase == PHASE_IP && ip_count == ip_last &&
-                                          (!version_ok || header_short || protocol == 8'd6))) begin
+                    if (ip_cut)
+                        word_done <= 1'b1;
+                    if (frame_context || opens) begin
                         word_end <= 1'b1;
                         word_context <= frame_context ? frame_slot : context_slot;
                         word_fcs_ok <= in_fcs_ok;
                         if (frame_short) begin
                             word_stomp <= 1'b1;
                         end
-                        if (phase == PHASE_TCP && tcp_partial) begin
-                            word_stomp <= 1'b1;
-                            word_done <= 1'b1;
+                        if (tcp_cut) begin
+                            scrub_header;
                             tcp_ready <= 1'b1;
                             tcp_resolved <= 1'b1;
                         end
@@ -412,7 +450,6 @@ module header_parser (
     reg [3:0]  look_tag;
     reg [7:0]  look_frame;
     reg [4:0]  look_base;
-    reg [31:0] look_key [0:2];
     reg [15:0] look_candidates;
     reg [3:0]  look_session;
     reg        look_hit;
@@ -465,11 +502,11 @@ module header_parser (
     assign port_address = {1'b1, first_candidate, read_row};
 
     // one comparator serves the three tuple rows
-    wire [31:0] key_part = look_key[read_pending_row[1:0]];
+    wire [2:0]  key_read = {look_slot, read_pending_row[1:0]};
+    wire [31:0] key_part = {key_high[key_read], key_low[key_read]};
     wire        key_equal = port_data == key_part;
 
     wire [31:0] sequence_difference = look_sequence - next_sequence;
-    wire [31:0] search_distance = look_sequence - search_sequence;
     wire [13:0] delta_clamped = (sequence_difference[31] && sequence_difference[30:13] != 18'h3FFFF) ?
                                 14'h2000 : sequence_difference[13:0];
     wire [1:0]  state_mode = state_row[14:13];
@@ -488,26 +525,24 @@ module header_parser (
     wire retransmit_search = tcp_open && !tcp_pass && !look_syn && !tcp_lost && sequence_difference != 32'd0 &&
                              sequence_difference[31] && !search_running;
     wire scrub_payload = tcp_open && (tcp_pass || look_syn ? look_length != 16'd0 : tcp_lost);
-    always @(posedge clk)
-        if (!rst) begin
-            if (early_search || resume_search || retransmit_search)
-                search_target <= look_sequence;
-            if (early_search) begin
-                search_session <= first_candidate;
-                search_head <= log_head;
-                search_count <= log_count;
-            end else if (resume_search) begin
-                search_session <= look_session;
-                search_head <= port_data[6:2];
-                search_count <= port_data[12:7];
-            end else if (retransmit_search) begin
-                search_session <= look_session;
-                search_head <= state_row[6:2];
-                search_count <= state_row[12:7];
-            end
-            if (scrub_payload)
-                lookup_scrub_start <= look_start;
+    always @(posedge clk) begin
+        if (early_search) begin
+            search_head <= log_head;
+            search_count <= log_count;
+        end else if (resume_search) begin
+            search_head <= port_data[6:2];
+            search_count <= port_data[12:7];
+        end else if (retransmit_search) begin
+            search_head <= state_row[6:2];
+            search_count <= state_row[12:7];
         end
+        if (scrub_payload)
+            lookup_scrub_start <= look_start;
+    end
+
+    // the log takes its session and target with the start pulse, while both still hold
+    assign search_session = first_candidate;
+    assign search_target = look_sequence;
 
     always @(*) begin
         segment_context = look_context;
@@ -527,6 +562,7 @@ module header_parser (
     always @(posedge clk) begin
         if (rst) begin
             lookup <= LOOKUP_IDLE;
+            fill_slot <= 1'b0;
             look_tcp <= 1'b0;
             read_pending <= 1'b0;
             read_granted <= 1'b0;
@@ -570,12 +606,12 @@ module header_parser (
             if (tcp_ready && lookup != LOOKUP_IDLE && !look_tcp) begin
                 look_tcp <= 1'b1;
                 look_resolved <= tcp_resolved;
-                look_sequence <= tcp_sequence;
+                look_sequence <= sequence_number;
                 look_sequence_known <= 1'b1;
-                look_syn <= tcp_syn;
-                look_start <= tcp_payload_start;
-                look_end <= tcp_payload_end;
-                look_length <= tcp_payload_length;
+                look_syn <= syn_flag;
+                look_start <= payload_start;
+                look_end <= ip_end_clamped;
+                look_length <= payload_difference[15:0];
             end
 
             case (lookup)
@@ -586,9 +622,8 @@ module header_parser (
                         look_frame <= frame_number;
                         look_base <= frame_base;
                         look_signature <= signature;
-                        look_key[0] <= client_address;
-                        look_key[1] <= venue_address;
-                        look_key[2] <= {client_port, venue_port};
+                        look_slot <= fill_slot;
+                        fill_slot <= !fill_slot;
                         look_tcp <= 1'b0;
                         look_sequence_known <= 1'b0;
                         search_running <= 1'b0;

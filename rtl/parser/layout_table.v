@@ -76,13 +76,14 @@ module layout_table (
         end
     endgenerate
 
+    // valid types are unique, so at most one entry hits and its index is an OR of the hits
     reg [3:0] hit_index;
     integer   position;
     always @(*) begin
         hit_index = 4'd0;
-        for (position = 15; position >= 0; position = position - 1)
+        for (position = 0; position < 16; position = position + 1)
             if (hits[position])
-                hit_index = position[3:0];
+                hit_index = hit_index | position[3:0];
     end
     assign match_hit = |hits;
     assign match_index = hit_index;
@@ -144,49 +145,59 @@ module layout_table (
 
     wire checked = (class_one == 4'd1) || (class_one == 4'd2);
     wire execution = (class_one >= 4'd5) && (class_one <= 4'd8);
+    wire cancel = class_one == 4'd3;
     wire has_leading = leading != 8'hFF;
     wire has_trailing = trailing != 8'hFF;
 
-    // Check the entry two spans a cycle (an offset and its width less one), in the cycle of the commit and
-    // the three after it, so that the status is ready five cycles after the commit.
-    reg  [2:0]  step;
+    // Check one span a cycle, an offset and its width less one. The applier sends words 1, 5, 2, 3, 4, 0 and
+    // 6 in that order. Span 1 (the account) is checked as word 2 comes in, spans 2 to 6 are the other fields,
+    // 7 and 8 the compensation words or the fill fields, and the entry is decided in span 9, four cycles
+    // after the last word. A span waits until its words are in, because a host read can delay a word.
+    reg  [3:0]  span;
+    reg  [2:0]  arrived;
     reg  [15:0] entry_select;
     reg  [3:0]  index_one;
-    wire        span_step = load_valid || (step == 3'd1) || (step == 3'd2);
-    wire        last_step = step == 3'd3;
-    reg  [7:0]  first_start, second_start;
-    reg  [3:0]  first_less, second_less;
+    reg  [7:0]  span_start;
+    reg  [3:0]  span_less;
+    reg  [8:0]  instrument_last, token_last;
+    wire        span_one = load_word_valid && load_word_index == 3'd2;
+    wire        span_ready = arrived >= ((span <= 4'd2) ? 3'd3 : (span <= 4'd4) ? 3'd4 : (span <= 4'd6) ? 3'd5 : 3'd7);
+    wire        span_go = span != 4'd0 && span_ready;
     always @(*)
-        case (step[1:0])
-            2'd0: begin
-                first_start = account_offset;
-                first_less = {1'b0, account_less};
-                second_start = price_offset;
-                second_less = {1'b0, price_less};
+        case (span)
+            4'd2: begin
+                span_start = instrument_offset;
+                span_less = {1'b0, instrument_less};
             end
-            2'd1: begin
-                first_start = instrument_offset;
-                first_less = {1'b0, instrument_less};
-                second_start = side_offset;
-                second_less = 4'd0;
+            4'd3: begin
+                span_start = quantity_offset;
+                span_less = {1'b0, quantity_less};
             end
-            2'd2: begin
-                first_start = quantity_offset;
-                first_less = {1'b0, quantity_less};
-                second_start = token_offset;
-                second_less = token_less;
+            4'd4: begin
+                span_start = price_offset;
+                span_less = {1'b0, price_less};
+            end
+            4'd5: begin
+                span_start = side_offset;
+                span_less = 4'd0;
+            end
+            4'd6: begin
+                span_start = token_offset;
+                span_less = token_less;
+            end
+            4'd7: begin
+                span_start = checked ? leading : fill_quantity;
+                span_less = checked ? 4'd1 : 4'd3;
+            end
+            4'd8: begin
+                span_start = checked ? trailing : fill_price;
+                span_less = checked ? 4'd1 : 4'd3;
             end
             default: begin
-                first_start = checked ? leading : fill_quantity;
-                first_less = checked ? 4'd1 : 4'd3;
-                second_start = checked ? trailing : fill_price;
-                second_less = checked ? 4'd1 : 4'd3;
+                span_start = load_word_data[7:0];
+                span_less = {1'b0, load_word_data[10:8]};
             end
         endcase
-
-    // the last byte of each span
-    wire [8:0] first_last = {1'b0, first_start} + {5'd0, first_less};
-    wire [8:0] second_last = {1'b0, second_start} + {5'd0, second_less};
 
     // a compensation word overlaps a span when it starts between one byte before it and its last byte
     function word_over;
@@ -198,38 +209,38 @@ module layout_table (
         end
     endfunction
 
-    wire [8:0] leading_first = {1'b0, leading} - {1'b0, first_start};
-    wire [8:0] trailing_first = {1'b0, trailing} - {1'b0, first_start};
-    wire [8:0] leading_second = {1'b0, leading} - {1'b0, second_start};
-    wire [8:0] trailing_second = {1'b0, trailing} - {1'b0, second_start};
+    wire [8:0] span_last = {1'b0, span_start} + {5'd0, span_less};
+    wire [8:0] leading_distance = {1'b0, leading} - {1'b0, span_start};
+    wire [8:0] trailing_distance = {1'b0, trailing} - {1'b0, span_start};
+    wire       span_past = span_last >= {1'b0, length_one};
+    wire       span_over = word_over(has_leading, leading_distance, span_less) ||
+                           word_over(has_trailing, trailing_distance, span_less);
+    // against the quantity (span 3): the leading word must end at its start, the trailing start after it
+    wire       span_misplaced = (has_leading && leading_distance != 9'h1FE) || trailing_distance[8] ||
+                                trailing_distance[7:0] <= {4'd0, span_less};
+    // The instrument ends less than 8 bytes before the quantity, or the token less than 16. Check each from
+    // its registered last byte, the instrument in span 3 and the token in span 7, to keep the span adder off
+    // this path.
+    wire [8:0] late_last = (span == 4'd3) ? instrument_last : token_last;
+    wire [9:0] late_reach = {1'b0, late_last} + ((span == 4'd3) ? 10'd9 : 10'd17);
+    wire       reach_late = late_reach > {2'd0, quantity_offset};
+    wire       field_span = span_go && span <= 4'd6;
+    wire       word_past = span_past && (execution || (checked && (span == 4'd7 ? has_leading : has_trailing)));
 
-    wire first_past = first_last >= {1'b0, length_one};
-    wire second_past = second_last >= {1'b0, length_one};
-    wire first_over = word_over(has_leading, leading_first, first_less) ||
-                      word_over(has_trailing, trailing_first, first_less);
-    wire second_over = word_over(has_leading, leading_second, second_less) ||
-                       word_over(has_trailing, trailing_second, second_less);
-
-    // the quantity is the first span of step 2: the leading word must end at its start, the trailing after it
-    wire misplaced_now = (has_leading && leading_first != 9'h1FE) || trailing_first[8] ||
-                         trailing_first[7:0] <= {4'd0, first_less};
-
-    reg [8:0] first_last_byte, second_last_byte;
-    reg [7:0] first_lowest, second_lowest, word_lowest, role_lowest;
-    reg [8:0] instrument_last, last_checked;
-    reg [7:0] field_lowest;
-    reg       past_end, overlap, duplicate, misplaced;
-
-    wire [7:0] lowest_start = (second_lowest < first_lowest) ? second_lowest : first_lowest;
-    wire [7:0] words_first = (trailing < leading) ? trailing : leading;
+    reg [8:0] last_field, last_checked;
+    reg [7:0] lowest, field_lowest;
+    reg       field_past, account_past, token_past, words_past, field_over;
+    reg       instrument_late, token_late, fields_late, misplaced, duplicate;
 
     always @(posedge clk) begin
         if (rst)
-            step <= 3'd0;
-        else if (load_valid)
-            step <= 3'd1;
-        else if (step != 3'd0)
-            step <= (step == 3'd4) ? 3'd0 : step + 3'd1;
+            span <= 4'd0;
+        else if (span_one)
+            span <= 4'd2;
+        else if (span_go)
+            span <= (span == 4'd9) ? 4'd0 : span + 4'd1;
+        if (load_word_valid)
+            arrived <= (load_word_index == 3'd1) ? 3'd1 : arrived + 3'd1;
         if (rst)
             compare_own <= 1'b0;
         else
@@ -237,60 +248,73 @@ module layout_table (
         if (load_valid) begin
             entry_select <= 16'd1 << load_index;
             index_one <= load_index;
-            past_end <= 1'b0;
-            overlap <= 1'b0;
         end
 
         // the type is compared in the cycle after the commit
         if (compare_own)
             duplicate <= |(hits & ~entry_select);
 
-        // field spans
-        if (span_step) begin
-            if (checked && (first_past || second_past))
-                past_end <= 1'b1;
-            if (execution && step == 3'd2 && second_past)
-                past_end <= 1'b1;
-            if (checked && (first_over || second_over))
-                overlap <= 1'b1;
-            if (step == 3'd2)
-                misplaced <= checked && misplaced_now;
-            if (load_valid || first_last > first_last_byte)
-                first_last_byte <= first_last;
-            if (load_valid || second_last > second_last_byte)
-                second_last_byte <= second_last;
-            if (load_valid || first_start < first_lowest)
-                first_lowest <= first_start;
-            if (load_valid || second_start < second_lowest)
-                second_lowest <= second_start;
+        // field spans, kept apart by kind because the class may not be in yet
+        if (span_one) begin
+            field_past <= span_past;
+            field_over <= span_over;
+            account_past <= span_past;
+            last_field <= span_last;
+            lowest <= span_start;
+        end else if (field_span) begin
+            if (span_past)
+                field_past <= 1'b1;
+            if (span_over)
+                field_over <= 1'b1;
+            if (span_last > last_field)
+                last_field <= span_last;
+            if (span_start < lowest)
+                lowest <= span_start;
         end
-        if (step == 3'd1)
-            instrument_last <= first_last;
+        if (span_go && span == 4'd2)
+            instrument_last <= span_last;
+        if (span_go && span == 4'd3) begin
+            instrument_late <= reach_late;
+            misplaced <= span_misplaced;
+        end
+        if (span_go && span == 4'd6) begin
+            token_last <= span_last;
+            token_past <= span_past;
+        end
+        if (span_go && span == 4'd7)
+            token_late <= reach_late;
 
-        // compensation words, fill fields, and the first byte with a role
-        if (load_valid)
-            word_lowest <= words_first;
-        if (step == 3'd1)
-            word_lowest <= (length_one < word_lowest) ? length_one : word_lowest;
-        if (last_step) begin
-            if ((checked && ((has_leading && first_past) || (has_trailing && second_past))) ||
-                (execution && (first_past || second_past)))
-                past_end <= 1'b1;
-            last_checked <= (second_last_byte > first_last_byte) ? second_last_byte : first_last_byte;
-            field_lowest <= lowest_start;
-            role_lowest <= !checked ? length_one : (word_lowest < lowest_start) ? word_lowest : lowest_start;
-        end
+        // compensation words or fill fields; the words also bound the bytes that carry a role
+        if (span_go && span == 4'd7) begin
+            last_checked <= last_field;
+            field_lowest <= lowest;
+            words_past <= word_past;
+        end else if (span_go && span == 4'd8 && word_past)
+            words_past <= 1'b1;
+        if (span_go && span == 4'd8)
+            fields_late <= last_checked > {1'b0, quantity_offset} + 9'd5;
+        if (span_go && (span == 4'd7 || span == 4'd8) && span_start < lowest)
+            lowest <= span_start;
     end
+
+    // the first byte with a role: the lowest field or word start, and never past the message length
+    wire [7:0] role_lowest = (!checked || length_one < lowest) ? length_one : lowest;
+    wire       past_end = words_past || (checked && field_past) || ((execution || cancel) && token_past) ||
+                          (cancel && account_past);
+    wire       overlap = checked && field_over;
 
     // pick the reason: class, length and widths first, then in rule order
     wire wide = (checked && (account_less[2] || instrument_less[2] || quantity_less[2] || price_less[2] ||
                              token_less[3])) ||
-                (execution && token_less[3]);
+                (execution && token_less[3]) || (cancel && (account_less[2] || token_less[3]));
     wire too_short = checked && (length_one < 8'd13);
     wire no_trailing = checked && !has_trailing;
     // the last checked byte more than 5 bytes after the quantity start, the instrument less than 8 before it
-    wire late_fields = checked && (last_checked > {1'b0, quantity_offset} + 9'd5);
-    wire late_instrument = checked && ({1'b0, instrument_last} + 10'd9 > {2'd0, quantity_offset});
+    wire late_fields = checked && fields_late;
+    wire late_instrument = checked && instrument_late;
+    wire misplaced_words = checked && misplaced;
+    // the token less than 16 bytes before it, so that the open-order lookup is back in time
+    wire late_token = checked && token_late;
 
     wire [3:0] reason_now = (class_one > 4'd8)  ? 4'd9 :
                             (length_one < 8'd4) ? 4'd8 :
@@ -302,9 +326,10 @@ module layout_table (
                             late_instrument     ? 4'd5 :
                             overlap             ? 4'd6 :
                             duplicate           ? 4'd7 :
-                            misplaced           ? 4'd10 : 4'd0;
+                            misplaced_words     ? 4'd10 :
+                            late_token          ? 4'd12 : 4'd0;
     wire accepted = reason_now == 4'd0;
-    wire deciding = step == 3'd4;
+    wire deciding = span_go && span == 4'd9;
 
     wire [131:0] decoded = {instrument_last[7:0], field_lowest, last_checked[7:0], trailing, leading,
                             token_little, token_less[2:0], token_offset,

@@ -17,11 +17,13 @@ module message_log (
     input      [31:0] search_target,
     output reg        search_done,
     output reg        search_found,
-    output     [31:0] search_sequence,
-    output     [3:0]  search_entry
+    output reg [31:0] search_distance,
+    output reg [3:0]  search_entry
 );
 
-    reg [35:0] memory [0:511];
+    // Only the framer appends, and it is idle during every search whose answer is used, so the block RAM
+    // needs no collision logic.
+    (* no_rw_check *) reg [35:0] memory [0:511];
     reg [35:0] read_data;
 
     integer row;
@@ -38,8 +40,6 @@ module message_log (
     reg [4:0]  low, high;
     reg        final_step;
     reg        confirmed;
-    // the newest start found at or below the target, which is also the answer once the search is done
-    reg [35:0] best;
     reg [4:0]  probed;
     reg        probed_high, probed_next_low;
 
@@ -55,19 +55,17 @@ module message_log (
         read_data <= memory[read_address];
     end
 
-    // entries hold {sequence, layout entry}; at or below means target - sequence >= 0
-    // the block RAM output is slow, so it is registered before the comparison
-    reg         at_or_below;
-    reg [35:0]  compared;
-    reg [35:0]  held;
+    // Entries hold {sequence, layout entry}. Register the block RAM output before the subtraction,
+    // because the output is slow.
+    reg  [35:0] compared;
+    reg  [31:0] difference;
+    reg  [3:0]  entry;
+    wire        at_or_below = !difference[31];
     always @(posedge clk) begin
         compared <= read_data;
-        at_or_below <= $signed(target - compared[35:4]) >= 0;
-        held <= compared;
+        difference <= target - compared[35:4];
+        entry <= compared[3:0];
     end
-
-    assign search_sequence = best[35:4];
-    assign search_entry = best[3:0];
 
     always @(posedge clk) begin
         if (rst) begin
@@ -105,8 +103,10 @@ module message_log (
                     state <= IDLE;
                 COMPARE: begin
                     // keep every start at or below the target; the answer is read only when one was found
-                    if (at_or_below)
-                        best <= held;
+                    if (at_or_below) begin
+                        search_distance <= difference;
+                        search_entry <= entry;
+                    end
                     if (final_step) begin
                         search_done <= 1'b1;
                         search_found <= at_or_below;

@@ -199,7 +199,7 @@ module order_parser #(
     wire [3:0]  search_session, search_entry;
     wire [4:0]  search_head;
     wire [5:0]  search_count;
-    wire [31:0] search_target, search_sequence;
+    wire [31:0] search_target, search_distance;
     wire        preload_valid;
     wire [2:0]  preload_row;
     wire [31:0] preload_data;
@@ -244,7 +244,7 @@ module order_parser #(
         .applier_idle(applier_idle), .commit_idle(commit_idle), .framer_idle(framer_idle && !check_pending),
         .search_start(search_start), .search_session(search_session), .search_head(search_head),
         .search_count(search_count), .search_target(search_target), .search_done(search_done),
-        .search_found(search_found), .search_sequence(search_sequence), .search_entry(search_entry),
+        .search_found(search_found), .search_distance(search_distance), .search_entry(search_entry),
         .preload_valid(preload_valid), .preload_row(preload_row), .preload_data(preload_data),
         .instrument_push(header_instrument_push), .instrument_index(header_instrument_index),
         .slot_next(slot_counter), .slot_allocate(header_slot_allocate),
@@ -327,7 +327,7 @@ module order_parser #(
         .append_valid(log_write), .append_address(log_address), .append_data(log_data),
         .search_start(search_start), .search_session(search_session), .search_head(search_head),
         .search_count(search_count), .search_target(search_target), .search_done(search_done),
-        .search_found(search_found), .search_sequence(search_sequence), .search_entry(search_entry)
+        .search_found(search_found), .search_distance(search_distance), .search_entry(search_entry)
     );
 
     // message framer

@@ -418,9 +418,20 @@ module session_table (
 
     assign applier_idle = apply_phase == APPLY_IDLE;
 
-    // layout words stream into the loader one a cycle, and the loader starts with the last
+    // Stream the layout words into the loader in the order 1, 5, 2, 3, 4, 0, 6, because the loader needs the
+    // length and the word 5 fields before its span checks, and starts them with word 2.
+    function [2:0] layout_word;
+        input [2:0] order;
+        case (order)
+            3'd0: layout_word = 3'd1;
+            3'd1: layout_word = 3'd5;
+            3'd5: layout_word = 3'd0;
+            default: layout_word = order;
+        endcase
+    endfunction
+
     assign load_word_valid = (apply_phase == APPLY_LAYOUT) && apply_arrived;
-    assign load_word_index = arrival_word;
+    assign load_word_index = layout_word(arrival_word);
     assign load_word_data = staged_read_data;
     assign load_valid = load_word_valid && arrival_word == 3'd6;
     assign load_index = apply_entry;
@@ -442,7 +453,7 @@ module session_table (
         apply_write_data = apply_hold;
         if (apply_phase == APPLY_LAYOUT) begin
             apply_request = apply_word != 3'd7;
-            apply_address = {2'b00, apply_entry, apply_word};
+            apply_address = {2'b00, apply_entry, layout_word(apply_word)};
         end
         if (apply_phase == APPLY_SESSION) begin
             if (apply_holding) begin
