@@ -52,7 +52,7 @@ run_seed() {
     local dir="$OUT/seed$seed"
     local inputs="$NETLIST $LPF flow/pnr.sh flow/check_globals.py flow/hold_check.py flow/crossing_check.py doc/clocks_resets.rst text:seed=$seed text:router=$ROUTER text:threads=$THREADS text:mode=$MODE"
     local options=(--85k --package CABGA756 --speed 8 --lpf "$LPF" --seed "$seed" --threads "$THREADS")
-    if [ -n "$REGIONS" ] && [ "$MODE" != route ]; then
+    if [ -n "$REGIONS" ]; then
         inputs="$inputs $REGIONS flow/regions.txt"
         options+=(--pre-place "$REGIONS")
     fi
@@ -60,9 +60,6 @@ run_seed() {
         full)  options+=(--json "$NETLIST" --placer static --router "$ROUTER" --post-route flow/hold_check.py --post-route flow/crossing_check.py
                          --report "$dir/report.json" --textcfg "$dir/herringbone.config" --write "$dir/routed.json") ;;
         place) options+=(--json "$NETLIST" --placer static --no-route --write "$dir/placed.json") ;;
-        route) inputs="$inputs $dir/placed.json"
-               options+=(--json "$dir/placed.json" --no-place --router "$ROUTER" --post-route flow/hold_check.py --post-route flow/crossing_check.py
-                         --report "$dir/report.json" --textcfg "$dir/herringbone.config" --write "$dir/routed.json") ;;
         *)     echo "pnr: unknown PNR_MODE $MODE"; return 1 ;;
     esac
     mkdir -p "$dir"
