@@ -104,6 +104,7 @@ module message_framer (
     output             token_push,
     output     [2:0]   token_slot,
     output     [3:0]   token_session,
+    output reg         token_sent,
 
     // session commit
     output reg         commit_valid,
@@ -350,7 +351,6 @@ module message_framer (
     wire checked_part = (class_value == 4'd1) || (class_value == 4'd2);
     // the fields stay put while a check waits, unless every checked byte of the message has passed
     reg  checked_passed;
-    reg  token_sent;
     reg  token_early;
     wire fields_held = check_busy && checked_part && !checked_passed;
     wire advance = running && in_message && word_ready && !fields_held && !stomp_seen;
@@ -496,7 +496,7 @@ module message_framer (
 
     // one planner serves the resumed message at segment start and the looked-ahead messages later
     wire        plan_resume = state == PLAN;
-    wire        plan_tag, plan_compensation_valid, plan_stomp, plan_instrument, plan_missing;
+    wire        plan_tag, plan_compensation_valid, plan_stomp, plan_instrument, plan_missing, plan_token_before;
     wire [7:0]  plan_compensation;
     wire [4:0]  plan_force;
     reg  [1:0]  plan_wait;
@@ -513,8 +513,11 @@ module message_framer (
     wire [4:0]  segment_prior = (segment_force == 2'd1) ? 5'd12 : (segment_force == 2'd2) ? 5'd13 : 5'd0;
 
     // place the message start against the payload start and the old next sequence
-    wire [10:0] start_position = plan_idle ? 11'd0 : look_start - payload_start;
-    wire [7:0]  first_offset = plan_idle ? segment_offset : {4'd0, look_first};
+    // while idle the planner follows the straddle in the session state, and then the taken segment
+    wire        plan_waiting = state == IDLE;
+    wire [10:0] start_position = plan_waiting ? 11'd0 : look_start - payload_start;
+    wire [7:0]  first_offset = !plan_waiting ? {4'd0, look_first} : segment_valid ? segment_offset :
+                               segment_state[22:15];
     wire [15:0] payload_length = (state == IDLE) ? {5'd0, segment_end} - {5'd0, segment_start} :
                                                    {5'd0, payload_end} - {5'd0, payload_start};
     wire [13:0] start_distance = {3'd0, start_position} - {6'd0, first_offset};
@@ -531,22 +534,23 @@ module message_framer (
     // the plan is taken while the lookahead decodes or a resumed segment is taken, and held in between
     part_planner planner (
         .clk(clk),
-        .enable(look_decoding || plan_idle),
+        .enable(look_decoding || plan_waiting),
         .row(row_data),
         .first_offset(first_offset),
         .payload_length(payload_length[12:0]),
         .start_distance(start_distance[12:0]),
-        .relative(plan_idle ? resume_relative : relative),
-        .retransmit(plan_idle ? segment_retransmit : retransmit),
-        .prior_force(plan_idle ? segment_prior : 5'd0),
-        .missing_check(!plan_idle || segment_mode == 2'd3),
+        .relative(plan_waiting ? resume_relative : relative),
+        .retransmit(plan_waiting ? segment_retransmit : retransmit),
+        .prior_force(plan_waiting ? segment_prior : 5'd0),
+        .missing_check(!plan_waiting || segment_mode == 2'd3),
         .tag_quantity(plan_tag),
         .compensation_valid(plan_compensation_valid),
         .compensation(plan_compensation),
         .stomp(plan_stomp),
         .force_code(plan_force),
         .instrument(plan_instrument),
-        .missing(plan_missing)
+        .missing(plan_missing),
+        .token_before(plan_token_before)
     );
 
     // start a message at the boundary
@@ -586,27 +590,17 @@ module message_framer (
     // A resumed order whose token came in an earlier segment asks for it before the segment starts,
     // because its check comes a few bytes in and would otherwise be held for the token lead. That is
     // as the last token row is preloaded when the session state shows a straddle at the next sequence,
-    // or else as the plan starts. No slot is taken in between, so the header parser's slot or the next
-    // slot is the one the part will carry.
-    wire [7:0]  resume_at = segment_valid ? segment_offset : segment_state[22:15];
-    wire [8:0]  resume_token_last = {1'b0, row_data[87:80]} + {6'd0, row_data[90:88]};
-    wire [8:0]  resume_quantity_last = {1'b0, row_data[41:34]} + {7'd0, row_data[43:42]};
-    wire [11:0] resume_quantity_limit = {4'd0, resume_at} + {1'b0, segment_end} - {1'b0, segment_start};
-    wire        resume_checked = (row_data[3:0] == 4'd1 || row_data[3:0] == 4'd2) &&
-                                 resume_token_last < {1'b0, resume_at} &&
-                                 resume_quantity_last >= {1'b0, resume_at} &&
-                                 {4'd0, row_data[41:34]} < resume_quantity_limit;
-
-    // judge the straddle on the row before the last token row, and the taken segment as it is taken
-    reg         resume_ready;
+    // or else as the plan is ready. No slot is taken in between, so the header parser's slot or the next
+    // slot is the one the part will carry. The planner follows the session state while idle.
+    wire        resume_checked = plan_tag && !plan_stomp && plan_token_before;
+    reg         straddle_next;
     always @(posedge clk)
-        resume_ready <= resume_checked && (segment_valid ||
-                        (segment_state[14:13] == 2'd1 && segment_state[0] && !segment_state[1] &&
-                         segment_delta == 14'd0));
+        straddle_next <= segment_state[14:13] == 2'd1 && segment_state[0] && !segment_state[1] &&
+                         segment_delta == 14'd0;
 
     wire        token_preloaded = preload_valid && preload_row == 3'd6 && state == IDLE && !segment_valid &&
-                                  resume_ready;
-    wire        token_planned = state == PLAN && plan_wait == 2'd2 && resume_ready && !token_early;
+                                  straddle_next && resume_checked;
+    wire        token_planned = state == PLAN && plan_wait == 2'd1 && resume_checked && !token_early;
     always @(posedge clk)
         if (rst || state == FINISH)
             token_early <= 1'b0;

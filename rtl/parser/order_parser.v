@@ -23,8 +23,8 @@ module order_parser #(
     input             reg_read,
     input      [11:0] reg_address,
     input      [31:0] reg_write_data,
-    output     [31:0] reg_read_data,
-    output            reg_read_valid,
+    output reg [31:0] reg_read_data,
+    output reg        reg_read_valid,
 
     // transmit word bus
     output reg        tx_valid,
@@ -68,6 +68,7 @@ module order_parser #(
     reg [15:0] in_data;
     reg        in_first, in_last, in_odd, in_fcs_ok;
     reg [7:0]  in_frame;
+    reg        in_fault;
 
     always @(posedge clk) begin
         if (rst)
@@ -80,6 +81,7 @@ module order_parser #(
         in_odd <= rx_odd;
         in_fcs_ok <= rx_fcs_ok;
         in_frame <= rx_frame;
+        in_fault <= lane_fault;
     end
 
     // number frames and words
@@ -135,32 +137,63 @@ module order_parser #(
             word_flags[write_pointer] <= {in_last, in_odd};
         end
 
-    // delay every cycle by a fixed count; the word data rides along, so the tail reads no buffer
+    // delay every cycle by a fixed count in two LUT RAMs of 16 entries; the word data rides along, so the
+    // tail reads no buffer
+    // The early tap comes DELAY-2 cycles after the write, through a register between the two RAMs, so
+    // each RAM needs no read multiplexer. DELAY must lie between 5 and 33.
     localparam ENTRY = 38;
-    /* verilator lint_off UNUSEDSIGNAL */
-    // the tag of the last stage is not read, because the tail takes it one stage earlier
-    reg  [(DELAY-1)*ENTRY-1:0] delay_line;
-    /* verilator lint_on UNUSEDSIGNAL */
+    localparam [4:0] EARLY = DELAY - 2;
+    localparam [4:0] FIRST_STEP = {1'b0, EARLY[4:1]};
+    localparam [4:0] SECOND_STEP = EARLY - FIRST_STEP - 5'd1;
+    reg  [ENTRY-1:0] delay_first [0:15];
+    reg  [ENTRY-1:0] delay_second [0:15];
+    reg  [ENTRY-1:0] delay_middle;
+    reg  [3:0]       delay_write, first_read, second_read;
+    reg  [4:0]       delay_fill;
     wire [ENTRY-1:0] delay_in = {in_data, in_valid, write_pointer, in_first, in_last, in_odd, in_fcs_ok, in_frame,
                                  word_tag};
 
-    always @(posedge clk)
-        if (rst)
-            delay_line <= {(DELAY-1)*ENTRY{1'b0}};
-        else
-            delay_line <= {delay_line[(DELAY-2)*ENTRY-1:0], delay_in};
+    always @(posedge clk) begin
+        delay_first[delay_write] <= delay_in;
+        delay_middle <= delay_first[first_read];
+        delay_second[delay_write] <= delay_middle;
+        if (rst) begin
+            delay_write <= 4'd0;
+            first_read <= 4'd0 - FIRST_STEP[3:0];
+            second_read <= 4'd0 - SECOND_STEP[3:0];
+            delay_fill <= 5'd0;
+        end else begin
+            delay_write <= delay_write + 4'd1;
+            first_read <= first_read + 4'd1;
+            second_read <= second_read + 4'd1;
+            if (delay_fill != EARLY)
+                delay_fill <= delay_fill + 5'd1;
+        end
+    end
 
-    wire [ENTRY-5:0] tail_entry = delay_line[(DELAY-2)*ENTRY+4 +: ENTRY-4];
-    wire [15:0] tail_data = tail_entry[33:18];
-    wire       tail_valid = tail_entry[17];
-    wire [4:0] tail_address = tail_entry[16:12];
-    wire       tail_first = tail_entry[11];
-    wire       tail_last = tail_entry[10];
-    wire       tail_odd = tail_entry[9];
-    wire       tail_fcs_ok = tail_entry[8];
-    wire [7:0] tail_frame = tail_entry[7:0];
-    wire       early_first = delay_line[(DELAY-3)*ENTRY+15];
-    wire [3:0] early_tag = delay_line[(DELAY-3)*ENTRY +: 4];
+    integer entry;
+    initial
+        for (entry = 0; entry < 16; entry = entry + 1) begin
+            delay_first[entry] = {ENTRY{1'b0}};
+            delay_second[entry] = {ENTRY{1'b0}};
+        end
+
+    // entries written before a reset are not played out
+    wire [ENTRY-1:0] early_entry = delay_second[second_read];
+    wire             delay_filled = delay_fill == EARLY;
+    wire             early_first = delay_filled && early_entry[15];
+    wire [3:0]       early_tag = early_entry[3:0];
+
+    reg  [15:0] tail_data;
+    reg         tail_valid;
+    reg  [4:0]  tail_address;
+    reg         tail_first, tail_last, tail_odd, tail_fcs_ok;
+    reg  [7:0]  tail_frame;
+    always @(posedge clk) begin
+        tail_valid <= delay_filled && early_entry[21];
+        {tail_data, tail_address, tail_first, tail_last, tail_odd, tail_fcs_ok, tail_frame} <=
+            {early_entry[37:22], early_entry[20:4]};
+    end
 
     // registers
     reg        lane_enable;
@@ -355,7 +388,7 @@ module order_parser #(
     wire [3:0]  push_session, push_class;
     wire [4:0]  push_force;
     wire [63:0] field_token;
-    wire        token_push;
+    wire        token_push, framer_token_sent;
     wire [2:0]  framer_token_slot;
     wire [3:0]  framer_token_session;
     reg  [3:0]  input_tag;
@@ -394,6 +427,7 @@ module order_parser #(
         .check_instrument(push_instrument), .check_account(check_account), .check_side(check_side),
         .check_price(check_price), .check_quantity(check_quantity), .check_token(field_token),
         .token_push(token_push), .token_slot(framer_token_slot), .token_session(framer_token_session),
+        .token_sent(framer_token_sent),
         .commit_valid(framer_commit_valid), .commit_ready(commit_ready),
         .commit_context(framer_commit_context), .commit_session(framer_commit_session),
         .commit_enable(framer_commit_enable), .commit_next(framer_commit_next),
@@ -516,6 +550,12 @@ module order_parser #(
     end
     wire        low_present = !(tail_last && tail_odd);
 
+    // Stomp from a word whose following flags are still unknown. The buffer would give the flags of a word
+    // 32 places earlier, which happens only when the input stops for over 22 cycles in mid-frame, as
+    // before the closing word of a receive reset.
+    wire [4:0] words_ahead = write_pointer - tail_address;
+    wire       flags_unknown = !tail_last && (words_ahead < 5'd2 || (!next_last && words_ahead < 5'd3));
+
     wire       overtaken = tail_valid && !tail_done &&
                            ((class_high[1:0] == 2'd2 && !(tail_last || next_last)) ||
                             (low_present && class_low[1:0] == 2'd2 &&
@@ -550,7 +590,7 @@ module order_parser #(
         staged_role_low <= role_low_memory[tail_address];
         staged_overtaken <= overtaken;
         staged_slot <= tail_slot;
-        staged_stomp <= tail_valid && tail_stomp_hit;
+        staged_stomp <= tail_valid && (tail_stomp_hit || flags_unknown);
     end
 
     // tail, second stage: byte roles and the stomp bit
@@ -675,16 +715,17 @@ module order_parser #(
     reg [3:0] check_gap;
     reg       check_waits;
     wire      check_waiting = check_pending || push;
+    wire      check_ready = check_pending || (push && framer_token_sent);
     wire [2:0] waiting_slot = check_pending ? check_slot : push_slot;
     wire      waiting_instrument = check_pending ? check_waits : push_instrument;
 
     // instrument requests of the last six cycles, this cycle and the next
+    // The framer's own request of the next cycle is left out, because it comes at least 8 bytes before
+    // its check and no other part can push while a check waits.
     reg [5:0]  recent_valid;
     reg [17:0] recent_slot;
     reg        recent_match;
     integer    age;
-    wire       instrument_next = framer_instrument_push || header_instrument_push;
-    wire [2:0] instrument_slot_next = framer_instrument_push ? framer_instrument_slot : slot_counter;
     always @(posedge clk) begin
         if (rst)
             recent_valid <= 6'd0;
@@ -693,7 +734,7 @@ module order_parser #(
         recent_slot <= {recent_slot[14:0], instrument_slot};
     end
     always @(*) begin
-        recent_match = (instrument_next && instrument_slot_next == waiting_slot) ||
+        recent_match = (header_instrument_push && slot_counter == waiting_slot) ||
                        (instrument_valid && instrument_slot == waiting_slot);
         for (age = 0; age < 6; age = age + 1)
             if (recent_valid[age] && recent_slot[3 * age +: 3] == waiting_slot)
@@ -724,8 +765,9 @@ module order_parser #(
     assign token_value = field_token;
     assign check_token = field_token;
 
-    // a full lead here puts check_valid at least 8 cycles after token_valid
-    wire issue = check_waiting && (check_gap >= 4'd9) && (token_lead == 3'd7) && !token_push &&
+    // A full lead here puts check_valid at least 8 cycles after token_valid. A pushed check whose token
+    // is not yet out waits, and no token is pushed while a check waits.
+    wire issue = check_ready && (check_gap >= 4'd9) && (token_lead == 3'd7) &&
                  (!waiting_instrument || !recent_match);
 
 `ifndef SYNTHESIS
@@ -802,7 +844,7 @@ module order_parser #(
                 check_frame <= push_frame;
                 check_session <= push_session;
                 check_class <= push_class;
-                check_force <= (push_force != 5'd0) ? push_force : (lane_fault || !lane_enable) ? 5'd14 : 5'd0;
+                check_force <= (push_force != 5'd0) ? push_force : (in_fault || !lane_enable) ? 5'd14 : 5'd0;
                 check_waits <= push_instrument;
             end
         end
@@ -856,7 +898,13 @@ module order_parser #(
             endcase
     end
 
-    assign reg_read_data = own_read_data | table_read_data;
-    assign reg_read_valid = own_read_valid | table_read_valid;
+    // merge the answers into the output register
+    always @(posedge clk) begin
+        if (rst)
+            reg_read_valid <= 1'b0;
+        else
+            reg_read_valid <= own_read_valid | table_read_valid;
+        reg_read_data <= own_read_data | table_read_data;
+    end
 
 endmodule

@@ -20,7 +20,8 @@ module part_planner (
     output reg     stomp,
     output reg [4:0] force_code,
     output reg     instrument,
-    output         missing
+    output         missing,
+    output reg     token_before
 );
 
     wire [3:0] class_value     = row[3:0];
@@ -32,6 +33,8 @@ module part_planner (
     wire [7:0] last_checked    = row[115:108];
     wire [7:0] first_checked   = row[123:116];
     wire [7:0] instrument_last = row[131:124];
+    wire [7:0] token_offset    = row[87:80];
+    wire [2:0] token_less      = row[90:88];
 
     // stage one: bound the part and each column (the plan follows its inputs by two cycles)
     reg        checked;
@@ -47,6 +50,7 @@ module part_planner (
     reg        retransmit_one;
     reg [4:0]  prior_one;
     reg        missing_one;
+    reg        token_before_one;
 
     always @(posedge clk)
         if (enable) begin
@@ -65,6 +69,7 @@ module part_planner (
             retransmit_one <= retransmit;
             prior_one <= prior_force;
             missing_one <= missing_check && (first_checked < first_offset);
+            token_before_one <= {1'b0, token_offset} + {6'd0, token_less} < {1'b0, first_offset};
         end
 
     assign missing = missing_one;
@@ -87,6 +92,7 @@ module part_planner (
         stomp <= quantity_here && !(trailing_here || leading_here);
         force_code <= force_value;
         instrument <= quantity_here && (force_value == 5'd0) && instrument_here;
+        token_before <= token_before_one;
     end
 
 endmodule
