@@ -35,9 +35,13 @@ module mac_rx #(
     localparam STATE_DATA = 2'd2;
     localparam STATE_DISCARD = 2'd3;
 
-    localparam [31:0] CRC_RESIDUE = 32'hDEBB20E3;
-
     reg        previous_dv;
+    reg        byte_reset;
+    reg        byte_valid;
+    reg        byte_error;
+    reg [7:0]  byte_data;
+    reg        byte_preamble;
+    reg        byte_sfd;
     reg [1:0]  state;
     reg [2:0]  preamble_count;
     reg [31:0] crc;
@@ -46,7 +50,6 @@ module mac_rx #(
     reg        first_pending;
     reg        half_valid;
     reg [7:0]  half_byte;
-    reg        hold_valid;
     reg        hold_first;
     reg [7:0]  hold_byte;
 
@@ -63,13 +66,11 @@ module mac_rx #(
 
     crc32 frame_check (
         .crc_in(crc),
-        .data(rxd),
+        .data(byte_data),
         .crc_out(crc_next)
     );
 
     wire frame_start = rx_dv & ~previous_dv;
-    wire frame_end = ~rx_dv & previous_dv;
-    wire fcs_good = (crc == CRC_RESIDUE) & ~error_seen;
 
     // Number each frame at the first RX_CTL high after idle
     //
@@ -103,54 +104,57 @@ module mac_rx #(
         end
     end
 
-    // Frame state, preamble and FCS
+    // Copy every input byte into a register
+    //
+    // Frame decoding works from this copy, so the input cells drive nothing
+    // but these registers and the two byte compares. The decoding registers
+    // below therefore run one byte behind, and each *_now value adds the
+    // byte in the copy. The words are built from the *_now values, which
+    // keeps every FIFO write in the cycle that a decoder fed straight from
+    // the pins would give.
     always @(posedge rx_clk) begin
-        if (rx_rst) begin
-            state <= STATE_IDLE;
-            crc <= 32'hFFFFFFFF;
-            error_seen <= 1'b0;
-            frame_writable <= 1'b0;
-        end else begin
-            if (frame_start)
-                frame_writable <= write_active;
-            else if (~write_active)
-                frame_writable <= 1'b0;
+        byte_reset <= rx_rst;
+        byte_valid <= rx_dv;
+        byte_error <= rx_er;
+        byte_data <= rxd;
+        byte_preamble <= (rxd == 8'h55);
+        byte_sfd <= (rxd == 8'hD5);
+    end
 
+    // Step the frame state by the copied byte
+    reg [1:0] state_now;
+
+    always @* begin
+        state_now = state;
+        if (byte_reset) begin
+            state_now = STATE_IDLE;
+        end else begin
             case (state)
                 STATE_IDLE: begin
-                    if (rx_dv) begin
-                        if (rxd == 8'h55 && ~rx_er) begin
-                            state <= STATE_PREAMBLE;
+                    if (byte_valid) begin
+                        if (byte_preamble && ~byte_error) begin
+                            state_now = STATE_PREAMBLE;
                         end else begin
-                            state <= STATE_DISCARD;
+                            state_now = STATE_DISCARD;
                         end
                     end
                 end
                 STATE_PREAMBLE: begin
-                    if (~rx_dv || rx_er) begin
-                        state <= rx_dv ? STATE_DISCARD : STATE_IDLE;
-                    end else if (rxd == 8'hD5) begin
-                        state <= STATE_DATA;
-                    end else if (rxd == 8'h55 && preamble_count != 3'd7) begin
-                        state <= STATE_PREAMBLE;
+                    if (~byte_valid || byte_error) begin
+                        state_now = byte_valid ? STATE_DISCARD : STATE_IDLE;
+                    end else if (byte_sfd) begin
+                        state_now = STATE_DATA;
+                    end else if (byte_preamble && preamble_count != 3'd7) begin
+                        state_now = STATE_PREAMBLE;
                     end else begin
-                        state <= STATE_DISCARD;
+                        state_now = STATE_DISCARD;
                     end
                 end
                 default: begin
-                    if (~rx_dv)
-                        state <= STATE_IDLE;
+                    if (~byte_valid)
+                        state_now = STATE_IDLE;
                 end
             endcase
-
-            if (state == STATE_PREAMBLE && rx_dv && ~rx_er && rxd == 8'hD5) begin
-                crc <= 32'hFFFFFFFF;
-                error_seen <= 1'b0;
-            end else if (state == STATE_DATA && rx_dv) begin
-                crc <= crc_next;
-                if (rx_er)
-                    error_seen <= 1'b1;
-            end
         end
     end
 
@@ -158,11 +162,41 @@ module mac_rx #(
     //
     // The count matters only in the preamble state, so it restarts at one in
     // every other state and steps on every cycle of the preamble state.
+    wire [2:0] preamble_count_now = (state == STATE_PREAMBLE) ? preamble_count + 3'd1 : 3'd1;
+
+    // Check the FCS over the data bytes
+    //
+    // The CRC restarts in every state but data, and so does the error flag.
+    // Both are read only at the end of data, which always follows a data or
+    // SFD byte, so this gives the same check as a restart at the SFD.
+    wire [31:0] crc_now = (state != STATE_DATA) ? 32'hFFFFFFFF : (byte_valid ? crc_next : crc);
+    wire        error_now = ~byte_reset & (state == STATE_DATA) & (error_seen | (byte_valid & byte_error));
+
+    // Test for the residue a byte ahead
+    //
+    // A step gives (crc >> 8) ^ T[crc[7:0] ^ byte], and the 256 table
+    // entries all differ in their top byte. The step therefore reaches the
+    // residue 32'hDEBB20E3 exactly when crc[31:8] is 24'h00BE26 and the
+    // byte is crc[7:0] ^ 8'hED. The same argument one step earlier gives
+    // crc[31:8] as 24'h00BE26 exactly when the byte before equalled crc[7:0]
+    // and crc[31:16] was 16'hBE26. That half is registered here, so the end
+    // of a frame needs only an 8-bit compare instead of the 32-bit test.
+    reg residue_near;
+
+    always @(posedge rx_clk)
+        residue_near <= (state == STATE_DATA) & byte_valid & (byte_data == crc[7:0]) & (crc[31:16] == 16'hBE26);
+
+    wire crc_good = (state == STATE_DATA) & residue_near & (byte_data == (crc[7:0] ^ 8'hED));
+
+    // Admit a frame only when it starts with the FIFO running
     always @(posedge rx_clk) begin
-        if (state == STATE_PREAMBLE)
-            preamble_count <= preamble_count + 3'd1;
-        else
-            preamble_count <= 3'd1;
+        if (rx_rst) begin
+            frame_writable <= 1'b0;
+        end else if (frame_start) begin
+            frame_writable <= write_active;
+        end else if (~write_active) begin
+            frame_writable <= 1'b0;
+        end
     end
 
     // Pair bytes into words
@@ -170,43 +204,26 @@ module mac_rx #(
     // A complete word waits until the next byte or the end of the frame
     // shows whether it is the last one. Its high byte stays in the half
     // register, which is not loaded again before the word is written.
-    wire data_byte = (state == STATE_DATA) & rx_dv;
-    wire data_end = (state == STATE_DATA) & ~rx_dv;
-    wire runt_end = frame_end & (state == STATE_PREAMBLE || state == STATE_DISCARD);
-    wire sfd_seen = (state == STATE_PREAMBLE) & rx_dv & ~rx_er & (rxd == 8'hD5);
+    wire data_copied = (state == STATE_DATA) & byte_valid;
+    wire sfd_copied = (state == STATE_PREAMBLE) & byte_valid & ~byte_error & byte_sfd;
+
+    wire       first_pending_now = ~byte_reset & (sfd_copied | (first_pending & ~(data_copied & half_valid)));
+    wire       half_valid_now = ~byte_reset & data_copied & ~half_valid;
+    wire [7:0] half_byte_now = (data_copied & ~half_valid) ? byte_data : half_byte;
+    wire       hold_valid_now = ~byte_reset & data_copied & half_valid;
+    wire       hold_first_now = (data_copied & half_valid) ? first_pending : hold_first;
+    wire [7:0] hold_byte_now = (data_copied & half_valid) ? byte_data : hold_byte;
 
     always @(posedge rx_clk) begin
-        if (rx_rst)
-            first_pending <= 1'b0;
-        else if (sfd_seen)
-            first_pending <= 1'b1;
-        else if (data_byte && half_valid)
-            first_pending <= 1'b0;
-    end
-
-    always @(posedge rx_clk) begin
-        if (rx_rst) begin
-            half_valid <= 1'b0;
-            half_byte <= 8'd0;
-            hold_valid <= 1'b0;
-            hold_first <= 1'b0;
-            hold_byte <= 8'd0;
-        end else if (data_end || state != STATE_DATA) begin
-            half_valid <= 1'b0;
-            hold_valid <= 1'b0;
-        end else if (data_byte) begin
-            if (~half_valid) begin
-                half_byte <= rxd;
-                half_valid <= 1'b1;
-                if (hold_valid)
-                    hold_valid <= 1'b0;
-            end else begin
-                hold_byte <= rxd;
-                hold_first <= first_pending;
-                hold_valid <= 1'b1;
-                half_valid <= 1'b0;
-            end
-        end
+        state <= state_now;
+        preamble_count <= preamble_count_now;
+        crc <= crc_now;
+        error_seen <= error_now;
+        first_pending <= first_pending_now;
+        half_valid <= half_valid_now;
+        half_byte <= half_byte_now;
+        hold_first <= hold_first_now;
+        hold_byte <= hold_byte_now;
     end
 
     // Write words into the crossing FIFO
@@ -215,47 +232,49 @@ module mac_rx #(
     // A frame that met a hold writes nothing more. A frame that never
     // reached its SFD writes one closing word so that every frame number
     // reaches the core.
+    //
+    // The write is worked out for both values of RX_DV ahead of it, and the
+    // keep attribute stops synthesis from merging the decode back in front
+    // of RX_DV, which arrives late from the input cells.
+    wire data_now = (state_now == STATE_DATA);
+    wire runt_now = (state_now == STATE_PREAMBLE || state_now == STATE_DISCARD);
+
+    (* keep *) wire write_if_byte = frame_writable & write_active & data_now & ~half_valid_now & hold_valid_now;
+    (* keep *) wire write_if_end = frame_writable & write_active & (data_now | (previous_dv & runt_now));
+
     always @(posedge rx_clk) begin
-        if (rx_rst) begin
+        if (rx_rst)
             write_valid <= 1'b0;
-        end else begin
-            write_valid <= 1'b0;
-            if (data_byte && ~half_valid && hold_valid) begin
-                write_valid <= frame_writable & write_active;
-            end else if (data_end && half_valid) begin
-                write_valid <= frame_writable & write_active;
-            end else if (data_end && hold_valid) begin
-                write_valid <= frame_writable & write_active;
-            end else if (data_end || runt_end) begin
-                write_valid <= frame_writable & write_active;
-            end
-        end
+        else
+            write_valid <= rx_dv ? write_if_byte : write_if_end;
     end
 
-    // Build the word from the pairing registers
+    // Build the word from the pairing values
     //
     // The word is loaded in every cycle and matters only when it is written.
     // A full word is held with the half register marked empty, an odd last
     // byte waits in the half register alone, and a closing word finds both
     // empty.
-    wire word_held = hold_valid & ~half_valid;
+    wire word_held = hold_valid_now & ~half_valid_now;
+
+    (* keep *) wire fcs_ok_if_end = (half_valid_now | hold_valid_now) & crc_good & ~error_now;
 
     always @(posedge rx_clk) begin
-        if (half_valid || hold_valid)
-            write_data[15:8] <= half_byte;
+        if (half_valid_now || hold_valid_now)
+            write_data[15:8] <= half_byte_now;
         else
             write_data[15:8] <= 8'h00;
 
         if (word_held)
-            write_data[7:0] <= hold_byte;
+            write_data[7:0] <= hold_byte_now;
         else
             write_data[7:0] <= 8'h00;
 
-        write_data[16] <= half_valid ? first_pending : (~hold_valid | hold_first);
+        write_data[16] <= half_valid_now ? first_pending_now : (~hold_valid_now | hold_first_now);
         write_data[17] <= ~rx_dv;
         write_data[18] <= ~word_held;
         write_data[26:19] <= sof_frame;
-        write_data[27] <= ~rx_dv & (half_valid | hold_valid) & fcs_good;
+        write_data[27] <= ~rx_dv & fcs_ok_if_end;
     end
 
     // Receive clock watch

@@ -6,9 +6,9 @@ import sys
 MUTANTS = [
     ("crc_polynomial", "rtl/mac/crc32.v", "32'hEDB88320", "32'hEDB88321", "crc"),
     ("preamble_eight", "rtl/mac/mac_rx.v",
-     "rxd == 8'h55 && preamble_count != 3'd7", "rxd == 8'h55", "frames"),
+     "byte_preamble && preamble_count != 3'd7", "byte_preamble", "frames"),
     ("rx_er_ignored", "rtl/mac/mac_rx.v",
-     "                if (rx_er)\n                    error_seen <= 1'b1;\n", "", "frames"),
+     "(error_seen | (byte_valid & byte_error))", "error_seen", "frames"),
     ("rx_er_decode", "rtl/mac/rgmii_rx.v",
      "assign rx_er = rising[4] ^ falling[4];", "assign rx_er = falling[4];", "frames"),
     ("no_closing_word", "rtl/mac/mac_rx.v",

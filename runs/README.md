@@ -11,5 +11,6 @@ Each folder records one run that decided something, with the command, the figure
 | `ooc-playout/` | the playout unit alone at 167 MHz (`tx_clk`) and 120 MHz (`core_clk`) |
 | `ooc-journal/` | the journal alone at 120, 167 and 133 MHz |
 | `ooc-parser/` | the order parser alone at 120 MHz |
+| `ooc-units/` | every unit alone on three seeds, a third above each of its clocks (`run.sh`) |
 | `full-synth/` | synthesis and packing of the whole design |
 | `full-pnr/` | placement and routing of the whole design, with and without the journal |
