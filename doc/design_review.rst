@@ -152,10 +152,6 @@ The plan was reviewed before design work by reading it against the requirements 
      - medium
      - The loader refuses it with a reason of its own, taken as 12 by the tests.
      - ``tests/unit/parser`` case ``loader_token_lead``, fails on b299e4b (the refused entry reads back valid with reason 0). ``tests/refmodel`` test ``layout_rejections`` passes.
-     - The playout skips a late decision for the frame on the wire by its owed count, but still writes the decision's frame, code and stamp into the slot. When a decision for the next frame has already made that slot valid, its frame number is overwritten, the entry is dropped at the next launch and the next frame's order is neutered as late.
-     - medium
-     - A skipped decision leaves the slot's fields alone.
-     - ``tests/unit/playout`` case ``skip_over_next_frame_entry``. Fails on b299e4b (frame 3's order finds no decision, check result 2 where 0 is due). The unit has no list of misses, so its run fails until the fix lands.
    * - DR-29
      - A ``tx_clk`` reset reported every frame whose outcome had not reached the core as stomped, so the core released the credit and freed the entry of an order that may have reached the venue, and a later fill found no entry.
      - high
