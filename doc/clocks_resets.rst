@@ -11,8 +11,8 @@ Clock            Net                  Frequency Source                          
 ================ ==================== ========= ====================================== ===============================================
 ``core_clk``     ``core_clk``         90 MHz    PLL B ``CLKOP``                        parsers, risk, tables, register block
 ``tx_clk``       ``tx_clk``           125 MHz   PLL A ``CLKOP``                        playout, transmit output registers, watchdog
-``tx_clk90``     ``tx_clk90``         125 MHz   PLL A ``CLKOS``, 90 degrees            TXC output registers only
-``sdram_clk``    ``sdram_clock``      125 MHz   PLL A ``CLKOS2``                       SDRAM clock output register
+``tx_clk90``     ``tx_clk90``         125 MHz   PLL A ``CLKOS``, 90 degrees            TXC output registers, SDRAM read data input registers
+``sdram_clk``    ``sdram_clock``      125 MHz   PLL A ``CLKOS2``                       SDRAM controller, journal FIFO sides, SDRAM clock output register
 ``bridge_clk``   ``bridge_clk``       100 MHz   pin ``usb_clk`` (A18, PCLKT1_0)        bridge pins, command assembly, response output
 ``rx_feed``      ``feed_clk``         125 MHz   PLL C ``CLKOP`` from ``feed_rxc``      feed receive MAC
 ``rx_client[i]`` ``client_rx_clk[i]`` 125 MHz   pin ``client_rxc[i]`` (PCLKT6, PCLKT7) client receive MAC, flip-flops and LUT RAM only
@@ -43,12 +43,16 @@ nextpnr serves a clock that reaches a block RAM, a multiplier or a logic input f
 
 The ten buffers of the receive and quadrature clocks therefore have names that start with a capital letter (``Receive_buffers``, ``Receive_buffer_feed``, ``Quadrature_buffer``), inside an instance that is also named with a capital (``Clocks``). Every other cell name in the design starts with a lower-case letter. The four fabric buffers (``buffer_core``, ``buffer_transmit``, ``buffer_sdram``, ``buffer_bridge``) follow them, are visited first and take lines 0 to 3. Names that sort the other way round leave ``core_clk``, ``tx_clk`` and ``sdram_clock`` without any global line, and nextpnr still exits without an error (the log excerpt in ``tests/cases/flow/globals_fabric_skipped.txt``).
 
+``tx_clk90`` reaches only I/O cell clock pins: the TXC ``ODDRX1F`` cells and the SDRAM read data input registers. nextpnr counts an I/O cell clock as a clock pin, so ``tx_clk90`` may take any of the sixteen lines and does not need one of lines 0 to 7. If its input registers ever fell out of the I/O cells they would still be flip-flops, which keeps the same rule.
+
 ``flow/check_globals.py`` reads the ``routing clock net ... using global N`` lines of every placement and routing log and fails unless ``core_clk``, ``tx_clk``, ``sdram_clock`` and ``bridge_clk`` are on lines 0 to 7. ``make flow-selftest`` runs it on the excerpt above and expects it to fail.
 
 Clock crossings
 ---------------
 
 Every receive clock is asynchronous to every other clock. ``tx_clk``, ``sdram_clk`` and ``core_clk`` share the oscillator, but they are crossed as if they were asynchronous. A multi-bit value crosses through a gray-pointer FIFO (``rtl/lib/async_fifo.v``) or is held stable while a synchronized strobe announces it. A single bit crosses through a two-flop synchronizer (``sync_bit``), and an event crosses as a toggle (``toggle_sync``).
+
+The SDRAM read data are the one crossing without a synchronizer. ``tx_clk90`` and ``sdram_clock`` are two outputs of PLL A, ``CLKOS`` 2.0 ns after ``CLKOS2``, so their phase is fixed while the PLL is locked. Each word that an input register takes at a ``tx_clk90`` edge is taken by a register on ``sdram_clock`` at the next ``sdram_clock`` edge, 6.0 ns later, with no logic in between. The routed delay of that connection must stay under the 6.0 ns phase distance, not under the 8 ns period. Hold needs no bound, because the previous ``sdram_clock`` edge comes 2.0 ns before the launch. When PLL A loses lock the phase is lost too, but ``sdram_rst`` then holds everything behind the transfer until the PLL locks again, and the input registers themselves carry only data and have no reset.
 
 The latency bound below is counted in cycles of the destination clock from the source register to the first destination register that may use the value. The routing bounds are given under Routed bounds.
 
@@ -75,6 +79,7 @@ Journal record counts         ``core_clk``    ``sdram_clock`` gray-coded counts 
 Journal drain words           ``sdram_clock`` ``bridge_clk``  gray-pointer FIFO, 16 words of LUT RAM              3 bridge cycles
 SDRAM ready                   ``sdram_clock`` ``core_clk``    ``sync_bit``                                        3 core cycles
 Drain enable                  ``core_clk``    ``sdram_clock`` ``sync_bit``, reads 1 during reset                  3 SDRAM cycles
+SDRAM read data               ``tx_clk90``    ``sdram_clock`` input registers in the I/O cells, fixed phase       1 SDRAM cycle after the capture, 6.0 ns
 PLL lock                      PLL             ``core_clk``    ``sync_bit`` for ``STATUS``                         3 core cycles
 Domain resets                 any             each domain     ``reset_sync``, asserted at once, released in sync  released 2 cycles after the cause ends
 FIFO reset handshake          each FIFO side  the other side  ``sync_bit`` request and echo                       each side held until both are held
@@ -96,16 +101,17 @@ gray      Every bit within the period of the faster clock, and the skew among th
 bus       The same as gray, for a value that is held while a synchronized strobe announces it
 bit       Within the period of the faster clock
 memory    Within two periods of the reading clock, from the write edge of the LUT RAM to every reading register
+phase     Within the figure in the row's Bound column, the distance from the launching edge to the capturing edge of two clocks of one PLL
 reset     Reported only, because the reset asserts asynchronously and releases in its own domain
 ========= ==================================================================================================
 
 The period of the faster clock is the bound for a gray pointer because a pointer changes one bit per source cycle. If every bit arrives within one period of the faster clock, and so within one source period, two successive changes cannot overtake each other, and the destination samples either the old or the new value. The same bound keeps the latency of the table above, because the value is at the first destination register within one destination cycle. A held value is stable for at least two destination cycles before its strobe arrives, so the bound leaves margin for it. A word in a LUT RAM is read only after its write pointer has passed both synchronizer stages, which is at least two periods of the reading clock after the write.
 
-The register table names the registers of each crossing by their RTL names in the flattened netlist, with ``*`` matching any text. A trailing bit index is dropped before the match, and a capture register may name the pin (``/LSR``). The first matching row is used. A block RAM FIFO crosses inside the block RAM, so only its pointers are listed.
+The register table names the registers of each crossing by their RTL names in the flattened netlist, with ``*`` matching any text. A trailing bit index is dropped before the match, and a capture register may name the pin (``/LSR``). The first matching row is used. A block RAM FIFO crosses inside the block RAM, so only its pointers are listed. Only a phase row has a bound of its own, in the Bound column. The SDRAM read data row names the launching registers by their I/O cells (``sdram_dq*``), so an input register that is not placed in its I/O cell fails the check as an unlisted crossing.
 
-============================= ====== ===================================== ==================================================
-Crossing                      Kind   Launch register                       Capture register
-============================= ====== ===================================== ==================================================
+============================= ====== ===================================== ================================================== ========
+Crossing                      Kind   Launch register                       Capture register                                   Bound
+============================= ====== ===================================== ================================================== ========
 Receive words                 gray   ``*``                                 ``*_mac.crossing.*_gray_meta``
 Receive words                 memory ``*_mac.crossing.memory*``            ``*``
 Link status                   bit    ``*``                                 ``*link_sync*.stage``
@@ -137,12 +143,13 @@ Journal drain words           gray   ``*``                                 ``rec
 Journal drain words           memory ``record_journal.drain_fifo.memory*`` ``*``
 SDRAM ready                   bit    ``*``                                 ``record_journal.ready_sync.stage``
 Drain enable                  bit    ``*``                                 ``record_journal.drain_enable_sync.stage``
+SDRAM read data               phase  ``sdram_dq*``                         ``record_journal.controller.dq_read``              6.0 ns
 PLL lock                      bit    ``Clocks.pll_*``                      ``Clocks.pll_*_sync.stage``
 Domain resets                 reset  ``*``                                 ``*_reset.stage/LSR``
 Domain resets                 reset  ``*``                                 ``*_rst/LSR``
 FIFO reset handshake          bit    ``*``                                 ``*_request_sync.stage``
 FIFO reset handshake          bit    ``*``                                 ``*_echo_sync.stage``
-============================= ====== ===================================== ==================================================
+============================= ====== ===================================== ================================================== ========
 
 A crossing added to the RTL without a row here fails the check as an unlisted crossing, and a row whose registers are gone fails it as not found.
 
@@ -152,7 +159,7 @@ nextpnr runs the first half with ``--post-route flow/crossing_check.py`` and wri
 
    python3 flow/crossing_check.py --dump build/pnr/seed1/crossings.json
 
-and ``--not-built NAME`` reports the rows of a crossing that a reduced build leaves out (the lane crossings for ``BUILD_DATAPATH=0``) as not checked instead of failing them. ``make flow-selftest`` runs the second half on a dump excerpt of the routed top without the lanes (``tests/cases/flow/crossing_dump_good.txt``), which must pass, and on the same excerpt without the watchdog lapse synchronizer and with an unlisted one, which must fail.
+and ``--not-built NAME`` reports the rows of a crossing that a reduced build leaves out (the lane crossings for ``BUILD_DATAPATH=0``) as not checked instead of failing them. ``make flow-selftest`` runs the second half on a dump excerpt of the routed top without the lanes (``tests/cases/flow/crossing_dump_good.txt``), which must pass with the lane rows and the SDRAM read data reported as not built, because the excerpt was taken before the read data moved to ``tx_clk90``, and on the same excerpt without the watchdog lapse synchronizer and with an unlisted one, which must fail.
 
 ``flow/timing_report.py`` also fails a seed whose log reports a cross-domain path longer than the period of the faster clock. The routed cross-domain delays of each seed are in ``build/pnr/timing_summary.txt`` after ``make pnr``.
 
@@ -190,7 +197,7 @@ receive        The MAC and both ends of its receive FIFO are cleared, and a fram
 ``core_clk``   The register block, parsers, risk pipelines and undo lists are cleared, and every lane goes into fault. ``WATCHDOG_TIMEOUT`` returns to 0, which disables the watchdog, but a lapse already held in ``tx_clk`` stays until you rearm it. Every receive domain and the bridge domain are reset with the core, because their clock watch runs in the core.
 ``bridge_clk`` The bridge sequencer, the receive skid buffer and both ends of the command and response FIFOs are cleared. A command whose data word had not arrived is dropped, because only whole commands enter the FIFO, and no old command is replayed.
 ``feed_clk``   The feed MAC and both ends of its receive FIFO are cleared. The feed decoder sees the link drop, so the instrument table goes stale until you clear it.
-``sdram_clk``  Only the SDRAM clock output register is held, and the SDRAM pins stay idle.
+``sdram_clk``  The SDRAM controller and both ends of the journal record and drain FIFOs are cleared, and the controller initializes the SDRAM again. The read data input registers on ``tx_clk90`` have no reset, because they carry only data and nothing reads them while the controller is held.
 ============== =============================================================================================================
 
 No port accepts a transfer while the logic behind it is in reset. The bridge reads from the chip only while the command FIFO's write side is active, the register block takes a command only while the response FIFO has room, and each side of every crossing FIFO stays held until the other side has been released.

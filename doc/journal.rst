@@ -83,11 +83,12 @@ Port                                Width  Clock          Function
 ``record_waiting``                  10     core           hold register ``k`` is occupied
 ``reg_*``                                  core           register bus, block 0x0400
 ``sdram_clock``, ``sdram_rst``      1      SDRAM          125 MHz clock net and its reset
+``capture_clock``                   1      capture        ``tx_clk90``, 2.0 ns after ``sdram_clock``
 ``sdram_clk``                       1      SDRAM          clock pin through an ``ODDRX1F``, inverted
 ``sdram_cke`` to ``sdram_dqm``             SDRAM          command, address and mask pins, registered
-``sdram_dq_out``                    32     SDRAM          data toward the top's bidirectional buffers
+``sdram_dq_out``                    32     SDRAM          data toward the top's bidirectional buffers, fabric registers
 ``sdram_dq_oe``                     1      SDRAM          drive ``sdram_dq``
-``sdram_dq_in``                     32     SDRAM          data in, registered once
+``sdram_dq_in``                     32     capture        data in, registered in the I/O cells on ``capture_clock``
 ``bridge_clk``, ``bridge_rst``      1      bridge         clock and synchronous reset
 ``drain_ready``                     1      bridge         a new journal packet may start
 ``journal_word_valid``              1      bridge         word stream toward the bridge
@@ -140,7 +141,21 @@ tAC, tOH       5.4, 2.5  CL 3     read data window
 
 After its reset the controller holds CKE high and sends no command for 12,500 cycles (100 us), then PRECHARGE ALL, two AUTO REFRESH and MODE (full page, sequential, CAS latency 3). It owes one AUTO REFRESH every 960 cycles (7.68 us, 8,333 every 64 ms against the 8,192 required) and sends it at the next batch boundary. The longest batch is 263 cycles, so a refresh is at most 2.1 us late and never skipped.
 
-The SDRAM clock leaves inverted (``ODDRX1F`` with D0 low and D1 high), so the chip samples commands and write data in the middle of the FPGA cycle, with about 4 ns of setup and hold less the skew between the output cells. Read data are captured by the input register ``READ_CAPTURE`` = 4 rising edges after the READ command leaves its register. With 1.0 ns from ``sdram_clock`` to the clock pin, tAC of 5.4 ns, tOH of 2.5 ns and 1.5 ns back to the input register (all assumed), word 0 is valid at the input register from 3.49 to 4.13 cycles after the READ, which leaves 4.1 ns of setup and 1.0 ns of hold at edge 4. These delays must be taken from the routed design and the board before ``READ_CAPTURE`` is final.
+The SDRAM clock leaves inverted (``ODDRX1F`` with D0 low and D1 high), so the chip samples commands and write data in the middle of the FPGA cycle. The input registers of the data pins run on ``capture_clock`` and take word 0 of a burst at the ``capture_clock`` edge after ``sdram_clock`` edge ``READ_CAPTURE`` = 4, counted from the edge at which the READ leaves its register. The word moves to a register on ``sdram_clock`` at the next edge, 6.0 ns later, and the landing buffer takes it one cycle after that. Each I/O cell has a single clock, so the write data registers are in the fabric.
+
+The read window at the input register follows from the assumed chip and board figures and the FPGA's own cells (specification, External interface timing):
+
+=========================================== ============ ===================================================
+Step                                        Time         Made of
+=========================================== ============ ===================================================
+READ leaves its register                    0
+Chip clock edge that takes it               7.56-7.94 ns 4.0 ns inversion, ``ODDRX1F`` and output buffer 2.56-2.94 ns, 1.0 ns of board
+Word 0 valid at the input register          31.81 ns     two edges later (16 ns), tAC 5.4 ns, 1.5 ns of board, input buffer 0.97 ns
+Word 0 gone from the input register         36.48 ns     three edges later (24 ns), tOH 2.5 ns, 1.5 ns of board, input buffer 0.92 ns
+Capture edge                                34.0 ns      ``sdram_clock`` edge 4 and 2.0 ns
+=========================================== ============ ===================================================
+
+The capture edge leaves 1.87 ns of setup and 2.22 ns of hold beyond the input register's own 0.317 ns and 0.258 ns. Edge 4 of ``sdram_clock`` itself (32 ns) would miss setup by 0.13 ns. The delays must be confirmed on the board and in the routed design before ``READ_CAPTURE`` is final.
 
 Rates and sizes
 ---------------
@@ -192,4 +207,4 @@ Case             Ring     Checks
 
 The SDRAM model holds 64 rows per bank, which covers both test rings. The full 64 MB ring is not simulated.
 
-In the top-level testbench every scenario drains the journal through the bridge pins and compares each record, time stamp aside, with the reference model (``tests/top/README.rst``). The gateway is built there with a ring of 2,048 records (``JOURNAL_RING_LOG2`` = 11), and the SDRAM model adds the board delays assumed above (1.0 ns and 1.5 ns). Without them the last word of every read burst is gone before ``READ_CAPTURE`` edge 4.
+In the top-level testbench every scenario drains the journal through the bridge pins and compares each record, time stamp aside, with the reference model (``tests/top/README.rst``). The gateway is built there with a ring of 2,048 records (``JOURNAL_RING_LOG2`` = 11). The RTL runs there without cell delays, so the SDRAM model adds the delays of the window above and the input register's setup and hold, and drives word 0 only from 32.12 to 36.22 ns after its READ, each later word 8 ns after the one before. Between those windows it drives the inverted word, so a capture at any other edge gives wrong records. The unit testbench sets its pin delays and the model's tOH to the same window.

@@ -536,13 +536,13 @@ Clock            Frequency Source                       Logic
 ``rx_venue[i]``  125 MHz   venue PHY RXC on a PCLK pin  receive MAC, flip-flops and LUT RAM only
 ``rx_feed``      125 MHz   feed PHY RXC through PLL C   feed receive MAC
 ``tx_clk``       125 MHz   PLL A                        playout, transmit MACs, watchdog
-``tx_clk90``     125 MHz   PLL A, 90 degrees            TXC output cells only
+``tx_clk90``     125 MHz   PLL A, 90 degrees            TXC output cells, SDRAM read data input cells
 ``sdram_clk``    125 MHz   PLL A                        journal SDRAM controller
 ``core_clk``     90 MHz    PLL B                        parsers, risk, tables, registers
 ``bridge_clk``   100 MHz   bridge chip CLK on PCLKT1_0  bridge FIFO interface
 ================ ========= ============================ ========================================
 
-Every receive clock is asynchronous to every other clock. ``tx_clk``, ``sdram_clk`` and ``core_clk`` share the oscillator but are crossed as if asynchronous. Multi-bit data cross through gray-pointer FIFOs, single bits through two-flop synchronizers, and the start-of-frame toggle as described under Fixed latency. ``doc/clocks_resets.rst`` lists every crossing.
+Every receive clock is asynchronous to every other clock. ``tx_clk``, ``sdram_clk`` and ``core_clk`` share the oscillator but are crossed as if asynchronous. Multi-bit data cross through gray-pointer FIFOs, single bits through two-flop synchronizers, and the start-of-frame toggle as described under Fixed latency. The one exception is the SDRAM read data, which pass from ``tx_clk90`` to ``sdram_clk`` at the fixed phase of PLL A. ``doc/clocks_resets.rst`` lists every crossing.
 
 Each domain has its own reset, asserted asynchronously and released synchronously. A reset of one domain alone does the following.
 
@@ -551,7 +551,7 @@ Domain          Effect of its reset alone
 =============== ===================================================================================
 receive         Comes from power-on or loss of that receive clock. The MAC and both ends of its receive FIFO are cleared. The lane goes into fault, so its frame in flight is stomped and every later order is neutered until you rearm the lane.
 ``tx_clk``      Comes from PLL A losing lock. Every playout unit and both ends of its FIFOs are cleared and the transmitters stay idle. A frame on the wire when the reset asserts ends at once without TX_ER, and the venue drops it for its FCS or as a fragment. The core cannot tell whether a frame whose outcome was not yet reported left intact, so such a frame is not undone and not counted in ``COUNT_STOMPED``. Its orders keep their charges and entries until the venue's reply, or its reply to a cancel of the token, releases them. A host write of the credit record can release the charge sooner. Its sequence advance stands, so a resend is neutered as a retransmission, and the reject of the resend releases an order the venue never saw. The watchdog count starts again from its timeout when the reset ends, and a lapse stays until you rearm it.
-``sdram_clk``   Comes from PLL A losing lock, together with the ``tx_clk`` reset. Both ends of the journal record and drain FIFOs are cleared and the controller initializes the SDRAM again (about 100 us), so the ring starts empty. Orders decided while the record FIFO is held are neutered with code 15. Their records, and every other record that is written or waiting while the FIFO is held, are lost and counted in ``JOURNAL_LOST``. Once the FIFO runs again, new records wait in it until the SDRAM is ready.
+``sdram_clk``   Comes from PLL A losing lock, together with the ``tx_clk`` reset. Both ends of the journal record and drain FIFOs are cleared and the controller initializes the SDRAM again (about 100 us), so the ring starts empty. Orders decided while the record FIFO is held are neutered with code 15. Their records, and every other record that is written or waiting while the FIFO is held, are lost and counted in ``JOURNAL_LOST``. Once the FIFO runs again, new records wait in it until the SDRAM is ready. The read data input registers on ``tx_clk90`` hold only data and have no reset.
 ``core_clk``    Comes from PLL B losing lock. Parsers, risk pipelines, undo lists and the register block are cleared, and every lane goes into fault. The lanes come back disabled with no valid layout or session, so you must load them again. Table contents in block RAM are kept, the open-order entries included, so a fill or cancel of an order that rested before the reset still finds its entry. Frames in flight lose their decisions and leave neutered or stomped. Notional of orders in flight stays reserved, which errs towards refusing.
 ``bridge_clk``  Comes from the bridge clock stopping. Both ends of the command and response FIFOs are cleared, so a partly received command is never executed and no old command is replayed.
 ``feed_clk``    Comes from PLL C losing lock, which also follows the feed clock stopping. The feed MAC and both ends of its receive FIFO are cleared, and the feed decoder sees the link drop, so the instrument table goes stale until you clear it. The decoder runs in ``core_clk`` and keeps the sequence number of the last datagram it took, through this reset and through a clear. The first datagram after the reset therefore counts as a gap unless it follows that number, so clear the table after it.
@@ -613,11 +613,31 @@ TXD and TX_CTL leave through ``ODDRX1F`` cells on ``tx_clk`` and TXC through an 
 SDRAM
 ~~~~~
 
-The SDRAM runs at 125 MHz with CAS latency 3. A 32-bit part gives 500 MB/s raw, and 350 MB/s at 70% efficiency (a). The controller, its batching and its read capture are described in ``doc/journal.rst``. Commands, addresses, write data and read data are registered in the I/O cells, all on ``sdram_clock``. The four ``sdram_dqm`` registers always hold the same value, so synthesis merges them into one fabric register, and the output enable of the data pins is a fabric register as well. Those five outputs are routed from the fabric, and their delay is not yet bounded.
+The SDRAM runs at 125 MHz with CAS latency 3. A 32-bit part gives 500 MB/s raw, and 350 MB/s at 70% efficiency (a). The controller, its batching and its read capture are described in ``doc/journal.rst``. Commands, addresses, bank and CKE are registered in their I/O cells on ``sdram_clock``, and read data in theirs on ``tx_clk90``. The I/O cell of a pin has a single clock for its input and output registers, and nextpnr puts a second register into a cell only if it runs on the same clock. The write data registers are therefore fabric registers on ``sdram_clock``, as are the merged ``sdram_dqm`` register and the output enable of the data pins.
 
-The clock leaves inverted through an ``ODDRX1F``, so its rising edge is at the pin 4.0 ns plus 2.56 to 2.94 ns (``ODDRX1F`` and LVCMOS33 output buffer) after the launching edge. A command or data output is at the pin 2.84 to 3.21 ns after that edge (output register and buffer). With no skew between the board traces (a), the chip sees 3.35 ns of setup and 3.90 ns of hold. Against 1.5 ns of setup and 0.8 ns of hold for a part of the 166 MHz grade (a), that leaves 1.85 ns and 3.10 ns.
+The clock leaves inverted through an ``ODDRX1F``, so its rising edge is at the pin 4.0 ns plus 2.56 to 2.94 ns (``ODDRX1F`` and LVCMOS33 output buffer) after the launching edge. With no skew between the board traces (a), every output is measured against that edge at the pin. The chip needs 1.5 ns of setup and 0.8 ns of hold, the figures of a part of the 166 MHz grade (a). A fabric register reaches its pin 2.21 to 2.59 ns after the edge (clock to output 0.395 ns, output buffer 1.82 to 2.19 ns) plus its routed delay, so setup holds while that delay stays under 2.47 ns. The flow does not measure it yet, and it must be taken from the routed run of the full design. The output enable of the data pins also passes a LUT and is not in the table.
 
-Read data are captured in the input registers ``READ_CAPTURE`` = 4 rising edges after the READ leaves its register. With 1.0 ns of board delay to the chip's clock pin, tAC of 5.4 ns, tOH of 2.5 ns and 1.5 ns back to the FPGA (all (a)), and the FPGA's output and input buffers, word 0 is valid at the input register from 31.81 to 36.48 ns after the READ, which is 3.98 to 4.56 cycles. Edge 4 (32 ns) then misses setup by 0.13 ns and has 4.22 ns of hold, so the read capture phase is not met with these figures. The window is 4.67 ns wide and its middle lies at 34.1 ns, so a capture clock 2.0 ns after ``sdram_clock`` (PLL A ``CLKOS3`` at 90 degrees, which is free) would leave 1.87 ns of setup and 2.22 ns of hold.
+========================================== ======================== ==========================================
+Path, from the launching edge              Figure                   Margin at the chip
+========================================== ======================== ==========================================
+Clock rising edge at the pin               6.56 to 6.94 ns
+Command, address, bank and CKE at the pin  2.84 to 3.21 ns          1.85 ns of setup, 3.10 ns of hold
+Write data and mask at the pin             2.21 to 2.59 ns + route  2.47 ns less the route of setup, 2.48 ns plus the route of hold
+========================================== ======================== ==========================================
+
+Read data are captured in the input registers at the ``tx_clk90`` edge that follows ``sdram_clock`` edge ``READ_CAPTURE`` = 4 after the READ leaves its register, 34 ns after the READ. ``tx_clk90`` is PLL A ``CLKOS``, 2.0 ns after ``sdram_clock`` (``CLKOS2``). Both reach the I/O cells through a global line from the same PLL, with the same modelled insertion delay, so the insertion cancels out, and the phase between the two outputs is taken as exact (a). With 1.0 ns of board delay to the chip's clock pin, tAC of 5.4 ns, tOH of 2.5 ns and 1.5 ns back to the FPGA (all (a)), word 0 is valid at the input register from 31.81 to 36.48 ns after the READ.
+
+========================================== ======================== ==========================================
+Path, from the READ leaving its register   Figure                   Note
+========================================== ======================== ==========================================
+Chip clock edge that takes the READ        7.56 to 7.94 ns          clock output and 1.0 ns of board
+Word 0 valid from                          31.81 ns                 edge 2 later, tAC, 1.5 ns of board, input buffer 0.97 ns
+Word 0 valid until                         36.48 ns                 edge 3 later, tOH, 1.5 ns of board, input buffer 0.92 ns
+Capture on ``tx_clk90``                    34.0 ns                  1.87 ns of setup beyond 0.317 ns, 2.22 ns of hold beyond 0.258 ns
+Capture on ``sdram_clock``, edge 4         32.0 ns                  0.13 ns short of setup, not used
+========================================== ======================== ==========================================
+
+Each word passes from its input register to a fabric register on ``sdram_clock`` at the next edge, 6.0 ns after the capture. ``doc/clocks_resets.rst`` lists this transfer with its routed bound.
 
 USB bridge
 ~~~~~~~~~~

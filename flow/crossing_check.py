@@ -449,6 +449,26 @@ def base(name):
     return re.sub(r"\[\d+\]$", "", name)
 
 
+KINDS = ("gray", "bus", "bit", "memory", "reset", "phase")
+
+
+def row_bound(row, failures):
+    """The Bound column of a register row in ps: required for a phase row, empty otherwise."""
+    text = plain(row[4]) if len(row) > 4 else ""
+    if row[1] not in KINDS:
+        failures.append("%s: unknown kind %s" % (row[0], row[1]))
+        return None
+    if row[1] != "phase":
+        if text:
+            failures.append("%s: a bound is given for a %s row, only a phase row takes one" % (row[0], row[1]))
+        return None
+    match = re.fullmatch(r"([\d.]+) ns", text)
+    if match is None:
+        failures.append("%s: phase row without a bound in ns (%r)" % (row[0], text))
+        return None
+    return float(match.group(1)) * 1000
+
+
 def evaluate(dump_path, document, without, write_delays):
     data = json.load(open(dump_path))
     crossings, registers, periods = crossing_tables(document)
@@ -492,6 +512,7 @@ def evaluate(dump_path, document, without, write_delays):
                                                    "Delay ns", "Skew ns", "Result"))
     for index, row in enumerate(registers):
         name, kind = row[0], row[1]
+        fixed_bound = row_bound(row, failures)
         arcs = matched[index]
         if not arcs:
             if name in without:
@@ -515,6 +536,10 @@ def evaluate(dump_path, document, without, write_delays):
             bound = min(p for p in (source_period, destination_period) if p is not None)
             if kind == "memory":
                 bound = 2 * destination_period
+            if kind == "phase":
+                if fixed_bound is None:
+                    continue
+                bound = fixed_bound
             if kind == "reset":
                 result = "reported"
             elif source_period is None and not source.startswith("<"):

@@ -92,10 +92,11 @@ expect fail regions_full "REGION_TABLE=$CASES/regions_full.txt REGION_REPORT=$OU
     "over-full: corner holds"
 
 # Crossing check: a dump excerpt of the routed top without the lanes, then one
-# with the watchdog lapse synchronizer gone and an unlisted one in its place
+# with the watchdog lapse synchronizer gone and an unlisted one in its place.
+# The excerpt predates the read capture on tx_clk90, so that row is not built.
 NOT_BUILT="--not-built 'Receive words' --not-built 'Link status' --not-built 'Receive clock watch' \
     --not-built 'Start-of-frame toggle' --not-built 'Transmit words' --not-built 'Decisions' --not-built 'Outcomes' \
-    --not-built 'Sent and stomped frame events' --not-built 'Lane faults'"
+    --not-built 'Sent and stomped frame events' --not-built 'Lane faults' --not-built 'SDRAM read data'"
 expect pass crossings_good "python3 flow/crossing_check.py --dump $CASES/crossing_dump_good.txt $NOT_BUILT"
 expect fail crossings_missing "python3 flow/crossing_check.py --dump $CASES/crossing_dump_missing.txt $NOT_BUILT" \
     "Watchdog lapse: no connection to watchdog.lapsed_sync.stage" \

@@ -26,6 +26,7 @@ module journal #(
     // sdram_clock side
     input  wire          sdram_clock,
     input  wire          sdram_rst,
+    input  wire          capture_clock,
     output wire          sdram_clk,
     output wire          sdram_cke,
     output wire          sdram_cs_n,
@@ -168,6 +169,7 @@ module journal #(
     ) controller (
         .clk(sdram_clock),
         .rst(sdram_rst),
+        .capture_clk(capture_clock),
         .record_valid(record_read_valid),
         .record_data(record_read_data),
         .record_ready(record_read_ready),

@@ -17,6 +17,7 @@ module sdram_controller #(
 ) (
     input  wire                   clk,
     input  wire                   rst,
+    input  wire                   capture_clk,
 
     // records from the core
     input  wire                   record_valid,
@@ -45,7 +46,7 @@ module sdram_controller #(
     (* syn_useioff = 1 *) output reg [1:0]  sdram_ba,
     (* syn_useioff = 1 *) output reg [12:0] sdram_a,
     output reg  [3:0]             sdram_dqm,
-    (* syn_useioff = 1 *) output reg [31:0] sdram_dq_out,
+    output reg  [31:0]            sdram_dq_out,
     output reg                    sdram_dq_oe,
     input  wire [31:0]            sdram_dq_in
 );
@@ -76,8 +77,8 @@ module sdram_controller #(
 
     // Command register, the clock cell turns it into pins
     //
-    // Every pin register sits in its I/O cell (syn_useioff), so none of
-    // them is read back by the logic.
+    // The command, address, bank and CKE registers sit in their I/O cells
+    // (syn_useioff), so none of them is read back by the logic.
     (* syn_useioff = 1 *) reg [3:0] command;
 
     assign sdram_cs_n = command[3];
@@ -409,12 +410,10 @@ module sdram_controller #(
 
     // Choose the write data a cycle ahead
     //
-    // The data registers load in every cycle, from a copy of the last word
-    // when nothing new is due, because a clock enable in the I/O cell would
-    // have to be shared with the read capture register there.
+    // The write data registers stay in the fabric, because the I/O cell of a
+    // data pin has one clock and its input register runs on capture_clk.
     reg         dq_load;
     reg  [31:0] dq_next;
-    reg  [31:0] dq_word;
 
     always @* begin
         dq_load = 1'b0;
@@ -429,37 +428,40 @@ module sdram_controller #(
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge clk)
         if (dq_load)
-            dq_word <= dq_next;
-        sdram_dq_out <= dq_load ? dq_next : dq_word;
-    end
+            sdram_dq_out <= dq_next;
 
-    // Capture read data
+    // Capture read data on capture_clk
     //
-    // Word 0 of a read burst is in the input register READ_CAPTURE edges
-    // after the READ command leaves its register. The figure depends on the
-    // board and the routed delays (see the journal document).
+    // capture_clk runs 2 ns after clk, so the input registers sample word 0
+    // of a burst 2 ns after edge READ_CAPTURE that follows the READ, near the
+    // middle of its window. The word moves to clk at the next edge, 6 ns
+    // later, with no logic on the way. Neither register has a reset.
     (* syn_useioff = 1 *) reg [31:0] dq_capture;
-    reg  [READ_CAPTURE-2:0] capture_delay;
+    reg  [31:0]           dq_read;
+    reg  [READ_CAPTURE-1:0] capture_delay;
     reg  [7:0]              capture_words;
 
-    always @(posedge clk)
+    always @(posedge capture_clk)
         dq_capture <= sdram_dq_in;
+
+    always @(posedge clk)
+        dq_read <= dq_capture;
 
     always @(posedge clk) begin
         if (rst) begin
-            capture_delay <= {(READ_CAPTURE-1){1'b0}};
+            capture_delay <= {READ_CAPTURE{1'b0}};
             capture_words <= 8'd0;
             capture_records <= 6'd0;
             capture_busy <= 1'b0;
             released_count <= {COUNT_WIDTH{1'b0}};
             landing_write_valid <= 1'b0;
         end else begin
-            capture_delay <= {capture_delay[READ_CAPTURE-3:0], read_issue};
+            capture_delay <= {capture_delay[READ_CAPTURE-2:0], read_issue};
             if (read_issue)
                 capture_records <= records_left[5:0];
-            if (capture_delay[READ_CAPTURE-2])
+            if (capture_delay[READ_CAPTURE-1])
                 capture_words <= {capture_records, 2'b00};
             else if (capture_words != 8'd0)
                 capture_words <= capture_words - 8'd1;
@@ -471,7 +473,7 @@ module sdram_controller #(
             // Header first, at the READ command, then the words
             landing_write_valid <= read_issue || capture_words != 8'd0;
             landing_write_data <= read_issue ? {1'b1, 4'hB, 16'd0, 6'd0, records_left[5:0]}
-                                             : {1'b0, dq_capture};
+                                             : {1'b0, dq_read};
         end
     end
 

@@ -662,6 +662,7 @@ module herringbone_top #(
         .reg_read_valid(journal_reg_read_valid),
         .sdram_clock(sdram_clock),
         .sdram_rst(sdram_rst),
+        .capture_clock(tx_clk90),
         .sdram_clk(sdram_clk),
         .sdram_cke(sdram_cke),
         .sdram_cs_n(sdram_cs_n),

@@ -5,10 +5,17 @@
 #include <cstdio>
 
 namespace {
-constexpr uint64_t access_time_fs = 5400000;   // data valid after the clock edge
-constexpr uint64_t hold_time_fs = 2700000;     // data held after the next edge
-// Clock to the chip 1.0 ns and data back 1.5 ns, the board delays the journal document assumes
-constexpr uint64_t board_delay_fs = 2500000;
+constexpr uint64_t access_time_fs = 5400000;   // tAC
+
+// The RTL has no cell delays, so the pin delays of the SDRAM budget are added
+// here: the late clock output (2.936 ns), 1.0 ns of board out and 1.5 ns back,
+// the late input buffer (0.970 ns) and the input register's setup (0.317 ns).
+// The hold is tOH (2.5 ns) less the 0.427 ns that the early paths gain, the
+// setup and the register's hold (0.258 ns). A word is then on the bus exactly
+// while a capture edge may take it, 32.12 to 36.22 ns after the READ leaves
+// its register.
+constexpr uint64_t path_delay_fs = 6723000;
+constexpr uint64_t hold_time_fs = 1498000;
 constexpr int t_rcd = 3;
 constexpr int t_rp = 3;
 }
@@ -188,7 +195,9 @@ void SdramModel::stop_burst(uint64_t number) {
         burst.active = false;
 }
 
-// Put each read word on the bus from tAC after one edge to tOH after the next
+// Put each read word on the bus from tAC after one edge to tOH after the next.
+// The inverted word follows it for a period, so a capture outside the window
+// takes a wrong word.
 void SdramModel::drive_read(uint64_t number) {
     uint64_t word_edge = burst.start_edge + static_cast<uint64_t>(cas_latency) - 1 + static_cast<uint64_t>(burst.done);
     if (word_edge > burst.last_word_edge) {
@@ -202,13 +211,16 @@ void SdramModel::drive_read(uint64_t number) {
     uint32_t value = memory.count(key) ? memory[key] : 0xA5A5A5A5u;
     uint64_t token = ++generation;
     uint64_t now = kernel.now();
-    kernel.at(now + board_delay_fs + access_time_fs, [this, value] {
+    kernel.at(now + path_delay_fs + access_time_fs, [this, value] {
         kernel.pins().host_sdram_dq = value;
         kernel.pins().host_sdram_enable = 1;
     });
-    kernel.at(now + board_delay_fs + period + hold_time_fs, [this, token] {
-        if (token == generation)
-            kernel.pins().host_sdram_enable = 0;
+    kernel.at(now + path_delay_fs + period + hold_time_fs, [this, token, value] {
+        kernel.pins().host_sdram_dq = ~value;
+        kernel.at(kernel.now() + period, [this, token] {
+            if (token == generation)
+                kernel.pins().host_sdram_enable = 0;
+        });
     });
     ++burst.done;
     if (burst.length && burst.done >= burst.length)

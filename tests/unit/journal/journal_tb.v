@@ -14,11 +14,18 @@ module journal_tb;
     // Clocks
     reg core_clk = 1'b0;
     reg sdram_clock = 1'b0;
+    reg capture_clock = 1'b0;
     reg bridge_clk = 1'b0;
 
     always #5.5556 core_clk = !core_clk;
     always #4.0 sdram_clock = !sdram_clock;
     always #5.0 bridge_clk = !bridge_clk;
+
+    // Run the capture clock 2 ns after sdram_clock, as PLL A does
+    initial begin
+        #2.0;
+        forever #4.0 capture_clock = !capture_clock;
+    end
 
     reg core_rst = 1'b1;
     reg sdram_rst = 1'b1;
@@ -39,7 +46,14 @@ module journal_tb;
     wire [31:0]   reg_read_data;
     wire          reg_read_valid;
 
-    // SDRAM pins with pad and board delays
+    // SDRAM pins with the delays of the specification's SDRAM budget
+    //
+    // Every path takes its late figure, with 1.0 ns of board out and 1.5 ns
+    // back. The clock gets 1.0 ns of its 3.936 ns from the ODDRX1F model. The
+    // write data, mask and enable registers are in the fabric and take the
+    // 2.47 ns routing bound. The read data also carry the input register's
+    // setup, and the chip's tOH is cut to match, so a word is on the bus
+    // exactly while a capture edge may take it.
     wire        sdram_clk;
     wire        sdram_cke;
     wire        sdram_cs_n;
@@ -61,16 +75,18 @@ module journal_tb;
     wire [31:0] pin_dq_out;
     wire        pin_dq_oe;
     wire [31:0] dq_bus;
+    wire        pin_clk;
 
-    assign #1.2 pin_cke = sdram_cke;
-    assign #1.2 pin_command = {sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n};
-    assign #1.2 pin_ba = sdram_ba;
-    assign #1.2 pin_a = sdram_a;
-    assign #1.2 pin_dqm = sdram_dqm;
-    assign #1.2 pin_dq_out = sdram_dq_out;
-    assign #1.2 pin_dq_oe = sdram_dq_oe;
+    assign #2.936 pin_clk = sdram_clk;
+    assign #4.211 pin_cke = sdram_cke;
+    assign #4.211 pin_command = {sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n};
+    assign #4.211 pin_ba = sdram_ba;
+    assign #4.211 pin_a = sdram_a;
+    assign #6.058 pin_dqm = sdram_dqm;
+    assign #6.058 pin_dq_out = sdram_dq_out;
+    assign #6.058 pin_dq_oe = sdram_dq_oe;
     assign dq_bus = pin_dq_oe ? pin_dq_out : 32'bz;
-    assign #1.5 sdram_dq_in = dq_bus;
+    assign #2.787 sdram_dq_in = dq_bus;
 
     // Bridge side
     reg         drain_ready = 1'b1;
@@ -101,6 +117,7 @@ module journal_tb;
         .reg_read_valid(reg_read_valid),
         .sdram_clock(sdram_clock),
         .sdram_rst(sdram_rst),
+        .capture_clock(capture_clock),
         .sdram_clk(sdram_clk),
         .sdram_cke(sdram_cke),
         .sdram_cs_n(sdram_cs_n),
@@ -122,8 +139,10 @@ module journal_tb;
         .journal_word_ready(journal_word_ready)
     );
 
-    sdram_model #(.MODEL_ROWS_LOG2(6)) chip (
-        .clk(sdram_clk),
+    // Take off tOH the 0.427 ns that the early paths gain, the setup and the
+    // input register's hold (0.258 ns)
+    sdram_model #(.MODEL_ROWS_LOG2(6), .T_OH(1.498)) chip (
+        .clk(pin_clk),
         .cke(pin_cke),
         .cs_n(pin_command[3]),
         .ras_n(pin_command[2]),

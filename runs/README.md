@@ -11,5 +11,6 @@ Each folder records one run that decided something, with the command, the figure
 | `ooc-playout/` | the playout unit alone at 167 MHz (`tx_clk`) and 120 MHz (`core_clk`) |
 | `ooc-journal/` | the journal alone at 120, 167 and 133 MHz |
 | `ooc-parser/` | the order parser alone at 120 MHz |
+| `sdram-capture/` | the SDRAM controller alone at 167 MHz and with its pins, read capture on `tx_clk90` |
 | `full-synth/` | synthesis and packing of the whole design |
 | `full-pnr/` | placement and routing of the whole design, with and without the journal |
