@@ -12,5 +12,6 @@ Each folder records one run that decided something, with the command, the figure
 | `ooc-journal/` | the journal alone at 120, 167 and 133 MHz |
 | `ooc-parser/` | the order parser alone at 120 MHz |
 | `ooc-units/` | every unit alone on three seeds, a third above each of its clocks (`run.sh`) |
+| `sdram-capture/` | the SDRAM controller alone at 167 MHz and with its pins, read capture on `tx_clk90` |
 | `full-synth/` | synthesis and packing of the whole design |
 | `full-pnr/` | placement and routing of the whole design, with and without the journal |
