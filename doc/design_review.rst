@@ -111,7 +111,7 @@ The plan was reviewed before design work by reading it against the requirements 
      - A frame with a second VLAN tag (0x88A8 or 0x9100 as the first tag, or any tag after 0x8100) was not read as IPv4 and passed unchanged, so an order underneath left unchecked.
      - high
      - The frame is stomped from the tag the parser cannot read.
-     - ``tests/top`` scenario ``stacked_tags``, fails on b299e4b, listed miss. ``tests/refmodel`` test ``unusable_headers`` passes.
+     - ``tests/top`` scenario ``stacked_tags``, failed on b299e4b, passes since the header parser and loader rebuild (ede66f1). ``tests/refmodel`` test ``unusable_headers`` passes.
    * - DR-21
      - A frame that ended inside its IPv4 header passed. A total length under the header length, or past the frame end, was stomped from a later byte (60 or 82 of a 112-byte frame) after its order had been decided.
      - medium
@@ -121,7 +121,7 @@ The plan was reviewed before design work by reading it against the requirements 
      - A TCP data offset past the IPv4 payload was stomped, while the model scrubbed it, and a data offset under 5 was scrubbed only from 20 bytes after the TCP header start.
      - low
      - Both are short TCP headers, scrubbed from the IPv4 payload start as the specification says.
-     - ``tests/top`` scenario ``long_tcp_header``, fails on b299e4b, listed miss. ``tests/refmodel`` test ``unusable_headers`` passes.
+     - ``tests/top`` scenario ``long_tcp_header``, failed on b299e4b, passes since the header parser and loader rebuild (ede66f1). ``tests/refmodel`` test ``unusable_headers`` passes.
    * - DR-23
      - A segment whose datagram ended past byte 2,047 was framed beyond the parser's 11-bit byte count and stomped only near the frame end, and a padded frame over 2,047 bytes was stomped before its FCS.
      - medium
@@ -136,7 +136,7 @@ The plan was reviewed before design work by reading it against the requirements 
      - The loader accepted a cancel layout whose token or account lay past the message length.
      - low
      - Reason 1 checks the fields of every class, as the layout loader section lists them.
-     - ``tests/top`` scenario ``cancel_past_length``, fails on b299e4b, listed miss. ``tests/refmodel`` test ``layout_rejections`` passes.
+     - ``tests/top`` scenario ``cancel_past_length``, failed on b299e4b, passes since the header parser and loader rebuild (ede66f1). ``tests/refmodel`` test ``layout_rejections`` passes.
    * - DR-26
      - For an order cut inside its quantity, the design journaled the second code 13 record with the order's account and the reference model with account 0, which failed ``mss_cuts_client`` and the full-length ``packed_segments``.
      - low
