@@ -139,14 +139,6 @@ module exec_parser #(
         end
     end
 
-    // read data is cleared by the flip-flop reset whenever no read is answered
-    always @(posedge clk) begin
-        if (rst || !(reg_read && (select_key0 || select_key1 || select_unexpected)))
-            reg_read_data <= 32'd0;
-        else
-            reg_read_data <= select_unexpected ? count_unexpected : (select_key1 ? hash_key1 : hash_key0);
-    end
-
     // layout copy, classes 0 and 5 to 8 used on the return path
     (* ram_style = "distributed" *) reg        layout_pending [0:15];
     (* ram_style = "distributed" *) reg        layout_valid [0:15];
@@ -411,6 +403,37 @@ module exec_parser #(
     always @(*) begin
         session_return_known = session_known;
         session_return_unframed = session_unframed;
+    end
+
+    // Session word 7 is answered by the order parser's session table, three
+    // cycles after the read. Bits 1 and 2 are added here in that same cycle,
+    // without a read_valid of this unit, so that the lane's merge of the
+    // answers carries them. The delay must follow the session table's.
+    wire        status_read = reg_read && reg_address[11:7] == 5'b00100 && reg_address[2:0] == 3'd7;
+    reg         status_first;
+    reg         status_second;
+    reg  [3:0]  status_entry;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            status_first <= 1'b0;
+            status_second <= 1'b0;
+        end else begin
+            status_first <= status_read;
+            status_second <= status_first;
+        end
+        if (status_read)
+            status_entry <= reg_address[6:3];
+    end
+
+    // read data is cleared by the flip-flop reset whenever no read is answered
+    always @(posedge clk) begin
+        if (rst || !(reg_read && (select_key0 || select_key1 || select_unexpected)))
+            reg_read_data <= 32'd0;
+        else
+            reg_read_data <= select_unexpected ? count_unexpected : (select_key1 ? hash_key1 : hash_key0);
+        if (!rst && status_second)
+            reg_read_data[2:1] <= {session_unframed[status_entry], session_known[status_entry]};
     end
 
     // front: header fields of the venue frame

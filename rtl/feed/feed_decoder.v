@@ -79,10 +79,13 @@ module feed_decoder #(
     reg  [3:0]  header_words;
     reg  [15:0] ip_length;
     reg  [20:0] header_sum;
+    reg         fragment;
+    reg         fragment_udp;
     reg  [15:0] udp_length;
     reg  [31:0] datagram_sequence;
     reg  [15:0] entry_count;
     reg  [15:0] entries_left;
+    reg         entry_final;
     reg  [2:0]  entry_word;
     reg         is_feed;
     reg         datagram_bad;
@@ -91,23 +94,152 @@ module feed_decoder #(
     wire [10:0] word_index_now = rx_first ? 11'd0 : word_index;
     wire [4:0]  field_word_now = rx_first ? 5'd0 : field_word;
 
-    // fold the IPv4 header sum
-    wire [16:0] sum_fold_1 = {1'b0, header_sum[15:0]} + {12'd0, header_sum[20:16]};
-    wire [15:0] sum_fold_2 = sum_fold_1[15:0] + {15'd0, sum_fold_1[16]};
-    wire        header_sum_ok = (sum_fold_2 == 16'hFFFF);
+    // Fold the IPv4 header sum over two registers. The header ends at least
+    // eight words before a datagram can be taken, so the result is settled
+    // long before the decision reads it.
+    reg  [16:0] header_fold;
+    reg         header_good;
+
+    always @(posedge clk) begin
+        header_fold <= {1'b0, header_sum[15:0]} + {12'd0, header_sum[20:16]};
+        header_good <= header_fold[16] ? (header_fold[15:0] == 16'hFFFE) :
+                                         (header_fold[15:0] == 16'hFFFF);
+    end
 
     // length checks
-    wire [19:0] entry_bytes     = {entry_count, 3'd0} + {1'b0, entry_count, 2'd0};
-    wire [20:0] needed_udp      = {1'b0, entry_bytes} + 21'd16;
     wire [16:0] ip_payload      = {1'b0, ip_length} - {11'd0, header_words, 2'd0};
-    wire        count_fits      = (needed_udp <= {5'd0, udp_length}) &&
-                                  ({1'b0, udp_length} <= ip_payload) && !ip_payload[16];
-    wire [11:0] frame_bytes     = {word_index_now, 1'b0} + 12'd2 - {11'd0, rx_odd};
-    wire [17:0] datagram_bytes  = {2'd0, ip_length} + (vlan ? 18'd22 : 18'd18);
-    wire        frame_long      = ({6'd0, frame_bytes} >= datagram_bytes);
+    wire [10:0] word_index_next = (word_index_now == 11'h7FF) ? word_index_now : word_index_now + 11'd1;
+
+    // Compare the frame length a word ahead, for both sizes of the next
+    // word, to keep the adders off the decision. The IPv4 length is known
+    // long before a frame can be taken. The next word ends 4 bytes past
+    // this word's start, or 3 bytes with an odd last byte, except where
+    // the word count stops at its limit.
+    reg  [17:0] datagram_bytes;
+    reg  [17:0] limit_even;
+    reg  [17:0] limit_odd;
+    reg         long_even;
+    reg         long_odd;
+
+    always @(posedge clk) begin
+        datagram_bytes <= {2'd0, ip_length} + (vlan ? 18'd22 : 18'd18);
+        limit_even <= datagram_bytes - 18'd4;
+        limit_odd  <= datagram_bytes - 18'd3;
+        if (rx_valid) begin
+            if (rx_first) begin
+                long_even <= 1'b0;
+                long_odd  <= 1'b0;
+            end else if (word_index == 11'h7FF) begin
+                long_even <= (datagram_bytes <= 18'd4096);
+                long_odd  <= (datagram_bytes <= 18'd4095);
+            end else begin
+                long_even <= ({6'd0, word_index, 1'b0} >= limit_even);
+                long_odd  <= ({6'd0, word_index, 1'b0} >= limit_odd);
+            end
+        end
+    end
+
+    wire        frame_long      = rx_odd ? long_odd : long_even;
+
+    // Register the count check. The count arrives at least a cycle before
+    // the last feed header word, and the check is applied a cycle after
+    // that word, which is still ahead of the FCS. The lengths are known
+    // several words earlier.
+    reg  [16:0] ip_payload_held;
+    reg         udp_fits_ip;
+    reg  [15:0] udp_room;
+    reg         udp_room_ok;
+    reg  [19:0] entry_bytes;
+    reg         count_fits_held;
+    reg         fit_due;
+    reg         count_bad;
+
+    always @(posedge clk) begin
+        ip_payload_held <= ip_payload;
+        udp_fits_ip     <= ({1'b0, udp_length} <= ip_payload_held) && !ip_payload_held[16];
+        udp_room        <= udp_length - 16'd16;
+        udp_room_ok     <= (udp_length >= 16'd16);
+        if (rx_valid && state_now == FEED_HEAD && field_word_now == 5'd2)
+            entry_bytes <= {1'b0, rx_data, 3'd0} + {2'd0, rx_data, 2'd0};
+        count_fits_held <= udp_room_ok && (entry_bytes <= {4'd0, udp_room}) && udp_fits_ip;
+        if (rst) begin
+            fit_due   <= 1'b0;
+            count_bad <= 1'b0;
+        end else begin
+            fit_due <= rx_valid && state_now == FEED_HEAD && field_word_now == 5'd3;
+            if (rx_valid && rx_first)
+                count_bad <= 1'b0;
+            else if (fit_due && !count_fits_held)
+                count_bad <= 1'b1;
+        end
+    end
 
     // store entry words as they arrive
-    assign buffer_write = rx_valid && !rst && state_now == ENTRY && !buffer_full && !datagram_bad;
+    assign buffer_write = rx_valid && !rst && state_now == ENTRY && is_feed && !buffer_full && !datagram_bad;
+
+    // UDP checksum
+    //
+    // The sum starts with the protocol of the pseudo-header and takes both
+    // addresses from the IPv4 header. The UDP length is added twice, once for
+    // the pseudo-header and once for the UDP header, as one doubled word.
+    // Words past the UDP length, such as Ethernet padding, are left out, and
+    // a last odd byte is taken with a zero low byte. The sum is folded only
+    // after the datagram has ended. Two flags mark whether two bytes or one
+    // byte of the datagram are still to come, which keeps the byte count
+    // off the adder.
+    reg  [26:0] udp_sum;
+    reg  [15:0] udp_left;
+    reg         udp_more;
+    reg         udp_odd_byte;
+    reg         udp_checked;
+    reg  [16:0] udp_fold;
+
+    // A first word is never one of these, so the registered fields serve
+    wire address_word = !rx_first && state == IP_HEADER && field_word >= 5'd6 && field_word <= 5'd9;
+    wire udp_head_word = !rx_first && state == UDP_HEADER && field_word <= 5'd2;
+    wire udp_length_word = !rx_first && state == UDP_HEADER && field_word == 5'd2;
+    wire udp_body_word = (udp_more || udp_odd_byte) && !rx_first;
+    wire [16:0] udp_addend = udp_length_word ? {rx_data, 1'b0} :
+                             udp_odd_byte    ? {1'b0, rx_data[15:8], 8'd0} :
+                                               {1'b0, rx_data};
+
+    always @(posedge clk) begin
+        if (rst) begin
+            udp_more     <= 1'b0;
+            udp_odd_byte <= 1'b0;
+            udp_checked  <= 1'b0;
+        end else if (rx_valid) begin
+            if (rx_first) begin
+                udp_sum     <= 27'd17;
+                udp_checked <= 1'b0;
+            end else if (address_word || udp_head_word || udp_body_word) begin
+                udp_sum <= udp_sum + {10'd0, udp_addend};
+            end
+
+            // count the bytes after the length word, including the checksum
+            if (rx_first) begin
+                udp_more     <= 1'b0;
+                udp_odd_byte <= 1'b0;
+            end else if (udp_length_word) begin
+                udp_left     <= rx_data - 16'd6;
+                udp_more     <= (rx_data >= 16'd8) || (rx_data < 16'd6);
+                udp_odd_byte <= (rx_data == 16'd7);
+            end else if (udp_body_word) begin
+                udp_left     <= udp_left - 16'd2;
+                udp_more     <= udp_more && (udp_left[15:2] != 14'd0);
+                udp_odd_byte <= udp_more && (udp_left == 16'd3);
+            end
+
+            if (state_now == UDP_HEADER && field_word_now == 5'd3)
+                udp_checked <= (rx_data != 16'd0);
+        end
+        udp_fold <= {1'b0, udp_sum[15:0]} + {6'd0, udp_sum[26:16]};
+    end
+
+    // The datagram ends at least two words before the last word, which
+    // leaves a cycle for the fold register.
+    wire udp_good = !udp_checked || (udp_fold[16] ? (udp_fold[15:0] == 16'hFFFE) :
+                                                    (udp_fold[15:0] == 16'hFFFF));
 
     // outcome of a frame
     reg         take_datagram;
@@ -122,17 +254,20 @@ module feed_decoder #(
             word_index     <= 11'd0;
             field_word     <= 5'd0;
             is_feed        <= 1'b0;
+            fragment_udp   <= 1'b0;
             datagram_bad   <= 1'b0;
             write_pointer  <= 11'd0;
             commit_pointer <= 11'd0;
         end else if (rx_valid) begin
-            word_index <= (word_index_now == 11'h7FF) ? word_index_now : word_index_now + 11'd1;
+            word_index <= word_index_next;
             field_word <= field_word_now + 5'd1;
             if (rx_first) begin
                 is_feed       <= 1'b0;
                 datagram_bad  <= 1'b0;
                 vlan          <= 1'b0;
                 header_sum    <= 21'd0;
+                fragment      <= 1'b0;
+                fragment_udp  <= 1'b0;
                 write_pointer <= commit_pointer;
             end
 
@@ -167,8 +302,14 @@ module feed_decoder #(
                                 state <= SKIP;
                         end
                         5'd1: ip_length <= rx_data;
-                        5'd3: if (rx_data[13:0] != 14'd0) state <= SKIP;
-                        5'd4: if (rx_data[7:0] != 8'd17) state <= SKIP;
+                        5'd3: fragment <= (rx_data[13:0] != 14'd0);
+                        5'd4: begin
+                            // A UDP fragment is dropped whatever its port,
+                            // because a later fragment carries none.
+                            if (rx_data[7:0] != 8'd17 || fragment)
+                                state <= SKIP;
+                            fragment_udp <= fragment && rx_data[7:0] == 8'd17;
+                        end
                         default: ;
                     endcase
                     if (field_word_now > 5'd4 && field_word_now == {header_words - 4'd1, 1'b1}) begin
@@ -179,14 +320,9 @@ module feed_decoder #(
 
                 UDP_HEADER: begin
                     case (field_word_now)
-                        5'd1: begin
-                            if (rx_data == feed_port)
-                                is_feed <= 1'b1;
-                            else
-                                state <= SKIP;
-                            if (!header_sum_ok)
-                                datagram_bad <= 1'b1;
-                        end
+                        // keep parsing another port, which keeps the
+                        // compare off the state register
+                        5'd1: is_feed <= (rx_data == feed_port);
                         5'd2: udp_length <= rx_data;
                         5'd3: begin
                             field_word <= 5'd0;
@@ -205,12 +341,8 @@ module feed_decoder #(
                             field_word   <= 5'd0;
                             entry_word   <= 3'd0;
                             entries_left <= entry_count;
-                            if (!count_fits) begin
-                                datagram_bad <= 1'b1;
-                                state <= SKIP;
-                            end else begin
-                                state <= (entry_count == 16'd0) ? SKIP : ENTRY;
-                            end
+                            entry_final  <= (entry_count == 16'd1);
+                            state <= (entry_count == 16'd0) ? SKIP : ENTRY;
                         end
                     endcase
                 end
@@ -223,7 +355,8 @@ module feed_decoder #(
                     entry_word <= (entry_word == 3'd5) ? 3'd0 : entry_word + 3'd1;
                     if (entry_word == 3'd5) begin
                         entries_left <= entries_left - 16'd1;
-                        if (entries_left == 16'd1)
+                        entry_final  <= (entries_left == 16'd2);
+                        if (entry_final)
                             state <= SKIP;
                     end
                 end
@@ -234,8 +367,9 @@ module feed_decoder #(
             // decide at the last word
             if (rx_last) begin
                 state <= SKIP;
-                if (is_feed || (state_now == UDP_HEADER && field_word_now == 5'd1 && rx_data == feed_port)) begin
-                    if (!datagram_bad && header_sum_ok && state_now == SKIP && frame_long && rx_fcs_ok) begin
+                if (is_feed || fragment_udp) begin
+                    if (is_feed && !datagram_bad && !count_bad && header_good && udp_good &&
+                        state_now == SKIP && frame_long && rx_fcs_ok) begin
                         take_datagram  <= 1'b1;
                         commit_pointer <= write_pointer;
                     end else begin
@@ -274,8 +408,18 @@ module feed_decoder #(
     end
 
     // sequence and counts
-    reg have_sequence;
-    reg gap_event;
+    reg        have_sequence;
+    reg        gap_event;
+    reg [31:0] sequence_next;
+    reg        sequence_follows;
+
+    // Compare ahead of the decision; the sequence number is complete
+    // several words before the last word.
+    always @(posedge clk) begin
+        sequence_next    <= feed_sequence + 32'd1;
+        sequence_follows <= (datagram_sequence == sequence_next);
+    end
+
     always @(posedge clk) begin
         gap_event <= 1'b0;
         if (rst) begin
@@ -288,7 +432,7 @@ module feed_decoder #(
                 have_sequence  <= 1'b1;
                 feed_sequence  <= datagram_sequence;
                 feed_datagrams <= feed_datagrams + 32'd1;
-                if (have_sequence && datagram_sequence != feed_sequence + 32'd1)
+                if (have_sequence && !sequence_follows)
                     gap_event <= 1'b1;
             end
             if (drop_datagram) begin

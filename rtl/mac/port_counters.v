@@ -30,19 +30,20 @@ module port_counters #(
 );
 
     // Turn transmit pulses into toggles for the crossing
-    reg sent_toggle;
-    reg stomped_toggle;
+    //
+    // The toggles have no reset. A transmit reset that cleared a toggle
+    // standing at one would show the core a false edge and count a frame
+    // that never left.
+    /* verilator lint_off PROCASSINIT */
+    reg sent_toggle = 1'b0;
+    reg stomped_toggle = 1'b0;
+    /* verilator lint_on PROCASSINIT */
 
     always @(posedge tx_clk) begin
-        if (tx_rst) begin
-            sent_toggle <= 1'b0;
-            stomped_toggle <= 1'b0;
-        end else begin
-            if (frame_sent)
-                sent_toggle <= ~sent_toggle;
-            if (frame_sent_stomped)
-                stomped_toggle <= ~stomped_toggle;
-        end
+        if (frame_sent && !tx_rst)
+            sent_toggle <= ~sent_toggle;
+        if (frame_sent_stomped && !tx_rst)
+            stomped_toggle <= ~stomped_toggle;
     end
 
     wire sent_pulse;

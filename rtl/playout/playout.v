@@ -40,6 +40,7 @@ module playout #(
     output reg  [7:0]  outcome_frame,
     output reg         outcome_stomped,
     output reg         outcome_late,
+    output reg         outcome_unknown,
 
     // transmit controls (tx_clk)
     input  wire        tx_hold,
@@ -170,12 +171,11 @@ module playout #(
 
             // Frames awaiting an outcome
             //
-            // Every first word offered on the bus is queued here. The transmit
-            // side reports frames in order, one report per first word it took.
-            // While the transmit side is held in reset every queued frame is
-            // reported stomped, so the core undoes each frame that may not
-            // have left intact.
-            reg  [7:0] pending_frame [0:7];
+            // The transmit side reports frames in order, one report per first
+            // word it took. A transmit reset reports every queued frame stomped.
+            // A frame whose first word entered the FIFO may have left intact,
+            // so it is marked unknown as well and the core does not undo it.
+            reg  [8:0] pending_entry [0:7];
             reg  [2:0] pending_head;
             reg  [2:0] pending_tail;
             reg  [3:0] pending_count;
@@ -186,7 +186,7 @@ module playout #(
 
             always @(posedge core_clk) begin
                 if (pending_push)
-                    pending_frame[pending_tail] <= tx_frame;
+                    pending_entry[pending_tail] <= {word_fifo_write_active & ~word_fifo_full, tx_frame};
             end
 
             always @(posedge core_clk) begin
@@ -215,11 +215,13 @@ module playout #(
                     outcome_frame <= outcome_ready_data[7:0];
                     outcome_stomped <= outcome_ready_data[8];
                     outcome_late <= outcome_ready_data[9];
+                    outcome_unknown <= 1'b0;
                 end else if (pending_drain) begin
                     outcome_valid <= 1'b1;
-                    outcome_frame <= pending_frame[pending_head];
+                    outcome_frame <= pending_entry[pending_head][7:0];
                     outcome_stomped <= 1'b1;
                     outcome_late <= 1'b0;
+                    outcome_unknown <= pending_entry[pending_head][8];
                 end else begin
                     outcome_valid <= 1'b0;
                 end
@@ -235,6 +237,7 @@ module playout #(
                 outcome_frame <= 8'd0;
                 outcome_stomped <= 1'b0;
                 outcome_late <= 1'b0;
+                outcome_unknown <= 1'b0;
             end
 
             wire unused_decisions = &{1'b0, decision_valid, decision_slot, decision_frame,
@@ -948,10 +951,10 @@ module playout #(
         end
     end
 
-    // A skipped decision may overwrite these fields, because its slot
-    // holds no valid entry while it is owed.
+    // Leave the fields alone for a skipped decision. Its slot may already
+    // hold a valid entry that a decision for the next frame wrote.
     always @(posedge tx_clk) begin
-        if (arrival_ready) begin
+        if (arrival_write) begin
             table_frame[arrival_slot] <= arrival_frame;
             table_code[arrival_slot] <= arrival_code;
             table_stamp[arrival_slot] <= tick;

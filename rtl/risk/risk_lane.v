@@ -78,6 +78,7 @@ module risk_lane #(
     input  wire [7:0]   outcome_frame,
     input  wire         outcome_stomped,
     input  wire         outcome_late,
+    input  wire         outcome_unknown,
 
     // journal reservations and records
     output wire         journal_reserve_request,
@@ -605,7 +606,7 @@ module risk_lane #(
                 count_neutered <= count_neutered + 32'd1;
             if (decision_valid && decision_code == CODE_FULL)
                 count_refused <= count_refused + 32'd1;
-            if (outcome_valid && outcome_stomped)
+            if (outcome_valid && outcome_stomped && !outcome_unknown)
                 count_stomped <= count_stomped + 32'd1;
             if (outcome_valid && outcome_late)
                 count_late <= count_late + 32'd1;
@@ -721,9 +722,10 @@ module risk_lane #(
     wire       outcome_pending = (outcome_write != outcome_read);
     wire [8:0] outcome_head = outcome_fifo[outcome_read[2:0]];
 
+    // Keep a frame of unknown fate like one that left intact
     always @(posedge clk)
         if (outcome_valid)
-            outcome_fifo[outcome_write[2:0]] <= {outcome_stomped, outcome_frame};
+            outcome_fifo[outcome_write[2:0]] <= {outcome_stomped & ~outcome_unknown, outcome_frame};
 
     // replay
     reg        last_known;

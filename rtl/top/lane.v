@@ -324,6 +324,7 @@ module lane #(
     wire [7:0]  outcome_frame;
     wire        outcome_stomped;
     wire        outcome_late;
+    wire        outcome_unknown;
 
     risk_lane #(
         .LANE(LANE),
@@ -386,6 +387,7 @@ module lane #(
         .outcome_frame(outcome_frame),
         .outcome_stomped(outcome_stomped),
         .outcome_late(outcome_late),
+        .outcome_unknown(outcome_unknown),
         .journal_reserve_request(journal_reserve_request),
         .journal_reserve_grant(journal_reserve_grant),
         .order_record_valid(order_record_valid),
@@ -559,6 +561,7 @@ module lane #(
         .outcome_frame(outcome_frame),
         .outcome_stomped(outcome_stomped),
         .outcome_late(outcome_late),
+        .outcome_unknown(outcome_unknown),
         .tx_hold(tx_hold),
         .lane_fault_tx(lane_fault_tx),
         .tx_en(venue_tx_en),
@@ -626,6 +629,7 @@ module lane #(
         .outcome_frame(),
         .outcome_stomped(),
         .outcome_late(),
+        .outcome_unknown(),
         .tx_hold(1'b0),
         .lane_fault_tx(1'b0),
         .tx_en(client_tx_en),

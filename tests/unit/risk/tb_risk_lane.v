@@ -181,6 +181,7 @@ module tb_risk_lane;
         .outcome_frame         (outcome_frame),
         .outcome_stomped       (outcome_stomped),
         .outcome_late          (outcome_late),
+        .outcome_unknown       (1'b0),
         .reg_write             (reg_write),
         .reg_read              (reg_read),
         .reg_address           (reg_address),
