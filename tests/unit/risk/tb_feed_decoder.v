@@ -422,7 +422,7 @@ module tb_feed_decoder;
                 2: make_fragment(16'h0003);
                 default: begin
                     set_udp_checksum(0);
-                    put16(26, 16'h0A00);
+                    put16(26, 16'h0A01);
                     make_fragment(16'h4000);
                 end
             endcase
