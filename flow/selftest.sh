@@ -103,5 +103,17 @@ expect fail crossings_missing "python3 flow/crossing_check.py --dump $CASES/cros
     "unlisted crossing watchdog.expired (tx_clk) -> registers.expired_sync.stage (core_clk)"
 expect fail crossings_no_dump "python3 flow/crossing_check.py --dump $OUT/none.json" "no dump"
 
+# Resources table: a synthesis report, then one with an unknown unit and one with an unparsed line
+cp doc/resources.rst "$OUT/resources.rst"
+RESOURCES="python3 flow/resources_table.py --document $OUT/resources.rst --commit selftest --utilization"
+expect pass resources_good "$RESOURCES $CASES/utilization_good.txt" "rows over their budget by more than a fifth"
+sed '/^    exec_parser /i\    session_kill            4      0      0       0      0    0     0                0' \
+    "$CASES/utilization_good.txt" > "$OUT/utilization_unknown_unit.txt"
+expect fail resources_unknown_unit "$RESOURCES $OUT/utilization_unknown_unit.txt" \
+    "module session_kill lies in no budget row"
+sed 's/^\(    mac_rx  *8  *\)1816 /\11,816 /' "$CASES/utilization_good.txt" > "$OUT/utilization_unparsed.txt"
+expect fail resources_unparsed "$RESOURCES $OUT/utilization_unparsed.txt" "does not parse"
+expect fail resources_no_report "$RESOURCES $OUT/none.txt" "no $OUT/none.txt"
+
 echo "selftest: $passed checks behaved, $failed did not"
 [ "$failed" -eq 0 ]
