@@ -405,22 +405,26 @@ module exec_parser #(
         session_return_unframed = session_unframed;
     end
 
-    // Session word 7 is answered by the order parser's session table, three
-    // cycles after the read. Bits 1 and 2 are added here in that same cycle,
-    // without a read_valid of this unit, so that the lane's merge of the
-    // answers carries them. The delay must follow the session table's.
+    // Session word 7 is answered by the order parser, four cycles after the
+    // read (three in its session table, one in its read register). Bits 1
+    // and 2 are added here in that same cycle, without a read_valid of this
+    // unit, so that the lane's merge of the answers carries them. The delay
+    // must follow the order parser's.
     wire        status_read = reg_read && reg_address[11:7] == 5'b00100 && reg_address[2:0] == 3'd7;
     reg         status_first;
     reg         status_second;
+    reg         status_third;
     reg  [3:0]  status_entry;
 
     always @(posedge clk) begin
         if (rst) begin
             status_first <= 1'b0;
             status_second <= 1'b0;
+            status_third <= 1'b0;
         end else begin
             status_first <= status_read;
             status_second <= status_first;
+            status_third <= status_second;
         end
         if (status_read)
             status_entry <= reg_address[6:3];
@@ -432,7 +436,7 @@ module exec_parser #(
             reg_read_data <= 32'd0;
         else
             reg_read_data <= select_unexpected ? count_unexpected : (select_key1 ? hash_key1 : hash_key0);
-        if (!rst && status_second)
+        if (!rst && status_third)
             reg_read_data[2:1] <= {session_unframed[status_entry], session_known[status_entry]};
     end
 
