@@ -219,6 +219,13 @@ A message that straddles two segments is framed from the straddle state in the n
 - Every frame keeps a valid TCP checksum on its own. The bytes zeroed in one segment are compensated by a compensation word in the same segment. A checked decision uses the trailing word. A neuter forced by the cut (code 13) or by a retransmission (code 12) uses the leading word when the trailing word is not in the segment.
 - An order whose zeroed bytes have no compensation word in the same segment is stomped instead. With the own layout this happens only when a segment of a few bytes holds quantity bytes and neither whole compensation word.
 
+Token requests
+~~~~~~~~~~~~~~
+
+The parser asks for the open-order lookup of an order with a token request as soon as the order's token is complete. For an order resumed from the straddle state whose token came in the earlier segment, it asks before the segment is framed, from the session state. Every token request is followed by exactly one check request with the same slot, session and token, in order and at least 8 cycles later.
+
+When the order's own check cannot follow, the parser still issues one, forced with code 12. This happens when the frame ends or is stomped after the token request and before the last checked byte, and when the resumed segment that the session state announced does not come (a SYN, a lost direction, a gap or a retransmission takes its place). Code 12 changes no open-order entry. That is what such an order needs, because it either leaves in a stomped frame or is checked again when its bytes are sent again. The journal record of such a check carries the fields captured up to that point. No other message of the lane starts until this check has been issued.
+
 Outcomes
 ~~~~~~~~
 

@@ -95,6 +95,7 @@ module header_parser (
     output reg         segment_preallocated,
     output reg [2:0]   segment_slot,
     output reg [31:0]  segment_state,
+    output reg         segment_skipped,
 
     // connection set-up commit
     output reg         commit_valid,
@@ -118,7 +119,7 @@ module header_parser (
     reg        version_ok;
     reg [3:0]  header_length;
     reg        fragment;
-    reg [7:0]  protocol;
+    reg        protocol_tcp;
     reg        frame_slot;
     reg [3:0]  frame_tag;
     reg [7:0]  frame_number;
@@ -146,7 +147,10 @@ module header_parser (
     wire        port_word = tcp_count[5:1] == 5'd0;
     wire        tcp_partial = tcp_count[5:3] == 3'd0 && tcp_count[2:1] != 2'b11;
 
-    wire [5:0]  ip_last = (header_short || !version_ok) ? 6'd9 : {1'b0, header_length, 1'b0} - 6'd1;
+    // the last IPv4 header word is first needed at count 9, long after the length has come in
+    reg  [5:0]  ip_last;
+    always @(posedge clk)
+        ip_last <= (header_short || !version_ok) ? 6'd9 : {1'b0, header_length, 1'b0} - 6'd1;
     wire [10:0] ip_start = {6'd0, ip_word, 1'b0};
     wire [16:0] ip_end_now = {6'd0, ip_start} + {1'b0, in_data};
     wire        total_small = in_data[15:7] == 9'd0;
@@ -183,7 +187,7 @@ module header_parser (
                         (word_index == 10'd8 && vlan &&
                          (in_data == 16'h8100 || in_data == 16'h88A8 || in_data == 16'h9100)));
     wire ip_decide = in_valid && !in_first && phase == PHASE_IP && ip_count == ip_last &&
-                     (!version_ok || header_short || protocol == 8'd6);
+                     (!version_ok || header_short || protocol_tcp);
     wire ip_cut = in_valid && !in_first && in_last && phase == PHASE_IP && !ip_decide;
     wire opens = ip_decide || stacked_tag || ip_cut;
 
@@ -373,7 +377,7 @@ module header_parser (
                                 ip_end_clamped <= (ip_end_now[16:11] != 6'd0) ? 11'd2047 : ip_end_now[10:0];
                             end
                             6'd3: fragment <= in_data[13] || (in_data[12:0] != 13'd0);
-                            6'd4: protocol <= in_data[7:0];
+                            6'd4: protocol_tcp <= in_data[7:0] == 8'd6;
                             default: ;
                         endcase
 
@@ -381,7 +385,7 @@ module header_parser (
                         if (ip_count == ip_last) begin
                             tcp_count <= 6'd0;
                             phase <= PHASE_DONE;
-                            if (!version_ok || header_short || (protocol == 8'd6)) begin
+                            if (!version_ok || header_short || protocol_tcp) begin
                                 if (!version_ok || header_short) begin
                                     word_stomp <= 1'b1;
                                     word_done <= 1'b1;
@@ -501,14 +505,22 @@ module header_parser (
                        (tuple_row || interlock);
     assign port_address = {1'b1, first_candidate, read_row};
 
-    // one comparator serves the three tuple rows
-    wire [2:0]  key_read = {look_slot, read_pending_row[1:0]};
-    wire [31:0] key_part = {key_high[key_read], key_low[key_read]};
+    // one comparator serves the three tuple rows; the key row is read as its port read is granted
+    wire [2:0]  key_read = {look_slot, read_granted_row[1:0]};
+    reg  [31:0] key_part;
+    always @(posedge clk)
+        key_part <= {key_high[key_read], key_low[key_read]};
     wire        key_equal = port_data == key_part;
 
     wire [31:0] sequence_difference = look_sequence - next_sequence;
     wire [13:0] delta_clamped = (sequence_difference[31] && sequence_difference[30:13] != 18'h3FFFF) ?
                                 14'h2000 : sequence_difference[13:0];
+
+    // the framer takes the delta a cycle after the lookup decides, so it leaves from a register
+    reg  [13:0] delta_registered;
+    always @(posedge clk)
+        delta_registered <= delta_clamped;
+
     wire [1:0]  state_mode = state_row[14:13];
     wire        resumable = (state_mode == 2'd1) || (state_mode == 2'd2);
 
@@ -553,7 +565,7 @@ module header_parser (
         segment_start = look_start;
         segment_end = look_end;
         segment_sequence = look_sequence;
-        segment_delta = delta_clamped;
+        segment_delta = delta_registered;
         segment_preallocated = preallocated;
         segment_slot = preallocated_slot;
         segment_state = state_row;
@@ -571,6 +583,7 @@ module header_parser (
             instrument_push <= 1'b0;
             slot_allocate <= 1'b0;
             segment_valid <= 1'b0;
+            segment_skipped <= 1'b0;
             commit_valid <= 1'b0;
             lookup_scrub <= 1'b0;
             lookup_stomp <= 1'b0;
@@ -580,6 +593,7 @@ module header_parser (
             preload_valid <= 1'b0;
             instrument_push <= 1'b0;
             slot_allocate <= 1'b0;
+            segment_skipped <= 1'b0;
             lookup_scrub <= 1'b0;
             lookup_stomp <= 1'b0;
             lookup_done <= 1'b0;
@@ -723,6 +737,9 @@ module header_parser (
                 LOOKUP_TCP:
                     if (look_tcp) begin
                         lookup_context <= look_context;
+                        // flag a lookup that ends without a descriptor
+                        segment_skipped <= look_resolved || tcp_pass || look_syn || tcp_lost ||
+                                           (sequence_difference != 32'd0 && !sequence_difference[31]);
                         if (look_resolved)
                             lookup <= LOOKUP_IDLE;
                         else if (!look_hit || (look_length == 16'd0 && !look_syn)) begin
@@ -788,6 +805,7 @@ module header_parser (
                             lookup_stomp <= 1'b1;
                             lookup_stomp_position <= look_start;
                             lookup_done <= 1'b1;
+                            segment_skipped <= 1'b1;
                             lookup <= LOOKUP_IDLE;
                         end
                     end

@@ -101,6 +101,37 @@ module layout_table (
     reg        account_little, instrument_little, quantity_little, price_little, token_little;
     reg [7:0]  leading, trailing, fill_quantity, fill_price;
 
+    // last byte of each span, added as its word comes in to keep the adder off the span checks
+    reg [8:0]  instrument_end, quantity_end, price_end, token_end;
+    reg [8:0]  leading_end, trailing_end, fill_quantity_end, fill_price_end;
+
+    // a compensation word overlaps a span when it starts between one byte before it and its last byte
+    function word_over;
+        input       present;
+        input [8:0] distance;
+        input [3:0] less;
+        begin
+            word_over = present && (&distance || (distance[8:4] == 5'd0 && distance[3:0] <= less));
+        end
+    endfunction
+
+    function field_over_words;
+        input [7:0] first_word;
+        input [7:0] second_word;
+        input [7:0] field_start;
+        input [3:0] less;
+        begin
+            field_over_words = word_over(first_word != 8'hFF, {1'b0, first_word} - {1'b0, field_start}, less) ||
+                               word_over(second_word != 8'hFF, {1'b0, second_word} - {1'b0, field_start}, less);
+        end
+    endfunction
+
+    // The leading and trailing words come in with word 5, before the fields, so the overlaps and the
+    // placement against the quantity are found as each field comes in.
+    reg        instrument_over, quantity_over, price_over, side_over, token_over, quantity_misplaced;
+    wire [8:0] quantity_leading = {1'b0, leading} - {1'b0, load_word_data[7:0]};
+    wire [8:0] quantity_trailing = {1'b0, trailing} - {1'b0, load_word_data[7:0]};
+
     always @(posedge clk)
         if (load_word_valid)
             case (load_word_index)
@@ -116,6 +147,9 @@ module layout_table (
                     instrument_offset <= load_word_data[23:16];
                     instrument_less <= load_word_data[26:24];
                     instrument_little <= load_word_data[27];
+                    instrument_end <= {1'b0, load_word_data[23:16]} + {6'd0, load_word_data[26:24]};
+                    instrument_over <= field_over_words(leading, trailing, load_word_data[23:16],
+                                                        {1'b0, load_word_data[26:24]});
                 end
                 3'd3: begin
                     quantity_offset <= load_word_data[7:0];
@@ -124,22 +158,38 @@ module layout_table (
                     price_offset <= load_word_data[23:16];
                     price_less <= load_word_data[26:24];
                     price_little <= load_word_data[27];
+                    quantity_end <= {1'b0, load_word_data[7:0]} + {6'd0, load_word_data[10:8]};
+                    price_end <= {1'b0, load_word_data[23:16]} + {6'd0, load_word_data[26:24]};
+                    quantity_over <= field_over_words(leading, trailing, load_word_data[7:0],
+                                                      {1'b0, load_word_data[10:8]});
+                    price_over <= field_over_words(leading, trailing, load_word_data[23:16],
+                                                   {1'b0, load_word_data[26:24]});
+                    quantity_misplaced <= (leading != 8'hFF && quantity_leading != 9'h1FE) || quantity_trailing[8] ||
+                                          quantity_trailing[7:0] <= {5'd0, load_word_data[10:8]};
                 end
                 3'd4: begin
                     side_offset <= load_word_data[7:0];
                     buy_value <= load_word_data[15:8];
                     sell_value <= load_word_data[23:16];
                     token_offset <= load_word_data[31:24];
+                    // the token width comes in with word 5, which is sent before word 4
+                    token_end <= {1'b0, load_word_data[31:24]} + {5'd0, token_less};
+                    side_over <= field_over_words(leading, trailing, load_word_data[7:0], 4'd0);
+                    token_over <= field_over_words(leading, trailing, load_word_data[31:24], token_less);
                 end
                 3'd5: begin
                     token_less <= load_word_data[3:0];
                     token_little <= load_word_data[4];
                     leading <= load_word_data[15:8];
                     trailing <= load_word_data[23:16];
+                    leading_end <= {1'b0, load_word_data[15:8]} + 9'd1;
+                    trailing_end <= {1'b0, load_word_data[23:16]} + 9'd1;
                 end
                 default: begin
                     fill_quantity <= load_word_data[7:0];
                     fill_price <= load_word_data[15:8];
+                    fill_quantity_end <= {1'b0, load_word_data[7:0]} + 9'd3;
+                    fill_price_end <= {1'b0, load_word_data[15:8]} + 9'd3;
                 end
             endcase
 
@@ -158,66 +208,47 @@ module layout_table (
     reg  [15:0] entry_select;
     reg  [3:0]  index_one;
     reg  [7:0]  span_start;
-    reg  [3:0]  span_less;
     reg  [8:0]  instrument_last, token_last;
     wire        span_one = load_word_valid && load_word_index == 3'd2;
     wire        span_ready = arrived >= ((span <= 4'd2) ? 3'd3 : (span <= 4'd4) ? 3'd4 : (span <= 4'd6) ? 3'd5 : 3'd7);
     wire        span_go = span != 4'd0 && span_ready;
     always @(*)
         case (span)
-            4'd2: begin
-                span_start = instrument_offset;
-                span_less = {1'b0, instrument_less};
-            end
-            4'd3: begin
-                span_start = quantity_offset;
-                span_less = {1'b0, quantity_less};
-            end
-            4'd4: begin
-                span_start = price_offset;
-                span_less = {1'b0, price_less};
-            end
-            4'd5: begin
-                span_start = side_offset;
-                span_less = 4'd0;
-            end
-            4'd6: begin
-                span_start = token_offset;
-                span_less = token_less;
-            end
-            4'd7: begin
-                span_start = checked ? leading : fill_quantity;
-                span_less = checked ? 4'd1 : 4'd3;
-            end
-            4'd8: begin
-                span_start = checked ? trailing : fill_price;
-                span_less = checked ? 4'd1 : 4'd3;
-            end
-            default: begin
-                span_start = load_word_data[7:0];
-                span_less = {1'b0, load_word_data[10:8]};
-            end
+            4'd2: span_start = instrument_offset;
+            4'd3: span_start = quantity_offset;
+            4'd4: span_start = price_offset;
+            4'd5: span_start = side_offset;
+            4'd6: span_start = token_offset;
+            4'd7: span_start = checked ? leading : fill_quantity;
+            4'd8: span_start = checked ? trailing : fill_price;
+            default: span_start = load_word_data[7:0];
         endcase
 
-    // a compensation word overlaps a span when it starts between one byte before it and its last byte
-    function word_over;
-        input       present;
-        input [8:0] distance;
-        input [3:0] less;
-        begin
-            word_over = present && (&distance || (distance[8:4] == 5'd0 && distance[3:0] <= less));
-        end
-    endfunction
-
-    wire [8:0] span_last = {1'b0, span_start} + {5'd0, span_less};
-    wire [8:0] leading_distance = {1'b0, leading} - {1'b0, span_start};
-    wire [8:0] trailing_distance = {1'b0, trailing} - {1'b0, span_start};
+    reg  [8:0] span_last;
+    always @(*)
+        case (span)
+            4'd2: span_last = instrument_end;
+            4'd3: span_last = quantity_end;
+            4'd4: span_last = price_end;
+            4'd5: span_last = {1'b0, side_offset};
+            4'd6: span_last = token_end;
+            4'd7: span_last = checked ? leading_end : fill_quantity_end;
+            4'd8: span_last = checked ? trailing_end : fill_price_end;
+            default: span_last = {1'b0, load_word_data[7:0]} + {6'd0, load_word_data[10:8]};
+        endcase
     wire       span_past = span_last >= {1'b0, length_one};
-    wire       span_over = word_over(has_leading, leading_distance, span_less) ||
-                           word_over(has_trailing, trailing_distance, span_less);
+    reg        span_over;
+    always @(*)
+        case (span)
+            4'd2: span_over = instrument_over;
+            4'd3: span_over = quantity_over;
+            4'd4: span_over = price_over;
+            4'd5: span_over = side_over;
+            4'd6: span_over = token_over;
+            default: span_over = field_over_words(leading, trailing, load_word_data[7:0], {1'b0, load_word_data[10:8]});
+        endcase
     // against the quantity (span 3): the leading word must end at its start, the trailing start after it
-    wire       span_misplaced = (has_leading && leading_distance != 9'h1FE) || trailing_distance[8] ||
-                                trailing_distance[7:0] <= {4'd0, span_less};
+    wire       span_misplaced = quantity_misplaced;
     // The instrument ends less than 8 bytes before the quantity, or the token less than 16. Check each from
     // its registered last byte, the instrument in span 3 and the token in span 7, to keep the span adder off
     // this path.

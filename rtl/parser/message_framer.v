@@ -24,6 +24,7 @@ module message_framer (
     input              segment_preallocated,
     input      [2:0]   segment_slot,
     input      [31:0]  segment_state,
+    input              segment_skipped,
 
     // field preload
     input              preload_valid,
@@ -36,10 +37,10 @@ module message_framer (
     /* verilator lint_on UNUSEDSIGNAL */
 
     // input progress and the word in the input register
-    input      [3:0]   input_tag,
+    input      [3:0]   input_tag_next,
     input      [9:0]   input_words,
+    input      [9:0]   input_words_next,
     input              current_valid,
-    input      [3:0]   current_tag,
     input      [4:0]   current_address,
     input      [15:0]  current_data,
 
@@ -160,7 +161,8 @@ module message_framer (
     reg [31:0] old_state;
 
     assign segment_ready = state == IDLE;
-    assign idle = (state == IDLE) && !segment_valid;
+    reg    token_stray;
+    assign idle = (state == IDLE) && !segment_valid && !token_stray;
     assign active_context = segment_slot_context;
 
     // lookahead state
@@ -173,7 +175,6 @@ module message_framer (
     reg [3:0]   look_first;
     reg         look_incomplete;
     reg         look_bad;
-    reg [15:0]  look_type;
     reg [16:0]  look_length;
     reg         look_hit;
     reg [3:0]   look_index;
@@ -251,7 +252,6 @@ module message_framer (
     wire [7:0] sell_value        = row[79:72];
     wire [2:0] token_less        = row[90:88];
     wire       token_little      = row[91];
-    wire [7:0] last_checked      = row[115:108];
     wire [7:0] instrument_last   = row[131:124];
 
     // pick the lanes of the first and second byte from the distance to the field start
@@ -307,11 +307,15 @@ module message_framer (
     endfunction
 
     // fetch the bytes at the current position
-    wire [9:0]  word_index = position[10:1];
     reg  [4:0]  word_address;
     assign main_address = word_address;
-    wire        word_current = current_valid && (current_tag == tag) && (current_address == word_address);
-    wire        word_ready = (input_tag != tag) || (word_index < input_words) || word_current;
+    // the frame in the input register is the segment's own, known a cycle ahead
+    reg         tag_here;
+    always @(posedge clk)
+        tag_here <= input_tag_next == ((state == IDLE && segment_valid) ? segment_tag : tag);
+    wire        word_current = current_valid && tag_here && (current_address == word_address);
+    reg         word_in;          // the word at the position is in the buffer
+    wire        word_ready = !tag_here || word_in || word_current;
     wire [15:0] word_data = word_current ? current_data : main_data;
     wire [7:0]  byte_one = position[0] ? word_data[7:0] : word_data[15:8];
     wire [7:0]  byte_two = word_data[7:0];
@@ -323,15 +327,14 @@ module message_framer (
     wire [7:0]  offset_plus_one = offset + 8'd1;
     wire [7:0]  offset_less_one = offset - 8'd1;
     reg  [7:0]  remaining;        // message length less offset
-    wire        offset_last = remaining == 8'd1;
+    reg         offset_last;      // remaining is 1
+    reg         offset_second;    // remaining is 2
     wire [7:0]  offset_plus_two = offset + 8'd2;
-    wire        offset_second = remaining == 8'd2;
-    wire [8:0]  account_distance = distance_of(offset, row[19:12]);
-    wire [8:0]  instrument_distance = distance_of(offset, row[30:23]);
-    wire [8:0]  quantity_distance = distance_of(offset, row[41:34]);
-    wire [8:0]  price_distance = distance_of(offset, row[52:45]);
-    wire [8:0]  side_distance = distance_of(offset, row[63:56]);
-    wire [8:0]  token_distance = distance_of(offset, row[87:80]);
+    // distances from the field starts, and the flags of the checked and instrument ends, follow the offset
+    reg  [8:0]  account_distance, instrument_distance, quantity_distance, price_distance, side_distance;
+    reg  [8:0]  token_distance;
+    reg  [9:0]  token_beyond;     // offset less the last token byte
+    reg         checked_at, checked_next, instrument_at, instrument_next;
     wire        two = !position[0] && !offset_last && pair_inside;
 
     wire [7:0]  account_pick = pick32(account_distance, account_less, account_little, two);
@@ -341,9 +344,7 @@ module message_framer (
     wire [15:0] token_pick = pick64(token_distance, token_less, token_little, two);
     wire [1:0]  side_pick = {two && side_distance == 9'h1FF, side_distance == 9'd0};
 
-    wire instrument_event = part_instrument &&
-                            (instrument_distance == {7'd0, instrument_less} ||
-                             (two && instrument_distance == {7'd0, instrument_less} - 9'd1));
+    wire instrument_event = part_instrument && (instrument_at || (two && instrument_next));
     wire message_ends = two ? offset_second : offset_last;
     wire segment_ends = two ? pair_ends : !pair_inside;
 
@@ -356,7 +357,7 @@ module message_framer (
     wire advance = running && in_message && word_ready && !fields_held && !stomp_seen;
 
     // a forced check also waits for its token, and leaves at the part end when that comes first
-    wire check_event = part_tag && (offset == last_checked || (two && offset_plus_one == last_checked) ||
+    wire check_event = part_tag && (checked_at || (two && checked_next) ||
                                     (part_forced && segment_ends && !checked_passed));
 
     // pass the leading bytes of a message that is still being looked up, when no layout gives them a role
@@ -367,7 +368,21 @@ module message_framer (
                  (blind_offset < blind_limit) && position_inside;
     wire moving = advance || blind;
     wire moving_two = advance ? two : blind_two;
-    wire [10:0] stepped_position = position + (moving_two ? 11'd2 : 11'd1);
+    // step the position and its end flags by one and by two bytes, and choose late
+    wire [10:0] position_one = position + 11'd1;
+    wire [10:0] position_two = position + 11'd2;
+    wire [10:0] stepped_position = moving_two ? position_two : position_one;
+    // compare the word of each next position with the word count of the next cycle
+    wire        word_in_stay = position[10:1] < input_words_next;
+    wire        word_in_one = position_one[10:1] < input_words_next;
+    wire        word_in_two = position_two[10:1] < input_words_next;
+    wire        word_in_start = segment_start[10:1] < input_words_next;
+    always @(posedge clk)
+        word_in <= (state == IDLE) ? word_in_start : !moving ? word_in_stay : moving_two ? word_in_two : word_in_one;
+    wire        inside_one = position_one < end_less_one;
+    wire        inside_two = position_two < end_less_one;
+    wire        ends_one = position_one >= end_less_two;
+    wire        ends_two = position_two >= end_less_two;
 
     assign role_address = main_address;
     assign role_high_write = moving && !position[0];
@@ -394,8 +409,8 @@ module message_framer (
     reg  [4:0] look_word_address;
     assign look_address = look_word_address;
     wire look_inside = look_position < payload_end;
-    wire look_current = current_valid && (current_tag == tag) && (current_address == look_address);
-    wire look_word_ready = (input_tag != tag) || (look_word < input_words) || look_current;
+    wire look_current = current_valid && tag_here && (current_address == look_address);
+    wire look_word_ready = !tag_here || (look_word < input_words) || look_current;
     wire [15:0] look_word_data = look_current ? current_data : look_data;
     wire [7:0] look_byte_one = look_position[0] ? look_word_data[7:0] : look_word_data[15:8];
     wire look_two = !look_position[0] && (look_filled < header_stop_less_one) &&
@@ -421,6 +436,12 @@ module message_framer (
                 window[71 - 8 * w -: 8] <= window_second[w] ? look_word_data[7:0] :
                                                                 window_source[31 - 8 * (w % 4) -: 8];
     wire [3:0] look_filled_next = look_filled + ((look_fill && look_two) ? 4'd2 : look_fill ? 4'd1 : 4'd0);
+
+    // whether the header is complete after this cycle, for each step, chosen late
+    wire       complete_none = look_filled >= header_stop;
+    wire       complete_one = {1'b0, look_filled} + 5'd1 >= {1'b0, header_stop};
+    wire       complete_two = {1'b0, look_filled} + 5'd2 >= {1'b0, header_stop};
+    wire       look_complete = !look_fill ? complete_none : look_two ? complete_two : complete_one;
 
     // the type and length bytes, caught as they are written so that the match can follow the last one
     reg  [7:0] type_first, type_second, length_first, length_second;
@@ -468,8 +489,6 @@ module message_framer (
                                           look_word_data[7:0]);
     wire [7:0] length_second_data = caught(length_second_catch[2:1], length_next_offset[1:0], preload_data,
                                            look_byte_one, look_word_data[7:0]);
-    wire [7:0] type_first_next = type_first_catch[0] ? type_first_data : type_first;
-    wire [7:0] type_second_next = type_second_catch[0] ? type_second_data : type_second;
     always @(posedge clk) begin
         if (type_first_catch[0])
             type_first <= type_first_data;
@@ -481,21 +500,25 @@ module message_framer (
             length_second <= length_second_data;
     end
 
-    // register the type for the match; the length is read from the caught bytes, which hold still
-    wire [15:0] type_raw = !type_two ? {8'd0, type_first_next} :
-                           type_little ? {type_second_next, type_first_next} : {type_first_next, type_second_next};
+    // match the type and read the length from the caught bytes, which hold still from the fill to the decode
+    wire [15:0] type_raw = !type_two ? {8'd0, type_first} :
+                           type_little ? {type_second, type_first} : {type_first, type_second};
     wire [15:0] length_raw = !length_two ? {8'd0, length_first} :
                              length_little ? {length_second, length_first} : {length_first, length_second};
 
-    assign match_type = look_type;
+    assign match_type = type_raw;
     // the lookahead's decode never meets a segment start, so it takes the row first
-    wire   look_decoding = look_state == LOOK_DECODE;
+    reg    look_decoding;
     // while the session rows are read, the row of the straddling message is looked at for its token
     assign row_index = look_decoding ? look_index : (state != IDLE) ? entry :
                        segment_valid ? segment_entry : segment_state[26:23];
 
     // one planner serves the resumed message at segment start and the looked-ahead messages later
     wire        plan_resume = state == PLAN;
+
+    // the decode always follows the match, so its flag is registered from the match
+    always @(posedge clk)
+        look_decoding <= !rst && look_state == LOOK_MATCH && !plan_resume;
     wire        plan_tag, plan_compensation_valid, plan_stomp, plan_instrument, plan_missing, plan_token_before;
     wire [7:0]  plan_compensation;
     wire [4:0]  plan_force;
@@ -515,21 +538,29 @@ module message_framer (
     // place the message start against the payload start and the old next sequence
     // while idle the planner follows the straddle in the session state, and then the taken segment
     wire        plan_waiting = state == IDLE;
-    wire [10:0] start_position = plan_waiting ? 11'd0 : look_start - payload_start;
     wire [7:0]  first_offset = !plan_waiting ? {4'd0, look_first} : segment_valid ? segment_offset :
                                segment_state[22:15];
-    wire [15:0] payload_length = (state == IDLE) ? {5'd0, segment_end} - {5'd0, segment_start} :
-                                                   {5'd0, payload_end} - {5'd0, payload_start};
-    wire [13:0] start_distance = {3'd0, start_position} - {6'd0, first_offset};
 
-    // share the adders between the message start and, while finishing, the payload end
+    // Keep the lookahead's start and the payload length in registers. A lookahead job is set up at least
+    // two cycles before it decodes or starts, and a segment is taken at least a cycle before it finishes.
+    reg  [13:0] look_distance;
+    reg  [13:0] look_relative;
+    reg  [15:0] payload_span;
+    always @(posedge clk) begin
+        look_distance <= {3'd0, look_start - payload_start} - {10'd0, look_first};
+        look_relative <= delta + look_distance;
+        payload_span <= {5'd0, payload_end} - {5'd0, payload_start};
+    end
+
+    wire [12:0] payload_length = plan_waiting ? {2'd0, segment_end} - {2'd0, segment_start} : payload_span[12:0];
+    wire [12:0] start_distance = plan_waiting ? 13'd0 - {5'd0, first_offset} : look_distance[12:0];
+
+    // the payload end while finishing, otherwise the message start
     wire        finishing = state == FINISH;
-    wire [13:0] relative = delta + (finishing ? payload_length[13:0] : start_distance);
-
-    // give the descriptor's delta its own adder, because it arrives late in the cycle
+    wire [13:0] relative = finishing ? delta + payload_span[13:0] : look_relative;
     wire [13:0] resume_relative = segment_delta - {6'd0, segment_offset};
     wire [31:0] sequence_sum = sequence_number +
-                               (finishing ? {16'd0, payload_length} : {{18{start_distance[13]}}, start_distance});
+                               (finishing ? {16'd0, payload_span} : {{18{look_distance[13]}}, look_distance});
 
     // the plan is taken while the lookahead decodes or a resumed segment is taken, and held in between
     part_planner planner (
@@ -537,8 +568,8 @@ module message_framer (
         .enable(look_decoding || plan_waiting),
         .row(row_data),
         .first_offset(first_offset),
-        .payload_length(payload_length[12:0]),
-        .start_distance(start_distance[12:0]),
+        .payload_length(payload_length),
+        .start_distance(start_distance),
         .relative(plan_waiting ? resume_relative : relative),
         .retransmit(plan_waiting ? segment_retransmit : retransmit),
         .prior_force(plan_waiting ? segment_prior : 5'd0),
@@ -559,11 +590,15 @@ module message_framer (
     wire        look_here = look_state == LOOK_READY;
     reg         look_usable;
     wire        start_forced = look_tag_reg && (look_force_reg != 5'd0);
+    reg         token_owed;
+    reg         clear_waiting;
+    wire        stray_push, stray_allocate;
     wire        start_fresh = at_boundary && look_here && look_usable && !look_stomp_reg &&
-                              !check_busy;
+                              !check_busy && !token_owed;
     wire        resume_forced = plan_tag && (plan_force != 5'd0);
     wire        resume_usable = (resume_offset < resume_length) && !plan_stomp && (plan_wait == 2'd0);
-    wire        start_resume = (state == PLAN) && resume_usable && !check_busy && !stomp_seen;
+    wire        start_resume = (state == PLAN) && resume_usable && !check_busy && !stomp_seen && !token_stray &&
+                               !clear_waiting;
 
     // log a message start unless it lies before the old next sequence
     wire        log_new = !retransmit || ($signed(relative) >= 0);
@@ -573,17 +608,16 @@ module message_framer (
     assign log_data = {sequence_sum, look_index};
 
     assign slot_allocate = (start_fresh && look_tag_reg) ||
-                           (start_resume && plan_tag && !preallocated);
+                           (start_resume && plan_tag && !preallocated) || stray_allocate;
     wire [2:0] start_slot = (start_resume && preallocated) ? preallocated_slot : slot_next;
 
     // send requests
     assign instrument_push = advance && instrument_event;
     assign instrument_slot = part_slot;
 
-    assign check_push = advance && check_event;
+    assign check_push = (advance && check_event) || stray_push;
 
     // request the token once per tagged part, as its last byte passes or with the check at the latest
-    wire [9:0] token_beyond = {token_distance[8], token_distance} - {7'd0, token_less};
     wire       token_reached = !token_beyond[9] || (two && token_beyond == 10'h3FF);
     wire       token_in_part = advance && part_tag && !token_sent && (token_reached || check_event);
 
@@ -600,9 +634,10 @@ module message_framer (
 
     wire        token_preloaded = preload_valid && preload_row == 3'd6 && state == IDLE && !segment_valid &&
                                   straddle_next && resume_checked;
-    wire        token_planned = state == PLAN && plan_wait == 2'd1 && resume_checked && !token_early;
+    wire        token_planned = state == PLAN && plan_wait == 2'd1 && resume_checked && !token_early &&
+                                !check_busy && !token_owed && !clear_waiting;
     always @(posedge clk)
-        if (rst || state == FINISH)
+        if (rst || state == FINISH || stray_push)
             token_early <= 1'b0;
         else if (token_planned)
             token_early <= 1'b1;
@@ -614,16 +649,61 @@ module message_framer (
                         (state == IDLE) ? (segment_preallocated ? segment_slot : slot_next) :
                         preallocated ? preallocated_slot : slot_next;
     assign token_session = (state == IDLE) ? segment_session : session;
-    assign check_slot = part_slot;
-    assign check_frame = frame;
-    assign check_session = session;
-    assign check_class = class_value;
+
+    // A token request whose message will not be checked still gets its check, forced with code 12, so
+    // that the open-order lookup it started is paired with a commit that changes no entry. This covers a
+    // frame cut or stomped after the token, and a resume predicted from the session state that does not
+    // come. No other message starts until that check is pushed.
+    reg  [2:0] owed_slot;
+    reg  [3:0] owed_session;
+    reg  [7:0] owed_frame;
+    reg  [3:0] owed_class;
+    reg        owed_allocated;
+
+    assign stray_push = token_owed && !check_busy &&
+                        (token_stray || state == COMMIT || (state == RUN && !(in_message && part_tag)));
+    assign stray_allocate = stray_push && !owed_allocated;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            token_owed <= 1'b0;
+            token_stray <= 1'b0;
+            clear_waiting <= 1'b0;
+        end else begin
+            token_owed <= (token_owed || token_push) && !check_push;
+            if (stray_push)
+                token_stray <= 1'b0;
+            else if (token_owed && state == IDLE &&
+                     (segment_skipped || (segment_valid && segment_mode != 2'd1)))
+                token_stray <= 1'b1;
+            if (plan_idle && segment_mode == 2'd3 && token_owed)
+                clear_waiting <= 1'b1;
+            else if (!token_owed && !check_busy)
+                clear_waiting <= 1'b0;
+        end
+
+        // follow the next token request until one is owed, and note where a predicted slot was taken
+        if (!token_owed) begin
+            owed_slot <= token_slot;
+            owed_session <= token_session;
+            owed_frame <= (state == IDLE) ? segment_frame : frame;
+            owed_class <= (state == RUN) ? class_value : row_data[3:0];
+            owed_allocated <= (state == RUN) || ((state == IDLE) ? segment_preallocated : preallocated);
+        end else if (state == IDLE && !token_stray && segment_preallocated)
+            owed_allocated <= 1'b1;
+    end
+    // outside a tagged part only a stray check can be pushed, so its fields are selected from registers
+    wire   stray_select = !(running && in_message && part_tag);
+    assign check_slot = stray_select ? owed_slot : part_slot;
+    assign check_frame = stray_select ? owed_frame : frame;
+    assign check_session = stray_select ? owed_session : session;
+    assign check_class = stray_select ? owed_class : class_value;
     assign check_account = account;
     assign check_price = price;
     assign check_quantity = quantity;
     assign check_token = token;
-    assign check_force = part_force;
-    assign check_instrument = !part_forced;
+    assign check_force = stray_select ? 5'd12 : part_force;
+    assign check_instrument = !part_forced && !stray_select;
 
     // save state for the next segment
     wire [7:0] quantity_last = quantity_offset + {6'd0, quantity_less};
@@ -635,7 +715,8 @@ module message_framer (
 
     // captured fields: cleared at a fresh start, loaded byte by byte, or preloaded for a resumed message
     // a retransmitted message is cleared as its segment is taken, so that its token can be asked for
-    wire capture_clear = start_fresh || (plan_idle && segment_mode == 2'd3);
+    wire capture_clear = start_fresh || (plan_idle && segment_mode == 2'd3 && !token_owed) ||
+                         (clear_waiting && !token_owed && !check_busy);
     wire capture_load = advance && checked_part;
     wire capture_preload = preload_valid && state == IDLE;
 
@@ -715,18 +796,28 @@ module message_framer (
             check_side <= side_code(side_data, buy_value, sell_value);
     end
 
-    // the instrument index leaves as its last byte is taken, which is always a capture cycle
+    // The instrument index leaves as its last byte is taken, which is always a capture cycle, so the
+    // lanes of the index are picked without the capture enable.
+    wire [3:0] instrument_lane = instrument_pick[3:0] | instrument_pick[7:4];
     genvar g;
     generate
         for (g = 0; g < 4; g = g + 1) begin : index_lane
             assign instrument_data[8 * g +: 8] = instrument_second[g] ? byte_two : lane_source[8 * g +: 8];
-            assign instrument_index[8 * g +: 8] = instrument_write[g] ? instrument_data[8 * g +: 8] :
-                                                  instrument[8 * g +: 8];
+            assign instrument_index[8 * g +: 8] = !instrument_lane[g] ? instrument[8 * g +: 8] :
+                                                  instrument_pick[4 + g] ? byte_two : byte_one;
         end
     endgenerate
 
     wire [7:0]  start_offset = start_fresh ? {4'd0, look_first} + blind_offset : resume_offset;
     wire [7:0]  next_offset = two ? offset_plus_two : offset_plus_one;
+    wire [8:0]  step = two ? 9'd2 : 9'd1;
+
+    // bytes left to the message end, the last checked byte and the last instrument byte
+    wire [7:0]  start_remaining = look_row[11:4] - start_offset;
+    wire [8:0]  start_checked = {1'b0, look_row[115:108]} - {1'b0, start_offset};
+    wire [7:0]  start_instrument = look_row[131:124] - start_offset;
+    reg  [8:0]  checked_gap;      // last checked byte less the offset, negative once it has passed
+    reg  [7:0]  instrument_gap;
 
     // register the end and checked flags, which feed the advance decision, from the row of the part
     always @(posedge clk) begin
@@ -738,11 +829,41 @@ module message_framer (
             token_sent <= 1'b1;
 
         if (start_fresh || start_resume) begin
-            remaining <= look_row[11:4] - start_offset;
-            checked_passed <= start_offset > look_row[115:108];
+            remaining <= start_remaining;
+            offset_last <= start_remaining == 8'd1;
+            offset_second <= start_remaining == 8'd2;
+            checked_gap <= start_checked;
+            instrument_gap <= start_instrument;
+            checked_passed <= start_checked[8];
+            checked_at <= start_checked == 9'd0;
+            checked_next <= start_checked == 9'd1;
+            instrument_at <= start_instrument == 8'd0;
+            instrument_next <= start_instrument == 8'd1;
+            account_distance <= distance_of(start_offset, look_row[19:12]);
+            instrument_distance <= distance_of(start_offset, look_row[30:23]);
+            quantity_distance <= distance_of(start_offset, look_row[41:34]);
+            price_distance <= distance_of(start_offset, look_row[52:45]);
+            side_distance <= distance_of(start_offset, look_row[63:56]);
+            token_distance <= distance_of(start_offset, look_row[87:80]);
+            token_beyond <= {2'd0, start_offset} - {2'd0, look_row[87:80]} - {7'd0, look_row[90:88]};
         end else if (advance) begin
             remaining <= remaining - (two ? 8'd2 : 8'd1);
-            checked_passed <= next_offset > last_checked;
+            offset_last <= two ? remaining == 8'd3 : remaining == 8'd2;
+            offset_second <= two ? remaining == 8'd4 : remaining == 8'd3;
+            checked_gap <= checked_gap - step;
+            instrument_gap <= instrument_gap - step[7:0];
+            checked_passed <= checked_gap[8] || checked_gap == 9'd0 || (two && checked_gap == 9'd1);
+            checked_at <= two ? checked_gap == 9'd2 : checked_gap == 9'd1;
+            checked_next <= two ? checked_gap == 9'd3 : checked_gap == 9'd2;
+            instrument_at <= two ? instrument_gap == 8'd2 : instrument_gap == 8'd1;
+            instrument_next <= two ? instrument_gap == 8'd3 : instrument_gap == 8'd2;
+            account_distance <= account_distance + step;
+            instrument_distance <= instrument_distance + step;
+            quantity_distance <= quantity_distance + step;
+            price_distance <= price_distance + step;
+            side_distance <= side_distance + step;
+            token_distance <= token_distance + step;
+            token_beyond <= token_beyond + {1'b0, step};
         end
         if (state == IDLE) begin
             end_less_one <= segment_end - 11'd1;
@@ -751,8 +872,8 @@ module message_framer (
             pair_ends <= segment_start + 11'd2 >= segment_end;
             word_address <= segment_base + segment_start[5:1];
         end else if (moving) begin
-            pair_inside <= stepped_position < end_less_one;
-            pair_ends <= stepped_position >= end_less_two;
+            pair_inside <= moving_two ? inside_two : inside_one;
+            pair_ends <= moving_two ? ends_two : ends_one;
             if (position[0] || moving_two)
                 word_address <= word_address + 5'd1;
         end
@@ -965,11 +1086,12 @@ module message_framer (
                     state <= COMMIT;
                 end
 
-                COMMIT:
-                    if (commit_ready) begin
+                COMMIT: begin
+                    if (commit_ready)
                         commit_valid <= 1'b0;
+                    if ((commit_ready || !commit_valid) && (!token_owed || stray_push))
                         state <= IDLE;
-                    end
+                end
 
                 default:
                     state <= IDLE;
@@ -979,10 +1101,9 @@ module message_framer (
             case (look_state)
                 LOOK_FILL: begin
                     look_usable <= 1'b0;
-                    if (look_filled_next >= header_stop) begin
-                        look_type <= type_raw;
+                    if (look_complete)
                         look_state <= LOOK_MATCH;
-                    end else if (!look_inside) begin
+                    else if (!look_inside) begin
                         look_incomplete <= 1'b1;
                         look_state <= LOOK_READY;
                     end

@@ -139,17 +139,19 @@ module order_parser #(
 
     // delay every cycle by a fixed count in two LUT RAMs of 16 entries; the word data rides along, so the
     // tail reads no buffer
-    // The early tap comes DELAY-2 cycles after the write, through a register between the two RAMs, so
-    // each RAM needs no read multiplexer. DELAY must lie between 5 and 33.
+    // The early tap comes DELAY-2 cycles after the write, through a register between the two RAMs and one
+    // after the second, so each RAM needs no read multiplexer and the tail classes start from a register.
+    // DELAY must lie between 7 and 33.
     localparam ENTRY = 38;
     localparam [4:0] EARLY = DELAY - 2;
     localparam [4:0] FIRST_STEP = {1'b0, EARLY[4:1]};
-    localparam [4:0] SECOND_STEP = EARLY - FIRST_STEP - 5'd1;
+    localparam [4:0] SECOND_STEP = EARLY - FIRST_STEP - 5'd2;
     reg  [ENTRY-1:0] delay_first [0:15];
     reg  [ENTRY-1:0] delay_second [0:15];
     reg  [ENTRY-1:0] delay_middle;
     reg  [3:0]       delay_write, first_read, second_read;
     reg  [4:0]       delay_fill;
+    reg              delay_filled;
     wire [ENTRY-1:0] delay_in = {in_data, in_valid, write_pointer, in_first, in_last, in_odd, in_fcs_ok, in_frame,
                                  word_tag};
 
@@ -162,12 +164,14 @@ module order_parser #(
             first_read <= 4'd0 - FIRST_STEP[3:0];
             second_read <= 4'd0 - SECOND_STEP[3:0];
             delay_fill <= 5'd0;
+            delay_filled <= 1'b0;
         end else begin
             delay_write <= delay_write + 4'd1;
             first_read <= first_read + 4'd1;
             second_read <= second_read + 4'd1;
             if (delay_fill != EARLY)
                 delay_fill <= delay_fill + 5'd1;
+            delay_filled <= delay_fill >= EARLY - 5'd1;
         end
     end
 
@@ -179,8 +183,9 @@ module order_parser #(
         end
 
     // entries written before a reset are not played out
-    wire [ENTRY-1:0] early_entry = delay_second[second_read];
-    wire             delay_filled = delay_fill == EARLY;
+    reg  [ENTRY-1:0] early_entry;
+    always @(posedge clk)
+        early_entry <= delay_second[second_read];
     wire             early_first = delay_filled && early_entry[15];
     wire [3:0]       early_tag = early_entry[3:0];
 
@@ -251,6 +256,7 @@ module order_parser #(
     wire [4:0]  segment_base;
     wire [10:0] segment_start, segment_end;
     wire [31:0] segment_sequence, segment_state;
+    wire        segment_skipped;
     wire [13:0] segment_delta;
     wire [1:0]  segment_mode, segment_force;
     wire [2:0]  segment_slot;
@@ -294,6 +300,7 @@ module order_parser #(
         .segment_delta(segment_delta), .segment_mode(segment_mode), .segment_entry(segment_entry),
         .segment_offset(segment_offset), .segment_force(segment_force),
         .segment_preallocated(segment_preallocated), .segment_slot(segment_slot), .segment_state(segment_state),
+        .segment_skipped(segment_skipped),
         .commit_valid(header_commit_valid), .commit_ready(commit_ready && !framer_commit_valid),
         .commit_context(header_commit_context), .commit_session(header_commit_session),
         .commit_next(header_commit_next), .commit_state(header_commit_state),
@@ -391,7 +398,7 @@ module order_parser #(
     wire        token_push, framer_token_sent;
     wire [2:0]  framer_token_slot;
     wire [3:0]  framer_token_session;
-    reg  [3:0]  input_tag;
+    wire [3:0]  input_tag_next;
 
     message_framer framer (
         .clk(clk), .rst(rst),
@@ -402,10 +409,11 @@ module order_parser #(
         .segment_delta(segment_delta), .segment_mode(segment_mode), .segment_entry(segment_entry),
         .segment_offset(segment_offset), .segment_force(segment_force),
         .segment_preallocated(segment_preallocated), .segment_slot(segment_slot), .segment_state(segment_state),
+        .segment_skipped(segment_skipped),
         .preload_valid(preload_valid), .preload_row(preload_row), .preload_data(preload_data),
         .framing(framing_active),
-        .input_tag(input_tag), .input_words(word_count),
-        .current_valid(in_valid && !in_first), .current_tag(tag_count), .current_address(write_pointer),
+        .input_tag_next(input_tag_next), .input_words(word_count), .input_words_next(word_count_next),
+        .current_valid(in_valid && !in_first), .current_address(write_pointer),
         .current_data(in_data),
         .main_address(main_address), .main_data(word_data[main_address]),
         .look_address(look_address), .look_data(word_data[look_address]),
@@ -437,12 +445,8 @@ module order_parser #(
         .idle(framer_idle)
     );
 
-    // input progress seen by the framer: the tag of the frame in the buffer
-    always @(posedge clk)
-        if (rst)
-            input_tag <= 4'd0;
-        else if (in_valid)
-            input_tag <= word_tag;
+    // input progress seen by the framer: the tag of the frame in the buffer in the next cycle
+    assign input_tag_next = rst ? 4'd0 : in_valid ? word_tag : tag_count;
 
     // byte roles written by the framer
     always @(posedge clk) begin
@@ -464,28 +468,27 @@ module order_parser #(
 
     // word index of the word that reaches the tail next
     reg  [9:0]  tail_count;
-    reg  [9:0]  tail_index;
-    wire [9:0]  tail_count_next = (tail_valid && tail_index != 10'h3FF) ? tail_index + 10'd1 : tail_count;
+    reg  [9:0]  tail_index_next;
+    reg         tail_index_full;
+    wire [9:0]  tail_count_next = (tail_valid && !tail_index_full) ? tail_index_next : tail_count;
     wire [9:0]  early_index = early_first ? 10'd0 : tail_count_next;
 
+    // keep the increment of the index a cycle ahead
     always @(posedge clk)
         if (rst) begin
             tail_count <= 10'd0;
-            tail_index <= 10'd0;
+            tail_index_next <= 10'd1;
+            tail_index_full <= 1'b0;
         end else begin
             tail_count <= tail_count_next;
-            tail_index <= early_index;
+            tail_index_next <= early_index + 10'd1;
+            tail_index_full <= early_index == 10'h3FF;
         end
 
     // context of the word
     wire        early_hit0 = context_valid[0] && context_tag[0] == early_tag;
     wire        early_hit1 = context_valid[1] && context_tag[1] == early_tag;
     wire        early_hit = early_hit0 || early_hit1;
-    wire [10:0] early_start = context_start[early_hit1];
-    wire [10:0] early_end = context_end[early_hit1];
-    wire [10:0] early_scrub_start = context_scrub_start[early_hit1];
-    wire [10:0] early_safe = context_safe[early_hit1];
-    wire [9:0]  early_stomp_word = context_stomp_word[early_hit1];
 
     // the word index against a byte position: the low byte is at or after it when the difference is not
     // negative, and the high byte when it is also not zero, or the position is even
@@ -499,17 +502,6 @@ module order_parser #(
         end
     endfunction
 
-    wire [1:0]  start_test = against(early_index, early_start);
-    wire [1:0]  scrub_test = against(early_index, early_scrub_start);
-    wire [1:0]  safe_test = against(early_index, early_safe);
-    wire        stomp_reached = early_index >= early_stomp_word;
-
-    // the end also gives the last two bytes before it
-    wire [10:0] stop_difference = {1'b0, early_index} - {1'b0, early_end[10:1]};
-    wire        stop_at = stop_difference == 11'd0;
-    wire        stop_before = stop_difference == 11'h7FF;
-    wire [1:0]  stop_test = {!stop_difference[10] && (!stop_at || !early_end[0]), !stop_difference[10]};
-
     // byte class: 0 plain, 1 payload framed, 2 payload unframed, 3 scrubbed, plus scrub compensation places
     function [3:0] byte_class;
         input hit, after_start, before_stop, scrub, after_scrub, before_safe, last_but_one, last;
@@ -522,13 +514,38 @@ module order_parser #(
         end
     endfunction
 
-    wire early_scrub = context_scrub[early_hit1];
-    wire [3:0] early_class_high = byte_class(early_hit, start_test[1], !stop_test[1], early_scrub, scrub_test[1],
-                                             !safe_test[1], stop_before && !early_end[0],
-                                             stop_at && early_end[0]);
-    wire [3:0] early_class_low = byte_class(early_hit, start_test[0], !stop_test[0], early_scrub, scrub_test[0],
-                                            !safe_test[0], stop_before && early_end[0],
-                                            stop_before && !early_end[0]);
+    // Class the word against both contexts and pick the result by the hit afterwards, so that the tag
+    // compare does not sit in front of the position compares.
+    wire [3:0] early_class_high_of [0:1];
+    wire [3:0] early_class_low_of [0:1];
+    wire       early_stomp_of [0:1];
+    genvar k;
+    generate
+        for (k = 0; k < 2; k = k + 1) begin : classes
+            wire [1:0]  start_test = against(early_index, context_start[k]);
+            wire [1:0]  scrub_test = against(early_index, context_scrub_start[k]);
+            wire [1:0]  safe_test = against(early_index, context_safe[k]);
+            wire        stomp_reached = early_index >= context_stomp_word[k];
+
+            // the end also gives the last two bytes before it
+            wire [10:0] stop_difference = {1'b0, early_index} - {1'b0, context_end[k][10:1]};
+            wire        stop_at = stop_difference == 11'd0;
+            wire        stop_before = stop_difference == 11'h7FF;
+            wire [1:0]  stop_test = {!stop_difference[10] && (!stop_at || !context_end[k][0]), !stop_difference[10]};
+            wire        last_odd = context_end[k][0];
+
+            assign early_class_high_of[k] = byte_class(1'b1, start_test[1], !stop_test[1], context_scrub[k],
+                                                       scrub_test[1], !safe_test[1], stop_before && !last_odd,
+                                                       stop_at && last_odd);
+            assign early_class_low_of[k] = byte_class(1'b1, start_test[0], !stop_test[0], context_scrub[k],
+                                                      scrub_test[0], !safe_test[0], stop_before && last_odd,
+                                                      stop_before && !last_odd);
+            assign early_stomp_of[k] = context_stomp[k] && stomp_reached;
+        end
+    endgenerate
+
+    wire [3:0] early_class_high = early_hit1 ? early_class_high_of[1] : early_hit0 ? early_class_high_of[0] : 4'd0;
+    wire [3:0] early_class_low = early_hit1 ? early_class_low_of[1] : early_hit0 ? early_class_low_of[0] : 4'd0;
 
     reg        tail_hit, tail_slot, tail_done, tail_stomp_hit;
     reg  [3:0] class_high, class_low;
@@ -536,7 +553,7 @@ module order_parser #(
         tail_hit <= early_hit;
         tail_slot <= early_hit1;
         tail_done <= context_done[early_hit1];
-        tail_stomp_hit <= early_hit && context_stomp[early_hit1] && stomp_reached;
+        tail_stomp_hit <= early_hit && early_stomp_of[early_hit1];
         class_high <= early_class_high;
         class_low <= early_class_low;
     end
@@ -715,16 +732,13 @@ module order_parser #(
     reg [3:0] check_gap;
     reg       check_waits;
     wire      check_waiting = check_pending || push;
-    wire      check_ready = check_pending || (push && framer_token_sent);
-    wire [2:0] waiting_slot = check_pending ? check_slot : push_slot;
-    wire      waiting_instrument = check_pending ? check_waits : push_instrument;
 
     // instrument requests of the last six cycles, this cycle and the next
     // The framer's own request of the next cycle is left out, because it comes at least 8 bytes before
     // its check and no other part can push while a check waits.
     reg [5:0]  recent_valid;
     reg [17:0] recent_slot;
-    reg        recent_match;
+    reg        pending_match, push_match;
     integer    age;
     always @(posedge clk) begin
         if (rst)
@@ -734,11 +748,16 @@ module order_parser #(
         recent_slot <= {recent_slot[14:0], instrument_slot};
     end
     always @(*) begin
-        recent_match = (header_instrument_push && slot_counter == waiting_slot) ||
-                       (instrument_valid && instrument_slot == waiting_slot);
-        for (age = 0; age < 6; age = age + 1)
-            if (recent_valid[age] && recent_slot[3 * age +: 3] == waiting_slot)
-                recent_match = 1'b1;
+        pending_match = (header_instrument_push && slot_counter == check_slot) ||
+                        (instrument_valid && instrument_slot == check_slot);
+        push_match = (header_instrument_push && slot_counter == push_slot) ||
+                     (instrument_valid && instrument_slot == push_slot);
+        for (age = 0; age < 6; age = age + 1) begin
+            if (recent_valid[age] && recent_slot[3 * age +: 3] == check_slot)
+                pending_match = 1'b1;
+            if (recent_valid[age] && recent_slot[3 * age +: 3] == push_slot)
+                push_match = 1'b1;
+        end
     end
 
     // send the token request a cycle after its last byte was taken
@@ -755,10 +774,8 @@ module order_parser #(
             else if (token_lead != 3'd7)
                 token_lead <= token_lead + 3'd1;
         end
-        if (token_push) begin
-            token_slot <= framer_token_slot;
-            token_session <= framer_token_session;
-        end
+        token_slot <= framer_token_slot;
+        token_session <= framer_token_session;
     end
 
     // the framer's token register holds still from the request until the check has left
@@ -766,9 +783,12 @@ module order_parser #(
     assign check_token = field_token;
 
     // A full lead here puts check_valid at least 8 cycles after token_valid. A pushed check whose token
-    // is not yet out waits, and no token is pushed while a check waits.
-    wire issue = check_ready && (check_gap >= 4'd9) && (token_lead == 3'd7) &&
-                 (!waiting_instrument || !recent_match);
+    // is not yet out waits, and no token is pushed while a check waits. The pending and the pushed check
+    // are judged apart, so that the push comes last.
+    wire paced = (check_gap >= 4'd9) && (token_lead == 3'd7);
+    wire pending_ready = paced && (!check_waits || !pending_match);
+    wire push_ready = paced && framer_token_sent && (!push_instrument || !push_match);
+    wire issue = check_pending ? pending_ready : push && push_ready;
 
 `ifndef SYNTHESIS
     // stop the simulation when the token requests break their pairing with the checks
@@ -818,6 +838,13 @@ module order_parser #(
         else
             check_valid <= issue;
 
+    // The header parser asks only while the framer is idle, so the two requests never meet. The data is
+    // selected by the header's registered push to keep the framer's late push off the register enables.
+    always @(posedge clk) begin
+        instrument_slot <= header_instrument_push ? slot_counter : framer_instrument_slot;
+        instrument_index <= header_instrument_push ? header_instrument_index : framer_instrument_index;
+    end
+
     always @(posedge clk) begin
         if (rst) begin
             instrument_valid <= 1'b0;
@@ -825,13 +852,6 @@ module order_parser #(
             check_gap <= 4'd9;
         end else begin
             instrument_valid <= framer_instrument_push || header_instrument_push;
-            if (framer_instrument_push) begin
-                instrument_slot <= framer_instrument_slot;
-                instrument_index <= framer_instrument_index;
-            end else if (header_instrument_push) begin
-                instrument_slot <= slot_counter;
-                instrument_index <= header_instrument_index;
-            end
 
             if (issue)
                 check_gap <= 4'd1;

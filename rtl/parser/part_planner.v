@@ -39,7 +39,8 @@ module part_planner (
     // stage one: bound the part and each column (the plan follows its inputs by two cycles)
     reg        checked;
     reg [8:0]  quantity_start;
-    reg        quantity_reaches;
+    reg [8:0]  quantity_last_one, token_last_one;
+    reg [7:0]  first_one;
     reg [8:0]  last_by_length;
     reg [12:0] last_by_payload;
     reg [8:0]  last_checked_one;
@@ -50,13 +51,14 @@ module part_planner (
     reg        retransmit_one;
     reg [4:0]  prior_one;
     reg        missing_one;
-    reg        token_before_one;
 
     always @(posedge clk)
         if (enable) begin
             checked <= (class_value == 4'd1) || (class_value == 4'd2);
             quantity_start <= {1'b0, quantity_offset};
-            quantity_reaches <= {1'b0, quantity_offset} + {7'd0, quantity_less} >= {1'b0, first_offset};
+            quantity_last_one <= {1'b0, quantity_offset} + {7'd0, quantity_less};
+            token_last_one <= {1'b0, token_offset} + {6'd0, token_less};
+            first_one <= first_offset;
             last_by_length <= {1'b0, length} - 9'd1;
             last_by_payload <= payload_length + ~start_distance;
             last_checked_one <= {1'b0, last_checked};
@@ -69,17 +71,39 @@ module part_planner (
             retransmit_one <= retransmit;
             prior_one <= prior_force;
             missing_one <= missing_check && (first_checked < first_offset);
-            token_before_one <= {1'b0, token_offset} + {6'd0, token_less} < {1'b0, first_offset};
         end
 
     assign missing = missing_one;
 
     // stage two: which columns lie inside the part, against a last byte that never exceeds the length
-    wire [8:0] last_present = ({4'd0, last_by_length} < last_by_payload) ? last_by_length : last_by_payload[8:0];
-    wire quantity_here = checked && (quantity_start <= last_present) && quantity_reaches;
-    wire last_here = last_checked_one <= last_present;
-    wire trailing_here = trailing_starts && ({1'b0, trailing_one} < last_present);
-    wire leading_here = leading_starts && ({1'b0, leading_one} < last_present);
+    // The quantity and token ends are compared with the first offset here, to keep the row read of stage one
+    // short.
+    wire quantity_reaches = quantity_last_one >= {1'b0, first_one};
+    wire token_before_one = token_last_one < {1'b0, first_one};
+    // Each column is compared with both bounds, which is the same as with the smaller one and keeps the
+    // choice of the bound off the path.
+    function within;
+        input [8:0]  column;
+        input [8:0]  by_length;
+        input [12:0] by_payload;
+        begin
+            within = (column <= by_length) && ({4'd0, column} <= by_payload);
+        end
+    endfunction
+
+    function below;
+        input [7:0]  column;
+        input [8:0]  by_length;
+        input [12:0] by_payload;
+        begin
+            below = ({1'b0, column} < by_length) && ({5'd0, column} < by_payload);
+        end
+    endfunction
+
+    wire quantity_here = checked && within(quantity_start, last_by_length, last_by_payload) && quantity_reaches;
+    wire last_here = within(last_checked_one, last_by_length, last_by_payload);
+    wire trailing_here = trailing_starts && below(trailing_one, last_by_length, last_by_payload);
+    wire leading_here = leading_starts && below(leading_one, last_by_length, last_by_payload);
     wire retransmitted = retransmit_one && ($signed(quantity_relative) < 0);
     wire [4:0] force_value = retransmitted ? 5'd12 :
                              (prior_one != 5'd0) ? prior_one :
