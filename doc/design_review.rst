@@ -215,8 +215,8 @@ The plan was reviewed before design work by reading it against the requirements 
    * - DR-41
      - PLL A loses lock twice, 21 us apart. After the first loss the SDRAM is initialized again for about 100 us and records wait in the on-chip FIFO. The second loss clears that FIFO, and 56 of 332 records are neither drained nor counted in ``JOURNAL_LOST``.
      - medium
-     - Every record lost to an ``sdram_clk`` reset is counted in ``JOURNAL_LOST`` (specification, reset of ``sdram_clk`` alone). The RTL counts those written while the FIFO is held but not those already waiting in it, so the fix is open.
-     - ``tests/top`` scenario ``clock_loss_pll_a``, a known miss
+     - Every record lost to an ``sdram_clk`` reset is counted in ``JOURNAL_LOST`` (specification, reset of ``sdram_clk`` alone). When the record FIFO's write side is held without a ``core_clk`` reset, the intake adds the records pushed and not yet read out of the ring, and those it takes in the first held cycles.
+     - ``tests/top`` scenario ``clock_loss_pll_a``, still a known miss, now on earlier mismatches after the transmit reset. Its journal check reads 228 records drained and 97 counted lost against the model's 308, where it read 228 and 41 before the fix. The 17 over the model match the 17 frames that the design stomps beyond the model's count (``COUNT_STOMPED``), each of which writes an undo record.
    * - DR-42
      - The specification did not say what a reset of ``sdram_clk`` or ``feed_clk`` alone does, nor how a frame on the wire ends at a ``tx_clk`` reset. The reference model forgot the feed sequence number on a clear, while the design keeps it, so a clear before the first datagram after a feed reset was followed by a gap.
      - low

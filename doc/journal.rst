@@ -116,7 +116,7 @@ Address Name              Access Bits
 ======= ================= ====== ==============================================================
 0x0400  JOURNAL_CONTROL   RW     0 drain enable (reset 1)
 0x0401  JOURNAL_FILL      RO     records taken into the ring and not yet read out by the drain
-0x0402  JOURNAL_LOST      RO     records not journaled: no room, or replaced in the hold register
+0x0402  JOURNAL_LOST      RO     records not journaled: no room, replaced in the hold register, or lost to an ``sdram_clock`` reset
 0x0403  JOURNAL_REFUSED   RO     reservations refused
 0x0404  JOURNAL_STATUS    RO     0 SDRAM initialized, 1 record FIFO accepting
 ======= ================= ====== ==============================================================
@@ -183,11 +183,13 @@ Each side of both crossing FIFOs is held until the other side has been released,
 Reset           Effect of this reset alone
 =============== ====================================================================================================
 ``core_clk``    Hold registers, reservations and counters are cleared, and records in the record FIFO are lost. The ring keeps its records, and the drain goes on. The intake restarts its count of records in flight from the count the SDRAM side has taken.
-``sdram_clock`` The ring is emptied and the SDRAM is initialized again (100 us). Records in the record FIFO and the landing buffer are lost. No reservation is granted while the record FIFO is held, and a packet cut after its header is completed with fill records.
+``sdram_clock`` The ring is emptied and the SDRAM is initialized again (100 us). Records in the record FIFO, the ring and the landing buffer are lost. No reservation is granted while the record FIFO is held, and a packet cut after its header is completed with fill records.
 ``bridge_clk``  The drain and the word FIFO are cleared. The packet in flight and the words in the FIFO are lost, and the drain discards words up to the next header.
 =============== ====================================================================================================
 
-Records lost to a reset are not counted in ``JOURNAL_LOST``.
+Records lost to a ``core_clk`` or ``bridge_clk`` reset are not counted in ``JOURNAL_LOST``, because a ``core_clk`` reset clears the counter and the intake cannot see the drain.
+
+Records lost to an ``sdram_clock`` reset are counted in ``JOURNAL_LOST``. When the write side of the record FIFO is held and the intake is not in reset, the intake adds every record it has pushed and the SDRAM side has not yet read out of the ring, and every record it takes in the first two held cycles. Records already read out are not counted. Those of a packet whose header has reached the drain are sent as fill records, and those of a packet that the drain has not started are lost without a count. A read batch that the reset cuts has its unread records counted, and they are also sent as fill records when the drain has started their packet, so up to 32 records can show both ways.
 
 Verification
 ------------

@@ -11,6 +11,9 @@ module journal_count_sync #(
     // The count may step by at most one per source cycle, except while the
     // destination ignores it (both ends of the matching FIFO held), because
     // a larger step can be sampled as any mixture of old and new bits.
+    // The intake reads the released count in the first cycle of such a
+    // hold, which relies on this path having two more destination
+    // registers than the FIFO's two-flop reset request.
     localparam GROUPS = (WIDTH + 3) / 4;
 
     reg [WIDTH-1:0] source_gray;

@@ -155,6 +155,30 @@ module journal_intake #(
         end
     end
 
+    // Count records lost to an SDRAM-side reset
+    //
+    // A hold of the write side without a core reset loses every record that
+    // was pushed and not yet read out of the ring, and any record taken in
+    // the first held cycles, before write_open and room fall. The released
+    // count passes two more core registers than the hold, so it still shows
+    // its value from before the reset in the first held cycle.
+    reg                    write_was_active;
+    reg                    taken_while_held;
+    reg  [COUNT_WIDTH-1:0] stranded;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            write_was_active <= 1'b0;
+            taken_while_held <= 1'b0;
+            stranded <= {COUNT_WIDTH{1'b0}};
+        end else begin
+            write_was_active <= fifo_write_active;
+            taken_while_held <= take_any && !fifo_write_active;
+            stranded <= (write_was_active && !fifo_write_active) ? pushed_count - released_count
+                                                                 : {COUNT_WIDTH{1'b0}};
+        end
+    end
+
     // Count losses a cycle later, off the hold path
     reg  [SOURCES-1:0] overflow_held;
     reg  [SOURCES-1:0] drop_held;
@@ -175,7 +199,7 @@ module journal_intake #(
     end
 
     always @* begin
-        lost_now = 5'd0;
+        lost_now = {4'd0, taken_while_held};
         reserved_lost = 3'd0;
         for (i = 0; i < SOURCES; i = i + 1) begin
             lost_now = lost_now + {4'd0, overflow_held[i]} + {4'd0, drop_held[i]};
@@ -273,7 +297,7 @@ module journal_intake #(
             pushed_count <= pushed_count + {{(COUNT_WIDTH-1){1'b0}}, 1'b1};
     end
 
-    reg  [4:0] lost_held;
+    reg  [COUNT_WIDTH-1:0] lost_held;
     reg  [2:0] refused_held;
 
     always @(posedge clk) begin
@@ -282,7 +306,7 @@ module journal_intake #(
             reserve_grant <= 4'd0;
             turn_mask <= {SOURCES{1'b1}};
             reserved_total <= 7'd0;
-            lost_held <= 5'd0;
+            lost_held <= {COUNT_WIDTH{1'b0}};
             refused_held <= 3'd0;
             for (k = 0; k < ORDER_SOURCES; k = k + 1)
                 open_grants[k] <= 4'd0;
@@ -292,7 +316,7 @@ module journal_intake #(
             turn_mask <= turn_next;
             reserved_total <= reserved_total + {4'd0, granted_count}
                               - {6'd0, take_reserved} - {4'd0, reserved_lost};
-            lost_held <= lost_now;
+            lost_held <= stranded + {{(COUNT_WIDTH-5){1'b0}}, lost_now};
             refused_held <= refused_now;
             for (k = 0; k < ORDER_SOURCES; k = k + 1)
                 open_grants[k] <= open_grants[k] + {3'd0, granted[k]} - {3'd0, arrive_reserved[k]};
@@ -318,7 +342,7 @@ module journal_intake #(
             reg_read_valid <= 1'b0;
             reg_read_data <= 32'd0;
         end else begin
-            lost <= lost + {27'd0, lost_held};
+            lost <= lost + {{(32-COUNT_WIDTH){1'b0}}, lost_held};
             refused <= refused + {29'd0, refused_held};
             if (reg_write && reg_address == ADDRESS_CONTROL)
                 drain_enable <= reg_write_data[0];
