@@ -203,8 +203,9 @@ Case             Ring     Checks
 ``reset_core``   4,096    ``core_clk`` reset during traffic; no grant in reset, grants resume, later records intact
 ``reset_sdram``  4,096    ``sdram_clock`` reset in the middle of a packet; the packet ends with fill records, grants resume, later records intact
 ``reset_bridge``  4,096    ``bridge_clk`` reset in the middle of a packet; the host sees a header next, later records intact
+``full_ring``    256      drain disabled until the ring is full, then no grant, refusals and losses counted while it stays full; drain enabled under lighter traffic until the records written after the wrap are read back; every record intact, refused orders journaled with code 15, no granted order missing, missing records equal ``JOURNAL_LOST``
 ================ ======== ==============================================================================
 
-The SDRAM model holds 64 rows per bank, which covers both test rings. The full 64 MB ring is not simulated.
+The SDRAM model holds 64 rows per bank, which covers the test rings. ``run.sh --full-ring`` runs only ``full_ring``, at the full ring of 4,194,304 records (64 MB) with a model of all 8,192 rows. Icarus would need hours for the 0.4 s of simulated time, so this run builds the testbench in Verilator and takes about 13 minutes, with its progress in ``build/journal/unit/full_ring/full_ring.log``. It then runs the same case on a copy of the RTL that ignores the ring's room (``ring_room_ignored``), which it must reject. The full ring run is not part of the default run.
 
 In the top-level testbench every scenario drains the journal through the bridge pins and compares each record, time stamp aside, with the reference model (``tests/top/README.rst``). The gateway is built there with a ring of 2,048 records (``JOURNAL_RING_LOG2`` = 11). The RTL runs there without cell delays, so the SDRAM model adds the delays of the window above and the input register's setup and hold, and drives word 0 only from 32.12 to 36.22 ns after its READ, each later word 8 ns after the one before. Between those windows it drives the inverted word, so a capture at any other edge gives wrong records. The unit testbench sets its pin delays and the model's tOH to the same window.

@@ -150,10 +150,16 @@ coverage:
 	@rm -f $(COVERAGE)/run.*.dat
 	@echo "coverage: running the short set"
 	@for test in $$($(COVERAGE_BINARY) --group short --list | cut -d' ' -f2); do echo $$test; done | \
-		xargs -P $(JOBS) -I{} sh -c "TB_CASES=$(ROOT)/tests/cases TB_SPEC=$(ROOT)/doc/specification.rst $(COVERAGE_BINARY) --coverage $(COVERAGE)/run {} > $(COVERAGE)/{}.log 2>&1; grep -E '^(PASS|FAIL) ' $(COVERAGE)/{}.log"
+		xargs -P $(JOBS) -I{} sh -c "TB_CASES=$(ROOT)/tests/cases TB_SPEC=$(ROOT)/doc/specification.rst $(COVERAGE_BINARY) --coverage $(COVERAGE)/run {} > $(COVERAGE)/{}.log 2>&1; grep -E '^(PASS|FAIL) ' $(COVERAGE)/{}.log" || true
 	@verilator_coverage --write-info $(COVERAGE)/merged.info $(COVERAGE)/run.*.dat > $(COVERAGE)/merge.log 2>&1 || (cat $(COVERAGE)/merge.log; exit 1)
 	@verilator_coverage --annotate $(COVERAGE)/annotated $(COVERAGE)/run.*.dat > /dev/null 2>&1 || true
-	@python3 $(HERE)/coverage_report.py $(COVERAGE)/merged.info $(ROOT)/rtl 90
+	@# A scenario that stops without a result writes no coverage data, so the figure leaves it out and the target fails
+	@python3 $(HERE)/coverage_report.py $(COVERAGE)/merged.info $(ROOT)/rtl 90; status=$$?; \
+	for test in $$($(COVERAGE_BINARY) --group short --list | cut -d' ' -f2); do \
+		if ! grep -qE '^(PASS|FAIL) ' $(COVERAGE)/$$test.log 2>/dev/null; then \
+			echo "coverage: $$test gave no result and its lines are not counted, see $(COVERAGE)/$$test.log"; status=1; \
+		fi; \
+	done; exit $$status
 
 # Block RAM and multiplier models against the RTL they are synthesized from
 MODELS := $(BUILD)/models

@@ -59,17 +59,37 @@ void short_frames(Bench& bench) {
 }
 TestRegistration short_frames_test("short_frames", "short", short_frames);
 
-// Back-to-back 112-byte order frames on every lane, venue acknowledgements back at once
-void line_rate(Bench& bench, int frames) {
+// Journal records and bytes a second, written into the ring and drained over the bridge
+void journal_rate(Bench& bench, const char* window, uint64_t written, uint64_t drained, double seconds) {
+    double written_rate = written / seconds;
+    double drained_rate = drained / seconds;
+    bench.note("journal over %s (%.3f ms): %llu records written into the ring, %.3f M/s, %.1f MB/s "
+               "(specification 121 MB/s)", window, seconds * 1e3, static_cast<unsigned long long>(written),
+               written_rate * 1e-6, written_rate * 16e-6);
+    bench.note("journal over %s: %llu records drained over the bridge, %.3f M/s, %.1f MB/s; SDRAM write and drain "
+               "%.1f MB/s (specification 242 MB/s)", window, static_cast<unsigned long long>(drained),
+               drained_rate * 1e-6, drained_rate * 16e-6, (written_rate + drained_rate) * 16e-6);
+}
+
+// Back-to-back 112-byte order frames on every lane, venue acknowledgements or fills back at once
+void line_rate(Bench& bench, int frames, bool fills = false) {
     GatewayBench gateway(bench);
     standard_start(gateway);
-    bench.note("sending %d order frames and %d return frames on each lane", frames, frames);
+
+    // Start the journal count with the drain caught up
+    bench.kernel.run_until([&] { return bench.host->journal_records * 4 >= bench.sdram->writes; }, from_ns(200000),
+                           "journal drained before the traffic");
+    uint64_t words_before = bench.sdram->writes;
+    uint64_t drained_before = bench.host->journal_records;
+
+    bench.note("sending %d order frames and %d return frames (%s) on each lane", frames, frames,
+               fills ? "fills" : "acceptances");
     for (int lane = 0; lane < 4; ++lane) {
         OrderSource source(gateway, lane);
-        std::vector<uint64_t> tokens;
+        std::vector<refmodel::Order> orders;
         for (int n = 0; n < frames; ++n) {
             refmodel::Order o = source.valid(static_cast<uint32_t>(n));
-            tokens.push_back(o.token);
+            orders.push_back(o);
             std::vector<uint8_t> frame = gateway.client_segment(lane, 0, refmodel::make_order(o));
             if (frame.size() != 112)
                 bench.fail("order frame is %zu bytes, expected 112", frame.size());
@@ -77,11 +97,16 @@ void line_rate(Bench& bench, int frames) {
             options.label = "line-rate order " + std::to_string(n);
             gateway.send_order_frame(lane, frame, options);
 
-            // Acknowledge the order sent three frames earlier, which has left the venue port by then.
+            // Acknowledge or fill the order sent three frames earlier, which has left the venue port by then.
             // Return frames are shorter, so pad each to one byte time more than an order frame, to
             // keep the return stream behind the orders whatever the PHY clock offsets.
-            std::vector<uint8_t> message = n >= 3 ? refmodel::make_accepted(tokens[static_cast<size_t>(n - 3)], 5, 9)
-                                                  : refmodel::make_heartbeat(static_cast<uint32_t>(n), true);
+            std::vector<uint8_t> message = refmodel::make_heartbeat(static_cast<uint32_t>(n), true);
+            if (n >= 3) {
+                const refmodel::Order& earlier = orders[static_cast<size_t>(n - 3)];
+                message = fills ? refmodel::make_executed(earlier.token, earlier.quantity, earlier.price, 0,
+                                                          static_cast<uint64_t>(n))
+                                : refmodel::make_accepted(earlier.token, 5, 9);
+            }
             std::vector<uint8_t> back = gateway.venue_segment(lane, 0, message);
             options.label = "line-rate acknowledgement " + std::to_string(n);
             options.gap = 12 + static_cast<int>(frame.size() - back.size()) + 1;
@@ -92,10 +117,24 @@ void line_rate(Bench& bench, int frames) {
     gateway.wait_traffic(static_cast<uint64_t>(frames) * 1100 + 100000, "line-rate traffic");
     double seconds = to_ns(bench.kernel.now() - began) * 1e-9;
     bench.note("%.0f orders a second per lane carried", frames / seconds);
+    uint64_t written = (bench.sdram->writes - words_before) / 4;
+    uint64_t drained = bench.host->journal_records - drained_before;
+    journal_rate(bench, "the traffic", written, drained, seconds);
+
+    // Measure again from the first frame once a lagging drain has caught up
+    if (drained < written) {
+        bench.kernel.run_until([&] { return (bench.host->journal_records - drained_before) * 4 >=
+                                            bench.sdram->writes - words_before; },
+                               from_ns(2000000), "journal drained after the traffic");
+        journal_rate(bench, "the traffic and the drain after it", (bench.sdram->writes - words_before) / 4,
+                     bench.host->journal_records - drained_before, to_ns(bench.kernel.now() - began) * 1e-9);
+    }
     standard_finish(gateway, true);
 }
 TestRegistration line_rate_test("order_line_rate", "short", [](Bench& bench) { line_rate(bench, 150); });
 TestRegistration line_rate_long("order_line_rate_full", "long", [](Bench& bench) { line_rate(bench, 20000); });
+TestRegistration fill_rate_test("order_fill_rate", "short",
+                                [](Bench& bench) { line_rate(bench, long_run() ? 20000 : 150, true); });
 
 // Drift of every receive clock within 100 ppm while the lanes run at line rate
 TestRegistration drifting("drifting_clocks", "short",

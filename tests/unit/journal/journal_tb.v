@@ -6,8 +6,12 @@ module journal_tb;
     parameter RING_RECORDS_LOG2 = 12;
     parameter READ_CAPTURE = 4;
     parameter REFRESH_INTERVAL = 960;
+    parameter QUEUE = 16384;
+    parameter TIME_LIMIT = 3_000_000;
 
-    localparam QUEUE = 16384;
+    localparam WRAP_RECORDS = (RING_RECORDS_LOG2 > 15) ? 1 << (RING_RECORDS_LOG2 - 4) : 512;
+    localparam PROGRESS_CYCLES = (RING_RECORDS_LOG2 > 15) ? 900000 : 2000;
+    localparam MODEL_ROWS_LOG2 = (RING_RECORDS_LOG2 > 15) ? RING_RECORDS_LOG2 - 9 : 6;
     localparam ORDER_DELAY = 30;
     localparam real T_REFI = 7812.5;
 
@@ -141,7 +145,7 @@ module journal_tb;
 
     // Take off tOH the 0.427 ns that the early paths gain, the setup and the
     // input register's hold (0.258 ns)
-    sdram_model #(.MODEL_ROWS_LOG2(6), .T_OH(1.498)) chip (
+    sdram_model #(.MODEL_ROWS_LOG2(MODEL_ROWS_LOG2), .T_OH(1.498)) chip (
         .clk(pin_clk),
         .cke(pin_cke),
         .cs_n(pin_command[3]),
@@ -180,6 +184,8 @@ module journal_tb;
     integer      optional_below [0:9];
     integer      granted_total = 0;
     integer      requested_total = 0;
+    integer      refused_sent = 0;
+    integer      refused_received = 0;
 
     function [127:0] make_record;
         input [3:0]  source;
@@ -242,6 +248,8 @@ module journal_tb;
         input         reserved;
         begin
             send_sequence = sent[source];
+            if (send_sequence >= QUEUE)
+                fail("more records from one source than QUEUE");
             stamp_field = send_sequence[0] ? 32'd0 : {4'hC, source[3:0], send_sequence[23:0]};
             record = make_record(source[3:0], send_sequence[24:0], reserved, stamp_field);
             record_data[128*source +: 128] <= record;
@@ -252,6 +260,8 @@ module journal_tb;
                 record[127:96] = stamp_next;
             expected[source*QUEUE + send_sequence] = record;
             expected_reserved[source*QUEUE + send_sequence] = reserved;
+            if (source < 4 && !reserved)
+                refused_sent = refused_sent + 1;
             sent[source] = send_sequence + 1;
             source_last[source] = core_cycle;
         end
@@ -353,7 +363,8 @@ module journal_tb;
                         skipped_records = skipped_records + 1;
                         if (expected_reserved[source*QUEUE + s] && s >= optional_below[source]) begin
                             missing_reserved = missing_reserved + 1;
-                            $display("  source %0d sequence %0d was granted but is missing", source, s);
+                            if (errors < 20)
+                                $display("  source %0d sequence %0d was granted but is missing", source, s);
                             fail("granted order without a record");
                         end
                     end
@@ -364,6 +375,8 @@ module journal_tb;
                     end
                     next_received[source] = sequence + 1;
                     received_records = received_records + 1;
+                    if (kind == 4'd0 && value[85:81] == 5'd15)
+                        refused_received = refused_received + 1;
                 end
             end
         end
@@ -504,7 +517,8 @@ module journal_tb;
                     total_skipped = total_skipped + 1;
                     if (expected_reserved[k*QUEUE + s] && s >= optional_below[k]) begin
                         missing_reserved = missing_reserved + 1;
-                        $display("  source %0d sequence %0d was granted and never arrived", k, s);
+                        if (errors < 20)
+                            $display("  source %0d sequence %0d was granted and never arrived", k, s);
                         fail("granted order without a record");
                     end
                 end
@@ -556,6 +570,7 @@ module journal_tb;
     endtask
 
     integer grants_at_reset;
+    integer grants_at_full;
 
     task mark_optional;
         begin
@@ -721,6 +736,66 @@ module journal_tb;
             drain_all;
             final_checks(0);
 
+        end else if (test_name == "full_ring") begin
+            $display("tb: drain disabled until the ring of %0d records is full", 1 << RING_RECORDS_LOG2);
+            register_write(12'h000, 32'd0);
+            order_gap = 14;
+            effect_percent = 1;
+            traffic = 1'b1;
+            read_value = 0;
+            while (read_value < (1 << RING_RECORDS_LOG2) - 16) begin
+                wait_core(PROGRESS_CYCLES);
+                register_read(12'h001);
+                $display("tb: JOURNAL_FILL %0d at %0.1f ms", read_value, $realtime / 1.0e6);
+                $fflush;
+            end
+
+            // Hold the full ring under traffic
+            wait_core(2000);
+            grants_at_full = granted_total;
+            register_read(12'h003);
+            refused_register = read_value;
+            register_read(12'h002);
+            lost_register = read_value;
+            wait_core(20000);
+            register_read(12'h001);
+            $display("tb: JOURNAL_FILL %0d with the ring full, %0d grants in 20000 cycles", read_value,
+                     granted_total - grants_at_full);
+            if (read_value > (1 << RING_RECORDS_LOG2) || read_value < (1 << RING_RECORDS_LOG2) - 16)
+                fail("ring not filled to within 16 records with the drain disabled");
+            if (granted_total != grants_at_full)
+                fail("reservation granted with the ring full");
+            register_read(12'h003);
+            $display("tb: JOURNAL_REFUSED rose by %0d", read_value - refused_register);
+            if (read_value == refused_register)
+                fail("no reservation refused with the ring full");
+            register_read(12'h002);
+            if (read_value == lost_register)
+                fail("no record lost with the ring full");
+
+            // Drain past the end of the ring with lighter traffic
+            $display("tb: drain enabled, traffic lowered, ring written past its end");
+            order_gap = 200;
+            effect_gap = 100;
+            register_write(12'h000, 32'd1);
+            read_value = 1 << RING_RECORDS_LOG2;
+            while ((received_records < (1 << RING_RECORDS_LOG2) + WRAP_RECORDS || read_value > 4096) && errors == 0) begin
+                wait_core(PROGRESS_CYCLES);
+                register_read(12'h001);
+                $display("tb: %0d records drained, JOURNAL_FILL %0d at %0.1f ms", received_records, read_value,
+                         $realtime / 1.0e6);
+                $fflush;
+            end
+            drain_all;
+            final_checks(1);
+            $display("tb: %0d records written into the ring, %0d read back after the wrap", dut.controller.accepted_count,
+                     received_records - (1 << RING_RECORDS_LOG2));
+            $display("tb: %0d order records with code 15 sent, %0d drained", refused_sent, refused_received);
+            if (received_records < (1 << RING_RECORDS_LOG2) + WRAP_RECORDS)
+                fail("too few records read back after the wrap");
+            if (refused_sent == 0)
+                fail("no order record with code 15 sent");
+
         end else begin
             fail("unknown test");
         end
@@ -734,7 +809,7 @@ module journal_tb;
 
     // Give up on a hung run
     initial begin
-        #3_000_000;
+        #TIME_LIMIT;
         fail("time-out");
         $display("RESULT %0s FAIL (time-out)", test_name);
         $finish;

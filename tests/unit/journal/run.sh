@@ -1,9 +1,11 @@
 #!/bin/sh
 # Journal unit tests
 #
-# Usage: tests/unit/journal/run.sh [--no-mutants]
+# Usage: tests/unit/journal/run.sh [--no-mutants | --full-ring]
 # Runs lint, every testbench case, then each case against a broken copy of the
 # RTL that it must reject. Prints "N passed, N failed" and exits non-zero on failure.
+# --full-ring runs only the full_ring case at 2^22 records in Verilator, then on
+# the ring_room_ignored mutant.
 
 set -u
 here=$(cd "$(dirname "$0")" && pwd)
@@ -54,19 +56,74 @@ compile() {
 
 # run one case, print its failures, return 0 only on an explicit PASS
 run_case() {
-    timeout 1800 vvp -n "$1" +test="$2" >"$3" 2>&1
-    grep -E "^  FAIL|^tb: (SDRAM efficiency|sent|[0-9]+ refreshes)" "$3" | head -6
+    case $1 in
+        *.vvp) timeout 1800 vvp -n "$1" +test="$2" >"$3" 2>&1 ;;
+        *) timeout 2700 "$1" +test="$2" >"$3" 2>&1 ;;
+    esac
+    grep -E "^  FAIL|^tb: (SDRAM efficiency|sent|[0-9]+ refreshes|[0-9]+ records written|[0-9]+ order records)" "$3" | head -8
     grep -q "^RESULT $2 PASS" "$3"
 }
 
 ring_of() {
     case $1 in
-        stall) echo 8 ;;
+        stall|full_ring) echo 8 ;;
         *) echo 12 ;;
     esac
 }
 
-cases="flow stall refresh reset_core reset_sdram reset_bridge"
+# build the testbench in Verilator at the full ring: build_full FOLDER OUTPUT
+build_full() {
+    verilator --binary --timing -j 2 --default-language 1364-2005 -Wno-fatal -Wno-lint -Wno-style \
+        -Wno-TIMESCALEMOD -Wno-INITIALDLY --top-module journal_tb -GRING_RECORDS_LOG2=22 -GQUEUE=2097152 \
+        -GTIME_LIMIT=1000000000 -Mdir "$2.obj" -o "$2" \
+        "$here/journal_tb.v" $models $library "$1"/*.v >"$2.log" 2>&1
+}
+
+# The full ring takes 4,194,304 records, about 0.4 s of simulated time
+if [ "${1:-}" = "--full-ring" ]; then
+    full=$build/full_ring
+    rm -rf "$full"
+    mkdir -p "$full/mutant/rtl"
+    echo "building the full ring testbench"
+    if ! build_full "$rtl" "$full/journal_tb"; then
+        record fail "full ring build (see $full/journal_tb.log)"
+    else
+        echo "running full_ring at 2^22 records"
+        if run_case "$full/journal_tb" full_ring "$full/full_ring.log"; then
+            record pass "full_ring, ring 2^22"
+        else
+            record fail "full_ring, ring 2^22 (see $full/full_ring.log)"
+        fi
+    fi
+    cp "$rtl"/*.v "$full/mutant/rtl/"
+    python3 - "$full/mutant/rtl/journal_intake.v" <<'EOF'
+import sys
+path = sys.argv[1]
+text = open(path).read()
+text = text.replace("room <= write_open && fifo_used <= FIFO_ROOM && ring_used <= RING_ROOM;",
+                    "room <= write_open && fifo_used <= FIFO_ROOM;")
+open(path, "w").write(text)
+EOF
+    if cmp -s "$rtl/journal_intake.v" "$full/mutant/rtl/journal_intake.v"; then
+        record fail "mutant ring_room_ignored could not be planted"
+    elif ! build_full "$full/mutant/rtl" "$full/mutant/journal_tb"; then
+        record fail "mutant ring_room_ignored does not build (see $full/mutant/journal_tb.log)"
+    else
+        echo "running full_ring on mutant ring_room_ignored at 2^22 records"
+        if run_case "$full/mutant/journal_tb" full_ring "$full/mutant/run.log" >/dev/null; then
+            record fail "mutant ring_room_ignored not caught by full_ring at 2^22"
+        elif grep -q "^RESULT" "$full/mutant/run.log"; then
+            record pass "mutant ring_room_ignored caught by full_ring at 2^22"
+        else
+            record fail "mutant ring_room_ignored run at 2^22 ended without a result"
+        fi
+    fi
+    echo "$passed passed, $failed failed"
+    [ "$failed" -eq 0 ]
+    exit
+fi
+
+cases="flow stall refresh reset_core reset_sdram reset_bridge full_ring"
 
 for ring in 12 8; do
     if ! compile "$rtl" "$build/journal_tb_$ring.vvp" $ring; then
@@ -126,6 +183,9 @@ EOF
 
 if [ "${1:-}" != "--no-mutants" ]; then
     mutate ring_room_ignored journal_intake.v stall \
+        "room <= write_open && fifo_used <= FIFO_ROOM && ring_used <= RING_ROOM;" \
+        "room <= write_open && fifo_used <= FIFO_ROOM;"
+    mutate ring_room_ignored_full journal_intake.v full_ring \
         "room <= write_open && fifo_used <= FIFO_ROOM && ring_used <= RING_ROOM;" \
         "room <= write_open && fifo_used <= FIFO_ROOM;"
     mutate stamp_at_write journal_intake.v flow \

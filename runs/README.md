@@ -15,3 +15,5 @@ Each folder records one run that decided something, with the command, the figure
 | `sdram-capture/` | the SDRAM controller alone at 167 MHz and with its pins, read capture on `tx_clk90` |
 | `full-synth/` | synthesis and packing of the whole design |
 | `full-pnr/` | placement and routing of the whole design, with and without the journal |
+| `coverage/` | RTL line coverage over the short scenario set (`make -C tests/top coverage`) |
+| `journal-rate/` | journal write and drain rates at line rate, and the full 64 MB ring through a wrap and a refusal |
