@@ -684,4 +684,27 @@ Total                                               52,600 172          64
 Device                                              83,640 208          156
 ============================================= ===== ====== ============ ============
 
-The open-order tables need 64 block RAMs, not the 32 of the customer's table, because a 2,048-entry set-associative table needs about 128 bits an entry. The receive domains may hold no block RAM, so the receive FIFOs are in LUT RAM and the MAC row holds none. The total leaves 36 block RAMs and about 31,000 LUTs free. The session-kill upgrade grows the parsers and rewrite units by a tenth at most, about 1,100 LUTs, and needs no block RAM beyond the sequence numbers already tracked.
+The open-order tables need 64 block RAMs, not the 32 of the customer's table, because a 2,048-entry set-associative table needs about 128 bits an entry. The receive domains may hold no block RAM, so the receive FIFOs are in LUT RAM and the MAC row holds none. The table is the budget. The built units are larger: ``doc/resources.rst`` gives the measured count of every unit against its row, and the whole design needs 198 of the 208 block RAMs. The session-kill upgrade grows the parsers and rewrite units by a tenth of what is built, not of their rows, and needs no block RAM beyond the sequence numbers already tracked.
+
+Floorplan
+---------
+
+The tile grid holds rows 0 to 95 and columns 0 to 126, the I/O ring included. Logic tiles lie in rows 2 to 93 and columns 2 to 124, 8 logic cells and 8 flip-flops a tile, except in the block RAM rows 22, 46, 70 and 82 and the multiplier rows 10, 34 and 58, which hold 52 sites each. Every lane's RGMII pins lie in rows 26 to 65 on both edges, lanes 0 and 1 above lanes 2 and 3. The feed pins are at the bottom right, and the SDRAM and bridge pins along the top.
+
+The plan keeps the deadline path in rows 24 to 71: the client receive side, the order parsers and the return playouts at the left, the risk lanes and the credit engine in the middle, and the order playouts and venue MACs at the right. The execution parsers and open-order tables of lanes 0 and 1 go to the top band with the bridge, registers and journal, and those of lanes 2 and 3 to the bottom band with the instrument table and the feed decoder. ``flow/regions.txt`` holds the regions and ``flow/regions.py`` applies them before placement (nextpnr ``--pre-place``). The script counts each region's cells against its sites, with a tenth added to the parsers and playouts for the upgrade, and stops the run when a region holds more logic cells than 85% of its sites.
+
+The counts below are from the packed netlist of commit 2d13639 (78,083 of 83,640 logic cells, 93%).
+
+========= ================== ====================================================== ============== ============== ======
+Region    Tiles (x, y)       Units                                                  Logic cells    Sites          Fill
+========= ================== ====================================================== ============== ============== ======
+client    2-40, 24-71        order parsers, client MACs, return playouts            33,898         13,728         247%
+centre    41-84, 24-71       risk lanes, credit engine                              12,701         15,488         82%
+venue     85-124, 24-71      order playouts, venue MACs                             6,384          14,080         45%
+top       2-124, 2-23        execution parsers and open-order tables 0 and 1, host  13,430         19,680         68%
+bottom    2-124, 72-93       execution parsers and open-order tables 2 and 3, feed  10,506         20,664         51%
+========= ================== ====================================================== ============== ============== ======
+
+Logic cells include the upgrade's tenth. 5,590 logic cells, mostly flip-flop feed-through cells that packing names apart from their unit, are left free. The client region needs 2.5 times its sites, because the four order parsers are about four times their budget row, so the plan cannot be placed until the parsers come near their row. The flow therefore places without regions by default (``PNR_REGIONS`` empty); ``make pnr PNR_REGIONS=flow/regions.py`` applies them and stops at once on this netlist. A looser set of overlapping regions, which gave the parsers the whole left third, stopped the static placer's strict legalisation for more than 4,000 s (``runs/full-pnr``).
+
+With the upgrade's tenth the design needs about 82,500 of the 83,640 logic cells, 99%, against the aim of at most 80% at release.
