@@ -90,7 +90,7 @@ Every result but the one being computed is already in a register in cycle ``c+4`
 Order results
 ~~~~~~~~~~~~~
 
-An order presented with ``order_valid[i]`` in cycle ``t`` gets ``result_valid[i]`` and ``result_accept[i]`` in cycle ``t + ORDER_LATENCY``, where ``ORDER_LATENCY`` is 15. An order waits at most 8 cycles for its slot (it issues in the same cycle when its slot is current), and its accept is ready at the end of cycle ``c + 5``, at the latest ``t + 13``. The result register is loaded at the end of ``t + 14``. The next order of the lane writes the accept register at the end of ``t + 14`` at the earliest, so the register serves one order at a time at exactly this latency. ``ORDER_LATENCY`` is a parameter so that you can pass the lane's own value, and elaboration fails for any value but 15.
+An order presented with ``order_valid[i]`` in cycle ``t`` gets ``result_valid[i]`` and ``result_accept[i]`` in cycle ``t + ORDER_LATENCY``, where ``ORDER_LATENCY`` is 16. The order is first taken into an input register, so the engine sees it in cycle ``t + 1``. It then waits at most 8 cycles for its slot (it issues in the same cycle when its slot is current), and its accept is ready at the end of cycle ``c + 5``, at the latest ``t + 14``. The result register is loaded at the end of ``t + 15``. The next order of the lane is seen in ``t + 10`` at the earliest and writes the accept register at the end of ``t + 15`` at the earliest, so the register serves one order at a time at exactly this latency. ``ORDER_LATENCY`` is a parameter so that you can pass the lane's own value, and elaboration fails for any value but 16.
 
 A lane may present at most one order per 9 cycles. An order that arrives while the lane's previous order still waits for its slot breaks that bound and is refused: it is never charged, and its result at the fixed latency has ``result_accept`` low.
 

@@ -13,7 +13,7 @@ Fixed latency
 
 Latency is measured pin to pin, from the rising edge of the client port's RX_CTL to the rising edge of the venue port's TX_CTL. It is fixed at
 
-.. math:: L = 568\ \mathrm{ns} = 71\ t_{tx}
+.. math:: L = 584\ \mathrm{ns} = 73\ t_{tx}
 
 where :math:`t_{tx}` is the 8 ns period of ``tx_clk``. The receive MAC toggles a start-of-frame bit in its own receive domain when it samples RX_CTL high after idle, and numbers the frame. The toggle crosses into ``tx_clk`` through a two-flop synchronizer, and the playout unit launches the first preamble byte of that frame a fixed count ``L_TX`` of ``tx_clk`` cycles after the synchronized edge. ``L_TX`` is chosen so that the nominal pin-to-pin figure is :math:`L`. Every other crossing on the path (receive FIFO, core pipeline, transmit FIFO) is hidden inside this constant.
 
@@ -46,19 +46,38 @@ The decision for an order must reach the rewrite register before the first byte 
 
 .. math:: L \ge 8\,\mathrm{ns} \cdot G + T_{dec} + 50\ \mathrm{ns}
 
-======================================================== ============= ===
-Step                                                     Cycles        ns
-======================================================== ============= ===
-RX pins to core word (IDDR, byte pairing, FIFO, sync)    4 rx + 3 core 65
-Field capture                                            2 core        22
-Open-order lookup (the notional multiply runs beside it) 8 core        89
-Credit engine, fixed latency                             15 core       167
-Decision merge and crossing to ``tx_clk``                2 core + 4 tx 54
-Rewrite register, ODDR and output buffer                 2 tx + pad    20
-:math:`T_{dec}`                                                        417
-======================================================== ============= ===
+The deadline path runs from the quantity at the receive pins to the rewrite register. Every ``core_clk`` connection between units on it leaves a register in the sending unit and is taken into a register in the receiving unit before any logic. No lane has a transport stage, so the four lanes have the same count.
 
-The table is an estimate of 417 ns. The open-order lookup takes 8 cycles to hash the token twice and read one set, and the credit order cannot leave before it answers, because a duplicate or a full table must never be charged. The top-level testbench measures the margin of every decision at the rewrite register. An earlier build of the order parser, with ``L_TX`` of 59, gave a pin-to-pin latency of 505 to 515 ns and a worst margin of only 2 ``tx_clk`` cycles, so :math:`L` was set to 552 ns (``L_TX`` of 64). That build gave 15 to 17 ``tx_clk`` cycles of margin for uncut orders, but an order cut by a segment boundary is decided when its last checked byte passes or its segment ends, and left only 5 cycles (40 ns). :math:`L` is therefore 568 ns (``L_TX`` of 66), which keeps at least 7 cycles (56 ns) for every order. The testbench fails any decision with less than 7 cycles of margin. ``G`` may be at most 5 bytes, and the own order-entry layout, with the quantity as the last checked field, has ``G`` = 4. The testbench's figures rest on its assumed IDDR, ODDR and pad delays. The instrument lookup starts when the instrument field is complete and must finish before the notional multiply needs the multiplier, so the loader also requires the instrument field to end at least 8 bytes before the quantity starts.
+=============================================== ====== ====== ====== ====== ===
+Stage                                           Lane 0 Lane 1 Lane 2 Lane 3 ns
+=============================================== ====== ====== ====== ====== ===
+RX pins to core word (rx + core cycles)         4 + 3  4 + 3  4 + 3  4 + 3  65
+Quantity capture (core)                         2      2      2      2      22
+Notional (core)                                 5      5      5      5      56
+Credit (core)                                   17     17     17     17     189
+Decision merge (core)                           2      2      2      2      22
+Crossing to ``tx_clk`` (core + tx)              1 + 4  1 + 4  1 + 4  1 + 4  43
+Rewrite register, ODDR and output buffer (tx)   2      2      2      2      20
+:math:`T_{dec}`                                                             417
+=============================================== ====== ====== ====== ====== ===
+
+The boundary registers on the path are counted in these stages as follows.
+
+====================================================== =============== ======
+Boundary register                                      Stage           Cycles
+====================================================== =============== ======
+Check fields into the risk lane's operand registers    notional        0
+Credit order valid register in the risk lane           notional        0
+Order register at the credit engine's input            credit          1
+Result register at the risk lane's input               credit          1
+Decision register at the playout's input               decision merge  1
+====================================================== =============== ======
+
+The check fields go straight into the risk lane's operand registers and the multiplier's input registers, so they add no cycle. The credit order is decided a cycle before the notional is ready, so that its valid register and the notional register leave the risk lane together in the cycle the notional is ready (``ISSUE``, 5 cycles after the check request), and the decision leaves the risk lane 23 cycles after the check request. ``ORDER_LATENCY`` of 16 counts from the credit engine's port and includes its input register. The table is an estimate of 417 ns, the same as before the boundary registers, because the open-order lookup left the path.
+
+The open-order lookup is off this path. It starts from the parser's token request, which leads its check request by at least 8 ``core_clk`` cycles. The request register in the risk lane, the 9 cycles of the open-order table and the answer register in the risk lane bring the answer into the lane's per-slot store 11 cycles after the token request, which is the cycle in which the credit order is decided. A duplicate or a full table is therefore known before any charge, and an answer that is not back by then counts as a full table (code 10). The instrument lookup also starts early, when the instrument field is complete, and its answer must be in the per-slot store 2 cycles after the check request, when the instrument checks read it. The loader therefore requires the instrument field to end at least 8 bytes, and the token at least 16 bytes, before the quantity starts.
+
+The top-level testbench measures the margin of every decision at the rewrite register. An earlier build of the order parser, with ``L_TX`` of 59, gave a pin-to-pin latency of 505 to 515 ns and a worst margin of only 2 ``tx_clk`` cycles, so :math:`L` was set to 552 ns (``L_TX`` of 64). That build gave 15 to 17 ``tx_clk`` cycles of margin for uncut orders, but an order cut by a segment boundary is decided when its last checked byte passes or its segment ends, and left only 5 cycles (40 ns). :math:`L` was therefore raised to 568 ns (``L_TX`` of 66), which kept at least 7 cycles (56 ns) for every order. The order parser now holds a check until 8 cycles after its token request, and an order cut by a segment boundary can have its token completed late, so its check leaves later. With the long packed-segment run this left 5 cycles at :math:`L` of 568 ns. :math:`L` is therefore 584 ns (``L_TX`` of 68), which keeps at least 7 cycles for every order and leaves 16 ns of the 600 ns FPGA share. The testbench fails any decision with less than 7 cycles of margin. ``G`` may be at most 5 bytes, and the own order-entry layout, with the quantity as the last checked field, has ``G`` = 4. The testbench's figures rest on its assumed IDDR, ODDR and pad delays.
 
 A decision that has not arrived when the first quantity byte is due defaults to neuter, and the testbench reports the worst margin in cycles for every lane.
 
@@ -319,6 +338,7 @@ straddle     13   a quantity byte leaves before the checked fields are complete,
 lane fault   14   the lane is in fault or the watchdog has lapsed
 journal      15   no journal reservation could be made
 late         16   the decision was not at the rewrite unit in time (set at playout)
+crowded      17   the check request came less than 9 cycles after the one before (a parser fault)
 ============ ==== ======================================================================
 
 When several checks fail, the journal records the lowest code. A side byte that matches neither value fails with code 6 only, and the collar then fails only for a stale table or instrument. The rule also holds where the hardware learns a failure late. A locked account fails with code 1, although its lock is read with the credit record. An order refused a journal reservation still has its credit checked, without a charge, and is recorded with code 11 when that check fails, so code 15 means that every other check passed. An account whose limit is 0 fails the credit check for every order, a zero notional included. Codes 12 and 13 are recorded without running the other checks and are not counted in the rate slices. A late decision (code 16) keeps its charge and entry, because the venue rejects the zero-quantity order and the reject releases it. The credit engine charges an order only when every other check has passed, so a neutered order never holds credit.

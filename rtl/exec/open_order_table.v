@@ -28,13 +28,13 @@ module open_order_table (
 
     // order side undo
     input  wire         oot_undo_valid,
-    output wire         oot_undo_ready,
+    output reg          oot_undo_ready,
     input  wire [10:0]  oot_undo_handle,
     input  wire         oot_undo_kind,
 
     // execution side request (kind 0 accepted, 1 executed, 2 cancelled, 3 rejected)
     input  wire         exec_request_valid,
-    output wire         exec_request_ready,
+    output reg          exec_request_ready,
     input  wire [3:0]   exec_request_session,
     input  wire [63:0]  exec_request_token,
     input  wire [1:0]   exec_request_kind,
@@ -69,6 +69,38 @@ module open_order_table (
     localparam KIND_EXECUTED  = 2'd1;
     localparam KIND_CANCELLED = 2'd2;
     localparam KIND_REJECTED  = 2'd3;
+
+    // capture the requests from other units
+    reg          lookup_request_valid;
+    reg  [3:0]   lookup_request_session;
+    reg  [63:0]  lookup_request_token;
+    reg          commit_arrived;
+    reg  [1:0]   commit_arrived_kind;
+    reg  [10:0]  commit_arrived_account;
+    reg  [31:0]  commit_arrived_price;
+    reg  [31:0]  commit_arrived_quantity;
+    reg  [15:0]  commit_arrived_multiplier;
+    reg  [31:0]  key0;
+    reg  [31:0]  key1;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            lookup_request_valid <= 1'b0;
+            commit_arrived       <= 1'b0;
+        end else begin
+            lookup_request_valid <= oot_lookup_valid;
+            commit_arrived       <= oot_commit_valid;
+        end
+        lookup_request_session    <= oot_lookup_session;
+        lookup_request_token      <= oot_lookup_token;
+        commit_arrived_kind       <= oot_commit_kind;
+        commit_arrived_account    <= oot_commit_account;
+        commit_arrived_price      <= oot_commit_price;
+        commit_arrived_quantity   <= oot_commit_quantity;
+        commit_arrived_multiplier <= oot_commit_multiplier;
+        key0                      <= hash_key0;
+        key1                      <= hash_key1;
+    end
 
     // Tag row of one set: way w owns bits 45w+44..45w. Bits 45w+35..45w is the key
     // (signature 31:0 then session 35:32), bits 45w+44..45w+36 the status byte:
@@ -178,14 +210,38 @@ module open_order_table (
     wire exec_in_flight = (hash_valid[1] & hash_exec[1]) | (hash_valid[2] & hash_exec[2]) |
                           (hash_valid[3] & hash_exec[3]) | hold_valid;
 
-    assign exec_request_ready = !sweep_active && !oot_lookup_valid && !exec_in_flight;
-    wire exec_accept = exec_request_valid && exec_request_ready;
+    // An execution request waits in its input register while a lookup or
+    // an earlier execution op holds the hash. The ready output is the
+    // registered image of that register being free.
+    reg          exec_waiting;
+    reg  [3:0]   exec_waiting_session;
+    reg  [63:0]  exec_waiting_token;
+    reg  [1:0]   exec_waiting_kind;
+    reg  [31:0]  exec_waiting_quantity;
+    wire         exec_accept = exec_request_valid && exec_request_ready;
+    wire         exec_start  = exec_waiting && !lookup_request_valid && !exec_in_flight && !sweep_active;
+    wire         exec_waiting_next = exec_accept || (exec_waiting && !exec_start);
 
-    // The request ports feed an add before the first register, so drive them from flip-flops.
-    wire [3:0]  input_session = oot_lookup_valid ? oot_lookup_session : exec_request_session;
-    wire [63:0] input_token   = oot_lookup_valid ? oot_lookup_token : exec_request_token;
-    wire [31:0] input_v0      = input_token[63:32] ^ hash_key0 ^ {28'd0, input_session};
-    wire [31:0] input_v1      = input_token[31:0] ^ hash_key1;
+    always @(posedge clk) begin
+        if (rst) begin
+            exec_waiting       <= 1'b0;
+            exec_request_ready <= 1'b0;
+        end else begin
+            exec_waiting       <= exec_waiting_next;
+            exec_request_ready <= !sweep_active && !exec_waiting_next;
+        end
+        if (exec_accept) begin
+            exec_waiting_session  <= exec_request_session;
+            exec_waiting_token    <= exec_request_token;
+            exec_waiting_kind     <= exec_request_kind;
+            exec_waiting_quantity <= exec_request_quantity;
+        end
+    end
+
+    wire [3:0]  input_session = lookup_request_valid ? lookup_request_session : exec_waiting_session;
+    wire [63:0] input_token   = lookup_request_valid ? lookup_request_token : exec_waiting_token;
+    wire [31:0] input_v0      = input_token[63:32] ^ key0 ^ {28'd0, input_session};
+    wire [31:0] input_v1      = input_token[31:0] ^ key1;
     wire [31:0] round1_sum    = input_v0 + input_v1;
     wire [31:0] round2_sum    = hash_v0[1] + hash_v1[1];
     wire [31:0] round3_sum    = hash_v0[2] + hash_v1[2];
@@ -197,13 +253,13 @@ module open_order_table (
     integer stage;
 
     always @(posedge clk) begin
-        hash_valid[1] <= !rst && (oot_lookup_valid || exec_accept);
-        hash_exec[1] <= !oot_lookup_valid;
+        hash_valid[1] <= !rst && (lookup_request_valid || exec_start);
+        hash_exec[1] <= !lookup_request_valid;
         hash_v0[1] <= {round1_sum[15:0], round1_sum[31:16]};
         hash_v1[1] <= {input_v1[26:0], input_v1[31:27]} ^ round1_sum;
         hash_session[1] <= input_session;
-        hash_kind[1] <= exec_request_kind;
-        hash_quantity[1] <= exec_request_quantity;
+        hash_kind[1] <= exec_waiting_kind;
+        hash_quantity[1] <= exec_waiting_quantity;
 
         hash_v0[2] <= round2_sum;
         hash_v1[2] <= {hash_v1[1][23:0], hash_v1[1][31:24]} ^ round2_sum;
@@ -220,42 +276,49 @@ module open_order_table (
 
     // commit, undo and pending-lookup queues
 
-    // Pending lookups, pushed at the decision and popped by the commit. The
-    // queue shifts towards entry 0 on a pop, so the head needs no read port.
-    reg  [12:0]  pending_entry0;
-    reg  [12:0]  pending_entry1;
-    reg  [12:0]  pending_entry2;
-    reg  [12:0]  pending_entry3;
-    reg  [2:0]   pending_count;
+    // Pending lookups, pushed at the decision and popped by the commit. A
+    // lane has at most eight messages in flight (a 3-bit slot), so eight
+    // entries hold every lookup that has not yet met its commit. The queue
+    // shifts towards entry 0 on a pop, so the head needs no read port.
+    reg  [12:0]  pending_entry [0:7];
+    reg  [3:0]   pending_count;
     wire         pending_push;
     wire [12:0]  pending_push_entry;
 
-    wire [1:0]   commit_claim  = (pending_count != 3'd0) ? pending_entry0[12:11] : CLAIM_NONE;
-    wire [10:0]  commit_handle = pending_entry0[10:0];
-    wire         pending_pop   = oot_commit_valid && (pending_count != 3'd0);
-    wire         pending_take  = pending_push && pending_count != 3'd4;
-    wire [2:0]   pending_place = pending_count - {2'd0, pending_pop};
+    wire [1:0]   commit_claim  = (pending_count != 4'd0) ? pending_entry[0][12:11] : CLAIM_NONE;
+    wire [10:0]  commit_handle = pending_entry[0][10:0];
+    wire         pending_pop   = commit_arrived && (pending_count != 4'd0);
+    wire         pending_take  = pending_push && pending_count != 4'd8;
+    wire [3:0]   pending_place = pending_count - {3'd0, pending_pop};
+    integer      place;
 
     always @(posedge clk) begin
-        if (pending_take && pending_place == 3'd0)
-            pending_entry0 <= pending_push_entry;
-        else if (pending_pop)
-            pending_entry0 <= pending_entry1;
-        if (pending_take && pending_place == 3'd1)
-            pending_entry1 <= pending_push_entry;
-        else if (pending_pop)
-            pending_entry1 <= pending_entry2;
-        if (pending_take && pending_place == 3'd2)
-            pending_entry2 <= pending_push_entry;
-        else if (pending_pop)
-            pending_entry2 <= pending_entry3;
-        if (pending_take && pending_place == 3'd3)
-            pending_entry3 <= pending_push_entry;
+        for (place = 0; place < 8; place = place + 1) begin
+            if (pending_take && pending_place == place[3:0])
+                pending_entry[place] <= pending_push_entry;
+            else if (pending_pop && place < 7)
+                pending_entry[place] <= pending_entry[place + 1];
+        end
         if (rst)
-            pending_count <= 3'd0;
+            pending_count <= 4'd0;
         else
-            pending_count <= pending_count + {2'd0, pending_take} - {2'd0, pending_pop};
+            pending_count <= pending_count + {3'd0, pending_take} - {3'd0, pending_pop};
     end
+
+`ifndef SYNTHESIS
+    // stop the simulation when a lookup finds the queue full or a commit finds it empty
+    always @(posedge clk)
+        if (!rst) begin
+            if (pending_push && pending_count == 4'd8 && !pending_pop) begin
+                $display("FATAL: open_order_table: ninth lookup without a commit");
+                $stop;
+            end
+            if (commit_arrived && pending_count == 4'd0 && !sweep_active) begin
+                $display("FATAL: open_order_table: commit without a pending lookup");
+                $stop;
+            end
+        end
+`endif
 
     // commits waiting for the read port, two deep
     reg          commit_queue_valid [0:1];
@@ -267,11 +330,11 @@ module open_order_table (
     // through the flip-flop reset.
     always @(posedge clk) begin
         commit_payload_write <= pending_pop && commit_claim == CLAIM_RESERVED &&
-                                (oot_commit_kind == 2'd1 || oot_commit_kind == 2'd2);
+                                (commit_arrived_kind == 2'd1 || commit_arrived_kind == 2'd2);
         commit_payload_handle <= commit_handle;
-        commit_payload_data <= {8'd0, oot_commit_account, oot_commit_price, oot_commit_quantity,
-                                oot_commit_multiplier};
-        if (oot_commit_kind != 2'd1)
+        commit_payload_data <= {8'd0, commit_arrived_account, commit_arrived_price, commit_arrived_quantity,
+                                commit_arrived_multiplier};
+        if (commit_arrived_kind != 2'd1)
             commit_payload_data[47:16] <= 32'd0;
     end
 
@@ -279,7 +342,6 @@ module open_order_table (
     reg          undo_held;
     reg  [10:0]  undo_held_handle;
     reg          undo_held_kind;
-    assign oot_undo_ready = !undo_held && !sweep_active;
 
     // issue: one tag read per cycle, the lookup always on time
 
@@ -311,7 +373,7 @@ module open_order_table (
     // lookup has read its sets, so those slots stay empty. Every lookup then
     // decides on registered summaries that hold every earlier op's effect.
     wire issue_lookup = hash_valid[3] && !hash_exec[3];
-    wire lookup_soon  = (hash_valid[2] && !hash_exec[2]) || (hash_valid[1] && !hash_exec[1]) || oot_lookup_valid;
+    wire lookup_soon  = (hash_valid[2] && !hash_exec[2]) || (hash_valid[1] && !hash_exec[1]) || lookup_request_valid;
     reg  second_read;
     wire port_free    = !issue_lookup && !second_read && !lookup_soon && !sweep_active;
     wire issue_commit = port_free && commit_queue_valid[0];
@@ -338,7 +400,7 @@ module open_order_table (
     always @(*) begin
         queue_take_new_0 = 1'b0;
         queue_take_new_1 = 1'b0;
-        if (oot_commit_valid) begin
+        if (commit_arrived) begin
             if (issue_commit) begin
                 if (commit_queue_valid[1])
                     queue_take_new_1 = 1'b1;
@@ -359,7 +421,7 @@ module open_order_table (
         end else begin
             if (queue_take_new_0) begin
                 commit_queue_valid[0] <= 1'b1;
-                commit_queue_kind[0] <= oot_commit_kind;
+                commit_queue_kind[0] <= commit_arrived_kind;
                 commit_queue_claim[0] <= commit_claim;
                 commit_queue_handle[0] <= commit_handle;
             end else if (issue_commit) begin
@@ -371,7 +433,7 @@ module open_order_table (
 
             if (queue_take_new_1) begin
                 commit_queue_valid[1] <= 1'b1;
-                commit_queue_kind[1] <= oot_commit_kind;
+                commit_queue_kind[1] <= commit_arrived_kind;
                 commit_queue_claim[1] <= commit_claim;
                 commit_queue_handle[1] <= commit_handle;
             end else if (issue_commit) begin
@@ -384,8 +446,10 @@ module open_order_table (
     always @(posedge clk) begin
         if (rst) begin
             undo_held <= 1'b0;
+            oot_undo_ready <= 1'b0;
             hold_valid <= 1'b0;
         end else begin
+            oot_undo_ready <= !sweep_active && !(oot_undo_valid && oot_undo_ready) && (!undo_held || issue_undo);
             if (oot_undo_valid && oot_undo_ready) begin
                 undo_held <= 1'b1;
                 undo_held_handle <= oot_undo_handle;

@@ -1,7 +1,7 @@
 // Account credit engine
 
 module credit_engine #(
-    parameter ORDER_LATENCY = 15
+    parameter ORDER_LATENCY = 16
 ) (
     input  wire         clk,
     input  wire         rst,
@@ -39,7 +39,7 @@ module credit_engine #(
 
     localparam ACCOUNTS = 2048;
     localparam SLOTS = 9;
-    localparam LINE = ORDER_LATENCY - 1;
+    localparam LINE = ORDER_LATENCY - 2;
 
     // Host requests are kind 4 + host_op
     localparam [2:0] KIND_ORDER   = 3'd0;
@@ -50,10 +50,12 @@ module credit_engine #(
     localparam [2:0] KIND_CLEAR   = 3'd7;
 
     // Stop elaboration for any other latency. The accept register of a lane
-    // holds one order at a time, which is exact at 15 cycles only.
+    // holds one order at a time, which is exact at 16 cycles only: one for
+    // the input register, up to 8 waiting for the slot and 6 to the accept
+    // register, and the next order of the lane comes 9 cycles later.
     generate
-        if (ORDER_LATENCY != 15) begin : latency_check
-            credit_engine_order_latency_must_be_15 latency_mismatch ();
+        if (ORDER_LATENCY != 16) begin : latency_check
+            credit_engine_order_latency_must_be_16 latency_mismatch ();
         end
     endgenerate
 
@@ -166,15 +168,33 @@ module credit_engine #(
     reg [10:0]  host_hold_account;
     reg [95:0]  host_hold_data;
 
+    // The ready outputs are the holding registers gated by the reset, so no
+    // transfer is taken in reset. The transfers load the holding registers
+    // straight, which keeps every ready and undo, release and host input one
+    // gate from a flip-flop.
     assign undo_ready = ~undo_hold_valid & {4{~rst}};
     assign release_ready = ~release_hold_valid & {4{~rst}};
     assign host_ready = ~host_hold_valid & ~rst;
+
+    // capture the orders
+    reg [3:0]   order_arrived;
+    reg [43:0]  order_arrived_account;
+    reg [127:0] order_arrived_notional;
+
+    always @(posedge clk) begin
+        if (rst)
+            order_arrived <= 4'd0;
+        else
+            order_arrived <= order_valid;
+        order_arrived_account  <= order_account;
+        order_arrived_notional <= order_notional;
+    end
 
     // Sort arriving orders. An order that arrives while the lane's previous
     // order still waits breaks the traffic bound and is refused, because it
     // could not meet its fixed latency.
     wire [3:0] slot_lane = slot < 4'd4 ? 4'b0001 << slot[1:0] : 4'b0000;
-    wire [3:0] order_live = order_valid & {4{~rst}};
+    wire [3:0] order_live = order_arrived & {4{~rst}};
     wire [3:0] order_refused = order_live & order_hold_valid;
     wire [3:0] order_bypass = order_live & ~order_hold_valid & slot_lane;
     wire [3:0] order_park = order_live & ~order_hold_valid & ~slot_lane;
@@ -208,8 +228,8 @@ module credit_engine #(
                 issue_order_hold[slot[1:0]] = 1'b1;
             end else if (order_bypass[slot[1:0]]) begin
                 issue_valid = 1'b1;
-                issue_account = order_account[11*slot[1:0] +: 11];
-                issue_operand[31:0] = order_notional[32*slot[1:0] +: 32];
+                issue_account = order_arrived_account[11*slot[1:0] +: 11];
+                issue_operand[31:0] = order_arrived_notional[32*slot[1:0] +: 32];
             end else if (undo_hold_valid[slot[1:0]]) begin
                 issue_valid = 1'b1;
                 issue_kind = KIND_UNDO;
@@ -241,8 +261,8 @@ module credit_engine #(
     always @(posedge clk) begin
         for (hold_lane = 0; hold_lane < 4; hold_lane = hold_lane + 1) begin
             if (order_park[hold_lane]) begin
-                order_hold_account[11*hold_lane +: 11] <= order_account[11*hold_lane +: 11];
-                order_hold_notional[32*hold_lane +: 32] <= order_notional[32*hold_lane +: 32];
+                order_hold_account[11*hold_lane +: 11] <= order_arrived_account[11*hold_lane +: 11];
+                order_hold_notional[32*hold_lane +: 32] <= order_arrived_notional[32*hold_lane +: 32];
             end
             if (undo_valid[hold_lane] && undo_ready[hold_lane]) begin
                 undo_hold_account[11*hold_lane +: 11] <= undo_account[11*hold_lane +: 11];

@@ -9,7 +9,10 @@ module notional (
     // last operand needed.
     input  wire [15:0] multiplier,
     output reg  [31:0] notional_value,
-    output reg         notional_saturated
+    output reg         notional_saturated,
+    // notional_saturated a cycle early, for a credit order that must
+    // leave in the cycle the notional is ready
+    output wire        notional_saturating
 );
 
     // register operands
@@ -49,8 +52,9 @@ module notional (
 
     // sum and saturate
     wire [47:0] scaled_sum = {16'd0, scaled_low} + {scaled_high, 16'd0};
+    assign notional_saturating = scaled_big | (|scaled_sum[47:32]);
     always @(posedge clk) begin
-        if (scaled_big | (|scaled_sum[47:32])) begin
+        if (notional_saturating) begin
             notional_value     <= 32'hFFFF_FFFF;
             notional_saturated <= 1'b1;
         end else begin

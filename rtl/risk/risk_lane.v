@@ -3,8 +3,8 @@
 module risk_lane #(
     parameter LANE               = 0,
     parameter JOURNAL            = 0,
-    parameter ORDER_LATENCY      = 15,
-    parameter OOT_LOOKUP_LATENCY = 8,
+    parameter ORDER_LATENCY      = 16,
+    parameter OOT_LOOKUP_LATENCY = 9,
     parameter UNDO_DEPTH_LOG2    = 6
 ) (
     input  wire         clk,
@@ -14,18 +14,22 @@ module risk_lane #(
     input  wire         instrument_valid,
     input  wire [2:0]   instrument_slot,
     input  wire [31:0]  instrument_index,
+    input  wire         token_valid,
+    input  wire [2:0]   token_slot,
+    input  wire [3:0]   token_session,
+    input  wire [63:0]  token_value,
     input  wire         check_valid,
     input  wire [2:0]   check_slot,
     input  wire [7:0]   check_frame,
     input  wire [3:0]   check_session,
     /* verilator lint_off UNUSEDSIGNAL */
     input  wire [3:0]   check_class,
+    input  wire [63:0]  check_token,
     /* verilator lint_on UNUSEDSIGNAL */
     input  wire [31:0]  check_account,
     input  wire [1:0]   check_side,
     input  wire [31:0]  check_price,
     input  wire [31:0]  check_quantity,
-    input  wire [63:0]  check_token,
     input  wire [4:0]   check_force,
 
     // instrument table, this lane's share of port A
@@ -36,7 +40,7 @@ module risk_lane #(
     input  wire         table_stale,
 
     // credit engine order and undo ports
-    output wire         credit_order_valid,
+    output reg          credit_order_valid,
     output wire [10:0]  credit_order_account,
     output wire [31:0]  credit_order_notional,
     input  wire         credit_result_valid,
@@ -47,9 +51,9 @@ module risk_lane #(
     output reg  [31:0]  credit_undo_notional,
 
     // open-order table order side
-    output wire         oot_lookup_valid,
-    output wire [3:0]   oot_lookup_session,
-    output wire [63:0]  oot_lookup_token,
+    output reg          oot_lookup_valid,
+    output reg  [3:0]   oot_lookup_session,
+    output reg  [63:0]  oot_lookup_token,
     input  wire         oot_lookup_done,
     input  wire         oot_lookup_duplicate,
     input  wire         oot_lookup_full,
@@ -81,7 +85,7 @@ module risk_lane #(
     input  wire         outcome_unknown,
 
     // journal reservations and records
-    output wire         journal_reserve_request,
+    output reg          journal_reserve_request,
     input  wire         journal_reserve_grant,
     output wire         order_record_valid,
     output reg          order_record_reserved,
@@ -99,15 +103,15 @@ module risk_lane #(
     output reg          reg_read_valid
 );
 
-    // Stages count cycles after check_valid. The notional is ready at
-    // stage 5 and the open-order answer at OOT_LOOKUP_LATENCY, and the
-    // credit order leaves at the later of the two. The decision is
-    // registered at the credit result, so decision_valid follows
-    // check_valid by ISSUE + 1 + ORDER_LATENCY cycles (24).
+    // Stages count cycles after check_valid. Every input from another unit
+    // lands in a register before any logic, and every output leaves one.
+    // The credit order is decided a stage ahead of ISSUE, so that its
+    // valid register and the notional register meet at the output in the
+    // ISSUE cycle, and its result is registered before use.
+    // decision_valid follows check_valid by RESULT + 1 cycles (23).
     localparam NOTIONAL_READY = 5;
-    localparam ISSUE  = (OOT_LOOKUP_LATENCY > NOTIONAL_READY) ? OOT_LOOKUP_LATENCY : NOTIONAL_READY;
-    localparam HOLD   = ISSUE - NOTIONAL_READY;
-    localparam RESULT = ISSUE + ORDER_LATENCY;
+    localparam ISSUE  = NOTIONAL_READY;
+    localparam RESULT = ISSUE + ORDER_LATENCY + 1;
     localparam UNDO_DEPTH = 1 << UNDO_DEPTH_LOG2;
 
     // The parser leaves at least CHECK_SPACING cycles between checks, so a
@@ -117,9 +121,13 @@ module risk_lane #(
     localparam CHECK_SPACING = 9;
     localparam MOVE = RESULT - CHECK_SPACING;
 
-    // refuse a lookup latency of zero, which would answer in the request cycle
+    // The token request leads its check by at least TOKEN_LEAD cycles. The
+    // answer passes the request register, the table and the answer register
+    // and must be in the slot store when the credit order is decided.
+    localparam TOKEN_LEAD = 8;
+
     generate
-        if (OOT_LOOKUP_LATENCY < 1) begin : latency_check
+        if (OOT_LOOKUP_LATENCY < 1 || OOT_LOOKUP_LATENCY + 3 > TOKEN_LEAD + ISSUE - 1) begin : latency_check
             oot_lookup_latency_out_of_range unsupported ();
         end
     endgenerate
@@ -143,6 +151,7 @@ module risk_lane #(
     localparam CODE_FULL       = 5'd10;
     localparam CODE_CREDIT     = 5'd11;
     localparam CODE_JOURNAL    = 5'd15;
+    localparam CODE_CROWDED    = 5'd17;
 
     localparam [1:0] LANE_NUMBER = LANE;
 
@@ -155,6 +164,7 @@ module risk_lane #(
     reg  [31:0] count_stomped;
     reg  [31:0] count_late;
     reg  [31:0] count_refused;
+    reg  [31:0] count_crowded;
 
     wire limit_write = reg_write && reg_address[11:7] == 5'b00100 && reg_address[2:0] == 3'd6;
 
@@ -182,14 +192,63 @@ module risk_lane #(
                     12'h014: reg_read_data <= count_stomped;
                     12'h015: reg_read_data <= count_late;
                     12'h017: reg_read_data <= count_refused;
+                    12'h018: reg_read_data <= count_crowded;
                     default: reg_read_valid <= 1'b0;
                 endcase
             end
         end
     end
 
+    // capture the inputs from other units
+    reg         stale;
+    reg         read_done;
+    reg [121:0] read_data;
+    reg         grant;
+    reg         credit_accept;
+    reg         answer_done;
+    reg         answer_duplicate;
+    reg         answer_full;
+    reg         commit_done;
+    reg [10:0]  commit_handle;
+    reg         outcome_arrived;
+    reg [7:0]   outcome_arrived_frame;
+    reg         outcome_arrived_stomped;
+    reg         outcome_arrived_late;
+    reg         outcome_arrived_unknown;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            read_done       <= 1'b0;
+            answer_done     <= 1'b0;
+            commit_done     <= 1'b0;
+            outcome_arrived <= 1'b0;
+        end else begin
+            read_done       <= lane_read_done;
+            answer_done     <= oot_lookup_done;
+            commit_done     <= oot_commit_done;
+            outcome_arrived <= outcome_valid;
+        end
+        stale                   <= table_stale;
+        read_data               <= {lane_read_data[127:62], lane_read_data[55:0]};
+        grant                   <= journal_reserve_grant;
+        credit_accept           <= credit_result_valid & credit_result_accept;
+        answer_duplicate        <= oot_lookup_duplicate;
+        answer_full             <= oot_lookup_full;
+        commit_handle           <= oot_commit_handle;
+        outcome_arrived_frame   <= outcome_frame;
+        outcome_arrived_stomped <= outcome_stomped;
+        outcome_arrived_late    <= outcome_late;
+        outcome_arrived_unknown <= outcome_unknown;
+    end
+
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [5:0] reserved_bits = lane_read_data[61:56];
+    /* verilator lint_on UNUSEDSIGNAL */
+
     // instrument lookup
 
+    reg  [2:0]  instrument_request_slot;
+    reg  [18:0] instrument_request_high;
     reg  [16:0] tag_fifo [0:3];
     reg  [2:0]  tag_write, tag_read;
     wire [16:0] tag_head = tag_fifo[tag_read[1:0]];
@@ -201,111 +260,180 @@ module risk_lane #(
             tag_read        <= 3'd0;
         end else begin
             lane_read_valid <= instrument_valid;
-            if (instrument_valid)
+            if (lane_read_valid)
                 tag_write <= tag_write + 3'd1;
-            if (lane_read_done && tag_write != tag_read)
+            if (read_done && tag_write != tag_read)
                 tag_read <= tag_read + 3'd1;
         end
-        lane_read_index <= instrument_index[12:0];
-        if (instrument_valid)
-            tag_fifo[tag_write[1:0]] <= {instrument_index[12:0], |instrument_index[31:13], instrument_slot};
+        lane_read_index         <= instrument_index[12:0];
+        instrument_request_high <= instrument_index[31:13];
+        instrument_request_slot <= instrument_slot;
+        if (lane_read_valid)
+            tag_fifo[tag_write[1:0]] <= {lane_read_index, |instrument_request_high, instrument_request_slot};
     end
-
-    /* verilator lint_off UNUSEDSIGNAL */
-    wire [5:0] reserved_bits = lane_read_data[61:56];
-    /* verilator lint_on UNUSEDSIGNAL */
 
     // Keep the entry per slot until its check reads it. The collar limits
     // and the zero quotes are formed on the way in, so only what the checks
     // compare is kept (restricted, stale, clip, multiplier and the range
     // flag besides).
-    wire [31:0]  read_bid    = lane_read_data[127:96];
-    wire [31:0]  read_ask    = lane_read_data[95:64];
-    wire [15:0]  read_collar = lane_read_data[31:16];
+    wire [31:0]  read_bid    = read_data[121:90];
+    wire [31:0]  read_ask    = read_data[89:58];
+    wire [15:0]  read_collar = read_data[31:16];
     reg  [123:0] slot_entry [0:7];
     reg  [7:0]   slot_present;
 
     always @(posedge clk)
-        if (lane_read_done)
-            slot_entry[tag_head[2:0]] <= {tag_head[16:4], tag_head[3], lane_read_data[63:62],
+        if (read_done)
+            slot_entry[tag_head[2:0]] <= {tag_head[16:4], tag_head[3], read_data[57:56],
                                           read_ask == 32'd0, read_bid == 32'd0,
                                           {1'b0, read_ask} + {17'd0, read_collar},
                                           {1'b0, read_bid} - {17'd0, read_collar},
-                                          lane_read_data[55:32], lane_read_data[15:0]};
+                                          read_data[55:32], read_data[15:0]};
+
+    // open-order lookup, issued from the token request
+
+    reg  [2:0] lookup_slot;
+    reg  [2:0] answer_fifo [0:3];
+    reg  [2:0] answer_write, answer_read;
+    wire [2:0] answer_slot = answer_fifo[answer_read[1:0]];
+
+    always @(posedge clk) begin
+        if (rst) begin
+            oot_lookup_valid <= 1'b0;
+            answer_write     <= 3'd0;
+            answer_read      <= 3'd0;
+        end else begin
+            oot_lookup_valid <= token_valid;
+            if (oot_lookup_valid)
+                answer_write <= answer_write + 3'd1;
+            if (answer_done && answer_write != answer_read)
+                answer_read <= answer_read + 3'd1;
+        end
+        oot_lookup_session <= token_session;
+        oot_lookup_token   <= token_value;
+        lookup_slot        <= token_slot;
+        if (oot_lookup_valid)
+            answer_fifo[answer_write[1:0]] <= lookup_slot;
+    end
+
+`ifndef SYNTHESIS
+    // stop the simulation on an answer without a request or too many requests in flight
+    always @(posedge clk)
+        if (!rst) begin
+            if (answer_done && answer_write == answer_read) begin
+                $display("FATAL: risk_lane: open-order answer without a lookup");
+                $stop;
+            end
+            if (oot_lookup_valid && answer_write - answer_read == 3'd4 && !answer_done) begin
+                $display("FATAL: risk_lane: more than four open-order lookups in flight");
+                $stop;
+            end
+        end
+`endif
 
     // stage 0: capture
 
+    // A check less than CHECK_SPACING cycles after the last one taken would
+    // overwrite the fields of a check still in flight. It is kept out of the
+    // pipeline, counted, and neutered with its own code by a decision that
+    // follows it by the same RESULT + 1 cycles, which also ends its lookup
+    // in the open-order table.
+    reg  [3:0] check_gap;
+    reg        spacing_open;
+    wire       check_taken   = check_valid && spacing_open;
+    wire       check_crowded = check_valid && !spacing_open;
+
+    always @(posedge clk)
+        if (rst) begin
+            check_gap    <= CHECK_SPACING;
+            spacing_open <= 1'b1;
+        end else if (check_taken) begin
+            check_gap    <= 4'd1;
+            spacing_open <= 1'b0;
+        end else if (check_gap < CHECK_SPACING) begin
+            check_gap    <= check_gap + 4'd1;
+            spacing_open <= (check_gap == CHECK_SPACING - 1);
+        end
+
     reg [RESULT:1] stage_valid;
+    reg [RESULT:1] crowded_stage;
 
     always @(posedge clk) begin
-        if (rst)
-            stage_valid <= {RESULT{1'b0}};
-        else
-            stage_valid <= {stage_valid[RESULT-1:1], check_valid};
+        if (rst) begin
+            stage_valid   <= {RESULT{1'b0}};
+            crowded_stage <= {RESULT{1'b0}};
+        end else begin
+            stage_valid   <= {stage_valid[RESULT-1:1], check_taken};
+            crowded_stage <= {crowded_stage[RESULT-1:1], check_crowded};
+        end
     end
 
-    // check fields, held from stage 1 to the issue
+    // keep what the decision and the journal need of each crowded check
+    reg  [25:0] crowded_fifo [0:7];
+    reg  [3:0]  crowded_write, crowded_read;
+    wire [25:0] crowded_head = crowded_fifo[crowded_read[2:0]];
+
+    always @(posedge clk) begin
+        if (rst) begin
+            crowded_write <= 4'd0;
+            crowded_read  <= 4'd0;
+        end else begin
+            if (check_crowded)
+                crowded_write <= crowded_write + 4'd1;
+            if (crowded_stage[RESULT])
+                crowded_read <= crowded_read + 4'd1;
+        end
+        if (check_crowded)
+            crowded_fifo[crowded_write[2:0]] <= {check_account[10:0], check_session, check_slot, check_frame};
+    end
+
 `ifndef SYNTHESIS
-    // stop the simulation when two checks come closer than the registers allow
-    integer check_gap;
+    // stop the simulation when more crowded checks are in flight than the queue holds
     always @(posedge clk)
-        if (rst)
-            check_gap <= CHECK_SPACING;
-        else if (check_valid) begin
-            if (check_gap < CHECK_SPACING) begin
-                $display("FATAL: risk_lane: checks %0d cycles apart, at least %0d needed", check_gap, CHECK_SPACING);
-                $stop;
-            end
-            check_gap <= 1;
-        end else if (check_gap < CHECK_SPACING)
-            check_gap <= check_gap + 1;
+        if (!rst && check_crowded && crowded_write - crowded_read == 4'd8 && !crowded_stage[RESULT]) begin
+            $display("FATAL: risk_lane: more than eight crowded checks in flight");
+            $stop;
+        end
 `endif
 
     reg [2:0]  order_slot;
     reg [3:0]  order_session;
     reg [7:0]  order_frame;
     reg [4:0]  order_force;
-    reg [10:0] order_account;
+    reg [31:0] order_account_full;
+    reg [1:0]  order_side;
     reg [31:0] order_price;
     reg [31:0] order_quantity;
 
     always @(posedge clk)
-        if (check_valid) begin
-            order_slot     <= check_slot;
-            order_session  <= check_session;
-            order_frame    <= check_frame;
-            order_force    <= check_force;
-            order_account  <= check_account[10:0];
-            order_price    <= check_price;
-            order_quantity <= check_quantity;
+        if (check_taken) begin
+            order_slot         <= check_slot;
+            order_session      <= check_session;
+            order_frame        <= check_frame;
+            order_force        <= check_force;
+            order_account_full <= check_account;
+            order_side         <= check_side;
+            order_price        <= check_price;
+            order_quantity     <= check_quantity;
         end
 
-    reg        s1_account_fail;
-    reg [1:0]  s1_side;
-    wire [31:0] s1_quantity = order_quantity;
-    wire        s1_forced   = (order_force != 5'd0);
-    always @(posedge clk) begin
-        s1_account_fail <= |check_account[31:11];
-        s1_side         <= check_side;
-    end
-
-    // open-order lookup starts with the check
-    assign oot_lookup_valid   = check_valid;
-    assign oot_lookup_session = check_session;
-    assign oot_lookup_token   = check_token;
+    wire [10:0] order_account = order_account_full[10:0];
+    wire        order_forced  = (order_force != 5'd0);
 
     // notional, multiplier joins at stage 3
     wire [31:0] notional_value;
     wire        notional_saturated;
-    reg  [15:0] s2_multiplier;
+    wire        notional_saturating;
+    reg  [15:0] s3_multiplier;
 
     notional notional_unit (
-        .clk                (clk),
-        .price              (check_price),
-        .quantity           (check_quantity),
-        .multiplier         (s2_multiplier),
-        .notional_value     (notional_value),
-        .notional_saturated (notional_saturated)
+        .clk                 (clk),
+        .price               (check_price),
+        .quantity            (check_quantity),
+        .multiplier          (s3_multiplier),
+        .notional_value      (notional_value),
+        .notional_saturated  (notional_saturated),
+        .notional_saturating (notional_saturating)
     );
 
     // rate buckets, verdict at stage 3
@@ -317,7 +445,7 @@ module risk_lane #(
     rate_buckets rate_unit (
         .clk             (clk),
         .rst             (rst),
-        .check_valid     (check_valid),
+        .check_valid     (check_taken),
         .check_session   (check_session),
         .rate_valid      (rate_valid),
         .rate_fail_100ms (rate_fail_100ms),
@@ -330,12 +458,22 @@ module risk_lane #(
         .ready           (rate_ready)
     );
 
-    // stage 1: instrument checks
+    // Ask the journal for a reservation with every check. The grant is
+    // back in its input register at stage 4 and kept until the next check
+    // reaches that stage. A lane built without the journal takes every
+    // reservation as granted and sends no undo record.
+    reg journal_granted;
+    always @(posedge clk)
+        if (rst)
+            journal_reserve_request <= 1'b0;
+        else
+            journal_reserve_request <= check_taken;
 
-    wire [2:0]   s1_slot = order_slot;
-    wire [123:0] entry = slot_entry[s1_slot];
+    // stage 2: instrument checks
+
+    wire [123:0] entry = slot_entry[order_slot];
     wire [12:0]  entry_instrument = entry[123:111];
-    wire         entry_present = slot_present[s1_slot];
+    wire         entry_present = slot_present[order_slot];
     wire         entry_out_of_range = entry[110];
     wire         entry_restricted = entry[109];
     wire         entry_stale      = entry[108];
@@ -346,161 +484,152 @@ module risk_lane #(
     wire [23:0]  entry_clip       = entry[39:16];
     wire [15:0]  entry_multiplier = entry[15:0];
 
-    wire s1_buy  = (s1_side == 2'b01);
-    wire s1_sell = (s1_side == 2'b10);
+    wire order_buy  = (order_side == 2'b01);
+    wire order_sell = (order_side == 2'b10);
 
     // A forced message may skip its instrument request, so a missing
     // entry fails the instrument check only for unforced messages.
-    reg        s2_account_fail, s2_instrument_fail, s2_restricted_fail, s2_clip_fail, s2_side_fail;
-    reg        s2_present, s2_stale, s2_buy, s2_sell, s2_ask_zero, s2_bid_zero;
-    reg [32:0] s2_ask_limit;
-    reg [32:0] s2_bid_limit;
+    reg        s3_account_fail, s3_instrument_fail, s3_restricted_fail, s3_clip_fail, s3_side_fail;
+    reg        s3_present, s3_stale, s3_buy, s3_sell, s3_ask_zero, s3_bid_zero;
+    reg [32:0] s3_ask_limit;
+    reg [32:0] s3_bid_limit;
 
     always @(posedge clk) begin
-        s2_account_fail    <= s1_account_fail;
-        s2_instrument_fail <= entry_present ? entry_out_of_range : !s1_forced;
-        s2_restricted_fail <= entry_present & entry_restricted;
-        s2_clip_fail       <= entry_present && (s1_quantity > {8'd0, entry_clip});
-        s2_side_fail       <= !(s1_buy | s1_sell);
-        s2_present         <= entry_present;
-        s2_stale           <= entry_stale;
-        s2_buy             <= s1_buy;
-        s2_sell            <= s1_sell;
-        s2_ask_zero        <= entry_ask_zero;
-        s2_bid_zero        <= entry_bid_zero;
-        s2_ask_limit       <= entry_ask_limit;
-        s2_bid_limit       <= entry_bid_limit;
+        s3_account_fail    <= |order_account_full[31:11];
+        s3_instrument_fail <= entry_present ? entry_out_of_range : !order_forced;
+        s3_restricted_fail <= entry_present & entry_restricted;
+        s3_clip_fail       <= entry_present && (order_quantity > {8'd0, entry_clip});
+        s3_side_fail       <= !(order_buy | order_sell);
+        s3_present         <= entry_present;
+        s3_stale           <= entry_stale;
+        s3_buy             <= order_buy;
+        s3_sell            <= order_sell;
+        s3_ask_zero        <= entry_ask_zero;
+        s3_bid_zero        <= entry_bid_zero;
+        s3_ask_limit       <= entry_ask_limit;
+        s3_bid_limit       <= entry_bid_limit;
     end
 
     // keep the multiplier and the instrument for the commit and the journal
-    reg [12:0] s2_instrument;
+    reg [12:0] s3_instrument;
     always @(posedge clk)
-        if (stage_valid[1]) begin
-            s2_multiplier <= entry_present ? entry_multiplier : 16'd0;
-            s2_instrument <= entry_present ? entry_instrument : 13'd0;
+        if (stage_valid[2]) begin
+            s3_multiplier <= entry_present ? entry_multiplier : 16'd0;
+            s3_instrument <= entry_present ? entry_instrument : 13'd0;
         end
-
-    // Ask the journal for a reservation with every check. The grant comes
-    // at stage 2 and is kept until the next check reaches that stage.
-    // A lane built without the journal takes every reservation as granted
-    // and sends no undo record.
-    reg journal_granted;
-    assign journal_reserve_request = check_valid;
-    always @(posedge clk)
-        if (stage_valid[2])
-            journal_granted <= journal_reserve_grant || (JOURNAL == 0);
 
     // consume the slot entry
     always @(posedge clk) begin
         if (rst)
             slot_present <= 8'd0;
         else begin
-            if (stage_valid[1])
-                slot_present[s1_slot] <= 1'b0;
-            if (lane_read_done)
+            if (stage_valid[2])
+                slot_present[order_slot] <= 1'b0;
+            if (read_done)
                 slot_present[tag_head[2:0]] <= 1'b1;
         end
     end
 
-    // stage 2: collar and first failing static code
+    // stage 3: collar, rate and first failing static code
 
     // The bid limit is signed, so a collar wider than the bid passes every sell.
-    wire [31:0] s2_price = order_price;
-    wire buy_outside  = s2_ask_zero || ({1'b0, s2_price} > s2_ask_limit);
-    wire sell_outside = s2_bid_zero || (!s2_bid_limit[32] && ({1'b0, s2_price} < s2_bid_limit));
-    wire collar_fail  = s2_present && (table_stale || s2_stale ||
-                                       (s2_buy && buy_outside) || (s2_sell && sell_outside));
-
-    reg [4:0] s3_code;
-    always @(posedge clk) begin
-        if (s2_account_fail)         s3_code <= CODE_ACCOUNT;
-        else if (s2_instrument_fail) s3_code <= CODE_INSTRUMENT;
-        else if (s2_restricted_fail) s3_code <= CODE_RESTRICTED;
-        else if (s2_clip_fail)       s3_code <= CODE_CLIP;
-        else if (collar_fail)        s3_code <= CODE_COLLAR;
-        else if (s2_side_fail)       s3_code <= CODE_SIDE;
-        else                         s3_code <= 5'd0;
-    end
-
-    // stage 3: rate
+    wire buy_outside  = s3_ask_zero || ({1'b0, order_price} > s3_ask_limit);
+    wire sell_outside = s3_bid_zero || (!s3_bid_limit[32] && ({1'b0, order_price} < s3_bid_limit));
+    wire collar_fail  = s3_present && (stale || s3_stale ||
+                                       (s3_buy && buy_outside) || (s3_sell && sell_outside));
 
     reg [4:0] s4_code;
     always @(posedge clk) begin
-        if (s3_code != 5'd0)                    s4_code <= s3_code;
+        if (s3_account_fail)                    s4_code <= CODE_ACCOUNT;
+        else if (s3_instrument_fail)            s4_code <= CODE_INSTRUMENT;
+        else if (s3_restricted_fail)            s4_code <= CODE_RESTRICTED;
+        else if (s3_clip_fail)                  s4_code <= CODE_CLIP;
+        else if (collar_fail)                   s4_code <= CODE_COLLAR;
+        else if (s3_side_fail)                  s4_code <= CODE_SIDE;
         else if (!rate_valid | rate_fail_100ms) s4_code <= CODE_RATE_100MS;
         else if (rate_fail_1s)                  s4_code <= CODE_RATE_1S;
         else                                    s4_code <= 5'd0;
     end
 
-    // stage 4: everything but the lookup and the notional
+    // stage 4: static code, undo room, lookup answer and the credit order
 
     // Every unforced check reserves an undo entry, so an order that will
     // be entered always has room to be undone.
     reg  [UNDO_DEPTH_LOG2:0] undo_used;
     wire undo_room = (undo_used != UNDO_DEPTH[UNDO_DEPTH_LOG2:0]);
 
-    // Stage 5 results are loaded once per check and held to the issue.
-    reg        s5_room;
-    reg        s5_clean;
-    reg [4:0]  s5_code;
-    wire [4:0] s4_force = order_force;
+    // Keep each slot's answer until its check takes it at stage 4. A new
+    // token request clears the slot first, so an answer that came too late
+    // for its own check is never taken for the next message in that slot.
+    reg  [7:0] slot_lookup_done;
+    reg  [7:0] slot_lookup_duplicate;
+    reg  [7:0] slot_lookup_full;
 
-    always @(posedge clk)
-        if (stage_valid[4]) begin
-            s5_code  <= s4_code;
-            s5_room  <= undo_room;
-            s5_clean <= (s4_code == 5'd0) && (s4_force == 5'd0) && undo_room;
-        end
+    wire order_lookup_done      = slot_lookup_done[order_slot];
+    wire order_lookup_duplicate = slot_lookup_duplicate[order_slot];
+    wire order_lookup_full      = slot_lookup_full[order_slot];
 
-    // hold the notional until the open-order answer
-    wire [31:0] i_notional;
-    wire        i_notional_saturated;
-
-    generate
-        if (HOLD == 0) begin : no_hold
-            assign i_notional           = notional_value;
-            assign i_notional_saturated = notional_saturated;
-        end else begin : hold
-            reg [31:0] held_value;
-            reg        held_saturated;
-            always @(posedge clk)
-                if (stage_valid[NOTIONAL_READY]) begin
-                    held_value     <= notional_value;
-                    held_saturated <= notional_saturated;
-                end
-            assign i_notional           = held_value;
-            assign i_notional_saturated = held_saturated;
-        end
-    endgenerate
-
-    wire [4:0]  i_code    = s5_code;
-    wire [4:0]  i_force   = order_force;
-    wire        i_room    = s5_room;
-    wire        i_clean   = s5_clean;
-    wire [10:0] i_account = order_account;
-
-    // stage ISSUE: open-order result, credit order
-
-    reg oot_hold_done, oot_hold_duplicate, oot_hold_full;
     always @(posedge clk) begin
         if (rst)
-            oot_hold_done <= 1'b0;
-        else if (oot_lookup_done)
-            oot_hold_done <= 1'b1;
-        else if (stage_valid[ISSUE])
-            oot_hold_done <= 1'b0;
-        if (oot_lookup_done) begin
-            oot_hold_duplicate <= oot_lookup_duplicate;
-            oot_hold_full      <= oot_lookup_full;
+            slot_lookup_done <= 8'd0;
+        else begin
+            if (oot_lookup_valid)
+                slot_lookup_done[lookup_slot] <= 1'b0;
+            if (stage_valid[4])
+                slot_lookup_done[order_slot] <= 1'b0;
+            if (answer_done)
+                slot_lookup_done[answer_slot] <= 1'b1;
+        end
+        if (answer_done) begin
+            slot_lookup_duplicate[answer_slot] <= answer_duplicate;
+            slot_lookup_full[answer_slot]      <= answer_full;
         end
     end
 
-    wire issue_oot_done      = (OOT_LOOKUP_LATENCY == ISSUE) ? oot_lookup_done      : oot_hold_done;
-    wire issue_oot_duplicate = (OOT_LOOKUP_LATENCY == ISSUE) ? oot_lookup_duplicate : oot_hold_duplicate;
-    wire issue_oot_full      = (OOT_LOOKUP_LATENCY == ISSUE) ? oot_lookup_full      : oot_hold_full;
+    // Stage 5 results are loaded once per check and held to the issue.
+    reg        s5_room;
+    reg [4:0]  s5_code;
+    reg        s5_lookup_done, s5_lookup_duplicate, s5_lookup_full;
 
-    wire       issue_valid     = stage_valid[ISSUE];
-    wire       issue_forced    = (i_force != 5'd0);
+    always @(posedge clk)
+        if (stage_valid[4]) begin
+            s5_code             <= s4_code;
+            s5_room             <= undo_room;
+            s5_lookup_done      <= order_lookup_done;
+            s5_lookup_duplicate <= order_lookup_duplicate;
+            s5_lookup_full      <= order_lookup_full;
+            journal_granted     <= grant || (JOURNAL == 0);
+        end
+
+    // The credit order leaves at ISSUE from its valid register, the held
+    // account and the notional register. A saturated notional is known a
+    // cycle early from the multiplier's last stage.
+    wire order_send = stage_valid[4] && (s4_code == 5'd0) && !order_forced && undo_room &&
+                      order_lookup_done && !order_lookup_duplicate && !order_lookup_full &&
+                      !notional_saturating && (grant || (JOURNAL == 0));
+
+    always @(posedge clk)
+        if (rst)
+            credit_order_valid <= 1'b0;
+        else
+            credit_order_valid <= order_send;
+
+    assign credit_order_account  = order_account;
+    assign credit_order_notional = notional_value;
+
+    wire [31:0] i_notional           = notional_value;
+    wire        i_notional_saturated = notional_saturated;
+    wire [4:0]  i_code    = s5_code;
+    wire [4:0]  i_force   = order_force;
+    wire        i_room    = s5_room;
+
+    // stage ISSUE: open-order result, code before the credit result
+
+    wire       issue_valid         = stage_valid[ISSUE];
+    wire       issue_oot_done      = s5_lookup_done;
+    wire       issue_oot_duplicate = s5_lookup_duplicate;
+    wire       issue_oot_full      = s5_lookup_full;
+    wire       issue_forced        = (i_force != 5'd0);
 
     // Retransmitted and straddle-cut orders keep their own code. Every
     // neutered order but a retransmitted one is entered or counted, because
@@ -522,21 +651,16 @@ module risk_lane #(
         else                           issue_code = 5'd0;
     end
 
-    wire issue_send    = issue_valid & i_clean & issue_oot_done & !issue_oot_duplicate &
-                         !issue_oot_full & !i_notional_saturated & journal_granted;
+    wire issue_send    = credit_order_valid;
     wire issue_reserve = issue_valid & issue_enters & i_room;
-
-    assign credit_order_valid    = issue_send;
-    assign credit_order_account  = i_account;
-    assign credit_order_notional = i_notional;
 
     // carry the check to the result
     reg [160:0] context_middle, context_late;
     always @(posedge clk) begin
         if (issue_valid)
-            context_middle <= {journal_granted, order_session, s2_instrument,
+            context_middle <= {journal_granted, order_session, s3_instrument,
                                order_slot, order_frame, order_account, order_price, order_quantity,
-                               s2_multiplier, issue_code, issue_send, issue_reserve,
+                               s3_multiplier, issue_code, issue_send, issue_reserve,
                                issue_duplicate, issue_no_entry, i_notional};
         if (stage_valid[MOVE])
             context_late <= context_middle;
@@ -560,7 +684,7 @@ module risk_lane #(
     wire        result_reserved  = result_issue[34];
     wire        result_duplicate = result_issue[33];
     wire        result_no_entry  = result_issue[32];
-    wire        result_accept  = result_sent & credit_result_valid & credit_result_accept;
+    wire        result_accept  = result_sent & credit_accept;
     wire [4:0]  result_code    = result_sent ? (result_accept ? 5'd0 : CODE_CREDIT) : result_precode;
 
     reg [1:0] result_kind;
@@ -572,19 +696,26 @@ module risk_lane #(
         else                                   result_kind = 2'd2;
     end
 
+    // a crowded check gets a neutered decision and a commit that enters nothing
+    wire        crowded_valid   = crowded_stage[RESULT];
+    wire [10:0] crowded_account = crowded_head[25:15];
+    wire [3:0]  crowded_session = crowded_head[14:11];
+    wire [2:0]  crowded_slot    = crowded_head[10:8];
+    wire [7:0]  crowded_frame   = crowded_head[7:0];
+
     always @(posedge clk) begin
         if (rst) begin
             decision_valid   <= 1'b0;
             oot_commit_valid <= 1'b0;
         end else begin
-            decision_valid   <= result_valid;
-            oot_commit_valid <= result_valid;
+            decision_valid   <= result_valid | crowded_valid;
+            oot_commit_valid <= result_valid | crowded_valid;
         end
-        decision_slot         <= result_slot;
-        decision_frame        <= result_frame;
-        decision_neuter       <= (result_code != 5'd0);
-        decision_code         <= result_code;
-        oot_commit_kind       <= result_kind;
+        decision_slot         <= crowded_valid ? crowded_slot : result_slot;
+        decision_frame        <= crowded_valid ? crowded_frame : result_frame;
+        decision_neuter       <= crowded_valid || (result_code != 5'd0);
+        decision_code         <= crowded_valid ? CODE_CROWDED : result_code;
+        oot_commit_kind       <= crowded_valid ? 2'd0 : result_kind;
         oot_commit_account    <= result_account;
         oot_commit_price      <= result_price;
         oot_commit_quantity   <= result_quantity;
@@ -599,16 +730,19 @@ module risk_lane #(
             count_refused  <= 32'd0;
             count_stomped  <= 32'd0;
             count_late     <= 32'd0;
+            count_crowded  <= 32'd0;
         end else begin
+            if (check_crowded)
+                count_crowded <= count_crowded + 32'd1;
             if (decision_valid && !decision_neuter)
                 count_passed <= count_passed + 32'd1;
             if (decision_valid && decision_neuter)
                 count_neutered <= count_neutered + 32'd1;
             if (decision_valid && decision_code == CODE_FULL)
                 count_refused <= count_refused + 32'd1;
-            if (outcome_valid && outcome_stomped && !outcome_unknown)
+            if (outcome_arrived && outcome_arrived_stomped && !outcome_arrived_unknown)
                 count_stomped <= count_stomped + 32'd1;
-            if (outcome_valid && outcome_late)
+            if (outcome_arrived && outcome_arrived_late)
                 count_late <= count_late + 32'd1;
         end
     end
@@ -632,13 +766,16 @@ module risk_lane #(
     reg  [31:0] order_record_notional;
     reg         commit_reserved;
     always @(posedge clk) begin
-        if (result_valid) begin
+        if (crowded_valid) begin
+            commit_info  <= {crowded_frame, 2'd0, crowded_account, 32'd0};
+            commit_extra <= {crowded_session, 13'd0};
+        end else if (result_valid) begin
             commit_info  <= {result_frame, result_kind, result_account, result_issue[31:0]};
             commit_extra <= {result_session, result_instrument};
         end
         commit_reserved <= result_valid & result_reserved;
-        order_record_reserved <= result_granted;
-        order_record_notional <= result_accept ? result_issue[31:0] : 32'd0;
+        order_record_reserved <= result_granted & !crowded_valid;
+        order_record_notional <= (result_accept & !crowded_valid) ? result_issue[31:0] : 32'd0;
     end
 
     // Journal the decision from the commit registers, with the notional
@@ -669,7 +806,7 @@ module risk_lane #(
             commit_owner <= 4'd0;
             commit_count <= 3'd0;
         end else begin
-            case ({oot_commit_valid, oot_commit_done})
+            case ({oot_commit_valid, commit_done})
                 2'b10: begin
                     commit_owner[commit_count[1:0]] <= commit_entered;
                     commit_count <= commit_count + 3'd1;
@@ -690,7 +827,7 @@ module risk_lane #(
     // The handle takes the high port first. An info write that meets it
     // waits in commit_info, which holds until the next result, or goes
     // with the handle when both are for the same entry.
-    wire                       handle_write = oot_commit_done && done_owner;
+    wire                       handle_write = commit_done && done_owner;
     reg                        info_waiting;
     reg  [UNDO_DEPTH_LOG2-1:0] info_waiting_address;
     wire                       info_due     = commit_entered || info_waiting;
@@ -704,7 +841,7 @@ module risk_lane #(
         if (info_write)
             undo_high[high_address][17:0] <= {1'b0, commit_info[52:36]};
         if (handle_write)
-            undo_high[high_address][35:18] <= {7'd0, oot_commit_handle};
+            undo_high[high_address][35:18] <= {7'd0, commit_handle};
     end
 
     always @(posedge clk) begin
@@ -724,8 +861,8 @@ module risk_lane #(
 
     // Keep a frame of unknown fate like one that left intact
     always @(posedge clk)
-        if (outcome_valid)
-            outcome_fifo[outcome_write[2:0]] <= {outcome_stomped & ~outcome_unknown, outcome_frame};
+        if (outcome_arrived)
+            outcome_fifo[outcome_write[2:0]] <= {outcome_arrived_stomped & ~outcome_arrived_unknown, outcome_arrived_frame};
 
     // replay
     reg        last_known;
@@ -733,20 +870,29 @@ module risk_lane #(
     reg        last_stomped;
     reg        undoing;
 
-    // Work from the block RAM read of the list head. The cycle after a
-    // pop is skipped while the read catches up.
-    reg  [35:0] head_low;
+    // Work from the block RAM read of the list head, registered once more
+    // so that the compares start from a flip-flop and not from the slow
+    // block RAM output. The flags travel with the data, and the two cycles
+    // after a pop are skipped while the read catches up. Flags that lag
+    // only ever hide a newer entry for a cycle.
+    reg  [35:0] head_low_read, head_low;
     /* verilator lint_off UNUSEDSIGNAL */
-    reg  [35:0] head_high;
+    reg  [35:0] head_high_read, head_high;
     /* verilator lint_on UNUSEDSIGNAL */
-    reg  [16:0] head_extra;
-    reg         head_exists, head_ready, head_settling;
+    reg  [16:0] head_extra_read, head_extra;
+    reg         head_exists_read, head_ready_read;
+    reg         head_exists, head_ready, head_settling, head_settling_more;
     always @(posedge clk) begin
-        head_extra  <= undo_extra[undo_head[UNDO_DEPTH_LOG2-1:0]];
-        head_low    <= undo_low[undo_head[UNDO_DEPTH_LOG2-1:0]];
-        head_high   <= undo_high[undo_head[UNDO_DEPTH_LOG2-1:0]];
-        head_exists <= (undo_head != undo_tail);
-        head_ready  <= (undo_head != undo_handled);
+        head_extra_read  <= undo_extra[undo_head[UNDO_DEPTH_LOG2-1:0]];
+        head_low_read    <= undo_low[undo_head[UNDO_DEPTH_LOG2-1:0]];
+        head_high_read   <= undo_high[undo_head[UNDO_DEPTH_LOG2-1:0]];
+        head_exists_read <= (undo_head != undo_tail);
+        head_ready_read  <= (undo_head != undo_handled);
+        head_extra       <= head_extra_read;
+        head_low         <= head_low_read;
+        head_high        <= head_high_read;
+        head_exists      <= head_exists_read;
+        head_ready       <= head_ready_read;
     end
 
     wire [52:0] head_info   = {head_high[16:0], head_low};
@@ -757,7 +903,7 @@ module risk_lane #(
     wire [7:0]  head_age    = last_frame - head_frame;
     wire        head_match  = head_ready && last_known && head_frame == last_frame;
     wire        head_old    = head_ready && last_known && head_age != 8'd0 && !head_age[7];
-    wire        head_idle   = !undoing && !head_settling;
+    wire        head_idle   = !undoing && !head_settling && !head_settling_more;
 
     // The list head stays put while its undo runs, so the record is read
     // from the head registers.
@@ -765,10 +911,34 @@ module risk_lane #(
     assign undo_record_data = {32'd0, 4'd4, LANE_NUMBER, head_extra[16:13], 5'd0, head_info[42:32],
                                head_extra[12:0], 25'd0, undo_record_notional};
 
+    // See each undo transfer a cycle late, from the registered valid and
+    // ready. Every receiver holds one request and drops its ready in the
+    // cycle after a transfer, so the valid that stays up for that cycle is
+    // never taken twice.
+    reg  undo_record_offered, credit_undo_offered, oot_undo_offered;
+    reg  undo_record_ready_in, credit_undo_ready_in, oot_undo_ready_in;
+    always @(posedge clk) begin
+        if (rst) begin
+            undo_record_offered <= 1'b0;
+            credit_undo_offered <= 1'b0;
+            oot_undo_offered    <= 1'b0;
+        end else begin
+            undo_record_offered <= undo_record_valid;
+            credit_undo_offered <= credit_undo_valid;
+            oot_undo_offered    <= oot_undo_valid;
+        end
+        undo_record_ready_in <= undo_record_ready;
+        credit_undo_ready_in <= credit_undo_ready;
+        oot_undo_ready_in    <= oot_undo_ready;
+    end
+
+    wire        undo_record_taken = undo_record_offered & undo_record_ready_in;
+    wire        credit_undo_taken = credit_undo_offered & credit_undo_ready_in;
+    wire        oot_undo_taken    = oot_undo_offered & oot_undo_ready_in;
     wire        undo_finished = undoing &&
-                                (!undo_record_valid || undo_record_ready) &&
-                                (!credit_undo_valid || credit_undo_ready) &&
-                                (!oot_undo_valid || oot_undo_ready);
+                                (!undo_record_valid || undo_record_taken) &&
+                                (!credit_undo_valid || credit_undo_taken) &&
+                                (!oot_undo_valid || oot_undo_taken);
     wire        pop_head = head_idle && ((head_match && !last_stomped) ||
                                          (!head_match && !outcome_pending && head_old))
                            || undo_finished;
@@ -780,6 +950,7 @@ module risk_lane #(
         release_commit <= !rst & oot_commit_valid & !commit_entered & commit_reserved;
         release_pop    <= !rst & pop_head;
         head_settling  <= !rst & pop_head;
+        head_settling_more <= !rst & head_settling;
     end
 
     always @(posedge clk) begin
@@ -800,9 +971,9 @@ module risk_lane #(
         end else begin
             if (commit_entered)
                 undo_tail <= undo_tail + 1'b1;
-            if (oot_commit_done && done_owner)
+            if (commit_done && done_owner)
                 undo_handled <= undo_handled + 1'b1;
-            if (outcome_valid && (outcome_write - outcome_read) != 4'd8)
+            if (outcome_arrived && (outcome_write - outcome_read) != 4'd8)
                 outcome_write <= outcome_write + 4'd1;
 
             // reserve at issue, release at a commit without an entry or a pop
@@ -830,11 +1001,11 @@ module risk_lane #(
             end
 
             if (undoing) begin
-                if (undo_record_ready)
+                if (undo_record_taken)
                     undo_record_valid <= 1'b0;
-                if (credit_undo_ready)
+                if (credit_undo_taken)
                     credit_undo_valid <= 1'b0;
-                if (oot_undo_ready)
+                if (oot_undo_taken)
                     oot_undo_valid <= 1'b0;
                 if (undo_finished)
                     undoing <= 1'b0;
@@ -844,5 +1015,23 @@ module risk_lane #(
                 undo_head <= undo_head + 1'b1;
         end
     end
+
+`ifndef SYNTHESIS
+    // Stop the simulation when a list read that met a write to its own
+    // address is used. Such reads happen, at the tail of an empty list and
+    // at the entry whose handle is being written, and are harmless only
+    // while the head flags mark their data as not yet valid.
+    reg list_low_met, list_high_met, list_low_used, list_high_used;
+    always @(posedge clk) begin
+        list_low_met   <= commit_entered && undo_tail[UNDO_DEPTH_LOG2-1:0] == undo_head[UNDO_DEPTH_LOG2-1:0];
+        list_high_met  <= (info_write || handle_write) && high_address == undo_head[UNDO_DEPTH_LOG2-1:0];
+        list_low_used  <= list_low_met;
+        list_high_used <= list_high_met;
+        if (!rst && ((head_exists && list_low_used) || (head_ready && list_high_used))) begin
+            $display("FATAL: risk_lane: undo list read used although it met a write to its address");
+            $stop;
+        end
+    end
+`endif
 
 endmodule

@@ -542,7 +542,7 @@ module herringbone_top #(
             );
 
             // Credit engine
-            credit_engine #(.ORDER_LATENCY(15)) credit (
+            credit_engine #(.ORDER_LATENCY(16)) credit (
                 .clk(core_clk),
                 .rst(shared_core_rst),
                 .order_valid(credit_order_valid),

@@ -61,11 +61,11 @@ module lane #(
     // journal reservations and records
     output wire         journal_reserve_request,
     input  wire         journal_reserve_grant,
-    output wire         order_record_valid,
-    output wire         order_record_reserved,
-    output wire [127:0] order_record_data,
-    output wire         exec_record_valid,
-    output wire [127:0] exec_record_data,
+    output reg          order_record_valid,
+    output reg          order_record_reserved,
+    output reg  [127:0] order_record_data,
+    output reg          exec_record_valid,
+    output reg  [127:0] exec_record_data,
     output wire         undo_record_valid,
     input  wire         undo_record_ready,
     output wire [127:0] undo_record_data,
@@ -105,6 +105,8 @@ module lane #(
     wire client_transmit_rst;
     wire client_port_tx_rst;
     wire venue_port_tx_rst;
+    wire boundary_rst;
+    wire boundary_tx_rst;
 
     reset_sync client_mac_reset      (.clk(core_clk), .rst_in(core_rst), .rst_out(client_mac_rst));
     reset_sync venue_mac_reset       (.clk(core_clk), .rst_in(core_rst), .rst_out(venue_mac_rst));
@@ -122,6 +124,50 @@ module lane #(
     reset_sync client_transmit_reset   (.clk(tx_clk), .rst_in(tx_rst), .rst_out(client_transmit_rst));
     reset_sync client_port_tx_reset    (.clk(tx_clk), .rst_in(tx_rst), .rst_out(client_port_tx_rst));
     reset_sync venue_port_tx_reset     (.clk(tx_clk), .rst_in(tx_rst), .rst_out(venue_port_tx_rst));
+    reset_sync boundary_reset          (.clk(core_clk), .rst_in(core_rst), .rst_out(boundary_rst));
+    reset_sync boundary_tx_reset       (.clk(tx_clk), .rst_in(tx_rst), .rst_out(boundary_tx_rst));
+
+    // Register the register bus and the transmit hold and fault near their users
+    //
+    // These nets reach every lane from one source, so each lane takes its own
+    // copy in one register. The hold and the fault reach the playout one
+    // tx_clk cycle later than before, and the register bus adds one core
+    // cycle to a read. The parser takes lane_fault_core into its own input
+    // register, so it is not registered again here.
+    reg  [11:0] lane_reg_address;
+    reg  [31:0] lane_reg_write_data;
+    reg         lane_reg_write;
+    reg         lane_reg_read;
+    reg         lane_port_reg_write;
+    reg         lane_port_reg_read;
+    reg         transmit_hold;
+    reg         transmit_fault;
+
+    always @(posedge core_clk) begin
+        if (boundary_rst) begin
+            lane_reg_write      <= 1'b0;
+            lane_reg_read       <= 1'b0;
+            lane_port_reg_write <= 1'b0;
+            lane_port_reg_read  <= 1'b0;
+        end else begin
+            lane_reg_write      <= reg_write;
+            lane_reg_read       <= reg_read;
+            lane_port_reg_write <= port_reg_write;
+            lane_port_reg_read  <= port_reg_read;
+        end
+        lane_reg_address    <= reg_address;
+        lane_reg_write_data <= reg_write_data;
+    end
+
+    always @(posedge tx_clk) begin
+        if (boundary_tx_rst) begin
+            transmit_hold  <= 1'b0;
+            transmit_fault <= 1'b1;
+        end else begin
+            transmit_hold  <= tx_hold;
+            transmit_fault <= lane_fault_tx;
+        end
+    end
 
     // Client receive MAC
     wire        client_dv;
@@ -233,6 +279,10 @@ module lane #(
     wire        instrument_valid;
     wire [2:0]  instrument_slot;
     wire [31:0] instrument_index;
+    wire        token_valid;
+    wire [2:0]  token_slot;
+    wire [3:0]  token_session;
+    wire [63:0] token_value;
     wire        check_valid;
     wire [2:0]  check_slot;
     wire [7:0]  check_frame;
@@ -256,10 +306,10 @@ module lane #(
         .rx_frame(client_frame),
         .rx_fcs_ok(client_fcs_ok),
         .lane_fault(lane_fault_core),
-        .reg_write(reg_write),
-        .reg_read(reg_read),
-        .reg_address(reg_address),
-        .reg_write_data(reg_write_data),
+        .reg_write(lane_reg_write),
+        .reg_read(lane_reg_read),
+        .reg_address(lane_reg_address),
+        .reg_write_data(lane_reg_write_data),
         .reg_read_data(parser_read_data),
         .reg_read_valid(parser_read_valid),
         .tx_valid(order_valid),
@@ -286,15 +336,18 @@ module lane #(
         .check_quantity(check_quantity),
         .check_token(check_token),
         .check_force(check_force),
-        .token_valid(),
-        .token_slot(),
-        .token_session(),
-        .token_value()
+        .token_valid(token_valid),
+        .token_slot(token_slot),
+        .token_session(token_session),
+        .token_value(token_value)
     );
 
     // Risk lane
     wire [31:0] risk_read_data;
     wire        risk_read_valid;
+    wire         risk_record_valid;
+    wire         risk_record_reserved;
+    wire [127:0] risk_record_data;
 
     wire        oot_lookup_valid;
     wire [3:0]  oot_lookup_session;
@@ -335,6 +388,10 @@ module lane #(
         .instrument_valid(instrument_valid),
         .instrument_slot(instrument_slot),
         .instrument_index(instrument_index),
+        .token_valid(token_valid),
+        .token_slot(token_slot),
+        .token_session(token_session),
+        .token_value(token_value),
         .check_valid(check_valid),
         .check_slot(check_slot),
         .check_frame(check_frame),
@@ -390,16 +447,16 @@ module lane #(
         .outcome_unknown(outcome_unknown),
         .journal_reserve_request(journal_reserve_request),
         .journal_reserve_grant(journal_reserve_grant),
-        .order_record_valid(order_record_valid),
-        .order_record_reserved(order_record_reserved),
-        .order_record_data(order_record_data),
+        .order_record_valid(risk_record_valid),
+        .order_record_reserved(risk_record_reserved),
+        .order_record_data(risk_record_data),
         .undo_record_valid(undo_record_valid),
         .undo_record_ready(undo_record_ready),
         .undo_record_data(undo_record_data),
-        .reg_write(reg_write),
-        .reg_read(reg_read),
-        .reg_address(reg_address),
-        .reg_write_data(reg_write_data),
+        .reg_write(lane_reg_write),
+        .reg_read(lane_reg_read),
+        .reg_address(lane_reg_address),
+        .reg_write_data(lane_reg_write_data),
         .reg_read_data(risk_read_data),
         .reg_read_valid(risk_read_valid)
     );
@@ -407,6 +464,8 @@ module lane #(
     // Execution parser and open-order table
     wire [31:0] exec_read_data;
     wire        exec_read_valid;
+    wire         parser_record_valid;
+    wire [127:0] parser_record_data;
 
     wire        return_valid;
     wire [15:0] return_data;
@@ -435,15 +494,37 @@ module lane #(
     wire [15:0] exec_result_multiplier;
     wire [31:0] exec_result_open_quantity;
 
+    // Register the table's answers on their way to the execution parser
+    reg         parser_result_valid;
+    reg         parser_result_unexpected;
+    reg         parser_result_release;
+    reg  [10:0] parser_result_account;
+    reg  [31:0] parser_result_price;
+    reg  [15:0] parser_result_multiplier;
+    reg  [31:0] parser_result_open_quantity;
+
+    always @(posedge core_clk) begin
+        if (boundary_rst)
+            parser_result_valid <= 1'b0;
+        else
+            parser_result_valid <= exec_result_valid;
+        parser_result_unexpected    <= exec_result_unexpected;
+        parser_result_release       <= exec_result_release;
+        parser_result_account       <= exec_result_account;
+        parser_result_price         <= exec_result_price;
+        parser_result_multiplier    <= exec_result_multiplier;
+        parser_result_open_quantity <= exec_result_open_quantity;
+    end
+
     exec_parser #(
         .LANE(LANE)
     ) exec (
         .clk(core_clk),
         .rst(exec_rst),
-        .reg_write(reg_write),
-        .reg_read(reg_read),
-        .reg_address(reg_address),
-        .reg_write_data(reg_write_data),
+        .reg_write(lane_reg_write),
+        .reg_read(lane_reg_read),
+        .reg_address(lane_reg_address),
+        .reg_write_data(lane_reg_write_data),
         .reg_read_data(exec_read_data),
         .reg_read_valid(exec_read_valid),
         .rx_valid(venue_valid),
@@ -473,20 +554,20 @@ module lane #(
         .exec_request_token(exec_request_token),
         .exec_request_kind(exec_request_kind),
         .exec_request_quantity(exec_request_quantity),
-        .exec_result_valid(exec_result_valid),
-        .exec_result_unexpected(exec_result_unexpected),
-        .exec_result_release(exec_result_release),
-        .exec_result_account(exec_result_account),
-        .exec_result_price(exec_result_price),
-        .exec_result_multiplier(exec_result_multiplier),
-        .exec_result_open_quantity(exec_result_open_quantity),
+        .exec_result_valid(parser_result_valid),
+        .exec_result_unexpected(parser_result_unexpected),
+        .exec_result_release(parser_result_release),
+        .exec_result_account(parser_result_account),
+        .exec_result_price(parser_result_price),
+        .exec_result_multiplier(parser_result_multiplier),
+        .exec_result_open_quantity(parser_result_open_quantity),
         .credit_release_valid(credit_release_valid),
         .credit_release_ready(credit_release_ready),
         .credit_release_account(credit_release_account),
         .credit_release_open(credit_release_open),
         .credit_release_filled(credit_release_filled),
-        .exec_record_valid(exec_record_valid),
-        .exec_record_data(exec_record_data)
+        .exec_record_valid(parser_record_valid),
+        .exec_record_data(parser_record_data)
     );
 
     open_order_table open_orders (
@@ -527,6 +608,38 @@ module lane #(
         .exec_result_open_quantity(exec_result_open_quantity)
     );
 
+    // Register the journal records on their way to the journal
+    always @(posedge core_clk) begin
+        if (boundary_rst) begin
+            order_record_valid <= 1'b0;
+            exec_record_valid  <= 1'b0;
+        end else begin
+            order_record_valid <= risk_record_valid;
+            exec_record_valid  <= parser_record_valid;
+        end
+        order_record_reserved <= risk_record_reserved;
+        order_record_data     <= risk_record_data;
+        exec_record_data      <= parser_record_data;
+    end
+
+    // Register the decisions on their way to the playout
+    reg        playout_decision_valid;
+    reg  [2:0] playout_decision_slot;
+    reg  [7:0] playout_decision_frame;
+    reg        playout_decision_neuter;
+    reg  [4:0] playout_decision_code;
+
+    always @(posedge core_clk) begin
+        if (boundary_rst)
+            playout_decision_valid <= 1'b0;
+        else
+            playout_decision_valid <= decision_valid;
+        playout_decision_slot   <= decision_slot;
+        playout_decision_frame  <= decision_frame;
+        playout_decision_neuter <= decision_neuter;
+        playout_decision_code   <= decision_code;
+    end
+
     // Order playout to the venue port
     wire       venue_tx_en;
     wire       venue_tx_er;
@@ -534,7 +647,11 @@ module lane #(
     wire       venue_sent;
     wire       venue_sent_stomped;
 
-    playout order_playout (
+    // L_TX of 68 keeps 7 cycles of decision margin for a cut order, whose
+    // check the parser holds until 8 cycles after its token request
+    playout #(
+        .L_TX(68)
+    ) order_playout (
         .core_clk(core_clk),
         .core_rst(order_playout_rst),
         .tx_clk(tx_clk),
@@ -552,18 +669,18 @@ module lane #(
         .tx_stomp(order_stomp),
         .tx_frame(order_frame),
         .tx_ready(),
-        .decision_valid(decision_valid),
-        .decision_slot(decision_slot),
-        .decision_frame(decision_frame),
-        .decision_neuter(decision_neuter),
-        .decision_code(decision_code),
+        .decision_valid(playout_decision_valid),
+        .decision_slot(playout_decision_slot),
+        .decision_frame(playout_decision_frame),
+        .decision_neuter(playout_decision_neuter),
+        .decision_code(playout_decision_code),
         .outcome_valid(outcome_valid),
         .outcome_frame(outcome_frame),
         .outcome_stomped(outcome_stomped),
         .outcome_late(outcome_late),
         .outcome_unknown(outcome_unknown),
-        .tx_hold(tx_hold),
-        .lane_fault_tx(lane_fault_tx),
+        .tx_hold(transmit_hold),
+        .lane_fault_tx(transmit_fault),
         .tx_en(venue_tx_en),
         .tx_er(venue_tx_er),
         .txd(venue_tx_byte),
@@ -676,10 +793,10 @@ module lane #(
         .tx_rst(client_port_tx_rst),
         .frame_sent(client_sent),
         .frame_sent_stomped(client_sent_stomped),
-        .reg_write(port_reg_write),
-        .reg_read(port_reg_read),
-        .reg_address(reg_address),
-        .reg_write_data(reg_write_data),
+        .reg_write(lane_port_reg_write),
+        .reg_read(lane_port_reg_read),
+        .reg_address(lane_reg_address),
+        .reg_write_data(lane_reg_write_data),
         .reg_read_data(client_port_read_data),
         .reg_read_valid(client_port_read_valid)
     );
@@ -696,15 +813,19 @@ module lane #(
         .tx_rst(venue_port_tx_rst),
         .frame_sent(venue_sent),
         .frame_sent_stomped(venue_sent_stomped),
-        .reg_write(port_reg_write),
-        .reg_read(port_reg_read),
-        .reg_address(reg_address),
-        .reg_write_data(reg_write_data),
+        .reg_write(lane_port_reg_write),
+        .reg_read(lane_port_reg_read),
+        .reg_address(lane_reg_address),
+        .reg_write_data(lane_reg_write_data),
         .reg_read_data(venue_port_read_data),
         .reg_read_valid(venue_port_read_valid)
     );
 
     // Merge the answers; every unit drives zero when it does not answer
+    //
+    // The answers are not registered again here, because a layout status
+    // read that waits for a commit already takes all but one of the
+    // register block's 17 cycles.
     assign reg_read_data = parser_read_data | risk_read_data | exec_read_data;
     assign reg_read_valid = parser_read_valid | risk_read_valid | exec_read_valid;
     assign port_reg_read_data = client_port_read_data | venue_port_read_data;

@@ -75,9 +75,9 @@ module register_block #(
     localparam [31:0] IDENTITY = 32'h48425054;
     localparam [31:0] UNANSWERED = 32'hDEADBEEF;
 
-    // Units answer within 16 cycles of the read strobe, and the gather
-    // register below adds one.
-    localparam [4:0] READ_LIMIT = 5'd17;
+    // Units answer within 16 cycles of the read strobe. A lane's bus
+    // register and the gather register below add one each.
+    localparam [4:0] READ_LIMIT = 5'd18;
 
     localparam BLOCK_NONE = 3'd0;
     localparam BLOCK_GLOBAL = 3'd1;

@@ -3,7 +3,7 @@
 
 module credit_engine_tb;
 
-    localparam LATENCY = 15;
+    localparam LATENCY = 16;
     localparam ACCOUNTS = 2048;
     localparam QUEUE = 64;
 
@@ -22,6 +22,10 @@ module credit_engine_tb;
     reg  [43:0]  order_account = 44'd0;
     reg  [127:0] order_notional = 128'd0;
     wire [3:0]   result_valid;
+    // orders as the engine sees them behind its input register
+    reg  [3:0]   order_arrived = 4'd0;
+    reg  [43:0]  order_arrived_account = 44'd0;
+    reg  [127:0] order_arrived_notional = 128'd0;
     wire [3:0]   result_accept;
     reg  [3:0]   release_valid = 4'd0;
     wire [3:0]   release_ready;
@@ -58,6 +62,12 @@ module credit_engine_tb;
         .ecc_corrected_pulse(ecc_corrected_pulse), .ecc_uncorrectable_pulse(ecc_uncorrectable_pulse),
         .locked_account(locked_account)
     );
+
+    always @(posedge clk) begin
+        order_arrived <= rst ? 4'd0 : order_valid;
+        order_arrived_account <= order_account;
+        order_arrived_notional <= order_notional;
+    end
 
     // Counters
     integer errors = 0;
@@ -455,11 +465,11 @@ module credit_engine_tb;
                     issue_account = mirror_order_account[slot];
                     issue_a = mirror_order_notional[slot];
                     mirror_order_valid[slot] = 1'b0;
-                end else if (order_valid[slot]) begin
+                end else if (order_arrived[slot]) begin
                     issued = 1'b1;
                     issue_kind = KIND_ORDER;
-                    issue_account = order_account[11*slot +: 11];
-                    issue_a = order_notional[32*slot +: 32];
+                    issue_account = order_arrived_account[11*slot +: 11];
+                    issue_a = order_arrived_notional[32*slot +: 32];
                 end else if (mirror_undo_valid[slot]) begin
                     issued = 1'b1;
                     issue_kind = KIND_UNDO;
@@ -509,9 +519,9 @@ module credit_engine_tb;
             // Take arriving orders and transfers. An order that arrives
             // while its lane's previous order still waits is refused.
             for (lane = 0; lane < 4; lane = lane + 1) begin
-                if (order_valid[lane]) begin
+                if (order_arrived[lane]) begin
                     head = lane * QUEUE + due_tail[lane] % QUEUE;
-                    due_cycle[head] = cycle + LATENCY;
+                    due_cycle[head] = cycle + LATENCY - 1;
                     if (held[lane]) begin
                         due_known[head] = 1'b1;
                         due_accept[head] = 1'b0;
@@ -520,8 +530,8 @@ module credit_engine_tb;
                         due_known[head] = 1'b0;
                         if (slot != lane) begin
                             mirror_order_valid[lane] = 1'b1;
-                            mirror_order_account[lane] = order_account[11*lane +: 11];
-                            mirror_order_notional[lane] = order_notional[32*lane +: 32];
+                            mirror_order_account[lane] = order_arrived_account[11*lane +: 11];
+                            mirror_order_notional[lane] = order_arrived_notional[32*lane +: 32];
                         end
                     end
                     due_tail[lane] = due_tail[lane] + 1;

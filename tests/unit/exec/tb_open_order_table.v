@@ -387,12 +387,12 @@ module tb_open_order_table;
         end
     end
 
-    // the lookup answer comes exactly eight cycles after the request
-    reg [7:0] lookup_history = 8'd0;
+    // the lookup answer comes exactly nine cycles after the request
+    reg [8:0] lookup_history = 9'd0;
     always @(posedge clk) begin
-        lookup_history <= {lookup_history[6:0], oot_lookup_valid};
-        if (!rst && oot_lookup_done !== lookup_history[7])
-            fail("lookup answer not exactly eight cycles after the request");
+        lookup_history <= {lookup_history[7:0], oot_lookup_valid};
+        if (!rst && oot_lookup_done !== lookup_history[8])
+            fail("lookup answer not exactly nine cycles after the request");
     end
 
     // compare every answer

@@ -68,15 +68,15 @@ rate_fixed_window	risk/rate_buckets.v	tb_rate_buckets	wire [18:0] advanced_base 
 notional_no_saturation	risk/notional.v	tb_notional	price_quantity_big <= (|product_hh) | (|low_sum[49:32]);	price_quantity_big <= 1'b0;
 feed_ignores_fcs	feed/feed_decoder.v	tb_feed_decoder	frame_long && rx_fcs_ok)	frame_long)
 feed_no_silence	feed/feed_decoder.v	tb_feed_silence	&& (silence_time > feed_silence);	&& 1'b0;
-lane_collar_boundary	risk/risk_lane.v	tb_risk_lane	({1'b0, s2_price} > s2_ask_limit)	({1'b0, s2_price} >= s2_ask_limit)
-lane_ignores_table_stale	risk/risk_lane.v	tb_risk_lane	(table_stale || s2_stale ||	(s2_stale ||
+lane_collar_boundary	risk/risk_lane.v	tb_risk_lane	({1'b0, order_price} > s3_ask_limit)	({1'b0, order_price} >= s3_ask_limit)
+lane_ignores_table_stale	risk/risk_lane.v	tb_risk_lane	(stale || s3_stale ||	(s3_stale ||
 lane_no_credit_undo	risk/risk_lane.v	tb_risk_lane	credit_undo_valid    <= (head_kind == 2'd1);	credit_undo_valid    <= 1'b0;
-lane_charges_forced	risk/risk_lane.v	tb_risk_lane	(s4_code == 5'd0) && (s4_force == 5'd0) && undo_room	(s4_code == 5'd0) && undo_room
-lane_account_range	risk/risk_lane.v	tb_risk_lane	s1_account_fail <= |check_account[31:11];	s1_account_fail <= |check_account[31:12];
-lane_clip_boundary	risk/risk_lane.v	tb_risk_lane	(s1_quantity > {8'd0, entry_clip})	(s1_quantity >= {8'd0, entry_clip})
-lane_sell_collar_boundary	risk/risk_lane.v	tb_risk_lane	({1'b0, s2_price} < s2_bid_limit)	({1'b0, s2_price} <= s2_bid_limit)
+lane_charges_forced	risk/risk_lane.v	tb_risk_lane	(s4_code == 5'd0) && !order_forced && undo_room	(s4_code == 5'd0) && undo_room
+lane_account_range	risk/risk_lane.v	tb_risk_lane	s3_account_fail    <= |order_account_full[31:11];	s3_account_fail    <= |order_account_full[31:12];
+lane_clip_boundary	risk/risk_lane.v	tb_risk_lane	(order_quantity > {8'd0, entry_clip})	(order_quantity >= {8'd0, entry_clip})
+lane_sell_collar_boundary	risk/risk_lane.v	tb_risk_lane	({1'b0, order_price} < s3_bid_limit)	({1'b0, order_price} <= s3_bid_limit)
 lane_duplicate_code	risk/risk_lane.v	tb_risk_lane	else if (issue_duplicate)      issue_code = CODE_DUPLICATE;	else if (issue_duplicate)      issue_code = CODE_FULL;
-lane_decision_late	risk/risk_lane.v	tb_risk_lane	localparam RESULT = ISSUE + ORDER_LATENCY;	localparam RESULT = ISSUE + ORDER_LATENCY + 1;
+lane_decision_late	risk/risk_lane.v	tb_risk_lane	localparam RESULT = ISSUE + ORDER_LATENCY + 1;	localparam RESULT = ISSUE + ORDER_LATENCY + 2;
 lane_checks_close	risk/risk_lane.v	tb_risk_lane	localparam CHECK_SPACING = 9;	localparam CHECK_SPACING = 12;
 rate_counts_refused	risk/rate_buckets.v	tb_rate_buckets	head_write_data    = {check_parity, check_base, stage2_fail ? check_current : counted};	head_write_data    = {check_parity, check_base, counted};
 LIST

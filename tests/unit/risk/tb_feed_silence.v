@@ -109,7 +109,7 @@ module tb_feed_silence;
     wire        credit_order_valid;
     wire [10:0] credit_order_account;
     wire [31:0] credit_order_notional;
-    reg  [14:0] credit_shift = 15'd0;
+    reg  [15:0] credit_shift = 16'd0;
     wire        oot_lookup_valid;
     wire [3:0]  oot_lookup_session;
     wire [63:0] oot_lookup_token;
@@ -122,7 +122,7 @@ module tb_feed_silence;
     wire [7:0]  decision_frame;
 
     always @(posedge clk) begin
-        credit_shift <= {credit_shift[13:0], credit_order_valid};
+        credit_shift <= {credit_shift[14:0], credit_order_valid};
         lookup_shift <= {lookup_shift[6:0], oot_lookup_valid};
         commit_shift <= {commit_shift[0], oot_commit_valid};
     end
@@ -134,6 +134,10 @@ module tb_feed_silence;
         .instrument_valid      (instrument_valid),
         .instrument_slot       (slot),
         .instrument_index      (32'd5),
+        .token_valid           (instrument_valid),
+        .token_slot            (slot),
+        .token_session         (4'd0),
+        .token_value           (token),
         .check_valid           (check_valid),
         .check_slot            (slot),
         .check_frame           (8'd1),
@@ -153,7 +157,7 @@ module tb_feed_silence;
         .credit_order_valid    (credit_order_valid),
         .credit_order_account  (credit_order_account),
         .credit_order_notional (credit_order_notional),
-        .credit_result_valid   (credit_shift[14]),
+        .credit_result_valid   (credit_shift[15]),
         .credit_result_accept  (1'b1),
         .credit_undo_valid     (),
         .credit_undo_ready     (1'b1),

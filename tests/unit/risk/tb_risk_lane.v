@@ -28,6 +28,10 @@ module tb_risk_lane;
     reg         instrument_valid = 1'b0;
     reg  [2:0]  instrument_slot = 3'd0;
     reg  [31:0] instrument_index = 32'd0;
+    reg         token_valid = 1'b0;
+    reg  [2:0]  token_slot = 3'd0;
+    reg  [3:0]  token_session = 4'd0;
+    reg  [63:0] token_value = 64'd0;
     reg         check_valid = 1'b0;
     reg  [2:0]  check_slot = 3'd0;
     reg  [7:0]  check_frame = 8'd0;
@@ -129,6 +133,10 @@ module tb_risk_lane;
         .instrument_valid      (instrument_valid),
         .instrument_slot       (instrument_slot),
         .instrument_index      (instrument_index),
+        .token_valid           (token_valid),
+        .token_slot            (token_slot),
+        .token_session         (token_session),
+        .token_value           (token_value),
         .check_valid           (check_valid),
         .check_slot            (check_slot),
         .check_frame           (check_frame),
@@ -190,7 +198,7 @@ module tb_risk_lane;
         .reg_read_valid        (reg_read_valid)
     );
 
-    // credit engine stand-in: fixed 15-cycle result, headroom per account
+    // credit engine stand-in: fixed 16-cycle result, headroom per account
 
     reg signed [63:0] headroom [0:2047];
     reg [14:0] result_shift = 15'd0;
@@ -210,16 +218,16 @@ module tb_risk_lane;
         end
         result_shift <= {result_shift[13:0], credit_order_valid};
         accept_shift <= {accept_shift[13:0], accept_now[0]};
-        credit_result_valid  <= result_shift[13];
-        credit_result_accept <= accept_shift[13];
+        credit_result_valid  <= result_shift[14];
+        credit_result_accept <= accept_shift[14];
         if (credit_undo_valid && credit_undo_ready) begin
             headroom[credit_undo_account] = headroom[credit_undo_account] + credit_undo_notional;
             credit_undos = credit_undos + 1;
         end
-        credit_undo_ready <= ($random & 1);
+        credit_undo_ready <= ($random & 1) && !(credit_undo_valid && credit_undo_ready);
     end
 
-    // open-order table stand-in: lookup after 5 cycles, reservation at lookup
+    // open-order table stand-in: answer 9 cycles after the lookup, reservation at lookup
 
     reg        entry_live     [0:255];
     reg        entry_reserved [0:255];
@@ -277,9 +285,9 @@ module tb_risk_lane;
         lookup_shift    <= {lookup_shift[6:0], oot_lookup_valid};
         duplicate_shift <= {duplicate_shift[6:0], lookup_duplicate_now[0]};
         full_shift      <= {full_shift[6:0], lookup_full_now[0]};
-        oot_lookup_done      <= lookup_shift[6];
-        oot_lookup_duplicate <= duplicate_shift[6];
-        oot_lookup_full      <= full_shift[6];
+        oot_lookup_done      <= lookup_shift[7];
+        oot_lookup_duplicate <= duplicate_shift[7];
+        oot_lookup_full      <= full_shift[7];
 
         commit_handle_now = 0;
         if (oot_commit_valid) begin
@@ -331,7 +339,7 @@ module tb_risk_lane;
                 oot_undos_free = oot_undos_free + 1;
             end
         end
-        oot_undo_ready <= ($random & 3) != 0;
+        oot_undo_ready <= (($random & 3) != 0) && !(oot_undo_valid && oot_undo_ready);
     end
 
     // decision monitor
@@ -426,7 +434,7 @@ module tb_risk_lane;
         end
     endtask
 
-    // one order: instrument request, check 8 cycles later, wait for the decision
+    // one order: instrument and token requests, check 8 cycles later, wait for the decision
     reg [2:0] next_slot = 3'd0;
     integer   orders_before, commit_seen;
     task order(input [7:0] frame, input [3:0] session, input [31:0] account, input [1:0] side,
@@ -441,8 +449,13 @@ module tb_risk_lane;
             instrument_valid = !skip_instrument;
             instrument_slot = next_slot;
             instrument_index = instrument;
+            token_valid = 1'b1;
+            token_slot = next_slot;
+            token_session = session;
+            token_value = token;
             @(negedge clk);
             instrument_valid = 1'b0;
+            token_valid = 1'b0;
             repeat (7) @(negedge clk);
             check_valid = 1'b1;
             check_slot = next_slot;
@@ -553,15 +566,17 @@ module tb_risk_lane;
         close_armed = 1'b1;
         @(negedge clk);
         instrument_valid = 1'b1; instrument_slot = next_slot; instrument_index = 32'd5;
+        token_valid = 1'b1; token_slot = next_slot; token_session = 4'd0; token_value = 64'd50000;
         @(negedge clk);
-        instrument_valid = 1'b0;
+        instrument_valid = 1'b0; token_valid = 1'b0;
         repeat (7) @(negedge clk);
         check_valid = 1'b1; check_slot = next_slot; check_frame = 8'd70; check_session = 4'd0;
         check_account = 32'd17; check_side = 2'b01; check_price = 32'd505; check_quantity = 32'd1;
         check_token = 64'd50000; check_force = 5'd0;
         instrument_valid = 1'b1; instrument_slot = next_slot + 3'd1; instrument_index = 32'd5;
+        token_valid = 1'b1; token_slot = next_slot + 3'd1; token_value = 64'd50001;
         @(negedge clk);
-        check_valid = 1'b0; instrument_valid = 1'b0;
+        check_valid = 1'b0; instrument_valid = 1'b0; token_valid = 1'b0;
         repeat (7) @(negedge clk);
         check_valid = 1'b1; check_slot = next_slot + 3'd1; check_token = 64'd50001;
         @(negedge clk);
@@ -582,7 +597,7 @@ module tb_risk_lane;
         headroom_before = headroom[17];
         simple(32'd17, 2'b01, 32'd505, 32'd100, token_counter, 32'd5);
         check(last_code == 0, "passes");
-        check(last_latency == 24, "decision 24 cycles after check_valid");
+        check(last_latency == 23, "decision 23 cycles after check_valid");
         check(credit_orders == orders_before + 1, "credit order sent");
         check(headroom[17] == headroom_before - 505 * 100 * 3, "notional charged");
         check(last_commit_kind == 1 && last_commit_account == 11'd17 && last_commit_price == 32'd505 &&
@@ -594,7 +609,7 @@ module tb_risk_lane;
         check(last_code == 1, "account 2048 fails with 1");
         check(credit_orders == orders_before, "failed order not charged");
         check(last_commit_kind == 2, "neutered order entered neutered-only");
-        check(last_latency == 24, "failed decision 24 cycles after check_valid");
+        check(last_latency == 23, "failed decision 23 cycles after check_valid");
         token_counter = token_counter + 1;
         simple(32'd17, 2'b01, 32'd505, 32'd100, token_counter, 32'd8192);
         check(last_code == 2, "instrument 8192 fails with 2");
