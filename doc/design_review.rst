@@ -66,12 +66,12 @@ The plan was reviewed before design work by reading it against the requirements 
      - The middle tables need 84 EBRs, more than a third of the columns holds.
      - medium
      - Regions drawn from the tilegrid with a wider middle band and a registered read gather.
-     - Not covered. The full-size placements (``runs/full-pnr``) were run without regions, and no region constraint has been written yet.
+     - Regions are written (``flow/regions.txt``) and counted before placement (``flow/regions.py``, specification section Floorplan). Not covered in a placement: the parser region needs 2.5 times its sites, so the region plan cannot be placed yet (see CR-02 and CR-03).
    * - DR-12
      - The decision deadline ignored the 20 ns after the rewrite register, leaving 5 ns of margin.
      - medium
      - The instrument lookup is off the deadline path and :math:`T_{dec}` counts to the pin. :math:`L` keeps 50 ns of margin.
-     - ``tests/top`` worst decision margin report, ``tests/unit/playout`` late decision test., which fails any decision with less than 7 ``tx_clk`` cycles (56 ns). Orders cut by a segment boundary have the least margin, 7 cycles in ``mss_cuts_client``.
+     - ``tests/top`` worst decision margin report, ``tests/unit/playout`` late decision test, and the testbench, which fails any decision with less than 7 ``tx_clk`` cycles (56 ns). Orders cut by a segment boundary have the least margin, 7 cycles in ``mss_cuts_client``.
    * - DR-13
      - Order 1 with token T is neutered and leaves no entry. Order 2 reuses T and is charged. The venue's reject of order 1 releases order 2's notional, so a client trades past any limit.
      - high
@@ -141,7 +141,7 @@ The plan was reviewed before design work by reading it against the requirements 
      - For an order cut inside its quantity, the design journaled the second code 13 record with the order's account and the reference model with account 0, which failed ``mss_cuts_client`` and the full-length ``packed_segments``.
      - low
      - A code 13 record carries the account when the account field is complete. The design already did this, and the model was corrected.
-     - ``tests/top`` scenarios ``mss_cuts_client`` (passes on b299e4b with the corrected model, no longer listed) and ``packed_segments`` with ``TB_LONG=1``, ``tests/refmodel`` test ``continuation_record_account``.
+     - ``tests/top`` scenarios ``mss_cuts_client`` (passes with the corrected model; it was listed again for a decision margin of 6 cycles from the token lead until :math:`L` rose to 584 ns at 55af931) and ``packed_segments`` with ``TB_LONG=1``, ``tests/refmodel`` test ``continuation_record_account``.
    * - DR-27
      - The specification did not say how a return frame with a bad FCS and no RX_ER leaves, and the testbench failed any such frame that left with TX_ER.
      - low
@@ -151,12 +151,12 @@ The plan was reviewed before design work by reading it against the requirements 
      - The open-order lookup now starts on a token request that leads its check request by at least 8 ``core_clk`` cycles, and no loader rule kept the token that far ahead of the quantity.
      - medium
      - The loader refuses it with a reason of its own, taken as 12 by the tests.
-     - ``tests/unit/parser`` case ``loader_token_lead``, fails on b299e4b (the refused entry reads back valid with reason 0). ``tests/refmodel`` test ``layout_rejections`` passes.
+     - ``tests/unit/parser`` case ``loader_token_lead``, failed on b299e4b (the refused entry read back valid with reason 0), passes since the loader rule (reason 12, ede66f1). ``tests/refmodel`` test ``layout_rejections`` passes.
    * - DR-29
      - A ``tx_clk`` reset reported every frame whose outcome had not reached the core as stomped, so the core released the credit and freed the entry of an order that may have reached the venue, and a later fill found no entry.
      - high
      - A frame whose fate is unknown after a ``tx_clk`` reset keeps its charge and entry until the venue's reply, the reply to a cancel or a host credit write releases it (specification, Clocks and resets).
-     - ``tests/top`` scenario ``transmit_reset_fate``, ``tests/refmodel`` test ``transmit_reset_keeps_charge``. Fails on b299e4b for a reset in mid-frame, listed miss. Resets 14.5 to 22 ns after the outcome write of a frame that left intact did not fail, because the outcome is written before the last byte leaves and crosses once written.
+     - ``tests/top`` scenario ``transmit_reset_fate``, ``tests/refmodel`` test ``transmit_reset_keeps_charge``. Failed on b299e4b for a reset in mid-frame; passes since the playout reports a frame of unknown fate (19a53fe). Resets 14.5 to 22 ns after the outcome write of a frame that left intact did not fail, because the outcome is written before the last byte leaves and crosses once written.
    * - DR-30
      - A retransmitted order counts a duplicate on a live entry at its lookup, the venue's cancel closes the entry before the commit, and the commit takes the count back. The entry stays neutered-only with nothing outstanding and no reject to come. Eight such pairs fill both candidate sets of their tokens.
      - medium
@@ -181,12 +181,12 @@ The plan was reviewed before design work by reading it against the requirements 
      - A feed datagram with a wrong UDP checksum updated the instrument table, and IP fragments were dropped without being counted or making the table stale.
      - medium
      - Fragments and datagrams whose non-zero UDP checksum fails are dropped, counted in ``FEED_DROPPED`` and count as a gap.
-     - ``tests/unit/risk`` feed decoder cases, ``tests/top`` scenario ``feed_checks``, ``tests/refmodel`` test ``feed_fragment_and_udp_checksum``. Fails on b299e4b, listed miss. The IPv4 header checksum case passes on b299e4b.
+     - ``tests/unit/risk`` feed decoder cases, ``tests/top`` scenario ``feed_checks``, ``tests/refmodel`` test ``feed_fragment_and_udp_checksum``. Failed on b299e4b; passes since the feed decoder checks the UDP checksum and counts fragments (19a53fe). The IPv4 header checksum case passes on b299e4b.
    * - DR-35
      - Session word 7 bit 1 showed a host write of word 5 instead of a known return sequence, and bit 2 (return path unframed) always read 0.
      - low
      - The execution parser's session status drives both bits.
-     - ``tests/top`` scenario ``session_status``. Fails on b299e4b, listed miss.
+     - ``tests/top`` scenario ``session_status``. Failed on b299e4b; passes since 7366419.
    * - DR-36
      - Port counters were read only after spaced events, so a read during back-to-back frames was never checked.
      - low
@@ -196,12 +196,12 @@ The plan was reviewed before design work by reading it against the requirements 
      - The risk lane relies on the parser's 9-cycle spacing of checks, and only a simulation stop guards it.
      - high
      - A hardware guard neuters and counts a check that arrives less than 9 cycles after the previous one.
-     - ``tests/unit/risk`` testbench ``tb_risk_lane_close`` (``tb_risk_lane.v`` with ``CLOSE_CHECKS``). Fails on b299e4b, where the simulation stops at the second check. The counter's address is a placeholder until the guard has one.
+     - ``tests/unit/risk`` testbench ``tb_risk_lane_close`` (``tb_risk_lane.v`` with ``CLOSE_CHECKS``). Failed on b299e4b, where the simulation stopped at the second check; passes since the guard (code 17, ``COUNT_CROWDED``, 55af931).
    * - DR-38
      - The playout skips a late decision for the frame on the wire by its owed count, but still writes the decision's frame, code and stamp into the slot. When a decision for the next frame has already made that slot valid, its frame number is overwritten, the entry is dropped at the next launch and the next frame's order is neutered as late.
      - medium
      - A skipped decision leaves the slot's fields alone.
-     - ``tests/unit/playout`` case ``skip_over_next_frame_entry``. Fails on b299e4b (frame 3's order finds no decision, check result 2 where 0 is due). The unit has no list of misses, so its run fails until the fix lands.
+     - ``tests/unit/playout`` case ``skip_over_next_frame_entry``. Failed on b299e4b (frame 3's order found no decision, check result 2 where 0 is due); passes since 19a53fe.
    * - DR-39
      - The watchdog lapses under traffic and the host keeps writing heartbeats. PLL A then loses lock for 2 us. The ``tx_clk`` reset clears the lapse, and 12 order frames leave the venue ports although the host never rearmed the watchdog.
      - high
@@ -222,3 +222,28 @@ The plan was reviewed before design work by reading it against the requirements 
      - low
      - Rules for both domains and for the cut frame are in the specification, and the model keeps the feed sequence through a clear.
      - ``tests/top`` scenarios ``clock_loss_pll_a`` and ``clock_loss_pll_c``
+   * - CR-01
+     - With the parser at the left, the open-order table at the right and the credit engine in the middle, the farthest lane needs three transport stages (about 33 ns) on the deadline path, more than the room under 600 ns.
+     - high
+     - The open-order lookup starts on the parser's token request, at least 8 cycles before the check, and a layout whose token ends less than 16 bytes before the quantity is refused (reason 12). Every ``core_clk`` input from another unit is registered, and the transmit hold is registered per lane. The cut orders lost margin to the token lead, so :math:`L` rose from 568 ns to 584 ns. No transport stage was added.
+     - ``tests/unit/parser`` case ``loader_token_lead`` passes; ``tests/top`` margin check (no decision under 7 ``tx_clk`` cycles) passes in the short and long sets at 55af931, worst 7 cycles; the specification's Decision deadline table lists the stages. No placed estimate has yet shown where a transport stage is needed.
+   * - CR-02
+     - Four full-height lane bands do not match the pins, which lie in rows 26 to 65, and put the credit engine far from the outer lanes.
+     - high
+     - The deadline path stays in rows 24 to 71 and the storage read off it goes to the outer block RAM rows (specification, Floorplan).
+     - Region table in the specification. Not covered in a placement: the client region needs 33,898 logic cells on 13,728 sites, so ``make pnr`` places without regions by default.
+   * - CR-03
+     - Block RAM columns squeeze the parser logic, and nextpnr stops with no legal placement when a region is over-full.
+     - medium
+     - Each region's cells are counted against its sites before placement, and a run with an over-full region stops at once.
+     - ``flow/regions.py``, seen failing on ``tests/cases/flow/regions_full.txt`` in ``flow/selftest.sh``. A set of overlapping regions that gave the parsers the left third stopped strict legalisation for more than 4,000 s (``runs/full-pnr``).
+   * - CR-04
+     - The upgrade reserve was a tenth of the budget rows (about 1,100 LUTs), not of the built units (about 3,400 logic cells).
+     - medium
+     - The reserve is a tenth of the built parsers and playouts, counted in their regions.
+     - Region report of ``flow/regions.py`` (growth column) and the specification's Floorplan: with the reserve the design needs about 82,500 of 83,640 logic cells, 99%, against the aim of 80%. Not met.
+   * - CR-05
+     - A full pass does not fit a working session, and a seed stuck in legalisation holds the run with no summary.
+     - medium
+     - Every seed's placement and routing run under a cap in ``make pnr``, a capped seed fails and the others are still summarized; router1 and router2 were compared on one placed seed.
+     - ``tests/cases/flow/timing_capped`` in ``flow/selftest.sh``; ``runs/router-compare`` (router2 diverged, router1 kept); the capped four-seed run in ``runs/full-pnr``.
