@@ -15,3 +15,4 @@ Each folder records one run that decided something, with the command, the figure
 | `sdram-capture/` | the SDRAM controller alone at 167 MHz and with its pins, read capture on `tx_clk90` |
 | `full-synth/` | synthesis and packing of the whole design |
 | `full-pnr/` | placement and routing of the whole design, with and without the journal |
+| `netlist-sim/` | the whole synthesized netlist in the gateway testbench, and the four-state reset check on it |
