@@ -17,3 +17,4 @@ Each folder records one run that decided something, with the command, the figure
 | `full-pnr/` | placement and routing of the whole design, with and without the journal |
 | `coverage/` | RTL line coverage over the short scenario set (`make -C tests/top coverage`) |
 | `journal-rate/` | journal write and drain rates at line rate, and the full 64 MB ring through a wrap and a refusal |
+| `netlist-sim/` | the whole synthesized netlist in the gateway testbench, and the four-state reset check on it |
