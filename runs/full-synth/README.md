@@ -66,3 +66,29 @@ Info: 	        TRELLIS_COMB:   74165/  83640    88%
 | b3b89e7, journal and reset grouping | 63,492 | 1,113 | 61,119 | 198 | 74,165 (88%) | 348 |
 
 The counts per unit cover every instance below a unit (yosys `-noflatten`); the reset grouping counts the clears per module, so a clear inside a module used four times counts once in the 866.
+
+## Order parser rebuild and registered boundaries (55af931)
+
+Commit 55af931 carries the order parser rework, the registered unit boundaries, the early open-order lookup and the fail-safe fixes. It was synthesized with `bash flow/synth.sh` and packed by the placement run of `runs/full-pnr`:
+
+```
+herringbone_top             1  51916   7691    1257  63245  198    44            67298
+Info: 	          TRELLIS_FF:   62628/  83640    74%
+Info: 	        TRELLIS_COMB:   79337/  83640    94%
+```
+
+The order parser per lane, local counts of each module (yosys `synth_ecp5 -nowidelut -noflatten`, CCU2C counted as two LUT4; b299e4b counted with `-top order_parser`, 55af931 taken from `utilization.txt` and divided by four):
+
+| Module | LUT4 b299e4b | LUT4 55af931 | FF b299e4b | FF 55af931 | What changed |
+|---|---|---|---|---|---|
+| order_parser (input, word buffer, delay line, tail, check issue) | 754 | 899 | 1,423 | 724 | delay line in LUT RAM, registered tail, token request and check hold |
+| message_framer with part_planner | 2,201 | 2,967 | 1,173 | 1,287 | registered field distances and flags for 120 MHz, forced checks for every token request |
+| header_parser | 891 | 752 | 899 | 635 | tuple words in LUT RAM, data registers without reset |
+| layout_table | 800 | 872 | 550 | 614 | one span a cycle, then per-field flags computed as words arrive, token rule |
+| session_table | 863 | 870 | 491 | 491 | unchanged in size |
+| message_log | 168 | 119 | 259 | 174 | distance output, one copy fewer |
+| whole parser | 5,883 | 6,479 | 4,795 | 3,925 | |
+
+LUT RAM rose from 64 to 92 cells a lane and block RAM stayed at 2. The parser is still about four times its row of 1,500 LUTs. What holds the LUTs, measured by removing each piece in a copy of the RTL: the framer's field capture, which chooses every captured bit from one of two bytes (about 460), its header window (about 140) and second-byte lookahead (about 117, which keeps checks 1 to 2 cycles earlier), the tail classification (about 235), the session table's block RAM write multiplexer (about 240) and parallel signature match (about 96), and the loader's 16 parallel type comparators (about 200), which the framer samples a cycle after the type. The timing work that took the parser from 85-91 to 100-105 MHz out of context added about 600 LUT4 a lane.
+
+The execution parser is one module of 2,168 LUT4 and 2,241 flip-flops a lane (2,103 and 2,139 at b299e4b); its open-order table is 1,500 LUT4 and 2,255 flip-flops (registered inputs and an 8-entry pending queue). The risk lane is 2,065 LUT4 a lane, of which the rate windows are 820 and the notional 129, and 2,332 flip-flops. The whole design grew from 63,492 to 67,298 LUT4 with carry and from 61,119 to 63,245 flip-flops, and packing from 74,165 to 79,337 logic cells (94%).
