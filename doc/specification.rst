@@ -509,6 +509,8 @@ Outcome bus
 
 At the end of each frame the playout unit reports, in ``core_clk``, the frame number, whether the frame left stomped and whether any decision of the frame was late. The core keeps an undo list per frame of the orders it charged or entered. When the frame left stomped, each charged order is released through the lane's idle credit slots and an undo record is journaled. For the open-order table, undoing an order counts as the venue's reject of it, because the venue never saw it: an accepted or neutered-only entry is freed, or kept for its outstanding duplicates as described under Open-order table, and a counted duplicate takes one off the count. An undo waits for an idle order slot of its lane, and a segment carries at most 112 checked messages, so an undo is done within about 113 wheel turns (11.3 us).
 
+After a ``tx_clk`` reset, a frame whose first word had entered the transmit FIFO is reported stomped and also of unknown fate, and the core keeps it like a frame that left intact: nothing is undone and ``COUNT_STOMPED`` does not count it. A frame refused at the transmit FIFO during the reset never left and is undone.
+
 Register bus
 ~~~~~~~~~~~~
 
