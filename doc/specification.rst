@@ -530,7 +530,7 @@ read_valid    1     from the unit, one cycle
 Order parser to risk lane
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The parser issues the instrument lookup as soon as the instrument field is complete, and the check request when the last checked field is complete, both tagged with the message slot. A lane issues at most one check request every 9 cycles.
+The parser issues the instrument lookup as soon as the instrument field is complete, the token request as soon as the token is complete (see Token requests), and the check request when the last checked field is complete, all tagged with the message slot. A lane issues at most one check request every 9 cycles, and its token request at least 8 cycles before it. The risk lane starts the open-order lookup from the token request. A check that arrives less than 9 cycles after the last one is neutered with code 17 and counted in ``COUNT_CROWDED``, so a broken rule never corrupts the pipeline.
 
 ======================== ===== =====================================================
 Signal                   Width Meaning
@@ -548,6 +548,10 @@ check_price              32
 check_quantity           32
 check_token              64    zero-extended
 check_force              5     0, or the check code that forces a neuter (12, 13)
+token_valid              1     token complete, or forced with the check (see Token requests)
+token_slot               3
+token_session            4
+token_value              64    the token that check_token will carry
 ======================== ===== =====================================================
 
 A forced neuter goes through the pipeline for the journal and is never charged. Codes 13 and 14 follow the open-order rules for neutered orders (neutered-only entry or duplicate count), code 12 changes no entry.
