@@ -193,7 +193,7 @@ Reset of one domain
 Domain         Effect of its reset alone
 ============== =============================================================================================================
 receive        The MAC and both ends of its receive FIFO are cleared, and a frame cut in half is closed with a bad FCS. The lane goes into fault through its clock watch, so its frame in flight is stomped and later orders are neutered until you rearm the lane.
-``tx_clk``     Every playout unit and both ends of its FIFOs are cleared and the transmitters stay idle. The watchdog restarts, disabled, until the core sends the timeout again a few cycles after the reset, and a lapse is cleared. The lane fault flags read faulted until the reset ends.
+``tx_clk``     Every playout unit and both ends of its FIFOs are cleared and the transmitters stay idle. The watchdog restarts, disabled, until the core sends the timeout again a few cycles after the reset, and a lapse is kept. The lane fault flags read faulted until the reset ends.
 ``core_clk``   The register block, parsers, risk pipelines and undo lists are cleared, and every lane goes into fault. ``WATCHDOG_TIMEOUT`` returns to 0, which disables the watchdog, but a lapse already held in ``tx_clk`` stays until you rearm it. Every receive domain and the bridge domain are reset with the core, because their clock watch runs in the core.
 ``bridge_clk`` The bridge sequencer, the receive skid buffer and both ends of the command and response FIFOs are cleared. A command whose data word had not arrived is dropped, because only whole commands enter the FIFO, and no old command is replayed.
 ``feed_clk``   The feed MAC and both ends of its receive FIFO are cleared. The feed decoder sees the link drop, so the instrument table goes stale until you clear it.
@@ -208,3 +208,5 @@ Lane faults and the watchdog
 ``rtl/top/lane_fault.v`` keeps one fault latch per lane in ``core_clk``. A lane is healthy while both of its ports report link up (in-band status, synchronized from the receive domain) and the core sees both receive clocks. An unhealthy lane latches its fault, and the latch clears only when you write the lane's bit in ``CONTROL`` while the lane is healthy. A lane leaves reset in fault. The parser sees ``lane_fault_core``, which also carries a watchdog lapse, and the order playout sees the latch through a synchronizer as ``lane_fault_tx``.
 
 ``rtl/top/watchdog.v`` counts microseconds in ``tx_clk`` (125 cycles each) from the last write to ``HEARTBEAT``, a rearm or a change of the timeout. When the count reaches ``WATCHDOG_TIMEOUT`` it asserts ``tx_hold`` for every venue transmitter and keeps it until you write bit 4 of ``CONTROL``. A heartbeat during a lapse restarts the count but does not release the hold. A timeout of 0 disables the count.
+
+The lapse register has no reset. It is clear after configuration and keeps its value while ``tx_rst`` is asserted, so a loss of PLL A does not release the venue transmitters. A rearm written while ``tx_rst`` is asserted is lost, because the rearm synchronizer gives no pulse during the reset. Read ``STATUS`` bit 8 after a rearm, and write the rearm again if the bit is still set.

@@ -205,8 +205,8 @@ The plan was reviewed before design work by reading it against the requirements 
    * - DR-39
      - The watchdog lapses under traffic and the host keeps writing heartbeats. PLL A then loses lock for 2 us. The ``tx_clk`` reset clears the lapse, and 12 order frames leave the venue ports although the host never rearmed the watchdog.
      - high
-     - A lapse survives a ``tx_clk`` reset and only a rearm clears it (specification, reset of ``tx_clk`` alone). The RTL still clears it, so the fix is open.
-     - ``tests/top`` scenario ``heartbeat_hold_pll_a``, a known miss
+     - A lapse survives a ``tx_clk`` reset and only a rearm clears it (specification, reset of ``tx_clk`` alone). The lapse register has no reset and holds its value while ``tx_rst`` is asserted.
+     - ``tests/top`` scenario ``heartbeat_hold_pll_a``, failed on 188b972, passes since the fix of ``heartbeat_hold_pll_a``.
    * - DR-40
      - PLL B loses lock with two acknowledged orders resting on every lane. The core reset sweeps the open-order tables clear, while the credit engine keeps their notional. A duplicate of a resting token then passes and is charged again, and a later fill or cancel of the resting order finds no entry, so its notional stays reserved.
      - medium
@@ -216,7 +216,7 @@ The plan was reviewed before design work by reading it against the requirements 
      - PLL A loses lock twice, 21 us apart. After the first loss the SDRAM is initialized again for about 100 us and records wait in the on-chip FIFO. The second loss clears that FIFO, and 56 of 332 records are neither drained nor counted in ``JOURNAL_LOST``.
      - medium
      - Every record lost to an ``sdram_clk`` reset is counted in ``JOURNAL_LOST`` (specification, reset of ``sdram_clk`` alone). When the record FIFO's write side is held without a ``core_clk`` reset, the intake adds the records pushed and not yet read out of the ring, and those it takes in the first held cycles.
-     - ``tests/top`` scenario ``clock_loss_pll_a``, still a known miss, now on earlier mismatches after the transmit reset. Its journal check reads 228 records drained and 97 counted lost against the model's 308, where it read 228 and 41 before the fix. The 17 over the model match the 17 frames that the design stomps beyond the model's count (``COUNT_STOMPED``), each of which writes an undo record.
+     - ``tests/top`` scenario ``clock_loss_pll_a``, still a known miss, now on mismatches of the testbench and not of the design. At 188b972 its journal check reads 228 records drained and 100 counted lost against the model's 308, where it read 228 and 41 before the fix. The 20 over the model are undo records. On every lane the design undoes every frame that reaches the core while the transmit FIFO is held, because it knows that such a frame never left. The model keeps those that it decides before the relock, three a lane at each loss. The model undoes the frame that the second reset cuts on the venue port, which the specification keeps, because the testbench gives the model that frame's outcome before its transmit reset. ``COUNT_STOMPED`` therefore reads 7 a lane against the model's 2.
    * - DR-42
      - The specification did not say what a reset of ``sdram_clk`` or ``feed_clk`` alone does, nor how a frame on the wire ends at a ``tx_clk`` reset. The reference model forgot the feed sequence number on a clear, while the design keeps it, so a clear before the first datagram after a feed reset was followed by a gap.
      - low

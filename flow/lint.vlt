@@ -7,9 +7,10 @@ lint_off -rule PINCONNECTEMPTY
 // The primitive stand-ins share one file
 lint_off -rule DECLFILENAME -file "*tests/sim/lint/ecp5_stubs.v"
 
-// Free-running dividers and event toggles have no reset, only a power-up value
+// Free-running dividers, event toggles and the watchdog lapse have no reset, only a power-up value
 lint_off -rule PROCASSINIT -file "*rtl/top/clocks.v" -match "*bridge_divider*"
 lint_off -rule PROCASSINIT -file "*rtl/top/watchdog.v" -match "*_toggle*"
+lint_off -rule PROCASSINIT -file "*rtl/top/watchdog.v" -match "*'lapsed'*"
 
 // PHY interrupts are not used while PHY management is idle
 lint_off -rule UNUSEDSIGNAL -file "*rtl/top/herringbone_top.v" -match "*_phy_int_n*"

@@ -91,7 +91,6 @@ module watchdog #(
     // Count microseconds since the last heartbeat
     reg  [6:0]  prescale;
     reg  [31:0] remaining;
-    reg         lapsed;
     wire        enabled = (limit != 32'd0);
     wire        restart = heartbeat_pulse | rearm_pulse | limit_changed;
     wire        tick = (prescale == CYCLES_PER_MICROSECOND - 1);
@@ -100,7 +99,6 @@ module watchdog #(
         if (tx_rst) begin
             prescale <= 7'd0;
             remaining <= 32'd0;
-            lapsed <= 1'b0;
         end else begin
             if (restart || tick)
                 prescale <= 7'd0;
@@ -111,8 +109,19 @@ module watchdog #(
                 remaining <= limit;
             else if (tick && remaining != 32'd0)
                 remaining <= remaining - 32'd1;
+        end
+    end
 
-            // Lapse after the count runs out, and hold until the host rearms
+    // Lapse after the count runs out, and hold until the host rearms
+    //
+    // The lapse has no reset and keeps its value while tx_rst is asserted,
+    // because only a rearm may release the transmitters. It starts clear
+    // from configuration. A rearm written while tx_rst is asserted is lost,
+    // so the lapse then stays until the next rearm.
+    reg lapsed = 1'b0;
+
+    always @(posedge tx_clk) begin
+        if (!tx_rst) begin
             if (rearm_pulse)
                 lapsed <= 1'b0;
             else if (enabled && remaining == 32'd0 && !restart)
