@@ -28,6 +28,7 @@ module playout_ooc (
     output wire [7:0]  outcome_frame,
     output wire        outcome_stomped,
     output wire        outcome_late,
+    output wire        outcome_unknown,
 
     input  wire        heartbeat,
     input  wire        rearm,
@@ -97,6 +98,7 @@ module playout_ooc (
         .outcome_frame(outcome_frame),
         .outcome_stomped(outcome_stomped),
         .outcome_late(outcome_late),
+        .outcome_unknown(outcome_unknown),
         .tx_hold(tx_hold),
         .lane_fault_tx(lane_fault_tx),
         .tx_en(tx_en),

@@ -30,7 +30,10 @@ def read_table(path):
 #
 # A run counts only when nextpnr finished, either cleanly or with the timing
 # failure alone, and its report names every clock of the unit with the
-# table's target and no other clock. Returns the problems, the achieved and
+# table's target and no other clock. A clock that only launches or captures
+# transfers to other clocks has no Fmax in the report. It counts when the log
+# shows it constrained at the table's target and without interior paths.
+# Returns the problems, the achieved (None without interior paths) and
 # constrained Fmax of each clock, and the report.
 def read_run(folder, clocks):
     rc_path = os.path.join(folder, "rc")
@@ -64,6 +67,16 @@ def read_run(folder, clocks):
     except ValueError:
         return problems + ["unreadable report"], {}, None
     found = {clock: (value["achieved"], value["constraint"]) for clock, value in report.get("fmax", {}).items()}
+    # Accept a clock without interior paths at its constrained frequency
+    constrained = {}
+    for line in lines:
+        match = re.match(r"Info: constraining clock net '(.+)' to ([0-9.]+) MHz", line)
+        if match:
+            constrained[match.group(1)] = float(match.group(2))
+    for line in lines:
+        match = re.match(r"Info: Clock '(.+)' has no interior paths", line)
+        if match and match.group(1) in clocks and match.group(1) not in found and match.group(1) in constrained:
+            found[match.group(1)] = (None, constrained[match.group(1)])
     for clock, target in clocks.items():
         if clock not in found:
             problems.append("clock %s missing from the report" % clock)
@@ -108,6 +121,19 @@ def path_lines(report, clock):
     return lines
 
 
+# Give the worst transfer from and to a clock without interior paths
+def transfer_lines(report, clock):
+    lines = []
+    for path in report.get("critical_paths", []):
+        if path["from"].split()[-1] == clock and path["to"].split()[-1] != clock:
+            delay = sum(step["delay"] for step in path["path"])
+            lines.append("%.2f ns to %s" % (delay, path["to"].split()[-1]))
+        if path["to"].split()[-1] == clock and path["from"].split()[-1] != clock:
+            delay = sum(step["delay"] for step in path["path"])
+            lines.append("%.2f ns from %s" % (delay, path["from"].split()[-1]))
+    return ", ".join(lines) if lines else "no transfers in the report"
+
+
 def main():
     if len(sys.argv) < 5:
         sys.exit("usage: summary.py UNIT_TABLE OOC_DIR \"SEEDS\" NAME...")
@@ -120,6 +146,7 @@ def main():
     verdicts = []
     failures = []
     paths = []
+    quiet = []
     for name in names:
         if name not in table:
             sys.exit("summary: %s is not in %s" % (name, sys.argv[1]))
@@ -130,7 +157,10 @@ def main():
             problems, found, report = read_run(os.path.join(out, name, "seed" + seed), clocks)
             seed_met = not problems
             for clock, target in clocks.items():
-                if clock in found:
+                if clock in found and found[clock][0] is None:
+                    rows.append((name, seed, clock, "none", "%g" % target, "-"))
+                    quiet.append("%s seed %s, clock %s: %s" % (name, seed, clock, transfer_lines(report, clock)))
+                elif clock in found:
                     achieved = found[clock][0]
                     met = achieved >= target
                     rows.append((name, seed, clock, "%.2f" % achieved, "%g" % target, "yes" if met else "no"))
@@ -163,6 +193,11 @@ def main():
     print()
     for name, text in verdicts:
         print("%-10s %s" % (name, text))
+    if quiet:
+        print()
+        print("Clocks without interior paths, longest transfers (not judged)")
+        for line in quiet:
+            print("  " + line)
     if paths:
         print()
         print("Critical paths of the clocks that miss")
