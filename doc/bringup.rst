@@ -145,4 +145,4 @@ Every scenario of the top-level testbench begins with ``standard_start`` (``test
 After a reset
 -------------
 
-A loss of PLL B resets the core, and with it every receive domain and the bridge domain. The lanes come back in fault and disabled, with no valid layout or session, the hash keys and ``FEED_PORT`` read 0, the table is stale, and ``WATCHDOG_TIMEOUT`` returns to 0, which disables the watchdog. The instrument and credit tables in block RAM keep their contents. The specification keeps the open-order tables as well, but the RTL still clears them (known miss ``clock_loss_pll_b``). Repeat steps 3, 4, 5, 7, 9, 10 and 11, and write the same hash keys as before, so that resting orders are found again once the tables are kept. A loss of the feed clock or of PLL C makes the table stale, so clear it after the next datagram. A loss of PLL A initializes the SDRAM again and starts the ring empty, so wait for ``JOURNAL_STATUS`` bit 0 as in step 2. It also clears a watchdog lapse in the RTL, where the specification keeps it until you rearm (known miss ``heartbeat_hold_pll_a``). The ``STATUS`` lock bits are not sticky, so a short loss can pass unseen between two reads. Write a value other than 0 to ``SCRATCH`` (0x0006) at bring-up, because it reads 0 after a core reset. The specification's Clocks and resets section gives the effect of every domain reset.
+A loss of PLL B resets the core, and with it every receive domain and the bridge domain. The lanes come back in fault and disabled, with no valid layout or session, the hash keys and ``FEED_PORT`` read 0, the table is stale, and ``WATCHDOG_TIMEOUT`` returns to 0, which disables the watchdog. The instrument, credit and open-order tables in block RAM keep their contents. Repeat steps 3, 4, 5, 7, 9, 10 and 11, and write the same hash keys as before, so that resting orders are found again. A loss of the feed clock or of PLL C makes the table stale, so clear it after the next datagram. A loss of PLL A initializes the SDRAM again and starts the ring empty, so wait for ``JOURNAL_STATUS`` bit 0 as in step 2. It also clears a watchdog lapse in the RTL, where the specification keeps it until you rearm (known miss ``heartbeat_hold_pll_a``). The ``STATUS`` lock bits are not sticky, so a short loss can pass unseen between two reads. Write a value other than 0 to ``SCRATCH`` (0x0006) at bring-up, because it reads 0 after a core reset. The specification's Clocks and resets section gives the effect of every domain reset.

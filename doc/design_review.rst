@@ -161,7 +161,7 @@ The plan was reviewed before design work by reading it against the requirements 
      - A retransmitted order counts a duplicate on a live entry at its lookup, the venue's cancel closes the entry before the commit, and the commit takes the count back. The entry stays neutered-only with nothing outstanding and no reject to come. Eight such pairs fill both candidate sets of their tokens.
      - medium
      - The table ends as if the retransmitted order had never been counted, so that commit frees the closed entry. The specification also states what frees a neutered-only entry whose reject never comes.
-     - ``tests/top`` scenario ``open_order_leak``. Fails on b299e4b (the ninth token of the pair is refused with code 10), listed miss.
+     - ``tests/top`` scenario ``open_order_leak``. Failed on b299e4b and 188b972 (the ninth token of the pair is refused with code 10); passes since the fix of ``open_order_leak``.
    * - DR-31
      - An order on a locked account was journaled with code 11, because the lock is read with the credit record.
      - low
@@ -210,8 +210,8 @@ The plan was reviewed before design work by reading it against the requirements 
    * - DR-40
      - PLL B loses lock with two acknowledged orders resting on every lane. The core reset sweeps the open-order tables clear, while the credit engine keeps their notional. A duplicate of a resting token then passes and is charged again, and a later fill or cancel of the resting order finds no entry, so its notional stays reserved.
      - medium
-     - The specification keeps block RAM contents, the open-order entries included, through a core reset. The RTL still sweeps the tables, so the fix is open.
-     - ``tests/top`` scenario ``clock_loss_pll_b``, a known miss
+     - The specification keeps block RAM contents, the open-order entries included, through a core reset. The table clears its tags only once after configuration, and a core reset does not start that sweep again.
+     - ``tests/top`` scenario ``clock_loss_pll_b``. Failed on 188b972 (a token of a resting order sent again passed where it must be neutered as a duplicate); passes since the fix of ``clock_loss_pll_b``.
    * - DR-41
      - PLL A loses lock twice, 21 us apart. After the first loss the SDRAM is initialized again for about 100 us and records wait in the on-chip FIFO. The second loss clears that FIFO, and 56 of 332 records are neither drained nor counted in ``JOURNAL_LOST``.
      - medium

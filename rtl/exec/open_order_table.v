@@ -122,8 +122,11 @@ module open_order_table (
     reg          tag_write_key_enable;
     reg  [35:0]  tag_write_key;
     reg  [8:0]   tag_write_status;
-    reg          sweep_active;
-    reg  [8:0]   sweep_set;
+    // sweep armed by configuration
+    /* verilator lint_off PROCASSINIT */
+    reg          sweep_active = 1'b1;
+    reg  [8:0]   sweep_set = 9'd0;
+    /* verilator lint_on PROCASSINIT */
 
     reg  [179:0] tag_row_data;
     reg  [19:0]  tag_row_enable;
@@ -179,12 +182,10 @@ module open_order_table (
             payload_memory[commit_payload_handle] <= commit_payload_data;
     end
 
-    // clearing sweep after reset
+    // Clear the tags once after configuration. A core reset does not start
+    // the sweep again, so entries of resting orders survive it.
     always @(posedge clk) begin
-        if (rst) begin
-            sweep_active <= 1'b1;
-            sweep_set <= 9'd0;
-        end else if (sweep_active) begin
+        if (!rst && sweep_active) begin
             sweep_set <= sweep_set + 9'd1;
             if (sweep_set == 9'd511)
                 sweep_active <= 1'b0;
@@ -937,8 +938,13 @@ module open_order_table (
                         modify_status = {STATE_FREE, 7'd0};
                 end else if (stage6_claim == CLAIM_MATCHED && stage6_kind != 2'd3 &&
                              state_now != STATE_FREE) begin
+                    // A neutered-only entry with no count left was closed or rejected
+                    // on this order's count since the lookup, so free it.
                     modify_tag_write = 1'b1;
-                    modify_status = {status_now[8:4], duplicates_back};
+                    if (neutered_only_now && !duplicates_any)
+                        modify_status = {STATE_FREE, 7'd0};
+                    else
+                        modify_status = {status_now[8:4], duplicates_back};
                 end
             end
             OP_UNDO: begin
