@@ -100,7 +100,7 @@ Write the feed's UDP destination port to ``FEED_PORT`` (0x0100) and the silence 
 Credit records (step 8)
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-For each account, write ``CREDIT_ACCOUNT`` (0x0300), ``CREDIT_LIMIT`` (0x0301), ``CREDIT_OPEN`` (0x0302) and ``CREDIT_FILLED`` (0x0303), normally with open and filled notional 0, then write 1 to ``CREDIT_COMMAND`` (0x0304). Read ``CREDIT_STATUS`` (0x0305) until bit 0 (busy) is clear. Bits 3:1 (locked, corrected, uncorrectable) must then be clear. To check a record, write 0 to ``CREDIT_COMMAND``, wait for bit 0 to clear, and read ``CREDIT_READ_LIMIT`` to ``CREDIT_READ_HEADROOM`` (0x0308 to 0x030B). The headroom must equal the limit less open and filled. Load every account that trades. An account left at limit 0 refuses every order, except that the design still passes an order of zero notional there (known miss ``zero_notional_limit_zero``). Each credit write also sends a host record (kind 5) to the journal.
+For each account, write ``CREDIT_ACCOUNT`` (0x0300), ``CREDIT_LIMIT`` (0x0301), ``CREDIT_OPEN`` (0x0302) and ``CREDIT_FILLED`` (0x0303), normally with open and filled notional 0, then write 1 to ``CREDIT_COMMAND`` (0x0304). Read ``CREDIT_STATUS`` (0x0305) until bit 0 (busy) is clear. Bits 3:1 (locked, corrected, uncorrectable) must then be clear. To check a record, write 0 to ``CREDIT_COMMAND``, wait for bit 0 to clear, and read ``CREDIT_READ_LIMIT`` to ``CREDIT_READ_HEADROOM`` (0x0308 to 0x030B). The headroom must equal the limit less open and filled. Load every account that trades. An account left at limit 0 refuses every order, one of zero notional included. Each credit write also sends a host record (kind 5) to the journal.
 
 Watchdog (step 9)
 ~~~~~~~~~~~~~~~~~

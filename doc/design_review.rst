@@ -166,17 +166,17 @@ The plan was reviewed before design work by reading it against the requirements 
      - An order on a locked account was journaled with code 11, because the lock is read with the credit record.
      - low
      - A locked account fails with code 1 (specification, Risk checks).
-     - ``tests/top`` scenario ``locked_account_code``, ``tests/refmodel`` case ``locked and credit``. Fails on b299e4b, listed miss.
+     - ``tests/top`` scenario ``locked_account_code``, ``tests/refmodel`` case ``locked and credit``. Failed on b299e4b and on 188b972 (code 11 journaled), passes since the fix of ``locked_account_code``.
    * - DR-32
      - An order of zero notional passed an account with limit 0.
      - medium
      - An account whose limit is 0 fails the credit check for every order.
-     - ``tests/top`` scenario ``zero_notional_limit_zero``, ``tests/refmodel`` case ``limit zero``. Fails on b299e4b, listed miss.
+     - ``tests/top`` scenario ``zero_notional_limit_zero``, ``tests/refmodel`` case ``limit zero``. Failed on b299e4b and on 188b972 (the zero notional passed), passes since the fix of ``zero_notional_limit_zero``.
    * - DR-33
      - An order refused a journal reservation was journaled with code 15 even when its credit check fails, against the lowest-code rule.
      - low
      - The credit is checked without a charge and code 11 is recorded. Code 15 means that every other check passed.
-     - ``tests/top`` scenario ``journal_refusal_code``, ``tests/refmodel`` case ``journal and credit``. Fails on b299e4b (4 refused orders journaled with code 15), listed miss.
+     - ``tests/top`` scenario ``journal_refusal_code``, ``tests/refmodel`` case ``journal and credit``. Failed on b299e4b (4 refused orders journaled with code 15) and on 188b972 (20), passes since the fix of ``journal_refusal_code``.
    * - DR-34
      - A feed datagram with a wrong UDP checksum updated the instrument table, and IP fragments were dropped without being counted or making the table stale.
      - medium

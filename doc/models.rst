@@ -21,7 +21,7 @@ Bits    Width Field
 143:138 6     spare, written as zero and ignored on read
 ======= ===== ====================================================================
 
-Data bit ``j`` takes the ``j``-th codeword position that is not a power of two (3, 5, 6, 7, 9 and so on up to 137), and check bit ``k`` stands at position :math:`2^k`. A word of all zeros is a valid codeword, so after configuration every account has limit 0 and headroom 0, and every order with a nonzero notional fails until you write the account.
+Data bit ``j`` takes the ``j``-th codeword position that is not a power of two (3, 5, 6, 7, 9 and so on up to 137), and check bit ``k`` stands at position :math:`2^k`. A word of all zeros is a valid codeword, so after configuration every account has limit 0 and headroom 0, and every order fails until you write the account.
 
 Operations
 ~~~~~~~~~~
@@ -29,8 +29,10 @@ Operations
 =============== ===================================================================================
 Request         Effect on the record
 =============== ===================================================================================
-order N         accepted if the account is not locked and N <= headroom, compared as signed
-                33-bit values; if accepted, headroom -= N and open += N, otherwise no change
+order N         accepted if the account is not locked, its limit is not 0 and N <= headroom,
+                compared as signed 33-bit values; if accepted, headroom -= N and open += N,
+                otherwise no change
+check N         answered as an order N, with no change
 undo N          headroom += N, open -= N
 release R, F    headroom += R - F, open -= R, filled += F (fills, cancels and rejects)
 host read       no change
@@ -92,7 +94,7 @@ Order results
 
 An order presented with ``order_valid[i]`` in cycle ``t`` gets ``result_valid[i]`` and ``result_accept[i]`` in cycle ``t + ORDER_LATENCY``, where ``ORDER_LATENCY`` is 16. The order is first taken into an input register, so the engine sees it in cycle ``t + 1``. It then waits at most 8 cycles for its slot (it issues in the same cycle when its slot is current), and its accept is ready at the end of cycle ``c + 5``, at the latest ``t + 14``. The result register is loaded at the end of ``t + 15``. The next order of the lane is seen in ``t + 10`` at the earliest and writes the accept register at the end of ``t + 15`` at the earliest, so the register serves one order at a time at exactly this latency. ``ORDER_LATENCY`` is a parameter so that you can pass the lane's own value, and elaboration fails for any value but 16.
 
-A lane may present at most one order per 9 cycles. An order that arrives while the lane's previous order still waits for its slot breaks that bound and is refused: it is never charged, and its result at the fixed latency has ``result_accept`` low.
+A check (``check_valid[i]``) is an order that is never charged. It shares the lane's order port, slot and fixed latency, and its ``result_accept`` tells whether the order would have passed. The risk lane sends one for every order that it does not charge and whose account field is in range, except codes 12 and 13, because ``result_locked`` is the only source of code 1 for a locked account and the credit check outranks codes 14 and 15. A lane may present at most one order or check per 9 cycles. An order that arrives while the lane's previous order still waits for its slot breaks that bound and is refused: it is never charged, and its result at the fixed latency has ``result_accept`` low.
 
 An undo request takes its lane's order slot only when the lane presents no order in it, and it never delays an order. It therefore waits while the lane fills consecutive order slots, and issues at the first slot the lane leaves free. The pipeline model shows that the traffic bound of one order per 9 cycles does not bound this wait (see below). What bounds it is framing. A segment holds at most 1,460 bytes, and a checked message is at least 13 bytes, so a lane presents at most 112 orders in a row. Between two segments the interframe gap, preamble, headers and FCS take at least 78 bytes, about 56 core cycles, which leaves several order slots free. An undo therefore waits at most about 113 wheel turns (1,017 cycles, 11.3 µs), and the lane's undo list must hold what arrives meanwhile.
 
@@ -130,6 +132,9 @@ Ports
    * - ``order_valid[i]``
      - in
      - order of lane ``i``, one cycle
+   * - ``check_valid[i]``
+     - in
+     - check of lane ``i``, one cycle, never with ``order_valid[i]``
    * - ``order_account[11i+10:11i]``
      - in
      - account
@@ -138,7 +143,10 @@ Ports
      - notional, saturated by the lane
    * - ``result_valid[i]``, ``result_accept[i]``
      - out
-     - answer, ``ORDER_LATENCY`` cycles after the order
+     - answer, ``ORDER_LATENCY`` cycles after the order or check
+   * - ``result_locked[i]``
+     - out
+     - the account was locked, with ``result_valid[i]``
    * - ``release_valid[i]``, ``release_ready[i]``
      - in, out
      - release from the fill path, taken when both are high

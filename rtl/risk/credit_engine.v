@@ -7,10 +7,12 @@ module credit_engine #(
     input  wire         rst,
 
     input  wire [3:0]   order_valid,
+    input  wire [3:0]   check_valid,
     input  wire [43:0]  order_account,
     input  wire [127:0] order_notional,
     output reg  [3:0]   result_valid,
     output reg  [3:0]   result_accept,
+    output reg  [3:0]   result_locked,
 
     input  wire [3:0]   release_valid,
     output wire [3:0]   release_ready,
@@ -45,6 +47,7 @@ module credit_engine #(
     localparam [2:0] KIND_ORDER   = 3'd0;
     localparam [2:0] KIND_UNDO    = 3'd1;
     localparam [2:0] KIND_RELEASE = 3'd2;
+    localparam [2:0] KIND_CHECK   = 3'd3;
     localparam [2:0] KIND_WRITE   = 3'd5;
     localparam [2:0] KIND_ADD     = 3'd6;
     localparam [2:0] KIND_CLEAR   = 3'd7;
@@ -154,6 +157,7 @@ module credit_engine #(
 
     // Holding registers
     reg [3:0]   order_hold_valid;
+    reg [3:0]   order_hold_charge;
     reg [43:0]  order_hold_account;
     reg [127:0] order_hold_notional;
     reg [3:0]   undo_hold_valid;
@@ -178,6 +182,7 @@ module credit_engine #(
 
     // capture the orders
     reg [3:0]   order_arrived;
+    reg [3:0]   order_arrived_charge;
     reg [43:0]  order_arrived_account;
     reg [127:0] order_arrived_notional;
 
@@ -185,7 +190,8 @@ module credit_engine #(
         if (rst)
             order_arrived <= 4'd0;
         else
-            order_arrived <= order_valid;
+            order_arrived <= order_valid | check_valid;
+        order_arrived_charge   <= order_valid;
         order_arrived_account  <= order_account;
         order_arrived_notional <= order_notional;
     end
@@ -223,11 +229,13 @@ module credit_engine #(
         if (slot < 4'd4) begin
             if (order_hold_valid[slot[1:0]]) begin
                 issue_valid = 1'b1;
+                issue_kind = order_hold_charge[slot[1:0]] ? KIND_ORDER : KIND_CHECK;
                 issue_account = order_hold_account[11*slot[1:0] +: 11];
                 issue_operand[31:0] = order_hold_notional[32*slot[1:0] +: 32];
                 issue_order_hold[slot[1:0]] = 1'b1;
             end else if (order_bypass[slot[1:0]]) begin
                 issue_valid = 1'b1;
+                issue_kind = order_arrived_charge[slot[1:0]] ? KIND_ORDER : KIND_CHECK;
                 issue_account = order_arrived_account[11*slot[1:0] +: 11];
                 issue_operand[31:0] = order_arrived_notional[32*slot[1:0] +: 32];
             end else if (undo_hold_valid[slot[1:0]]) begin
@@ -261,6 +269,7 @@ module credit_engine #(
     always @(posedge clk) begin
         for (hold_lane = 0; hold_lane < 4; hold_lane = hold_lane + 1) begin
             if (order_park[hold_lane]) begin
+                order_hold_charge[hold_lane] <= order_arrived_charge[hold_lane];
                 order_hold_account[11*hold_lane +: 11] <= order_arrived_account[11*hold_lane +: 11];
                 order_hold_notional[32*hold_lane +: 32] <= order_arrived_notional[32*hold_lane +: 32];
             end
@@ -324,7 +333,7 @@ module credit_engine #(
         change_filled = 32'd0;
         change_limit = 33'd0;
         case (s0_kind)
-            KIND_ORDER: begin
+            KIND_ORDER, KIND_CHECK: begin
                 change_headroom = 33'd0 - {1'b0, operand_low};
                 change_open = {1'b0, operand_low};
             end
@@ -553,12 +562,13 @@ module credit_engine #(
     wire [33:0] open_sum = {2'b00, base_open} + {s4_open[32], s4_open};
     wire [33:0] filled_sum = {2'b00, base_filled} + {2'b00, s4_filled};
     wire [33:0] limit_sum = {2'b00, base_limit} + {s4_limit[32], s4_limit};
-    wire        is_order = s4_kind == KIND_ORDER;
-    wire        accept = is_order && !base_locked && !headroom_sum[33];
-    wire        keep = is_order && !accept;
+    wire        is_order = s4_kind == KIND_ORDER || s4_kind == KIND_CHECK;
+    wire        limit_zero = base_limit == 32'd0;
+    wire        accept = is_order && !base_locked && !limit_zero && !headroom_sum[33];
+    wire        keep = is_order && !(accept && s4_kind == KIND_ORDER);
 
-    // A refused order keeps its record. Its sums cannot saturate, and
-    // filled and limit do not change for any order.
+    // A refused order and a check keep their record. Their sums cannot
+    // saturate, and filled and limit do not change for any order.
     wire [128:0] result = {base_locked && s4_kind != KIND_CLEAR,
                            keep ? base_headroom : saturate_signed(headroom_sum),
                            saturate_unsigned(filled_sum),
@@ -568,6 +578,7 @@ module credit_engine #(
     // Stage 5: result, written back in its own cycle
     reg         s5_host;
     reg [3:0]   accept_hold;
+    reg [3:0]   locked_hold;
 
     always @(posedge clk) begin
         s5_valid <= s4_valid & ~rst;
@@ -576,10 +587,13 @@ module credit_engine #(
         s5_corrected <= s4_valid && s4_corrected;
         s5_uncorrectable <= s4_valid && s4_uncorrectable;
         s5_host <= s4_valid && s4_kind[2];
-        if (rst)
+        if (rst) begin
             accept_hold <= 4'd0;
-        else if (s4_valid && is_order)
+            locked_hold <= 4'd0;
+        end else if (s4_valid && is_order) begin
             accept_hold[s4_lane] <= accept;
+            locked_hold[s4_lane] <= base_locked;
+        end
     end
 
     assign write_enable = s5_valid && !rst;
@@ -620,11 +634,14 @@ module credit_engine #(
                 presented_line[LINE*line_lane +: LINE] <= {LINE{1'b0}};
                 result_valid[line_lane] <= 1'b0;
                 result_accept[line_lane] <= 1'b0;
+                result_locked[line_lane] <= 1'b0;
             end else begin
                 presented_line[LINE*line_lane +: LINE] <= {presented_line[LINE*line_lane +: LINE-1], order_live[line_lane]};
                 result_valid[line_lane] <= presented_line[LINE*line_lane + LINE-1];
                 result_accept[line_lane] <= presented_line[LINE*line_lane + LINE-1] &&
                                     !refused_line[LINE*line_lane + LINE-1] && accept_hold[line_lane];
+                result_locked[line_lane] <= presented_line[LINE*line_lane + LINE-1] &&
+                                    !refused_line[LINE*line_lane + LINE-1] && locked_hold[line_lane];
             end
             refused_line[LINE*line_lane +: LINE] <= {refused_line[LINE*line_lane +: LINE-1], order_refused[line_lane]};
         end

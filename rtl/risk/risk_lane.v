@@ -41,10 +41,12 @@ module risk_lane #(
 
     // credit engine order and undo ports
     output reg          credit_order_valid,
+    output reg          credit_check_valid,
     output wire [10:0]  credit_order_account,
     output wire [31:0]  credit_order_notional,
     input  wire         credit_result_valid,
     input  wire         credit_result_accept,
+    input  wire         credit_result_locked,
     output reg          credit_undo_valid,
     input  wire         credit_undo_ready,
     output reg  [10:0]  credit_undo_account,
@@ -205,6 +207,8 @@ module risk_lane #(
     reg [121:0] read_data;
     reg         grant;
     reg         credit_accept;
+    reg         credit_refused;
+    reg         credit_locked;
     reg         answer_done;
     reg         answer_duplicate;
     reg         answer_full;
@@ -232,6 +236,8 @@ module risk_lane #(
         read_data               <= {lane_read_data[127:62], lane_read_data[55:0]};
         grant                   <= journal_reserve_grant;
         credit_accept           <= credit_result_valid & credit_result_accept;
+        credit_refused          <= credit_result_valid & !credit_result_accept;
+        credit_locked           <= credit_result_valid & credit_result_locked;
         answer_duplicate        <= oot_lookup_duplicate;
         answer_full             <= oot_lookup_full;
         commit_handle           <= oot_commit_handle;
@@ -608,11 +614,21 @@ module risk_lane #(
                       order_lookup_done && !order_lookup_duplicate && !order_lookup_full &&
                       !notional_saturating && (grant || (JOURNAL == 0));
 
+    // Check every other order with an account in range, without a charge.
+    // Only the credit record tells a locked account (code 1) and a failed
+    // credit check that must win over codes 14 and 15. Codes 12 and 13 are
+    // recorded as they come.
+    wire order_own_code = (order_force == 5'd12) || (order_force == 5'd13);
+    wire order_check    = stage_valid[4] && (s4_code != CODE_ACCOUNT) && !order_own_code && !order_send;
+
     always @(posedge clk)
-        if (rst)
+        if (rst) begin
             credit_order_valid <= 1'b0;
-        else
+            credit_check_valid <= 1'b0;
+        end else begin
             credit_order_valid <= order_send;
+            credit_check_valid <= order_check;
+        end
 
     assign credit_order_account  = order_account;
     assign credit_order_notional = notional_value;
@@ -645,20 +661,22 @@ module risk_lane #(
         else if (i_code != 5'd0)       issue_code = i_code;
         else if (issue_duplicate)      issue_code = CODE_DUPLICATE;
         else if (issue_no_entry)       issue_code = CODE_FULL;
-        else if (issue_forced)         issue_code = i_force;
         else if (i_notional_saturated) issue_code = CODE_CREDIT;
+        else if (issue_forced)         issue_code = i_force;
         else if (!journal_granted)     issue_code = CODE_JOURNAL;
         else                           issue_code = 5'd0;
     end
 
     wire issue_send    = credit_order_valid;
+    wire issue_checked = credit_order_valid | credit_check_valid;
+    wire issue_credit_last = (issue_code == 5'd0) || (issue_code > CODE_CREDIT);
     wire issue_reserve = issue_valid & issue_enters & i_room;
 
     // carry the check to the result
-    reg [160:0] context_middle, context_late;
+    reg [162:0] context_middle, context_late;
     always @(posedge clk) begin
         if (issue_valid)
-            context_middle <= {journal_granted, order_session, s3_instrument,
+            context_middle <= {issue_checked, issue_credit_last, journal_granted, order_session, s3_instrument,
                                order_slot, order_frame, order_account, order_price, order_quantity,
                                s3_multiplier, issue_code, issue_send, issue_reserve,
                                issue_duplicate, issue_no_entry, i_notional};
@@ -669,6 +687,8 @@ module risk_lane #(
     // stage RESULT: decision and commit
 
     wire        result_valid   = stage_valid[RESULT];
+    wire        result_checked     = context_late[162];
+    wire        result_credit_last = context_late[161];
     wire        result_granted    = context_late[160];
     wire [3:0]  result_session    = context_late[159:156];
     wire [12:0] result_instrument = context_late[155:143];
@@ -685,7 +705,15 @@ module risk_lane #(
     wire        result_duplicate = result_issue[33];
     wire        result_no_entry  = result_issue[32];
     wire        result_accept  = result_sent & credit_accept;
-    wire [4:0]  result_code    = result_sent ? (result_accept ? 5'd0 : CODE_CREDIT) : result_precode;
+
+    // The credit result decides the code where it is the lowest failure
+    reg [4:0] result_code;
+    always @(*) begin
+        if (result_checked && credit_locked)                              result_code = CODE_ACCOUNT;
+        else if (result_sent)                                             result_code = result_accept ? 5'd0 : CODE_CREDIT;
+        else if (result_checked && result_credit_last && credit_refused)  result_code = CODE_CREDIT;
+        else                                                              result_code = result_precode;
+    end
 
     reg [1:0] result_kind;
     always @(*) begin

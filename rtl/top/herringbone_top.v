@@ -313,10 +313,12 @@ module herringbone_top #(
     wire [3:0]   instrument_read_done;
 
     wire [3:0]   credit_order_valid;
+    wire [3:0]   credit_check_valid;
     wire [43:0]  credit_order_account;
     wire [127:0] credit_order_notional;
     wire [3:0]   credit_result_valid;
     wire [3:0]   credit_result_accept;
+    wire [3:0]   credit_result_locked;
     wire [3:0]   credit_undo_valid;
     wire [3:0]   credit_undo_ready;
     wire [43:0]  credit_undo_account;
@@ -380,10 +382,12 @@ module herringbone_top #(
                     .instrument_read_done(instrument_read_done[i]),
                     .table_stale(table_stale),
                     .credit_order_valid(credit_order_valid[i]),
+                    .credit_check_valid(credit_check_valid[i]),
                     .credit_order_account(credit_order_account[11*i+10:11*i]),
                     .credit_order_notional(credit_order_notional[32*i+31:32*i]),
                     .credit_result_valid(credit_result_valid[i]),
                     .credit_result_accept(credit_result_accept[i]),
+                    .credit_result_locked(credit_result_locked[i]),
                     .credit_undo_valid(credit_undo_valid[i]),
                     .credit_undo_ready(credit_undo_ready[i]),
                     .credit_undo_account(credit_undo_account[11*i+10:11*i]),
@@ -546,10 +550,12 @@ module herringbone_top #(
                 .clk(core_clk),
                 .rst(shared_core_rst),
                 .order_valid(credit_order_valid),
+                .check_valid(credit_check_valid),
                 .order_account(credit_order_account),
                 .order_notional(credit_order_notional),
                 .result_valid(credit_result_valid),
                 .result_accept(credit_result_accept),
+                .result_locked(credit_result_locked),
                 .release_valid(credit_release_valid),
                 .release_ready(credit_release_ready),
                 .release_account(credit_release_account),

@@ -50,7 +50,7 @@ module credit_engine_tb;
 
     credit_engine #(.ORDER_LATENCY(LATENCY)) dut (
         .clk(clk), .rst(rst),
-        .order_valid(order_valid), .order_account(order_account), .order_notional(order_notional),
+        .order_valid(order_valid), .check_valid(4'd0), .order_account(order_account), .order_notional(order_notional),
         .result_valid(result_valid), .result_accept(result_accept),
         .release_valid(release_valid), .release_ready(release_ready), .release_account(release_account),
         .release_open(release_open), .release_filled(release_filled),

@@ -159,6 +159,7 @@ module tb_feed_silence;
         .credit_order_notional (credit_order_notional),
         .credit_result_valid   (credit_shift[15]),
         .credit_result_accept  (1'b1),
+        .credit_result_locked  (1'b0),
         .credit_undo_valid     (),
         .credit_undo_ready     (1'b1),
         .credit_undo_account   (),

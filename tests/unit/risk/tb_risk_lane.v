@@ -158,6 +158,7 @@ module tb_risk_lane;
         .credit_order_notional (credit_order_notional),
         .credit_result_valid   (credit_result_valid),
         .credit_result_accept  (credit_result_accept),
+        .credit_result_locked  (1'b0),
         .credit_undo_valid     (credit_undo_valid),
         .credit_undo_ready     (credit_undo_ready),
         .credit_undo_account   (credit_undo_account),
