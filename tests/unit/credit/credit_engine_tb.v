@@ -50,7 +50,7 @@ module credit_engine_tb;
 
     credit_engine #(.ORDER_LATENCY(LATENCY)) dut (
         .clk(clk), .rst(rst),
-        .order_valid(order_valid), .order_account(order_account), .order_notional(order_notional),
+        .order_valid(order_valid), .check_valid(4'd0), .order_account(order_account), .order_notional(order_notional),
         .result_valid(result_valid), .result_accept(result_accept),
         .release_valid(release_valid), .release_ready(release_ready), .release_account(release_account),
         .release_open(release_open), .release_filled(release_filled),
@@ -206,7 +206,8 @@ module credit_engine_tb;
             ecc_pending[account] = 2'd0;
             case (kind)
                 KIND_ORDER: begin
-                    applied_accept = !reference_locked[account] &&
+                    // an account whose limit is 0 refuses every order (specification, risk checks)
+                    applied_accept = !reference_locked[account] && reference_limit[account] != 32'd0 &&
                                      as_unsigned(a) <= as_signed(reference_headroom[account]);
                     if (applied_accept) begin
                         reference_headroom[account] = clamp_signed(as_signed(reference_headroom[account]) - as_unsigned(a));
