@@ -200,7 +200,7 @@ Reset
 Size and timing
 ~~~~~~~~~~~~~~~
 
-Synthesized and placed alone (``flow/ooc_unit.sh credit_engine 120 rtl/risk/credit_engine.v``), the engine takes 16 DP16KD in 2K x 9 mode, 2,753 LUT4, 123 CCU2C (3,033 logic cells) and 2,610 flip-flops, and reaches 141.5 MHz against the 120 MHz target. The slowest path is the single-error correction into the choice of record, not the loop.
+Synthesized and placed alone on three seeds (``runs/ooc-units/run.sh credit``), the engine of 55af931, with its input register and the 16-cycle latency, reaches 133.3 to 145.0 MHz against the 120 MHz target, and with the uncharged check and the lock result 130.2 to 136.3 MHz. It takes 16 DP16KD in 2K x 9 mode and about 2,700 LUT4 and 2,800 flip-flops. The slowest path is the single-error correction and the record write data, not the loop. The two Murphi models do not yet hold the uncharged check request or the rule that an account with limit 0 refuses every order.
 
 Unit tests
 ~~~~~~~~~~
