@@ -52,20 +52,29 @@ def write_png(path, width, height, pixels):
 
 def main():
     if len(sys.argv) < 3:
-        sys.exit("usage: placement_picture.py PLACED_JSON OUT_PNG [SCALE]")
+        sys.exit("usage: placement_picture.py PLACED_JSON|PLACEMENT_DUMP OUT_PNG [SCALE]")
     scale = int(sys.argv[3]) if len(sys.argv) > 3 else 4
-    design = json.load(open(sys.argv[1]))
-    modules = design["modules"]
-    top = next((m for m in modules.values() if m.get("attributes", {}).get("top")), None)
-    if top is None:
-        top = max(modules.values(), key=lambda m: len(m.get("cells", {})))
+    # Take the bels from a written design, or from the dump of flow/placement_dump.py
+    if sys.argv[1].endswith(".json"):
+        design = json.load(open(sys.argv[1]))
+        modules = design["modules"]
+        top = next((m for m in modules.values() if m.get("attributes", {}).get("top")), None)
+        if top is None:
+            top = max(modules.values(), key=lambda m: len(m.get("cells", {})))
+        placed = [(name, cell.get("attributes", {}).get("NEXTPNR_BEL")) for name, cell in top["cells"].items()]
+    else:
+        placed = []
+        for number, line in enumerate(open(sys.argv[1]).read().splitlines(), 1):
+            fields = line.split()
+            if len(fields) != 2:
+                sys.exit("placement_picture: %s line %d cannot be read" % (sys.argv[1], number))
+            placed.append((fields[0], fields[1]))
 
     # Count the cells of each unit in each tile
     tiles = {}
     totals = [0] * (len(UNITS) + 1)
     unplaced = 0
-    for name, cell in top["cells"].items():
-        bel = cell.get("attributes", {}).get("NEXTPNR_BEL")
+    for name, bel in placed:
         if not bel:
             unplaced += 1
             continue

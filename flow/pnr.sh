@@ -50,14 +50,15 @@ export -f watch_caps
 run_seed() {
     local seed=$1
     local dir="$OUT/seed$seed"
-    local inputs="$NETLIST $LPF flow/pnr.sh flow/check_globals.py flow/hold_check.py flow/crossing_check.py doc/clocks_resets.rst text:seed=$seed text:router=$ROUTER text:threads=$THREADS text:mode=$MODE"
+    local inputs="$NETLIST $LPF flow/pnr.sh flow/check_globals.py flow/hold_check.py flow/crossing_check.py flow/placement_dump.py doc/clocks_resets.rst text:seed=$seed text:router=$ROUTER text:threads=$THREADS text:mode=$MODE"
     local options=(--85k --package CABGA756 --speed 8 --lpf "$LPF" --seed "$seed" --threads "$THREADS")
     if [ -n "$REGIONS" ]; then
         inputs="$inputs $REGIONS flow/regions.txt"
         options+=(--pre-place "$REGIONS")
     fi
     case "$MODE" in
-        full)  options+=(--json "$NETLIST" --placer static --router "$ROUTER" --post-route flow/hold_check.py --post-route flow/crossing_check.py
+        full)  options+=(--json "$NETLIST" --placer static --router "$ROUTER" --pre-route flow/placement_dump.py
+                         --post-route flow/hold_check.py --post-route flow/crossing_check.py
                          --report "$dir/report.json" --textcfg "$dir/herringbone.config" --write "$dir/routed.json") ;;
         place) options+=(--json "$NETLIST" --placer static --no-route --write "$dir/placed.json") ;;
         *)     echo "pnr: unknown PNR_MODE $MODE"; return 1 ;;
@@ -71,7 +72,7 @@ run_seed() {
     echo "pnr: seed $seed started ($MODE, $ROUTER, $THREADS threads, caps $PLACE_CAP s and $ROUTE_CAP s), log in $dir/pnr.log"
     local begin rc=0
     begin=$(date +%s)
-    REGION_REPORT="$dir/regions.txt" HOLD_REPORT="$dir/hold.txt" CROSSING_DUMP="$dir/crossings.json" \
+    REGION_REPORT="$dir/regions.txt" HOLD_REPORT="$dir/hold.txt" CROSSING_DUMP="$dir/crossings.json" PLACEMENT_DUMP="$dir/placement_cells.txt" \
         nextpnr-ecp5 "${options[@]}" --log "$dir/pnr.log" > /dev/null 2>&1 &
     local pid=$!
     watch_caps "$pid" "$dir/pnr.log" "$dir/capped" &
@@ -121,9 +122,11 @@ if [ "$(cat "$OUT/seed$COMMITTED_SEED/rc")" = "0" ]; then
     echo "pnr: bitstream $OUT/seed$COMMITTED_SEED/herringbone.bit"
 fi
 
-# Draw the placement of the committed seed
+# Draw the placement of the committed seed, from its placement dump when routing was capped
 if [ -s "$OUT/seed$COMMITTED_SEED/routed.json" ]; then
     python3 flow/placement_picture.py "$OUT/seed$COMMITTED_SEED/routed.json" "$OUT/placement.png" 4 | tee "$OUT/placement.txt"
+elif [ -s "$OUT/seed$COMMITTED_SEED/placement_cells.txt" ]; then
+    python3 flow/placement_picture.py "$OUT/seed$COMMITTED_SEED/placement_cells.txt" "$OUT/placement.png" 4 | tee "$OUT/placement.txt"
 fi
 
 python3 flow/timing_report.py --committed "$COMMITTED_SEED" $FOLDERS | tee "$OUT/timing_summary.txt"

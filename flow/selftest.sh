@@ -115,5 +115,9 @@ sed 's/^\(    mac_rx  *8  *\)1816 /\11,816 /' "$CASES/utilization_good.txt" > "$
 expect fail resources_unparsed "$RESOURCES $OUT/utilization_unparsed.txt" "does not parse"
 expect fail resources_no_report "$RESOURCES $OUT/none.txt" "no $OUT/none.txt"
 
+# Placement picture from a placement dump, then from a dump with an unreadable line
+expect pass placement_dump_good "python3 flow/placement_picture.py $CASES/placement_dump_good.txt $OUT/placement_dump.png 4" "4 cells" 
+expect fail placement_dump_bad "python3 flow/placement_picture.py $CASES/placement_dump_bad.txt $OUT/placement_dump_bad.png 4" "line 1 cannot be read"
+
 echo "selftest: $passed checks behaved, $failed did not"
 [ "$failed" -eq 0 ]
