@@ -116,7 +116,7 @@ The plan was reviewed before design work by reading it against the requirements 
      - A frame that ended inside its IPv4 header passed. A total length under the header length, or past the frame end, was stomped from a later byte (60 or 82 of a 112-byte frame) after its order had been decided.
      - medium
      - A fault the IPv4 header shows is stomped from the header with nothing framed. A frame that ends inside its IPv4 header or datagram is framed up to its end and handled as a bad FCS.
-     - ``tests/top`` scenario ``short_ipv4_header``, fails on b299e4b, listed miss. ``tests/refmodel`` test ``unusable_headers`` passes.
+     - ``tests/top`` scenario ``short_ipv4_header``, failed on b299e4b and 188b972, passes since the fix of short_ipv4_header. ``tests/refmodel`` test ``unusable_headers`` passes.
    * - DR-22
      - A TCP data offset past the IPv4 payload was stomped, while the model scrubbed it, and a data offset under 5 was scrubbed only from 20 bytes after the TCP header start.
      - low
@@ -126,12 +126,12 @@ The plan was reviewed before design work by reading it against the requirements 
      - A segment whose datagram ended past byte 2,047 was framed beyond the parser's 11-bit byte count and stomped only near the frame end, and a padded frame over 2,047 bytes was stomped before its FCS.
      - medium
      - A datagram that ends past byte 2,047 is stomped from the IPv4 header and nothing of it is framed. Any other frame over 2,047 bytes is handled as a bad FCS.
-     - ``tests/top`` scenario ``oversized_frame``, fails on b299e4b, listed miss. ``tests/refmodel`` test ``oversized_frames`` passes.
+     - ``tests/top`` scenario ``oversized_frame``, failed on b299e4b and 188b972, passes since the fix of oversized_frame. ``tests/refmodel`` test ``oversized_frames`` passes.
    * - DR-24
      - The loader accepted a layout whose leading compensation word lay over the length or type field of its message, so a code 12 or 13 neuter changed the framing the venue reads.
      - high
      - Reason 6 also covers the length and type fields that ``FRAMING`` sets at the commit. The token lead rule, which needs the quantity at offset 17 or later, keeps the leading word clear of them as well.
-     - ``tests/top`` scenario ``compensation_over_header``, fails on b299e4b, listed miss. ``tests/refmodel`` test ``layout_rejections`` passes.
+     - ``tests/top`` scenario ``compensation_over_header``, failed on b299e4b and 188b972, passes since the fix of compensation_over_header. ``tests/refmodel`` test ``layout_rejections`` passes.
    * - DR-25
      - The loader accepted a cancel layout whose token or account lay past the message length.
      - low

@@ -30,6 +30,7 @@ module header_parser (
     output reg         word_done,
     output reg         word_end,
     output reg         word_fcs_ok,
+    output reg         word_cut,
 
     // frame context commands from the lookup
     output reg         lookup_context,
@@ -135,6 +136,7 @@ module header_parser (
     reg [10:0]  ip_end_clamped;
     reg [15:0]  total_length;
     reg         short_header;
+    reg         ip_fault;
     reg [10:0]  tcp_start;
     reg [10:0]  payload_start;
     reg [3:0]   data_offset;
@@ -181,15 +183,18 @@ module header_parser (
     // every header scrub starts where its range starts
     assign word_scrub_start = word_range_start;
 
-    // frames that open a context in this word: a second tag, an IPv4 header decision, an IPv4 header cut short
+    // frames that open a context in this word: a second tag, a faulty IPv4 header, the end of an IPv4 header,
+    // an IPv4 header cut short
     wire stacked_tag = in_valid && !in_first && phase == PHASE_ETHERNET &&
                        ((word_index == 10'd6 && (in_data == 16'h88A8 || in_data == 16'h9100)) ||
                         (word_index == 10'd8 && vlan &&
                          (in_data == 16'h8100 || in_data == 16'h88A8 || in_data == 16'h9100)));
-    wire ip_decide = in_valid && !in_first && phase == PHASE_IP && ip_count == ip_last &&
-                     (!version_ok || header_short || protocol_tcp);
-    wire ip_cut = in_valid && !in_first && in_last && phase == PHASE_IP && !ip_decide;
-    wire opens = ip_decide || stacked_tag || ip_cut;
+    // Decide a header fault at the third IPv4 word, so that the stomp reaches the context before the header
+    // start reaches the tail. Every other IPv4 frame gets a context, because its frame end may cut the datagram.
+    wire ip_stomp = in_valid && !in_first && phase == PHASE_IP && ip_count == 6'd2 && ip_fault;
+    wire ip_decide = in_valid && !in_first && phase == PHASE_IP && ip_count == ip_last;
+    wire ip_cut = in_valid && !in_first && in_last && phase == PHASE_IP && !ip_decide && !ip_stomp;
+    wire opens = ip_decide || stacked_tag || ip_cut || ip_stomp;
 
     // the frame ends inside a TCP header
     wire tcp_cut = in_valid && !in_first && in_last && phase == PHASE_TCP && tcp_partial;
@@ -202,8 +207,8 @@ module header_parser (
     always @(posedge clk)
         word_stomp_position <= ip_start;
 
-    // Stomp a stacked tag or a cut IPv4 header a cycle after its context opens, because the context keeps the
-    // lower of its old and new stomp words when both come in one cycle.
+    // Stomp a stacked tag or a faulty IPv4 header a cycle after its context opens, because the context keeps
+    // the lower of its old and new stomp words when both come in one cycle.
     reg cut_stomp;
 
     // fold the addresses and ports into the signature
@@ -251,7 +256,7 @@ module header_parser (
         else if (!short_header && ((tcp_decide && (offset_short || payload_difference[16])) || tcp_cut ||
                                    (ip_decide && version_ok && !header_short && fragment)))
             word_range_start <= tcp_start;
-        else if (ip_decide || stacked_tag || ip_cut)
+        else if (opens)
             word_range_start <= ip_end_clamped;
 
     // hand over to the lookup
@@ -309,8 +314,8 @@ module header_parser (
                 end
             end
 
-            // stomp a stacked tag or a cut IPv4 header
-            cut_stomp <= stacked_tag || ip_cut;
+            // stomp a stacked tag or a faulty IPv4 header
+            cut_stomp <= stacked_tag || ip_stomp;
             if (cut_stomp)
                 word_stomp <= 1'b1;
 
@@ -374,6 +379,9 @@ module header_parser (
                                 total_length <= in_data;
                                 // IPv4 end less than two bytes past the IPv4 payload start
                                 short_header <= total_small && in_data[6:0] < {1'b0, header_length, 2'b10};
+                                // version, IHL, a total length under the IHL or a datagram past byte 2,047
+                                ip_fault <= !version_ok || header_short || (ip_end_now[16:11] != 6'd0) ||
+                                            (in_data[15:6] == 10'd0 && in_data[5:2] < header_length);
                                 ip_end_clamped <= (ip_end_now[16:11] != 6'd0) ? 11'd2047 : ip_end_now[10:0];
                             end
                             6'd3: fragment <= in_data[13] || (in_data[12:0] != 13'd0);
@@ -381,19 +389,22 @@ module header_parser (
                             default: ;
                         endcase
 
+                        // stomp a faulty header with nothing framed
+                        if (ip_stomp) begin
+                            phase <= PHASE_DONE;
+                            word_done <= 1'b1;
+                        end
+
                         // decide at the end of the IPv4 header
-                        if (ip_count == ip_last) begin
+                        if (ip_decide) begin
                             tcp_count <= 6'd0;
                             phase <= PHASE_DONE;
-                            if (!version_ok || header_short || protocol_tcp) begin
-                                if (!version_ok || header_short) begin
-                                    word_stomp <= 1'b1;
-                                    word_done <= 1'b1;
-                                end else if (fragment)
-                                    scrub_header;
-                                else
-                                    phase <= PHASE_TCP;
-                            end
+                            if (!protocol_tcp)
+                                word_done <= 1'b1;
+                            else if (fragment)
+                                scrub_header;
+                            else
+                                phase <= PHASE_TCP;
                         end
                     end
 
@@ -431,13 +442,12 @@ module header_parser (
                     phase <= PHASE_DONE;
                     if (ip_cut)
                         word_done <= 1'b1;
+                    // a frame that ends inside its IPv4 header or datagram counts as one with a bad FCS
                     if (frame_context || opens) begin
                         word_end <= 1'b1;
                         word_context <= frame_context ? frame_slot : context_slot;
-                        word_fcs_ok <= in_fcs_ok;
-                        if (frame_short) begin
-                            word_stomp <= 1'b1;
-                        end
+                        word_fcs_ok <= in_fcs_ok && !frame_short && !ip_cut;
+                        word_cut <= frame_short;
                         if (tcp_cut) begin
                             scrub_header;
                             tcp_ready <= 1'b1;

@@ -38,6 +38,10 @@ module layout_table (
     input              invalidate_valid,
     input      [3:0]   invalidate_index,
 
+    // FRAMING length and type fields: offset in bits 2:0, two bytes in bit 3
+    input      [3:0]   framing_length,
+    input      [3:0]   framing_type,
+
     output reg [15:0]  entry_valid,
     output             quantity_hazard,
     output reg [7:0]   blind_limit
@@ -258,10 +262,15 @@ module layout_table (
     wire       field_span = span_go && span <= 4'd6;
     wire       word_past = span_past && (execution || (checked && (span == 4'd7 ? has_leading : has_trailing)));
 
+    // bytes 0 to 8 that the length and type fields cover, and the word starts that touch them
+    wire [8:0]  header_bytes = ({7'd0, framing_length[3], 1'b1} << framing_length[2:0]) |
+                               ({7'd0, framing_type[3], 1'b1} << framing_type[2:0]);
+    wire [15:0] header_start = {7'd0, header_bytes | {1'b0, header_bytes[8:1]}};
+
     reg [8:0] last_field, last_checked;
     reg [7:0] lowest, field_lowest;
     reg       field_past, account_past, token_past, words_past, field_over;
-    reg       instrument_late, token_late, fields_late, misplaced, duplicate;
+    reg       instrument_late, token_late, fields_late, misplaced, duplicate, overlap_seen;
 
     always @(posedge clk) begin
         if (rst)
@@ -324,6 +333,12 @@ module layout_table (
             words_past <= 1'b1;
         if (span_go && span == 4'd8)
             fields_late <= last_checked > {1'b0, quantity_offset} + 9'd5;
+
+        // Join the field overlaps, final after span 6, with the words over the length and type fields as
+        // FRAMING stands now, so that the reason choice reads one register.
+        if (span_go && span == 4'd8)
+            overlap_seen <= field_over || (header_start[leading[3:0]] && leading[7:4] == 4'd0) ||
+                            (header_start[trailing[3:0]] && trailing[7:4] == 4'd0);
         if (span_go && (span == 4'd7 || span == 4'd8) && span_start < lowest)
             lowest <= span_start;
     end
@@ -332,7 +347,7 @@ module layout_table (
     wire [7:0] role_lowest = (!checked || length_one < lowest) ? length_one : lowest;
     wire       past_end = words_past || (checked && field_past) || ((execution || cancel) && token_past) ||
                           (cancel && account_past);
-    wire       overlap = checked && field_over;
+    wire       overlap = checked && overlap_seen;
 
     // pick the reason: class, length and widths first, then in rule order
     wire wide = (checked && (account_less[2] || instrument_less[2] || quantity_less[2] || price_less[2] ||

@@ -116,6 +116,16 @@ module order_parser #(
         else
             word_index <= word_count_next;
 
+    // A frame over 2,047 bytes is handled as one with a bad FCS. The index stops at word 1,023, so a word
+    // after that one marks the frame as long.
+    reg  frame_long;
+    always @(posedge clk)
+        if (rst)
+            frame_long <= 1'b0;
+        else if (in_valid)
+            frame_long <= !in_last && (&word_index || (frame_long && !in_first));
+    wire frame_ok = in_fcs_ok && !frame_long && !(&word_index && !in_odd);
+
     // buffer each received word
     reg [15:0] word_data [0:31];
     reg [1:0]  word_flags [0:31];
@@ -152,7 +162,7 @@ module order_parser #(
     reg  [3:0]       delay_write, first_read, second_read;
     reg  [4:0]       delay_fill;
     reg              delay_filled;
-    wire [ENTRY-1:0] delay_in = {in_data, in_valid, write_pointer, in_first, in_last, in_odd, in_fcs_ok, in_frame,
+    wire [ENTRY-1:0] delay_in = {in_data, in_valid, write_pointer, in_first, in_last, in_odd, frame_ok, in_frame,
                                  word_tag};
 
     always @(posedge clk) begin
@@ -223,9 +233,11 @@ module order_parser #(
     reg        context_done [0:1];
     reg        context_ended [0:1];
     reg        context_fcs_ok [0:1];
+    reg        context_cut [0:1];
 
     // header parser
     wire        word_alloc, word_context, word_range, word_scrub, word_stomp, word_done, word_end, word_fcs_ok;
+    wire        word_cut;
     wire [3:0]  word_alloc_tag;
     wire [10:0] word_range_start, word_range_end, word_scrub_start, word_stomp_position;
     wire        lookup_context, lookup_scrub, lookup_stomp, lookup_done;
@@ -274,13 +286,13 @@ module order_parser #(
     header_parser header (
         .clk(clk), .rst(rst),
         .in_valid(in_valid), .in_data(in_data), .in_first(in_first), .in_last(in_last), .in_odd(in_odd),
-        .in_fcs_ok(in_fcs_ok), .in_frame(in_frame), .word_tag(word_tag), .word_index(word_index),
+        .in_fcs_ok(frame_ok), .in_frame(in_frame), .word_tag(word_tag), .word_index(word_index),
         .word_address(write_pointer),
         .word_alloc(word_alloc), .word_context(word_context), .word_alloc_tag(word_alloc_tag),
         .word_range_start(word_range_start), .word_range_end(word_range_end), .word_range(word_range),
         .word_scrub(word_scrub), .word_scrub_start(word_scrub_start), .word_stomp(word_stomp),
         .word_stomp_position(word_stomp_position), .word_done(word_done), .word_end(word_end),
-        .word_fcs_ok(word_fcs_ok),
+        .word_fcs_ok(word_fcs_ok), .word_cut(word_cut),
         .lookup_context(lookup_context), .lookup_scrub(lookup_scrub), .lookup_scrub_start(lookup_scrub_start),
         .lookup_stomp(lookup_stomp), .lookup_stomp_position(lookup_stomp_position), .lookup_done(lookup_done),
         .key_signature(key_signature), .candidates(candidates),
@@ -328,6 +340,7 @@ module order_parser #(
         .load_word_valid(load_word_valid), .load_word_index(load_word_index), .load_word_data(load_word_data),
         .load_valid(load_valid), .load_index(load_index), .load_done(load_done), .load_reason(layout_reason),
         .invalidate_valid(invalidate_valid), .invalidate_index(invalidate_index),
+        .framing_length(framing[3:0]), .framing_type(framing[11:8]),
         .entry_valid(layout_valid), .quantity_hazard(quantity_hazard), .blind_limit(blind_limit)
     );
 
@@ -426,7 +439,7 @@ module order_parser #(
         .active_context(framer_context), .safe_position(framer_safe), .context_done(framer_done),
         .context_scrub(framer_scrub), .context_scrub_start(framer_scrub_start),
         .context_stomp(framer_stomp), .context_stomp_position(framer_stomp_position),
-        .context_stomped(context_stomp[framer_context]),
+        .context_stomped(context_stomp[framer_context] || context_cut[framer_context]),
         .slot_next(slot_counter), .slot_allocate(framer_slot_allocate),
         .instrument_push(framer_instrument_push), .instrument_slot(framer_instrument_slot),
         .instrument_index(framer_instrument_index),
@@ -595,7 +608,7 @@ module order_parser #(
         staged_first <= tail_first;
         staged_last <= tail_last;
         staged_odd <= tail_odd;
-        staged_fcs_ok <= tail_fcs_ok;
+        staged_fcs_ok <= tail_fcs_ok && !(tail_hit && !context_fcs_ok[tail_slot]);
         staged_frame <= tail_frame;
         staged_low <= low_present;
         staged_data <= tail_data;
@@ -674,6 +687,7 @@ module order_parser #(
                     context_stomp[c] <= 1'b0;
                     context_done[c] <= 1'b1;
                     context_ended[c] <= 1'b0;
+                    context_cut[c] <= 1'b0;
                 end else begin
                     if (word_alloc && word_context == c) begin
                         context_valid[c] <= 1'b1;
@@ -685,6 +699,7 @@ module order_parser #(
                         context_stomp[c] <= 1'b0;
                         context_done[c] <= 1'b0;
                         context_ended[c] <= 1'b0;
+                        context_cut[c] <= 1'b0;
                     end
                     if (word_range && word_context == c) begin
                         context_start[c] <= word_range_start;
@@ -708,9 +723,11 @@ module order_parser #(
                     if ((word_done && word_context == c) || (lookup_done && lookup_context == c) ||
                         (framer_done && framer_context == c))
                         context_done[c] <= 1'b1;
+                    // a frame that cuts its datagram stops the framer there, as a stomp would
                     if (word_end && word_context == c) begin
                         context_ended[c] <= 1'b1;
                         context_fcs_ok[c] <= word_fcs_ok;
+                        context_cut[c] <= word_cut;
                     end
                     if (tail_valid && tail_last && tail_hit && tail_slot == c)
                         context_valid[c] <= 1'b0;
