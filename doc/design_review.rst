@@ -116,7 +116,7 @@ The plan was reviewed before design work by reading it against the requirements 
      - A frame that ended inside its IPv4 header passed. A total length under the header length, or past the frame end, was stomped from a later byte (60 or 82 of a 112-byte frame) after its order had been decided.
      - medium
      - A fault the IPv4 header shows is stomped from the header with nothing framed. A frame that ends inside its IPv4 header or datagram is framed up to its end and handled as a bad FCS.
-     - ``tests/top`` scenario ``short_ipv4_header``, failed on b299e4b and 188b972, passes since the fix of short_ipv4_header. ``tests/refmodel`` test ``unusable_headers`` passes.
+     - ``tests/top`` scenario ``short_ipv4_header``, failed on b299e4b and 188b972, passes since the fix of ``short_ipv4_header`` (f7058f9). ``tests/refmodel`` test ``unusable_headers`` passes.
    * - DR-22
      - A TCP data offset past the IPv4 payload was stomped, while the model scrubbed it, and a data offset under 5 was scrubbed only from 20 bytes after the TCP header start.
      - low
@@ -126,12 +126,12 @@ The plan was reviewed before design work by reading it against the requirements 
      - A segment whose datagram ended past byte 2,047 was framed beyond the parser's 11-bit byte count and stomped only near the frame end, and a padded frame over 2,047 bytes was stomped before its FCS.
      - medium
      - A datagram that ends past byte 2,047 is stomped from the IPv4 header and nothing of it is framed. Any other frame over 2,047 bytes is handled as a bad FCS.
-     - ``tests/top`` scenario ``oversized_frame``, failed on b299e4b and 188b972, passes since the fix of oversized_frame. ``tests/refmodel`` test ``oversized_frames`` passes.
+     - ``tests/top`` scenario ``oversized_frame``, failed on b299e4b and 188b972, passes since the fix of ``oversized_frame`` (f7058f9). ``tests/refmodel`` test ``oversized_frames`` passes.
    * - DR-24
      - The loader accepted a layout whose leading compensation word lay over the length or type field of its message, so a code 12 or 13 neuter changed the framing the venue reads.
      - high
      - Reason 6 also covers the length and type fields that ``FRAMING`` sets at the commit. The token lead rule, which needs the quantity at offset 17 or later, keeps the leading word clear of them as well.
-     - ``tests/top`` scenario ``compensation_over_header``, failed on b299e4b and 188b972, passes since the fix of compensation_over_header. ``tests/refmodel`` test ``layout_rejections`` passes.
+     - ``tests/top`` scenario ``compensation_over_header``, failed on b299e4b and 188b972, passes since the fix of ``compensation_over_header`` (f7058f9). ``tests/refmodel`` test ``layout_rejections`` passes.
    * - DR-25
      - The loader accepted a cancel layout whose token or account lay past the message length.
      - low
@@ -161,22 +161,22 @@ The plan was reviewed before design work by reading it against the requirements 
      - A retransmitted order counts a duplicate on a live entry at its lookup, the venue's cancel closes the entry before the commit, and the commit takes the count back. The entry stays neutered-only with nothing outstanding and no reject to come. Eight such pairs fill both candidate sets of their tokens.
      - medium
      - The table ends as if the retransmitted order had never been counted, so that commit frees the closed entry. The specification also states what frees a neutered-only entry whose reject never comes.
-     - ``tests/top`` scenario ``open_order_leak``. Failed on b299e4b and 188b972 (the ninth token of the pair is refused with code 10); passes since the fix of ``open_order_leak``.
+     - ``tests/top`` scenario ``open_order_leak``. Failed on b299e4b and 188b972 (the ninth token of the pair is refused with code 10); passes since the fix of ``open_order_leak`` (2fe4a54).
    * - DR-31
      - An order on a locked account was journaled with code 11, because the lock is read with the credit record.
      - low
      - A locked account fails with code 1 (specification, Risk checks).
-     - ``tests/top`` scenario ``locked_account_code``, ``tests/refmodel`` case ``locked and credit``. Failed on b299e4b and on 188b972 (code 11 journaled), passes since the fix of ``locked_account_code``.
+     - ``tests/top`` scenario ``locked_account_code``, ``tests/refmodel`` case ``locked and credit``. Failed on b299e4b and on 188b972 (code 11 journaled), passes since the fix of ``locked_account_code`` (360c68a).
    * - DR-32
      - An order of zero notional passed an account with limit 0.
      - medium
      - An account whose limit is 0 fails the credit check for every order.
-     - ``tests/top`` scenario ``zero_notional_limit_zero``, ``tests/refmodel`` case ``limit zero``. Failed on b299e4b and on 188b972 (the zero notional passed), passes since the fix of ``zero_notional_limit_zero``.
+     - ``tests/top`` scenario ``zero_notional_limit_zero``, ``tests/refmodel`` case ``limit zero``. Failed on b299e4b and on 188b972 (the zero notional passed), passes since the fix of ``zero_notional_limit_zero`` (360c68a).
    * - DR-33
      - An order refused a journal reservation was journaled with code 15 even when its credit check fails, against the lowest-code rule.
      - low
      - The credit is checked without a charge and code 11 is recorded. Code 15 means that every other check passed.
-     - ``tests/top`` scenario ``journal_refusal_code``, ``tests/refmodel`` case ``journal and credit``. Failed on b299e4b (4 refused orders journaled with code 15) and on 188b972 (20), passes since the fix of ``journal_refusal_code``.
+     - ``tests/top`` scenario ``journal_refusal_code``, ``tests/refmodel`` case ``journal and credit``. Failed on b299e4b (4 refused orders journaled with code 15) and on 188b972 (20), passes since the fix of ``journal_refusal_code`` (360c68a).
    * - DR-34
      - A feed datagram with a wrong UDP checksum updated the instrument table, and IP fragments were dropped without being counted or making the table stale.
      - medium
@@ -206,12 +206,12 @@ The plan was reviewed before design work by reading it against the requirements 
      - The watchdog lapses under traffic and the host keeps writing heartbeats. PLL A then loses lock for 2 us. The ``tx_clk`` reset clears the lapse, and 12 order frames leave the venue ports although the host never rearmed the watchdog.
      - high
      - A lapse survives a ``tx_clk`` reset and only a rearm clears it (specification, reset of ``tx_clk`` alone). The lapse register has no reset and holds its value while ``tx_rst`` is asserted.
-     - ``tests/top`` scenario ``heartbeat_hold_pll_a``, failed on 188b972, passes since the fix of ``heartbeat_hold_pll_a``.
+     - ``tests/top`` scenario ``heartbeat_hold_pll_a``, failed on 188b972, passes since the fix of ``heartbeat_hold_pll_a`` (213fde6).
    * - DR-40
      - PLL B loses lock with two acknowledged orders resting on every lane. The core reset sweeps the open-order tables clear, while the credit engine keeps their notional. A duplicate of a resting token then passes and is charged again, and a later fill or cancel of the resting order finds no entry, so its notional stays reserved.
      - medium
      - The specification keeps block RAM contents, the open-order entries included, through a core reset. The table clears its tags only once after configuration, and a core reset does not start that sweep again.
-     - ``tests/top`` scenario ``clock_loss_pll_b``. Failed on 188b972 (a token of a resting order sent again passed where it must be neutered as a duplicate); passes since the fix of ``clock_loss_pll_b``.
+     - ``tests/top`` scenario ``clock_loss_pll_b``. Failed on 188b972 (a token of a resting order sent again passed where it must be neutered as a duplicate); passes since the fix of ``clock_loss_pll_b`` (2fe4a54).
    * - DR-41
      - PLL A loses lock twice, 21 us apart. After the first loss the SDRAM is initialized again for about 100 us and records wait in the on-chip FIFO. The second loss clears that FIFO, and 56 of 332 records are neither drained nor counted in ``JOURNAL_LOST``.
      - medium
