@@ -97,3 +97,54 @@ The four order parsers fill the left half of the device and the execution parser
 ## Not checked
 
 The run with the journal did not finish routing, so the shipping netlist has no routed figures. No seed reached four clean runs, and the routed bound of each clock crossing was read only for the seed that finished. The `DELAYG` value was not set from the routed insertion delay.
+
+## Closure runs (55af931 and earlier netlists)
+
+`make pnr` now runs every seed under a placement cap and a routing cap and reports a capped seed as failed (`PNR_PLACE_CAP`, `PNR_ROUTE_CAP`), and the crossing check (`flow/crossing_check.py`) runs after routing beside the hold bound. The router is router1 at one thread (`runs/router-compare`).
+
+### Regions
+
+The region plan of the specification's Floorplan section stops at once on every netlist placed here, because its parser region needs 2.5 times its sites. Two looser sets were placed, each on one seed, to see whether a partial floorplan helps:
+
+| Netlist | Regions | Seed | Result |
+|---|---|---|---|
+| 2d13639 | none | 3 | legalised, SA 1,514 s, estimate `core_clk` 49.54 MHz, `tx_clk` 90.67 MHz |
+| 2d13639 | overlapping: parsers in the left third, risk and credit in the middle, playouts at the right, storage in the top and bottom bands (`regions_coarse`) | 3 | capped at 4,000 s in strict legalisation of 84,746 cells |
+| db6b264 | none | 3 | legalised, SA 1,136 s, estimate `core_clk` 52.49 MHz, `tx_clk` 62.59 MHz |
+| db6b264 | storage only: execution parsers and open-order tables in the top and bottom bands, credit engine in the middle (`regions_storage`) | 3 | capped at 3,600 s in strict legalisation of 89,810 cells |
+
+Both tables are kept here (`regions_coarse.txt`, `regions_storage.txt`, in the format of `flow/regions.txt`); neither legalised, so neither went into the flow. The region tables and their counts are in `flow/regions.txt`.
+
+### Four seeds of the shipping netlist
+
+Commit 55af931, 79,337 logic cells after packing (94%), no regions, router1, caps 3,000 s for placement and 5,400 s for routing, four seeds side by side:
+
+| Seed | Placement | Estimate after placement, `core_clk` / `tx_clk` (MHz) | Routing |
+|---|---|---|---|
+| 1 | stopped by the 3,000 s cap in strict legalisation of 91,948 cells | | |
+| 2 | stopped by the 3,000 s cap in strict legalisation of 91,948 cells | | |
+| 3 | stopped by the 3,000 s cap in strict legalisation of 91,948 cells | | |
+| 4 | legalised (HPWL 1,123,230), SA refinement 1,491 s | 58.27 / 80.76 | stopped by the 5,400 s cap with 280,431 of 357,367 arcs left |
+
+Seed 4's estimate for the other clocks: `sdram_clock` 102.09, `bridge_clk` 70.25, `feed_clk` 97.70, receive clocks 75.41 (`venue_rx_clk[3]`) to 153.49 MHz. Its globals put `tx_clk`, `sdram_clock`, `core_clk` and `bridge_clk` on lines 0 to 3 and the receive clocks, `feed_clk` and `tx_clk90` on 4 to 13. The summary of `make pnr`:
+
+```
+seconds           3022                    3022                    3022                    8084
+seed 1: FAIL, not routed
+seed 2: FAIL, not routed
+seed 3: FAIL, not routed
+seed 4: FAIL, no clock report after routing; no hold report; nextpnr exit capped; crossing check exit 1
+pnr: FAIL, committed seed 1 fails, 0 other seeds pass
+```
+
+No seed routed, so the run gives no Fmax, hold or crossing figure after routing and no bitstream. At 94% of the logic cells the static placer's strict legalisation is the first wall, and router1 the second: in the last stretch before its cap it took minutes per thousand arcs. The placement dump that `make pnr` now writes before routing (`flow/placement_dump.py`) came after this run started, so its placement has no picture. `placement_2d13639.png` is the placement of seed 3 of commit 2d13639 without regions (first table above): the four order parsers (red) spread over more than half the die, which leaves every lane's risk lane (orange) and open-order table (light blue) far from its parser.
+
+### One seed before the boundary registers
+
+Commit 2d13639 (parser rework, without the registered boundaries and the early lookup), 78,083 logic cells (93%), seed 1, router1, caps 3,600 s and 9,000 s:
+
+| Seed | Placement | Estimate after placement, `core_clk` / `tx_clk` (MHz) | Routing |
+|---|---|---|---|
+| 1 | legalised (HPWL 850,011), SA refinement 943 s | 50.50 / 86.30 | stopped by hand at 6,998 s of routing, before its 9,000 s cap, with 104,642 of 348,701 arcs left |
+
+Its other estimates: `sdram_clock` 89.50, `bridge_clk` 114.80, `feed_clk` 175.16, every receive clock 131.27 MHz or more. The registered boundaries of 55af931 go with a `core_clk` estimate of 58.27 MHz against 50.50 here, on a netlist 1,250 logic cells fuller. The other clocks move either way between seeds (`bridge_clk` 114.80 here against 70.25 on seed 4 of 55af931), so this rests on one seed of each netlist.

@@ -30,7 +30,7 @@ Info:     600000 |   169779     426177 |  318   677 |     96549|       6.00    5
 Info:     841000 |   279895     556310 |  483   517 |     74796|      12.04    8991.58|
 ```
 
-The arcs left fell by about 20,000 in the last hour, against 240,000 in the first. The netlist of the previous session without the journal (82% of the logic cells) finished in 7,389 s in router1.
+The arcs left fell by about 20,000 in the last hour, against 240,000 in the first. The netlist of 7483640 without the journal (82% of the logic cells) finished in 7,389 s in router1 (`runs/full-pnr`).
 
 ## Choice
 
