@@ -92,4 +92,9 @@ Timing, area and full-length figures come from commit 55af931 (or 927336e, which
 - Coverage is line coverage only, and a failing scenario still counts its lines. The rate reports of the journal are reports, not checks.
 - The risk lane keeps 64 undo entries per lane; a segment with more checked messages neuters the rest with code 10. A rate window refuses every message for about 170 cycles after reset. The reference model does not model ECC or cycle timing (see `doc/models.rst`).
 - Planted fault 4 (`tests/mutation/table.csv`) is listed as equivalent for a line of the receive MAC that its input-register rework removed; the row was not redrawn.
+- After a core reset, a way that a lookup reserved before the reset and whose commit the reset dropped stays reserved, and a count whose commit was dropped stays counted (at most one way per pending lookup, per lane, per reset); the sweep that hid this now runs only at configuration. A tag row corrupted by a PLL B glitch stays, since the table has no ECC.
+- Every order the risk lane does not charge now goes to the credit engine as an uncharged check, which takes its lane's order slot, so undos wait behind more requests and double errors lock accounts sooner. The Murphi models do not hold the uncharged check or the zero-limit rule.
+- Found in directed scenarios and not investigated: with a venue cancel frame starting together with a retransmission, lane 2's worst decision margin fell to 1 to 3 `tx_clk` cycles (before the early open-order lookup), and the 17th retransmission in an order-then-retransmission pattern was stomped from its payload start where the model frames it from the log.
+- Cases of the parser's fail-closed fixes that no test reaches: a scrub in a datagram cut by the frame end places its compensation before the IPv4 end taken from the total length (the model before the frame end); a `FRAMING` write between a layout commit and its application is judged with the new value; in a frame of 20 to 22 bytes the total length can fall in the FCS; an odd-length frame of 2,049 bytes or more is treated as a bad FCS but the framer does not stop at its end.
+- Coverage (96.0%) and the whole-netlist run were measured at 97e5eb6, before the boundary registers and the later fixes.
 - Session kill (DR-18) is a later upgrade. Its rule is in the specification and nothing of it is built.
