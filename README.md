@@ -37,7 +37,7 @@ Timing, area and full-length figures come from commit 55af931 (or 927336e, which
 
 | Target | State | Figure and run |
 |---|---|---|
-| Fixed latency under 1 us | met in simulation | L = 584 ns (`L_TX` 68); 577.3 to 586.7 ns pin to pin on the four lanes, 20,000 frames each way per lane (`make -C tests/top tb-long` at 927336e, the RTL of 55af931) |
+| Fixed latency under 1 us | met in simulation | L = 584 ns (`L_TX` 68); 577.3 to 586.7 ns pin to pin on the four lanes, 20,000 frames each way per lane (`make -C tests/top tb-long` at 927336e, the RTL of 55af931, `runs/tb-long`) |
 | Variation at most 16 ns | FPGA share met in simulation | at most 8.0 ns spread per lane over 20,000 frames (same run); the synchronizer and routing row (1.0 ns budget) is 0.458 ns on a routed development design of the receive paths (`flow/crossing_check.py`), not yet on the full routing; the PHY share (7 ns) is assumed |
 | Decision margin at least 50 ns | met in simulation | at least 7 `tx_clk` cycles (56 ns), reached by orders cut by a segment boundary (`packed_segments`, full length); 19 to 21 cycles at full rate; the testbench fails any decision under 7 cycles |
 | Line rate, back-to-back 112-byte frames | met in simulation | 20,000 back-to-back order frames and 20,000 return frames on every lane at once, none lost and none different from the model (`order_line_rate_full`, same run) |

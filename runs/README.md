@@ -19,3 +19,4 @@ Each folder records one run that decided something, with the command, the figure
 | `journal-rate/` | journal write and drain rates at line rate, and the full 64 MB ring through a wrap and a refusal |
 | `netlist-sim/` | the whole synthesized netlist in the gateway testbench, and the four-state reset check on it |
 | `router-compare/` | router1 against router2 (4 threads) on one placed seed of the shipping netlist |
+| `tb-long/` | the full-length testbench at L of 584 ns: latency, spread and decision margin per lane |

@@ -1,0 +1,20 @@
+# Full-length testbench at L of 584 ns
+
+Commit 927336e, which carries the RTL of 55af931 (`L_TX` 68, registered unit boundaries, open-order lookup from the token request), was run with the full-length set:
+
+```
+TB_JOBS=2 make -C tests/top tb-long JOBS=3
+```
+
+It gave 50 passed, 0 failed and 10 known misses; nine of those misses were fixed afterwards (`doc/design_review.rst`). Lines from the logs:
+
+```
+  lane 0: 20000 order frames, latency 577.999 to 585.996 ns (spread 7.997 ns)
+  lane 1: 20000 order frames, latency 577.253 to 585.250 ns (spread 7.997 ns)
+  lane 2: 20000 order frames, latency 578.753 to 586.748 ns (spread 7.995 ns)
+  lane 3: 20000 order frames, latency 577.601 to 585.601 ns (spread 8.000 ns)
+  lane 0: 20000 decisions at playout, margin 19 to 21 tx_clk cycles, 0 late    (order_line_rate_full)
+  lane 0: 5414 decisions at playout, margin 7 to 21 tx_clk cycles, 0 late      (packed_segments, every lane alike)
+```
+
+At `L_TX` 66 (568 ns) the full-length `packed_segments` had left 5 cycles, under the testbench's floor of 7, because the order parser holds a check until 8 cycles after its token request; that run decided the rise to 584 ns. The full-length set was not run again on f7058f9, whose later fixes the short set covers with the same margin check.
