@@ -83,7 +83,7 @@ Hash keys and sessions (step 5)
 
 Write ``HASH_KEY0`` and ``HASH_KEY1`` (offsets 0x003 and 0x004) with values the clients cannot guess. Write them before the first order and leave them, because a resting order is found again only under the keys it was entered with.
 
-For each session ``s``, write words 0 to 6 in that order at offset 0x200 + 8s to 0x206 + 8s: the two IPv4 addresses, the two TCP ports, bit 0 of word 3 to make the session valid, and the rate limits in word 6 (0 disables a limit). Words 4 and 5 load the next sequence number of each direction. If the TCP connection is already open when you load the session, you must write both with the connection's current next sequence numbers. Otherwise leave them and the gateway takes them from the SYN, but every payload that arrives before it knows a sequence number is scrubbed. Read word 7. Bit 0 shows the client-to-venue and bit 1 the venue-to-client sequence as known.
+For each session ``s``, write words 0 to 6 in that order at offset 0x200 + 8s to 0x206 + 8s: the two IPv4 addresses, the two TCP ports, bit 0 of word 3 to make the session valid, and the rate limits in word 6 (0 disables a limit). Words 4 and 5 load the next sequence number of each direction. If the TCP connection is already open when you load the session, you must write both with the connection's current next sequence numbers. Otherwise leave them and the gateway takes them from the SYN, but every payload that arrives before it knows a sequence number is scrubbed. Read word 7. Bit 0 shows the client-to-venue and bit 1 the venue-to-client sequence as known. Bit 0 can show a word 4 write up to 1 us after it, so read until it is set.
 
 ``SLICE_100MS`` and ``SLICE_1S`` (offsets 0x005 and 0x006) come out of reset with the slice lengths for 90 MHz and need no write.
 

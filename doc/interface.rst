@@ -56,8 +56,24 @@ usb_oe_n            1      out    0, 1
 usb_reset_n         1      out    4
 usb_wakeup_n        1      out    4
 usb_gpio            2      inout  4
-status_led          4      out    4       PLL lock, feed live, any lane fault, watchdog
+status_led          4      out    4       see Status outputs
 =================== ====== ====== ======= ===============================================
+
+``usb_wakeup_n`` is held high and ``usb_gpio`` is left undriven (high impedance).
+
+Status outputs
+~~~~~~~~~~~~~~
+
+Each bit of ``status_led`` is high while its condition holds.
+
+=== ==============================================
+Bit Condition
+=== ==============================================
+0   PLL A and PLL B locked
+1   PLL C locked and the table not stale
+2   any lane in fault
+3   the watchdog lapsed
+=== ==============================================
 
 Banks 2, 3, 6 and 7 run at 2.5 V with LVCMOS25, banks 0, 1 and 4 at 3.3 V with LVCMOS33. The site of every port is in ``constraints/herringbone.lpf``.
 
@@ -191,14 +207,14 @@ Lane ``i`` occupies 0x1000 + 0x1000 * i to 0x1FFF + 0x1000 * i. Offsets below ar
 ======= ================= ====== ==============================================================
 Offset  Name              Access Bits
 ======= ================= ====== ==============================================================
-0x000   LANE_CONTROL      RW     0 enable order checking (a disabled lane neuters every order)
+0x000   LANE_CONTROL      RW     0 enable order checking (a disabled lane neuters every order with code 14)
 0x001   FRAMING           RW     2:0 length offset, 3 length two bytes, 4 length little-endian, 10:8 type offset, 11 type two bytes, 12 type little-endian, 23:16 signed length adjustment
 0x002   LAYOUT_STATUS     RO     3:0 entry of the last commit, 7:4 reason, 0 accepted
 0x003   HASH_KEY0         RW     open-order hash key K0
 0x004   HASH_KEY1         RW     open-order hash key K1
-0x005   SLICE_100MS       RW     slice length in ``core_clk`` cycles, reset 1,125,000
-0x006   SLICE_1S          RW     slice length in ``core_clk`` cycles, reset 11,250,000
-0x010   COUNT_FRAMES      RO     frames checked
+0x005   SLICE_100MS       RW     slice length in ``core_clk`` cycles, reset 1,125,000, at least 64
+0x006   SLICE_1S          RW     slice length in ``core_clk`` cycles, reset 11,250,000, at least 64
+0x010   COUNT_FRAMES      RO     frames received on the client port
 0x011   COUNT_PASSED      RO     orders passed
 0x012   COUNT_NEUTERED    RO     orders neutered
 0x013   COUNT_SCRUBBED    RO     frames scrubbed
@@ -240,7 +256,7 @@ Word Bits
 4    client-to-venue next sequence (write loads it)
 5    venue-to-client next sequence (write loads it)
 6    31:16 1 s limit, 15:0 100 ms limit, 0 disables
-7    RO 0 client sequence known, 1 venue sequence known, 2 return path unframed
+7    RO 0 client sequence known, 1 venue sequence known, 2 return path unframed (unknown type, length mismatch, IP fragment or client class)
 ==== ============================================================================================
 
 Port blocks

@@ -57,7 +57,7 @@ Reservations
 
 An order may pass only if its record is sure to reach the ring (specification, Journal). The lane asks for a reservation when it issues the check and neuters the order with code 15 if none is granted.
 
-The risk lane asks with ``check_valid`` and keeps the grant from stage 2 until the next check reaches stage 2, which is at least 9 cycles later. At the credit issue (stage 8) a refused reservation gives code 15 when no other code is known there, and the order is not sent to the credit engine, so it is never charged. The decision still leaves 24 cycles after the check. Note that a refused order therefore gets code 15 even where the credit engine would have refused it with code 11, as a lane fault gets code 14. Every check asks, forced neuters included, so every decision record has a grant while there is room.
+The risk lane asks with ``check_valid`` and keeps the grant from stage 2 until the next check reaches stage 2, which is at least 9 cycles later. At the credit issue (stage 8) a refused reservation gives code 15 when no other code is known there, and the order goes to the credit engine only for a check without a charge. The decision still leaves 24 cycles after the check. A refused order whose credit check fails is recorded with code 11. Every check asks, forced neuters included, so every decision record has a grant while there is room.
 
 - ``reserve_request[k]`` is a one-cycle request from order source ``k``.
 - ``reserve_grant[k]`` is asserted exactly 2 cycles later (request in cycle ``t``, grant in cycle ``t+2``) if the reservation was granted. No grant in cycle ``t+2`` means the request was refused.

@@ -19,6 +19,8 @@ where :math:`t_{tx}` is the 8 ns period of ``tx_clk``. The receive MAC toggles a
 
 The transmitter always sends seven 0x55 bytes and an SFD, then the received frame from its first destination address byte. A client preamble of one to seven bytes is accepted. The bytes after the SFD are launched at a fixed offset from TX_CTL rise, so a frame whose bytes are not yet in the transmit FIFO when they are due underruns and is stomped.
 
+Venue frames return to the client through a playout of the same kind with ``L_TX`` of 66, so the return path has its own fixed latency of 568 ns (71 :math:`t_{tx}`). The short top-level set (``make -C tests/top tb`` at d7927f8) gives 561.3 to 570.7 ns pin to pin on the four lanes, from the venue port's RX_CTL rise to the client port's TX_CTL rise, and at most 8.0 ns on one lane.
+
 Latency variation
 ~~~~~~~~~~~~~~~~~
 
@@ -152,7 +154,7 @@ The token is echoed from the order. The venue rejects every order with a zero qu
 Top-of-book feed
 ~~~~~~~~~~~~~~~~
 
-The feed arrives as UDP datagrams in IPv4 on the ninth port, to a destination port you set. The payload is a 32-bit sequence number, a 16-bit entry count, two reserved bytes, and the entries. Each entry is 12 bytes: instrument, best bid and best ask, each 32 bits. A price of zero means that side has no quote. The sequence number increments by one per datagram. A datagram is dropped when its FCS is bad, its IPv4 header checksum fails, its UDP checksum is not zero and fails, or its entry count does not fit its UDP length. Every IPv4 fragment that carries UDP is dropped as well, whatever its port, because a later fragment carries no port. A dropped datagram changes no instrument entry, is counted in ``FEED_DROPPED`` and counts as a gap.
+The feed arrives as UDP datagrams in IPv4 on the ninth port, to a destination port you set. The payload is a 32-bit sequence number, a 16-bit entry count, two reserved bytes, and the entries. Each entry is 12 bytes: instrument, best bid and best ask, each 32 bits. A price of zero means that side has no quote. The sequence number increments by one per datagram. A datagram is dropped when its FCS is bad, its IPv4 header checksum fails, its UDP checksum is not zero and fails, or its entry count needs more bytes than its UDP length holds. Every IPv4 fragment that carries UDP is dropped as well, whatever its port, because a later fragment carries no port. A dropped datagram changes no instrument entry, is counted in ``FEED_DROPPED`` and counts as a gap. A datagram after a gap is applied, and the table goes stale. The entry count must not need more bytes than the UDP length holds, and bytes after the last entry are allowed. An entry for an instrument of 8,192 or more is ignored. Entries are applied in order, so a later entry for the same instrument stands. The feed takes at most one 802.1Q tag and any IHL, like the order parser.
 
 Parser and layouts
 ------------------
@@ -204,7 +206,7 @@ The loader rejects an entry, leaves it invalid and sets a reason in the layout s
 - a compensation word overlaps a checked field, or the length or type field that ``FRAMING`` sets;
 - another valid entry has the same type value.
 
-New order and replace use every checked field and both compensation words, cancel uses the token and the account, fill uses the token and its 4-byte fill quantity and fill price, and the other execution classes use the token. A compensation word over the length or type field would change the framing that the venue reads, so the loader checks the words against ``FRAMING`` as it stands at the commit. You write ``FRAMING`` before the layouts of the lane.
+New order and replace use every checked field and both compensation words. A client cancel passes unchanged and changes no table. Cancel uses the token and the account, fill uses the token and its 4-byte fill quantity and fill price, and the other execution classes use the token. A compensation word over the length or type field would change the framing that the venue reads, so the loader checks the words against ``FRAMING`` as it stands at the commit. You write ``FRAMING`` before the layouts of the lane.
 
 Sessions
 ~~~~~~~~
@@ -221,12 +223,14 @@ starts at next sequence     framed and checked, message by message
 starts before it            retransmission, framed from the message log, every
                             order neutered without a credit charge, new bytes
                             beyond the old next sequence checked as usual
-starts beyond it            stomped, so the sender repeats it in order
+starts beyond it            stomped from the word that holds the first payload
+                            byte or an earlier one, so the sender repeats it
+                            in order
 =========================== ===================================================
 
-The next sequence number advances at the end of a frame whose received FCS is good. A frame that is stomped later at playout (underrun, lane fault, decision mismatch) is undone, and its retransmission is then neutered as a retransmission. This errs towards neutering.
+The next sequence number advances at the end of a frame whose received FCS is good and which the parser did not stomp. A segment that the parser stomps leaves it where it was, like one beyond it. A frame that is stomped later at playout (underrun, lane fault, decision mismatch) is undone, and its retransmission is then neutered as a retransmission. This errs towards neutering.
 
-The message log keeps, per session, the sequence number and class of the last 32 message starts. A retransmitted segment is framed from the newest log entry at or below its first byte. A retransmission that the log does not cover is stomped.
+The message log keeps, per session, the sequence number and class of the last 32 message starts. A retransmitted segment is framed from the newest log entry at or below its first byte. A retransmission that the log does not cover is stomped from the word that holds the first payload byte or an earlier one.
 
 Straddling messages
 ~~~~~~~~~~~~~~~~~~~
@@ -236,14 +240,14 @@ A message that straddles two segments is framed from the straddle state in the n
 - An order is neutered whenever any quantity byte leaves before all its checked fields are complete.
 - An order is also neutered when its quantity leaves in one segment and its trailing compensation word lies in the next. The IPv4 total length tells the parser where the segment ends before the leading word leaves, so this neuter is known in time.
 - Every frame keeps a valid TCP checksum on its own. The bytes zeroed in one segment are compensated by a compensation word in the same segment. A checked decision uses the trailing word. A neuter forced by the cut (code 13) or by a retransmission (code 12) uses the leading word when the trailing word is not in the segment.
-- An order whose zeroed bytes have no compensation word in the same segment is stomped instead. With the own layout this happens only when a segment of a few bytes holds quantity bytes and neither whole compensation word.
+- An order whose zeroed bytes have no compensation word in the same segment is stomped instead, from the word that holds the first payload byte or an earlier one. With the own layout this happens only when a segment of a few bytes holds quantity bytes and neither whole compensation word.
 
 Token requests
 ~~~~~~~~~~~~~~
 
 The parser asks for the open-order lookup of an order with a token request as soon as the order's token is complete. For an order resumed from the straddle state whose token came in the earlier segment, it asks before the segment is framed, from the session state. Every token request is followed by exactly one check request with the same slot, session and token, in order and at least 8 cycles later.
 
-When the order's own check cannot follow, the parser still issues one, forced with code 12. This happens when the frame ends or is stomped after the token request and before the last checked byte, and when the resumed segment that the session state announced does not come (a SYN, a lost direction, a gap or a retransmission takes its place). Code 12 changes no open-order entry. That is what such an order needs, because it either leaves in a stomped frame or is checked again when its bytes are sent again. The journal record of such a check carries the fields captured up to that point. No other message of the lane starts until this check has been issued.
+When the order's own check cannot follow, the parser still issues one, forced with code 12. This happens when the frame ends or is stomped after the token request and before the last checked byte, and when the resumed segment that the session state announced does not come (a SYN, a lost direction, a gap or a retransmission takes its place). Code 12 changes no open-order entry. That is what such an order needs, because it either leaves in a stomped frame or is checked again when its bytes are sent again. The journal record of such a check carries the account when its field was complete, and 0 when it was not, and instrument and notional 0 like every forced neuter. No other message of the lane starts until this check has been issued.
 
 Outcomes
 ~~~~~~~~
@@ -283,20 +287,20 @@ IPv4 datagram ending past byte 2,047            stomp from the IPv4 header, beca
                                                 count that far
 frame ending inside its IPv4 header or          framed up to the frame end as if the datagram ended
 datagram                                        there, then handled as a bad FCS
-other frame longer than 2,047 bytes             handled as a bad FCS
+other frame over 2,047 bytes, FCS included      handled as a bad FCS
 stacked tags (0x88A8 or 0x9100 as the first     stomp from the tag that cannot be read, because an order
 tag, any tag after 0x8100)                      may sit underneath
 IP fragment or short TCP header                 scrub from the IPv4 payload start
-payload before the next sequence is known       scrub
+payload before the next sequence is known       scrub, without marking the direction lost
 SYN with payload                                scrub the payload and mark the direction lost
 any scrub of a message                          mark the direction lost
 =============================================== ==========================================================
 
-A short TCP header is one that does not fit the IPv4 payload (fewer than 20 bytes, or a data offset past the IPv4 total length) or has a data offset under 5. Only the frame end shows that a frame ends inside its IPv4 header or datagram, or that a frame with a shorter datagram is longer than 2,047 bytes. Such a frame is therefore handled as one with a bad FCS, which means that it is stomped from its first FCS byte, its decisions are undone and the next sequence number stays where it was.
+A short TCP header is one that does not fit the IPv4 payload (fewer than 20 bytes, or a data offset past the IPv4 total length) or has a data offset under 5. Only the frame end shows that a frame ends inside its IPv4 header or datagram, or that a frame with a shorter datagram is longer than 2,047 bytes. Such a frame is therefore handled as one with a bad FCS, which means that it is stomped from its first FCS byte, its decisions are undone and the next sequence number stays where it was. A short TCP header in an IPv4 payload of fewer than two bytes is stomped. A frame that ends inside its TCP header is stomped from its first FCS byte and nothing is scrubbed. A frame with RX_ER before its SFD leaves stomped from its first byte, and nothing of it is decided or applied. It counts in ``COUNT_STOMPED`` and ``PORT_FCS_ERRORS``.
 
 Once a direction is lost, the whole payload of every later segment is scrubbed until a SYN or a write of its next sequence number (session word 4). A retransmission of bytes before the loss point is still framed from the log. FIN and RST never advance the sequence number.
 
-On the return path, execution effects are applied only for a frame with a good FCS and a known session, so a retransmission can never release twice. A return frame with a bad FCS or RX_ER leaves stomped like an order frame, with TX_ER from its first FCS byte and the regenerated FCS inverted. A gap, an unknown type or a length mismatch marks the return path unframed (session word 7 bit 2), and no effects are applied until a SYN or a write of session word 5. Fills missed there leave notional open.
+On the return path, execution effects are applied only for a frame with a good FCS and a known session, so a retransmission can never release twice. A return frame with a bad FCS or RX_ER leaves stomped like an order frame, with TX_ER from its first FCS byte and the regenerated FCS inverted. A segment beyond the next sequence number is stomped from its payload, so the venue repeats it in order. An unknown type, a length mismatch, an IP fragment or a message of a client class marks the return path unframed (session word 7 bit 2), and no effects are applied until a SYN or a write of session word 5. Fills missed there leave notional open. A segment with a TCP data offset under 5 applies nothing and changes no state. A SYN with payload applies nothing of the payload, takes the next sequence number after it and frames the path again.
 
 Layout loader reasons
 ~~~~~~~~~~~~~~~~~~~~~
@@ -355,7 +359,7 @@ Notional is price times quantity times the instrument's contract multiplier, com
 Rate limits
 ~~~~~~~~~~~
 
-Each session has a 100 ms and a 1 s limit on checked messages. Each window is divided into 8 slices. A counter per slice counts the checked messages of the session that the window let through, whether or not another check neutered them. A message in slice :math:`k` is neutered if the counts of slices :math:`k-8` to :math:`k`, plus one, exceed the limit, and it is then not counted. A message that a window refused never keeps that window closed, so a client sending steadily at the limit has about one message in nine neutered and is never locked out. The oldest slice is only partly inside the window but is counted in full, so no interval of one window ever holds more than the limit of passed messages. Fixed windows are not used, because they pass twice the limit across a window edge, and neither is a plain GCRA bucket, which passes the limit in a burst and then one message per interval, nearly twice the limit in one window. A limit of zero disables the bucket. The slice length is a register in ``core_clk`` cycles (1,125,000 for 100 ms and 11,250,000 for 1 s at 90 MHz).
+Each session has a 100 ms and a 1 s limit on checked messages. Each window is divided into 8 slices. A counter per slice counts the checked messages of the session that the window let through, whether or not another check neutered them. A message in slice :math:`k` is neutered if the counts of slices :math:`k-8` to :math:`k`, plus one, exceed the limit, and it is then not counted. A message that a window refused never keeps that window closed, so a client sending steadily at the limit has about one message in nine neutered and is never locked out. The oldest slice is only partly inside the window but is counted in full, so no interval of one window ever holds more than the limit of passed messages. Fixed windows are not used, because they pass twice the limit across a window edge, and neither is a plain GCRA bucket, which passes the limit in a burst and then one message per interval, nearly twice the limit in one window. A limit of zero disables the bucket, and a window whose limit is 0 still counts the messages it lets through. The slice length is a register in ``core_clk`` cycles (1,125,000 for 100 ms and 11,250,000 for 1 s at 90 MHz). ``SLICE_100MS`` and ``SLICE_1S`` must be at least 64 cycles.
 
 Shared tables
 -------------
@@ -413,9 +417,9 @@ The hardware counts a duplicate at the order's lookup and takes the count back a
 
 A neutered-only entry whose reject never comes (the venue lost the order, or never saw it) holds its way. Only the undo of its frame, or a Rejected or Cancelled message that echoes its token, frees it. You can bring about the second by sending a cancel of that token, which the venue answers with one of the two.
 
-The duplicate count is 4 bits wide. At 15 it stops counting and the entry becomes sticky: a reject never releases it, and only a fill, a cancel or an undo does. This errs towards holding credit.
+The duplicate count is 4 bits wide. At 15 it stops counting and the entry becomes sticky: a reject never releases it, and only a fill, a cancel or an undo does. A fill to zero, a cancel or an undo of its order frees a sticky entry. This errs towards holding credit.
 
-A valid order can first be refused for space when eight entries are live, if all eight happen to sit in its two candidate sets.
+A valid order can first be refused for space when eight entries are live, if all eight happen to sit in its two candidate sets. An order refused for space (code 10) is not entered.
 
 Execution messages look up the entry and move notional:
 
@@ -451,7 +455,7 @@ Bits     Width  Field
 31:0     32     notional charged or released
 ======== ====== ===============================================
 
-A forced neuter (code 12 or 13) reads no instrument entry, so its record carries instrument 0 and notional 0. A code 13 record carries the account when the account field is complete, and 0 when it is not. A code 12 record carries account 0, because the parser captures no fields from retransmitted bytes. An order whose quantity bytes lie in two segments is decided in each, and each decision writes its own code 13 record.
+A forced neuter (code 12 or 13) reads no instrument entry, so its record carries instrument 0 and notional 0. A code 12 or 13 record carries the account when the account field was complete, and 0 when it was not. A retransmission's code 12 record therefore carries account 0, because the parser captures no fields from retransmitted bytes. A code 2 record carries the instrument field's low 13 bits. An order whose quantity bytes lie in two segments is decided in each, and each decision writes its own code 13 record.
 
 At one order per frame, 946,970 orders and as many fills a second per lane write :math:`8 \times 946{,}970 \times 16` = 121 MB/s. Segments packed with 27 own-layout orders occupy 1,538 byte times, 12.3 us, so a lane can send 2.19 million orders a second, and four lanes write 140 MB/s of order records alone and 280 MB/s with fills. That exceeds what the SDRAM can take together with the drain, so every order must hold a reservation in the on-chip FIFO and the ring before it may pass. A full FIFO or ring neuters new orders with code 15.
 
@@ -497,7 +501,7 @@ Role   Byte action at playout
 7      FCS byte: replaced by the regenerated FCS
 ====== ================================================================
 
-The FIFO word is data (16), role and slot per byte (12), first, last, odd, fcs_ok (4), a stomp bit (1) and the frame number (8), 41 bits. A word with the stomp bit set stomps the frame from that word on, which is how the parser stomps a segment that starts beyond the next sequence number.
+The FIFO word is data (16), role and slot per byte (12), first, last, odd, fcs_ok (4), a stomp bit (1) and the frame number (8), 41 bits. A word with the stomp bit set stomps the frame from that word on, which is how the parser stomps a segment that starts beyond the next sequence number, an uncovered retransmission or a segment with a missing compensation word, from the word that holds the first payload byte or an earlier one.
 
 Decision bus
 ~~~~~~~~~~~~
@@ -584,7 +588,7 @@ Each domain has its own reset, asserted asynchronously and released synchronousl
 =============== ===================================================================================
 Domain          Effect of its reset alone
 =============== ===================================================================================
-receive         Comes from power-on or loss of that receive clock. The MAC and both ends of its receive FIFO are cleared. The lane goes into fault, so its frame in flight is stomped and every later order is neutered until you rearm the lane.
+receive         Comes from power-on or loss of that receive clock. The MAC and both ends of its receive FIFO are cleared. The lane goes into fault, so its frame in flight is stomped and every later order is neutered until you rearm the lane. A frame whose receive clock stops within 8 byte times after its end may be taken as received or as cut.
 ``tx_clk``      Comes from PLL A losing lock. Every playout unit and both ends of its FIFOs are cleared and the transmitters stay idle. A frame on the wire when the reset asserts ends at once without TX_ER, and the venue drops it for its FCS or as a fragment. The core cannot tell whether a frame whose outcome was not yet reported left intact, so such a frame is not undone and not counted in ``COUNT_STOMPED``. Its orders keep their charges and entries until the venue's reply, or its reply to a cancel of the token, releases them. A host write of the credit record can release the charge sooner. Its sequence advance stands, so a resend is neutered as a retransmission, and the reject of the resend releases an order the venue never saw. The watchdog count starts again from its timeout when the reset ends, and a lapse stays until you rearm it.
 ``sdram_clk``   Comes from PLL A losing lock, together with the ``tx_clk`` reset. Both ends of the journal record and drain FIFOs are cleared and the controller initializes the SDRAM again (about 100 us), so the ring starts empty. Orders decided while the record FIFO is held are neutered with code 15. Their records, and every other record that is written or waiting while the FIFO is held, are lost and counted in ``JOURNAL_LOST``. Once the FIFO runs again, new records wait in it until the SDRAM is ready. The read data input registers on ``tx_clk90`` hold only data and have no reset.
 ``core_clk``    Comes from PLL B losing lock. Parsers, risk pipelines, undo lists and the register block are cleared, and every lane goes into fault. The lanes come back disabled with no valid layout or session, so you must load them again. Table contents in block RAM are kept, the open-order entries included, so a fill or cancel of an order that rested before the reset still finds its entry. Frames in flight lose their decisions and leave neutered or stomped. Notional of orders in flight stays reserved, which errs towards refusing.
@@ -601,7 +605,7 @@ A lane goes into fault when either of its ports loses its link (in-band status) 
 
 The feed table goes stale on a lost feed link, a sequence gap, or when no datagram has been taken for longer than ``FEED_SILENCE``. While stale, every collar check fails. Only a write to ``CONTROL`` clears it.
 
-The watchdog counts in ``tx_clk``. When no write to ``HEARTBEAT`` arrives within ``WATCHDOG_TIMEOUT``, every venue transmitter stomps its frame in flight and then stays idle until you rearm the watchdog. A lapse is a fault of every lane, so the undo of every stomped frame runs.
+The watchdog counts in ``tx_clk``. When no write to ``HEARTBEAT`` arrives within ``WATCHDOG_TIMEOUT``, every venue transmitter stomps its frame in flight and then stays idle until you rearm the watchdog. A lapse is a fault of every lane, so the undo of every stomped frame runs. Frames that arrive while the transmitters are held never leave. They count in ``COUNT_STOMPED``, and their orders are undone.
 
 Pins and banks
 --------------
