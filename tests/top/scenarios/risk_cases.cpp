@@ -1,0 +1,713 @@
+// Risk lane and open-order table scenarios
+#include <algorithm>
+#include <array>
+#include <cstdio>
+#include <functional>
+#include <map>
+#include <string>
+#include <vector>
+
+#include "common.h"
+
+namespace {
+
+constexpr uint16_t count_neutered = 0x012;
+constexpr uint16_t count_refused = 0x017;
+
+// Fields of a drained journal record, bit 127 in byte 0
+struct Record {
+    int kind;
+    int lane;
+    int session;
+    int code;
+    uint32_t account;
+    uint32_t instrument;
+    uint32_t notional;
+};
+
+Record decode(const std::array<uint8_t, 16>& r) {
+    Record f;
+    f.kind = r[4] >> 4;
+    f.lane = (r[4] >> 2) & 3;
+    f.session = ((r[4] & 3) << 2) | (r[5] >> 6);
+    f.code = (r[5] >> 1) & 0x1F;
+    f.account = (static_cast<uint32_t>(r[5] & 1) << 10) | (static_cast<uint32_t>(r[6]) << 2) | (r[7] >> 6);
+    f.instrument = (static_cast<uint32_t>(r[7] & 0x3F) << 7) | (r[8] >> 1);
+    f.notional = static_cast<uint32_t>(r[12]) << 24 | static_cast<uint32_t>(r[13]) << 16 |
+                 static_cast<uint32_t>(r[14]) << 8 | r[15];
+    return f;
+}
+
+// Wait until the ring is empty, then take every record the host holds
+std::vector<std::array<uint8_t, 16>> drained(GatewayBench& gateway) {
+    Bench& bench = gateway.bench;
+    bench.kernel.run_for(from_ns(5000));
+    uint64_t limit = bench.kernel.now() + from_ns(200000);
+    while (gateway.read(address::journal_fill) != 0) {
+        if (bench.kernel.now() > limit)
+            bench.fail("JOURNAL_FILL does not come back to 0");
+        bench.kernel.run_for(from_ns(2000));
+    }
+    bench.kernel.run_for(from_ns(5000));
+    std::vector<std::array<uint8_t, 16>> records;
+    for (const JournalPacket& packet : bench.host->journal)
+        records.insert(records.end(), packet.records.begin(), packet.records.end());
+    return records;
+}
+
+// Order records of one lane with one check code, in journal order
+std::vector<Record> order_records(GatewayBench& gateway, int lane, int code) {
+    std::vector<Record> found;
+    for (const auto& raw : drained(gateway)) {
+        Record r = decode(raw);
+        if (r.kind == 0 && r.lane == lane && r.code == code)
+            found.push_back(r);
+    }
+    return found;
+}
+
+// Venue frames of every lane as they leave, after the harness has compared them
+struct VenueTap {
+    std::vector<ReceivedFrame> frames[4];
+    explicit VenueTap(GatewayBench& gateway) {
+        for (int lane = 0; lane < 4; ++lane) {
+            std::function<void(const ReceivedFrame&)> compare = gateway.bench.venue[lane]->on_frame;
+            gateway.bench.venue[lane]->on_frame = [this, lane, compare](const ReceivedFrame& frame) {
+                compare(frame);
+                frames[lane].push_back(frame);
+            };
+        }
+    }
+};
+
+// Where an order layout keeps its fields, for reading orders back at the venue pins
+struct OrderShape {
+    int length_width;        // big-endian length of the whole message at offset 0
+    int type_offset;
+    int type_width;
+    uint64_t type;
+    int token_offset;
+    int token_width;
+    int quantity_offset;
+    int quantity_width;
+};
+const OrderShape own_shape{2, 2, 2, 0x0010, 4, 8, 28, 4};
+const OrderShape small_shape{1, 1, 1, 0x41, 2, 1, 19, 1};
+
+uint64_t field(const std::vector<uint8_t>& bytes, size_t at, int width) {
+    uint64_t value = 0;
+    for (int k = 0; k < width; ++k)
+        value = value << 8 | bytes[at + static_cast<size_t>(k)];
+    return value;
+}
+
+// Quantity with which an order left in a frame without TX_ER, -1 when no such frame holds it.
+// Only segments that start at a message boundary are walked.
+int64_t quantity_left(const VenueTap& tap, int lane, const OrderShape& shape, uint16_t client_port, uint64_t token,
+                      size_t from_frame) {
+    int64_t found = -1;
+    for (size_t index = from_frame; index < tap.frames[lane].size(); ++index) {
+        const ReceivedFrame& frame = tap.frames[lane][index];
+        const std::vector<uint8_t>& b = frame.bytes;
+        if (frame.tx_error || b.size() < 64 || b[12] != 0x08 || b[13] != 0x00)
+            continue;
+        size_t ip = 14;
+        size_t tcp = ip + static_cast<size_t>(b[ip] & 0xF) * 4;
+        size_t end = std::min(ip + static_cast<size_t>(field(b, ip + 2, 2)), b.size() - 4);
+        if (tcp + 20 > end || field(b, tcp, 2) != client_port)
+            continue;
+        size_t at = tcp + static_cast<size_t>(b[tcp + 12] >> 4) * 4;
+        while (at + static_cast<size_t>(shape.length_width) <= end) {
+            size_t length = static_cast<size_t>(field(b, at, shape.length_width));
+            if (length == 0 || at + length > end)
+                break;
+            if (field(b, at + static_cast<size_t>(shape.type_offset), shape.type_width) == shape.type &&
+                field(b, at + static_cast<size_t>(shape.token_offset), shape.token_width) == token)
+                found = static_cast<int64_t>(field(b, at + static_cast<size_t>(shape.quantity_offset),
+                                                   shape.quantity_width));
+            at += length;
+        }
+    }
+    return found;
+}
+
+struct SentOrder {
+    int session;
+    uint64_t token;
+    uint32_t quantity;
+};
+
+// Every order of the list must leave with its quantity, in a frame without TX_ER
+void expect_passed(GatewayBench& gateway, const VenueTap& tap, int lane, const OrderShape& shape,
+                   const std::vector<SentOrder>& orders, const std::string& what, size_t from_frame = 0) {
+    int failing = 0;
+    for (const SentOrder& o : orders) {
+        int64_t left = quantity_left(tap, lane, shape, gateway.session[lane][o.session].client_port, o.token,
+                                     from_frame);
+        if (left == static_cast<int64_t>(o.quantity))
+            continue;
+        if (++failing <= 4) {
+            char text[120];
+            if (left < 0)
+                std::snprintf(text, sizeof text, "left in no frame without TX_ER");
+            else
+                std::snprintf(text, sizeof text, "left with quantity %lld, sent %u", static_cast<long long>(left),
+                              o.quantity);
+            gateway.bench.check(false, "lane %d: %s, session %d token 0x%llX %s", lane, what.c_str(), o.session,
+                                static_cast<unsigned long long>(o.token), text);
+        }
+    }
+    gateway.bench.check(failing == 0, "lane %d: %s, %d of %zu orders did not pass", lane, what.c_str(), failing,
+                        orders.size());
+    if (failing == 0)
+        gateway.bench.note("lane %d: %s, all %zu orders passed", lane, what.c_str(), orders.size());
+}
+
+void expect_register(GatewayBench& gateway, uint16_t address, uint32_t value, const char* name) {
+    uint32_t device = gateway.read(address);
+    gateway.bench.check(device == value, "%s reads %u, must be %u", name, device, value);
+}
+
+// Tokens whose two candidate sets are one pair
+std::vector<uint64_t> pair_tokens(GatewayBench& gateway, int lane, int session, uint64_t first, size_t count) {
+    uint32_t key0 = gateway.model.read_register(address::lane(lane, address::lane_hash_key0));
+    uint32_t key1 = gateway.model.read_register(address::lane(lane, address::lane_hash_key1));
+    refmodel::HashResult pair = refmodel::open_order_hash(first, session, key0, key1);
+    std::vector<uint64_t> tokens{first};
+    for (uint64_t t = first + 1; tokens.size() < count && t < first + 2000000000ull; ++t) {
+        refmodel::HashResult h = refmodel::open_order_hash(t, session, key0, key1);
+        if ((h.set_a == pair.set_a && h.set_b == pair.set_b) || (h.set_a == pair.set_b && h.set_b == pair.set_a))
+            tokens.push_back(t);
+    }
+    if (tokens.size() < count)
+        gateway.bench.fail("found only %zu tokens for sets %d and %d", tokens.size(), pair.set_a, pair.set_b);
+    gateway.bench.note("lane %d: %zu tokens in sets %d and %d", lane, tokens.size(), pair.set_a, pair.set_b);
+    return tokens;
+}
+
+void send_payload(GatewayBench& gateway, int lane, int session, const std::vector<uint8_t>& payload,
+                  const std::string& label, uint64_t not_before = 0) {
+    TrafficOptions options;
+    options.label = label;
+    options.not_before = not_before;
+    gateway.send_order_frame(lane, gateway.client_segment(lane, session, payload), options);
+}
+
+void send_return(GatewayBench& gateway, int lane, const std::vector<uint8_t>& payload, const std::string& label,
+                 uint64_t not_before = 0) {
+    TrafficOptions options;
+    options.label = label;
+    options.not_before = not_before;
+    gateway.send_venue_frame(lane, gateway.venue_segment(lane, 0, payload), options);
+}
+
+// An order in segments cut at the given message bytes
+void send_cut(GatewayBench& gateway, int lane, int session, const refmodel::Order& order, std::vector<size_t> cuts,
+              const std::string& label) {
+    std::vector<uint8_t> bytes = refmodel::make_order(order);
+    cuts.push_back(bytes.size());
+    size_t from = 0;
+    for (size_t to : cuts) {
+        std::vector<uint8_t> part(bytes.begin() + static_cast<long>(from), bytes.begin() + static_cast<long>(to));
+        send_payload(gateway, lane, session, part,
+                     label + ", bytes " + std::to_string(from) + " to " + std::to_string(to - 1));
+        from = to;
+    }
+}
+
+// Eight orders cut inside their quantity, each rejected once by the venue, then a ninth of the pair
+void straddle_reject(Bench& bench) {
+    GatewayBench gateway(bench);
+    standard_start(gateway);
+    VenueTap tap(gateway);
+    const int lane = 2;
+    std::vector<uint64_t> tokens = pair_tokens(gateway, lane, 0, 0x5CD1000000000001ull, 9);
+    OrderSource source(gateway, lane);
+
+    // Both decisions of each order neuter it with code 13, the cut falls between quantity bytes 29 and 30
+    std::vector<uint8_t> rejects;
+    for (int k = 0; k < 8; ++k) {
+        refmodel::Order order = source.valid(static_cast<uint32_t>(k));
+        order.token = tokens[static_cast<size_t>(k)];
+        send_cut(gateway, lane, 0, order, {30}, "token " + std::to_string(k + 1) + " cut in its quantity");
+        append(rejects, refmodel::make_rejected(order.token, 1));
+    }
+    gateway.wait_traffic(100000, "cut orders");
+    std::vector<Record> forced = order_records(gateway, lane, 13);
+    bench.check(forced.size() == 16, "%zu records of code 13 for eight cut orders, must be 16", forced.size());
+
+    // One reject for each zero-quantity order the venue saw
+    send_return(gateway, lane, rejects, "one reject of each cut order");
+    gateway.wait_traffic(100000, "rejects");
+
+    // Nothing is held for the rejected orders
+    refmodel::Order ninth = source.valid(8);
+    ninth.token = tokens[8];
+    send_payload(gateway, lane, 0, refmodel::make_order(ninth), "ninth token of the pair");
+    gateway.wait_traffic(100000, "ninth order");
+    expect_register(gateway, address::lane(lane, count_refused), 0, "COUNT_REFUSED after the ninth order");
+    expect_passed(gateway, tap, lane, own_shape, {{0, ninth.token, ninth.quantity}}, "ninth order of the pair");
+
+    std::vector<SentOrder> reused;
+    for (int k = 0; k < 7; ++k) {
+        refmodel::Order again = source.valid(static_cast<uint32_t>(10 + k));
+        again.token = tokens[static_cast<size_t>(k)];
+        send_payload(gateway, lane, 0, refmodel::make_order(again), "rejected token sent again");
+        reused.push_back({0, again.token, again.quantity});
+    }
+    gateway.wait_traffic(100000, "rejected tokens again");
+    expect_passed(gateway, tap, lane, own_shape, reused, "rejected tokens sent again");
+    standard_finish(gateway, false);
+}
+TestRegistration straddle_reject_test("straddle_reject_frees", "short", straddle_reject);
+
+// Sticky entries of two orders, freed by the cancel of one and the fill of the other
+void sticky_release(Bench& bench) {
+    GatewayBench gateway(bench);
+    standard_start(gateway);
+    VenueTap tap(gateway);
+    const int lane = 3;
+    refmodel::Order a = gateway.order(0x571C4A0000000001ull, 12, 2, standard_ask(2), 100, 1);
+    refmodel::Order b = gateway.order(0x571C4B0000000001ull, 13, 3, standard_ask(3), 60, 1);
+    auto send = [&](const refmodel::Order& o, const std::string& label) {
+        send_payload(gateway, lane, 0, refmodel::make_order(o), label);
+    };
+    send(a, "order A");
+    send(b, "order B");
+    gateway.wait_traffic(100000, "orders A and B");
+    expect_passed(gateway, tap, lane, own_shape, {{0, a.token, a.quantity}, {0, b.token, b.quantity}},
+                  "orders A and B");
+
+    // 16 duplicates of each; the count stops at 15
+    for (int n = 0; n < 16; ++n) {
+        send(a, "duplicate " + std::to_string(n + 1) + " of A");
+        send(b, "duplicate " + std::to_string(n + 1) + " of B");
+    }
+    gateway.wait_traffic(200000, "duplicates");
+    std::vector<Record> duplicates = order_records(gateway, lane, 9);
+    bench.check(duplicates.size() == 32, "%zu records of code 9 for 32 duplicates", duplicates.size());
+
+    // The venue rejects every duplicate and accepts both orders
+    std::vector<uint8_t> rejects_a, rejects_b;
+    for (int n = 0; n < 16; ++n) {
+        append(rejects_a, refmodel::make_rejected(a.token, 1));
+        append(rejects_b, refmodel::make_rejected(b.token, 1));
+    }
+    send_return(gateway, lane, rejects_a, "rejects of the duplicates of A");
+    send_return(gateway, lane, rejects_b, "rejects of the duplicates of B");
+    std::vector<uint8_t> accepts = refmodel::make_accepted(a.token, 0xA, 1);
+    append(accepts, refmodel::make_accepted(b.token, 0xB, 2));
+    send_return(gateway, lane, accepts, "acknowledgements of A and B");
+    gateway.wait_traffic(100000, "rejects and acknowledgements");
+
+    // A is cancelled and B filled to zero
+    send_return(gateway, lane, refmodel::make_cancelled(a.token, a.quantity, 0), "cancel of A");
+    send_return(gateway, lane, refmodel::make_executed(b.token, b.quantity, b.price, 0, 0xB1), "fill of all of B");
+    gateway.wait_traffic(100000, "cancel and fill");
+    gateway.compare_credit(a.account);
+    gateway.compare_credit(b.account);
+
+    // Both tokens are free again
+    uint32_t neutered = gateway.read(address::lane(lane, count_neutered));
+    size_t frames = tap.frames[lane].size();
+    send(a, "new order with token A");
+    send(b, "new order with token B");
+    gateway.wait_traffic(100000, "new orders A and B");
+    expect_register(gateway, address::lane(lane, count_neutered), neutered,
+                    "COUNT_NEUTERED after the new orders A and B");
+    expect_passed(gateway, tap, lane, own_shape, {{0, a.token, a.quantity}, {0, b.token, b.quantity}},
+                  "new orders A and B after the cancel and the fill", frames);
+    standard_finish(gateway, false);
+}
+TestRegistration sticky_release_test("sticky_entry_release", "short", sticky_release);
+
+// Smallest checked layout the loader takes: one-byte length and type, a one-byte token that ends
+// 16 bytes before a one-byte quantity, no leading word and the trailing word after the quantity
+constexpr uint32_t small_framing = 0x00000100;
+const std::array<uint32_t, 7> small_entry = {0x00010041, 22, 0x00040003, 0x01060013, 0x02020105, 0x0014FF00, 0};
+constexpr int small_index = 11;
+
+void load_small_layout(GatewayBench& gateway, int lane) {
+    gateway.write(address::lane(lane, address::lane_framing), small_framing);
+    uint16_t base = static_cast<uint16_t>(address::lane_layout + 8 * small_index);
+    for (int word = 0; word < 7; ++word)
+        gateway.write(address::lane(lane, static_cast<uint16_t>(base + word)), small_entry[static_cast<size_t>(word)]);
+    gateway.write(address::lane(lane, static_cast<uint16_t>(base + 7)), 1);
+    uint32_t status = gateway.wait_layout_status(lane, small_index);
+    gateway.bench.check(status == static_cast<uint32_t>(small_index), "LAYOUT_STATUS 0x%02X for the 22-byte layout, "
+                        "must be accepted", status);
+    gateway.compare(address::lane(lane, address::lane_layout_status), "LAYOUT_STATUS of the 22-byte layout");
+}
+
+// Orders of the 22-byte layout that pass every check in the standard world
+std::vector<uint8_t> small_orders(int lane, int session, int first_token, int count, std::vector<SentOrder>& sent) {
+    std::vector<uint8_t> payload;
+    for (int i = 0; i < count; ++i) {
+        uint8_t instrument = static_cast<uint8_t>(i % 16);
+        uint16_t price = static_cast<uint16_t>(standard_ask(instrument));
+        uint8_t quantity = static_cast<uint8_t>(10 + i % 50);
+        std::vector<uint8_t> m(22, 0);
+        m[0] = 22;
+        m[1] = 0x41;
+        m[2] = static_cast<uint8_t>(first_token + i);
+        m[3] = static_cast<uint8_t>(lane * 4 + i % 4);
+        m[4] = instrument;
+        m[5] = 1;
+        m[6] = static_cast<uint8_t>(price >> 8);
+        m[7] = static_cast<uint8_t>(price);
+        m[19] = quantity;
+        append(payload, m);
+        sent.push_back({session, static_cast<uint64_t>(first_token + i), quantity});
+    }
+    return payload;
+}
+
+// 66 orders of 22 bytes in one segment, every one passing
+void undo_room_segment(Bench& bench) {
+    GatewayBench gateway(bench);
+    standard_start(gateway);
+    VenueTap tap(gateway);
+    const int lane = 1;
+    load_small_layout(gateway, lane);
+    std::vector<SentOrder> sent;
+    std::vector<uint8_t> payload = small_orders(lane, 0, 1, 66, sent);
+    send_payload(gateway, lane, 0, payload, "66 orders of 22 bytes");
+    gateway.wait_traffic(100000, "66 orders");
+    expect_register(gateway, address::lane(lane, count_refused), 0, "COUNT_REFUSED after 66 orders in one segment");
+    expect_passed(gateway, tap, lane, small_shape, sent, "66 orders in one segment");
+    standard_finish(gateway, false);
+}
+TestRegistration undo_room_segment_test("undo_room_segment", "short", undo_room_segment);
+
+// A stomped frame of 62 orders back to back with 62 passing orders of another session, and its resend
+void undo_room_backlog(Bench& bench) {
+    GatewayBench gateway(bench);
+    standard_start(gateway);
+    VenueTap tap(gateway);
+    const int lane = 1;
+    load_small_layout(gateway, lane);
+    std::vector<SentOrder> resent, other;
+    std::vector<uint8_t> first = small_orders(lane, 0, 1, 62, resent);
+    std::vector<uint8_t> second = small_orders(lane, 1, 101, 62, other);
+
+    // The bad FCS leaves the next sequence number where it was, so the resend starts there too
+    std::vector<uint8_t> bad = gateway.client_segment(lane, 0, first, false);
+    bad[bad.size() - 1] ^= 0x01;
+    uint64_t start = bench.kernel.now() + from_ns(1000);
+    TrafficOptions options;
+    options.label = "62 orders with a bad FCS on session 0";
+    options.not_before = start;
+    gateway.send_order_frame(lane, bad, options);
+    send_payload(gateway, lane, 1, second, "62 orders on session 1, back to back");
+    send_payload(gateway, lane, 0, first, "62 orders of session 0 sent again", start + from_ns(30000));
+    gateway.wait_traffic(200000, "frames around the undo");
+    expect_register(gateway, address::lane(lane, count_refused), 0, "COUNT_REFUSED after the undo backlog");
+    expect_passed(gateway, tap, lane, small_shape, other, "62 orders behind a stomped frame");
+    expect_passed(gateway, tap, lane, small_shape, resent, "62 orders of the stomped frame sent again");
+    standard_finish(gateway, false);
+}
+TestRegistration undo_room_backlog_test("undo_room_backlog", "short", undo_room_backlog);
+
+// Records of forced neuters: a retransmission (code 12) and orders cut before their quantity (code 13)
+void forced_fields(Bench& bench) {
+    GatewayBench gateway(bench);
+    standard_start(gateway);
+    const int lane = 0;
+    SessionEnds& ends = gateway.session[lane][0];
+
+    // An order of account 3 and its segment again
+    refmodel::Order order = gateway.order(0xF0C12A0000000001ull, 3, 1, standard_ask(1), 20, 1);
+    uint32_t start = ends.client_next;
+    send_payload(gateway, lane, 0, refmodel::make_order(order), "order of account 3");
+    uint32_t after = ends.client_next;
+    ends.client_next = start;
+    send_payload(gateway, lane, 0, refmodel::make_order(order), "retransmission of the order of account 3");
+    ends.client_next = after;
+
+    // Orders of instrument 700 in three segments, the middle one holding the first quantity bytes
+    refmodel::Order cut = gateway.order(0xF0C12B0000000001ull, 2, 700, 25000, 10, 1);
+    send_cut(gateway, lane, 0, cut, {20, 29}, "instrument 700 cut at 20 and 29");
+    cut.token++;
+    send_cut(gateway, lane, 0, cut, {22, 31}, "instrument 700 cut at 22 and 31");
+    gateway.wait_traffic(100000, "forced neuters");
+
+    // A forced check reads no instrument and charges nothing; the account is what was captured
+    std::vector<Record> retransmitted = order_records(gateway, lane, 12);
+    bench.check(retransmitted.size() == 1, "%zu records of code 12 for one retransmission", retransmitted.size());
+    for (const Record& r : retransmitted)
+        bench.check(r.account == 3 && r.instrument == 0 && r.notional == 0,
+                    "code 12 record of the retransmission: account %u instrument %u notional %u, must be 3, 0, 0",
+                    r.account, r.instrument, r.notional);
+    std::vector<Record> straddled = order_records(gateway, lane, 13);
+    bench.check(straddled.size() == 4, "%zu records of code 13 for two orders in three segments, must be 4",
+                straddled.size());
+    for (size_t k = 0; k < straddled.size(); ++k) {
+        const Record& r = straddled[k];
+        bench.check(r.account == 2 && r.instrument == 0 && r.notional == 0,
+                    "code 13 record %zu of instrument 700: account %u instrument %u notional %u, must be 2, 0, 0", k,
+                    r.account, r.instrument, r.notional);
+    }
+    standard_finish(gateway, false);
+}
+TestRegistration forced_fields_test("forced_record_fields", "short", forced_fields);
+
+// Journal against the model, with the order records of one code on one lane left out on both sides
+void compare_journal_except(GatewayBench& gateway, int lane, int code) {
+    std::vector<std::array<uint8_t, 16>> device = drained(gateway);
+    std::map<int, std::vector<std::array<uint8_t, 16>>> expected, actual;
+    auto stream = [](const Record& r) { return r.kind == 5 ? 12 : r.lane * 3 + (r.kind == 0 ? 0 : r.kind == 4 ? 2 : 1); };
+    auto kept = [&](const Record& r) { return !(r.kind == 0 && r.lane == lane && r.code == code); };
+    for (const refmodel::JournalRecord& m : gateway.model.journal()) {
+        std::array<uint8_t, 16> raw = m.encode();
+        Record r = decode(raw);
+        if (kept(r))
+            expected[stream(r)].push_back(raw);
+    }
+    for (const auto& raw : device) {
+        Record r = decode(raw);
+        if (kept(r))
+            actual[stream(r)].push_back(raw);
+    }
+    for (int s = 0; s <= 12; ++s) {
+        const auto& e = expected[s];
+        const auto& a = actual[s];
+        gateway.bench.check(e.size() == a.size(), "journal stream %d: %zu records, model %zu", s, a.size(), e.size());
+        for (size_t i = 0; i < std::min(e.size(), a.size()); ++i)
+            if (!std::equal(e[i].begin() + 4, e[i].end(), a[i].begin() + 4)) {
+                std::vector<uint8_t> x(e[i].begin(), e[i].end()), y(a[i].begin(), a[i].end());
+                gateway.bench.check(false, "journal stream %d record %zu: expected [%s] got [%s] (time stamp aside)",
+                                    s, i, hex_bytes(x, 0, 16).c_str(), hex_bytes(y, 0, 16).c_str());
+                break;
+            }
+    }
+}
+
+// Orders whose frame ends 12 to 20 bytes in: the forced code 12 record carries the account captured so far
+void forced_frame_end(Bench& bench) {
+    GatewayBench gateway(bench);
+    standard_start(gateway);
+    const int lane = 0;
+    OrderSource source(gateway, lane, 0xF0C1200000000001ull);
+    const size_t ends_at[] = {12, 13, 14, 15, 16, 20};
+    const uint32_t captured[] = {0, 0, 0, 0, 2, 2};
+    for (size_t at : ends_at) {
+        // A whole order of another account and instrument just before
+        refmodel::Order before = source.valid(1);
+        before.account = 13;
+        before.instrument = 9;
+        before.price = standard_ask(9);
+        send_payload(gateway, lane, 0, refmodel::make_order(before), "whole order before a cut frame");
+
+        // The IPv4 total length promises the whole order, the frame ends inside it
+        refmodel::Order cut = gateway.order(source.next_token++, 2, 7, standard_ask(7), 30, 1);
+        std::vector<uint8_t> frame = gateway.client_segment(lane, 0, refmodel::make_order(cut), false);
+        frame.resize(54 + at);
+        append_fcs(frame);
+        TrafficOptions options;
+        options.label = "frame ending " + std::to_string(at) + " bytes into an order of account 2";
+        gateway.send_order_frame(lane, frame, options);
+    }
+    gateway.wait_traffic(100000, "cut frames");
+
+    std::vector<Record> forced = order_records(gateway, lane, 12);
+    bench.check(forced.size() == 6, "%zu records of code 12 for six frames that end inside an order", forced.size());
+    for (size_t k = 0; k < std::min<size_t>(forced.size(), 6); ++k) {
+        const Record& r = forced[k];
+        bench.check(r.account == captured[k] && r.instrument == 0 && r.notional == 0,
+                    "code 12 record of the frame ending %zu bytes in: account %u instrument %u notional %u, "
+                    "must be %u, 0, 0", ends_at[k], r.account, r.instrument, r.notional, captured[k]);
+    }
+
+    // The model makes no decision for these orders, so their records and COUNT_NEUTERED are checked here only
+    gateway.sync();
+    expect_register(gateway, address::lane(lane, count_neutered), 6, "COUNT_NEUTERED after six cut frames");
+    for (int l = 1; l < 4; ++l)
+        gateway.compare_lane_counters(l);
+    for (uint16_t offset : {0x010, 0x011, 0x013, 0x014, 0x015, 0x016, 0x017})
+        gateway.compare(address::lane(lane, offset), "lane 0 counter");
+    for (uint32_t a = 0; a < 16; ++a)
+        gateway.compare_credit(a);
+    compare_journal_except(gateway, lane, 12);
+    gateway.report_statistics(false);
+}
+TestRegistration forced_frame_end_test("forced_record_frame_end", "short", forced_frame_end);
+
+// Forced neuters take no place in the rate slices: a 100 ms limit of 2 on two sessions
+void forced_rate(Bench& bench) {
+    GatewayBench gateway(bench);
+    standard_start(gateway);
+    VenueTap tap(gateway);
+    const int lane = 1;
+    gateway.configure_session(lane, 0, 2, 0);
+    gateway.configure_session(lane, 1, 2, 0);
+    gateway.sync();
+    OrderSource source(gateway, lane, 0x7A7E000000000001ull);
+    std::vector<SentOrder> last;
+
+    // Session 0: an order, an order cut inside its quantity, an order
+    send_payload(gateway, lane, 0, refmodel::make_order(source.valid(0)), "session 0 order");
+    send_cut(gateway, lane, 0, source.valid(1), {30}, "session 0 order cut in its quantity");
+    refmodel::Order third = source.valid(2);
+    send_payload(gateway, lane, 0, refmodel::make_order(third), "session 0 order after the cut one");
+    last.push_back({0, third.token, third.quantity});
+
+    // Session 1: an order, its segment again, an order
+    SessionEnds& ends = gateway.session[lane][1];
+    refmodel::Order first = source.valid(3);
+    uint32_t start = ends.client_next;
+    send_payload(gateway, lane, 1, refmodel::make_order(first), "session 1 order");
+    uint32_t after = ends.client_next;
+    ends.client_next = start;
+    send_payload(gateway, lane, 1, refmodel::make_order(first), "session 1 retransmission");
+    ends.client_next = after;
+    refmodel::Order next = source.valid(4);
+    send_payload(gateway, lane, 1, refmodel::make_order(next), "session 1 order after the retransmission");
+    last.push_back({1, next.token, next.quantity});
+    gateway.wait_traffic(100000, "orders under the rate limit");
+
+    expect_passed(gateway, tap, lane, own_shape, last, "second counted order of each session");
+    std::vector<Record> refused = order_records(gateway, lane, 7);
+    bench.check(refused.empty(), "%zu orders neutered with code 7", refused.size());
+    standard_finish(gateway, false);
+}
+TestRegistration forced_rate_test("forced_rate_count", "short", forced_rate);
+
+// Let every frame of every lane be stomped, cut or lost from now on
+void loosen_all(GatewayBench& gateway) {
+    for (int lane = 0; lane < 4; ++lane) {
+        gateway.loose[lane] = true;
+        for (ExpectedOrderFrame& e : gateway.expected_orders[lane]) {
+            e.allow_fault_stomp = true;
+            e.allow_missing = true;
+        }
+        for (ExpectedReturnFrame& e : gateway.expected_returns[lane]) {
+            e.allow_missing = true;
+            e.rx_error = true;
+        }
+    }
+}
+
+// Frames that the transmit reset ends early, without TX_ER, are dropped before the comparison. A frame
+// on the wire at the stop may end before the model has seen its input, so it cannot be matched.
+void drop_cut_frames(GatewayBench& gateway, double from_ns, double to_ns_limit) {
+    Bench& bench = gateway.bench;
+    for (int lane = 0; lane < 4; ++lane)
+        for (RgmiiPhy* phy : {bench.venue[lane].get(), bench.client[lane].get()}) {
+            std::function<void(const ReceivedFrame&)> compare = phy->on_frame;
+            phy->on_frame = [&bench, phy, compare, from_ns, to_ns_limit](const ReceivedFrame& frame) {
+                double end = to_ns(frame.end);
+                if (!frame.tx_error && end >= from_ns && end <= to_ns_limit && !refmodel::fcs_good(frame.bytes)) {
+                    bench.note("%s: %zu bytes cut by the transmit reset, not compared", phy->name().c_str(),
+                               frame.bytes.size());
+                    return;
+                }
+                compare(frame);
+            };
+        }
+}
+
+void wait_status(GatewayBench& gateway, uint16_t address, uint32_t mask, const char* what) {
+    uint64_t limit = gateway.bench.kernel.now() + from_ns(300000);
+    while ((gateway.read(address) & mask) != mask) {
+        if (gateway.bench.kernel.now() > limit)
+            gateway.bench.fail("%s never set", what);
+        gateway.bench.kernel.run_for(from_ns(1000));
+    }
+}
+
+// The oscillator stops in mid-traffic; after the steps of a reset no way of the open-order table stays held
+void core_reset_way(Bench& bench) {
+    GatewayBench gateway(bench);
+    standard_start(gateway);
+    VenueTap tap(gateway);
+    gateway.undo_lost_frames = true;
+    const int lane = 0;
+    const int before = 40;
+    const double spacing_ns = 1500.0;
+    std::vector<uint64_t> tokens = pair_tokens(gateway, lane, 0, 0xC0DE000000000001ull, before + 8);
+
+    // Lane 0 orders in one pair of sets, each cancelled 3 us after it started; the other lanes carry
+    // orders and acknowledgements
+    std::vector<OrderSource> sources;
+    for (int l = 0; l < 4; ++l)
+        sources.emplace_back(gateway, l);
+    uint64_t begin = bench.kernel.now() + from_ns(2000);
+    std::vector<uint8_t> cancels[2];
+    for (int k = 0; k < before; ++k) {
+        uint64_t at = begin + from_ns(spacing_ns * k);
+        for (int l = 0; l < 4; ++l) {
+            refmodel::Order o = sources[static_cast<size_t>(l)].valid(static_cast<uint32_t>(k));
+            if (l == lane)
+                o.token = tokens[static_cast<size_t>(k)];
+            send_payload(gateway, l, 0, refmodel::make_order(o), "order in traffic", at);
+            std::vector<uint8_t> reply = l == lane ? refmodel::make_cancelled(o.token, o.quantity, 0)
+                                                   : refmodel::make_accepted(o.token, 0x100 + k, k);
+            send_return(gateway, l, reply, l == lane ? "cancel 3 us after the order" : "acknowledgement", at +
+                        from_ns(3000));
+            if (l == lane)
+                append(cancels[k % 2], refmodel::make_cancelled(o.token, o.quantity, 0));
+        }
+    }
+
+    // Stop the oscillator 850 ns into the 21st order of lane 0. PLL B drops its lock 160 ns later, between
+    // the order's token request and its commit, which on d7927f8 lie 650 to 1,050 ns into the frame.
+    double stop_ns = 20.0 * spacing_ns + 850.0;
+    uint64_t stop = begin + from_ns(stop_ns);
+    bench.kernel.run_until_time(stop);
+    loosen_all(gateway);
+    drop_cut_frames(gateway, to_ns(stop), to_ns(stop) + 80000.0);
+    bench.oscillator->stop();
+    gateway.model.core_reset(gateway.model_ns(stop + from_ns(160)));
+    bench.note("oscillator stopped %.1f us into the traffic", stop_ns / 1000.0);
+    bench.kernel.run_for(from_ns(50000));
+    bench.oscillator->start(bench.kernel.now() + from_ns(3.0));
+
+    // PLL A and B lock again; the bridge restarts with the core and the SDRAM is initialized again
+    bench.kernel.run_for(from_ns(12000));
+    bench.host->abort();
+    wait_status(gateway, address::status, 0x3, "STATUS bits 1:0 (PLL A and B locked)");
+    gateway.model.transmit_reset(gateway.model_ns());
+    gateway.wait_traffic(400000, "traffic across the stop");
+    wait_status(gateway, address::journal_status, 0x1, "JOURNAL_STATUS bit 0 after the reset");
+    for (int l = 0; l < 4; ++l)
+        gateway.loose[l] = false;
+
+    // After a reset: rearm, layouts, the same hash keys, sessions, feed, lane enable
+    gateway.write(address::control, 0x0F);
+    for (int l = 0; l < 4; ++l) {
+        gateway.configure_lane(l);
+        for (int s = 0; s < 2; ++s) {
+            gateway.session[l][s].client_next += 0x10000;
+            gateway.session[l][s].venue_next += 0x10000;
+            gateway.configure_session(l, s);
+        }
+    }
+    gateway.write(address::feed_port, 5001);
+    std::vector<refmodel::FeedEntry> quotes;
+    for (uint32_t i = 0; i < 16; ++i)
+        quotes.push_back({i, standard_bid(i), standard_ask(i)});
+    gateway.publish_quotes(quotes);
+    gateway.clear_feed_stale();
+    gateway.sync();
+    gateway.compare_masked(address::status, 0x3F3, "STATUS after the steps of a reset");
+
+    // The venue cancels every order of lane 0, then eight new orders of the pair must find their ways
+    send_return(gateway, lane, cancels[0], "cancel of every order of lane 0");
+    send_return(gateway, lane, cancels[1], "cancel of every order of lane 0");
+    gateway.wait_traffic(100000, "cancels after the reset");
+    std::vector<SentOrder> fresh;
+    for (int k = 0; k < 8; ++k) {
+        refmodel::Order o = sources[lane].valid(static_cast<uint32_t>(k));
+        o.token = tokens[static_cast<size_t>(before + k)];
+        send_payload(gateway, lane, 0, refmodel::make_order(o), "new order of the pair after the reset");
+        fresh.push_back({0, o.token, o.quantity});
+    }
+    gateway.wait_traffic(100000, "new orders after the reset");
+    expect_register(gateway, address::lane(lane, count_refused), 0, "COUNT_REFUSED after the reset");
+    gateway.compare(address::lane(lane, count_refused), "COUNT_REFUSED after the reset");
+    expect_passed(gateway, tap, lane, own_shape, fresh, "eight new orders of the pair after the reset");
+    gateway.report_statistics(false);
+}
+TestRegistration core_reset_way_test("core_reset_way", "short", core_reset_way);
+
+}  // namespace
