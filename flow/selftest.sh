@@ -76,6 +76,28 @@ expect fail timing_capped "python3 flow/timing_report.py --log-name pnr_excerpt.
 expect fail timing_crossing "python3 flow/timing_report.py --log-name pnr_excerpt.txt --committed 3 $CASES/timing_crossing/seed2 $CASES/timing_crossing/seed3" \
     "seed 3: FAIL, crossing check exit 1"
 
+# Pack gate: the committed seed is packed only when it passes and one other seed passes too.
+# Seed 1 left its fabric clocks off the global lines although nextpnr exited 0, and seed 4
+# broke the hold bound.
+GATE=$OUT/pack_gate
+rm -rf "$GATE"
+for seed in 1 2 3 4; do
+    mkdir -p "$GATE/seed$seed"
+    cp "$CASES/pack_gate/seed$seed/"* "$GATE/seed$seed/"
+    python3 flow/check_globals.py "$GATE/seed$seed/pnr_excerpt.txt" > "$GATE/seed$seed/globals.txt"
+    echo $? > "$GATE/seed$seed/globals.rc"
+    printf '.device LFE5U-85F\n' > "$GATE/seed$seed/herringbone.config"
+done
+PACK_GATE="bash flow/pack_gate.sh --log-name pnr_excerpt.txt"
+expect fail pack_gate_globals "$PACK_GATE --committed 1 $GATE/seed1 $GATE/seed2 $GATE/seed3; status=\$?; \
+    if [ -e $GATE/seed1/herringbone.bit ]; then echo 'bitstream of seed 1 written'; exit 0; fi; exit \$status" \
+    "seed 1: FAIL, global line check exit 1" "pnr: FAIL, committed seed 1 fails, 2 other seeds pass" "seed 1 not packed"
+expect fail pack_gate_alone "$PACK_GATE --committed 2 $GATE/seed2 $GATE/seed4; status=\$?; \
+    if [ -e $GATE/seed2/herringbone.bit ]; then echo 'bitstream of seed 2 written'; exit 0; fi; exit \$status" \
+    "seed 4: FAIL, hold bound violated on tx_clk" "pnr: FAIL, committed seed 2 passes, 0 other seeds pass" "seed 2 not packed"
+expect pass pack_gate_good "$PACK_GATE --committed 2 $GATE/seed2 $GATE/seed3 && test -s $GATE/seed2/herringbone.bit" \
+    "pnr: PASS, committed seed 2 passes, 1 other seeds pass" "packed"
+
 # A placement summary without the placer's estimate fails
 expect pass placed_good "python3 flow/timing_report.py --placed --log-name pnr_excerpt.txt $CASES/placed/seed3"
 expect fail placed_no_estimate "python3 flow/timing_report.py --placed --log-name rc $CASES/placed/seed3" \
@@ -102,6 +124,43 @@ expect fail crossings_missing "python3 flow/crossing_check.py --dump $CASES/cros
     "Watchdog lapse: no connection to watchdog.lapsed_sync.stage" \
     "unlisted crossing watchdog.expired (tx_clk) -> registers.expired_sync.stage (core_clk)"
 expect fail crossings_no_dump "python3 flow/crossing_check.py --dump $OUT/none.json" "no dump"
+
+# Crossing check on the decision and outcome FIFOs of lane 1, which sit in the playout's
+# generate block: the same excerpt with their connections added (written by
+# crossing_dump_playout.py) must pass on the register table, and fail once the outcome
+# pointer row lacks the block's scope
+python3 - "$CASES/crossing_dump_good.txt" "$CASES/crossing_dump_playout.txt" "$OUT/crossing_dump_playout.json" <<'MERGE'
+import json, sys
+dump = json.load(open(sys.argv[1]))
+dump["arcs"] += json.load(open(sys.argv[2]))["arcs"]
+json.dump(dump, open(sys.argv[3], "w"), indent=1, sort_keys=True)
+MERGE
+python3 - doc/clocks_resets.rst "$OUT/clocks_resets_outcome_row.rst" <<'PLANT'
+import re, sys
+lines = open(sys.argv[1]).read().splitlines()
+spans = None
+planted = 0
+for number, line in enumerate(lines):
+    if re.match(r"^=+( +=+)+ *$", line):
+        spans = [(match.start(), match.end()) for match in re.finditer(r"=+", line)]
+    elif spans and len(spans) >= 4 and line[:spans[1][0]].strip() == "Outcomes" and \
+            line[spans[1][0]:spans[2][0]].strip() == "gray":
+        start, stop = spans[3][0], spans[4][0] if len(spans) > 4 else len(line)
+        lines[number] = line[:start] + "``*_playout.outcome_fifo.*_gray_meta``".ljust(stop - start) + line[stop:]
+        planted += 1
+if planted != 1:
+    sys.exit("selftest: %d Outcomes gray rows in %s" % (planted, sys.argv[1]))
+open(sys.argv[2], "w").write("\n".join(lines) + "\n")
+PLANT
+NOT_BUILT_LANE="--not-built 'Receive words' --not-built 'Link status' --not-built 'Receive clock watch' \
+    --not-built 'Start-of-frame toggle' --not-built 'Transmit words' \
+    --not-built 'Sent and stomped frame events' --not-built 'Lane faults' --not-built 'SDRAM read data'"
+expect pass crossings_playout "python3 flow/crossing_check.py --dump $OUT/crossing_dump_playout.json $NOT_BUILT_LANE" \
+    "crossing_check: PASS"
+expect fail crossings_playout_row "python3 flow/crossing_check.py --dump $OUT/crossing_dump_playout.json \
+    --document $OUT/clocks_resets_outcome_row.rst $NOT_BUILT_LANE" \
+    "Outcomes: no connection to *_playout.outcome_fifo.*_gray_meta in the routed design" \
+    "unlisted crossing datapath.lanes[1].lane.order_playout.decisions.outcome_fifo.write_gray (tx_clk) -> datapath.lanes[1].lane.order_playout.decisions.outcome_fifo.write_gray_meta (core_clk)"
 
 # Resources table: a synthesis report, then one with an unknown unit and one with an unparsed line
 cp doc/resources.rst "$OUT/resources.rst"
