@@ -67,6 +67,7 @@ Transmit words                ``core_clk``    ``tx_clk``      gray-pointer FIFO 
 Decisions                     ``core_clk``    ``tx_clk``      gray-pointer FIFO, 16 entries of LUT RAM            3 tx cycles
 Outcomes                      ``tx_clk``      ``core_clk``    gray-pointer FIFO, 16 entries of LUT RAM            3 core cycles
 Sent and stomped frame events ``tx_clk``      ``core_clk``    ``toggle_sync`` per event (port counters)           3 core cycles
+Suppressed frame events       ``tx_clk``      ``core_clk``    ``toggle_sync`` per playout (lane)                  3 core cycles
 Lane faults                   ``core_clk``    ``tx_clk``      ``sync_bit`` per lane, faulted during reset         3 tx cycles
 Heartbeat and watchdog rearm  ``core_clk``    ``tx_clk``      ``toggle_sync`` per event                           3 tx cycles
 Watchdog timeout value        ``core_clk``    ``tx_clk``      32-bit value held under a request and acknowledge   4 tx cycles, value stable 2 tx cycles before capture
@@ -125,6 +126,7 @@ Outcomes                      gray   ``*``                                 ``*_p
 Outcomes                      memory ``*_playout.outcome_fifo.memory*``    ``*``
 Sent and stomped frame events bit    ``*``                                 ``*.sent_sync.stage``
 Sent and stomped frame events bit    ``*``                                 ``*.stomped_sync.stage``
+Suppressed frame events       bit    ``*``                                 ``*.*_suppressed_sync.stage``
 Lane faults                   bit    ``*``                                 ``lane_faults.transmit_sync*.fault.stage``
 Heartbeat and watchdog rearm  bit    ``*``                                 ``watchdog.heartbeat_sync.stage``
 Heartbeat and watchdog rearm  bit    ``*``                                 ``watchdog.rearm_sync.stage``

@@ -207,6 +207,7 @@ Offset  Name              Access Bits
 0x016   COUNT_UNEXPECTED  RO     execution messages that met no entry
 0x017   COUNT_REFUSED     RO     orders refused for open-order space
 0x018   COUNT_CROWDED     RO     checks that came less than 9 cycles after the one before, neutered with code 17
+0x019   COUNT_SUPPRESSED  RO     frames of either direction not sent because they followed the frame before too closely (specification, Frame spacing)
 0x100   LAYOUT            RW     16 entries of 8 words, entry ``e`` at 0x100 + 8e
 0x200   SESSION           RW     16 entries of 8 words, session ``s`` at 0x200 + 8s
 ======= ================= ====== ==============================================================

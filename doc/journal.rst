@@ -50,7 +50,9 @@ Source Unit                        Record
 
 The fields follow the specification's Journal section. The notional is the amount charged or released, so it is 0 for a neutered order, and for a cancel or reject that releases nothing. An order record carries the account field's low 11 bits and, when the instrument entry was read, the instrument field's low 13 bits. A forced check (code 12 or 13) reads no instrument entry, so its record carries instrument 0 and the account the parser passes, which is 0 for a retransmitted order. Execution records carry instrument 0, because the open-order entry holds none. An unexpected execution record also carries account 0. An undo record carries the session, account and instrument of the order it undoes. A host record carries lane 0, session 0, the account and the new limit.
 
-A lane's undo record waits until the undo source's hold register is empty (``record_waiting[8]`` low), lowest lane first, and the lane's undo item is not finished before its record has gone. The intake takes a record from one source at most every second cycle, so the undo source carries at most one record every two cycles. That covers four lanes undoing at one item a wheel turn each. An undo record is therefore never replaced in the hold register. An execution source may send two records in consecutive cycles, so one that meets a release record waits one cycle in the parser.
+A lane's undo record waits until the undo source's hold register is empty (``record_waiting[8]`` low), lowest lane first, and the lane's undo item is not finished before its record has gone. The intake takes a record from one source at most every second cycle, so the undo source carries at most one record every two cycles. That covers four lanes undoing at one item a wheel turn each. An undo record is therefore never replaced in the hold register.
+
+An execution source sends a record only while its hold register is empty (``record_waiting[4+i]`` low). The flag reaches the execution parser through a register in the lane, and the record leaves through one, so the parser reads the flag again only from the fourth cycle after a record went out, when the flag shows that record. Records wait in a queue of four in the parser, and the parser starts an open-order lookup only while the queue has room for a record from every lookup in flight and every record on its way to the queue. A result that meets a release record waits one cycle before it enters the queue. The credit engine takes a host command only while the host source's hold register is empty (``record_waiting[9]`` low). The register block issues one credit command at a time, so the record of the next command finds the register empty.
 
 Reservations
 ------------

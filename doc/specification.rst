@@ -19,6 +19,15 @@ where :math:`t_{tx}` is the 8 ns period of ``tx_clk``. The receive MAC toggles a
 
 The transmitter always sends seven 0x55 bytes and an SFD, then the received frame from its first destination address byte. A client preamble of one to seven bytes is accepted. The bytes after the SFD are launched at a fixed offset from TX_CTL rise, so a frame whose bytes are not yet in the transmit FIFO when they are due underruns and is stomped.
 
+Frame spacing
+~~~~~~~~~~~~~
+
+Each frame leaves ``L`` after its own RX_CTL rise with a preamble of seven bytes, so the gap that follows it on the venue port is its client preamble plus the gap after it on the client port, less 7 bytes. The start-of-frame synchronizer can round the next frame's anchor one ``tx_clk`` cycle early, which takes one byte more off the gap. With both receive and transmit clocks within 100 ppm, a frame of up to 2,047 bytes moves the next anchor by less than half a byte time, so the rounding never costs more than that one byte.
+
+The least input spacing that the gateway takes is 9 byte times of preamble and gap together, which is a one-byte preamble and the 8-byte gap that an Ethernet receiver must accept. The least gap on the venue port is then 1 byte time (8 ns), and a frame that follows such a spacing leaves whole at ``L``. The playout keeps at least one idle byte between frames, because TX_EN must fall between them and the FCS generator restarts in that byte.
+
+A frame whose launch time falls before the frame ahead of it has ended and left its idle byte does not leave at all. After a legal spacing this happens only when an underrun has stretched the frame ahead. It is suppressed whole and reported stomped, so its orders are undone like those of any frame stomped at playout. It is counted in the lane's ``COUNT_SUPPRESSED``. The return path follows the same rules on the client port, and a suppressed venue frame is counted in the same register. Its execution effects still apply, because they are taken from the received frame.
+
 Latency variation
 ~~~~~~~~~~~~~~~~~
 

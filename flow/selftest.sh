@@ -96,7 +96,8 @@ expect fail regions_full "REGION_TABLE=$CASES/regions_full.txt REGION_REPORT=$OU
 # The excerpt predates the read capture on tx_clk90, so that row is not built.
 NOT_BUILT="--not-built 'Receive words' --not-built 'Link status' --not-built 'Receive clock watch' \
     --not-built 'Start-of-frame toggle' --not-built 'Transmit words' --not-built 'Decisions' --not-built 'Outcomes' \
-    --not-built 'Sent and stomped frame events' --not-built 'Lane faults' --not-built 'SDRAM read data'"
+    --not-built 'Sent and stomped frame events' --not-built 'Suppressed frame events' --not-built 'Lane faults' \
+    --not-built 'SDRAM read data'"
 expect pass crossings_good "python3 flow/crossing_check.py --dump $CASES/crossing_dump_good.txt $NOT_BUILT"
 expect fail crossings_missing "python3 flow/crossing_check.py --dump $CASES/crossing_dump_missing.txt $NOT_BUILT" \
     "Watchdog lapse: no connection to watchdog.lapsed_sync.stage" \

@@ -67,7 +67,8 @@ module exec_parser #(
 
     // journal records of fills, cancels and rejects
     output reg          exec_record_valid,
-    output reg  [127:0] exec_record_data
+    output reg  [127:0] exec_record_data,
+    input  wire         exec_record_waiting
 );
 
     localparam [1:0] LANE_NUMBER = LANE;
@@ -1463,6 +1464,10 @@ module exec_parser #(
     reg  [6:0]  reader_place;
 
     // held result, waiting for the multiplier
+    //
+    // Two lookups can be in flight, and a release keeps its ticket until the
+    // credit engine takes it, so a second release result can come while the
+    // first still waits here. It waits in the spare register behind it.
     reg         hold_valid;
     reg         hold_read;
     reg  [6:0]  hold_place;
@@ -1475,6 +1480,14 @@ module exec_parser #(
     reg  [31:0] hold_fill_quantity;
     reg  [31:0] hold_fill_price;
 
+    reg         spare_valid;
+    reg  [6:0]  spare_place;
+    reg  [1:0]  spare_record_kind;
+    reg  [10:0] spare_account;
+    reg  [31:0] spare_price;
+    reg  [15:0] spare_multiplier;
+    reg  [31:0] spare_open_quantity;
+
     reg         release_full;
     reg         pipe_busy;
     wire        hold_start = hold_valid && hold_read && !release_full && !pipe_busy;
@@ -1486,10 +1499,11 @@ module exec_parser #(
     assign exec_request_quantity = request_quantity;
     wire        request_fire = request_valid && exec_request_ready;
 
+    wire        records_room;
     wire        reader_idle = !reader_fetch && !reader_again;
     wire        start_again = reader_idle && hold_valid && !hold_read;
     wire        start_fetch = reader_idle && !start_again && !request_valid && tickets_used != 2'd2 &&
-                              message_queue_count != 3'd0;
+                              message_queue_count != 3'd0 && records_room;
     wire [6:0]  message_queue_head = message_queue[message_queue_read[1:0]];
 
     always @(*) begin
@@ -1513,6 +1527,7 @@ module exec_parser #(
             ticket_read <= 1'b0;
             hold_valid <= 1'b0;
             hold_read <= 1'b0;
+            spare_valid <= 1'b0;
             count_unexpected <= 32'd0;
         end else begin
             if (message_push)
@@ -1571,9 +1586,30 @@ module exec_parser #(
 
             if (exec_result_valid)
                 ticket_read <= !ticket_read;
-            if (hold_start)
-                hold_valid <= 1'b0;
-            if (result_release) begin
+
+            // Move the spare up when the held result starts
+            if (hold_start) begin
+                hold_valid <= spare_valid;
+                hold_read <= 1'b0;
+                hold_place <= spare_place;
+                hold_record_kind <= spare_record_kind;
+                hold_account <= spare_account;
+                hold_price <= spare_price;
+                hold_multiplier <= spare_multiplier;
+                hold_open_quantity <= spare_open_quantity;
+                spare_valid <= 1'b0;
+            end
+
+            // Take a release result into the first free register
+            if (result_release && hold_valid && !(hold_start && !spare_valid)) begin
+                spare_valid <= 1'b1;
+                spare_place <= ticket_place[ticket_read];
+                spare_record_kind <= ticket_kind[ticket_read];
+                spare_account <= exec_result_account;
+                spare_price <= exec_result_price;
+                spare_multiplier <= exec_result_multiplier;
+                spare_open_quantity <= exec_result_open_quantity;
+            end else if (result_release) begin
                 hold_valid <= 1'b1;
                 hold_read <= 1'b0;
                 hold_place <= ticket_place[ticket_read];
@@ -1765,27 +1801,73 @@ module exec_parser #(
 
     reg         deferred_valid;
     reg  [16:0] deferred_fields;
+    reg         record_new_valid;
+    reg  [48:0] record_new_fields;
 
     always @(posedge clk) begin
         if (rst) begin
-            exec_record_valid <= 1'b0;
+            record_new_valid <= 1'b0;
             deferred_valid <= 1'b0;
         end else begin
-            exec_record_valid <= release_event || deferred_valid || plain_event;
+            record_new_valid <= release_event || deferred_valid || plain_event;
             deferred_valid <= (plain_event && (release_event || deferred_valid)) || (deferred_valid && release_event);
         end
         if (plain_event && !(deferred_valid && release_event))
             deferred_fields <= {result_kind, result_session, plain_account};
 
         if (release_event)
-            exec_record_data <= {32'd0, 2'd0, release_kind, LANE_NUMBER, release_session, 5'd0, release_account,
-                                 13'd0, 25'd0, release_notional};
+            record_new_fields <= {release_kind, release_session, release_account, release_notional};
         else if (deferred_valid)
-            exec_record_data <= {32'd0, 2'd0, deferred_fields[16:15], LANE_NUMBER, deferred_fields[14:11], 5'd0,
-                                 deferred_fields[10:0], 13'd0, 25'd0, 32'd0};
+            record_new_fields <= {deferred_fields, 32'd0};
         else
-            exec_record_data <= {32'd0, 2'd0, result_kind, LANE_NUMBER, result_session, 5'd0, plain_account,
-                                 13'd0, 25'd0, 32'd0};
+            record_new_fields <= {result_kind, result_session, plain_account, 32'd0};
+    end
+
+    // Queue the records for the journal
+    //
+    // A record goes out only while this source's hold register in the
+    // journal intake is empty, because an arrival replaces a record waiting
+    // there. The record reaches the intake through a register in the lane
+    // and the flag comes back through another, so after a record leaves, the
+    // flag is read again only from the fourth cycle on, when it shows that
+    // record. Every ticket gives at most one record, so a lookup starts only
+    // while the queue has room for the records of every ticket and of the
+    // pipeline.
+    localparam [2:0] RECORD_DEPTH = 3'd4;
+
+    (* ram_style = "distributed" *) reg [48:0] record_queue [0:3];
+    reg  [2:0]  record_write;
+    reg  [2:0]  record_read;
+    reg  [1:0]  record_settle;
+
+    wire [2:0]  record_count = record_write - record_read;
+    wire [2:0]  records_owed = record_count + {2'd0, record_new_valid} + {2'd0, deferred_valid} +
+                               {1'b0, tickets_used};
+    assign      records_room = records_owed < RECORD_DEPTH;
+    wire        record_send  = record_count != 3'd0 && record_settle == 2'd0 && !exec_record_waiting;
+    wire [48:0] record_head  = record_queue[record_read[1:0]];
+
+    always @(posedge clk) begin
+        if (record_new_valid)
+            record_queue[record_write[1:0]] <= record_new_fields;
+    end
+
+    always @(posedge clk) begin
+        if (rst) begin
+            record_write <= 3'd0;
+            record_read <= 3'd0;
+            record_settle <= 2'd0;
+            exec_record_valid <= 1'b0;
+        end else begin
+            if (record_new_valid)
+                record_write <= record_write + 3'd1;
+            if (record_send)
+                record_read <= record_read + 3'd1;
+            record_settle <= record_send ? 2'd3 : record_settle - {1'b0, record_settle != 2'd0};
+            exec_record_valid <= record_send;
+        end
+        exec_record_data <= {32'd0, 2'd0, record_head[48:47], LANE_NUMBER, record_head[46:43], 5'd0,
+                             record_head[42:32], 13'd0, 25'd0, record_head[31:0]};
     end
 
 endmodule

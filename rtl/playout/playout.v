@@ -2,7 +2,7 @@
 module playout #(
     parameter L_TX = 66,
     parameter FIFO_ADDRESS_WIDTH = 9,
-    parameter MIN_GAP = 2,
+    parameter MIN_GAP = 1,
     parameter STALL_LIMIT = 64,
     parameter REWRITE = 1
 ) (
@@ -499,6 +499,13 @@ module playout #(
     reg        second_stomp;
     reg        second_start;
     reg        second_last;
+    reg        second_mute;
+
+    // The last byte of a frame can still be in stages 2 to 5 when the next
+    // frame launches, so its outcome is taken from these, set when the
+    // sequencer issues that byte.
+    reg  [7:0] closing_frame;
+    reg        closing_reported;
 
     // Current byte and the byte after it
     wire [7:0] byte_raw = half ? w0_data[7:0] : w0_data[15:8];
@@ -527,6 +534,8 @@ module playout #(
 
     // Launch only from idle after the minimum gap; a frame that cannot
     // leave at its anchored time is suppressed and reported stomped.
+    // MIN_GAP of 1 keeps one idle byte, which TX_EN needs between frames
+    // and the CRC needs to restart.
     wire launch = anchor_due & (state == STATE_IDLE) & (idle_count >= MIN_GAP);
     wire fault_edge = lane_fault_tx & ~fault_previous;
     wire hold_stomp = tx_hold | fault_edge;
@@ -587,6 +596,9 @@ module playout #(
             second_stomp <= 1'b0;
             second_start <= 1'b0;
             second_last <= 1'b0;
+            second_mute <= 1'b0;
+            closing_frame <= 8'd0;
+            closing_reported <= 1'b0;
         end else begin
             fault_previous <= lane_fault_tx;
             second_valid <= 1'b0;
@@ -596,6 +608,7 @@ module playout #(
             second_start <= 1'b0;
             second_last <= 1'b0;
             second_role <= 3'd0;
+            second_mute <= frame_mute;
 
             if (state == STATE_IDLE && idle_count != 4'd15)
                 idle_count <= idle_count + 4'd1;
@@ -615,6 +628,7 @@ module playout #(
                         second_byte <= 8'h55;
                         second_start <= 1'b1;
                         second_stomp <= tx_hold;
+                        second_mute <= tx_hold;
                     end
                 end
 
@@ -632,6 +646,8 @@ module playout #(
                         // End a frame whose remaining words will never come
                         state <= STATE_IDLE;
                         idle_count <= 4'd0;
+                        closing_frame <= playing_frame;
+                        closing_reported <= first_taken;
                         second_valid <= 1'b1;
                         second_kind <= KIND_FILLER;
                         second_byte <= 8'h00;
@@ -662,6 +678,8 @@ module playout #(
                         if (byte_last) begin
                             state <= STATE_IDLE;
                             idle_count <= 4'd0;
+                            closing_frame <= playing_frame;
+                            closing_reported <= first_taken | w0_first;
                         end
 
                         if (byte_checked) begin
@@ -730,6 +748,7 @@ module playout #(
     reg        third_stomp;
     reg        third_start;
     reg        third_last;
+    reg        third_mute;
 
     always @(posedge tx_clk) begin
         if (tx_rst) begin
@@ -743,6 +762,7 @@ module playout #(
             third_start <= second_start;
             third_last <= second_last;
         end
+        third_mute <= second_mute;
         third_kind <= second_kind;
         third_byte <= second_byte;
         third_pair <= {second_byte, second_next};
@@ -770,6 +790,7 @@ module playout #(
     reg        fourth_stomp;
     reg        fourth_start;
     reg        fourth_last;
+    reg        fourth_mute;
 
     always @(posedge tx_clk) begin
         if (tx_rst) begin
@@ -783,6 +804,7 @@ module playout #(
             fourth_start <= third_start;
             fourth_last <= third_last;
         end
+        fourth_mute <= third_mute;
         fourth_kind <= third_kind;
         fourth_byte <= third_byte;
         fourth_partial <= lane_add(third_addend, third_pair);
@@ -813,6 +835,7 @@ module playout #(
     reg        stage_stomp;
     reg        stage_start;
     reg        stage_last;
+    reg        stage_mute;
 
     always @(posedge tx_clk) begin
         if (tx_rst) begin
@@ -826,6 +849,7 @@ module playout #(
             stage_start <= fourth_start;
             stage_last <= fourth_last;
         end
+        stage_mute <= fourth_mute;
         stage_kind <= fourth_kind;
         stage_byte <= fourth_byte;
         stage_adjusted <= fourth_pair_high ? fourth_value[15:8] : pending_low;
@@ -1043,8 +1067,8 @@ module playout #(
             decision_check_code <= 5'd0;
             decision_check_margin <= 8'd0;
         end else begin
-            tx_en <= stage_valid & ~frame_mute;
-            tx_er <= stage_valid & ~frame_mute & stomping;
+            tx_en <= stage_valid & ~stage_mute;
+            tx_er <= stage_valid & ~stage_mute & stomping;
             txd <= stage_valid ? byte_out : 8'd0;
             output_data <= stage_valid & (stage_kind != KIND_LITERAL) & ~stage_fcs;
             fcs_output <= stage_valid & stage_fcs;
@@ -1072,10 +1096,10 @@ module playout #(
             frame_sent <= 1'b0;
             frame_sent_stomped <= 1'b0;
             if (stage_valid && stage_last) begin
-                outcome_write <= first_taken;
-                outcome_write_data <= {frame_late | lookup_miss, stomping | frame_mute, playing_frame};
-                frame_sent <= ~frame_mute;
-                frame_sent_stomped <= ~frame_mute & stomping;
+                outcome_write <= closing_reported;
+                outcome_write_data <= {frame_late | lookup_miss, stomping | stage_mute, closing_frame};
+                frame_sent <= ~stage_mute;
+                frame_sent_stomped <= ~stage_mute & stomping;
             end else if (discard && w0_first) begin
                 outcome_write <= 1'b1;
                 outcome_write_data <= {1'b0, 1'b1, w0_frame};

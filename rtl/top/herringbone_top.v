@@ -345,6 +345,16 @@ module herringbone_top #(
     wire [3:0]   undo_record_ready;
     wire [511:0] undo_record_data;
 
+    // The order sources have reservations and do not look at their hold flags
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [9:0]   record_waiting;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    // Give the credit engine a host command only while the last host record
+    // has left its hold register. The register block issues one command at
+    // a time, so the next host record then finds the register empty.
+    wire         host_record_free = ~record_waiting[9];
+
     generate
         if (BUILD_DATAPATH) begin : datapath
             genvar i;
@@ -407,6 +417,7 @@ module herringbone_top #(
                     .undo_record_valid(undo_record_valid[i]),
                     .undo_record_ready(undo_record_ready[i]),
                     .undo_record_data(undo_record_data[128*i+127:128*i]),
+                    .exec_record_waiting(record_waiting[4+i]),
                     .reg_address(reg_address),
                     .reg_write_data(reg_write_data),
                     .reg_write(lane_reg_write[i]),
@@ -546,6 +557,10 @@ module herringbone_top #(
             );
 
             // Credit engine
+            wire engine_host_ready;
+
+            assign host_ready = engine_host_ready & host_record_free;
+
             credit_engine #(.ORDER_LATENCY(16)) credit (
                 .clk(core_clk),
                 .rst(shared_core_rst),
@@ -565,8 +580,8 @@ module herringbone_top #(
                 .undo_ready(credit_undo_ready),
                 .undo_account(credit_undo_account),
                 .undo_notional(credit_undo_notional),
-                .host_valid(host_valid),
-                .host_ready(host_ready),
+                .host_valid(host_valid & host_record_free),
+                .host_ready(engine_host_ready),
                 .host_op(host_op),
                 .host_account(host_account),
                 .host_data(host_data),
@@ -625,9 +640,6 @@ module herringbone_top #(
     // The lanes' undo records share one source. A lane's record goes only
     // when that source's hold register is empty, so none replaces another.
     wire         journal_core_rst;
-    /* verilator lint_off UNUSEDSIGNAL */
-    wire [9:0]   record_waiting;
-    /* verilator lint_on UNUSEDSIGNAL */
     wire         host_record_valid = host_rsp_valid && host_op != 2'd0;
     wire [127:0] host_record_data = {32'd0, 4'd5, 2'd0, 4'd0, 5'd0, host_account, 13'd0, 25'd0, host_rsp_data[31:0]};
     reg  [127:0] undo_record_selected;

@@ -71,6 +71,7 @@ module lane #(
     output wire         undo_record_valid,
     input  wire         undo_record_ready,
     output wire [127:0] undo_record_data,
+    input  wire         exec_record_waiting,
 
     // register buses: the lane block and the port blocks
     input  wire [11:0]  reg_address,
@@ -109,6 +110,7 @@ module lane #(
     wire venue_port_tx_rst;
     wire boundary_rst;
     wire boundary_tx_rst;
+    wire suppressed_rst;
 
     reset_sync client_mac_reset      (.clk(core_clk), .rst_in(core_rst), .rst_out(client_mac_rst));
     reset_sync venue_mac_reset       (.clk(core_clk), .rst_in(core_rst), .rst_out(venue_mac_rst));
@@ -128,6 +130,7 @@ module lane #(
     reset_sync venue_port_tx_reset     (.clk(tx_clk), .rst_in(tx_rst), .rst_out(venue_port_tx_rst));
     reset_sync boundary_reset          (.clk(core_clk), .rst_in(core_rst), .rst_out(boundary_rst));
     reset_sync boundary_tx_reset       (.clk(tx_clk), .rst_in(tx_rst), .rst_out(boundary_tx_rst));
+    reset_sync suppressed_reset        (.clk(core_clk), .rst_in(core_rst), .rst_out(suppressed_rst));
 
     // Register the register bus and the transmit hold and fault near their users
     //
@@ -470,6 +473,7 @@ module lane #(
     wire        exec_read_valid;
     wire         parser_record_valid;
     wire [127:0] parser_record_data;
+    reg          parser_record_waiting;
 
     wire        return_valid;
     wire [15:0] return_data;
@@ -571,7 +575,8 @@ module lane #(
         .credit_release_open(credit_release_open),
         .credit_release_filled(credit_release_filled),
         .exec_record_valid(parser_record_valid),
-        .exec_record_data(parser_record_data)
+        .exec_record_data(parser_record_data),
+        .exec_record_waiting(parser_record_waiting)
     );
 
     open_order_table open_orders (
@@ -624,6 +629,7 @@ module lane #(
         order_record_reserved <= risk_record_reserved;
         order_record_data     <= risk_record_data;
         exec_record_data      <= parser_record_data;
+        parser_record_waiting <= exec_record_waiting;
     end
 
     // Register the decisions on their way to the playout
@@ -650,6 +656,7 @@ module lane #(
     wire [7:0] venue_tx_byte;
     wire       venue_sent;
     wire       venue_sent_stomped;
+    wire       venue_suppressed;
 
     // L_TX of 68 keeps 7 cycles of decision margin for a cut order, whose
     // check the parser holds until 8 cycles after its token request
@@ -690,7 +697,7 @@ module lane #(
         .txd(venue_tx_byte),
         .frame_sent(venue_sent),
         .frame_sent_stomped(venue_sent_stomped),
-        .frame_suppressed(),
+        .frame_suppressed(venue_suppressed),
         .decision_check_valid(),
         .decision_check_frame(),
         .decision_check_slot(),
@@ -720,6 +727,7 @@ module lane #(
     wire [7:0] client_tx_byte;
     wire       client_sent;
     wire       client_sent_stomped;
+    wire       client_suppressed;
 
     playout #(
         .REWRITE(0)
@@ -758,7 +766,7 @@ module lane #(
         .txd(client_tx_byte),
         .frame_sent(client_sent),
         .frame_sent_stomped(client_sent_stomped),
-        .frame_suppressed(),
+        .frame_suppressed(client_suppressed),
         .decision_check_valid(),
         .decision_check_frame(),
         .decision_check_slot(),
@@ -778,6 +786,57 @@ module lane #(
         .rgmii_tx_ctl(client_tx_ctl),
         .rgmii_txd(client_txd)
     );
+
+    // Count the frames of both playouts that could not leave
+    //
+    // The toggles have no reset, so that a transmit reset cannot show the
+    // core a false edge.
+    /* verilator lint_off PROCASSINIT */
+    reg venue_suppressed_toggle = 1'b0;
+    reg client_suppressed_toggle = 1'b0;
+    /* verilator lint_on PROCASSINIT */
+
+    always @(posedge tx_clk) begin
+        if (venue_suppressed && !order_playout_tx_rst)
+            venue_suppressed_toggle <= ~venue_suppressed_toggle;
+        if (client_suppressed && !return_playout_tx_rst)
+            client_suppressed_toggle <= ~client_suppressed_toggle;
+    end
+
+    wire venue_suppressed_pulse;
+    wire client_suppressed_pulse;
+
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire venue_suppressed_level;
+    wire client_suppressed_level;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    toggle_sync venue_suppressed_sync (
+        .clk(core_clk), .rst(suppressed_rst),
+        .toggle_in(venue_suppressed_toggle), .toggle_out(venue_suppressed_level),
+        .pulse(venue_suppressed_pulse));
+    toggle_sync client_suppressed_sync (
+        .clk(core_clk), .rst(suppressed_rst),
+        .toggle_in(client_suppressed_toggle), .toggle_out(client_suppressed_level),
+        .pulse(client_suppressed_pulse));
+
+    reg  [31:0] count_suppressed;
+    reg  [31:0] suppressed_read_data;
+    reg         suppressed_read_valid;
+    wire        suppressed_read = lane_reg_read && lane_reg_address == 12'h019;
+
+    always @(posedge core_clk) begin
+        if (suppressed_rst) begin
+            count_suppressed <= 32'd0;
+            suppressed_read_valid <= 1'b0;
+            suppressed_read_data <= 32'd0;
+        end else begin
+            count_suppressed <= count_suppressed + {31'd0, venue_suppressed_pulse} +
+                                {31'd0, client_suppressed_pulse};
+            suppressed_read_valid <= suppressed_read;
+            suppressed_read_data <= suppressed_read ? count_suppressed : 32'd0;
+        end
+    end
 
     // Port counters: client port LANE, venue port 4 + LANE
     wire [31:0] client_port_read_data;
@@ -830,8 +889,8 @@ module lane #(
     // The answers are not registered again here, because a layout status
     // read that waits for a commit already takes all but one of the
     // register block's 17 cycles.
-    assign reg_read_data = parser_read_data | risk_read_data | exec_read_data;
-    assign reg_read_valid = parser_read_valid | risk_read_valid | exec_read_valid;
+    assign reg_read_data = parser_read_data | risk_read_data | exec_read_data | suppressed_read_data;
+    assign reg_read_valid = parser_read_valid | risk_read_valid | exec_read_valid | suppressed_read_valid;
     assign port_reg_read_data = client_port_read_data | venue_port_read_data;
     assign port_reg_read_valid = client_port_read_valid | venue_port_read_valid;
 

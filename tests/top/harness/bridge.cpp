@@ -24,12 +24,19 @@ void BridgeHost::start(uint64_t when) { clock.start(when); }
 void BridgeHost::abort() {
     to_gateway.clear();
     pending.clear();
+    pending_order.clear();
     parse_state = Parse::header;
     Vtb_top& pins = kernel.pins();
     rxf_n = true;
     pins.usb_rxf_n = 1;
     driving = false;
     pins.host_usb_enable = 0;
+}
+
+void BridgeHost::restart_parser() {
+    parse_state = Parse::header;
+    for (auto& entry : pending_order)
+        entry.second = true;
 }
 
 void BridgeHost::note(const std::string& message) {
@@ -61,6 +68,7 @@ uint16_t BridgeHost::read_request(uint16_t address) {
     if (next_tag == 0)
         next_tag = 1;
     pending[tag] = address;
+    pending_order.emplace_back(tag, false);
     to_gateway.push_back((2u << 28) | (static_cast<uint32_t>(tag) << 16) | address);
     return tag;
 }
@@ -167,6 +175,19 @@ void BridgeHost::parse(uint32_t word) {
             parse_tag = static_cast<uint16_t>((word >> 16) & 0xFFF);
             parse_address = static_cast<uint16_t>(word & 0xFFFF);
             parse_state = Parse::read_data;
+            // Reads ahead of this one whose responses may be withheld are given up
+            while (strict && pending.count(parse_tag) && pending_order.front().first != parse_tag) {
+                uint16_t ahead = pending_order.front().first;
+                if (!pending_order.front().second) {
+                    char text[96];
+                    std::snprintf(text, sizeof text, "response for tag 0x%03X before the one for tag 0x%03X",
+                                  parse_tag, ahead);
+                    note(text);
+                    break;
+                }
+                pending.erase(ahead);
+                pending_order.pop_front();
+            }
         } else if (kind == 0xB) {
             journal_left = word & 0xFFF;
             packet = JournalPacket{};
@@ -183,6 +204,14 @@ void BridgeHost::parse(uint32_t word) {
         break;
     }
     case Parse::read_data: {
+        uint16_t word_tag = static_cast<uint16_t>((word >> 16) & 0xFFF);
+        auto header = pending.find(word_tag);
+        if (strict && (word >> 28) == 0xA && header != pending.end() && header->second == (word & 0xFFFF)) {
+            char text[112];
+            std::snprintf(text, sizeof text, "header 0x%08X of an outstanding read where the data word of tag 0x%03X is due",
+                          word, parse_tag);
+            note(text);
+        }
         auto found = pending.find(parse_tag);
         if (found == pending.end()) {
             char text[80];
@@ -196,6 +225,11 @@ void BridgeHost::parse(uint32_t word) {
                 note(text);
             }
             pending.erase(found);
+            for (auto place = pending_order.begin(); place != pending_order.end(); ++place)
+                if (place->first == parse_tag) {
+                    pending_order.erase(place);
+                    break;
+                }
             responses[parse_tag] = word;
         }
         parse_state = Parse::header;

@@ -7,6 +7,7 @@
 #include <map>
 #include <random>
 #include <string>
+#include <utility>
 #include <vector>
 
 #include "kernel.h"
@@ -24,6 +25,9 @@ public:
     void stop_clock() { clock.stop(); }
     // Drop every queued word and outstanding read, as a host does after a link reset
     void abort();
+    // Start the stream parser again at a header and keep the outstanding reads,
+    // whose responses may then be withheld but not reordered
+    void restart_parser();
 
     // Commands
     uint16_t write(uint16_t address, uint32_t data);
@@ -40,6 +44,10 @@ public:
     bool sender_paused = false;          // RXF_N held high: the host sends nothing
     double send_gap_probability = 0.0;   // chance of a cycle without a word on offer
     double receive_gap_probability = 0.0;
+
+    // Strict parsing: responses must come in the order of the reads, and a
+    // word where a data word is due must not be the header of an outstanding read
+    bool strict = false;
 
     // Observations
     uint64_t words_sent = 0;
@@ -65,6 +73,7 @@ private:
     std::deque<uint32_t> to_gateway;
     std::map<uint16_t, uint32_t> responses;
     std::map<uint16_t, uint16_t> pending;   // tag to address
+    std::deque<std::pair<uint16_t, bool>> pending_order;   // tags in the order of the reads, may be withheld
     uint16_t next_tag = 1;
 
     // Bus state driven by the host

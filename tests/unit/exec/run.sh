@@ -63,7 +63,7 @@ run_case() {
 }
 
 table_cases="occupancy duplicate neutered_reuse fills cancel sticky kept collision"
-parser_cases="basic straddle sequence unframed backpressure formats sessions"
+parser_cases="basic straddle sequence unframed backpressure formats sessions release_pair record_hold"
 
 for bench in tb_open_order_table tb_exec_parser; do
     if ! compile "$bench" "$rtl" "$build/$bench.vvp"; then
@@ -199,6 +199,12 @@ if [ "${1:-}" != "--no-mutants" ]; then
     mutate fill_price_ignored exec_parser.v tb_exec_parser basic \
         "operand_price <= hold_fill_price;" \
         "operand_price <= hold_price;"
+    mutate release_overwritten exec_parser.v tb_exec_parser release_pair \
+        "if (result_release && hold_valid && !(hold_start && !spare_valid)) begin" \
+        "if (1'b0) begin"
+    mutate record_ignores_hold exec_parser.v tb_exec_parser record_hold \
+        "record_settle == 2'd0 && !exec_record_waiting;" \
+        "record_settle == 2'd0;"
 fi
 
 echo "$passed passed, $failed failed"

@@ -51,6 +51,10 @@ module tb_exec_parser;
     wire [31:0] credit_release_open;
     wire [31:0] credit_release_filled;
 
+    wire         exec_record_valid;
+    wire [127:0] exec_record_data;
+    reg          lane_record_waiting = 1'b0;
+
     // order side, driven the way a risk lane would
     reg         oot_lookup_valid = 1'b0;
     reg  [3:0]  oot_lookup_session = 4'd0;
@@ -85,7 +89,9 @@ module tb_exec_parser;
         .exec_result_open_quantity(exec_result_open_quantity),
         .credit_release_valid(credit_release_valid), .credit_release_ready(credit_release_ready),
         .credit_release_account(credit_release_account), .credit_release_open(credit_release_open),
-        .credit_release_filled(credit_release_filled)
+        .credit_release_filled(credit_release_filled),
+        .exec_record_valid(exec_record_valid), .exec_record_data(exec_record_data),
+        .exec_record_waiting(lane_record_waiting)
     );
 
     open_order_table order_table (
@@ -532,6 +538,38 @@ module tb_exec_parser;
         end
     end
 
+    // Journal intake hold of this source, behind the lane's two registers.
+    // A held record is taken after a random wait of up to intake_wait_limit
+    // cycles, as while other sources have their turns, and an arrival
+    // replaces a record still held.
+    reg          lane_record_valid = 1'b0;
+    reg  [127:0] lane_record_data = 128'd0;
+    reg          intake_held = 1'b0;
+    integer      intake_wait_limit = 0;
+    integer      intake_wait = 0;
+    integer      records_taken = 0;
+    integer      records_replaced = 0;
+    reg          intake_take;
+
+    always @(posedge clk) begin
+        lane_record_valid <= !rst && exec_record_valid;
+        lane_record_data <= exec_record_data;
+        lane_record_waiting <= intake_held;
+        intake_take = intake_held && intake_wait == 0;
+        if (intake_take)
+            records_taken = records_taken + 1;
+        else if (intake_held)
+            intake_wait = intake_wait - 1;
+        if (lane_record_valid) begin
+            if (intake_held && !intake_take) begin
+                records_replaced = records_replaced + 1;
+                $display("  FAIL %0s at %0t: execution record replaced in the intake hold", test_name, $time);
+            end
+            intake_wait = (intake_wait_limit == 0) ? 0 : ($unsigned($random(seed)) % (intake_wait_limit + 1));
+        end
+        intake_held <= !rst && (lane_record_valid || (intake_held && !intake_take));
+    end
+
     task settle;
         begin
             repeat (400) @(posedge clk);
@@ -906,6 +944,104 @@ module tb_exec_parser;
         end
     endtask
 
+    // Order-side lookups in consecutive cycles hold the table's execution
+    // input, so that the queued messages then reach it back to back. Each
+    // lookup is committed as not entered.
+    task lookup_burst;
+        input integer count;
+        integer i;
+        begin
+            for (i = 0; i < count; i = i + 1) begin
+                @(posedge clk);
+                oot_lookup_valid <= 1'b1;
+                oot_lookup_session <= 4'd0;
+                oot_lookup_token <= 64'h7700_0000 + i;
+            end
+            @(posedge clk);
+            oot_lookup_valid <= 1'b0;
+            for (i = 0; i < count; i = i + 1) begin
+                while (!oot_lookup_done) @(posedge clk);
+                @(posedge clk);
+            end
+            for (i = 0; i < count; i = i + 1) begin
+                oot_commit_valid <= 1'b1;
+                oot_commit_kind <= 2'd0;
+                @(posedge clk);
+                oot_commit_valid <= 1'b0;
+                while (!oot_commit_done) @(posedge clk);
+                @(posedge clk);
+            end
+        end
+    endtask
+
+    // Two release results in flight, the second before the first has started
+    integer records_expected;
+
+    task test_release_pair;
+        integer round, i;
+        begin
+            test_name = "release_pair";
+            records_taken = 0;
+            records_expected = 0;
+            for (round = 0; round < 14; round = round + 1) begin
+                stream_length = 0;
+                for (i = 0; i < 6; i = i + 1) begin
+                    enter_order(64'hE000 + round * 16 + i, 2'd1, 11'd90 + i, 32'd1050, 32'd10, 16'd1);
+                    if (i % 2 == 0) begin
+                        message_executed(64'hE000 + round * 16 + i, 32'd10, 32'd1049 + round);
+                        expect_credit(11'd90 + i, notional(10, 1050, 1), notional(10, 1049 + round, 1));
+                    end else begin
+                        message_cancelled(64'hE000 + round * 16 + i, 32'd10);
+                        expect_credit(11'd90 + i, notional(10, 1050, 1), 32'd0);
+                    end
+                    records_expected = records_expected + 1;
+                end
+                build_frame(next_sequence, 0, stream_length, 8'h18);
+                send_frame(1'b1, 1'b0);
+                repeat (round * 3) @(posedge clk);
+                lookup_burst(6);
+                next_sequence = next_sequence + stream_length;
+                settle;
+            end
+            check(records_taken == records_expected, "execution records missing");
+        end
+    endtask
+
+    // A fill or cancel followed by results without a release, while the
+    // intake keeps each record waiting for up to 8 cycles
+    task test_record_hold;
+        integer round;
+        begin
+            test_name = "record_hold";
+            records_taken = 0;
+            records_replaced = 0;
+            records_expected = 0;
+            intake_wait_limit = 8;
+            for (round = 0; round < 12; round = round + 1) begin
+                stream_length = 0;
+                enter_order(64'hE800 + round, 2'd1, 11'd100 + round, 32'd700, 32'd20, 16'd2);
+                if (round % 2 == 0) begin
+                    message_executed(64'hE800 + round, 32'd20, 32'd701);
+                    expect_credit(11'd100 + round, notional(20, 700, 2), notional(20, 701, 2));
+                end else begin
+                    message_cancelled(64'hE800 + round, 32'd20);
+                    expect_credit(11'd100 + round, notional(20, 700, 2), 32'd0);
+                end
+                message_rejected(64'hEF00 + round * 4);
+                message_rejected(64'hEF01 + round * 4);
+                message_rejected(64'hEF02 + round * 4);
+                records_expected = records_expected + 4;
+                build_frame(next_sequence, 0, stream_length, 8'h18);
+                send_frame(1'b1, 1'b0);
+                next_sequence = next_sequence + stream_length;
+            end
+            settle;
+            check(records_replaced == 0, "execution records replaced in the intake hold");
+            check(records_taken == records_expected, "execution records missing");
+            intake_wait_limit = 0;
+        end
+    endtask
+
     reg [8*32-1:0] selected;
     initial begin
         if (!$value$plusargs("test=%s", selected)) selected = "all";
@@ -921,6 +1057,8 @@ module tb_exec_parser;
         if (selected == "backpressure" || selected == "all") test_backpressure;
         if (selected == "formats" || selected == "all") test_formats;
         if (selected == "sessions" || selected == "all") test_sessions;
+        if (selected == "release_pair" || selected == "all") test_release_pair;
+        if (selected == "record_hold" || selected == "all") test_record_hold;
         if (failures == 0)
             $display("RESULT %0s PASS (%0d checks)", selected, checks);
         else

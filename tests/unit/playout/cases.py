@@ -618,6 +618,37 @@ def build_cases():
     case.add(Frame(case.rng, orders=2))
     cases.append(case)
 
+    # Frames at the least spacing (one preamble byte and an 8-byte gap) on a
+    # receive clock 200 ppm fast, so the anchors round both ways and the
+    # output gap is one or two bytes
+    case = Case("least_spacing", 21)
+    case.rx_ns = 7.9984
+    for index in range(60):
+        case.add(Frame(case.rng, orders=1 + index % 2), preamble=1, gap_bytes=8)
+    cases.append(case)
+
+    # Each stomped frame at the least spacing must still report its own outcome
+    case = Case("least_spacing_outcome", 22)
+    case.rx_ns = 7.9984
+    for index in range(20):
+        case.add(Frame(case.rng, orders=2), fcs_ok=False, preamble=1, gap_bytes=8 + index % 2,
+                 expect={"stomp": True})
+        case.add(Frame(case.rng, orders=1), preamble=1, gap_bytes=8)
+        case.add(Frame(case.rng, orders=1))
+    cases.append(case)
+
+    # A hold that starts and ends between frames at the least spacing keeps
+    # the tail of each frame with that frame
+    case = Case("least_spacing_hold", 23)
+    case.rx_ns = 7.9984
+    for index in range(6):
+        expect = {"stomp": True} if index == 1 else {"muted": True} if index in (2, 3) else None
+        case.add(Frame(case.rng, orders=1), preamble=1, gap_bytes=8, expect=expect)
+    start = int((case.frames[1]["sof"] + (L_TX + 3 + 60) * TX_NS) / TX_NS)
+    release = int((case.frames[3]["sof"] + (L_TX + 3 + 60) * TX_NS) / TX_NS)
+    case.tx_events += [(start, 1, 0), (release, 0, 0)]
+    cases.append(case)
+
     # Return direction: every byte kept, FCS regenerated, no decisions
     case = Case("return_path", 19)
     case.build = "return"

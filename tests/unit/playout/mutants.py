@@ -39,6 +39,14 @@ MUTANTS = [
     ("reset_not_reported", "rtl/playout/playout.v",
      "wire pending_drain = ~word_fifo_write_active & (pending_count != 4'd0);",
      "wire pending_drain = 1'b0;", "tx_reset"),
+    ("gap_of_two", "rtl/playout/playout.v",
+     "parameter MIN_GAP = 1,", "parameter MIN_GAP = 2,", "least_spacing"),
+    ("outcome_of_next_frame", "rtl/playout/playout.v",
+     "stomping | stage_mute, closing_frame}", "stomping | stage_mute, playing_frame}",
+     "least_spacing_outcome"),
+    ("mute_of_next_frame", "rtl/playout/playout.v",
+     "tx_en <= stage_valid & ~stage_mute;", "tx_en <= stage_valid & ~frame_mute;",
+     "least_spacing_hold"),
     ("crc_polynomial", "rtl/mac/crc32.v", "32'hEDB88320", "32'hEDB88321", "pass"),
 ]
 
