@@ -109,47 +109,47 @@ The period of the faster clock is the bound for a gray pointer because a pointer
 
 The register table names the registers of each crossing by their RTL names in the flattened netlist, with ``*`` matching any text. A trailing bit index is dropped before the match, and a capture register may name the pin (``/LSR``). The first matching row is used. A block RAM FIFO crosses inside the block RAM, so only its pointers are listed. Only a phase row has a bound of its own, in the Bound column. The SDRAM read data row names the launching registers by their I/O cells (``sdram_dq*``), so an input register that is not placed in its I/O cell fails the check as an unlisted crossing.
 
-============================= ====== ===================================== ================================================== ========
-Crossing                      Kind   Launch register                       Capture register                                   Bound
-============================= ====== ===================================== ================================================== ========
-Receive words                 gray   ``*``                                 ``*_mac.crossing.*_gray_meta``
-Receive words                 memory ``*_mac.crossing.memory*``            ``*``
-Link status                   bit    ``*``                                 ``*link_sync*.stage``
-Receive clock watch           bit    ``*``                                 ``*_mac.divider_sync.stage``
-Start-of-frame toggle         bit    ``*sof_toggle``                       ``*.sof_sync.stage``
-Start-of-frame toggle         bus    ``*sof_frame``                        ``*_playout.*``
-Transmit words                gray   ``*``                                 ``*_playout.word_fifo.*_gray_meta``
-Decisions                     gray   ``*``                                 ``*_playout.decision_fifo.*_gray_meta``
-Decisions                     memory ``*_playout.decision_fifo.memory*``   ``*``
-Outcomes                      gray   ``*``                                 ``*_playout.outcome_fifo.*_gray_meta``
-Outcomes                      memory ``*_playout.outcome_fifo.memory*``    ``*``
-Sent and stomped frame events bit    ``*``                                 ``*.sent_sync.stage``
-Sent and stomped frame events bit    ``*``                                 ``*.stomped_sync.stage``
-Lane faults                   bit    ``*``                                 ``lane_faults.transmit_sync*.fault.stage``
-Heartbeat and watchdog rearm  bit    ``*``                                 ``watchdog.heartbeat_sync.stage``
-Heartbeat and watchdog rearm  bit    ``*``                                 ``watchdog.rearm_sync.stage``
-Watchdog timeout value        bit    ``*``                                 ``watchdog.request_sync.stage``
-Watchdog timeout value        bit    ``*``                                 ``watchdog.acknowledge_sync.stage``
-Watchdog timeout value        bus    ``watchdog.*``                        ``watchdog.limit*``
-Watchdog lapse                bit    ``*``                                 ``watchdog.lapsed_sync.stage``
-Bridge commands               gray   ``*``                                 ``host_bridge.command_fifo.*_gray_meta``
-Bridge commands               memory ``host_bridge.command_fifo.memory*``  ``*``
-Bridge responses              gray   ``*``                                 ``host_bridge.response_fifo.*_gray_meta``
-Bridge responses              memory ``host_bridge.response_fifo.memory*`` ``*``
-Bridge clock watch            bit    ``*``                                 ``Clocks.bridge_divider_sync.stage``
-Journal records               gray   ``*``                                 ``record_journal.record_fifo.*_gray_meta``
-Journal record counts         gray   ``*``                                 ``record_journal.*_sync.gray_meta``
-Journal drain words           gray   ``*``                                 ``record_journal.drain_fifo.*_gray_meta``
-Journal drain words           memory ``record_journal.drain_fifo.memory*`` ``*``
-SDRAM ready                   bit    ``*``                                 ``record_journal.ready_sync.stage``
-Drain enable                  bit    ``*``                                 ``record_journal.drain_enable_sync.stage``
-SDRAM read data               phase  ``sdram_dq*``                         ``record_journal.controller.dq_read``              6.0 ns
-PLL lock                      bit    ``Clocks.pll_*``                      ``Clocks.pll_*_sync.stage``
-Domain resets                 reset  ``*``                                 ``*_reset.stage/LSR``
-Domain resets                 reset  ``*``                                 ``*_rst/LSR``
-FIFO reset handshake          bit    ``*``                                 ``*_request_sync.stage``
-FIFO reset handshake          bit    ``*``                                 ``*_echo_sync.stage``
-============================= ====== ===================================== ================================================== ========
+============================= ====== ============================================= ================================================== ========
+Crossing                      Kind   Launch register                               Capture register                                   Bound
+============================= ====== ============================================= ================================================== ========
+Receive words                 gray   ``*``                                         ``*_mac.crossing.*_gray_meta``
+Receive words                 memory ``*_mac.crossing.memory*``                    ``*``
+Link status                   bit    ``*``                                         ``*link_sync*.stage``
+Receive clock watch           bit    ``*``                                         ``*_mac.divider_sync.stage``
+Start-of-frame toggle         bit    ``*sof_toggle``                               ``*.sof_sync.stage``
+Start-of-frame toggle         bus    ``*sof_frame``                                ``*_playout.*``
+Transmit words                gray   ``*``                                         ``*_playout.word_fifo.*_gray_meta``
+Decisions                     gray   ``*``                                         ``*_playout.decisions.decision_fifo.*_gray_meta``
+Decisions                     memory ``*_playout.decisions.decision_fifo.memory*`` ``*``
+Outcomes                      gray   ``*``                                         ``*_playout.decisions.outcome_fifo.*_gray_meta``
+Outcomes                      memory ``*_playout.decisions.outcome_fifo.memory*``  ``*``
+Sent and stomped frame events bit    ``*``                                         ``*.sent_sync.stage``
+Sent and stomped frame events bit    ``*``                                         ``*.stomped_sync.stage``
+Lane faults                   bit    ``*``                                         ``lane_faults.transmit_sync*.fault.stage``
+Heartbeat and watchdog rearm  bit    ``*``                                         ``watchdog.heartbeat_sync.stage``
+Heartbeat and watchdog rearm  bit    ``*``                                         ``watchdog.rearm_sync.stage``
+Watchdog timeout value        bit    ``*``                                         ``watchdog.request_sync.stage``
+Watchdog timeout value        bit    ``*``                                         ``watchdog.acknowledge_sync.stage``
+Watchdog timeout value        bus    ``watchdog.*``                                ``watchdog.limit*``
+Watchdog lapse                bit    ``*``                                         ``watchdog.lapsed_sync.stage``
+Bridge commands               gray   ``*``                                         ``host_bridge.command_fifo.*_gray_meta``
+Bridge commands               memory ``host_bridge.command_fifo.memory*``          ``*``
+Bridge responses              gray   ``*``                                         ``host_bridge.response_fifo.*_gray_meta``
+Bridge responses              memory ``host_bridge.response_fifo.memory*``         ``*``
+Bridge clock watch            bit    ``*``                                         ``Clocks.bridge_divider_sync.stage``
+Journal records               gray   ``*``                                         ``record_journal.record_fifo.*_gray_meta``
+Journal record counts         gray   ``*``                                         ``record_journal.*_sync.gray_meta``
+Journal drain words           gray   ``*``                                         ``record_journal.drain_fifo.*_gray_meta``
+Journal drain words           memory ``record_journal.drain_fifo.memory*``         ``*``
+SDRAM ready                   bit    ``*``                                         ``record_journal.ready_sync.stage``
+Drain enable                  bit    ``*``                                         ``record_journal.drain_enable_sync.stage``
+SDRAM read data               phase  ``sdram_dq*``                                 ``record_journal.controller.dq_read``              6.0 ns
+PLL lock                      bit    ``Clocks.pll_*``                              ``Clocks.pll_*_sync.stage``
+Domain resets                 reset  ``*``                                         ``*_reset.stage/LSR``
+Domain resets                 reset  ``*``                                         ``*_rst/LSR``
+FIFO reset handshake          bit    ``*``                                         ``*_request_sync.stage``
+FIFO reset handshake          bit    ``*``                                         ``*_echo_sync.stage``
+============================= ====== ============================================= ================================================== ========
 
 A crossing added to the RTL without a row here fails the check as an unlisted crossing, and a row whose registers are gone fails it as not found.
 
@@ -195,12 +195,12 @@ Domain         Effect of its reset alone
 receive        The MAC and both ends of its receive FIFO are cleared, and a frame cut in half is closed with a bad FCS. The lane goes into fault through its clock watch, so its frame in flight is stomped and later orders are neutered until you rearm the lane.
 ``tx_clk``     Every playout unit and both ends of its FIFOs are cleared and the transmitters stay idle. The watchdog restarts, disabled, until the core sends the timeout again a few cycles after the reset, and a lapse is kept. The lane fault flags read faulted until the reset ends.
 ``core_clk``   The register block, parsers, risk pipelines and undo lists are cleared, and every lane goes into fault. ``WATCHDOG_TIMEOUT`` returns to 0, which disables the watchdog, but a lapse already held in ``tx_clk`` stays until you rearm it. Every receive domain and the bridge domain are reset with the core, because their clock watch runs in the core.
-``bridge_clk`` The bridge sequencer, the receive skid buffer and both ends of the command and response FIFOs are cleared. A command whose data word had not arrived is dropped, because only whole commands enter the FIFO, and no old command is replayed.
+``bridge_clk`` The registers of WR_N, RD_N, OE_N and the data bus enable take the reset asynchronously, so the strobes are high and the bus is released from the moment the reset asserts, and the chip takes and gives no word at the first edge of a returning clock. The bridge sequencer, the receive skid buffer and both ends of the command and response FIFOs are cleared at that edge. A command whose data word had not arrived is dropped, because only whole commands enter the FIFO, and no old command is replayed.
 ``feed_clk``   The feed MAC and both ends of its receive FIFO are cleared. The feed decoder sees the link drop, so the instrument table goes stale until you clear it.
 ``sdram_clk``  The SDRAM controller and both ends of the journal record and drain FIFOs are cleared, and the controller initializes the SDRAM again. The read data input registers on ``tx_clk90`` have no reset, because they carry only data and nothing reads them while the controller is held.
 ============== =============================================================================================================
 
-No port accepts a transfer while the logic behind it is in reset. The bridge reads from the chip only while the command FIFO's write side is active, the register block takes a command only while the response FIFO has room, and each side of every crossing FIFO stays held until the other side has been released.
+No port accepts a transfer while the logic behind it is in reset. The bridge reads from the chip only while the command FIFO's write side is active, the register block takes a command only while the response FIFO has room and no response is being written into it, and each side of every crossing FIFO stays held until the other side has been released.
 
 Lane faults and the watchdog
 ----------------------------

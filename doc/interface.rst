@@ -98,7 +98,7 @@ A journal packet is a header and four words for each record, in the format of th
 Register map
 ------------
 
-Addresses are 32-bit word addresses. Reserved bits read as zero. Access: RO read only, RW read and write, WO write only (reads return zero), W1 write one to act.
+Addresses are 32-bit word addresses. Reserved bits, and offsets that a block below does not assign, read as zero. A read outside every block is not answered, returns 0xDEADBEEF and counts in ``BUS_ERRORS``. Access: RO read only, RW read and write, WO write only (reads return zero), W1 write one to act.
 
 Global block
 ~~~~~~~~~~~~

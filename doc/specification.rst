@@ -588,7 +588,7 @@ receive         Comes from power-on or loss of that receive clock. The MAC and b
 ``tx_clk``      Comes from PLL A losing lock. Every playout unit and both ends of its FIFOs are cleared and the transmitters stay idle. A frame on the wire when the reset asserts ends at once without TX_ER, and the venue drops it for its FCS or as a fragment. The core cannot tell whether a frame whose outcome was not yet reported left intact, so such a frame is not undone and not counted in ``COUNT_STOMPED``. Its orders keep their charges and entries until the venue's reply, or its reply to a cancel of the token, releases them. A host write of the credit record can release the charge sooner. Its sequence advance stands, so a resend is neutered as a retransmission, and the reject of the resend releases an order the venue never saw. The watchdog count starts again from its timeout when the reset ends, and a lapse stays until you rearm it.
 ``sdram_clk``   Comes from PLL A losing lock, together with the ``tx_clk`` reset. Both ends of the journal record and drain FIFOs are cleared and the controller initializes the SDRAM again (about 100 us), so the ring starts empty. Orders decided while the record FIFO is held are neutered with code 15. Their records, and every other record that is written or waiting while the FIFO is held, are lost and counted in ``JOURNAL_LOST``. Once the FIFO runs again, new records wait in it until the SDRAM is ready. The read data input registers on ``tx_clk90`` hold only data and have no reset.
 ``core_clk``    Comes from PLL B losing lock. Parsers, risk pipelines, undo lists and the register block are cleared, and every lane goes into fault. The lanes come back disabled with no valid layout or session, so you must load them again. Table contents in block RAM are kept, the open-order entries included, so a fill or cancel of an order that rested before the reset still finds its entry. Frames in flight lose their decisions and leave neutered or stomped. Notional of orders in flight stays reserved, which errs towards refusing.
-``bridge_clk``  Comes from the bridge clock stopping. Both ends of the command and response FIFOs are cleared, so a partly received command is never executed and no old command is replayed.
+``bridge_clk``  Comes from the bridge clock stopping. WR_N, RD_N and OE_N go high and the data bus is released as soon as the reset asserts, without waiting for a clock edge, so the chip neither takes nor gives a word at the first edge of the returning clock, and a response or journal packet cut by the reset is not continued. Both ends of the command and response FIFOs are cleared, so a partly received command is never executed and no old command is replayed.
 ``feed_clk``    Comes from PLL C losing lock, which also follows the feed clock stopping. The feed MAC and both ends of its receive FIFO are cleared, and the feed decoder sees the link drop, so the instrument table goes stale until you clear it. The decoder runs in ``core_clk`` and keeps the sequence number of the last datagram it took, through this reset and through a clear. The first datagram after the reset therefore counts as a gap unless it follows that number, so clear the table after it.
 =============== ===================================================================================
 

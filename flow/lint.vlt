@@ -14,3 +14,6 @@ lint_off -rule PROCASSINIT -file "*rtl/top/watchdog.v" -match "*'lapsed'*"
 
 // PHY interrupts are not used while PHY management is idle
 lint_off -rule UNUSEDSIGNAL -file "*rtl/top/herringbone_top.v" -match "*_phy_int_n*"
+
+// The bridge pin registers take the bridge reset asynchronously, the rest of its domain synchronously
+lint_off -rule SYNCASYNCNET -file "*rtl/top/herringbone_top.v" -match "*'herringbone_top.bridge_rst'*"

@@ -116,12 +116,6 @@ if [ "$MODE" = place ]; then
     exit 0
 fi
 
-# Pack the bitstream of the committed seed
-if [ "$(cat "$OUT/seed$COMMITTED_SEED/rc")" = "0" ]; then
-    ecppack --compress "$OUT/seed$COMMITTED_SEED/herringbone.config" "$OUT/seed$COMMITTED_SEED/herringbone.bit"
-    echo "pnr: bitstream $OUT/seed$COMMITTED_SEED/herringbone.bit"
-fi
-
 # Draw the placement of the committed seed, from its placement dump when routing was capped
 if [ -s "$OUT/seed$COMMITTED_SEED/routed.json" ]; then
     python3 flow/placement_picture.py "$OUT/seed$COMMITTED_SEED/routed.json" "$OUT/placement.png" 4 | tee "$OUT/placement.txt"
@@ -129,4 +123,5 @@ elif [ -s "$OUT/seed$COMMITTED_SEED/placement_cells.txt" ]; then
     python3 flow/placement_picture.py "$OUT/seed$COMMITTED_SEED/placement_cells.txt" "$OUT/placement.png" 4 | tee "$OUT/placement.txt"
 fi
 
-python3 flow/timing_report.py --committed "$COMMITTED_SEED" $FOLDERS | tee "$OUT/timing_summary.txt"
+# Judge the seeds, then pack the committed seed only when the run passes
+PNR_DIR="$OUT" COMMITTED_SEED="$COMMITTED_SEED" bash flow/bitstream.sh $FOLDERS

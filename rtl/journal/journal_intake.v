@@ -347,7 +347,7 @@ module journal_intake #(
             if (reg_write && reg_address == ADDRESS_CONTROL)
                 drain_enable <= reg_write_data[0];
 
-            reg_read_valid <= reg_read && reg_address <= ADDRESS_STATUS;
+            reg_read_valid <= reg_read;
             reg_read_data <= 32'd0;
             if (reg_read) begin
                 case (reg_address)

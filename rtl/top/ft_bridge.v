@@ -72,7 +72,7 @@ module ft_bridge (
     // The sampled copies are high in the cycle after the chip saw them low,
     // which is when its RXF_N and TXE_N for that edge arrive from the input
     // registers.
-    reg  reading;
+    wire reading;
     reg  writing;
     reg  read_sampled;
     reg  write_sampled;
@@ -267,22 +267,74 @@ module ft_bridge (
     wire writing_next = ~writing & (load_word | offer_again);
 
     always @(posedge bridge_clk) begin
+        if (bridge_rst)
+            writing <= 1'b0;
+        else
+            writing <= writing_next;
+    end
+
+    // Step the sequencer
+    reg [2:0] state_next;
+
+    always @* begin
+        state_next = state;
+        case (state)
+            STATE_IDLE: begin
+                if (journal_word_valid)
+                    state_next = STATE_JOURNAL;
+                else if (response_available && !response_take && !txe_pin_n)
+                    state_next = STATE_WRITE;
+                else if (read_wanted)
+                    state_next = STATE_READ_OPEN;
+            end
+            STATE_READ_OPEN: state_next = STATE_READ;
+            STATE_READ: begin
+                if (rxf_pin_n || !room_to_read)
+                    state_next = STATE_READ_CLOSE;
+            end
+            STATE_READ_CLOSE: state_next = STATE_READ_TURN;
+            // The chip sees OE_N high only at the next edge and then
+            // releases the bus, so wait one more cycle before driving.
+            STATE_READ_TURN: state_next = STATE_IDLE;
+            STATE_WRITE: begin
+                if (!load_word && slot_free && response_words == 2'd2)
+                    state_next = STATE_IDLE;
+            end
+            STATE_JOURNAL: begin
+                if (!load_word && slot_free && journal_last_loaded)
+                    state_next = STATE_IDLE;
+            end
+            default: state_next = STATE_IDLE;
+        endcase
+    end
+
+    // Pin registers
+    //
+    // The strobes go inactive and the bus is released as soon as the reset
+    // asserts, without waiting for an edge. A stopped bridge clock resets
+    // this domain while the clock is away, and a strobe left low would let
+    // the chip take a word at the first returning edge that the sequencer,
+    // reset by that same edge, never follows up.
+    always @(posedge bridge_clk or posedge bridge_rst) begin
         if (bridge_rst) begin
             usb_wr_n <= 1'b1;
-            writing <= 1'b0;
+            usb_rd_n <= 1'b1;
+            usb_oe_n <= 1'b1;
+            usb_drive <= 1'b0;
         end else begin
             usb_wr_n <= ~writing_next;
-            writing <= writing_next;
+            usb_rd_n <= (state_next != STATE_READ);
+            usb_oe_n <= (state_next != STATE_READ_OPEN) && (state_next != STATE_READ) &&
+                        (state_next != STATE_READ_CLOSE);
+            usb_drive <= (state_next == STATE_WRITE) || (state_next == STATE_JOURNAL);
         end
     end
+
+    assign reading = (state == STATE_READ);
 
     always @(posedge bridge_clk) begin
         if (bridge_rst) begin
             state <= STATE_IDLE;
-            usb_oe_n <= 1'b1;
-            usb_rd_n <= 1'b1;
-            reading <= 1'b0;
-            usb_drive <= 1'b0;
             response_words <= 2'd0;
             word_pending <= 1'b0;
             response_take <= 1'b0;
@@ -296,60 +348,26 @@ module ft_bridge (
             else if (word_taken)
                 word_pending <= 1'b0;
 
+            state <= state_next;
+
             case (state)
                 STATE_IDLE: begin
-                    if (journal_word_valid) begin
-                        state <= STATE_JOURNAL;
-                        usb_drive <= 1'b1;
+                    if (journal_word_valid)
                         journal_last_loaded <= 1'b0;
-                    end else if (response_available && !response_take && !txe_pin_n) begin
-                        state <= STATE_WRITE;
-                        usb_drive <= 1'b1;
+                    else if (response_available && !response_take && !txe_pin_n)
                         response_words <= 2'd0;
-                    end else if (read_wanted) begin
-                        state <= STATE_READ_OPEN;
-                        usb_oe_n <= 1'b0;
-                    end
-                end
-                STATE_READ_OPEN: begin
-                    state <= STATE_READ;
-                    usb_rd_n <= 1'b0;
-                    reading <= 1'b1;
-                end
-                STATE_READ: begin
-                    if (rxf_pin_n || !room_to_read) begin
-                        state <= STATE_READ_CLOSE;
-                        usb_rd_n <= 1'b1;
-                        reading <= 1'b0;
-                    end
-                end
-                STATE_READ_CLOSE: begin
-                    state <= STATE_READ_TURN;
-                    usb_oe_n <= 1'b1;
-                end
-                // The chip sees OE_N high only at the next edge and then
-                // releases the bus, so wait one more cycle before driving.
-                STATE_READ_TURN: begin
-                    state <= STATE_IDLE;
                 end
                 STATE_WRITE: begin
                     if (load_word)
                         response_words <= response_words + 2'd1;
-                    else if (slot_free && response_words == 2'd2) begin
-                        state <= STATE_IDLE;
-                        usb_drive <= 1'b0;
+                    else if (slot_free && response_words == 2'd2)
                         response_take <= 1'b1;
-                    end
                 end
                 STATE_JOURNAL: begin
                     if (load_word)
                         journal_last_loaded <= journal_word_last;
-                    else if (slot_free && journal_last_loaded) begin
-                        state <= STATE_IDLE;
-                        usb_drive <= 1'b0;
-                    end
                 end
-                default: state <= STATE_IDLE;
+                default: ;
             endcase
         end
     end

@@ -825,13 +825,26 @@ module lane #(
         .reg_read_valid(venue_port_read_valid)
     );
 
+    // Answer the offsets that no unit of the lane holds
+    wire lane_offset_assigned = (lane_reg_address <= 12'h006) ||
+                                (lane_reg_address >= 12'h010 && lane_reg_address <= 12'h018) ||
+                                (lane_reg_address[11:7] == 5'b00010) || (lane_reg_address[11:7] == 5'b00100);
+    reg  unassigned_read_valid;
+
+    always @(posedge core_clk) begin
+        if (boundary_rst)
+            unassigned_read_valid <= 1'b0;
+        else
+            unassigned_read_valid <= lane_reg_read & ~lane_offset_assigned;
+    end
+
     // Merge the answers; every unit drives zero when it does not answer
     //
     // The answers are not registered again here, because a layout status
     // read that waits for a commit already takes all but one of the
     // register block's 17 cycles.
     assign reg_read_data = parser_read_data | risk_read_data | exec_read_data;
-    assign reg_read_valid = parser_read_valid | risk_read_valid | exec_read_valid;
+    assign reg_read_valid = parser_read_valid | risk_read_valid | exec_read_valid | unassigned_read_valid;
     assign port_reg_read_data = client_port_read_data | venue_port_read_data;
     assign port_reg_read_valid = client_port_read_valid | venue_port_read_valid;
 

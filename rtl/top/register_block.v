@@ -96,12 +96,15 @@ module register_block #(
     reg  [1:0]  state;
 
     // Take one command at a time, with room for its response
+    //
+    // The full flag shows a response only from the cycle after its write,
+    // so no command is taken while a response is being written.
     reg  [3:0]  opcode;
     reg  [11:0] tag;
     reg  [15:0] address;
     reg  [31:0] data;
 
-    assign command_ready = (state == STATE_IDLE) & command_valid & ~response_full;
+    assign command_ready = (state == STATE_IDLE) & command_valid & ~response_full & ~response_valid;
 
     // Decode the block
     reg [2:0] block;

@@ -1,8 +1,13 @@
-// Crossing FIFO reset watch
+// Crossing FIFO watch
 `begin_keywords "1800-2017"
 module fifo_reset_watch #(
+    parameter WIDTH = 16,
     parameter ADDRESS_WIDTH = 4
 ) (
+    input wire                   write_clk,
+    input wire                   write_valid,
+    input wire                   write_full,
+    input wire [WIDTH-1:0]       write_data,
     input wire                   write_rst,
     input wire                   read_rst,
     input wire                   write_hold,
@@ -49,9 +54,29 @@ module fifo_reset_watch #(
         write_hold_before = write_hold;
         read_hold_before = read_hold;
     end
+
+    // Stop on a word lost to a full FIFO outside a reset episode
+    //
+    // A writer may offer a word while the FIFO is full only if it keeps the
+    // same word on offer until the FIFO takes it.
+    reg             offered_while_full = 1'b0;
+    reg [WIDTH-1:0] offered_word;
+
+    always @(posedge write_clk) begin
+        if (offered_while_full && !write_hold && !(write_valid && write_data == offered_word)) begin
+            $display("FATAL: %m: a word offered while the FIFO was full was dropped at %0.1f ns", $realtime);
+            $stop;
+        end
+        offered_while_full <= write_valid && write_full && !write_hold;
+        offered_word <= write_data;
+    end
 endmodule
 
-bind async_fifo fifo_reset_watch #(.ADDRESS_WIDTH(ADDRESS_WIDTH)) reset_watch (
+bind async_fifo fifo_reset_watch #(.WIDTH(WIDTH), .ADDRESS_WIDTH(ADDRESS_WIDTH)) reset_watch (
+    .write_clk(write_clk),
+    .write_valid(write_valid),
+    .write_full(write_full),
+    .write_data(write_data),
     .write_rst(write_rst),
     .read_rst(read_rst),
     .write_hold(write_hold),

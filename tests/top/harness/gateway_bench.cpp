@@ -16,6 +16,12 @@ namespace {
 constexpr uint32_t client_ip_base = 0x0A000000;
 constexpr uint32_t venue_ip_base = 0x0A800000;
 constexpr size_t mismatch_print_limit = 12;
+
+// Latency share of the FPGA in simulation: the tx_clk quantization of the
+// start-of-frame anchor, and a tolerance for the oscillator offset and the
+// period rounding of the PLL models over L
+constexpr double tx_period_ns = 8.0;
+constexpr double spread_tolerance_ns = 0.25;
 }
 
 std::vector<FifoEpisode>& fifo_episodes() {
@@ -53,6 +59,7 @@ void tb_fifo_event(const char* scope, int closing, double time_ns, int write_hel
 
 GatewayBench::GatewayBench(Bench& bench) : bench(bench) {
     trace = std::getenv("TB_TRACE") != nullptr;
+    plant_extra_cycle = std::getenv("TB_PLANT_EXTRA_CYCLE") != nullptr;
     fifo_episodes().clear();
     for (int lane = 0; lane < 4; ++lane) {
         for (int s = 0; s < 16; ++s) {
@@ -610,6 +617,9 @@ void GatewayBench::order_frame_out(int lane, const ReceivedFrame& received) {
             has_order = true;
     if (has_order) {
         LaneStatistics& s = statistics[lane];
+        // Planted fault: every second order frame of lane 0 leaves a tx_clk period late
+        if (plant_extra_cycle && lane == 0 && s.order_frames % 2 == 1)
+            latency += tx_period_ns;
         ++s.order_frames;
         s.latency_min = std::min(s.latency_min, latency);
         s.latency_max = std::max(s.latency_max, latency);
@@ -861,11 +871,14 @@ void GatewayBench::report_statistics(bool order_latency_checks) {
             bench.note("lane %d: %llu order frames, latency %.3f to %.3f ns (spread %.3f ns)", lane,
                        static_cast<unsigned long long>(s.order_frames), s.latency_min, s.latency_max, spread);
             if (order_latency_checks) {
-                bench.check(spread <= 16.0, "lane %d: latency spread %.3f ns exceeds 16 ns", lane, spread);
+                double share = tx_period_ns + spread_tolerance_ns;
+                bench.check(spread <= share, "lane %d: latency spread %.3f ns exceeds the FPGA's %.2f ns "
+                            "(one tx_clk period and %.2f ns of simulation tolerance)", lane, spread, share,
+                            spread_tolerance_ns);
                 bench.check(s.latency_max < 1000.0, "lane %d: latency %.3f ns reaches 1 us", lane, s.latency_max);
-                bench.check(s.latency_min >= latency - 8.0 && s.latency_max <= latency + 9.0,
-                            "lane %d: latency %.3f to %.3f ns is not the specification's L = %.0f ns within one "
-                            "tx_clk period", lane, s.latency_min, s.latency_max, latency);
+                bench.check(s.latency_min >= latency - share && s.latency_max <= latency + share,
+                            "lane %d: latency %.3f to %.3f ns is not the specification's L = %.0f ns within %.2f ns",
+                            lane, s.latency_min, s.latency_max, latency, share);
             }
         }
         if (s.return_frames)

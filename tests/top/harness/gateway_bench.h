@@ -203,6 +203,7 @@ public:
     bool quiet_mismatch_limit = true;
     bool journal_refusals_dropped = false;   // code 15 records were lost for want of room, as the device does
     bool trace = false;                       // TB_TRACE set: one line per frame in and out
+    bool plant_extra_cycle = false;           // TB_PLANT_EXTRA_CYCLE set: a planted fault for the latency checks
 
 private:
     void lose_order_frame(int lane, const ExpectedOrderFrame& expected);
