@@ -110,48 +110,6 @@ The period of the faster clock is the bound for a gray pointer because a pointer
 
 The register table names the registers of each crossing by their RTL names in the flattened netlist, with ``*`` matching any text. A trailing bit index is dropped before the match, and a capture register may name the pin (``/LSR``). The first matching row is used. A block RAM FIFO crosses inside the block RAM, so only its pointers are listed. Only a phase row has a bound of its own, in the Bound column. The SDRAM read data row names the launching registers by their I/O cells (``sdram_dq*``), so an input register that is not placed in its I/O cell fails the check as an unlisted crossing.
 
-Crossing                      Kind   Launch register                       Capture register                                   Bound
-============================= ====== ===================================== ================================================== ========
-Receive words                 gray   ``*``                                 ``*_mac.crossing.*_gray_meta``
-Receive words                 memory ``*_mac.crossing.memory*``            ``*``
-Link status                   bit    ``*``                                 ``*link_sync*.stage``
-Receive clock watch           bit    ``*``                                 ``*_mac.divider_sync.stage``
-Start-of-frame toggle         bit    ``*sof_toggle``                       ``*.sof_sync.stage``
-Start-of-frame toggle         bus    ``*sof_frame``                        ``*_playout.*``
-Transmit words                gray   ``*``                                 ``*_playout.word_fifo.*_gray_meta``
-Decisions                     gray   ``*``                                 ``*_playout.decision_fifo.*_gray_meta``
-Decisions                     memory ``*_playout.decision_fifo.memory*``   ``*``
-Outcomes                      gray   ``*``                                 ``*_playout.outcome_fifo.*_gray_meta``
-Outcomes                      memory ``*_playout.outcome_fifo.memory*``    ``*``
-Sent and stomped frame events bit    ``*``                                 ``*.sent_sync.stage``
-Sent and stomped frame events bit    ``*``                                 ``*.stomped_sync.stage``
-Suppressed frame events       bit    ``*``                                 ``*.*_suppressed_sync.stage``
-Lane faults                   bit    ``*``                                 ``lane_faults.transmit_sync*.fault.stage``
-Heartbeat and watchdog rearm  bit    ``*``                                 ``watchdog.heartbeat_sync.stage``
-Heartbeat and watchdog rearm  bit    ``*``                                 ``watchdog.rearm_sync.stage``
-Watchdog timeout value        bit    ``*``                                 ``watchdog.request_sync.stage``
-Watchdog timeout value        bit    ``*``                                 ``watchdog.acknowledge_sync.stage``
-Watchdog timeout value        bus    ``watchdog.*``                        ``watchdog.limit*``
-Watchdog lapse                bit    ``*``                                 ``watchdog.lapsed_sync.stage``
-Bridge commands               gray   ``*``                                 ``host_bridge.command_fifo.*_gray_meta``
-Bridge commands               memory ``host_bridge.command_fifo.memory*``  ``*``
-Bridge responses              gray   ``*``                                 ``host_bridge.response_fifo.*_gray_meta``
-Bridge responses              memory ``host_bridge.response_fifo.memory*`` ``*``
-Bridge clock watch            bit    ``*``                                 ``Clocks.bridge_divider_sync.stage``
-Journal records               gray   ``*``                                 ``record_journal.record_fifo.*_gray_meta``
-Journal record counts         gray   ``*``                                 ``record_journal.*_sync.gray_meta``
-Journal drain words           gray   ``*``                                 ``record_journal.drain_fifo.*_gray_meta``
-Journal drain words           memory ``record_journal.drain_fifo.memory*`` ``*``
-SDRAM ready                   bit    ``*``                                 ``record_journal.ready_sync.stage``
-Drain enable                  bit    ``*``                                 ``record_journal.drain_enable_sync.stage``
-SDRAM read data               phase  ``sdram_dq*``                         ``record_journal.controller.dq_read``              6.0 ns
-PLL lock                      bit    ``Clocks.pll_*``                      ``Clocks.pll_*_sync.stage``
-Domain resets                 reset  ``*``                                 ``*_reset.stage/LSR``
-Domain resets                 reset  ``*``                                 ``*_rst/LSR``
-FIFO reset handshake          bit    ``*``                                 ``*_request_sync.stage``
-FIFO reset handshake          bit    ``*``                                 ``*_echo_sync.stage``
-============================= ====== ===================================== ================================================== ========
-=======
 ============================= ====== ============================================= ================================================== ========
 Crossing                      Kind   Launch register                               Capture register                                   Bound
 ============================= ====== ============================================= ================================================== ========

@@ -88,15 +88,19 @@ for seed in 1 2 3 4; do
     echo $? > "$GATE/seed$seed/globals.rc"
     printf '.device LFE5U-85F\n' > "$GATE/seed$seed/herringbone.config"
 done
-PACK_GATE="bash flow/pack_gate.sh --log-name pnr_excerpt.txt"
-expect fail pack_gate_globals "$PACK_GATE --committed 1 $GATE/seed1 $GATE/seed2 $GATE/seed3; status=\$?; \
+pack_gate() {
+    local committed=$1
+    shift
+    echo "PNR_LOG_NAME=pnr_excerpt.txt TIMING_SUMMARY=$GATE/summary_$committed.txt COMMITTED_SEED=$committed bash flow/bitstream.sh $*"
+}
+expect fail pack_gate_globals "$(pack_gate 1 $GATE/seed1 $GATE/seed2 $GATE/seed3); status=\$?; \
     if [ -e $GATE/seed1/herringbone.bit ]; then echo 'bitstream of seed 1 written'; exit 0; fi; exit \$status" \
-    "seed 1: FAIL, global line check exit 1" "pnr: FAIL, committed seed 1 fails, 2 other seeds pass" "seed 1 not packed"
-expect fail pack_gate_alone "$PACK_GATE --committed 2 $GATE/seed2 $GATE/seed4; status=\$?; \
+    "seed 1: FAIL, global line check exit 1" "pnr: FAIL, committed seed 1 fails, 2 other seeds pass" "bitstream: not packed, the committed seed 1"
+expect fail pack_gate_alone "$(pack_gate 2 $GATE/seed2 $GATE/seed4); status=\$?; \
     if [ -e $GATE/seed2/herringbone.bit ]; then echo 'bitstream of seed 2 written'; exit 0; fi; exit \$status" \
-    "seed 4: FAIL, hold bound violated on tx_clk" "pnr: FAIL, committed seed 2 passes, 0 other seeds pass" "seed 2 not packed"
-expect pass pack_gate_good "$PACK_GATE --committed 2 $GATE/seed2 $GATE/seed3 && test -s $GATE/seed2/herringbone.bit" \
-    "pnr: PASS, committed seed 2 passes, 1 other seeds pass" "packed"
+    "seed 4: FAIL, hold bound violated on tx_clk" "pnr: FAIL, committed seed 2 passes, 0 other seeds pass" "bitstream: not packed, the committed seed 2"
+expect pass pack_gate_good "$(pack_gate 2 $GATE/seed2 $GATE/seed3) && test -s $GATE/seed2/herringbone.bit" \
+    "pnr: PASS, committed seed 2 passes, 1 other seeds pass" "bitstream: $GATE/seed2/herringbone.bit"
 
 # A placement summary without the placer's estimate fails
 expect pass placed_good "python3 flow/timing_report.py --placed --log-name pnr_excerpt.txt $CASES/placed/seed3"
@@ -155,7 +159,7 @@ open(sys.argv[2], "w").write("\n".join(lines) + "\n")
 PLANT
 NOT_BUILT_LANE="--not-built 'Receive words' --not-built 'Link status' --not-built 'Receive clock watch' \
     --not-built 'Start-of-frame toggle' --not-built 'Transmit words' \
-    --not-built 'Sent and stomped frame events' --not-built 'Lane faults' --not-built 'SDRAM read data'"
+    --not-built 'Sent and stomped frame events' --not-built 'Suppressed frame events' --not-built 'Lane faults' --not-built 'SDRAM read data'"
 expect pass crossings_playout "python3 flow/crossing_check.py --dump $OUT/crossing_dump_playout.json $NOT_BUILT_LANE" \
     "crossing_check: PASS"
 expect fail crossings_playout_row "python3 flow/crossing_check.py --dump $OUT/crossing_dump_playout.json \
