@@ -222,6 +222,46 @@ The plan was reviewed before design work by reading it against the requirements 
      - low
      - Rules for both domains and for the cut frame are in the specification, and the model keeps the feed sequence through a clear.
      - ``tests/top`` scenarios ``clock_loss_pll_a`` and ``clock_loss_pll_c``
+   * - DR-43
+     - Venue-port frames at the least spacing: a one-byte client preamble followed by an 8-byte gap leaves 1 or 2 idle bytes on the venue port. The playout needed 2 idle cycles before a launch and dropped the next frame silently; a frame whose last bytes were still in the output stages when the next frame launched reported its outcome under the next frame's number, so its undo never ran and its resend was neutered as duplicates.
+     - high
+     - The playout launches after one idle byte, takes a frame's outcome from its own number and report flag captured with its last byte, and carries the transmit hold with each byte. The specification's Frame spacing section gives the least input spacing (9 byte times) and output gap (1 byte). A frame that still cannot leave is suppressed whole, reported stomped and counted in ``COUNT_SUPPRESSED``.
+     - ``tests/unit/playout`` cases ``least_spacing``, ``least_spacing_outcome`` and ``least_spacing_hold``; ``tests/top`` scenarios ``short_preamble_spacing`` and ``bad_fcs_close_spacing``. All fail on d7927f8 and pass here.
+   * - DR-44
+     - Four lanes, a venue segment of 27 fills meeting a client segment of 27 orders: a second release result of the execution parser overwrote the first in its single hold register, so one fill released nothing, wrote no record and was not counted.
+     - high
+     - A second hold register keeps a release result that arrives while the first waits for the multiplier.
+     - ``tests/unit/exec`` case ``release_pair``; ``tests/top`` scenario ``fill_segments_with_orders``. Both fail on d7927f8 and pass here.
+   * - DR-45
+     - A fill or cancel followed in its segment by unexpected rejects: the execution parser sent each record without looking at its intake hold register, so the next record replaced a waiting one and it was counted in ``JOURNAL_LOST`` while the ring had room. The host record source had the same gap.
+     - high
+     - Execution records wait in a 4-entry queue and leave only while the source's hold is empty, and a lookup starts only while the queue has room for every record still owed. A host credit command waits while the host record is held.
+     - ``tests/unit/exec`` case ``record_hold``; ``tests/top`` scenarios ``exec_records_in_segment`` and ``exec_records_across_frames``. All fail on d7927f8 and pass here. The host source's gap was found by reading and has no test.
+   * - DR-46
+     - The bridge clock stops while a response goes out. The strobe registers kept WR_N low through the stop, so the chip took the header again at the first returning edge, while the same edge reset the sequencer, and the data word never followed.
+     - high
+     - WR_N, RD_N, OE_N and the bus enable are reset asynchronously, so they are inactive from the moment the bridge reset asserts, and a started response or packet is withheld.
+     - ``tests/unit/bridge`` cases ``stop_sweep`` and ``packet_sweep``; ``tests/top`` scenario ``bridge_stop_response`` (60 stop times). All fail on d7927f8 and pass here.
+   * - DR-47
+     - 400 queued host commands offered back to back: the register block took a read in the cycle after it wrote a response into the last free place of the response FIFO, and the next response was dropped at the full FIFO.
+     - high
+     - ``command_ready`` stays low while a response is written. The FIFO watch of the testbench stops a run on any word dropped at a full FIFO outside a reset.
+     - ``tests/unit/bridge`` case ``response_flood``; ``tests/top`` scenarios ``command_flood`` and ``command_flood_stalled``. All fail on d7927f8 and pass here.
+   * - DR-48
+     - Reads of unassigned offsets of the lane and journal blocks (0x0405, lane offset 0x007) returned 0xDEADBEEF and counted a bus error.
+     - low
+     - The lane answers every offset that none of its units holds, and the journal block every offset of its block, with 0.
+     - ``tests/top`` scenario ``unassigned_offsets``. Fails on d7927f8 and passes here.
+   * - DR-49
+     - The crossing register table named the decision and outcome FIFOs without the playout's ``decisions`` generate block, so on a routed lane both rows matched nothing and the FIFOs' gray pointers and memory reads were unlisted.
+     - medium
+     - The rows name ``*_playout.decisions.decision_fifo`` and ``*_playout.decisions.outcome_fifo``.
+     - ``flow/selftest.sh`` cases ``crossings_playout`` (an excerpt with one lane's FIFO names as yosys gives them; fails on the table of d7927f8) and ``crossings_playout_row`` (a planted wrong row, must fail).
+   * - DR-50
+     - The testbench allowed each lane 16 ns of latency spread and a 17 ns window, where the FPGA's share of the variation is 9 ns. ``make pnr`` packed the committed seed when nextpnr exited 0, which it does with the fabric clocks off the global lines.
+     - medium
+     - Each lane's spread must stay within 8.25 ns (8.0 ns of quantization and 0.25 ns of simulation tolerance), every latency within 8.25 ns of L. ``flow/bitstream.sh`` packs only when ``flow/timing_report.py`` passes the committed seed and one other seed.
+     - Every top-level scenario; the spread check was seen to fail with ``TB_PLANT_EXTRA_CYCLE`` on ``drifting_clocks``. ``flow/selftest.sh`` cases ``pack_gate_globals``, ``pack_gate_alone`` and ``pack_gate_good``.
    * - CR-01
      - With the parser at the left, the open-order table at the right and the credit engine in the middle, the farthest lane needs three transport stages (about 33 ns) on the deadline path, more than the room under 600 ns.
      - high
