@@ -243,7 +243,7 @@ Token requests
 
 The parser asks for the open-order lookup of an order with a token request as soon as the order's token is complete. For an order resumed from the straddle state whose token came in the earlier segment, it asks before the segment is framed, from the session state. Every token request is followed by exactly one check request with the same slot, session and token, in order and at least 8 cycles later.
 
-When the order's own check cannot follow, the parser still issues one, forced with code 12. This happens when the frame ends or is stomped after the token request and before the last checked byte, and when the resumed segment that the session state announced does not come (a SYN, a lost direction, a gap or a retransmission takes its place). Code 12 changes no open-order entry. That is what such an order needs, because it either leaves in a stomped frame or is checked again when its bytes are sent again. The journal record of such a check carries the fields captured up to that point. No other message of the lane starts until this check has been issued.
+When the order's own check cannot follow, the parser still issues one, forced with code 12. This happens when the frame ends or is stomped after the token request and before the last checked byte, and when the resumed segment that the session state announced does not come. The session state announces it for a cut order whose token is complete and whose quantity has not all left. A SYN, or a segment with payload that starts before or beyond the next sequence number, then takes its place, and the parser asks for the token and issues the forced check before anything else of that segment. An empty segment other than a SYN does not take its place. A retransmission therefore gives the cut order's forced check as well as the checks of its own orders, and the cut order is checked again when its resume comes. Code 12 changes no open-order entry. That is what such an order needs, because it either leaves in a stomped frame or is checked again when its bytes are sent again. The journal record of such a check carries the fields captured up to that point. No other message of the lane starts until this check has been issued.
 
 Outcomes
 ~~~~~~~~
@@ -269,7 +269,7 @@ Let :math:`Q` be the ones' complement sum of the zeroed bytes, each placed at it
 
 .. math:: C' = C \oplus_1 \begin{cases} Q & \text{even offset} \\ \mathrm{swap}(Q) & \text{odd offset} \end{cases}
 
-where :math:`\oplus_1` is the ones' complement sum. For a scrub, the last two payload bytes are zeroed with the rest and then replaced by the ones' complement sum of every original byte from the first scrubbed byte on, placed the same way. A scrub of a single byte has no room for compensation and is a stomp.
+where :math:`\oplus_1` is the ones' complement sum. For a scrub, the last two payload bytes are zeroed with the rest and then replaced by the ones' complement sum of every original byte from the first scrubbed byte on, placed the same way. A scrub of a single byte has no room for compensation and is a stomp. A SYN whose payload is that one byte still restarts its direction and marks it lost.
 
 Malformed and lost framing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -97,6 +97,7 @@ module header_parser (
     output reg [2:0]   segment_slot,
     output reg [31:0]  segment_state,
     output reg         segment_skipped,
+    output reg         segment_replaced,
 
     // connection set-up commit
     output reg         commit_valid,
@@ -547,6 +548,11 @@ module header_parser (
     wire retransmit_search = tcp_open && !tcp_pass && !look_syn && !tcp_lost && sequence_difference != 32'd0 &&
                              sequence_difference[31] && !search_running;
     wire scrub_payload = tcp_open && (tcp_pass || look_syn ? look_length != 16'd0 : tcp_lost);
+    // a scrub of one byte has no room for its compensation, so it is a stomp from the same byte
+    reg  scrub_single;
+    always @(posedge clk)
+        if (tcp_ready && lookup != LOOKUP_IDLE && !look_tcp)
+            scrub_single <= payload_difference[15:0] == 16'd1;
     always @(posedge clk) begin
         if (early_search) begin
             search_head <= log_head;
@@ -594,6 +600,7 @@ module header_parser (
             slot_allocate <= 1'b0;
             segment_valid <= 1'b0;
             segment_skipped <= 1'b0;
+            segment_replaced <= 1'b0;
             commit_valid <= 1'b0;
             lookup_scrub <= 1'b0;
             lookup_stomp <= 1'b0;
@@ -604,6 +611,7 @@ module header_parser (
             instrument_push <= 1'b0;
             slot_allocate <= 1'b0;
             segment_skipped <= 1'b0;
+            segment_replaced <= 1'b0;
             lookup_scrub <= 1'b0;
             lookup_stomp <= 1'b0;
             lookup_done <= 1'b0;
@@ -714,8 +722,11 @@ module header_parser (
                             if (look_sequence_known && port_data[0] && !port_data[1] && sequence_difference[31]) begin
                                 search_start <= !search_running;
                                 search_running <= 1'b1;
-                                read_last <= 4'd4;
-                                lookup <= LOOKUP_TCP;
+                                // a cut order whose token is complete needs its rows for the forced check
+                                if (port_data[14:13] != 2'd1 || !port_data[30]) begin
+                                    read_last <= 4'd4;
+                                    lookup <= LOOKUP_TCP;
+                                end
                             end else if (port_data[14:13] == 2'd2)
                                 read_last <= 4'd6;
                             else if (port_data[14:13] != 2'd1) begin
@@ -747,15 +758,21 @@ module header_parser (
                 LOOKUP_TCP:
                     if (look_tcp) begin
                         lookup_context <= look_context;
+                        lookup_stomp_position <= look_start;
                         // flag a lookup that ends without a descriptor
                         segment_skipped <= look_resolved || tcp_pass || look_syn || tcp_lost ||
                                            (sequence_difference != 32'd0 && !sequence_difference[31]);
+                        // flag a segment that takes the place of the resume of a cut order whose token is complete
+                        segment_replaced <= look_hit && !look_resolved && (look_length != 16'd0 || look_syn) &&
+                                            state_mode == 2'd1 && state_row[30] && !tcp_lost &&
+                                            (look_syn || sequence_difference != 32'd0);
                         if (look_resolved)
                             lookup <= LOOKUP_IDLE;
                         else if (!look_hit || (look_length == 16'd0 && !look_syn)) begin
                             lookup_done <= 1'b1;
                             if (look_length != 16'd0) begin
-                                lookup_scrub <= 1'b1;
+                                lookup_scrub <= !scrub_single;
+                                lookup_stomp <= scrub_single;
                             end
                             lookup <= LOOKUP_IDLE;
                         end else if (look_syn) begin
@@ -766,11 +783,13 @@ module header_parser (
                             commit_state <= {30'd0, look_length != 16'd0, 1'b1};
                             lookup_done <= 1'b1;
                             if (look_length != 16'd0) begin
-                                lookup_scrub <= 1'b1;
+                                lookup_scrub <= !scrub_single;
+                                lookup_stomp <= scrub_single;
                             end
                             lookup <= LOOKUP_COMMIT;
                         end else if (!state_row[0] || state_row[1]) begin
-                            lookup_scrub <= 1'b1;
+                            lookup_scrub <= !scrub_single;
+                            lookup_stomp <= scrub_single;
                             lookup_done <= 1'b1;
                             lookup <= LOOKUP_IDLE;
                         end else if (sequence_difference == 32'd0) begin
@@ -789,7 +808,6 @@ module header_parser (
                             lookup <= LOOKUP_DESCRIPTOR;
                         end else if (!sequence_difference[31]) begin
                             lookup_stomp <= 1'b1;
-                            lookup_stomp_position <= look_start;
                             lookup_done <= 1'b1;
                             lookup <= LOOKUP_IDLE;
                         end else begin

@@ -25,6 +25,7 @@ module message_framer (
     input      [2:0]   segment_slot,
     input      [31:0]  segment_state,
     input              segment_skipped,
+    input              segment_replaced,
 
     // field preload
     input              preload_valid,
@@ -203,6 +204,7 @@ module message_framer (
     reg         scrubbed;
     reg         stomped;
     reg         part_missing;
+    reg         part_resumed;
     reg         commit_header;
 
     // bytes passed before their message is known are not yet safe for the tail
@@ -644,7 +646,11 @@ module message_framer (
         else if (preload_valid && preload_row == 3'd6 && state == IDLE)
             token_early <= token_preloaded;
 
-    assign token_push = token_in_part || token_preloaded || token_planned;
+    // a segment that takes the place of an announced resume asks for the cut order's token, unless the
+    // prediction already did, and its forced check follows
+    wire        token_replaced = segment_replaced && !token_owed;
+
+    assign token_push = token_in_part || token_preloaded || token_planned || token_replaced;
     assign token_slot = (state == RUN) ? part_slot :
                         (state == IDLE) ? (segment_preallocated ? segment_slot : slot_next) :
                         preallocated ? preallocated_slot : slot_next;
@@ -673,7 +679,7 @@ module message_framer (
             token_owed <= (token_owed || token_push) && !check_push;
             if (stray_push)
                 token_stray <= 1'b0;
-            else if (token_owed && state == IDLE &&
+            else if ((token_owed || token_replaced) && state == IDLE &&
                      (segment_skipped || (segment_valid && segment_mode != 2'd1)))
                 token_stray <= 1'b1;
             if (plan_idle && segment_mode == 2'd3 && token_owed)
@@ -707,10 +713,12 @@ module message_framer (
 
     // save state for the next segment
     wire [7:0] quantity_last = quantity_offset + {6'd0, quantity_less};
-    wire [4:0] carried_force = part_tag ? part_force : part_missing ? 5'd13 : prior_force;
+    wire [4:0] carried_force = part_tag ? part_force : part_missing ? 5'd13 : part_resumed ? prior_force : 5'd0;
     wire [1:0] carried_code = (carried_force == 5'd12) ? 2'd1 : (carried_force == 5'd13) ? 2'd2 : 2'd0;
     wire       again = ((class_value == 4'd1) || (class_value == 4'd2)) && carried_code == 2'd0 &&
                        instrument_last < offset && quantity_last >= offset;
+    wire       token_owing = ((class_value == 4'd1) || (class_value == 4'd2)) && !token_beyond[9] &&
+                             token_beyond != 10'd0 && quantity_last >= offset;
 
 
     // captured fields: cleared at a fresh start, loaded byte by byte, or preloaded for a resumed message
@@ -921,6 +929,7 @@ module message_framer (
                         stomped <= 1'b0;
                         part_tag <= 1'b0;
                         part_missing <= 1'b0;
+                        part_resumed <= 1'b0;
                         blind_offset <= 8'd0;
                         look_incomplete <= 1'b0;
                         look_bad <= 1'b0;
@@ -984,6 +993,7 @@ module message_framer (
                         part_instrument <= plan_instrument;
                         part_slot <= start_slot;
                         part_missing <= plan_missing;
+                        part_resumed <= 1'b1;
                         state <= RUN;
                     end
 
@@ -1037,6 +1047,7 @@ module message_framer (
                             part_instrument <= look_instrument_reg;
                             part_slot <= slot_next;
                             part_missing <= plan_missing;
+                            part_resumed <= 1'b0;
                             if (log_new)
                                 appended <= appended + 7'd1;
                             look_state <= LOOK_IDLE;
@@ -1075,7 +1086,8 @@ module message_framer (
                     if (scrubbed || stomped)
                         commit_state <= {30'd0, 1'b1, 1'b1};
                     else if (in_message) begin
-                        commit_state <= {2'd0, again, carried_code, entry, offset, 2'd1, 11'd0, 1'b0, 1'b1};
+                        commit_state <= {1'b0, token_owing, again, carried_code, entry, offset, 2'd1, 11'd0,
+                                         1'b0, 1'b1};
                         commit_rows_valid <= 1'b1;
                     end else if (header_held) begin
                         commit_state <= {2'd0, 1'b0, 2'd0, 4'd0, 4'd0, look_filled, 2'd2, 11'd0, 1'b0, 1'b1};

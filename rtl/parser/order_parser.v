@@ -268,7 +268,7 @@ module order_parser #(
     wire [4:0]  segment_base;
     wire [10:0] segment_start, segment_end;
     wire [31:0] segment_sequence, segment_state;
-    wire        segment_skipped;
+    wire        segment_skipped, segment_replaced;
     wire [13:0] segment_delta;
     wire [1:0]  segment_mode, segment_force;
     wire [2:0]  segment_slot;
@@ -312,7 +312,7 @@ module order_parser #(
         .segment_delta(segment_delta), .segment_mode(segment_mode), .segment_entry(segment_entry),
         .segment_offset(segment_offset), .segment_force(segment_force),
         .segment_preallocated(segment_preallocated), .segment_slot(segment_slot), .segment_state(segment_state),
-        .segment_skipped(segment_skipped),
+        .segment_skipped(segment_skipped), .segment_replaced(segment_replaced),
         .commit_valid(header_commit_valid), .commit_ready(commit_ready && !framer_commit_valid),
         .commit_context(header_commit_context), .commit_session(header_commit_session),
         .commit_next(header_commit_next), .commit_state(header_commit_state),
@@ -422,7 +422,7 @@ module order_parser #(
         .segment_delta(segment_delta), .segment_mode(segment_mode), .segment_entry(segment_entry),
         .segment_offset(segment_offset), .segment_force(segment_force),
         .segment_preallocated(segment_preallocated), .segment_slot(segment_slot), .segment_state(segment_state),
-        .segment_skipped(segment_skipped),
+        .segment_skipped(segment_skipped), .segment_replaced(segment_replaced),
         .preload_valid(preload_valid), .preload_row(preload_row), .preload_data(preload_data),
         .framing(framing_active),
         .input_tag_next(input_tag_next), .input_words(word_count), .input_words_next(word_count_next),
@@ -737,10 +737,14 @@ module order_parser #(
     endgenerate
 
     // count each scrubbed frame once
-    wire scrub_new0 = !context_scrub[0] && ((word_scrub && word_context == 1'b0) ||
-                      (lookup_scrub && lookup_context == 1'b0) || (framer_scrub && framer_context == 1'b0));
-    wire scrub_new1 = !context_scrub[1] && ((word_scrub && word_context == 1'b1) ||
-                      (lookup_scrub && lookup_context == 1'b1) || (framer_scrub && framer_context == 1'b1));
+    // A fragment is scrubbed in the cycle its context opens, while the mark still belongs to the frame that
+    // held the context before.
+    wire scrub_new0 = (!context_scrub[0] || (word_alloc && word_context == 1'b0)) &&
+                      ((word_scrub && word_context == 1'b0) ||
+                       (lookup_scrub && lookup_context == 1'b0) || (framer_scrub && framer_context == 1'b0));
+    wire scrub_new1 = (!context_scrub[1] || (word_alloc && word_context == 1'b1)) &&
+                      ((word_scrub && word_context == 1'b1) ||
+                       (lookup_scrub && lookup_context == 1'b1) || (framer_scrub && framer_context == 1'b1));
 
     // pace the requests
     // The check is decided a cycle ahead, from the push or the pending check, so that check_valid

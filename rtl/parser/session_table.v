@@ -7,7 +7,8 @@
 //   0x100-0x1FF session s live row r {1, s, r}
 // Live rows: 0 next sequence, 1 state, 2-7 straddle fields, 8-10 active tuple.
 // State row: 0 known, 1 unframed, 6:2 log head, 12:7 log count, 14:13 mode,
-// 22:15 offset, 26:23 layout entry, 28:27 prior force, 29 instrument again.
+// 22:15 offset, 26:23 layout entry, 28:27 prior force, 29 instrument again,
+// 30 token complete with quantity to come.
 // Host words are stored with their unused bits cleared, so reads need no mask.
 
 module session_table (
@@ -167,6 +168,7 @@ module session_table (
     reg [15:0] sequence_flags;
     reg [15:0] venue_known;
     reg [15:0] session_valid;
+    reg [15:0] host_valid;
 
     // host reads answer two cycles later
     reg        read_stage;
@@ -192,16 +194,17 @@ module session_table (
         end
     end
 
-    // format the answer: word 7 of a session shows only the known bits
+    // format the answer: word 7 of a session shows only the known bits, word 3 the valid bit as written
     wire read_status = !read_layout && read_word == 3'd7;
     wire read_valid_bit = read_layout && read_word == 3'd0 && layout_valid[read_entry];
+    wire read_session_valid = !read_layout && read_word == 3'd3;
 
     always @(posedge clk) begin
         if (rst || !read_second)
             reg_read_data[1:0] <= 2'd0;
         else
             reg_read_data[1:0] <= {read_status ? venue_known[read_entry] : staged_read_data[1],
-                                   staged_read_data[0]};
+                                   read_session_valid ? host_valid[read_entry] : staged_read_data[0]};
         if (rst || !read_second || read_status)
             reg_read_data[30:2] <= 29'd0;
         else
@@ -245,6 +248,7 @@ module session_table (
     reg [1:0]   held_lower;
     reg [6:0]   held_added;
     reg         held_rows_valid;
+    reg         held_syn;
     reg [2:0]   commit_step;
     reg [2:0]   commit_last;
     reg         commit_good;
@@ -264,6 +268,7 @@ module session_table (
             held_upper <= framer_commit_valid ? framer_commit_state[31:13] : header_commit_state[31:13];
             held_lower <= framer_commit_valid ? framer_commit_state[1:0] : header_commit_state[1:0];
             held_rows_valid <= framer_commit_valid && framer_commit_rows_valid;
+            held_syn <= !framer_commit_valid;
         end
 
     // the header parser's commit has no old state and adds no log entry
@@ -299,7 +304,8 @@ module session_table (
             default: commit_data = commit_rows[191:160];
         endcase
 
-    wire commit_pass = held_enable && context_fcs_ok[held_context] && !context_stomp[held_context];
+    // a SYN whose one payload byte is stomped still restarts its direction, because its FCS is good
+    wire commit_pass = held_enable && context_fcs_ok[held_context] && (held_syn || !context_stomp[held_context]);
 
     always @(posedge clk) begin
         if (rst)
@@ -394,6 +400,7 @@ module session_table (
     wire session_touch = (reg_write && host_session && host_word <= 3'd4) || session_start;
     wire sequence_touch = (reg_write && host_session && host_word == 3'd4) || session_start;
     wire venue_touch = reg_write && host_session && (host_word <= 3'd3 || host_word == 3'd5);
+    wire valid_touch = reg_write && host_session && host_word == 3'd3;
 
     always @(posedge clk)
         if (rst) begin
@@ -402,6 +409,7 @@ module session_table (
             session_pending_flags <= 16'd0;
             sequence_flags <= 16'd0;
             venue_known <= 16'd0;
+            host_valid <= 16'd0;
         end else
             for (entry = 0; entry < 16; entry = entry + 1) begin
                 if (touch[entry] && layout_touch) begin
@@ -414,6 +422,8 @@ module session_table (
                     sequence_flags[entry] <= reg_write;
                 if (touch[entry] && venue_touch)
                     venue_known[entry] <= host_word == 3'd5;
+                if (touch[entry] && valid_touch)
+                    host_valid[entry] <= reg_write_data[0];
             end
 
     assign applier_idle = apply_phase == APPLY_IDLE;
@@ -566,7 +576,7 @@ module session_table (
                             apply_fold <= apply_fold ^ fold(staged_read_data);
                             apply_holding <= 1'b1;
                         end else if (apply_word == 3'd3) begin
-                            apply_valid <= staged_read_data[0];
+                            apply_valid <= host_valid[apply_entry];
                             apply_word <= 3'd4;
                         end else if (apply_sequence)
                             apply_holding <= 1'b1;

@@ -913,6 +913,33 @@ HeaderResult parse_header(const Lane& lane, Message& m, bool order_path)
     return HeaderResult::accounted;
 }
 
+// Forced check (code 12) of a cut order whose token is complete and whose quantity is still to come,
+// when a SYN or a segment elsewhere in the sequence takes the place of its resume
+void replaced_resume(OrderContext& c, const Direction& work, size_t p0)
+{
+    const Message& m = work.partial;
+    const Layout& l = m.layout;
+    if (!work.known || work.lost || !m.active || !m.header_known || !l.checked() || m.count < l.token.end() ||
+        m.count >= l.quantity.end())
+        return;
+    Gateway::State& g = *c.g;
+    Lane& lane = g.lanes[c.lane];
+    Decision d;
+    d.forced = 12;
+    d.code = 12;
+    d.neuter = true;
+    d.session = c.session;
+    d.message_class = l.message_class;
+    d.account = m.known(l.account) ? uint32_t(m.value(l.account)) : 0;
+    d.price = m.known(l.price) ? uint32_t(m.value(l.price)) : 0;
+    d.token = m.value(l.token);
+    d.slot = int(lane.slot_counter++ % 8);
+    d.message_offset = int64_t(p0) - m.count;
+    g.journal_write(JournalKind::order, c.lane, c.session, d.code, d.account, 0, 0);
+    lane.counters.neutered++;
+    c.out->decisions.push_back(d);
+}
+
 // Client to venue segment of a known session
 void order_segment(OrderContext& c, size_t p0, size_t p1, uint32_t sequence, uint8_t flags, bool fcs_ok)
 {
@@ -925,6 +952,7 @@ void order_segment(OrderContext& c, size_t p0, size_t p1, uint32_t sequence, uin
 
     // SYN restarts the direction
     if (flags & 0x02) {
+        replaced_resume(c, work, p0);
         work = Direction{};
         work.known = true;
         work.next = sequence + 1 + length;
@@ -947,6 +975,8 @@ void order_segment(OrderContext& c, size_t p0, size_t p1, uint32_t sequence, uin
     uint32_t start = sequence;
     uint32_t end = sequence + length;
     int32_t distance = int32_t(start - work.next);
+    if (distance != 0)
+        replaced_resume(c, work, p0);
     if (distance > 0) {
         stomp(out, p0, StompReason::beyond_sequence);
         return;

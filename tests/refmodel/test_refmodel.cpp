@@ -1480,6 +1480,57 @@ TEST(retransmission_sweep)
     std::printf("    %d frames\n", frames);
 }
 
+// A SYN, a gap or a retransmission in place of the resume of a cut order whose token is complete
+TEST(replaced_resume_forced)
+{
+    std::vector<uint8_t> first = make_order(order(0x71, 10));
+    std::vector<uint8_t> second = make_order(order(0x72, 10));
+    std::vector<uint8_t> stream = first;
+    append(stream, second);
+    enum Replacement { gap, syn, retransmission, empty };
+    for (size_t cut : {size_t(10), size_t(14), size_t(20), size_t(30), size_t(33)})
+        for (Replacement kind : {gap, syn, retransmission, empty}) {
+            Bench b;
+            uint32_t base = b.client_next;
+            b.send(std::vector<uint8_t>(stream.begin(), stream.begin() + long(54 + cut)));
+            size_t records = b.g.journal().size();
+            uint32_t neutered = b.g.counters(0).neutered;
+            OutFrame out;
+            if (kind == gap) {
+                out = b.send_at(make_heartbeat(1), b.client_next + 20);
+            } else if (kind == syn) {
+                TcpFrameSpec spec;
+                spec.source_port = client_port;
+                spec.destination_port = venue_port;
+                spec.flags = 0x02;
+                spec.sequence = 90000;
+                out = b.g.order_frame(0, Frame{make_tcp_frame(spec), false}, b.now += 20000);
+            } else if (kind == retransmission) {
+                out = b.send_at(first, base);
+            } else {
+                out = b.send_at({}, b.client_next);
+            }
+            bool owed = kind != empty && cut >= 12 && cut <= 31;
+            size_t own = kind == retransmission ? 1 : 0;
+            CHECK_EQ(out.decisions.size(), (owed ? 1 : 0) + own);
+            CHECK_EQ(b.g.journal().size(), records + (owed ? 1 : 0) + own);
+            CHECK_EQ(b.g.counters(0).neutered, neutered + (owed ? 1 : 0) + own);
+            if (owed && !out.decisions.empty()) {
+                const Decision& d = out.decisions[0];
+                CHECK_EQ(d.code, 12);
+                CHECK_EQ(d.forced, 12);
+                CHECK_EQ(d.token, 0x72);
+                CHECK_EQ(d.quantity_begin, -1);
+                const JournalRecord& r = b.g.journal()[records];
+                CHECK_EQ(r.code, 12);
+                CHECK_EQ(r.instrument, 0);
+                CHECK_EQ(r.notional, 0);
+            }
+            for (const Decision& d : out.decisions)
+                CHECK_EQ(d.code, 12);
+        }
+}
+
 TEST(beyond_sequence_stomped)
 {
     Bench b;

@@ -144,6 +144,13 @@ module parser_bench;
                     repeat (value) @(posedge clk);
                 end else if (command == "P") begin
                     status = $fscanf(file, "%d", pace_mode);
+                end else if (command == "Z") begin
+                    status = $fscanf(file, "%d", value);
+                    @(negedge clk);
+                    rst = 1'b1;
+                    repeat (value) @(negedge clk);
+                    rst = 1'b0;
+                    repeat (5) @(negedge clk);
                 end else if (command == "L") begin
                     status = $fscanf(file, "%d", value);
                     @(negedge clk);

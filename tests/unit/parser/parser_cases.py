@@ -15,7 +15,7 @@ NEW_ORDER, REPLACE, CANCEL, LOGON, HEARTBEAT, FORBIDDEN = 0x0010, 0x0011, 0x0012
 OWN_FRAMING = 0x000A08
 HEADER_STOP = 4
 QUANTITY, QUANTITY_WIDTH, LEADING, TRAILING = 28, 4, 26, 32
-LAST_CHECKED, FIRST_CHECKED, INSTRUMENT_LAST = 31, 4, 19
+LAST_CHECKED, FIRST_CHECKED, INSTRUMENT_LAST, TOKEN_LAST = 31, 4, 19, 11
 
 
 def layout_words(type_value, class_value, length, account=(12, 4, 0), instrument=(16, 4, 0),
@@ -101,7 +101,7 @@ class Session:
 
 
 def frame_bytes(session, sequence, payload, flags=0x18, vlan=False, fragment=False, header_length=5,
-                protocol=6, options=b'', data_offset=None, client_ip=None):
+                protocol=6, options=b'', data_offset=None, client_ip=None, fragment_offset=0):
     ethernet = bytes.fromhex('020000000002020000000001')
     if vlan:
         ethernet += bytes.fromhex('81000064')
@@ -114,7 +114,7 @@ def frame_bytes(session, sequence, payload, flags=0x18, vlan=False, fragment=Fal
     ip = bytearray(20)
     ip[0] = 0x40 | header_length
     ip[2:4] = total.to_bytes(2, 'big')
-    ip[6:8] = (0x2000 if fragment else 0).to_bytes(2, 'big')
+    ip[6:8] = ((0x2000 if fragment else 0) | fragment_offset).to_bytes(2, 'big')
     ip[8] = 64
     ip[9] = protocol
     ip[12:16] = (client_ip if client_ip is not None else session.client_ip).to_bytes(4, 'big')
@@ -225,24 +225,40 @@ class Model:
                          token=int.from_bytes(message[4:12], 'big'))
         self.checks.append(entry)
 
-    def segment(self, session, start, stop, fcs_ok=True, vlan=False, options=b'', syn=False):
-        payload = bytes(session.stream[start:stop])
+    def forced_resume(self, session):
+        """A cut order whose token is complete gets a forced check when its resume does not come."""
+        carry = session.carry
+        if session.known and not session.unframed and carry is not None and carry['kind'] == 'message' and \
+                carry['asked']:
+            _, message = session.message_at(carry['start'])
+            self.check(session, message, self.allocate(), 12, TYPES[int.from_bytes(message[2:4], 'big')][0])
+
+    def segment(self, session, start, stop, fcs_ok=True, vlan=False, options=b'', syn=False, payload=None):
+        if payload is None:
+            payload = bytes(session.stream[start:stop])
         frame, payload_start, payload_end = frame_bytes(session, start, payload, vlan=vlan, options=options,
                                                         flags=0x18 | (0x02 if syn else 0))
         roles = [(0, 0)] * len(frame)
         if syn:
-            self.send(frame, fcs_ok, roles, False)
+            self.forced_resume(session)
+            stomp = bool(payload) and not self.scrub(roles, payload_start, payload_end)
+            self.send(frame, fcs_ok, roles, stomp)
             if fcs_ok:
-                session.next = start + 1
+                session.next = start + 1 + len(payload)
                 session.known = True
+                session.unframed = bool(payload)
+                session.carry = None
+                session.log = []
             return
         if not payload:
             self.send(frame, fcs_ok, roles, False)
             return
         if not session.known or session.unframed:
-            self.scrub(roles, payload_start, payload_end)
-            self.send(frame, fcs_ok, roles, False)
+            stomp = not self.scrub(roles, payload_start, payload_end)
+            self.send(frame, fcs_ok, roles, stomp)
             return
+        if start != session.next:
+            self.forced_resume(session)
         if start > session.next:
             self.send(frame, fcs_ok, roles, True)
             return
@@ -261,10 +277,14 @@ class Model:
                 session.log = (session.log + commit['appended'])[-32:]
 
     def scrub(self, roles, begin, end):
+        """Scrub roles; False when a single byte leaves no room for compensation and the frame is stomped."""
+        if end - begin == 1:
+            return False
         for index in range(begin, end):
             roles[index] = (4, 0)
         roles[end - 2] = (5, 0)
         roles[end - 1] = (6, 0)
+        return True
 
     def frame_payload(self, session, start, stop, payload_start, roles):
         """Frame one segment, fill roles; None means the frame is stomped."""
@@ -323,7 +343,8 @@ class Model:
                 if (type_value not in TYPES or TYPES[type_value][0] > 3 or
                         TYPES[type_value][1] != length_field or TYPES[type_value][1] != len(message)):
                     begin = frame_position(max(message_start, start))
-                    self.scrub(roles, begin, frame_position(stop))
+                    if not self.scrub(roles, begin, frame_position(stop)):
+                        return None
                     unframed = True
                     break
                 if not retransmit or message_start >= old_next:
@@ -360,7 +381,8 @@ class Model:
                 carried = force if quantity_here else 13 if missing else prior
                 again = checked and carried == 0 and INSTRUMENT_LAST < seen_end and \
                     QUANTITY + QUANTITY_WIDTH - 1 >= seen_end
-                end_carry = dict(kind='message', start=message_start, force=carried, again=again)
+                asked = checked and TOKEN_LAST < seen_end and QUANTITY + QUANTITY_WIDTH - 1 >= seen_end
+                end_carry = dict(kind='message', start=message_start, force=carried, again=again, asked=asked)
                 break
             position = message_start + length
             first_part = False
@@ -638,6 +660,114 @@ def case_registers(model, generator):
     model.read(0x003, None)
 
 
+def case_fresh_after_resume(model, generator):
+    model.load_own_layout()
+    session = Session(13, 40101, 0x00020000)
+    model.load_session(session)
+    # a fresh order cut before its quantity, in a segment that began by resuming one cut in its quantity
+    for cut in (10, 14):
+        base = len(session.stream)
+        orders_for(session, 4, generator)
+        model.segment(session, base, base + 30)
+        model.segment(session, base + 30, base + 2 * 54 + cut)
+        model.segment(session, base + 2 * 54 + cut, base + 3 * 54 + cut)
+        model.segment(session, base + 3 * 54 + cut, base + 4 * 54)
+    # the same after a retransmission that carries code 12 into the next segment
+    base = len(session.stream)
+    orders_for(session, 5, generator)
+    model.segment(session, base, base + 54 + 30)
+    model.segment(session, base + 54, base + 54 + 31)
+    model.segment(session, base + 54 + 31, base + 3 * 54 + 10)
+    model.segment(session, base + 3 * 54 + 10, base + 5 * 54)
+
+
+def case_single_byte_scrub(model, generator):
+    model.load_own_layout()
+    # unknown session
+    stranger = Session(9, 40199, 0x00003000)
+    for value in (0xA5, 0x00, 0xFF):
+        frame, _, _ = frame_bytes(stranger, 0, bytes([value]))
+        model.send(frame, True, [(0, 0)] * len(frame), True)
+    # sequence not yet known
+    session = Session(14, 40111, 0x00500000)
+    model.load_session(session, known=False)
+    orders_for(session, 2, generator)
+    model.segment(session, 0, 1)
+    # SYN with one payload byte, then the lost direction
+    model.segment(session, -1, -1, syn=True, payload=bytes([0xA5]))
+    model.segment(session, 1, 2)
+    model.segment(session, 2, 4)
+    model.idle(200)
+    model.read(0x013, 1)
+
+
+def case_fragments_counted(model, generator):
+    model.load_own_layout()
+    session = Session(15, 40121, 0x00600000)
+    model.load_session(session)
+    orders_for(session, 4, generator)
+    # first, later, middle and last fragments, each scrubbed from the IPv4 payload
+    for fragment, offset in ((True, 0), (False, 16), (True, 32), (False, 48)):
+        frame, payload_start, payload_end = frame_bytes(session, 0, bytes(session.stream[0:54]),
+                                                        fragment=fragment, fragment_offset=offset)
+        roles = [(0, 0)] * len(frame)
+        model.scrub(roles, payload_start - 20, payload_end)
+        model.send(frame, True, roles, False)
+    model.idle(200)
+    model.read(0x013, 4)
+
+
+def case_session_after_reset(model, generator):
+    model.load_own_layout()
+    session = Session(2, 40131, 0x00700000)
+    model.load_session(session)
+    orders_for(session, 2, generator)
+    model.segment(session, 0, 54)
+    model.read(0x200 + 8 * 2 + 3, 1)
+    model.idle(200)
+    # a core reset leaves no valid session, and loading the tuple alone does not make it valid again
+    model.stimulus.append('Z 10')
+    model.enabled = False
+    model.slot = 0
+    model.read(0x200 + 8 * 2 + 3, 0)
+    model.write(0x200 + 8 * 2 + 0, session.client_ip)
+    model.write(0x200 + 8 * 2 + 1, session.venue_ip)
+    model.write(0x200 + 8 * 2 + 2, session.client_port << 16 | session.venue_port)
+    model.idle(30)
+    model.read(0x200 + 8 * 2 + 3, 0)
+    frame, payload_start, payload_end = frame_bytes(session, 54, bytes(session.stream[54:108]))
+    roles = [(0, 0)] * len(frame)
+    model.scrub(roles, payload_start, payload_end)
+    model.send(frame, True, roles, False)
+    model.idle(200)
+    model.read(0x013, 1)
+
+
+def case_resume_replaced(model, generator):
+    model.load_own_layout()
+    sessions = [Session(index, 40141 + index, 0x00800000 * (index + 1)) for index in range(4)]
+    for session in sessions:
+        model.load_session(session)
+        orders_for(session, 6, generator)
+    gap, syn, retransmitted, syn_next = sessions
+    # orders cut after their tokens
+    model.segment(gap, 0, 54 + 20)
+    model.segment(syn, 0, 54 + 14)
+    model.segment(retransmitted, 0, 2 * 54)
+    model.segment(retransmitted, 2 * 54, 3 * 54 + 16)
+    model.segment(syn_next, 0, 54 + 16)
+    # empty segments pass, then a gap, a SYN and a retransmission take the place of each resume
+    model.segment(gap, 54 + 19, 54 + 19)
+    model.segment(gap, 2 * 54 + 10, 3 * 54)
+    model.segment(syn, 3 * 54 - 1, 3 * 54 - 1, syn=True)
+    model.segment(retransmitted, 0, 2 * 54)
+    model.segment(syn_next, 54 + 16, 54 + 16, syn=True)
+    # the resumes that still can come, and the stream after the SYN
+    model.segment(gap, 54 + 20, 4 * 54)
+    model.segment(syn, 3 * 54, 5 * 54)
+    model.segment(retransmitted, 3 * 54 + 16, 6 * 54)
+
+
 CASES = {
     'layout_load': case_layout_load,
     'loader_rejections': case_loader_rejections,
@@ -652,6 +782,11 @@ CASES = {
     'lane_disabled_and_fault': case_lane_state,
     'other_frames': case_other_frames,
     'registers': case_registers,
+    'fresh_after_resume': case_fresh_after_resume,
+    'single_byte_scrub': case_single_byte_scrub,
+    'fragments_counted': case_fragments_counted,
+    'session_after_reset': case_session_after_reset,
+    'resume_replaced': case_resume_replaced,
 }
 
 
