@@ -262,6 +262,31 @@ The plan was reviewed before design work by reading it against the requirements 
      - medium
      - Each lane's spread must stay within 8.25 ns (8.0 ns of quantization and 0.25 ns of simulation tolerance), every latency within 8.25 ns of L. ``flow/bitstream.sh`` packs only when ``flow/timing_report.py`` passes the committed seed and one other seed.
      - Every top-level scenario; the spread check was seen to fail with ``TB_PLANT_EXTRA_CYCLE`` on ``drifting_clocks``. ``flow/selftest.sh`` cases ``pack_gate_globals``, ``pack_gate_alone`` and ``pack_gate_good``.
+   * - DR-51
+     - A segment that resumes an order cut inside its quantity (code 13) or a retransmitted order (code 12), then holds the start of a fresh order cut before its quantity: the fresh order inherited the resumed message's code and left with quantity zero, and so did every later order cut this way.
+     - medium
+     - Only the message resumed at a segment's start takes the carried code. A message that starts in the segment carries none.
+     - ``tests/unit/parser`` case ``fresh_after_resume``; ``tests/top`` scenario ``straddle_prior_code``. Both fail on d7927f8 and pass here.
+   * - DR-52
+     - A one-byte payload scrubbed by the header parser (unknown session, sequence not yet known, SYN with payload, lost direction) left as 0xA3 with no TX_ER and a broken TCP checksum.
+     - medium
+     - The header parser stomps a one-byte payload scrub from the payload start. A SYN stomped this way still restarts its direction and marks it lost.
+     - ``tests/unit/parser`` case ``single_byte_scrub``; ``tests/top`` scenario ``single_byte_scrub``. Both fail on d7927f8 and pass here.
+   * - DR-53
+     - An order cut after its token, then a gap, a SYN or a retransmission in place of its resume: no forced code 12 check was issued, and a retransmission gave one record where two are due.
+     - medium
+     - The session state marks a cut order whose token is complete and whose quantity has not all left. A SYN, or a segment with payload before or beyond the next sequence number, asks for its token and issues the forced check before its own messages. The reference model does the same.
+     - ``tests/unit/parser`` cases ``resume_replaced`` and ``retransmission``; reference model test ``replaced_resume_forced``; ``tests/top`` scenario ``resume_missing_code``. All fail on d7927f8 and pass here.
+   * - DR-54
+     - The first, middle and last IP fragments of datagrams on a known session were all scrubbed, but ``COUNT_SCRUBBED`` counted only the first.
+     - low
+     - The scrub counter no longer drops a scrub that arrives in the cycle its frame's context opens.
+     - ``tests/unit/parser`` case ``fragments_counted``; ``tests/top`` scenario ``fragment_scrub_count``. Both fail on d7927f8 and pass here.
+   * - DR-55
+     - After a core reset, session word 3 still read 1, and writing the tuple words alone made the old session valid again.
+     - low
+     - The valid bit is a register that the core reset clears, and both the register read and the parser take it from there.
+     - ``tests/unit/parser`` case ``session_after_reset``; ``tests/top`` scenario ``session_valid_core_reset``. Both fail on d7927f8 and pass here.
    * - CR-01
      - With the parser at the left, the open-order table at the right and the credit engine in the middle, the farthest lane needs three transport stages (about 33 ns) on the deadline path, more than the room under 600 ns.
      - high
