@@ -96,7 +96,7 @@ An order presented with ``order_valid[i]`` in cycle ``t`` gets ``result_valid[i]
 
 A check (``check_valid[i]``) is an order that is never charged. It shares the lane's order port, slot and fixed latency, and its ``result_accept`` tells whether the order would have passed. The risk lane sends one for every order that it does not charge and whose account field is in range, except codes 12 and 13, because ``result_locked`` is the only source of code 1 for a locked account and the credit check outranks codes 14 and 15. A lane may present at most one order or check per 9 cycles. An order that arrives while the lane's previous order still waits for its slot breaks that bound and is refused: it is never charged, and its result at the fixed latency has ``result_accept`` low.
 
-An undo request takes its lane's order slot only when the lane presents no order in it, and it never delays an order. It therefore waits while the lane fills consecutive order slots, and issues at the first slot the lane leaves free. The pipeline model shows that the traffic bound of one order per 9 cycles does not bound this wait (see below). What bounds it is framing. A segment holds at most 1,460 bytes, and a checked message is at least 13 bytes, so a lane presents at most 112 orders in a row. Between two segments the interframe gap, preamble, headers and FCS take at least 78 bytes, about 56 core cycles, which leaves several order slots free. An undo therefore waits at most about 113 wheel turns (1,017 cycles, 11.3 µs), and the lane's undo list must hold what arrives meanwhile.
+An undo request takes its lane's order slot only when the lane presents no order in it, and it never delays an order. It therefore waits while the lane fills consecutive order slots, and issues at the first slot the lane leaves free. The pipeline model shows that the traffic bound of one order per 9 cycles does not bound this wait (see below). What bounds it is framing. A segment holds at most 1,460 bytes, and a checked message is at least 13 bytes, so a lane presents at most 112 orders in a row. Between two segments the interframe gap, preamble, headers and FCS take at least 78 bytes, about 56 core cycles, which leaves several order slots free. An undo therefore waits at most about 113 wheel turns (1,017 cycles, 11.3 µs), and the lane's undo list holds what arrives meanwhile (specification, Outcome bus).
 
 Error correction and lock
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -247,6 +247,8 @@ stomp of a charged frame     notional released, entry closed as above
 stomp of a neutered frame    counts as the reject that the venue will now never send
 host limit change            limit and headroom change by the same amount
 count at its maximum         a further duplicate makes the entry sticky; rejects no longer touch it
+sticky entry closed          freed, also by the stomp of its own neutered frame; the rejects and stomps
+                             still due to its duplicates meet no entry
 ============================ ============================================================================
 
 The model checks these properties in every reachable state.
@@ -272,6 +274,8 @@ Decisions
 Rejects carry only the token, so they are counted, not matched to orders. When the venue rejects the live order itself while duplicates are outstanding, the reject takes one count and the live order's notional stays charged until the last outstanding reject arrives. This errs towards holding credit, and the model confirms that the credit is released in the end.
 
 An order that ends while duplicates are outstanding hands its entry to one of them, as the specification states. The model shows that the duplicates' rejects then still find the entry and that nothing is released twice.
+
+A sticky entry no longer knows how many duplicates are outstanding, so the end of its order frees it. The model keeps the number of rejects and stomps still due to the duplicates as a ghost count, lets them meet no entry, and lets no client reuse the token while the count is above zero. Without that restriction a stray stomp meets the entry of the reused token, which the model finds in six steps.
 
 The stomp of a neutered frame must act as that frame's reject. The model found this. Without it, a stomped duplicate that was the last outstanding message left the entry of a rejected live order charged, or freed an entry without releasing its notional.
 
@@ -332,8 +336,8 @@ Run ``make model`` (or ``make -C model``), which takes about five minutes on two
      - pass
    * - ``credit_messages_2``
      - 1 lane, 3 frames and 3 replies in flight, count up to 1 and then sticky
-     - 199,458
-     - 16 s
+     - 241,014
+     - 10 s
      - pass
    * - ``credit_pipeline_1``
      - configuration 1
@@ -386,6 +390,6 @@ Counterexample scenarios
 What the models leave out
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The message model has one session per lane and one account, at most two frames per wire and two replies in flight, limits and notionals up to 2, and a duplicate count of 1 in place of 15. A stomp undoes one order, not a segment of several. Replaces, retransmitted orders, hashing and refusal for space in the open-order table, the notional arithmetic and the pipeline's timing are outside it.
+The message model has one session per lane and one account, at most two frames per wire and two replies in flight, limits and notionals up to 2, and a duplicate count of 1 in place of 15. A stomp undoes one order, not a segment of several. No client reuses a token while rejects or stomps of a freed sticky entry's duplicates are due. Replaces, retransmitted orders, orders cut inside their quantity, hashing and refusal for space in the open-order table, the notional arithmetic and the pipeline's timing are outside it.
 
 The pipeline model reduces the record to headroom modulo 4 and the lock bit, because limit, open and filled pass the same mux and result register. Orders have notional 1, releases add 1, and a host write sets headroom 1. Host add is not in configuration 2, because it takes the same path as a release in configuration 1. Errors are injected only into words that no request in flight uses, and SECDED is a delay stage that passes a flag. Saturation, reset, refused orders and the ready and valid handshake are left to the unit testbench.

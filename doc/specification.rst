@@ -243,7 +243,7 @@ Token requests
 
 The parser asks for the open-order lookup of an order with a token request as soon as the order's token is complete. For an order resumed from the straddle state whose token came in the earlier segment, it asks before the segment is framed, from the session state. Every token request is followed by exactly one check request with the same slot, session and token, in order and at least 8 cycles later.
 
-When the order's own check cannot follow, the parser still issues one, forced with code 12. This happens when the frame ends or is stomped after the token request and before the last checked byte, and when the resumed segment that the session state announced does not come (a SYN, a lost direction, a gap or a retransmission takes its place). Code 12 changes no open-order entry. That is what such an order needs, because it either leaves in a stomped frame or is checked again when its bytes are sent again. The journal record of such a check carries the fields captured up to that point. No other message of the lane starts until this check has been issued.
+When the order's own check cannot follow, the parser still issues one, forced with code 12. This happens when the frame ends or is stomped after the token request and before the last checked byte, and when the resumed segment that the session state announced does not come (a SYN, a lost direction, a gap or a retransmission takes its place). Code 12 changes no open-order entry. That is what such an order needs, because it either leaves in a stomped frame or is checked again when its bytes are sent again. The journal record of such a check carries account 0, and instrument and notional 0 like every forced neuter (see Journal). No other message of the lane starts until this check has been issued.
 
 Outcomes
 ~~~~~~~~
@@ -405,15 +405,15 @@ Each lane has 2,048 open-order entries in 512 sets of 4 ways, read in one access
 
 Additions are modulo :math:`2^{32}`. Because ``set_b`` differs from ``set_a`` in its low bit, the two candidate sets are always distinct. A new entry goes into the set with fewer live ways, ``set_a`` on a tie.
 
-Each entry holds the signature, session, account, order price, open quantity, contract multiplier, an acknowledged bit, a neutered-only bit and a count of neutered duplicates. An accepted order is entered with its open quantity. A neutered order whose token matches no live entry is entered with zero open quantity and the neutered-only bit, until the venue rejects it. A new order whose token matches a live entry of either kind is neutered and counted as a duplicate there. These rules hold for every neutered order once its token is complete, forced neuters with codes 13 and 14 included, because the venue rejects each of them and echoes the token. A retransmitted order (code 12) is neither entered nor counted, because the venue either discards bytes it already holds or never saw the original, and in the second case the reject rightly releases the original.
+Each entry holds the signature, session, account, order price, open quantity, contract multiplier, an acknowledged bit, a neutered-only bit and a count of neutered duplicates. An accepted order is entered with its open quantity. A neutered order whose token matches no live entry is entered with zero open quantity and the neutered-only bit, until the venue rejects it. A new order whose token matches a live entry of either kind is neutered and counted as a duplicate there. These rules hold for every neutered order once its token is complete, forced neuters with codes 13 and 14 included, because the venue rejects each of them and echoes the token. A retransmitted order (code 12) is neither entered nor counted, because the venue either discards bytes it already holds or never saw the original, and in the second case the reject rightly releases the original. An order whose quantity bytes lie in two segments is decided in each, but the venue sees one order and sends one reject. Only its first decision enters or counts, and the decision resumed in the next segment neither enters nor counts.
 
 An entry kept for outstanding duplicates (after a cancel, a fill to zero or an undo of its order) becomes a neutered-only entry with zero open quantity, its acknowledged bit cleared and its count reduced by one, so the ordinary reject rule frees it at the last duplicate's reject.
 
-The hardware counts a duplicate at the order's lookup and takes the count back at its commit when the order is not counted after all (code 12). The table must then end as if the order had never been counted. An entry that a cancel or a fill closed between the lookup and the commit, with no other duplicate outstanding, is therefore freed by that commit.
+The hardware counts a duplicate at the order's lookup and takes the count back at its commit when the order is not counted after all (code 12, or a resumed decision). The table must then end as if the order had never been counted. An entry that a cancel or a fill closed between the lookup and the commit, with no other duplicate outstanding, is therefore freed by that commit.
 
 A neutered-only entry whose reject never comes (the venue lost the order, or never saw it) holds its way. Only the undo of its frame, or a Rejected or Cancelled message that echoes its token, frees it. You can bring about the second by sending a cancel of that token, which the venue answers with one of the two.
 
-The duplicate count is 4 bits wide. At 15 it stops counting and the entry becomes sticky: a reject never releases it, and only a fill, a cancel or an undo does. This errs towards holding credit.
+The duplicate count is 4 bits wide. At 15 it stops counting and the entry becomes sticky, and a reject never releases it, which errs towards holding credit. A fill to zero, a cancel or an undo of its order frees a sticky entry. The rejects still due to its duplicates then find no entry and count as unexpected. Note that an order which reuses the token before they have come can be released by one of them, as by any stray reject.
 
 A valid order can first be refused for space when eight entries are live, if all eight happen to sit in its two candidate sets.
 
@@ -451,7 +451,7 @@ Bits     Width  Field
 31:0     32     notional charged or released
 ======== ====== ===============================================
 
-A forced neuter (code 12 or 13) reads no instrument entry, so its record carries instrument 0 and notional 0. A code 13 record carries the account when the account field is complete, and 0 when it is not. A code 12 record carries account 0, because the parser captures no fields from retransmitted bytes. An order whose quantity bytes lie in two segments is decided in each, and each decision writes its own code 13 record.
+A forced neuter (code 12 or 13) reads no instrument entry, so its record carries instrument 0 and notional 0. A code 13 record carries the account field when that field is complete, and 0 when it is not. A code 12 record carries account 0. The parser captures no fields from retransmitted bytes, and the check that follows a token request left without its own check cannot tell the account from the FCS, because a frame that ends inside its datagram puts its FCS and the rest of its last word where the parser takes message bytes. An order whose quantity bytes lie in two segments is decided in each, and each decision writes its own code 13 record. Both records stand for one order, so only the first decision enters or counts in the open-order table.
 
 At one order per frame, 946,970 orders and as many fills a second per lane write :math:`8 \times 946{,}970 \times 16` = 121 MB/s. Segments packed with 27 own-layout orders occupy 1,538 byte times, 12.3 us, so a lane can send 2.19 million orders a second, and four lanes write 140 MB/s of order records alone and 280 MB/s with fills. That exceeds what the SDRAM can take together with the drain, so every order must hold a reservation in the on-chip FIFO and the ring before it may pass. A full FIFO or ring neuters new orders with code 15.
 
@@ -507,7 +507,24 @@ Each checked message gets one decision: frame number, slot, neuter bit and check
 Outcome bus
 ~~~~~~~~~~~
 
-At the end of each frame the playout unit reports, in ``core_clk``, the frame number, whether the frame left stomped and whether any decision of the frame was late. The core keeps an undo list per frame of the orders it charged or entered. When the frame left stomped, each charged order is released through the lane's idle credit slots and an undo record is journaled. For the open-order table, undoing an order counts as the venue's reject of it, because the venue never saw it: an accepted or neutered-only entry is freed, or kept for its outstanding duplicates as described under Open-order table, and a counted duplicate takes one off the count. An undo waits for an idle order slot of its lane, and a segment carries at most 112 checked messages, so an undo is done within about 113 wheel turns (11.3 us).
+At the end of each frame the playout unit reports, in ``core_clk``, the frame number, whether the frame left stomped and whether any decision of the frame was late. The core keeps an undo list per frame of the orders it charged or entered. When the frame left stomped, each charged order is released through the lane's idle credit slots and an undo record is journaled. For the open-order table, undoing an order counts as the venue's reject of it, because the venue never saw it: an accepted or neutered-only entry is freed, or kept for its outstanding duplicates as described under Open-order table, and a counted duplicate takes one off the count.
+
+The undo lists of a lane share a pool of 512 items. Every check that may enter or count takes an item when the risk lane issues it, and gives it back at its commit when nothing was entered or counted, or once its frame's outcome has been handled. A check that finds no free item is neutered with code 10. The items leave in order, so the backlog of a stomped frame also holds the items of the frames behind it. An undo item waits for an idle order slot of its lane, one in each wheel turn of 9 ``core_clk`` cycles (100 ns) that the lane leaves free. The shortest checked message that the loader accepts is 20 bytes: a 1-byte token, the 16 bytes by which the token must lead the quantity, a 1-byte quantity and the trailing word. The pool is sized for the backlog of one stomped frame of such messages while the next frames arrive back to back.
+
+============================================================== ==================================
+Figure                                                         Value
+============================================================== ==================================
+checked messages in a 1,460-byte segment                       73
+frame time with headers, FCS, preamble and gap                 1,538 byte times, 123 wheel turns
+idle order slots of the lane in one frame time                 at least 50
+items of the stomped frame                                     73
+items decided before its outcome arrives, L after its end      5
+frame times to undo 73 items                                   2
+items of the next two frames                                   146
+pool needed                                                    224
+============================================================== ==================================
+
+The pool of 512 also holds the backlog of a second stomped frame behind the first, or that of a frame of 2,047 bytes with 99 checked messages. The length rule alone would allow 112 checked messages of 13 bytes in a segment, which leave only 11 idle slots a frame time, but the token lead keeps every loadable layout at 20 bytes or more.
 
 After a ``tx_clk`` reset, a frame whose first word had entered the transmit FIFO is reported stomped and also of unknown fate, and the core keeps it like a frame that left intact: nothing is undone and ``COUNT_STOMPED`` does not count it. A frame refused at the transmit FIFO during the reset never left and is undone.
 
@@ -548,13 +565,15 @@ check_price              32
 check_quantity           32
 check_token              64    zero-extended
 check_force              5     0, or the check code that forces a neuter (12, 13)
+check_resumed            1     a decision of an order whose quantity began in an earlier segment
+check_account_valid      1     the account field is complete, in a check that is neither retransmitted nor stray
 token_valid              1     token complete, or forced with the check (see Token requests)
 token_slot               3
 token_session            4
 token_value              64    the token that check_token will carry
 ======================== ===== =====================================================
 
-A forced neuter goes through the pipeline for the journal and is never charged. Codes 13 and 14 follow the open-order rules for neutered orders (neutered-only entry or duplicate count), code 12 changes no entry.
+A forced neuter goes through the pipeline for the journal and is never charged. Codes 13 and 14 follow the open-order rules for neutered orders (neutered-only entry or duplicate count), except a resumed decision, and code 12 changes no entry. A code 12 or 13 check journals its account only with ``check_account_valid``.
 
 Session kill upgrade
 --------------------
@@ -587,7 +606,7 @@ Domain          Effect of its reset alone
 receive         Comes from power-on or loss of that receive clock. The MAC and both ends of its receive FIFO are cleared. The lane goes into fault, so its frame in flight is stomped and every later order is neutered until you rearm the lane.
 ``tx_clk``      Comes from PLL A losing lock. Every playout unit and both ends of its FIFOs are cleared and the transmitters stay idle. A frame on the wire when the reset asserts ends at once without TX_ER, and the venue drops it for its FCS or as a fragment. The core cannot tell whether a frame whose outcome was not yet reported left intact, so such a frame is not undone and not counted in ``COUNT_STOMPED``. Its orders keep their charges and entries until the venue's reply, or its reply to a cancel of the token, releases them. A host write of the credit record can release the charge sooner. Its sequence advance stands, so a resend is neutered as a retransmission, and the reject of the resend releases an order the venue never saw. The watchdog count starts again from its timeout when the reset ends, and a lapse stays until you rearm it.
 ``sdram_clk``   Comes from PLL A losing lock, together with the ``tx_clk`` reset. Both ends of the journal record and drain FIFOs are cleared and the controller initializes the SDRAM again (about 100 us), so the ring starts empty. Orders decided while the record FIFO is held are neutered with code 15. Their records, and every other record that is written or waiting while the FIFO is held, are lost and counted in ``JOURNAL_LOST``. Once the FIFO runs again, new records wait in it until the SDRAM is ready. The read data input registers on ``tx_clk90`` hold only data and have no reset.
-``core_clk``    Comes from PLL B losing lock. Parsers, risk pipelines, undo lists and the register block are cleared, and every lane goes into fault. The lanes come back disabled with no valid layout or session, so you must load them again. Table contents in block RAM are kept, the open-order entries included, so a fill or cancel of an order that rested before the reset still finds its entry. Frames in flight lose their decisions and leave neutered or stomped. Notional of orders in flight stays reserved, which errs towards refusing.
+``core_clk``    Comes from PLL B losing lock. Parsers, risk pipelines, undo lists and the register block are cleared, and every lane goes into fault. The lanes come back disabled with no valid layout or session, so you must load them again. Table contents in block RAM are kept, the open-order entries included, so a fill or cancel of an order that rested before the reset still finds its entry. Nothing holds a way that no entry uses: an open-order operation already issued runs to its end, and after the reset the table closes every lookup whose commit the reset dropped, which frees the way it reserved and takes back the count it made. Frames in flight lose their decisions and leave neutered or stomped. Notional of orders in flight stays reserved, which errs towards refusing.
 ``bridge_clk``  Comes from the bridge clock stopping. Both ends of the command and response FIFOs are cleared, so a partly received command is never executed and no old command is replayed.
 ``feed_clk``    Comes from PLL C losing lock, which also follows the feed clock stopping. The feed MAC and both ends of its receive FIFO are cleared, and the feed decoder sees the link drop, so the instrument table goes stale until you clear it. The decoder runs in ``core_clk`` and keeps the sequence number of the last datagram it took, through this reset and through a clear. The first datagram after the reset therefore counts as a gap unless it follows that number, so clear the table after it.
 =============== ===================================================================================
@@ -710,7 +729,7 @@ Total                                               52,600 172          64
 Device                                              83,640 208          156
 ============================================= ===== ====== ============ ============
 
-The open-order tables need 64 block RAMs, not the 32 of the customer's table, because a 2,048-entry set-associative table needs about 128 bits an entry. The receive domains may hold no block RAM, so the receive FIFOs are in LUT RAM and the MAC row holds none. The table is the budget. The built units are larger: ``doc/resources.rst`` gives the measured count of every unit against its row, and the whole design needs 198 of the 208 block RAMs. The session-kill upgrade grows the parsers and rewrite units by a tenth of what is built, not of their rows, and needs no block RAM beyond the sequence numbers already tracked.
+The open-order tables need 64 block RAMs, not the 32 of the customer's table, because a 2,048-entry set-associative table needs about 128 bits an entry. The receive domains may hold no block RAM, so the receive FIFOs are in LUT RAM and the MAC row holds none. The table is the budget. The built units are larger: ``doc/resources.rst`` gives the measured count of every unit against its row, and the whole design needs 202 of the 208 block RAMs. The session-kill upgrade grows the parsers and rewrite units by a tenth of what is built, not of their rows, and needs no block RAM beyond the sequence numbers already tracked.
 
 Floorplan
 ---------

@@ -10,7 +10,8 @@ const
   REPLY_DEPTH: 2;
   -- The count stops at DUPLICATE_MAX (15 in the product) and the entry
   -- turns sticky. The two-lane run sets STICKY false, so clients never
-  -- send a duplicate beyond the count. The one-lane run lets it stop.
+  -- send a duplicate beyond the count. The one-lane run lets it stop, and
+  -- its clients reuse no token while rejects of its duplicates are due.
   DUPLICATE_MAX: 1;
   STICKY: false;
 
@@ -32,6 +33,7 @@ type
   wire_count_t: 0..WIRE_DEPTH;
   reply_index_t: 0..REPLY_DEPTH-1;
   reply_count_t: 0..REPLY_DEPTH;
+  stray_t: 0..WIRE_DEPTH+REPLY_DEPTH;
 
   decision_t: enum { CHARGED, NEUTERED_NEW, NEUTERED_DUPLICATE, NEUTERED_BARE };
   reply_kind_t: enum { ACK, FILL, CANCEL, REJECT };
@@ -84,6 +86,8 @@ var
   book: array[lane_t] of array[token_t] of resting_t;
   reply: array[lane_t] of array[reply_index_t] of reply_t;
   reply_count: array[lane_t] of reply_count_t;
+  -- rejects and undos still due to duplicates of a freed sticky entry
+  strays: array[lane_t] of array[token_t] of stray_t;
 
 -- Ghost sums for the invariants
 
@@ -175,15 +179,35 @@ begin
   credit[a].headroom := credit[a].headroom + released - filled;
 end;
 
+-- Duplicates of token t still on the wire or rejected in the reply queue
+function duplicates_due(l: lane_t; t: token_t): stray_t;
+var n: stray_t;
+begin
+  n := 0;
+  for i: wire_index_t do
+    if i < wire_count[l] then
+      if wire[l][i].token = t then n := n + 1; end;
+    end;
+  end;
+  for i: reply_index_t do
+    if i < reply_count[l] then
+      if reply[l][i].token = t & reply[l][i].kind = REJECT then n := n + 1; end;
+    end;
+  end;
+  return n;
+end;
+
 -- An order that ends while neutered duplicates are outstanding hands its
--- entry to one of them, so the remaining rejects still find it.
+-- entry to one of them, so the remaining rejects still find it. A sticky
+-- count no longer tells how many are due, so that entry is freed and its
+-- duplicates' rejects meet no entry.
 procedure close_order(l: lane_t; t: token_t);
 begin
   cover "entry handed to a duplicate" entry[l][t].duplicates > 0;
+  cover "sticky entry freed with rejects due" !STICKY | (entry[l][t].sticky & duplicates_due(l, t) > 0);
   if entry[l][t].sticky then
-    entry[l][t].neutered_only := true;
-    entry[l][t].acknowledged := false;
-    entry[l][t].open := 0;
+    strays[l][t] := duplicates_due(l, t);
+    free_entry(l, t);
   elsif entry[l][t].duplicates > 0 then
     entry[l][t].duplicates := entry[l][t].duplicates - 1;
     entry[l][t].neutered_only := true;
@@ -274,6 +298,7 @@ begin
   for l: lane_t do
     for t: token_t do
       free_entry(l, t);
+      strays[l][t] := 0;
       book[l][t].live := false;
       undefine book[l][t].remaining;
     end;
@@ -288,7 +313,7 @@ end;
 
 ruleset l: lane_t; t: token_t; a: account_t; n: 1..NOTIONAL_MAX do
   rule "order"
-    wire_count[l] < WIRE_DEPTH &
+    wire_count[l] < WIRE_DEPTH & strays[l][t] = 0 &
     (STICKY | !entry[l][t].live | entry[l][t].duplicates < DUPLICATE_MAX)
   ==>
   begin
@@ -338,6 +363,11 @@ ruleset l: lane_t do
   begin
     f := wire[l][0];
     pop_frame(l);
+    if f.decision != NEUTERED_BARE & strays[l][f.token] > 0 then
+      assert !entry[l][f.token].live & f.decision = NEUTERED_DUPLICATE "stray duplicate meets an entry";
+      strays[l][f.token] := strays[l][f.token] - 1;
+      f.decision := NEUTERED_BARE;
+    end;
     if f.decision != NEUTERED_BARE then
       assert entry[l][f.token].live "undo meets no entry";
     end;
@@ -350,7 +380,12 @@ ruleset l: lane_t do
       release(f.account, f.quantity, 0);
       close_order(l, f.token);
     case NEUTERED_NEW, NEUTERED_DUPLICATE:
-      if UNDO_AS_REJECT then
+      cover "undo frees a sticky neutered entry" !STICKY | (f.decision = NEUTERED_NEW & entry[l][f.token].sticky);
+      if f.decision = NEUTERED_NEW & entry[l][f.token].sticky then
+        -- the undo of its own order frees a sticky entry
+        strays[l][f.token] := duplicates_due(l, f.token);
+        free_entry(l, f.token);
+      elsif UNDO_AS_REJECT then
         take_reject(l, f.token);
       elsif entry[l][f.token].duplicates > 0 then
         entry[l][f.token].duplicates := entry[l][f.token].duplicates - 1;
@@ -457,7 +492,10 @@ ruleset l: lane_t do
       close_order(l, t);
 
     case REJECT:
-      if !entry[l][t].live then
+      if strays[l][t] > 0 then
+        assert !entry[l][t].live "stray reject meets an entry";
+        strays[l][t] := strays[l][t] - 1;
+      elsif !entry[l][t].live then
         assert PLAIN_REJECT "reject meets no entry";
       else
         take_reject(l, t);

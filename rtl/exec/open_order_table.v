@@ -83,17 +83,25 @@ module open_order_table (
     reg  [31:0]  key0;
     reg  [31:0]  key1;
 
+    // A reset drops the commits of the lookups still pending, so each of
+    // them is closed afterwards by a commit of kind 0, which frees a way it
+    // reserved and takes back a count it made.
+    reg          draining;
+    wire         drain_commit;
+    reg          commit_arrived_silent;
+
     always @(posedge clk) begin
         if (rst) begin
             lookup_request_valid <= 1'b0;
             commit_arrived       <= 1'b0;
         end else begin
             lookup_request_valid <= oot_lookup_valid;
-            commit_arrived       <= oot_commit_valid;
+            commit_arrived       <= oot_commit_valid || drain_commit;
         end
         lookup_request_session    <= oot_lookup_session;
         lookup_request_token      <= oot_lookup_token;
-        commit_arrived_kind       <= oot_commit_kind;
+        commit_arrived_kind       <= drain_commit ? 2'd0 : oot_commit_kind;
+        commit_arrived_silent     <= drain_commit;
         commit_arrived_account    <= oot_commit_account;
         commit_arrived_price      <= oot_commit_price;
         commit_arrived_quantity   <= oot_commit_quantity;
@@ -300,11 +308,20 @@ module open_order_table (
             else if (pending_pop && place < 7)
                 pending_entry[place] <= pending_entry[place + 1];
         end
-        if (rst)
+        if (sweep_active)
             pending_count <= 4'd0;
         else
             pending_count <= pending_count + {3'd0, pending_take} - {3'd0, pending_pop};
     end
+
+    // close the lookups that a reset left pending, one every second cycle
+    assign drain_commit = draining && !rst && !sweep_active && !commit_arrived && pending_count != 4'd0;
+
+    always @(posedge clk)
+        if (rst)
+            draining <= 1'b1;
+        else if (pending_count == 4'd0 && !commit_arrived)
+            draining <= 1'b0;
 
 `ifndef SYNTHESIS
     // stop the simulation when a lookup finds the queue full or a commit finds it empty
@@ -318,11 +335,16 @@ module open_order_table (
                 $display("FATAL: open_order_table: commit without a pending lookup");
                 $stop;
             end
+            if (oot_commit_valid && draining) begin
+                $display("FATAL: open_order_table: commit while lookups left by a reset are closed");
+                $stop;
+            end
         end
 `endif
 
     // commits waiting for the read port, two deep
     reg          commit_queue_valid [0:1];
+    reg          commit_queue_silent [0:1];
     reg  [1:0]   commit_queue_kind [0:1];
     reg  [1:0]   commit_queue_claim [0:1];
     reg  [10:0]  commit_queue_handle [0:1];
@@ -346,7 +368,9 @@ module open_order_table (
 
     // issue: one tag read per cycle, the lookup always on time
 
-    reg          stage1_valid;
+    /* verilator lint_off PROCASSINIT */
+    reg          stage1_valid = 1'b0;
+    /* verilator lint_on PROCASSINIT */
     reg  [1:0]   stage1_op;
     reg  [8:0]   stage1_set_a;
     reg  [8:0]   stage1_set_b;
@@ -357,7 +381,9 @@ module open_order_table (
     reg  [31:0]  stage1_quantity;
     reg          stage1_swept;
 
-    reg          stage2_valid;
+    /* verilator lint_off PROCASSINIT */
+    reg          stage2_valid = 1'b0;
+    /* verilator lint_on PROCASSINIT */
     reg  [1:0]   stage2_op;
     reg  [8:0]   stage2_set_a;
     reg  [8:0]   stage2_set_b;
@@ -376,7 +402,7 @@ module open_order_table (
     wire issue_lookup = hash_valid[3] && !hash_exec[3];
     wire lookup_soon  = (hash_valid[2] && !hash_exec[2]) || (hash_valid[1] && !hash_exec[1]) || lookup_request_valid;
     reg  second_read;
-    wire port_free    = !issue_lookup && !second_read && !lookup_soon && !sweep_active;
+    wire port_free    = !issue_lookup && !second_read && !lookup_soon && !sweep_active && !rst;
     wire issue_commit = port_free && commit_queue_valid[0];
     wire issue_undo   = port_free && !issue_commit && undo_held;
     wire issue_exec   = port_free && !issue_commit && !issue_undo && hold_valid;
@@ -415,8 +441,22 @@ module open_order_table (
         end
     end
 
+    // Commits already taken complete after a reset, because their pending
+    // lookups are gone. They and the drain's commits answer nothing, since
+    // the risk lane that waits for the answers has been reset.
     always @(posedge clk) begin
-        if (rst) begin
+        if (queue_take_new_0)
+            commit_queue_silent[0] <= commit_arrived_silent || rst;
+        else if (issue_commit)
+            commit_queue_silent[0] <= commit_queue_silent[1];
+        else if (rst)
+            commit_queue_silent[0] <= 1'b1;
+        if (queue_take_new_1 || rst)
+            commit_queue_silent[1] <= commit_arrived_silent || rst;
+    end
+
+    always @(posedge clk) begin
+        if (sweep_active) begin
             commit_queue_valid[0] <= 1'b0;
             commit_queue_valid[1] <= 1'b0;
         end else begin
@@ -472,9 +512,13 @@ module open_order_table (
         end
     end
 
+    // An op issued before a reset runs to its end, so that no pending lookup
+    // or taken commit loses its write.
+    reg  [6:1]   silent_stage;
     always @(posedge clk) begin
         second_read <= !rst && (issue_lookup || issue_exec);
         stage1_valid <= !rst && issue_any;
+        silent_stage <= {silent_stage[5:1], issue_commit && commit_queue_silent[0]};
         stage1_swept <= sweep_active;
         if (issue_lookup)
             stage1_key <= {hash_session[3], final_v1};
@@ -508,7 +552,7 @@ module open_order_table (
     reg  [179:0] tag_read_registered;
     always @(posedge clk) begin
         tag_read_registered <= tag_read_data;
-        stage2_valid <= !rst && stage1_valid;
+        stage2_valid <= stage1_valid;
         stage2_op <= stage1_op;
         stage2_set_a <= stage1_set_a;
         stage2_set_b <= stage1_set_b;
@@ -596,7 +640,9 @@ module open_order_table (
 
     // stages 1 to 4: register the read, compare keys, keep summaries, decide
 
-    reg          stage3_valid;
+    /* verilator lint_off PROCASSINIT */
+    reg          stage3_valid = 1'b0;
+    /* verilator lint_on PROCASSINIT */
     reg  [1:0]   stage3_op;
     reg  [8:0]   stage3_set_a;
     reg  [8:0]   stage3_set_b;
@@ -609,7 +655,9 @@ module open_order_table (
     reg  [7:0]   stage3_summary_a;
     reg  [35:0]  stage3_status_a;
 
-    reg          stage4_valid;
+    /* verilator lint_off PROCASSINIT */
+    reg          stage4_valid = 1'b0;
+    /* verilator lint_on PROCASSINIT */
     reg  [1:0]   stage4_op;
     reg  [8:0]   stage4_set_a;
     reg  [8:0]   stage4_set_b;
@@ -660,7 +708,7 @@ module open_order_table (
                                             tag_write_key_enable, tag_write_status[8:7]);
 
     always @(posedge clk) begin
-        stage3_valid <= !rst && stage2_valid;
+        stage3_valid <= stage2_valid;
         stage3_op <= stage2_op;
         stage3_set_a <= stage2_set_a;
         stage3_set_b <= stage2_set_b;
@@ -673,7 +721,7 @@ module open_order_table (
         stage3_summary_a <= summary_a_stage2;
         stage3_status_a <= read_status;
 
-        stage4_valid <= !rst && stage3_valid;
+        stage4_valid <= stage3_valid;
         stage4_op <= stage3_op;
         stage4_set_a <= stage3_set_a;
         stage4_set_b <= stage3_set_b;
@@ -787,7 +835,9 @@ module open_order_table (
 
     // stages 5 to 7: payload read, modify, write
 
-    reg          stage5_valid;
+    /* verilator lint_off PROCASSINIT */
+    reg          stage5_valid = 1'b0;
+    /* verilator lint_on PROCASSINIT */
     reg  [1:0]   stage5_op;
     reg  [10:0]  stage5_handle;
     reg  [8:0]   stage5_status;
@@ -797,7 +847,9 @@ module open_order_table (
     reg  [1:0]   stage5_claim;
     reg  [31:0]  stage5_quantity;
 
-    reg          stage6_valid;
+    /* verilator lint_off PROCASSINIT */
+    reg          stage6_valid = 1'b0;
+    /* verilator lint_on PROCASSINIT */
     reg  [1:0]   stage6_op;
     reg  [10:0]  stage6_handle;
     reg  [8:0]   stage6_status;
@@ -840,7 +892,7 @@ module open_order_table (
     assign pending_push_entry = {stage5_claim_final, stage5_handle};
 
     always @(posedge clk) begin
-        stage5_valid <= !rst && stage4_valid;
+        stage5_valid <= stage4_valid;
         stage5_op <= stage4_op;
         stage5_handle <= decide_handle;
         stage5_status <= decide_status;
@@ -850,7 +902,7 @@ module open_order_table (
         stage5_claim <= (stage4_op == OP_LOOKUP) ? decide_claim : stage4_claim;
         stage5_quantity <= stage4_quantity;
 
-        stage6_valid <= !rst && stage5_valid;
+        stage6_valid <= stage5_valid;
         stage6_op <= stage5_op;
         stage6_handle <= stage5_handle;
         stage6_status <= snoop_status(snoop_status(stage5_status_now, stage5_handle, previous_write_valid,
@@ -885,7 +937,10 @@ module open_order_table (
     // An order that ends with duplicates outstanding leaves a neutered-only
     // entry, so the ordinary reject rule frees it at the last duplicate's reject.
     // Its payload keeps the old open quantity, which no release ever reads.
-    wire [8:0]  status_closed = duplicates_any ? {STATE_LIVE, 3'b010, duplicates_down} : {STATE_FREE, 7'd0};
+    // A sticky count no longer tells how many rejects are due, so the end of
+    // the order frees that entry.
+    wire [8:0]  status_closed = (duplicates_any && !duplicates_sticky) ? {STATE_LIVE, 3'b010, duplicates_down}
+                                                                     : {STATE_FREE, 7'd0};
 
     // one subtract gives both the compare and the new open quantity
     wire [32:0] fill_difference = {1'b0, open_now} - {1'b0, stage6_quantity};
@@ -1005,11 +1060,11 @@ module open_order_table (
     reg  [10:0]  stage7_handle;
 
     always @(posedge clk) begin
-        tag_write_valid <= !rst && stage6_valid && modify_tag_write;
+        tag_write_valid <= stage6_valid && modify_tag_write;
         tag_write_set <= stage6_handle[10:2];
         tag_write_way <= stage6_handle[1:0];
         tag_write_key_enable <= modify_key_enable;
-        if (rst || sweep_active) begin
+        if (sweep_active) begin
             tag_write_key <= 36'd0;
             tag_write_status <= 9'd0;
         end else begin
@@ -1017,8 +1072,8 @@ module open_order_table (
             tag_write_status <= modify_status;
         end
 
-        stage7_payload_write <= !rst && stage6_valid && modify_payload_write;
-        oot_commit_done <= !rst && stage6_valid && modify_commit_done;
+        stage7_payload_write <= stage6_valid && modify_payload_write;
+        oot_commit_done <= !rst && stage6_valid && modify_commit_done && !silent_stage[6];
         oot_commit_handle <= stage6_handle;
         stage7_handle <= stage6_handle;
 

@@ -97,6 +97,8 @@ module message_framer (
     output     [3:0]   check_class,
     output     [4:0]   check_force,
     output             check_instrument,
+    output             check_resumed,
+    output             check_account_valid,
     output     [31:0]  check_account,
     output reg [1:0]   check_side,
     output     [31:0]  check_price,
@@ -203,6 +205,7 @@ module message_framer (
     reg         scrubbed;
     reg         stomped;
     reg         part_missing;
+    reg         part_resumed;
     reg         commit_header;
 
     // bytes passed before their message is known are not yet safe for the tail
@@ -704,6 +707,16 @@ module message_framer (
     assign check_token = token;
     assign check_force = stray_select ? 5'd12 : part_force;
     assign check_instrument = !part_forced && !stray_select;
+    assign check_resumed = part_resumed && !stray_select;
+
+    // Mark the account complete once its last byte has passed, this cycle's bytes included. A stray check
+    // never counts it, because a frame cut inside its datagram lets the framer take the FCS and the rest of
+    // the last word as message bytes. Bytes of a retransmission and fields the resume could not carry do
+    // not count either.
+    wire [9:0] account_reach = {account_distance[8], account_distance} +
+                               {8'd0, advance && two, advance && !two};
+    wire       account_complete = !account_reach[9] && (account_reach[8:0] > {7'd0, account_less});
+    assign check_account_valid = account_complete && part_force != 5'd12 && !part_missing && !stray_select;
 
     // save state for the next segment
     wire [7:0] quantity_last = quantity_offset + {6'd0, quantity_less};
@@ -984,6 +997,8 @@ module message_framer (
                         part_instrument <= plan_instrument;
                         part_slot <= start_slot;
                         part_missing <= plan_missing;
+                        // a quantity begun in the earlier segment was decided there
+                        part_resumed <= plan_tag && (look_row[41:34] < resume_offset);
                         state <= RUN;
                     end
 
@@ -1037,6 +1052,7 @@ module message_framer (
                             part_instrument <= look_instrument_reg;
                             part_slot <= slot_next;
                             part_missing <= plan_missing;
+                            part_resumed <= 1'b0;
                             if (log_new)
                                 appended <= appended + 7'd1;
                             look_state <= LOOK_IDLE;

@@ -60,7 +60,9 @@ module order_parser #(
     output     [31:0] check_price,
     output     [31:0] check_quantity,
     output     [63:0] check_token,
-    output reg [4:0]  check_force
+    output reg [4:0]  check_force,
+    output reg        check_resumed,
+    output reg        check_account_valid
 );
 
     // register the input
@@ -402,7 +404,7 @@ module order_parser #(
     wire        framer_instrument_push;
     wire [2:0]  framer_instrument_slot;
     wire [31:0] framer_instrument_index;
-    wire        push, push_instrument;
+    wire        push, push_instrument, push_resumed, push_account_valid;
     wire [2:0]  push_slot;
     wire [7:0]  push_frame;
     wire [3:0]  push_session, push_class;
@@ -445,7 +447,8 @@ module order_parser #(
         .instrument_index(framer_instrument_index),
         .check_push(push), .check_busy(check_pending), .check_slot(push_slot), .check_frame(push_frame),
         .check_session(push_session), .check_class(push_class), .check_force(push_force),
-        .check_instrument(push_instrument), .check_account(check_account), .check_side(check_side),
+        .check_instrument(push_instrument), .check_resumed(push_resumed),
+        .check_account_valid(push_account_valid), .check_account(check_account), .check_side(check_side),
         .check_price(check_price), .check_quantity(check_quantity), .check_token(field_token),
         .token_push(token_push), .token_slot(framer_token_slot), .token_session(framer_token_session),
         .token_sent(framer_token_sent),
@@ -882,6 +885,8 @@ module order_parser #(
                 check_session <= push_session;
                 check_class <= push_class;
                 check_force <= (push_force != 5'd0) ? push_force : (in_fault || !lane_enable) ? 5'd14 : 5'd0;
+                check_resumed <= push_resumed;
+                check_account_valid <= push_account_valid;
                 check_waits <= push_instrument;
             end
         end

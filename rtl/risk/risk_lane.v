@@ -5,7 +5,7 @@ module risk_lane #(
     parameter JOURNAL            = 0,
     parameter ORDER_LATENCY      = 16,
     parameter OOT_LOOKUP_LATENCY = 9,
-    parameter UNDO_DEPTH_LOG2    = 6
+    parameter UNDO_DEPTH_LOG2    = 9
 ) (
     input  wire         clk,
     input  wire         rst,
@@ -31,6 +31,8 @@ module risk_lane #(
     input  wire [31:0]  check_price,
     input  wire [31:0]  check_quantity,
     input  wire [4:0]   check_force,
+    input  wire         check_resumed,
+    input  wire         check_account_valid,
 
     // instrument table, this lane's share of port A
     output reg          lane_read_valid,
@@ -406,6 +408,8 @@ module risk_lane #(
     reg [3:0]  order_session;
     reg [7:0]  order_frame;
     reg [4:0]  order_force;
+    reg        order_resumed;
+    reg        order_account_valid;
     reg [31:0] order_account_full;
     reg [1:0]  order_side;
     reg [31:0] order_price;
@@ -413,18 +417,24 @@ module risk_lane #(
 
     always @(posedge clk)
         if (check_taken) begin
-            order_slot         <= check_slot;
-            order_session      <= check_session;
-            order_frame        <= check_frame;
-            order_force        <= check_force;
-            order_account_full <= check_account;
-            order_side         <= check_side;
-            order_price        <= check_price;
-            order_quantity     <= check_quantity;
+            order_slot          <= check_slot;
+            order_session       <= check_session;
+            order_frame         <= check_frame;
+            order_force         <= check_force;
+            order_resumed       <= check_resumed;
+            order_account_valid <= check_account_valid;
+            order_account_full  <= check_account;
+            order_side          <= check_side;
+            order_price         <= check_price;
+            order_quantity      <= check_quantity;
         end
 
-    wire [10:0] order_account = order_account_full[10:0];
-    wire        order_forced  = (order_force != 5'd0);
+    wire        order_forced   = (order_force != 5'd0);
+    wire        order_own_code = (order_force == 5'd12) || (order_force == 5'd13);
+
+    // A code 12 or 13 check keeps the account only where the parser marks
+    // its field complete, so no bytes of another message reach the journal.
+    wire [10:0] order_account  = (order_own_code && !order_account_valid) ? 11'd0 : order_account_full[10:0];
 
     // notional, multiplier joins at stage 3
     wire [31:0] notional_value;
@@ -448,10 +458,13 @@ module risk_lane #(
     wire rate_ready;
     /* verilator lint_on UNUSEDSIGNAL */
 
+    // codes 12 and 13 are kept out of the rate slices
+    wire check_counted = check_taken && (check_force != 5'd12) && (check_force != 5'd13);
+
     rate_buckets rate_unit (
         .clk             (clk),
         .rst             (rst),
-        .check_valid     (check_taken),
+        .check_valid     (check_counted),
         .check_session   (check_session),
         .rate_valid      (rate_valid),
         .rate_fail_100ms (rate_fail_100ms),
@@ -517,11 +530,12 @@ module risk_lane #(
     end
 
     // keep the multiplier and the instrument for the commit and the journal
+    // A code 12 or 13 check reads no instrument entry, even one that arrived.
     reg [12:0] s3_instrument;
     always @(posedge clk)
         if (stage_valid[2]) begin
             s3_multiplier <= entry_present ? entry_multiplier : 16'd0;
-            s3_instrument <= entry_present ? entry_instrument : 13'd0;
+            s3_instrument <= (entry_present && !order_own_code) ? entry_instrument : 13'd0;
         end
 
     // consume the slot entry
@@ -618,7 +632,6 @@ module risk_lane #(
     // Only the credit record tells a locked account (code 1) and a failed
     // credit check that must win over codes 14 and 15. Codes 12 and 13 are
     // recorded as they come.
-    wire order_own_code = (order_force == 5'd12) || (order_force == 5'd13);
     wire order_check    = stage_valid[4] && (s4_code != CODE_ACCOUNT) && !order_own_code && !order_send;
 
     always @(posedge clk)
@@ -649,9 +662,11 @@ module risk_lane #(
 
     // Retransmitted and straddle-cut orders keep their own code. Every
     // neutered order but a retransmitted one is entered or counted, because
-    // the venue rejects it and echoes its token.
+    // the venue rejects it and echoes its token. The second decision of an
+    // order cut inside its quantity is the same order, so only the first
+    // decision enters or counts.
     wire       issue_own_code  = (i_force == 5'd12) || (i_force == 5'd13);
-    wire       issue_enters    = (i_force != 5'd12);
+    wire       issue_enters    = (i_force != 5'd12) && !order_resumed;
     wire       issue_duplicate = issue_oot_done & issue_oot_duplicate;
     wire       issue_no_entry  = !issue_oot_done | issue_oot_full | (!i_room & issue_enters);
 
@@ -817,8 +832,8 @@ module risk_lane #(
         if (commit_entered)
             undo_low[undo_tail[UNDO_DEPTH_LOG2-1:0]] <= commit_info[35:0];
 
-    // session and instrument for the undo record, in LUT RAM
-    (* ram_style = "distributed" *)
+    // session and instrument for the undo record
+    (* ram_style = "block", no_rw_check *)
     reg  [16:0] undo_extra [0:UNDO_DEPTH-1];
     always @(posedge clk)
         if (commit_entered)

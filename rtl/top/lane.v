@@ -296,6 +296,8 @@ module lane #(
     wire [31:0] check_quantity;
     wire [63:0] check_token;
     wire [4:0]  check_force;
+    wire        check_resumed;
+    wire        check_account_valid;
 
     order_parser parser (
         .clk(core_clk),
@@ -338,6 +340,8 @@ module lane #(
         .check_quantity(check_quantity),
         .check_token(check_token),
         .check_force(check_force),
+        .check_resumed(check_resumed),
+        .check_account_valid(check_account_valid),
         .token_valid(token_valid),
         .token_slot(token_slot),
         .token_session(token_session),
@@ -405,6 +409,8 @@ module lane #(
         .check_quantity(check_quantity),
         .check_token(check_token),
         .check_force(check_force),
+        .check_resumed(check_resumed),
+        .check_account_valid(check_account_valid),
         .lane_read_valid(instrument_read_valid),
         .lane_read_index(instrument_read_index),
         .lane_read_data(instrument_read_data),

@@ -507,8 +507,7 @@ struct Gateway::State {
         order.neutered_only = true;
         order.acknowledged = false;
         order.open_quantity = 0;
-        if (!order.sticky)
-            order.duplicates--;
+        order.duplicates--;
     }
 
     void undo_frame(int lane, uint64_t id)
@@ -519,8 +518,9 @@ struct Gateway::State {
         for (const UndoItem& u : it->second) {
             Entry* e = entry_by_id(lane, u.set, u.way, u.entry_id);
             uint32_t released = 0;
-            // An undo counts as the venue's reject, so an entry with duplicates outstanding is kept for them
-            bool kept = e && (e->order.sticky || e->order.duplicates > 0);
+            // An undo counts as the venue's reject, so an entry with duplicates outstanding is kept for them.
+            // A sticky entry no longer knows how many are outstanding and is freed.
+            bool kept = e && !e->order.sticky && e->order.duplicates > 0;
             if (u.kind == undo_charge) {
                 release(u.account, u.notional, 0);
                 released = u.notional;
@@ -529,9 +529,9 @@ struct Gateway::State {
                 else if (e)
                     e->live = false;
             } else if (u.kind == undo_neutered_entry) {
-                if (kept && !e->order.sticky)
+                if (kept)
                     e->order.duplicates--;
-                else if (e && !kept)
+                else if (e)
                     e->live = false;
             } else if (e && !e->order.sticky && e->order.duplicates > 0) {
                 e->order.duplicates--;
@@ -813,7 +813,7 @@ void finish_part(OrderContext& c, Message& m)
         d.neuter = true;
         d.session = c.session;
         d.message_class = l.message_class;
-        d.account = m.known(l.account) ? uint32_t(m.value(l.account)) : 0;
+        d.account = m.known(l.account) && d.forced != 12 ? uint32_t(m.value(l.account)) : 0;
         d.instrument = m.known(l.instrument) ? uint32_t(m.value(l.instrument)) : 0;
         d.price = m.known(l.price) ? uint32_t(m.value(l.price)) : 0;
         d.quantity = m.known(l.quantity) ? uint32_t(m.value(l.quantity)) : 0;
@@ -1609,7 +1609,7 @@ VenueOut Gateway::venue_frame(int lane_index, const Frame& frame, uint64_t arriv
             effect.released = saturated_notional(e->order.price, released_quantity, e->order.multiplier);
             effect.filled = saturated_notional(fill_price, fill_quantity, e->order.multiplier);
             e->order.open_quantity -= released_quantity;
-            if (e->order.open_quantity == 0 && e->order.duplicates == 0) {
+            if (e->order.open_quantity == 0 && (e->order.duplicates == 0 || e->order.sticky)) {
                 e->live = false;
                 effect.freed = true;
             } else if (e->order.open_quantity == 0) {
@@ -1618,7 +1618,7 @@ VenueOut Gateway::venue_frame(int lane_index, const Frame& frame, uint64_t arriv
         } else if (l.message_class == MessageClass::cancelled && e) {
             kind = JournalKind::cancelled;
             effect.released = saturated_notional(e->order.price, e->order.open_quantity, e->order.multiplier);
-            if (e->order.duplicates == 0) {
+            if (e->order.duplicates == 0 || e->order.sticky) {
                 e->live = false;
                 effect.freed = true;
             } else {

@@ -1073,26 +1073,27 @@ TEST(duplicate_count_saturates)
     CHECK_EQ(b.g.credit(account_id).open, notional);
     CHECK_EQ(b.g.open_orders(0).size(), 1);
 
-    // A cancel releases the notional and the sticky entry still holds the token
+    // A cancel releases the notional and frees the sticky entry
     VenueOut cancel = b.reply(make_cancelled(0xF1, 100, 0));
-    CHECK(!cancel.effects.empty() && cancel.effects[0].released == notional);
+    CHECK(!cancel.effects.empty() && cancel.effects[0].released == notional && cancel.effects[0].freed);
     CHECK_EQ(b.g.credit(account_id).open, 0);
     OpenOrder e;
-    CHECK(entry_of(b, 0xF1, e) && e.sticky && e.neutered_only && e.duplicates == 15);
-    CHECK_EQ(b.send(make_order(order(0xF1, 100))).decisions[0].code, 9);
+    CHECK(!entry_of(b, 0xF1, e));
+    CHECK(b.reply(make_rejected(0xF1, 1)).effects[0].unexpected);
+    CHECK_EQ(b.send(make_order(order(0xF1, 100))).decisions[0].code, 0);
 
-    // A fill releases a sticky entry
+    // A fill to zero releases and frees a sticky entry
     Bench f;
     f.send(make_order(order(0xF2, 100)));
     for (int i = 0; i < 15; ++i)
         f.send(make_order(order(0xF2, 100)));
     VenueOut fill = f.reply(make_executed(0xF2, 100, 10005, 0, 1));
-    CHECK(!fill.effects.empty() && fill.effects[0].released == notional);
+    CHECK(!fill.effects.empty() && fill.effects[0].released == notional && fill.effects[0].freed);
     CHECK_EQ(f.g.credit(account_id).open, 0);
-    f.reply(make_rejected(0xF2, 1));
-    CHECK_EQ(f.g.credit(account_id).open, 0);
+    CHECK(!entry_of(f, 0xF2, e));
+    CHECK_EQ(f.send(make_order(order(0xF2, 100))).decisions[0].code, 0);
 
-    // An undo of the order releases it and keeps the sticky entry, an undo of a duplicate leaves the count
+    // An undo of a duplicate leaves the sticky count, an undo of the order releases and frees the entry
     Bench u;
     OutFrame original = u.send(make_order(order(0xF3, 100)));
     for (int i = 0; i < 15; ++i)
@@ -1102,8 +1103,28 @@ TEST(duplicate_count_saturates)
     CHECK(entry_of(u, 0xF3, e) && e.sticky && e.duplicates == 15);
     u.g.playout_outcome(0, original.id, true, 0, u.now);
     CHECK_EQ(u.g.credit(account_id).open, 0);
-    CHECK(entry_of(u, 0xF3, e) && e.sticky && e.neutered_only);
-    CHECK_EQ(u.send(make_order(order(0xF3, 100))).decisions[0].code, 9);
+    CHECK(!entry_of(u, 0xF3, e));
+    CHECK_EQ(u.send(make_order(order(0xF3, 100))).decisions[0].code, 0);
+}
+
+// Both decisions of an order cut inside its quantity make one entry, which the venue's single reject frees
+TEST(split_quantity_one_entry)
+{
+    for (int cut : {29, 30, 31}) {
+        Bench b;
+        uint64_t token = 0xD0 + uint64_t(cut);
+        std::vector<uint8_t> m = make_order(order(token, 100));
+        OutFrame one = b.send(std::vector<uint8_t>(m.begin(), m.begin() + cut));
+        OutFrame two = b.send(std::vector<uint8_t>(m.begin() + cut, m.end()));
+        CHECK(!one.decisions.empty() && one.decisions[0].code == 13);
+        CHECK(!two.decisions.empty() && two.decisions[0].code == 13);
+        OpenOrder e;
+        CHECK(entry_of(b, token, e) && e.neutered_only && e.duplicates == 0);
+        VenueOut reject = b.reply(make_rejected(token, 1));
+        CHECK(!reject.effects.empty() && !reject.effects[0].unexpected && reject.effects[0].freed);
+        CHECK_EQ(b.g.open_orders(0).size(), 0);
+        CHECK_EQ(b.send(make_order(order(token, 100))).decisions[0].code, 0);
+    }
 }
 
 // Undo of a charged order with a duplicate outstanding keeps the entry for the duplicate's reject
@@ -1407,10 +1428,13 @@ TEST(retransmission_neutered)
     CHECK_EQ(b.send(payload).decisions[0].code, 0);
     uint32_t open = b.g.credit(account_id).open;
 
-    // Same bytes again
+    // Same bytes again, with no fields captured from them
     OutFrame again = b.send_at(payload, first_sequence);
     CHECK_EQ(again.decisions.size(), 1);
     CHECK_EQ(again.decisions[0].code, 12);
+    CHECK_EQ(again.decisions[0].account, 0);
+    CHECK(!b.g.journal().empty() && b.g.journal().back().code == 12 && b.g.journal().back().account == 0 &&
+          b.g.journal().back().instrument == 0);
     CHECK(frame_consistent(again));
     CHECK_EQ(b.g.credit(account_id).open, open);
 

@@ -62,7 +62,7 @@ run_case() {
     grep -q "^RESULT $case_name PASS" "$log"
 }
 
-table_cases="occupancy duplicate neutered_reuse fills cancel sticky kept collision"
+table_cases="occupancy duplicate neutered_reuse fills cancel sticky kept collision reset"
 parser_cases="basic straddle sequence unframed backpressure formats sessions"
 
 for bench in tb_open_order_table tb_exec_parser; do
@@ -146,8 +146,20 @@ if [ "${1:-}" != "--no-mutants" ]; then
         "wire        duplicates_sticky = duplicates_now == 4'd15;" \
         "wire        duplicates_sticky = 1'b0;"
     mutate close_frees_entry open_order_table.v tb_open_order_table kept \
-        "wire [8:0]  status_closed = duplicates_any ? {STATE_LIVE, 3'b010, duplicates_down} : {STATE_FREE, 7'd0};" \
-        "wire [8:0]  status_closed = {STATE_FREE, 7'd0};"
+        "wire [8:0]  status_closed = (duplicates_any && !duplicates_sticky) ?" \
+        "wire [8:0]  status_closed = 1'b0 ?"
+    mutate sticky_kept open_order_table.v tb_open_order_table sticky \
+        "wire [8:0]  status_closed = (duplicates_any && !duplicates_sticky) ?" \
+        "wire [8:0]  status_closed = duplicates_any ?"
+    mutate drain_counts open_order_table.v tb_open_order_table reset \
+        "commit_arrived_kind       <= drain_commit ? 2'd0 : oot_commit_kind;" \
+        "commit_arrived_kind       <= drain_commit ? 2'd3 : oot_commit_kind;"
+    mutate reset_cuts_writes open_order_table.v tb_open_order_table reset \
+        "tag_write_valid <= stage6_valid && modify_tag_write;" \
+        "tag_write_valid <= !rst && stage6_valid && modify_tag_write;"
+    mutate reset_cuts_commits open_order_table.v tb_open_order_table reset \
+        "stage3_valid <= stage2_valid;" \
+        "stage3_valid <= !rst && stage2_valid;"
     mutate close_keeps_acknowledged open_order_table.v tb_open_order_table kept \
         "{STATE_LIVE, 3'b010, duplicates_down}" \
         "{STATE_LIVE, 3'b110, duplicates_down}"

@@ -268,16 +268,15 @@ module tb_open_order_table;
     endtask
 
     // An order that ends with duplicates outstanding leaves a neutered-only
-    // entry with the acknowledged bit cleared and one duplicate fewer, unless
-    // the count has stopped at 15.
+    // entry with the acknowledged bit cleared and one duplicate fewer. A
+    // count that has stopped at 15 frees the entry.
     task model_close;
         input integer handle;
         begin
-            if (model_duplicates[handle] != 4'd0) begin
+            if (model_duplicates[handle] != 4'd0 && model_duplicates[handle] != 4'd15) begin
                 model_neutered[handle] = 1'b1;
                 model_ack[handle] = 1'b0;
-                if (model_duplicates[handle] != 4'd15)
-                    model_duplicates[handle] = model_duplicates[handle] - 4'd1;
+                model_duplicates[handle] = model_duplicates[handle] - 4'd1;
             end else begin
                 model_state[handle] = 2'd0;
             end
@@ -365,9 +364,10 @@ module tb_open_order_table;
         end
     endtask
 
-    // step the model at the table's issue points
+    // step the model at the table's issue points, except in the reset case
+    reg quiet = 1'b0;
     always @(posedge clk) begin
-        if (!rst) begin
+        if (!rst && !quiet) begin
             if (dut.issue_lookup) begin
                 model_lookup(lookup_queue[lookup_out % 64][67:64], lookup_queue[lookup_out % 64][63:0]);
                 lookup_out = lookup_out + 1;
@@ -391,7 +391,7 @@ module tb_open_order_table;
     reg [8:0] lookup_history = 9'd0;
     always @(posedge clk) begin
         lookup_history <= {lookup_history[7:0], oot_lookup_valid};
-        if (!rst && oot_lookup_done !== lookup_history[8])
+        if (!rst && !quiet && oot_lookup_done !== lookup_history[8])
             fail("lookup answer not exactly nine cycles after the request");
     end
 
@@ -400,7 +400,7 @@ module tb_open_order_table;
     reg        verbose = 1'b0;
     initial if ($test$plusargs("verbose")) verbose = 1'b1;
     always @(posedge clk) begin
-        if (oot_lookup_done) begin
+        if (oot_lookup_done && !quiet) begin
             checks = checks + 1;
             last_duplicate = oot_lookup_duplicate;
             last_full = oot_lookup_full;
@@ -412,7 +412,7 @@ module tb_open_order_table;
             end
             expect_lookup_out = expect_lookup_out + 1;
         end
-        if (oot_commit_done) begin
+        if (oot_commit_done && !quiet) begin
             checks = checks + 1;
             last_handle = oot_commit_handle;
             commits_done = commits_done + 1;
@@ -776,8 +776,8 @@ module tb_open_order_table;
 
 
     // Fifteen duplicates stop the count and make the entry sticky: rejects
-    // never release or free it, a cancel releases the order and keeps the
-    // entry for the duplicates still outstanding.
+    // never release or free it, and a cancel, a fill to zero or an undo of
+    // its order frees it.
     task test_sticky;
         begin
             test_name = "sticky";
@@ -797,11 +797,13 @@ module tb_open_order_table;
             expect_bit(last_release && last_release_quantity == 32'd30, 1'b1,
                        "cancel of a sticky entry did not release the open quantity");
             execution(4'd10, token, 2'd3, 32'd0);
-            expect_bit(last_release || last_unexpected, 1'b0, "reject after the cancel of a sticky entry acted");
+            expect_bit(last_release, 1'b0, "reject after the cancel of a sticky entry released");
+            expect_bit(last_unexpected, 1'b1, "reject after the cancel of a sticky entry found an entry");
             order(4'd10, token, 1'b1, 11'd60, 32'd25, 32'd30, 12'd2);
-            expect_bit(last_duplicate, 1'b1, "sticky entry freed by its cancel");
+            expect_bit(last_duplicate || last_full, 1'b0, "sticky entry kept after its cancel");
+            execution(4'd10, token, 2'd2, 32'd30);
 
-            // a fill to zero keeps a sticky entry as well
+            // a fill to zero frees a sticky entry as well
             token = 64'h0000_00E2_0000_0042;
             order(4'd10, token, 1'b1, 11'd61, 32'd25, 32'd8, 12'd1);
             for (i = 0; i < 15; i = i + 1)
@@ -809,8 +811,22 @@ module tb_open_order_table;
             execution(4'd10, token, 2'd0, 32'd0);
             execution(4'd10, token, 2'd1, 32'd8);
             expect_bit(last_release && last_release_quantity == 32'd8, 1'b1, "fill of a sticky entry did not release");
-            execution(4'd10, token, 2'd3, 32'd0);
-            expect_bit(last_release || last_unexpected, 1'b0, "reject after the fill of a sticky entry acted");
+            compare_table;
+            order(4'd10, token, 1'b1, 11'd61, 32'd25, 32'd8, 12'd1);
+            expect_bit(last_duplicate || last_full, 1'b0, "sticky entry kept after its fill to zero");
+            execution(4'd10, token, 2'd2, 32'd8);
+
+            // and so does the undo of its order
+            token = 64'h0000_00E3_0000_0043;
+            order(4'd10, token, 1'b1, 11'd62, 32'd25, 32'd4, 12'd1);
+            before = last_handle;
+            for (i = 0; i < 15; i = i + 1)
+                order(4'd10, token, 1'b1, 11'd62, 32'd25, 32'd4, 12'd1);
+            undo(before[10:0], 1'b0);
+            repeat (20) @(posedge clk);
+            compare_table;
+            order(4'd10, token, 1'b1, 11'd62, 32'd25, 32'd4, 12'd1);
+            expect_bit(last_duplicate || last_full, 1'b0, "sticky entry kept after the undo of its order");
             compare_table;
         end
     endtask
@@ -969,6 +985,86 @@ module tb_open_order_table;
         end
     endtask
 
+    // Lookups whose commits a reset drops leave no reserved way and no count,
+    // whatever stage they have reached, and a commit already taken still lands.
+    integer    delay, reserved_ways, h2;
+    reg [8:0]  entry_status;
+
+    task raw_lookup;
+        input [63:0] lookup_token;
+        begin
+            oot_lookup_valid <= 1'b1;
+            oot_lookup_session <= 4'd12;
+            oot_lookup_token <= lookup_token;
+            @(posedge clk);
+            oot_lookup_valid <= 1'b0;
+        end
+    endtask
+
+    // answers a reset lane must never see
+    integer commits_silenced = 0;
+    always @(posedge clk)
+        if (quiet && oot_commit_done) commits_silenced = commits_silenced + 1;
+
+    task core_reset;
+        begin
+            rst <= 1'b1;
+            repeat (10) @(posedge clk);
+            rst <= 1'b0;
+            repeat (40) @(posedge clk);
+        end
+    endtask
+
+    task scan_reserved;
+        begin
+            reserved_ways = 0;
+            for (h2 = 0; h2 < 2048; h2 = h2 + 1) begin
+                entry_status = dut.tag_memory[h2 / 4][(h2 % 4) * 45 + 36 +: 9];
+                if (entry_status[8:7] == 2'd1) reserved_ways = reserved_ways + 1;
+            end
+        end
+    endtask
+
+    task test_reset;
+        begin
+            test_name = "reset";
+            token = 64'h0000_00C1_0000_0061;
+            order(4'd12, token, 1'b0, 11'd80, 32'd5, 32'd5, 12'd1);
+            before = last_handle;
+            repeat (20) @(posedge clk);
+            quiet = 1'b1;
+            for (delay = 0; delay < 16; delay = delay + 1) begin
+                raw_lookup(64'h0000_00D0_0000_0000 + delay);
+                repeat (8) @(posedge clk);
+                raw_lookup(token);
+                repeat (delay) @(posedge clk);
+                core_reset;
+                scan_reserved;
+                entry_status = dut.tag_memory[before / 4][(before % 4) * 45 + 36 +: 9];
+                expect_bit(reserved_ways == 0, 1'b1, "way still reserved after a reset");
+                expect_bit(entry_status[8:7] == 2'd2 && entry_status[3:0] == 4'd0, 1'b1,
+                           "count of a dropped lookup kept after a reset");
+                expect_bit(dut.pending_count == 4'd0 && !dut.draining, 1'b1, "pending lookups left after a reset");
+                expect_bit(commits_silenced == 0, 1'b1, "commit answered after a reset");
+            end
+
+            // a commit taken before the reset completes
+            for (delay = 0; delay < 6; delay = delay + 1) begin
+                raw_lookup(64'h0000_00D1_0000_0000 + delay);
+                repeat (12) @(posedge clk);
+                oot_commit_valid <= 1'b1;
+                oot_commit_kind <= 2'd1;
+                @(posedge clk);
+                oot_commit_valid <= 1'b0;
+                repeat (delay) @(posedge clk);
+                core_reset;
+                scan_reserved;
+                expect_bit(reserved_ways == 0, 1'b1, "way still reserved after a reset with a commit in flight");
+            end
+            quiet = 1'b0;
+        end
+    endtask
+
     reg [8*32-1:0] selected;
     initial begin
         if (!$value$plusargs("test=%s", selected)) selected = "all";
@@ -984,6 +1080,7 @@ module tb_open_order_table;
         if (selected == "sticky" || selected == "all") test_sticky;
         if (selected == "kept" || selected == "all") test_kept;
         if (selected == "collision" || selected == "all") test_collision;
+        if (selected == "reset" || selected == "all") test_reset;
         repeat (20) @(posedge clk);
         checks = checks + 1;
         if (expect_lookup_out != expect_lookup_in || expect_exec_out != expect_exec_in ||

@@ -78,6 +78,11 @@ lane_sell_collar_boundary	risk/risk_lane.v	tb_risk_lane	({1'b0, order_price} < s
 lane_duplicate_code	risk/risk_lane.v	tb_risk_lane	else if (issue_duplicate)      issue_code = CODE_DUPLICATE;	else if (issue_duplicate)      issue_code = CODE_FULL;
 lane_decision_late	risk/risk_lane.v	tb_risk_lane	localparam RESULT = ISSUE + ORDER_LATENCY + 1;	localparam RESULT = ISSUE + ORDER_LATENCY + 2;
 lane_checks_close	risk/risk_lane.v	tb_risk_lane	localparam CHECK_SPACING = 9;	localparam CHECK_SPACING = 12;
+lane_counts_forced_rate	risk/risk_lane.v	tb_risk_lane	wire check_counted = check_taken && (check_force != 5'd12) && (check_force != 5'd13);	wire check_counted = check_taken;
+lane_resumed_enters	risk/risk_lane.v	tb_risk_lane	wire       issue_enters    = (i_force != 5'd12) && !order_resumed;	wire       issue_enters    = (i_force != 5'd12);
+lane_forced_instrument	risk/risk_lane.v	tb_risk_lane	s3_instrument <= (entry_present && !order_own_code) ? entry_instrument : 13'd0;	s3_instrument <= entry_present ? entry_instrument : 13'd0;
+lane_forced_account	risk/risk_lane.v	tb_risk_lane	(order_own_code && !order_account_valid) ? 11'd0 : order_account_full[10:0];	order_account_full[10:0];
+lane_undo_64	risk/risk_lane.v	tb_risk_lane	parameter UNDO_DEPTH_LOG2    = 9	parameter UNDO_DEPTH_LOG2    = 6
 rate_counts_refused	risk/rate_buckets.v	tb_rate_buckets	head_write_data    = {check_parity, check_base, stage2_fail ? check_current : counted};	head_write_data    = {check_parity, check_base, counted};
 LIST
 }

@@ -149,6 +149,8 @@ module tb_feed_silence;
         .check_quantity        (32'd1),
         .check_token           (token),
         .check_force           (5'd0),
+        .check_resumed         (1'b0),
+        .check_account_valid   (1'b1),
         .lane_read_valid       (lane_read_valid),
         .lane_read_index       (lane_read_index),
         .lane_read_data        (lane_read_data[127:0]),

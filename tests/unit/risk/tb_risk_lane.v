@@ -42,6 +42,8 @@ module tb_risk_lane;
     reg  [31:0] check_quantity = 32'd0;
     reg  [63:0] check_token = 64'd0;
     reg  [4:0]  check_force = 5'd0;
+    reg         check_resumed = 1'b0;
+    reg         check_account_valid = 1'b1;
 
     // instrument table
     wire         lane_read_valid;
@@ -148,6 +150,8 @@ module tb_risk_lane;
         .check_quantity        (check_quantity),
         .check_token           (check_token),
         .check_force           (check_force),
+        .check_resumed         (check_resumed),
+        .check_account_valid   (check_account_valid),
         .lane_read_valid       (lane_read_valid),
         .lane_read_index       (lane_read_index),
         .lane_read_data        (lane_read_data[127:0]),
@@ -230,11 +234,11 @@ module tb_risk_lane;
 
     // open-order table stand-in: answer 9 cycles after the lookup, reservation at lookup
 
-    reg        entry_live     [0:255];
-    reg        entry_reserved [0:255];
-    reg [3:0]  entry_session  [0:255];
-    reg [63:0] entry_token    [0:255];
-    integer    entry_duplicates [0:255];
+    reg        entry_live     [0:1023];
+    reg        entry_reserved [0:1023];
+    reg [3:0]  entry_session  [0:1023];
+    reg [63:0] entry_token    [0:1023];
+    integer    entry_duplicates [0:1023];
     reg        force_full = 1'b0;
 
     integer pending_handle [0:15];
@@ -260,7 +264,7 @@ module tb_risk_lane;
         if (oot_lookup_valid) begin
             found = -1;
             free_handle = -1;
-            for (h = 0; h < 256; h = h + 1) begin
+            for (h = 0; h < 1024; h = h + 1) begin
                 if ((entry_live[h] || entry_reserved[h]) && entry_session[h] == oot_lookup_session &&
                     entry_token[h] == oot_lookup_token && found < 0)
                     found = h;
@@ -373,6 +377,14 @@ module tb_risk_lane;
             end
         end
     end
+
+    // order records as the journal would take them
+    reg [127:0] last_record;
+    always @(posedge clk)
+        if (dut.order_record_valid)
+            last_record = dut.order_record_data;
+    wire [10:0] last_record_account    = last_record[80:70];
+    wire [12:0] last_record_instrument = last_record[69:57];
 
     // drivers
 
@@ -530,7 +542,7 @@ module tb_risk_lane;
 
     initial begin
         for (n = 0; n < 2048; n = n + 1) headroom[n] = 64'sd1_000_000_000;
-        for (n = 0; n < 256; n = n + 1) begin
+        for (n = 0; n < 1024; n = n + 1) begin
             entry_live[n] = 1'b0; entry_reserved[n] = 1'b0; entry_duplicates[n] = 0;
         end
         for (n = 0; n < 4; n = n + 1) commits[n] = 0;
@@ -719,6 +731,65 @@ module tb_risk_lane;
         wait_decision;
         check(last_code == 12, "retransmitted order with a bad account keeps 12");
         token_counter = token_counter + 1;
+        order(8'd1, 4'd0, 32'd17, 2'b01, 32'd505, 32'd100, token_counter, 5'd14, 32'd5, 1'b0, 0);
+        wait_decision;
+        check(last_code == 14, "lane fault gives 14");
+        check(credit_orders == orders_before, "forced 14 not charged");
+        token_counter = token_counter + 1;
+
+        $display("risk_lane: forced records carry no fields of other messages");
+        check_account_valid = 1'b0;
+        order(8'd1, 4'd0, 32'd104, 2'b01, 32'd505, 32'd100, token_counter, 5'd13, 32'd5, 1'b0, 0);
+        wait_decision;
+        check(last_code == 13 && last_record_account == 11'd0, "code 13 without its account field journals account 0");
+        check(last_record_instrument == 13'd0, "code 13 journals instrument 0 although an entry was read");
+        check(last_commit_kind == 2 && last_commit_account == 11'd0, "code 13 enters account 0 without its field");
+        token_counter = token_counter + 1;
+        order(8'd1, 4'd0, 32'd999, 2'b01, 32'd505, 32'd100, token_counter, 5'd12, 32'd5, 1'b0, 0);
+        wait_decision;
+        check(last_code == 12 && last_record_account == 11'd0, "code 12 without its account field journals account 0");
+        check(last_record_instrument == 13'd0, "code 12 journals instrument 0 although an entry was read");
+        token_counter = token_counter + 1;
+        check_account_valid = 1'b1;
+        order(8'd1, 4'd0, 32'd3, 2'b01, 32'd505, 32'd100, token_counter, 5'd12, 32'd5, 1'b0, 0);
+        wait_decision;
+        check(last_code == 12 && last_record_account == 11'd3, "code 12 with its account field journals the account");
+        check(last_record_instrument == 13'd0, "code 12 with its account field journals instrument 0");
+        token_counter = token_counter + 1;
+        order(8'd1, 4'd0, 32'd3, 2'b01, 32'd505, 32'd100, token_counter, 5'd13, 32'd5, 1'b0, 0);
+        wait_decision;
+        check(last_code == 13 && last_record_account == 11'd3, "code 13 with its account field journals the account");
+        check(last_record_instrument == 13'd0, "code 13 with its account field journals instrument 0");
+        token_counter = token_counter + 1;
+        simple(32'd17, 2'b01, 32'd505, 32'd1, token_counter, 32'd5);
+        check(last_code == 0 && last_record_account == 11'd17 && last_record_instrument == 13'd5,
+              "a checked order journals its account and instrument");
+        token_counter = token_counter + 1;
+
+        $display("risk_lane: second decision of an order cut inside its quantity");
+        order(8'd4, 4'd0, 32'd17, 2'b01, 32'd505, 32'd100, 64'd7000, 5'd13, 32'd5, 1'b1, 0);
+        wait_decision;
+        check(last_code == 13 && last_commit_kind == 2, "first decision enters a neutered-only entry");
+        check_resumed = 1'b1;
+        k = oot_undos_decrement;
+        order(8'd5, 4'd0, 32'd17, 2'b01, 32'd505, 32'd100, 64'd7000, 5'd13, 32'd5, 1'b1, 0);
+        wait_decision;
+        check(last_code == 13, "second decision keeps code 13");
+        check(last_commit_kind == 0, "second decision neither enters nor counts");
+        order(8'd5, 4'd0, 32'd17, 2'b01, 32'd505, 32'd100, 64'd7001, 5'd13, 32'd5, 1'b1, 0);
+        wait_decision;
+        check(last_code == 13 && last_commit_kind == 0, "second decision without an entry enters nothing");
+        check_resumed = 1'b0;
+        found = 0;
+        for (h = 0; h < 1024; h = h + 1)
+            if ((entry_live[h] || entry_reserved[h]) && entry_token[h] == 64'd7001) found = 1;
+        check(found == 0, "way of the second decision released");
+        for (h = 0; h < 1024; h = h + 1)
+            if (entry_live[h] && entry_token[h] == 64'd7000)
+                check(entry_duplicates[h] == 0, "entry of the first decision not counted");
+        outcome(8'd5, 1'b1, 1'b0);
+        repeat (100) @(negedge clk);
+        check(oot_undos_decrement == k, "undo of the second decision's frame takes no count");
 
         $display("risk_lane: rate limits through the lane");
         lane_register_write(12'h005, 32'd100000);
@@ -741,6 +812,15 @@ module tb_risk_lane;
         wait_decision;
         check(last_code == 1, "account code below rate code");
         token_counter = token_counter + 1;
+        lane_register_write(12'h200 + 8 * 5 + 6, {16'd0, 16'd2});
+        for (n = 0; n < 5; n = n + 1) begin
+            order(8'd2, 4'd5, 32'd17, 2'b01, 32'd505, 32'd1, token_counter, (n == 1) ? 5'd13 : (n == 2) ? 5'd12 : 5'd0,
+                  32'd5, n == 1, 0);
+            wait_decision;
+            token_counter = token_counter + 1;
+            check(last_code == ((n == 1) ? 13 : (n == 2) ? 12 : (n == 4) ? 7 : 0),
+                  "codes 12 and 13 not counted in the 100 ms slice");
+        end
 
         $display("risk_lane: back-to-back checks every 9 cycles");
         n = decisions;
@@ -797,26 +877,40 @@ module tb_risk_lane;
         lane_register_read(12'h012);
         check(read_answered && read_value == decisions - decisions_passed, "COUNT_NEUTERED");
         lane_register_read(12'h014);
-        check(read_answered && read_value == 32'd2, "COUNT_STOMPED");
+        check(read_answered && read_value == 32'd3, "COUNT_STOMPED");
         lane_register_read(12'h015);
         check(read_answered && read_value == 32'd1, "COUNT_LATE");
         lane_register_read(12'h017);
         check(read_answered && read_value == decisions_refused && decisions_refused == 1, "COUNT_REFUSED");
         $display("  %0d decisions, %0d passed", decisions, decisions_passed);
 
-        $display("risk_lane: undo list full at 64 entries");
+        $display("risk_lane: a stomped frame's backlog while the next frames arrive");
         outcome(8'd59, 1'b0, 1'b0);
         repeat (200) @(negedge clk);
         check(dut.undo_used == 0, "undo list empty");
         n = decisions_refused;
-        for (k = 0; k < 70; k = k + 1)
-            order(8'd60, 4'd0, 32'd300, 2'b01, 32'd505, 32'd1, 64'd20000 + k, 5'd0, 32'd5, 1'b0, 0);
+        for (k = 0; k < 73; k = k + 1)
+            order(8'd60, 4'd0, 32'd301, 2'b01, 32'd505, 32'd1, 64'd40000 + k, 5'd0, 32'd5, 1'b0, 4);
+        outcome(8'd60, 1'b1, 1'b0);
+        for (k = 0; k < 146; k = k + 1)
+            order((k < 73) ? 8'd61 : 8'd62, 4'd0, 32'd301, 2'b01, 32'd505, 32'd1, 64'd40100 + k, 5'd0, 32'd5, 1'b0, 4);
+        check(decisions_refused == n, "no order refused while the backlog drains");
+        outcome(8'd61, 1'b0, 1'b0);
+        outcome(8'd62, 1'b0, 1'b0);
+        repeat (3000) @(negedge clk);
+        check(dut.undo_used == 0, "undo list empty after the backlog");
+        check(headroom[301] == 64'sd1_000_000_000 - 146 * 505 * 3, "stomped frame released, later frames charged");
+
+        $display("risk_lane: undo list full at 512 entries");
+        n = decisions_refused;
+        for (k = 0; k < 520; k = k + 1)
+            order(8'd63, 4'd0, 32'd300, 2'b01, 32'd505, 32'd1, 64'd20000 + k, 5'd0, 32'd5, 1'b0, 0);
         repeat (40) @(negedge clk);
-        check(decisions_refused - n == 6, "six of seventy refused for undo space");
+        check(decisions_refused - n == 8, "eight of 520 refused for undo space");
         lane_register_read(12'h017);
         check(read_answered && read_value == decisions_refused, "COUNT_REFUSED after the full list");
-        outcome(8'd60, 1'b0, 1'b0);
-        repeat (400) @(negedge clk);
+        outcome(8'd63, 1'b0, 1'b0);
+        repeat (2000) @(negedge clk);
         check(dut.undo_used == 0, "list drains after the outcome");
         simple(32'd300, 2'b01, 32'd505, 32'd1, 64'd30000, 32'd5);
         check(last_code == 0, "order passes again");

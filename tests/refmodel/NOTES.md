@@ -29,7 +29,7 @@ Each item reads "the specification does not say X; the model does Y". Every choi
 1. Which fields are checked. The model treats token, account, instrument, side, price and quantity as the checked fields, because the duplicate check needs the token. `G` and field completeness cover all six.
 2. When a compensation word counts as being in the segment. Only a whole word does, so a trailing word cut by the segment end lies in the next segment and forces code 13. The model stomps whenever a neutered order has quantity bytes and no whole word in the segment, even if those bytes are already zero.
 3. How a split quantity is counted. Each decision of a message with quantity bytes in two frames (the second marked as a continuation) is counted in COUNT_NEUTERED, and the slot is given once per message.
-4. When a code 13 neuter is entered or counted. The open-order rules run in the frame in which the token becomes complete, and that frame's undo list takes the item. Since the loader requires the token to end 16 bytes before the quantity, no valid layout completes the token later than the decision.
+4. When a code 13 neuter is entered or counted. The open-order rules run in the frame in which the token becomes complete, and that frame's undo list takes the item. Since the loader requires the token to end 16 bytes before the quantity, no valid layout completes the token later than the decision. The decision of the continuation (quantity bytes in a later frame) neither enters nor counts, as the specification states.
 5. A disabled lane. It gives code 14 like a lane fault, as an ordinary check that counts in the rate slices.
 6. Retransmitted orders. Every checked message that begins before the old next sequence number and has quantity bytes in the segment is neutered with code 12, including one that passed in its original frame and one that runs past the old next sequence number.
 7. What the message log holds. The model logs a message start once its header is complete. A header that straddles the old next sequence number is framed from the straddle state.
@@ -47,8 +47,8 @@ Each item reads "the specification does not say X; the model does Y". Every choi
 
 14. Credit after a host write (the specification refers to a credit model document that does not exist yet). Headroom becomes limit minus open minus filled, saturated. A zero notional fails the credit check on negative headroom, and, as the specification requires, on an account whose limit is 0.
 15. A neutered order whose candidate sets are full. It is not entered, so its reject is counted as unexpected.
-16. How a kept entry ends. A Cancelled, or a fill that leaves zero open quantity, with n duplicates outstanding turns the entry into a neutered-only entry that is not acknowledged and counts n - 1. The ordinary reject rule then frees it at the n-th reject. A sticky entry keeps its count of 15, so after its cancel or fill it holds its way and neuters its token for good.
-17. Undo of a counted duplicate. It decrements the count, except on a sticky entry. The undo of an order frees its entry even with duplicates outstanding.
+16. How a kept entry ends. A Cancelled, or a fill that leaves zero open quantity, with n duplicates outstanding turns the entry into a neutered-only entry that is not acknowledged and counts n - 1. The ordinary reject rule then frees it at the n-th reject. A sticky entry is freed by its cancel or fill to zero, as the specification states, and later rejects of its token count as unexpected.
+17. Undo of a counted duplicate. It decrements the count, except on a sticky entry. The undo of an order keeps its entry for outstanding duplicates like a reject, and frees a sticky entry.
 18. Way within a set. A new entry takes the lowest free way.
 19. COUNT_REFUSED counts orders whose recorded code is 10.
 20. Rate slice timing. A message is timed at the arrival of its last checked byte (arrival plus 8 ns per byte), and its slice is the `core_clk` cycle count from reset (0.09 cycles per ns) divided by the slice length. A slice length of 0 is taken as 1.
@@ -59,7 +59,7 @@ Each item reads "the specification does not say X; the model does Y". Every choi
 22. Bit 127 is the first byte of `encode`.
 23. Fill, cancel and reject records carry the released notional, the entry's account and instrument 0 (the entry holds no instrument). Accepted writes no record, and an Accepted that finds no entry is counted as unexpected like any other execution message. An unexpected fill, cancel or reject writes a record with account and notional 0.
 24. Undo writes one record per undo item (charged order, neutered-only entry, counted duplicate), with the released notional.
-25. The open-order rules of a code 13 neuter use every field that is complete.
+25. The open-order rules of a code 13 neuter use every field that is complete. The record of a code 12 neuter of retransmitted bytes carries account 0, because the parser captures no fields from them.
 26. A host record is written for every credit write, limit add and lock clear, with the new limit as notional, lane 0 and session 0.
 
 ### Return path
