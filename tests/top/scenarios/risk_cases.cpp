@@ -431,12 +431,12 @@ void forced_fields(Bench& bench) {
     send_cut(gateway, lane, 0, cut, {22, 31}, "instrument 700 cut at 22 and 31");
     gateway.wait_traffic(100000, "forced neuters");
 
-    // A forced check reads no instrument and charges nothing; the account is what was captured
+    // A forced check reads no instrument and charges nothing; retransmitted bytes give no account
     std::vector<Record> retransmitted = order_records(gateway, lane, 12);
     bench.check(retransmitted.size() == 1, "%zu records of code 12 for one retransmission", retransmitted.size());
     for (const Record& r : retransmitted)
-        bench.check(r.account == 3 && r.instrument == 0 && r.notional == 0,
-                    "code 12 record of the retransmission: account %u instrument %u notional %u, must be 3, 0, 0",
+        bench.check(r.account == 0 && r.instrument == 0 && r.notional == 0,
+                    "code 12 record of the retransmission: account %u instrument %u notional %u, must be 0, 0, 0",
                     r.account, r.instrument, r.notional);
     std::vector<Record> straddled = order_records(gateway, lane, 13);
     bench.check(straddled.size() == 4, "%zu records of code 13 for two orders in three segments, must be 4",
