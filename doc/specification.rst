@@ -202,14 +202,15 @@ The loader rejects an entry, leaves it invalid and sets a reason in the layout s
 - the instrument field ends less than 8 bytes before the quantity starts;
 - the token ends less than 16 bytes before the quantity starts, because the open-order lookup starts when the token is complete and its answer must be back before the decision;
 - a compensation word overlaps a checked field, or the length or type field that ``FRAMING`` sets;
-- another valid entry has the same type value.
+- another valid entry has the same type value;
+- the message is shorter than the framer takes back to back at line rate (see Lead of the output stage), which also refuses a checked class with a field at byte 0 while a valid entry is shorter than 9 bytes.
 
 New order and replace use every checked field and both compensation words, cancel uses the token and the account, fill uses the token and its 4-byte fill quantity and fill price, and the other execution classes use the token. A compensation word over the length or type field would change the framing that the venue reads, so the loader checks the words against ``FRAMING`` as it stands at the commit. You write ``FRAMING`` before the layouts of the lane.
 
 Sessions
 ~~~~~~~~
 
-Each lane matches up to 16 TCP sessions on the 4-tuple that you load. For each session and each direction the parser keeps the next expected sequence number, the state of a message that straddles the segment boundary (bytes already seen and the fields captured so far), and a log of message starts. The next sequence number is taken from a SYN (sequence plus one), or from the value you load.
+Each lane matches up to 16 TCP sessions on the 4-tuple that you load. The parser compares the tuple of every frame with all 16 sessions at once, one byte a ``core_clk`` cycle as the address and port words arrive, so the match is exact and takes the same time however alike the loaded tuples are. It is complete 5 cycles after the word with the venue port enters the parser. When two valid sessions hold the same tuple, the lower-numbered one is used. For each session and each direction the parser keeps the next expected sequence number, the state of a message that straddles the segment boundary (bytes already seen and the fields captured so far), and a log of message starts. The next sequence number is taken from a SYN (sequence plus one), or from the value you load.
 
 Segments are classified by their first payload byte against the next sequence number:
 
@@ -226,7 +227,7 @@ starts beyond it            stomped, so the sender repeats it in order
 
 The next sequence number advances at the end of a frame whose received FCS is good. A frame that is stomped later at playout (underrun, lane fault, decision mismatch) is undone, and its retransmission is then neutered as a retransmission. This errs towards neutering.
 
-The message log keeps, per session, the sequence number and class of the last 32 message starts. A retransmitted segment is framed from the newest log entry at or below its first byte. A retransmission that the log does not cover is stomped.
+The message log keeps, per session, the sequence number and class of the last 32 message starts. A retransmitted segment is framed from the newest log entry at or below its first byte. A retransmission that the log does not cover is stomped. The search starts as soon as the session and the sequence number of a segment are known, for every segment, because a retransmission shows only later. It reads the oldest entry as it starts and then halves the entries in at most five steps of 3 cycles, so its answer is back 16 cycles after it starts.
 
 Straddling messages
 ~~~~~~~~~~~~~~~~~~~
@@ -298,6 +299,41 @@ Once a direction is lost, the whole payload of every later segment is scrubbed u
 
 On the return path, execution effects are applied only for a frame with a good FCS and a known session, so a retransmission can never release twice. A return frame with a bad FCS or RX_ER leaves stomped like an order frame, with TX_ER from its first FCS byte and the regenerated FCS inverted. A gap, an unknown type or a length mismatch marks the return path unframed (session word 7 bit 2), and no effects are applied until a SYN or a write of session word 5. Fills missed there leave notional open.
 
+Lead of the output stage
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The order parser holds every word for ``DELAY`` (24) ``core_clk`` cycles and classes its bytes 22 cycles after the word entered its input register, against the position that the framer had reached a cycle earlier. A payload byte that the framer has not yet passed, in a frame whose framing is not yet done, is stomped there. The framer therefore has a lead of 21 cycles (233 ns) on every payload word, counted from the cycle in which the word enters the parser. The lead cannot grow without moving the transmit side: in the top-level testbench a ``DELAY`` of 32 still passes ``order_line_rate``, ``packed_segments`` and ``drifting_clocks``, while 33 makes the order frames underrun at playout.
+
+The session lookup, the log search and the message starts must all fit this lead. The first payload word of a segment with a 20-byte TCP header enters 9 words (13 cycles) after the word with the venue port, so its lead ends 34 cycles after that word. A message of :math:`n` bytes arrives in :math:`0.72\,n` cycles, because the receive side delivers a 16-bit word every 1.44 cycles at line rate.
+
+The framer spends one cycle on each message start and then passes two bytes a cycle. A message that ends on the high byte of a word passes the low byte as well, as the first byte of the next message, so a message costs at most :math:`\lceil n/2 \rceil + 1` cycles. This first byte may not carry a field, so a checked layout with a field at byte 0 stops it, and a message then costs up to :math:`\lfloor n/2 \rfloor + 2` cycles. The lookahead fills the header of the next message from the decode of the one before it, in at most :math:`\lfloor h/2 \rfloor + 1` cycles for a header of :math:`h` bytes (up to the end of the later of the length and type fields), and matches and decodes it in two more. A start therefore comes at most every :math:`\lfloor h/2 \rfloor + 3` cycles, and never more often than every 4. The loader refuses a message shorter than the length at which both costs stay within :math:`0.72\,n` (reason 13):
+
+================================= ============================
+Header (bytes)                    Shortest message (bytes)
+================================= ============================
+1 to 3                            6
+4 or 5                            7
+6 or 7                            9
+8 or 9                            10
+================================= ============================
+
+Once a checked layout with a field at byte 0 has been accepted, every message also needs 9 bytes until the next reset. The own layout has a 4-byte header and no field at byte 0, so its 8-byte heartbeat passes in any number. A checked message needs 13 bytes in any case (reason 2).
+
+The margins below were measured in the parser's unit testbench (``tests/unit/parser``) as the cycles by which ``DELAY`` can be lowered before the case stomps a byte. Each case sends its frames at line rate.
+
+================================== ============================================================= ======
+Case                               Frames sent at line rate                                      Margin
+================================== ============================================================= ======
+``one_order_per_frame``            one order a frame                                             14
+``shared_signature``               16 sessions whose addresses and ports differ by the same      14
+                                   amount, each changed again just before its frame
+``log_search_depth``               retransmissions from the newest to the oldest start of a full 4
+                                   log of 32
+``heartbeats_at_line_rate``        240 heartbeats in one segment, then 236 at odd starts         11
+``shortest_length_at_line_rate``   280 messages of 7 bytes in one segment                        13
+``cuts_at_every_byte``             an order cut at every byte, then resumed                      7
+================================== ============================================================= ======
+
 Layout loader reasons
 ~~~~~~~~~~~~~~~~~~~~~
 
@@ -317,6 +353,7 @@ Reason Rule broken
 10     the leading word does not end exactly at the quantity start, or the trailing word starts before the quantity end
 11     a field width over 4 bytes (8 for the token)
 12     the token ends less than 16 bytes before the quantity
+13     the message is shorter than the framer takes at line rate, or a checked field at byte 0 meets a valid entry shorter than 9 bytes
 ====== ====================================================================
 
 When several rules fail, reasons 9, 8 and 11 come first, then the others in numerical order. The value 0xFF means no compensation word.

@@ -41,8 +41,12 @@ module header_parser (
     output reg         lookup_done,
 
     // session table
-    output     [7:0]   key_signature,
-    input      [15:0]  candidates,
+    output             tuple_step,
+    output             tuple_first,
+    output     [3:0]   tuple_place,
+    output     [7:0]   tuple_byte,
+    input      [3:0]   tuple_final,
+    input      [15:0]  session_matches,
     output     [3:0]   log_session,
     input      [4:0]   log_head,
     input      [5:0]   log_count,
@@ -129,7 +133,6 @@ module header_parser (
     reg        frame_context;
     reg        frame_missed;
     reg [4:0]  frame_base;
-    reg [7:0]  signature;
 
     // header positions, each taken when its word arrives
     reg [16:0]  ip_end;
@@ -163,9 +166,6 @@ module header_parser (
     // payload length from the IPv4 and TCP lengths, negative when the headers overrun it
     wire [4:0]  header_words = {1'b0, header_length} + {1'b0, data_offset};
     wire [16:0] payload_difference = {1'b0, total_length} - {10'd0, header_words, 2'b00};
-
-    reg [7:0] look_signature;
-    assign key_signature = look_signature;
 
     // scrub from the IPv4 payload start, or stomp when it cannot carry compensation
     task scrub_header;
@@ -211,20 +211,13 @@ module header_parser (
     // the lower of its old and new stomp words when both come in one cycle.
     reg cut_stomp;
 
-    // fold the addresses and ports into the signature
-    wire signature_word = in_valid && !in_first &&
-                          ((phase == PHASE_IP && address_word) || (phase == PHASE_TCP && port_word));
-    always @(posedge clk)
-        if (in_valid && in_first)
-            signature <= 8'd0;
-        else if (signature_word)
-            signature <= signature ^ in_data[15:8] ^ in_data[7:0];
-
     // Keep the tuple words of two frames in LUT RAM, rows 0 to 2 of a slot holding the client address, the
-    // venue address and the ports. A lookup reads the slot its frame filled while the next frame fills the other.
+    // venue address and the ports. Each frame fills the slot that the frame before it did not.
+    wire        key_word = in_valid && !in_first &&
+                           ((phase == PHASE_IP && address_word) || (phase == PHASE_TCP && port_word));
     reg  [15:0] key_high [0:7];
     reg  [15:0] key_low [0:7];
-    reg         fill_slot, look_slot;
+    reg         fill_slot;
     wire        key_tcp = phase == PHASE_TCP;
     wire [1:0]  key_row = key_tcp ? 2'd2 : {1'b0, ip_count[3]};
     wire        key_low_half = key_tcp ? tcp_count[0] : ip_count[0];
@@ -237,11 +230,38 @@ module header_parser (
         end
 
     always @(posedge clk) begin
-        if (signature_word && !key_low_half)
+        if (key_word && !key_low_half)
             key_high[{fill_slot, key_row}] <= in_data;
-        if (signature_word && key_low_half)
+        if (key_word && key_low_half)
             key_low[{fill_slot, key_row}] <= in_data;
     end
+
+    // compare the tuple with every session a byte a cycle, as soon as each key word is in
+    reg  [2:0]  key_count;
+    reg  [3:0]  compare_index;
+    wire        compare_done = compare_index == 4'd12;
+    wire [2:0]  compare_row = {fill_slot, compare_index[3:2]};
+    wire [15:0] compare_half = compare_index[1] ? key_low[compare_row] : key_high[compare_row];
+    assign tuple_step = !compare_done && key_count > compare_index[3:1] && compare_index < tuple_final;
+    assign tuple_first = compare_index == 4'd0;
+    assign tuple_place = compare_index;
+    assign tuple_byte = compare_index[0] ? compare_half[7:0] : compare_half[15:8];
+
+    always @(posedge clk)
+        if (rst) begin
+            fill_slot <= 1'b0;
+            key_count <= 3'd0;
+            compare_index <= 4'd12;
+        end else if (in_valid && in_first) begin
+            fill_slot <= !fill_slot;
+            key_count <= 3'd0;
+            compare_index <= 4'd0;
+        end else begin
+            if (key_word)
+                key_count <= key_count + 3'd1;
+            if (tuple_step)
+                compare_index <= compare_index + 4'd1;
+        end
 
     // Give the range end and start their own enables, because the mapper otherwise builds a hold multiplexer
     // into every bit of a register that is loaded from several branches.
@@ -265,7 +285,7 @@ module header_parser (
     reg        tcp_ready;
     reg        tcp_resolved;
 
-    localparam LOOKUP_IDLE = 4'd0, LOOKUP_CANDIDATES = 4'd2, LOOKUP_PICK = 4'd3,
+    localparam LOOKUP_IDLE = 4'd0, LOOKUP_CANDIDATES = 4'd2,
                LOOKUP_VERIFY = 4'd4, LOOKUP_TCP = 4'd5, LOOKUP_LOG = 4'd11,
                LOOKUP_DESCRIPTOR = 4'd12, LOOKUP_COMMIT = 4'd13;
     reg [3:0] lookup;
@@ -464,10 +484,8 @@ module header_parser (
     reg [3:0]  look_tag;
     reg [7:0]  look_frame;
     reg [4:0]  look_base;
-    reg [15:0] look_candidates;
     reg [3:0]  look_session;
     reg        look_hit;
-    reg        look_match;
     reg        look_tcp;
     reg        look_resolved;
     reg [31:0] look_sequence;
@@ -478,13 +496,9 @@ module header_parser (
     reg [31:0] state_row;
     reg [3:0]  read_count;
     reg [3:0]  read_last;
-    reg        read_hold;
     reg        look_sequence_known;
     reg        search_running;
     reg        search_complete;
-    reg        search_ok;
-    reg [7:0]  search_offset;
-    reg [3:0]  search_layout;
 
     reg        read_pending;
     reg        read_granted;
@@ -493,34 +507,24 @@ module header_parser (
     reg        preallocated;
     reg [2:0]  preallocated_slot;
 
-    // the candidate under test and whether others remain, registered on each pick
-    reg  [3:0] first_candidate;
-    reg         others_remain;
-    wire [15:0] pick_from = (lookup == LOOKUP_CANDIDATES) ? candidates : look_candidates;
-    // the candidates left after this pick: the lowest set bit cleared
-    wire [15:0] pick_rest = pick_from & (pick_from - 16'd1);
-    wire [15:1] pick_bit = pick_from[15:1] & ~pick_rest[15:1];
+    // the lowest session whose tuple matched, the first of two loaded with the same tuple
+    reg  [3:0]  first_candidate;
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [15:0] pick_less = session_matches - 16'd1;
+    /* verilator lint_on UNUSEDSIGNAL */
+    wire [15:1] pick_bit = session_matches[15:1] & ~pick_less[15:1];
     wire [3:0]  pick_index = {|pick_bit[15:8], |{pick_bit[15:12], pick_bit[7:4]},
                               |{pick_bit[15:14], pick_bit[11:10], pick_bit[7:6], pick_bit[3:2]},
                               |{pick_bit[15], pick_bit[13], pick_bit[11], pick_bit[9], pick_bit[7], pick_bit[5],
                                 pick_bit[3], pick_bit[1]}};
     assign log_session = first_candidate;
 
-    // read order for a candidate: tuple rows 8 to 10, then state rows 0 to 7
-    wire       tuple_row = read_count[3:2] == 2'b00 && read_count[1:0] != 2'b11;
-    wire [3:0] read_row = tuple_row ? 4'd8 + read_count : read_count - 4'd3;
+    // read the state rows 0 to 7 of the session
+    wire [3:0] read_row = {1'b0, read_count[2:0]};
     wire       interlock = framer_idle && commit_idle && applier_idle;
     always @(*)
-        port_request = (lookup == LOOKUP_VERIFY) && !read_hold && (read_count <= read_last) &&
-                       (tuple_row || interlock);
+        port_request = (lookup == LOOKUP_VERIFY) && (read_count <= read_last) && interlock;
     assign port_address = {1'b1, first_candidate, read_row};
-
-    // one comparator serves the three tuple rows; the key row is read as its port read is granted
-    wire [2:0]  key_read = {look_slot, read_granted_row[1:0]};
-    reg  [31:0] key_part;
-    always @(posedge clk)
-        key_part <= {key_high[key_read], key_low[key_read]};
-    wire        key_equal = port_data == key_part;
 
     wire [31:0] sequence_difference = look_sequence - next_sequence;
     wire [13:0] delta_clamped = (sequence_difference[31] && sequence_difference[30:13] != 18'h3FFFF) ?
@@ -537,8 +541,9 @@ module header_parser (
     assign idle = (lookup == LOOKUP_IDLE) && !key_ready;
 
     // log search and scrub details, each with its own enable
-    wire tuple_hit = (lookup == LOOKUP_VERIFY) && read_pending && read_pending_row == 4'd10 && look_match && key_equal;
-    wire early_search = tuple_hit && framer_idle && commit_idle && look_sequence_known;
+    // search the log as soon as the session and the sequence are known, in case this is a retransmission
+    wire early_search = (lookup == LOOKUP_VERIFY) && (look_sequence_known || (sequence_ready && !look_tcp)) &&
+                        !search_running && framer_idle && commit_idle;
     wire resume_search = (lookup == LOOKUP_VERIFY) && read_pending && read_pending_row == 4'd1 && look_hit &&
                          look_sequence_known && port_data[0] && !port_data[1] && sequence_difference[31];
     wire tcp_open = (lookup == LOOKUP_TCP) && look_tcp && !look_resolved;
@@ -584,7 +589,6 @@ module header_parser (
     always @(posedge clk) begin
         if (rst) begin
             lookup <= LOOKUP_IDLE;
-            fill_slot <= 1'b0;
             look_tcp <= 1'b0;
             read_pending <= 1'b0;
             read_granted <= 1'b0;
@@ -619,12 +623,8 @@ module header_parser (
                 look_sequence <= sequence_number;
             end
 
-            if (search_done) begin
+            if (search_done)
                 search_complete <= 1'b1;
-                search_ok <= search_found && search_distance[31:8] == 24'd0;
-                search_offset <= search_distance[7:0];
-                search_layout <= search_entry;
-            end
 
             // TCP details of the frame being looked up
             if (tcp_ready && lookup != LOOKUP_IDLE && !look_tcp) begin
@@ -645,9 +645,6 @@ module header_parser (
                         look_tag <= frame_tag;
                         look_frame <= frame_number;
                         look_base <= frame_base;
-                        look_signature <= signature;
-                        look_slot <= fill_slot;
-                        fill_slot <= !fill_slot;
                         look_tcp <= 1'b0;
                         look_sequence_known <= 1'b0;
                         search_running <= 1'b0;
@@ -657,56 +654,28 @@ module header_parser (
                         lookup <= LOOKUP_CANDIDATES;
                     end
 
+                // the tuple has been compared with every session while its words came in
                 LOOKUP_CANDIDATES:
-                    if (applier_idle) begin
-                        look_candidates <= pick_rest;
+                    if (compare_done && applier_idle) begin
                         first_candidate <= pick_index;
-                        others_remain <= pick_rest != 16'd0;
+                        look_session <= pick_index;
+                        look_hit <= session_matches != 16'd0;
                         read_count <= 4'd0;
-                        read_last <= 4'd10;
-                        read_hold <= 1'b0;
-                        look_match <= 1'b1;
-                        lookup <= (candidates != 16'd0) ? LOOKUP_VERIFY : LOOKUP_TCP;
+                        read_last <= 4'd7;
+                        lookup <= (session_matches != 16'd0) ? LOOKUP_VERIFY : LOOKUP_TCP;
                     end
 
-                LOOKUP_PICK: begin
-                    look_candidates <= pick_rest;
-                    first_candidate <= pick_index;
-                    others_remain <= pick_rest != 16'd0;
-                    read_count <= 4'd0;
-                    read_hold <= 1'b0;
-                    lookup <= LOOKUP_VERIFY;
-                end
-
-                // tuple rows of the first candidate, then its state rows read ahead of the match
+                // state rows of the session
                 LOOKUP_VERIFY: begin
-                    read_hold <= 1'b0;
                     if (port_request && port_grant)
                         read_count <= read_count + 4'd1;
-                    if (look_hit && look_tcp && (look_resolved || (look_length == 16'd0 && !look_syn)))
+                    if (look_tcp && (look_resolved || (look_length == 16'd0 && !look_syn)))
                         lookup <= LOOKUP_TCP;
-                    if (read_pending && read_pending_row[3]) begin
-                        if (!key_equal)
-                            look_match <= 1'b0;
-                        if (read_pending_row == 4'd10) begin
-                            look_match <= 1'b1;
-                            if (look_match && key_equal) begin
-                                look_hit <= 1'b1;
-                                look_session <= first_candidate;
-                                // search the log early in case this is a retransmission
-                                if (framer_idle && commit_idle && look_sequence_known) begin
-                                    search_start <= 1'b1;
-                                    search_running <= 1'b1;
-                                end
-                            end else if (others_remain) begin
-                                read_count <= 4'd0;
-                                read_hold <= 1'b1;
-                                lookup <= LOOKUP_PICK;
-                            end else
-                                lookup <= LOOKUP_TCP;
-                        end
+                    if (early_search) begin
+                        search_start <= 1'b1;
+                        search_running <= 1'b1;
                     end
-                    if (read_pending && !read_pending_row[3] && look_hit) begin
+                    if (read_pending) begin
                         if (read_pending_row == 4'd0)
                             next_sequence <= port_data;
                         else if (read_pending_row == 4'd1) begin
@@ -714,12 +683,12 @@ module header_parser (
                             if (look_sequence_known && port_data[0] && !port_data[1] && sequence_difference[31]) begin
                                 search_start <= !search_running;
                                 search_running <= 1'b1;
-                                read_last <= 4'd4;
+                                read_last <= 4'd1;
                                 lookup <= LOOKUP_TCP;
                             end else if (port_data[14:13] == 2'd2)
-                                read_last <= 4'd6;
+                                read_last <= 4'd3;
                             else if (port_data[14:13] != 2'd1) begin
-                                read_last <= 4'd4;
+                                read_last <= 4'd1;
                                 lookup <= LOOKUP_TCP;
                             end
                         end else begin
@@ -738,7 +707,7 @@ module header_parser (
                                 preallocated <= 1'b1;
                                 preallocated_slot <= slot_next;
                             end
-                            if (read_pending_row == 4'd7 || (read_pending_row == 4'd3 && read_last == 4'd6))
+                            if (read_pending_row == 4'd7 || (read_pending_row == 4'd3 && read_last == 4'd3))
                                 lookup <= LOOKUP_TCP;
                         end
                     end
@@ -804,10 +773,11 @@ module header_parser (
                     end
 
                 LOOKUP_LOG:
-                    if (search_complete) begin
-                        if (search_ok) begin
-                            segment_entry <= search_layout;
-                            segment_offset <= search_offset;
+                    // the log holds its answer until the next search
+                    if (search_complete || search_done) begin
+                        if (search_found && search_distance[31:8] == 24'd0) begin
+                            segment_entry <= search_entry;
+                            segment_offset <= search_distance[7:0];
                             segment_force <= 2'd0;
                             segment_valid <= 1'b1;
                             lookup <= LOOKUP_DESCRIPTOR;

@@ -50,6 +50,7 @@ module layout_table (
     reg [15:0]  type_value [0:15];
     reg [131:0] rows [0:15];
     reg [15:0]  low_quantity;
+    reg [15:0]  short_entry;
 
     integer row;
     initial begin
@@ -362,6 +363,24 @@ module layout_table (
     // the token less than 16 bytes before it, so that the open-order lookup is back in time
     wire late_token = checked && token_late;
 
+    // The framer needs the header length in bytes halved, plus three, in cycles for each message start, and
+    // a message arrives in 0.72 cycles a byte, so the header length that FRAMING sets bounds the length.
+    wire [3:0] length_stop = {1'b0, framing_length[2:0]} + (framing_length[3] ? 4'd2 : 4'd1);
+    wire [3:0] type_stop = {1'b0, framing_type[2:0]} + (framing_type[3] ? 4'd2 : 4'd1);
+    wire [3:0] header_length = (length_stop > type_stop) ? length_stop : type_stop;
+    wire [7:0] shortest = (header_length <= 4'd3) ? 8'd6 : (header_length <= 4'd5) ? 8'd7 :
+                          (header_length <= 4'd7) ? 8'd9 : 8'd10;
+    // A checked field or word at byte 0 keeps the framer from passing the first byte of a message with the
+    // last byte of the one before, and every message then needs 9 bytes. The rule is taken in span 8, from
+    // the fields, because the compensation words lie behind the quantity.
+    wire role_zero = checked && lowest == 8'd0;
+    wire short_now = length_one < 8'd9;
+    reg  too_fast;
+    always @(posedge clk)
+        if (span_go && span == 4'd8)
+            too_fast <= length_one < shortest || (short_now && (blind_limit == 8'd0 || role_zero)) ||
+                        (role_zero && |(short_entry & entry_valid & ~entry_select));
+
     wire [3:0] reason_now = (class_one > 4'd8)  ? 4'd9 :
                             (length_one < 8'd4) ? 4'd8 :
                             wide                ? 4'd11 :
@@ -373,7 +392,8 @@ module layout_table (
                             overlap             ? 4'd6 :
                             duplicate           ? 4'd7 :
                             misplaced_words     ? 4'd10 :
-                            late_token          ? 4'd12 : 4'd0;
+                            late_token          ? 4'd12 :
+                            too_fast            ? 4'd13 : 4'd0;
     wire accepted = reason_now == 4'd0;
     wire deciding = span_go && span == 4'd9;
 
@@ -394,6 +414,7 @@ module layout_table (
         if (rst) begin
             entry_valid  <= 16'd0;
             low_quantity <= 16'd0;
+            short_entry  <= 16'd0;
             blind_limit <= 8'hFF;
             load_done    <= 1'b0;
             load_reason  <= 4'd0;
@@ -402,8 +423,10 @@ module layout_table (
             for (entry = 0; entry < 16; entry = entry + 1) begin
                 if (entry_write[entry] || entry_clear[entry])
                     entry_valid[entry] <= entry_write[entry] && accepted;
-                if (entry_write[entry])
+                if (entry_write[entry]) begin
                     low_quantity[entry] <= checked && (quantity_offset < 8'd9);
+                    short_entry[entry] <= short_now;
+                end
             end
             if (deciding) begin
                 load_reason <= reason_now;

@@ -182,6 +182,8 @@ module message_framer (
     reg [10:0]  look_next;
     reg         look_next_inside;
     reg         look_single;
+    reg         ahead_filling;
+    reg  [5:0]  look_anchor;
 
     // position and current message
     reg [10:0]  position;
@@ -356,6 +358,11 @@ module message_framer (
     wire fields_held = check_busy && checked_part && !checked_passed;
     wire advance = running && in_message && word_ready && !fields_held && !stomp_seen;
 
+    // A message that ends on the high byte of a word passes the low byte too, as a blind byte of the next
+    // message, so that a word shared by two messages takes one cycle.
+    wire merge = advance && !position[0] && offset_last && pair_inside && !pair_ends && blind_limit != 8'd0 &&
+                 look_state != LOOK_IDLE;
+
     // a forced check also waits for its token, and leaves at the part end when that comes first
     wire check_event = part_tag && (checked_at || (two && checked_next) ||
                                     (part_forced && segment_ends && !checked_passed));
@@ -367,7 +374,7 @@ module message_framer (
                  (look_state != LOOK_READY) && (look_state != LOOK_IDLE) &&
                  (blind_offset < blind_limit) && position_inside;
     wire moving = advance || blind;
-    wire moving_two = advance ? two : blind_two;
+    wire moving_two = advance ? two || merge : blind_two;
     // step the position and its end flags by one and by two bytes, and choose late
     wire [10:0] position_one = position + 11'd1;
     wire [10:0] position_two = position + 11'd2;
@@ -405,6 +412,16 @@ module message_framer (
 
     // look ahead over the next message header
 
+    // The next message start and its word come from the length field, which equals the row length of
+    // every message that starts, so that the row read stays off the fill position. The anchor is the
+    // start's place in the word ring, which holds still from the setup of a job to its start.
+    wire [10:0] decoded_next = look_start + {3'd0, look_length[7:0]} - {7'd0, look_first};
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [5:0]  decoded_word = look_anchor + look_length[5:0];
+    /* verilator lint_on UNUSEDSIGNAL */
+    always @(posedge clk)
+        look_anchor <= {base, 1'b0} + look_start[5:0] - {2'd0, look_first};
+
     wire [9:0] look_word = look_position[10:1];
     reg  [4:0] look_word_address;
     assign look_address = look_word_address;
@@ -418,9 +435,12 @@ module message_framer (
 
     wire look_fill = look_word_ready && look_inside;
 
+    // the header of the next message is filled from its decode on, ahead of its start
+    wire fill_active = look_state == LOOK_FILL || ahead_filling;
+
     // write the header bytes into their window lanes, from the preload words while idle
     wire        window_preload = preload_valid && state == IDLE;
-    wire        window_fill = look_state == LOOK_FILL && look_fill;
+    wire        window_fill = fill_active && look_fill;
     wire [31:0] window_source = (state == IDLE) ? preload_data : {4{look_byte_one}};
     reg  [7:0]  window_write, window_second;
     integer     w;
@@ -1042,18 +1062,19 @@ module message_framer (
                             look_state <= LOOK_IDLE;
                             look_incomplete <= 1'b0;
                             look_bad <= 1'b0;
+                            look_usable <= 1'b0;
+                            // the next header has been filled since the decode, often completely
                             if (look_next_inside) begin
-                                look_state <= LOOK_FILL;
+                                look_state <= look_complete ? LOOK_MATCH : LOOK_FILL;
                                 look_start <= look_next;
-                                look_position <= look_next;
-                                look_word_address <= base + look_next[5:1];
-                                look_filled <= 4'd0;
                                 look_first <= 4'd0;
                             end
                         end
                     end else if (advance) begin
                         position <= stepped_position;
                         offset <= next_offset;
+                        if (merge)
+                            blind_offset <= 8'd1;
                         if (message_ends)
                             in_message <= 1'b0;
                         if (segment_ends && !message_ends)
@@ -1107,12 +1128,6 @@ module message_framer (
                         look_incomplete <= 1'b1;
                         look_state <= LOOK_READY;
                     end
-                    if (look_fill) begin
-                        look_filled <= look_filled_next;
-                        look_position <= look_position + (look_two ? 11'd2 : 11'd1);
-                        if (look_position[0] || look_two)
-                            look_word_address <= look_word_address + 5'd1;
-                    end
                 end
                 // the planner is shared with a resumed message, which has it first
                 LOOK_MATCH: begin
@@ -1127,7 +1142,10 @@ module message_framer (
                     look_bad <= !look_hit || (look_length != {9'd0, row_data[11:4]}) ||
                                 (row_data[3:0] > 4'd3) ||
                                 (row_data[11:4] < {4'd0, header_stop});
-                    look_next <= look_start + {3'd0, row_data[11:4]} - {7'd0, look_first};
+                    look_next <= decoded_next;
+                    look_position <= decoded_next;
+                    look_word_address <= decoded_word[5:1];
+                    look_filled <= 4'd0;
                     look_state <= LOOK_SETTLE;
                 end
                 LOOK_SETTLE: begin
@@ -1138,7 +1156,22 @@ module message_framer (
                 end
                 default: ;
             endcase
+
+            // fill the header, also the next one while this message waits for its start
+            if (fill_active && look_fill) begin
+                look_filled <= look_filled_next;
+                look_position <= look_position + (look_two ? 11'd2 : 11'd1);
+                if (look_position[0] || look_two)
+                    look_word_address <= look_word_address + 5'd1;
+            end
         end
     end
+
+    // the prefill runs from the decode until the header is complete or the message starts
+    always @(posedge clk)
+        if (rst || state != RUN || start_fresh || (ahead_filling && look_complete))
+            ahead_filling <= 1'b0;
+        else if (look_state == LOOK_DECODE)
+            ahead_filling <= 1'b1;
 
 endmodule

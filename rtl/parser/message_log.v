@@ -31,9 +31,9 @@ module message_log (
         for (row = 0; row < 512; row = row + 1)
             memory[row] = 36'd0;
 
-    localparam IDLE = 3'd0, READ = 3'd1, WAIT = 3'd3, SETTLE = 3'd4, COMPARE = 3'd2;
+    localparam IDLE = 2'd0, READ = 2'd1, WAIT = 2'd3, COMPARE = 2'd2;
 
-    reg [2:0]  state;
+    reg [1:0]  state;
     reg [3:0]  session;
     reg [4:0]  oldest;
     reg [31:0] target;
@@ -42,12 +42,17 @@ module message_log (
     reg        confirmed;
     reg [4:0]  probed;
     reg        probed_high, probed_next_low;
+    reg        floor_wait;
 
     /* verilator lint_off UNUSEDSIGNAL */
     wire [5:0] middle = {1'b0, low} + {1'b0, high} + 6'd1;
     /* verilator lint_on UNUSEDSIGNAL */
     wire [4:0] probe = final_step ? low : middle[5:1];
-    wire [8:0] read_address = {session, oldest + probe};
+
+    // Read the oldest start as the search starts, so that a search ending at the bottom of the log needs no
+    // probe of its own there.
+    wire [4:0] oldest_now = search_head - search_count[4:0] + 5'd1;
+    wire [8:0] read_address = (state == IDLE) ? {search_session, oldest_now} : {session, oldest + probe};
 
     always @(posedge clk) begin
         if (append_valid)
@@ -58,14 +63,10 @@ module message_log (
     // Entries hold {sequence, layout entry}. Register the block RAM output before the subtraction,
     // because the output is slow.
     reg  [35:0] compared;
-    reg  [31:0] difference;
-    reg  [3:0]  entry;
+    wire [31:0] difference = target - compared[35:4];
     wire        at_or_below = !difference[31];
-    always @(posedge clk) begin
+    always @(posedge clk)
         compared <= read_data;
-        difference <= target - compared[35:4];
-        entry <= compared[3:0];
-    end
 
     always @(posedge clk) begin
         if (rst) begin
@@ -78,11 +79,12 @@ module message_log (
                     if (search_start) begin
                         session <= search_session;
                         target <= search_target;
-                        oldest <= search_head - search_count[4:0] + 5'd1;
+                        oldest <= oldest_now;
                         low <= 5'd0;
                         high <= search_count[4:0] - 5'd1;
                         final_step <= (search_count == 6'd1);
                         confirmed <= 1'b0;
+                        floor_wait <= 1'b1;
                         if (search_count == 6'd0) begin
                             search_done <= 1'b1;
                             search_found <= 1'b0;
@@ -95,17 +97,21 @@ module message_log (
                     probed_next_low <= probe - 5'd1 == low;
                     state <= WAIT;
                 end
-                WAIT:
-                    state <= SETTLE;
-                SETTLE:
+                // the oldest start confirms the lower bound when it lies at or below the target
+                WAIT: begin
+                    if (floor_wait && at_or_below) begin
+                        confirmed <= 1'b1;
+                        search_distance <= difference;
+                        search_entry <= compared[3:0];
+                    end
+                    floor_wait <= 1'b0;
                     state <= COMPARE;
-                default:
-                    state <= IDLE;
+                end
                 COMPARE: begin
                     // keep every start at or below the target; the answer is read only when one was found
                     if (at_or_below) begin
                         search_distance <= difference;
-                        search_entry <= entry;
+                        search_entry <= compared[3:0];
                     end
                     if (final_step) begin
                         search_done <= 1'b1;
@@ -115,19 +121,17 @@ module message_log (
                         search_done <= 1'b1;
                         search_found <= 1'b1;
                         state <= IDLE;
-                    end else if (!at_or_below && probed_next_low && confirmed) begin
-                        // the lower bound was read already, so no final read is needed
+                    end else if (!at_or_below && probed_next_low) begin
+                        // the lower bound was read already
                         search_done <= 1'b1;
-                        search_found <= 1'b1;
+                        search_found <= confirmed;
                         state <= IDLE;
                     end else begin
                         if (at_or_below) begin
                             low <= probed;
                             confirmed <= 1'b1;
-                        end else begin
+                        end else
                             high <= probed - 5'd1;
-                            final_step <= probed_next_low;
-                        end
                         state <= READ;
                     end
                 end

@@ -242,8 +242,11 @@ module order_parser #(
     wire [10:0] word_range_start, word_range_end, word_scrub_start, word_stomp_position;
     wire        lookup_context, lookup_scrub, lookup_stomp, lookup_done;
     wire [10:0] lookup_scrub_start, lookup_stomp_position;
-    wire [7:0]  key_signature;
-    wire [15:0] candidates;
+    wire        tuple_step, tuple_first;
+    wire [3:0]  tuple_place;
+    wire [7:0]  tuple_byte;
+    wire [3:0]  tuple_final;
+    wire [15:0] session_matches;
     wire [3:0]  log_session;
     wire [4:0]  log_head;
     wire [5:0]  log_count;
@@ -295,7 +298,8 @@ module order_parser #(
         .word_fcs_ok(word_fcs_ok), .word_cut(word_cut),
         .lookup_context(lookup_context), .lookup_scrub(lookup_scrub), .lookup_scrub_start(lookup_scrub_start),
         .lookup_stomp(lookup_stomp), .lookup_stomp_position(lookup_stomp_position), .lookup_done(lookup_done),
-        .key_signature(key_signature), .candidates(candidates),
+        .tuple_step(tuple_step), .tuple_first(tuple_first), .tuple_place(tuple_place), .tuple_byte(tuple_byte),
+        .tuple_final(tuple_final), .session_matches(session_matches),
         .log_session(log_session), .log_head(log_head), .log_count(log_count),
         .port_request(port_request), .port_address(port_address), .port_grant(port_grant), .port_data(port_data),
         .applier_idle(applier_idle), .commit_idle(commit_idle), .framer_idle(framer_idle && !check_pending),
@@ -357,7 +361,8 @@ module order_parser #(
         .load_word_valid(load_word_valid), .load_word_index(load_word_index), .load_word_data(load_word_data),
         .load_valid(load_valid), .load_index(load_index), .load_done(load_done), .layout_loading(layout_loading),
         .invalidate_valid(invalidate_valid), .invalidate_index(invalidate_index),
-        .key_signature(key_signature), .candidates(candidates),
+        .tuple_step(tuple_step), .tuple_first(tuple_first), .tuple_place(tuple_place), .tuple_byte(tuple_byte),
+        .tuple_final(tuple_final), .session_matches(session_matches),
         .log_session(log_session), .log_head(log_head), .log_count(log_count),
         .header_request(port_request), .header_address(port_address),
         .header_grant(port_grant), .read_data(port_data),

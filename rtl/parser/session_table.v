@@ -5,10 +5,12 @@
 //   0x000-0x07F layout e word w      {00, e, w}
 //   0x080-0x0FF session s word w     {01, s, w}
 //   0x100-0x1FF session s live row r {1, s, r}
-// Live rows: 0 next sequence, 1 state, 2-7 straddle fields, 8-10 active tuple.
+// Live rows: 0 next sequence, 1 state, 2-7 straddle fields.
 // State row: 0 known, 1 unframed, 6:2 log head, 12:7 log count, 14:13 mode,
 // 22:15 offset, 26:23 layout entry, 28:27 prior force, 29 instrument again.
 // Host words are stored with their unused bits cleared, so reads need no mask.
+// The active tuples are kept apart, a byte RAM per session, so that every session
+// is compared with each tuple byte as it arrives.
 
 module session_table (
     input              clk,
@@ -36,9 +38,13 @@ module session_table (
     output reg         invalidate_valid,
     output reg [3:0]   invalidate_index,
 
-    // session candidates and the log position of one session
-    input      [7:0]   key_signature,
-    output reg [15:0]  candidates,
+    // session match, one tuple byte a cycle, and the log position of one session
+    input              tuple_step,
+    input              tuple_first,
+    input      [3:0]   tuple_place,
+    input      [7:0]   tuple_byte,
+    output     [3:0]   tuple_final,
+    output     [15:0]  session_matches,
     input      [3:0]   log_session,
     output     [4:0]   log_head,
     output     [5:0]   log_count,
@@ -221,19 +227,6 @@ module session_table (
     assign log_head = log_position[log_session][4:0];
     assign log_count = log_position[log_session][10:5];
 
-    // session candidates from the tuple signature
-    reg [127:0] signature;
-    genvar      candidate;
-    generate
-        for (candidate = 0; candidate < 16; candidate = candidate + 1) begin : matches
-            // keep the pair compares, because abc otherwise spends about ten LUTs on each session
-            wire [7:0] difference = signature[8 * candidate +: 8] ^ key_signature;
-            (* keep *) wire [3:0] pair_equal = ~(difference[7:4] | difference[3:0]);
-            always @(*)
-                candidates[candidate] = session_valid[candidate] && pair_equal == 4'hF;
-        end
-    endgenerate
-
     // commit unit
     localparam COMMIT_IDLE = 2'd0, COMMIT_WAIT = 2'd1, COMMIT_WRITE = 2'd2;
     reg [1:0]   commit_phase;
@@ -344,7 +337,8 @@ module session_table (
     reg        apply_holding;
     reg        apply_sequence;
     reg        apply_valid;
-    reg [7:0]  apply_fold;
+    reg        apply_tuple;
+    reg [1:0]  apply_byte;
     reg [31:0] apply_hold;
 
     // lowest set bit: first the group of four, then the bit within it
@@ -359,13 +353,6 @@ module session_table (
             nibble = mask[4 * lowest[3:2] +: 3];
             lowest[1] = !nibble[0] && !nibble[1];
             lowest[0] = !nibble[0] && (nibble[1] || !nibble[2]);
-        end
-    endfunction
-
-    function [7:0] fold;
-        input [31:0] value;
-        begin
-            fold = value[31:24] ^ value[23:16] ^ value[15:8] ^ value[7:0];
         end
     endfunction
 
@@ -459,15 +446,14 @@ module session_table (
             if (apply_holding) begin
                 apply_request = 1'b1;
                 apply_write = 1'b1;
-                apply_address = (apply_word == 3'd4) ? {1'b1, apply_entry, 4'd0} :
-                                {1'b1, apply_entry, 2'b10, apply_word[1:0]};
+                apply_address = {1'b1, apply_entry, 4'd0};
             end else if (apply_word == 3'd5) begin
                 apply_request = 1'b1;
                 apply_write = 1'b1;
                 apply_address = {1'b1, apply_entry, 4'd1};
                 apply_write_data = {31'd0, apply_sequence};
             end else
-                apply_request = !apply_waiting && !apply_arrived;
+                apply_request = !apply_waiting && !apply_arrived && !apply_tuple;
         end
     end
 
@@ -489,13 +475,9 @@ module session_table (
         port_read_address = (apply_phase != APPLY_IDLE) ? apply_address : header_address;
     end
 
-    // candidates change when the applier finishes a session
+    // a session turns valid or invalid when the applier finishes it
     wire apply_finish = apply_phase == APPLY_SESSION && !apply_waiting && !apply_arrived && !apply_holding &&
                         apply_word == 3'd5 && apply_grant;
-    always @(posedge clk)
-        for (entry = 0; entry < 16; entry = entry + 1)
-            if (apply_finish && apply_select[entry])
-                signature[8 * entry +: 8] <= apply_fold;
     always @(posedge clk)
         if (rst)
             session_valid <= 16'd0;
@@ -503,6 +485,38 @@ module session_table (
             for (entry = 0; entry < 16; entry = entry + 1)
                 if (apply_finish && apply_select[entry])
                     session_valid[entry] <= apply_valid;
+
+    // compare every active tuple with the key byte by byte
+    // Bytes 0 to 3 are the client address, 4 to 7 the venue address and 8 to 11 the client and venue
+    // ports, each big-endian. The applier starts no change while a frame is open, and a change that
+    // began before the frame writes the bytes in the order in which they are compared.
+    wire        tuple_write = apply_phase == APPLY_SESSION && apply_tuple;
+    wire [3:0]  tuple_address = {apply_word[1:0], apply_byte};
+    wire [7:0]  tuple_data = apply_hold[{~apply_byte, 3'd0} +: 8];
+    wire [15:0] tuple_flags;
+    genvar      session;
+    generate
+        for (session = 0; session < 16; session = session + 1) begin : tuples
+            reg [7:0] tuple [0:15];
+            integer   place;
+            initial
+                for (place = 0; place < 16; place = place + 1)
+                    tuple[place] = 8'd0;
+            always @(posedge clk)
+                if (tuple_write && apply_entry == session)
+                    tuple[tuple_address] <= tuple_data;
+            reg same;
+            always @(posedge clk)
+                if (tuple_step)
+                    same <= (tuple_first || same) && tuple[tuple_place] == tuple_byte;
+            assign tuple_flags[session] = same;
+        end
+    endgenerate
+    assign session_matches = tuple_flags & session_valid;
+
+    // the leading tuple bytes that no session change is still writing
+    assign tuple_final = (apply_phase == APPLY_SESSION && apply_word <= 3'd2) ?
+                         {apply_word[1:0], apply_tuple ? apply_byte : 2'd0} : 4'd12;
 
     always @(posedge clk) begin
         if (rst) begin
@@ -518,7 +532,8 @@ module session_table (
                     apply_waiting <= 1'b0;
                     apply_arrived <= 1'b0;
                     apply_holding <= 1'b0;
-                    apply_fold <= 8'd0;
+                    apply_tuple <= 1'b0;
+                    apply_byte <= 2'd0;
                     apply_rest <= 1'b0;
                     if (layout_start) begin
                         apply_entry <= apply_next;
@@ -562,16 +577,22 @@ module session_table (
                     end else if (apply_arrived) begin
                         apply_arrived <= 1'b0;
                         apply_hold <= staged_read_data;
-                        if (apply_word <= 3'd2) begin
-                            apply_fold <= apply_fold ^ fold(staged_read_data);
-                            apply_holding <= 1'b1;
-                        end else if (apply_word == 3'd3) begin
+                        if (apply_word <= 3'd2)
+                            apply_tuple <= 1'b1;
+                        else if (apply_word == 3'd3) begin
                             apply_valid <= staged_read_data[0];
                             apply_word <= 3'd4;
                         end else if (apply_sequence)
                             apply_holding <= 1'b1;
                         else
                             apply_word <= 3'd5;
+                    end else if (apply_tuple) begin
+                        // write the tuple word a byte a cycle
+                        apply_byte <= apply_byte + 2'd1;
+                        if (apply_byte == 2'd3) begin
+                            apply_tuple <= 1'b0;
+                            apply_word <= apply_word + 3'd1;
+                        end
                     end else if (apply_holding) begin
                         if (apply_grant) begin
                             apply_holding <= 1'b0;

@@ -124,7 +124,19 @@ Framing decode_framing(uint32_t w)
     return f;
 }
 
-uint32_t validate_layout(const Layout& l, const Layout* table, int entry, const Framing& framing)
+// The lowest byte of a checked layout that carries a field or a compensation word
+int lowest_role(const Layout& l)
+{
+    int lowest = l.length;
+    for (const Field& f : l.checked_fields())
+        lowest = std::min(lowest, f.offset);
+    for (int word : {l.leading, l.trailing})
+        if (word >= 0)
+            lowest = std::min(lowest, word);
+    return lowest;
+}
+
+uint32_t validate_layout(const Layout& l, const Layout* table, int entry, const Framing& framing, bool blind_zero)
 {
     // Encoding limits
     if (l.class_value > 8)
@@ -197,6 +209,18 @@ uint32_t validate_layout(const Layout& l, const Layout* table, int entry, const 
         if (l.quantity.offset - l.token.end() < 16)
             return layout_token_late;
     }
+
+    // Message rate of the framer. It needs the header length halved, plus three, in core cycles for each
+    // message start, and 9 bytes a message when a checked layout puts a field or word at byte 0.
+    int header = framing.header_end;
+    int shortest = header <= 3 ? 6 : header <= 5 ? 7 : header <= 7 ? 9 : 10;
+    bool role_zero = checked && lowest_role(l) == 0;
+    bool short_valid = false;
+    for (int e = 0; e < layout_count; ++e)
+        if (e != entry && table[e].valid && table[e].length < 9)
+            short_valid = true;
+    if (l.length < shortest || (l.length < 9 && (blind_zero || role_zero)) || (role_zero && short_valid))
+        return layout_too_fast;
     return layout_accepted;
 }
 
@@ -291,6 +315,7 @@ struct Lane {
     uint32_t control = 0;
     uint32_t framing_word = 0;
     uint32_t layout_status = 0;
+    bool blind_zero = false;         // a checked layout with a field at byte 0 was accepted since reset
     uint32_t key0 = 0, key1 = 0;
     uint32_t slice_short = 1125000, slice_long = 11250000;
     Layout layouts[layout_count];
@@ -1855,8 +1880,11 @@ void Gateway::write_register(uint32_t address, uint32_t data, uint64_t ns)
                 layout.valid = false;
             } else {
                 Layout candidate = decode_layout(layout.words);
-                uint32_t reason = validate_layout(candidate, lane.layouts, e, decode_framing(lane.framing_word));
+                uint32_t reason = validate_layout(candidate, lane.layouts, e, decode_framing(lane.framing_word),
+                                                  lane.blind_zero);
                 candidate.valid = reason == layout_accepted;
+                if (candidate.valid && candidate.checked() && lowest_role(candidate) == 0)
+                    lane.blind_zero = true;
                 layout = candidate;
                 lane.layout_status = uint32_t(e) | reason << 4;
             }

@@ -187,7 +187,8 @@ enum LayoutReason : uint32_t {
     layout_bad_class = 9,
     layout_compensation_position = 10,
     layout_bad_width = 11,
-    layout_token_late = 12
+    layout_token_late = 12,
+    layout_too_fast = 13
 };
 
 class Gateway {

@@ -263,7 +263,7 @@ void check_position_sweep(int& cases)
                                 CHECK_EQ(b.g.load_layout(0, 12, w), 0);
                                 std::array<uint32_t, 7> f{};
                                 f[0] = 0x0031u;
-                                f[1] = 5;
+                                f[1] = 7;
                                 f[5] = 0xFFFF00;
                                 CHECK_EQ(b.g.load_layout(0, 13, f), 0);
                                 b.g.set_instrument_host(instrument_id, uint64_t(100) << 32 | uint64_t(50) << 16 | 10);
@@ -271,7 +271,7 @@ void check_position_sweep(int& cases)
                                 // Two orders, the second failing the clip
                                 std::vector<uint8_t> payload;
                                 for (int k = 0; k < filler; ++k)
-                                    append(payload, {0, 5, 0, 0x31, 0xA5});
+                                    append(payload, {0, 7, 0, 0x31, 0xA5, 0xA5, 0xA5});
                                 for (int k = 0; k < 2; ++k) {
                                     std::vector<uint8_t> m(size_t(length), 0);
                                     m[0] = 0;
@@ -307,7 +307,7 @@ void check_position_sweep(int& cases)
                                 CHECK_EQ(out.decisions[0].code, 0);
                                 CHECK_EQ(out.decisions[1].code, 4);
                                 size_t p0 = payload_offset(out.bytes);
-                                size_t second = p0 + size_t(5 * filler + length);
+                                size_t second = p0 + size_t(7 * filler + length);
                                 for (int i = 0; i < width; ++i)
                                     CHECK_EQ(out.bytes[second + size_t(quantity_offset + i)], 0);
                                 CHECK_EQ(out.decisions[1].compensation_offset, int(second + size_t(trailing)));
@@ -338,13 +338,13 @@ TEST(compensation_segment_cuts)
                     b.tcp_options = header == 2 ? 12 : 0;
                     std::array<uint32_t, 7> f{};
                     f[0] = 0x0031u;
-                    f[1] = 5;
+                    f[1] = 7;
                     f[5] = 0xFFFF00;
                     CHECK_EQ(b.g.load_layout(0, 12, f), 0);
 
                     std::vector<uint8_t> stream;
                     if (parity)
-                        append(stream, {0, 5, 0, 0x31, 0x77});
+                        append(stream, {0, 7, 0, 0x31, 0x77, 0x77, 0x77});
                     size_t order_at = stream.size();
                     Order o = order(0xA000 + uint64_t(cut), failing ? 1500 : 100);
                     o.price = 0x01020304 & 0x3FFF;
@@ -457,13 +457,13 @@ TEST(straddle_trailing_word_next_segment)
                     b.tcp_options = header == 2 ? 12 : 0;
                     std::array<uint32_t, 7> f{};
                     f[0] = 0x0031u;
-                    f[1] = 5;
+                    f[1] = 7;
                     f[5] = 0xFFFF00;
                     CHECK_EQ(b.g.load_layout(0, 12, f), 0);
 
                     std::vector<uint8_t> stream;
                     if (parity)
-                        append(stream, {0, 5, 0, 0x31, 0x77});
+                        append(stream, {0, 7, 0, 0x31, 0x77, 0x77, 0x77});
                     size_t order_at = stream.size();
                     Order o = order(0xC000 + uint64_t(cut), failing ? 1500 : 100);
                     append(stream, make_order(o));
@@ -528,12 +528,12 @@ TEST(scrub_compensation)
             Bench b;
             std::array<uint32_t, 7> f{};
             f[0] = 0x0031u;
-            f[1] = 5;
+            f[1] = 7;
             f[5] = 0xFFFF00;
             b.g.load_layout(0, 12, f);
             std::vector<uint8_t> payload;
             for (int k = 0; k < prefix; ++k)
-                append(payload, {0, 5, 0, 0x31, uint8_t(0x40 + k)});
+                append(payload, {0, 7, 0, 0x31, uint8_t(0x40 + k), uint8_t(0x40 + k), uint8_t(0x40 + k)});
             size_t unknown_at = payload.size();
             append(payload, {0, 8, 0x7E, 0x7F});
             for (int k = 0; k < tail; ++k)
@@ -1678,6 +1678,12 @@ TEST(layout_rejections)
              w[2] = 13u | 2u << 8 | 16u << 16 | 3u << 24; w[4] = (w[4] & 0xFFFFFFu) | 5u << 24; }},
         {"token 16 bytes before the quantity", layout_accepted, [](std::array<uint32_t, 7>& w) {
              w[2] = 13u | 2u << 8 | 16u << 16 | 3u << 24; w[4] = (w[4] & 0xFFFFFFu) | 5u << 24; w[5] = (w[5] & ~0xFu) | 6u; }},
+        {"pass layout of 6 bytes behind a 4-byte header", layout_too_fast, [](std::array<uint32_t, 7>& w) {
+             w = own_layout().entries[3]; w[0] = 0x0046u; w[1] = 6; }},
+        {"pass layout of 7 bytes behind a 4-byte header", layout_accepted, [](std::array<uint32_t, 7>& w) {
+             w = own_layout().entries[3]; w[0] = 0x0047u; w[1] = 7; }},
+        {"side at byte 0 beside the 8-byte heartbeat", layout_too_fast, [](std::array<uint32_t, 7>& w) {
+             w[4] = w[4] & ~0xFFu; }},
     };
     for (const Case& c : cases) {
         Gateway g;

@@ -414,6 +414,10 @@ def case_loader_rejections(model, generator):
         (7, layout_words(NEW_ORDER, 1, 54)),
         (9, layout_words(0x0106, 9, 54)),
         (11, layout_words(0x0107, 1, 54, quantity=(28, 5, 0))),
+        # shorter than the framer takes behind a 4-byte header
+        (13, layout_words(0x0109, 0, 6, **PLAIN)),
+        # a checked field at byte 0 while the 8-byte heartbeat is loaded
+        (13, layout_words(0x010B, 1, 54, side=(0, 1, 2))),
     ]
     for reason, words in bad:
         for word, value in enumerate(words):
@@ -638,6 +642,80 @@ def case_registers(model, generator):
     model.read(0x003, None)
 
 
+def case_heartbeats(model, generator):
+    model.load_own_layout()
+    session = Session(13, 40101, 0x00C00000)
+    model.load_session(session)
+    # the longest segment of the shortest own message, at an even start
+    for _ in range(240):
+        session.add(simple(HEARTBEAT, 8))
+    model.segment(session, 0, 240 * 8)
+    # an order cut at an odd byte puts every later heartbeat at an odd start
+    orders_for(session, 1, generator)
+    for _ in range(236):
+        session.add(simple(HEARTBEAT, 8))
+    first = 240 * 8
+    model.segment(session, first, first + 27)
+    model.segment(session, first + 27, len(session.stream))
+    model.idle(200)
+    model.read(0x013, 0)
+
+
+def case_shared_signature(model, generator):
+    model.load_own_layout()
+    # tuples that differ by the same amount in both addresses and both ports
+    sessions = []
+    for index in range(16):
+        session = Session(index, 40000 + index, 0x01000000 * index + 0x100)
+        session.client_ip = 0x0A000001 | index << 8
+        session.venue_ip = 0xC0A80000 | index
+        session.venue_port = 9000 + index
+        model.load_session(session)
+        orders_for(session, 2, generator)
+        sessions.append(session)
+    for round_index in range(2):
+        for session in sessions:
+            # in the second round the session is applied again just before its frame arrives
+            if round_index:
+                model.write(0x200 + 8 * session.index + 4, session.initial + 54)
+                session.log = []
+            model.segment(session, 54 * round_index, 54 * (round_index + 1))
+
+
+def case_log_search(model, generator):
+    model.load_own_layout()
+    session = Session(14, 40111, 0xFFFFFF00)
+    model.load_session(session)
+    # every segment is sent again at once, so the log holds up to 32 starts
+    for index in range(24):
+        first = len(session.stream)
+        orders_for(session, 1, generator)
+        session.add(simple(HEARTBEAT, 8))
+        model.segment(session, first, len(session.stream))
+        model.segment(session, first, len(session.stream))
+    # the oldest start the log still covers, then one before it
+    model.segment(session, len(session.stream) - 16 * 62, len(session.stream) - 15 * 62)
+    model.segment(session, len(session.stream) - 17 * 62, len(session.stream) - 16 * 62)
+
+
+def case_shortest_length(model, generator):
+    model.load_own_layout()
+    # the shortest pass message the loader takes behind the own 4-byte header
+    TYPES[0x0107] = (0, 7)
+    for word, value in enumerate(layout_words(0x0107, 0, 7, **PLAIN)):
+        model.write(0x100 + 8 * 6 + word, value)
+    model.write(0x100 + 8 * 6 + 7, 0)
+    model.idle(30)
+    model.read(0x002, 6)
+    session = Session(15, 40121, 0x00E00000)
+    model.load_session(session)
+    for _ in range(280):
+        session.add(simple(0x0107, 7))
+    model.segment(session, 0, len(session.stream))
+    model.idle(200)
+    model.read(0x013, 0)
+
+
 CASES = {
     'layout_load': case_layout_load,
     'loader_rejections': case_loader_rejections,
@@ -652,6 +730,10 @@ CASES = {
     'lane_disabled_and_fault': case_lane_state,
     'other_frames': case_other_frames,
     'registers': case_registers,
+    'heartbeats_at_line_rate': case_heartbeats,
+    'shared_signature': case_shared_signature,
+    'log_search_depth': case_log_search,
+    'shortest_length_at_line_rate': case_shortest_length,
 }
 
 

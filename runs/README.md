@@ -20,3 +20,4 @@ Each folder records one run that decided something, with the command, the figure
 | `netlist-sim/` | the whole synthesized netlist in the gateway testbench, and the four-state reset check on it |
 | `router-compare/` | router1 against router2 (4 threads) on one placed seed of the shipping netlist |
 | `tb-long/` | the full-length testbench at L of 584 ns: latency, spread and decision margin per lane |
+| `parser-lead/` | the order parser's session lookup, log search and message rate against the lead of its output stage |
