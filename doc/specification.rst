@@ -221,7 +221,7 @@ New order and replace use every checked field and both compensation words. A cli
 Sessions
 ~~~~~~~~
 
-Each lane matches up to 16 TCP sessions on the 4-tuple that you load. The parser compares the tuple of every frame with all 16 sessions at once, one byte a ``core_clk`` cycle as the address and port words arrive, so the match is exact and takes the same time however alike the loaded tuples are. It is complete 5 cycles after the word with the venue port enters the parser. When two valid sessions hold the same tuple, the lower-numbered one is used. For each session and each direction the parser keeps the next expected sequence number, the state of a message that straddles the segment boundary (bytes already seen and the fields captured so far), and a log of message starts. The next sequence number is taken from a SYN (sequence plus one), or from the value you load.
+Each lane matches up to 16 TCP sessions on the 4-tuple that you load. The parser compares the tuple of every frame with all 16 sessions at once, one byte a ``core_clk`` cycle as the address and port words arrive, so the match is exact and takes the same time however alike the loaded tuples are. It is complete 5 cycles after the word with the venue port enters the parser. When two valid sessions hold the same tuple, the lower-numbered one is used. The parser starts to read the stored state of the lowest session whose addresses and client port match 2 cycles before the match is complete. When the complete match picks another session or none, these reads are dropped before any of their data is used, and the state of the matched session is read as it would be without the early reads. For each session and each direction the parser keeps the next expected sequence number, the state of a message that straddles the segment boundary (bytes already seen and the fields captured so far), and a log of message starts. The next sequence number is taken from a SYN (sequence plus one), or from the value you load.
 
 Segments are classified by their first payload byte against the next sequence number:
 
@@ -342,9 +342,9 @@ Case                               Frames sent at line rate                     
                                    amount, each changed again just before its frame
 ``log_search_depth``               retransmissions from the newest to the oldest start of a full 4
                                    log of 32
-``heartbeats_at_line_rate``        240 heartbeats in one segment, then 236 at odd starts         11
+``heartbeats_at_line_rate``        240 heartbeats in one segment, then 236 at odd starts         13
 ``shortest_length_at_line_rate``   280 messages of 7 bytes in one segment                        13
-``cuts_at_every_byte``             an order cut at every byte, then resumed                      7
+``cuts_at_every_byte``             an order cut at every byte, then resumed                      9
 ================================== ============================================================= ======
 
 Layout loader reasons

@@ -520,11 +520,20 @@ module header_parser (
                                 pick_bit[3], pick_bit[1]}};
     assign log_session = first_candidate;
 
+    // Read the state rows of the lowest session that matches up to the client port while the venue port is
+    // still compared. A guess that the complete match overturns is dropped with its reads in flight, before
+    // any of its rows is used, and the reads start again as they would without the guess.
+    reg        guess_ready;
+    wire       guess_read = (lookup == LOOKUP_CANDIDATES) && guess_ready &&
+                            ((tuple_step && compare_index == 4'd11) || compare_done);
+    wire       guess_kept = guess_ready && session_matches != 16'd0 && pick_index == first_candidate;
+    wire       guess_drop = (lookup == LOOKUP_CANDIDATES) && compare_done && applier_idle && !guess_kept;
+
     // read the state rows 0 to 7 of the session
     wire [3:0] read_row = {1'b0, read_count[2:0]};
     wire       interlock = framer_idle && commit_idle && applier_idle;
     always @(*)
-        port_request = (lookup == LOOKUP_VERIFY) && (read_count <= read_last) && interlock;
+        port_request = ((lookup == LOOKUP_VERIFY && read_count <= read_last) || guess_read) && interlock;
     assign port_address = {1'b1, first_candidate, read_row};
 
     wire [31:0] sequence_difference = look_sequence - next_sequence;
@@ -621,9 +630,9 @@ module header_parser (
             lookup_done <= 1'b0;
 
             // port read data arrives two cycles after the grant
-            read_granted <= port_request && port_grant;
+            read_granted <= port_request && port_grant && !guess_drop;
             read_granted_row <= read_row;
-            read_pending <= read_granted;
+            read_pending <= read_granted && !guess_drop;
             read_pending_row <= read_granted_row;
 
             if (sequence_ready && lookup != LOOKUP_IDLE && !look_tcp && !look_sequence_known) begin
@@ -659,19 +668,29 @@ module header_parser (
                         search_complete <= 1'b0;
                         look_hit <= 1'b0;
                         preallocated <= 1'b0;
+                        guess_ready <= 1'b0;
                         lookup <= LOOKUP_CANDIDATES;
                     end
 
                 // the tuple has been compared with every session while its words came in
-                LOOKUP_CANDIDATES:
+                LOOKUP_CANDIDATES: begin
+                    // guess from the first ten bytes
+                    if (compare_index == 4'd10) begin
+                        first_candidate <= pick_index;
+                        guess_ready <= session_matches != 16'd0;
+                        read_count <= 4'd0;
+                    end else if (port_request && port_grant)
+                        read_count <= read_count + 4'd1;
                     if (compare_done && applier_idle) begin
                         first_candidate <= pick_index;
                         look_session <= pick_index;
                         look_hit <= session_matches != 16'd0;
-                        read_count <= 4'd0;
+                        if (guess_drop)
+                            read_count <= 4'd0;
                         read_last <= 4'd7;
                         lookup <= (session_matches != 16'd0) ? LOOKUP_VERIFY : LOOKUP_TCP;
                     end
+                end
 
                 // state rows of the session
                 LOOKUP_VERIFY: begin

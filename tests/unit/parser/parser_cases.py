@@ -844,6 +844,32 @@ def case_shortest_length(model, generator):
     model.read(0x013, 0)
 
 
+def case_venue_port_sessions(model, generator):
+    model.load_own_layout()
+    # four sessions that differ only in the venue port, each sent to in turn from the highest
+    sessions = []
+    for index in range(4):
+        session = Session(index, 40161, 0x00900000 * (index + 1))
+        session.venue_port = 9000 + index
+        model.load_session(session)
+        orders_for(session, 4, generator)
+        sessions.append(session)
+    # orders cut after their tokens, then inside their quantities, then the rest
+    for start, stop in ((0, 54 + 20), (54 + 20, 2 * 54 + 30), (2 * 54 + 30, 4 * 54)):
+        for session in reversed(sessions):
+            model.segment(session, start, stop)
+    # a venue port that no session holds is scrubbed
+    stranger = Session(8, 40161, 0x00001000)
+    stranger.venue_port = 9004
+    orders_for(stranger, 1, generator)
+    frame, payload_start, payload_end = frame_bytes(stranger, 0, bytes(stranger.stream))
+    roles = [(0, 0)] * len(frame)
+    model.scrub(roles, payload_start, payload_end)
+    model.send(frame, True, roles, False)
+    model.idle(200)
+    model.read(0x013, 1)
+
+
 CASES = {
     'layout_load': case_layout_load,
     'loader_rejections': case_loader_rejections,
@@ -867,6 +893,7 @@ CASES = {
     'shared_signature': case_shared_signature,
     'log_search_depth': case_log_search,
     'shortest_length_at_line_rate': case_shortest_length,
+    'venue_port_sessions': case_venue_port_sessions,
 }
 
 
