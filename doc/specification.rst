@@ -257,7 +257,7 @@ Token requests
 
 The parser asks for the open-order lookup of an order with a token request as soon as the order's token is complete. For an order resumed from the straddle state whose token came in the earlier segment, it asks before the segment is framed, from the session state. Every token request is followed by exactly one check request with the same slot, session and token, in order and at least 8 cycles later.
 
-When the order's own check cannot follow, the parser still issues one, forced with code 12. This happens when the frame ends or is stomped after the token request and before the last checked byte, and when the resumed segment that the session state announced does not come. The session state announces it for a cut order whose token is complete and whose quantity has not all left. A SYN, or a segment with payload that starts before or beyond the next sequence number, then takes its place, and the parser asks for the token and issues the forced check before anything else of that segment. An empty segment other than a SYN does not take its place. A retransmission therefore gives the cut order's forced check as well as the checks of its own orders, and the cut order is checked again when its resume comes. Code 12 changes no open-order entry. That is what such an order needs, because it either leaves in a stomped frame or is checked again when its bytes are sent again. The journal record of such a check carries account 0, and instrument and notional 0 like every forced neuter (see Journal). No other message of the lane starts until this check has been issued.
+When the order's own check cannot follow, the parser still issues one, forced with code 12. This happens when the frame ends or is stomped after the token request and before the last checked byte, and when the resumed segment that the session state announced does not come. The session state announces it for a cut order whose token is complete and whose quantity has not all left. A SYN, or a segment with payload that starts before or beyond the next sequence number, then takes its place, and the parser asks for the token and issues the forced check before anything else of that segment. An empty segment other than a SYN does not take its place. A retransmission therefore gives the cut order's forced check as well as the checks of its own orders, and the cut order is checked again when its resume comes. Code 12 changes no open-order entry. That is what such an order needs, because it either leaves in a stomped frame or is checked again when its bytes are sent again. The journal record of such a check carries instrument and notional 0 like every forced neuter, and its account as set out in Journal. No other message of the lane starts until this check has been issued.
 
 Outcomes
 ~~~~~~~~
@@ -501,7 +501,7 @@ Bits     Width  Field
 31:0     32     notional charged or released
 ======== ====== ===============================================
 
-A forced neuter (code 12 or 13) reads no instrument entry, so its record carries instrument 0 and notional 0. A code 13 record carries the account field when that field is complete, and 0 when it is not. A code 12 record carries account 0. The parser captures no fields from retransmitted bytes, and the check that follows a token request left without its own check cannot tell the account from the FCS, because a frame that ends inside its datagram puts its FCS and the rest of its last word where the parser takes message bytes. A code 2 record carries the instrument field's low 13 bits. An order whose quantity bytes lie in two segments is decided in each, and each decision writes its own code 13 record. Both records stand for one order, so only the first decision enters or counts in the open-order table.
+A forced neuter (code 12 or 13) reads no instrument entry, so its record carries instrument 0 and notional 0. A code 12 or 13 record carries the account field when that field was complete in bytes the parser framed as message data, and 0 when it was not. A code 12 record of a retransmission carries account 0, because the parser captures no fields from retransmitted bytes. The forced check that follows a token request left without its own check (see Token requests) carries the account captured up to that point. Its field counts as complete when it was complete in the session state of an earlier segment, or when its last byte lies at least 4 bytes before the last byte of the frame. Those 4 bytes are the FCS, which a frame that ends inside its datagram puts, with the rest of its last word, where the parser takes message bytes. A code 2 record carries the instrument field's low 13 bits. An order whose quantity bytes lie in two segments is decided in each, and each decision writes its own code 13 record. Both records stand for one order, so only the first decision enters or counts in the open-order table.
 
 At one order per frame, 946,970 orders and as many fills a second per lane write :math:`8 \times 946{,}970 \times 16` = 121 MB/s. Segments packed with 27 own-layout orders occupy 1,538 byte times, 12.3 us, so a lane can send 2.19 million orders a second, and four lanes write 140 MB/s of order records alone and 280 MB/s with fills. That exceeds what the SDRAM can take together with the drain, so every order must hold a reservation in the on-chip FIFO and the ring before it may pass. A full FIFO or ring neuters new orders with code 15.
 
@@ -616,7 +616,7 @@ check_quantity           32
 check_token              64    zero-extended
 check_force              5     0, or the check code that forces a neuter (12, 13)
 check_resumed            1     a decision of an order whose quantity began in an earlier segment
-check_account_valid      1     the account field is complete, in a check that is neither retransmitted nor stray
+check_account_valid      1     the account field counts as complete for the journal record (see Journal)
 token_valid              1     token complete, or forced with the check (see Token requests)
 token_slot               3
 token_session            4

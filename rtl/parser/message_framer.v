@@ -81,6 +81,7 @@ module message_framer (
     output reg         context_stomp,
     output reg [10:0]  context_stomp_position,
     input              context_stomped,   // taken a cycle late, which is harmless for a stomped frame
+    input      [10:0]  context_data_end,  // the first FCS byte of a frame that cuts its datagram, else 2047
 
     // slots
     input      [2:0]   slot_next,
@@ -688,6 +689,13 @@ module message_framer (
     reg  [7:0] owed_frame;
     reg  [3:0] owed_class;
     reg        owed_allocated;
+    reg        owed_part;
+    reg  [9:0] owed_account_field;
+    reg  [7:0] owed_offset;
+
+    // the account of a cut order is complete in the session state when its last byte lies before the resume
+    wire       owed_account_valid = {1'b0, owed_account_field[7:0]} + {7'd0, owed_account_field[9:8]} <
+                                    {1'b0, owed_offset};
 
     assign stray_push = token_owed && !check_busy &&
                         (token_stray || state == COMMIT || (state == RUN && !(in_message && part_tag)));
@@ -718,8 +726,14 @@ module message_framer (
             owed_frame <= (state == IDLE) ? segment_frame : frame;
             owed_class <= (state == RUN) ? class_value : row_data[3:0];
             owed_allocated <= (state == RUN) || ((state == IDLE) ? segment_preallocated : preallocated);
+            owed_account_field <= row_data[21:12];
+            owed_offset <= (state == IDLE) ? first_offset : resume_offset;
         end else if (state == IDLE && !token_stray && segment_preallocated)
             owed_allocated <= 1'b1;
+
+        // a resume that starts after its token request takes over the owed check
+        if (!token_owed || start_resume)
+            owed_part <= running || start_resume;
     end
     // outside a tagged part only a stray check can be pushed, so its fields are selected from registers
     wire   stray_select = !(running && in_message && part_tag);
@@ -735,14 +749,33 @@ module message_framer (
     assign check_instrument = !part_forced && !stray_select;
     assign check_resumed = part_split && !stray_select;
 
-    // Mark the account complete once its last byte has passed, this cycle's bytes included. A stray check
-    // never counts it, because a frame cut inside its datagram lets the framer take the FCS and the rest of
-    // the last word as message bytes. Bytes of a retransmission and fields the resume could not carry do
-    // not count either.
-    wire [9:0] account_reach = {account_distance[8], account_distance} +
-                               {8'd0, advance && two, advance && !two};
-    wire       account_complete = !account_reach[9] && (account_reach[8:0] > {7'd0, account_less});
-    assign check_account_valid = account_complete && part_force != 5'd12 && !part_missing && !stray_select;
+    // Mark the account complete once its last byte has passed, this cycle's bytes included. Bytes of a
+    // retransmission and fields the resume could not carry do not count. The step is chosen last, because
+    // the advance settles late.
+    wire [9:0] account_one = {account_distance[8], account_distance} + 10'd1;
+    wire [9:0] account_two = {account_distance[8], account_distance} + 10'd2;
+    wire       account_now = !account_distance[8] && (account_distance[7:0] > {6'd0, account_less});
+    wire       account_stepped = two ? !account_two[9] && (account_two[8:0] > {7'd0, account_less}) :
+                                       !account_one[9] && (account_one[8:0] > {7'd0, account_less});
+    wire       account_counts = part_force != 5'd12 && !part_missing;
+
+    // A frame cut inside its datagram lets the framer take the FCS and the rest of the last word as message
+    // bytes, so a stray check of the part counts the account only when its last byte lies before the FCS.
+    // Both flags are taken up to the segment's finish, from registers only, and hold while the stray check
+    // waits. The cut reaches the context before the stomp stops the framer, so the last flags see it.
+    wire [12:0] account_end = {2'd0, position} - {{4{account_distance[8]}}, account_distance} +
+                              {11'd0, account_less};
+    reg         account_whole, account_before_fcs;
+    always @(posedge clk)
+        if (running || finishing) begin
+            account_whole <= account_now;
+            account_before_fcs <= $signed(account_end) < $signed({2'd0, context_data_end});
+        end
+    wire   stray_account_valid = owed_part ? account_whole && account_before_fcs && account_counts :
+                                             owed_account_valid;
+    wire   account_held_valid = stray_select ? stray_account_valid : account_now && account_counts;
+    wire   account_step_valid = stray_select ? stray_account_valid : account_stepped && account_counts;
+    assign check_account_valid = advance ? account_step_valid : account_held_valid;
 
     // save state for the next segment
     wire [7:0] quantity_last = quantity_offset + {6'd0, quantity_less};

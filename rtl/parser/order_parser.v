@@ -236,6 +236,7 @@ module order_parser #(
     reg        context_ended [0:1];
     reg        context_fcs_ok [0:1];
     reg        context_cut [0:1];
+    reg [10:0] context_data_end [0:1];
 
     // header parser
     wire        word_alloc, word_context, word_range, word_scrub, word_stomp, word_done, word_end, word_fcs_ok;
@@ -447,6 +448,7 @@ module order_parser #(
         .context_scrub(framer_scrub), .context_scrub_start(framer_scrub_start),
         .context_stomp(framer_stomp), .context_stomp_position(framer_stomp_position),
         .context_stomped(context_stomp[framer_context] || context_cut[framer_context]),
+        .context_data_end(context_data_end[framer_context]),
         .slot_next(slot_counter), .slot_allocate(framer_slot_allocate),
         .instrument_push(framer_instrument_push), .instrument_slot(framer_instrument_slot),
         .instrument_index(framer_instrument_index),
@@ -673,6 +675,12 @@ module order_parser #(
         tx_frame <= staged_frame;
     end
 
+    // take the first FCS byte of each frame at its last word
+    reg [10:0] input_data_end;
+    always @(posedge clk)
+        if (in_valid && in_last)
+            input_data_end <= {word_index, 1'b0} - (in_odd ? 11'd3 : 11'd2);
+
     // update the frame contexts
     genvar c;
     generate
@@ -696,6 +704,7 @@ module order_parser #(
                     context_done[c] <= 1'b1;
                     context_ended[c] <= 1'b0;
                     context_cut[c] <= 1'b0;
+                    context_data_end[c] <= 11'd2047;
                 end else begin
                     if (word_alloc && word_context == c) begin
                         context_valid[c] <= 1'b1;
@@ -708,6 +717,7 @@ module order_parser #(
                         context_done[c] <= 1'b0;
                         context_ended[c] <= 1'b0;
                         context_cut[c] <= 1'b0;
+                        context_data_end[c] <= 11'd2047;
                     end
                     if (word_range && word_context == c) begin
                         context_start[c] <= word_range_start;
@@ -736,6 +746,7 @@ module order_parser #(
                         context_ended[c] <= 1'b1;
                         context_fcs_ok[c] <= word_fcs_ok;
                         context_cut[c] <= word_cut;
+                        context_data_end[c] <= word_cut ? input_data_end : 11'd2047;
                     end
                     if (tail_valid && tail_last && tail_hit && tail_slot == c)
                         context_valid[c] <= 1'b0;

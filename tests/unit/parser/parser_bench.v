@@ -28,6 +28,7 @@ module parser_bench;
     wire [1:0]  check_side;
     wire [63:0] check_token;
     wire [4:0]  check_force;
+    wire        check_account_valid;
     wire        token_valid;
     wire [2:0]  token_slot;
     wire [3:0]  token_session;
@@ -51,7 +52,7 @@ module parser_bench;
         .check_valid(check_valid), .check_slot(check_slot), .check_frame(check_frame), .check_session(check_session),
         .check_class(check_class), .check_account(check_account), .check_side(check_side),
         .check_price(check_price), .check_quantity(check_quantity), .check_token(check_token),
-        .check_force(check_force)
+        .check_force(check_force), .check_account_valid(check_account_valid)
     );
 
     // 90 MHz core clock
@@ -74,9 +75,9 @@ module parser_bench;
         if (token_valid)
             $fdisplay(out, "K %0d %0d %0d %016h", cycle, token_slot, token_session, token_value);
         if (check_valid)
-            $fdisplay(out, "C %0d %0d %0d %0d %0d %0d %0d %0d %0d %016h %0d", cycle, check_slot, check_frame,
+            $fdisplay(out, "C %0d %0d %0d %0d %0d %0d %0d %0d %0d %016h %0d %0d", cycle, check_slot, check_frame,
                       check_session, check_class, check_account, check_side, check_price, check_quantity,
-                      check_token, check_force);
+                      check_token, check_force, check_account_valid);
         if (!reg_read_valid && reg_read_data != 32'd0)
             $fdisplay(out, "BUS %0d read data without valid", cycle);
     end

@@ -16,6 +16,8 @@ OWN_FRAMING = 0x000A08
 HEADER_STOP = 4
 QUANTITY, QUANTITY_WIDTH, LEADING, TRAILING = 28, 4, 26, 32
 LAST_CHECKED, FIRST_CHECKED, INSTRUMENT_LAST, TOKEN_LAST = 31, 4, 19, 11
+ACCOUNT_LAST = 15
+FCS = bytes([0xC3, 0x5E, 0x91, 0x27])
 
 
 def layout_words(type_value, class_value, length, account=(12, 4, 0), instrument=(16, 4, 0),
@@ -132,7 +134,7 @@ def frame_bytes(session, sequence, payload, flags=0x18, vlan=False, fragment=Fal
     payload_end = len(frame)
     if len(frame) < 60:
         frame += bytes(60 - len(frame))
-    frame += bytes([0xC3, 0x5E, 0x91, 0x27])
+    frame += FCS
     return bytes(frame), payload_start, payload_end
 
 
@@ -212,10 +214,12 @@ class Model:
     def send_plain(self, frame, fcs_ok=True):
         self.send(frame, fcs_ok, [(0, 0)] * len(frame), False)
 
-    def check(self, session, message, slot, force, class_value):
+    def check(self, session, message, slot, force, class_value, account_valid=None):
         if force == 0 and (self.fault or not self.enabled):
             force = 14
         entry = dict(slot=slot, frame=self.frame, session=session.index, class_value=class_value, force=force)
+        if account_valid is not None:
+            entry.update(account_valid=account_valid)
         if force in (0, 14):
             side = message[20]
             entry.update(account=int.from_bytes(message[12:16], 'big'),
@@ -231,7 +235,8 @@ class Model:
         if session.known and not session.unframed and carry is not None and carry['kind'] == 'message' and \
                 carry['asked']:
             _, message = session.message_at(carry['start'])
-            self.check(session, message, self.allocate(), 12, TYPES[int.from_bytes(message[2:4], 'big')][0])
+            self.check(session, message, self.allocate(), 12, TYPES[int.from_bytes(message[2:4], 'big')][0],
+                       account_valid=int(carry['seen'] > ACCOUNT_LAST))
 
     def segment(self, session, start, stop, fcs_ok=True, vlan=False, options=b'', syn=False, payload=None):
         if payload is None:
@@ -382,7 +387,8 @@ class Model:
                 again = checked and carried == 0 and INSTRUMENT_LAST < seen_end and \
                     QUANTITY + QUANTITY_WIDTH - 1 >= seen_end
                 asked = checked and TOKEN_LAST < seen_end and QUANTITY + QUANTITY_WIDTH - 1 >= seen_end
-                end_carry = dict(kind='message', start=message_start, force=carried, again=again, asked=asked)
+                end_carry = dict(kind='message', start=message_start, force=carried, again=again, asked=asked,
+                                 seen=seen_end)
                 break
             position = message_start + length
             first_part = False
@@ -770,6 +776,32 @@ def case_resume_replaced(model, generator):
     model.segment(gap, 54 + 20, 4 * 54)
     model.segment(syn, 3 * 54, 5 * 54)
     model.segment(retransmitted, 3 * 54 + 16, 6 * 54)
+
+
+def case_forced_account_frame_end(model, generator):
+    model.load_own_layout()
+    session = Session(5, 40131, 0x00500000)
+    model.load_session(session)
+    ends = (12, 13, 14, 15, 16, 17, 20)
+    orders_for(session, len(ends), generator)
+    for index, end in enumerate(ends):
+        # the IPv4 total length promises the whole order, the frame ends inside it
+        start = 54 * index
+        _, message = session.message_at(start)
+        frame, payload_start, _ = frame_bytes(session, start, message)
+        cut = frame[:payload_start + end] + FCS
+        # the framer takes message bytes to the end of the last word, FCS included
+        taken = message[:end] + FCS + bytes(len(cut) % 2)
+        slot = model.allocate()
+        if len(taken) > INSTRUMENT_LAST:
+            model.instruments.append(dict(slot=slot, index=int.from_bytes(taken[16:20], 'big')))
+        model.check(session, message, slot, 12, 1, account_valid=int(end > ACCOUNT_LAST))
+        # The parser clears the FCS flag of a cut frame, so the frame is sent with it clear and leaves unchanged.
+        model.send(cut, False, [(0, 0)] * len(cut), False)
+        # the whole order again
+        model.segment(session, start, start + 54)
+
+
 def case_heartbeats(model, generator):
     model.load_own_layout()
     session = Session(13, 40101, 0x00C00000)
@@ -863,6 +895,7 @@ CASES = {
     'fragments_counted': case_fragments_counted,
     'session_after_reset': case_session_after_reset,
     'resume_replaced': case_resume_replaced,
+    'forced_account_frame_end': case_forced_account_frame_end,
     'heartbeats_at_line_rate': case_heartbeats,
     'shared_signature': case_shared_signature,
     'log_search_depth': case_log_search,
@@ -899,7 +932,8 @@ def check(directory):
             values = [int(value) for value in fields[2:10]]
             checks.append(dict(cycle=int(fields[1]), slot=values[0], frame=values[1], session=values[2],
                                class_value=values[3], account=values[4], side=values[5], price=values[6],
-                               quantity=values[7], token=int(fields[10], 16), force=int(fields[11])))
+                               quantity=values[7], token=int(fields[10], 16), force=int(fields[11]),
+                               account_valid=int(fields[12])))
         elif fields[0] == 'N':
             instruments.append(dict(cycle=int(fields[1]), slot=int(fields[2]), index=int(fields[3])))
         elif fields[0] == 'R':

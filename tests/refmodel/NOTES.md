@@ -59,7 +59,7 @@ Each item reads "the specification does not say X; the model does Y". Every choi
 22. Bit 127 is the first byte of `encode`.
 23. Fill, cancel and reject records carry the released notional, the entry's account and instrument 0 (the entry holds no instrument). Accepted writes no record, and an Accepted that finds no entry is counted as unexpected like any other execution message. An unexpected fill, cancel or reject writes a record with account and notional 0.
 24. Undo writes one record per undo item (charged order, neutered-only entry, counted duplicate), with the released notional.
-25. The open-order rules of a code 13 neuter use every field that is complete. The record of a code 12 neuter of retransmitted bytes carries account 0, because the parser captures no fields from them.
+25. The open-order rules of a code 13 neuter use every field that is complete. The record of a code 12 neuter of retransmitted bytes carries account 0, because the parser captures no fields from them. The code 12 record of a cut order whose resumed segment does not come carries the account when that field was complete in the earlier segments.
 26. A host record is written for every credit write, limit add and lock clear, with the new limit as notional, lane 0 and session 0.
 
 ### Return path
