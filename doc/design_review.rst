@@ -287,6 +287,46 @@ The plan was reviewed before design work by reading it against the requirements 
      - low
      - The valid bit is a register that the core reset clears, and both the register read and the parser take it from there.
      - ``tests/unit/parser`` case ``session_after_reset``; ``tests/top`` scenario ``session_valid_core_reset``. Both fail on d7927f8 and pass here.
+   * - DR-56
+     - Eight orders of one pair of candidate sets, each cut inside its quantity, so each is decided twice with code 13, and one Rejected from the venue for each: the second decision counted itself as a duplicate of the first's neutered-only entry, so the single reject left every entry live and a ninth order of the pair was refused with code 10.
+     - high
+     - The framer marks a decision whose quantity began in the earlier segment, and the risk lane neither enters nor counts it (specification, Open-order table and Journal).
+     - ``tests/unit/risk`` bench case and planted fault ``lane_resumed_enters``; reference model test ``split_quantity_one_entry``; ``tests/top`` scenario ``straddle_reject_frees``. The scenario fails on d7927f8 and passes here.
+   * - DR-57
+     - Sixteen duplicates each of two orders stop the count at 15. A cancel of one and a fill to zero of the other released their notional but kept both entries live for good, so new orders with either token were neutered with code 9.
+     - medium
+     - A fill to zero, a cancel or an undo of its order frees a sticky entry, in the table, the reference model and the Murphi message model. The rejects still due then count as unexpected.
+     - ``tests/unit/exec`` case ``sticky`` and planted fault ``sticky_kept``; reference model test ``duplicate_count_saturates``; ``model/credit_messages.m``; ``tests/top`` scenario ``sticky_entry_release``. The scenario fails on d7927f8 and passes here.
+   * - DR-58
+     - 66 orders of the smallest checked layout in one segment, or a frame of 62 orders with a bad FCS back to back with 62 good ones: the 64 undo entries of a lane ran out and passing orders were refused with code 10.
+     - high
+     - 512 undo entries a lane, derived in the specification's Outcome bus section (73 checked messages a segment at most, a stomped frame's backlog and the next two frames need 224). The undo record's session and instrument are kept in block RAM.
+     - ``tests/unit/risk`` backlog and full-pool cases and planted fault ``lane_undo_64``; ``tests/top`` scenarios ``undo_room_segment`` and ``undo_room_backlog``. Both scenarios fail on d7927f8 and pass here.
+   * - DR-59
+     - Forced neuters journaled the instrument entry of the check, and frames cut 12 to 15 bytes into an order gave code 12 records with accounts taken from earlier messages or the FCS.
+     - medium
+     - Codes 12 and 13 journal instrument and notional 0. The account is journaled only when its field was complete in data the parser framed, that is before a cut frame's first FCS byte or in the committed session state of an announced resume. A retransmission's code 12 record carries account 0.
+     - ``tests/unit/risk`` forced-record cases and planted faults ``lane_forced_instrument`` and ``lane_forced_account``; ``tests/unit/parser`` case ``forced_account_frame_end``; ``tests/top`` scenarios ``forced_record_fields`` and ``forced_record_frame_end``. Both scenarios fail on d7927f8 and pass here.
+   * - DR-60
+     - A 100 ms limit of 2: an order cut inside its quantity (two code 13 decisions) or a retransmission (code 12) counted in the rate slices, so the session's next valid order was neutered with code 7.
+     - medium
+     - Forced checks stay out of the rate buckets.
+     - ``tests/unit/risk`` rate case and planted fault ``lane_counts_forced_rate``; ``tests/top`` scenario ``forced_rate_count``. The scenario fails on d7927f8 and passes here.
+   * - DR-61
+     - The oscillator stops while lane 0's orders of one pair of candidate sets are in flight. A lookup whose commit the core reset dropped kept its reserved way, so after every order was cancelled one of eight new orders of the pair was refused for space.
+     - medium
+     - Operations already inside the open-order table finish through the reset, and afterwards the table closes every lookup whose commit the reset dropped, freeing its way and taking back its count.
+     - ``tests/unit/exec`` case ``reset`` (16 reset offsets) and planted faults ``drain_counts``, ``reset_cuts_writes`` and ``reset_cuts_commits``; ``tests/top`` scenario ``core_reset_way``, which reaches the case only while the reset falls 650 to 1,050 ns into its frame. The scenario fails on d7927f8 and passes here.
+   * - DR-62
+     - One segment of 64 own heartbeats, a fourth session whose tuple folds to the same 8-bit signature as three others, or a retransmission framed from a log of 18 or more starts: the framer's six cycles a message start, the one-by-one candidate check or the four-cycle log probe outlasted the 21-cycle lead of the parser's output stage, and legal segments and every resend of them were stomped.
+     - high
+     - The session match compares all 16 tuples byte by byte as the header arrives. The log search reads the oldest entry first and probes in 3 cycles, started once the session and sequence are known (16 cycles at most). The framer fills the next header ahead and passes a shared word in one cycle. Loader reason 13 refuses messages shorter than the framer takes at line rate. The specification derives each bound against the lead (Lead of the output stage).
+     - ``tests/unit/parser`` cases ``heartbeats_at_line_rate``, ``shared_signature``, ``log_search_depth`` and ``shortest_length_at_line_rate``; ``tests/top`` scenarios ``heartbeat_runs``, ``short_message_runs``, ``shared_session_signature``, ``shared_session_signature_16`` and ``retransmission_long_log``. All fail on d7927f8 and pass here; ``runs/parser-lead`` has the margins.
+   * - DR-63
+     - After the exact session match went in, a resumed cut order's state rows were read only once the whole tuple had been compared, so its token request and check slipped by a cycle and left 6 ``tx_clk`` cycles of decision margin against 7.
+     - high
+     - The header parser reads rows 0 and 1 of the lowest session matching the first 10 tuple bytes while the rest is compared, and drops the reads in flight when the complete match differs.
+     - ``tests/top`` margin check in every scenario (``straddle_prior_code`` and ``forced_rate_count`` 9 cycles, worst of the short set 7); ``tests/unit/parser`` case ``venue_port_sessions``; ``runs/parser-margin``.
    * - CR-01
      - With the parser at the left, the open-order table at the right and the credit engine in the middle, the farthest lane needs three transport stages (about 33 ns) on the deadline path, more than the room under 600 ns.
      - high

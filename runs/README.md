@@ -22,3 +22,4 @@ Each folder records one run that decided something, with the command, the figure
 | `tb-long/` | the full-length testbench at L of 584 ns: latency, spread and decision margin per lane |
 | `parser-lead/` | the order parser's session lookup, log search and message rate against the lead of its output stage |
 | `parser-margin/` | the decision margin of resumed orders after the exact session match, and the early state-row reads that restore it |
+| `defect-tests/` | the defect scenarios of this round on d7927f8, where each failed, and on the mends |

@@ -18,3 +18,17 @@ It gave 50 passed, 0 failed and 10 known misses; nine of those misses were fixed
 ```
 
 At `L_TX` 66 (568 ns) the full-length `packed_segments` had left 5 cycles, under the testbench's floor of 7, because the order parser holds a check until 8 cycles after its token request; that run decided the rise to 584 ns. The full-length set was not run again on f7058f9, whose later fixes the short set covers with the same margin check.
+
+## Rerun at 01aa9cb
+
+After the parser's exact session match, log search and framer changes, the playout spacing fix, the execution parser's record queue and the 512-entry undo pool, the full-length set was run again on 01aa9cb with the same command (5 min 36 s with `TB_JOBS=6`). It gave 86 passed, 0 failed and 1 known miss (`clock_loss_pll_a`).
+
+```
+  lane 0: 20000 order frames, latency 577.999 to 585.996 ns (spread 7.997 ns)
+  lane 3: 20000 order frames, latency 577.601 to 585.601 ns (spread 8.000 ns)
+  lane 0: 20000 decisions at playout, margin 19 to 21 tx_clk cycles, 0 late    (order_line_rate_full)
+  lane 0: 5414 decisions at playout, margin 9 to 21 tx_clk cycles, 0 late      (packed_segments, every lane alike)
+  lane 1: 20000 return frames, latency 562.749 to 570.749 ns
+```
+
+Over every scenario the order latency lay between 577.3 and 586.8 ns with at most 8.0 ns on one lane, and the return latency between 561.3 and 570.7 ns. The worst margin was 7 cycles, in `retransmission_long_log`. A run of the same set at 2ba27ef, before the state rows of a guessed session were read early, had failed `packed_segments` with 6 cycles of margin on every lane; `runs/parser-margin` has the fix.
