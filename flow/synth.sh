@@ -6,7 +6,8 @@ cd "$(dirname "$0")/.."
 BUILD_DATAPATH=${BUILD_DATAPATH:-1}
 OUT=${SYNTH_DIR:-build/synth}
 SOURCES=$(ls rtl/*/*.v | sort | tr "\n" " ")
-STAMP_INPUTS="$SOURCES flow/synth.sh flow/utilization.py flow/reset_groups.py text:BUILD_DATAPATH=$BUILD_DATAPATH text:limit=${RESET_GROUP_LIMIT:-16}"
+RIPPLE_WIDTH=${RIPPLE_WIDTH:-8}
+STAMP_INPUTS="$SOURCES flow/synth.sh flow/utilization.py flow/reset_groups.py text:BUILD_DATAPATH=$BUILD_DATAPATH text:limit=${RESET_GROUP_LIMIT:-16} text:ripple=$RIPPLE_WIDTH"
 mkdir -p "$OUT"
 
 # Skip when the sources are unchanged
@@ -16,12 +17,17 @@ if python3 flow/stamp.py check "$OUT/herringbone.stamp" "$OUT/herringbone.json" 
 fi
 rm -f "$OUT/herringbone.stamp"
 
-# Map up to the flip-flops with the hierarchy kept
+# Map up to the flip-flops with the hierarchy kept. Adders and comparators
+# of up to RIPPLE_WIDTH bits go into LUTs, because nextpnr packs every carry
+# chain with four more logic cells than its CCU2C hold. The order parser is
+# left out, so its decision path keeps the chains.
 echo "synth: yosys on $(echo $SOURCES | wc -w) files, BUILD_DATAPATH=$BUILD_DATAPATH, log in $OUT/synth.log"
 yosys -q -l "$OUT/synth.log" -p "
 read_verilog $SOURCES
 chparam -set BUILD_DATAPATH $BUILD_DATAPATH herringbone_top
-synth_ecp5 -nowidelut -noflatten -top herringbone_top -run begin:map_ffs
+synth_ecp5 -nowidelut -noflatten -top herringbone_top -run begin:map_gates
+techmap -map +/techmap.v t:\$alu r:Y_WIDTH<=$RIPPLE_WIDTH %i A:src=rtl?parser?* %d
+synth_ecp5 -nowidelut -noflatten -top herringbone_top -run map_gates:map_ffs
 delete =A:whitebox =A:blackbox
 write_json $OUT/before_ffs.json
 "

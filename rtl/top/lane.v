@@ -891,8 +891,13 @@ module lane #(
     );
 
     // Answer the offsets that no unit of the lane holds
-    wire lane_offset_assigned = (lane_reg_address <= 12'h006) ||
-                                (lane_reg_address >= 12'h010 && lane_reg_address <= 12'h019) ||
+    //
+    // The ranges 0x000 to 0x006 and 0x010 to 0x019 are decoded from the
+    // address bits, because a comparison against a constant would be built
+    // as a carry chain.
+    wire lane_offset_low    = lane_reg_address[11:3] == 9'd0 && lane_reg_address[2:0] != 3'd7;
+    wire lane_offset_middle = lane_reg_address[11:4] == 8'd1 && (!lane_reg_address[3] || lane_reg_address[2:1] == 2'd0);
+    wire lane_offset_assigned = lane_offset_low || lane_offset_middle ||
                                 (lane_reg_address[11:7] == 5'b00010) || (lane_reg_address[11:7] == 5'b00100);
     reg  unassigned_read_valid;
 
