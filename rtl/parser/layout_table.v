@@ -106,10 +106,6 @@ module layout_table (
     reg        account_little, instrument_little, quantity_little, price_little, token_little;
     reg [7:0]  leading, trailing, fill_quantity, fill_price;
 
-    // last byte of each span, added as its word comes in to keep the adder off the span checks
-    reg [8:0]  instrument_end, quantity_end, price_end, token_end;
-    reg [8:0]  leading_end, trailing_end, fill_quantity_end, fill_price_end;
-
     // a compensation word overlaps a span when it starts between one byte before it and its last byte
     function word_over;
         input       present;
@@ -131,9 +127,9 @@ module layout_table (
         end
     endfunction
 
-    // The leading and trailing words come in with word 5, before the fields, so the overlaps and the
-    // placement against the quantity are found as each field comes in.
-    reg        instrument_over, quantity_over, price_over, side_over, token_over, quantity_misplaced;
+    // The leading and trailing words come in with word 5, before the fields, so the placement against the
+    // quantity is found as the quantity comes in.
+    reg        quantity_misplaced;
     wire [8:0] quantity_leading = {1'b0, leading} - {1'b0, load_word_data[7:0]};
     wire [8:0] quantity_trailing = {1'b0, trailing} - {1'b0, load_word_data[7:0]};
 
@@ -152,9 +148,6 @@ module layout_table (
                     instrument_offset <= load_word_data[23:16];
                     instrument_less <= load_word_data[26:24];
                     instrument_little <= load_word_data[27];
-                    instrument_end <= {1'b0, load_word_data[23:16]} + {6'd0, load_word_data[26:24]};
-                    instrument_over <= field_over_words(leading, trailing, load_word_data[23:16],
-                                                        {1'b0, load_word_data[26:24]});
                 end
                 3'd3: begin
                     quantity_offset <= load_word_data[7:0];
@@ -163,12 +156,6 @@ module layout_table (
                     price_offset <= load_word_data[23:16];
                     price_less <= load_word_data[26:24];
                     price_little <= load_word_data[27];
-                    quantity_end <= {1'b0, load_word_data[7:0]} + {6'd0, load_word_data[10:8]};
-                    price_end <= {1'b0, load_word_data[23:16]} + {6'd0, load_word_data[26:24]};
-                    quantity_over <= field_over_words(leading, trailing, load_word_data[7:0],
-                                                      {1'b0, load_word_data[10:8]});
-                    price_over <= field_over_words(leading, trailing, load_word_data[23:16],
-                                                   {1'b0, load_word_data[26:24]});
                     quantity_misplaced <= (leading != 8'hFF && quantity_leading != 9'h1FE) || quantity_trailing[8] ||
                                           quantity_trailing[7:0] <= {5'd0, load_word_data[10:8]};
                 end
@@ -177,24 +164,16 @@ module layout_table (
                     buy_value <= load_word_data[15:8];
                     sell_value <= load_word_data[23:16];
                     token_offset <= load_word_data[31:24];
-                    // the token width comes in with word 5, which is sent before word 4
-                    token_end <= {1'b0, load_word_data[31:24]} + {5'd0, token_less};
-                    side_over <= field_over_words(leading, trailing, load_word_data[7:0], 4'd0);
-                    token_over <= field_over_words(leading, trailing, load_word_data[31:24], token_less);
                 end
                 3'd5: begin
                     token_less <= load_word_data[3:0];
                     token_little <= load_word_data[4];
                     leading <= load_word_data[15:8];
                     trailing <= load_word_data[23:16];
-                    leading_end <= {1'b0, load_word_data[15:8]} + 9'd1;
-                    trailing_end <= {1'b0, load_word_data[23:16]} + 9'd1;
                 end
                 default: begin
                     fill_quantity <= load_word_data[7:0];
                     fill_price <= load_word_data[15:8];
-                    fill_quantity_end <= {1'b0, load_word_data[7:0]} + 9'd3;
-                    fill_price_end <= {1'b0, load_word_data[15:8]} + 9'd3;
                 end
             endcase
 
@@ -229,29 +208,25 @@ module layout_table (
             default: span_start = load_word_data[7:0];
         endcase
 
-    reg  [8:0] span_last;
+    // last byte of the span, from one adder shared by every span
+    reg  [3:0] span_width;
     always @(*)
         case (span)
-            4'd2: span_last = instrument_end;
-            4'd3: span_last = quantity_end;
-            4'd4: span_last = price_end;
-            4'd5: span_last = {1'b0, side_offset};
-            4'd6: span_last = token_end;
-            4'd7: span_last = checked ? leading_end : fill_quantity_end;
-            4'd8: span_last = checked ? trailing_end : fill_price_end;
-            default: span_last = {1'b0, load_word_data[7:0]} + {6'd0, load_word_data[10:8]};
+            4'd2: span_width = {1'b0, instrument_less};
+            4'd3: span_width = {1'b0, quantity_less};
+            4'd4: span_width = {1'b0, price_less};
+            4'd5: span_width = 4'd0;
+            4'd6: span_width = token_less;
+            4'd7, 4'd8: span_width = checked ? 4'd1 : 4'd3;
+            default: span_width = {1'b0, load_word_data[10:8]};
         endcase
+    wire [8:0] span_last = {1'b0, span_start} + {5'd0, span_width};
     wire       span_past = span_last >= {1'b0, length_one};
-    reg        span_over;
-    always @(*)
-        case (span)
-            4'd2: span_over = instrument_over;
-            4'd3: span_over = quantity_over;
-            4'd4: span_over = price_over;
-            4'd5: span_over = side_over;
-            4'd6: span_over = token_over;
-            default: span_over = field_over_words(leading, trailing, load_word_data[7:0], {1'b0, load_word_data[10:8]});
-        endcase
+
+    // Check the overlap of every field in its own span with one pair of subtractors. The compensation words
+    // come in with word 5, ahead of the fields, and hold until the entry is decided.
+    wire       span_over = field_over_words(leading, trailing, span_start, span_width);
+
     // against the quantity (span 3): the leading word must end at its start, the trailing start after it
     wire       span_misplaced = quantity_misplaced;
     // The instrument ends less than 8 bytes before the quantity, or the token less than 16. Check each from

@@ -386,9 +386,10 @@ module message_framer (
     wire [10:0] position_two = position + 11'd2;
     wire [10:0] stepped_position = moving_two ? position_two : position_one;
     // compare the word of each next position with the word count of the next cycle
+    // A step of one byte reaches the next word only from an odd position, so it takes one of the other two.
     wire        word_in_stay = position[10:1] < input_words_next;
-    wire        word_in_one = position_one[10:1] < input_words_next;
     wire        word_in_two = position_two[10:1] < input_words_next;
+    wire        word_in_one = position[0] ? word_in_two : word_in_stay;
     wire        word_in_start = segment_start[10:1] < input_words_next;
     always @(posedge clk)
         word_in <= (state == IDLE) ? word_in_start : !moving ? word_in_stay : moving_two ? word_in_two : word_in_one;
@@ -465,7 +466,8 @@ module message_framer (
 
     // whether the header is complete after this cycle, for each step, chosen late
     wire       complete_none = look_filled >= header_stop;
-    wire       complete_one = {1'b0, look_filled} + 5'd1 >= {1'b0, header_stop};
+    // the header stop is at least 1, so its value less one cannot wrap
+    wire       complete_one = !(look_filled < header_stop_less_one);
     wire       complete_two = {1'b0, look_filled} + 5'd2 >= {1'b0, header_stop};
     wire       look_complete = !look_fill ? complete_none : look_two ? complete_two : complete_one;
 

@@ -149,55 +149,44 @@ module order_parser #(
             word_flags[write_pointer] <= {in_last, in_odd};
         end
 
-    // delay every cycle by a fixed count in two LUT RAMs of 16 entries; the word data rides along, so the
+    // delay every cycle by a fixed count in a flip-flop shift register; the word data rides along, so the
     // tail reads no buffer
-    // The early tap comes DELAY-2 cycles after the write, through a register between the two RAMs and one
-    // after the second, so each RAM needs no read multiplexer and the tail classes start from a register.
+    // The early tap comes DELAY-2 cycles after the input register, so the tail classes start from a register.
+    // The line is kept in flip-flops rather than LUT RAM, because a flip-flop fed by another takes no logic
+    // cell and logic cells are the scarce resource of the device.
     // DELAY must lie between 7 and 33.
     localparam ENTRY = 38;
     localparam [4:0] EARLY = DELAY - 2;
-    localparam [4:0] FIRST_STEP = {1'b0, EARLY[4:1]};
-    localparam [4:0] SECOND_STEP = EARLY - FIRST_STEP - 5'd2;
-    reg  [ENTRY-1:0] delay_first [0:15];
-    reg  [ENTRY-1:0] delay_second [0:15];
-    reg  [ENTRY-1:0] delay_middle;
-    reg  [3:0]       delay_write, first_read, second_read;
+    localparam integer STAGES = DELAY - 3;
+    reg  [ENTRY-1:0] delay_line [0:STAGES-1];
     reg  [4:0]       delay_fill;
     reg              delay_filled;
     wire [ENTRY-1:0] delay_in = {in_data, in_valid, write_pointer, in_first, in_last, in_odd, frame_ok, in_frame,
                                  word_tag};
 
+    integer stage;
     always @(posedge clk) begin
-        delay_first[delay_write] <= delay_in;
-        delay_middle <= delay_first[first_read];
-        delay_second[delay_write] <= delay_middle;
+        delay_line[0] <= delay_in;
+        for (stage = 1; stage < STAGES; stage = stage + 1)
+            delay_line[stage] <= delay_line[stage - 1];
         if (rst) begin
-            delay_write <= 4'd0;
-            first_read <= 4'd0 - FIRST_STEP[3:0];
-            second_read <= 4'd0 - SECOND_STEP[3:0];
             delay_fill <= 5'd0;
             delay_filled <= 1'b0;
         end else begin
-            delay_write <= delay_write + 4'd1;
-            first_read <= first_read + 4'd1;
-            second_read <= second_read + 4'd1;
             if (delay_fill != EARLY)
                 delay_fill <= delay_fill + 5'd1;
             delay_filled <= delay_fill >= EARLY - 5'd1;
         end
     end
 
-    integer entry;
     initial
-        for (entry = 0; entry < 16; entry = entry + 1) begin
-            delay_first[entry] = {ENTRY{1'b0}};
-            delay_second[entry] = {ENTRY{1'b0}};
-        end
+        for (stage = 0; stage < STAGES; stage = stage + 1)
+            delay_line[stage] = {ENTRY{1'b0}};
 
     // entries written before a reset are not played out
     reg  [ENTRY-1:0] early_entry;
     always @(posedge clk)
-        early_entry <= delay_second[second_read];
+        early_entry <= delay_line[STAGES-1];
     wire             early_first = delay_filled && early_entry[15];
     wire [3:0]       early_tag = early_entry[3:0];
 
