@@ -33,29 +33,29 @@ The shipping image of a four-lane inline pre-trade risk gateway on the LFE5U-85F
 
 ## Status
 
-Timing, area and full-length figures come from commit 55af931 (or 927336e, which has its RTL); the test counts come from `.ci/run` on a clean clone of f7058f9, which adds the fail-closed fixes of the account codes, the open-order table, the watchdog lapse and the parser. Each row names its run.
+The test counts, synthesis and packing figures come from `make ci` at d77dcb0, which `.ci/run` on a clean clone of this landing repeated with the same tallies, and the full-length figures from `make -C tests/top tb-long` at d77dcb0. Placement, routing and most out-of-context figures still come from commit 55af931, and this round's defect mends changed its RTL, so they are not the current design's. Each row names its run.
 
 | Target | State | Figure and run |
 |---|---|---|
-| Fixed latency under 1 us | met in simulation | L = 584 ns (`L_TX` 68); 577.3 to 586.7 ns pin to pin on the four lanes, 20,000 frames each way per lane (`make -C tests/top tb-long` at 927336e, the RTL of 55af931, `runs/tb-long`) |
-| Variation at most 16 ns | FPGA share met in simulation | at most 8.0 ns spread per lane over 20,000 frames (same run); the synchronizer and routing row (1.0 ns budget) is 0.458 ns on a routed development design of the receive paths (`flow/crossing_check.py`), not yet on the full routing; the PHY share (7 ns) is assumed |
-| Decision margin at least 50 ns | met in simulation | at least 7 `tx_clk` cycles (56 ns), reached by orders cut by a segment boundary (`packed_segments`, full length); 19 to 21 cycles at full rate; the testbench fails any decision under 7 cycles |
-| Line rate, back-to-back 112-byte frames | met in simulation | 20,000 back-to-back order frames and 20,000 return frames on every lane at once, none lost and none different from the model (`order_line_rate_full`, same run) |
+| Fixed latency under 1 us | met in simulation | L = 584 ns (`L_TX` 68); 577.3 to 586.8 ns pin to pin on the four lanes, 20,000 frames each way per lane (`make -C tests/top tb-long` at d77dcb0, `runs/tb-long`); the return path 561.3 to 570.7 ns |
+| Variation at most 16 ns | FPGA share met in simulation | at most 8.0 ns spread per lane over 20,000 frames (same run); every scenario checks each lane's spread against 8.25 ns (8.0 ns of quantization and 0.25 ns of simulation tolerance) and every latency against L within 8.25 ns, and the check was seen to fail with `TB_PLANT_EXTRA_CYCLE`; the synchronizer and routing row (1.0 ns budget) is 0.458 ns on a routed development design of the receive paths (`flow/crossing_check.py`), not yet on the full routing; the PHY share (7 ns) is assumed |
+| Decision margin at least 50 ns | met in simulation | at least 7 `tx_clk` cycles (56 ns) in every scenario of the short and full-length sets at d77dcb0: 9 for orders cut by a segment boundary (`packed_segments`, full length), 7 in `retransmission_long_log`, 19 to 21 at full rate; the testbench fails any decision under 7 cycles |
+| Line rate, back-to-back 112-byte frames | met in simulation | 20,000 back-to-back order frames and 20,000 return frames on every lane at once, none lost and none different from the model (`order_line_rate_full`, same run); frames at the least spacing of 9 byte times (one-byte preamble and 8-byte gap) leave whole (`short_preamble_spacing`) |
 | Neuter with valid TCP checksum and FCS | met in unit and top-level tests | reference model and playout unit recompute the checksum and CRC at every cut and parity |
-| Never fails open | met in simulation for every listed case | stacked tags, short IPv4 and TCP headers, oversized frames, compensation words over the header fields, cancel layouts past their length, orphaned token requests (forced code 12), crowded checks (code 17) and a late next word are stomped, scrubbed or refused as the specification says, each with a scenario or unit case written before its fix (`doc/design_review.rst`, DR-20 to DR-42) |
+| Never fails open | met in simulation for every listed case | stacked tags, short IPv4 and TCP headers, oversized frames, compensation words over the header fields, cancel layouts past their length, orphaned token requests (forced code 12), crowded checks (code 17), a late next word and one-byte payload scrubs are stomped, scrubbed or refused as the specification says, and every frame's outcome reaches the core at the least spacing, each with a scenario or unit case written before its fix (`doc/design_review.rst`, DR-20 to DR-63, `runs/defect-tests`) |
 | Journal: every order journaled, 121 MB/s of records, full ring | met in simulation | every scenario drains the ring over the bridge pins and compares every record; 120.3 MB/s written and drained at one order and one fill per frame (`order_fill_rate`, `TB_LONG=1`, `runs/journal-rate`); the 64 MB ring through a wrap and a refusal in the journal unit test (`run.sh --full-ring`) |
-| Credit engine, one update per slot, fixed latency | met | 16-cycle latency with its input register; 133.3 to 145.0 MHz out of context at 120 (`runs/ooc-units`); both Murphi models pass on the rules they hold (`runs/model`), which do not yet include the uncharged credit check and the zero-limit rule |
-| Top-level testbench | 57 passed, 1 known miss | `make -C tests/top tb` in `.ci/run` on a clean clone of f7058f9 (the known miss is `clock_loss_pll_a`, below); the full-length set at 927336e (RTL of 55af931) gave 50 passed, 10 known misses, of which 9 were fixed since |
+| Credit engine, one update per slot, fixed latency | met | 16-cycle latency with its input register; 133.3 to 145.0 MHz out of context at 120 (`runs/ooc-units`, 55af931); both Murphi models pass on the rules they hold, the freeing of a sticky entry included (`make model` at 2ba27ef), which do not yet include the uncharged credit check and the zero-limit rule |
+| Top-level testbench | 84 passed, 1 known miss | `make -C tests/top tb` in `make ci` at d77dcb0; 27 scenarios were written for this round's defects and each was seen failing on d7927f8 (`runs/defect-tests`); the known miss is `clock_loss_pll_a`, below; the full-length set gave 86 passed and the same known miss (`runs/tb-long`) |
 | Whole netlist in the testbench | met on 3 scenarios | `make -C tests/top netlist-tb` at 97e5eb6: bring-up, 100 orders a lane with neuters, a fill per lane, a journal drain (`runs/netlist-sim`); the four-state check on the whole netlist did not compile in Icarus within 3,600 s |
-| Unit tests | pass | credit 17, exec 42, journal 18, MAC 19, parser 13, playout 34, risk 9,996 checks, reference model 43 (`.ci/run` at f7058f9) |
+| Unit tests | pass | bridge 6, credit 17, exec 51, journal 18, MAC 19, parser 24, playout 40, risk 10,023 checks, reference model 45 (`make ci` at d77dcb0) |
 | Planted faults | 4 caught, 2 listed as equivalent | `tests/mutation/table.csv`, run by `make ci`; each unit's run.sh adds its own |
-| 90% line coverage | met | 96.0% of RTL line points, 5,323 of 5,547 (`make -C tests/top coverage` at 97e5eb6, `runs/coverage`) |
-| Fits the LFE5U-85F | met | 79,337 of 83,640 logic cells (94%), 62,628 flip-flops, 198 of 208 block RAMs, 44 multipliers (`runs/full-synth`, 55af931); 79,641 (95%) at f7058f9 (`make ci` packing) |
-| Resource budget of 55,000 LUTs | not met | 67,298 LUT4 with carry and 1,257 LUT RAM cells (55af931), 67,602 at f7058f9; the order parser is 6,479 LUT4 a lane against 1,500 (`doc/resources.rst`) |
-| Upgrade reserve and at most 80% after it | not met | with a tenth of the built parsers and playouts the design needs about 82,500 logic cells, 99% (specification, Floorplan) |
-| Every unit a third above its clock, out of context | partly | met on every seed: risk lane with instrument table, rate windows and notional, credit engine, receive, feed, SDRAM controller, bridge and registers; playout on two seeds of three; missed on every seed: order parser 99.8 to 105.1 MHz and execution parser 92.8 to 105.1 MHz against 120, journal `sdram_clock` 155.7 to 158.9 MHz against 167 (`runs/ooc-units`, RTL of 55af931) |
+| 90% line coverage | not measured on this RTL | 96.0% of RTL line points, 5,323 of 5,547 (`make -C tests/top coverage` at 97e5eb6, `runs/coverage`), before this round's mends and scenarios |
+| Fits the LFE5U-85F | met | 80,870 of 83,640 logic cells (96.7%), 65,930 flip-flops, 202 of 208 block RAMs, 44 multipliers after packing (`make ci` at d77dcb0, `doc/resources.rst`); the defect mends had reached 83,675, over the device, before the area work (`runs/area-fit`) |
+| Resource budget of 55,000 LUTs | not met | 69,363 LUT4 with carry and 1,277 LUT RAM cells (d77dcb0); the order parser is 6,686 LUT4 with carry a lane against 1,500 (`doc/resources.rst`) |
+| Upgrade reserve and at most 80% after it | not met | the design alone fills 96.7% of the logic cells, so the tenth of the built parsers and playouts does not fit (specification, Floorplan) |
+| Every unit a third above its clock, out of context | partly | met on every seed at 55af931: risk lane with instrument table, rate windows and notional, credit engine, receive, feed, SDRAM controller, bridge and registers; playout on two seeds of three; missed on every seed: order parser, execution parser 92.8 to 105.1 MHz against 120, journal `sdram_clock` 155.7 to 158.9 MHz against 167 (`runs/ooc-units`). The order parser of this round reached a median of 100.5 MHz over 18 seeds with its early state-row reads (`runs/parser-margin`) and 98.1 MHz over 9 seeds with the account rule of forced checks, on separate branches; the merged parser and the execution parser with its record queue were not timed |
 | Every clock met, hold too, on four seeds | not met | four seeds of 55af931 side by side (`runs/full-pnr`): seeds 1, 2 and 3 stopped by the 3,000 s placement cap in strict legalisation; seed 4 placed with estimates of `core_clk` 58.27 MHz (90), `tx_clk` 80.76 MHz (125), `sdram_clock` 102.09, `bridge_clk` 70.25, `feed_clk` 97.70 and receive clocks 75.41 to 153.49 MHz, and its routing was stopped by the 5,400 s cap with 280,431 of 357,367 arcs left. No seed routed, so there is no Fmax or hold figure after routing. The best routed figures remain those of the previous netlist without the journal (`core_clk` 66.60, `tx_clk` 116.46 MHz) |
-| Bitstream | not built | no seed passed, so `make pnr` packed none |
+| Bitstream | not built | no seed passed; `make pnr` packs only a committed seed that `flow/timing_report.py` passes together with one other seed (`flow/bitstream.sh`, seen refusing in `flow/selftest.sh`) |
 | Regions (floorplan) | not applied | the region plan needs 2.5 times the sites of its parser region; overlapping and storage-only variants stopped strict legalisation beyond their caps (`runs/full-pnr`, specification Floorplan) |
 | Run time of a full pass | capped | each seed's placement and routing run under caps in `make pnr`; router2 did not converge on one placed seed, so router1 is kept (`runs/router-compare`) |
 | Global lines for the fabric clocks | met on the placed seed | `tx_clk`, `sdram_clock`, `core_clk`, `bridge_clk` on lines 0 to 3 on the placed seed of 55af931 and on every earlier full-size placement (`runs/full-pnr`, `flow/check_globals.py`) |
@@ -69,32 +69,40 @@ Timing, area and full-length figures come from commit 55af931 (or 927336e, which
 
 ## Known issues
 
-- Timing is not closed, and the cause is area. The shipping netlist packs into 94 to 95% of the logic cells; at that fill three of four seeds stayed in strict legalisation past 3,000 s, and the one placed seed did not route within 5,400 s (router1; router2 diverged on another placed seed). Its placement estimate, `core_clk` 58.27 MHz against 90 and `tx_clk` 80.76 MHz against 125, is better than before the registered boundaries (50.50 and 86.30 MHz on one seed of 2d13639, 49.54 and 90.67 on another) but far from the targets, and the paths are wire-bound: the order parsers fill half the die (`runs/full-pnr/placement_2d13639.png`). Three attempts were made at `core_clk` and `tx_clk`: registered unit boundaries with the early open-order lookup and per-lane transmit hold, two partial floorplans, and the parser's area and timing rework. Closing them needs the order parser near its budget row, which is a rebuild of its framing, not further tuning.
-- The order parser is 6,479 LUT4 a lane against its row of 1,500 and fills half the die, and the whole design is 67,298 LUT4 against the budget of 55,000 and 94% of the logic cells after packing (`runs/full-synth`). Its framer's two-byte field capture, header window and lookahead, the tail classification, the session table's write multiplexer and signature match and the loader's parallel type comparators hold most of it. The timing work that raised the parser out of context from 85-91 to 100-105 MHz added about 600 LUT4 a lane. With the upgrade reserve the design would need 99% of the logic cells, against the aim of 80%.
+- Timing is not closed, and the cause is area. At 55af931 the shipping netlist packed into 94 to 95% of the logic cells (96.7% now); at that fill three of four seeds stayed in strict legalisation past 3,000 s, and the one placed seed did not route within 5,400 s (router1; router2 diverged on another placed seed). Its placement estimate, `core_clk` 58.27 MHz against 90 and `tx_clk` 80.76 MHz against 125, is better than before the registered boundaries (50.50 and 86.30 MHz on one seed of 2d13639, 49.54 and 90.67 on another) but far from the targets, and the paths are wire-bound: the order parsers fill half the die (`runs/full-pnr/placement_2d13639.png`). Three attempts were made at `core_clk` and `tx_clk`: registered unit boundaries with the early open-order lookup and per-lane transmit hold, two partial floorplans, and the parser's area and timing rework. Closing them needs the order parser near its budget row, which is a rebuild of its framing, not further tuning.
+- The order parser was 6,479 LUT4 a lane at 55af931 (6,686 LUT4 with carry at d77dcb0) against its row of 1,500 and fills half the die, and the whole design was 67,298 LUT4 against the budget of 55,000 and 94% of the logic cells after packing at 55af931 (`runs/full-synth`); 69,363 LUT4 with carry at d77dcb0 now. Its framer's two-byte field capture, header window and lookahead, the tail classification, the session table's write multiplexer and its 16 tuple RAMs and byte comparators and the loader's parallel type comparators hold most of it. The timing work that raised the parser out of context from 85-91 to 100-105 MHz added about 600 LUT4 a lane. With the upgrade reserve the design would need 99% of the logic cells, against the aim of 80%.
 - The region plan cannot be placed: its parser region needs 2.5 times its sites. Regions that gave the parsers the left third, and regions that constrained only the execution parsers, open-order tables and credit engine, both kept the static placer in strict legalisation past its cap, so `make pnr` places without regions (`runs/full-pnr`). DR-11, CR-02 and CR-03 are not covered by a placement.
-- Out of context the order parser (99.8 to 105.1 MHz), the execution parser (92.8 to 105.1 MHz, its byte count feeds its own field positions and increment in one cycle) and the journal's `sdram_clock` (155.7 to 158.9 MHz against 167, the distance between the pinned command registers and the record FIFO) miss their targets on every seed, and the playout misses `tx_clk` on one seed of three (`runs/ooc-units`).
-- The open-order lookup has no slack: the answer is used exactly 8 cycles after the token request, so a token lead of 7 would refuse the order with code 10. `L` of 584 ns keeps exactly 7 cycles for cut orders and leaves 16 ns of the 600 ns FPGA share. No transport stage has been placed on the deadline path, because no full routing has shown where one is needed.
+- Out of context the order parser (99.8 to 105.1 MHz at 55af931, 93.3 to 102.0 MHz on three seeds after this round's mends and area work, `runs/area-fit`), the execution parser (92.8 to 105.1 MHz, its byte count feeds its own field positions and increment in one cycle) and the journal's `sdram_clock` (155.7 to 158.9 MHz against 167, the distance between the pinned command registers and the record FIFO) miss their targets on every seed, and the playout misses `tx_clk` on one seed of three (`runs/ooc-units`).
+- The open-order lookup has no slack: the answer is used exactly 8 cycles after the token request, so a token lead of 7 would refuse the order with code 10. `L` of 584 ns keeps 9 cycles for cut orders and 7 at worst (`retransmission_long_log`), and leaves 16 ns of the 600 ns FPGA share. No transport stage has been placed on the deadline path, because no full routing has shown where one is needed.
 - Known miss of the top-level testbench: `clock_loss_pll_a` (DR-41). The design undoes the frames its held transmit FIFO refused during a PLL A loss and keeps the charge of the frame cut on the wire, as the specification says, but the scenario hands that cut frame to the reference model as stomped before it calls the model's transmit reset, and the model does not undo refused frames. The journal count itself now agrees (every record written is drained or counted lost). The scenario and the model need the fix, not the design.
 - The bits that the execution parser adds to session word 7 line up with the order parser's answer only because that answer comes exactly four cycles after the read; a change of either read path breaks them, and only `session_status` checks it. The proper route is to wire `session_return_known` and `session_return_unframed` into the session table.
-- A token request left without its check is now followed by a forced check (code 12), but the path where a predicted resume does not come is not exercised by any test. A preallocated slot whose resume does not come and which had no token request still gets no check.
+- A preallocated slot whose resume does not come and which had no token request still gets no check. An empty segment at the next sequence can read the state rows up to the instrument row, which takes a slot and sends an instrument request with no check, and a SYN at the next sequence for an order whose instrument is complete does the same before its forced check. A frame that arrives while the session lookup is busy gets no forced check for a cut order of its session, where the reference model would give one.
 - The open-order table's pending queue assumes exactly one check per token request; a broken pairing would shift every later commit of the lane until reset. Simulation assertions catch it; the hardware does not recover.
 - The credit engine's `undo_ready`, `release_ready` and `host_ready`, the journal's undo-record arbitration, the instrument table's lane read inputs and the lane register read answers are not registered at the unit boundary; the reasons are in the specification's Decision deadline section and `doc/clocks_resets.rst`.
 - The crowded-check guard holds 8 crowded checks in flight; beyond that the simulation stops and the hardware behaviour is undefined.
-- `reset_bridge` was seen to fail with bridge protocol errors under two one-cycle timing shifts of the boundary registers and passes in the final form; a race between the bridge and the journal drain at reset was not ruled out.
+- `reset_bridge` was seen to fail with bridge protocol errors under two one-cycle timing shifts of the boundary registers and passes in the final form; the strobes are now released asynchronously at a bridge reset, but those two shifts were not run again and a race between the bridge and the journal drain at reset was not ruled out. A header that the chip took before the bridge clock stopped cannot be withdrawn, so the host must drop a partial response when it restarts its parser.
 - The DELAYG steps, the RGMII margins and the bridge input hold margin rest on nextpnr's clock insertion delay (0.35 and 0.50 ns), which is probably below silicon, and on an assumed DELAYG step of 25 ps. The bridge inputs need a DELAYG each if the real insertion is more than about 0.3 ns above the routed figure. The crossing check excludes clock skew. The SDRAM write data and the merged `sdram_dqm` register sit in the fabric, and no flow check bounds their routing to the pins. The write data registers left their I/O cells because an I/O cell has one clock and the read capture now runs on `tx_clk90`.
 - The journal does not count records already read out of the SDRAM but not yet at the host when an `sdram_clk` reset hits (at most about 3 packets), and a reset during a read burst can count a record as lost and also send it as a fill record. The lost-count fix relies on the count path keeping two more core registers than the FIFO's reset request, with no assertion.
 - A first word refused because the transmit FIFO is full, while its write side is active, still adds an entry awaiting an outcome that never comes (found by reading only; it cannot happen at line rate). After a transmit reset the playout's `outcome_unknown` is checked only by `transmit_reset_fate`.
 - A rearm written while `tx_rst` is asserted is lost, and the lapse then stays until the next rearm (fails closed). The lapse's power-up value rests on the register's initial value.
 - The feed decoder counts drops only on the feed port, where the reference model also counts a bad FCS or IPv4 header checksum on other UDP ports; a frame that ends inside the UDP destination-port word is no longer counted. The execution parser clears "unframed" on a SYN with payload, where the model sets it.
-- The register map: `CREDIT_ALARM` holds the account in bits 10:0, where `doc/interface.rst` says 15:0; the lane units, the journal block and the port blocks do not answer unassigned offsets (0xDEADBEEF and a bus error), where the specification says every unit answers; `status_led[0]` shows PLL A and B lock only. The STATUS lock bits are live, not sticky, and `LAYOUT_STATUS` reads entry 0 with reason 0 from reset.
+- The register map: `CREDIT_ALARM` holds the account in bits 10:0, where `doc/interface.rst` says 15:0; addresses outside every block (0x8090 to 0x8FFF, for example) return 0xDEADBEEF and count a bus error, because no unit holds them. The STATUS lock bits are live, not sticky, and `LAYOUT_STATUS` reads entry 0 with reason 0 from reset.
 - The PHYs must come up in the right mode from their straps: MDC is held low and MDIO is not driven. The in-band link speed bits are ignored, so a 10 or 100 Mb/s link does not fault the lane.
 - The whole-netlist four-state reset check never compiled in Icarus within 3,600 s; the netlist runs in Verilator without cell delays and cannot check the decision margin (no playout tap), and ten scenarios need testbench taps the netlist lacks.
 - Coverage is line coverage only, and a failing scenario still counts its lines. The rate reports of the journal are reports, not checks.
-- The risk lane keeps 64 undo entries per lane; a segment with more checked messages neuters the rest with code 10. A rate window refuses every message for about 170 cycles after reset. The reference model does not model ECC or cycle timing (see `doc/models.rst`).
+- A rate window refuses every message for about 170 cycles after reset. The reference model does not model ECC or cycle timing (see `doc/models.rst`).
 - Planted fault 4 (`tests/mutation/table.csv`) is listed as equivalent for a line of the receive MAC that its input-register rework removed; the row was not redrawn.
-- After a core reset, a way that a lookup reserved before the reset and whose commit the reset dropped stays reserved, and a count whose commit was dropped stays counted (at most one way per pending lookup, per lane, per reset); the sweep that hid this now runs only at configuration. A tag row corrupted by a PLL B glitch stays, since the table has no ECC.
+- After a core reset the open-order table closes every lookup whose commit the reset dropped, which assumes that the reset lasts at least about 7 `core_clk` cycles (it does when PLL B loses lock). `core_reset_way` reaches that case only while the reset falls 650 to 1,050 ns into its frame and does not check that it was reached. A tag row corrupted by a PLL B glitch stays, since the table has no ECC.
 - Every order the risk lane does not charge now goes to the credit engine as an uncharged check, which takes its lane's order slot, so undos wait behind more requests and double errors lock accounts sooner. The Murphi models do not hold the uncharged check or the zero-limit rule.
-- Found in directed scenarios and not investigated: with a venue cancel frame starting together with a retransmission, lane 2's worst decision margin fell to 1 to 3 `tx_clk` cycles (before the early open-order lookup), and the 17th retransmission in an order-then-retransmission pattern was stomped from its payload start where the model frames it from the log.
+- Found in directed scenarios and not investigated: with a venue cancel frame starting together with a retransmission, lane 2's worst decision margin fell to 1 to 3 `tx_clk` cycles (before the early open-order lookup).
 - Cases of the parser's fail-closed fixes that no test reaches: a scrub in a datagram cut by the frame end places its compensation before the IPv4 end taken from the total length (the model before the frame end); a `FRAMING` write between a layout commit and its application is judged with the new value; in a frame of 20 to 22 bytes the total length can fall in the FCS; an odd-length frame of 2,049 bytes or more is treated as a bad FCS but the framer does not stop at its end.
-- Coverage (96.0%) and the whole-netlist run were measured at 97e5eb6, before the boundary registers and the later fixes.
+- Coverage (96.0%), the whole-netlist run and placement and routing were last run before this round's mends; the area, timing and fill figures of 55af931 no longer describe the design.
+- The mends of this round grew the design by about 3,200 LUT4 with carry (exact session match, record queue and spare hold of the execution parser, early state-row reads, the account rule of forced checks), and packing reached the device's limit until the area work of d77dcb0; the design now fills 96.7% of the logic cells, so placement and routing are further from closure than at 55af931.
+- The order parser's worst log search (32 entries, answer at the oldest) has 4 `core_clk` cycles of lead to spare. Once a checked layout with a field at byte 0 is accepted, every message needs 9 bytes until the next reset, even if that layout is removed. No test exercises a `FRAMING` header other than 4 bytes or a layout with a field at byte 0 in the framer.
+- A fill to zero, a cancel or an undo frees a sticky open-order entry, so the rejects still due to its duplicates find no entry. An order that reuses the token before they come (which the protocol's unique token forbids) can be released by one of them, and an undo or commit that addresses the entry by its handle within that window can meet a reused way.
+- The execution parser stops starting lookups while 4 records are owed, so long contention at the journal intake backs up its message queue (not measured). The host record source waits while its record is held at the intake, a gap found by reading, with no test.
+- A forced code 13 check in a frame whose IPv4 end falls in its last four bytes can still journal FCS bytes as its account, and a stray check in a frame stomped before its last word arrives counts a complete account before the FCS position is known.
+- The reference model writes no code 12 record for the check left by a frame cut inside its datagram, which the design issues (`forced_record_frame_end` checks those records directly), and advances the sequence number for a frame it stomps for a missing compensation word or a one-byte scrub, which the design and the specification do not.
+- `bad_fcs_close_spacing` reaches the lost-outcome case with a 9-byte gap at one spacing only; its 8-byte round reaches it on every lane.
+- `usb_gpio` is left undriven; a bridge chip that reads its mode from these pins at power-up needs board straps.
 - Session kill (DR-18) is a later upgrade. Its rule is in the specification and nothing of it is built.

@@ -32,3 +32,5 @@ After the parser's exact session match, log search and framer changes, the playo
 ```
 
 Over every scenario the order latency lay between 577.3 and 586.8 ns with at most 8.0 ns on one lane, and the return latency between 561.3 and 570.7 ns. The worst margin was 7 cycles, in `retransmission_long_log`. A run of the same set at 2ba27ef, before the state rows of a guessed session were read early, had failed `packed_segments` with 6 cycles of margin on every lane; `runs/parser-margin` has the fix.
+
+The set was run once more on d77dcb0, after the area work of `runs/area-fit` changed the order parser's delay line and layout loader (`TB_JOBS=8`): 86 passed, 0 failed, 1 known miss, with the same latency, spread, return latency and margin figures as at 01aa9cb.
