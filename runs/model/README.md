@@ -84,3 +84,16 @@ The first pipeline model with four requesters, the full record and every host op
 - Model sizes are as listed. What each model leaves out is in `doc/models.rst`.
 - `credit_messages_1` uses about 60% of its 300 s limit, so a heavily loaded machine can push it over and fail the run.
 - The message scenarios in `tests/cases` are not replayed by any testbench yet. The pipeline scenarios are replayed by `tests/unit/credit/run.sh`.
+
+## Rerun with the sticky entry freed at the end of its order
+
+After `model/credit_messages.m` began freeing a sticky entry on a fill to zero, a cancel or an undo of its order, `make model` was run at 2ba27ef. All four runs passed, none cut down:
+
+```
+credit_messages_1: PASS, 1063944 states, 11278911 rules fired in 98s. (wall 98 s)
+credit_messages_2: PASS, 241014 states, 1840332 rules fired in 9s. (wall 9 s)
+credit_pipeline_1: PASS, 2771406 states, 8286222 rules fired in 8s. (wall 8 s)
+credit_pipeline_2: PASS, 7729512 states, 19626256 rules fired in 29s. (wall 29 s)
+```
+
+The message model passes only because its clients do not reuse a token while rejects of a freed sticky entry's duplicates are still due. With that assumption removed it fails within six steps, since such a reject releases the new order; the specification states this under Open-order table. The faulty variants were not run again.
