@@ -948,12 +948,12 @@ module exec_parser #(
     reg         message_execution;
     reg         message_fill;
     reg  [1:0]  message_kind;
-    reg  [7:0]  message_length;
-    reg  [7:0]  message_token_offset;
+    reg  [7:0]  message_left;
+    reg  [7:0]  token_relative;
     reg  [2:0]  message_token_last;
     reg         message_token_little;
-    reg  [7:0]  message_quantity_offset;
-    reg  [7:0]  message_price_offset;
+    reg  [7:0]  quantity_relative;
+    reg  [7:0]  price_relative;
     reg         match_found;
     reg  [7:0]  match_length;
     reg         match_length_valid;
@@ -1059,11 +1059,6 @@ module exec_parser #(
     wire [7:0]  count_plus_one = message_count + 8'd1;
     wire [7:0]  count_plus_two = message_count + 8'd2;
 
-    // field positions relative to the first byte
-    wire [7:0]  token_relative    = message_count - message_token_offset;
-    wire [7:0]  quantity_relative = message_count - message_quantity_offset;
-    wire [7:0]  price_relative    = message_count - message_price_offset;
-
     wire        capture_token = message_resolved && message_execution;
     wire        capture_fill  = message_resolved && message_fill;
 
@@ -1103,8 +1098,8 @@ module exec_parser #(
     // another row of the work memory, so the second byte waits a cycle.
     wire        first_header_end  = !message_resolved && message_count[3:0] == header_last;
     wire        second_header_end = !message_resolved && count_plus_one[3:0] == header_last;
-    wire        first_complete    = message_resolved && count_plus_one == message_length;
-    wire        second_complete   = message_resolved && count_plus_two == message_length;
+    wire        first_complete    = message_resolved && message_left == 8'd1;
+    wire        second_complete   = message_resolved && message_left == 8'd2;
     wire        first_valid       = work && (high_taken || low_taken);
     wire        both_available    = work && high_taken && low_taken;
     wire        second_clash      = first_field && second_field && second_row != first_row;
@@ -1276,7 +1271,9 @@ module exec_parser #(
                         engine_skip_one <= skip_after == 11'd1;
                         engine_high_used <= low_kept;
                         if (work) begin
-                            message_count <= message_count + {6'd0, second_valid, first_valid && !second_valid};
+                            // pick a ready sum, which keeps the adder off the byte choice
+                            message_count <= second_valid ? count_plus_two :
+                                             (first_valid ? count_plus_one : message_count);
                             if (header_done_now)
                                 engine_state <= ENGINE_MATCH;
                             if (message_done) begin
@@ -1306,12 +1303,8 @@ module exec_parser #(
                         message_execution <= read_execution;
                         message_fill <= read_class == 4'd6;
                         message_kind <= read_kind;
-                        message_length <= read_length;
-                        message_token_offset <= read_token_offset;
                         message_token_last <= read_token_format[2:0];
                         message_token_little <= read_token_format[4];
-                        message_quantity_offset <= read_fill[7:0];
-                        message_price_offset <= read_fill[15:8];
                         if (!engine_restoring) begin
                             message_continued <= 1'b0;
                             // a message no longer than its header ends here
@@ -1326,6 +1319,31 @@ module exec_parser #(
                     end
                 end
             endcase
+        end
+    end
+
+    // Field positions and bytes left, stepped with the count
+    //
+    // These hold the count less each field offset and the length less the
+    // count, so the byte tests start from flip-flops instead of a subtraction.
+    // They are loaded in every resolve cycle and read only while the message
+    // is resolved.
+    always @(posedge clk) begin
+        if (engine_resolve) begin
+            message_left <= read_length - message_count;
+            token_relative <= message_count - read_token_offset;
+            quantity_relative <= message_count - read_fill[7:0];
+            price_relative <= message_count - read_fill[15:8];
+        end else if (second_valid) begin
+            message_left <= message_left - 8'd2;
+            token_relative <= token_relative + 8'd2;
+            quantity_relative <= quantity_relative + 8'd2;
+            price_relative <= price_relative + 8'd2;
+        end else if (first_valid) begin
+            message_left <= message_left - 8'd1;
+            token_relative <= token_relative + 8'd1;
+            quantity_relative <= quantity_relative + 8'd1;
+            price_relative <= price_relative + 8'd1;
         end
     end
 

@@ -57,7 +57,8 @@ module exec_ooc (
     output wire [31:0]  credit_release_open,
     output wire [31:0]  credit_release_filled,
     output wire         exec_record_valid,
-    output wire [127:0] exec_record_data
+    output wire [127:0] exec_record_data,
+    input  wire         exec_record_waiting
 );
 
     // Links between the parser and the table
@@ -128,7 +129,8 @@ module exec_ooc (
         .credit_release_open(credit_release_open),
         .credit_release_filled(credit_release_filled),
         .exec_record_valid(exec_record_valid),
-        .exec_record_data(exec_record_data)
+        .exec_record_data(exec_record_data),
+        .exec_record_waiting(exec_record_waiting)
     );
 
     open_order_table open_orders (
