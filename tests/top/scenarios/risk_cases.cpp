@@ -4,6 +4,7 @@
 #include <cstdio>
 #include <functional>
 #include <map>
+#include <set>
 #include <string>
 #include <vector>
 
@@ -13,6 +14,7 @@ namespace {
 
 constexpr uint16_t count_neutered = 0x012;
 constexpr uint16_t count_refused = 0x017;
+constexpr uint16_t count_stomped = 0x014;
 
 // Fields of a drained journal record, bit 127 in byte 0
 struct Record {
@@ -531,6 +533,304 @@ void forced_frame_end(Bench& bench) {
     gateway.report_statistics(false);
 }
 TestRegistration forced_frame_end_test("forced_record_frame_end", "short", forced_frame_end);
+
+// Layouts of 36 bytes whose account follows the quantity: token 4 to 11, instrument 12 to 15, side 16,
+// price 17 to 20, leading word 26, quantity from 28 and trailing word 34
+struct TailLayout {
+    uint16_t type;
+    int entry;
+    int quantity_width;
+    int account_offset;
+    int account_width;
+};
+const TailLayout one_byte_account{0x0030, 12, 4, 32, 1};
+const TailLayout split_account{0x0031, 13, 2, 30, 3};
+constexpr size_t tail_length = 36;
+constexpr size_t tail_leading = 26;
+constexpr size_t tail_quantity = 28;
+constexpr size_t tail_trailing = 34;
+constexpr uint32_t tail_instrument = 500;
+constexpr uint16_t tail_multiplier = 3;
+constexpr uint32_t tail_ask = 50010;
+
+std::array<uint32_t, 7> tail_words(const TailLayout& l) {
+    return {{static_cast<uint32_t>(l.type) | 1u << 16, static_cast<uint32_t>(tail_length),
+             static_cast<uint32_t>(l.account_offset | (l.account_width - 1) << 8) | 12u << 16 | 3u << 24,
+             static_cast<uint32_t>(tail_quantity) | static_cast<uint32_t>(l.quantity_width - 1) << 8 | 17u << 16 |
+                 3u << 24,
+             16u | 1u << 8 | 2u << 16 | 4u << 24,
+             7u | static_cast<uint32_t>(tail_leading) << 8 | static_cast<uint32_t>(tail_trailing) << 16, 0}};
+}
+
+void put(std::vector<uint8_t>& bytes, size_t at, int width, uint64_t value) {
+    for (int k = 0; k < width; ++k)
+        bytes[at + static_cast<size_t>(k)] = static_cast<uint8_t>(value >> (8 * (width - 1 - k)));
+}
+
+std::vector<uint8_t> tail_order(const TailLayout& l, uint64_t token, uint32_t account, uint32_t price,
+                                uint32_t quantity) {
+    std::vector<uint8_t> m(tail_length, 0);
+    put(m, 0, 2, tail_length);
+    put(m, 2, 2, l.type);
+    put(m, 4, 8, token);
+    put(m, 12, 4, tail_instrument);
+    m[16] = 1;
+    put(m, 17, 4, price);
+    put(m, tail_quantity, l.quantity_width, quantity);
+    put(m, static_cast<size_t>(l.account_offset), l.account_width, account);
+    return m;
+}
+
+void load_tail_entry(GatewayBench& gateway, int lane, int entry, const std::array<uint32_t, 7>& words,
+                     const char* name) {
+    uint16_t base = static_cast<uint16_t>(address::lane_layout + 8 * entry);
+    for (int word = 0; word < 7; ++word)
+        gateway.write(address::lane(lane, static_cast<uint16_t>(base + word)), words[static_cast<size_t>(word)]);
+    gateway.write(address::lane(lane, static_cast<uint16_t>(base + 7)), 1);
+    uint32_t status = gateway.wait_layout_status(lane, entry);
+    gateway.bench.check(status == static_cast<uint32_t>(entry), "LAYOUT_STATUS 0x%02X for the %s, must be accepted "
+                        "(reason 0)", status, name);
+    gateway.compare(address::lane(lane, address::lane_layout_status), name);
+}
+
+// Open notional of an account as the credit table holds it
+uint32_t open_notional(GatewayBench& gateway, uint32_t account) {
+    Bench& bench = gateway.bench;
+    bench.host->write(address::credit_account, account);
+    bench.host->write(address::credit_command, 0);
+    uint64_t limit = bench.kernel.now() + from_ns(20000);
+    while (gateway.read(address::credit_status) & 1) {
+        if (bench.kernel.now() > limit)
+            bench.fail("CREDIT_STATUS stays busy reading account %u", account);
+    }
+    return gateway.read(address::credit_read_open);
+}
+
+// Second order of each round: how much of it the frame carries ahead of its FCS
+struct TailCase {
+    const char* what;
+    const TailLayout* layout;
+    bool odd_start;       // a 7-byte pass message ahead of the order puts it at an odd frame offset
+    size_t kept;          // message bytes ahead of the FCS
+    size_t datagram;      // bytes of the datagram from the order start; past 36 they begin a heartbeat
+};
+const TailCase tail_cases[] = {
+    {"account and trailing word in the FCS", &one_byte_account, false, 32, 36},
+    {"account and trailing word in the FCS, order at an odd offset", &one_byte_account, true, 32, 36},
+    {"last account byte is the first FCS byte", &split_account, false, 32, 36},
+    {"last quantity byte is the first FCS byte, segment ending at order byte 35", &one_byte_account, false, 31, 35},
+    {"account is the last data byte, odd frame length", &one_byte_account, false, 33, 36},
+    {"trailing word in the FCS, datagram ending on the second FCS byte", &one_byte_account, false, 34, 36},
+    {"trailing word in the FCS, then the length field of a heartbeat", &one_byte_account, false, 34, 38},
+    {"whole order in the frame", &one_byte_account, false, tail_length, 36},
+    {"whole order in the frame, split account layout", &split_account, false, tail_length, 36},
+};
+
+// Orders of frames that end inside their datagram, with checked fields or the trailing word where the FCS is
+void checked_fields_in_fcs(Bench& bench) {
+    GatewayBench gateway(bench);
+    standard_start(gateway);
+    VenueTap tap(gateway);
+    const int lane = 2;
+
+    // Instrument 500 quoted, two order layouts and a 7-byte pass message
+    gateway.set_instrument(tail_instrument, false, false, 1000000, 500, tail_multiplier);
+    gateway.publish_quotes({{tail_instrument, tail_ask - 10, tail_ask}});
+    gateway.sync();
+    load_tail_entry(gateway, lane, one_byte_account.entry, tail_words(one_byte_account),
+                    "layout with a one-byte account");
+    load_tail_entry(gateway, lane, split_account.entry, tail_words(split_account), "layout with a split account");
+    load_tail_entry(gateway, lane, 14, {{0x0032, 7, 0, 0, 0, 0x00FFFF00u, 0}}, "7-byte pass layout");
+    const std::vector<uint8_t> seven = {0x00, 0x07, 0x00, 0x32, 0x5A, 0x5B, 0x5C};
+
+    std::map<uint32_t, uint64_t> charged;
+    std::set<uint32_t> funded;
+    for (uint32_t a = 0; a < 16; ++a)
+        funded.insert(a);
+    size_t records_seen = 0;
+    uint32_t cut_frames = 0;
+    uint64_t token = 0x7A11000000000001ull;
+    for (size_t index = 0; index < sizeof tail_cases / sizeof tail_cases[0]; ++index) {
+        const TailCase& tail = tail_cases[index];
+        const TailLayout& layout = *tail.layout;
+        const size_t quantity_end = tail_quantity + static_cast<size_t>(layout.quantity_width);
+        const size_t account_end = static_cast<size_t>(layout.account_offset + layout.account_width);
+        const bool whole = tail.kept == tail_length && tail.datagram == tail_length;
+        const int rounds = whole ? 2 : 3;
+        for (int round = 0; round < rounds; ++round) {
+            uint32_t first_account = 1 + static_cast<uint32_t>(index * 3 + static_cast<size_t>(round)) % 15;
+            uint32_t second_account = 1 + static_cast<uint32_t>(index * 3 + static_cast<size_t>(round) + 7) % 15;
+            uint32_t first_quantity = 10 + static_cast<uint32_t>(round);
+            uint32_t second_quantity = 20 + static_cast<uint32_t>(index) + static_cast<uint32_t>(round);
+            uint32_t second_price = tail_ask - static_cast<uint32_t>(round);
+            uint64_t first_token = token++;
+            uint64_t second_token = token++;
+
+            // A passing order, then the next order in a frame that ends inside its datagram
+            std::vector<uint8_t> first = gateway.client_segment(
+                lane, 0, tail_order(layout, first_token, first_account, tail_ask, first_quantity));
+            std::vector<uint8_t> payload = tail.odd_start ? seven : std::vector<uint8_t>{};
+            size_t order_at = 54 + payload.size();
+            std::vector<uint8_t> order =
+                tail_order(layout, second_token, second_account, second_price, second_quantity);
+            order.resize(std::min(tail.datagram, tail_length));
+            append(payload, order);
+            if (tail.datagram > tail_length)
+                append(payload, {0x00, 0x08});
+            std::vector<uint8_t> second = gateway.client_segment(lane, 0, payload, whole);
+            size_t data_end = order_at + tail.kept;
+            if (!whole) {
+                size_t datagram_end = 14 + static_cast<size_t>(second[16] << 8 | second[17]);
+                second.resize(data_end);
+                append_fcs(second);
+                bench.check(datagram_end > data_end && datagram_end <= second.size(), "%s: datagram ends at byte %zu "
+                            "of a frame of %zu bytes, not in its FCS", tail.what, datagram_end, second.size());
+            }
+
+            // Fund the account that the FCS bytes name in every second round, so that a check that takes
+            // them as the account can pass
+            uint32_t fcs_account = 0;
+            bool account_in_fcs = account_end > tail.kept;
+            if (account_in_fcs) {
+                fcs_account = static_cast<uint32_t>(field(second, order_at + static_cast<size_t>(layout.account_offset),
+                                                          layout.account_width));
+                if (round % 2 == 0 && fcs_account < 2048 && funded.insert(fcs_account).second)
+                    gateway.set_credit(fcs_account, 2000000000u);
+            }
+
+            size_t from_frame = tap.frames[lane].size();
+            std::string label = std::string(tail.what) + ", round " + std::to_string(round + 1);
+            TrafficOptions options;
+            options.label = label + ", passing order";
+            gateway.send_order_frame(lane, first, options);
+            options.label = label + ", second order";
+            gateway.send_order_frame(lane, second, options);
+            gateway.wait_traffic(100000, label.c_str());
+            std::string named = account_in_fcs ? ", account named by the FCS " + std::to_string(fcs_account) : "";
+            bench.note("%s: frame of %zu bytes, first FCS byte 0x%02X at byte %zu%s", label.c_str(), second.size(),
+                       second[data_end], data_end, named.c_str());
+
+            // A checked decision needs every checked field and the trailing word in message data, and any
+            // other order leaves as a code 13 neuter (specification, Straddling messages)
+            bool checked = quantity_end <= tail.kept && account_end <= tail.kept && tail_trailing + 2 <= tail.kept;
+            uint32_t first_notional = tail_ask * first_quantity * tail_multiplier;
+            uint32_t second_notional = second_price * second_quantity * tail_multiplier;
+            charged[first_account] += first_notional;
+            if (checked)
+                charged[second_account] += second_notional;
+            else
+                ++cut_frames;
+
+            // Frames at the venue pins
+            if (tap.frames[lane].size() != from_frame + 2) {
+                bench.check(false, "%s: %zu frames left the venue port, must be 2", label.c_str(),
+                            tap.frames[lane].size() - from_frame);
+            } else {
+                const ReceivedFrame& out_first = tap.frames[lane][from_frame];
+                bench.check(!out_first.tx_error && out_first.bytes == first, "%s: passing order left %s",
+                            label.c_str(), out_first.tx_error ? "with TX_ER" : "changed");
+                const ReceivedFrame& out_second = tap.frames[lane][from_frame + 1];
+                if (checked) {
+                    bench.check(!out_second.tx_error && out_second.bytes == second, "%s: whole order left %s",
+                                label.c_str(), out_second.tx_error ? "with TX_ER" : "changed");
+                } else {
+                    // Quantity bytes ahead of the FCS zeroed, their sum added to the leading word
+                    // (specification, Checksum compensation)
+                    std::vector<uint8_t> want(second.begin(), second.begin() + static_cast<long>(data_end));
+                    uint16_t sum = 0;
+                    for (size_t i = tail_quantity; i < std::min(quantity_end, tail.kept); ++i) {
+                        size_t at = order_at + i;
+                        sum = refmodel::ones_add(sum, at % 2 == 0 ? static_cast<uint16_t>(want[at] << 8) : want[at]);
+                        want[at] = 0;
+                    }
+                    size_t word = order_at + tail_leading;
+                    uint16_t added = word % 2 == 0 ? sum : static_cast<uint16_t>(sum << 8 | sum >> 8);
+                    uint16_t value = refmodel::ones_add(static_cast<uint16_t>(want[word] << 8 | want[word + 1]), added);
+                    want[word] = static_cast<uint8_t>(value >> 8);
+                    want[word + 1] = static_cast<uint8_t>(value);
+                    const std::vector<uint8_t>& got = out_second.bytes;
+                    bool head = got.size() >= data_end && std::equal(want.begin(), want.end(), got.begin());
+                    bench.check(head, "%s: bytes ahead of the FCS [%s], must be [%s] (quantity zeroed, leading word "
+                                "adjusted)", label.c_str(), hex_bytes(got, order_at + tail_leading, 6).c_str(),
+                                hex_bytes(want, order_at + tail_leading, 6).c_str());
+                    // Stomp from the first FCS byte (specification, Malformed and lost framing)
+                    bench.check(out_second.tx_error && out_second.error_from == data_end &&
+                                    got.size() == second.size(),
+                                "%s: %zu bytes, TX_ER %d from byte %zu, must be %zu bytes stomped from byte %zu",
+                                label.c_str(), got.size(), out_second.tx_error, out_second.error_from,
+                                second.size(), data_end);
+                }
+            }
+
+            // Order and undo records of this round
+            std::vector<std::array<uint8_t, 16>> all = drained(gateway);
+            std::vector<Record> orders, undos;
+            for (size_t k = records_seen; k < all.size(); ++k) {
+                Record r = decode(all[k]);
+                if (r.lane == lane && r.kind == 0)
+                    orders.push_back(r);
+                else if (r.lane == lane && r.kind == 4)
+                    undos.push_back(r);
+            }
+            records_seen = all.size();
+            if (orders.size() != 2) {
+                bench.check(false, "%s: %zu order records, must be 2", label.c_str(), orders.size());
+            } else {
+                const Record& a = orders[0];
+                bench.check(a.code == 0 && a.account == first_account && a.instrument == tail_instrument &&
+                                a.notional == first_notional,
+                            "%s: passing order recorded with code %d account %u instrument %u notional %u, must be "
+                            "0, %u, %u, %u", label.c_str(), a.code, a.account, a.instrument, a.notional, first_account,
+                            tail_instrument, first_notional);
+
+                // A code 13 record carries no instrument or notional, and the account only when that field
+                // was message data (specification, Journal)
+                const Record& b = orders[1];
+                int code = checked ? 0 : 13;
+                uint32_t account = checked || account_end <= tail.kept ? second_account : 0;
+                uint32_t instrument = checked ? tail_instrument : 0;
+                uint32_t notional = checked ? second_notional : 0;
+                bench.check(b.code == code && b.account == account && b.instrument == instrument &&
+                                b.notional == notional,
+                            "%s: second order recorded with code %d account %u instrument %u notional %u, must be "
+                            "%d, %u, %u, %u", label.c_str(), b.code, b.account, b.instrument, b.notional, code,
+                            account, instrument, notional);
+            }
+            if (checked) {
+                bench.check(undos.empty(), "%s: %zu undo records for frames that left whole", label.c_str(),
+                            undos.size());
+            } else {
+                uint32_t account = account_end <= tail.kept ? second_account : 0;
+                bench.check(undos.size() <= 1, "%s: %zu undo records for one neutered order", label.c_str(),
+                            undos.size());
+                for (const Record& u : undos)
+                    bench.check(u.account == account && u.notional == 0,
+                                "%s: undo record with account %u notional %u, must be %u, 0", label.c_str(),
+                                u.account, u.notional, account);
+            }
+
+            // Only the passing orders hold credit. The undo of the stomped frame takes back any charge, so
+            // the notional of the records above is the sharper check.
+            std::set<uint32_t> accounts{first_account, second_account};
+            if (account_in_fcs && fcs_account < 2048)
+                accounts.insert(fcs_account);
+            for (uint32_t a : accounts) {
+                uint32_t open = open_notional(gateway, a);
+                bench.check(open == charged[a], "%s: account %u holds %u open, must be %llu", label.c_str(), a, open,
+                            static_cast<unsigned long long>(charged[a]));
+            }
+        }
+    }
+
+    // Counters, then everything against the model
+    expect_register(gateway, address::lane(lane, count_neutered), cut_frames, "COUNT_NEUTERED");
+    expect_register(gateway, address::lane(lane, count_stomped), cut_frames, "COUNT_STOMPED");
+    for (uint32_t a : funded)
+        if (a >= 16)
+            gateway.compare_credit(a);
+    standard_finish(gateway, false);
+}
+TestRegistration checked_fields_in_fcs_test("checked_fields_in_fcs", "short", checked_fields_in_fcs);
 
 // Forced neuters take no place in the rate slices: a 100 ms limit of 2 on two sessions
 void forced_rate(Bench& bench) {
