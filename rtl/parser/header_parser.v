@@ -536,7 +536,19 @@ module header_parser (
         port_request = ((lookup == LOOKUP_VERIFY && read_count <= read_last) || guess_read) && interlock;
     assign port_address = {1'b1, first_candidate, read_row};
 
-    wire [31:0] sequence_difference = look_sequence - next_sequence;
+    // Keep the difference of the two sequence numbers in a register that loads with either of them, so that
+    // the lookup's decisions start from flip-flops.
+    wire        sequence_load = !rst && lookup != LOOKUP_IDLE && !look_tcp &&
+                                (tcp_ready || (sequence_ready && !look_sequence_known));
+    wire        next_load = !rst && lookup == LOOKUP_VERIFY && read_pending && read_pending_row == 4'd0;
+    wire [31:0] sequence_after = sequence_load ? sequence_number : look_sequence;
+    wire [31:0] next_after = next_load ? port_data : next_sequence;
+    reg  [31:0] sequence_difference;
+    reg         sequence_equal;
+    always @(posedge clk) begin
+        sequence_difference <= sequence_after - next_after;
+        sequence_equal <= sequence_after == next_after;
+    end
     wire [13:0] delta_clamped = (sequence_difference[31] && sequence_difference[30:13] != 18'h3FFFF) ?
                                 14'h2000 : sequence_difference[13:0];
 
@@ -559,7 +571,7 @@ module header_parser (
     wire tcp_open = (lookup == LOOKUP_TCP) && look_tcp && !look_resolved;
     wire tcp_pass = !look_hit || (look_length == 16'd0 && !look_syn);
     wire tcp_lost = !state_row[0] || state_row[1];
-    wire retransmit_search = tcp_open && !tcp_pass && !look_syn && !tcp_lost && sequence_difference != 32'd0 &&
+    wire retransmit_search = tcp_open && !tcp_pass && !look_syn && !tcp_lost && !sequence_equal &&
                              sequence_difference[31] && !search_running;
     wire scrub_payload = tcp_open && (tcp_pass || look_syn ? look_length != 16'd0 : tcp_lost);
     // a scrub of one byte has no room for its compensation, so it is a stomp from the same byte
@@ -731,7 +743,7 @@ module header_parser (
                             // comes a few bytes into the segment and would otherwise wait for the request to age.
                             // The descriptor below asks for it when the sequence number came too late for this.
                             if (read_pending_row == 4'd3 && state_mode == 2'd1 && state_row[29] &&
-                                state_row[28:27] == 2'd0 && look_sequence_known && sequence_difference == 32'd0) begin
+                                state_row[28:27] == 2'd0 && look_sequence_known && sequence_equal) begin
                                 instrument_push <= 1'b1;
                                 slot_allocate <= 1'b1;
                                 preallocated <= 1'b1;
@@ -749,11 +761,11 @@ module header_parser (
                         lookup_stomp_position <= look_start;
                         // flag a lookup that ends without a descriptor
                         segment_skipped <= look_resolved || tcp_pass || look_syn || tcp_lost ||
-                                           (sequence_difference != 32'd0 && !sequence_difference[31]);
+                                           (!sequence_equal && !sequence_difference[31]);
                         // flag a segment that takes the place of the resume of a cut order whose token is complete
                         segment_replaced <= look_hit && !look_resolved && (look_length != 16'd0 || look_syn) &&
                                             state_mode == 2'd1 && state_row[30] && !tcp_lost &&
-                                            (look_syn || sequence_difference != 32'd0);
+                                            (look_syn || !sequence_equal);
                         if (look_resolved)
                             lookup <= LOOKUP_IDLE;
                         else if (!look_hit || (look_length == 16'd0 && !look_syn)) begin
@@ -780,7 +792,7 @@ module header_parser (
                             lookup_stomp <= scrub_single;
                             lookup_done <= 1'b1;
                             lookup <= LOOKUP_IDLE;
-                        end else if (sequence_difference == 32'd0) begin
+                        end else if (sequence_equal) begin
                             segment_retransmit <= 1'b0;
                             segment_mode <= resumable ? state_mode : 2'd0;
                             segment_entry <= state_row[26:23];

@@ -184,48 +184,87 @@ module layout_table (
     wire has_trailing = trailing != 8'hFF;
 
     // Check one span a cycle, an offset and its width less one. The applier sends words 1, 5, 2, 3, 4, 0 and
-    // 6 in that order. Span 1 (the account) is checked as word 2 comes in, spans 2 to 6 are the other fields,
+    // 6 in that order. Span 1 (the account) starts as word 2 comes in, spans 2 to 6 are the other fields,
     // 7 and 8 the compensation words or the fill fields, and the entry is decided in span 9, four cycles
     // after the last word. A span waits until its words are in, because a host read can delay a word.
     reg  [3:0]  span;
     reg  [2:0]  arrived;
     reg  [15:0] entry_select;
     reg  [3:0]  index_one;
-    reg  [7:0]  span_start;
     reg  [8:0]  instrument_last, token_last;
     wire        span_one = load_word_valid && load_word_index == 3'd2;
     wire        span_ready = arrived >= ((span <= 4'd2) ? 3'd3 : (span <= 4'd4) ? 3'd4 : (span <= 4'd6) ? 3'd5 : 3'd7);
     wire        span_go = span != 4'd0 && span_ready;
+    wire [3:0]  span_next = rst ? 4'd0 : span_one ? 4'd2 : !span_go ? span : (span == 4'd9) ? 4'd0 : span + 4'd1;
+
+    // Register the start and width of the next span, so that the span adder and the checks behind it start
+    // from flip-flops. A span is entered only once the words before its own are in, so the only field that
+    // can come in the cycle before its span is checked is the one of span 2, 3 or 5, or the fill quantity.
+    wire        word_three = load_word_valid && load_word_index == 3'd3;
+    wire        word_four = load_word_valid && load_word_index == 3'd4;
+    wire        word_fill = load_word_valid && load_word_index >= 3'd6;
+    reg  [7:0]  next_start;
+    reg  [3:0]  next_width;
     always @(*)
-        case (span)
-            4'd2: span_start = instrument_offset;
-            4'd3: span_start = quantity_offset;
-            4'd4: span_start = price_offset;
-            4'd5: span_start = side_offset;
-            4'd6: span_start = token_offset;
-            4'd7: span_start = checked ? leading : fill_quantity;
-            4'd8: span_start = checked ? trailing : fill_price;
-            default: span_start = load_word_data[7:0];
+        case (span_next)
+            4'd2: begin
+                next_start = span_one ? load_word_data[23:16] : instrument_offset;
+                next_width = {1'b0, span_one ? load_word_data[26:24] : instrument_less};
+            end
+            4'd3: begin
+                next_start = word_three ? load_word_data[7:0] : quantity_offset;
+                next_width = {1'b0, word_three ? load_word_data[10:8] : quantity_less};
+            end
+            4'd4: begin
+                next_start = price_offset;
+                next_width = {1'b0, price_less};
+            end
+            4'd5: begin
+                next_start = word_four ? load_word_data[7:0] : side_offset;
+                next_width = 4'd0;
+            end
+            4'd6: begin
+                next_start = token_offset;
+                next_width = token_less;
+            end
+            4'd7: begin
+                next_start = checked ? leading : word_fill ? load_word_data[7:0] : fill_quantity;
+                next_width = checked ? 4'd1 : 4'd3;
+            end
+            4'd8: begin
+                next_start = checked ? trailing : fill_price;
+                next_width = checked ? 4'd1 : 4'd3;
+            end
+            default: begin
+                next_start = 8'd0;
+                next_width = 4'd0;
+            end
         endcase
 
-    // last byte of the span, from one adder shared by every span
-    reg  [3:0] span_width;
-    always @(*)
-        case (span)
-            4'd2: span_width = {1'b0, instrument_less};
-            4'd3: span_width = {1'b0, quantity_less};
-            4'd4: span_width = {1'b0, price_less};
-            4'd5: span_width = 4'd0;
-            4'd6: span_width = token_less;
-            4'd7, 4'd8: span_width = checked ? 4'd1 : 4'd3;
-            default: span_width = {1'b0, load_word_data[10:8]};
-        endcase
+    reg  [7:0]  span_start;
+    reg  [3:0]  span_width;
+    always @(posedge clk) begin
+        span_start <= next_start;
+        span_width <= next_width;
+    end
+
+    // last byte of the span, from one adder shared by spans 2 to 8
     wire [8:0] span_last = {1'b0, span_start} + {5'd0, span_width};
     wire       span_past = span_last >= {1'b0, length_one};
 
     // Check the overlap of every field in its own span with one pair of subtractors. The compensation words
     // come in with word 5, ahead of the fields, and hold until the entry is decided.
     wire       span_over = field_over_words(leading, trailing, span_start, span_width);
+
+    // Check the account (span 1) from its own registers with an adder of its own, in the cycles after word 2,
+    // so that no check starts from the word as it comes in. The results are first read in span 7.
+    reg [8:0] account_last;
+    reg       account_past, account_over;
+    always @(posedge clk) begin
+        account_last <= {1'b0, account_offset} + {6'd0, account_less};
+        account_past <= {1'b0, account_offset} + {6'd0, account_less} >= {1'b0, length_one};
+        account_over <= field_over_words(leading, trailing, account_offset, {1'b0, account_less});
+    end
 
     // against the quantity (span 3): the leading word must end at its start, the trailing start after it
     wire       span_misplaced = quantity_misplaced;
@@ -245,7 +284,7 @@ module layout_table (
 
     reg [8:0] last_field, last_checked;
     reg [7:0] lowest, field_lowest;
-    reg       field_past, account_past, token_past, words_past, field_over;
+    reg       field_past, token_past, words_past, field_over;
     reg       instrument_late, token_late, fields_late, misplaced, duplicate, overlap_seen;
 
     always @(posedge clk) begin
@@ -272,11 +311,10 @@ module layout_table (
 
         // field spans, kept apart by kind because the class may not be in yet
         if (span_one) begin
-            field_past <= span_past;
-            field_over <= span_over;
-            account_past <= span_past;
-            last_field <= span_last;
-            lowest <= span_start;
+            field_past <= 1'b0;
+            field_over <= 1'b0;
+            last_field <= 9'd0;
+            lowest <= load_word_data[7:0];
         end else if (field_span) begin
             if (span_past)
                 field_past <= 1'b1;
@@ -302,7 +340,7 @@ module layout_table (
 
         // compensation words or fill fields; the words also bound the bytes that carry a role
         if (span_go && span == 4'd7) begin
-            last_checked <= last_field;
+            last_checked <= (account_last > last_field) ? account_last : last_field;
             field_lowest <= lowest;
             words_past <= word_past;
         end else if (span_go && span == 4'd8 && word_past)
@@ -313,7 +351,7 @@ module layout_table (
         // Join the field overlaps, final after span 6, with the words over the length and type fields as
         // FRAMING stands now, so that the reason choice reads one register.
         if (span_go && span == 4'd8)
-            overlap_seen <= field_over || (header_start[leading[3:0]] && leading[7:4] == 4'd0) ||
+            overlap_seen <= field_over || account_over || (header_start[leading[3:0]] && leading[7:4] == 4'd0) ||
                             (header_start[trailing[3:0]] && trailing[7:4] == 4'd0);
         if (span_go && (span == 4'd7 || span == 4'd8) && span_start < lowest)
             lowest <= span_start;
@@ -321,8 +359,8 @@ module layout_table (
 
     // the first byte with a role: the lowest field or word start, and never past the message length
     wire [7:0] role_lowest = (!checked || length_one < lowest) ? length_one : lowest;
-    wire       past_end = words_past || (checked && field_past) || ((execution || cancel) && token_past) ||
-                          (cancel && account_past);
+    wire       past_end = words_past || (checked && (field_past || account_past)) ||
+                          ((execution || cancel) && token_past) || (cancel && account_past);
     wire       overlap = checked && overlap_seen;
 
     // pick the reason: class, length and widths first, then in rule order
@@ -369,8 +407,18 @@ module layout_table (
                             misplaced_words     ? 4'd10 :
                             late_token          ? 4'd12 :
                             too_fast            ? 4'd13 : 4'd0;
-    wire accepted = reason_now == 4'd0;
     wire deciding = span_go && span == 4'd9;
+
+    // Collect in span 8 every refusal that is final by then, so that the acceptance in span 9 reads only
+    // the rules that span 8 itself sets.
+    reg  refused_early;
+    always @(posedge clk)
+        if (span_go && span == 4'd8)
+            refused_early <= (class_one > 4'd8) || (length_one < 8'd4) || wide ||
+                             (checked && (field_past || account_past)) || ((execution || cancel) && token_past) ||
+                             (cancel && account_past) || too_short || no_trailing || late_instrument ||
+                             duplicate || misplaced_words || late_token;
+    wire accepted = !refused_early && !words_past && !(checked && (fields_late || overlap_seen)) && !too_fast;
 
     wire [131:0] decoded = {instrument_last[7:0], field_lowest, last_checked[7:0], trailing, leading,
                             token_little, token_less[2:0], token_offset,
@@ -381,7 +429,8 @@ module layout_table (
                             account_little, account_less[1:0], account_offset,
                             length_one, class_one};
 
-    // write the accepted entry
+    // Write the accepted entry. The type value of a refused entry is written too, which is harmless because
+    // the entry is left invalid, and keeps the acceptance off the enables of the 256 type bits.
     wire [15:0] entry_write = deciding ? entry_select : 16'd0;
     wire [15:0] entry_clear = invalidate_valid ? 16'd1 << invalidate_index : 16'd0;
     integer     entry;
@@ -412,7 +461,7 @@ module layout_table (
             end
         end
         for (entry = 0; entry < 16; entry = entry + 1)
-            if (entry_write[entry] && accepted)
+            if (entry_write[entry])
                 type_value[entry] <= type_one;
     end
 

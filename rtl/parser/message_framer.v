@@ -472,9 +472,17 @@ module message_framer (
     wire       look_complete = !look_fill ? complete_none : look_two ? complete_two : complete_one;
 
     // the type and length bytes, caught as they are written so that the match can follow the last one
-    reg  [7:0] type_first, type_second, length_first, length_second;
+    reg  [7:0] type_low, type_high, length_first, length_second;
     wire [3:0] type_next_offset = {1'b0, type_offset} + 4'd1;
     wire [3:0] length_next_offset = {1'b0, length_offset} + 4'd1;
+
+    // Catch the type bytes straight into the low and high byte of the type value, so that the match starts
+    // from flip-flops. Their places follow FRAMING a cycle late, as the header length does.
+    reg  [3:0] type_low_at, type_high_at;
+    always @(posedge clk) begin
+        type_low_at <= (type_two && !type_little) ? type_next_offset : {1'b0, type_offset};
+        type_high_at <= type_little ? type_next_offset : {1'b0, type_offset};
+    end
 
     // write a caught byte from the preload word, the second byte or the first byte of the fill
     function [2:0] catching;
@@ -501,27 +509,29 @@ module message_framer (
             caught = selects[1] ? preloaded[31 - 8 * lane -: 8] : selects[0] ? second : first;
         end
     endfunction
-    wire [2:0] type_first_catch = catching({1'b0, type_offset}, window_preload, preload_row, window_fill, look_two,
-                                           look_filled, rst);
-    wire [2:0] type_second_catch = catching(type_next_offset, window_preload, preload_row, window_fill, look_two,
-                                            look_filled, rst);
+    wire [2:0] type_low_catch = catching(type_low_at, window_preload, preload_row, window_fill, look_two,
+                                         look_filled, rst);
+    wire [2:0] type_high_catch = catching(type_high_at, window_preload, preload_row, window_fill, look_two,
+                                          look_filled, rst);
     wire [2:0] length_first_catch = catching({1'b0, length_offset}, window_preload, preload_row, window_fill, look_two,
                                              look_filled, rst);
     wire [2:0] length_second_catch = catching(length_next_offset, window_preload, preload_row, window_fill, look_two,
                                               look_filled, rst);
-    wire [7:0] type_first_data = caught(type_first_catch[2:1], type_offset[1:0], preload_data, look_byte_one,
-                                        look_word_data[7:0]);
-    wire [7:0] type_second_data = caught(type_second_catch[2:1], type_next_offset[1:0], preload_data, look_byte_one,
-                                         look_word_data[7:0]);
+    wire [7:0] type_low_data = caught(type_low_catch[2:1], type_low_at[1:0], preload_data, look_byte_one,
+                                      look_word_data[7:0]);
+    wire [7:0] type_high_data = caught(type_high_catch[2:1], type_high_at[1:0], preload_data, look_byte_one,
+                                       look_word_data[7:0]);
     wire [7:0] length_first_data = caught(length_first_catch[2:1], length_offset[1:0], preload_data, look_byte_one,
                                           look_word_data[7:0]);
     wire [7:0] length_second_data = caught(length_second_catch[2:1], length_next_offset[1:0], preload_data,
                                            look_byte_one, look_word_data[7:0]);
     always @(posedge clk) begin
-        if (type_first_catch[0])
-            type_first <= type_first_data;
-        if (type_second_catch[0])
-            type_second <= type_second_data;
+        if (type_low_catch[0])
+            type_low <= type_low_data;
+        if (!type_two)
+            type_high <= 8'd0;
+        else if (type_high_catch[0])
+            type_high <= type_high_data;
         if (length_first_catch[0])
             length_first <= length_first_data;
         if (length_second_catch[0])
@@ -529,17 +539,11 @@ module message_framer (
     end
 
     // match the type and read the length from the caught bytes, which hold still from the fill to the decode
-    wire [15:0] type_raw = !type_two ? {8'd0, type_first} :
-                           type_little ? {type_second, type_first} : {type_first, type_second};
     wire [15:0] length_raw = !length_two ? {8'd0, length_first} :
                              length_little ? {length_second, length_first} : {length_first, length_second};
 
-    assign match_type = type_raw;
-    // the lookahead's decode never meets a segment start, so it takes the row first
+    assign match_type = {type_high, type_low};
     reg    look_decoding;
-    // while the session rows are read, the row of the straddling message is looked at for its token
-    assign row_index = look_decoding ? look_index : (state != IDLE) ? entry :
-                       segment_valid ? segment_entry : segment_state[26:23];
 
     // one planner serves the resumed message at segment start and the looked-ahead messages later
     wire        plan_resume = state == PLAN;
@@ -621,6 +625,18 @@ module message_framer (
     reg         token_owed;
     reg         clear_waiting;
     wire        stray_push, stray_allocate;
+
+    // Select the row index with a registered copy of state == IDLE, so that the row read starts close to its
+    // flip-flops. The copy repeats the transitions into and out of IDLE and must change with them.
+    reg         row_idle;
+    always @(posedge clk)
+        row_idle <= rst || (state == IDLE && !segment_valid) || state == 3'd1 || state > COMMIT ||
+                    (state == COMMIT && (commit_ready || !commit_valid) && (!token_owed || stray_push));
+    // The lookahead's decode never meets a segment start, so it takes the row first. While the session rows
+    // are read, the row of the straddling message is looked at for its token.
+    assign row_index = look_decoding ? look_index : !row_idle ? entry :
+                       segment_valid ? segment_entry : segment_state[26:23];
+
     wire        start_fresh = at_boundary && look_here && look_usable && !look_stomp_reg &&
                               !check_busy && !token_owed;
     wire        resume_forced = plan_tag && (plan_force != 5'd0);
@@ -832,6 +848,13 @@ module message_framer (
         end
     endfunction
 
+    // Code both bytes of the buffer word and of the input word ahead of the byte choice, so that the side
+    // compares start from the word reads.
+    wire [1:0] side_high = word_current ? side_code(current_data[15:8], buy_value, sell_value) :
+                                          side_code(main_data[15:8], buy_value, sell_value);
+    wire [1:0] side_low = word_current ? side_code(current_data[7:0], buy_value, sell_value) :
+                                         side_code(main_data[7:0], buy_value, sell_value);
+
     wire [31:0] instrument_data;
     integer l;
     always @(posedge clk) begin
@@ -869,7 +892,7 @@ module message_framer (
         else if (start_resume)
             check_side <= side_code(side, look_row[71:64], look_row[79:72]);
         else if (capture_load && side_write)
-            check_side <= side_code(side_data, buy_value, sell_value);
+            check_side <= (side_second || position[0]) ? side_low : side_high;
     end
 
     // The instrument index leaves as its last byte is taken, which is always a capture cycle, so the

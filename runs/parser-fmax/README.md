@@ -1,0 +1,101 @@
+# Out-of-context Fmax of the order parser
+
+At 3af1ecd the order parser alone (`runs/ooc-units/run.sh parser`, `clk` at 120 MHz) reached 96.70, 102.00 and 93.26 MHz on seeds 1, 2 and 3, against 99.8 to 105.1 MHz at 55af931. The mends of this round and the area work (`runs/area-fit`) had lengthened paths in the layout loader, the header parser and the framer's lookahead.
+
+## Cause
+
+Over seeds 1 to 18 of 3af1ecd the critical path ended in these places:
+
+| Critical path | Seeds |
+|---|---|
+| `span` through the span adder to the enable of `last_field` (layout loader) | 6 |
+| `class_one` through the reason choice to the enables of `type_value` (layout loader) | 5 |
+| `compare_own` or the type bytes through the type match to `look_index` (framer) | 3 |
+| `state` through the row index and the layout row read to `look_bad` (framer) | 2 |
+| `next_sequence` through the sequence difference to the lookup's decisions (header parser) | 1 |
+| the side byte through the side compares to `check_side` (framer) | 1 |
+
+Every path had 2.2 to 3.1 ns of logic and 6.7 to 8.4 ns of routing. The loader chose the start and width of each span from the span count with an 8-way multiplexer, ran them through the shared span adder and compared the result with `last_field`, all in one cycle (seed 2):
+
+```
+Info:    routing  1.13  1.52 Net layouts.span[1] (36,55) -> (39,56)
+Info:    routing  0.83  6.78 Net layouts.span_last[2] (36,60) -> (36,62)
+Info:      setup  0.00  9.80 Source layouts.last_field_TRELLIS_FF_Q_6.CE
+Info: 3.13 ns logic, 6.67 ns routing
+```
+
+The account span took its operands from the session table's read register as the word came in, so the same adder and compare also started from the word bus. The loader's acceptance was the 13-way reason choice compared with zero, and it fed the write enables of all 256 type bits, the 16 valid bits and the row store (seed 3, 10.72 ns). The header parser subtracted the stored next sequence from the segment's sequence number and tested the 32-bit result for zero in the cycle of each decision (seed 1, 10.34 ns). In the framer, the row index was decoded from `state` in five LUT levels ahead of the row read in LUT RAM, the type value passed the FRAMING byte order and the loader's own type through two multiplexers ahead of the 16 comparators, and the side byte was chosen before it was compared with the buy and sell values.
+
+## Fix
+
+No output of the parser moves by a cycle. Each new register holds what the expression it replaces would give in the same cycle.
+
+Layout loader (`layout_table.v`):
+- The start and width of the next span are registered from the next span count and the field values after this cycle's word. A span is entered only once the words before its own are in, so only spans 2, 3 and 5 and the fill quantity of span 7 take their field from the word in the cycle it comes in.
+- The account is checked from its own registers with an adder and overlap check of its own, in the cycles after word 2. Its last byte joins `last_checked` in span 7, its overlap joins `overlap_seen` in span 8 and its past-the-end flag joins the decision in span 9.
+- Every refusal that is final by span 8 is collected in `refused_early`, so that the acceptance in span 9 reads six registers.
+- The type value is written at the decision whether or not the entry is accepted. A refused entry is left invalid, and every use of a type value is gated by its valid bit.
+
+Header parser (`header_parser.v`): the difference and the equality of the two sequence numbers are kept in registers, loaded from the values that `look_sequence` and `next_sequence` take in the same cycle.
+
+Framer (`message_framer.v`, none of the lines that feed `account_whole`, `account_before_fcs` or `context_data_end`):
+- A registered copy of `state == IDLE` selects the row index. It repeats the transitions into and out of IDLE.
+- The type bytes are caught straight into the low and high byte of the type value, at places registered from FRAMING as the header length already is. FRAMING changes only while the parser is idle, so the cycle of delay is never seen.
+- Both bytes of the buffer word and of the input word are coded against the buy and sell values before the byte is chosen.
+
+The changes were checked as follows:
+- A copy of the RTL with assertions (not committed) compared every new register with the expression it replaces in the 24 parser unit cases: the span operands in every checked span, the acceptance at every decision, both sequence registers and the row index copy in every cycle, the type value in every cycle of `LOOK_MATCH` and the side code at every side capture. Nothing differed. The same was run with FRAMING set to little-endian, one-byte and moved type fields (seven settings), where most cases fail on the framing but the assertions still compare. A planted error in the high byte's place was caught.
+- The old and new layout loader were run side by side in Icarus on 80,000 random loads over 20 seeds, half of them the own order layout with one or two fields moved, with random gaps between the words, type matches, invalidations and FRAMING changes. Every output was compared in every cycle and none differed. Reasons 0, 1 and 3 to 13 occurred. Removing any one of the four word bypasses, the account overlap, the account's last byte, the account's past-the-end flag, or the late token or too-fast rule from the acceptance made the comparison fail. A bypass of the price span, which the word order never needs, made no difference and was left out.
+
+## Results
+
+Out of context, `OOC_DIR=build/ooc JOBS=3 bash runs/ooc-units/run.sh parser`, then `SEEDS="4 5 ... 18"` into the same folder:
+
+| | Seed 1 | Seed 2 | Seed 3 | Seeds 4 to 9, median and range | Seeds 1 to 18, median and range |
+|---|---|---|---|---|---|
+| 3af1ecd | 96.70 | 102.00 | 93.26 | 99.82, 96.46 to 102.68 | 98.44, 93.26 to 102.93 |
+| After | 110.68 | 109.47 | 108.13 | 102.62, 96.88 to 109.85 | 106.50, 96.88 to 112.04 |
+
+All figures are in MHz. Seeds 1 to 3 of 3af1ecd were run again here and gave the same figures as before. The steps were timed one after the other on seeds 1 to 9 and some on seeds 1 to 18:
+
+| Step | Seeds 1, 2, 3 | Median (seeds) | TRELLIS_COMB |
+|---|---|---|---|
+| 3af1ecd | 96.70, 102.00, 93.26 | 98.44 (18) | 7,764 |
+| loader span operands and acceptance, sequence registers | 101.01, 98.35, 96.74 | 98.35 (9) | 7,972 |
+| and the account's own checks, the row index copy | 100.63, 105.27, 107.70 | 103.65 (9) | 7,989 |
+| and the type bytes in place | 105.23, 107.77, 104.53 | 103.96 (18) | 8,003 |
+| and the side codes, as left | 110.68, 109.47, 108.13 | 106.50 (18) | 8,095 |
+
+Two other forms were timed and not kept. Loading the framer's stomp and scrub positions in every cycle instead of with their pulses, on top of the type bytes, gave 103.01, 107.14 and 106.07 MHz and a median of 104.64 MHz over 18 seeds with 8,001 cells. The same together with the side codes gave 100.21, 101.77 and 99.62 MHz and a median of 102.66 MHz with 8,085 cells. The spread between such forms is of the order of the spread between seeds, so the choice rests on seeds 1 to 3 and the 18-seed median.
+
+Over the 18 seeds of the design as left, the critical path ends in the framer's capture enables of `account`, `price` and `window`, from the input register through the input word compare (10 seeds), in the header parser's `word_range_start` from `header_length` (4 seeds), and once each in the blind byte count, the lookahead position, the tail's class and the loader's new span width register (seed 10, 107.30 MHz). The worst (seed 8, 96.88 MHz) runs from `in_valid` to the enable of `account`, with 2.0 ns of logic and 8.3 ns of routing.
+
+## Other checks
+
+| Command | 3af1ecd | After |
+|---|---|---|
+| `bash tests/unit/parser/run.sh` | 24 passed | 24 passed, and the planted fault of `--mutant` caught |
+| `PARSER_DELAY=N bash tests/unit/parser/run.sh`, N from 24 down to 6 | see below | the same margin for every case |
+| `TB_JOBS=3 make -C tests/top tb` | 84 passed, known miss `clock_loss_pll_a`, least margin 7 | 84 passed, known miss `clock_loss_pll_a`, least margin 7 |
+| `bash tests/refmodel/run.sh` | not run | 45 passed, 5 planted faults caught |
+| `bash flow/lint.sh` | not run | no findings |
+| `bash flow/synth.sh && bash flow/pack.sh`, TRELLIS_COMB | 80,870 (d77dcb0, same RTL) | 82,079 of 83,640 (98.1%) |
+
+In the top-level set, the number of decisions and the least and greatest margin of every lane are the same in all 80 scenario logs, and the least margin is 7 `tx_clk` cycles in `retransmission_long_log`, as before. The parser takes 331 more cells alone (8,095 against 7,764 out of context), 92 of them for the side codes, and the packed design 1,209 more, which leaves 1,561 logic cells free.
+
+Lead margins, 24 less the lowest `PARSER_DELAY` from which the case passes at every higher value, the same on 3af1ecd and after. A margin of 18 means that the case passes down to 6, the lowest value tried.
+
+| Case | Margin |
+|---|---|
+| `layout_load`, `loader_token_lead`, `registers`, `single_byte_scrub`, `fragments_counted` | 18 |
+| `loader_rejections`, `session_after_reset` | 15 |
+| `one_order_per_frame`, `gap_stomp`, `unknown_type_scrub`, `lane_disabled_and_fault`, `other_frames`, `forced_account_frame_end`, `shared_signature` | 14 |
+| `packed_segments`, `vlan_tag`, `heartbeats_at_line_rate`, `shortest_length_at_line_rate` | 13 |
+| `venue_port_sessions` | 11 |
+| `cuts_at_every_byte` | 9 |
+| `retransmission`, `fresh_after_resume`, `resume_replaced` | 6 |
+| `log_search_depth` | 4 |
+
+## Not checked
+
+Hold was not checked, and neither the whole-design placement nor the full-length testbench was run. The planted-fault table (`tests/mutation/run.py`) was not run, since none of its rows is in the parser. The assertion copy and the side-by-side loader bench were not added to the repository. The row index copy repeats the framer's transitions into and out of IDLE, and only the assertion run shows that the two agree. The resources table in `doc/resources.rst` and the figures of the README still give the parser as it was at d77dcb0.
