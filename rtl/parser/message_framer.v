@@ -81,7 +81,13 @@ module message_framer (
     output reg         context_stomp,
     output reg [10:0]  context_stomp_position,
     input              context_stomped,   // taken a cycle late, which is harmless for a stomped frame
-    input      [10:0]  context_data_end,  // the first FCS byte of a frame that cuts its datagram, else 2047
+
+    // bytes up to the last data byte are message data of the watched frame; final once the frame has ended
+    output     [3:0]   watch_tag,
+    output reg [11:0]  watch_limit,
+    output reg         watch_limited,
+    input      [11:0]  data_last,
+    input              data_final,
 
     // slots
     input      [2:0]   slot_next,
@@ -101,6 +107,13 @@ module message_framer (
     output             check_instrument,
     output             check_resumed,
     output             check_account_valid,
+    output             check_clear,
+    output             check_hold,
+    output             check_fix,
+    output     [4:0]   check_fix_force,
+    output             check_fix_account,
+    output             spare_valid,
+    output     [2:0]   spare_slot,
     output     [31:0]  check_account,
     output reg [1:0]   check_side,
     output     [31:0]  check_price,
@@ -201,6 +214,7 @@ module message_framer (
     reg         part_tag;
     reg         part_compensation_valid;
     reg [7:0]   part_compensation;
+    reg         part_spare;
     reg [4:0]   part_force;
     reg         part_forced;
     reg         part_instrument;
@@ -358,6 +372,9 @@ module message_framer (
 
     wire running = state == RUN;
     wire checked_part = (class_value == 4'd1) || (class_value == 4'd2);
+    // no part starts and no check is pushed while the last check waits or its frame end is watched
+    reg  watch_busy;
+    wire check_waiting = check_busy || watch_busy;
     // the fields stay put while a check waits, unless every checked byte of the message has passed
     reg  checked_passed;
     reg  token_early;
@@ -405,13 +422,21 @@ module message_framer (
                         quantity_distance[1:0] <= quantity_less;
     wire quantity_two = (quantity_distance == 9'h1FF) ||
                         (!quantity_distance[8] && quantity_distance[7:2] == 6'd0 && quantity_distance[1:0] < quantity_less);
+    // The leading word beside a trailing one is stored as a spare (roles 4 and 5), which the tail turns into
+    // the compensation word when the trailing word falls in the FCS of a cut frame. The loader places the
+    // leading word right before the quantity.
+    wire       leading_near = part_spare && quantity_distance[8:2] == 7'h7F;
     wire [2:0] role_one = (blind || !part_tag) ? 3'd0 :
                           (part_compensation_valid && offset == part_compensation) ? 3'd2 :
                           (part_compensation_valid && offset_less_one == part_compensation) ? 3'd3 :
+                          (leading_near && quantity_distance[1:0] == 2'd2) ? 3'd4 :
+                          (leading_near && quantity_distance[1:0] == 2'd3) ? 3'd5 :
                           quantity_one ? 3'd1 : 3'd0;
     wire [2:0] role_two = (blind || !part_tag) ? 3'd0 :
                           (part_compensation_valid && offset_plus_one == part_compensation) ? 3'd2 :
                           (part_compensation_valid && offset == part_compensation) ? 3'd3 :
+                          (leading_near && quantity_distance[1:0] == 2'd1) ? 3'd4 :
+                          (leading_near && quantity_distance[1:0] == 2'd2) ? 3'd5 :
                           quantity_two ? 3'd1 : 3'd0;
 
     assign role_high = {role_one, part_slot};
@@ -547,7 +572,8 @@ module message_framer (
     // the decode always follows the match, so its flag is registered from the match
     always @(posedge clk)
         look_decoding <= !rst && look_state == LOOK_MATCH && !plan_resume;
-    wire        plan_tag, plan_compensation_valid, plan_stomp, plan_instrument, plan_missing, plan_token_before;
+    wire        plan_tag, plan_compensation_valid, plan_spare, plan_stomp, plan_instrument, plan_missing;
+    wire        plan_token_before;
     wire [7:0]  plan_compensation;
     wire [4:0]  plan_force;
     reg  [1:0]  plan_wait;
@@ -605,6 +631,7 @@ module message_framer (
         .tag_quantity(plan_tag),
         .compensation_valid(plan_compensation_valid),
         .compensation(plan_compensation),
+        .spare(plan_spare),
         .stomp(plan_stomp),
         .force_code(plan_force),
         .instrument(plan_instrument),
@@ -622,10 +649,10 @@ module message_framer (
     reg         clear_waiting;
     wire        stray_push, stray_allocate;
     wire        start_fresh = at_boundary && look_here && look_usable && !look_stomp_reg &&
-                              !check_busy && !token_owed;
+                              !check_waiting && !token_owed;
     wire        resume_forced = plan_tag && (plan_force != 5'd0);
     wire        resume_usable = (resume_offset < resume_length) && !plan_stomp && (plan_wait == 2'd0);
-    wire        start_resume = (state == PLAN) && resume_usable && !check_busy && !stomp_seen && !token_stray &&
+    wire        start_resume = (state == PLAN) && resume_usable && !check_waiting && !stomp_seen && !token_stray &&
                                !clear_waiting;
 
     // log a message start unless it lies before the old next sequence
@@ -663,7 +690,7 @@ module message_framer (
     wire        token_preloaded = preload_valid && preload_row == 3'd6 && state == IDLE && !segment_valid &&
                                   straddle_next && resume_checked;
     wire        token_planned = state == PLAN && plan_wait == 2'd1 && resume_checked && !token_early &&
-                                !check_busy && !token_owed && !clear_waiting;
+                                !check_waiting && !token_owed && !clear_waiting;
     always @(posedge clk)
         if (rst || state == FINISH || stray_push)
             token_early <= 1'b0;
@@ -699,7 +726,7 @@ module message_framer (
     wire       owed_account_valid = {1'b0, owed_account_field[7:0]} + {7'd0, owed_account_field[9:8]} <
                                     {1'b0, owed_offset};
 
-    assign stray_push = token_owed && !check_busy &&
+    assign stray_push = token_owed && !check_waiting &&
                         (token_stray || state == COMMIT || (state == RUN && !(in_message && part_tag)));
     assign stray_allocate = stray_push && !owed_allocated;
 
@@ -717,7 +744,7 @@ module message_framer (
                 token_stray <= 1'b1;
             if (plan_idle && segment_mode == 2'd3 && token_owed)
                 clear_waiting <= 1'b1;
-            else if (!token_owed && !check_busy)
+            else if (!token_owed && !check_waiting)
                 clear_waiting <= 1'b0;
         end
 
@@ -761,23 +788,161 @@ module message_framer (
                                        !account_one[9] && (account_one[8:0] > {7'd0, account_less});
     wire       account_counts = part_force != 5'd12 && !part_missing;
 
-    // A frame cut inside its datagram lets the framer take the FCS and the rest of the last word as message
-    // bytes, so a stray check of the part counts the account only when its last byte lies before the FCS.
-    // Both flags are taken up to the segment's finish, from registers only, and hold while the stray check
-    // waits. The cut reaches the context before the stomp stops the framer, so the last flags see it.
-    wire [12:0] account_end = {2'd0, position} - {{4{account_distance[8]}}, account_distance} +
-                              {11'd0, account_less};
-    reg         account_whole, account_before_fcs;
+    // keep the account flag of the part up to the segment's finish for a stray check
+    reg         account_whole;
     always @(posedge clk)
-        if (running || finishing) begin
+        if (running || finishing)
             account_whole <= account_now;
-            account_before_fcs <= $signed(account_end) < $signed({2'd0, context_data_end});
-        end
-    wire   stray_account_valid = owed_part ? account_whole && account_before_fcs && account_counts :
-                                             owed_account_valid;
+    wire   stray_account_valid = owed_part ? account_whole && account_counts : owed_account_valid;
     wire   account_held_valid = stray_select ? stray_account_valid : account_now && account_counts;
     wire   account_step_valid = stray_select ? stray_account_valid : account_stepped && account_counts;
     assign check_account_valid = advance ? account_step_valid : account_held_valid;
+
+    // A frame that ends inside its datagram lets the framer take its FCS, and the rest of its last word, as
+    // message bytes. A check therefore waits, unless the input was far enough ahead, until the bound of
+    // message data passes its fields or the frame ends: the last checked byte and the trailing word of a
+    // checked order, and the account it carries. A field found in the FCS neuters a checked order with code
+    // 13, drops the account, and hands the compensation of a trailing word there to the spare leading word.
+    // A part counts every byte up to 5 before its IPv4 end as data, so only fields in the last 4 bytes of the
+    // datagram wait, and the trailing word only when it ends at most 5 bytes after the quantity start. So no
+    // check waits for a byte more than 9 after the quantity start, which keeps the decision deadline. Not
+    // covered are a frame that ends earlier in its datagram, a trailing word further out that is alone in the
+    // FCS, and the spare of a forced neuter.
+    wire        part_check = !stray_select;
+    wire        track_checked = part_check && !part_forced;
+    wire        track_account = part_check ? account_stepped && account_counts :
+                                             owed_part && account_whole && account_counts;
+    // the trailing word follows the quantity, so the difference is positive
+    wire [7:0]  trailing_gap = part_compensation - quantity_offset;
+    wire        trailing_within = trailing_gap[7:3] == 5'd0 && trailing_gap[2:0] <= 3'd4;
+
+    // the account ends at least 4 bytes before a byte already taken from a word that is not the last
+    function account_behind;
+        input [8:0] distance;
+        input [1:0] less;
+        begin
+            case (less)
+                2'd0: account_behind = distance[3] || (distance[2] && distance[1]);
+                2'd1: account_behind = distance[3] || (distance[2] && distance[1] && distance[0]);
+                2'd2: account_behind = distance[3];
+                default: account_behind = distance[3] && distance[2:0] != 3'd0;
+            endcase
+            account_behind = !distance[8] && (distance[7:4] != 4'd0 || account_behind);
+        end
+    endfunction
+    wire        account_early = account_behind(account_distance, account_less);
+
+    // The fields lie within a few bytes of the position at the push, so they are held as small distances
+    // from it and compared with the distance of the bound in plain logic rather than in carry chains.
+    function [4:0] difference5;
+        input [4:0] minuend;
+        input [4:0] subtrahend;
+        reg         carry;
+        integer     bit_index;
+        begin
+            carry = 1'b1;
+            for (bit_index = 0; bit_index < 5; bit_index = bit_index + 1) begin
+                difference5[bit_index] = minuend[bit_index] ^ !subtrahend[bit_index] ^ carry;
+                carry = (minuend[bit_index] && !subtrahend[bit_index]) ||
+                        (carry && (minuend[bit_index] ^ !subtrahend[bit_index]));
+            end
+        end
+    endfunction
+    function not_above5;
+        input [4:0] left;
+        input [4:0] right;
+        reg   [4:0] left_biased, right_biased;
+        integer     bit_index;
+        begin
+            left_biased = {!left[4], left[3:0]};
+            right_biased = {!right[4], right[3:0]};
+            not_above5 = 1'b1;
+            for (bit_index = 0; bit_index < 5; bit_index = bit_index + 1)
+                if (left_biased[bit_index] != right_biased[bit_index])
+                    not_above5 = right_biased[bit_index];
+        end
+    endfunction
+
+    // The 8 bytes after the position of the last cycle are message data, by the bound of a part or by the
+    // exact one. The limit reaches the bound two cycles after the part it follows, and a watch that ends
+    // leaves its frozen limit in the bound for as long.
+    reg         watch_idle, bound_live, limit_off, bound_exact, lag_ok, lag_exact;
+    reg  [10:0] watch_position;
+    wire [12:0] lag_distance = {1'b0, data_last} - {2'd0, watch_busy ? watch_position : position};
+    wire        lag_reached = !lag_distance[12] && lag_distance[11:3] != 9'd0;
+    always @(posedge clk) begin
+        watch_idle <= !watch_busy;
+        bound_live <= watch_idle && !watch_busy;
+        limit_off <= !part_check;
+        bound_exact <= limit_off;
+        lag_ok <= bound_live && lag_reached;
+        lag_exact <= bound_live && bound_exact && lag_reached;
+    end
+    assign check_clear = !part_check ? !track_account || account_early || lag_exact :
+                         !part_forced ? lag_ok : !track_account || account_early || lag_ok;
+
+    // follow the framer until a check is pushed, then hold
+    reg         watch_settle, watch_gate, watch_checked, watch_trailing, watch_account, watch_spare;
+    reg         watch_checked_next, watch_account_far;
+    reg  [3:0]  watch_tag_held;
+    reg  [2:0]  watch_slot;
+    reg  [4:0]  watch_trailing_from, watch_account_margin;
+    always @(posedge clk)
+        if (!watch_busy) begin
+            watch_position <= position;
+            watch_tag_held <= tag;
+            watch_slot <= check_slot;
+            watch_checked <= track_checked;
+            watch_checked_next <= !checked_at;
+            watch_trailing <= track_checked && trailing_within;
+            watch_trailing_from <= difference5(trailing_gap[4:0], quantity_distance[4:0]);
+            watch_account <= track_account;
+            watch_account_far <= !account_distance[8] && account_distance[7:4] != 4'd0;
+            watch_account_margin <= difference5(account_distance[4:0], {3'd0, account_less});
+            watch_spare <= part_check && part_spare;
+            watch_limit <= {1'b0, payload_end} - 12'd5;
+            watch_limited <= part_check;
+        end
+    assign watch_tag = watch_busy ? watch_tag_held : tag;
+
+    // compare the distances from the push position with that of the last data byte
+    wire [4:0]  lag_low = lag_distance[4:0];
+    wire        lag_high = !lag_distance[12] && lag_distance[11:4] != 8'd0;
+    wire        lag_small = lag_distance[12:4] == 9'd0 || lag_distance[12:4] == 9'h1FF;
+    reg inside_checked, inside_trailing, inside_account, bound_final;
+    always @(posedge clk) begin
+        inside_checked <= lag_high || (lag_small && not_above5({4'd0, watch_checked_next}, lag_low));
+        inside_trailing <= lag_high || (lag_small && !not_above5(lag_low, watch_trailing_from));
+        inside_account <= lag_high || (lag_small && (watch_account_far || !not_above5(lag_low, ~watch_account_margin)));
+        bound_final <= data_final;
+    end
+
+    // The compares hold from the second cycle after the push. A trailing word that is not waited for comes
+    // after the last checked byte, so it lies in the FCS whenever that byte does.
+    wire gate_known = (!watch_checked || inside_checked || bound_final) &&
+                      (!watch_trailing || inside_trailing || bound_final) &&
+                      (!watch_account || inside_account || bound_final);
+    wire watch_known = !watch_settle && gate_known;
+    always @(posedge clk) begin
+        watch_settle <= check_push;
+        if (rst)
+            watch_busy <= 1'b0;
+        else if (check_push)
+            watch_busy <= !check_clear;
+        else if (watch_known)
+            watch_busy <= 1'b0;
+        if (!watch_busy)
+            watch_gate <= !check_clear;
+        else if (!watch_settle && gate_known)
+            watch_gate <= 1'b0;
+    end
+    wire   trailing_lost = watch_trailing ? !inside_trailing : watch_checked && !inside_checked;
+    assign check_hold = watch_busy && watch_gate && (watch_settle || !gate_known);
+    assign check_fix = watch_busy && watch_gate && !watch_settle && gate_known;
+    assign check_fix_force = (watch_checked && (!inside_checked || trailing_lost)) ? 5'd13 : 5'd0;
+    assign check_fix_account = watch_account && !inside_account;
+    assign spare_valid = watch_busy && watch_known && watch_spare && trailing_lost;
+    assign spare_slot = watch_slot;
 
     // save state for the next segment
     wire [7:0] quantity_last = quantity_offset + {6'd0, quantity_less};
@@ -792,7 +957,7 @@ module message_framer (
     // captured fields: cleared at a fresh start, loaded byte by byte, or preloaded for a resumed message
     // a retransmitted message is cleared as its segment is taken, so that its token can be asked for
     wire capture_clear = start_fresh || (plan_idle && segment_mode == 2'd3 && !token_owed) ||
-                         (clear_waiting && !token_owed && !check_busy);
+                         (clear_waiting && !token_owed && !check_waiting);
     wire capture_load = advance && checked_part;
     wire capture_preload = preload_valid && state == IDLE;
 
@@ -1057,6 +1222,7 @@ module message_framer (
                         part_tag <= plan_tag;
                         part_compensation_valid <= plan_compensation_valid;
                         part_compensation <= plan_compensation;
+                        part_spare <= plan_spare;
                         part_force <= plan_force;
                         part_forced <= resume_forced;
                         part_instrument <= plan_instrument;
@@ -1114,6 +1280,7 @@ module message_framer (
                             part_tag <= look_tag_reg;
                             part_compensation_valid <= look_compensation_valid_reg;
                             part_compensation <= look_compensation_reg;
+                            part_spare <= plan_spare;
                             part_force <= look_force_reg;
                             part_forced <= start_forced;
                             part_instrument <= look_instrument_reg;

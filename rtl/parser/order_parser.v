@@ -225,7 +225,6 @@ module order_parser #(
     reg        context_ended [0:1];
     reg        context_fcs_ok [0:1];
     reg        context_cut [0:1];
-    reg [10:0] context_data_end [0:1];
 
     // header parser
     wire        word_alloc, word_context, word_range, word_scrub, word_stomp, word_done, word_end, word_fcs_ok;
@@ -400,6 +399,15 @@ module order_parser #(
     wire [2:0]  framer_instrument_slot;
     wire [31:0] framer_instrument_index;
     wire        push, push_instrument, push_resumed, push_account_valid;
+    wire        push_clear, push_hold, push_fix, push_fix_account;
+    wire [4:0]  push_fix_force;
+    wire        spare_valid;
+    wire [2:0]  spare_slot;
+    wire [3:0]  watch_tag;
+    wire [11:0] watch_limit;
+    wire        watch_limited;
+    reg  [11:0] data_last;
+    reg         data_final;
     wire [2:0]  push_slot;
     wire [7:0]  push_frame;
     wire [3:0]  push_session, push_class;
@@ -437,14 +445,18 @@ module order_parser #(
         .context_scrub(framer_scrub), .context_scrub_start(framer_scrub_start),
         .context_stomp(framer_stomp), .context_stomp_position(framer_stomp_position),
         .context_stomped(context_stomp[framer_context] || context_cut[framer_context]),
-        .context_data_end(context_data_end[framer_context]),
+        .watch_tag(watch_tag), .watch_limit(watch_limit), .watch_limited(watch_limited),
+        .data_last(data_last), .data_final(data_final),
         .slot_next(slot_counter), .slot_allocate(framer_slot_allocate),
         .instrument_push(framer_instrument_push), .instrument_slot(framer_instrument_slot),
         .instrument_index(framer_instrument_index),
         .check_push(push), .check_busy(check_pending), .check_slot(push_slot), .check_frame(push_frame),
         .check_session(push_session), .check_class(push_class), .check_force(push_force),
         .check_instrument(push_instrument), .check_resumed(push_resumed),
-        .check_account_valid(push_account_valid), .check_account(check_account), .check_side(check_side),
+        .check_account_valid(push_account_valid), .check_clear(push_clear), .check_hold(push_hold),
+        .check_fix(push_fix), .check_fix_force(push_fix_force), .check_fix_account(push_fix_account),
+        .spare_valid(spare_valid), .spare_slot(spare_slot),
+        .check_account(check_account), .check_side(check_side),
         .check_price(check_price), .check_quantity(check_quantity), .check_token(field_token),
         .token_push(token_push), .token_slot(framer_token_slot), .token_session(framer_token_session),
         .token_sent(framer_token_sent),
@@ -474,6 +486,19 @@ module order_parser #(
             slot_counter <= 3'd0;
         else if (framer_slot_allocate || header_slot_allocate)
             slot_counter <= slot_counter + 3'd1;
+
+    // mark the slot whose trailing word fell in the FCS, so that its spare leading word compensates
+    // Only the last order of a frame is marked, so the next mark comes after its bytes have left the tail.
+    reg       spare_marked;
+    reg [2:0] spare_mark;
+    always @(posedge clk)
+        if (rst)
+            spare_marked <= 1'b0;
+        else if (spare_valid) begin
+            spare_marked <= 1'b1;
+            spare_mark <= spare_slot;
+        end else if ((framer_slot_allocate || header_slot_allocate) && slot_counter == spare_mark)
+            spare_marked <= 1'b0;
 
     // tail, first stage: each byte is classed against its frame context in the cycle before it
     // reaches the tail, and the result is registered
@@ -623,15 +648,22 @@ module order_parser #(
     end
 
     // tail, second stage: byte roles and the stomp bit
+    // A stored spare (4 or 5) becomes the compensation word of its slot and the trailing word is dropped
+    // when the slot is marked.
     function [5:0] tail_role;
         input       fcs;
         input [3:0] kind;
         input [5:0] stored;
+        input       spare;
         begin
             if (fcs)
                 tail_role = {3'd7, 3'd0};
             else if (kind[1:0] == 2'd3)
                 tail_role = {kind[3] ? 3'd5 : kind[2] ? 3'd6 : 3'd4, 3'd0};
+            else if (kind[1:0] == 2'd1 && stored[5:4] == 2'b10)
+                tail_role = spare ? {2'b01, stored[3:0]} : 6'd0;
+            else if (kind[1:0] == 2'd1 && stored[5:4] == 2'b01)
+                tail_role = spare ? 6'd0 : stored;
             else if (kind[1:0] == 2'd1 && stored[5:3] != 3'd0)
                 tail_role = stored;
             else
@@ -640,8 +672,10 @@ module order_parser #(
     endfunction
 
     reg        tail_stomped;
-    wire [5:0] role_for_high = tail_role(staged_fcs_high, staged_class_high, staged_role_high);
-    wire [5:0] role_for_low = staged_low ? tail_role(staged_fcs_low, staged_class_low, staged_role_low) : 6'd0;
+    wire [5:0] role_for_high = tail_role(staged_fcs_high, staged_class_high, staged_role_high,
+                                         spare_marked && staged_role_high[2:0] == spare_mark);
+    wire [5:0] role_for_low = staged_low ? tail_role(staged_fcs_low, staged_class_low, staged_role_low,
+                                                     spare_marked && staged_role_low[2:0] == spare_mark) : 6'd0;
     wire       tail_stomp = staged_valid && (staged_overtaken || staged_stomp || (tail_stomped && !staged_first));
 
     always @(posedge clk) begin
@@ -664,11 +698,25 @@ module order_parser #(
         tx_frame <= staged_frame;
     end
 
-    // take the first FCS byte of each frame at its last word
-    reg [10:0] input_data_end;
-    always @(posedge clk)
-        if (in_valid && in_last)
-            input_data_end <= {word_index, 1'b0} - (in_odd ? 11'd3 : 11'd2);
+    // Bound the message data of the frame the framer watches, from the input of this cycle. While the frame
+    // is still arriving, every byte more than 4 before the end of its words is data, because at least one
+    // more byte follows. Once it has ended, the last data byte is the one before the FCS. The bound holds
+    // once the input has moved on to the next frame, and the framer's limit raises it.
+    reg  [10:0] input_data_last;
+    reg  [11:0] exact_last;
+    wire [10:0] data_last_next = (in_valid && in_last) ? {word_index, 1'b0} - (in_odd ? 11'd4 : 11'd3) :
+                                 input_data_last;
+    wire        open_next = in_valid ? !in_last : frame_open;
+    wire        watch_here = watch_tag == input_tag_next;
+    wire [11:0] exact_next = !watch_here ? exact_last :
+                             open_next ? {1'b0, word_count_next - 10'd2, 1'b0} : {1'b0, data_last_next};
+    always @(posedge clk) begin
+        input_data_last <= data_last_next;
+        exact_last <= exact_next;
+        if (watch_here)
+            data_final <= !open_next;
+        data_last <= (watch_limited && watch_limit > exact_next) ? watch_limit : exact_next;
+    end
 
     // update the frame contexts
     genvar c;
@@ -693,7 +741,6 @@ module order_parser #(
                     context_done[c] <= 1'b1;
                     context_ended[c] <= 1'b0;
                     context_cut[c] <= 1'b0;
-                    context_data_end[c] <= 11'd2047;
                 end else begin
                     if (word_alloc && word_context == c) begin
                         context_valid[c] <= 1'b1;
@@ -706,7 +753,6 @@ module order_parser #(
                         context_done[c] <= 1'b0;
                         context_ended[c] <= 1'b0;
                         context_cut[c] <= 1'b0;
-                        context_data_end[c] <= 11'd2047;
                     end
                     if (word_range && word_context == c) begin
                         context_start[c] <= word_range_start;
@@ -735,7 +781,6 @@ module order_parser #(
                         context_ended[c] <= 1'b1;
                         context_fcs_ok[c] <= word_fcs_ok;
                         context_cut[c] <= word_cut;
-                        context_data_end[c] <= word_cut ? input_data_end : 11'd2047;
                     end
                     if (tail_valid && tail_last && tail_hit && tail_slot == c)
                         context_valid[c] <= 1'b0;
@@ -815,8 +860,8 @@ module order_parser #(
     // is not yet out waits, and no token is pushed while a check waits. The pending and the pushed check
     // are judged apart, so that the push comes last.
     wire paced = (check_gap >= 4'd9) && (token_lead == 3'd7);
-    wire pending_ready = paced && (!check_waits || !pending_match);
-    wire push_ready = paced && framer_token_sent && (!push_instrument || !push_match);
+    wire pending_ready = paced && (!check_waits || !pending_match) && !push_hold;
+    wire push_ready = paced && framer_token_sent && (!push_instrument || !push_match) && push_clear;
     wire issue = check_pending ? pending_ready : push && push_ready;
 
 `ifndef SYNTHESIS
@@ -898,6 +943,12 @@ module order_parser #(
                 check_account_valid <= push_account_valid;
                 check_waits <= push_instrument;
             end
+
+            // a check that waited for its frame end takes the outcome of its fields
+            if (push_fix && push_fix_force != 5'd0)
+                check_force <= push_fix_force;
+            if (push_fix && push_fix_account)
+                check_account_valid <= 1'b0;
         end
     end
 

@@ -17,6 +17,7 @@ module part_planner (
     output reg     tag_quantity,
     output reg     compensation_valid,
     output reg [7:0] compensation,
+    output reg     spare,
     output reg     stomp,
     output reg [4:0] force_code,
     output reg     instrument,
@@ -113,6 +114,7 @@ module part_planner (
         tag_quantity <= quantity_here;
         compensation_valid <= trailing_here || leading_here;
         compensation <= trailing_here ? trailing_one : leading_one;
+        spare <= trailing_here && leading_here;
         stomp <= quantity_here && !(trailing_here || leading_here);
         force_code <= force_value;
         instrument <= quantity_here && (force_value == 5'd0) && instrument_here;

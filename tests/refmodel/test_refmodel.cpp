@@ -1596,6 +1596,100 @@ TEST(bad_fcs_undone)
     CHECK_EQ(b.send(make_order(order(30, 10))).decisions[0].code, 0);
 }
 
+// A frame sent without the last four bytes of its datagram: the account and the trailing word lie where the
+// FCS is, so the order is framed up to the frame end and neutered with code 13 on its leading word
+TEST(datagram_end_in_fcs)
+{
+    Bench b;
+    const uint32_t account = 1, instrument = 500;
+    std::array<uint32_t, 7> w{};
+    w[0] = 0x0030u | 1u << 16;
+    w[1] = 36;
+    w[2] = 32u | 0u << 8 | 12u << 16 | 3u << 24;
+    w[3] = 28u | 3u << 8 | 17u << 16 | 3u << 24;
+    w[4] = 16u | 1u << 8 | 2u << 16 | 4u << 24;
+    w[5] = 7u | 26u << 8 | 34u << 16;
+    CHECK_EQ(b.g.load_layout(0, 12, w), 0);
+    b.g.set_instrument_host(instrument, uint64_t(1000) << 32 | uint64_t(50) << 16 | 10);
+    b.g.set_instrument_quote(instrument, 10000, 10010);
+    b.g.credit_write(account, 1000000000, 0, 0);
+    auto message = [&](uint64_t token) {
+        std::vector<uint8_t> m(36, 0);
+        m[1] = 36;
+        m[3] = 0x30;
+        for (int i = 0; i < 8; ++i)
+            m[size_t(4 + i)] = uint8_t(token >> (56 - 8 * i));
+        m[14] = uint8_t(instrument >> 8);
+        m[15] = uint8_t(instrument);
+        m[16] = 1;
+        m[19] = uint8_t(10005 >> 8);
+        m[20] = uint8_t(10005 & 0xFF);
+        m[31] = 10;
+        m[32] = uint8_t(account);
+        return m;
+    };
+
+    // A whole order passes and is charged
+    OutFrame first = b.send(message(0x3301));
+    CHECK_EQ(first.decisions.size(), 1);
+    CHECK(!first.decisions.empty() && first.decisions[0].code == 0 && first.decisions[0].charged);
+    uint32_t open = b.g.credit(account).open;
+    CHECK(open > 0);
+    size_t records = b.g.journal().size();
+
+    // IPv4 total length 76, 86 bytes of data and a good FCS over them
+    std::vector<uint8_t> bytes = b.frame(message(0x3302), b.client_next);
+    bytes.resize(86 + 4);
+    refresh_fcs(bytes);
+    std::vector<uint8_t> input = bytes;
+    OutFrame out = b.g.order_frame(0, Frame{bytes, false}, b.now += 20000);
+    CHECK(out.stomped);
+    CHECK_EQ(out.stomp_from, 86);
+    CHECK_EQ(out.decisions.size(), 1);
+    if (!out.decisions.empty()) {
+        const Decision& d = out.decisions[0];
+        CHECK_EQ(d.code, 13);
+        CHECK_EQ(d.forced, 13);
+        CHECK_EQ(d.account, 0);
+        CHECK_EQ(d.notional, 0);
+        CHECK(!d.charged);
+        CHECK_EQ(d.compensation_offset, 80);
+        CHECK_EQ(out.role[80], uint8_t(Role::compensation_high));
+        CHECK_EQ(out.role[81], uint8_t(Role::compensation_low));
+        CHECK_EQ(out.slot[80], d.slot);
+        for (size_t i = 82; i < 86; ++i)
+            CHECK(out.role[i] == uint8_t(Role::quantity) && out.bytes[i] == 0);
+        for (size_t i = 86; i < 90; ++i)
+            CHECK_EQ(out.role[i], uint8_t(Role::fcs));
+    }
+
+    // The leading word carries the sum of the zeroed quantity bytes
+    uint16_t before = uint16_t(input[80] << 8 | input[81]);
+    uint16_t after = uint16_t(out.bytes[80] << 8 | out.bytes[81]);
+    uint32_t sum = uint32_t(before) + 10;
+    sum = (sum & 0xFFFF) + (sum >> 16);
+    CHECK_EQ(after, sum);
+
+    // The order record and the undo record carry account 0, and nothing is charged
+    const std::vector<JournalRecord>& journal = b.g.journal();
+    CHECK_EQ(journal.size(), records + 2);
+    if (journal.size() > records) {
+        const JournalRecord& r = journal[records];
+        CHECK(r.kind == JournalKind::order);
+        CHECK_EQ(r.code, 13);
+        CHECK_EQ(r.account, 0);
+        CHECK_EQ(r.instrument, 0);
+        CHECK_EQ(r.notional, 0);
+    }
+    for (size_t i = records + 1; i < journal.size(); ++i) {
+        CHECK(journal[i].kind == JournalKind::undo);
+        CHECK_EQ(journal[i].account, 0);
+        CHECK_EQ(journal[i].notional, 0);
+    }
+    CHECK_EQ(b.g.credit(account).open, open);
+    CHECK_EQ(b.g.session_word(0, 0, 4), b.client_next);
+}
+
 TEST(playout_stomp_undone)
 {
     Bench b;

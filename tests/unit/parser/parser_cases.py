@@ -902,6 +902,120 @@ def case_venue_port_sessions(model, generator):
     model.read(0x013, 1)
 
 
+def frame_end_cases(model, session, cuts):
+    """Orders whose frame ends `end` bytes in while the IPv4 total length promises `promised` bytes of the stream."""
+    for end, promised in cuts:
+        start = session.next
+        _, message = session.message_at(start)
+        frame, payload_start, _ = frame_bytes(session, start, bytes(session.stream[start:start + promised]))
+        cut = frame[:payload_start + end] + FCS
+        roles = [(0, 0)] * len(cut)
+        # an order whose quantity lies beyond the IPv4 end has no token request and no check
+        if promised > QUANTITY:
+            slot = model.allocate()
+            if promised > TRAILING + 1:
+                model.instruments.append(dict(slot=slot, index=int.from_bytes(message[16:20], 'big')))
+            if end <= QUANTITY:
+                # no quantity byte is message data
+                model.check(session, message, slot, 12, 1, account_valid=1)
+            else:
+                trailing = end > TRAILING + 1
+                if trailing:
+                    model.check(session, message, slot, 0, 1)
+                else:
+                    # quantity bytes leave before the order is complete: a code 13 neuter on the leading word
+                    model.check(session, message, slot, 13, 1, account_valid=1)
+                for offset in range(QUANTITY, min(end, QUANTITY + QUANTITY_WIDTH)):
+                    roles[payload_start + offset] = (1, slot)
+                compensation = TRAILING if trailing else LEADING
+                roles[payload_start + compensation] = (2, slot)
+                roles[payload_start + compensation + 1] = (3, slot)
+        # The parser clears the FCS flag of a cut frame, so the frame is sent with it clear and leaves unchanged.
+        model.send(cut, False, roles, False)
+        model.segment(session, start, start + 54)
+
+
+def case_frame_end_in_fields(model, generator):
+    model.load_own_layout()
+    session = Session(6, 40171, 0x00A00000)
+    model.load_session(session)
+    # the IPv4 end falls 1 to 4 bytes after the frame's data, so the FCS covers the quantity, the trailing
+    # word, neither, or bytes beyond a quantity that the IPv4 end leaves out
+    cuts = [(end, end + 1 + index % 4) for index, end in enumerate(range(29, 39))]
+    cuts += [(24, 28), (25, 27), (22, 25)]
+    orders_for(session, len(cuts), generator)
+    frame_end_cases(model, session, cuts)
+
+
+def case_frame_end_early_in_datagram(model, generator):
+    model.load_own_layout()
+    session = Session(7, 40175, 0x00C00000)
+    model.load_session(session)
+    # frames that end more than 4 bytes before their IPv4 end, and frames whose FCS covers the whole quantity
+    cuts = [(end, 54) for end in range(28, 34)] + [(end, 108) for end in (30, 33)]
+    cuts += [(25, 29), (27, 31), (28, 30)]
+    orders_for(session, len(cuts) + 1, generator)
+    frame_end_cases(model, session, cuts)
+
+
+# a layout of 36 bytes with a one-byte account after the quantity and the trailing word at the end
+SHORT_ORDER = 0x0030
+SHORT_FIELDS = dict(account=(32, 1, 0), instrument=(12, 4, 0), quantity=(28, 4, 0), price=(17, 4, 0),
+                    side=(16, 1, 2), token=(4, 8, 0), leading=26, trailing=34)
+
+
+def short_order(token, account, instrument, price, quantity):
+    body = bytearray(36)
+    body[0:2] = (36).to_bytes(2, 'big')
+    body[2:4] = SHORT_ORDER.to_bytes(2, 'big')
+    body[4:12] = token.to_bytes(8, 'big')
+    body[12:16] = instrument.to_bytes(4, 'big')
+    body[16] = 1
+    body[17:21] = price.to_bytes(4, 'big')
+    body[28:32] = quantity.to_bytes(4, 'big')
+    body[32] = account
+    return bytes(body)
+
+
+def case_datagram_end_in_fcs(model, generator):
+    model.load_own_layout()
+    for word, value in enumerate(layout_words(SHORT_ORDER, 1, 36, **SHORT_FIELDS)):
+        model.write(0x100 + 8 * 6 + word, value)
+    model.write(0x100 + 8 * 6 + 7, 0)
+    model.idle(30)
+    model.read(0x002, 6)
+    session = Session(3, 40181, 0x00B00000)
+    model.load_session(session)
+    orders = [short_order(generator.getrandbits(64), 1, 500, 10000 + number, 10) for number in range(3)]
+    sequence = 0
+    for number, message in enumerate(orders):
+        frame, payload_start, _ = frame_bytes(session, sequence, message)
+        roles = [(0, 0)] * len(frame)
+        if number == 1:
+            # IPv4 total length 76 with the last four message bytes left out: 86 bytes of data and the FCS,
+            # so the account and the trailing word lie where the FCS is
+            frame = frame[:payload_start + 32] + FCS
+            roles = [(0, 0)] * len(frame)
+        slot = model.allocate()
+        model.instruments.append(dict(slot=slot, index=500))
+        for offset in range(28, 32):
+            roles[payload_start + offset] = (1, slot)
+        if number == 1:
+            model.checks.append(dict(slot=slot, frame=model.frame, session=session.index, class_value=1, force=13,
+                                     account_valid=0))
+            roles[payload_start + 26], roles[payload_start + 27] = (2, slot), (3, slot)
+            model.send(frame, False, roles, False)
+            continue
+        model.checks.append(dict(slot=slot, frame=model.frame, session=session.index, class_value=1, force=0,
+                                 account=1, side=1, price=10000 + number, quantity=10,
+                                 token=int.from_bytes(message[4:12], 'big')))
+        roles[payload_start + 34], roles[payload_start + 35] = (2, slot), (3, slot)
+        model.send(frame, True, roles, False)
+        sequence += 36
+    model.idle(200)
+    model.read(0x200 + 8 * 3 + 4, (session.initial + sequence) & 0xFFFFFFFF)
+
+
 CASES = {
     'layout_load': case_layout_load,
     'loader_rejections': case_loader_rejections,
@@ -927,6 +1041,9 @@ CASES = {
     'log_search_depth': case_log_search,
     'shortest_length_at_line_rate': case_shortest_length,
     'venue_port_sessions': case_venue_port_sessions,
+    'frame_end_in_fields': case_frame_end_in_fields,
+    'frame_end_early_in_datagram': case_frame_end_early_in_datagram,
+    'datagram_end_in_fcs': case_datagram_end_in_fcs,
 }
 
 

@@ -24,3 +24,4 @@ Each folder records one run that decided something, with the command, the figure
 | `parser-margin/` | the decision margin of resumed orders after the exact session match, and the early state-row reads that restore it |
 | `defect-tests/` | the defect scenarios of this round on d7927f8, where each failed, and on the mends |
 | `area-fit/` | the packed logic cells after the defect mends, and the LUT mapping and parser changes that fit the device again |
+| `fcs-fields/` | checked fields in the FCS of a frame cut inside its datagram: the parser unit cases, decision margins and packed cells of the mend |
