@@ -327,6 +327,11 @@ The plan was reviewed before design work by reading it against the requirements 
      - high
      - The header parser reads rows 0 and 1 of the lowest session matching the first 10 tuple bytes while the rest is compared, and drops the reads in flight when the complete match differs.
      - ``tests/top`` margin check in every scenario (``straddle_prior_code`` and ``forced_rate_count`` 9 cycles, worst of the short set 7); ``tests/unit/parser`` case ``venue_port_sessions``; ``runs/parser-margin``.
+   * - DR-64
+     - A frame whose IPv4 end falls in its last four bytes put its FCS where the order parser takes message bytes, so an order of a 36-byte layout sent without its last four bytes was checked in full with the first FCS byte as its account, charged to that account until the undo, and neutered without its leading word adjusted.
+     - high
+     - A check whose last checked byte, account or trailing word lies in the last 4 bytes of its datagram waits until 4 more bytes have arrived or the frame has ended. A checked order with such a field in the FCS becomes a code 13 neuter on its leading word, and an account there is journaled as 0. Not fixed for a trailing word ending more than 5 bytes after the quantity start, nor for a frame that ends more than 4 bytes before its IPv4 end (README, Known issues).
+     - ``tests/top`` scenario ``checked_fields_in_fcs`` (known miss, its four account and quantity variants pass and its three trailing-word variants fail); ``tests/unit/parser`` cases ``datagram_end_in_fcs`` and ``frame_end_in_fields``, ``frame_end_early_in_datagram`` a known miss; reference model test ``datagram_end_in_fcs``; ``runs/fcs-fields``.
    * - CR-01
      - With the parser at the left, the open-order table at the right and the credit engine in the middle, the farthest lane needs three transport stages (about 33 ns) on the deadline path, more than the room under 600 ns.
      - high

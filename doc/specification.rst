@@ -306,7 +306,7 @@ SYN with payload                                scrub the payload and mark the d
 any scrub of a message                          mark the direction lost
 =============================================== ==========================================================
 
-A short TCP header is one that does not fit the IPv4 payload (fewer than 20 bytes, or a data offset past the IPv4 total length) or has a data offset under 5. Only the frame end shows that a frame ends inside its IPv4 header or datagram, or that a frame with a shorter datagram is longer than 2,047 bytes. Such a frame is therefore handled as one with a bad FCS, which means that it is stomped from its first FCS byte, its decisions are undone and the next sequence number stays where it was. A short TCP header in an IPv4 payload of fewer than two bytes is stomped. A frame that ends inside its TCP header is stomped from its first FCS byte and nothing is scrubbed. A frame with RX_ER before its SFD leaves stomped from its first byte, and nothing of it is decided or applied. It counts in ``COUNT_STOMPED`` and ``PORT_FCS_ERRORS``.
+A short TCP header is one that does not fit the IPv4 payload (fewer than 20 bytes, or a data offset past the IPv4 total length) or has a data offset under 5. Only the frame end shows that a frame ends inside its IPv4 header or datagram, or that a frame with a shorter datagram is longer than 2,047 bytes. Such a frame is therefore handled as one with a bad FCS, which means that it is stomped from its first FCS byte, its decisions are undone and the next sequence number stays where it was. Its last 4 bytes are the FCS and not message data, so an order whose last checked byte or trailing word lies in them is neutered with code 13 on its leading word, and an account that lies in them is journaled as 0. The parser learns where the FCS is only 4 bytes later, so it holds the check of an order whose last checked byte, account or trailing word lies in the last 4 bytes of its datagram until 4 more bytes have arrived or the frame has ended. Of trailing words it holds only one that ends at most 5 bytes after the quantity start, so that no check waits for a byte more than 9 bytes after its quantity start. A short TCP header in an IPv4 payload of fewer than two bytes is stomped. A frame that ends inside its TCP header is stomped from its first FCS byte and nothing is scrubbed. A frame with RX_ER before its SFD leaves stomped from its first byte, and nothing of it is decided or applied. It counts in ``COUNT_STOMPED`` and ``PORT_FCS_ERRORS``.
 
 Once a direction is lost, the whole payload of every later segment is scrubbed until a SYN or a write of its next sequence number (session word 4). A retransmission of bytes before the loss point is still framed from the log. FIN and RST never advance the sequence number.
 

@@ -237,7 +237,8 @@ def netlist_commit():
     if listing.returncode != 0 or not sources:
         fail("cannot list the RTL sources")
     inputs = sources + ["flow/synth.sh", "flow/utilization.py", "flow/reset_groups.py",
-                        "text:BUILD_DATAPATH=1", "text:limit=" + os.environ.get("RESET_GROUP_LIMIT", "16")]
+                        "text:BUILD_DATAPATH=1", "text:limit=" + os.environ.get("RESET_GROUP_LIMIT", "16"),
+              "text:ripple=" + os.environ.get("RIPPLE_WIDTH", "8")]
     stamp = subprocess.run([sys.executable, "flow/stamp.py", "check", "build/synth/herringbone.stamp",
                             "build/synth/herringbone.json", DEFAULT_UTILIZATION, "--"] + inputs)
     if stamp.returncode != 0:

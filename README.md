@@ -33,27 +33,27 @@ The shipping image of a four-lane inline pre-trade risk gateway on the LFE5U-85F
 
 ## Status
 
-The test counts, synthesis and packing figures come from `make ci` at d77dcb0, which `.ci/run` on a clean clone of this landing repeated with the same tallies, and the full-length figures from `make -C tests/top tb-long` at d77dcb0. Placement, routing and most out-of-context figures still come from commit 55af931, and this round's defect mends changed its RTL, so they are not the current design's. Each row names its run.
+The test counts, synthesis and packing figures come from `make ci` at a59ee14, which `.ci/run` on a clean clone of this landing repeated with the same tallies, the full-length figures from `make -C tests/top tb-long` at a59ee14, and the order and execution parser timing from `runs/ooc-units/run.sh parser exec` at a59ee14. Placement, routing and the other out-of-context figures still come from commit 55af931, whose RTL has changed since, so they are not the current design's. Each row names its run.
 
 | Target | State | Figure and run |
 |---|---|---|
-| Fixed latency under 1 us | met in simulation | L = 584 ns (`L_TX` 68); 577.3 to 586.8 ns pin to pin on the four lanes, 20,000 frames each way per lane (`make -C tests/top tb-long` at d77dcb0, `runs/tb-long`); the return path 561.3 to 570.7 ns |
+| Fixed latency under 1 us | met in simulation | L = 584 ns (`L_TX` 68); 577.3 to 586.8 ns pin to pin on the four lanes, 20,000 frames each way per lane (`make -C tests/top tb-long` at a59ee14, `runs/tb-long`); the return path 561.3 to 570.7 ns |
 | Variation at most 16 ns | FPGA share met in simulation | at most 8.0 ns spread per lane over 20,000 frames (same run); every scenario checks each lane's spread against 8.25 ns (8.0 ns of quantization and 0.25 ns of simulation tolerance) and every latency against L within 8.25 ns, and the check was seen to fail with `TB_PLANT_EXTRA_CYCLE`; the synchronizer and routing row (1.0 ns budget) is 0.458 ns on a routed development design of the receive paths (`flow/crossing_check.py`), not yet on the full routing; the PHY share (7 ns) is assumed |
-| Decision margin at least 50 ns | met in simulation | at least 7 `tx_clk` cycles (56 ns) in every scenario of the short and full-length sets at d77dcb0: 9 for orders cut by a segment boundary (`packed_segments`, full length), 7 in `retransmission_long_log`, 19 to 21 at full rate; the testbench fails any decision under 7 cycles |
+| Decision margin at least 50 ns | met in simulation | at least 7 `tx_clk` cycles (56 ns) in every scenario of the short and full-length sets at a59ee14: 7 to 8 for orders cut by a segment boundary (`packed_segments`, full length), 7 in `retransmission_long_log`, 8 in `mss_cuts_client` for an order whose trailing word waits for the frame end, 19 to 21 at full rate; the testbench fails any decision under 7 cycles |
 | Line rate, back-to-back 112-byte frames | met in simulation | 20,000 back-to-back order frames and 20,000 return frames on every lane at once, none lost and none different from the model (`order_line_rate_full`, same run); frames at the least spacing of 9 byte times (one-byte preamble and 8-byte gap) leave whole (`short_preamble_spacing`) |
 | Neuter with valid TCP checksum and FCS | met in unit and top-level tests | reference model and playout unit recompute the checksum and CRC at every cut and parity |
 | Never fails open | met in simulation for every listed case | stacked tags, short IPv4 and TCP headers, oversized frames, compensation words over the header fields, cancel layouts past their length, orphaned token requests (forced code 12), crowded checks (code 17), a late next word and one-byte payload scrubs are stomped, scrubbed or refused as the specification says, and every frame's outcome reaches the core at the least spacing, each with a scenario or unit case written before its fix (`doc/design_review.rst`, DR-20 to DR-63, `runs/defect-tests`) |
 | Journal: every order journaled, 121 MB/s of records, full ring | met in simulation | every scenario drains the ring over the bridge pins and compares every record; 120.3 MB/s written and drained at one order and one fill per frame (`order_fill_rate`, `TB_LONG=1`, `runs/journal-rate`); the 64 MB ring through a wrap and a refusal in the journal unit test (`run.sh --full-ring`) |
 | Credit engine, one update per slot, fixed latency | met | 16-cycle latency with its input register; 133.3 to 145.0 MHz out of context at 120 (`runs/ooc-units`, 55af931); both Murphi models pass on the rules they hold, the freeing of a sticky entry included (`make model` at 2ba27ef), which do not yet include the uncharged credit check and the zero-limit rule |
-| Top-level testbench | 84 passed, 1 known miss | `make -C tests/top tb` in `make ci` at d77dcb0; 27 scenarios were written for this round's defects and each was seen failing on d7927f8 (`runs/defect-tests`); the known miss is `clock_loss_pll_a`, below; the full-length set gave 86 passed and the same known miss (`runs/tb-long`) |
+| Top-level testbench | 84 passed, 2 known misses | `make -C tests/top tb` in `make ci` at a59ee14; the known misses are `clock_loss_pll_a` and `checked_fields_in_fcs`, below; `checked_fields_in_fcs` failed on 3af1ecd in every cut variant and now fails only where the trailing word alone lies in the FCS; the full-length set gave 86 passed and the same two known misses (`runs/tb-long`) |
 | Whole netlist in the testbench | met on 3 scenarios | `make -C tests/top netlist-tb` at 97e5eb6: bring-up, 100 orders a lane with neuters, a fill per lane, a journal drain (`runs/netlist-sim`); the four-state check on the whole netlist did not compile in Icarus within 3,600 s |
-| Unit tests | pass | bridge 6, credit 17, exec 51, journal 18, MAC 19, parser 24, playout 40, risk 10,023 checks, reference model 45 (`make ci` at d77dcb0) |
+| Unit tests | pass, 1 known miss | bridge 6, credit 17, exec 51, journal 18, MAC 19, parser 26 and the known miss `frame_end_early_in_datagram`, playout 40, risk 10,023 checks, reference model 46 (`make ci` at a59ee14) |
 | Planted faults | 4 caught, 2 listed as equivalent | `tests/mutation/table.csv`, run by `make ci`; each unit's run.sh adds its own |
 | 90% line coverage | not measured on this RTL | 96.0% of RTL line points, 5,323 of 5,547 (`make -C tests/top coverage` at 97e5eb6, `runs/coverage`), before this round's mends and scenarios |
-| Fits the LFE5U-85F | met | 80,870 of 83,640 logic cells (96.7%), 65,930 flip-flops, 202 of 208 block RAMs, 44 multipliers after packing (`make ci` at d77dcb0, `doc/resources.rst`); the defect mends had reached 83,675, over the device, before the area work (`runs/area-fit`) |
-| Resource budget of 55,000 LUTs | not met | 69,363 LUT4 with carry and 1,277 LUT RAM cells (d77dcb0); the order parser is 6,686 LUT4 with carry a lane against 1,500 (`doc/resources.rst`) |
-| Upgrade reserve and at most 80% after it | not met | the design alone fills 96.7% of the logic cells, so the tenth of the built parsers and playouts does not fit (specification, Floorplan) |
-| Every unit a third above its clock, out of context | partly | met on every seed at 55af931: risk lane with instrument table, rate windows and notional, credit engine, receive, feed, SDRAM controller, bridge and registers; playout on two seeds of three; missed on every seed: order parser, execution parser 92.8 to 105.1 MHz against 120, journal `sdram_clock` 155.7 to 158.9 MHz against 167 (`runs/ooc-units`). The order parser of this round reached a median of 100.5 MHz over 18 seeds with its early state-row reads (`runs/parser-margin`) and 98.1 MHz over 9 seeds with the account rule of forced checks, on separate branches; the merged parser and the execution parser with its record queue were not timed |
+| Fits the LFE5U-85F | met | 83,275 of 83,640 logic cells (99.6%), 66,470 flip-flops, 202 of 208 block RAMs, 44 multipliers after packing (`make ci` at a59ee14, `doc/resources.rst`); the parser timing registers and the FCS field mend added about 1,200 and 800 cells (`runs/parser-fmax`, `runs/fcs-fields`) |
+| Resource budget of 55,000 LUTs | not met | 71,640 LUT4 with carry and 1,277 LUT RAM cells (a59ee14); the order parser is 7,122 LUT4 with carry a lane against 1,500 (`doc/resources.rst`) |
+| Upgrade reserve and at most 80% after it | not met | the design alone fills 99.6% of the logic cells, so the tenth of the built parsers and playouts does not fit (specification, Floorplan) |
+| Every unit a third above its clock, out of context | partly | met on every seed at 55af931: risk lane with instrument table, rate windows and notional, credit engine, receive, feed, SDRAM controller, bridge and registers; playout on two seeds of three; missed on every seed: journal `sdram_clock` 155.7 to 158.9 MHz against 167 (`runs/ooc-units`). At a59ee14, against 120 MHz, the order parser gives 98.49, 107.72 and 103.31 MHz on seeds 1, 2 and 3 (96.70, 102.00 and 93.26 at 3af1ecd, 105.12, 101.25 and 99.75 at 55af931), so seed 1 stays under the 99.8 MHz it had before; seeds 4 to 9 give 98.42 to 104.24 (`runs/parser-fmax`). The execution parser gives 104.43, 115.93 and 115.45 MHz (98.66, 105.10 and 92.83 at 55af931, `runs/exec-fmax`). Both miss 120 MHz on every seed |
 | Every clock met, hold too, on four seeds | not met | four seeds of 55af931 side by side (`runs/full-pnr`): seeds 1, 2 and 3 stopped by the 3,000 s placement cap in strict legalisation; seed 4 placed with estimates of `core_clk` 58.27 MHz (90), `tx_clk` 80.76 MHz (125), `sdram_clock` 102.09, `bridge_clk` 70.25, `feed_clk` 97.70 and receive clocks 75.41 to 153.49 MHz, and its routing was stopped by the 5,400 s cap with 280,431 of 357,367 arcs left. No seed routed, so there is no Fmax or hold figure after routing. The best routed figures remain those of the previous netlist without the journal (`core_clk` 66.60, `tx_clk` 116.46 MHz) |
 | Bitstream | not built | no seed passed; `make pnr` packs only a committed seed that `flow/timing_report.py` passes together with one other seed (`flow/bitstream.sh`, seen refusing in `flow/selftest.sh`) |
 | Regions (floorplan) | not applied | the region plan needs 2.5 times the sites of its parser region; overlapping and storage-only variants stopped strict legalisation beyond their caps (`runs/full-pnr`, specification Floorplan) |
@@ -69,10 +69,10 @@ The test counts, synthesis and packing figures come from `make ci` at d77dcb0, w
 
 ## Known issues
 
-- Timing is not closed, and the cause is area. At 55af931 the shipping netlist packed into 94 to 95% of the logic cells (96.7% now); at that fill three of four seeds stayed in strict legalisation past 3,000 s, and the one placed seed did not route within 5,400 s (router1; router2 diverged on another placed seed). Its placement estimate, `core_clk` 58.27 MHz against 90 and `tx_clk` 80.76 MHz against 125, is better than before the registered boundaries (50.50 and 86.30 MHz on one seed of 2d13639, 49.54 and 90.67 on another) but far from the targets, and the paths are wire-bound: the order parsers fill half the die (`runs/full-pnr/placement_2d13639.png`). Three attempts were made at `core_clk` and `tx_clk`: registered unit boundaries with the early open-order lookup and per-lane transmit hold, two partial floorplans, and the parser's area and timing rework. Closing them needs the order parser near its budget row, which is a rebuild of its framing, not further tuning.
-- The order parser was 6,479 LUT4 a lane at 55af931 (6,686 LUT4 with carry at d77dcb0) against its row of 1,500 and fills half the die, and the whole design was 67,298 LUT4 against the budget of 55,000 and 94% of the logic cells after packing at 55af931 (`runs/full-synth`); 69,363 LUT4 with carry at d77dcb0 now. Its framer's two-byte field capture, header window and lookahead, the tail classification, the session table's write multiplexer and its 16 tuple RAMs and byte comparators and the loader's parallel type comparators hold most of it. The timing work that raised the parser out of context from 85-91 to 100-105 MHz added about 600 LUT4 a lane. With the upgrade reserve the design would need 99% of the logic cells, against the aim of 80%.
+- Timing is not closed, and the cause is area. At 55af931 the shipping netlist packed into 94 to 95% of the logic cells (99.6% at a59ee14); at that fill three of four seeds stayed in strict legalisation past 3,000 s, and the one placed seed did not route within 5,400 s (router1; router2 diverged on another placed seed). Its placement estimate, `core_clk` 58.27 MHz against 90 and `tx_clk` 80.76 MHz against 125, is better than before the registered boundaries (50.50 and 86.30 MHz on one seed of 2d13639, 49.54 and 90.67 on another) but far from the targets, and the paths are wire-bound: the order parsers fill half the die (`runs/full-pnr/placement_2d13639.png`). Three attempts were made at `core_clk` and `tx_clk`: registered unit boundaries with the early open-order lookup and per-lane transmit hold, two partial floorplans, and the parser's area and timing rework. Closing them needs the order parser near its budget row, which is a rebuild of its framing, not further tuning.
+- The order parser was 6,479 LUT4 a lane at 55af931 (7,122 LUT4 with carry at a59ee14) against its row of 1,500 and fills half the die, and the whole design was 67,298 LUT4 against the budget of 55,000 and 94% of the logic cells after packing at 55af931 (`runs/full-synth`); 71,640 LUT4 with carry at a59ee14 now. Its framer's two-byte field capture, header window and lookahead, the tail classification, the session table's write multiplexer and its 16 tuple RAMs and byte comparators and the loader's parallel type comparators hold most of it. The timing work that raised the parser out of context from 85-91 to 100-105 MHz added about 600 LUT4 a lane. With the upgrade reserve the design would need 99% of the logic cells, against the aim of 80%.
 - The region plan cannot be placed: its parser region needs 2.5 times its sites. Regions that gave the parsers the left third, and regions that constrained only the execution parsers, open-order tables and credit engine, both kept the static placer in strict legalisation past its cap, so `make pnr` places without regions (`runs/full-pnr`). DR-11, CR-02 and CR-03 are not covered by a placement.
-- Out of context the order parser (99.8 to 105.1 MHz at 55af931, 93.3 to 102.0 MHz on three seeds after this round's mends and area work, `runs/area-fit`), the execution parser (92.8 to 105.1 MHz, its byte count feeds its own field positions and increment in one cycle) and the journal's `sdram_clock` (155.7 to 158.9 MHz against 167, the distance between the pinned command registers and the record FIFO) miss their targets on every seed, and the playout misses `tx_clk` on one seed of three (`runs/ooc-units`).
+- Out of context the order parser (98.49 to 107.72 MHz on seeds 1 to 3 at a59ee14, seed 1 under its 99.8 MHz of 55af931; its slowest paths run from the input register through the framer's word and capture enables, and from the header length to the payload range start), the execution parser (104.43 to 115.93 MHz; seed 1 ends in the open-order table's way choice) and the journal's `sdram_clock` (155.7 to 158.9 MHz against 167, the distance between the pinned command registers and the record FIFO) miss their targets on every seed, and the playout misses `tx_clk` on one seed of three (`runs/ooc-units`, `runs/parser-fmax`, `runs/exec-fmax`). The parser's seed 1 fell from 110.68 to 98.49 MHz when the FCS field mend was merged onto the timing registers; the mend's own paths are registered and the critical path of that seed is one of the framer's input-register paths, so the loss was not traced further.
 - The open-order lookup has no slack: the answer is used exactly 8 cycles after the token request, so a token lead of 7 would refuse the order with code 10. `L` of 584 ns keeps 9 cycles for cut orders and 7 at worst (`retransmission_long_log`), and leaves 16 ns of the 600 ns FPGA share. No transport stage has been placed on the deadline path, because no full routing has shown where one is needed.
 - Known miss of the top-level testbench: `clock_loss_pll_a` (DR-41). The design undoes the frames its held transmit FIFO refused during a PLL A loss and keeps the charge of the frame cut on the wire, as the specification says, but the scenario hands that cut frame to the reference model as stomped before it calls the model's transmit reset, and the model does not undo refused frames. The journal count itself now agrees (every record written is drained or counted lost). The scenario and the model need the fix, not the design.
 - The bits that the execution parser adds to session word 7 line up with the order parser's answer only because that answer comes exactly four cycles after the read; a change of either read path breaks them, and only `session_status` checks it. The proper route is to wire `session_return_known` and `session_return_unframed` into the session table.
@@ -96,12 +96,13 @@ The test counts, synthesis and packing figures come from `make ci` at d77dcb0, w
 - Every order the risk lane does not charge now goes to the credit engine as an uncharged check, which takes its lane's order slot, so undos wait behind more requests and double errors lock accounts sooner. The Murphi models do not hold the uncharged check or the zero-limit rule.
 - Found in directed scenarios and not investigated: with a venue cancel frame starting together with a retransmission, lane 2's worst decision margin fell to 1 to 3 `tx_clk` cycles (before the early open-order lookup).
 - Cases of the parser's fail-closed fixes that no test reaches: a scrub in a datagram cut by the frame end places its compensation before the IPv4 end taken from the total length (the model before the frame end); a `FRAMING` write between a layout commit and its application is judged with the new value; in a frame of 20 to 22 bytes the total length can fall in the FCS; an odd-length frame of 2,049 bytes or more is treated as a bad FCS but the framer does not stop at its end.
-- Coverage (96.0%), the whole-netlist run and placement and routing were last run before this round's mends; the area, timing and fill figures of 55af931 no longer describe the design.
-- The mends of this round grew the design by about 3,200 LUT4 with carry (exact session match, record queue and spare hold of the execution parser, early state-row reads, the account rule of forced checks), and packing reached the device's limit until the area work of d77dcb0; the design now fills 96.7% of the logic cells, so placement and routing are further from closure than at 55af931.
+- Coverage (96.0%), the whole-netlist run and placement and routing were last run before the last two rounds' mends; the area, timing and fill figures of 55af931 no longer describe the design. The parser and execution parser timing registers and the FCS field mend were not placed in the whole design.
+- The defect mends before d77dcb0 grew the design by about 3,200 LUT4 with carry and packing reached the device's limit until the area work of d77dcb0 (`runs/area-fit`). The parser timing registers and the FCS field mend then added about 2,400 logic cells, so the design fills 99.6% of them at a59ee14 and 365 are free. Any further mend needs area back first, and placement and routing are further from closure than at 55af931.
+- An order whose trailing word or last checked byte lies in the last 4 bytes of its datagram is decided only once 4 more bytes have arrived or the frame has ended, so the last order of a full segment now has 7 `tx_clk` cycles of margin in the full-length `packed_segments` (9 at d77dcb0), the testbench's floor, and 8 in `mss_cuts_client`.
 - The order parser's worst log search (32 entries, answer at the oldest) has 4 `core_clk` cycles of lead to spare. Once a checked layout with a field at byte 0 is accepted, every message needs 9 bytes until the next reset, even if that layout is removed. No test exercises a `FRAMING` header other than 4 bytes or a layout with a field at byte 0 in the framer.
 - A fill to zero, a cancel or an undo frees a sticky open-order entry, so the rejects still due to its duplicates find no entry. An order that reuses the token before they come (which the protocol's unique token forbids) can be released by one of them, and an undo or commit that addresses the entry by its handle within that window can meet a reused way.
 - The execution parser stops starting lookups while 4 records are owed, so long contention at the journal intake backs up its message queue (not measured). The host record source waits while its record is held at the intake, a gap found by reading, with no test.
-- A forced code 13 check in a frame whose IPv4 end falls in its last four bytes can still journal FCS bytes as its account, and a stray check in a frame stomped before its last word arrives counts a complete account before the FCS position is known.
+- In a frame whose IPv4 end falls in its last four bytes, the parser holds a check for the frame end only for a trailing word that ends at most 5 bytes after the quantity start. An order whose trailing word ends further on and alone lies in the FCS (the 36-byte layout of `checked_fields_in_fcs`, trailing word at 34) is still decided as checked, charged until its undo and neutered without its leading word adjusted. In a frame that ends more than 4 bytes before its IPv4 end, a last checked byte or trailing word in the FCS still completes a checked order, and an order whose FCS covers every quantity byte is neutered with code 13 on its leading word where Token requests gives code 12 (`frame_end_early_in_datagram`, a known miss of the parser unit bench). A forced neuter whose trailing word lies in the FCS zeroes its quantity without compensation. The frame leaves stomped from its first FCS byte in every case, so the venue drops it. Token requests reads as if code 12 applied to any check cut by the frame end, where Straddling messages gives code 13 once quantity bytes have left; the design and the reference model follow Straddling messages.
 - The reference model writes no code 12 record for the check left by a frame cut inside its datagram, which the design issues (`forced_record_frame_end` checks those records directly), and advances the sequence number for a frame it stomps for a missing compensation word or a one-byte scrub, which the design and the specification do not.
 - `bad_fcs_close_spacing` reaches the lost-outcome case with a 9-byte gap at one spacing only; its 8-byte round reaches it on every lane.
 - `usb_gpio` is left undriven; a bridge chip that reads its mode from these pins at power-up needs board straps.

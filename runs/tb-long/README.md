@@ -34,3 +34,15 @@ After the parser's exact session match, log search and framer changes, the playo
 Over every scenario the order latency lay between 577.3 and 586.8 ns with at most 8.0 ns on one lane, and the return latency between 561.3 and 570.7 ns. The worst margin was 7 cycles, in `retransmission_long_log`. A run of the same set at 2ba27ef, before the state rows of a guessed session were read early, had failed `packed_segments` with 6 cycles of margin on every lane; `runs/parser-margin` has the fix.
 
 The set was run once more on d77dcb0, after the area work of `runs/area-fit` changed the order parser's delay line and layout loader (`TB_JOBS=8`): 86 passed, 0 failed, 1 known miss, with the same latency, spread, return latency and margin figures as at 01aa9cb.
+
+## Rerun at a59ee14
+
+After the order and execution parsers' timing registers and the hold of checks whose fields may lie in the FCS, the full-length set was run on a59ee14 with `TB_JOBS=6 make -C tests/top tb-long JOBS=6`. It gave 86 passed, 0 failed and 2 known misses (`clock_loss_pll_a` and `checked_fields_in_fcs`). Order latency stayed at 577.3 to 586.8 ns with at most 8.0 ns a lane, and the return path at 561.3 to 570.7 ns. The cut orders of `packed_segments` lost two cycles, because the last order of each segment now waits for the frame end:
+
+```
+  lane 0: 20000 decisions at playout, margin 19 to 21 tx_clk cycles, 0 late    (order_line_rate_full)
+  lane 2: 5414 decisions at playout, margin 8 to 21 tx_clk cycles, 0 late      (packed_segments)
+  lane 3: 5414 decisions at playout, margin 7 to 21 tx_clk cycles, 0 late      (packed_segments)
+```
+
+The least margin of the set is 7 cycles, in `packed_segments` and `retransmission_long_log`.
