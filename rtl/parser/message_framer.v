@@ -43,6 +43,7 @@ module message_framer (
     input      [9:0]   input_words_next,
     input              current_valid,
     input      [4:0]   current_address,
+    input      [4:0]   current_address_next,
     input      [15:0]  current_data,
 
     // word buffer
@@ -333,9 +334,20 @@ module message_framer (
     assign main_address = word_address;
     // the frame in the input register is the segment's own, known a cycle ahead
     reg         tag_here;
+    wire        tag_here_next = input_tag_next == ((state == IDLE && segment_valid) ? segment_tag : tag);
     always @(posedge clk)
-        tag_here <= input_tag_next == ((state == IDLE && segment_valid) ? segment_tag : tag);
-    wire        word_current = current_valid && tag_here && (current_address == word_address);
+        tag_here <= tag_here_next;
+    // The input register holds the word at the position when word_here is set and the register is valid.
+    // word_here compares the next write address with each next word address, so that only the valid bit is
+    // left between the input register and the advance.
+    reg         word_here;
+    wire [4:0]  word_address_start = segment_base + segment_start[5:1];
+    wire        word_step;
+    always @(posedge clk)
+        word_here <= tag_here_next && ((state == IDLE) ? current_address_next == word_address_start :
+                                       word_step ? current_address_next == word_address + 5'd1 :
+                                                   current_address_next == word_address);
+    wire        word_current = current_valid && word_here;
     reg         word_in;          // the word at the position is in the buffer
     wire        word_ready = !tag_here || word_in || word_current;
     wire [15:0] word_data = word_current ? current_data : main_data;
@@ -398,6 +410,7 @@ module message_framer (
                  (blind_offset < blind_limit) && position_inside;
     wire moving = advance || blind;
     wire moving_two = advance ? two || merge : blind_two;
+    assign word_step = moving && (position[0] || moving_two);
     // step the position and its end flags by one and by two bytes, and choose late
     wire [10:0] position_one = position + 11'd1;
     wire [10:0] position_two = position + 11'd2;
@@ -1134,11 +1147,11 @@ module message_framer (
             end_less_two <= segment_end - 11'd2;
             pair_inside <= segment_start + 11'd1 < segment_end;
             pair_ends <= segment_start + 11'd2 >= segment_end;
-            word_address <= segment_base + segment_start[5:1];
+            word_address <= word_address_start;
         end else if (moving) begin
             pair_inside <= moving_two ? inside_two : inside_one;
             pair_ends <= moving_two ? ends_two : ends_one;
-            if (position[0] || moving_two)
+            if (word_step)
                 word_address <= word_address + 5'd1;
         end
     end

@@ -432,6 +432,7 @@ module order_parser #(
         .framing(framing_active),
         .input_tag_next(input_tag_next), .input_words(word_count), .input_words_next(word_count_next),
         .current_valid(in_valid && !in_first), .current_address(write_pointer),
+        .current_address_next(rst ? 5'd0 : in_valid ? write_pointer + 5'd1 : write_pointer),
         .current_data(in_data),
         .main_address(main_address), .main_data(word_data[main_address]),
         .look_address(look_address), .look_data(word_data[look_address]),

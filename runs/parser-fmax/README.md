@@ -99,3 +99,43 @@ Lead margins, 24 less the lowest `PARSER_DELAY` from which the case passes at ev
 ## Not checked
 
 Hold was not checked, and neither the whole-design placement nor the full-length testbench was run. The planted-fault table (`tests/mutation/run.py`) was not run, since none of its rows is in the parser. The assertion copy and the side-by-side loader bench were not added to the repository. The row index copy repeats the framer's transitions into and out of IDLE, and only the assertion run shows that the two agree. The resources table in `doc/resources.rst` and the figures of the README still give the parser as it was at d77dcb0.
+
+# Input word compare a cycle early
+
+With the FCS field hold merged (0f0bda9), the order parser reached 98.49, 107.72 and 103.31 MHz on seeds 1, 2 and 3. Seed 1 missed the 99.8 MHz of 55af931. Its critical path ran from the input register's valid bit to the enable of the framer's `token`, with 2.2 ns of logic and 8.0 ns of routing:
+
+```
+Info:   clk-to-q  0.40  0.40 Source in_valid_TRELLIS_FF_Q.Q
+Info:    routing  0.99  1.38 Net delay_in[21] (49,59) -> (46,56)
+Info:    routing  0.59 10.15 Net framer.token_write[5] (58,38) -> (58,37)
+Info:      setup  0.00 10.15 Source framer.token_TRELLIS_FF_Q_8.CE
+```
+
+## Cause
+
+The framer takes the word at its position from the input register when that register holds it (`word_current`), so `word_ready`, `advance` and every capture enable wait for the input register's valid bit. In the same cycle, `word_current` also compared the write pointer with `word_address`. That 5-bit compare lay between the input register and the capture enables of `token`, `account`, `price` and `window`.
+
+## Fix
+
+`word_here` is a new register that holds `tag_here` and the address compare. It is loaded with the compare of the next write pointer (a new framer input, `current_address_next`) with the next word address, which is either the segment's start word, the same word or the next word. `word_current` is now `current_valid && word_here`, so the compare no longer adds to the path from the valid bit. No output moves by a cycle.
+
+A copy of the RTL with an assertion (not committed) compared `word_here` with `tag_here && current_address == word_address` in every cycle of the 27 parser unit cases at `PARSER_DELAY` 24, 12 and 8, and the two never differed. The pass list at 12 and 8 matched the margins above. The assertion fired 2,614 times in `packed_segments` on a planted error that steps the word address by 2.
+
+## Results
+
+Out of context, `OOC_DIR=build/ooc JOBS=3 bash runs/ooc-units/run.sh parser`, then `SEEDS="4 5 6 7 8 9"` into the same folder, in MHz:
+
+| | Seed 1 | Seed 2 | Seed 3 | Seeds 4 to 9 | Seeds 1 to 9, median and range |
+|---|---|---|---|---|---|
+| 0f0bda9 | 98.49 | 107.72 | 103.31 | 100.18, 103.46, 98.42, 104.10, 104.24, 101.50 | 103.31, 98.42 to 107.72 |
+| After | 109.48 | 100.78 | 106.34 | 103.07, 101.73, 101.09, 104.07, 103.83, 105.82 | 103.83, 100.78 to 109.48 |
+
+Seed 2 fell by 6.9 MHz and stays above 99.8 MHz, a change of the order of the spread between seeds. No critical path of seeds 1 to 9 now starts at the input register's valid bit. Four seeds (2, 6, 7, 9) end at the reset of `check_gap` in the order parser, from `account_distance` through `account_whole` and the check wait. Two (4, 8) end at the reset of the framer's `appended`, from the layout loader's `blind_limit`. The others end at the side code (seed 1, from `word_here`), at the low type byte (seed 3, from the write pointer) and at `spare_marked` (seed 5). The parser takes 8,245 logic cells out of context against 8,222.
+
+| Command | 0f0bda9 | After |
+|---|---|---|
+| `bash tests/unit/parser/run.sh` | 26 passed, 1 known miss | 26 passed, 1 known miss |
+| `TB_JOBS=4 make -C tests/top tb` | 84 passed, 2 known misses | 84 passed, 2 known misses |
+| `bash flow/synth.sh && bash flow/pack.sh`, TRELLIS_COMB | 83,275 | 83,298 of 83,640 |
+
+The top-level set was run here on 0f0bda9 and on the change. In the 67 scenario logs that report decisions, the number of decisions and the least and greatest margin of every lane are the same on both, and the least margin is 7 `tx_clk` cycles in `retransmission_long_log`. The known misses are `clock_loss_pll_a` and `checked_fields_in_fcs` on both. `bash flow/lint.sh` reports no findings after the change. The figure of 83,275 packed cells for 0f0bda9 is taken from its own run and was not repeated here. The lookahead's `look_current` still compares its address in the cycle of use and was left as it was. Hold, seeds 10 to 18, the whole-design placement, the full-length testbench and the execution parser were not run.
