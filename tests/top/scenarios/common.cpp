@@ -48,3 +48,16 @@ void standard_finish(GatewayBench& gateway, bool latency_checks, int accounts) {
     gateway.compare_all(accounts);
     gateway.report_statistics(latency_checks);
 }
+
+// Read an account through the credit port, leaving the model alone
+AccountState read_account(GatewayBench& gateway, uint32_t account) {
+    Bench& bench = gateway.bench;
+    bench.host->write(address::credit_account, account);
+    bench.host->write(address::credit_command, 0);
+    uint64_t limit = bench.kernel.now() + from_ns(20000);
+    while (gateway.read(address::credit_status) & 1) {
+        if (bench.kernel.now() > limit)
+            bench.fail("CREDIT_STATUS stays busy reading account %u", account);
+    }
+    return {gateway.read(address::credit_read_open), gateway.read(address::credit_read_filled)};
+}

@@ -30,3 +30,9 @@ uint32_t standard_bid(uint32_t instrument);
 void append(std::vector<uint8_t>& to, const std::vector<uint8_t>& from);
 void standard_start(GatewayBench& gateway, int instruments = 16, int accounts = 16);
 void standard_finish(GatewayBench& gateway, bool latency_checks, int accounts = 16);
+
+struct AccountState {
+    uint32_t open;
+    uint32_t filled;
+};
+AccountState read_account(GatewayBench& gateway, uint32_t account);

@@ -7,24 +7,6 @@
 
 namespace {
 
-struct AccountState {
-    uint32_t open;
-    uint32_t filled;
-};
-
-// Read an account through the credit port, leaving the model alone
-AccountState read_account(GatewayBench& gateway, uint32_t account) {
-    Bench& bench = gateway.bench;
-    bench.host->write(address::credit_account, account);
-    bench.host->write(address::credit_command, 0);
-    uint64_t limit = bench.kernel.now() + from_ns(20000);
-    while (gateway.read(address::credit_status) & 1) {
-        if (bench.kernel.now() > limit)
-            bench.fail("CREDIT_STATUS stays busy reading account %u", account);
-    }
-    return {gateway.read(address::credit_read_open), gateway.read(address::credit_read_filled)};
-}
-
 // Drained journal records of one kind on one lane, optionally of one check code
 size_t drained_records(Bench& bench, int kind, int lane, int code = -1) {
     size_t count = 0;

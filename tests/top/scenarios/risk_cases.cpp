@@ -593,19 +593,6 @@ void load_tail_entry(GatewayBench& gateway, int lane, int entry, const std::arra
     gateway.compare(address::lane(lane, address::lane_layout_status), name);
 }
 
-// Open notional of an account as the credit table holds it
-uint32_t open_notional(GatewayBench& gateway, uint32_t account) {
-    Bench& bench = gateway.bench;
-    bench.host->write(address::credit_account, account);
-    bench.host->write(address::credit_command, 0);
-    uint64_t limit = bench.kernel.now() + from_ns(20000);
-    while (gateway.read(address::credit_status) & 1) {
-        if (bench.kernel.now() > limit)
-            bench.fail("CREDIT_STATUS stays busy reading account %u", account);
-    }
-    return gateway.read(address::credit_read_open);
-}
-
 // Second order of each round: how much of it the frame carries ahead of its FCS
 struct TailCase {
     const char* what;
@@ -815,7 +802,7 @@ void checked_fields_in_fcs(Bench& bench) {
             if (account_in_fcs && fcs_account < 2048)
                 accounts.insert(fcs_account);
             for (uint32_t a : accounts) {
-                uint32_t open = open_notional(gateway, a);
+                uint32_t open = read_account(gateway, a).open;
                 bench.check(open == charged[a], "%s: account %u holds %u open, must be %llu", label.c_str(), a, open,
                             static_cast<unsigned long long>(charged[a]));
             }
