@@ -258,11 +258,12 @@ module layout_table (
 
     // Check the account (span 1) from its own registers with an adder of its own, in the cycles after word 2,
     // so that no check starts from the word as it comes in. The results are first read in span 7.
+    wire [8:0] account_end = {1'b0, account_offset} + {6'd0, account_less};
     reg [8:0] account_last;
     reg       account_past, account_over;
     always @(posedge clk) begin
-        account_last <= {1'b0, account_offset} + {6'd0, account_less};
-        account_past <= {1'b0, account_offset} + {6'd0, account_less} >= {1'b0, length_one};
+        account_last <= account_end;
+        account_past <= account_end >= {1'b0, length_one};
         account_over <= field_over_words(leading, trailing, account_offset, {1'b0, account_less});
     end
 
@@ -419,6 +420,15 @@ module layout_table (
                              (cancel && account_past) || too_short || no_trailing || late_instrument ||
                              duplicate || misplaced_words || late_token;
     wire accepted = !refused_early && !words_past && !(checked && (fields_late || overlap_seen)) && !too_fast;
+
+`ifndef SYNTHESIS
+    // stop the simulation when the early acceptance parts from the reason chain
+    always @(posedge clk)
+        if (!rst && deciding && accepted != (reason_now == 4'd0)) begin
+            $display("FATAL: layout_table: acceptance %0d against reason %0d", accepted, reason_now);
+            $stop;
+        end
+`endif
 
     wire [131:0] decoded = {instrument_last[7:0], field_lowest, last_checked[7:0], trailing, leading,
                             token_little, token_less[2:0], token_offset,

@@ -677,6 +677,24 @@ module message_framer (
     assign row_index = look_decoding ? look_index : !row_idle ? entry :
                        segment_valid ? segment_entry : segment_state[26:23];
 
+`ifndef SYNTHESIS
+    // stop the simulation when a copy taken a cycle early parts from what it stands for
+    reg copies_settled;
+    always @(posedge clk) begin
+        copies_settled <= !rst;
+        if (copies_settled && !rst && row_idle != (state == IDLE)) begin
+            $display("FATAL: message_framer: row_idle %0d in state %0d", row_idle, state);
+            $stop;
+        end
+        if (copies_settled && !rst && current_valid &&
+            word_here != (tag_here && current_address == word_address)) begin
+            $display("FATAL: message_framer: word_here %0d at address %0d, word address %0d", word_here,
+                     current_address, word_address);
+            $stop;
+        end
+    end
+`endif
+
     wire        start_fresh = at_boundary && look_here && look_usable && !look_stomp_reg &&
                               !check_waiting && !token_owed;
     wire        resume_forced = plan_tag && (plan_force != 5'd0);

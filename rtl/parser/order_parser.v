@@ -94,6 +94,7 @@ module order_parser #(
     reg        frame_open;
     wire [3:0] word_tag = in_first ? tag_count + 4'd1 : tag_count;
     wire [9:0] word_count_next = (in_valid && word_index != 10'h3FF) ? word_index + 10'd1 : word_count;
+    wire [4:0] write_pointer_next = in_valid ? write_pointer + 5'd1 : write_pointer;
 
     always @(posedge clk) begin
         if (rst) begin
@@ -103,9 +104,9 @@ module order_parser #(
             frame_open <= 1'b0;
         end else begin
             word_count <= word_count_next;
+            write_pointer <= write_pointer_next;
             if (in_valid) begin
                 tag_count <= word_tag;
-                write_pointer <= write_pointer + 5'd1;
                 frame_open <= !in_last;
             end
         end
@@ -432,7 +433,7 @@ module order_parser #(
         .framing(framing_active),
         .input_tag_next(input_tag_next), .input_words(word_count), .input_words_next(word_count_next),
         .current_valid(in_valid && !in_first), .current_address(write_pointer),
-        .current_address_next(rst ? 5'd0 : in_valid ? write_pointer + 5'd1 : write_pointer),
+        .current_address_next(rst ? 5'd0 : write_pointer_next),
         .current_data(in_data),
         .main_address(main_address), .main_data(word_data[main_address]),
         .look_address(look_address), .look_data(word_data[look_address]),
