@@ -33,7 +33,7 @@ The shipping image of a four-lane inline pre-trade risk gateway on the LFE5U-85F
 
 ## Status
 
-The test counts come from `make ci` at a59ee14, which `.ci/run` on a clean clone of this landing repeated with the same tallies, the full-length figures from `make -C tests/top tb-long` at a59ee14, the order parser's timing from 208e2b3 (`runs/ooc-units/run.sh parser`), the synthesis and packing figures from f08fd59 (`flow/synth.sh`, `flow/pack.sh`), and the execution parser's timing from a59ee14. Between a59ee14 and f08fd59 only the framer's input word compare, a shared write pointer sum and simulation checks changed, and the short set gave the same result on all three. Placement, routing and the other out-of-context figures still come from commit 55af931, whose RTL has changed since, so they are not the current design's. Each row names its run.
+The test counts come from `make ci` at a59ee14, which `.ci/run` on a clean clone of this landing repeated with the same tallies, the full-length figures from `make -C tests/top tb-long` at a59ee14, the order parser's timing on seeds 1 to 3 and the synthesis and packing figures from f08fd59 (`runs/ooc-units/run.sh parser`, `flow/synth.sh`, `flow/pack.sh`), and the execution parser's timing from a59ee14. Between a59ee14 and f08fd59 only the framer's input word compare, a shared write pointer sum and simulation checks changed, and the short set gave the same result on all three. Placement, routing and the other out-of-context figures still come from commit 55af931, whose RTL has changed since, so they are not the current design's. Each row names its run.
 
 | Target | State | Figure and run |
 |---|---|---|
@@ -53,7 +53,7 @@ The test counts come from `make ci` at a59ee14, which `.ci/run` on a clean clone
 | Fits the LFE5U-85F | met | 83,311 of 83,640 logic cells (99.6%), 66,474 flip-flops, 202 of 208 block RAMs, 44 multipliers after packing (`flow/pack.sh` at f08fd59, `doc/resources.rst`); the parser timing registers and the FCS field mend added about 1,200 and 800 cells (`runs/parser-fmax`, `runs/fcs-fields`) |
 | Resource budget of 55,000 LUTs | not met | 71,676 LUT4 with carry and 1,277 LUT RAM cells (f08fd59); the order parser is 7,131 LUT4 with carry a lane against 1,500 (`doc/resources.rst`) |
 | Upgrade reserve and at most 80% after it | not met | the design alone fills 99.6% of the logic cells, so the tenth of the built parsers and playouts does not fit (specification, Floorplan) |
-| Every unit a third above its clock, out of context | partly | met on every seed at 55af931: risk lane with instrument table, rate windows and notional, credit engine, receive, feed, SDRAM controller, bridge and registers; playout on two seeds of three; missed on every seed: journal `sdram_clock` 155.7 to 158.9 MHz against 167 (`runs/ooc-units`). At 208e2b3, against 120 MHz, the order parser gives 109.48, 100.78 and 106.34 MHz on seeds 1, 2 and 3 (96.70, 102.00 and 93.26 at 3af1ecd, 105.12, 101.25 and 99.75 at 55af931), and 101.09 to 105.82 on seeds 4 to 9 (`runs/parser-fmax`). At a59ee14 the execution parser gives 104.43, 115.93 and 115.45 MHz (98.66, 105.10 and 92.83 at 55af931, `runs/exec-fmax`). Both miss 120 MHz on every seed |
+| Every unit a third above its clock, out of context | partly | met on every seed at 55af931: risk lane with instrument table, rate windows and notional, credit engine, receive, feed, SDRAM controller, bridge and registers; playout on two seeds of three; missed on every seed: journal `sdram_clock` 155.7 to 158.9 MHz against 167 (`runs/ooc-units`). At f08fd59, against 120 MHz, the order parser gives 104.80, 104.71 and 105.66 MHz on seeds 1, 2 and 3 (96.70, 102.00 and 93.26 at 3af1ecd, 105.12, 101.25 and 99.75 at 55af931); at 208e2b3, whose parser differs only in a shared sum, it gave 109.48, 100.78 and 106.34 and 101.09 to 105.82 on seeds 4 to 9 (`runs/parser-fmax`). At a59ee14 the execution parser gives 104.43, 115.93 and 115.45 MHz (98.66, 105.10 and 92.83 at 55af931, `runs/exec-fmax`). Both miss 120 MHz on every seed |
 | Every clock met, hold too, on four seeds | not met | four seeds of 55af931 side by side (`runs/full-pnr`): seeds 1, 2 and 3 stopped by the 3,000 s placement cap in strict legalisation; seed 4 placed with estimates of `core_clk` 58.27 MHz (90), `tx_clk` 80.76 MHz (125), `sdram_clock` 102.09, `bridge_clk` 70.25, `feed_clk` 97.70 and receive clocks 75.41 to 153.49 MHz, and its routing was stopped by the 5,400 s cap with 280,431 of 357,367 arcs left. No seed routed, so there is no Fmax or hold figure after routing. The best routed figures remain those of the previous netlist without the journal (`core_clk` 66.60, `tx_clk` 116.46 MHz) |
 | Bitstream | not built | no seed passed; `make pnr` packs only a committed seed that `flow/timing_report.py` passes together with one other seed (`flow/bitstream.sh`, seen refusing in `flow/selftest.sh`) |
 | Regions (floorplan) | not applied | the region plan needs 2.5 times the sites of its parser region; overlapping and storage-only variants stopped strict legalisation beyond their caps (`runs/full-pnr`, specification Floorplan) |
@@ -72,7 +72,7 @@ The test counts come from `make ci` at a59ee14, which `.ci/run` on a clean clone
 - Timing is not closed, and the cause is area. At 55af931 the shipping netlist packed into 94 to 95% of the logic cells (99.6% at f08fd59); at that fill three of four seeds stayed in strict legalisation past 3,000 s, and the one placed seed did not route within 5,400 s (router1; router2 diverged on another placed seed). Its placement estimate, `core_clk` 58.27 MHz against 90 and `tx_clk` 80.76 MHz against 125, is better than before the registered boundaries (50.50 and 86.30 MHz on one seed of 2d13639, 49.54 and 90.67 on another) but far from the targets, and the paths are wire-bound: the order parsers fill half the die (`runs/full-pnr/placement_2d13639.png`). Three attempts were made at `core_clk` and `tx_clk`: registered unit boundaries with the early open-order lookup and per-lane transmit hold, two partial floorplans, and the parser's area and timing rework. Closing them needs the order parser near its budget row, which is a rebuild of its framing, not further tuning.
 - The order parser was 6,479 LUT4 a lane at 55af931 (7,131 LUT4 with carry at f08fd59) against its row of 1,500 and fills half the die, and the whole design was 67,298 LUT4 against the budget of 55,000 and 94% of the logic cells after packing at 55af931 (`runs/full-synth`); 71,676 LUT4 with carry at f08fd59 now. Its framer's two-byte field capture, header window and lookahead, the tail classification, the session table's write multiplexer and its 16 tuple RAMs and byte comparators and the loader's parallel type comparators hold most of it. The timing work that raised the parser out of context from 85-91 to 100-105 MHz added about 600 LUT4 a lane. With the upgrade reserve the design would need 99% of the logic cells, against the aim of 80%.
 - The region plan cannot be placed: its parser region needs 2.5 times its sites. Regions that gave the parsers the left third, and regions that constrained only the execution parsers, open-order tables and credit engine, both kept the static placer in strict legalisation past its cap, so `make pnr` places without regions (`runs/full-pnr`). DR-11, CR-02 and CR-03 are not covered by a placement.
-- Out of context the order parser (100.78 to 109.48 MHz on seeds 1 to 3 at 208e2b3; its slowest paths run from the account distance to the check gap, from the blind limit and into the check side and type bytes, so seed 2 has little headroom over its 99.8 MHz of 55af931), the execution parser (104.43 to 115.93 MHz; seed 1 ends in the open-order table's way choice) and the journal's `sdram_clock` (155.7 to 158.9 MHz against 167, the distance between the pinned command registers and the record FIFO) miss their targets on every seed, and the playout misses `tx_clk` on one seed of three (`runs/ooc-units`, `runs/parser-fmax`, `runs/exec-fmax`). The lookahead's `look_current` still compares the input write address in the cycle it is used, as the word compare did before 208e2b3.
+- Out of context the order parser (104.71 to 105.66 MHz on seeds 1 to 3 at f08fd59, 100.78 to 109.48 at 208e2b3; its slowest paths run from the account distance to the check gap, from the blind limit and into the check side and type bytes, and a seed can fall about 7 MHz between netlists that differ by a few cells), the execution parser (104.43 to 115.93 MHz; seed 1 ends in the open-order table's way choice) and the journal's `sdram_clock` (155.7 to 158.9 MHz against 167, the distance between the pinned command registers and the record FIFO) miss their targets on every seed, and the playout misses `tx_clk` on one seed of three (`runs/ooc-units`, `runs/parser-fmax`, `runs/exec-fmax`). The lookahead's `look_current` still compares the input write address in the cycle it is used, as the word compare did before 208e2b3.
 - The open-order lookup has no slack: the answer is used exactly 8 cycles after the token request, so a token lead of 7 would refuse the order with code 10. `L` of 584 ns keeps 9 cycles for cut orders and 7 at worst (`retransmission_long_log`), and leaves 16 ns of the 600 ns FPGA share. No transport stage has been placed on the deadline path, because no full routing has shown where one is needed.
 - Known miss of the top-level testbench: `clock_loss_pll_a` (DR-41). The design undoes the frames its held transmit FIFO refused during a PLL A loss and keeps the charge of the frame cut on the wire, as the specification says, but the scenario hands that cut frame to the reference model as stomped before it calls the model's transmit reset, and the model does not undo refused frames. The journal count itself now agrees (every record written is drained or counted lost). The scenario and the model need the fix, not the design.
 - The bits that the execution parser adds to session word 7 line up with the order parser's answer only because that answer comes exactly four cycles after the read; a change of either read path breaks them, and only `session_status` checks it. The proper route is to wire `session_return_known` and `session_return_unframed` into the session table.

@@ -139,3 +139,15 @@ Seed 2 fell by 6.9 MHz and stays above 99.8 MHz, a change of the order of the sp
 | `bash flow/synth.sh && bash flow/pack.sh`, TRELLIS_COMB | 83,275 | 83,298 of 83,640 |
 
 The top-level set was run here on 0f0bda9 and on the change. In the 67 scenario logs that report decisions, the number of decisions and the least and greatest margin of every lane are the same on both, and the least margin is 7 `tx_clk` cycles in `retransmission_long_log`. The known misses are `clock_loss_pll_a` and `checked_fields_in_fcs` on both. `bash flow/lint.sh` reports no findings after the change. The figure of 83,275 packed cells for 0f0bda9 is taken from its own run and was not repeated here. The lookahead's `look_current` still compares its address in the cycle of use and was left as it was. Hold, seeds 10 to 18, the whole-design placement, the full-length testbench and the execution parser were not run.
+
+## Shared write pointer sum and simulation checks (f08fd59)
+
+The write pointer's next value, which the register and the framer's early word compare each formed, became one wire, and the account span's end is formed once. The simulation checks added beside `row_idle`, `word_here` and the early acceptance are not synthesized. The whole design packs into 83,311 logic cells (83,298 at 208e2b3). `OOC_DIR=build/ooc JOBS=3 bash runs/ooc-units/run.sh parser` at f08fd59:
+
+| Commit | Seed 1 | Seed 2 | Seed 3 |
+|---|---|---|---|
+| 208e2b3 | 109.48 | 100.78 | 106.34 |
+| f08fd59 | 104.80 | 104.71 | 105.66 |
+
+Seeds 4 to 9 were not run at f08fd59.
+
