@@ -48,7 +48,7 @@ Source Unit                        Record
 9      ``herringbone_top``         every credit write, limit change and lock clear, at the credit engine's answer
 ====== =========================== ======================================================================
 
-The fields follow the specification's Journal section. The notional is the amount charged or released, so it is 0 for a neutered order, and for a cancel or reject that releases nothing. An order record carries the account field's low 11 bits and, when the instrument entry was read, the instrument field's low 13 bits. A forced check (code 12 or 13) reads no instrument entry, so its record carries instrument 0, and its account only where the parser marks the account field complete (``check_account_valid``), by the rule of the specification's Journal section. Execution records carry instrument 0, because the open-order entry holds none. An unexpected execution record also carries account 0. An undo record carries the session, account and instrument of the order it undoes. A host record carries lane 0, session 0, the account and the new limit.
+The fields follow the specification's Journal section. The notional is the amount charged or released, so it is 0 for a neutered order, and for a cancel or reject that releases nothing. An order record carries the account field's low 11 bits and, when the instrument entry was read, the instrument field's low 13 bits. A forced check (code 12 or 13) reads no instrument entry, so its record carries instrument 0, and its account only where the parser marks the account field complete (``check_account_valid``), by the rule of the specification's Journal section. Execution records carry instrument 0, because the open-order entry holds none. An unexpected execution record also carries account 0. An undo record carries the session, account and instrument of the order record it undoes, so the undo of a forced check carries instrument 0. A host record carries lane 0, session 0, the account and the new limit.
 
 A lane's undo record waits until the undo source's hold register is empty (``record_waiting[8]`` low), lowest lane first, and the lane's undo item is not finished before its record has gone. The intake takes a record from one source at most every second cycle, so the undo source carries at most one record every two cycles. That covers four lanes undoing at one item a wheel turn each. An undo record is therefore never replaced in the hold register.
 

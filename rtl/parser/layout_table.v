@@ -157,7 +157,8 @@ module layout_table (
                     price_less <= load_word_data[26:24];
                     price_little <= load_word_data[27];
                     quantity_misplaced <= (leading != 8'hFF && quantity_leading != 9'h1FE) || quantity_trailing[8] ||
-                                          quantity_trailing[7:0] <= {5'd0, load_word_data[10:8]};
+                                          quantity_trailing[7:0] <= {5'd0, load_word_data[10:8]} ||
+                                          quantity_trailing[7:0] > 8'd6;
                 end
                 3'd4: begin
                     side_offset <= load_word_data[7:0];
@@ -267,7 +268,8 @@ module layout_table (
         account_over <= field_over_words(leading, trailing, account_offset, {1'b0, account_less});
     end
 
-    // against the quantity (span 3): the leading word must end at its start, the trailing start after it
+    // against the quantity (span 3): the leading word must end at its start, the trailing start after its end
+    // and at most 6 bytes after its start, where the FCS hold of the framer still waits for it
     wire       span_misplaced = quantity_misplaced;
     // The instrument ends less than 8 bytes before the quantity, or the token less than 16. Check each from
     // its registered last byte, the instrument in span 3 and the token in span 7, to keep the span adder off

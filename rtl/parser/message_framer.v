@@ -851,17 +851,16 @@ module message_framer (
     // checked order, and the account it carries. A field found in the FCS neuters a checked order with code
     // 13, drops the account, and hands the compensation of a trailing word there to the spare leading word.
     // A part counts every byte up to 5 before its IPv4 end as data, so only fields in the last 4 bytes of the
-    // datagram wait, and the trailing word only when it ends at most 5 bytes after the quantity start. So no
-    // check waits for a byte more than 9 after the quantity start, which keeps the decision deadline. Not
-    // covered are a frame that ends earlier in its datagram, a trailing word further out that is alone in the
-    // FCS, and the spare of a forced neuter.
+    // datagram wait. The loader keeps the trailing word within 6 bytes of the quantity start, so no check
+    // waits for a byte more than 11 after the quantity start, which keeps the decision deadline. Not covered
+    // are a frame that ends earlier in its datagram and the spare of a forced neuter.
     wire        part_check = !stray_select;
     wire        track_checked = part_check && !part_forced;
     wire        track_account = part_check ? account_stepped && account_counts :
                                              owed_part && account_whole && account_counts;
     // the trailing word follows the quantity, so the difference is positive
     wire [7:0]  trailing_gap = part_compensation - quantity_offset;
-    wire        trailing_within = trailing_gap[7:3] == 5'd0 && trailing_gap[2:0] <= 3'd4;
+    wire        trailing_within = trailing_gap[7:3] == 5'd0 && trailing_gap[2:0] <= 3'd6;
 
     // the account ends at least 4 bytes before a byte already taken from a word that is not the last
     function account_behind;

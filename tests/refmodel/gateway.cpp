@@ -204,7 +204,8 @@ uint32_t validate_layout(const Layout& l, const Layout* table, int entry, const 
     if (checked) {
         if (l.leading >= 0 && l.leading + 2 != l.quantity.offset)
             return layout_compensation_position;
-        if (l.trailing < l.quantity.end())
+        // the FCS hold waits for a trailing word at most 6 bytes behind the quantity start
+        if (l.trailing < l.quantity.end() || l.trailing - l.quantity.offset > 6)
             return layout_compensation_position;
         if (l.quantity.offset - l.token.end() < 16)
             return layout_token_late;
@@ -790,7 +791,8 @@ void enter_forced(OrderContext& c, Message& m)
     fields.price = m.known(l.price) ? uint32_t(m.value(l.price)) : 0;
     if (m.known(l.instrument) && instrument < instrument_count)
         fields.multiplier = g.instruments[instrument].multiplier;
-    g.enter_neutered(c.lane, c.session, m.value(l.token), fields, instrument, *c.undo);
+    // the undo record repeats the order record, which carries instrument 0 for a forced check
+    g.enter_neutered(c.lane, c.session, m.value(l.token), fields, 0, *c.undo);
     m.entry_pending = false;
 }
 
