@@ -1893,6 +1893,67 @@ TEST(layout_rejections)
     CHECK(g.layout_valid(0, 0));
 }
 
+// Trailing word from the quantity end to 8 bytes past the quantity start
+TEST(layout_trailing_reach)
+{
+    std::array<uint32_t, 7> base = own_layout().entries[0];
+    auto place = [](std::array<uint32_t, 7>& w, uint32_t type, int start, int width, int trailing) {
+        w[0] = type | 1u << 16;
+        w[3] = (w[3] & ~0x7FFu) | uint32_t(start) | uint32_t(width - 1) << 8;
+        w[5] = (w[5] & ~0xFFFF00u) | uint32_t(start - 2) << 8 | uint32_t(trailing) << 16;
+    };
+    auto load = [](const std::array<uint32_t, 7>& w, uint32_t want, const char* what) {
+        Gateway g;
+        load_own_layout(g, 0);
+        uint32_t reason = g.load_layout(0, 14, w);
+        if (reason != want)
+            std::printf("    %s: quantity at %u width %u, trailing word at %u gave %u\n", what, w[3] & 0xFF,
+                        (w[3] >> 8 & 7) + 1, w[5] >> 16 & 0xFF, reason);
+        CHECK_EQ(reason, want);
+        CHECK_EQ(g.layout_valid(0, 14), want == layout_accepted);
+        CHECK_EQ(g.layout_status(0), 14u | want << 4);
+    };
+
+    // accepted up to 6 bytes past the quantity start, at both parities
+    uint32_t type = 0x0200;
+    for (int start : {28, 29})
+        for (int width = 1; width <= 4; ++width)
+            for (int distance = width; distance <= 8; ++distance) {
+                std::array<uint32_t, 7> w = base;
+                place(w, type++, start, width, start + distance);
+                load(w, distance <= 6 ? layout_accepted : layout_compensation_position, "sweep");
+            }
+
+    // beside an earlier or a later rule of the reason order
+    struct Case { const char* name; uint32_t reason; int trailing; std::function<void(std::array<uint32_t, 7>&)> change; };
+    std::vector<Case> cases = {
+        {"quantity width 5", layout_bad_width, 36, [](std::array<uint32_t, 7>& w) { w[3] = (w[3] & ~0x700u) | 4u << 8; }},
+        {"trailing past length", layout_past_length, 35, [](std::array<uint32_t, 7>& w) {
+             w[1] = 36; w[3] &= ~0x700u; }},
+        {"too short", layout_too_short, 9, [](std::array<uint32_t, 7>& w) {
+             w[1] = 12; w[2] = 0u | 1u << 16; w[3] = 2u | 3u << 16; w[4] = 4u | 1u << 8 | 2u << 16 | 5u << 24;
+             w[5] = 0u | 0xFFu << 8; }},
+        {"side 7 bytes past the quantity", layout_gap_too_large, 36, [](std::array<uint32_t, 7>& w) {
+             w[4] = (w[4] & ~0xFFu) | 35u; }},
+        {"instrument late", layout_instrument_late, 35, [](std::array<uint32_t, 7>& w) {
+             w[2] = (w[2] & 0xFFFFu) | 18u << 16 | 3u << 24; }},
+        {"price under the leading word", layout_overlap, 35, [](std::array<uint32_t, 7>& w) {
+             w[3] = (w[3] & 0xFFFFu) | 24u << 16 | 3u << 24; }},
+        {"duplicate type", layout_duplicate_type, 36, [](std::array<uint32_t, 7>& w) { w[0] = 0x0010u | 1u << 16; }},
+        {"token 15 bytes before the quantity", layout_compensation_position, 35, [](std::array<uint32_t, 7>& w) {
+             w[2] = 13u | 2u << 8 | 16u << 16 | 3u << 24; w[4] = (w[4] & 0xFFFFFFu) | 5u << 24; }},
+        {"side at byte 0 beside the 8-byte heartbeat", layout_compensation_position, 35,
+         [](std::array<uint32_t, 7>& w) { w[4] = w[4] & ~0xFFu; }},
+    };
+    for (const Case& c : cases) {
+        std::array<uint32_t, 7> w = base;
+        w[0] = type++ | 1u << 16;
+        c.change(w);
+        w[5] = (w[5] & ~0xFF0000u) | uint32_t(c.trailing) << 16;
+        load(w, c.reason, c.name);
+    }
+}
+
 // Feed
 
 TEST(feed_datagrams)

@@ -819,6 +819,130 @@ void checked_fields_in_fcs(Bench& bench) {
 }
 TestRegistration checked_fields_in_fcs_test("checked_fields_in_fcs", "short", checked_fields_in_fcs);
 
+// One order a frame of the 36-byte layouts at line rate. The trailing word starts 6 bytes after the quantity
+// and ends the datagram, so every check is held for the FCS and leaves at the frame end.
+void held_checks_line_rate(Bench& bench) {
+    GatewayBench gateway(bench);
+    standard_start(gateway);
+    VenueTap tap(gateway);
+    const int frames = 80;
+
+    // Load the layouts and the 7-byte pass message on every lane
+    gateway.set_instrument(tail_instrument, false, false, 1000000, 500, tail_multiplier);
+    gateway.publish_quotes({{tail_instrument, tail_ask - 10, tail_ask}});
+    gateway.sync();
+    for (int lane = 0; lane < 4; ++lane) {
+        load_tail_entry(gateway, lane, one_byte_account.entry, tail_words(one_byte_account),
+                        "layout with a one-byte account");
+        load_tail_entry(gateway, lane, split_account.entry, tail_words(split_account), "layout with a split account");
+        load_tail_entry(gateway, lane, 14, {{0x0032, 7, 0, 0, 0, 0x00FFFF00u, 0}}, "7-byte pass layout");
+    }
+    const std::vector<uint8_t> seven = {0x00, 0x07, 0x00, 0x32, 0x5A, 0x5B, 0x5C};
+
+    // Build the frames, every fourth order failing a check
+    struct Sent {
+        std::vector<uint8_t> frame;
+        size_t order_at;
+        const TailLayout* layout;
+        int code;
+    };
+    std::vector<Sent> sent[4];
+    bench.note("sending %d one-order frames back to back on each lane, every fourth order failing", frames);
+    for (int lane = 0; lane < 4; ++lane) {
+        uint64_t token = 0x4E1D000000000001ull + (static_cast<uint64_t>(lane) << 32);
+        for (int n = 0; n < frames; ++n) {
+            bool passes = n % 4 != 3;
+            int failure = n / 4;
+            const TailLayout& layout = (passes ? n : failure) % 2 ? split_account : one_byte_account;
+            uint32_t account = 1 + static_cast<uint32_t>(n + lane) % 15;
+            uint32_t price = tail_ask - static_cast<uint32_t>(n % 7);
+            uint32_t quantity = 10 + static_cast<uint32_t>(n % 40);
+            int code = 0;
+            if (!passes) {
+                switch ((failure / 2) % 4) {
+                case 0: price = tail_ask + 600; code = 5; break;
+                case 1: code = 6; break;
+                case 2:
+                    if (layout.quantity_width == 4) {
+                        quantity = 1000001;
+                        code = 4;
+                    } else {
+                        account = 3000;
+                        code = 1;
+                    }
+                    break;
+                default: account = 200; code = 11; break;
+                }
+            }
+            std::vector<uint8_t> order = tail_order(layout, token++, account, price, quantity);
+            if (code == 6)
+                order[16] = 3;
+
+            // Put a pass message ahead on the odd lanes, in every second pair of frames
+            bool odd_start = lane % 2 == 1 && n % 4 >= 2;
+            std::vector<uint8_t> payload = odd_start ? seven : std::vector<uint8_t>{};
+            size_t order_at = 54 + payload.size();
+            append(payload, order);
+            std::vector<uint8_t> frame = gateway.client_segment(lane, 0, payload);
+            TrafficOptions options;
+            options.label = "held order " + std::to_string(n) + (passes ? "" : ", failing");
+            gateway.send_order_frame(lane, frame, options);
+            sent[lane].push_back({frame, order_at, &layout, code});
+        }
+    }
+    gateway.wait_traffic(static_cast<uint64_t>(frames) * 1100 + 100000, "held checks at line rate");
+
+    // Check that passing orders leave unchanged and failing ones with the quantity zeroed, none with TX_ER
+    std::vector<std::array<uint8_t, 16>> records = drained(gateway);
+    for (int lane = 0; lane < 4; ++lane) {
+        uint32_t failing = 0;
+        int wrong = 0;
+        bench.check(tap.frames[lane].size() == sent[lane].size(), "lane %d: %zu frames left the venue port, must be %zu",
+                    lane, tap.frames[lane].size(), sent[lane].size());
+        for (size_t n = 0; n < std::min(tap.frames[lane].size(), sent[lane].size()); ++n) {
+            const Sent& s = sent[lane][n];
+            const ReceivedFrame& out = tap.frames[lane][n];
+            bool passes = s.code == 0;
+            size_t quantity_at = s.order_at + tail_quantity;
+            size_t quantity_width = static_cast<size_t>(s.layout->quantity_width);
+            bool zeroed = out.bytes.size() == s.frame.size() &&
+                          std::all_of(out.bytes.begin() + static_cast<long>(quantity_at),
+                                      out.bytes.begin() + static_cast<long>(quantity_at + quantity_width),
+                                      [](uint8_t b) { return b == 0; }) &&
+                          std::equal(s.frame.begin(), s.frame.begin() + static_cast<long>(quantity_at),
+                                     out.bytes.begin());
+            bool right = !out.tx_error && (passes ? out.bytes == s.frame : zeroed);
+            if (!passes)
+                ++failing;
+            if (!right && ++wrong <= 4)
+                bench.check(false, "lane %d: order %zu left %s, must leave %s", lane, n,
+                            out.tx_error ? "with TX_ER" : "changed", passes ? "unchanged" : "with its quantity zeroed");
+        }
+        bench.check(wrong == 0, "lane %d: %d of %zu orders left wrong", lane, wrong, sent[lane].size());
+        std::string counter = "lane " + std::to_string(lane) + " COUNT_NEUTERED";
+        expect_register(gateway, address::lane(lane, count_neutered), failing, counter.c_str());
+
+        // Check the code of every order record, in the order the frames were sent
+        std::vector<int> codes;
+        for (const auto& raw : records) {
+            Record r = decode(raw);
+            if (r.kind == 0 && r.lane == lane)
+                codes.push_back(r.code);
+        }
+        int miscoded = 0;
+        bench.check(codes.size() == sent[lane].size(), "lane %d: %zu order records, must be %zu", lane, codes.size(),
+                    sent[lane].size());
+        for (size_t n = 0; n < std::min(codes.size(), sent[lane].size()); ++n)
+            if (codes[n] != sent[lane][n].code && ++miscoded <= 4)
+                bench.check(false, "lane %d: order %zu recorded with code %d, must be %d", lane, n, codes[n],
+                            sent[lane][n].code);
+        bench.note("lane %d: %zu orders, %u of them failing a check, %d left wrong, %d recorded with a wrong code",
+                   lane, sent[lane].size(), failing, wrong, miscoded);
+    }
+    standard_finish(gateway, true);
+}
+TestRegistration held_checks_line_rate_test("held_checks_line_rate", "short", held_checks_line_rate);
+
 // Forced neuters take no place in the rate slices: a 100 ms limit of 2 on two sessions
 void forced_rate(Bench& bench) {
     GatewayBench gateway(bench);

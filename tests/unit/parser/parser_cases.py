@@ -484,6 +484,48 @@ def case_token_lead(model, generator):
         model.read(0x100 + 8 * entry, words[0] & 0x000FFFFF | (0 if reason else 1 << 31))
 
 
+def load_entry_15(model, words, reason):
+    for word, value in enumerate(words):
+        model.write(0x100 + 8 * 15 + word, value)
+    model.write(0x100 + 8 * 15 + 7, 0)
+    model.idle(30)
+    model.read(0x002, reason << 4 | 15)
+    model.read(0x100 + 8 * 15, words[0] & 0x000FFFFF | (0 if reason else 1 << 31))
+
+
+def case_trailing_reach(model, generator):
+    model.load_own_layout()
+    type_value = 0x0200
+
+    # trailing word from the quantity end to 8 bytes past the quantity start, at both parities
+    for quantity_start in (28, 29):
+        for width in range(1, 5):
+            for distance in range(width, 9):
+                words = layout_words(type_value, 1, 54, quantity=(quantity_start, width, 0),
+                                     leading=quantity_start - 2, trailing=quantity_start + distance)
+                load_entry_15(model, words, 0 if distance <= 6 else 10)
+                type_value += 1
+
+    # a trailing word 7 or 8 bytes out beside a rule that comes earlier or later in the reason order
+    chained = [
+        (11, layout_words(type_value, 1, 54, quantity=(28, 5, 0), trailing=36)),
+        (1, layout_words(type_value + 1, 1, 36, quantity=(28, 1, 0), trailing=35)),
+        (2, layout_words(type_value + 2, 1, 12, account=(0, 1, 0), instrument=(1, 1, 0), quantity=(2, 1, 0),
+                         price=(3, 1, 0), side=(4, 1, 2), token=(5, 1, 0), leading=0xFF, trailing=9)),
+        (4, layout_words(type_value + 3, 1, 54, side=(35, 1, 2), trailing=36)),
+        (5, layout_words(type_value + 4, 1, 54, instrument=(18, 4, 0), trailing=35)),
+        (6, layout_words(type_value + 5, 1, 54, price=(24, 4, 0), trailing=35)),
+        (7, layout_words(NEW_ORDER, 1, 54, trailing=36)),
+        (10, layout_words(type_value + 6, 1, 54, token=(5, 8, 0), account=(13, 3, 0), trailing=35)),
+        (10, layout_words(type_value + 7, 1, 54, side=(0, 1, 2), trailing=35)),
+    ]
+    for reason, words in chained:
+        load_entry_15(model, words, reason)
+
+    # a trailing word 6 bytes out loads again after the refusals
+    load_entry_15(model, layout_words(type_value + 8, 1, 54, trailing=34), 0)
+
+
 def case_one_order(model, generator):
     model.load_own_layout()
     session = Session(3, 40003, 0x12345678)
@@ -1020,6 +1062,7 @@ CASES = {
     'layout_load': case_layout_load,
     'loader_rejections': case_loader_rejections,
     'loader_token_lead': case_token_lead,
+    'loader_trailing_reach': case_trailing_reach,
     'one_order_per_frame': case_one_order,
     'packed_segments': case_packed,
     'cuts_at_every_byte': case_cuts,
