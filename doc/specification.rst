@@ -209,7 +209,7 @@ The loader rejects an entry, leaves it invalid and sets a reason in the layout s
 - a field or compensation word of its class extends past the message length;
 - a checked class (new order, replace) is shorter than 13 bytes, because a lane issues at most one checked message every 9 ``core_clk`` cycles;
 - a checked class has no trailing compensation word;
-- the last checked byte lies more than 5 bytes after the quantity starts (``G`` greater than 5);
+- the last checked byte lies more than 4 bytes after the quantity starts (``G`` greater than 5);
 - the instrument field ends less than 8 bytes before the quantity starts;
 - the token ends less than 16 bytes before the quantity starts, because the open-order lookup starts when the token is complete and its answer must be back before the decision;
 - a compensation word overlaps a checked field, or the length or type field that ``FRAMING`` sets;

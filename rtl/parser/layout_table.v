@@ -349,7 +349,7 @@ module layout_table (
         end else if (span_go && span == 4'd8 && word_past)
             words_past <= 1'b1;
         if (span_go && span == 4'd8)
-            fields_late <= last_checked > {1'b0, quantity_offset} + 9'd5;
+            fields_late <= last_checked > {1'b0, quantity_offset} + 9'd4;
 
         // Join the field overlaps, final after span 6, with the words over the length and type fields as
         // FRAMING stands now, so that the reason choice reads one register.
@@ -372,7 +372,7 @@ module layout_table (
                 (execution && token_less[3]) || (cancel && (account_less[2] || token_less[3]));
     wire too_short = checked && (length_one < 8'd13);
     wire no_trailing = checked && !has_trailing;
-    // the last checked byte more than 5 bytes after the quantity start, the instrument less than 8 before it
+    // the last checked byte more than 4 bytes after the quantity start (G over 5), the instrument less than 8 before it
     wire late_fields = checked && fields_late;
     wire late_instrument = checked && instrument_late;
     wire misplaced_words = checked && misplaced;
