@@ -32,6 +32,26 @@ In the parser unit bench, a one-order frame of the 36-byte layout has its check 
 
 The parser grew by about 200 logic cells a lane. Forms of one five-bit compare that differ only in how they are written packed at 81,585, 81,673 and 81,725 cells, so the figure carries about 100 cells of mapping spread.
 
+## Trailing words up to 6 bytes after the quantity start
+
+The first mend waited only for a trailing word that ends at most 5 bytes after the quantity start, so the three variants of `checked_fields_in_fcs` whose trailing word (at 34, the quantity at 28) alone lies in the FCS were still decided as checked. A loaded layout could put its trailing word anywhere after the quantity, and no hold can wait for a word far out without missing the decision deadline. The loader now refuses with reason 10 a trailing word that starts more than 6 bytes after the quantity start, and the framer waits for every trailing word it accepts. With G of at most 5 there is always room for such a word right after the checked fields. The hold then waits for at most the byte 11 after the quantity start, which the deadline equation meets with 96 + 417 + 50 = 563 ns against 584.
+
+Two further faults were found on the way. The reference model wrote the instrument field into the undo record of a forced check, where the design repeats the order record's instrument 0. This was the last mismatch of `checked_fields_in_fcs` once the trailing words were held (`journal lane 2 undo record 0: expected [... 03 E8 ...] got [... 00 00 ...]`), and it was already there on 11282ab. The model now gives 0 and doc/journal.rst says so. The loader accepted a last checked byte 5 bytes after the quantity start (G of 6), where the reason table and the model refuse it with reason 4. It now refuses it.
+
+| | 11282ab | After |
+|---|---|---|
+| `checked_fields_in_fcs` | known miss, three trailing-word variants fail | passes |
+| `held_checks_line_rate` (36-byte layouts, one order a frame at line rate, every check held for the frame end) | 11 to 14 `tx_clk` cycles (trailing word not held) | 8 to 11 cycles |
+| `order_line_rate` (own layout) | 19 to 21 | 19 to 21 |
+| Worst margin of the short set | 7 (`retransmission_long_log`) | 7 (`retransmission_long_log`) |
+| Order parser out of context, seeds 1 to 3 (`runs/ooc-units/run.sh parser`) | 104.80, 104.71, 105.66 MHz (f08fd59) | 103.07, 105.22, 104.59 MHz (11d2699) |
+
+New tests: parser unit cases `loader_trailing_reach` and `loader_g_boundary`, reference model tests `layout_trailing_reach` and the G sweep, top-level `held_checks_line_rate`. The two trailing-reach tests failed on 11282ab (`read 002 gave 0000000f, expected 000000af`, and `trailing word at 35 gave 0`), and `held_checks_line_rate` failed with `decision margin 6 tx_clk cycles is under the 50 ns of the specification` when `L_TX` was lowered to 66 in a scratch copy.
+
+## Every check held for the exact bound (probe, not kept)
+
+A probe bounded every check by the exact bound of message data, which is what a frame that ends more than 4 bytes before its IPv4 end needs. The short set then lost only `bad_fcs_undo`. Every check waited 7 `core_clk` cycles from its push, which cut the margin at full rate from 19-21 to 10-12 cycles, and the worst margin stayed 7. The failure of `bad_fcs_undo` was traced to the undo of the stomped frames rather than to the hold. The four lanes' undo records share one journal source, lowest lane first, and lanes 0 to 2 kept it busy, so lane 3's undo stalled for about 2 us while the resend of the same tokens was checked as duplicates. The committed design was exposed in the same way when lanes 0 to 2 sent their resends later, and this is recorded in `runs/undo-contention`.
+
 ## Not covered and not run
 
-`frame_end_early_in_datagram` is listed as a known miss. A frame that ends more than 4 bytes before its IPv4 end still completes a checked order whose last checked byte or trailing word lies in its FCS. An order whose FCS covers every quantity byte is neutered with code 13 on its leading word where the specification gives code 12. Also uncovered: a trailing word that ends more than 5 bytes after the quantity start and is alone in the FCS (the order is decided as checked), and the spare of a forced neuter (its trailing word in the FCS leaves the zeroed quantity without compensation). The order parser's out-of-context Fmax, the full-length testbench and placement were not run.
+`frame_end_early_in_datagram` is listed as a known miss. A frame that ends more than 4 bytes before its IPv4 end still completes a checked order whose last checked byte or trailing word lies in its FCS. An order whose FCS covers every quantity byte is neutered with code 13 on its leading word where the specification gives code 12. Also uncovered is the spare of a forced neuter (its trailing word in the FCS leaves the zeroed quantity without compensation). Placement was not run.
