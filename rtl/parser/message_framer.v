@@ -85,8 +85,6 @@ module message_framer (
 
     // bytes up to the last data byte are message data of the watched frame; final once the frame has ended
     output     [3:0]   watch_tag,
-    output reg [11:0]  watch_limit,
-    output reg         watch_limited,
     input      [11:0]  data_last,
     input              data_final,
 
@@ -846,14 +844,13 @@ module message_framer (
     assign check_account_valid = advance ? account_step_valid : account_held_valid;
 
     // A frame that ends inside its datagram lets the framer take its FCS, and the rest of its last word, as
-    // message bytes. A check therefore waits, unless the input was far enough ahead, until the bound of
-    // message data passes its fields or the frame ends: the last checked byte and the trailing word of a
-    // checked order, and the account it carries. A field found in the FCS neuters a checked order with code
-    // 13, drops the account, and hands the compensation of a trailing word there to the spare leading word.
-    // A part counts every byte up to 5 before its IPv4 end as data, so only fields in the last 4 bytes of the
-    // datagram wait. The loader keeps the trailing word within 6 bytes of the quantity start, so no check
-    // waits for a byte more than 11 after the quantity start, which keeps the decision deadline. Not covered
-    // are a frame that ends earlier in its datagram and the spare of a forced neuter.
+    // message bytes, and only the frame end shows it. A check therefore waits, unless the input was far
+    // enough ahead, until the bound of message data passes its fields or the frame ends: the last checked
+    // byte and the trailing word of a checked order, and the account it carries. A field found in the FCS
+    // neuters a checked order with code 13, or 12 when no quantity byte is message data, drops the account,
+    // and hands the compensation of a trailing word there to the spare leading word. The loader keeps the
+    // trailing word within 6 bytes of the quantity start, so no check waits for a byte more than 11 after
+    // the quantity start, which keeps the decision deadline. The spare of a forced neuter is not covered.
     wire        part_check = !stray_select;
     wire        track_checked = part_check && !part_forced;
     wire        track_account = part_check ? account_stepped && account_counts :
@@ -909,30 +906,25 @@ module message_framer (
         end
     endfunction
 
-    // The 8 bytes after the position of the last cycle are message data, by the bound of a part or by the
-    // exact one. The limit reaches the bound two cycles after the part it follows, and a watch that ends
-    // leaves its frozen limit in the bound for as long.
-    reg         watch_idle, bound_live, limit_off, bound_exact, lag_ok, lag_exact;
+    // The 8 bytes after the position of the last cycle are message data. The bound follows the framer's
+    // frame two cycles after a watch ends.
+    reg         watch_idle, bound_live, lag_ok;
     reg  [10:0] watch_position;
     wire [12:0] lag_distance = {1'b0, data_last} - {2'd0, watch_busy ? watch_position : position};
     wire        lag_reached = !lag_distance[12] && lag_distance[11:3] != 9'd0;
     always @(posedge clk) begin
         watch_idle <= !watch_busy;
         bound_live <= watch_idle && !watch_busy;
-        limit_off <= !part_check;
-        bound_exact <= limit_off;
         lag_ok <= bound_live && lag_reached;
-        lag_exact <= bound_live && bound_exact && lag_reached;
     end
-    assign check_clear = !part_check ? !track_account || account_early || lag_exact :
-                         !part_forced ? lag_ok : !track_account || account_early || lag_ok;
+    assign check_clear = lag_ok || (!track_checked && (!track_account || account_early));
 
     // follow the framer until a check is pushed, then hold
     reg         watch_settle, watch_gate, watch_checked, watch_trailing, watch_account, watch_spare;
     reg         watch_checked_next, watch_account_far;
     reg  [3:0]  watch_tag_held;
     reg  [2:0]  watch_slot;
-    reg  [4:0]  watch_trailing_from, watch_account_margin;
+    reg  [4:0]  watch_trailing_from, watch_account_margin, watch_quantity_from;
     always @(posedge clk)
         if (!watch_busy) begin
             watch_position <= position;
@@ -946,8 +938,7 @@ module message_framer (
             watch_account_far <= !account_distance[8] && account_distance[7:4] != 4'd0;
             watch_account_margin <= difference5(account_distance[4:0], {3'd0, account_less});
             watch_spare <= part_check && part_spare;
-            watch_limit <= {1'b0, payload_end} - 12'd5;
-            watch_limited <= part_check;
+            watch_quantity_from <= difference5(5'd0, quantity_distance[4:0]);
         end
     assign watch_tag = watch_busy ? watch_tag_held : tag;
 
@@ -955,11 +946,12 @@ module message_framer (
     wire [4:0]  lag_low = lag_distance[4:0];
     wire        lag_high = !lag_distance[12] && lag_distance[11:4] != 8'd0;
     wire        lag_small = lag_distance[12:4] == 9'd0 || lag_distance[12:4] == 9'h1FF;
-    reg inside_checked, inside_trailing, inside_account, bound_final;
+    reg inside_checked, inside_trailing, inside_account, inside_quantity, bound_final;
     always @(posedge clk) begin
         inside_checked <= lag_high || (lag_small && not_above5({4'd0, watch_checked_next}, lag_low));
         inside_trailing <= lag_high || (lag_small && !not_above5(lag_low, watch_trailing_from));
         inside_account <= lag_high || (lag_small && (watch_account_far || !not_above5(lag_low, ~watch_account_margin)));
+        inside_quantity <= lag_high || (lag_small && not_above5(watch_quantity_from, lag_low));
         bound_final <= data_final;
     end
 
@@ -985,9 +977,10 @@ module message_framer (
     wire   trailing_lost = watch_trailing ? !inside_trailing : watch_checked && !inside_checked;
     assign check_hold = watch_busy && watch_gate && (watch_settle || !gate_known);
     assign check_fix = watch_busy && watch_gate && !watch_settle && gate_known;
-    assign check_fix_force = (watch_checked && (!inside_checked || trailing_lost)) ? 5'd13 : 5'd0;
+    assign check_fix_force = !(watch_checked && (!inside_checked || trailing_lost)) ? 5'd0 :
+                             inside_quantity ? 5'd13 : 5'd12;
     assign check_fix_account = watch_account && !inside_account;
-    assign spare_valid = watch_busy && watch_known && watch_spare && trailing_lost;
+    assign spare_valid = watch_busy && watch_known && watch_spare && trailing_lost && inside_quantity;
     assign spare_slot = watch_slot;
 
     // save state for the next segment

@@ -405,8 +405,6 @@ module order_parser #(
     wire        spare_valid;
     wire [2:0]  spare_slot;
     wire [3:0]  watch_tag;
-    wire [11:0] watch_limit;
-    wire        watch_limited;
     reg  [11:0] data_last;
     reg         data_final;
     wire [2:0]  push_slot;
@@ -447,7 +445,7 @@ module order_parser #(
         .context_scrub(framer_scrub), .context_scrub_start(framer_scrub_start),
         .context_stomp(framer_stomp), .context_stomp_position(framer_stomp_position),
         .context_stomped(context_stomp[framer_context] || context_cut[framer_context]),
-        .watch_tag(watch_tag), .watch_limit(watch_limit), .watch_limited(watch_limited),
+        .watch_tag(watch_tag),
         .data_last(data_last), .data_final(data_final),
         .slot_next(slot_counter), .slot_allocate(framer_slot_allocate),
         .instrument_push(framer_instrument_push), .instrument_slot(framer_instrument_slot),
@@ -703,21 +701,19 @@ module order_parser #(
     // Bound the message data of the frame the framer watches, from the input of this cycle. While the frame
     // is still arriving, every byte more than 4 before the end of its words is data, because at least one
     // more byte follows. Once it has ended, the last data byte is the one before the FCS. The bound holds
-    // once the input has moved on to the next frame, and the framer's limit raises it.
+    // once the input has moved on to the next frame.
     reg  [10:0] input_data_last;
-    reg  [11:0] exact_last;
     wire [10:0] data_last_next = (in_valid && in_last) ? {word_index, 1'b0} - (in_odd ? 11'd4 : 11'd3) :
                                  input_data_last;
     wire        open_next = in_valid ? !in_last : frame_open;
     wire        watch_here = watch_tag == input_tag_next;
-    wire [11:0] exact_next = !watch_here ? exact_last :
+    wire [11:0] exact_next = !watch_here ? data_last :
                              open_next ? {1'b0, word_count_next - 10'd2, 1'b0} : {1'b0, data_last_next};
     always @(posedge clk) begin
         input_data_last <= data_last_next;
-        exact_last <= exact_next;
         if (watch_here)
             data_final <= !open_next;
-        data_last <= (watch_limited && watch_limit > exact_next) ? watch_limit : exact_next;
+        data_last <= exact_next;
     end
 
     // update the frame contexts
