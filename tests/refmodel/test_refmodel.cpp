@@ -1,6 +1,7 @@
 // Reference model unit tests
 #include "refmodel.h"
 
+#include <algorithm>
 #include <cstdio>
 #include <cstring>
 #include <functional>
@@ -1951,6 +1952,84 @@ TEST(layout_trailing_reach)
         c.change(w);
         w[5] = (w[5] & ~0xFF0000u) | uint32_t(c.trailing) << 16;
         load(w, c.reason, c.name);
+    }
+}
+
+// Last checked byte 3, 4 or 5 bytes after the quantity start, so G of 4, 5 and 6
+TEST(layout_g_boundary)
+{
+    enum Moved { account, price, side };
+    const char* names[] = {"account", "price", "side"};
+    struct Placement { int reach, quantity_width, trailing; std::vector<std::array<int, 3>> fields; };
+    auto move = [](std::array<uint32_t, 7>& w, int field, int offset, int width) {
+        if (field == account)
+            w[2] = (w[2] & ~0xFFFu) | uint32_t(offset) | uint32_t(width - 1) << 8;
+        else if (field == price)
+            w[3] = (w[3] & ~0x0FFF0000u) | uint32_t(offset) << 16 | uint32_t(width - 1) << 24;
+        else
+            w[4] = (w[4] & ~0xFFu) | uint32_t(offset);
+    };
+
+    // list the placements for one quantity start, each field as {field, offset, width}
+    auto placements = [](int start) {
+        std::vector<Placement> list;
+        for (int trailing = start + 4; trailing <= start + 6; ++trailing)
+            list.push_back({3, 4, trailing, {}});
+        for (int field : {account, price, side})
+            for (int reach = 3; reach <= 5; ++reach)
+                for (int width = 1; width <= (field == side ? 1 : 4); ++width)
+                    for (int quantity_width = 1; quantity_width <= std::min(4, reach + 1 - width); ++quantity_width)
+                        for (int trailing = start + reach + 1; trailing <= start + 6; ++trailing)
+                            list.push_back({reach, quantity_width, trailing, {{field, start + reach - width + 1, width}}});
+        const int pairs[][2] = {{account, side}, {side, account}, {price, account},
+                                {account, price}, {side, price}, {price, side}};
+        for (const auto& pair : pairs)
+            for (int reach = 3; reach <= 5; ++reach)
+                list.push_back({reach, 1, start + reach + 1, {{pair[0], start + 1, 1}, {pair[1], start + reach, 1}}});
+        return list;
+    };
+
+    // G of 4 and 5 load, G of 6 is refused with reason 4, at both quantity parities
+    std::array<uint32_t, 7> base = own_layout().entries[0];
+    uint32_t type = 0x0300;
+    int loads = 0;
+    for (int start : {28, 29})
+        for (const Placement& p : placements(start)) {
+            std::array<uint32_t, 7> w = base;
+            w[0] = type++ | 1u << 16;
+            w[3] = (w[3] & ~0x7FFu) | uint32_t(start) | uint32_t(p.quantity_width - 1) << 8;
+            w[5] = (w[5] & ~0xFFFF00u) | uint32_t(start - 2) << 8 | uint32_t(p.trailing) << 16;
+            for (const auto& f : p.fields)
+                move(w, f[0], f[1], f[2]);
+            uint32_t want = p.reach <= 4 ? layout_accepted : layout_gap_too_large;
+            Gateway g;
+            load_own_layout(g, 0);
+            uint32_t reason = g.load_layout(0, 14, w);
+            if (reason != want) {
+                std::printf("    quantity at %d width %d, trailing word at %d, last checked byte at %d", start,
+                            p.quantity_width, p.trailing, start + p.reach);
+                for (const auto& f : p.fields)
+                    std::printf(", %s at %d width %d", names[f[0]], f[1], f[2]);
+                std::printf(" gave %u\n", reason);
+            }
+            CHECK_EQ(reason, want);
+            CHECK_EQ(g.layout_valid(0, 14), want == layout_accepted);
+            CHECK_EQ(g.layout_status(0), 14u | want << 4);
+            ++loads;
+        }
+    std::printf("    %d placements loaded\n", loads);
+    CHECK_EQ(loads, 288);
+
+    // replace follows the same bound
+    for (int reach : {4, 5}) {
+        std::array<uint32_t, 7> w = own_layout().entries[1];
+        w[0] = type++ | 2u << 16;
+        w[3] = (w[3] & ~0x7FFu) | 28u;
+        w[4] = (w[4] & ~0xFFu) | uint32_t(28 + reach);
+        w[5] = (w[5] & ~0xFF0000u) | 34u << 16;
+        Gateway g;
+        load_own_layout(g, 0);
+        CHECK_EQ(g.load_layout(0, 14, w), reach <= 4 ? layout_accepted : layout_gap_too_large);
     }
 }
 

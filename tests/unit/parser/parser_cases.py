@@ -526,6 +526,57 @@ def case_trailing_reach(model, generator):
     load_entry_15(model, layout_words(type_value + 8, 1, 54, trailing=34), 0)
 
 
+def gap_placements(quantity_start):
+    """Checked layouts whose last checked byte lies 3, 4 or 5 bytes after the quantity start."""
+    placements = []
+
+    # the quantity itself as the last field
+    for trailing in range(quantity_start + 4, quantity_start + 7):
+        placements.append((3, 4, trailing, {}))
+
+    # one field behind the quantity, ending at the reach, with any quantity width that leaves room
+    for name, widths in (('account', range(1, 5)), ('price', range(1, 5)), ('side', (1,))):
+        for reach in (3, 4, 5):
+            last = quantity_start + reach
+            for width in widths:
+                field = (last, 1, 2) if name == 'side' else (last - width + 1, width, 0)
+                for quantity_width in range(1, min(4, reach + 1 - width) + 1):
+                    for trailing in range(last + 1, quantity_start + 7):
+                        placements.append((reach, quantity_width, trailing, {name: field}))
+
+    # two fields behind a 1-byte quantity, either one the last
+    for first, second in (('account', 'side'), ('side', 'account'), ('price', 'account'),
+                          ('account', 'price'), ('side', 'price'), ('price', 'side')):
+        for reach in (3, 4, 5):
+            moved = {}
+            for name, offset in ((first, quantity_start + 1), (second, quantity_start + reach)):
+                moved[name] = (offset, 1, 2) if name == 'side' else (offset, 1, 0)
+            placements.append((reach, 1, quantity_start + reach + 1, moved))
+    return placements
+
+
+def case_g_boundary(model, generator):
+    model.load_own_layout()
+    type_value = 0x0300
+
+    # G of 4 and 5 load, G of 6 is refused with reason 4, at both quantity parities
+    for quantity_start in (28, 29):
+        for reach, quantity_width, trailing, moved in gap_placements(quantity_start):
+            words = layout_words(type_value, 1, 54, quantity=(quantity_start, quantity_width, 0),
+                                 leading=quantity_start - 2, trailing=trailing, **moved)
+            load_entry_15(model, words, 0 if reach <= 4 else 4)
+            type_value += 1
+
+    # replace follows the same bound
+    for reach in (4, 5):
+        words = layout_words(type_value, 2, 54, quantity=(28, 1, 0), side=(28 + reach, 1, 2), trailing=34)
+        load_entry_15(model, words, 0 if reach <= 4 else 4)
+        type_value += 1
+
+    # the own layout loads again after the refusals
+    load_entry_15(model, layout_words(type_value, 1, 54), 0)
+
+
 def case_one_order(model, generator):
     model.load_own_layout()
     session = Session(3, 40003, 0x12345678)
@@ -1063,6 +1114,7 @@ CASES = {
     'loader_rejections': case_loader_rejections,
     'loader_token_lead': case_token_lead,
     'loader_trailing_reach': case_trailing_reach,
+    'loader_g_boundary': case_g_boundary,
     'one_order_per_frame': case_one_order,
     'packed_segments': case_packed,
     'cuts_at_every_byte': case_cuts,
