@@ -88,7 +88,7 @@ The check fields go straight into the risk lane's operand registers and the mult
 
 The open-order lookup is off this path. It starts from the parser's token request, which leads its check request by at least 8 ``core_clk`` cycles. The request register in the risk lane, the 9 cycles of the open-order table and the answer register in the risk lane bring the answer into the lane's per-slot store 11 cycles after the token request, which is the cycle in which the credit order is decided. A duplicate or a full table is therefore known before any charge, and an answer that is not back by then counts as a full table (code 10). The instrument lookup also starts early, when the instrument field is complete, and its answer must be in the per-slot store 2 cycles after the check request, when the instrument checks read it. The loader therefore requires the instrument field to end at least 8 bytes, and the token at least 16 bytes, before the quantity starts.
 
-The top-level testbench measures the margin of every decision at the rewrite register. An earlier build of the order parser, with ``L_TX`` of 59, gave a pin-to-pin latency of 505 to 515 ns and a worst margin of only 2 ``tx_clk`` cycles, so :math:`L` was set to 552 ns (``L_TX`` of 64). That build gave 15 to 17 ``tx_clk`` cycles of margin for uncut orders, but an order cut by a segment boundary is decided when its last checked byte passes or its segment ends, and left only 5 cycles (40 ns). :math:`L` was therefore raised to 568 ns (``L_TX`` of 66), which kept at least 7 cycles (56 ns) for every order. The order parser now holds a check until 8 cycles after its token request, and an order cut by a segment boundary can have its token completed late, so its check leaves later. With the long packed-segment run this left 5 cycles at :math:`L` of 568 ns. :math:`L` is therefore 584 ns (``L_TX`` of 68), which keeps at least 7 cycles for every order and leaves 16 ns of the 600 ns FPGA share. The full-length testbench (``make -C tests/top tb-long`` at d77dcb0) gives 577.3 to 586.8 ns pin to pin on the four lanes, a spread of at most 8.0 ns per lane, 19 to 21 cycles of margin at full rate, 9 cycles for orders cut by a segment boundary and 7 at worst, for a retransmitted order framed from a long log (``retransmission_long_log``). The testbench fails any decision with less than 7 cycles of margin. ``G`` may be at most 5 bytes, and the own order-entry layout, with the quantity as the last checked field, has ``G`` = 4. A check held for the FCS of a frame cut inside its datagram (see Malformed and lost framing) waits for at most the byte 11 after its quantity start, which stands for ``G`` of 12 and needs 96 + 417 + 50 = 563 ns. The testbench's figures rest on its assumed IDDR, ODDR and pad delays.
+The top-level testbench measures the margin of every decision at the rewrite register. An earlier build of the order parser, with ``L_TX`` of 59, gave a pin-to-pin latency of 505 to 515 ns and a worst margin of only 2 ``tx_clk`` cycles, so :math:`L` was set to 552 ns (``L_TX`` of 64). That build gave 15 to 17 ``tx_clk`` cycles of margin for uncut orders, but an order cut by a segment boundary is decided when its last checked byte passes or its segment ends, and left only 5 cycles (40 ns). :math:`L` was therefore raised to 568 ns (``L_TX`` of 66), which kept at least 7 cycles (56 ns) for every order. The order parser now holds a check until 8 cycles after its token request, and an order cut by a segment boundary can have its token completed late, so its check leaves later. With the long packed-segment run this left 5 cycles at :math:`L` of 568 ns. :math:`L` is therefore 584 ns (``L_TX`` of 68), which keeps at least 7 cycles for every order and leaves 16 ns of the 600 ns FPGA share. The full-length testbench (``make -C tests/top tb-long`` at d77dcb0) gives 577.3 to 586.8 ns pin to pin on the four lanes, a spread of at most 8.0 ns per lane, 19 to 21 cycles of margin at full rate, 9 cycles for orders cut by a segment boundary and 7 at worst, for a retransmitted order framed from a long log (``retransmission_long_log``). The testbench fails any decision with less than 7 cycles of margin. ``G`` may be at most 5 bytes, and the own order-entry layout, with the quantity as the last checked field, has ``G`` = 4. Every check also waits for the 4 bytes behind its fields, because only they show that the fields are not the FCS of a frame cut inside its datagram (see Malformed and lost framing). A check therefore waits for at most the byte 11 after its quantity start, which stands for ``G`` of 12 and needs 96 + 417 + 50 = 563 ns, and the own layout's check for the byte 9, behind its trailing word. The testbench's figures rest on its assumed IDDR, ODDR and pad delays.
 
 A decision that has not arrived when the first quantity byte is due defaults to neuter, and the testbench reports the worst margin in cycles for every lane.
 
@@ -307,7 +307,7 @@ SYN with payload                                scrub the payload and mark the d
 any scrub of a message                          mark the direction lost
 =============================================== ==========================================================
 
-A short TCP header is one that does not fit the IPv4 payload (fewer than 20 bytes, or a data offset past the IPv4 total length) or has a data offset under 5. Only the frame end shows that a frame ends inside its IPv4 header or datagram, or that a frame with a shorter datagram is longer than 2,047 bytes. Such a frame is therefore handled as one with a bad FCS, which means that it is stomped from its first FCS byte, its decisions are undone and the next sequence number stays where it was. Its last 4 bytes are the FCS and not message data, so an order whose last checked byte or trailing word lies in them is neutered with code 13 on its leading word, and an account that lies in them is journaled as 0. The parser learns where the FCS is only 4 bytes later, so it holds the check of an order whose last checked byte, account or trailing word lies in the last 4 bytes of its datagram until 4 more bytes have arrived or the frame has ended. The loader keeps the trailing word within 6 bytes of the quantity start (reason 10), so no check waits for a byte more than 11 bytes after its quantity start. A short TCP header in an IPv4 payload of fewer than two bytes is stomped. A frame that ends inside its TCP header is stomped from its first FCS byte and nothing is scrubbed. A frame with RX_ER before its SFD leaves stomped from its first byte, and nothing of it is decided or applied. It counts in ``COUNT_STOMPED`` and ``PORT_FCS_ERRORS``.
+A short TCP header is one that does not fit the IPv4 payload (fewer than 20 bytes, or a data offset past the IPv4 total length) or has a data offset under 5. Only the frame end shows that a frame ends inside its IPv4 header or datagram, or that a frame with a shorter datagram is longer than 2,047 bytes. Such a frame is therefore handled as one with a bad FCS, which means that it is stomped from its first FCS byte, its decisions are undone and the next sequence number stays where it was. Its last 4 bytes are the FCS and not message data, so an order whose last checked byte or trailing word lies in them is neutered with code 13 on its leading word, or with code 12 and nothing changed when none of its quantity bytes is message data, and an account that lies in them is journaled as 0. The parser learns that 4 bytes are the FCS only at the frame end, so it holds every check until 4 more bytes have arrived behind its last checked byte, its account and its trailing word, or the frame has ended. The loader keeps the trailing word within 6 bytes of the quantity start (reason 10), so no check waits for a byte more than 11 bytes after its quantity start. A short TCP header in an IPv4 payload of fewer than two bytes is stomped. A frame that ends inside its TCP header is stomped from its first FCS byte and nothing is scrubbed. A frame with RX_ER before its SFD leaves stomped from its first byte, and nothing of it is decided or applied. It counts in ``COUNT_STOMPED`` and ``PORT_FCS_ERRORS``.
 
 Once a direction is lost, the whole payload of every later segment is scrubbed until a SYN or a write of its next sequence number (session word 4). A retransmission of bytes before the loss point is still framed from the log. FIN and RST never advance the sequence number.
 
