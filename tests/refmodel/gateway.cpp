@@ -559,8 +559,14 @@ struct Gateway::State {
                     e->order.duplicates--;
                 else if (e)
                     e->live = false;
-            } else if (e && !e->order.sticky && e->order.duplicates > 0) {
-                e->order.duplicates--;
+            } else if (e && e->order.duplicates > 0) {
+                if (!e->order.sticky)
+                    e->order.duplicates--;
+            } else if (e && !e->order.acknowledged) {
+                // The undo of the last counted duplicate is its reject, so it frees the entry kept for it
+                released = saturated_notional(e->order.price, e->order.open_quantity, e->order.multiplier);
+                release(e->order.account, released, 0);
+                e->live = false;
             }
             journal_write(JournalKind::undo, lane, u.session, 0, u.account, u.instrument, released);
         }

@@ -1146,6 +1146,47 @@ TEST(undo_with_duplicate_then_token_reuse)
     CHECK_EQ(b.send(make_order(order(0xF4, 100))).decisions[0].code, 0);
 }
 
+// Undo of a counted duplicate counts as its reject, after the undo of its order and after the venue's reject
+TEST(undo_of_counted_duplicate)
+{
+    const uint32_t notional = 10005u * 100 * 10;
+
+    // The entry kept for the duplicate is freed by the duplicate's undo
+    Bench b;
+    OutFrame original = b.send(make_order(order(0xF5, 100)));
+    OutFrame copy = b.send(make_order(order(0xF5, 100)));
+    CHECK_EQ(copy.decisions[0].code, 9);
+    b.g.playout_outcome(0, original.id, true, 0, b.now);
+    OpenOrder e;
+    CHECK(entry_of(b, 0xF5, e) && e.neutered_only && e.duplicates == 0);
+    b.g.playout_outcome(0, copy.id, true, 0, b.now);
+    CHECK(!entry_of(b, 0xF5, e));
+    CHECK_EQ(b.g.credit(account_id).open, 0);
+    CHECK(b.g.journal().back().kind == JournalKind::undo && b.g.journal().back().notional == 0);
+    CHECK_EQ(b.send(make_order(order(0xF5, 100))).decisions[0].code, 0);
+
+    // Both orders in one stomped frame
+    Bench s;
+    std::vector<uint8_t> both = make_order(order(0xF6, 100));
+    append(both, make_order(order(0xF6, 100)));
+    OutFrame frame = s.send(both);
+    CHECK(frame.decisions.size() == 2 && frame.decisions[1].code == 9);
+    s.g.playout_outcome(0, frame.id, true, 0, s.now);
+    CHECK(!entry_of(s, 0xF6, e));
+    CHECK_EQ(s.send(make_order(order(0xF6, 100))).decisions[0].code, 0);
+
+    // The venue's reject takes the count, so the duplicate's undo releases the order as a second reject would
+    Bench r;
+    r.send(make_order(order(0xF7, 100)));
+    OutFrame late = r.send(make_order(order(0xF7, 100)));
+    r.reply(make_rejected(0xF7, 1));
+    CHECK_EQ(r.g.credit(account_id).open, notional);
+    r.g.playout_outcome(0, late.id, true, 0, r.now);
+    CHECK_EQ(r.g.credit(account_id).open, 0);
+    CHECK(!entry_of(r, 0xF7, e));
+    CHECK(r.g.journal().back().kind == JournalKind::undo && r.g.journal().back().notional == notional);
+}
+
 // Cancel or full fill with a duplicate outstanding, then the token reused
 TEST(cancel_with_duplicate_then_token_reuse)
 {

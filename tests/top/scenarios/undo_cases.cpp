@@ -1,0 +1,391 @@
+// Undo of stomped frames
+#include <algorithm>
+#include <array>
+#include <functional>
+#include <map>
+#include <string>
+#include <vector>
+
+#include "common.h"
+
+namespace {
+
+constexpr uint16_t count_neutered = 0x012;
+constexpr uint16_t count_stomped = 0x014;
+constexpr int kind_order = 0;
+constexpr int kind_undo = 4;
+
+// Fields of a drained journal record, bit 127 in byte 0
+struct Record {
+    int kind;
+    int lane;
+    int session;
+    int code;
+    uint32_t account;
+    uint32_t instrument;
+    uint32_t notional;
+};
+
+Record decode(const std::array<uint8_t, 16>& r) {
+    Record f;
+    f.kind = r[4] >> 4;
+    f.lane = (r[4] >> 2) & 3;
+    f.session = ((r[4] & 3) << 2) | (r[5] >> 6);
+    f.code = (r[5] >> 1) & 0x1F;
+    f.account = (static_cast<uint32_t>(r[5] & 1) << 10) | (static_cast<uint32_t>(r[6]) << 2) | (r[7] >> 6);
+    f.instrument = (static_cast<uint32_t>(r[7] & 0x3F) << 7) | (r[8] >> 1);
+    f.notional = static_cast<uint32_t>(r[12]) << 24 | static_cast<uint32_t>(r[13]) << 16 |
+                 static_cast<uint32_t>(r[14]) << 8 | r[15];
+    return f;
+}
+
+// Wait until the ring is empty, then take every record the host holds
+std::vector<Record> drained(GatewayBench& gateway) {
+    Bench& bench = gateway.bench;
+    bench.kernel.run_for(from_ns(5000));
+    uint64_t limit = bench.kernel.now() + from_ns(200000);
+    while (gateway.read(address::journal_fill) != 0) {
+        if (bench.kernel.now() > limit)
+            bench.fail("JOURNAL_FILL does not come back to 0");
+        bench.kernel.run_for(from_ns(2000));
+    }
+    bench.kernel.run_for(from_ns(5000));
+    std::vector<Record> records;
+    for (const JournalPacket& packet : bench.host->journal)
+        for (const auto& raw : packet.records)
+            records.push_back(decode(raw));
+    return records;
+}
+
+// Records of one kind and lane, from a position in the journal on
+std::vector<Record> lane_records(const std::vector<Record>& all, size_t from, int kind, int lane) {
+    std::vector<Record> found;
+    for (size_t i = from; i < all.size(); ++i)
+        if (all[i].kind == kind && all[i].lane == lane)
+            found.push_back(all[i]);
+    return found;
+}
+
+uint32_t notional_of(const refmodel::Order& o) {
+    return refmodel::saturated_notional(o.price, o.quantity, static_cast<uint16_t>(1 + o.instrument % 4));
+}
+
+// Venue frames of every lane as they leave, after the harness has compared them
+struct VenueTap {
+    std::vector<ReceivedFrame> frames[4];
+    explicit VenueTap(GatewayBench& gateway) {
+        for (int lane = 0; lane < 4; ++lane) {
+            std::function<void(const ReceivedFrame&)> compare = gateway.bench.venue[lane]->on_frame;
+            gateway.bench.venue[lane]->on_frame = [this, lane, compare](const ReceivedFrame& frame) {
+                compare(frame);
+                frames[lane].push_back(frame);
+            };
+        }
+    }
+};
+
+uint64_t field(const std::vector<uint8_t>& bytes, size_t at, int width) {
+    uint64_t value = 0;
+    for (int k = 0; k < width; ++k)
+        value = value << 8 | bytes[at + static_cast<size_t>(k)];
+    return value;
+}
+
+// Quantity with which an own-layout order left in a frame without TX_ER, -1 when none holds it
+int64_t quantity_left(const VenueTap& tap, int lane, uint16_t client_port, uint64_t token, size_t from_frame) {
+    int64_t found = -1;
+    for (size_t index = from_frame; index < tap.frames[lane].size(); ++index) {
+        const ReceivedFrame& frame = tap.frames[lane][index];
+        const std::vector<uint8_t>& b = frame.bytes;
+        if (frame.tx_error || b.size() < 64 || b[12] != 0x08 || b[13] != 0x00)
+            continue;
+        size_t tcp = 14 + static_cast<size_t>(b[14] & 0xF) * 4;
+        size_t end = std::min(14 + static_cast<size_t>(field(b, 16, 2)), b.size() - 4);
+        if (tcp + 20 > end || field(b, tcp, 2) != client_port)
+            continue;
+        for (size_t at = tcp + static_cast<size_t>(b[tcp + 12] >> 4) * 4; at + 32 <= end;) {
+            size_t length = static_cast<size_t>(field(b, at, 2));
+            if (length == 0 || at + length > end)
+                break;
+            if (field(b, at + 2, 2) == 0x0010 && field(b, at + 4, 8) == token)
+                found = static_cast<int64_t>(field(b, at + 28, 4));
+            at += length;
+        }
+    }
+    return found;
+}
+
+// Every order of the list must leave with its quantity, in a frame without TX_ER
+void expect_passed(GatewayBench& gateway, const VenueTap& tap, int lane, const std::vector<refmodel::Order>& orders,
+                   const std::string& what, size_t from_frame) {
+    int failing = 0;
+    for (const refmodel::Order& o : orders) {
+        int64_t left = quantity_left(tap, lane, gateway.session[lane][0].client_port, o.token, from_frame);
+        if (left == static_cast<int64_t>(o.quantity))
+            continue;
+        if (++failing <= 4)
+            gateway.bench.check(false, "lane %d: %s, token 0x%llX left %s (sent with quantity %u)", lane,
+                                what.c_str(), static_cast<unsigned long long>(o.token),
+                                left < 0 ? "in no frame without TX_ER" : ("with quantity " + std::to_string(left)).c_str(),
+                                o.quantity);
+    }
+    gateway.bench.check(failing == 0, "lane %d: %s, %d of %zu orders did not pass", lane, what.c_str(), failing,
+                        orders.size());
+    if (failing == 0)
+        gateway.bench.note("lane %d: %s, all %zu orders passed", lane, what.c_str(), orders.size());
+}
+
+// Undo records must name the orders in turn, with the notional each was charged
+void expect_undone(Bench& bench, int lane, const std::vector<Record>& undo, const std::vector<refmodel::Order>& orders,
+                   const std::vector<uint32_t>& charged, const std::string& what) {
+    bench.check(undo.size() == orders.size(), "lane %d: %s, %zu undo records, must be %zu", lane, what.c_str(),
+                undo.size(), orders.size());
+    int wrong = 0;
+    for (size_t i = 0; i < std::min(undo.size(), orders.size()); ++i) {
+        const Record& r = undo[i];
+        const refmodel::Order& o = orders[i];
+        if (r.session == 0 && r.code == 0 && r.account == (o.account & 0x7FF) &&
+            r.instrument == (o.instrument & 0x1FFF) && r.notional == charged[i])
+            continue;
+        if (++wrong <= 4)
+            bench.check(false, "lane %d: %s, undo record %zu names session %d account %u instrument %u notional %u, "
+                        "must be 0, %u, %u, %u", lane, what.c_str(), i, r.session, r.account, r.instrument,
+                        r.notional, o.account & 0x7FF, o.instrument & 0x1FFF, charged[i]);
+    }
+    if (undo.size() == orders.size() && wrong == 0)
+        bench.note("lane %d: %s, %zu undo records as charged", lane, what.c_str(), undo.size());
+}
+
+void expect_codes(Bench& bench, int lane, const std::vector<Record>& records, size_t from,
+                  const std::vector<int>& codes, const std::string& what) {
+    int wrong = 0;
+    for (size_t i = 0; i < codes.size(); ++i) {
+        int got = from + i < records.size() ? records[from + i].code : -1;
+        if (got != codes[i] && ++wrong <= 4)
+            bench.check(false, "lane %d: %s, order %zu recorded with code %d, must be %d", lane, what.c_str(), i, got,
+                        codes[i]);
+    }
+    bench.check(wrong == 0, "lane %d: %s, %d of %zu order records with the wrong code", lane, what.c_str(), wrong,
+                codes.size());
+}
+
+void send(GatewayBench& gateway, int lane, const std::vector<uint8_t>& frame, int gap, const std::string& label) {
+    TrafficOptions options;
+    options.gap = gap;
+    options.label = label;
+    gateway.send_order_frame(lane, frame, options);
+}
+
+// Frame of the orders with its last FCS byte spoiled; the next sequence number stays
+std::vector<uint8_t> bad_fcs_frame(GatewayBench& gateway, int lane, const std::vector<refmodel::Order>& orders) {
+    std::vector<uint8_t> payload;
+    for (const refmodel::Order& o : orders)
+        append(payload, refmodel::make_order(o));
+    std::vector<uint8_t> frame = gateway.client_segment(lane, 0, payload, false);
+    frame[frame.size() - 1] ^= 0x01;
+    return frame;
+}
+
+std::vector<uint8_t> good_frame(GatewayBench& gateway, int lane, const std::vector<refmodel::Order>& orders) {
+    std::vector<uint8_t> payload;
+    for (const refmodel::Order& o : orders)
+        append(payload, refmodel::make_order(o));
+    return gateway.client_segment(lane, 0, payload);
+}
+
+// Every lane stomps a frame of 27 orders at the same time. One lane resends the tokens soon, while
+// the others resend late, so that they undo at full rate while the soon lane's resend arrives.
+//
+// The specification's undo figures bound the soon lane's undo. The outcome arrives L = 584 ns after
+// the stomped frame ends, and each item takes an idle order slot of the lane's own wheel, one in each
+// 100 ns turn it leaves free. The resend issues one check every 54 byte times (4.32 turns), so at
+// least 96 of 123 turns are idle and item k is undone within 684 + 128 (k + 1) ns, 100 ns of that
+// allowed for the record and the pipeline. The resend follows after a gap of 100 byte times, so the
+// token of its order k is complete 8 ns x (100 + 8 + 66 + 54 k) = 1,392 + 432 k ns after the stomped
+// frame ends, at least 580 ns after the undo of the same token is due. The late lanes wait 1,000 byte
+// times, 8 us, by which their own 27 items are done.
+constexpr int orders_per_frame = 27;
+constexpr int soon_gap = 100;
+constexpr int late_gap = 1000;
+
+void undo_contention(Bench& bench) {
+    GatewayBench gateway(bench);
+    standard_start(gateway);
+    VenueTap tap(gateway);
+    std::vector<OrderSource> sources;
+    for (int lane = 0; lane < 4; ++lane)
+        sources.emplace_back(gateway, lane);
+    size_t journal_from = drained(gateway).size();
+
+    // Lane 3 has the lowest priority for the shared undo source, lane 0 the highest
+    for (int soon : {3, 0}) {
+        bench.note("round: lane %d resends its 27 tokens after %d byte times, the other lanes after %d", soon,
+                   soon_gap, late_gap);
+        std::map<uint32_t, AccountState> before;
+        for (uint32_t account = 0; account < 16; ++account)
+            before[account] = read_account(gateway, account);
+        std::vector<refmodel::Order> orders[4];
+        size_t from_frame[4];
+        for (int lane = 0; lane < 4; ++lane) {
+            for (int i = 0; i < orders_per_frame; ++i)
+                orders[lane].push_back(sources[static_cast<size_t>(lane)].valid(static_cast<uint32_t>(i)));
+            from_frame[lane] = tap.frames[lane].size();
+            std::string round = "lane " + std::to_string(soon) + " soon, ";
+            send(gateway, lane, bad_fcs_frame(gateway, lane, orders[lane]), lane == soon ? soon_gap : late_gap,
+                 round + "bad FCS, 27 orders");
+            send(gateway, lane, good_frame(gateway, lane, orders[lane]), 12,
+                 round + (lane == soon ? "resend soon" : "resend late"));
+        }
+        gateway.wait_traffic(200000, "stomped frames and resends");
+
+        // Resends pass and every charge of the stomped frame comes back once
+        std::vector<Record> records = drained(gateway);
+        std::map<uint32_t, uint32_t> resent_notional;
+        for (int lane = 0; lane < 4; ++lane) {
+            std::string what = lane == soon ? "resend soon after the stomped frame" : "resend late";
+            expect_passed(gateway, tap, lane, orders[lane], what, from_frame[lane]);
+            std::vector<Record> decided = lane_records(records, journal_from, kind_order, lane);
+            bench.check(decided.size() == 2 * orders_per_frame, "lane %d: %zu order records in the round, must be %d",
+                        lane, decided.size(), 2 * orders_per_frame);
+            expect_codes(bench, lane, decided, orders_per_frame, std::vector<int>(orders_per_frame, 0), what);
+            std::vector<uint32_t> charged;
+            for (const refmodel::Order& o : orders[lane]) {
+                charged.push_back(notional_of(o));
+                resent_notional[o.account] += notional_of(o);
+            }
+            expect_undone(bench, lane, lane_records(records, journal_from, kind_undo, lane), orders[lane], charged,
+                          "stomped frame");
+        }
+        for (uint32_t account = 0; account < 16; ++account) {
+            AccountState after = read_account(gateway, account);
+            uint32_t grown = after.open - before[account].open;
+            bench.check(grown == resent_notional[account], "account %u: open grew by %u in the round, the resent "
+                        "orders charge %u", account, grown, resent_notional[account]);
+        }
+        journal_from = records.size();
+    }
+    standard_finish(gateway, false);
+}
+TestRegistration undo_contention_test("undo_contention", "short", undo_contention);
+
+struct LaneCounts {
+    uint32_t neutered;
+    uint32_t stomped;
+};
+
+LaneCounts lane_counts(GatewayBench& gateway, int lane) {
+    return {gateway.read(address::lane(lane, count_neutered)), gateway.read(address::lane(lane, count_stomped))};
+}
+
+// After the undo of the order and of its counted duplicate the token must pass again
+void send_third(GatewayBench& gateway, const VenueTap& tap, int lane, const refmodel::Order& order,
+                const std::string& what) {
+    Bench& bench = gateway.bench;
+    size_t journal_from = drained(gateway).size();
+    LaneCounts counts = lane_counts(gateway, lane);
+    AccountState before = read_account(gateway, order.account);
+    size_t from_frame = tap.frames[lane].size();
+    send(gateway, lane, good_frame(gateway, lane, {order}), 12, what + ", third send");
+    gateway.wait_traffic(100000, "third send");
+
+    std::vector<Record> decided = lane_records(drained(gateway), journal_from, kind_order, lane);
+    bench.check(decided.size() == 1, "lane %d: %s, %zu order records for the third send", lane, what.c_str(),
+                decided.size());
+    expect_codes(bench, lane, decided, 0, {0}, what + ", third send");
+    expect_passed(gateway, tap, lane, {order}, what + ", third send", from_frame);
+    uint32_t neutered = lane_counts(gateway, lane).neutered - counts.neutered;
+    bench.check(neutered == 0, "lane %d: %s, COUNT_NEUTERED grew by %u at the third send", lane, what.c_str(),
+                neutered);
+    uint32_t grown = read_account(gateway, order.account).open - before.open;
+    bench.check(grown == notional_of(order), "lane %d: %s, account %u open grew by %u at the third send, must be %u",
+                lane, what.c_str(), order.account, grown, notional_of(order));
+}
+
+// Account records after the undo must be those before the stomped frames
+void expect_accounts(GatewayBench& gateway, const std::map<uint32_t, AccountState>& before, const std::string& what) {
+    for (const auto& [account, state] : before) {
+        AccountState after = read_account(gateway, account);
+        gateway.bench.check(after.open == state.open && after.filled == state.filled,
+                            "%s: account %u open %u filled %u, before the stomped frames %u %u", what.c_str(),
+                            account, after.open, after.filled, state.open, state.filled);
+    }
+}
+
+// An order and a counted duplicate of its token, both undone, then the token sent a third time
+void undo_counted_duplicate(Bench& bench) {
+    GatewayBench gateway(bench);
+    standard_start(gateway);
+    VenueTap tap(gateway);
+    const int lane = 1;
+    OrderSource source(gateway, lane);
+    std::map<uint32_t, AccountState> before;
+    for (uint32_t account = 4; account < 8; ++account)
+        before[account] = read_account(gateway, account);
+
+    // Duplicate in the stomped frame itself, three orders behind the original
+    {
+        std::string what = "duplicate in the same frame";
+        bench.note("%s", what.c_str());
+        std::vector<refmodel::Order> orders;
+        for (uint32_t i = 0; i < 3; ++i)
+            orders.push_back(source.valid(i));
+        refmodel::Order copy = orders.front();
+        orders.push_back(copy);
+        size_t journal_from = drained(gateway).size();
+        LaneCounts counts = lane_counts(gateway, lane);
+        send(gateway, lane, bad_fcs_frame(gateway, lane, orders), 12, what + ", bad FCS");
+        gateway.wait_traffic(100000, what.c_str());
+
+        std::vector<Record> records = drained(gateway);
+        expect_codes(bench, lane, lane_records(records, journal_from, kind_order, lane), 0, {0, 0, 0, 9}, what);
+        std::vector<uint32_t> charged{notional_of(orders[0]), notional_of(orders[1]), notional_of(orders[2]), 0};
+        expect_undone(bench, lane, lane_records(records, journal_from, kind_undo, lane), orders, charged, what);
+        uint32_t stomped = lane_counts(gateway, lane).stomped - counts.stomped;
+        bench.check(stomped == 1, "lane %d: %s, COUNT_STOMPED grew by %u, must be 1", lane, what.c_str(), stomped);
+        expect_accounts(gateway, before, what);
+        send_third(gateway, tap, lane, orders[0], what);
+    }
+
+    // Duplicate in the next frame, decided while the original's entry is still live. The original is
+    // the 27th item of its frame's undo, which the specification lets finish no sooner than L and 26
+    // wheel turns (3.2 us) after that frame ends, while the token of the next frame's first order is
+    // complete 86 byte times (688 ns) after it. The copy fails the side check, so that its code (6)
+    // and records are the same whether it is counted on the live entry or, in the reference model,
+    // which undoes a stomped frame at its end, entered as a neutered-only entry of its own.
+    {
+        std::string what = "duplicate in the next frame";
+        bench.note("%s", what.c_str());
+        before.clear();
+        for (uint32_t account = 4; account < 8; ++account)
+            before[account] = read_account(gateway, account);
+        std::vector<refmodel::Order> orders;
+        for (uint32_t i = 0; i < orders_per_frame; ++i)
+            orders.push_back(source.valid(i));
+        refmodel::Order copy = orders.back();
+        copy.side = 3;
+        size_t journal_from = drained(gateway).size();
+        LaneCounts counts = lane_counts(gateway, lane);
+        send(gateway, lane, bad_fcs_frame(gateway, lane, orders), 12, what + ", bad FCS, 27 orders");
+        send(gateway, lane, bad_fcs_frame(gateway, lane, {copy}), 12, what + ", bad FCS, copy of the last order");
+        gateway.wait_traffic(100000, what.c_str());
+
+        std::vector<Record> records = drained(gateway);
+        std::vector<int> codes(orders_per_frame, 0);
+        codes.push_back(6);
+        expect_codes(bench, lane, lane_records(records, journal_from, kind_order, lane), 0, codes, what);
+        std::vector<uint32_t> charged;
+        for (const refmodel::Order& o : orders)
+            charged.push_back(notional_of(o));
+        orders.push_back(copy);
+        charged.push_back(0);
+        expect_undone(bench, lane, lane_records(records, journal_from, kind_undo, lane), orders, charged, what);
+        uint32_t stomped = lane_counts(gateway, lane).stomped - counts.stomped;
+        bench.check(stomped == 2, "lane %d: %s, COUNT_STOMPED grew by %u, must be 2", lane, what.c_str(), stomped);
+        expect_accounts(gateway, before, what);
+        send_third(gateway, tap, lane, orders[orders_per_frame - 1], what);
+    }
+    standard_finish(gateway, false);
+}
+TestRegistration undo_counted_duplicate_test("undo_counted_duplicate", "short", undo_counted_duplicate);
+
+}  // namespace
