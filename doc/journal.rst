@@ -50,7 +50,9 @@ Source Unit                        Record
 
 The fields follow the specification's Journal section. The notional is the amount charged or released, so it is 0 for a neutered order, and for a cancel or reject that releases nothing. An order record carries the account field's low 11 bits and, when the instrument entry was read, the instrument field's low 13 bits. A forced check (code 12 or 13) reads no instrument entry, so its record carries instrument 0, and its account only where the parser marks the account field complete (``check_account_valid``), by the rule of the specification's Journal section. Execution records carry instrument 0, because the open-order entry holds none. An unexpected execution record also carries account 0. An undo record carries the session, account and instrument of the order record it undoes, so the undo of a forced check carries instrument 0. A host record carries lane 0, session 0, the account and the new limit.
 
-A lane's undo record waits until the undo source's hold register is empty (``record_waiting[8]`` low), lowest lane first, and the lane's undo item is not finished before its record has gone. The intake takes a record from one source at most every second cycle, so the undo source carries at most one record every two cycles. That covers four lanes undoing at one item a wheel turn each. An undo record is therefore never replaced in the hold register.
+The lanes take turns on the undo source. After every transfer the turn passes to the next lane after the one served that has a record waiting, and a lane that holds the turn without a record gives it up in the next cycle. A waiting undo record therefore has at most three others ahead of it. A lane's record enters when the undo source's hold register is empty (``record_waiting[8]`` low) or is taken in the same cycle (``record_taken[8]``), and the lane's undo item is not finished before its record has gone. The intake takes a record from one source at most every second cycle, and the next undo record enters in the cycle the one before it is taken, so the undo source carries one record every 2 cycles. Four lanes undoing one item a wheel turn each send 4 records in 9 cycles, which fits within the 4.5 the source can carry. The figure holds while the other sources are quiet, because reserved records go first and the sources without a reservation share the turns.
+
+The lane keeps offering its undo record in the cycle after the transfer. The intake picks a record without a reservation a cycle ahead, so it never takes one in the cycle after it arrived, and the hold register is then still occupied. An undo record is therefore never sent twice and never replaced in the hold register. In simulation, ``herringbone_top`` stops with a ``FATAL`` message if the undo source is free in the cycle after an undo record arrived.
 
 An execution source sends a record only while its hold register is empty (``record_waiting[4+i]`` low). The flag reaches the execution parser through a register in the lane, and the record leaves through one, so the parser reads the flag again only from the fourth cycle after a record went out, when the flag shows that record. Records wait in a queue of four in the parser, and the parser starts an open-order lookup only while the queue has room for a record from every lookup in flight and every record on its way to the queue. A result that meets a release record waits one cycle before it enters the queue. The credit engine takes a host command only while the host source's hold register is empty (``record_waiting[9]`` low). The register block issues one credit command at a time, so the record of the next command finds the register empty.
 
@@ -83,6 +85,7 @@ Port                                Width  Clock          Function
 ``record_reserved``                 4      core           with ``record_valid[3:0]``, the record uses a grant
 ``record_data``                     1280   core           record ``k`` in bits ``128k+127:128k``
 ``record_waiting``                  10     core           hold register ``k`` is occupied
+``record_taken``                    10     core           hold register ``k`` is taken this cycle, and a record may enter it
 ``reg_*``                                  core           register bus, block 0x0400
 ``sdram_clock``, ``sdram_rst``      1      SDRAM          125 MHz clock net and its reset
 ``capture_clock``                   1      capture        ``tx_clk90``, 2.0 ns after ``sdram_clock``

@@ -458,7 +458,7 @@ Additions are modulo :math:`2^{32}`. Because ``set_b`` differs from ``set_a`` in
 
 Each entry holds the signature, session, account, order price, open quantity, contract multiplier, an acknowledged bit, a neutered-only bit and a count of neutered duplicates. An accepted order is entered with its open quantity. A neutered order whose token matches no live entry is entered with zero open quantity and the neutered-only bit, until the venue rejects it. A new order whose token matches a live entry of either kind is neutered and counted as a duplicate there. These rules hold for every neutered order once its token is complete, forced neuters with codes 13 and 14 included, because the venue rejects each of them and echoes the token. A retransmitted order (code 12) is neither entered nor counted, because the venue either discards bytes it already holds or never saw the original, and in the second case the reject rightly releases the original. An order whose quantity bytes lie in two segments is decided in each, but the venue sees one order and sends one reject. Only its first decision enters or counts, and the decision resumed in the next segment neither enters nor counts.
 
-An entry kept for outstanding duplicates (after a cancel, a fill to zero or an undo of its order) becomes a neutered-only entry with zero open quantity, its acknowledged bit cleared and its count reduced by one, so the ordinary reject rule frees it at the last duplicate's reject.
+An entry kept for outstanding duplicates (after a cancel, a fill to zero or an undo of its order) becomes a neutered-only entry with zero open quantity, its acknowledged bit cleared and its count reduced by one, so the ordinary reject rule frees it at the last duplicate's reject, and the undo of that duplicate frees it as well.
 
 The hardware counts a duplicate at the order's lookup and takes the count back at its commit when the order is not counted after all (code 12, or a resumed decision). The table must then end as if the order had never been counted. An entry that a cancel or a fill closed between the lookup and the commit, with no other duplicate outstanding, is therefore freed by that commit.
 
@@ -558,7 +558,7 @@ Each checked message gets one decision: frame number, slot, neuter bit and check
 Outcome bus
 ~~~~~~~~~~~
 
-At the end of each frame the playout unit reports, in ``core_clk``, the frame number, whether the frame left stomped and whether any decision of the frame was late. The core keeps an undo list per frame of the orders it charged or entered. When the frame left stomped, each charged order is released through the lane's idle credit slots and an undo record is journaled. For the open-order table, undoing an order counts as the venue's reject of it, because the venue never saw it: an accepted or neutered-only entry is freed, or kept for its outstanding duplicates as described under Open-order table, and a counted duplicate takes one off the count.
+At the end of each frame the playout unit reports, in ``core_clk``, the frame number, whether the frame left stomped and whether any decision of the frame was late. The core keeps an undo list per frame of the orders it charged or entered. When the frame left stomped, each charged order is released through the lane's idle credit slots and an undo record is journaled. For the open-order table, undoing an order counts as the venue's reject of it, because the venue never saw it. An accepted or neutered-only entry is freed, or kept for its outstanding duplicates as described under Open-order table, and a counted duplicate takes one off the count. When that count is already 0, a neutered-only entry stands for the duplicate alone and is freed as the Rejected rule would free it, and an accepted entry is left as it is, which errs towards holding credit.
 
 The undo lists of a lane share a pool of 512 items. Every check that may enter or count takes an item when the risk lane issues it, and gives it back at its commit when nothing was entered or counted, or once its frame's outcome has been handled. A check that finds no free item is neutered with code 10. The items leave in order, so the backlog of a stomped frame also holds the items of the frames behind it. An undo item waits for an idle order slot of its lane, one in each wheel turn of 9 ``core_clk`` cycles (100 ns) that the lane leaves free. The shortest checked message that the loader accepts is 20 bytes: a 1-byte token, the 16 bytes by which the token must lead the quantity, a 1-byte quantity and the trailing word. The pool is sized for the backlog of one stomped frame of such messages while the next frames arrive back to back.
 

@@ -942,6 +942,15 @@ module open_order_table (
     wire [8:0]  status_closed = (duplicates_any && !duplicates_sticky) ? {STATE_LIVE, 3'b010, duplicates_down}
                                                                      : {STATE_FREE, 7'd0};
 
+    // Take a counted duplicate back at its commit, when the order is not
+    // counted after all, or at its undo. A neutered-only entry with no count
+    // left stands for that duplicate alone, because a close, a reject or an
+    // undo has already used its count, so it is freed. Only a commit takes
+    // back the step to 15.
+    wire [3:0]  duplicates_less = (duplicates_sticky && stage6_op == OP_UNDO) ? duplicates_now : duplicates_back;
+    wire [8:0]  status_duplicate_ended = (neutered_only_now && !duplicates_any) ? {STATE_FREE, 7'd0}
+                                                                                : {status_now[8:4], duplicates_less};
+
     // one subtract gives both the compare and the new open quantity
     wire [32:0] fill_difference = {1'b0, open_now} - {1'b0, stage6_quantity};
     wire        fill_within_open = !fill_difference[32];
@@ -993,13 +1002,8 @@ module open_order_table (
                         modify_status = {STATE_FREE, 7'd0};
                 end else if (stage6_claim == CLAIM_MATCHED && stage6_kind != 2'd3 &&
                              state_now != STATE_FREE) begin
-                    // A neutered-only entry with no count left was closed or rejected
-                    // on this order's count since the lookup, so free it.
                     modify_tag_write = 1'b1;
-                    if (neutered_only_now && !duplicates_any)
-                        modify_status = {STATE_FREE, 7'd0};
-                    else
-                        modify_status = {status_now[8:4], duplicates_back};
+                    modify_status = status_duplicate_ended;
                 end
             end
             OP_UNDO: begin
@@ -1008,7 +1012,7 @@ module open_order_table (
                     modify_status = status_closed;
                 end else if (stage6_kind[0] == 1'b1 && state_now != STATE_FREE) begin
                     modify_tag_write = 1'b1;
-                    modify_status = {status_now[8:4], duplicates_down};
+                    modify_status = status_duplicate_ended;
                 end
             end
             default: begin

@@ -15,6 +15,7 @@ module journal #(
     input  wire [3:0]    record_reserved,
     input  wire [1279:0] record_data,
     output wire [9:0]    record_waiting,
+    output wire [9:0]    record_taken,
 
     input  wire          reg_write,
     input  wire          reg_read,
@@ -78,6 +79,7 @@ module journal #(
         .record_reserved(record_reserved),
         .record_data(record_data),
         .record_waiting(record_waiting),
+        .record_taken(record_taken),
         .fifo_write_valid(record_write_valid),
         .fifo_write_data(record_write_data),
         .fifo_write_full(record_write_full),

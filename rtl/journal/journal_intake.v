@@ -17,6 +17,7 @@ module journal_intake #(
     input  wire [3:0]             record_reserved,
     input  wire [1279:0]          record_data,
     output wire [9:0]             record_waiting,
+    output wire [9:0]             record_taken,
 
     // record FIFO write side
     output reg                    fifo_write_valid,
@@ -124,6 +125,9 @@ module journal_intake #(
     wire               take_any = take_reserved || take_unreserved;
     wire [SOURCES-1:0] take = take_reserved ? reserved_pick : pick_now;
     wire [SOURCES-1:0] drop = unreserved_waiting & {SOURCES{!room}};
+
+    // A source whose record is taken now may send the next one in this cycle
+    assign record_taken = take;
 
     // Sources after the one picked have the next turn
     reg  [SOURCES-1:0] above_pick;

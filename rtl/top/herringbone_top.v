@@ -348,6 +348,7 @@ module herringbone_top #(
     // The order sources have reservations and do not look at their hold flags
     /* verilator lint_off UNUSEDSIGNAL */
     wire [9:0]   record_waiting;
+    wire [9:0]   record_taken;
     /* verilator lint_on UNUSEDSIGNAL */
 
     // Give the credit engine a host command only while the last host record
@@ -636,27 +637,68 @@ module herringbone_top #(
     assign port_reg_read_valid = feed_port_read_valid | (|lane_port_read_valid);
 
     // Journal
-    //
-    // The lanes' undo records share one source. A lane's record goes only
-    // when that source's hold register is empty, so none replaces another.
     wire         journal_core_rst;
     wire         host_record_valid = host_rsp_valid && host_op != 2'd0;
     wire [127:0] host_record_data = {32'd0, 4'd5, 2'd0, 4'd0, 5'd0, host_account, 13'd0, 25'd0, host_rsp_data[31:0]};
-    reg  [127:0] undo_record_selected;
+    wire [127:0] undo_record_selected;
     wire [31:0]  sdram_dq_out;
     wire         sdram_dq_oe;
 
     reset_sync journal_core_reset (.clk(core_clk), .rst_in(core_rst), .rst_out(journal_core_rst));
 
-    assign undo_record_ready = undo_record_valid & ~{undo_record_valid[2:0], 1'b0} & ~{undo_record_valid[1:0], 2'd0}
-                               & ~{undo_record_valid[0], 3'd0} & {4{~record_waiting[8]}};
+    // Share the undo source between the lanes in turn
+    //
+    // The lane in undo_owner offers its record. The turn passes to the next
+    // lane with a record after every transfer, and at once while the owner
+    // has none. The owner is a register, so it drives the record select
+    // directly. A record may enter the hold register in the cycle the one
+    // before it is taken, so the source carries one record every 2 cycles.
+    // The lane still offers its record in the cycle after the transfer,
+    // which is safe because the intake never takes a record in the cycle
+    // after it arrived.
+    reg  [1:0] undo_owner;
+    reg  [1:0] undo_next;
+    wire [3:0] undo_owner_lane = 4'd1 << undo_owner;
+    wire       undo_offered = (undo_owner_lane & undo_record_valid) != 4'd0;
+    wire       undo_source_free = ~record_waiting[8] | record_taken[8];
+    wire [3:0] undo_later = undo_record_valid & {|undo_owner_lane[2:0], |undo_owner_lane[1:0], undo_owner_lane[0], 1'b0};
+    wire [3:0] undo_waiting = (undo_later != 4'd0) ? undo_later : undo_record_valid & ~undo_owner_lane;
 
-    integer u;
+    assign undo_record_ready = undo_owner_lane & {4{undo_offered & undo_source_free}};
+    assign undo_record_selected = undo_record_data[128*undo_owner +: 128];
+
+    // Pick the first waiting lane after the owner, or else the lane after it
     always @* begin
-        undo_record_selected = 128'd0;
-        for (u = 0; u < 4; u = u + 1)
-            undo_record_selected = undo_record_selected | ({128{undo_record_ready[u]}} & undo_record_data[128*u +: 128]);
+        undo_next = undo_owner + 2'd1;
+        if (undo_waiting[3])
+            undo_next = 2'd3;
+        if (undo_waiting[2])
+            undo_next = 2'd2;
+        if (undo_waiting[1])
+            undo_next = 2'd1;
+        if (undo_waiting[0])
+            undo_next = 2'd0;
     end
+
+    always @(posedge core_clk) begin
+        if (journal_core_rst)
+            undo_owner <= 2'd0;
+        else if (!undo_offered || undo_record_ready != 4'd0)
+            undo_owner <= undo_next;
+    end
+
+`ifndef SYNTHESIS
+    // Stop the simulation when the undo source is free in the cycle after
+    // an undo record arrived, because the lane still offers that record.
+    reg undo_arrived;
+    always @(posedge core_clk) begin
+        undo_arrived <= !journal_core_rst && undo_record_ready != 4'd0;
+        if (!journal_core_rst && undo_arrived && undo_source_free) begin
+            $display("FATAL: herringbone_top: undo source free in the cycle after an undo record arrived");
+            $stop;
+        end
+    end
+`endif
 
     assign sdram_dq = sdram_dq_oe ? sdram_dq_out : 32'bz;
 
@@ -672,6 +714,7 @@ module herringbone_top #(
         .record_reserved(order_record_reserved),
         .record_data({host_record_data, undo_record_selected, exec_record_data, order_record_data}),
         .record_waiting(record_waiting),
+        .record_taken(record_taken),
         .reg_write(journal_reg_write),
         .reg_read(journal_reg_read),
         .reg_address(reg_address),

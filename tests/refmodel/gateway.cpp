@@ -559,6 +559,9 @@ struct Gateway::State {
                     e->order.duplicates--;
                 else if (e)
                     e->live = false;
+            } else if (e && e->order.neutered_only && e->order.duplicates == 0) {
+                // a neutered-only entry with no count left stands for this duplicate alone
+                e->live = false;
             } else if (e && !e->order.sticky && e->order.duplicates > 0) {
                 e->order.duplicates--;
             }

@@ -291,6 +291,9 @@ module tb_open_order_table;
             if (request[11] == 1'b0 && model_state[handle] == 2'd2)
                 model_close(handle);
             else if (request[11] == 1'b1 && model_state[handle] != 2'd0 &&
+                     model_neutered[handle] && model_duplicates[handle] == 4'd0)
+                model_state[handle] = 2'd0;
+            else if (request[11] == 1'b1 && model_state[handle] != 2'd0 &&
                      model_duplicates[handle] != 4'd0 && model_duplicates[handle] != 4'd15)
                 model_duplicates[handle] = model_duplicates[handle] - 4'd1;
         end

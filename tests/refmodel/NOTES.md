@@ -48,7 +48,7 @@ Each item reads "the specification does not say X; the model does Y". Every choi
 14. Credit after a host write (the specification refers to a credit model document that does not exist yet). Headroom becomes limit minus open minus filled, saturated. A zero notional fails the credit check on negative headroom, and, as the specification requires, on an account whose limit is 0.
 15. A neutered order whose candidate sets are full. It is not entered, so its reject is counted as unexpected.
 16. How a kept entry ends. A Cancelled, or a fill that leaves zero open quantity, with n duplicates outstanding turns the entry into a neutered-only entry that is not acknowledged and counts n - 1. The ordinary reject rule then frees it at the n-th reject. A sticky entry is freed by its cancel or fill to zero, as the specification states, and later rejects of its token count as unexpected.
-17. Undo of a counted duplicate. It decrements the count, except on a sticky entry. The undo of an order keeps its entry for outstanding duplicates like a reject, and frees a sticky entry.
+17. Undo of a counted duplicate. It decrements the count, except on a sticky entry. A neutered-only entry whose count is already 0 stands for that duplicate alone, and its undo frees it as the duplicate's reject would. An accepted entry whose count is already 0 is left as it is. The undo of an order keeps its entry for outstanding duplicates like a reject, and frees a sticky entry.
 18. Way within a set. A new entry takes the lowest free way.
 19. COUNT_REFUSED counts orders whose recorded code is 10.
 20. Rate slice timing. A message is timed at the arrival of its last checked byte (arrival plus 8 ns per byte), and its slice is the `core_clk` cycle count from reset (0.09 cycles per ns) divided by the slice length. A slice length of 0 is taken as 1.
