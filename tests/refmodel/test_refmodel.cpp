@@ -1176,16 +1176,17 @@ TEST(undo_of_counted_duplicate)
     CHECK(!entry_of(s, 0xF6, e));
     CHECK_EQ(s.send(make_order(order(0xF6, 100))).decisions[0].code, 0);
 
-    // The venue's reject takes the count, so the duplicate's undo releases the order as a second reject would
+    // The venue's reject takes the count, and the duplicate's undo then leaves the accepted entry and its
+    // credit as they are (specification, Outcome bus)
     Bench r;
     r.send(make_order(order(0xF7, 100)));
     OutFrame late = r.send(make_order(order(0xF7, 100)));
     r.reply(make_rejected(0xF7, 1));
     CHECK_EQ(r.g.credit(account_id).open, notional);
     r.g.playout_outcome(0, late.id, true, 0, r.now);
-    CHECK_EQ(r.g.credit(account_id).open, 0);
-    CHECK(!entry_of(r, 0xF7, e));
-    CHECK(r.g.journal().back().kind == JournalKind::undo && r.g.journal().back().notional == notional);
+    CHECK_EQ(r.g.credit(account_id).open, notional);
+    CHECK(entry_of(r, 0xF7, e) && !e.neutered_only && e.duplicates == 0);
+    CHECK(r.g.journal().back().kind == JournalKind::undo && r.g.journal().back().notional == 0);
 }
 
 // Cancel or full fill with a duplicate outstanding, then the token reused
