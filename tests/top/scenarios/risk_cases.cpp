@@ -819,6 +819,231 @@ void checked_fields_in_fcs(Bench& bench) {
 }
 TestRegistration checked_fields_in_fcs_test("checked_fields_in_fcs", "short", checked_fields_in_fcs);
 
+// Field positions of an order layout, for the frames cut ahead of their datagram end
+struct CutShape {
+    size_t length;
+    size_t leading;
+    size_t quantity;
+    size_t quantity_width;
+    size_t account;
+    size_t account_width;
+    size_t trailing;
+};
+const CutShape own_cut_shape{54, 26, 28, 4, 12, 4, 32};
+
+CutShape tail_cut_shape(const TailLayout& l) {
+    return {tail_length, tail_leading, tail_quantity, static_cast<size_t>(l.quantity_width),
+            static_cast<size_t>(l.account_offset), static_cast<size_t>(l.account_width), tail_trailing};
+}
+
+// One segment of two or three orders a variant, in a frame that ends inside one of them
+struct EarlyCut {
+    const char* what;
+    int lane;
+    const TailLayout* layout;   // the own order layout when null
+    bool odd_start;             // a 7-byte pass message ahead puts the orders at odd frame offsets
+    size_t orders;              // orders that the IPv4 total length promises
+    size_t cut_order;           // order in which the data stops
+    size_t kept;                // bytes of that order ahead of the FCS
+};
+const EarlyCut early_cuts[] = {
+    {"account in the FCS, trailing word past the frame end", 1, &split_account, false, 2, 0, 30},
+    {"last quantity byte in the FCS", 1, nullptr, false, 2, 0, 31},
+    {"trailing word alone in the FCS", 1, nullptr, false, 3, 0, 32},
+    {"every quantity byte in the FCS", 1, nullptr, false, 2, 0, 28},
+    {"last quantity byte of the second order in the FCS", 1, nullptr, false, 3, 1, 31},
+    {"account and trailing word in the FCS", 3, &one_byte_account, true, 2, 0, 32},
+    {"last quantity byte and account in the FCS", 3, &split_account, true, 2, 0, 29},
+    {"trailing word alone in the FCS", 3, &one_byte_account, true, 3, 0, 34},
+    {"every quantity byte in the FCS, account past the frame end", 3, &one_byte_account, true, 2, 0, 28},
+    {"account of the second order in the FCS", 3, &one_byte_account, false, 3, 1, 32},
+};
+
+// Orders of frames that end well before their IPv4 end, with fields of one order in the FCS, each segment
+// then sent again whole
+void checked_fields_in_early_fcs(Bench& bench) {
+    GatewayBench gateway(bench);
+    standard_start(gateway);
+    VenueTap tap(gateway);
+
+    // Instrument 500 quoted, the two 36-byte layouts and the 7-byte pass message on lanes 1 and 3
+    gateway.set_instrument(tail_instrument, false, false, 1000000, 500, tail_multiplier);
+    gateway.publish_quotes({{tail_instrument, tail_ask - 10, tail_ask}});
+    gateway.sync();
+    for (int lane : {1, 3}) {
+        load_tail_entry(gateway, lane, one_byte_account.entry, tail_words(one_byte_account),
+                        "layout with a one-byte account");
+        load_tail_entry(gateway, lane, split_account.entry, tail_words(split_account), "layout with a split account");
+        load_tail_entry(gateway, lane, 14, {{0x0032, 7, 0, 0, 0, 0x00FFFF00u, 0}}, "7-byte pass layout");
+    }
+    const std::vector<uint8_t> seven = {0x00, 0x07, 0x00, 0x32, 0x5A, 0x5B, 0x5C};
+
+    struct Placed {
+        size_t at;
+        uint32_t account;
+        uint32_t instrument;
+        uint32_t notional;
+    };
+    std::map<uint32_t, uint64_t> charged;
+    size_t records_seen = 0;
+    uint32_t cut_frames[4] = {0, 0, 0, 0};
+    uint64_t token = 0x0EC0000000000001ull;
+    for (size_t index = 0; index < sizeof early_cuts / sizeof early_cuts[0]; ++index) {
+        const EarlyCut& cut = early_cuts[index];
+        const int lane = cut.lane;
+        const CutShape shape = cut.layout ? tail_cut_shape(*cut.layout) : own_cut_shape;
+        const std::string label = "lane " + std::to_string(lane) + ", " + cut.what;
+
+        // Build the segment, then the frame whose data stops inside the cut order
+        std::vector<uint8_t> payload = cut.odd_start ? seven : std::vector<uint8_t>{};
+        std::vector<Placed> placed;
+        for (size_t k = 0; k < cut.orders; ++k) {
+            uint32_t account = 1 + static_cast<uint32_t>(index * 3 + k) % 15;
+            std::vector<uint8_t> message;
+            Placed p{54 + payload.size(), account, tail_instrument, 0};
+            if (cut.layout) {
+                uint32_t price = tail_ask - static_cast<uint32_t>(k);
+                uint32_t quantity = 20 + static_cast<uint32_t>(index + k);
+                message = tail_order(*cut.layout, token++, account, price, quantity);
+                p.notional = price * quantity * tail_multiplier;
+            } else {
+                p.instrument = static_cast<uint32_t>(index + 5 * k) % 16;
+                uint32_t price = standard_ask(p.instrument);
+                uint32_t quantity = 10 + static_cast<uint32_t>(index + k);
+                message = refmodel::make_order(gateway.order(token++, account, p.instrument, price, quantity));
+                p.notional = price * quantity * (1 + p.instrument % 4);
+            }
+            placed.push_back(p);
+            append(payload, message);
+        }
+        std::vector<uint8_t> frame = gateway.client_segment(lane, 0, payload, false);
+        const size_t order_at = placed[cut.cut_order].at;
+        const size_t data_end = order_at + cut.kept;
+        const size_t datagram_end = 14 + static_cast<size_t>(frame[16] << 8 | frame[17]);
+        frame.resize(data_end);
+        append_fcs(frame);
+        bench.check(datagram_end > frame.size() + 4, "%s: datagram ends at byte %zu, not more than 4 bytes after "
+                    "the frame of %zu bytes", label.c_str(), datagram_end, frame.size());
+        std::vector<uint8_t> whole = gateway.client_segment(lane, 0, payload);
+
+        // Send the cut frame, let its undo run, then send the segment whole
+        size_t from_frame = tap.frames[lane].size();
+        TrafficOptions options;
+        options.label = label + ", cut frame";
+        gateway.send_order_frame(lane, frame, options);
+        gateway.wait_traffic(100000, label.c_str());
+        bench.kernel.run_for(from_ns(3000));
+        options.label = label + ", segment again";
+        gateway.send_order_frame(lane, whole, options);
+        gateway.wait_traffic(100000, label.c_str());
+        ++cut_frames[lane];
+        bench.note("%s: frame of %zu bytes, datagram end %zu, first FCS byte at %zu (%s)", label.c_str(), frame.size(),
+                   datagram_end, data_end, data_end % 2 ? "odd" : "even");
+
+        // A cut order with no quantity byte in the data is forced with code 12 and changes nothing, any other
+        // with code 13 on its leading word (specification, Malformed and lost framing)
+        const Placed& victim = placed[cut.cut_order];
+        const int code = cut.kept <= shape.quantity ? 12 : 13;
+        const bool account_kept = shape.account + shape.account_width <= cut.kept;
+        const uint32_t victim_account = account_kept ? victim.account : 0;
+        for (const Placed& p : placed)
+            charged[p.account] += p.notional;
+
+        // Frames at the venue pins
+        if (tap.frames[lane].size() != from_frame + 2) {
+            bench.check(false, "%s: %zu frames left the venue port, must be 2", label.c_str(),
+                        tap.frames[lane].size() - from_frame);
+        } else {
+            const ReceivedFrame& out = tap.frames[lane][from_frame];
+            const std::vector<uint8_t>& got = out.bytes;
+            std::vector<uint8_t> want(frame.begin(), frame.begin() + static_cast<long>(data_end));
+            if (code == 13) {
+                uint16_t sum = 0;
+                size_t quantity_end = std::min(shape.quantity + shape.quantity_width, cut.kept);
+                for (size_t at = order_at + shape.quantity; at < order_at + quantity_end; ++at) {
+                    sum = refmodel::ones_add(sum, at % 2 == 0 ? static_cast<uint16_t>(want[at] << 8) : want[at]);
+                    want[at] = 0;
+                }
+                size_t word = order_at + shape.leading;
+                uint16_t added = word % 2 == 0 ? sum : static_cast<uint16_t>(sum << 8 | sum >> 8);
+                uint16_t value = refmodel::ones_add(static_cast<uint16_t>(want[word] << 8 | want[word + 1]), added);
+                want[word] = static_cast<uint8_t>(value >> 8);
+                want[word + 1] = static_cast<uint8_t>(value);
+            }
+            bool head = got.size() >= data_end && std::equal(want.begin(), want.end(), got.begin());
+            bench.check(head, "%s: bytes ahead of the FCS [%s] from the leading word, must be [%s] (%s)",
+                        label.c_str(), hex_bytes(got, order_at + shape.leading, 6).c_str(),
+                        hex_bytes(want, order_at + shape.leading, 6).c_str(),
+                        code == 13 ? "quantity zeroed, leading word adjusted" : "unchanged");
+            bench.check(out.tx_error && out.error_from == data_end && got.size() == frame.size(),
+                        "%s: %zu bytes, TX_ER %d from byte %zu, must be %zu bytes stomped from byte %zu",
+                        label.c_str(), got.size(), out.tx_error, out.error_from, frame.size(), data_end);
+            const ReceivedFrame& again = tap.frames[lane][from_frame + 1];
+            bench.check(!again.tx_error && again.bytes == whole, "%s: segment sent again left %s", label.c_str(),
+                        again.tx_error ? "with TX_ER" : "changed");
+        }
+
+        // Order records: the orders ahead of the cut on their fields, the cut order forced, every order of the
+        // segment sent again. Undo records: the orders ahead and the cut order's entry.
+        std::vector<Record> want_orders, want_undos;
+        for (size_t k = 0; k < cut.cut_order; ++k) {
+            want_orders.push_back({0, lane, 0, 0, placed[k].account, placed[k].instrument, placed[k].notional});
+            want_undos.push_back({4, lane, 0, 0, placed[k].account, placed[k].instrument, placed[k].notional});
+        }
+        want_orders.push_back({0, lane, 0, code, victim_account, 0, 0});
+        if (code == 13)
+            want_undos.push_back({4, lane, 0, 0, victim_account, 0, 0});
+        for (const Placed& p : placed)
+            want_orders.push_back({0, lane, 0, 0, p.account, p.instrument, p.notional});
+        std::vector<std::array<uint8_t, 16>> all = drained(gateway);
+        std::vector<Record> orders, undos;
+        for (size_t k = records_seen; k < all.size(); ++k) {
+            Record r = decode(all[k]);
+            if (r.lane == lane && r.kind == 0)
+                orders.push_back(r);
+            else if (r.lane == lane && r.kind == 4)
+                undos.push_back(r);
+        }
+        records_seen = all.size();
+        auto compare_records = [&](const std::vector<Record>& got, const std::vector<Record>& expected,
+                                   const char* kind) {
+            bench.check(got.size() == expected.size(), "%s: %zu %s records, must be %zu", label.c_str(), got.size(),
+                        kind, expected.size());
+            for (size_t k = 0; k < std::min(got.size(), expected.size()); ++k) {
+                const Record& g = got[k];
+                const Record& e = expected[k];
+                bench.check(g.code == e.code && g.account == e.account && g.instrument == e.instrument &&
+                                g.notional == e.notional,
+                            "%s: %s record %zu with code %d account %u instrument %u notional %u, must be %d, %u, %u, "
+                            "%u", label.c_str(), kind, k, g.code, g.account, g.instrument, g.notional, e.code,
+                            e.account, e.instrument, e.notional);
+            }
+        };
+        compare_records(orders, want_orders, "order");
+        compare_records(undos, want_undos, "undo");
+
+        // Only the orders of the segment sent again hold credit
+        std::set<uint32_t> accounts;
+        for (const Placed& p : placed)
+            accounts.insert(p.account);
+        for (uint32_t a : accounts) {
+            uint32_t open = read_account(gateway, a).open;
+            bench.check(open == charged[a], "%s: account %u holds %u open, must be %llu", label.c_str(), a, open,
+                        static_cast<unsigned long long>(charged[a]));
+        }
+    }
+
+    // Counters, then everything against the model
+    for (int lane : {1, 3}) {
+        std::string name = "lane " + std::to_string(lane) + " COUNT_NEUTERED";
+        expect_register(gateway, address::lane(lane, count_neutered), cut_frames[lane], name.c_str());
+        name = "lane " + std::to_string(lane) + " COUNT_STOMPED";
+        expect_register(gateway, address::lane(lane, count_stomped), cut_frames[lane], name.c_str());
+    }
+    standard_finish(gateway, true);
+}
+TestRegistration checked_fields_in_early_fcs_test("checked_fields_in_early_fcs", "short", checked_fields_in_early_fcs);
+
 // One order a frame of the 36-byte layouts at line rate. The trailing word starts 6 bytes after the quantity
 // and ends the datagram, so every check is held for the FCS and leaves at the frame end.
 void held_checks_line_rate(Bench& bench) {
