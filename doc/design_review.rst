@@ -328,10 +328,25 @@ The plan was reviewed before design work by reading it against the requirements 
      - The header parser reads rows 0 and 1 of the lowest session matching the first 10 tuple bytes while the rest is compared, and drops the reads in flight when the complete match differs.
      - ``tests/top`` margin check in every scenario (``straddle_prior_code`` and ``forced_rate_count`` 9 cycles, worst of the short set 7); ``tests/unit/parser`` case ``venue_port_sessions``; ``runs/parser-margin``.
    * - DR-64
-     - A frame whose IPv4 end falls in its last four bytes put its FCS where the order parser takes message bytes, so an order of a 36-byte layout sent without its last four bytes was checked in full with the first FCS byte as its account, charged to that account until the undo, and neutered without its leading word adjusted.
+     - A frame whose IPv4 end falls in its last four bytes put its FCS where the order parser takes message bytes, so an order of a 36-byte layout sent without its last four bytes was checked in full with the first FCS byte as its account, charged to that account until the undo, and neutered without its leading word adjusted. A frame that ends further before its IPv4 end did the same to any order whose fields met its FCS.
      - high
-     - A check whose last checked byte, account or trailing word lies in the last 4 bytes of its datagram waits until 4 more bytes have arrived or the frame has ended. A checked order with such a field in the FCS becomes a code 13 neuter on its leading word, and an account there is journaled as 0. Not fixed for a trailing word ending more than 5 bytes after the quantity start, nor for a frame that ends more than 4 bytes before its IPv4 end (README, Known issues).
-     - ``tests/top`` scenario ``checked_fields_in_fcs`` (known miss, its four account and quantity variants pass and its three trailing-word variants fail); ``tests/unit/parser`` cases ``datagram_end_in_fcs`` and ``frame_end_in_fields``, ``frame_end_early_in_datagram`` a known miss; reference model test ``datagram_end_in_fcs``; ``runs/fcs-fields``.
+     - Every check waits until 4 bytes have arrived behind its last checked byte, its account and its trailing word, or its frame has ended. A checked order with such a field in the FCS becomes a code 13 neuter on its leading word, or code 12 when no quantity byte is message data, and an account there is journaled as 0. The loader refuses a trailing word more than 6 bytes after the quantity start (reason 10), so the wait stays within the decision deadline. A cut order whose quantity lies wholly in the FCS still gets code 13 (README, Known issues).
+     - ``tests/top`` scenarios ``checked_fields_in_fcs``, ``checked_fields_in_early_fcs`` (known miss of the model) and ``held_checks_line_rate``; ``tests/unit/parser`` cases ``datagram_end_in_fcs``, ``frame_end_in_fields``, ``loader_trailing_reach``, ``frame_end_early_in_datagram`` a known miss; reference model tests ``datagram_end_in_fcs`` and ``layout_trailing_reach``; ``runs/fcs-fields``.
+   * - DR-65
+     - A checked layout whose last checked byte lay 5 bytes after the quantity start (``G`` of 6) was accepted by the loader, where the reason table and the reference model refuse it with reason 4.
+     - low
+     - The loader refuses it with reason 4.
+     - ``tests/unit/parser`` case ``loader_g_boundary``, reference model test ``layout_g_boundary``.
+   * - DR-66
+     - Four lanes each undoing a 27-order stomped frame: lanes 0 to 2 kept the shared undo record source busy, lowest lane first at one record every third cycle, so lane 3's undo stalled for about 2 us and its resend of the same tokens was neutered as duplicates.
+     - high
+     - The undo source passes its turn from lane to lane and carries one record every 2 cycles.
+     - ``tests/top`` scenarios ``undo_contention`` and ``bad_fcs_undo``; ``runs/undo-contention``.
+   * - DR-67
+     - A resend counted as a duplicate before the undo of its stomped original, in a frame stomped in turn: the original's undo kept the entry for the duplicate with count 0, and the duplicate's undo left it, so the token stayed refused for an order the venue never saw.
+     - high
+     - The undo of a counted duplicate frees a neutered-only entry whose count is already 0. An accepted entry at count 0 is kept, which errs towards holding credit.
+     - ``tests/top`` scenario ``undo_counted_duplicate``, reference model test ``undo_of_counted_duplicate``, ``tests/unit/exec`` ``collision``; ``runs/undo-contention``.
    * - CR-01
      - With the parser at the left, the open-order table at the right and the credit engine in the middle, the farthest lane needs three transport stages (about 33 ns) on the deadline path, more than the room under 600 ns.
      - high

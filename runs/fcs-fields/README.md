@@ -48,10 +48,24 @@ Two further faults were found on the way. The reference model wrote the instrume
 
 New tests: parser unit cases `loader_trailing_reach` and `loader_g_boundary`, reference model tests `layout_trailing_reach` and the G sweep, top-level `held_checks_line_rate`. The two trailing-reach tests failed on 11282ab (`read 002 gave 0000000f, expected 000000af`, and `trailing word at 35 gave 0`), and `held_checks_line_rate` failed with `decision margin 6 tx_clk cycles is under the 50 ns of the specification` when `L_TX` was lowered to 66 in a scratch copy.
 
-## Every check held for the exact bound (probe, not kept)
+## Every check held for the exact bound
 
-A probe bounded every check by the exact bound of message data, which is what a frame that ends more than 4 bytes before its IPv4 end needs. The short set then lost only `bad_fcs_undo`. Every check waited 7 `core_clk` cycles from its push, which cut the margin at full rate from 19-21 to 10-12 cycles, and the worst margin stayed 7. The failure of `bad_fcs_undo` was traced to the undo of the stomped frames rather than to the hold. The four lanes' undo records share one journal source, lowest lane first, and lanes 0 to 2 kept it busy, so lane 3's undo stalled for about 2 us while the resend of the same tokens was checked as duplicates. The committed design was exposed in the same way when lanes 0 to 2 sent their resends later, and this is recorded in `runs/undo-contention`.
+The first mend counted, for a checked part, every byte up to 5 before its IPv4 end as data. A frame that ends more than 4 bytes before its IPv4 end therefore still completed a checked order whose last checked byte, account or trailing word lay in its FCS, with FCS bytes as its fields. Every check now waits for the exact bound: the 4 bytes behind its last checked byte, its account and its trailing word, or the frame end. A checked order with a field found in the FCS becomes code 13 on its leading word, or code 12 with nothing changed when none of its quantity bytes is message data. The part's raised bound, its limit register and the two registers that kept stray checks on the exact bound were taken out.
+
+A first probe of this form lost only `bad_fcs_undo` in the short set, on lane 3 with code 9 on the resend of the stomped frames' tokens. The trace showed the hold to be correct and the undo of the stomped frames to be late, by the shared undo record source (`runs/undo-contention`). With that fixed, the short set passes.
+
+| | Before (a4a6865, last 4 bytes of the datagram only) | After (exact bound) |
+|---|---|---|
+| `order_line_rate` (own layout at full rate), `tx_clk` cycles | 19 to 21 | 10 to 12 |
+| `packed_segments` (short) | 14 to 21 | 10 to 12 |
+| `held_checks_line_rate` | 8 to 11 | 8 to 11 |
+| Worst margin of the short set | 7 (`retransmission_long_log`) | 7 (`retransmission_long_log`) |
+| `checked_fields_in_early_fcs` (frames ending 36 to 126 bytes before their IPv4 end) | every variant fails its direct checks (44 failures) | every direct check passes; listed for the model's missing code 12 record |
+| Parser unit `frame_end_early_in_datagram` | fails in at least 8 of its 11 cuts (the bench prints its first 8 problems) | fails in the 2 cuts of a cut order whose quantity lies wholly in the FCS |
+| Order parser out of context, seeds 1 to 3 | 103.07, 105.22, 104.59 MHz (11d2699) | 105.39, 104.23, 98.39 MHz |
+
+The check now waits about 7 `core_clk` cycles after its push at full rate, so an own-layout order keeps 10 to 12 cycles of margin instead of 19 to 21. The worst margins come from retransmitted and cut orders, which were already bound by their segment ends, and they did not move. Seed 3's slowest path at 98.39 MHz runs from the framer's `word_here` through the role and blind offset logic to `account_whole`, none of which changed.
 
 ## Not covered and not run
 
-`frame_end_early_in_datagram` is listed as a known miss. A frame that ends more than 4 bytes before its IPv4 end still completes a checked order whose last checked byte or trailing word lies in its FCS. An order whose FCS covers every quantity byte is neutered with code 13 on its leading word where the specification gives code 12. Also uncovered is the spare of a forced neuter (its trailing word in the FCS leaves the zeroed quantity without compensation). Placement was not run.
+`frame_end_early_in_datagram` stays listed as a known miss for its two cuts of an order cut by its IPv4 end whose quantity bytes in the segment all lie in the FCS. A cut order is decided when its segment ends and is not held, so it gets code 13 on its leading word where the specification gives code 12 with nothing changed. Holding it for the frame end was not tried, because cut orders keep only 7 to 8 cycles of margin in the full-length `packed_segments`. Also uncovered is the spare of a forced neuter (its trailing word in the FCS leaves the zeroed quantity without compensation). Placement was not run.

@@ -46,3 +46,15 @@ After the order and execution parsers' timing registers and the hold of checks w
 ```
 
 The least margin of the set is 7 cycles, in `packed_segments` and `retransmission_long_log`.
+
+## Rerun at 471cb2f
+
+With every check held for the exact bound of message data, the trailing word reach of the loader and the undo source in turns, the full-length set was run on 471cb2f with `TB_JOBS=8 make -C tests/top tb-long`. It gave 90 passed, 0 failed and 2 known misses (`clock_loss_pll_a`, and `checked_fields_in_early_fcs`, listed for the reference model). Order latency stayed at 577.3 to 586.8 ns with at most 8.0 ns a lane, and the return path at 561.3 to 570.7 ns. Orders at full rate lost 9 cycles of margin, because every check now waits for the 4 bytes behind its trailing word, and the cut orders of `packed_segments` kept theirs:
+
+```
+  lane 0: 20000 decisions at playout, margin 10 to 12 tx_clk cycles, 0 late    (order_line_rate_full)
+  lane 0: 5414 decisions at playout, margin 8 to 21 tx_clk cycles, 0 late      (packed_segments)
+  lane 3: 5414 decisions at playout, margin 7 to 20 tx_clk cycles, 0 late      (packed_segments)
+```
+
+The least margin of the set is 7 cycles, in `packed_segments` and `retransmission_long_log`.
