@@ -585,6 +585,8 @@ struct OrderContext {
     uint64_t ns;
     std::vector<UndoItem>* undo;
     size_t data_end;
+    size_t datagram_end;   // IPv4 end as its header gives it
+    size_t taken_end;      // end of the bytes the parser takes as message bytes
 };
 
 void stomp(OutFrame& out, size_t from, StompReason reason)
@@ -808,7 +810,7 @@ void finish_part(OrderContext& c, Message& m)
     const Layout& l = m.layout;
     int low = m.segment_first;
     int high = m.count;
-    bool has_quantity = overlaps(l.quantity.offset, l.quantity.end(), low, high);
+    bool has_quantity = high > low && overlaps(l.quantity.offset, l.quantity.end(), low, high);
     bool complete = true;
     for (const Field& f : l.checked_fields())
         complete = complete && m.known(f);
@@ -967,6 +969,44 @@ void replaced_resume(OrderContext& c, const Direction& work, size_t p0)
     c.out->decisions.push_back(d);
 }
 
+// Forced check (code 12) of an order whose frame ends inside its datagram after the token request and before
+// any quantity byte that is message data. The parser takes the FCS and the rest of the last word as message
+// bytes, so a token that ends there still gets its request, and the check that follows it changes no entry.
+void cut_before_quantity(OrderContext& c, Message& m)
+{
+    const Layout& l = m.layout;
+    if (c.taken_end <= c.data_end || !m.header_known || !l.checked())
+        return;
+    int low = m.segment_first;
+    int datagram = int(int64_t(c.datagram_end) - m.frame_start);
+    int taken = int(int64_t(c.taken_end) - m.frame_start);
+    bool tagged = l.quantity.offset < datagram && l.quantity.end() > low;
+    bool data_quantity = m.count > low && overlaps(l.quantity.offset, l.quantity.end(), low, m.count);
+    if (!tagged || data_quantity || l.token.end() > taken)
+        return;
+
+    Gateway::State& g = *c.g;
+    Lane& lane = g.lanes[c.lane];
+    Decision d;
+    d.forced = 12;
+    d.code = 12;
+    d.neuter = true;
+    d.continuation = m.decided;
+    d.session = c.session;
+    d.message_class = l.message_class;
+    d.account = m.known(l.account) && !m.retransmitted ? uint32_t(m.value(l.account)) : 0;
+    d.price = m.known(l.price) ? uint32_t(m.value(l.price)) : 0;
+    d.token = m.value(l.token);
+    if (!m.decided)
+        m.slot = int(lane.slot_counter++ % 8);
+    m.decided = true;
+    d.slot = m.slot;
+    d.message_offset = m.frame_start;
+    g.journal_write(JournalKind::order, c.lane, c.session, d.code, d.account, 0, 0);
+    lane.counters.neutered++;
+    c.out->decisions.push_back(d);
+}
+
 // Client to venue segment of a known session
 void order_segment(OrderContext& c, size_t p0, size_t p1, uint32_t sequence, uint8_t flags, bool fcs_ok)
 {
@@ -992,7 +1032,9 @@ void order_segment(OrderContext& c, size_t p0, size_t p1, uint32_t sequence, uin
             session.client = work;
         return;
     }
-    if (!length)
+    // A frame cut inside its datagram may leave no payload byte as data, while the parser still takes the
+    // FCS as the first bytes of the segment
+    if (!length && c.taken_end <= p0)
         return;
     if (!work.known) {
         scrub(out, p0, p1);
@@ -1103,6 +1145,7 @@ void order_segment(OrderContext& c, size_t p0, size_t p1, uint32_t sequence, uin
     if (!stopped) {
         if (m.count > 0) {
             finish_part(c, m);
+            cut_before_quantity(c, m);
             m.segment_first = 0;
             work.partial = m;
         } else {
@@ -1370,6 +1413,8 @@ OutFrame Gateway::order_frame(int lane_index, const Frame& frame, uint64_t arriv
 
         // A header or datagram that runs past the frame end ends at the frame end
         size_t ip_end = ip + total;
+        size_t datagram_end = ip_end;
+        size_t taken_end = std::min(ip_end, b.size() + (b.size() & 1));
         if (ip + 20 > data_end || ip_end > data_end) {
             cut_short = true;
             ip_end = std::min(ip_end, data_end);
@@ -1415,7 +1460,7 @@ OutFrame Gateway::order_frame(int lane_index, const Frame& frame, uint64_t arriv
         }
         out.parsed_tcp = true;
         out.session = session;
-        OrderContext c{&g, lane_index, session, &out, arrival_ns, &undo, data_end};
+        OrderContext c{&g, lane_index, session, &out, arrival_ns, &undo, data_end, datagram_end, taken_end};
         order_segment(c, p0, ip_end, sequence, flags, fcs_ok && !cut_short && !oversized);
     }();
 

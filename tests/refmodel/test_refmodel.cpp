@@ -1691,6 +1691,164 @@ TEST(datagram_end_in_fcs)
     CHECK_EQ(b.g.session_word(0, 0, 4), b.client_next);
 }
 
+// Frame of a segment whose datagram runs past its data, cut `kept` bytes into the message that starts at
+// payload byte `at`, with a good FCS over the data
+std::vector<uint8_t> cut_frame(Bench& b, const std::vector<uint8_t>& payload, size_t at, size_t kept)
+{
+    std::vector<uint8_t> bytes = b.frame(payload, b.client_next);
+    bytes.resize(payload_offset(bytes) + at + kept + 4);
+    refresh_fcs(bytes);
+    return bytes;
+}
+
+// Orders of frames cut inside their datagram: a cut after the token request and before any quantity byte
+// that is message data gives a forced check with code 12, which changes no entry. The parser takes the FCS
+// and the rest of the last word as message bytes, so a token that ends there counts as complete.
+TEST(cut_frame_forced_record)
+{
+    const uint32_t whole_account = 3, cut_account = 6;
+    int frames = 0;
+
+    // A whole order, then one cut at every byte from the end of its header
+    for (size_t kept = 4; kept <= 36; ++kept) {
+        Bench b;
+        b.g.credit_write(whole_account, 1000000000, 0, 0);
+        b.g.credit_write(cut_account, 1000000000, 0, 0);
+        b.g.clear_journal();
+        Order whole = order(0x5100 + kept, 10);
+        whole.account = whole_account;
+        Order cut = order(0x5200 + kept, 20);
+        cut.account = cut_account;
+        std::vector<uint8_t> payload = make_order(whole);
+        append(payload, make_order(cut));
+        uint32_t next = b.client_next;
+        std::vector<uint8_t> bytes = cut_frame(b, payload, 54, kept);
+        OutFrame out = b.g.order_frame(0, Frame{bytes, false}, b.now += 20000);
+        frames++;
+
+        bool token = kept + 4 + kept % 2 >= 12;
+        int code = kept >= 34 ? 0 : kept > 28 ? 13 : token ? 12 : -1;
+        uint32_t account = code == 12 && kept < 16 ? 0 : cut_account;
+        if (out.decisions.size() != (code < 0 ? 1u : 2u))
+            std::printf("    cut %zu bytes in: %zu decisions\n", kept, out.decisions.size());
+        CHECK(out.stomped && out.stomp_from == bytes.size() - 4);
+        CHECK_EQ(out.decisions.size(), code < 0 ? 1 : 2);
+        if (code >= 0 && out.decisions.size() == 2) {
+            const Decision& d = out.decisions[1];
+            CHECK_EQ(d.code, code);
+            CHECK_EQ(d.account, account);
+            CHECK(!d.charged || code == 0);
+            if (code == 12) {
+                CHECK_EQ(d.forced, 12);
+                CHECK(!d.continuation);
+                CHECK_EQ(d.quantity_begin, -1);
+                CHECK_EQ(d.compensation_offset, -1);
+                CHECK(d.slot != out.decisions[0].slot);
+            }
+        }
+        CHECK_EQ(b.g.counters(0).neutered, code == 12 || code == 13 ? 1 : 0);
+
+        // Order records in check order, then the undo of every charge and entry
+        const std::vector<JournalRecord>& journal = b.g.journal();
+        size_t orders = code < 0 ? 1 : 2;
+        size_t undos = code == 0 || code == 13 ? 2 : 1;
+        CHECK_EQ(journal.size(), orders + undos);
+        if (journal.size() == orders + undos) {
+            CHECK(journal[0].kind == JournalKind::order && journal[0].code == 0);
+            CHECK_EQ(journal[0].account, whole_account);
+            if (orders == 2) {
+                const JournalRecord& r = journal[1];
+                CHECK(r.kind == JournalKind::order);
+                CHECK_EQ(r.code, code);
+                CHECK_EQ(r.account, account);
+                CHECK_EQ(r.instrument, code == 0 ? instrument_id : 0);
+                if (code != 0)
+                    CHECK_EQ(r.notional, 0);
+            }
+            for (size_t i = orders; i < journal.size(); ++i)
+                CHECK(journal[i].kind == JournalKind::undo);
+        }
+        CHECK_EQ(b.g.open_orders(0).size(), 0);
+        CHECK_EQ(b.g.credit(whole_account).open, 0);
+        CHECK_EQ(b.g.credit(cut_account).open, 0);
+        CHECK_EQ(b.g.session_word(0, 0, 4), next);
+
+        // Sent again whole, both pass
+        OutFrame again = b.send(payload);
+        CHECK_EQ(again.decisions.size(), 2);
+        for (const Decision& d : again.decisions)
+            CHECK_EQ(d.code, 0);
+    }
+
+    // A datagram that ends in the FCS: the order is forced when its quantity starts before the IPv4 end
+    struct Short { size_t datagram; size_t kept; };
+    for (const Short& c : {Short{28, 24}, Short{29, 28}, Short{30, 28}, Short{31, 27}, Short{32, 28}}) {
+        Bench b;
+        std::vector<uint8_t> m = make_order(order(0x5300 + c.datagram, 20));
+        std::vector<uint8_t> payload(m.begin(), m.begin() + long(c.datagram));
+        OutFrame out = b.g.order_frame(0, Frame{cut_frame(b, payload, 0, c.kept), false}, b.now += 20000);
+        frames++;
+        size_t owed = c.datagram > 28 ? 1 : 0;
+        CHECK_EQ(out.decisions.size(), owed);
+        CHECK_EQ(b.g.journal().size(), owed);
+        CHECK_EQ(b.g.counters(0).neutered, owed);
+        if (owed && !out.decisions.empty() && !b.g.journal().empty()) {
+            CHECK_EQ(out.decisions[0].code, 12);
+            CHECK_EQ(b.g.journal()[0].code, 12);
+            CHECK_EQ(b.g.journal()[0].account, account_id);
+        }
+        CHECK_EQ(b.g.open_orders(0).size(), 0);
+    }
+
+    // Resumed orders: the account counts when it was complete in the earlier segment or lies in the data
+    struct Resume { size_t first; size_t kept; uint32_t account; bool continuation; };
+    const Resume resumes[] = {
+        {14, 15, 0, false}, {14, 16, account_id, false}, {10, 14, 0, false}, {20, 20, account_id, false},
+        {20, 22, account_id, false}, {6, 7, 0, false}, {30, 30, account_id, true},
+    };
+    for (const Resume& r : resumes) {
+        // IPv4 options keep the shortest cut frame at 64 bytes
+        Bench b;
+        b.ip_options = 8;
+        std::vector<uint8_t> m = make_order(order(0x5400 + r.first * 64 + r.kept, 20));
+        OutFrame one = b.send(std::vector<uint8_t>(m.begin(), m.begin() + long(r.first)));
+        size_t records = b.g.journal().size();
+        uint32_t neutered = b.g.counters(0).neutered;
+        uint32_t next = b.client_next;
+        std::vector<uint8_t> rest(m.begin() + long(r.first), m.end());
+        std::vector<uint8_t> bytes = cut_frame(b, rest, 0, r.kept - r.first);
+        OutFrame out = b.g.order_frame(0, Frame{bytes, false}, b.now += 20000);
+        frames++;
+        if (out.decisions.size() != 1)
+            std::printf("    resume from %zu cut at %zu: %zu decisions\n", r.first, r.kept, out.decisions.size());
+        CHECK_EQ(out.decisions.size(), 1);
+        CHECK_EQ(b.g.journal().size(), records + 1);
+        CHECK_EQ(b.g.counters(0).neutered, neutered + 1);
+        if (!out.decisions.empty() && b.g.journal().size() == records + 1) {
+            const Decision& d = out.decisions[0];
+            CHECK_EQ(d.code, 12);
+            CHECK_EQ(d.continuation, r.continuation);
+            if (r.continuation && !one.decisions.empty())
+                CHECK_EQ(d.slot, one.decisions[0].slot);
+            const JournalRecord& j = b.g.journal()[records];
+            CHECK(j.kind == JournalKind::order);
+            CHECK_EQ(j.code, 12);
+            CHECK_EQ(j.account, r.account);
+            CHECK_EQ(j.instrument, 0);
+            CHECK_EQ(j.notional, 0);
+        }
+        CHECK_EQ(b.g.session_word(0, 0, 4), next);
+        CHECK_EQ(b.g.open_orders(0).size(), r.continuation ? 1 : 0);
+
+        // The resume sent whole is checked
+        OutFrame again = b.send(rest);
+        CHECK_EQ(again.decisions.size(), 1);
+        if (!again.decisions.empty())
+            CHECK_EQ(again.decisions[0].code, r.continuation ? 13 : 0);
+    }
+    std::printf("    %d cut frames\n", frames);
+}
+
 TEST(playout_stomp_undone)
 {
     Bench b;

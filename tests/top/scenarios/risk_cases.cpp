@@ -453,37 +453,6 @@ void forced_fields(Bench& bench) {
 }
 TestRegistration forced_fields_test("forced_record_fields", "short", forced_fields);
 
-// Journal against the model, with the order records of one code on one lane left out on both sides
-void compare_journal_except(GatewayBench& gateway, int lane, int code) {
-    std::vector<std::array<uint8_t, 16>> device = drained(gateway);
-    std::map<int, std::vector<std::array<uint8_t, 16>>> expected, actual;
-    auto stream = [](const Record& r) { return r.kind == 5 ? 12 : r.lane * 3 + (r.kind == 0 ? 0 : r.kind == 4 ? 2 : 1); };
-    auto kept = [&](const Record& r) { return !(r.kind == 0 && r.lane == lane && r.code == code); };
-    for (const refmodel::JournalRecord& m : gateway.model.journal()) {
-        std::array<uint8_t, 16> raw = m.encode();
-        Record r = decode(raw);
-        if (kept(r))
-            expected[stream(r)].push_back(raw);
-    }
-    for (const auto& raw : device) {
-        Record r = decode(raw);
-        if (kept(r))
-            actual[stream(r)].push_back(raw);
-    }
-    for (int s = 0; s <= 12; ++s) {
-        const auto& e = expected[s];
-        const auto& a = actual[s];
-        gateway.bench.check(e.size() == a.size(), "journal stream %d: %zu records, model %zu", s, a.size(), e.size());
-        for (size_t i = 0; i < std::min(e.size(), a.size()); ++i)
-            if (!std::equal(e[i].begin() + 4, e[i].end(), a[i].begin() + 4)) {
-                std::vector<uint8_t> x(e[i].begin(), e[i].end()), y(a[i].begin(), a[i].end());
-                gateway.bench.check(false, "journal stream %d record %zu: expected [%s] got [%s] (time stamp aside)",
-                                    s, i, hex_bytes(x, 0, 16).c_str(), hex_bytes(y, 0, 16).c_str());
-                break;
-            }
-    }
-}
-
 // Orders whose frame ends 12 to 20 bytes in: the forced code 12 record carries the account captured so far
 void forced_frame_end(Bench& bench) {
     GatewayBench gateway(bench);
@@ -520,17 +489,9 @@ void forced_frame_end(Bench& bench) {
                     "must be %u, 0, 0", ends_at[k], r.account, r.instrument, r.notional, captured[k]);
     }
 
-    // The model makes no decision for these orders, so their records and COUNT_NEUTERED are checked here only
     gateway.sync();
     expect_register(gateway, address::lane(lane, count_neutered), 6, "COUNT_NEUTERED after six cut frames");
-    for (int l = 1; l < 4; ++l)
-        gateway.compare_lane_counters(l);
-    for (uint16_t offset : {0x010, 0x011, 0x013, 0x014, 0x015, 0x016, 0x017})
-        gateway.compare(address::lane(lane, offset), "lane 0 counter");
-    for (uint32_t a = 0; a < 16; ++a)
-        gateway.compare_credit(a);
-    compare_journal_except(gateway, lane, 12);
-    gateway.report_statistics(false);
+    standard_finish(gateway, false);
 }
 TestRegistration forced_frame_end_test("forced_record_frame_end", "short", forced_frame_end);
 

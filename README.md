@@ -103,7 +103,8 @@ The test counts come from `make ci` at a59ee14, which `.ci/run` on a clean clone
 - A fill to zero, a cancel or an undo frees a sticky open-order entry, so the rejects still due to its duplicates find no entry. An order that reuses the token before they come (which the protocol's unique token forbids) can be released by one of them, and an undo or commit that addresses the entry by its handle within that window can meet a reused way.
 - The execution parser stops starting lookups while 4 records are owed, so long contention at the journal intake backs up its message queue (not measured). The host record source waits while its record is held at the intake, a gap found by reading, with no test.
 - In a frame whose IPv4 end falls in its last four bytes, the parser holds a check for the frame end only for a trailing word that ends at most 5 bytes after the quantity start. An order whose trailing word ends further on and alone lies in the FCS (the 36-byte layout of `checked_fields_in_fcs`, trailing word at 34) is still decided as checked, charged until its undo and neutered without its leading word adjusted. In a frame that ends more than 4 bytes before its IPv4 end, a last checked byte or trailing word in the FCS still completes a checked order, and an order whose FCS covers every quantity byte is neutered with code 13 on its leading word where Token requests gives code 12 (`frame_end_early_in_datagram`, a known miss of the parser unit bench). A forced neuter whose trailing word lies in the FCS zeroes its quantity without compensation. The frame leaves stomped from its first FCS byte in every case, so the venue drops it. Token requests reads as if code 12 applied to any check cut by the frame end, where Straddling messages gives code 13 once quantity bytes have left; the design and the reference model follow Straddling messages.
-- The reference model writes no code 12 record for the check left by a frame cut inside its datagram, which the design issues (`forced_record_frame_end` checks those records directly), and advances the sequence number for a frame it stomps for a missing compensation word or a one-byte scrub, which the design and the specification do not.
+- In a frame cut inside its datagram, the parser takes FCS bytes as message bytes only as far as its framer has got when the frame end reaches it, so an order whose token ends in the FCS may go without its token request and code 12 record, which the specification and the reference model give it. No top-level scenario cuts a frame there.
+- The reference model advances the sequence number for a frame it stomps for a missing compensation word or a one-byte scrub, which the design and the specification do not.
 - `bad_fcs_close_spacing` reaches the lost-outcome case with a 9-byte gap at one spacing only; its 8-byte round reaches it on every lane.
 - `usb_gpio` is left undriven; a bridge chip that reads its mode from these pins at power-up needs board straps.
 - Session kill (DR-18) is a later upgrade. Its rule is in the specification and nothing of it is built.

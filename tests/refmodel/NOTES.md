@@ -89,6 +89,10 @@ Each item reads "the specification does not say X; the model does Y". Every choi
 40. A core reset keeps the credit records, the instrument entries, the open-order tables, the journal written so far and a watchdog lapse, and starts every other state from its reset value with every lane in fault. Undo lists are cleared, so an order charged before the reset keeps its notional. The feed link stays as the testbench last set it.
 41. A transmit reset only restarts the watchdog count from the time the testbench gives, which is when PLL A locks again. Frames lost to the reset and code 15 neuters while the journal is held are the testbench's to report (`playout_outcome`, `set_journal_full`).
 
+### Frames cut inside their datagram
+
+42. Which orders of such a frame had their token request. The model gives a code 12 record, counted in COUNT_NEUTERED, to the order open at the data end when its token ends within the frame's last word, at least one of its quantity bytes lies before the IPv4 end, and none of the quantity bytes left in the frame is data. The last word counts because the parser takes the FCS and the rest of that word as message bytes. This covers an order resumed from the session state and the second decision of an order cut inside its quantity. An order whose quantity starts beyond the IPv4 end asks for its token with its resume, so the cut frame gives it nothing. The record carries the account when that field is complete in the data or in the session state, and the check changes no entry. The model takes no slot for an order cut before its token, while the parser numbers it at its start. The parser takes the FCS bytes only as far as its framer has got when the frame end reaches it, so a token that ends in them can go without its request, and an order whose datagram ends in the FCS after its quantity start is neutered there with code 13. The model follows the specification in both.
+
 ## Tests changed with the specification
 
 Two expectations changed when the straddle rule gained the trailing word. In `compensation_segment_cuts`, cuts 32 and 33 of the own order (quantity in the first segment, trailing word not whole in it) now give code 13 on the leading word and are never stomped, where the failing order used to be stomped and the passing one passed. In `compensation_three_segments`, code 13 is now expected for any cut from 29 to 33.
@@ -96,6 +100,8 @@ Two expectations changed when the straddle rule gained the trailing word. In `co
 The tests `straddle_trailing_word_next_segment`, `forced_neuter_open_order_rules`, `duplicate_count_saturates` and `cancel_with_duplicate_then_token_reuse`, and the new cases of `layout_rejections`, were built once against the previous model (its `gateway.cpp` with the current header) and each failed, with 171, 21, 14, 33 and 5 failed checks. On that model the reused token passed and the stale reject released it, the 17th reject released a live order, and a code 13 order with no live entry entered nothing.
 
 The frame rules for stacked tags, IPv4 headers, short TCP headers and frames over 2,047 bytes, the stomp of a bad return frame and the code 13 record of a split quantity later went into the specification. Three tests changed with them. `venue_frame_split_and_bad_fcs` now expects the bad return frame stomped at its FCS with the regenerated FCS inverted. `compensation_field_positions` uses a 3-byte token, because the 8-byte one ended less than 16 bytes before the quantity. The part of `forced_neuter_open_order_rules` that completed the token after a code 13 decision now expects its layout refused, because the token lead rule no longer lets such a layout load. Built against the previous `gateway.cpp` with the current header, the new tests failed with these counts of failed checks: `venue_bad_fcs_stomped` 9, `continuation_record_account` 6, `unusable_headers` 6, `oversized_frames` 7, and `layout_rejections` with its new cases 7. Of the changed tests, `venue_frame_split_and_bad_fcs` and `forced_neuter_open_order_rules` failed with 2 each, while `compensation_field_positions` passed there.
+
+`cut_frame_forced_record` was built against the previous `gateway.cpp`, which wrote no record for the check left by a frame cut inside its datagram, and failed with 99 failed checks. There, every frame cut 7 to 28 bytes into an order and every resumed order cut before its quantity gave no code 12 decision, record or count.
 
 ## Planted fault
 
