@@ -1,6 +1,7 @@
 // Scenario helpers
 #pragma once
 
+#include <array>
 #include <cstdint>
 #include <vector>
 
@@ -36,3 +37,18 @@ struct AccountState {
     uint32_t filled;
 };
 AccountState read_account(GatewayBench& gateway, uint32_t account);
+
+// Fields of a drained journal record, bit 127 in byte 0
+struct Record {
+    int kind;
+    int lane;
+    int session;
+    int code;
+    uint32_t account;
+    uint32_t instrument;
+    uint32_t notional;
+};
+Record decode(const std::array<uint8_t, 16>& raw);
+
+// Wait until the ring is empty, then take every record the host holds
+std::vector<std::array<uint8_t, 16>> drained(GatewayBench& gateway);

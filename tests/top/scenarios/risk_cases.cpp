@@ -16,47 +16,6 @@ constexpr uint16_t count_neutered = 0x012;
 constexpr uint16_t count_refused = 0x017;
 constexpr uint16_t count_stomped = 0x014;
 
-// Fields of a drained journal record, bit 127 in byte 0
-struct Record {
-    int kind;
-    int lane;
-    int session;
-    int code;
-    uint32_t account;
-    uint32_t instrument;
-    uint32_t notional;
-};
-
-Record decode(const std::array<uint8_t, 16>& r) {
-    Record f;
-    f.kind = r[4] >> 4;
-    f.lane = (r[4] >> 2) & 3;
-    f.session = ((r[4] & 3) << 2) | (r[5] >> 6);
-    f.code = (r[5] >> 1) & 0x1F;
-    f.account = (static_cast<uint32_t>(r[5] & 1) << 10) | (static_cast<uint32_t>(r[6]) << 2) | (r[7] >> 6);
-    f.instrument = (static_cast<uint32_t>(r[7] & 0x3F) << 7) | (r[8] >> 1);
-    f.notional = static_cast<uint32_t>(r[12]) << 24 | static_cast<uint32_t>(r[13]) << 16 |
-                 static_cast<uint32_t>(r[14]) << 8 | r[15];
-    return f;
-}
-
-// Wait until the ring is empty, then take every record the host holds
-std::vector<std::array<uint8_t, 16>> drained(GatewayBench& gateway) {
-    Bench& bench = gateway.bench;
-    bench.kernel.run_for(from_ns(5000));
-    uint64_t limit = bench.kernel.now() + from_ns(200000);
-    while (gateway.read(address::journal_fill) != 0) {
-        if (bench.kernel.now() > limit)
-            bench.fail("JOURNAL_FILL does not come back to 0");
-        bench.kernel.run_for(from_ns(2000));
-    }
-    bench.kernel.run_for(from_ns(5000));
-    std::vector<std::array<uint8_t, 16>> records;
-    for (const JournalPacket& packet : bench.host->journal)
-        records.insert(records.end(), packet.records.begin(), packet.records.end());
-    return records;
-}
-
 // Order records of one lane with one check code, in journal order
 std::vector<Record> order_records(GatewayBench& gateway, int lane, int code) {
     std::vector<Record> found;

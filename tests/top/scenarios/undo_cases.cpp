@@ -15,45 +15,11 @@ constexpr uint16_t count_stomped = 0x014;
 constexpr int kind_order = 0;
 constexpr int kind_undo = 4;
 
-// Fields of a drained journal record, bit 127 in byte 0
-struct Record {
-    int kind;
-    int lane;
-    int session;
-    int code;
-    uint32_t account;
-    uint32_t instrument;
-    uint32_t notional;
-};
-
-Record decode(const std::array<uint8_t, 16>& r) {
-    Record f;
-    f.kind = r[4] >> 4;
-    f.lane = (r[4] >> 2) & 3;
-    f.session = ((r[4] & 3) << 2) | (r[5] >> 6);
-    f.code = (r[5] >> 1) & 0x1F;
-    f.account = (static_cast<uint32_t>(r[5] & 1) << 10) | (static_cast<uint32_t>(r[6]) << 2) | (r[7] >> 6);
-    f.instrument = (static_cast<uint32_t>(r[7] & 0x3F) << 7) | (r[8] >> 1);
-    f.notional = static_cast<uint32_t>(r[12]) << 24 | static_cast<uint32_t>(r[13]) << 16 |
-                 static_cast<uint32_t>(r[14]) << 8 | r[15];
-    return f;
-}
-
-// Wait until the ring is empty, then take every record the host holds
-std::vector<Record> drained(GatewayBench& gateway) {
-    Bench& bench = gateway.bench;
-    bench.kernel.run_for(from_ns(5000));
-    uint64_t limit = bench.kernel.now() + from_ns(200000);
-    while (gateway.read(address::journal_fill) != 0) {
-        if (bench.kernel.now() > limit)
-            bench.fail("JOURNAL_FILL does not come back to 0");
-        bench.kernel.run_for(from_ns(2000));
-    }
-    bench.kernel.run_for(from_ns(5000));
+// Every record the host holds once the ring is empty, decoded
+std::vector<Record> decoded_journal(GatewayBench& gateway) {
     std::vector<Record> records;
-    for (const JournalPacket& packet : bench.host->journal)
-        for (const auto& raw : packet.records)
-            records.push_back(decode(raw));
+    for (const auto& raw : drained(gateway))
+        records.push_back(decode(raw));
     return records;
 }
 
@@ -215,7 +181,7 @@ void undo_contention(Bench& bench) {
     std::vector<OrderSource> sources;
     for (int lane = 0; lane < 4; ++lane)
         sources.emplace_back(gateway, lane);
-    size_t journal_from = drained(gateway).size();
+    size_t journal_from = decoded_journal(gateway).size();
 
     // Lane 3 has the lowest priority for the shared undo source, lane 0 the highest
     for (int soon : {3, 0}) {
@@ -239,7 +205,7 @@ void undo_contention(Bench& bench) {
         gateway.wait_traffic(200000, "stomped frames and resends");
 
         // Resends pass and every charge of the stomped frame comes back once
-        std::vector<Record> records = drained(gateway);
+        std::vector<Record> records = decoded_journal(gateway);
         std::map<uint32_t, uint32_t> resent_notional;
         for (int lane = 0; lane < 4; ++lane) {
             std::string what = lane == soon ? "resend soon after the stomped frame" : "resend late";
@@ -281,14 +247,14 @@ LaneCounts lane_counts(GatewayBench& gateway, int lane) {
 void send_third(GatewayBench& gateway, const VenueTap& tap, int lane, const refmodel::Order& order,
                 const std::string& what) {
     Bench& bench = gateway.bench;
-    size_t journal_from = drained(gateway).size();
+    size_t journal_from = decoded_journal(gateway).size();
     LaneCounts counts = lane_counts(gateway, lane);
     AccountState before = read_account(gateway, order.account);
     size_t from_frame = tap.frames[lane].size();
     send(gateway, lane, good_frame(gateway, lane, {order}), 12, what + ", third send");
     gateway.wait_traffic(100000, "third send");
 
-    std::vector<Record> decided = lane_records(drained(gateway), journal_from, kind_order, lane);
+    std::vector<Record> decided = lane_records(decoded_journal(gateway), journal_from, kind_order, lane);
     bench.check(decided.size() == 1, "lane %d: %s, %zu order records for the third send", lane, what.c_str(),
                 decided.size());
     expect_codes(bench, lane, decided, 0, {0}, what + ", third send");
@@ -331,12 +297,12 @@ void undo_counted_duplicate(Bench& bench) {
             orders.push_back(source.valid(i));
         refmodel::Order copy = orders.front();
         orders.push_back(copy);
-        size_t journal_from = drained(gateway).size();
+        size_t journal_from = decoded_journal(gateway).size();
         LaneCounts counts = lane_counts(gateway, lane);
         send(gateway, lane, bad_fcs_frame(gateway, lane, orders), 12, what + ", bad FCS");
         gateway.wait_traffic(100000, what.c_str());
 
-        std::vector<Record> records = drained(gateway);
+        std::vector<Record> records = decoded_journal(gateway);
         expect_codes(bench, lane, lane_records(records, journal_from, kind_order, lane), 0, {0, 0, 0, 9}, what);
         std::vector<uint32_t> charged{notional_of(orders[0]), notional_of(orders[1]), notional_of(orders[2]), 0};
         expect_undone(bench, lane, lane_records(records, journal_from, kind_undo, lane), orders, charged, what);
@@ -363,13 +329,13 @@ void undo_counted_duplicate(Bench& bench) {
             orders.push_back(source.valid(i));
         refmodel::Order copy = orders.back();
         copy.side = 3;
-        size_t journal_from = drained(gateway).size();
+        size_t journal_from = decoded_journal(gateway).size();
         LaneCounts counts = lane_counts(gateway, lane);
         send(gateway, lane, bad_fcs_frame(gateway, lane, orders), 12, what + ", bad FCS, 27 orders");
         send(gateway, lane, bad_fcs_frame(gateway, lane, {copy}), 12, what + ", bad FCS, copy of the last order");
         gateway.wait_traffic(100000, what.c_str());
 
-        std::vector<Record> records = drained(gateway);
+        std::vector<Record> records = decoded_journal(gateway);
         std::vector<int> codes(orders_per_frame, 0);
         codes.push_back(6);
         expect_codes(bench, lane, lane_records(records, journal_from, kind_order, lane), 0, codes, what);

@@ -77,3 +77,14 @@ Seeds 2 to 9 end between 8.43 and 8.70 ns in several places: the layout read of 
 - Hold was not checked, as in `runs/ooc-units`.
 - Only nine seeds were run. The open-order table path of seed 1 was not traced further. It is mostly routing, and on the other eight seeds the unit's slowest path was at 114.9 MHz or above.
 - In the whole-design synthesis the parser's adders of up to 8 bits are mapped into LUTs, so the new steps there are LUT ripple adders. Out of context they are carry chains. Their timing in the design was not measured.
+
+## Rerun at 1a1581f
+
+The open-order table's undo of a counted duplicate now shares one status expression with its commit (`runs/undo-contention`), and the execution parser itself is unchanged. `OOC_DIR=build/ooc JOBS=3 bash runs/ooc-units/run.sh exec` at 1a1581f gave 118.15, 117.32 and 115.78 MHz against 120 on seeds 1 to 3, still short on every seed. Seed 1's slowest path now runs from the message entry through the layout RAM's token format to `check_fields_ok`:
+
+```
+exec seed 1, clock core_clk: 118.15 MHz against 120 MHz
+      0.40 ns  from exec.message_entry_TRELLIS_FF_Q_3.Q
+      2.60 ns  net exec.layout_read_entry[3] exec_parser.v:174
+      8.46 ns  to exec.check_fields_ok_TRELLIS_FF_Q.DI
+```
