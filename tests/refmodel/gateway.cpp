@@ -945,6 +945,27 @@ HeaderResult parse_header(const Lane& lane, Message& m, bool order_path)
     return HeaderResult::accounted;
 }
 
+// Forced check with code 12: journaled with instrument and notional 0, counted as a neuter
+void forced_twelve(OrderContext& c, const Message& m, uint32_t account, int slot, int64_t offset, bool continuation)
+{
+    const Layout& l = m.layout;
+    Decision d;
+    d.forced = 12;
+    d.code = 12;
+    d.neuter = true;
+    d.continuation = continuation;
+    d.session = c.session;
+    d.message_class = l.message_class;
+    d.account = account;
+    d.price = m.known(l.price) ? uint32_t(m.value(l.price)) : 0;
+    d.token = m.value(l.token);
+    d.slot = slot;
+    d.message_offset = offset;
+    c.g->journal_write(JournalKind::order, c.lane, c.session, d.code, d.account, 0, 0);
+    c.g->lanes[c.lane].counters.neutered++;
+    c.out->decisions.push_back(d);
+}
+
 // Forced check (code 12) of a cut order whose token is complete and whose quantity is still to come,
 // when a SYN or a segment elsewhere in the sequence takes the place of its resume
 void replaced_resume(OrderContext& c, const Direction& work, size_t p0)
@@ -954,22 +975,9 @@ void replaced_resume(OrderContext& c, const Direction& work, size_t p0)
     if (!work.known || work.lost || !m.active || !m.header_known || !l.checked() || m.count < l.token.end() ||
         m.count >= l.quantity.end())
         return;
-    Gateway::State& g = *c.g;
-    Lane& lane = g.lanes[c.lane];
-    Decision d;
-    d.forced = 12;
-    d.code = 12;
-    d.neuter = true;
-    d.session = c.session;
-    d.message_class = l.message_class;
-    d.account = m.known(l.account) ? uint32_t(m.value(l.account)) : 0;
-    d.price = m.known(l.price) ? uint32_t(m.value(l.price)) : 0;
-    d.token = m.value(l.token);
-    d.slot = int(lane.slot_counter++ % 8);
-    d.message_offset = int64_t(p0) - m.count;
-    g.journal_write(JournalKind::order, c.lane, c.session, d.code, d.account, 0, 0);
-    lane.counters.neutered++;
-    c.out->decisions.push_back(d);
+    Lane& lane = c.g->lanes[c.lane];
+    uint32_t account = m.known(l.account) ? uint32_t(m.value(l.account)) : 0;
+    forced_twelve(c, m, account, int(lane.slot_counter++ % 8), int64_t(p0) - m.count, false);
 }
 
 // Forced check (code 12) of an order whose frame ends inside its datagram after the token request and before
@@ -988,26 +996,13 @@ void cut_before_quantity(OrderContext& c, Message& m)
     if (!tagged || data_quantity || l.token.end() > taken)
         return;
 
-    Gateway::State& g = *c.g;
-    Lane& lane = g.lanes[c.lane];
-    Decision d;
-    d.forced = 12;
-    d.code = 12;
-    d.neuter = true;
-    d.continuation = m.decided;
-    d.session = c.session;
-    d.message_class = l.message_class;
-    d.account = m.known(l.account) && !m.retransmitted ? uint32_t(m.value(l.account)) : 0;
-    d.price = m.known(l.price) ? uint32_t(m.value(l.price)) : 0;
-    d.token = m.value(l.token);
+    Lane& lane = c.g->lanes[c.lane];
+    bool continuation = m.decided;
     if (!m.decided)
         m.slot = int(lane.slot_counter++ % 8);
     m.decided = true;
-    d.slot = m.slot;
-    d.message_offset = m.frame_start;
-    g.journal_write(JournalKind::order, c.lane, c.session, d.code, d.account, 0, 0);
-    lane.counters.neutered++;
-    c.out->decisions.push_back(d);
+    uint32_t account = m.known(l.account) && !m.retransmitted ? uint32_t(m.value(l.account)) : 0;
+    forced_twelve(c, m, account, m.slot, m.frame_start, continuation);
 }
 
 // Client to venue segment of a known session

@@ -1,6 +1,7 @@
 // Scenario helpers
 #include "common.h"
 
+#include <algorithm>
 #include <cstdlib>
 #include <cstring>
 
@@ -90,4 +91,40 @@ std::vector<std::array<uint8_t, 16>> drained(GatewayBench& gateway) {
     for (const JournalPacket& packet : bench.host->journal)
         records.insert(records.end(), packet.records.begin(), packet.records.end());
     return records;
+}
+
+uint64_t field(const std::vector<uint8_t>& bytes, size_t at, int width) {
+    uint64_t value = 0;
+    for (int k = 0; k < width; ++k)
+        value = value << 8 | bytes[at + static_cast<size_t>(k)];
+    return value;
+}
+
+// Walk the segments of each frame from their first message
+int64_t quantity_left(const VenueTap& tap, int lane, const OrderShape& shape, uint16_t client_port, uint64_t token,
+                      size_t from_frame) {
+    int64_t found = -1;
+    for (size_t index = from_frame; index < tap.frames[lane].size(); ++index) {
+        const ReceivedFrame& frame = tap.frames[lane][index];
+        const std::vector<uint8_t>& b = frame.bytes;
+        if (frame.tx_error || b.size() < 64 || b[12] != 0x08 || b[13] != 0x00)
+            continue;
+        size_t ip = 14;
+        size_t tcp = ip + static_cast<size_t>(b[ip] & 0xF) * 4;
+        size_t end = std::min(ip + static_cast<size_t>(field(b, ip + 2, 2)), b.size() - 4);
+        if (tcp + 20 > end || field(b, tcp, 2) != client_port)
+            continue;
+        size_t at = tcp + static_cast<size_t>(b[tcp + 12] >> 4) * 4;
+        while (at + static_cast<size_t>(shape.length_width) <= end) {
+            size_t length = static_cast<size_t>(field(b, at, shape.length_width));
+            if (length == 0 || at + length > end)
+                break;
+            if (field(b, at + static_cast<size_t>(shape.type_offset), shape.type_width) == shape.type &&
+                field(b, at + static_cast<size_t>(shape.token_offset), shape.token_width) == token)
+                found = static_cast<int64_t>(field(b, at + static_cast<size_t>(shape.quantity_offset),
+                                                   shape.quantity_width));
+            at += length;
+        }
+    }
+    return found;
 }

@@ -3,6 +3,7 @@
 
 #include <array>
 #include <cstdint>
+#include <functional>
 #include <vector>
 
 #include "../harness/frame_tools.h"
@@ -52,3 +53,38 @@ Record decode(const std::array<uint8_t, 16>& raw);
 
 // Wait until the ring is empty, then take every record the host holds
 std::vector<std::array<uint8_t, 16>> drained(GatewayBench& gateway);
+
+// Venue frames of every lane as they leave, after the harness has compared them
+struct VenueTap {
+    std::vector<ReceivedFrame> frames[4];
+    explicit VenueTap(GatewayBench& gateway) {
+        for (int lane = 0; lane < 4; ++lane) {
+            std::function<void(const ReceivedFrame&)> compare = gateway.bench.venue[lane]->on_frame;
+            gateway.bench.venue[lane]->on_frame = [this, lane, compare](const ReceivedFrame& frame) {
+                compare(frame);
+                frames[lane].push_back(frame);
+            };
+        }
+    }
+};
+
+// Where an order layout keeps its fields, for reading orders back at the venue pins
+struct OrderShape {
+    int length_width;        // big-endian length of the whole message at offset 0
+    int type_offset;
+    int type_width;
+    uint64_t type;
+    int token_offset;
+    int token_width;
+    int quantity_offset;
+    int quantity_width;
+};
+const OrderShape own_shape{2, 2, 2, 0x0010, 4, 8, 28, 4};
+
+// Big-endian field of a byte string
+uint64_t field(const std::vector<uint8_t>& bytes, size_t at, int width);
+
+// Quantity with which an order left in a frame without TX_ER, -1 when no such frame holds it.
+// Only segments that start at a message boundary are walked.
+int64_t quantity_left(const VenueTap& tap, int lane, const OrderShape& shape, uint16_t client_port, uint64_t token,
+                      size_t from_frame);

@@ -27,70 +27,7 @@ std::vector<Record> order_records(GatewayBench& gateway, int lane, int code) {
     return found;
 }
 
-// Venue frames of every lane as they leave, after the harness has compared them
-struct VenueTap {
-    std::vector<ReceivedFrame> frames[4];
-    explicit VenueTap(GatewayBench& gateway) {
-        for (int lane = 0; lane < 4; ++lane) {
-            std::function<void(const ReceivedFrame&)> compare = gateway.bench.venue[lane]->on_frame;
-            gateway.bench.venue[lane]->on_frame = [this, lane, compare](const ReceivedFrame& frame) {
-                compare(frame);
-                frames[lane].push_back(frame);
-            };
-        }
-    }
-};
-
-// Where an order layout keeps its fields, for reading orders back at the venue pins
-struct OrderShape {
-    int length_width;        // big-endian length of the whole message at offset 0
-    int type_offset;
-    int type_width;
-    uint64_t type;
-    int token_offset;
-    int token_width;
-    int quantity_offset;
-    int quantity_width;
-};
-const OrderShape own_shape{2, 2, 2, 0x0010, 4, 8, 28, 4};
 const OrderShape small_shape{1, 1, 1, 0x41, 2, 1, 19, 1};
-
-uint64_t field(const std::vector<uint8_t>& bytes, size_t at, int width) {
-    uint64_t value = 0;
-    for (int k = 0; k < width; ++k)
-        value = value << 8 | bytes[at + static_cast<size_t>(k)];
-    return value;
-}
-
-// Quantity with which an order left in a frame without TX_ER, -1 when no such frame holds it.
-// Only segments that start at a message boundary are walked.
-int64_t quantity_left(const VenueTap& tap, int lane, const OrderShape& shape, uint16_t client_port, uint64_t token,
-                      size_t from_frame) {
-    int64_t found = -1;
-    for (size_t index = from_frame; index < tap.frames[lane].size(); ++index) {
-        const ReceivedFrame& frame = tap.frames[lane][index];
-        const std::vector<uint8_t>& b = frame.bytes;
-        if (frame.tx_error || b.size() < 64 || b[12] != 0x08 || b[13] != 0x00)
-            continue;
-        size_t ip = 14;
-        size_t tcp = ip + static_cast<size_t>(b[ip] & 0xF) * 4;
-        size_t end = std::min(ip + static_cast<size_t>(field(b, ip + 2, 2)), b.size() - 4);
-        if (tcp + 20 > end || field(b, tcp, 2) != client_port)
-            continue;
-        size_t at = tcp + static_cast<size_t>(b[tcp + 12] >> 4) * 4;
-        while (at + static_cast<size_t>(shape.length_width) <= end) {
-            size_t length = static_cast<size_t>(field(b, at, shape.length_width));
-            if (length == 0 || at + length > end)
-                break;
-            if (field(b, at + static_cast<size_t>(shape.type_offset), shape.type_width) == shape.type &&
-                field(b, at + static_cast<size_t>(shape.token_offset), shape.token_width) == token)
-                found = static_cast<int64_t>(field(b, at + static_cast<size_t>(shape.quantity_offset),
-                                                   shape.quantity_width));
-            at += length;
-        }
-    }
-    return found;
-}
 
 struct SentOrder {
     int session;

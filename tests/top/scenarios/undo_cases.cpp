@@ -36,57 +36,12 @@ uint32_t notional_of(const refmodel::Order& o) {
     return refmodel::saturated_notional(o.price, o.quantity, static_cast<uint16_t>(1 + o.instrument % 4));
 }
 
-// Venue frames of every lane as they leave, after the harness has compared them
-struct VenueTap {
-    std::vector<ReceivedFrame> frames[4];
-    explicit VenueTap(GatewayBench& gateway) {
-        for (int lane = 0; lane < 4; ++lane) {
-            std::function<void(const ReceivedFrame&)> compare = gateway.bench.venue[lane]->on_frame;
-            gateway.bench.venue[lane]->on_frame = [this, lane, compare](const ReceivedFrame& frame) {
-                compare(frame);
-                frames[lane].push_back(frame);
-            };
-        }
-    }
-};
-
-uint64_t field(const std::vector<uint8_t>& bytes, size_t at, int width) {
-    uint64_t value = 0;
-    for (int k = 0; k < width; ++k)
-        value = value << 8 | bytes[at + static_cast<size_t>(k)];
-    return value;
-}
-
-// Quantity with which an own-layout order left in a frame without TX_ER, -1 when none holds it
-int64_t quantity_left(const VenueTap& tap, int lane, uint16_t client_port, uint64_t token, size_t from_frame) {
-    int64_t found = -1;
-    for (size_t index = from_frame; index < tap.frames[lane].size(); ++index) {
-        const ReceivedFrame& frame = tap.frames[lane][index];
-        const std::vector<uint8_t>& b = frame.bytes;
-        if (frame.tx_error || b.size() < 64 || b[12] != 0x08 || b[13] != 0x00)
-            continue;
-        size_t tcp = 14 + static_cast<size_t>(b[14] & 0xF) * 4;
-        size_t end = std::min(14 + static_cast<size_t>(field(b, 16, 2)), b.size() - 4);
-        if (tcp + 20 > end || field(b, tcp, 2) != client_port)
-            continue;
-        for (size_t at = tcp + static_cast<size_t>(b[tcp + 12] >> 4) * 4; at + 32 <= end;) {
-            size_t length = static_cast<size_t>(field(b, at, 2));
-            if (length == 0 || at + length > end)
-                break;
-            if (field(b, at + 2, 2) == 0x0010 && field(b, at + 4, 8) == token)
-                found = static_cast<int64_t>(field(b, at + 28, 4));
-            at += length;
-        }
-    }
-    return found;
-}
-
 // Every order of the list must leave with its quantity, in a frame without TX_ER
 void expect_passed(GatewayBench& gateway, const VenueTap& tap, int lane, const std::vector<refmodel::Order>& orders,
                    const std::string& what, size_t from_frame) {
     int failing = 0;
     for (const refmodel::Order& o : orders) {
-        int64_t left = quantity_left(tap, lane, gateway.session[lane][0].client_port, o.token, from_frame);
+        int64_t left = quantity_left(tap, lane, own_shape, gateway.session[lane][0].client_port, o.token, from_frame);
         if (left == static_cast<int64_t>(o.quantity))
             continue;
         if (++failing <= 4)
