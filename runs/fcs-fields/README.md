@@ -60,7 +60,7 @@ A first probe of this form lost only `bad_fcs_undo` in the short set, on lane 3 
 | `packed_segments` (short) | 14 to 21 | 10 to 12 |
 | `held_checks_line_rate` | 8 to 11 | 8 to 11 |
 | Worst margin of the short set | 7 (`retransmission_long_log`) | 7 (`retransmission_long_log`) |
-| `checked_fields_in_early_fcs` (frames ending 36 to 126 bytes before their IPv4 end) | every variant fails its direct checks (44 failures) | every direct check passes; listed for the model's missing code 12 record |
+| `checked_fields_in_early_fcs` (frames ending 36 to 126 bytes before their IPv4 end) | every variant fails its direct checks (44 failures) | passes, once the reference model writes the code 12 record of a check that a cut frame leaves (every direct check passed before that) |
 | Parser unit `frame_end_early_in_datagram` | fails in at least 8 of its 11 cuts (the bench prints its first 8 problems) | fails in the 2 cuts of a cut order whose quantity lies wholly in the FCS |
 | Order parser out of context, seeds 1 to 3 | 103.07, 105.22, 104.59 MHz (11d2699) | 105.39, 104.23, 98.39 MHz |
 
