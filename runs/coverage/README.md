@@ -108,3 +108,52 @@ The line numbers are those of commit 97e5eb6. The descriptions come from reading
 ## What the figure does not say
 
 Line coverage counts a line as hit when any scenario executed it, whether or not a check looked at its result. It says nothing about toggle, branch or condition coverage, and the testbench compares with the reference model only at the pins and through the bridge. In both runs `session_status` and eleven listed known misses failed, and `clock_loss_receive` stopped without a result. A failing scenario still adds its lines. `session_status` fails in the plain build too and is now listed in `tests/top/known_misses.txt`.
+
+## Rerun at ab36b66
+
+After the defect mends, the parser's FCS hold and the undo source changes since 97e5eb6, the target was run on ab36b66 with an unchanged tree (`make -C tests/top coverage JOBS=8`). Every one of the 81 scenarios of the short set wrote data, `clock_loss_pll_a` among them as its listed known miss, so its lines count as the Known issues of the README say. The figure is 96.7%, 5,952 of 6,152 RTL line points, and the target ended with exit 0.
+
+```
+file                                              lines    hit      %
+rtl/exec/exec_parser.v                              823    806   97.9
+rtl/exec/open_order_table.v                         492    479   97.4
+rtl/feed/feed_decoder.v                             258    244   94.6
+rtl/journal/journal.v                                11     11  100.0
+rtl/journal/journal_count_sync.v                     17     17  100.0
+rtl/journal/journal_drain.v                          50     47   94.0
+rtl/journal/journal_fifo.v                           28     28  100.0
+rtl/journal/journal_intake.v                        132    131   99.2
+rtl/journal/sdram_controller.v                      230    225   97.8
+rtl/lib/async_fifo.v                                 65     65  100.0
+rtl/lib/reset_sync.v                                  4      4  100.0
+rtl/lib/sync_bit.v                                    4      4  100.0
+rtl/lib/toggle_sync.v                                 3      3  100.0
+rtl/mac/crc32.v                                       8      8  100.0
+rtl/mac/mac_rx.v                                    136    132   97.1
+rtl/mac/port_counters.v                              62     60   96.8
+rtl/mac/rgmii_rx.v                                   13      0    0.0
+rtl/parser/header_parser.v                          418    389   93.1
+rtl/parser/layout_table.v                           194    194  100.0
+rtl/parser/message_framer.v                         591    557   94.2
+rtl/parser/message_log.v                             66     65   98.5
+rtl/parser/order_parser.v                           346    345   99.7
+rtl/parser/part_planner.v                            37     37  100.0
+rtl/parser/session_table.v                          279    275   98.6
+rtl/playout/playout.v                               445    437   98.2
+rtl/risk/credit_engine.v                            263    244   92.8
+rtl/risk/instrument_table.v                         124    119   96.0
+rtl/risk/notional.v                                  22     22  100.0
+rtl/risk/rate_buckets.v                             126    126  100.0
+rtl/risk/risk_lane.v                                402    390   97.0
+rtl/top/clocks.v                                     15     15  100.0
+rtl/top/ft_bridge.v                                 133    128   96.2
+rtl/top/herringbone_top.v                            33     33  100.0
+rtl/top/lane.v                                       70     68   97.1
+rtl/top/lane_fault.v                                  4      4  100.0
+rtl/top/register_block.v                            204    196   96.1
+rtl/top/watchdog.v                                   44     44  100.0
+rtl/mac/rgmii_tx.v                               no coverage points: structural, or not elaborated
+total                                              6152   5952   96.7
+```
+
+The lowest files are `credit_engine.v` (92.8%) and `header_parser.v` (93.1%), and `rgmii_rx.v` keeps its 13 points in the constant function `receive_delay_steps`, which only elaboration evaluates. The uncovered lines were not listed again line by line.
