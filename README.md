@@ -46,7 +46,7 @@ The test counts, synthesis and packing figures come from `make ci` at 1a1581f, w
 | Journal: every order journaled, 121 MB/s of records, full ring | met in simulation | every scenario drains the ring over the bridge pins and compares every record; 120.3 MB/s written and drained at one order and one fill per frame (`order_fill_rate`, `TB_LONG=1`, `runs/journal-rate`); the 64 MB ring through a wrap and a refusal in the journal unit test (`run.sh --full-ring`) |
 | Credit engine, one update per slot, fixed latency | met | 16-cycle latency with its input register; 133.3 to 145.0 MHz out of context at 120 (`runs/ooc-units`, 55af931); both Murphi models pass on the rules they hold, the freeing of a sticky entry included (`make model` at 2ba27ef), which do not yet include the uncharged credit check and the zero-limit rule |
 | Top-level testbench | 89 passed, 1 known miss | `make -C tests/top tb` in `make ci` at 1a1581f; the known miss is `clock_loss_pll_a`, below; `checked_fields_in_fcs` and the new `checked_fields_in_early_fcs`, `held_checks_line_rate`, `undo_contention` and `undo_counted_duplicate` pass; the full-length set gave 90 passed and 2 known misses at 471cb2f, the second of them `checked_fields_in_early_fcs` for the reference model's missing code 12 record, since added (`runs/tb-long`) |
-| Whole netlist in the testbench | met on 3 scenarios | `make -C tests/top netlist-tb` at 97e5eb6: bring-up, 100 orders a lane with neuters, a fill per lane, a journal drain (`runs/netlist-sim`); the four-state check on the whole netlist did not compile in Icarus within 3,600 s |
+| Whole netlist in the testbench | met on 3 scenarios | `make -C tests/top netlist-tb` at 1254794 (3 passed, 0 failed; first at 97e5eb6): bring-up, 100 orders a lane with neuters, a fill per lane, a journal drain (`runs/netlist-sim`); the four-state check on the whole netlist did not compile in Icarus within 3,600 s |
 | Unit tests | pass, 1 known miss | bridge 6, credit 17, exec 51, journal 18, MAC 19, parser 28 and the known miss `frame_end_early_in_datagram`, playout 40, risk 10,023 checks, reference model 50 (`make ci` at 1a1581f) |
 | Planted faults | 4 caught, 2 listed as equivalent | `tests/mutation/table.csv`, run by `make ci`; each unit's run.sh adds its own |
 | 90% line coverage | met | 96.7% of RTL line points, 5,952 of 6,152, over the short set (`make -C tests/top coverage` at ab36b66, `runs/coverage`); every file but `rgmii_rx.v`, whose 13 points lie in a constant function evaluated only at elaboration, is at 92.8% or above |
@@ -96,7 +96,7 @@ The test counts, synthesis and packing figures come from `make ci` at 1a1581f, w
 - Every order the risk lane does not charge now goes to the credit engine as an uncharged check, which takes its lane's order slot, so undos wait behind more requests and double errors lock accounts sooner. The Murphi models do not hold the uncharged check or the zero-limit rule.
 - Found in directed scenarios and not investigated: with a venue cancel frame starting together with a retransmission, lane 2's worst decision margin fell to 1 to 3 `tx_clk` cycles (before the early open-order lookup).
 - Cases of the parser's fail-closed fixes that no test reaches: a scrub in a datagram cut by the frame end places its compensation before the IPv4 end taken from the total length (the model before the frame end); a `FRAMING` write between a layout commit and its application is judged with the new value; in a frame of 20 to 22 bytes the total length can fall in the FCS; an odd-length frame of 2,049 bytes or more is treated as a bad FCS but the framer does not stop at its end.
-- The whole-netlist run and placement and routing were last run before the last three rounds' mends; the area, timing and fill figures of 55af931 no longer describe the design. The parser and execution parser timing registers and the FCS field mend were not placed in the whole design.
+- Placement and routing were last run before the last three rounds' mends; the area, timing and fill figures of 55af931 no longer describe the design. The parser and execution parser timing registers and the FCS field mend were not placed in the whole design.
 - The defect mends before d77dcb0 grew the design by about 3,200 LUT4 with carry and packing reached the device's limit until the area work of d77dcb0 (`runs/area-fit`). The parser timing registers and the FCS field mend then added about 2,400 logic cells, so the design fills 99.6% of them at 1a1581f and 352 are free. Any further mend needs area back first, and placement and routing are further from closure than at 55af931.
 - Every check waits for the 4 bytes behind its last checked byte, its account and its trailing word, because only they show that its fields are not the FCS of a frame cut inside its datagram. Orders at full rate therefore keep 10 to 12 `tx_clk` cycles of decision margin, where they kept 19 to 21 before (`runs/fcs-fields`). The least margin, 7 cycles in `packed_segments` and `retransmission_long_log`, did not move, and it is the testbench's floor, so any stage added to the deadline path for timing closure needs a higher `L`, of which 16 ns remain in the 600 ns FPGA share.
 - The order parser's worst log search (32 entries, answer at the oldest) has 4 `core_clk` cycles of lead to spare. Once a checked layout with a field at byte 0 is accepted, every message needs 9 bytes until the next reset, even if that layout is removed. No test exercises a `FRAMING` header other than 4 bytes or a layout with a field at byte 0 in the framer.

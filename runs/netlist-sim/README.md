@@ -103,3 +103,15 @@ Every order frame of lane 1 left with the passing orders neutered and the failin
 - The netlist carries no cell or wire delays, so this run checks the logic of synthesis and the cell models, not timing.
 - The primitive models of `tests/sim` are shared with the RTL run, so a fault in them would not be seen here.
 - `netlist-tb` is not in CI, because the build alone takes about 42 minutes.
+
+## Rerun at 1254794
+
+The target was run again on 1254794, after the parser's FCS hold, the loader's trailing word reach and the undo source changes, with `bash flow/synth.sh` and then `make -C tests/top netlist-tb` (about 40 minutes, nearly all of it the Verilator build). It gave 3 passed, 0 failed:
+
+```
+PASS netlist_orders (260.8 us simulated, 56.6 s)
+PASS journal_drain (305.8 us simulated, 109.1 s)
+PASS registers (123.0 us simulated, 44.9 s)
+```
+
+The other scenarios of the short set and the four-state check of the netlist were not run on it.
