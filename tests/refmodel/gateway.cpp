@@ -801,6 +801,13 @@ void enter_forced(OrderContext& c, Message& m)
     m.entry_pending = false;
 }
 
+// Quantity bytes among the message bytes this segment carried as data
+bool quantity_in_part(const Message& m)
+{
+    const Field& q = m.layout.quantity;
+    return m.count > m.segment_first && overlaps(q.offset, q.end(), m.segment_first, m.count);
+}
+
 // Decisions of one message for the bytes of this segment
 void finish_part(OrderContext& c, Message& m)
 {
@@ -813,7 +820,7 @@ void finish_part(OrderContext& c, Message& m)
     const Layout& l = m.layout;
     int low = m.segment_first;
     int high = m.count;
-    bool has_quantity = high > low && overlaps(l.quantity.offset, l.quantity.end(), low, high);
+    bool has_quantity = quantity_in_part(m);
     bool complete = true;
     for (const Field& f : l.checked_fields())
         complete = complete && m.known(f);
@@ -992,8 +999,7 @@ void cut_before_quantity(OrderContext& c, Message& m)
     int datagram = int(int64_t(c.datagram_end) - m.frame_start);
     int taken = int(int64_t(c.taken_end) - m.frame_start);
     bool tagged = l.quantity.offset < datagram && l.quantity.end() > low;
-    bool data_quantity = m.count > low && overlaps(l.quantity.offset, l.quantity.end(), low, m.count);
-    if (!tagged || data_quantity || l.token.end() > taken)
+    if (!tagged || quantity_in_part(m) || l.token.end() > taken)
         return;
 
     Lane& lane = c.g->lanes[c.lane];
