@@ -251,12 +251,12 @@ A message that straddles two segments is framed from the straddle state in the n
 - An order is neutered whenever any quantity byte leaves before all its checked fields are complete.
 - An order is also neutered when its quantity leaves in one segment and its trailing compensation word lies in the next. The IPv4 total length tells the parser where the segment ends before the leading word leaves, so this neuter is known in time.
 - Every frame keeps a valid TCP checksum on its own. The bytes zeroed in one segment are compensated by a compensation word in the same segment. A checked decision uses the trailing word. A neuter forced by the cut (code 13) or by a retransmission (code 12) uses the leading word when the trailing word is not in the segment.
-- An order whose zeroed bytes have no compensation word in the same segment is stomped instead, from the word that holds the first payload byte or an earlier one. With the own layout this happens only when a segment of a few bytes holds quantity bytes and neither whole compensation word.
+- An order whose zeroed bytes have no compensation word in the same segment is stomped instead, from the word that holds the first payload byte or an earlier one. With the own layout this happens only when a segment of a few bytes holds quantity bytes and neither whole compensation word. A compensation word in the FCS of a frame cut inside its datagram is the exception set out in Malformed and lost framing.
 
 Token requests
 ~~~~~~~~~~~~~~
 
-The parser asks for the open-order lookup of an order with a token request as soon as the order's token is complete. For an order resumed from the straddle state whose token came in the earlier segment, it asks before the segment is framed, from the session state. Every token request is followed by exactly one check request with the same slot, session and token, in order and at least 8 cycles later.
+The parser asks for the open-order lookup of an order with a token request as soon as the order's token is complete, unless the token ends in the FCS of a frame cut inside its datagram (see Malformed and lost framing). For an order resumed from the straddle state whose token came in the earlier segment, it asks before the segment is framed, from the session state. Every token request is followed by exactly one check request with the same slot, session and token, in order and at least 8 cycles later.
 
 When the order's own check cannot follow, the parser still issues one, forced with code 12. This happens when the frame ends or is stomped after the token request and before the last checked byte, and when the resumed segment that the session state announced does not come. The session state announces it for a cut order whose token is complete and whose quantity has not all left. A SYN, or a segment with payload that starts before or beyond the next sequence number, then takes its place, and the parser asks for the token and issues the forced check before anything else of that segment. An empty segment other than a SYN does not take its place. A retransmission therefore gives the cut order's forced check as well as the checks of its own orders, and the cut order is checked again when its resume comes. Code 12 changes no open-order entry. That is what such an order needs, because it either leaves in a stomped frame or is checked again when its bytes are sent again. The journal record of such a check carries instrument and notional 0 like every forced neuter, and its account as set out in Journal. No other message of the lane starts until this check has been issued.
 
@@ -307,7 +307,7 @@ SYN with payload                                scrub the payload and mark the d
 any scrub of a message                          mark the direction lost
 =============================================== ==========================================================
 
-A short TCP header is one that does not fit the IPv4 payload (fewer than 20 bytes, or a data offset past the IPv4 total length) or has a data offset under 5. Only the frame end shows that a frame ends inside its IPv4 header or datagram, or that a frame with a shorter datagram is longer than 2,047 bytes. Such a frame is therefore handled as one with a bad FCS, which means that it is stomped from its first FCS byte, its decisions are undone and the next sequence number stays where it was. Its last 4 bytes are the FCS and not message data, so an order whose last checked byte or trailing word lies in them is neutered with code 13 on its leading word, or with code 12 and nothing changed when none of its quantity bytes is message data, and an account that lies in them is journaled as 0. The parser learns that 4 bytes are the FCS only at the frame end, so it holds every check until 4 more bytes have arrived behind its last checked byte, its account and its trailing word, or the frame has ended. The loader keeps the trailing word within 6 bytes of the quantity start (reason 10), so no check waits for a byte more than 11 bytes after its quantity start. A short TCP header in an IPv4 payload of fewer than two bytes is stomped. A frame that ends inside its TCP header is stomped from its first FCS byte and nothing is scrubbed. A frame with RX_ER before its SFD leaves stomped from its first byte, and nothing of it is decided or applied. It counts in ``COUNT_STOMPED`` and ``PORT_FCS_ERRORS``.
+A short TCP header is one that does not fit the IPv4 payload (fewer than 20 bytes, or a data offset past the IPv4 total length) or has a data offset under 5. Only the frame end shows that a frame ends inside its IPv4 header or datagram, or that a frame with a shorter datagram is longer than 2,047 bytes. Such a frame is therefore handled as one with a bad FCS, which means that it is stomped from its first FCS byte, its decisions are undone and the next sequence number stays where it was. Its last 4 bytes are the FCS and not message data, so an order whose last checked byte or trailing word lies in them is neutered with code 13 on its leading word, or with code 12 and nothing changed when none of its quantity bytes is message data, and an account that lies in them is journaled as 0. The parser learns that 4 bytes are the FCS only at the frame end, so it holds every check until 4 more bytes have arrived behind its last checked byte, its account and its trailing word, or the frame has ended. The loader keeps the trailing word within 6 bytes of the quantity start (reason 10), so no check waits for a byte more than 11 bytes after its quantity start. Because such a frame is stomped and its decisions undone, four cases are left as the parser finds them. An order cut by its IPv4 end whose quantity bytes in the segment all lie in the FCS gets code 13 on its leading word, and the stomp can start at that word. A resumed order with quantity bytes of message data before the FCS can get code 12, which enters nothing. A forced neuter whose only compensation word lies in the FCS zeroes its quantity without compensation. An order whose token ends in the FCS can get a token request and a code 12 record, or neither. A short TCP header in an IPv4 payload of fewer than two bytes is stomped. A frame that ends inside its TCP header is stomped from its first FCS byte and nothing is scrubbed. A frame with RX_ER before its SFD leaves stomped from its first byte, and nothing of it is decided or applied. It counts in ``COUNT_STOMPED`` and ``PORT_FCS_ERRORS``.
 
 Once a direction is lost, the whole payload of every later segment is scrubbed until a SYN or a write of its next sequence number (session word 4). A retransmission of bytes before the loss point is still framed from the log. FIN and RST never advance the sequence number.
 
