@@ -330,8 +330,8 @@ The plan was reviewed before design work by reading it against the requirements 
    * - DR-64
      - A frame whose IPv4 end falls in its last four bytes put its FCS where the order parser takes message bytes, so an order of a 36-byte layout sent without its last four bytes was checked in full with the first FCS byte as its account, charged to that account until the undo, and neutered without its leading word adjusted. A frame that ends further before its IPv4 end did the same to any order whose fields met its FCS.
      - high
-     - Every check waits until 4 bytes have arrived behind its last checked byte, its account and its trailing word, or its frame has ended. A checked order with such a field in the FCS becomes a code 13 neuter on its leading word, or code 12 when no quantity byte is message data, and an account there is journaled as 0. The loader refuses a trailing word more than 6 bytes after the quantity start (reason 10), so the wait stays within the decision deadline. A cut order whose quantity lies wholly in the FCS still gets code 13 (README, Known issues).
-     - ``tests/top`` scenarios ``checked_fields_in_fcs``, ``checked_fields_in_early_fcs`` and ``held_checks_line_rate``; ``tests/unit/parser`` cases ``datagram_end_in_fcs``, ``frame_end_in_fields``, ``loader_trailing_reach``, ``frame_end_early_in_datagram`` a known miss; reference model tests ``datagram_end_in_fcs`` and ``layout_trailing_reach``; ``runs/fcs-fields``.
+     - Every check waits until 4 bytes have arrived behind its last checked byte, its account and its trailing word, or its frame has ended. A checked order with such a field in the FCS becomes a code 13 neuter on its leading word, or code 12 when no quantity byte is message data, and an account there is journaled as 0. The loader refuses a trailing word more than 6 bytes after the quantity start (reason 10), so the wait stays within the decision deadline. A cut order whose quantity lies wholly in the FCS gets code 13 on its leading word, which Malformed and lost framing allows because the frame is stomped and its decisions undone.
+     - ``tests/top`` scenarios ``checked_fields_in_fcs``, ``checked_fields_in_early_fcs`` and ``held_checks_line_rate``; ``tests/unit/parser`` cases ``datagram_end_in_fcs``, ``frame_end_in_fields``, ``loader_trailing_reach``, ``frame_end_early_in_datagram``; reference model tests ``datagram_end_in_fcs`` and ``layout_trailing_reach``; ``runs/fcs-fields``.
    * - DR-65
      - A checked layout whose last checked byte lay 5 bytes after the quantity start (``G`` of 6) was accepted by the loader, where the reason table and the reference model refuse it with reason 4.
      - low

@@ -1008,7 +1008,15 @@ def frame_end_cases(model, session, cuts):
             slot = model.allocate()
             if promised > TRAILING + 1:
                 model.instruments.append(dict(slot=slot, index=int.from_bytes(message[16:20], 'big')))
-            if end <= QUANTITY:
+            cut_in_fcs = promised < len(message) and min(promised, QUANTITY + QUANTITY_WIDTH) <= end + 4
+            if end <= QUANTITY and cut_in_fcs:
+                # An order cut by its IPv4 end is decided at the segment end, before the frame end shows the FCS,
+                # so it gets code 13 on its leading word. Leading bytes in the FCS keep the FCS role.
+                model.check(session, message, slot, 13, 1, account_valid=1)
+                for offset in (LEADING, LEADING + 1):
+                    if offset < end:
+                        roles[payload_start + offset] = (2 + offset - LEADING, slot)
+            elif end <= QUANTITY:
                 # no quantity byte is message data
                 model.check(session, message, slot, 12, 1, account_valid=1)
             else:
