@@ -165,8 +165,9 @@ module header_parser (
     wire        frame_short = (&word_index && !in_odd) || frame_less_four[11] ||
                               (ip_end[16:11] != 6'd0) || (ip_end[10:0] > frame_less_four[10:0]);
     // payload length from the IPv4 and TCP lengths, negative when the headers overrun it
-    wire [4:0]  header_words = {1'b0, header_length} + {1'b0, data_offset};
-    wire [16:0] payload_difference = {1'b0, total_length} - {10'd0, header_words, 2'b00};
+    // taken with the data offset, and read only in the two cycles after it
+    wire [4:0]  header_words = {1'b0, header_length} + {1'b0, in_data[15:12]};
+    reg  [16:0] payload_difference;
 
     // scrub from the IPv4 payload start, or stomp when it cannot carry compensation
     task scrub_header;
@@ -290,6 +291,18 @@ module header_parser (
                LOOKUP_VERIFY = 4'd4, LOOKUP_TCP = 4'd5, LOOKUP_LOG = 4'd11,
                LOOKUP_DESCRIPTOR = 4'd12, LOOKUP_COMMIT = 4'd13;
     reg [3:0] lookup;
+
+`ifndef SYNTHESIS
+    // stop the simulation when the difference taken with the data offset parts from its operands
+    wire [4:0]  header_words_now = {1'b0, header_length} + {1'b0, data_offset};
+    always @(posedge clk)
+        if (!rst && (tcp_decide || tcp_ready) &&
+            payload_difference != {1'b0, total_length} - {10'd0, header_words_now, 2'b00}) begin
+            $display("FATAL: header_parser: payload difference %0d, total length %0d, header words %0d",
+                     payload_difference, total_length, header_words_now);
+            $stop;
+        end
+`endif
 
     always @(posedge clk) begin
         if (rst) begin
@@ -450,6 +463,7 @@ module header_parser (
                             phase <= PHASE_DONE;
                             tcp_decide <= 1'b1;
                             data_offset <= in_data[15:12];
+                            payload_difference <= {1'b0, total_length} - {10'd0, header_words, 2'b00};
                             syn_flag <= in_data[1];
                             payload_start <= tcp_start + {5'd0, in_data[15:12], 2'b00};
                         end

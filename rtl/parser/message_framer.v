@@ -347,7 +347,9 @@ module message_framer (
                                                    current_address_next == word_address);
     wire        word_current = current_valid && word_here;
     reg         word_in;          // the word at the position is in the buffer
-    wire        word_ready = !tag_here || word_in || word_current;
+    // Keep word_ready, advance and capture_load as nets of their own, because the mapper otherwise folds them
+    // into each of the many enables they feed and stacks up to nine LUT levels behind the input register.
+    (* keep *) wire word_ready = !tag_here || word_in || word_current;
     wire [15:0] word_data = word_current ? current_data : main_data;
     wire [7:0]  byte_one = position[0] ? word_data[7:0] : word_data[15:8];
     wire [7:0]  byte_two = word_data[7:0];
@@ -389,7 +391,7 @@ module message_framer (
     reg  checked_passed;
     reg  token_early;
     wire fields_held = check_busy && checked_part && !checked_passed;
-    wire advance = running && in_message && word_ready && !fields_held && !stomp_seen;
+    (* keep *) wire advance = running && in_message && word_ready && !fields_held && !stomp_seen;
 
     // A message that ends on the high byte of a word passes the low byte too, as a blind byte of the next
     // message, so that a word shared by two messages takes one cycle.
@@ -997,7 +999,7 @@ module message_framer (
     // a retransmitted message is cleared as its segment is taken, so that its token can be asked for
     wire capture_clear = start_fresh || (plan_idle && segment_mode == 2'd3 && !token_owed) ||
                          (clear_waiting && !token_owed && !check_waiting);
-    wire capture_load = advance && checked_part;
+    (* keep *) wire capture_load = advance && checked_part;
     wire capture_preload = preload_valid && state == IDLE;
 
     // share one byte source per lane between the first byte and the preload word, which never meet
@@ -1210,7 +1212,6 @@ module message_framer (
                         part_missing <= 1'b0;
                         part_resumed <= 1'b0;
                         part_split <= 1'b0;
-                        blind_offset <= 8'd0;
                         look_incomplete <= 1'b0;
                         look_bad <= 1'b0;
                         if (segment_mode == 2'd0 || segment_mode == 2'd2) begin
@@ -1258,7 +1259,6 @@ module message_framer (
                     end else if (resume_offset > resume_length || plan_stomp) begin
                         look_state <= LOOK_IDLE;
                         context_stomp <= 1'b1;
-                        context_stomp_position <= payload_start;
                         stomped <= 1'b1;
                         state <= FINISH;
                     end else if (start_resume) begin
@@ -1291,33 +1291,27 @@ module message_framer (
                         else if (look_here && look_incomplete) begin
                             if (quantity_hazard) begin
                                 context_stomp <= 1'b1;
-                                context_stomp_position <= look_start;
                                 stomped <= 1'b1;
                             end
                             state <= FINISH;
                         end else if (look_here && look_bad && look_single) begin
                             // a single scrubbed byte has no room for compensation
                             context_stomp <= 1'b1;
-                            context_stomp_position <= look_start;
                             stomped <= 1'b1;
                             state <= FINISH;
                         end else if (look_here && look_bad) begin
                             context_scrub <= 1'b1;
-                            context_scrub_start <= look_start;
                             scrubbed <= 1'b1;
                             state <= FINISH;
                         end else if (look_here && look_stomp_reg) begin
                             context_stomp <= 1'b1;
-                            context_stomp_position <= look_start;
                             stomped <= 1'b1;
                             state <= FINISH;
                         end else if (blind) begin
                             position <= stepped_position;
-                            blind_offset <= blind_offset + (blind_two ? 8'd2 : 8'd1);
                         end else if (start_fresh) begin
                             in_message <= 1'b1;
                             offset <= start_offset;
-                            blind_offset <= 8'd0;
                             // the whole part was passed while its message was looked up
                             if (!position_inside)
                                 state <= FINISH;
@@ -1350,8 +1344,6 @@ module message_framer (
                     end else if (advance) begin
                         position <= stepped_position;
                         offset <= next_offset;
-                        if (merge)
-                            blind_offset <= 8'd1;
                         if (message_ends)
                             in_message <= 1'b0;
                         if (segment_ends && !message_ends)
@@ -1443,6 +1435,34 @@ module message_framer (
                     look_word_address <= look_word_address + 5'd1;
             end
         end
+    end
+
+    // Count the blind bytes in a block of their own, because the priority of the framer's branches would lie
+    // on the path to the clear. A fresh start never meets an incomplete or bad lookahead (checked below).
+    always @(posedge clk)
+        if (!rst) begin
+            if ((state == IDLE && segment_valid) || start_fresh)
+                blind_offset <= 8'd0;
+            else if (blind)
+                blind_offset <= blind_offset + (blind_two ? 8'd2 : 8'd1);
+            else if (merge)
+                blind_offset <= 8'd1;
+        end
+
+`ifndef SYNTHESIS
+    always @(posedge clk)
+        if (!rst && start_fresh && (look_incomplete || look_bad)) begin
+            $display("FATAL: message_framer: fresh start with lookahead incomplete %0d, bad %0d", look_incomplete,
+                     look_bad);
+            $stop;
+        end
+`endif
+
+    // Load the stomp and scrub positions in every cycle, because they are read only with their pulses and
+    // an enable from the stomp decisions would lie on the framer's longest paths.
+    always @(posedge clk) begin
+        context_stomp_position <= (state == PLAN) ? payload_start : look_start;
+        context_scrub_start <= look_start;
     end
 
     // the prefill runs from the decode until the header is complete or the message starts

@@ -985,17 +985,14 @@ module order_parser #(
             own_read_valid <= own_hit;
         end
 
-        // the five addresses differ in bits 4, 1 and 0
-        if (rst || !own_hit)
-            own_read_data <= 32'd0;
-        else
-            case ({reg_address[4], reg_address[1:0]})
-                3'b000: own_read_data <= {31'd0, lane_enable};
-                3'b001: own_read_data <= {8'd0, framing};
-                3'b010: own_read_data <= {24'd0, layout_reason, layout_status_entry};
-                3'b100: own_read_data <= count_frames;
-                default: own_read_data <= count_scrubbed;
-            endcase
+        // the five addresses differ in bits 4, 1 and 0; the answer is gated by its valid bit
+        case ({reg_address[4], reg_address[1:0]})
+            3'b000: own_read_data <= {31'd0, lane_enable};
+            3'b001: own_read_data <= {8'd0, framing};
+            3'b010: own_read_data <= {24'd0, layout_reason, layout_status_entry};
+            3'b100: own_read_data <= count_frames;
+            default: own_read_data <= count_scrubbed;
+        endcase
     end
 
     // merge the answers into the output register
@@ -1004,7 +1001,7 @@ module order_parser #(
             reg_read_valid <= 1'b0;
         else
             reg_read_valid <= own_read_valid | table_read_valid;
-        reg_read_data <= own_read_data | table_read_data;
+        reg_read_data <= (own_read_valid ? own_read_data : 32'd0) | table_read_data;
     end
 
 endmodule

@@ -485,6 +485,27 @@ module session_table (
         port_read_address = (apply_phase != APPLY_IDLE) ? apply_address : header_address;
     end
 
+`ifndef SYNTHESIS
+    // stop the simulation when a register that follows the next entry parts from the one taken at the start
+    reg [3:0]  started_entry;
+    reg [15:0] started_select;
+    reg        started_sequence;
+    always @(posedge clk) begin
+        if (apply_phase == APPLY_IDLE && (layout_start || session_start)) begin
+            started_entry <= apply_next;
+            started_select <= touch;
+            started_sequence <= sequence_flags[apply_next];
+        end
+        if (!rst && apply_phase != APPLY_IDLE && (apply_entry != started_entry ||
+            (apply_phase == APPLY_SESSION && (apply_select != started_select ||
+                                              apply_sequence != started_sequence)))) begin
+            $display("FATAL: session_table: entry %0d started as %0d in phase %0d", apply_entry, started_entry,
+                     apply_phase);
+            $stop;
+        end
+    end
+`endif
+
     // a session turns valid or invalid when the applier finishes it
     wire apply_finish = apply_phase == APPLY_SESSION && !apply_waiting && !apply_arrived && !apply_holding &&
                         apply_word == 3'd5 && apply_grant;
@@ -545,8 +566,11 @@ module session_table (
                     apply_tuple <= 1'b0;
                     apply_byte <= 2'd0;
                     apply_rest <= 1'b0;
+                    // follow the next entry while idle, so that no start decision enables these registers
+                    apply_entry <= apply_next;
+                    apply_select <= touch;
+                    apply_sequence <= sequence_flags[apply_next];
                     if (layout_start) begin
-                        apply_entry <= apply_next;
                         apply_rest <= 1'b1;
                         if (layout_commit_flags[apply_next])
                             apply_phase <= APPLY_LAYOUT;
@@ -555,9 +579,6 @@ module session_table (
                             invalidate_index <= apply_next;
                         end
                     end else if (session_start) begin
-                        apply_entry <= apply_next;
-                        apply_select <= touch;
-                        apply_sequence <= sequence_flags[apply_next];
                         apply_phase <= APPLY_SESSION;
                     end
                 end
