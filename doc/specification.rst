@@ -307,7 +307,7 @@ SYN with payload                                scrub the payload and mark the d
 any scrub of a message                          mark the direction lost
 =============================================== ==========================================================
 
-A short TCP header is one that does not fit the IPv4 payload (fewer than 20 bytes, or a data offset past the IPv4 total length) or has a data offset under 5. Only the frame end shows that a frame ends inside its IPv4 header or datagram, or that a frame with a shorter datagram is longer than 2,047 bytes. Such a frame is therefore handled as one with a bad FCS, which means that it is stomped from its first FCS byte, its decisions are undone and the next sequence number stays where it was. Its last 4 bytes are the FCS and not message data, so an order whose last checked byte or trailing word lies in them is neutered with code 13 on its leading word, or with code 12 and nothing changed when none of its quantity bytes is message data, and an account that lies in them is journaled as 0. The parser learns that 4 bytes are the FCS only at the frame end, so it holds every check until 4 more bytes have arrived behind its last checked byte, its account and its trailing word, or the frame has ended. The loader keeps the trailing word within 6 bytes of the quantity start (reason 10), so no check waits for a byte more than 11 bytes after its quantity start. Because such a frame is stomped and its decisions undone, four cases are left as the parser finds them. An order cut by its IPv4 end whose quantity bytes in the segment all lie in the FCS gets code 13 on its leading word, and the stomp can start at that word. A resumed order with quantity bytes of message data before the FCS can get code 12, which enters nothing. A forced neuter whose only compensation word lies in the FCS zeroes its quantity without compensation. An order whose token ends in the FCS can get a token request and a code 12 record, or neither. A short TCP header in an IPv4 payload of fewer than two bytes is stomped. A frame that ends inside its TCP header is stomped from its first FCS byte and nothing is scrubbed. A frame with RX_ER before its SFD leaves stomped from its first byte, and nothing of it is decided or applied. It counts in ``COUNT_STOMPED`` and ``PORT_FCS_ERRORS``.
+A short TCP header is one that does not fit the IPv4 payload (fewer than 20 bytes, or a data offset past the IPv4 total length) or has a data offset under 5. Only the frame end shows that a frame ends inside its IPv4 header or datagram, or that a frame with a shorter datagram is longer than 2,047 bytes. Such a frame is therefore handled as one with a bad FCS, which means that it is stomped from its first FCS byte, its decisions are undone and the next sequence number stays where it was. Its last 4 bytes are the FCS and not message data, so an order whose last checked byte or trailing word lies in them is neutered with code 13 on its leading word, or with code 12 and nothing changed when none of its quantity bytes is message data, and an account that lies in them is journaled as 0. The parser learns that 4 bytes are the FCS only at the frame end, so it holds every check until 4 more bytes have arrived behind its last checked byte, its account and its trailing word, or the frame has ended. The loader keeps the trailing word within 6 bytes of the quantity start (reason 10), so no check waits for a byte more than 11 bytes after its quantity start. Because such a frame is stomped and its decisions undone, four cases are left as the parser finds them. An order whose checked fields or trailing word reach past its IPv4 end, and whose quantity bytes before that end all lie in the FCS, gets code 13 on its leading word, and the stomp can start at that word. A resumed order with quantity bytes of message data before the FCS can get code 12, which enters nothing. A forced neuter whose only compensation word lies in the FCS zeroes its quantity without compensation. An order whose token ends in the FCS can get a token request and a code 12 record, or neither. A short TCP header in an IPv4 payload of fewer than two bytes is stomped. A frame that ends inside its TCP header is stomped from its first FCS byte and nothing is scrubbed. A frame with RX_ER before its SFD leaves stomped from its first byte, and nothing of it is decided or applied. It counts in ``COUNT_STOMPED`` and ``PORT_FCS_ERRORS``.
 
 Once a direction is lost, the whole payload of every later segment is scrubbed until a SYN or a write of its next sequence number (session word 4). A retransmission of bytes before the loss point is still framed from the log. FIN and RST never advance the sequence number.
 

@@ -808,8 +808,24 @@ bool quantity_in_part(const Message& m)
     return m.count > m.segment_first && overlaps(q.offset, q.end(), m.segment_first, m.count);
 }
 
+// Order cut by its IPv4 end in a frame cut inside its datagram, whose quantity bytes in the segment all lie
+// in the FCS
+bool quantity_in_fcs(const OrderContext& c, const Message& m)
+{
+    const Layout& l = m.layout;
+    if (c.taken_end <= c.data_end || !m.header_known || !l.checked() || m.decided || m.retransmitted ||
+        quantity_in_part(m))
+        return false;
+    int datagram = int(int64_t(c.datagram_end) - m.frame_start);
+    int frame_end = int(int64_t(c.data_end) + 4 - m.frame_start);
+    const Field& q = l.quantity;
+    bool promised = q.offset < datagram && q.end() > m.segment_first;
+    bool cut = l.last_checked_byte() >= datagram || l.trailing + 2 > datagram;
+    return promised && cut && std::min(q.end(), datagram) <= frame_end;
+}
+
 // Decisions of one message for the bytes of this segment
-void finish_part(OrderContext& c, Message& m)
+void finish_part(OrderContext& c, Message& m, bool in_fcs = false)
 {
     if (!m.header_known || !m.layout.checked())
         return;
@@ -825,6 +841,7 @@ void finish_part(OrderContext& c, Message& m)
     for (const Field& f : l.checked_fields())
         complete = complete && m.known(f);
     int last = l.last_checked_byte();
+    int frame_end = int(int64_t(c.data_end) + 4 - m.frame_start);
     auto inside = [&](int word) { return word >= 0 && word >= low && word + 2 <= high; };
 
     // Forced, continued or checked; the segment end comes from the IPv4 total length
@@ -837,7 +854,7 @@ void finish_part(OrderContext& c, Message& m)
         d.forced = m.forced;
         d.code = m.code;
         d.neuter = m.neuter;
-    } else if (!m.decided && has_quantity && (!complete || !inside(l.trailing))) {
+    } else if (!m.decided && (has_quantity || in_fcs) && (!complete || !inside(l.trailing))) {
         d.forced = 13;
     } else if (!m.decided && !m.retransmitted && complete && last >= low && last < high) {
         d = evaluate(c, m, m.frame_start + last);
@@ -904,8 +921,24 @@ void finish_part(OrderContext& c, Message& m)
         word = l.trailing;
     else if (d.forced && inside(l.leading))
         word = l.leading;
-    if (has_quantity && d.neuter && word < 0)
+    // The frame is stomped from its FCS anyway, so a word there leaves the zeroed bytes uncompensated
+    bool spare_in_fcs = c.taken_end > c.data_end && l.trailing >= low && l.trailing + 2 > high &&
+                        l.trailing + 2 <= frame_end;
+    if (has_quantity && d.neuter && word < 0 && !spare_in_fcs)
         stomp(out, size_t(m.frame_start + q_low), StompReason::no_compensation);
+
+    // Leading word of a quantity wholly in the FCS. Nothing is zeroed, so only the roles of its bytes ahead
+    // of the FCS are set, and playout stomps from its high byte because the quantity sum never completes.
+    if (in_fcs && l.leading >= low) {
+        size_t f = size_t(m.frame_start + l.leading);
+        for (int i = 0; i < 2 && l.leading + i < high; ++i) {
+            out.role[f + size_t(i)] = uint8_t(i == 0 ? Role::compensation_high : Role::compensation_low);
+            out.slot[f + size_t(i)] = uint8_t(d.slot);
+        }
+        if (l.leading < high)
+            stomp(out, f, StompReason::playout);
+        d.compensation_offset = int(f);
+    }
     if (word >= 0 && has_quantity) {
         size_t f = size_t(m.frame_start + word);
         out.role[f] = uint8_t(Role::compensation_high);
@@ -1148,8 +1181,10 @@ void order_segment(OrderContext& c, size_t p0, size_t p1, uint32_t sequence, uin
     }
     if (!stopped) {
         if (m.count > 0) {
-            finish_part(c, m);
-            cut_before_quantity(c, m);
+            bool in_fcs = quantity_in_fcs(c, m);
+            finish_part(c, m, in_fcs);
+            if (!in_fcs)
+                cut_before_quantity(c, m);
             m.segment_first = 0;
             work.partial = m;
         } else {

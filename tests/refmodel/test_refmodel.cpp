@@ -1733,6 +1733,116 @@ TEST(datagram_end_in_fcs)
     CHECK_EQ(b.g.session_word(0, 0, 4), b.client_next);
 }
 
+// The same cut with a layout that has no leading word: the trailing word lies in the FCS, so the forced
+// neuter zeroes its quantity without compensation and the frame is stomped from its first FCS byte only
+TEST(forced_neuter_compensation_in_fcs)
+{
+    Bench b;
+    const uint32_t account = 1, instrument = 500;
+    std::array<uint32_t, 7> w{};
+    w[0] = 0x0030u | 1u << 16;
+    w[1] = 36;
+    w[2] = 32u | 0u << 8 | 12u << 16 | 3u << 24;
+    w[3] = 28u | 3u << 8 | 17u << 16 | 3u << 24;
+    w[4] = 16u | 1u << 8 | 2u << 16 | 4u << 24;
+    w[5] = 7u | 0xFFu << 8 | 34u << 16;
+    CHECK_EQ(b.g.load_layout(0, 12, w), 0);
+    b.g.set_instrument_host(instrument, uint64_t(1000) << 32 | uint64_t(50) << 16 | 10);
+    b.g.set_instrument_quote(instrument, 10000, 10010);
+    b.g.credit_write(account, 1000000000, 0, 0);
+    auto message = [&](uint64_t token) {
+        std::vector<uint8_t> m(36, 0);
+        m[1] = 36;
+        m[3] = 0x30;
+        for (int i = 0; i < 8; ++i)
+            m[size_t(4 + i)] = uint8_t(token >> (56 - 8 * i));
+        m[14] = uint8_t(instrument >> 8);
+        m[15] = uint8_t(instrument);
+        m[16] = 1;
+        m[19] = uint8_t(10005 >> 8);
+        m[20] = uint8_t(10005 & 0xFF);
+        m[31] = 10;
+        m[32] = uint8_t(account);
+        return m;
+    };
+
+    // A whole order passes on its trailing word
+    OutFrame first = b.send(message(0x3401));
+    CHECK_EQ(first.decisions.size(), 1);
+    CHECK(!first.decisions.empty() && first.decisions[0].code == 0 && first.decisions[0].charged);
+    uint32_t open = b.g.credit(account).open;
+    size_t records = b.g.journal().size();
+    uint32_t neutered = b.g.counters(0).neutered;
+    size_t entries = b.g.open_orders(0).size();
+
+    // Send the next one 4 bytes short, so the account and the trailing word lie in the FCS
+    std::vector<uint8_t> bytes = b.frame(message(0x3402), b.client_next);
+    size_t p0 = payload_offset(bytes);
+    size_t data_end = p0 + 32;
+    bytes.resize(data_end + 4);
+    refresh_fcs(bytes);
+    OutFrame out = b.g.order_frame(0, Frame{bytes, false}, b.now += 20000);
+    std::printf("    stomped from byte %zu, first FCS byte %zu\n", out.stomp_from, data_end);
+    CHECK(out.stomped);
+    CHECK_EQ(out.stomp_from, data_end);
+    CHECK_EQ(out.decisions.size(), 1);
+    if (!out.decisions.empty()) {
+        const Decision& d = out.decisions[0];
+        CHECK_EQ(d.code, 13);
+        CHECK_EQ(d.forced, 13);
+        CHECK_EQ(d.account, 0);
+        CHECK_EQ(d.notional, 0);
+        CHECK(!d.charged);
+        CHECK_EQ(d.compensation_offset, -1);
+        for (size_t i = p0 + 28; i < p0 + 32; ++i) {
+            CHECK(out.role[i] == uint8_t(Role::quantity) && out.bytes[i] == 0);
+            CHECK_EQ(out.slot[i], d.slot);
+        }
+    }
+    for (size_t i = 0; i < data_end; ++i)
+        CHECK(out.role[i] != uint8_t(Role::compensation_high) && out.role[i] != uint8_t(Role::compensation_low));
+    for (size_t i = data_end; i < bytes.size(); ++i)
+        CHECK_EQ(out.role[i], uint8_t(Role::fcs));
+
+    // Order record and the undo of its neutered entry, both with account 0
+    const std::vector<JournalRecord>& journal = b.g.journal();
+    CHECK_EQ(journal.size(), records + 2);
+    if (journal.size() == records + 2) {
+        const JournalRecord& r = journal[records];
+        CHECK(r.kind == JournalKind::order);
+        CHECK_EQ(r.code, 13);
+        CHECK_EQ(r.account, 0);
+        CHECK_EQ(r.instrument, 0);
+        CHECK_EQ(r.notional, 0);
+        CHECK(journal[records + 1].kind == JournalKind::undo);
+        CHECK_EQ(journal[records + 1].account, 0);
+        CHECK_EQ(journal[records + 1].notional, 0);
+    }
+    CHECK_EQ(b.g.counters(0).neutered, neutered + 1);
+    CHECK_EQ(b.g.credit(account).open, open);
+    CHECK_EQ(b.g.open_orders(0).size(), entries);
+    CHECK_EQ(b.g.session_word(0, 0, 4), b.client_next);
+
+    // A short segment of quantity bytes without either word, in a whole datagram with a good FCS, is still
+    // stomped from its first payload byte
+    struct Split { size_t first; size_t second; };
+    for (const Split& s : {Split{29, 31}, Split{29, 32}, Split{30, 31}, Split{30, 32}}) {
+        Bench own;
+        std::vector<uint8_t> stream = make_order(order(0x3500 + s.first * 64 + s.second, 20));
+        OutFrame one = own.send(std::vector<uint8_t>(stream.begin(), stream.begin() + long(s.first)));
+        OutFrame two = own.send(std::vector<uint8_t>(stream.begin() + long(s.first), stream.begin() + long(s.second)));
+        std::printf("    quantity bytes %zu to %zu alone: %s from byte %zu\n", s.first, s.second - 1,
+                    two.stomped ? "stomped" : "not stomped", two.stomp_from);
+        CHECK(!one.stomped);
+        CHECK(!one.decisions.empty() && one.decisions[0].code == 13);
+        CHECK(fcs_good(two.input));
+        CHECK(two.stomped);
+        CHECK(two.stomp_reason == StompReason::no_compensation);
+        CHECK(two.stomp_from <= payload_offset(two.bytes));
+        CHECK(frame_consistent(two));
+    }
+}
+
 // Frame of a segment whose datagram runs past its data, cut `kept` bytes into the message that starts at
 // payload byte `at`, with a good FCS over the data
 std::vector<uint8_t> cut_frame(Bench& b, const std::vector<uint8_t>& payload, size_t at, size_t kept)
@@ -1744,8 +1854,9 @@ std::vector<uint8_t> cut_frame(Bench& b, const std::vector<uint8_t>& payload, si
 }
 
 // Orders of frames cut inside their datagram: a cut after the token request and before any quantity byte
-// that is message data gives a forced check with code 12, which changes no entry. The parser takes the FCS
-// and the rest of the last word as message bytes, so a token that ends there counts as complete.
+// that is message data gives a forced check with code 12, which changes no entry, unless the IPv4 end cuts
+// the order. The parser takes the FCS and the rest of the last word as message bytes, so a token that ends
+// there counts as complete.
 TEST(cut_frame_forced_record)
 {
     const uint32_t whole_account = 3, cut_account = 6;
@@ -1822,24 +1933,59 @@ TEST(cut_frame_forced_record)
             CHECK_EQ(d.code, 0);
     }
 
-    // A datagram that ends in the FCS: the order is forced when its quantity starts before the IPv4 end
+    // A datagram that ends in the FCS: the order is forced when its quantity starts before the IPv4 end. Its
+    // quantity bytes then lie in the FCS, so it gets code 13 on its leading word and enters a neutered entry,
+    // which the stomp undoes.
     struct Short { size_t datagram; size_t kept; };
     for (const Short& c : {Short{28, 24}, Short{29, 28}, Short{30, 28}, Short{31, 27}, Short{32, 28}}) {
         Bench b;
         std::vector<uint8_t> m = make_order(order(0x5300 + c.datagram, 20));
         std::vector<uint8_t> payload(m.begin(), m.begin() + long(c.datagram));
-        OutFrame out = b.g.order_frame(0, Frame{cut_frame(b, payload, 0, c.kept), false}, b.now += 20000);
+        std::vector<uint8_t> bytes = cut_frame(b, payload, 0, c.kept);
+        OutFrame out = b.g.order_frame(0, Frame{bytes, false}, b.now += 20000);
         frames++;
         size_t owed = c.datagram > 28 ? 1 : 0;
+        int code = out.decisions.empty() ? -1 : out.decisions[0].code;
+        if (out.decisions.size() != owed || (owed && code != 13))
+            std::printf("    datagram of %zu cut at %zu: %zu decisions, code %d, %zu records\n", c.datagram, c.kept,
+                        out.decisions.size(), code, b.g.journal().size());
         CHECK_EQ(out.decisions.size(), owed);
-        CHECK_EQ(b.g.journal().size(), owed);
+        CHECK_EQ(b.g.journal().size(), 2 * owed);
         CHECK_EQ(b.g.counters(0).neutered, owed);
-        if (owed && !out.decisions.empty() && !b.g.journal().empty()) {
-            CHECK_EQ(out.decisions[0].code, 12);
-            CHECK_EQ(b.g.journal()[0].code, 12);
-            CHECK_EQ(b.g.journal()[0].account, account_id);
-        }
         CHECK_EQ(b.g.open_orders(0).size(), 0);
+        if (!owed)
+            continue;
+
+        // Leading word bytes before the FCS carry the compensation roles
+        size_t p0 = payload_offset(bytes);
+        size_t data_end = bytes.size() - 4;
+        CHECK(out.stomped && out.stomp_from >= p0 + 26 && out.stomp_from <= data_end);
+        if (!out.decisions.empty()) {
+            const Decision& d = out.decisions[0];
+            CHECK_EQ(d.code, 13);
+            CHECK_EQ(d.forced, 13);
+            CHECK_EQ(d.account, account_id);
+            CHECK(!d.charged);
+            CHECK_EQ(d.compensation_offset, int(p0 + 26));
+            CHECK_EQ(out.role[p0 + 26], uint8_t(Role::compensation_high));
+            CHECK_EQ(out.role[p0 + 27], uint8_t(p0 + 27 < data_end ? Role::compensation_low : Role::fcs));
+            CHECK_EQ(out.slot[p0 + 26], d.slot);
+        }
+        for (size_t i = data_end; i < bytes.size(); ++i)
+            CHECK_EQ(out.role[i], uint8_t(Role::fcs));
+
+        // Order record as a forced neuter, then the undo of its neutered entry
+        const std::vector<JournalRecord>& journal = b.g.journal();
+        if (journal.size() == 2) {
+            CHECK(journal[0].kind == JournalKind::order);
+            CHECK_EQ(journal[0].code, 13);
+            CHECK_EQ(journal[0].account, account_id);
+            CHECK_EQ(journal[0].instrument, 0);
+            CHECK_EQ(journal[0].notional, 0);
+            CHECK(journal[1].kind == JournalKind::undo);
+            CHECK_EQ(journal[1].notional, 0);
+        }
+        CHECK_EQ(b.g.credit(account_id).open, 0);
     }
 
     // Resumed orders: the account counts when it was complete in the earlier segment or lies in the data

@@ -1008,7 +1008,7 @@ def frame_end_cases(model, session, cuts):
             slot = model.allocate()
             if promised > TRAILING + 1:
                 model.instruments.append(dict(slot=slot, index=int.from_bytes(message[16:20], 'big')))
-            cut_in_fcs = promised < len(message) and min(promised, QUANTITY + QUANTITY_WIDTH) <= end + 4
+            cut_in_fcs = promised < TRAILING + 2 and min(promised, QUANTITY + QUANTITY_WIDTH) <= end + 4
             if end <= QUANTITY and cut_in_fcs:
                 # An order cut by its IPv4 end is decided at the segment end, before the frame end shows the FCS,
                 # so it gets code 13 on its leading word. Leading bytes in the FCS keep the FCS role.

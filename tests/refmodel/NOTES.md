@@ -27,7 +27,7 @@ Each item reads "the specification does not say X; the model does Y". Every choi
 ### Framing and segments
 
 1. Which fields are checked. The model treats token, account, instrument, side, price and quantity as the checked fields, because the duplicate check needs the token. `G` and field completeness cover all six.
-2. When a compensation word counts as being in the segment. Only a whole word does, so a trailing word cut by the segment end lies in the next segment and forces code 13. The model stomps whenever a neutered order has quantity bytes and no whole word in the segment, even if those bytes are already zero.
+2. When a compensation word counts as being in the segment. Only a whole word does, so a trailing word cut by the segment end lies in the next segment and forces code 13. The model stomps whenever a neutered order has quantity bytes and no whole word in the segment, even if those bytes are already zero, except for a word in the FCS of a frame cut inside its datagram (item 42).
 3. How a split quantity is counted. Each decision of a message with quantity bytes in two frames (the second marked as a continuation) is counted in COUNT_NEUTERED, and the slot is given once per message.
 4. When a code 13 neuter is entered or counted. The open-order rules run in the frame in which the token becomes complete, and that frame's undo list takes the item. Since the loader requires the token to end 16 bytes before the quantity, no valid layout completes the token later than the decision. The decision of the continuation (quantity bytes in a later frame) neither enters nor counts, as the specification states.
 5. A disabled lane. It gives code 14 like a lane fault, as an ordinary check that counts in the rate slices.
@@ -91,7 +91,7 @@ Each item reads "the specification does not say X; the model does Y". Every choi
 
 ### Frames cut inside their datagram
 
-42. Which orders of such a frame had their token request. The model gives a code 12 record, counted in COUNT_NEUTERED, to the order open at the data end when its token ends within the frame's last word, at least one of its quantity bytes lies before the IPv4 end, and none of the quantity bytes left in the frame is data. The last word counts because the parser takes the FCS and the rest of that word as message bytes. This covers an order resumed from the session state and the second decision of an order cut inside its quantity. An order whose quantity starts beyond the IPv4 end asks for its token with its resume, so the cut frame gives it nothing. The record carries the account when that field is complete in the data or in the session state, and the check changes no entry. The model takes no slot for an order cut before its token, while the parser numbers it at its start. The parser takes the FCS bytes only as far as its framer has got when the frame end reaches it, so a token that ends in them can go without its request, and an order whose datagram ends in the FCS after its quantity start is neutered there with code 13. The model follows the specification in both.
+42. Which orders of such a frame had their token request. The model gives a code 12 record, counted in COUNT_NEUTERED, to the order open at the data end when its token ends within the frame's last word, at least one of its quantity bytes lies before the IPv4 end, and none of the quantity bytes left in the frame is data. The last word counts because the parser takes the FCS and the rest of that word as message bytes. This covers an order resumed from the session state and the second decision of an order cut inside its quantity. An order whose quantity starts beyond the IPv4 end asks for its token with its resume, so the cut frame gives it nothing. The record carries the account when that field is complete in the data or in the session state, and the check changes no entry. The model takes no slot for an order cut before its token, while the parser numbers it at its start. The parser takes the FCS bytes only as far as its framer has got when the frame end reaches it, so a token that ends in them can go without its request. The model follows the specification there. An order cut by its IPv4 end (one with a checked field or its trailing word reaching past that end) whose quantity bytes before the IPv4 end all lie in the FCS gets code 13 instead, as the parser decides it at the segment end. Its record carries the account when that field is complete in the data, its entry is entered and undone with the frame, and its leading word is the compensation word. Only the leading-word bytes ahead of the FCS take the compensation roles, and they stay unchanged because no quantity byte is zeroed. The frame is stomped from the high byte of that word when the byte is data, because playout stomps a leading word whose quantity sum never completes, and otherwise from its first FCS byte. When some of those quantity bytes lie beyond the frame end, the order keeps the code 12 record above. A forced neuter whose trailing word lies past the data and within the FCS, with no other word in the segment, has its quantity zeroed without compensation, and the frame is stomped from its first FCS byte only. A trailing word that reaches beyond the frame end leaves the stomp for a missing word of item 2.
 
 ## Tests changed with the specification
 
