@@ -1639,38 +1639,49 @@ TEST(bad_fcs_undone)
     CHECK_EQ(b.send(make_order(order(30, 10))).decisions[0].code, 0);
 }
 
-// A frame sent without the last four bytes of its datagram: the account and the trailing word lie where the
-// FCS is, so the order is framed up to the frame end and neutered with code 13 on its leading word
-TEST(datagram_end_in_fcs)
+// A 36-byte new-order layout with a one-byte account after the quantity and its trailing word at the end
+const uint32_t short_account = 1, short_instrument = 500;
+
+void load_short_layout(Bench& b, uint32_t leading)
 {
-    Bench b;
-    const uint32_t account = 1, instrument = 500;
     std::array<uint32_t, 7> w{};
     w[0] = 0x0030u | 1u << 16;
     w[1] = 36;
     w[2] = 32u | 0u << 8 | 12u << 16 | 3u << 24;
     w[3] = 28u | 3u << 8 | 17u << 16 | 3u << 24;
     w[4] = 16u | 1u << 8 | 2u << 16 | 4u << 24;
-    w[5] = 7u | 26u << 8 | 34u << 16;
+    w[5] = 7u | leading << 8 | 34u << 16;
     CHECK_EQ(b.g.load_layout(0, 12, w), 0);
-    b.g.set_instrument_host(instrument, uint64_t(1000) << 32 | uint64_t(50) << 16 | 10);
-    b.g.set_instrument_quote(instrument, 10000, 10010);
-    b.g.credit_write(account, 1000000000, 0, 0);
-    auto message = [&](uint64_t token) {
-        std::vector<uint8_t> m(36, 0);
-        m[1] = 36;
-        m[3] = 0x30;
-        for (int i = 0; i < 8; ++i)
-            m[size_t(4 + i)] = uint8_t(token >> (56 - 8 * i));
-        m[14] = uint8_t(instrument >> 8);
-        m[15] = uint8_t(instrument);
-        m[16] = 1;
-        m[19] = uint8_t(10005 >> 8);
-        m[20] = uint8_t(10005 & 0xFF);
-        m[31] = 10;
-        m[32] = uint8_t(account);
-        return m;
-    };
+    b.g.set_instrument_host(short_instrument, uint64_t(1000) << 32 | uint64_t(50) << 16 | 10);
+    b.g.set_instrument_quote(short_instrument, 10000, 10010);
+    b.g.credit_write(short_account, 1000000000, 0, 0);
+}
+
+std::vector<uint8_t> short_message(uint64_t token)
+{
+    std::vector<uint8_t> m(36, 0);
+    m[1] = 36;
+    m[3] = 0x30;
+    for (int i = 0; i < 8; ++i)
+        m[size_t(4 + i)] = uint8_t(token >> (56 - 8 * i));
+    m[14] = uint8_t(short_instrument >> 8);
+    m[15] = uint8_t(short_instrument);
+    m[16] = 1;
+    m[19] = uint8_t(10005 >> 8);
+    m[20] = uint8_t(10005 & 0xFF);
+    m[31] = 10;
+    m[32] = uint8_t(short_account);
+    return m;
+}
+
+// A frame sent without the last four bytes of its datagram: the account and the trailing word lie where the
+// FCS is, so the order is framed up to the frame end and neutered with code 13 on its leading word
+TEST(datagram_end_in_fcs)
+{
+    Bench b;
+    const uint32_t account = short_account;
+    load_short_layout(b, 26);
+    auto message = short_message;
 
     // A whole order passes and is charged
     OutFrame first = b.send(message(0x3301));
@@ -1738,33 +1749,9 @@ TEST(datagram_end_in_fcs)
 TEST(forced_neuter_compensation_in_fcs)
 {
     Bench b;
-    const uint32_t account = 1, instrument = 500;
-    std::array<uint32_t, 7> w{};
-    w[0] = 0x0030u | 1u << 16;
-    w[1] = 36;
-    w[2] = 32u | 0u << 8 | 12u << 16 | 3u << 24;
-    w[3] = 28u | 3u << 8 | 17u << 16 | 3u << 24;
-    w[4] = 16u | 1u << 8 | 2u << 16 | 4u << 24;
-    w[5] = 7u | 0xFFu << 8 | 34u << 16;
-    CHECK_EQ(b.g.load_layout(0, 12, w), 0);
-    b.g.set_instrument_host(instrument, uint64_t(1000) << 32 | uint64_t(50) << 16 | 10);
-    b.g.set_instrument_quote(instrument, 10000, 10010);
-    b.g.credit_write(account, 1000000000, 0, 0);
-    auto message = [&](uint64_t token) {
-        std::vector<uint8_t> m(36, 0);
-        m[1] = 36;
-        m[3] = 0x30;
-        for (int i = 0; i < 8; ++i)
-            m[size_t(4 + i)] = uint8_t(token >> (56 - 8 * i));
-        m[14] = uint8_t(instrument >> 8);
-        m[15] = uint8_t(instrument);
-        m[16] = 1;
-        m[19] = uint8_t(10005 >> 8);
-        m[20] = uint8_t(10005 & 0xFF);
-        m[31] = 10;
-        m[32] = uint8_t(account);
-        return m;
-    };
+    const uint32_t account = short_account;
+    load_short_layout(b, 0xFF);
+    auto message = short_message;
 
     // A whole order passes on its trailing word
     OutFrame first = b.send(message(0x3401));

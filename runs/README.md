@@ -25,6 +25,6 @@ Each folder records one run that decided something, with the command, the figure
 | `defect-tests/` | the defect scenarios of this round on d7927f8, where each failed, and on the mends |
 | `area-fit/` | the packed logic cells after the defect mends, and the LUT mapping and parser changes that fit the device again |
 | `exec-fmax/` | the execution parser with its record queue out of context on nine seeds, and the field positions and bytes left held in registers |
-| `parser-fmax/` | the order parser alone at 120 MHz on 18 seeds before and after the register changes that shorten its loader, lookup and lookahead paths |
+| `parser-fmax/` | the order parser alone at 120 MHz on 9 to 18 seeds before and after the register changes that shorten its loader, lookup and lookahead paths, and the framer enables and stomp position of 93e72f9 |
 | `fcs-fields/` | checked fields in the FCS of a frame cut inside its datagram: the parser unit cases, decision margins and packed cells of the mend, the trailing word reach of the loader and the hold of every check for the exact bound |
 | `undo-contention/` | the undo of stomped frames when four lanes share the undo record source, and the undo of a counted duplicate |

@@ -151,3 +151,66 @@ The write pointer's next value, which the register and the framer's early word c
 
 Seeds 4 to 9 were not run at f08fd59.
 
+
+# Framer enables and the stomp position (93e72f9)
+
+Holding every check for the exact bound of message data (6fdcd15) left the order parser at 105.39, 104.23 and 98.39 MHz on seeds 1, 2 and 3 (471cb2f, same parser RTL as 5ac1f22). Seed 3 fell below the 99.75 MHz of 55af931.
+
+## Cause
+
+Over seeds 1 to 17 of 5ac1f22 the critical path ended in these places:
+
+| Critical path | Seeds |
+|---|---|
+| `look_state` through the lookahead branches of the framer to the synchronous reset of `context_stomp_position` | 6, 7, 8, 9, 12, 15 |
+| the input register, `word_here` or `account_distance` through `advance` to the enables of `account` and `token` | 3, 11, 17 |
+| `header_length` through the payload difference to the enable of `word_range_start` | 1, 2 |
+| the blind byte count's clear, `appended`, `spare_marked`, the lookahead's length and the tail's class | one each |
+
+The stomp position was loaded in four branches of the framer's state machine, so its enable, which the mapper turned into the flip-flops' reset, took the whole branch priority of the lookahead. Seed 3's path had 9 LUT levels from `word_here` to the enable of `account`, 2.02 ns of logic and 8.15 ns of routing:
+
+```
+Info:   clk-to-q  0.40  0.40 Source framer.word_here_TRELLIS_FF_Q.Q
+Info:    routing  1.32  5.39 Net framer.blind_offset_TRELLIS_FF_Q_1_DI_LUT4_Z_D_CCU2C_S0_A0_LUT4_Z_D_LUT4_D_Z[3] (79,72) -> (66,67)
+Info:    routing  1.58  8.76 Net framer.account_whole_LUT4_B_Z_LUT4_Z_D_LUT4_C_Z_LUT4_D_Z[1] (65,71) -> (61,61)
+Info:      setup  0.00 10.16 Source framer.account_TRELLIS_FF_Q.CE
+```
+
+`advance` itself depends on 14 register bits. The mapper had folded it, `word_ready` and `capture_load` into each of the field enables that they feed, and stacked the levels.
+
+## Fix
+
+No output of the parser moves by a cycle.
+
+- The stomp and scrub positions are loaded in every cycle (`state == PLAN` selects the payload start, otherwise the lookahead start). The order parser reads them only with their pulses.
+- The blind byte count has an always block of its own. It clears at a segment start or a fresh message start, counts blind bytes and takes 1 at a merge. A fresh start never meets an incomplete or bad lookahead, which a simulation check asserts, so the branches ahead of it in the state machine are left out of the clear.
+- `word_ready`, `advance` and `capture_load` carry `keep`, so they stay nets of their own.
+- The header parser registers the payload difference with the data offset. It is read only in the two cycles after, which a simulation check asserts.
+- The session table's applier follows its next entry, select mask and sequence flag while it is idle, instead of loading them at a start from `parser_idle`. A simulation check compares them with copies taken at each start.
+- The lane register answer is loaded in every cycle and gated by its valid bit at the output register, instead of being reset when no read hits.
+
+Each of the three simulation checks was seen to stop a parser unit case on a planted fault: the payload difference plus one (`one_order_per_frame`), a fresh start without the `look_usable` term (`unknown_type_scrub`), and the idle applier entry plus one (`layout_load`).
+
+## Results
+
+`OOC_DIR=... JOBS=9 bash runs/ooc-units/run.sh parser`, then `SEEDS="10 ... 17"` into the same folder, in MHz:
+
+| | Seed 1 | Seed 2 | Seed 3 | Seeds 1 to 17, median and range | Under 99.8 |
+|---|---|---|---|---|---|
+| 5ac1f22 | 105.39 | 104.23 | 98.39 | 104.13, 94.89 to 112.18 | 3 |
+| 93e72f9 | 112.08 | 104.61 | 112.22 | 110.64, 100.61 to 115.05 | 0 |
+
+A working copy of 93e72f9 without the comment above the `keep` nets gave 107.14, 114.76 and 111.38 MHz on seeds 1 to 3 and 110.35 (102.05 to 115.29) over seeds 1 to 17, so the same RTL moves a few MHz per seed with the source text. Without the `keep` nets, and without the blind count, applier and register answer changes, the first two changes gave 104.43, 112.96, 104.81, 106.66, 95.14 and 106.61 MHz on seeds 1 to 6; with the `keep` nets added, 110.08, 110.06, 101.98, 106.96, 104.37 and 108.77.
+
+Over the 17 seeds of 93e72f9 the slowest paths end at the enables of `account`, `token` and `window` from the input register through `advance` (8 seeds), at the lookahead's `look_bad` and type and length bytes (5), and once each at the header's read count, the loader's span start, the tail's class and the role RAM's write data. Seed 2's path runs from `in_valid` through `word_ready` and `advance` to the enable of `account` in 8 LUT levels, 2.02 ns of logic and 7.54 ns of routing.
+
+The unit and top-level runs below were made on the working copy without the comment, whose simulation is that of 93e72f9.
+
+| Command | 5ac1f22 | 93e72f9 |
+|---|---|---|
+| `bash tests/unit/parser/run.sh` | 28 passed, 1 known miss | 28 passed, 1 known miss |
+| `TB_JOBS=4 make -C tests/top tb` | 89 passed, 1 known miss | 89 passed, 1 known miss |
+| out-of-context TRELLIS_COMB, seed 1 | 8,217 | 8,218 |
+| `bash flow/synth.sh && bash flow/pack.sh`, TRELLIS_COMB | 83,288 of 83,640 | 83,391 of 83,640 |
+
+In the 73 top-level scenario logs that report decisions or latency, every line is the same on both commits. The whole design takes 103 more logic cells, of which the header parser's registered difference and the framer account for about 92 LUT4 over the four lanes, so 249 cells are free. Hold, the whole-design placement and the execution parser were not run.
