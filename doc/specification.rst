@@ -88,7 +88,7 @@ The check fields go straight into the risk lane's operand registers and the mult
 
 The open-order lookup is off this path. It starts from the parser's token request, which leads its check request by at least 8 ``core_clk`` cycles. The request register in the risk lane, the 9 cycles of the open-order table and the answer register in the risk lane bring the answer into the lane's per-slot store 11 cycles after the token request, which is the cycle in which the credit order is decided. A duplicate or a full table is therefore known before any charge, and an answer that is not back by then counts as a full table (code 10). The instrument lookup also starts early, when the instrument field is complete, and its answer must be in the per-slot store 2 cycles after the check request, when the instrument checks read it. The loader therefore requires the instrument field to end at least 8 bytes, and the token at least 16 bytes, before the quantity starts.
 
-The top-level testbench measures the margin of every decision at the rewrite register. An earlier build of the order parser, with ``L_TX`` of 59, gave a pin-to-pin latency of 505 to 515 ns and a worst margin of only 2 ``tx_clk`` cycles, so :math:`L` was set to 552 ns (``L_TX`` of 64). That build gave 15 to 17 ``tx_clk`` cycles of margin for uncut orders, but an order cut by a segment boundary is decided when its last checked byte passes or its segment ends, and left only 5 cycles (40 ns). :math:`L` was therefore raised to 568 ns (``L_TX`` of 66), which kept at least 7 cycles (56 ns) for every order. The order parser now holds a check until 8 cycles after its token request, and an order cut by a segment boundary can have its token completed late, so its check leaves later. With the long packed-segment run this left 5 cycles at :math:`L` of 568 ns. :math:`L` is therefore 584 ns (``L_TX`` of 68), which keeps at least 7 cycles for every order and leaves 16 ns of the 600 ns FPGA share. The full-length testbench (``make -C tests/top tb-long`` at 471cb2f) gives 577.3 to 586.8 ns pin to pin on the four lanes, a spread of at most 8.0 ns per lane, 10 to 12 cycles of margin at full rate, where every check waits for the 4 bytes behind its trailing word (see below), 7 to 8 cycles for orders cut by a segment boundary and 7 for a retransmitted order framed from a long log (``retransmission_long_log``). The testbench fails any decision with less than 7 cycles of margin. ``G`` may be at most 5 bytes, and the own order-entry layout, with the quantity as the last checked field, has ``G`` = 4. Every check also waits for the 4 bytes behind its fields, because only they show that the fields are not the FCS of a frame cut inside its datagram (see Malformed and lost framing). A check therefore waits for at most the byte 11 after its quantity start, which stands for ``G`` of 12 and needs 96 + 417 + 50 = 563 ns, and the own layout's check for the byte 9, behind its trailing word. The testbench's figures rest on its assumed IDDR, ODDR and pad delays.
+The top-level testbench measures the margin of every decision at the rewrite register. An earlier build of the order parser, with ``L_TX`` of 59, gave a pin-to-pin latency of 505 to 515 ns and a worst margin of only 2 ``tx_clk`` cycles, so :math:`L` was set to 552 ns (``L_TX`` of 64). That build gave 15 to 17 ``tx_clk`` cycles of margin for uncut orders, but an order cut by a segment boundary is decided when its last checked byte passes or its segment ends, and left only 5 cycles (40 ns). :math:`L` was therefore raised to 568 ns (``L_TX`` of 66), which kept at least 7 cycles (56 ns) for every order. The order parser now holds a check until 8 cycles after its token request, and an order cut by a segment boundary can have its token completed late, so its check leaves later. With the long packed-segment run this left 5 cycles at :math:`L` of 568 ns. :math:`L` is therefore 584 ns (``L_TX`` of 68), which keeps at least 7 cycles for every order and leaves 16 ns of the 600 ns FPGA share. The full-length testbench (``make -C tests/top tb-long`` at f52662f) gives 577.3 to 586.8 ns pin to pin on the four lanes, a spread of at most 8.0 ns per lane, 10 to 12 cycles of margin at full rate, where every check waits for the 4 bytes behind its trailing word (see below), 7 to 8 cycles for orders cut by a segment boundary and 7 for a retransmitted order framed from a long log (``retransmission_long_log``). The testbench fails any decision with less than 7 cycles of margin. ``G`` may be at most 5 bytes, and the own order-entry layout, with the quantity as the last checked field, has ``G`` = 4. Every check also waits for the 4 bytes behind its fields, because only they show that the fields are not the FCS of a frame cut inside its datagram (see Malformed and lost framing). A check therefore waits for at most the byte 11 after its quantity start, which stands for ``G`` of 12 and needs 96 + 417 + 50 = 563 ns, and the own layout's check for the byte 9, behind its trailing word. The testbench's figures rest on its assumed IDDR, ODDR and pad delays.
 
 A decision that has not arrived when the first quantity byte is due defaults to neuter, and the testbench reports the worst margin in cycles for every lane.
 

@@ -33,27 +33,27 @@ The shipping image of a four-lane inline pre-trade risk gateway on the LFE5U-85F
 
 ## Status
 
-The test counts, synthesis and packing figures come from `make ci` at 1a1581f, which `.ci/run` on a clean clone of this landing repeated with the same tallies, the full-length figures from `make -C tests/top tb-long` at 471cb2f, whose RTL is that of 1a1581f, and the order parser's timing on seeds 1 to 3 from 471cb2f (`runs/ooc-units/run.sh parser`). The execution parser's timing comes from `runs/ooc-units/run.sh exec` at 1a1581f. Placement, routing and the other out-of-context figures still come from commit 55af931, whose RTL has changed since, so they are not the current design's. Each row names its run.
+The test counts, synthesis and packing figures come from `make ci` at f52662f, which `.ci/run` on a clean clone repeated with the same tallies, the full-length figures from `make -C tests/top tb-long` at f52662f, and the order parser's timing from `runs/ooc-units/run.sh parser` at 93e72f9, whose RTL is that of f52662f and of this landing. The execution parser's timing comes from `runs/ooc-units/run.sh exec` at 1a1581f, whose execution parser is unchanged. Placement, routing and the other out-of-context figures still come from commit 55af931, whose RTL has changed since, so they are not the current design's. Each row names its run.
 
 | Target | State | Figure and run |
 |---|---|---|
-| Fixed latency under 1 us | met in simulation | L = 584 ns (`L_TX` 68); 577.3 to 586.8 ns pin to pin on the four lanes, 20,000 frames each way per lane (`make -C tests/top tb-long` at 471cb2f, `runs/tb-long`); the return path 561.3 to 570.7 ns |
+| Fixed latency under 1 us | met in simulation | L = 584 ns (`L_TX` 68); 577.3 to 586.8 ns pin to pin on the four lanes, 20,000 frames each way per lane (`make -C tests/top tb-long` at f52662f, `runs/tb-long`); the return path 561.3 to 570.7 ns |
 | Variation at most 16 ns | FPGA share met in simulation | at most 8.0 ns spread per lane over 20,000 frames (same run); every scenario checks each lane's spread against 8.25 ns (8.0 ns of quantization and 0.25 ns of simulation tolerance) and every latency against L within 8.25 ns, and the check was seen to fail with `TB_PLANT_EXTRA_CYCLE`; the synchronizer and routing row (1.0 ns budget) is 0.458 ns on a routed development design of the receive paths (`flow/crossing_check.py`), not yet on the full routing; the PHY share (7 ns) is assumed |
-| Decision margin at least 50 ns | met in simulation | at least 7 `tx_clk` cycles (56 ns) in every scenario of the short and full-length sets at 471cb2f: 7 to 8 for orders cut by a segment boundary (`packed_segments`, full length), 7 in `retransmission_long_log`, 8 in `held_checks_line_rate` (36-byte layouts at line rate, every check held for its frame end), 10 to 12 at full rate, where every check waits for the 4 bytes behind its trailing word (19 to 21 before, `runs/fcs-fields`); the testbench fails any decision under 7 cycles |
+| Decision margin at least 50 ns | met in simulation | at least 7 `tx_clk` cycles (56 ns) in every scenario of the short and full-length sets at f52662f: 7 to 8 for orders cut by a segment boundary (`packed_segments`, full length), 7 in `retransmission_long_log`, 8 in `held_checks_line_rate` (36-byte layouts at line rate, every check held for its frame end), 10 to 12 at full rate, where every check waits for the 4 bytes behind its trailing word (19 to 21 before, `runs/fcs-fields`); the testbench fails any decision under 7 cycles |
 | Line rate, back-to-back 112-byte frames | met in simulation | 20,000 back-to-back order frames and 20,000 return frames on every lane at once, none lost and none different from the model (`order_line_rate_full`, same run); frames at the least spacing of 9 byte times (one-byte preamble and 8-byte gap) leave whole (`short_preamble_spacing`) |
 | Neuter with valid TCP checksum and FCS | met in unit and top-level tests | reference model and playout unit recompute the checksum and CRC at every cut and parity |
-| Never fails open | met in simulation for every listed case | stacked tags, short IPv4 and TCP headers, oversized frames, compensation words over the header fields, cancel layouts past their length, orphaned token requests (forced code 12), crowded checks (code 17), a late next word and one-byte payload scrubs are stomped, scrubbed or refused as the specification says, and every frame's outcome reaches the core at the least spacing, checked fields, accounts and trailing words in the FCS of a frame cut inside its datagram are neutered, and the undo of stomped frames keeps pace on every lane, each with a scenario or unit case written before its fix (`doc/design_review.rst`, DR-20 to DR-67, `runs/defect-tests`, `runs/fcs-fields`, `runs/undo-contention`) |
+| Never fails open | met in simulation for every listed case | stacked tags, short IPv4 and TCP headers, oversized frames, compensation words over the header fields, cancel layouts past their length, orphaned token requests (forced code 12), crowded checks (code 17), a late next word and one-byte payload scrubs are stomped, scrubbed or refused as the specification says, and every frame's outcome reaches the core at the least spacing, checked fields, accounts and trailing words in the FCS of a frame cut inside its datagram are neutered or left as Malformed and lost framing allows for a frame that is stomped, and the undo of stomped frames keeps pace on every lane, each with a scenario or unit case written before its fix (`doc/design_review.rst`, DR-20 to DR-67, `runs/defect-tests`, `runs/fcs-fields`, `runs/undo-contention`) |
 | Journal: every order journaled, 121 MB/s of records, full ring | met in simulation | every scenario drains the ring over the bridge pins and compares every record; 120.3 MB/s written and drained at one order and one fill per frame (`order_fill_rate`, `TB_LONG=1`, `runs/journal-rate`); the 64 MB ring through a wrap and a refusal in the journal unit test (`run.sh --full-ring`) |
 | Credit engine, one update per slot, fixed latency | met | 16-cycle latency with its input register; 133.3 to 145.0 MHz out of context at 120 (`runs/ooc-units`, 55af931); both Murphi models pass on the rules they hold, the freeing of a sticky entry included (`make model` at 2ba27ef), which do not yet include the uncharged credit check and the zero-limit rule |
-| Top-level testbench | 89 passed, 1 known miss | `make -C tests/top tb` in `make ci` at 1a1581f; the known miss is `clock_loss_pll_a`, below; `checked_fields_in_fcs` and the new `checked_fields_in_early_fcs`, `held_checks_line_rate`, `undo_contention` and `undo_counted_duplicate` pass; the full-length set gave 90 passed and 2 known misses at 471cb2f, the second of them `checked_fields_in_early_fcs` for the reference model's missing code 12 record, since added (`runs/tb-long`) |
+| Top-level testbench | 89 passed, 1 known miss | `make -C tests/top tb` in `make ci` at f52662f; the known miss is `clock_loss_pll_a`, below; the full-length set gave 91 passed and the same known miss at f52662f (`runs/tb-long`) |
 | Whole netlist in the testbench | met on 3 scenarios | `make -C tests/top netlist-tb` at 1254794 (3 passed, 0 failed; first at 97e5eb6): bring-up, 100 orders a lane with neuters, a fill per lane, a journal drain (`runs/netlist-sim`); the four-state check on the whole netlist did not compile in Icarus within 3,600 s |
-| Unit tests | pass, 1 known miss | bridge 6, credit 17, exec 51, journal 18, MAC 19, parser 28 and the known miss `frame_end_early_in_datagram`, playout 40, risk 10,023 checks, reference model 50 (`make ci` at 1a1581f) |
+| Unit tests | pass | bridge 6, credit 17, exec 51, journal 18, MAC 19, parser 29, playout 40, risk 10,023 checks, reference model 51 (`make ci` at f52662f) |
 | Planted faults | 4 caught, 2 listed as equivalent | `tests/mutation/table.csv`, run by `make ci`; each unit's run.sh adds its own |
 | 90% line coverage | met | 96.7% of RTL line points, 5,952 of 6,152, over the short set (`make -C tests/top coverage` at ab36b66, `runs/coverage`); every file but `rgmii_rx.v`, whose 13 points lie in a constant function evaluated only at elaboration, is at 92.8% or above |
-| Fits the LFE5U-85F | met | 83,288 of 83,640 logic cells (99.6%), 66,384 flip-flops, 202 of 208 block RAMs, 44 multipliers after packing (`flow/pack.sh` at 1a1581f, `doc/resources.rst`); 352 cells are free |
-| Resource budget of 55,000 LUTs | not met | 71,669 LUT4 with carry and 1,277 LUT RAM cells (1a1581f); the order parser is 7,115 LUT4 with carry a lane against 1,500 (`doc/resources.rst`) |
+| Fits the LFE5U-85F | met | 83,335 of 83,640 logic cells (99.6%), 66,452 flip-flops, 202 of 208 block RAMs, 44 multipliers after packing (`flow/pack.sh` at f52662f, `doc/resources.rst`); 305 cells are free |
+| Resource budget of 55,000 LUTs | not met | 71,716 LUT4 with carry and 1,277 LUT RAM cells (f52662f); the order parser is 7,124 LUT4 with carry a lane against 1,500 (`doc/resources.rst`) |
 | Upgrade reserve and at most 80% after it | not met | the design alone fills 99.6% of the logic cells, so the tenth of the built parsers and playouts does not fit (specification, Floorplan) |
-| Every unit a third above its clock, out of context | partly | met on every seed at 55af931: risk lane with instrument table, rate windows and notional, credit engine, receive, feed, SDRAM controller, bridge and registers; playout on two seeds of three; missed on every seed: journal `sdram_clock` 155.7 to 158.9 MHz against 167 (`runs/ooc-units`). At 471cb2f, against 120 MHz, the order parser gives 105.39, 104.23 and 98.39 MHz on seeds 1, 2 and 3 (103.07, 105.22 and 104.59 at 11d2699, before every check was held for the exact bound, `runs/fcs-fields`; 104.80, 104.71 and 105.66 at f08fd59; 96.70, 102.00 and 93.26 at 3af1ecd; 105.12, 101.25 and 99.75 at 55af931); at 208e2b3, whose parser differs only in a shared sum, it gave 109.48, 100.78 and 106.34 and 101.09 to 105.82 on seeds 4 to 9 (`runs/parser-fmax`). At 1a1581f the execution parser with its open-order table gives 118.15, 117.32 and 115.78 MHz (104.43, 115.93 and 115.45 at a59ee14, 98.66, 105.10 and 92.83 at 55af931, `runs/exec-fmax`). Both miss 120 MHz on every seed |
+| Every unit a third above its clock, out of context | partly | met on every seed at 55af931: risk lane with instrument table, rate windows and notional, credit engine, receive, feed, SDRAM controller, bridge and registers; playout on two seeds of three; missed on every seed: journal `sdram_clock` 155.7 to 158.9 MHz against 167 (`runs/ooc-units`). At 93e72f9, against 120 MHz, the order parser gives 112.08, 104.61 and 112.22 MHz on seeds 1, 2 and 3, and 100.61 to 115.05 MHz with a median of 110.64 over seeds 1 to 17 (105.39, 104.23 and 98.39 on seeds 1 to 3 and 94.89 to 112.18 over 17 seeds at 5ac1f22; 105.12, 101.25 and 99.75 on seeds 1 to 3 at 55af931; `runs/parser-fmax`). At 1a1581f the execution parser with its open-order table gives 118.15, 117.32 and 115.78 MHz (104.43, 115.93 and 115.45 at a59ee14, 98.66, 105.10 and 92.83 at 55af931, `runs/exec-fmax`). Both miss 120 MHz on every seed |
 | Every clock met, hold too, on four seeds | not met | four seeds of 55af931 side by side (`runs/full-pnr`): seeds 1, 2 and 3 stopped by the 3,000 s placement cap in strict legalisation; seed 4 placed with estimates of `core_clk` 58.27 MHz (90), `tx_clk` 80.76 MHz (125), `sdram_clock` 102.09, `bridge_clk` 70.25, `feed_clk` 97.70 and receive clocks 75.41 to 153.49 MHz, and its routing was stopped by the 5,400 s cap with 280,431 of 357,367 arcs left. No seed routed, so there is no Fmax or hold figure after routing. The best routed figures remain those of the previous netlist without the journal (`core_clk` 66.60, `tx_clk` 116.46 MHz) |
 | Bitstream | not built | no seed passed; `make pnr` packs only a committed seed that `flow/timing_report.py` passes together with one other seed (`flow/bitstream.sh`, seen refusing in `flow/selftest.sh`) |
 | Regions (floorplan) | not applied | the region plan needs 2.5 times the sites of its parser region; overlapping and storage-only variants stopped strict legalisation beyond their caps (`runs/full-pnr`, specification Floorplan) |
@@ -69,10 +69,10 @@ The test counts, synthesis and packing figures come from `make ci` at 1a1581f, w
 
 ## Known issues
 
-- Timing is not closed, and the cause is area. At 55af931 the shipping netlist packed into 94 to 95% of the logic cells (99.6% at 1a1581f); at that fill three of four seeds stayed in strict legalisation past 3,000 s, and the one placed seed did not route within 5,400 s (router1; router2 diverged on another placed seed). Its placement estimate, `core_clk` 58.27 MHz against 90 and `tx_clk` 80.76 MHz against 125, is better than before the registered boundaries (50.50 and 86.30 MHz on one seed of 2d13639, 49.54 and 90.67 on another) but far from the targets, and the paths are wire-bound: the order parsers fill half the die (`runs/full-pnr/placement_2d13639.png`). Three attempts were made at `core_clk` and `tx_clk`: registered unit boundaries with the early open-order lookup and per-lane transmit hold, two partial floorplans, and the parser's area and timing rework. Closing them needs the order parser near its budget row, which is a rebuild of its framing, not further tuning.
-- The order parser was 6,479 LUT4 a lane at 55af931 (7,115 LUT4 with carry at 1a1581f) against its row of 1,500 and fills half the die, and the whole design was 67,298 LUT4 against the budget of 55,000 and 94% of the logic cells after packing at 55af931 (`runs/full-synth`); 71,669 LUT4 with carry at 1a1581f now. Its framer's two-byte field capture, header window and lookahead, the tail classification, the session table's write multiplexer and its 16 tuple RAMs and byte comparators and the loader's parallel type comparators hold most of it. The timing work that raised the parser out of context from 85-91 to 100-105 MHz added about 600 LUT4 a lane. With the upgrade reserve the design would need 99% of the logic cells, against the aim of 80%.
+- Timing is not closed, and the cause is area. At 55af931 the shipping netlist packed into 94 to 95% of the logic cells (99.6% at f52662f); at that fill three of four seeds stayed in strict legalisation past 3,000 s, and the one placed seed did not route within 5,400 s (router1; router2 diverged on another placed seed). Its placement estimate, `core_clk` 58.27 MHz against 90 and `tx_clk` 80.76 MHz against 125, is better than before the registered boundaries (50.50 and 86.30 MHz on one seed of 2d13639, 49.54 and 90.67 on another) but far from the targets, and the paths are wire-bound: the order parsers fill half the die (`runs/full-pnr/placement_2d13639.png`). Three attempts were made at `core_clk` and `tx_clk`: registered unit boundaries with the early open-order lookup and per-lane transmit hold, two partial floorplans, and the parser's area and timing rework. Closing them needs the order parser near its budget row, which is a rebuild of its framing, not further tuning.
+- The order parser was 6,479 LUT4 a lane at 55af931 (7,124 LUT4 with carry at f52662f) against its row of 1,500 and fills half the die, and the whole design was 67,298 LUT4 against the budget of 55,000 and 94% of the logic cells after packing at 55af931 (`runs/full-synth`); 71,716 LUT4 with carry at f52662f now. Its framer's two-byte field capture, header window and lookahead, the tail classification, the session table's write multiplexer and its 16 tuple RAMs and byte comparators and the loader's parallel type comparators hold most of it. The timing work that raised the parser out of context from 85-91 to 100-105 MHz added about 600 LUT4 a lane. With the upgrade reserve the design would need 99% of the logic cells, against the aim of 80%.
 - The region plan cannot be placed: its parser region needs 2.5 times its sites. Regions that gave the parsers the left third, and regions that constrained only the execution parsers, open-order tables and credit engine, both kept the static placer in strict legalisation past its cap, so `make pnr` places without regions (`runs/full-pnr`). DR-11, CR-02 and CR-03 are not covered by a placement.
-- Out of context the order parser (98.39 to 105.39 MHz on seeds 1 to 3 at 471cb2f, 100.78 to 109.48 at 208e2b3; its slowest paths run from the account distance to the check gap, from the blind limit and into the check side and type bytes, and a seed can fall about 7 MHz between netlists that differ by a few cells), the execution parser (115.78 to 118.15 MHz at 1a1581f; seed 1 runs from the message entry through the layout RAM's token format to `check_fields_ok`) and the journal's `sdram_clock` (155.7 to 158.9 MHz against 167, the distance between the pinned command registers and the record FIFO) miss their targets on every seed, and the playout misses `tx_clk` on one seed of three (`runs/ooc-units`, `runs/parser-fmax`, `runs/exec-fmax`). The lookahead's `look_current` still compares the input write address in the cycle it is used, as the word compare did before 208e2b3.
+- Out of context the order parser (104.61 to 112.22 MHz on seeds 1 to 3 at 93e72f9, 100.61 to 115.05 over seeds 1 to 17; its slowest paths run from the input register through `advance` to the field enables and into the lookahead's `look_bad` and type and length bytes, and the same RTL moved by up to 7 MHz on one seed when only a comment changed), the execution parser (115.78 to 118.15 MHz at 1a1581f; seed 1 runs from the message entry through the layout RAM's token format to `check_fields_ok`) and the journal's `sdram_clock` (155.7 to 158.9 MHz against 167, the distance between the pinned command registers and the record FIFO) miss their targets on every seed, and the playout misses `tx_clk` on one seed of three (`runs/ooc-units`, `runs/parser-fmax`, `runs/exec-fmax`). The lookahead's `look_current` still compares the input write address in the cycle it is used, as the word compare did before 208e2b3.
 - The open-order lookup has no slack: the answer is used exactly 8 cycles after the token request, so a token lead of 7 would refuse the order with code 10. `L` of 584 ns keeps 9 cycles for cut orders and 7 at worst (`retransmission_long_log`), and leaves 16 ns of the 600 ns FPGA share. No transport stage has been placed on the deadline path, because no full routing has shown where one is needed.
 - Known miss of the top-level testbench: `clock_loss_pll_a` (DR-41). The design undoes the frames its held transmit FIFO refused during a PLL A loss and keeps the charge of the frame cut on the wire, as the specification says, but the scenario hands that cut frame to the reference model as stomped before it calls the model's transmit reset, and the model does not undo refused frames. The journal count itself now agrees (every record written is drained or counted lost). The scenario and the model need the fix, not the design.
 - The bits that the execution parser adds to session word 7 line up with the order parser's answer only because that answer comes exactly four cycles after the read; a change of either read path breaks them, and only `session_status` checks it. The proper route is to wire `session_return_known` and `session_return_unframed` into the session table.
@@ -97,14 +97,12 @@ The test counts, synthesis and packing figures come from `make ci` at 1a1581f, w
 - Found in directed scenarios and not investigated: with a venue cancel frame starting together with a retransmission, lane 2's worst decision margin fell to 1 to 3 `tx_clk` cycles (before the early open-order lookup).
 - Cases of the parser's fail-closed fixes that no test reaches: a scrub in a datagram cut by the frame end places its compensation before the IPv4 end taken from the total length (the model before the frame end); a `FRAMING` write between a layout commit and its application is judged with the new value; in a frame of 20 to 22 bytes the total length can fall in the FCS; an odd-length frame of 2,049 bytes or more is treated as a bad FCS but the framer does not stop at its end.
 - Placement and routing were last run before the last three rounds' mends; the area, timing and fill figures of 55af931 no longer describe the design. The parser and execution parser timing registers and the FCS field mend were not placed in the whole design.
-- The defect mends before d77dcb0 grew the design by about 3,200 LUT4 with carry and packing reached the device's limit until the area work of d77dcb0 (`runs/area-fit`). The parser timing registers and the FCS field mend then added about 2,400 logic cells, so the design fills 99.6% of them at 1a1581f and 352 are free. Any further mend needs area back first, and placement and routing are further from closure than at 55af931.
+- The defect mends before d77dcb0 grew the design by about 3,200 LUT4 with carry and packing reached the device's limit until the area work of d77dcb0 (`runs/area-fit`). The parser timing registers and the FCS field mend then added about 2,400 logic cells, and the parser's framer enables and registered payload difference 47 more (`runs/parser-fmax`), so the design fills 99.6% of them at f52662f and 305 are free. Any further mend needs area back first, and placement and routing are further from closure than at 55af931.
 - Every check waits for the 4 bytes behind its last checked byte, its account and its trailing word, because only they show that its fields are not the FCS of a frame cut inside its datagram. Orders at full rate therefore keep 10 to 12 `tx_clk` cycles of decision margin, where they kept 19 to 21 before (`runs/fcs-fields`). The least margin, 7 cycles in `packed_segments` and `retransmission_long_log`, did not move, and it is the testbench's floor, so any stage added to the deadline path for timing closure needs a higher `L`, of which 16 ns remain in the 600 ns FPGA share.
 - The order parser's worst log search (32 entries, answer at the oldest) has 4 `core_clk` cycles of lead to spare. Once a checked layout with a field at byte 0 is accepted, every message needs 9 bytes until the next reset, even if that layout is removed. No test exercises a `FRAMING` header other than 4 bytes or a layout with a field at byte 0 in the framer.
 - A fill to zero, a cancel or an undo frees a sticky open-order entry, so the rejects still due to its duplicates find no entry. An order that reuses the token before they come (which the protocol's unique token forbids) can be released by one of them, and an undo or commit that addresses the entry by its handle within that window can meet a reused way.
 - The undo of a counted duplicate frees the entry only when the entry is neutered-only. When the venue's reject of the original took the count before the duplicate's undo, the accepted entry is kept with its open notional, which errs towards holding credit until a cancel of the token, and the Murphi model's reject rule, which frees and releases it, was not run again. The undo source's turn adds a path of about 4 LUT levels from the journal intake's pick to the lanes' undo hold registers, which no placement has timed, and its rate of one record every 2 cycles holds only while the other record sources are quiet (`runs/undo-contention`).
 - The execution parser stops starting lookups while 4 records are owed, so long contention at the journal intake backs up its message queue (not measured). The host record source waits while its record is held at the intake, a gap found by reading, with no test.
-- An order cut by its IPv4 end whose quantity bytes in the segment all lie in the FCS of a frame cut inside its datagram gets code 13 and its leading word adjusted, where the specification gives code 12 and nothing changed, because a cut order is decided when its segment ends and is not held for the frame end (`frame_end_early_in_datagram`, a known miss of the parser unit bench). A forced neuter whose trailing word lies in the FCS zeroes its quantity without compensation. A resumed code 13 order with a single quantity byte of message data before the FCS was seen to get a stray code 12 instead, depending on timing. The frame leaves stomped from its first FCS byte in every case, so the venue drops it.
-- In a frame cut inside its datagram, the parser takes FCS bytes as message bytes only as far as its framer has got when the frame end reaches it, so an order whose token ends in the FCS may go without its token request and code 12 record, which the specification and the reference model give it. No top-level scenario cuts a frame there.
 - The reference model advances the sequence number for a frame it stomps for a missing compensation word or a one-byte scrub, which the design and the specification do not.
 - `bad_fcs_close_spacing` reaches the lost-outcome case with a 9-byte gap at one spacing only; its 8-byte round reaches it on every lane.
 - `usb_gpio` is left undriven; a bridge chip that reads its mode from these pins at power-up needs board straps.

@@ -213,4 +213,4 @@ The unit and top-level runs below were made on the working copy without the comm
 | out-of-context TRELLIS_COMB, seed 1 | 8,217 | 8,218 |
 | `bash flow/synth.sh && bash flow/pack.sh`, TRELLIS_COMB | 83,288 of 83,640 | 83,391 of 83,640 |
 
-In the 73 top-level scenario logs that report decisions or latency, every line is the same on both commits. The whole design takes 103 more logic cells, of which the header parser's registered difference and the framer account for about 92 LUT4 over the four lanes, so 249 cells are free. Hold, the whole-design placement and the execution parser were not run.
+In the 73 top-level scenario logs that report decisions or latency, every line is the same on both commits. The working copy's whole design took 103 more logic cells, of which the header parser's registered difference and the framer account for about 92 LUT4 over the four lanes. `make ci` at f52662f, whose RTL is that of 93e72f9, packs it into 83,335 logic cells (47 more than 5ac1f22), so 305 are free. Hold, the whole-design placement and the execution parser were not run.

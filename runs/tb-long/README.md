@@ -58,3 +58,5 @@ With every check held for the exact bound of message data, the trailing word rea
 ```
 
 The least margin of the set is 7 cycles, in `packed_segments` and `retransmission_long_log`.
+
+With the framer enables and stomp position of 93e72f9 and the reference model's rule for orders wholly in the FCS of a frame cut inside its datagram, the full-length set was run on f52662f with `TB_JOBS=6 make -C tests/top tb-long`. It gave 91 passed, 0 failed and the known miss `clock_loss_pll_a`. Order latency stayed at 577.3 to 586.8 ns with at most 8.0 ns a lane, and the return path at 561.3 to 570.7 ns. Margins were 10 to 12 cycles at full rate (`order_line_rate_full`), 7 to 21 in `packed_segments` and 8 to 11 in `held_checks_line_rate`, the same ranges as at 471cb2f.
