@@ -103,6 +103,8 @@ The test counts, synthesis and packing figures come from `make ci` at f52662f, w
 - A fill to zero, a cancel or an undo frees a sticky open-order entry, so the rejects still due to its duplicates find no entry. An order that reuses the token before they come (which the protocol's unique token forbids) can be released by one of them, and an undo or commit that addresses the entry by its handle within that window can meet a reused way.
 - The undo of a counted duplicate frees the entry only when the entry is neutered-only. When the venue's reject of the original took the count before the duplicate's undo, the accepted entry is kept with its open notional, which errs towards holding credit until a cancel of the token, and the Murphi model's reject rule, which frees and releases it, was not run again. The undo source's turn adds a path of about 4 LUT levels from the journal intake's pick to the lanes' undo hold registers, which no placement has timed, and its rate of one record every 2 cycles holds only while the other record sources are quiet (`runs/undo-contention`).
 - The execution parser stops starting lookups while 4 records are owed, so long contention at the journal intake backs up its message queue (not measured). The host record source waits while its record is held at the intake, a gap found by reading, with no test.
+- In a frame cut inside its datagram, the reference model gives code 13 on the leading word only to an order whose checked fields or trailing word reach past its IPv4 end and whose quantity bytes before that end all lie in the FCS; when some of them lie beyond the frame end it keeps the code 12 record, and a trailing word that reaches beyond the frame end still stomps from the quantity. The design's behaviour in those two edge cases was not run. The specification leaves a resumed order with quantity data before the FCS (code 12 or 13) and an order whose token ends in the FCS (token request and code 12, or neither) open, and the model gives one of the two outcomes.
+- The order parser's out-of-context figures rest on `keep` attributes on three framer nets and move by several MHz per seed with the source text alone (seed 1 went from 107.14 to 112.08 MHz when a comment was added), so the 4.8 MHz above 99.8 MHz on seed 2 is no margin a later change can rely on (`runs/parser-fmax`).
 - The reference model advances the sequence number for a frame it stomps for a missing compensation word or a one-byte scrub, which the design and the specification do not.
 - `bad_fcs_close_spacing` reaches the lost-outcome case with a 9-byte gap at one spacing only; its 8-byte round reaches it on every lane.
 - `usb_gpio` is left undriven; a bridge chip that reads its mode from these pins at power-up needs board straps.
